@@ -1,11 +1,21 @@
 # Floorplan
 
 # Each input's chain stays on its own side of the die, next to its converter
-# and link banks. Regions are in tiles, x from 0 (left) to 126, y from 0 (top)
-# to 95, both ends included.
+# and link banks. Its accumulator takes the inner half of that side, and the
+# solver, its basis ROM, the kernel builder and the sequencer sit across the
+# middle, where the routes from both accumulators and to both coefficient
+# banks are shortest. Regions are in tiles, x from 0 (left) to 126, y from 0
+# (top) to 95, both ends included. A cell takes the first region whose prefix
+# it matches, so the narrower regions come first.
 REGIONS = [
+    ("left_accumulator", "sides[0].accumulator.", 36, 0, 62, 95),
+    ("right_accumulator", "sides[1].accumulator.", 64, 0, 90, 95),
     ("left_side", "sides[0].", 0, 0, 62, 95),
     ("right_side", "sides[1].", 64, 0, 126, 95),
+    ("middle", "solver.", 44, 12, 82, 83),
+    ("middle", "basis.", 44, 12, 82, 83),
+    ("middle", "builder.", 44, 12, 82, 83),
+    ("middle", "sequence_control.", 44, 12, 82, 83),
 ]
 
 # Nets with more users than this (clocks, resets, enables) do not tie cells
@@ -16,6 +26,13 @@ def region_of(cell_name):
     for name, prefix, *_ in REGIONS:
         if cell_name.startswith(prefix):
             return name
+    return None
+
+
+def prefix_of(cell_name):
+    for _, prefix, *_ in REGIONS:
+        if cell_name.startswith(prefix):
+            return prefix
     return None
 
 
@@ -42,14 +59,17 @@ def tied_cells():
 
 
 # Make the regions
+made = set()
 for name, prefix, x0, y0, x1, y1 in REGIONS:
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    if name not in made:
+        ctx.createRectangularRegion(name, x0, y0, x1, y1)
+        made.add(name)
 
 # Constrain every cell under each prefix. A cell on a local net with the other
 # side stays free, because the packer may have paired it with a cell there
 # (a LUT named after one side can drive a flip-flop of the other) and the pair
 # could then be placed nowhere.
-counts = {name: 0 for name, *_ in REGIONS}
+counts = {prefix: 0 for _, prefix, *_ in REGIONS}
 free = 0
 tied = tied_cells()
 for cell_name, cell in ctx.cells:
@@ -60,10 +80,10 @@ for cell_name, cell in ctx.cells:
         free += 1
         continue
     ctx.constrainCellToRegion(cell_name, region)
-    counts[region] += 1
+    counts[prefix_of(cell_name)] += 1
 
-for name, count in counts.items():
-    print(f"floorplan: {count} cells in {name}")
+for name, prefix, *_ in REGIONS:
+    print(f"floorplan: {counts[prefix]} cells of {prefix} in {name}")
 print(f"floorplan: {free} cells left free at the boundary")
 
 # Stop when only some regions found their cells, since a renamed instance

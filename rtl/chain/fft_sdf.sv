@@ -32,6 +32,7 @@ module fft_sdf #(
     logic [9:0]           link_position [0:10];
     logic signed [28:0]   link_re [0:10];
     logic signed [28:0]   link_im [0:10];
+    logic [9:0]           butterfly_positions [1:10];
 
     logic                 input_valid, input_first;
     logic signed [IN_WIDTH-1:0] input_re, input_im;
@@ -101,6 +102,8 @@ module fft_sdf #(
             .out_im(butterfly_im)
         );
 
+        assign butterfly_positions[s] = butterfly_position;
+
         if (s == 2 || s == 6) begin : constant_rotation
             fft_rotate_constant #(
                 .BIT(BIT),
@@ -118,6 +121,26 @@ module fft_sdf #(
                 .out_im(rotated_im)
             );
         end else if (s == 4 || s == 8) begin : general_rotation
+            logic [9:0] next_position;
+
+            // Register the table address one stage early
+            // The stage before is a trivial rotation, whose position register
+            // copies the butterfly position on every clock, so this register
+            // holds link_position[s-1] - 2^BIT and the table read no longer
+            // starts with a subtraction. The check below shows the two agree.
+            always_ff @(posedge clk) begin
+                next_position <= butterfly_positions[s-1] - 10'(2 ** BIT);
+            end
+
+`ifndef SYNTHESIS
+            always_ff @(posedge clk) begin
+                if (link_valid[s-1] &&
+                    next_position != link_position[s-1] - 10'(2 ** BIT))
+                    $error("stage %0d table address %0d differs from %0d", s,
+                           next_position, link_position[s-1] - 10'(2 ** BIT));
+            end
+`endif
+
             fft_rotate_general #(
                 .BIT(BIT),
                 .WIDTH(OUT)
@@ -126,7 +149,7 @@ module fft_sdf #(
                 .rst,
                 .in_valid(butterfly_valid),
                 .in_position(butterfly_position),
-                .next_position(link_position[s-1] - 10'(2 ** BIT)),
+                .next_position(next_position),
                 .in_re(butterfly_re),
                 .in_im(butterfly_im),
                 .out_valid(link_valid[s]),
