@@ -246,3 +246,33 @@ def test_report_clock_alias(tmp_path):
     (tmp_path / "netlist.json").write_text(json.dumps({"modules": {"top": {"netnames": netnames}}}))
     (tmp_path / "seed1" / "netlist.path").write_text(str(tmp_path / "netlist.json"))
     assert checked(path).passed
+
+
+# Parameter overrides of a synthesized top
+
+ROTATION = os.path.join(os.path.dirname(HERE), "rtl", "chain", "fft_rotate_trivial.sv")
+
+
+def synthesize(unit, out, reader="slang"):
+    environment = dict(os.environ, FLOW_READER=reader)
+    return subprocess.run([os.path.join(HERE, "synth.sh"), unit, str(out), ROTATION],
+                          capture_output=True, text=True, env=environment)
+
+
+def test_synth_parameter_override(tmp_path):
+    result = synthesize("fft_rotate_trivial:IN_WIDTH=5,OUT_WIDTH=6", tmp_path)
+    assert result.returncode == 0, result.stderr
+    ports = json.loads((tmp_path / "fft_rotate_trivial.json").read_text())["modules"]["fft_rotate_trivial"]["ports"]
+    assert len(ports["in_re"]["bits"]) == 5
+    assert len(ports["out_re"]["bits"]) == 6
+
+
+def test_synth_unknown_parameter(tmp_path):
+    result = synthesize("fft_rotate_trivial:NO_SUCH=5", tmp_path)
+    assert result.returncode == 2
+    assert "no parameter NO_SUCH" in result.stderr
+
+
+def test_synth_override_needs_slang(tmp_path):
+    result = synthesize("fft_rotate_trivial:IN_WIDTH=5", tmp_path, reader="verilog")
+    assert result.returncode == 2

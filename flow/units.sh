@@ -12,9 +12,10 @@ pids=()
 names=()
 while read -r unit clock target; do
     [[ -z $unit || $unit == \#* ]] && continue
-    "$flow/ooc.sh" "$unit" "$target" "$out/$unit" "${sources[@]}" &
+    folder=$(echo "$unit" | tr ':=,' '_-_')
+    "$flow/ooc.sh" "$unit" "$target" "$out/$folder" "${sources[@]}" &
     pids+=($!)
-    names+=("$unit:$target")
+    names+=("$folder;$target")
 done < "$flow/units.txt"
 for pid in "${pids[@]}"; do
     wait "$pid"
@@ -24,8 +25,8 @@ done
 passed=0
 failed=0
 for entry in "${names[@]}"; do
-    unit=${entry%%:*}
-    target=${entry##*:}
+    unit=${entry%%;*}
+    target=${entry##*;}
     if python3 "$flow/report.py" --unit "$target" "$out/$unit" > "$out/$unit/summary.txt"; then
         echo "units: $unit meets $target MHz"
         passed=$((passed + 1))
