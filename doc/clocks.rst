@@ -202,7 +202,10 @@ Reset of one domain alone
        release are ignored. The chains, links and captures keep running,
        and the output continues without a gap. Once built, the sequencer
        returns to idle and ends a calibration with the injection off, and
-       the flash master cuts any command on its pins.
+       the flash master cuts any command on its pins. The converters' test
+       pattern flags are kept. The training block count taken at the last
+       sync returns to zero, so a control reset between a sync and its
+       first data frame cancels the extra training blocks of that sync.
    * - left or right processing
      - The side's chain is flushed, and its link sends all-zero lanes with
        the clock running for as long as the reset lasts and training frames
@@ -324,8 +327,15 @@ The "Checked by" column says which run has checked a bound.
      - open
    * - control
      - processing (each side)
-     - ``calibrating``, ``converter_reset`` levels
+     - ``calibrating``, ``converter_reset`` and test pattern levels
      - ``sync_2ff``, static levels
+     - 8.3 ns
+     - open
+   * - control
+     - processing (each side)
+     - ``training_blocks`` (``LINK_TRAINING`` taken at each sync)
+     - ``sync_2ff``, quasi-static: the link reads it only at the first
+       data frame after the sync, 853 frames (42.6 us) after it can change
      - 8.3 ns
      - open
    * - control
@@ -352,6 +362,15 @@ The "Checked by" column says which run has checked a bound.
      - control
      - ``STATUS`` bits, active bank
      - ``sync_2ff`` per bit, each bit an independent level
+     - 20 ns
+     - open
+   * - processing (each side)
+     - control
+     - ``report_fraction``, ``report_taken`` (``CAPTURE_REFERENCE``)
+     - ``sync_2ff``, quasi-static: the fraction changes only 16 cycles
+       after the taken flag falls, the flag rises 16 cycles after the
+       fraction settles, and the register reads the fraction only with
+       the flag
      - 20 ns
      - open
    * - control

@@ -214,7 +214,8 @@ The clock lane sends ``1010`` (a 240 MHz clock, edge-aligned with the data).
    * - 27
      - saturation, a sample of this frame was clipped to 16 bits
    * - 26
-     - alignment lost on this side's converters
+     - alignment lost on this side's converters, or a converter of the
+       side on a test pattern (see Interface)
    * - 25
      - calibrating (front-end injection on)
    * - 24
@@ -228,9 +229,11 @@ in the low half. Frame ``f`` of block ``m`` carries words
 ``n = 960 m + 5 f`` to ``960 m + 5 f + 4``, and its header index is ``2 n``
 of the first of them. A training frame carries the same alignment lost,
 calibrating and bank bits as a data frame, with bit 27 and the index at
-zero. From a sync until the first frame of block 0 reaches the
+zero. From a sync until the first frame of block N reaches the
 link, every frame is a training frame, including the frame that the sync
-falls in. Its five data words are
+falls in. N is the ``LINK_TRAINING`` value taken at the sync, 0 after
+reset, and the frames of blocks 0 to N - 1 are sent as training frames in
+place of data. The five data words of a training frame are
 ``32'h3C3C3C3C``, so every lane toggles and the receiver can deskew each
 lane against the clock (an assumed receiver capability).
 

@@ -110,8 +110,14 @@ Link
 ~~~~
 
 The link frame, its header and the training frames are defined once, in
-Signal path, section Link frame. 853 training frames follow a sync while
-both sides stream (see Latency). The right link leads the left by 0 to 4.17 ns.
+Signal path, section Link frame. 853 + 192 N training frames follow a sync
+while both sides stream, where N is the ``LINK_TRAINING`` value taken at
+that sync (see Latency). The right link leads the left by 0 to 4.17 ns.
+
+The alignment lost bit of a side's headers is set while the side's capture
+is not aligned or has a phase error, and while a converter of the side
+sends a test pattern (see Converter setup). ``STATUS.ALIGNMENT_LOST`` shows
+the same bit.
 
 Host SPI frame
 --------------
@@ -155,10 +161,8 @@ The following rules complete the frame:
 Register map
 ------------
 
-Every register of the map is built. Two of them have no source yet:
-``CAPTURE_REFERENCE`` reads zero until the capture publishes its reference,
-and the links do not act on ``LINK_TRAINING``. Access is RO (read only),
-WO (write only, reads return zero) or RW.
+Every register of the map is built. Access is RO (read only), WO (write
+only, reads return zero) or RW.
 
 .. list-table::
    :header-rows: 1
@@ -403,8 +407,8 @@ request from the sequencer are ORed, so either one is carried out.
        arrived, and takes its reference at the next frame start
    * - 12, 13
      - ``ALIGNMENT_LOST``
-     - input 0 or 1 not aligned or with a phase error, as in the link
-       headers
+     - input 0 or 1 not aligned, with a phase error or with a converter
+       on a test pattern, as in the link headers
    * - 14, 15
      - ``TRAINED``
      - lanes of input 0 or 1 trained
@@ -637,6 +641,28 @@ frame is in progress or waiting. A refused write sends nothing. The
 sequencer's frames go first. A sequencer frame that arrives during a host
 frame waits and follows it.
 
+The image keeps a test pattern flag per converter, taken from the frames
+on the setup pins, so host frames through ``ADC_SPI`` count as much as the
+sequencer's. A write frame to the test pattern register (address 0x000D,
+an assumed converter register) with data 0x00 (normal output) clears the
+flag of the selected converter, and any other data, such as 0x0F (the
+ramp), sets it. The flag changes only when the select rises after exactly
+24 rising SCK edges, which is when the converter takes a write. Reads,
+other registers and frames cut short by a control reset leave it as it
+was. The flags start clear after the board reset and are kept through a
+control reset and a converter reset, because neither changes the
+converter's setup (an assumed converter property). They cannot be read.
+
+While the flag of either converter of an input is set, every frame of that
+input's link carries alignment lost. When the flag clears, the chain still
+holds words of the pattern, so the headers keep alignment lost for 5760
+processing cycles (48 us, five blocks) after it. A sync ends this hold at
+once, because the chain then restarts from a sample zero taken after the
+switch. The hold runs on only if the flag cleared less than 16 processing
+cycles before the sync reaches the link, because sample zero can then
+still be a word of the pattern. The bring-up command syncs later than that
+after its last setup frame.
+
 Snapshots
 ~~~~~~~~~
 
@@ -725,16 +751,24 @@ Capture results and link training
      - 0
      - blocks after each sync whose frames are sent as training frames in
        place of data, so the receiver has 853 + 192 N training frames. The
-       latency does not change.
+       latency does not change. The links use the value that the register
+       held when the sync was requested (``SYNC`` write or the sequencer's
+       sync), so a write takes effect at the next sync.
    * - ``CAPTURE_REFERENCE``
      - 7:0, 23:16
      - 0
-     - reference fraction of input 0 and 1, in 1/256 word (39 ps, see
-       Latency)
+     - reference fraction of input 0 and 1, in 1/256 word (39 ps). Sample
+       zero reached the pins this fraction of a word, plus whole words,
+       before the start cycle of the schedule (see Latency). Zero while
+       bit 15 or 31 is clear.
    * -
      - 15, 31
      - 0
-     - reference of input 0 or 1 taken
+     - reference of input 0 or 1 taken. Set within 0.6 us after the
+       schedule start that takes the reference, and cleared within 0.2 us
+       by a reference clear through ``TRAIN``, a processing reset or a
+       relock of the side. A reference clear or processing reset of input
+       0 also clears the bit of input 1.
    * - ``CAPTURE_PHASE``
      - 7:0, 23:16
      - 0
@@ -768,7 +802,9 @@ The capture results are read straight from the processing domain of each
 side, and they change only when a training ends. Read them while
 ``STATUS.TRAINED`` of the input is set. A read in the control cycle in
 which a training ends can mix old and new bits. A processing reset of a
-side sets that side's results to zero.
+side sets that side's results to zero. ``CAPTURE_REFERENCE`` is passed
+through synchronizers instead, and a read never mixes two references,
+because the fraction changes only while the taken bit is clear.
 
 Configuration flash
 ~~~~~~~~~~~~~~~~~~~
@@ -991,9 +1027,15 @@ Where requests meet
      - Either one restarts the training of that side.
    * - re-entry after a retrain, while the converter still sends the test
        ramp
-     - The link headers must keep alignment lost set until the sequencer
-       has switched the converter back to normal output, because the
-       capture rejoins the schedule as soon as training ends (not built).
+     - The capture rejoins the schedule as soon as training ends, and the
+       link headers keep alignment lost through the converter's test
+       pattern flag until 48 us after the sequencer or the host has
+       switched the converter back to normal output (see Converter setup).
+   * - ``LINK_TRAINING`` write between a sync and its first data frame
+     - No effect on that sync. The value counts from the next sync.
+   * - ``CAPTURE_REFERENCE`` read while a reference is taken or cleared
+     - Returns the old reference or the new state, never a mix. The read
+       returns zero while the taken bit is clear.
    * - sequencer command while busy
      - Refused and counted, except stop, which ends the running sequence
        with the injection off.
@@ -1018,6 +1060,12 @@ Where requests meet
        reloaded from the active banks, so a half-written bank is never
        requested. The calibration settings return to their reset values
        and ``theta`` is kept.
+   * - processing reset of one side during a calibrate command
+     - The side's accumulation is abandoned with no ``done``. The
+       sequencer starts both accumulators again once both schedules run,
+       which takes the retrain and the sync that the reset needs, and
+       shows accumulating until then. A second abandonment in the same
+       pass fails the command, and a stop ends it with the injection off.
    * - register access during a processing reset of one side
      - Served normally. That side's ``STATUS`` bits show it not running
        and not trained, with bank 0 active, and coefficient writes to

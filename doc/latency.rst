@@ -102,7 +102,11 @@ The link sends training frames from each sync until the header of the
 first data frame, so 853 training frames follow a sync while streaming. The
 first of them is the frame in progress at the sync: the chain still sends
 its header and is flushed before its data words, so the link sends it as a
-training frame.
+training frame. With ``LINK_TRAINING`` set to N at the sync, the link also
+sends the 192 N frames of blocks 0 to N - 1 as training frames, 853 + 192 N
+in all. It counts the data frames that the chain offers and replaces their
+header and words, so the first data frame carries word 960 N, and every
+later frame leaves at the same cycle with the same words as with N = 0.
 
 The capture passes the schedule count to the chain and the link three
 cycles late and replaces the count before every start by 2047, outside the
@@ -166,7 +170,10 @@ first and waits for training. When the side is trained again, it rejoins
 the running schedule at the next cycle with ``c mod 6 = 0``, at the word
 that the stored reference gives, without a sync. The sample index and the
 latency are the same as before the reset. The chain receives zero words
-while the side is retrained, and those frames carry alignment lost.
+while the side is retrained, and those frames carry alignment lost. The
+converters still send the test ramp when the capture rejoins, so the
+headers keep alignment lost until the ramp is switched off and for five
+blocks after (see Interface, section Converter setup).
 
 Both inputs
 -----------
@@ -206,9 +213,14 @@ reference clear makes the capture take a new reference at the next sync.
 The processing clock has no fixed phase to the converter clocks after a
 relock, so the new reference fraction can differ from the old, and the
 latency can move within its window of 42.820 to 42.837 us. The cycle
-count never changes. Once built, ``CAPTURE_REFERENCE`` reports the
-fraction of each input (see Interface), so that you can place triggers to
-the sample after every power-up.
+count never changes. ``CAPTURE_REFERENCE`` reports the reference fraction
+of each input (see Interface). This is the fraction of the pin time that
+the capture measured in the cycle that took the reference, so sample zero
+reached the pins a whole number of words plus that fraction before the
+start. For input 0 the whole number is fixed, and the latency follows the
+fraction at 39 ps a step, so that you can place triggers to the sample
+after every power-up. Input 1 carries the same sample and leads by the
+right link lead.
 
 What the testbench must show
 ----------------------------

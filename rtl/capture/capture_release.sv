@@ -39,6 +39,8 @@ module capture_release #(
 
     output logic [7:0]  published_fraction,
     output logic        published_valid,
+    output logic [7:0]  report_fraction,
+    output logic        report_taken,
     input  logic [7:0]  left_fraction,
     input  logic        left_fraction_valid,
     output logic        reference_wait
@@ -403,12 +405,6 @@ module capture_release #(
     if (FOLLOW) begin : silent
         assign published_fraction = '0;
         assign published_valid    = 1'b0;
-
-        // The right keeps no stored fraction for anyone
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic fraction_unused;
-        assign fraction_unused = ^reference_fraction;
-        /* verilator lint_on UNUSEDSIGNAL */
     end else begin : publisher
         logic [7:0] live_fraction;
         logic       live_loaded;
@@ -456,6 +452,34 @@ module capture_release #(
 
         assign published_fraction = fraction_held;
         assign published_valid    = valid_held;
+    end
+
+    // Report the reference to the control clock
+    // The fraction changes only after the taken flag has been low for 16
+    // cycles, and the flag rises 16 cycles after the fraction settles, so
+    // both can cross through plain two-flop synchronizers.
+    logic       report_ok;
+    logic [4:0] report_settle;
+
+    assign report_ok = reference_valid && !reference_pending;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            report_settle   <= '0;
+            report_fraction <= '0;
+            report_taken    <= 1'b0;
+        end else if (report_taken) begin
+            if (!report_ok || reference_fraction != report_fraction) begin
+                report_taken  <= 1'b0;
+                report_settle <= '0;
+            end
+        end else begin
+            report_settle <= report_settle + 5'd1;
+            if (report_settle == 5'd15)
+                report_fraction <= reference_fraction;
+            if (report_settle == 5'd31)
+                report_taken <= report_ok && reference_fraction == report_fraction;
+        end
     end
 
     // Read the memory, then register the output

@@ -51,6 +51,8 @@ module capture_side #(
     output logic [23:0] lane_slip,
     output logic [7:0]  lane_no_edge,
     output logic [2:0]  pair_select,
+    output logic [7:0]  reference_fraction,
+    output logic        reference_taken,
 
     // Left start fraction, published by the left and taken by the right
     output logic [7:0]  published_fraction,
@@ -411,6 +413,8 @@ module capture_side #(
         .phase_error         (phase_error),
         .published_fraction  (published_fraction),
         .published_valid     (published_valid),
+        .report_fraction     (reference_fraction),
+        .report_taken        (reference_taken),
         .left_fraction       (left_fraction),
         .left_fraction_valid (left_fraction_valid),
         .reference_wait      (reference_wait)

@@ -16,16 +16,21 @@ module link_tx (
     input  logic        frame_bank,
     input  logic        alignment_lost,
     input  logic        calibrating,
+    input  logic [7:0]  training_blocks,
+    input  logic        test_pattern,
 
     output logic [7:0]  lane,
     output logic        frame,
     output logic        link_clk,
-    output logic        order_error
+    output logic        order_error,
+    output logic        header_lost
 );
 
     localparam logic [3:0]  DATA_MARK     = 4'b1010;
     localparam logic [3:0]  TRAINING_MARK = 4'b0101;
     localparam logic [31:0] TRAINING_WORD = 32'h3c3c3c3c;
+
+    logic pattern_lost;
 
     // Register the schedule and the chain outputs next to the pins
     // The count arrives from the capture, which sits far from the link, so
@@ -62,7 +67,7 @@ module link_tx (
             frame_sat  <= out_frame_sat;
             frame_data <= out_live;
             bank       <= frame_bank;
-            lost       <= alignment_lost;
+            lost       <= alignment_lost || pattern_lost;
             injecting  <= calibrating;
         end
     end
@@ -120,6 +125,68 @@ module link_tx (
             count_was_last <= count_last;
     end
 
+    // Hold alignment lost after a test pattern
+    // A pattern word takes up to 5141 cycles to the pins, so the flag is
+    // held for five blocks after the converter is switched back. A sync
+    // flushes the chain and ends the hold, unless the flag fell so shortly
+    // before it that sample zero may still be a pattern word.
+    localparam logic [12:0] PATTERN_HOLD  = 13'd5760;
+    localparam logic [12:0] PATTERN_GUARD = 13'd16;
+
+    logic [12:0] pattern_hold;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pattern_hold <= '0;
+            pattern_lost <= 1'b0;
+        end else begin
+            if (test_pattern)
+                pattern_hold <= PATTERN_HOLD;
+            else if (restart && pattern_hold <= PATTERN_HOLD - PATTERN_GUARD)
+                pattern_hold <= '0;
+            else if (pattern_hold != '0)
+                pattern_hold <= pattern_hold - 13'd1;
+            pattern_lost <= test_pattern || pattern_hold != '0;
+        end
+    end
+
+    assign header_lost = lost;
+
+    // Send the first blocks after a sync as training frames
+    // The block count is loaded on every cycle until the first data frame
+    // after the sync, which comes 853 frames later, so it is taken long
+    // after the register crossing has settled.
+    logic        live_header;
+    logic        training_armed;
+    logic [15:0] training_total;
+    logic [15:0] training_left;
+    logic        training_more;
+
+    assign live_header = send_header && frame_mark && frame_data && !restart;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            training_total <= '0;
+            training_armed <= 1'b0;
+            training_left  <= '0;
+            training_more  <= 1'b0;
+        end else begin
+            training_total <= {1'b0, training_blocks, 7'd0} + {2'b0, training_blocks, 6'd0};
+
+            if (restart)
+                training_armed <= 1'b1;
+            else if (live_header)
+                training_armed <= 1'b0;
+
+            if (training_armed && !live_header)
+                training_left <= training_total;
+            else if (live_header && training_more)
+                training_left <= training_left - 16'd1;
+
+            training_more <= (training_left != '0);
+        end
+    end
+
     // Build the header or data word of this slot
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -131,11 +198,11 @@ module link_tx (
         end else begin
             tx_frame <= send_header;
             if (header_slot) begin
-                frame_live    <= send_header && frame_mark && frame_data && !restart;
+                frame_live    <= live_header && !training_more;
                 restart_frame <= restart;
             end
 
-            if (send_header && frame_mark && frame_data && !restart)
+            if (live_header && !training_more)
                 tx_word <= {DATA_MARK, frame_sat, lost, injecting, bank, frame_index};
             else if (send_header)
                 tx_word <= {TRAINING_MARK, 1'b0, lost, injecting, bank, 24'd0};

@@ -106,10 +106,7 @@ module mmc_top (
     logic [71:0] coef_wdata;
     logic [3:0]  converter_reset;
     logic [1:0]  calibrating, injection_shape, train_start, reference_clear;
-    // The links do not take extra training blocks yet
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0]  link_training;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic        block_toggle, block_tick;
 
     // Control plane signals
@@ -156,6 +153,7 @@ module mmc_top (
     logic [1:0]  side_word_rst, side_word_ready;
     logic [15:0] side_word_a [2], side_word_b [2];
     logic [7:0]  capture_reference [2], capture_phase [2], lane_no_edge [2];
+    logic [1:0]  capture_reference_taken;
     logic [2:0]  capture_pairing [2];
     logic [55:0] lane_delay [2];
     logic [23:0] lane_slip [2];
@@ -246,7 +244,7 @@ module mmc_top (
         .flash_write_data        (flash_write_data),
         .flash_read_data         (flash_read_data),
         .capture_reference       (capture_reference),
-        .capture_reference_taken (2'b00),
+        .capture_reference_taken (capture_reference_taken),
         .capture_phase           (capture_phase),
         .capture_pairing         (capture_pairing),
         .lane_delay              (lane_delay),
@@ -254,9 +252,16 @@ module mmc_top (
         .lane_no_edge            (lane_no_edge)
     );
 
-    // The capture does not publish its reference fraction yet
-    assign capture_reference[0] = '0;
-    assign capture_reference[1] = '0;
+    // Take the training blocks at each sync
+    // The links read the value only at the first data frame after the sync,
+    // 853 frames later, so it crosses as a static level.
+    logic [7:0] training_blocks;
+
+    always_ff @(posedge ctrl_clk or posedge ctrl_rst)
+        if (ctrl_rst)
+            training_blocks <= '0;
+        else if (sync_pulse)
+            training_blocks <= link_training;
 
     assign cal_inject = calibrating;
     assign cal_shape  = injection_shape;
@@ -398,6 +403,20 @@ module mmc_top (
         .miso                (adc_spi_miso)
     );
 
+    // Watch the setup frames for the test pattern of each converter
+    // The converters keep their setup through a control reset, so the flags
+    // are cleared by the board reset only.
+    logic [3:0] test_pattern;
+
+    adc_test_pattern pattern_watch (
+        .clk          (ctrl_clk),
+        .rst          (theta_rst),
+        .sck          (adc_spi_sck),
+        .mosi         (adc_spi_mosi),
+        .cs_n         (adc_spi_cs_n),
+        .test_pattern (test_pattern)
+    );
+
     flash_port flash (
         .clk             (ctrl_clk),
         .rst             (ctrl_rst),
@@ -422,7 +441,7 @@ module mmc_top (
     logic        beat_valid;
     logic        strobe_toggle;
     logic        sync_request;
-    logic [1:0]  alignment_lost, trained, train_busy, train_error, phase_error;
+    logic [1:0]  alignment_lost, header_lost, trained, train_busy, train_error, phase_error;
     logic [1:0]  chain_order_error, link_order_error;
     logic [3:0]  ramp_ok;
     logic [7:0]  left_fraction;
@@ -490,7 +509,10 @@ module mmc_top (
         logic        side_beat_valid;
         /* verilator lint_on UNUSEDSIGNAL */
         logic [1:0]  conv_reset, conv_reset_request;
-        logic        calibrating_seen, train_request, clear_request;
+        logic        calibrating_seen, pattern_seen, train_request, clear_request;
+        logic [7:0]  training_seen;
+        logic [7:0]  reference_fraction, reference_fraction_seen;
+        logic        reference_taken;
         logic [7:0]  side_fraction;
         logic        side_fraction_valid, side_reference_wait;
         logic        out_valid, out_frame, out_frame_sat, out_live;
@@ -519,20 +541,23 @@ module mmc_top (
             .out_live       (out_live),
             .out_index      (out_index),
             .frame_bank     (frame_bank),
-            .alignment_lost (alignment_lost[side]),
-            .calibrating    (calibrating_seen),
-            .lane           (link_lane[8*side +: 8]),
-            .frame          (link_frame[side]),
-            .link_clk       (link_clk[side]),
-            .order_error    (link_order_error[side])
+            .alignment_lost  (alignment_lost[side]),
+            .calibrating     (calibrating_seen),
+            .training_blocks (training_seen),
+            .test_pattern    (pattern_seen),
+            .lane            (link_lane[8*side +: 8]),
+            .frame           (link_frame[side]),
+            .link_clk        (link_clk[side]),
+            .order_error     (link_order_error[side]),
+            .header_lost     (header_lost[side])
         );
 
         // Control levels and pulses into this side
-        sync_2ff #(.WIDTH(3)) control_levels (
+        sync_2ff #(.WIDTH(12)) control_levels (
             .clk (side_proc_clk[side]),
             .rst (side_proc_rst[side]),
-            .d   ({calibrating[side], converter_reset[2*side +: 2]}),
-            .q   ({calibrating_seen, conv_reset_request})
+            .d   ({training_blocks, |test_pattern[2*side +: 2], calibrating[side], converter_reset[2*side +: 2]}),
+            .q   ({training_seen, pattern_seen, calibrating_seen, conv_reset_request})
         );
 
         pulse_sync train_sync (
@@ -592,6 +617,8 @@ module mmc_top (
             .lane_slip       (lane_slip[side]),
             .lane_no_edge    (lane_no_edge[side]),
             .pair_select     (capture_pairing[side]),
+            .reference_fraction  (reference_fraction),
+            .reference_taken     (reference_taken),
             .published_fraction  (side_fraction),
             .published_valid     (side_fraction_valid),
             .left_fraction       (left_fraction),
@@ -606,6 +633,16 @@ module mmc_top (
         );
 
         assign adc_rst_n[2*side +: 2] = ~conv_reset;
+
+        // Bring the reference over to the registers
+        sync_2ff #(.WIDTH(9)) reference_crossing (
+            .clk (ctrl_clk),
+            .rst (ctrl_rst),
+            .d   ({reference_taken, reference_fraction}),
+            .q   ({capture_reference_taken[side], reference_fraction_seen})
+        );
+
+        assign capture_reference[side] = capture_reference_taken[side] ? reference_fraction_seen : '0;
 
         // The left side chooses the beat for both
         if (side == 0) begin : beat
@@ -736,7 +773,7 @@ module mmc_top (
     assign status_levels[mmc_regs_pkg::STATUS_ACTIVE_BANK +: 2]      = active_bank;
     assign status_levels[mmc_regs_pkg::STATUS_BEAT_CHOSEN]           = beat_valid;
     assign status_levels[mmc_regs_pkg::STATUS_REFERENCE_WAIT]        = reference_wait;
-    assign status_levels[mmc_regs_pkg::STATUS_ALIGNMENT_LOST +: 2]   = alignment_lost;
+    assign status_levels[mmc_regs_pkg::STATUS_ALIGNMENT_LOST +: 2]   = header_lost;
     assign status_levels[mmc_regs_pkg::STATUS_TRAINED +: 2]          = trained;
     assign status_levels[mmc_regs_pkg::STATUS_CHAIN_ORDER +: 2]      = chain_order_error;
     assign status_levels[mmc_regs_pkg::STATUS_LINK_ORDER +: 2]       = link_order_error;
