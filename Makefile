@@ -32,10 +32,10 @@ top-test:
 	sim/top/run.sh ci
 
 top-calibration:
-	TOP_BUILD=$(BUILD)/top-calibration sim/top/run_calibration.sh ci
+	sim/top/run_calibration.sh ci
 
 top-control:
-	TOP_BUILD=$(BUILD)/top-control sim/top/run_control.sh ci
+	sim/top/run_control.sh ci
 
 flow-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider flow/test_flow.py
@@ -79,11 +79,11 @@ unit-full:
 
 top-full:
 	sim/top/run.sh full
-	TOP_BUILD=$(BUILD)/top-calibration sim/top/run_calibration.sh full
-	TOP_BUILD=$(BUILD)/top-control sim/top/run_control.sh full
+	sim/top/run_calibration.sh full
+	sim/top/run_control.sh full
 
 # Every result from committed files
 results: test model model-long units pnr flash-image unit-full top-full
 
 clean:
-	rm -rf $(BUILD)/unit $(BUILD)/top-tb $(BUILD)/top-calibration $(BUILD)/top-control $(BUILD)/flow
+	rm -rf $(BUILD)/unit $(BUILD)/top-tb $(BUILD)/flow

@@ -44,9 +44,12 @@ PARTS = {
     "unit-adcspi": ("SIMULATORS=verilator sim/unit/run.sh adcspi", 1800),
     "unit-snapshot": ("SIMULATORS=verilator sim/unit/run.sh snapshot", 1800),
     "unit-flash": ("SIMULATORS=verilator sim/unit/run.sh flash", 1800),
+    "unit-linktx": ("SIMULATORS=verilator sim/unit/run.sh linktx", 1800),
+    "unit-pattern": ("SIMULATORS=verilator sim/unit/run.sh pattern", 1800),
+    "unit-sequencer": ("SIMULATORS=verilator sim/unit/run.sh sequencer", 1800),
     "top": ("sim/top/run.sh ci", 3600),
-    "top-calibration": ("TOP_BUILD=$TOP_BUILD-calibration sim/top/run_calibration.sh ci", 3600),
-    "top-control": ("TOP_BUILD=$TOP_BUILD-control sim/top/run_control.sh ci", 3600),
+    "top-calibration": ("sim/top/run_calibration.sh ci", 3600),
+    "top-control": ("sim/top/run_control.sh ci", 3600),
 }
 
 DEFAULT_CHECKS = [
@@ -62,7 +65,9 @@ DEFAULT_CHECKS = [
     ("rtl/control/adc_spi_master.sv", "lint+unit-adcspi"),
     ("rtl/control/snapshot*.sv", "lint+unit-snapshot"),
     ("rtl/control/flash_port.sv", "lint+unit-flash"),
-    ("rtl/control/sequencer.sv", "lint+top-calibration"),
+    ("rtl/control/sequencer.sv", "lint+unit-sequencer+top-calibration"),
+    ("rtl/control/adc_test_pattern.sv", "lint+unit-pattern+top-control"),
+    ("rtl/link/link_tx.sv", "lint+unit-linktx+top-control"),
     ("rtl/control/mmc_regs*.sv", "lint+top-control"),
     ("rtl/*.sv", "lint+top"),
 ]

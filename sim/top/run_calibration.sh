@@ -4,7 +4,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${TOP_BUILD:-/var/cache/mmc-build/topcal}
+build=${TOP_BUILD:-/var/cache/mmc-build/top-tb}/calibration
 mode=${1:-ci}
 simulator=${SIMULATOR:-verilator}
 case_file=tests/cases/top_cal_$mode.json
@@ -13,6 +13,7 @@ run=$build/run_$mode
 log=$build/logs
 mkdir -p "$log" "$run"
 cd "$root"
+source sim/top/listed.sh
 
 passed=0
 failed=0
@@ -43,36 +44,12 @@ take() {
         return
     fi
     passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
-    while read -r miss; do
-        missed_names+=("$miss")
-    done < <(grep -E '^missed: ' "$file" | sed 's/^missed: //')
+    collect_missed "$file"
 }
 
-# Split the misses into listed and new ones, and fail a listed one that passes
+# Judge the misses against the list and close the run
 finish() {
-    local name reason scope
-    for name in "${missed_names[@]+"${missed_names[@]}"}"; do
-        reason=$(awk -F'|' -v name="$name" -v mode="$mode" '
-            function trim(text) { gsub(/^[ \t]+|[ \t]+$/, "", text); return text }
-            /^#/ || NF < 3 { next }
-            (trim($1) == "both" || trim($1) == mode) && trim($2) == name { print trim($3); exit }' "$listed" 2>/dev/null)
-        if [ -n "$reason" ]; then
-            known=$((known + 1))
-            echo "LISTED MISS $name: $reason"
-        else
-            failed=$((failed + 1))
-            echo "NEW MISS $name"
-        fi
-    done
-    while IFS='|' read -r scope name reason; do
-        scope=$(echo "$scope" | xargs)
-        name=$(echo "$name" | xargs)
-        case "$scope" in both|"$mode") ;; *) continue ;; esac
-        if ! printf '%s\n' "${missed_names[@]+"${missed_names[@]}"}" | grep -qxF "$name"; then
-            failed=$((failed + 1))
-            echo "LISTED MISS NOW PASSES $name, take it off $listed"
-        fi
-    done < <(grep -vE '^(#|$)' "$listed" 2>/dev/null)
+    judge_listed "$listed" "$mode" "${missed_names[@]+"${missed_names[@]}"}"
     echo "$known listed misses (see $listed)"
     echo "$passed passed, $failed failed"
     [ "$failed" -eq 0 ]

@@ -4,12 +4,13 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${TOP_BUILD:-/var/cache/mmc-build/topctrl}
+build=${TOP_BUILD:-/var/cache/mmc-build/top-tb}/control
 mode=${1:-ci}
 simulator=${SIMULATOR:-verilator}
 log=$build/logs
 mkdir -p "$log"
 cd "$root"
+source sim/top/listed.sh
 
 passed=0
 failed=0
@@ -76,37 +77,15 @@ echo "simulation took $(( $(date +%s) - start )) s"
 summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$run_log" | tail -1)
 [ -n "$summary" ] || step "testbench summary line" 1
 
-# Split the misses into listed ones and new ones. A listed miss stays in
-# the count of its own line, and a listed check that now passes must be
-# taken off the list, so the list never hides a change.
+# Judge the misses against the list
 listed=sim/top/known_misses_control.txt
 known=0
+missed_names=()
 if [ -n "$summary" ]; then
     passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
-    while read -r name; do
-        reason=$(awk -F'|' -v name="$name" -v mode="$mode" '
-            function trim(text) { gsub(/^[ \t]+|[ \t]+$/, "", text); return text }
-            /^#/ || NF < 3 { next }
-            (trim($1) == "both" || trim($1) == mode) && trim($2) == name { print trim($3); exit }' "$listed" 2>/dev/null)
-        if [ -n "$reason" ]; then
-            known=$((known + 1))
-            echo "LISTED MISS $name: $reason"
-        else
-            failed=$((failed + 1))
-            echo "NEW MISS $name"
-        fi
-    done < <(grep -E '^missed: ' "$run_log" | sed 's/^missed: //')
-    while IFS='|' read -r scope name reason; do
-        scope=$(echo "$scope" | xargs)
-        name=$(echo "$name" | xargs)
-        case "$scope" in both|"$mode") ;; *) continue ;; esac
-        if ! grep -qxF "missed: $name" "$run_log"; then
-            failed=$((failed + 1))
-            echo "LISTED MISS NOW PASSES $name, take it off $listed"
-        fi
-    done < <(grep -vE '^(#|$)' "$listed" 2>/dev/null)
-fi
-if [ $code -ne 0 ] && [ -z "$summary" ]; then
+    collect_missed "$run_log"
+    judge_listed "$listed" "$mode" "${missed_names[@]+"${missed_names[@]}"}"
+elif [ $code -ne 0 ]; then
     step "testbench exit" $code
 fi
 echo "$known listed misses (see $listed)"

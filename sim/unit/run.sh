@@ -6,9 +6,39 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${UNIT_BUILD:-/var/cache/mmc-build/unit}
 simulators=${SIMULATORS:-verilator icarus}
-benches=${*:-fft pair chain accumulator solver builder adcspi snapshot flash}
 mkdir -p "$build/vectors" "$build/logs"
 cd "$root"
+
+# Benches, one a line. A run is counted as failed when an RTL file it needs
+# is missing, so a unit that is not written yet still shows in the count.
+bench_table="
+# name       top module          RTL it needs                                                   vectors      simulators
+fft          tb_fft_sdf          -                                                              model        verilator,icarus
+pair         tb_pair_correct     rtl/chain/pair_correct.sv                                      model        verilator,icarus
+chain        tb_chain            rtl/chain/chain.sv                                             model        verilator,icarus
+accumulator  tb_cal_accumulator  rtl/calibration/cal_accumulator.sv                             calibration  verilator,icarus
+solver       tb_cal_solver       rtl/calibration/cal_solver.sv,rtl/calibration/cal_basis_rom.sv  calibration  verilator,icarus
+builder      tb_cal_builder      rtl/calibration/cal_builder.sv                                 calibration  verilator,icarus
+adcspi       tb_adc_spi          rtl/control/adc_spi_master.sv                                  none         verilator,icarus
+snapshot     tb_snapshot         rtl/control/snapshot.sv                                        none         verilator,icarus
+flash        tb_flash_port       rtl/control/flash_port.sv                                      none         verilator,icarus
+linktx       tb_link_tx          rtl/link/link_tx.sv                                            none         verilator,icarus
+pattern      tb_adc_test_pattern rtl/control/adc_test_pattern.sv                                none         verilator,icarus
+sequencer    tb_sequencer        rtl/control/sequencer.sv                                       none         verilator
+"
+
+# Read the table
+declare -A tops needs vector_kinds runs_on
+names=()
+while read -r name top need kind allowed; do
+    case "$name" in ''|'#'*) continue ;; esac
+    names+=("$name")
+    tops[$name]=$top
+    needs[$name]=${need//,/ }
+    vector_kinds[$name]=$kind
+    runs_on[$name]=${allowed//,/ }
+done <<< "$bench_table"
+benches=${*:-${names[*]}}
 
 passed=0
 failed=0
@@ -106,7 +136,7 @@ compile() {
         mkdir -p "$build/verilator"
         # Start every register and memory at a random value, so a read before a write shows up
         verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-            --top-module "$top" "$@" \
+            --top-module "$top" "$@" -Isim/models \
             -Mdir "$build/verilator/$tag" -o "$tag" $files > "$log" 2>&1
     else
         local params=()
@@ -114,7 +144,7 @@ compile() {
             params+=("-P$top.${option#-G}")
         done
         mkdir -p "$build/icarus"
-        iverilog -g2012 -s "$top" "${params[@]}" -o "$build/icarus/$tag.vvp" $files > "$log" 2>&1
+        iverilog -g2012 -s "$top" "${params[@]}" -Isim/models -o "$build/icarus/$tag.vvp" $files > "$log" 2>&1
     fi
 }
 
@@ -134,186 +164,184 @@ simulate() {
     record "${sim}_$name" "$code" "$log"
 }
 
+# Build one testbench, counting a failed build as a failed run
+build_bench() {
+    local sim=$1 tag=$3
+    compile "$@" && return 0
+    record "${sim}_build_$tag" 1 "$build/logs/build_${sim}_$tag.log"
+    return 1
+}
+
+# Cases of each bench
 fft_cases="ci_short dc_full_scale square_clipped unit_fft_noise unit_negative_dc"
 pair_cases="random_swap unit_fft_noise dc_full_scale square_clipped"
 chain_cases="random_swap ci_short"
-
-for case in $(echo $fft_cases $pair_cases $chain_cases | tr ' ' '\n' | sort -u); do
-    vectors "$case" || { failed=$((failed + 1)); failures+=("vectors_$case"); echo "FAIL vectors $case"; }
-done
-
 accumulator_cases="cal_white cal_one_block cal_short cal_second_pass cal_coloured cal_coloured_no_window cal_no_injection cal_saturating cal_clip_boundary cal_tilt_missing cal_few_qualified"
 solver_pairs="cal_short:cal_white,cal_second_pass:cal_coloured cal_saturating:cal_no_injection,cal_tilt_missing:cal_few_qualified,cal_coloured_no_window:cal_second_pass"
 builder_cases="cal_short cal_second_pass cal_white cal_no_injection cal_saturating cal_tilt_missing"
 
-if echo " $benches " | grep -qE ' (accumulator|solver|builder) '; then
+# Runs of the benches that do more than one plain run. A bench without a
+# function here is built and run once under its own name.
+
+fft_runs() {
+    local sim=$1 top=$2 direction inverse tag pattern case dir files
+    for direction in forward inverse; do
+        inverse=$([ $direction = inverse ] && echo 1 || echo 0)
+        tag=fft_$direction
+        build_bench "$sim" "$top" "$tag" -GINVERSE=$inverse || continue
+        pattern=0
+        for case in $fft_cases; do
+            dir=$build/vectors/$case
+            pattern=$(( (pattern + 1) % 4 ))
+            if [ $direction = forward ]; then
+                files=(+stimulus=$dir/fwd_in.hex +expected=$dir/fwd_out.hex +in_part=16 +out_part=27)
+            else
+                files=(+stimulus=$dir/inv_in.hex +expected=$dir/inv_out.hex +in_part=29 +out_part=29 +swap=1)
+            fi
+            simulate "$sim" "$tag" "${tag}_$case" "${files[@]}" +pattern=$pattern +label=${tag}_$case
+        done
+        simulate "$sim" "$tag" "${tag}_order_error" "${files[@]}" +misplace=1 +label=${tag}_order_error
+    done
+}
+
+pair_runs() {
+    local sim=$1 top=$2 case banks
+    build_bench "$sim" "$top" pair || return
+    for case in $pair_cases; do
+        banks=$(plan "$case")
+        simulate "$sim" pair "pair_$case" +vectors=$build/vectors/$case +banks=$banks +label=pair_$case
+    done
+    banks=$(plan random_swap)
+    simulate "$sim" pair pair_random_swap_no_gap +vectors=$build/vectors/random_swap +banks=$banks \
+        +gap=0 +label=pair_random_swap_no_gap
+    simulate "$sim" pair pair_control_reset +vectors=$build/vectors/random_swap +banks=$banks \
+        +control_reset=1 +label=pair_control_reset
+    simulate "$sim" pair pair_order_error +vectors=$build/vectors/random_swap +banks=$banks \
+        +pause_inside=1 +label=pair_order_error
+}
+
+chain_runs() {
+    local sim=$1 top=$2 case banks
+    build_bench "$sim" "$top" chain || return
+    for case in $chain_cases; do
+        banks=$(plan "$case")
+        simulate "$sim" chain "chain_$case" +vectors=$build/vectors/$case +banks=$banks +label=chain_$case
+    done
+    banks=$(plan ci_short)
+    simulate "$sim" chain chain_resync +vectors=$build/vectors/ci_short +banks=$banks +passes=3 \
+        +offset=3 +label=chain_resync
+    simulate "$sim" chain chain_reset +vectors=$build/vectors/ci_short +banks=$banks +passes=2 \
+        +reset_pass=1 +label=chain_reset
+}
+
+accumulator_runs() {
+    local sim=$1 top=$2 case domain
+    build_bench "$sim" "$top" accumulator || return
+    for case in $accumulator_cases; do
+        simulate "$sim" accumulator "accumulator_$case" +vectors=$build/vectors/$case \
+            +label=accumulator_$case
+    done
+    simulate "$sim" accumulator accumulator_cut +vectors=$build/vectors/cal_short +cut=1 \
+        +label=accumulator_cut
+    for domain in proc acc ctrl; do
+        simulate "$sim" accumulator "accumulator_reset_$domain" +vectors=$build/vectors/cal_white \
+            +reset=$domain +label=accumulator_reset_$domain
+    done
+}
+
+solver_runs() {
+    local sim=$1 top=$2 number pairs
+    build_bench "$sim" "$top" solver || return
+    number=0
+    for pairs in $solver_pairs; do
+        number=$((number + 1))
+        simulate "$sim" solver "solver_rounds_$number" +vectors=$build/vectors +pairs=$pairs \
+            +label=solver_rounds_$number
+    done
+    simulate "$sim" solver solver_reset +vectors=$build/vectors +pairs=cal_white:cal_short +reset_solve=1 \
+        +label=solver_reset
+
+    # Start every Verilator register at zero instead of the random values of the other runs
+    simulate "$sim" solver solver_zero_start +vectors=$build/vectors +pairs=cal_short:cal_white \
+        +verilator+rand+reset+0 +label=solver_zero_start
+}
+
+builder_runs() {
+    local sim=$1 top=$2 case
+    build_bench "$sim" "$top" builder || return
+    for case in $builder_cases; do
+        simulate "$sim" builder "builder_$case" +vectors=$build/vectors/$case +label=builder_$case
+    done
+    simulate "$sim" builder builder_reset +vectors=$build/vectors/cal_short +reset=1 +label=builder_reset
+}
+
+snapshot_runs() {
+    local sim=$1 top=$2
+    build_bench "$sim" "$top" snapshot || return
+    simulate "$sim" snapshot snapshot +label=snapshot
+    simulate "$sim" snapshot snapshot_control_reset +control_reset=1 +label=snapshot_control_reset
+}
+
+flash_runs() {
+    local sim=$1 top=$2
+    build_bench "$sim" "$top" flash || return
+    simulate "$sim" flash flash +label=flash
+
+    # Build a flash that never finishes, against a short poll limit
+    build_bench "$sim" "$top" flash_limit -GPOLL_GAP=64 -GPOLL_LIMIT=16 -GERASE_NS=1.0e9 || return
+    simulate "$sim" flash_limit flash_poll_limit +limit=1 +label=flash_poll_limit
+}
+
+# Say which kinds of vectors the chosen benches use
+wanted=" "
+for bench in $benches; do
+    wanted="$wanted${vector_kinds[$bench]-} "
+done
+
+# Write the model vectors
+if [[ $wanted == *" model "* ]]; then
+    for case in $(echo $fft_cases $pair_cases $chain_cases | tr ' ' '\n' | sort -u); do
+        vectors "$case" || { failed=$((failed + 1)); failures+=("vectors_$case"); echo "FAIL vectors $case"; }
+    done
+fi
+
+# Write the calibration vectors
+if [[ $wanted == *" calibration "* ]]; then
     for case in $(echo $accumulator_cases $builder_cases | tr ' ' '\n' | sort -u); do
         cal_vectors "$case" || { failed=$((failed + 1)); failures+=("vectors_$case"); echo "FAIL vectors $case"; }
     done
 fi
 
+# Build and run every bench on every simulator
 for sim in $simulators; do
     for bench in $benches; do
-        case $bench in
-        fft)
-            for direction in forward inverse; do
-                inverse=$([ $direction = inverse ] && echo 1 || echo 0)
-                tag=fft_$direction
-                if ! compile "$sim" tb_fft_sdf "$tag" -GINVERSE=$inverse; then
-                    record "${sim}_build_$tag" 1 "$build/logs/build_${sim}_$tag.log"
-                    continue
-                fi
-                pattern=0
-                for case in $fft_cases; do
-                    dir=$build/vectors/$case
-                    pattern=$(( (pattern + 1) % 4 ))
-                    if [ $direction = forward ]; then
-                        files=(+stimulus=$dir/fwd_in.hex +expected=$dir/fwd_out.hex +in_part=16 +out_part=27)
-                    else
-                        files=(+stimulus=$dir/inv_in.hex +expected=$dir/inv_out.hex +in_part=29 +out_part=29 +swap=1)
-                    fi
-                    simulate "$sim" "$tag" "${tag}_$case" "${files[@]}" +pattern=$pattern +label=${tag}_$case
-                done
-                simulate "$sim" "$tag" "${tag}_order_error" "${files[@]}" +misplace=1 +label=${tag}_order_error
-            done
-            ;;
-        pair)
-            if [ ! -f rtl/chain/pair_correct.sv ]; then
-                record "${sim}_pair_correct" 1 /dev/null
-                continue
-            fi
-            if ! compile "$sim" tb_pair_correct pair; then
-                record "${sim}_build_pair" 1 "$build/logs/build_${sim}_pair.log"
-                continue
-            fi
-            for case in $pair_cases; do
-                plan=$(plan "$case")
-                simulate "$sim" pair "pair_$case" +vectors=$build/vectors/$case +banks=$plan +label=pair_$case
-            done
-            plan=$(plan random_swap)
-            simulate "$sim" pair pair_random_swap_no_gap +vectors=$build/vectors/random_swap +banks=$plan \
-                +gap=0 +label=pair_random_swap_no_gap
-            simulate "$sim" pair pair_control_reset +vectors=$build/vectors/random_swap +banks=$plan \
-                +control_reset=1 +label=pair_control_reset
-            simulate "$sim" pair pair_order_error +vectors=$build/vectors/random_swap +banks=$plan \
-                +pause_inside=1 +label=pair_order_error
-            ;;
-        chain)
-            if [ ! -f rtl/chain/chain.sv ]; then
-                record "${sim}_chain" 1 /dev/null
-                continue
-            fi
-            if ! compile "$sim" tb_chain chain; then
-                record "${sim}_build_chain" 1 "$build/logs/build_${sim}_chain.log"
-                continue
-            fi
-            for case in $chain_cases; do
-                plan=$(plan "$case")
-                simulate "$sim" chain "chain_$case" +vectors=$build/vectors/$case +banks=$plan +label=chain_$case
-            done
-            plan=$(plan ci_short)
-            simulate "$sim" chain chain_resync +vectors=$build/vectors/ci_short +banks=$plan +passes=3 \
-                +offset=3 +label=chain_resync
-            simulate "$sim" chain chain_reset +vectors=$build/vectors/ci_short +banks=$plan +passes=2 \
-                +reset_pass=1 +label=chain_reset
-            ;;
-        accumulator)
-            if [ ! -f rtl/calibration/cal_accumulator.sv ]; then
-                record "${sim}_cal_accumulator" 1 /dev/null
-                continue
-            fi
-            if ! compile "$sim" tb_cal_accumulator accumulator; then
-                record "${sim}_build_accumulator" 1 "$build/logs/build_${sim}_accumulator.log"
-                continue
-            fi
-            for case in $accumulator_cases; do
-                simulate "$sim" accumulator "accumulator_$case" +vectors=$build/vectors/$case \
-                    +label=accumulator_$case
-            done
-            simulate "$sim" accumulator accumulator_cut +vectors=$build/vectors/cal_short +cut=1 \
-                +label=accumulator_cut
-            for domain in proc acc ctrl; do
-                simulate "$sim" accumulator "accumulator_reset_$domain" +vectors=$build/vectors/cal_white \
-                    +reset=$domain +label=accumulator_reset_$domain
-            done
-            ;;
-        solver)
-            if [ ! -f rtl/calibration/cal_solver.sv ] || [ ! -f rtl/calibration/cal_basis_rom.sv ]; then
-                record "${sim}_cal_solver" 1 /dev/null
-                continue
-            fi
-            if ! compile "$sim" tb_cal_solver solver; then
-                record "${sim}_build_solver" 1 "$build/logs/build_${sim}_solver.log"
-                continue
-            fi
-            number=0
-            for pairs in $solver_pairs; do
-                number=$((number + 1))
-                simulate "$sim" solver "solver_rounds_$number" +vectors=$build/vectors +pairs=$pairs \
-                    +label=solver_rounds_$number
-            done
-            simulate "$sim" solver solver_reset +vectors=$build/vectors +pairs=cal_white:cal_short +reset_solve=1 \
-                +label=solver_reset
-            # Start every Verilator register at zero instead of the random values of the other runs
-            simulate "$sim" solver solver_zero_start +vectors=$build/vectors +pairs=cal_short:cal_white \
-                +verilator+rand+reset+0 +label=solver_zero_start
-            ;;
-        builder)
-            if [ ! -f rtl/calibration/cal_builder.sv ]; then
-                record "${sim}_cal_builder" 1 /dev/null
-                continue
-            fi
-            if ! compile "$sim" tb_cal_builder builder; then
-                record "${sim}_build_builder" 1 "$build/logs/build_${sim}_builder.log"
-                continue
-            fi
-            for case in $builder_cases; do
-                simulate "$sim" builder "builder_$case" +vectors=$build/vectors/$case +label=builder_$case
-            done
-            simulate "$sim" builder builder_reset +vectors=$build/vectors/cal_short +reset=1 +label=builder_reset
-            ;;
-        adcspi)
-            if [ ! -f rtl/control/adc_spi_master.sv ]; then
-                record "${sim}_adc_spi_master" 1 /dev/null
-                continue
-            fi
-            if ! compile "$sim" tb_adc_spi adcspi; then
-                record "${sim}_build_adcspi" 1 "$build/logs/build_${sim}_adcspi.log"
-                continue
-            fi
-            simulate "$sim" adcspi adcspi +label=adcspi
-            ;;
-        snapshot)
-            if [ ! -f rtl/control/snapshot.sv ]; then
-                record "${sim}_snapshot" 1 /dev/null
-                continue
-            fi
-            if ! compile "$sim" tb_snapshot snapshot; then
-                record "${sim}_build_snapshot" 1 "$build/logs/build_${sim}_snapshot.log"
-                continue
-            fi
-            simulate "$sim" snapshot snapshot +label=snapshot
-            simulate "$sim" snapshot snapshot_control_reset +control_reset=1 +label=snapshot_control_reset
-            ;;
-        flash)
-            if [ ! -f rtl/control/flash_port.sv ]; then
-                record "${sim}_flash_port" 1 /dev/null
-                continue
-            fi
-            if ! compile "$sim" tb_flash_port flash; then
-                record "${sim}_build_flash" 1 "$build/logs/build_${sim}_flash.log"
-                continue
-            fi
-            simulate "$sim" flash flash +label=flash
+        if [ -z "${tops[$bench]+set}" ]; then
+            failed=$((failed + 1))
+            failures+=("$bench")
+            echo "FAIL $bench is not a bench of this script"
+            continue
+        fi
+        if [[ " ${runs_on[$bench]} " != *" $sim "* ]]; then
+            echo "$bench does not run on $sim"
+            continue
+        fi
 
-            # A flash that never finishes, against a short poll limit
-            if ! compile "$sim" tb_flash_port flash_limit -GPOLL_GAP=64 -GPOLL_LIMIT=16 -GERASE_NS=1.0e9; then
-                record "${sim}_build_flash_limit" 1 "$build/logs/build_${sim}_flash_limit.log"
-                continue
-            fi
-            simulate "$sim" flash_limit flash_poll_limit +limit=1 +label=flash_poll_limit
-            ;;
-        esac
+        # Count a missing RTL file under the name of the first one
+        missing=0
+        for file in ${needs[$bench]}; do
+            [ "$file" = - ] || [ -f "$file" ] || missing=1
+        done
+        if [ $missing -ne 0 ]; then
+            first=${needs[$bench]%% *}
+            record "${sim}_$(basename "$first" .sv)" 1 /dev/null
+            continue
+        fi
+
+        if declare -F "${bench}_runs" > /dev/null; then
+            "${bench}_runs" "$sim" "${tops[$bench]}"
+        else
+            build_bench "$sim" "${tops[$bench]}" "$bench" && simulate "$sim" "$bench" "$bench" +label=$bench
+        fi
     done
 done
 

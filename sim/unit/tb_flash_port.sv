@@ -36,12 +36,6 @@ module tb_flash_port #(
     localparam int LAST_TO_RISE  = 1;
     localparam int SELECT_HIGH   = 8;
 
-    // Host frame of 48 bits at 25 MHz and 100 ns of high select, in control cycles
-    localparam int HOST_FRAME    = 101;
-    localparam int HOST_READ_AT  = 19;
-    localparam int HOST_SAMPLE   = 12;
-    localparam int HOST_WRITE_AT = 99;
-
     // A soft control reset lasts 64 reference cycles
     localparam int RESET_CYCLES = 32;
 
@@ -332,30 +326,7 @@ module tb_flash_port #(
     end
 
     // Host register frames, timed as host_spi hands them over
-
-    task automatic pulse_access(input bit write, input logic [6:0] address, input logic [31:0] value);
-        access_valid = 1'b1;
-        access_write = write;
-        access_address = address;
-        access_data = value;
-        @(negedge clk);
-        access_valid = 1'b0;
-        access_write = 1'b0;
-    endtask
-
-    task automatic write_register(input logic [6:0] address, input logic [31:0] value);
-        repeat (HOST_WRITE_AT) @(negedge clk);
-        pulse_access(1'b1, address, value);
-        repeat (HOST_FRAME - HOST_WRITE_AT - 1) @(negedge clk);
-    endtask
-
-    task automatic read_register(input logic [6:0] address, output logic [31:0] value);
-        repeat (HOST_READ_AT) @(negedge clk);
-        pulse_access(1'b0, address, 32'd0);
-        repeat (HOST_SAMPLE - 1) @(negedge clk);
-        value = read_data;
-        repeat (HOST_FRAME - HOST_READ_AT - HOST_SAMPLE) @(negedge clk);
-    endtask
+    `include "host_frames.svh"
 
     task automatic command(input logic [7:0] opcode, input int bytes);
         write_register(ADDRESS_COMMAND, {15'd0, 9'(bytes), opcode});

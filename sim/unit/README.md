@@ -13,12 +13,21 @@ bash sim/unit/run.sh fft              # one bench
 SIMULATORS=icarus bash sim/unit/run.sh pair
 ```
 
-The script writes the vectors of each case with `python3 -m model.vectors`,
-builds each bench, runs it and prints one PASS or FAIL line per run. It ends
-with `N passed, N failed` and exits non-zero on any failure. Builds, vectors
-and logs go to `/var/cache/mmc-build/unit/` (set `UNIT_BUILD` to move them).
-A bench that cannot be built, a missing vector file and a run without a
-closing count all count as failures.
+The script writes the vectors that the chosen benches need with
+`python3 -m model.vectors`, builds each bench, runs it and prints one PASS or
+FAIL line per run. It ends with `N passed, N failed` and exits non-zero on
+any failure. Builds, vectors and logs go to `/var/cache/mmc-build/unit/` (set
+`UNIT_BUILD` to move them). A bench that cannot be built, a missing RTL file,
+a missing vector file and a run without a closing count all count as
+failures.
+
+Every bench is one line of the table at the top of `run.sh`: its name, its
+top module, the RTL files it needs, the vectors it takes (`model`,
+`calibration` or `none`) and the simulators it runs on. A bench with one
+plain run needs only its line, and is built and run under its own name. A
+bench with several builds or runs also has a function `NAME_runs` in the
+script, which builds it and lists its runs. A name that is not in the table
+is skipped without a message.
 
 The calibration benches (`accumulator`, `solver`, `builder`) take their
 vectors from `python3 -m model.calibration --case`, and the script adds
@@ -120,6 +129,11 @@ cycles later, a write in cycle 99). The snapshot bench reads whole
 memories faster, one read every 24 cycles, to keep the run short. A reset
 lasts 32 control cycles and the first access after it is presented in the
 first cycle after the release.
+
+The host frame tasks (`pulse_access`, `write_register` and `read_register`)
+and their cycle counts are kept in `sim/models/host_frames.svh`, which each
+of these benches includes inside its module, so the tasks drive the bench's
+own `access_*` signals. `run.sh` passes `-Isim/models` to both simulators.
 
 The device models are in `sim/models/` and the top-level testbench can use
 them as they are. `adc_spi_model` is one converter on the shared setup bus,
