@@ -13,6 +13,9 @@ from model.fixed import rot_table  # noqa: E402
 # General stages and the position bit of their butterfly
 GENERAL_STAGES = {4: 6, 8: 2}
 
+# Tables up to this address width are split into quarters
+SPLIT_WIDTH = 6
+
 
 def entry(cosine, sine):
     parts = (cosine + sine, cosine - sine, cosine)
@@ -54,22 +57,49 @@ def main():
         ");",
         "",
         "    // Read {C + S, C - S, C} of the exponent at position J",
+        "    // The word leaves two clocks after its address, so that the short",
+        "    // table can be split into four quarters and a select.",
     ]
     for number, (stage, bit) in enumerate(GENERAL_STAGES.items()):
         entries = table(stage, bit)
         width = bit + 4
         keyword = "if" if number == 0 else "end else if"
-        lines += [
-            f"    {keyword} (BIT == {bit}) begin : stage_{stage}",
-            "        always_ff @(posedge clk) begin",
-            "            case (address)",
-        ]
-        lines += [f"                {width}'d{j}: word <= 54'h{value:014x};" for j, value in enumerate(entries)]
-        lines += [
-            "                default: word <= 54'h0;",
-            "            endcase",
-            "        end",
-        ]
+        lines += [f"    {keyword} (BIT == {bit}) begin : stage_{stage}"]
+        if width > SPLIT_WIDTH:
+            lines += [
+                "        logic [53:0] read;",
+                "",
+                "        always_ff @(posedge clk) begin",
+                "            case (address)",
+            ]
+            lines += [f"                {width}'d{j}: read <= 54'h{value:014x};" for j, value in enumerate(entries)]
+            lines += [
+                "                default: read <= 54'h0;",
+                "            endcase",
+                "            word <= read;",
+                "        end",
+            ]
+        else:
+            quarter = len(entries) // 4
+            low = width - 2
+            lines += [
+                "        logic [53:0] part [4];",
+                "        logic [1:0]  high;",
+                "",
+                "        // Read the four quarters, then select one",
+                "        always_ff @(posedge clk) begin",
+                f"            case (address[{low - 1}:0])",
+            ]
+            for j in range(quarter):
+                words = " ".join(f"part[{q}] <= 54'h{entries[q * quarter + j]:014x};" for q in range(4))
+                lines.append(f"                {low}'d{j}: begin {words} end")
+            lines += [
+                "                default: for (int q = 0; q < 4; q++) part[q] <= 54'h0;",
+                "            endcase",
+                f"            high <= address[{width - 1}:{low}];",
+                "            word <= part[high];",
+                "        end",
+            ]
     lines += [
         "    end",
         "",

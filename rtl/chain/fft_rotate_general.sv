@@ -9,7 +9,7 @@ module fft_rotate_general #(
     input  logic                    in_valid,
     input  logic [9:0]              in_position,
     /* verilator lint_off UNUSEDSIGNAL */ // the table needs only the low BIT + 4 bits
-    input  logic [9:0]              next_position,
+    input  logic [9:0]              table_address,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic signed [WIDTH-1:0] in_re,
     input  logic signed [WIDTH-1:0] in_im,
@@ -49,13 +49,14 @@ module fft_rotate_general #(
     assign out_position = position[DEPTH-1];
 
     // Read coefficients
-    // The table is addressed with the position that the stage register
-    // takes next, so the word arrives together with the element.
+    // The table is addressed two clocks ahead with the position that the
+    // stage register takes next, so the word arrives together with the
+    // element.
     fft_twiddle_rom #(
         .BIT(BIT)
     ) table_rom (
         .clk,
-        .address(next_position[INDEX-1:0]),
+        .address(table_address[INDEX-1:0]),
         .word(coefficient_word)
     );
 

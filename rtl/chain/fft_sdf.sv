@@ -32,7 +32,6 @@ module fft_sdf #(
     logic [9:0]           link_position [0:10];
     logic signed [28:0]   link_re [0:10];
     logic signed [28:0]   link_im [0:10];
-    logic [9:0]           butterfly_positions [1:10];
 
     logic                 input_valid, input_first;
     logic signed [IN_WIDTH-1:0] input_re, input_im;
@@ -102,8 +101,6 @@ module fft_sdf #(
             .out_im(butterfly_im)
         );
 
-        assign butterfly_positions[s] = butterfly_position;
-
         if (s == 2 || s == 6) begin : constant_rotation
             fft_rotate_constant #(
                 .BIT(BIT),
@@ -121,23 +118,26 @@ module fft_sdf #(
                 .out_im(rotated_im)
             );
         end else if (s == 4 || s == 8) begin : general_rotation
-            logic [9:0] next_position;
+            logic [9:0] table_address;
 
-            // Register the table address one stage early
-            // The stage before is a trivial rotation, whose position register
-            // copies the butterfly position on every clock, so this register
-            // holds link_position[s-1] - 2^BIT and the table read no longer
-            // starts with a subtraction. The check below shows the two agree.
+            // Register the table address two stages early
+            // The butterfly and the trivial rotation before this stage move
+            // the position along on every clock, so this register holds the
+            // position that link_position[s-1] - 2^BIT takes one clock later,
+            // and the table can spend two clocks on its read. The check
+            // below compares the two.
             always_ff @(posedge clk) begin
-                next_position <= butterfly_positions[s-1] - 10'(2 ** BIT);
+                table_address <= link_position[s-2] - 10'(3 * 2 ** BIT);
             end
 
 `ifndef SYNTHESIS
+            logic [9:0] table_address_seen;
+
             always_ff @(posedge clk) begin
-                if (link_valid[s-1] &&
-                    next_position != link_position[s-1] - 10'(2 ** BIT))
+                table_address_seen <= table_address;
+                if (link_valid[s-1] && table_address_seen != link_position[s-1] - 10'(2 ** BIT))
                     $error("stage %0d table address %0d differs from %0d", s,
-                           next_position, link_position[s-1] - 10'(2 ** BIT));
+                           table_address_seen, link_position[s-1] - 10'(2 ** BIT));
             end
 `endif
 
@@ -149,7 +149,7 @@ module fft_sdf #(
                 .rst,
                 .in_valid(butterfly_valid),
                 .in_position(butterfly_position),
-                .next_position(next_position),
+                .table_address(table_address),
                 .in_re(butterfly_re),
                 .in_im(butterfly_im),
                 .out_valid(link_valid[s]),
