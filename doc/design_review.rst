@@ -188,7 +188,10 @@ until its test or run exists and passes.
        solver compares the two halves' band-edge powers and flags a pass
        whose tilts are missing.
      - solver unit bench with the same white signal in both halves
-       (``cal_tilt_missing``): the flag rises and theta stays
+       (``cal_tilt_missing``): the flag rises and theta stays. The
+       calibration bench's full run sends the same signal from the pins
+       through a whole two-spectrum pass: the flag shows in
+       ``CAL_STATUS``, theta is kept and no bank is built
      - covered in RTL; the front-end capability stays assumed, and the
        default mode does not depend on it
    * - C1b

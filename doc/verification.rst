@@ -69,7 +69,13 @@ Tests and runs
        injection, a missing tilt, saturation, a block cut short and each of
        the accumulator's three domains reset alone. The converter setup
        master, the snapshots and the flash port against their own device
-       models, with stalls, refusals and resets.
+       models, with stalls, refusals and resets. The link alone with a
+       stand-in for the chain (training blocks, the test pattern hold) and
+       the test pattern flags against the setup master. The sequencer
+       alone with behavioural units: every command, the state order, the
+       setup frames, the solver and builder requests for one and several
+       passes, a stop in every state, failures and restarts (Verilator
+       only).
      - R5, R8, S1, S4, S5, C1a, C1b
      - CI (Verilator), full (both simulators)
      - exists
@@ -98,9 +104,12 @@ Tests and runs
        the taps, sums, theta, flags and built banks against the model bit
        for bit, every output word before and after each swap, an
        accumulator reset and its restart, control resets in mid-solve and
-       mid-build, a missing injection and a saturating input. The full run
-       closes the loop over three two-spectrum passes.
-     - ID, S4, R7, C1e
+       mid-build, a missing injection and a saturating input. A sync, a
+       processing reset and a training during a calibrate command, and a
+       bank request that replaces a pending one. The full run closes the
+       loop over three two-spectrum passes and runs a two-spectrum pass
+       whose front end does not tilt, checking the tilt flag at the pins.
+     - ID, S4, R7, C1a, C1b, C1e
      - CI (short), full
      - exists
    * - control bench (``sim/top/run_control.sh``)
@@ -111,7 +120,7 @@ Tests and runs
        it, and the outcomes of Interface, section Where requests meet
      - R6, R8
      - CI (short), full
-     - exists, with the miss listed in ``sim/top/known_misses_control.txt``
+     - exists, misses listed in ``sim/top/known_misses_control.txt``
    * - flash image check (``make flash-image``)
      - the combined image built by ``scripts/flash_image.py`` and walked
        by ``scripts/check_flash_image.py`` against the layout of
@@ -217,7 +226,9 @@ pass before the row is closed.
    * - C1
      - default calibration at full length, calibration full run
    * - C1a, C1b
-     - solver unit bench, missing tilt (``cal_tilt_missing``)
+     - solver unit bench, missing tilt (``cal_tilt_missing``), and the
+       calibration bench's full run, a two-spectrum pass without the tilt
+       seen at the pins
    * - C1e
      - calibration bench, full run (two spectra, each half accumulated and
        handed over on its own)
@@ -225,12 +236,9 @@ pass before the row is closed.
 Not covered yet
 ---------------
 
-The sequencer has no unit testbench in the repository and is tested from
-the pins by the calibration and control benches. The capture has no unit
-testbench either and is tested from the pins by the top-level testbench
-only. The tilt check is tested in the solver bench but not from the pins.
-A sync or a processing reset during a calibration is not exercised.
-Coverage, the gate-level smoke test and the four-state run are not built.
+The capture has no unit testbench in the repository and is tested from
+the pins by the top-level testbench only. Coverage, the gate-level smoke
+test and the four-state run are not built.
 
 Runs so far
 -----------

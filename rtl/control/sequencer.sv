@@ -359,26 +359,23 @@ module sequencer (
                     acc_finished   <= '0;
                     acc_quiet_last <= '0;
                     acc_abandoned  <= '0;
-                    if (running != 2'b11) begin
+                    if (running != 2'b11 && !retried) begin
                         failed <= 1'b1;
                         next   = IDLE;
-                    end else if (acc_ready == 2'b11) begin
+                    end else if (running == 2'b11 && acc_ready == 2'b11) begin
                         acc_start <= 1'b1;
                         next      = ACC_WAIT;
                     end
                 end
 
-                // A processing reset stops a schedule and cannot be recovered
-                // without a sync, so it fails at once. Any other abandoned
-                // accumulation is started again once.
+                // An abandoned accumulation is started again once. After a
+                // processing reset the new start waits until both schedules
+                // run again, which takes a retrain and a sync from the host.
                 ACC_WAIT: begin
                     acc_finished   <= acc_finished | acc_done | ({2{guard_over}} & acc_valid);
                     acc_quiet_last <= acc_quiet;
                     acc_abandoned  <= acc_abandoned | (acc_quiet & acc_quiet_last);
-                    if (running != 2'b11) begin
-                        failed <= 1'b1;
-                        next   = IDLE;
-                    end else if ((acc_finished | acc_abandoned) == 2'b11) begin
+                    if ((acc_finished | acc_abandoned) == 2'b11) begin
                         if (acc_abandoned == '0) begin
                             solver_command <= SOLVER_ADD;
                             solver_input   <= 1'b0;
@@ -509,9 +506,18 @@ module sequencer (
             endcase
 
             // Accept a command while idle, stop at any time
+            // A stop also withdraws the request of its own cycle, so that no
+            // unit starts after busy has fallen.
             if (stop) begin
-                failed <= 1'b0;
-                next   = IDLE;
+                failed        <= 1'b0;
+                acc_start     <= 1'b0;
+                solver_valid  <= 1'b0;
+                build_start   <= 1'b0;
+                request_valid <= 1'b0;
+                spi_valid     <= 1'b0;
+                train_start   <= '0;
+                sync          <= 1'b0;
+                next          = IDLE;
             end else if (command_valid && !refuse) begin
                 failed <= 1'b0;
                 case (command)

@@ -22,17 +22,18 @@ module tb_calibration #(
                            COEF_ADDRESS = 7'h04, CONVERTER = 7'h08, RESET = 7'h09, TRAIN = 7'h0a,
                            SEQUENCE = 7'h10, SEQUENCE_STATE = 7'h11, CAL_PASSES = 7'h12,
                            CAL_BLOCKS = 7'h13, CAL_SETUP = 7'h14, CAL_STATUS = 7'h15,
-                           CAL_CLIPPED = 7'h16, THETA0_GAIN = 7'h18, THETA1_GAIN = 7'h1c;
+                           CAL_CLIPPED = 7'h16, THETA0_GAIN = 7'h18, THETA1_GAIN = 7'h1c,
+                           ADC_SPI = 7'h20, ADC_SPI_STATUS = 7'h21;
     localparam logic [31:0] IDENTITY = 32'h4d4d_4301;
     localparam logic [31:0] PASSES_RESET = 32'h1, BLOCKS_RESET = 32'h200_0000, SETUP_RESET = 32'h0010_0005;
 
     localparam int S_CLOCKS_READY = 4, S_RUN = 5, S_ACTIVE_BANK = 8, S_TRAINED = 14, S_CHAIN_ORDER = 16,
-                   S_WRITE_REFUSED = 20, S_TRAIN_ERROR = 23;
+                   S_WRITE_REFUSED = 20, S_TRAIN_BUSY = 21, S_TRAIN_ERROR = 23;
     localparam int Q_BUSY = 4, Q_FAILED = 5, Q_PASSES = 16;
     localparam int C_CHANGED = 10, C_SATURATED = 11, C_TILT = 12, C_INJECTION = 13;
 
     localparam int COMMAND_BRING_UP = 1, COMMAND_CALIBRATE = 2;
-    localparam int STATE_ACCUMULATING = 5, STATE_SOLVING = 6, STATE_BUILDING = 7;
+    localparam int STATE_SETTLING = 4, STATE_ACCUMULATING = 5, STATE_SOLVING = 6, STATE_BUILDING = 7;
 
     localparam real REF_PS = 10000.0;
     localparam real SPI_HALF_PS = 20000.0;
@@ -41,6 +42,7 @@ module tb_calibration #(
     localparam int  MODE_RAMP = 0;
     localparam int  MODE_DATA = 1;
     localparam int  TAPS = 1026;
+    localparam int  BLOCK_INDEX = 1920;
 
     // Run settings
     string  vectors = "";
@@ -52,7 +54,7 @@ module tb_calibration #(
     int     cal_passes = 1;
     int     cal_setup = 32'h0010_0005;
     real    latency_centre_us = 42.8298;
-    real    time_limit_us = 12000.0;
+    real    time_limit_us = 16000.0;
     int     build_words_at_reset = 400;
 
     // Pins
@@ -143,6 +145,8 @@ module tb_calibration #(
     longint converter_sample [4];
     real    converter_time [4];
     bit     ignore_inject [2] = '{1'b0, 1'b0};
+    bit     shape_stuck = 1'b0;
+    wire [1:0] shape_seen = shape_stuck ? 2'b00 : cal_shape;
 
     always @* begin
         for (int c = 0; c < 4; c++) begin
@@ -157,7 +161,7 @@ module tb_calibration #(
     for (genvar side = 0; side < 2; side++) begin : inputs
         front_end_model #(.SIDE(side), .DEPTH(STREAM_DEPTH)) front_end (
             .inject        (cal_inject[side]),
-            .shape         (cal_shape[side]),
+            .shape         (shape_seen[side]),
             .ignore_inject (ignore_inject[side]),
             .shaping       (shaping),
             .rst_n         (adc_rst_n[2 * side +: 2]),
@@ -180,12 +184,15 @@ module tb_calibration #(
     always @(converter_sample[2])
         pin_time[1][converter_sample[2] % LOG] = converter_time[2];
 
-    // Records for the checker
+    // Records for the checker, closed before the cases that the checker does not model
     int events_file, frames_file [2], taps_file, sums_file, banks_file;
+    bit records_open = 1'b1;
 
     task automatic event_line(input string text);
-        $fdisplay(events_file, "%s", text);
-        $fflush(events_file);
+        if (records_open) begin
+            $fdisplay(events_file, "%s", text);
+            $fflush(events_file);
+        end
     endtask
 
     // Injection pins for the checker
@@ -221,7 +228,8 @@ module tb_calibration #(
         );
 
         always @(frame_toggle[side]) begin
-            if (recording) begin
+            watch_header(side, frame_words[side][31:0]);
+            if (recording && records_open) begin
                 $fdisplay(frames_file[side], "%0d %048x", data_time[side], frame_words[side]);
                 if (!zero_seen[side] && frame_words[side][31:28] == 4'b1010 && frame_words[side][23:0] == 0) begin
                     zero_seen[side] = 1'b1;
@@ -249,6 +257,67 @@ module tb_calibration #(
         end
         return best;
     endfunction
+
+    // Link headers, watched by the cases after the records close
+    int header_bank [2] = '{-1, -1};
+    int bank_changes [2] = '{0, 0};
+    int changes_off_boundary [2] = '{0, 0};
+    int training_seen [2] = '{0, 0};
+    bit restarted [2] = '{1'b0, 1'b0};
+    int data_seen [2] = '{0, 0};
+    int lost_seen [2] = '{0, 0};
+
+    task automatic watch_header(input int side, input logic [31:0] header);
+        if (header[31:28] == 4'b0101) begin
+            training_seen[side]++;
+        end else if (header[31:28] == 4'b1010) begin
+            if (training_seen[side] > 0 && header[23:0] == 0)
+                restarted[side] = 1'b1;
+            data_seen[side]++;
+            if (header[26])
+                lost_seen[side]++;
+            if (header_bank[side] >= 0 && int'(header[24]) != header_bank[side]) begin
+                bank_changes[side]++;
+                if (header[23:0] % BLOCK_INDEX != 0)
+                    changes_off_boundary[side]++;
+            end
+            header_bank[side] = int'(header[24]);
+        end
+    endtask
+
+    // Bank used by each pair unit, which may change only on a block start
+    int  unit_swaps [2] = '{0, 0};
+    int  unit_swaps_off_boundary [2] = '{0, 0};
+
+    for (genvar side = 0; side < 2; side++) begin : bank_watch
+        wire proc_clk = side == 0 ? dut.left_proc_clk : dut.right_proc_clk;
+        logic last_bank;
+        logic last_start;
+
+        always @(negedge proc_clk) begin
+            if (`CHAIN(side).coefficients.active_bank !== last_bank && !$isunknown(last_bank)) begin
+                unit_swaps[side]++;
+                if (last_start !== 1'b1)
+                    unit_swaps_off_boundary[side]++;
+            end
+            last_bank = `CHAIN(side).coefficients.active_bank;
+            last_start = `CHAIN(side).coefficients.block_start;
+        end
+    end
+
+    task automatic clear_watch();
+        for (int side = 0; side < 2; side++) begin
+            unit_swaps[side] = 0;
+            unit_swaps_off_boundary[side] = 0;
+            header_bank[side] = -1;
+            bank_changes[side] = 0;
+            changes_off_boundary[side] = 0;
+            training_seen[side] = 0;
+            restarted[side] = 1'b0;
+            data_seen[side] = 0;
+            lost_seen[side] = 0;
+        end
+    endtask
 
     // Results
     int passed = 0;
@@ -369,6 +438,9 @@ module tb_calibration #(
     int          tap_count [2] = '{0, 0};
     logic [10:0] commit_last [2];
     int          commit_order [2] = '{0, 0};
+    int          acc_dones [2] = '{0, 0};
+    int          short_commits [2] = '{0, 0};
+    int          cut_blocks [2] = '{0, 0};
 
     function automatic logic [245:0] sum_row(input int side, input int step);
         return side == 0 ? `ACC_SUMS(0)[step] : `ACC_SUMS(1)[step];
@@ -376,6 +448,8 @@ module tb_calibration #(
 
     task automatic dump_sums(input int side);
         logic [245:0] row;
+        if (!records_open)
+            return;
         $fdisplay(sums_file, "sums %0d %0d", side, acc_id[side]);
         for (int step = 1; step <= 511; step++) begin
             row = sum_row(side, step);
@@ -392,14 +466,18 @@ module tb_calibration #(
         halves = tap_count[side] == TAPS;
         for (int i = 0; i < TAPS && halves; i++)
             halves = tap_block[side][i][56] == i[0];
-        if (!halves)
+        if (!halves) begin
+            short_commits[side]++;
             note($sformatf("input %0d: committed block %0d has %0d taps or misplaced halves", side,
                            commit_order[side], tap_count[side]));
+        end
+        commit_order[side]++;
+        if (!records_open)
+            return;
         $fdisplay(taps_file, "block %0d %0d %0d", side, acc_id[side], commit_order[side]);
         for (int i = 0; i < TAPS; i++)
             $fdisplay(taps_file, "%014x", tap_block[side][i][55:0]);
         $fflush(taps_file);
-        commit_order[side]++;
     endtask
 
     bit two_spectra_set = 1'b0;
@@ -418,6 +496,7 @@ module tb_calibration #(
                                      two_spectra_set ? (cal_shape[side] === 1'b1 ? 2 : 1) : 0));
             end
             if (`ACCUMULATOR(side).done) begin
+                acc_dones[side]++;
                 dump_sums(side);
                 event_line($sformatf("done %0d %0d %0d", side, acc_id[side], `ACCUMULATOR(side).clipped));
             end
@@ -425,8 +504,11 @@ module tb_calibration #(
 
         always @(negedge proc_clk) begin
             if (`ACCUMULATOR(side).tap_valid) begin
-                if (`ACCUMULATOR(side).tap_first)
+                if (`ACCUMULATOR(side).tap_first) begin
+                    if (tap_count[side] > 0 && tap_count[side] < TAPS)
+                        cut_blocks[side]++;
                     tap_count[side] = 0;
+                end
                 if (tap_count[side] < TAPS)
                     tap_block[side][tap_count[side]] = {`ACCUMULATOR(side).tap_half, `ACCUMULATOR(side).tap_data};
                 tap_count[side]++;
@@ -441,6 +523,7 @@ module tb_calibration #(
 
     // Builder and solver probes, read to time the control resets
     int  build_words = 0;
+    int  build_starts = 0;
     int  build_words_at_ctrl_reset = -1;
     bit  builder_busy_at_ctrl_reset = 1'b0;
     bit  solver_busy_at_ctrl_reset = 1'b0;
@@ -448,8 +531,10 @@ module tb_calibration #(
     int  build_bank_seen = -1;
 
     always @(negedge dut.ctrl_clk) begin
-        if (`BUILDER.start && !`BUILDER.busy)
+        if (`BUILDER.start && !`BUILDER.busy) begin
             build_words = 0;
+            build_starts++;
+        end
         if (`BUILDER.coef_we) begin
             build_words++;
             build_chain_seen = `BUILDER.coef_chain;
@@ -474,6 +559,26 @@ module tb_calibration #(
     always @(negedge dut.right_proc_clk)
         if (forbidden[1] >= 0 && `CHAIN(1).bank_req == 2'(1 << forbidden[1]))
             forbidden_cycles[1]++;
+
+    // Request levels of chain 0 while two requests meet
+    logic [1:0] replaced_level = 2'b00;
+    logic [1:0] kept_level = 2'b00;
+    real        replaced_seen = -1.0;
+    real        kept_seen = -1.0;
+    real        boundary_from = 1.0e30;
+    real        boundary_after = -1.0;
+
+    always @(posedge `CHAIN(0).coefficients.block_start)
+        if ($realtime > boundary_from && boundary_after < 0.0)
+            boundary_after = $realtime;
+
+    always @(negedge dut.left_proc_clk)
+        if (replaced_level != 2'b00) begin
+            if (replaced_seen < 0.0 && `CHAIN(0).bank_req == replaced_level)
+                replaced_seen = $realtime;
+            else if (replaced_seen > 0.0 && kept_seen < 0.0 && `CHAIN(0).bank_req == kept_level)
+                kept_seen = $realtime;
+        end
 
     // Pass boundaries inside one calibrate command
     string pass_base = "";
@@ -540,7 +645,7 @@ module tb_calibration #(
 
     // Start recording at the sync, then wait for block 0 of both links
     always @(posedge dut.left_proc_clk)
-        if (armed && `SYNC_REQUEST && !recording) begin
+        if (armed && `SYNC_REQUEST && !recording && records_open) begin
             recording = 1'b1;
             framing_at_start[0] = framing_errors[0];
             framing_at_start[1] = framing_errors[1];
@@ -640,7 +745,12 @@ module tb_calibration #(
 
     // Register access in the first control cycle after a reset ends
     function automatic bit domain_in_reset(input int domain);
-        return domain == 2 ? dut.acc_rst : dut.ctrl_rst;
+        case (domain)
+            0: return dut.left_rst;
+            1: return dut.right_rst;
+            2: return dut.acc_rst;
+            default: return dut.ctrl_rst;
+        endcase
     endfunction
 
     task automatic domain_reset(input string name, input int domain);
@@ -831,12 +941,339 @@ module tb_calibration #(
         #(20 * 9.6 * US);
     endtask
 
+
+    // Cases after the records close. They ignore the injection and use
+    // shift 15, so every scaled value rounds to zero and the solver has no
+    // qualified step to work through. A pass then ends within a few blocks
+    // of its accumulation, with injection missing on both inputs.
+    localparam logic [31:0] QUICK_SETUP = 32'h0000_000f;
+
+    task automatic close_records();
+        logic [31:0] value;
+        check(framing_errors[0] == framing_at_start[0] && framing_errors[1] == framing_at_start[1], "link framing",
+              $sformatf("%0d and %0d framing errors since the sync", framing_errors[0] - framing_at_start[0],
+                        framing_errors[1] - framing_at_start[1]));
+        reg_read(STATUS, value);
+        check(value[S_CHAIN_ORDER +: 4] == 0 && !value[S_WRITE_REFUSED], "no order error and no refused write",
+              $sformatf("status %08x", value));
+        note("records closed, the checker sees nothing after this line");
+        records_open = 1'b0;
+        recording = 1'b0;
+        forbidden = '{-1, -1};
+        $fflush(events_file);
+    endtask
+
+    task automatic quick_settings(input string label, input int settle);
+        logic [31:0] passes, blocks, setup;
+        reg_write(CAL_PASSES, 1);
+        reg_write(CAL_BLOCKS, 4);
+        reg_write(CAL_SETUP, QUICK_SETUP | (settle << 16));
+        reg_read(CAL_PASSES, passes);
+        reg_read(CAL_BLOCKS, blocks);
+        reg_read(CAL_SETUP, setup);
+        check(passes == 1 && blocks == 4 && setup == (QUICK_SETUP | (settle << 16)), {label, ": settings taken"},
+              $sformatf("CAL_PASSES %0d, CAL_BLOCKS %0d, CAL_SETUP %08x", passes, blocks, setup));
+        two_spectra_set = 1'b0;
+    endtask
+
+    function automatic logic [1:0] level(input bit bank);
+        return bank ? 2'b10 : 2'b01;
+    endfunction
+
+    // Wait for a committed block on both inputs since the counts given
+    task automatic wait_commits(input string label, input int counted [2]);
+        real limit;
+        limit = $realtime + 100.0 * US;
+        while ((acc_commits[0] == counted[0] || acc_commits[1] == counted[1]) && $realtime < limit)
+            #(1.0 * US);
+        check(acc_commits[0] > counted[0] && acc_commits[1] > counted[1], {label, ": accumulation under way"},
+              $sformatf("%0d and %0d blocks committed", acc_commits[0] - counted[0], acc_commits[1] - counted[1]));
+    endtask
+
+    // Select the test ramp or normal output on one converter through ADC_SPI
+    task automatic converter_ramp(input string label, input int converter, input bit on);
+        logic [31:0] value;
+        reg_write(ADC_SPI, {6'd0, 2'(converter), 1'b0, 15'h000d, on ? 8'h0f : 8'h00});
+        wait_register(ADC_SPI_STATUS, 32'h8000_0000, 32'h0, 50.0,
+                      $sformatf("%s: setup frame to converter %0d sent", label, converter), value);
+        check(test_ramp[converter] === on, $sformatf("%s: converter %0d ramp %s", label, converter, on ? string'("on") : string'("off")),
+              $sformatf("test_ramp %b", test_ramp));
+    endtask
+
+    // Train one input with the ramp, then put its converters back on normal output
+    task automatic retrain(input string label, input int side);
+        logic [31:0] value;
+        converter_ramp(label, 2 * side, 1'b1);
+        converter_ramp(label, 2 * side + 1, 1'b1);
+        reg_write(TRAIN, 32'h1 << side);
+        reg_read(STATUS, value);
+        check(value[S_TRAIN_BUSY + side] || !value[S_TRAINED + side], $sformatf("%s: training of input %0d starts", label, side),
+              $sformatf("status %08x", value));
+        wait_register(STATUS, 32'h1 << (S_TRAIN_BUSY + side) | 32'h1 << (S_TRAINED + side), 32'h1 << (S_TRAINED + side),
+                      1500.0, $sformatf("%s: input %0d trained", label, side), value);
+        check(!value[S_TRAIN_ERROR + side], $sformatf("%s: no training error on input %0d", label, side),
+              $sformatf("status %08x", value));
+        converter_ramp(label, 2 * side, 1'b0);
+        converter_ramp(label, 2 * side + 1, 1'b0);
+    endtask
+
+    // Two bank requests within one block, the second replacing the first
+    task automatic request_replaced();
+        logic [31:0] value;
+        logic [1:0] banks;
+        logic [3:0] replaced, replacing;
+        real limit;
+        reg_read(STATUS, value);
+        banks = value[S_ACTIVE_BANK +: 2];
+        replaced = {level(banks[1]), level(!banks[0])};
+        replacing = {level(!banks[1]), level(banks[0])};
+        note($sformatf("request: active banks %b, BANK_REQUEST %x then %x within one block", banks, replaced, replacing));
+
+        // Start both writes just after a boundary of chain 0
+        replaced_level = replaced[1:0];
+        kept_level = replacing[1:0];
+        replaced_seen = -1.0;
+        kept_seen = -1.0;
+        boundary_after = -1.0;
+        @(posedge `CHAIN(0).coefficients.block_start);
+        boundary_from = $realtime;
+        #(0.3 * US);
+        clear_watch();
+        reg_write(BANK_REQUEST, replaced);
+        reg_write(BANK_REQUEST, replacing);
+        reg_read(BANK_REQUEST, value);
+        check(value[3:0] == replacing, "request: BANK_REQUEST holds the later write", $sformatf("%x", value[3:0]));
+        limit = $realtime + 20.0 * US;
+        while (boundary_after < 0.0 && $realtime < limit)
+            #(0.2 * US);
+        check(replaced_seen > 0.0 && kept_seen > replaced_seen && kept_seen < boundary_after,
+              "request: both requests reached chain 0 before the same boundary",
+              $sformatf("first at %0.3f us, second at %0.3f us, boundary at %0.3f us", replaced_seen / US, kept_seen / US,
+                        boundary_after / US));
+        replaced_level = 2'b00;
+
+        // Let the link carry six blocks after the boundary
+        #(6 * 9.6 * US + 50.0 * US);
+        reg_read(STATUS, value);
+        check(value[S_ACTIVE_BANK +: 2] == {!banks[1], banks[0]}, "request: chain 0 kept its bank, chain 1 swapped",
+              $sformatf("status %08x, before %b", value, banks));
+        check(unit_swaps[0] == 0 && unit_swaps[1] == 1 && unit_swaps_off_boundary[1] == 0,
+              "request: pair units swap only chain 1, on a block start",
+              $sformatf("%0d and %0d swaps, %0d off a block start", unit_swaps[0], unit_swaps[1],
+                        unit_swaps_off_boundary[0] + unit_swaps_off_boundary[1]));
+        check(bank_changes[0] == 0 && header_bank[0] == int'(banks[0]) && data_seen[0] > 0,
+              "request: input 0 output words stay on the old bank",
+              $sformatf("%0d frames, %0d bank changes, bank %0d", data_seen[0], bank_changes[0], header_bank[0]));
+        check(bank_changes[1] == 1 && changes_off_boundary[1] == 0 && header_bank[1] == int'(!banks[1]),
+              "request: input 1 output words swap once at a block boundary",
+              $sformatf("%0d frames, %0d bank changes, %0d off a boundary, bank %0d", data_seen[1], bank_changes[1],
+                        changes_off_boundary[1], header_bank[1]));
+
+        // Put chain 1 back
+        reg_write(BANK_REQUEST, {level(banks[1]), level(banks[0])});
+        #(3 * 9.6 * US);
+        reg_read(STATUS, value);
+        check(value[S_ACTIVE_BANK +: 2] == banks, "request: chain 1 back on its bank", $sformatf("status %08x", value));
+    endtask
+
+    // A sync while both accumulators take blocks
+    task automatic sync_in_accumulation();
+        logic [31:0] value;
+        bit reached;
+        int starts_before [2], commits_before [2], dones_before [2], cuts_before [2], short_before [2];
+        int framing_before [2];
+        quick_settings("sync", 8);
+        starts_before = acc_starts;
+        commits_before = acc_commits;
+        dones_before = acc_dones;
+        short_before = short_commits;
+        start_calibrate("sync", "later", 1);
+        wait_state("sync", STATE_ACCUMULATING, 400.0, reached);
+        wait_commits("sync", commits_before);
+
+        // Aim the sync at the middle of the taps of the next block
+        @(posedge `ACCUMULATOR(0).tap_first);
+        #(3.0 * US);
+        cuts_before = cut_blocks;
+        framing_before = framing_errors;
+        clear_watch();
+        reg_write(SYNC, 32'h1);
+        wait_idle("sync", 2000.0, value);
+        check(value[Q_PASSES +: 4] == 1, "sync: one pass done", $sformatf("SEQUENCE_STATE %08x", value));
+        check(restarted[0] && restarted[1], "sync: carried out, training frames then block 0 on both links",
+              $sformatf("%0d and %0d training frames", training_seen[0], training_seen[1]));
+        check(cut_blocks[0] > cuts_before[0] && cut_blocks[1] > cuts_before[1], "sync: a tap block cut short on both inputs",
+              $sformatf("%0d and %0d cut", cut_blocks[0] - cuts_before[0], cut_blocks[1] - cuts_before[1]));
+        check(acc_starts[0] - starts_before[0] == 1 && acc_starts[1] - starts_before[1] == 1,
+              "sync: accumulation not started again",
+              $sformatf("%0d and %0d starts", acc_starts[0] - starts_before[0], acc_starts[1] - starts_before[1]));
+        check(acc_dones[0] - dones_before[0] == 1 && acc_dones[1] - dones_before[1] == 1,
+              "sync: both accumulations done", $sformatf("%0d and %0d", acc_dones[0] - dones_before[0],
+                                                         acc_dones[1] - dones_before[1]));
+        check(acc_commits[0] - commits_before[0] == 4 && acc_commits[1] - commits_before[1] == 4 &&
+              short_commits[0] == short_before[0] && short_commits[1] == short_before[1],
+              "sync: CAL_BLOCKS complete blocks committed, no cut one",
+              $sformatf("%0d and %0d committed, %0d and %0d short", acc_commits[0] - commits_before[0],
+                        acc_commits[1] - commits_before[1], short_commits[0] - short_before[0],
+                        short_commits[1] - short_before[1]));
+        check(framing_errors[0] == framing_before[0] && framing_errors[1] == framing_before[1], "sync: link framing",
+              $sformatf("%0d and %0d framing errors", framing_errors[0] - framing_before[0],
+                        framing_errors[1] - framing_before[1]));
+        reg_read(STATUS, value);
+        check(value[S_RUN +: 2] == 2'b11 && value[S_TRAINED +: 2] == 2'b11, "sync: both schedules run",
+              $sformatf("status %08x", value));
+    endtask
+
+    // TRAIN of input 0 while the calibrate command waits for the injection
+    // to settle. The settle time of 64 blocks covers the training, so the
+    // ramp is off again before the accumulation.
+    task automatic train_in_settling();
+        logic [31:0] value;
+        bit reached;
+        int starts_before [2], dones_before [2];
+        quick_settings("train", 64);
+        starts_before = acc_starts;
+        dones_before = acc_dones;
+        start_calibrate("train", "later", 1);
+        wait_state("train", STATE_SETTLING, 100.0, reached);
+        retrain("train", 0);
+        reg_read(SEQUENCE_STATE, value);
+        check(value[Q_BUSY] && !value[Q_FAILED], "train: calibrate command still running after the training",
+              $sformatf("SEQUENCE_STATE %08x", value));
+        #(50.0 * US);
+        clear_watch();
+        wait_idle("train", 2000.0, value);
+        check(value[Q_PASSES +: 4] == 1, "train: one pass done", $sformatf("SEQUENCE_STATE %08x", value));
+        check(acc_starts[0] - starts_before[0] == 1 && acc_starts[1] - starts_before[1] == 1 &&
+              acc_dones[0] - dones_before[0] == 1 && acc_dones[1] - dones_before[1] == 1,
+              "train: one accumulation on each input",
+              $sformatf("%0d and %0d starts, %0d and %0d done", acc_starts[0] - starts_before[0],
+                        acc_starts[1] - starts_before[1], acc_dones[0] - dones_before[0], acc_dones[1] - dones_before[1]));
+        reg_read(STATUS, value);
+        check(value[S_RUN +: 2] == 2'b11 && value[S_TRAINED +: 2] == 2'b11 && value[S_TRAIN_ERROR +: 2] == 0,
+              "train: both inputs trained and running", $sformatf("status %08x", value));
+        check(data_seen[0] > 0 && lost_seen[0] == 0, "train: input 0 streams without alignment lost",
+              $sformatf("%0d frames, %0d with alignment lost", data_seen[0], lost_seen[0]));
+    endtask
+
+    // Right processing reset while both accumulators take blocks, then the
+    // retrain and sync that the reset needs, all within the command
+    task automatic processing_reset_in_accumulation();
+        logic [31:0] value;
+        logic [1:0] banks;
+        bit reached;
+        int starts_before [2], commits_before [2], dones_before [2], framing_before [2];
+        reg_read(STATUS, value);
+        banks = value[S_ACTIVE_BANK +: 2];
+        quick_settings("right reset", 8);
+        starts_before = acc_starts;
+        commits_before = acc_commits;
+        dones_before = acc_dones;
+        start_calibrate("right reset", "later", 1);
+        wait_state("right reset", STATE_ACCUMULATING, 400.0, reached);
+        wait_commits("right reset", commits_before);
+        framing_before = framing_errors;
+        domain_reset("right reset: right processing", 1);
+        check(acc_dones[1] == dones_before[1] && !`ACCUMULATOR(1).busy,
+              "right reset: accumulation of input 1 abandoned without done",
+              $sformatf("%0d done, busy %b", acc_dones[1] - dones_before[1], `ACCUMULATOR(1).busy));
+        reg_read(STATUS, value);
+        check(!value[S_RUN + 1] && !value[S_TRAINED + 1] && !value[S_ACTIVE_BANK + 1] && value[S_RUN],
+              "right reset: input 1 stopped, not trained, bank 0 active, input 0 running", $sformatf("status %08x", value));
+        reg_read(SEQUENCE_STATE, value);
+        check(value[Q_BUSY] && !value[Q_FAILED], "right reset: calibrate command goes on",
+              $sformatf("SEQUENCE_STATE %08x", value));
+
+        // Retrain and sync as the reset requires
+        retrain("right reset", 1);
+        clear_watch();
+        reg_write(SYNC, 32'h1);
+        wait_idle("right reset", 3000.0, value);
+        check(value[Q_PASSES +: 4] == 1, "right reset: one pass done", $sformatf("SEQUENCE_STATE %08x", value));
+        check(acc_starts[0] - starts_before[0] == 2 && acc_starts[1] - starts_before[1] == 2,
+              "right reset: accumulation started again once",
+              $sformatf("%0d and %0d starts", acc_starts[0] - starts_before[0], acc_starts[1] - starts_before[1]));
+        // Input 0 was not reset, so its first accumulation also ends with done
+        check(acc_dones[0] - dones_before[0] == 2 && acc_dones[1] - dones_before[1] == 1,
+              "right reset: every start done on input 0, the new start done on input 1",
+              $sformatf("%0d and %0d", acc_dones[0] - dones_before[0], acc_dones[1] - dones_before[1]));
+        #(60.0 * US);
+        reg_read(STATUS, value);
+        check(value[S_RUN +: 2] == 2'b11 && value[S_TRAINED +: 2] == 2'b11 && value[S_ACTIVE_BANK +: 2] == banks,
+              "right reset: both schedules run on the requested banks", $sformatf("status %08x, before %b", value, banks));
+        check(restarted[0] && restarted[1], "right reset: block 0 on both links after the sync",
+              $sformatf("%0d and %0d training frames", training_seen[0], training_seen[1]));
+        check(data_seen[1] > 0 && header_bank[1] == int'(banks[1]), "right reset: input 1 streams on the requested bank",
+              $sformatf("%0d frames, bank %0d", data_seen[1], header_bank[1]));
+        check(framing_errors[0] == framing_before[0], "right reset: input 0 link framing",
+              $sformatf("%0d framing errors", framing_errors[0] - framing_before[0]));
+    endtask
+
+    task automatic run_later();
+        logic [31:0] value;
+        close_records();
+        ignore_inject = '{1'b1, 1'b1};
+        request_replaced();
+        sync_in_accumulation();
+        train_in_settling();
+        processing_reset_in_accumulation();
+        reg_read(STATUS, value);
+        check(value[S_CHAIN_ORDER +: 4] == 0 && !value[S_WRITE_REFUSED], "later cases: no order error and no refused write",
+              $sformatf("status %08x", value));
+    endtask
+
+    // Two-spectrum pass with a front end that keeps the falling shape, so
+    // the rising half has no tilt
+    task automatic run_tilt();
+        logic [31:0] value, status, banks, levels;
+        logic [31:0] theta_before [6];
+        logic [31:0] theta [6];
+        int builds_before;
+        bit shape_high;
+        bit same;
+        read_theta("tilt.before", theta_before);
+        reg_read(STATUS, banks);
+        reg_read(BANK_REQUEST, levels);
+        cal_passes = 1;
+        cal_setup |= 32'h20;
+        set_calibration("tilt");
+        check(two_spectra_set, "tilt: two-spectrum mode set");
+        shape_stuck = 1'b1;
+        builds_before = build_starts;
+        start_calibrate("tilt", "complete", 1);
+        shape_high = 1'b0;
+        do begin
+            #(2.0 * US);
+            shape_high |= cal_shape === 2'b11;
+            reg_read(SEQUENCE_STATE, value);
+        end while (value[Q_BUSY] && !shape_high && $realtime < time_limit_us * US);
+        check(shape_high, "tilt: cal_shape high on both inputs for the rising half", $sformatf("SEQUENCE_STATE %08x", value));
+        wait_idle("tilt", 12000.0, value);
+        shape_stuck = 1'b0;
+        check(value[Q_PASSES +: 4] == 1, "tilt: one pass done", $sformatf("SEQUENCE_STATE %08x", value));
+        pass_results("tilt", status, theta);
+        check(status[C_TILT] && status[16 + C_TILT], "tilt: tilt missing on both inputs", $sformatf("CAL_STATUS %08x", status));
+        same = 1'b1;
+        for (int i = 0; i < 6; i++)
+            same &= theta[i] == theta_before[i];
+        check(!status[C_CHANGED] && !status[16 + C_CHANGED] && same, "tilt: theta kept",
+              $sformatf("CAL_STATUS %08x", status));
+        check(build_starts == builds_before, "tilt: no bank built", $sformatf("%0d builds", build_starts - builds_before));
+        reg_read(STATUS, value);
+        check(value[S_ACTIVE_BANK +: 2] == banks[S_ACTIVE_BANK +: 2], "tilt: no swap",
+              $sformatf("status %08x, before %08x", value, banks));
+        reg_read(BANK_REQUEST, value);
+        check(value[3:0] == levels[3:0], "tilt: request levels unchanged", $sformatf("%x, before %x", value[3:0], levels[3:0]));
+        #(20 * 9.6 * US);
+    endtask
+
     logic [31:0] value;
 
     initial begin
         void'($value$plusargs("vectors=%s", vectors));
         void'($value$plusargs("out=%s", out));
         void'($value$plusargs("sequence=%s", sequence_name));
+        void'($value$plusargs("part=%s", sequence_name));
         void'($value$plusargs("cal_blocks=%d", cal_blocks));
         void'($value$plusargs("cal_passes=%d", cal_passes));
         void'($value$plusargs("cal_setup=%d", cal_setup));
@@ -863,18 +1300,25 @@ module tb_calibration #(
         bring_up();
         wait_block_zero();
 
-        if (sequence_name == "loop")
-            run_loop();
-        else
-            run_ci();
+        case (sequence_name)
+            "loop": begin
+                run_loop();
+                run_tilt();
+                close_records();
+            end
+            "tilt": begin
+                run_tilt();
+                close_records();
+            end
+            "later":
+                run_later();
+            default: begin
+                run_ci();
+                run_later();
+            end
+        endcase
 
-        check(framing_errors[0] == framing_at_start[0] && framing_errors[1] == framing_at_start[1], "link framing",
-              $sformatf("%0d and %0d framing errors since the sync", framing_errors[0] - framing_at_start[0],
-                        framing_errors[1] - framing_at_start[1]));
         check(miso_outside == 0, "MISO low outside the data field", $sformatf("%0d bits high", miso_outside));
-        reg_read(STATUS, value);
-        check(value[S_CHAIN_ORDER +: 4] == 0 && !value[S_WRITE_REFUSED], "no order error and no refused write",
-              $sformatf("status %08x", value));
         finish();
     end
 

@@ -1,0 +1,1000 @@
+// Sequencer testbench
+
+`timescale 1ns / 1ps
+
+module tb_sequencer #(
+    parameter int BLOCK_CYCLES  = 40,
+    parameter int SPI_CYCLES    = 25,
+    parameter int TRAIN_CYCLES  = 200,
+    parameter int SYNC_CYCLES   = 60,
+    parameter int ACC_TICKS     = 4,
+    parameter int SOLVER_CYCLES = 30,
+    parameter int BUILD_CYCLES  = 50
+);
+
+    localparam int BRING_UP = 1, CALIBRATE = 2, RETRAIN0 = 3, RETRAIN1 = 4, STOP = 15;
+    localparam logic [23:0] RAMP_ON = 24'h000d0f, RAMP_OFF = 24'h000d00;
+    localparam int SETTLE = 3;
+
+    logic clk = 1'b0;
+    logic rst = 1'b1;
+
+    always #10 clk = ~clk;
+
+    // Ports
+    logic        command_valid = 1'b0;
+    logic [3:0]  command = '0;
+    logic        command_refused;
+    logic [3:0]  passes = 4'd1;
+    logic [26:0] blocks = 27'd4;
+    logic [3:0]  shift = 4'd5;
+    logic        window = 1'b1;
+    logic        two_spectra = 1'b0;
+    logic [15:0] settle = 16'(SETTLE);
+    logic [3:0]  state;
+    logic        busy;
+    logic        failed;
+    logic [3:0]  passes_done;
+    logic [1:0]  inject;
+    logic [1:0]  shape;
+    logic        acc_start;
+    logic [1:0]  acc_ready, acc_busy = '0, acc_done = '0, acc_valid = '0;
+    logic [15:0] acc_clipped [2] = '{16'd0, 16'd0};
+    logic        acc_read_select;
+    logic        solver_valid;
+    logic [1:0]  solver_command;
+    logic        solver_input;
+    logic [1:0]  solver_shape;
+    logic        solver_busy = 1'b0, solver_done = 1'b0;
+    logic [1:0]  solver_changed = '0;
+    logic        build_start;
+    logic        build_chain;
+    logic        build_bank;
+    logic        build_busy = 1'b0, build_done = 1'b0;
+    logic [1:0]  active_bank = 2'b00;
+    logic [3:0]  bank_request = 4'b0101;
+    logic        request_valid;
+    logic        request_chain;
+    logic        request_bank;
+    logic        owns_banks;
+    logic        spi_valid;
+    logic [1:0]  spi_converter;
+    logic [23:0] spi_frame;
+    logic        spi_busy = 1'b0;
+    logic        owns_spi;
+    logic [1:0]  train_start;
+    logic [1:0]  train_busy = '0, trained = 2'b11, train_error = '0;
+    logic        sync;
+    logic [1:0]  running = 2'b11;
+    logic        block_tick = 1'b0;
+
+    sequencer dut (
+        .clk             (clk),
+        .rst             (rst),
+        .command_valid   (command_valid),
+        .command         (command),
+        .command_refused (command_refused),
+        .passes          (passes),
+        .blocks          (blocks),
+        .shift           (shift),
+        .window          (window),
+        .two_spectra     (two_spectra),
+        .settle          (settle),
+        .state           (state),
+        .busy            (busy),
+        .failed          (failed),
+        .passes_done     (passes_done),
+        .inject          (inject),
+        .shape           (shape),
+        .acc_start       (acc_start),
+        .acc_ready       (acc_ready),
+        .acc_busy        (acc_busy),
+        .acc_done        (acc_done),
+        .acc_valid       (acc_valid),
+        .acc_clipped     (acc_clipped),
+        .acc_read_select (acc_read_select),
+        .solver_valid    (solver_valid),
+        .solver_command  (solver_command),
+        .solver_input    (solver_input),
+        .solver_shape    (solver_shape),
+        .solver_busy     (solver_busy),
+        .solver_done     (solver_done),
+        .solver_changed  (solver_changed),
+        .build_start     (build_start),
+        .build_chain     (build_chain),
+        .build_bank      (build_bank),
+        .build_busy      (build_busy),
+        .build_done      (build_done),
+        .active_bank     (active_bank),
+        .bank_request    (bank_request),
+        .request_valid   (request_valid),
+        .request_chain   (request_chain),
+        .request_bank    (request_bank),
+        .owns_banks      (owns_banks),
+        .spi_valid       (spi_valid),
+        .spi_converter   (spi_converter),
+        .spi_frame       (spi_frame),
+        .spi_busy        (spi_busy),
+        .owns_spi        (owns_spi),
+        .train_start     (train_start),
+        .train_busy      (train_busy),
+        .trained         (trained),
+        .train_error     (train_error),
+        .sync            (sync),
+        .running         (running),
+        .block_tick      (block_tick)
+    );
+
+    // Results
+    int passed = 0;
+    int failed_checks = 0;
+
+    task automatic check(input bit ok, input string name, input string detail = "");
+        if (ok)
+            passed++;
+        else
+            failed_checks++;
+        $display("[%8.2f us] %s %s %s", $realtime / 1000.0, ok ? "PASS" : "FAIL", name, detail);
+    endtask
+
+    // Block ticks
+    int tick_phase = 0;
+    int ticks = 0;
+
+    always @(posedge clk) begin
+        block_tick <= tick_phase == BLOCK_CYCLES - 1;
+        if (tick_phase == BLOCK_CYCLES - 1)
+            ticks <= ticks + 1;
+        tick_phase <= tick_phase == BLOCK_CYCLES - 1 ? 0 : tick_phase + 1;
+    end
+
+    // Trace of what the sequencer asks for
+    int    states [$];
+    string work [$];
+    string frames [$];
+    string start_pins [$];
+    int    settle_seen [$];
+    int    inject_tick = 0;
+    int    settling_tick = 0;
+    int    settle_state [$];
+    int    last_state = 0;
+    int    current = 0;
+    int    busy_cycles = 0;
+    int    stray = 0;
+    int    owns_errors = 0;
+    int    owns_wrong = 0;
+    int    protocol_errors = 0;
+    int    static_errors = 0;
+    int    idle_bank_errors = 0;
+    int    start_not_ready = 0;
+    logic [1:0] last_inject = '0;
+    logic [1:0] last_shape = '0;
+    logic  add_input;
+    bit    adding = 1'b0;
+    logic [1:0] build_seen;
+
+    function automatic bit setup_command(input int code);
+        return code == BRING_UP || code == RETRAIN0 || code == RETRAIN1;
+    endfunction
+
+    function automatic string solver_text();
+        case (solver_command)
+            2'd0: return "clear";
+            2'd1: return $sformatf("add %0d %0d", solver_input, solver_shape);
+            2'd2: return $sformatf("solve %0d", solver_input);
+            default: return "solver 3";
+        endcase
+    endfunction
+
+    always @(posedge clk) begin
+        if (rst) begin
+            last_state = 0;
+            busy_cycles = 0;
+        end else begin
+            busy_cycles = busy ? busy_cycles + 1 : 0;
+            if (state != 4'(last_state)) begin
+                states.push_back(int'(state));
+                last_state = int'(state);
+                if (state == 4'd4)
+                    settling_tick = ticks;
+            end
+
+            // Requests to the units
+            if (inject != last_inject || shape != last_shape)
+                inject_tick = ticks;
+            if (acc_start) begin
+                work.push_back("start");
+                start_pins.push_back($sformatf("%b %b", inject, shape));
+                settle_seen.push_back(ticks - inject_tick);
+                settle_state.push_back(ticks - settling_tick);
+                if (acc_ready != 2'b11)
+                    start_not_ready++;
+            end
+            if (solver_valid) begin
+                if (solver_busy)
+                    protocol_errors++;
+                work.push_back(solver_text());
+                add_input = solver_input;
+                adding = solver_command == 2'd1;
+            end
+            if (build_start) begin
+                if (build_busy)
+                    protocol_errors++;
+                work.push_back($sformatf("build %0d %0d", build_chain, build_bank));
+                build_seen = {build_chain, build_bank};
+                if (build_bank == active_bank[build_chain] || bank_request[2 * build_chain + build_bank])
+                    idle_bank_errors++;
+            end
+            if (request_valid)
+                work.push_back($sformatf("request %0d %0d", request_chain, request_bank));
+            if (train_start != 2'b00)
+                work.push_back($sformatf("train %0d", train_start));
+            if (sync)
+                work.push_back("sync");
+
+            // Inputs that must hold while a unit works
+            if (solver_busy && adding && acc_read_select != add_input)
+                static_errors++;
+            if (build_busy && {build_chain, build_bank} != build_seen)
+                static_errors++;
+
+            // Ownership and quiet outputs
+            if (owns_banks && current != CALIBRATE && !build_busy ||
+                owns_spi && !setup_command(current) && !spi_busy ||
+                busy_cycles > 2 && (owns_banks != (current == CALIBRATE) ||
+                                    owns_spi != setup_command(current)) ||
+                spi_valid && !owns_spi) begin
+                owns_wrong++;
+            end else begin
+                owns_wrong = 0;
+            end
+
+            // Ownership may follow the end of the command or of the unit by a cycle
+            if (owns_wrong > 1) begin
+                if (owns_errors < 4)
+                    $display("[%8.2f us] ownership: banks %b, setup %b, command %0d, busy for %0d cycles", $realtime / 1000.0,
+                             owns_banks, owns_spi, current, busy_cycles);
+                owns_errors++;
+            end
+            if (!busy && (acc_start || solver_valid || build_start || request_valid || spi_valid || train_start != 0 ||
+                          sync || inject != 0)) begin
+                if (stray == 0)
+                    $display("[%8.2f us] request while idle: %b%b%b%b%b%b%b inject %b", $realtime / 1000.0, acc_start,
+                             solver_valid, build_start, request_valid, spi_valid, train_start != 0, sync, inject);
+                stray++;
+            end
+        end
+        last_inject = inject;
+        last_shape = shape;
+    end
+
+    // Converter setup master, which holds one frame that comes while it is busy
+    int   spi_remaining = 0;
+    bit   spi_held = 1'b0;
+    string spi_held_text;
+    int   lost_frames = 0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            spi_remaining = 0;
+            spi_held = 1'b0;
+        end else begin
+            if (spi_remaining > 0)
+                spi_remaining--;
+            if (spi_remaining == 0 && spi_held) begin
+                frames.push_back(spi_held_text);
+                spi_held = 1'b0;
+                spi_remaining = SPI_CYCLES;
+            end
+            if (spi_valid) begin
+                if (spi_remaining == 0) begin
+                    frames.push_back($sformatf("%0d %06x", spi_converter, spi_frame));
+                    spi_remaining = SPI_CYCLES;
+                end else if (!spi_held) begin
+                    spi_held = 1'b1;
+                    spi_held_text = $sformatf("%0d %06x", spi_converter, spi_frame);
+                end else begin
+                    lost_frames++;
+                end
+            end
+        end
+        spi_busy <= spi_remaining > 0 || spi_held;
+    end
+
+    // Lane training of both inputs
+    int train_remaining [2] = '{0, 0};
+    bit train_fail [2] = '{1'b0, 1'b0};
+
+    always @(posedge clk)
+        for (int i = 0; i < 2; i++) begin
+            if (train_start[i]) begin
+                train_remaining[i] = TRAIN_CYCLES;
+                train_busy[i] <= 1'b1;
+                trained[i] <= 1'b0;
+                train_error[i] <= 1'b0;
+            end else if (train_remaining[i] > 0) begin
+                train_remaining[i]--;
+                if (train_remaining[i] == 0) begin
+                    train_busy[i] <= 1'b0;
+                    trained[i] <= !train_fail[i];
+                    train_error[i] <= train_fail[i];
+                end
+            end
+        end
+
+    // Schedules, stopped by a sync and running again after it
+    int sync_remaining = 0;
+
+    always @(posedge clk)
+        if (sync) begin
+            sync_remaining = SYNC_CYCLES;
+            running <= 2'b00;
+        end else if (sync_remaining > 0) begin
+            sync_remaining--;
+            if (sync_remaining == 0)
+                running <= 2'b11;
+        end
+
+    // Accumulators. An abandoned accumulation drops busy with no done, and
+    // ready can stay low after it, as while a far side is still in reset.
+    int acc_remaining [2] = '{0, 0};
+    int ready_hold = 0;
+    int hold_remaining [2] = '{0, 0};
+    int abandon [2] = '{0, 0};
+    bit abandoning [2] = '{1'b0, 1'b0};
+    int starts_taken [2] = '{0, 0};
+    logic [15:0] clipped_plan [2] = '{16'd0, 16'd0};
+
+    always_comb
+        for (int i = 0; i < 2; i++)
+            acc_ready[i] = !acc_busy[i] && hold_remaining[i] == 0;
+
+    always @(posedge clk)
+        for (int i = 0; i < 2; i++) begin
+            acc_done[i] <= 1'b0;
+            if (rst) begin
+                acc_busy[i] <= 1'b0;
+                acc_remaining[i] = 0;
+            end else if (hold_remaining[i] > 0) begin
+                hold_remaining[i]--;
+            end else if (acc_start && !acc_busy[i]) begin
+                starts_taken[i]++;
+                acc_busy[i] <= 1'b1;
+                acc_valid[i] <= 1'b0;
+                acc_remaining[i] = ACC_TICKS;
+                abandoning[i] = abandon[i] > 0;
+                if (abandon[i] > 0)
+                    abandon[i]--;
+            end else if (acc_busy[i] && block_tick) begin
+                acc_remaining[i]--;
+                if (abandoning[i] && acc_remaining[i] == ACC_TICKS / 2) begin
+                    acc_busy[i] <= 1'b0;
+                    acc_remaining[i] = 0;
+                    hold_remaining[i] = ready_hold;
+                end else if (acc_remaining[i] == 0) begin
+                    acc_busy[i] <= 1'b0;
+                    acc_done[i] <= 1'b1;
+                    acc_valid[i] <= 1'b1;
+                    acc_clipped[i] <= clipped_plan[i];
+                end
+            end
+        end
+
+    // Solver, with the changed flag of each solve taken from a plan
+    int solver_remaining = 0;
+    int solved_input = -1;
+    bit changed_plan [2][$];
+
+    always @(posedge clk) begin
+        solver_done <= 1'b0;
+        if (rst) begin
+            solver_busy <= 1'b0;
+            solver_remaining = 0;
+        end else if (solver_valid && !solver_busy) begin
+            solver_busy <= 1'b1;
+            solver_remaining = SOLVER_CYCLES;
+            solved_input = solver_command == 2'd2 ? int'(solver_input) : -1;
+        end else if (solver_remaining > 0) begin
+            solver_remaining--;
+            if (solver_remaining == 0) begin
+                solver_busy <= 1'b0;
+                solver_done <= 1'b1;
+                if (solved_input >= 0)
+                    solver_changed[solved_input] <= changed_plan[solved_input].size() > 0 ?
+                                                    changed_plan[solved_input].pop_front() : 1'b1;
+            end
+        end
+    end
+
+    // Kernel builder
+    int build_remaining = 0;
+
+    always @(posedge clk) begin
+        build_done <= 1'b0;
+        if (rst) begin
+            build_busy <= 1'b0;
+            build_remaining = 0;
+        end else if (build_start && !build_busy) begin
+            build_busy <= 1'b1;
+            build_remaining = BUILD_CYCLES;
+        end else if (build_remaining > 0) begin
+            build_remaining--;
+            if (build_remaining == 0) begin
+                build_busy <= 1'b0;
+                build_done <= 1'b1;
+            end
+        end
+    end
+
+    // Request levels and banks. A chain swaps at a block tick when its
+    // levels name the other bank only.
+    always @(posedge clk) begin
+        if (request_valid)
+            bank_request[2 * request_chain +: 2] <= request_bank ? 2'b10 : 2'b01;
+        if (block_tick)
+            for (int c = 0; c < 2; c++)
+                if (bank_request[2 * c +: 2] == (active_bank[c] ? 2'b01 : 2'b10)) begin
+                    active_bank[c] <= !active_bank[c];
+                    work.push_back($sformatf("swap %0d %0d", c, !active_bank[c]));
+                end
+    end
+
+    // Command port
+    task automatic issue(input int code, output bit refused);
+        @(negedge clk);
+        command = 4'(code);
+        command_valid = 1'b1;
+        @(negedge clk);
+        command_valid = 1'b0;
+        refused = command_refused;
+        repeat (3) begin
+            @(negedge clk);
+            refused |= command_refused;
+        end
+    endtask
+
+    function automatic string joined_states();
+        string text = "";
+        foreach (states[i])
+            text = {text, i == 0 ? "" : " ", $sformatf("%0d", states[i])};
+        return text;
+    endfunction
+
+    function automatic string joined(input string items [$]);
+        string text = "";
+        foreach (items[i])
+            text = {text, i == 0 ? "" : ", ", items[i]};
+        return text;
+    endfunction
+
+    task automatic clear_trace();
+        states.delete();
+        work.delete();
+        frames.delete();
+        start_pins.delete();
+        settle_seen.delete();
+        settle_state.delete();
+    endtask
+
+    // Start a command that must be taken
+    task automatic accept(input string label, input int code);
+        bit refused;
+        clear_trace();
+        current = code;
+        issue(code, refused);
+        check(!refused && busy && !failed, {label, ": command taken"},
+              $sformatf("refused %b, busy %b, failed %b, state %0d", refused, busy, failed, state));
+    endtask
+
+    task automatic wait_idle(input string label, input int limit);
+        int cycles = 0;
+        while (busy && cycles < limit) begin
+            @(negedge clk);
+            cycles++;
+        end
+        repeat (2) @(negedge clk);
+        check(!busy && state == 0 && inject == 2'b00, {label, ": ends idle with the injection off"},
+              $sformatf("busy %b, state %0d, inject %b after %0d cycles", busy, state, inject, cycles));
+        current = 0;
+    endtask
+
+    task automatic wait_units_idle();
+        while (solver_busy || build_busy || acc_busy != 0 || spi_busy || train_busy != 0 || sync_remaining > 0)
+            @(negedge clk);
+        repeat (BLOCK_CYCLES + 2) @(negedge clk);
+    endtask
+
+    task automatic wait_state(input int code, input int limit, output bit reached);
+        int cycles = 0;
+        reached = 1'b0;
+        while (cycles < limit && !reached) begin
+            @(negedge clk);
+            reached = state == 4'(code);
+            cycles++;
+        end
+    endtask
+
+    // Refusals while idle
+    task automatic idle_refusals();
+        bit refused;
+        int codes [$] = '{0, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14};
+        foreach (codes[i]) begin
+            issue(codes[i], refused);
+            check(refused && !busy, $sformatf("idle: code %0d refused", codes[i]), $sformatf("busy %b", busy));
+        end
+
+        // Calibrate settings out of range
+        passes = 4'd0;
+        issue(CALIBRATE, refused);
+        check(refused && !busy, "idle: calibrate with 0 passes refused");
+        passes = 4'd1;
+        blocks = 27'd0;
+        issue(CALIBRATE, refused);
+        check(refused && !busy, "idle: calibrate with 0 blocks refused");
+        blocks = 27'(1 << 26) + 27'd1;
+        issue(CALIBRATE, refused);
+        check(refused && !busy, "idle: calibrate with 2^26 + 1 blocks refused");
+        blocks = 27'(1 << 26);
+        accept("idle: calibrate with 2^26 blocks", CALIBRATE);
+        issue(STOP, refused);
+        wait_idle("idle: calibrate with 2^26 blocks, stopped", 20);
+        blocks = 27'd4;
+        wait_units_idle();
+
+        // Stop while idle starts nothing
+        clear_trace();
+        issue(STOP, refused);
+        repeat (20) @(negedge clk);
+        check(!busy && work.size() == 0 && states.size() == 0, "idle: stop starts nothing",
+              $sformatf("refused %b, busy %b, %0d requests", refused, busy, work.size()));
+    endtask
+
+    // Refuse every command but stop while busy
+    task automatic busy_refusals(input string label);
+        bit refused;
+        int codes [$] = '{BRING_UP, CALIBRATE, RETRAIN0, RETRAIN1, 0, 9};
+        foreach (codes[i]) begin
+            issue(codes[i], refused);
+            check(refused && busy, $sformatf("%s: code %0d refused while busy", label, codes[i]),
+                  $sformatf("state %0d", state));
+        end
+    endtask
+
+    // Converter setup frames of one kind, one per converter in the mask
+    function automatic bit frames_cover(input string items [$], input logic [23:0] frame, input logic [3:0] mask);
+        int seen [4] = '{0, 0, 0, 0};
+        int converter;
+        logic [23:0] value;
+        foreach (items[i]) begin
+            if ($sscanf(items[i], "%d %h", converter, value) != 2 || value != frame || !mask[converter])
+                return 1'b0;
+            seen[converter]++;
+        end
+        for (int c = 0; c < 4; c++)
+            if (seen[c] != int'(mask[c]))
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    // Order of frames, trainings and the sync within one command
+    int frames_at_first_train = -1;
+    int frames_at_last_train = -1;
+    int frames_at_sync = -1;
+
+    always @(posedge clk)
+        if (!rst) begin
+            if (train_start != 0) begin
+                if (frames_at_first_train < 0)
+                    frames_at_first_train = frames.size();
+                frames_at_last_train = frames.size();
+            end
+            if (sync)
+                frames_at_sync = frames.size();
+        end
+
+    task automatic clear_order();
+        frames_at_first_train = -1;
+        frames_at_last_train = -1;
+        frames_at_sync = -1;
+    endtask
+
+    // Bring-up: ramp on, train, ramp off, sync, schedules running
+    task automatic bring_up(input string label, input bit refusals);
+        string on [$], off [$];
+        string trains [$];
+        string seen_states;
+        bit running_when_idle;
+        clear_order();
+        running = 2'b00;
+        accept(label, BRING_UP);
+        if (refusals) begin
+            bit reached;
+            wait_state(2, 2000, reached);
+            busy_refusals({label, " in training"});
+        end
+        while (busy) begin
+            @(negedge clk);
+            running_when_idle = running == 2'b11;
+        end
+        wait_idle(label, 1);
+        seen_states = joined_states();
+        check(seen_states == "1 2 3 0" || seen_states == "1 2 1 3 0",
+              {label, ": states setup, training, sync, idle"}, seen_states);
+        for (int i = 0; i < frames_at_first_train && i < frames.size(); i++)
+            on.push_back(frames[i]);
+        for (int i = frames_at_last_train; i >= 0 && i < frames.size() && (frames_at_sync < 0 || i < frames_at_sync); i++)
+            off.push_back(frames[i]);
+        check(frames_at_first_train == 4 && frames_cover(on, RAMP_ON, 4'hf), {label, ": ramp on, one frame per converter, before training"},
+              joined(on));
+        foreach (work[i])
+            if (work[i].substr(0, 4) == "train")
+                trains.push_back(work[i]);
+        check(joined(trains) == "train 3" || joined(trains) == "train 1, train 2" || joined(trains) == "train 2, train 1",
+              {label, ": both inputs trained"}, joined(trains));
+        check(frames_at_sync == frames.size() && frames_at_sync == frames_at_last_train + 4 && frames_cover(off, RAMP_OFF, 4'hf),
+              {label, ": ramp off on every converter after training, then the sync"},
+              $sformatf("%s; %0d frames, sync after %0d", joined(off), frames.size(), frames_at_sync));
+        check(work.size() > 0 && work[$] == "sync" && running_when_idle, {label, ": ends once both schedules run"},
+              joined(work));
+        check(lost_frames == 0, {label, ": no setup frame lost"}, $sformatf("%0d lost", lost_frames));
+    endtask
+
+    // Retrain of one input: ramp on both converters of the side, train, ramp off
+    task automatic retrain(input string label, input int side);
+        string on [$], off [$];
+        clear_order();
+        accept(label, side == 0 ? RETRAIN0 : RETRAIN1);
+        wait_idle(label, 5000);
+        check(joined_states() == "9 0", {label, ": state retraining, then idle"}, joined_states());
+        for (int i = 0; i < frames_at_first_train && i < frames.size(); i++)
+            on.push_back(frames[i]);
+        for (int i = frames_at_last_train; i >= 0 && i < frames.size(); i++)
+            off.push_back(frames[i]);
+        check(frames_at_first_train == 2 && frames_cover(on, RAMP_ON, 4'b11 << (2 * side)),
+              {label, ": ramp on for both converters of the side"}, joined(on));
+        check(joined(work) == $sformatf("train %0d", 1 << side), {label, ": that side trained alone, no sync"},
+              joined(work));
+        check(frames.size() == frames_at_last_train + 2 && frames_cover(off, RAMP_OFF, 4'b11 << (2 * side)),
+              {label, ": ramp off after training"}, joined(off));
+    endtask
+
+    // Expected requests of a calibrate command from the changed plan
+    function automatic void expect_calibrate(input int count, input bit two, input bit changed [8][2],
+                                             inout logic [1:0] active, output string items [$],
+                                             output string states_text);
+        items.delete();
+        states_text = "";
+        for (int p = 0; p < count; p++) begin
+            if (p == 0 || states_text.substr(states_text.len() - 2, states_text.len() - 2) != "6")
+                states_text = {states_text, "6 "};
+            for (int h = 0; h < (two ? 2 : 1); h++) begin
+                items.push_back("start");
+                for (int i = 0; i < 2; i++)
+                    items.push_back($sformatf("add %0d %0d", i, two ? h + 1 : 0));
+                states_text = {states_text, "4 5 6 "};
+            end
+            items.push_back("solve 0");
+            items.push_back("solve 1");
+            for (int i = 0; i < 2; i++)
+                if (changed[p][i]) begin
+                    items.push_back($sformatf("build %0d %0d", i, !active[i]));
+                    items.push_back($sformatf("request %0d %0d", i, !active[i]));
+                    items.push_back($sformatf("swap %0d %0d", i, !active[i]));
+                    active[i] = !active[i];
+                    states_text = {states_text, "7 8 "};
+                end
+        end
+        if (states_text.substr(states_text.len() - 2, states_text.len() - 2) != "6")
+            states_text = {states_text, "6 "};
+        states_text = {states_text, "0"};
+    endfunction
+
+    // Every pass clears the equations before its first add and not between its adds
+    function automatic int clear_errors();
+        int errors = 0;
+        int phase = 0;
+        bit cleared = 1'b0;
+        foreach (work[i]) begin
+            if (work[i] == "clear") begin
+                if (phase == 1)
+                    errors++;
+                phase = 0;
+                cleared = 1'b1;
+            end else if (work[i].substr(0, 2) == "add") begin
+                if (phase != 1 && !cleared)
+                    errors++;
+                phase = 1;
+            end else if (work[i].substr(0, 4) == "solve") begin
+                phase = 2;
+                cleared = 1'b0;
+            end
+        end
+        return errors;
+    endfunction
+
+    task automatic calibrate(input string label, input int count, input bit two, input bit changed [8][2],
+                             input bit refusals);
+        string expected [$], seen [$];
+        string expected_states;
+        logic [1:0] active;
+        int passes_seen;
+        bit reached;
+        bit settle_ok;
+        bit pins_ok;
+        passes = 4'(count);
+        two_spectra = two;
+        for (int p = 0; p < count; p++)
+            for (int i = 0; i < 2; i++)
+                changed_plan[i].push_back(changed[p][i]);
+        active = active_bank;
+        expect_calibrate(count, two, changed, active, expected, expected_states);
+        accept(label, CALIBRATE);
+        check(passes_done == 0, {label, ": pass count cleared"}, $sformatf("%0d", passes_done));
+        if (refusals) begin
+            wait_state(5, 2000, reached);
+            busy_refusals({label, " while accumulating"});
+        end
+        wait_idle(label, 20000 * count);
+        check(passes_done == 4'(count) && !failed, {label, ": every pass done without failure"},
+              $sformatf("%0d passes, failed %b", passes_done, failed));
+        check(joined_states() == expected_states, {label, ": states"}, {joined_states(), ", expected ", expected_states, " | ", joined(work)});
+        foreach (work[i])
+            if (work[i] != "clear")
+                seen.push_back(work[i]);
+        check(joined(seen) == joined(expected), {label, ": accumulator, solver, builder and bank requests in order"},
+              {joined(seen), " | expected ", joined(expected)});
+        check(clear_errors() == 0, {label, ": equations cleared before the first add of every pass"}, joined(work));
+        settle_ok = settle_state.size() > 0;
+        foreach (settle_state[i])
+            settle_ok &= settle_state[i] == SETTLE || settle_state[i] == SETTLE + 1;
+        foreach (settle_seen[i])
+            settle_ok &= settle_seen[i] >= SETTLE;
+        check(settle_ok, {label, ": settle blocks in state 4 before each start, none fewer after an injection change"},
+              $sformatf("%p, %p", settle_state, settle_seen));
+        pins_ok = start_pins.size() == count * (two ? 2 : 1);
+        foreach (start_pins[i])
+            pins_ok &= start_pins[i] == (two && i % 2 == 1 ? "11 11" : "11 00");
+        check(pins_ok, {label, ": injection on both inputs with the shape of each half at every start"},
+              joined(start_pins));
+        check(active_bank == active, {label, ": active banks"}, $sformatf("%b, expected %b", active_bank, active));
+        check(static_errors == 0 && protocol_errors == 0 && idle_bank_errors == 0,
+              {label, ": unit inputs static while busy, no command to a busy unit, only idle banks built"},
+              $sformatf("%0d, %0d, %0d", static_errors, protocol_errors, idle_bank_errors));
+        wait_units_idle();
+    endtask
+
+    // Stop in one state
+    task automatic stop_in(input int code);
+        bit reached;
+        bit refused;
+        int strays;
+        string label;
+        bit changed [8][2];
+        label = $sformatf("stop in state %0d", code);
+        changed[0] = '{1'b1, 1'b1};
+        clear_order();
+        if (code <= 3) begin
+            running = 2'b00;
+            accept(label, BRING_UP);
+        end else if (code == 9) begin
+            accept(label, RETRAIN0);
+        end else begin
+            passes = 4'd1;
+            two_spectra = 1'b0;
+            changed_plan[0].push_back(1'b1);
+            changed_plan[1].push_back(1'b1);
+            accept(label, CALIBRATE);
+        end
+        wait_state(code, 5000, reached);
+        check(reached, {label, ": state reached"}, joined_states());
+        strays = stray;
+        issue(STOP, refused);
+        check(!refused && !busy && state == 0 && inject == 2'b00, {label, ": sequence ended with the injection off"},
+              $sformatf("refused %b, busy %b, state %0d, inject %b", refused, busy, state, inject));
+        current = 0;
+        repeat (8 * BLOCK_CYCLES) @(negedge clk);
+        check(stray == strays && !busy, {label, ": nothing asked from the stop on"},
+              $sformatf("%0d cycles with a request", stray - strays));
+        wait_units_idle();
+        check(!owns_banks && !owns_spi, {label, ": ownership released"},
+              $sformatf("owns %b %b", owns_banks, owns_spi));
+        changed_plan[0].delete();
+        changed_plan[1].delete();
+        running = 2'b11;
+    endtask
+
+    // Accumulations abandoned once and twice in one pass
+    task automatic abandoned(input int count, input int hold);
+        string label;
+        int starts;
+        int taken [2];
+        label = hold == 0 ? $sformatf("abandoned %0d", count) : $sformatf("abandoned %0d, ready low for %0d cycles", count, hold);
+        ready_hold = hold;
+        taken = starts_taken;
+        passes = 4'd1;
+        two_spectra = 1'b0;
+        changed_plan[0].push_back(1'b0);
+        changed_plan[1].push_back(1'b0);
+        abandon[0] = count;
+        accept(label, CALIBRATE);
+        wait_idle(label, 20000);
+        starts = 0;
+        foreach (work[i])
+            starts += work[i] == "start";
+        if (count == 1) begin
+            check(starts == 2 && !failed && passes_done == 1, {label, ": accumulation started again once, pass done"},
+                  $sformatf("%s, failed %b", joined(work), failed));
+            check(starts_taken[0] - taken[0] == 2 && starts_taken[1] - taken[1] == 2,
+                  {label, ": both accumulators started again"},
+                  $sformatf("%0d and %0d starts taken", starts_taken[0] - taken[0], starts_taken[1] - taken[1]));
+        end else begin
+            check(starts == 2 && failed, {label, ": second abandonment fails the command"},
+                  $sformatf("%s, failed %b", joined(work), failed));
+        end
+        abandon[0] = 0;
+        ready_hold = 0;
+        changed_plan[0].delete();
+        changed_plan[1].delete();
+        wait_units_idle();
+    endtask
+
+    // Processing reset of input 1 in mid-accumulation: that accumulation is
+    // abandoned and the schedule stops until a retrain and a sync
+    task automatic processing_reset();
+        int taken [2];
+        int starts;
+        passes = 4'd1;
+        two_spectra = 1'b0;
+        changed_plan[0].push_back(1'b0);
+        changed_plan[1].push_back(1'b0);
+        taken = starts_taken;
+        abandon[1] = 1;
+        ready_hold = 10 * BLOCK_CYCLES;
+        accept("processing reset", CALIBRATE);
+        @(negedge acc_busy[1]);
+        running[1] = 1'b0;
+        repeat (10 * BLOCK_CYCLES) @(negedge clk);
+        running[1] = 1'b1;
+        wait_idle("processing reset", 20000);
+        starts = 0;
+        foreach (work[i])
+            starts += work[i] == "start";
+        check(!failed && passes_done == 1 && starts == 2 && starts_taken[1] - taken[1] == 2,
+              "processing reset: accumulation started again once, pass done",
+              $sformatf("%s, failed %b, %0d starts taken on input 1", joined(work), failed, starts_taken[1] - taken[1]));
+        abandon[1] = 0;
+        ready_hold = 0;
+        changed_plan[0].delete();
+        changed_plan[1].delete();
+        wait_units_idle();
+    endtask
+
+    // Pass checks that keep theta are not a failure
+    task automatic flagged();
+        passes = 4'd1;
+        two_spectra = 1'b0;
+        clipped_plan = '{16'd12, 16'd0};
+        changed_plan[0].push_back(1'b0);
+        changed_plan[1].push_back(1'b1);
+        accept("flagged", CALIBRATE);
+        wait_idle("flagged", 20000);
+        check(!failed && passes_done == 1, "flagged: saturated and unchanged input 0 is not a failure",
+              $sformatf("failed %b, passes %0d", failed, passes_done));
+        check(build_count("build 0") == 0 && build_count("build 1") == 1, "flagged: only input 1 built",
+              joined(work));
+        clipped_plan = '{16'd0, 16'd0};
+        wait_units_idle();
+    endtask
+
+    function automatic int build_count(input string prefix);
+        int count = 0;
+        foreach (work[i])
+            count += work[i].substr(0, prefix.len() - 1) == prefix;
+        return count;
+    endfunction
+
+    // Training errors fail the bring-up and the retrain
+    task automatic training_errors();
+        bit refused;
+        train_fail[1] = 1'b1;
+        running = 2'b00;
+        accept("bring-up with a training error", BRING_UP);
+        wait_idle("bring-up with a training error", 5000);
+        check(failed, "bring-up with a training error: failed");
+        accept("retrain 1 with a training error", RETRAIN1);
+        check(!failed, "retrain 1 with a training error: failed cleared by the accepted command");
+        wait_idle("retrain 1 with a training error", 5000);
+        check(failed, "retrain 1 with a training error: failed");
+        train_fail[1] = 1'b0;
+        wait_units_idle();
+        accept("retrain 1", RETRAIN1);
+        wait_idle("retrain 1", 5000);
+        check(!failed, "retrain 1: succeeds after the errors");
+        running = 2'b11;
+        wait_units_idle();
+    endtask
+
+    // Control reset while the builder works
+    task automatic control_reset();
+        bit reached;
+        bit changed [8][2];
+        int strays;
+        passes = 4'd1;
+        two_spectra = 1'b0;
+        changed_plan[0].push_back(1'b1);
+        changed_plan[1].push_back(1'b1);
+        accept("control reset", CALIBRATE);
+        wait_state(7, 5000, reached);
+        check(reached, "control reset: building reached");
+        @(negedge clk);
+        rst = 1'b1;
+        repeat (4) @(negedge clk);
+        rst = 1'b0;
+        current = 0;
+        @(negedge clk);
+        check(!busy && state == 0 && inject == 2'b00 && !owns_banks && !owns_spi && passes_done == 0,
+              "control reset: idle with the injection off",
+              $sformatf("busy %b, state %0d, inject %b, owns %b %b, passes %0d", busy, state, inject, owns_banks,
+                        owns_spi, passes_done));
+        strays = stray;
+        repeat (4 * BLOCK_CYCLES) @(negedge clk);
+        check(stray == strays, "control reset: nothing asked after it");
+        changed_plan[0].delete();
+        changed_plan[1].delete();
+        wait_units_idle();
+        changed[0] = '{1'b1, 1'b1};
+        calibrate("calibrate after the control reset", 1, 1'b0, changed, 1'b0);
+    endtask
+
+    initial begin
+        bit changed [8][2];
+        repeat (5) @(negedge clk);
+        rst = 1'b0;
+        repeat (5) @(negedge clk);
+        check(!busy && state == 0 && !failed && inject == 0 && shape == 0 && passes_done == 0 && !owns_banks &&
+              !owns_spi, "idle after reset");
+
+        idle_refusals();
+        bring_up("bring-up", 1'b1);
+        retrain("retrain 0", 0);
+        retrain("retrain 1", 1);
+
+        changed[0] = '{1'b1, 1'b1};
+        calibrate("calibrate, one pass", 1, 1'b0, changed, 1'b1);
+        changed[0] = '{1'b1, 1'b1};
+        changed[1] = '{1'b0, 1'b1};
+        changed[2] = '{1'b0, 1'b0};
+        calibrate("calibrate, three passes", 3, 1'b0, changed, 1'b0);
+        changed[0] = '{1'b1, 1'b0};
+        changed[1] = '{1'b1, 1'b1};
+        calibrate("calibrate, two spectra, two passes", 2, 1'b1, changed, 1'b1);
+        two_spectra = 1'b0;
+
+        abandoned(1, 0);
+        abandoned(1, 100);
+        abandoned(2, 0);
+        processing_reset();
+        flagged();
+        training_errors();
+        for (int code = 1; code <= 9; code++)
+            stop_in(code);
+        control_reset();
+
+        check(stray == 0 && owns_errors == 0, "no request while idle, ownership only during its commands",
+              $sformatf("%0d stray cycles, %0d ownership errors", stray, owns_errors));
+        check(static_errors == 0 && protocol_errors == 0 && idle_bank_errors == 0 && start_not_ready == 0,
+              "whole run: inputs static, no command to a busy unit, idle banks only, starts only when ready",
+              $sformatf("%0d, %0d, %0d, %0d", static_errors, protocol_errors, idle_bank_errors, start_not_ready));
+        $display("sequencer: %0d passed, %0d failed", passed, failed_checks);
+        if (failed_checks != 0)
+            $fatal(1, "sequencer failed");
+        $finish;
+    end
+
+    initial begin
+        #20ms;
+        $display("sequencer: %0d passed, %0d failed", passed, failed_checks + 1);
+        $fatal(1, "sequencer timed out");
+    end
+
+endmodule

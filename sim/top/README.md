@@ -16,7 +16,7 @@ sim/top/run.sh full     # every case, Verilator, about 20 minutes
 SIMULATOR=icarus sim/top/run.sh
 ```
 
-The script writes the vectors, builds the testbench and runs it in `/var/cache/mmc-build/top-tb` (or `$TOP_BUILD`). It prints every check as it is made and ends with `N passed, N failed`, counting the vector run and the build as checks. Icarus runs the same testbench about twelve times slower than Verilator, so the CI size takes about 35 minutes there.
+The script writes the vectors, builds the testbench and runs it in `main` under `$TOP_BUILD` (`/var/cache/mmc-build/top-tb` by default). It prints every check as it is made and ends with `N passed, N failed`, counting the vector run and the build as checks. Icarus runs the same testbench about twelve times slower than Verilator, so the CI size takes about 35 minutes there.
 
 Extra plusargs can be passed in `TOP_PLUSARGS`.
 
@@ -71,7 +71,7 @@ sim/top/run_control.sh full     # long cases added, about 45 minutes
 TOP_PLUSARGS=+plant=all sim/top/run_control.sh
 ```
 
-The script builds in `/var/cache/mmc-build/topctrl` (or `$TOP_BUILD`), prints every check as it is made and ends with `N passed, N failed`, counting the build as a check. Failing checks that are known are listed in `known_misses_control.txt`, in the format of `known_misses.txt`.
+The script builds in `control` under `$TOP_BUILD`, prints every check as it is made and ends with `N passed, N failed`, counting the build as a check. Failing checks that are known are listed in `known_misses_control.txt`, in the format of `known_misses.txt`.
 
 | Plusarg | Default | Use |
 |---|---|---|
@@ -139,11 +139,22 @@ The vector writer takes the streams of every source from `model/`: the requireme
 ### Running
 
 ```
-sim/top/run_calibration.sh          # CI size, 10 to 19 minutes
-sim/top/run_calibration.sh full     # two-spectrum loop with images, about 32 minutes
+sim/top/run_calibration.sh          # CI size, 13 to 24 minutes
+sim/top/run_calibration.sh full     # two-spectrum loop with images and the tilt pass, 30 to 40 minutes
 ```
 
-The script writes the vectors, builds with Verilator, and runs the bench and then the checker in `/var/cache/mmc-build/topcal` (or `$TOP_BUILD`). Every check is printed, and the run ends with `N passed, N failed`. Misses listed in `sim/top/known_misses_calibration.txt` are counted apart, as in `run.sh`. The checker uses three processes (`CHECK_WORKERS`). Most of the CI time is the solver, which takes about 1 ms of simulated time per input and pass, and three passes of the CI run solve in full. The bench runs on Verilator only, because Icarus Verilog 13 does not take its unpacked array ports and task arguments.
+The script writes the vectors, builds with Verilator, and runs the bench and then the checker in `calibration` under `$TOP_BUILD`. Every check is printed, and the run ends with `N passed, N failed`. Misses listed in `sim/top/known_misses_calibration.txt` are counted apart, as in `run.sh`. The checker uses three processes (`CHECK_WORKERS`). Most of the CI time is the solver, which takes about 1 ms of simulated time per input and pass, and three passes of the CI run solve in full. The cases after pass 4 run with shift 15 and both front ends ignoring `cal_inject`, so every scaled value rounds to zero and the solver finds no qualified step. Each of those passes ends within a few blocks of its accumulation, with injection missing on both inputs. The bench runs on Verilator only, because Icarus Verilog 13 does not take its unpacked array ports and task arguments.
+
+You can run one part of the bench alone after the bring-up with the binary of a CI run. The tilt part takes about 6 minutes and the later cases about 5. Run the binary directly rather than through the script, because the script counts the listed misses of the CI run, which a part run does not reach.
+
+```
+build=/var/cache/mmc-build/top-tb/calibration
+mkdir -p $build/run_tilt
+$build/verilator_ci/tb_calibration $(python3 sim/top/calibration_vectors.py --case tests/cases/top_cal_ci.json \
+    --out $build/vectors/top_cal_ci --plusargs) +part=tilt +out=$build/run_tilt
+python3 sim/top/calibration_vectors.py --case tests/cases/top_cal_ci.json --out $build/vectors/top_cal_ci \
+    --check $build/run_tilt
+```
 
 | Step of the CI run (`tests/cases/top_cal_ci.json`) | What is checked |
 |---|---|
@@ -152,9 +163,15 @@ The script writes the vectors, builds with Verilator, and runs the bench and the
 | Pass 2 with shift 0 and input 0 ignoring `cal_inject` | an accumulator reset in mid-accumulation with an access in the first cycle after it, the accumulation started again and its sums bit for bit, injection missing on input 0 and saturation on input 1 with `theta` kept, no swap |
 | Pass 3 | a control reset in mid-solve with an access in the first cycle after it: injection off, sequencer idle, request levels from the active banks, settings and `CAL_STATUS` at their reset values, `theta` kept |
 | Pass 4 | a control reset in mid-build (design review R7 and S4): the same checks, `theta` of the finished solve kept, the idle bank half written and never requested, the output on the old bank |
-| Whole run | every word of every complete block of both links, the calibrating header bit against `cal_inject`, link framing, order errors |
+| Bring-up to pass 4 | every word of every complete block of both links, the calibrating header bit against `cal_inject`, link framing, order errors. The records close here, and the checker sees nothing that follows |
+| Two `BANK_REQUEST` writes within one block | the second replaces the first before the boundary: chain 0 keeps its bank and chain 1 swaps once, on a block start, in `STATUS`, at both pair units and in the bank bit of every link header |
+| `SYNC` in mid-accumulation | the sync carried out (training frames, then block 0 on both links), a tap block cut short on both inputs, exactly `CAL_BLOCKS` complete blocks committed and none short, no new start, the pass done without failure, no framing error |
+| `TRAIN` of input 0 while the command settles (`settle` 64 blocks) | ramp selected through `ADC_SPI`, the training carried out within the command, ramp off, one accumulation per input, the pass done without failure, input 0 streaming without alignment lost |
+| Right processing reset in mid-accumulation | an access in the first cycle after it, the accumulation of input 1 abandoned with no `done`, input 1 stopped with bank 0 active, the command going on, retrain of input 1 and a sync, both accumulators started again once, the pass done, both links at block 0 on the requested banks. The command fails at once instead, and five checks are listed misses |
 
 The full run (`tests/cases/top_cal_full.json`) has three tones of -12 dBFS as the plain input and runs three passes of the two-spectrum loop with `CAL_BLOCKS` 32. It measures the image of each tone at the link output before and after the loop. The uncorrected images must lie within 1.5 dB of `quality.image_level`, the worst image must fall by at least 15 dB, and it must lie within 6 dB of the range that `calibrate` gives over six seeds for the same passes. The default mode is not used here, because one spectrum over the few hundred blocks that a simulation can afford leaves the images worse than the identity kernels, in the model as well.
+
+After the loop, the full run makes one more two-spectrum pass with `cal_shape` held low at both front ends, so both halves inject the falling spectrum and the rising half has no tilt (design review C1a and C1b). The solver must report the missing tilt of both inputs in `CAL_STATUS`, `theta` must stay, no bank is built, and the active banks and request levels must not change. The checker follows this pass like the others, so `CAL_STATUS` and `THETA` are compared with the model bit for bit. With `+part=tilt` and the CI case the same pass runs after the bring-up, and both front ends inject the same flat noise in both halves.
 
 ### Records and checks
 
@@ -174,15 +191,16 @@ The checker finds sample zero by matching block 0 of each link with the chain mo
 | Plusarg | Default | Use |
 |---|---|---|
 | `+sequence` | from the case | `ci` or `loop` |
+| `+part` | | `later` (the cases after pass 4) or `tilt` (the tilt pass), run alone after the bring-up. It overrides `+sequence` |
 | `+cal_blocks`, `+cal_passes`, `+cal_setup` | from the case | settings of each pass |
 | `+shaping` | from the case | the front end shapes the injection by `cal_shape` |
 | `+host_bring_up` | off | bring-up by `TRAIN` and `SYNC` |
 | `+build_words_at_reset` | 400 | words written by the builder when the reset write of pass 4 starts |
-| `+time_limit_us` | 12000 (40000 in the full run) | watchdog |
+| `+time_limit_us` | 16000 (40000 in the full run) | watchdog |
 
 ### Internal signals
 
-The pins cannot show the sums or which blocks were taken, so the bench reads the accumulator's tap port, its commit pointer and its sum memory. It reads the builder's busy and write strobe and the solver's busy to time the control resets and to show that they hit the build and the solve, and the sequencer's pass count to split a command into passes. It also reads the request levels at each chain, and it writes and dumps the coefficient memories for the preload and the bank records. The paths are defined once at the top of `tb_calibration.sv`.
+The pins cannot show the sums or which blocks were taken, so the bench reads the accumulator's tap port, its commit pointer and its sum memory. It reads the builder's busy and write strobe and the solver's busy to time the control resets and to show that they hit the build and the solve, and the sequencer's pass count to split a command into passes. It also reads the request levels at each chain, and it writes and dumps the coefficient memories for the preload and the bank records. For the two bank requests it reads the pair unit's block start, to place both writes within one block, and the active bank of each pair unit, which must change only on a block start. The accumulator's first tap is read to aim the sync into a block of taps. The paths are defined once at the top of `tb_calibration.sv`.
 
 ### Planted faults
 
@@ -196,5 +214,11 @@ Each fault below was planted in a copy of the tree, and the CI run of that copy 
 | `cal_builder` with `Ga` one LSB low | none of the bench's own checks, and in the checker the banks as built, every block after the swap, the taps of later passes and `THETA` |
 | `cal_solver` clearing `theta` on the control reset, `CAL_BLOCKS` reset to 4 | settings at their reset values, `theta` kept, `THETA` in the checker |
 | `cal_solver` keeping `changed` through the control reset, `ready` ignoring the far sides, `sequencer` keeping the injection after a pass | `CAL_STATUS` after both control resets, no accumulator ready during the reset, injection off at the end, the restart of pass 2 |
+| `coef_bank` switching on a request at any cycle (`+part=later`) | the pair units swap only chain 1, on a block start |
+| `mmc_regs` dropping a host `SYNC` while the sequencer is busy (`+part=later`) | the sync carried out, a tap block cut short |
+| `mmc_regs` ORing a `BANK_REQUEST` write into the levels, dropping a host `TRAIN` while the sequencer is busy, `cal_acc_input` committing a block cut short (`+part=later`) | the later write held, both requests at chain 0 before one boundary, chain 1 swapped, input 1 swapping once, no short block committed, training of input 0 starts |
+| `cal_solver` never setting the tilt flag (`+part=tilt`) | tilt missing, `theta` kept, no bank built, no swap, request levels unchanged, and in the checker `THETA`, `CAL_STATUS`, the link data and the swaps |
 
 Every kind of checker result was also seen to fail on a copy of the records of a passing run with one fault planted (a sum, a tap, a block order, `THETA`, `CAL_STATUS`, `CAL_CLIPPED`, the predicted sample zero, a bank word, a data word, a header bank bit, a block's bank, a clip flag, a calibrating bit, a late `cal_inject`, a missing record), and the image checks failed with their tolerances tightened. Checks of the bring-up and of the step timing (commands taken, states reached, the first access after each reset, framing, MISO and order errors) were not seen to fail in this bench, and neither were `same sample zero on both inputs` and `one bank content`.
+
+With the `coef_bank` fault the header checks of the two bank requests still passed, because the header takes the bank once per block and both switches fell within one block. The check on the bank of each pair unit was added for this reason. Of the later cases, these checks were not seen to fail: chain 1 back on its bank, the sync case's single start, both accumulations done, framing and schedules, the training case's checks after the training starts, and the right reset checks that follow the failure of the command.
