@@ -1,15 +1,19 @@
 # Floorplan
 
 # Each input's chain stays on its own side of the die, next to its converter
-# and link banks, and its link stays next to the link pins. Its accumulator
-# takes the inner half of that side, and the solver, its basis ROM, the
-# kernel builder and the sequencer sit across the middle, where the routes
-# from both accumulators and to both coefficient banks are shortest. Regions are in tiles, x from 0 (left) to 126, y from 0
-# (top) to 95, both ends included. A cell takes the first region whose prefix
-# it matches, so the narrower regions come first.
+# and link banks, and its link stays next to the link pins together with the
+# output reorder. The link's input flops and their logic are named after the
+# reorder's nets, so both must share a region. The accumulator takes the inner
+# half of its side, and the solver, its basis ROM, the kernel builder and the
+# sequencer sit across the middle, where the routes from both accumulators and
+# to both coefficient banks are shortest. Regions are in tiles, x from 0
+# (left) to 126, y from 0 (top) to 95, both ends included. A cell takes the
+# first region whose prefix it matches, so the narrower regions come first.
 REGIONS = [
     ("left_link", "sides[0].link.", 0, 34, 24, 95),
+    ("left_link", "sides[0].chain.output_order.", 0, 34, 24, 95),
     ("right_link", "sides[1].link.", 102, 4, 126, 56),
+    ("right_link", "sides[1].chain.output_order.", 102, 4, 126, 56),
     ("left_accumulator", "sides[0].accumulator.", 36, 0, 62, 95),
     ("right_accumulator", "sides[1].accumulator.", 64, 0, 90, 95),
     ("left_side", "sides[0].", 0, 0, 62, 95),

@@ -131,7 +131,14 @@ module reorder_output #(
     logic [12:0] live_wait;
     logic        data_slot;
 
-    assign data_slot = slot != 3'd5;
+    // Register the slot decode
+    // It enables some 40 flops, so it leaves a flop rather than a LUT.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            data_slot <= START_SLOT != 5;
+        else
+            data_slot <= slot != 3'd4;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
