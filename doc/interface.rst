@@ -653,6 +653,12 @@ was. The flags start clear after the board reset and are kept through a
 control reset and a converter reset, because neither changes the
 converter's setup (an assumed converter property). They cannot be read.
 
+If a converter returns to normal output in its reset, contrary to that
+property, a ``TRAIN`` write finds no ramp and ends with ``TRAIN_ERROR``,
+while the kept flag holds alignment lost on that input. The retrain
+command (``SEQUENCE`` 3 or 4) selects the ramp again, and the input rejoins
+the schedule at the same sample.
+
 While the flag of either converter of an input is set, every frame of that
 input's link carries alignment lost. When the flag clears, the chain still
 holds words of the pattern, so the headers keep alignment lost for 5760

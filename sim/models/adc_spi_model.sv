@@ -11,8 +11,10 @@ module adc_spi_model #(
     parameter real   SELECT_NS   = 20.0,
     parameter real   OUTPUT_NS   = 15.0,
     parameter bit    STUCK_LEVEL = 1'b1,
-    parameter logic [7:0] CHIP_ID = 8'h5A
+    parameter logic [7:0] CHIP_ID = 8'h5A,
+    parameter bit    KEEP_TEST_PATTERN = 1'b1
 ) (
+    input  logic rst_n = 1'b1,
     input  logic sck,
     input  logic cs_n,
     input  logic mosi,
@@ -57,6 +59,11 @@ module adc_spi_model #(
     end
 
     assign test_ramp = registers[ADDRESS_TEST_PATTERN] == PATTERN_RAMP;
+
+    // Return the test pattern to normal data in a converter reset, unless it is kept
+    always @(negedge rst_n)
+        if (rst_n === 1'b0 && !KEEP_TEST_PATTERN)
+            registers[ADDRESS_TEST_PATTERN] = 8'h00;
 
     // Write or read one register from the bench
     task automatic poke(input logic [14:0] address, input logic [7:0] value);

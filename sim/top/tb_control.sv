@@ -30,8 +30,8 @@ module tb_control;
                            LANE_EDGE = 7'h48;
     localparam logic [31:0] IDENTITY = 32'h4d4d_4301;
 
-    localparam int S_CLOCKS_READY = 4, S_RUN = 5, S_ACTIVE_BANK = 8, S_BEAT_CHOSEN = 10, S_TRAINED = 14,
-                   S_WRITE_REFUSED = 20, S_TRAIN_BUSY = 21, S_TRAIN_ERROR = 23, S_RAMP_OK = 27;
+    localparam int S_CLOCKS_READY = 4, S_RUN = 5, S_ACTIVE_BANK = 8, S_BEAT_CHOSEN = 10, S_ALIGNMENT_LOST = 12,
+                   S_TRAINED = 14, S_WRITE_REFUSED = 20, S_TRAIN_BUSY = 21, S_TRAIN_ERROR = 23, S_RAMP_OK = 27;
 
     localparam int ACCESS_RO = 0, ACCESS_WO = 1, ACCESS_RW = 2, ACCESS_NONE = 3;
 
@@ -44,6 +44,8 @@ module tb_control;
     localparam int  DEPTH = 65536;
     localparam int  MODE_RAMP = 0;
     localparam int  MODE_DATA = 1;
+    localparam real FRAME_PS = 50000.0;
+    localparam int  TRAINING_FRAMES = 853;
 
     // Converter setup frames
     localparam logic [23:0] FRAME_RAMP_ON = 24'h000d0f;
@@ -56,7 +58,7 @@ module tb_control;
 
     // Run settings
     bit    full = 1'b0;
-    real   time_limit_us = 8000.0;
+    real   time_limit_us = 12000.0;
     int    snapshot_words = 24;
     string plant = "";
 
@@ -189,6 +191,7 @@ module tb_control;
     real    converter_offset [4];
     longint converter_sample [4];
     real    converter_time [4];
+    real    ramp_off_time [4];
     wire [3:0] setup_ramp;
     wire [3:0] setup_miso;
     wire [3:0] setup_drive;
@@ -203,8 +206,13 @@ module tb_control;
                 converter.stimulus[i] = stimulus[c / 2][i];
         end
 
-        always @(setup_ramp[c])
+        // Note the time of a change to normal data. Verilator wakes this block
+        // on any bit of setup_ramp, so the mode is compared first.
+        always @(setup_ramp[c]) begin
+            if (!setup_ramp[c] && converter_mode[c] == MODE_RAMP)
+                ramp_off_time[c] = $realtime;
             converter_mode[c] = setup_ramp[c] ? MODE_RAMP : MODE_DATA;
+        end
 
         adc_model #(
             .SIDE        (c / 2),
@@ -222,9 +230,12 @@ module tb_control;
             .sample_time (converter_time[c])
         );
 
+        // Converters 2 and 3 return to normal data in reset
         adc_spi_model #(
-            .NAME        ($sformatf("converter %0d setup", c))
+            .NAME              ($sformatf("converter %0d setup", c)),
+            .KEEP_TEST_PATTERN (c < 2)
         ) setup (
+            .rst_n       (adc_rst_n[c]),
             .sck         (adc_spi_sck),
             .cs_n        (adc_spi_cs_n[c]),
             .mosi        (adc_spi_mosi),
@@ -461,6 +472,43 @@ module tb_control;
             count += log_words[side][f % LOG][31:28] == 4'b1010 && log_words[side][f % LOG][26];
         return count;
     endfunction
+
+    // Count data frames and flagged ones whose first data word left in a window
+    task automatic window_frames(input int side, input longint from, input real start_ps, input real end_ps,
+                                 output int data, output int flagged, output string edges);
+        data = 0;
+        flagged = 0;
+        edges = "";
+        for (longint f = from; f < frames_seen[side]; f++) begin
+            if (log_words[side][f % LOG][31:28] != 4'b1010 || real'(log_data_time[side][f % LOG]) < start_ps
+                || real'(log_data_time[side][f % LOG]) > end_ps)
+                continue;
+            data++;
+            flagged += log_words[side][f % LOG][26];
+            if (log_words[side][f % LOG][26] != log_words[side][(f - 1) % LOG][26] && edges.len() < 120)
+                edges = {edges, $sformatf(" %0d at %0.2f us", log_words[side][f % LOG][26],
+                                      (real'(log_data_time[side][f % LOG]) - start_ps) / US)};
+        end
+    endtask
+
+    // Check alignment lost for 48 us after the side's test pattern is switched off, and clear after it
+    task automatic pattern_hold(input int side, input longint from, input string who);
+        real off;
+        int held [2];
+        int released [2];
+        string changes [2];
+        real gap;
+        off = ramp_off_time[2 * side] > ramp_off_time[2 * side + 1] ? ramp_off_time[2 * side] : ramp_off_time[2 * side + 1];
+        gap = 2.0 * off - ramp_off_time[2 * side] - ramp_off_time[2 * side + 1];
+        if ($realtime < off + 60.0 * US)
+            #(off + 60.0 * US - $realtime);
+        window_frames(side, from, off + 2.0 * US, off + 46.0 * US, held[0], held[1], changes[0]);
+        window_frames(side, from, off + 50.0 * US, off + 60.0 * US, released[0], released[1], changes[1]);
+        check(held[0] > 500 && held[1] == held[0] && released[0] > 100 && released[1] == 0,
+              $sformatf("alignment lost held 48 us after %s switches the ramp off", who),
+              $sformatf("input %0d: %0d of %0d data frames flagged 2 to 46 us after, %0d of %0d 50 to 60 us after,%s%s (the other converter %0.2f us earlier)",
+                        side, held[1], held[0], released[1], released[0], changes[0], changes[1], gap / US));
+    endtask
 
     // Host SPI, mode 0 at 25 MHz, select high for the minimum between frames
     real spi_half_ps = 20000.0;
@@ -1323,27 +1371,32 @@ module tb_control;
         end
     endtask
 
-    task automatic converter_reset();
-        logic [31:0] value;
-        logic [31:0] after;
-        bit reached;
+    // Record two blocks of frames once the stimulus has filled the chain
+    task automatic record_reference();
         longint from [2];
-        int selects;
-        int zero_words;
-        longint mark;
-        real reset_start;
-
-        // Reference frames two blocks after the stimulus has filled the chain
         start_stimulus(converter_sample[0] + 32);
         #(LATENCY_PS + 3.0 * BLOCK_PS);
         from[0] = frames_seen[0];
         from[1] = frames_seen[1];
         #(2.0 * BLOCK_PS);
         for (int side = 0; side < 2; side++) begin
+            reference_words[side].delete();
             record_frames(side, from[side], frames_seen[side]);
             reference_skew[side] = log_data_time[side][from[side] % LOG]
                                  - 5000 * longint'(log_words[side][from[side] % LOG][23:0]);
         end
+    endtask
+
+    task automatic converter_reset();
+        logic [31:0] value;
+        logic [31:0] after;
+        bit reached;
+        int selects;
+        int zero_words;
+        longint mark;
+        real reset_start;
+
+        record_reference();
         zero_words = 0;
         foreach (reference_words[0][i])
             zero_words += reference_words[0][i] == '0;
@@ -1397,9 +1450,10 @@ module tb_control;
         check(data_frames(0, mark) > 0 && lost_frames(0, mark) == data_frames(0, mark),
               "alignment lost kept while the converter still sends the ramp",
               $sformatf("%0d of %0d data frames after the retrain flagged", lost_frames(0, mark), data_frames(0, mark)));
+        pattern_hold(0, mark, "a host write");
     endtask
 
-    task automatic converter_reset_data();
+    task automatic converter_reset_data(input int reset_side, input string suffix = "");
         longint origin;
         longint shift;
         longint from [2];
@@ -1410,7 +1464,7 @@ module tb_control;
         // Restart the stimulus whole blocks later, so the frames repeat the reference
         shift = ((converter_sample[0] + 64 - stimulus_origin) / HOP + 1) * HOP;
         origin = stimulus_origin + shift;
-        if (planted("reentry"))
+        if ((reset_side == 0 && planted("reentry")) || (reset_side == 1 && planted("lost_reentry")))
             origin++;
         start_stimulus(origin);
         #(LATENCY_PS + 3.0 * BLOCK_PS);
@@ -1420,15 +1474,402 @@ module tb_control;
         for (int side = 0; side < 2; side++) begin
             compare_frames(side, from[side], frames_seen[side], 2 * shift, compared[side], differ[side]);
             check(compared[side] > 300 && differ[side] == 0,
-                  side == 0 ? "input 0 re-entry at the same sample after the converter reset"
-                            : "input 1 unchanged across the input 0 converter reset",
+                  side == reset_side ? $sformatf("input %0d re-entry at the same sample after the converter reset%s", side, suffix)
+                                     : $sformatf("input %0d unchanged across the input %0d converter reset%s", side, reset_side,
+                                                 suffix),
                   $sformatf("%0d frames compared with the reference %0d blocks earlier, %0d differ", compared[side],
                             shift / HOP, differ[side]));
             skew = log_data_time[side][from[side] % LOG] - 5000 * longint'(log_words[side][from[side] % LOG][23:0]);
             check(skew - reference_skew[side] < 200 && reference_skew[side] - skew < 200,
-                  $sformatf("input %0d header index against link pin time unchanged", side),
+                  $sformatf("input %0d header index against link pin time unchanged%s", side, suffix),
                   $sformatf("moved by %0d ps", skew - reference_skew[side]));
         end
+    endtask
+
+    //------------------------------------------------------------------
+    // Latency reference
+    //------------------------------------------------------------------
+
+    logic [31:0] reference_first;
+
+    // Fold a fraction difference into -128 to 127 steps of 1/256 word
+    function automatic int fraction_error(int steps);
+        int folded;
+        folded = ((steps % 256) + 256) % 256;
+        return folded >= 128 ? folded - 256 : folded;
+    endfunction
+
+    // Measure the lead of the right link from the latest header of each side
+    function automatic real link_lead_ps();
+        real lead;
+        lead = real'(frame_time[0] - frame_time[1]);
+        while (lead > FRAME_PS / 2)
+            lead -= FRAME_PS;
+        while (lead <= -FRAME_PS / 2)
+            lead += FRAME_PS;
+        return lead;
+    endfunction
+
+    // Input 1 carries the same sample, and its schedule starts earlier by the
+    // right link lead, so its fraction is the left one less the lead. Each
+    // side measures with an error of 0.83 ns and the converters of the bench
+    // wander apart by up to 0.4 ns, which allows 2.06 ns or 53 steps.
+    task automatic reference_relation(input string when, input logic [31:0] reference);
+        real lead;
+        int expected;
+        int error;
+        lead = link_lead_ps();
+        expected = int'(reference[7:0]) - int'($floor(lead * 256.0 / 10000.0 + 0.5));
+        if (planted("reference_lead"))
+            expected += 128;
+        error = fraction_error(int'(reference[23:16]) - expected);
+        check(reference[15] && reference[31] && error <= 53 && error >= -53,
+              {"right reference follows the left ", when},
+              $sformatf("CAPTURE_REFERENCE %08x, right link leads by %0.0f ps, right fraction %0d steps from the left less the lead",
+                        reference, lead, error));
+    endtask
+
+    task automatic reference_kept(input string when, input logic [31:0] earlier, output logic [31:0] value);
+        reg_read(CAPTURE_REFERENCE, value);
+        check(value[15] && value[31] && value == earlier, {"CAPTURE_REFERENCE kept ", when},
+              $sformatf("%08x, before %08x", value, earlier));
+    endtask
+
+    task automatic capture_reference();
+        logic [31:0] value;
+        reg_read(CAPTURE_REFERENCE, value);
+        reference_first = value;
+        note($sformatf("reference fractions %0.2f ns and %0.2f ns", real'(value[7:0]) * 10.0 / 256.0,
+                       real'(value[23:16]) * 10.0 / 256.0));
+        check(value[15] && value[31] && (value & 32'h7f00_7f00) == 0, "latency reference taken on both inputs after the bring-up",
+              $sformatf("CAPTURE_REFERENCE %08x", value));
+        reference_relation("after the bring-up", value);
+    endtask
+
+    // Clear a reference and sync again. The new reference must lie within
+    // the quarter word that the phase check of the old one allows.
+    task automatic reference_clear(input int side);
+        logic [31:0] earlier;
+        logic [31:0] cleared;
+        logic [31:0] later;
+        logic [31:0] value;
+        logic [31:0] clear_mask;
+        bit reached;
+        int moved;
+        string name;
+        string inputs;
+        name = "right";
+        inputs = "";
+        if (side == 0) begin
+            name = "left";
+            inputs = " on both inputs";
+        end
+        clear_mask = side == 0 ? 32'hffff_ffff : 32'hffff_0000;
+
+        // Clear and wait with no sync
+        reg_read(CAPTURE_REFERENCE, earlier);
+        reg_write(TRAIN, 32'h10 << side);
+        reg_read(CAPTURE_REFERENCE, cleared);
+        #(20.0 * US);
+        reg_read(CAPTURE_REFERENCE, later);
+        check(earlier[15] && earlier[31] && (cleared & clear_mask) == 0 && (later & clear_mask) == 0
+              && (side == 0 || (later[15] && later[7:0] == earlier[7:0])),
+              $sformatf("%s reference clear reads zero until the next sync%s", name, inputs),
+              $sformatf("CAPTURE_REFERENCE %08x, then %08x and %08x 20 us later", earlier, cleared, later));
+
+        // Sync to take a new reference
+        reg_write(SYNC, 32'h1);
+        wait_register(CAPTURE_REFERENCE, 32'h8000_8000, 32'h8000_8000, 20.0, value, reached);
+        moved = fraction_error(side == 0 ? int'(value[7:0]) - int'(earlier[7:0]) : int'(value[23:16]) - int'(earlier[23:16]));
+        check(reached && moved <= 64 && moved >= -64 && (side == 0 || value[7:0] == earlier[7:0]),
+              $sformatf("%s reference taken again at the next sync", name),
+              $sformatf("CAPTURE_REFERENCE %08x, before the clear %08x, moved %0d steps", value, earlier, moved));
+        reference_relation($sformatf("after a %s reference clear", name), value);
+        #(LATENCY_PS);
+    endtask
+
+    //------------------------------------------------------------------
+    // Link training blocks
+    //------------------------------------------------------------------
+
+    // Find the run of training frames that a sync starts and the first data frame after it
+    task automatic sync_frames(input int side, input longint from, output int training, output longint first_training,
+                               output longint first_data, output int breaks);
+        logic [3:0] kind;
+        longint step;
+        training = 0;
+        first_training = -1;
+        first_data = -1;
+        breaks = 0;
+        for (longint f = from; f < frames_seen[side]; f++) begin
+            kind = log_words[side][f % LOG][31:28];
+            if (first_training < 0) begin
+                if (kind == 4'b0101) begin
+                    first_training = f;
+                    training = 1;
+                end
+                continue;
+            end
+            step = log_data_time[side][f % LOG] - log_data_time[side][(f - 1) % LOG];
+            if (step < longint'(FRAME_PS) - 200 || step > longint'(FRAME_PS) + 200)
+                breaks++;
+            if (kind == 4'b1010) begin
+                first_data = f;
+                break;
+            end
+            if (kind == 4'b0101)
+                training++;
+            else
+                breaks++;
+        end
+    endtask
+
+    real    training_offset [2];
+    longint sync_skew [2];
+
+    // Sync with a number of training blocks, and check the frames up to the first data frame
+    task automatic training_sync(input int blocks);
+        longint mark [2];
+        int training [2];
+        longint first_training [2];
+        longint first_data [2];
+        int breaks [2];
+        longint index [2];
+        real offset [2];
+        string detail;
+
+        reg_write(LINK_TRAINING, blocks);
+        mark[0] = frames_seen[0];
+        mark[1] = frames_seen[1];
+        reg_write(SYNC, 32'h1);
+        note($sformatf("sync with LINK_TRAINING %0d", blocks));
+        #((TRAINING_FRAMES + 192 * blocks) * FRAME_PS + 5.0 * US);
+
+        detail = "";
+        for (int side = 0; side < 2; side++) begin
+            sync_frames(side, mark[side], training[side], first_training[side], first_data[side], breaks[side]);
+            index[side] = first_data[side] < 0 ? -1 : longint'(log_words[side][first_data[side] % LOG][23:0]);
+            offset[side] = first_data[side] < 0 ? 0.0
+                         : real'(log_data_time[side][first_data[side] % LOG] - 5000 * index[side]
+                                 - log_data_time[side][first_training[side] % LOG]);
+            sync_skew[side] = first_data[side] < 0 ? 0 : log_data_time[side][first_data[side] % LOG] - 5000 * index[side];
+            detail = {detail, $sformatf(" input %0d: %0d training frames, %0d breaks, first data index %0d, offset %0.0f ps;", side,
+                                        training[side], breaks[side], index[side], offset[side])};
+        end
+        if (blocks == 0) begin
+            check(training[0] == TRAINING_FRAMES && training[1] == TRAINING_FRAMES && breaks[0] == 0 && breaks[1] == 0
+                  && index[0] == 0 && index[1] == 0, "853 training frames after a plain sync, then block 0", detail);
+            training_offset = offset;
+        end else begin
+            check(training[0] == TRAINING_FRAMES + 192 * blocks && training[1] == TRAINING_FRAMES + 192 * blocks
+                  && breaks[0] == 0 && breaks[1] == 0,
+                  $sformatf("%0d training frames after a sync with LINK_TRAINING %0d", TRAINING_FRAMES + 192 * blocks, blocks),
+                  detail);
+            check(index[0] == 1920 * blocks && index[1] == 1920 * blocks,
+                  $sformatf("first data frame after LINK_TRAINING %0d starts block %0d", blocks, blocks), detail);
+            if (planted("training_time")) begin
+                offset[0] += FRAME_PS;
+                offset[1] += FRAME_PS;
+            end
+            check(first_data[0] >= 0 && first_data[1] >= 0 && offset[0] - training_offset[0] < 200.0
+                  && training_offset[0] - offset[0] < 200.0 && offset[1] - training_offset[1] < 200.0
+                  && training_offset[1] - offset[1] < 200.0,
+                  $sformatf("first data word after LINK_TRAINING %0d at the time of the index", blocks),
+                  $sformatf("%0.0f and %0.0f ps from the first training frame less the index time, %0.0f and %0.0f ps with none",
+                            offset[0], offset[1], training_offset[0], training_offset[1]));
+        end
+    endtask
+
+    // The sample carried by each header index must not depend on the
+    // training blocks. The stimulus is restarted at the place that the
+    // schedule moved by, so the frames must repeat those of the plain sync.
+    task automatic link_training();
+        logic [31:0] earlier;
+        logic [31:0] value;
+        longint origin;
+        longint skew_plain [2];
+        longint moved [2];
+        longint blocks_later;
+        longint from [2];
+        int compared [2];
+        int differ [2];
+        int counts [$];
+
+        reg_read(CAPTURE_REFERENCE, earlier);
+        training_sync(0);
+        skew_plain = sync_skew;
+        reference_kept("across a second sync", earlier, value);
+        reference_relation("after a second sync", value);
+        record_reference();
+        origin = stimulus_origin;
+
+        counts.push_back(2);
+        if (full)
+            counts.push_back(12);
+        foreach (counts[i]) begin
+            training_sync(counts[i]);
+
+            // Restart the stimulus where the schedule moved to, whole blocks on
+            for (int side = 0; side < 2; side++)
+                moved[side] = longint'($floor(real'(sync_skew[side] - skew_plain[side]) / 10000.0 + 0.5));
+            blocks_later = (converter_sample[0] + 64 - origin - moved[0]) / HOP + 1;
+            start_stimulus(origin + moved[0] + blocks_later * HOP + (planted("training_data") ? 1 : 0));
+            #(LATENCY_PS + 3.0 * BLOCK_PS);
+            from[0] = frames_seen[0];
+            from[1] = frames_seen[1];
+            #(2.0 * BLOCK_PS);
+            for (int side = 0; side < 2; side++) begin
+                compare_frames(side, from[side], frames_seen[side], 2 * blocks_later * HOP, compared[side], differ[side]);
+                check(moved[side] == moved[0] && moved[side] % 5 == 0 && compared[side] > 300 && differ[side] == 0,
+                      $sformatf("input %0d samples of the data frames unchanged by LINK_TRAINING %0d", side, counts[i]),
+                      $sformatf("schedule moved by %0d words, %0d frames compared with the plain sync, %0d differ",
+                                moved[side], compared[side], differ[side]));
+            end
+        end
+        reg_write(LINK_TRAINING, 32'h0);
+    endtask
+
+    //------------------------------------------------------------------
+    // Converter that loses its test pattern in reset
+    //------------------------------------------------------------------
+
+    // Converters 2 and 3 return to normal data in reset, so a TRAIN write
+    // finds no ramp and must fail. The retrain command sets the ramp again.
+    task automatic converter_lost_setting();
+        logic [31:0] value;
+        logic [31:0] state;
+        logic [31:0] earlier;
+        bit reached;
+        bit started;
+        longint mark [2];
+        int previous [4];
+        int wrong;
+
+        record_reference();
+        reg_read(CAPTURE_REFERENCE, earlier);
+
+        // Select the ramp from the host, then reset both converters of input 1
+        setup_transfer(2, FRAME_RAMP_ON, value);
+        setup_transfer(3, FRAME_RAMP_ON, value);
+        reg_write(CONVERTER, 32'hc);
+        #(1.0 * US);
+        reg_write(CONVERTER, 32'h0);
+        if (planted("lost_ramp")) begin
+            setup_transfer(2, FRAME_RAMP_ON, value);
+            setup_transfer(3, FRAME_RAMP_ON, value);
+        end
+        check(setup_ramp == 4'b0000, "converters 2 and 3 lose the test pattern in reset", $sformatf("ramp %b", setup_ramp));
+        #(25.0 * US);
+
+        // Train with no ramp
+        reg_write(TRAIN, 32'h2);
+        wait_register(STATUS, 32'h1 << (S_TRAIN_BUSY + 1), 32'h1 << (S_TRAIN_BUSY + 1), 20.0, value, started);
+        wait_register(STATUS, 32'h1 << (S_TRAIN_BUSY + 1), 32'h0, 2000.0, value, reached);
+        check(reached && value[S_TRAIN_ERROR + 1] && !value[S_TRAINED + 1],
+              "training without the ramp fails after the converter lost it in reset",
+              $sformatf("status %08x, training seen %0d, ended %0d", value, started, reached));
+        mark[0] = frames_seen[0];
+        mark[1] = frames_seen[1];
+        #(2.0 * BLOCK_PS);
+        reg_read(STATUS, value);
+        check(value[S_ALIGNMENT_LOST + 1] && data_frames(1, mark[1]) > 0 && lost_frames(1, mark[1]) == data_frames(1, mark[1])
+              && data_frames(0, mark[0]) > 0 && lost_frames(0, mark[0]) == 0,
+              "input 1 shows alignment lost after the failed training, input 0 streams",
+              $sformatf("status %08x, %0d of %0d data frames of input 1 flagged, %0d of %0d of input 0", value,
+                        lost_frames(1, mark[1]), data_frames(1, mark[1]), lost_frames(0, mark[0]), data_frames(0, mark[0])));
+
+        // Retrain by command, which sends the ramp again
+        for (int c = 0; c < 4; c++)
+            previous[c] = setup_frames(c);
+        if (planted("retrain_silent")) begin
+            converters[2].setup.poke(15'h000d, 8'h00);
+            converters[3].setup.poke(15'h000d, 8'h00);
+            setup_silent[3:2] = 2'b11;
+        end
+        reg_write(SEQUENCE, 32'h4);
+        wait_sequence_idle(4000.0, state, reached);
+        setup_silent[3:2] = 2'b00;
+        reg_read(STATUS, value);
+        check(reached && !state[5] && value[S_TRAINED + 1] && !value[S_TRAIN_ERROR + 1] && value[S_RUN +: 2] == 2'b11,
+              "retrain command trains input 1 after the lost setting",
+              $sformatf("SEQUENCE_STATE %08x, status %08x", state, value));
+        wrong = 0;
+        for (int c = 2; c < 4; c++)
+            if (setup_frames(c) != previous[c] + 2
+                || setup_frame(c, previous[c]) != (planted("ramp_frame") ? 24'h000d0e : FRAME_RAMP_ON)
+                || setup_frame(c, previous[c] + 1) != FRAME_RAMP_OFF)
+                wrong++;
+        check(wrong == 0 && setup_frames(0) == previous[0] && setup_frames(1) == previous[1] && setup_ramp == 4'b0000,
+              "retrain command selects the ramp and then normal data on converters 2 and 3",
+              $sformatf("converter 2:%s, converter 3:%s, ramp %b", setup_history(2), setup_history(3), setup_ramp));
+        reference_kept("across the input 1 converter reset and retrain", earlier, value);
+        if (planted("lost_skew")) begin
+            reference_skew[0] += 1000;
+            reference_skew[1] += 1000;
+        end
+        converter_reset_data(1, " that lost its setting");
+        pattern_hold(1, mark[1], "the retrain command");
+    endtask
+
+    //------------------------------------------------------------------
+    // SYNC and TRAIN during a calibrate command
+    //------------------------------------------------------------------
+
+    task automatic sequence_requests();
+        logic [31:0] value;
+        logic [31:0] state;
+        logic [31:0] after;
+        bit reached;
+        bit accumulating;
+        longint mark [2];
+        int training [2];
+        longint first_training [2];
+        longint first_data [2];
+        int breaks [2];
+        longint index [2];
+
+        // Select the ramp on input 1 so that its training can succeed
+        if (!planted("train_ramp")) begin
+            setup_transfer(2, FRAME_RAMP_ON, value);
+            setup_transfer(3, FRAME_RAMP_ON, value);
+        end
+        reg_write(CAL_BLOCKS, 32'd16);
+        reg_write(SEQUENCE, 32'h2);
+        wait_register(SEQUENCE_STATE, 32'h1f, 32'h15, 400.0, state, accumulating);
+
+        // Sync while the sequencer is busy
+        mark[0] = frames_seen[0];
+        mark[1] = frames_seen[1];
+        reg_write(SYNC, planted("sync_request") ? 32'h0 : 32'h1);
+        if (planted("sync_stop"))
+            reg_write(SEQUENCE, 32'hf);
+        #(TRAINING_FRAMES * FRAME_PS + 5.0 * US);
+        for (int side = 0; side < 2; side++) begin
+            sync_frames(side, mark[side], training[side], first_training[side], first_data[side], breaks[side]);
+            index[side] = first_data[side] < 0 ? -1 : longint'(log_words[side][first_data[side] % LOG][23:0]);
+        end
+        check(accumulating && training[0] == TRAINING_FRAMES && training[1] == TRAINING_FRAMES && breaks[0] == 0
+              && breaks[1] == 0 && index[0] == 0 && index[1] == 0, "SYNC during a calibrate command carried out",
+              $sformatf("written in state %0d, training frames %0d and %0d, first data index %0d and %0d", state[3:0],
+                        training[0], training[1], index[0], index[1]));
+
+        // Train input 1 while the sequencer is still busy
+        reg_write(TRAIN, planted("train_request") ? 32'h0 : 32'h2);
+        reg_read(STATUS, value);
+        reg_read(SEQUENCE_STATE, state);
+        check(state[4] && value[S_TRAIN_BUSY + 1], "TRAIN during a calibrate command carried out",
+              $sformatf("SEQUENCE_STATE %08x, status %08x", state, value));
+
+        // Wait for the pass to end
+        wait_sequence_idle(1500.0, state, reached);
+        check(reached && !state[5] && state[19:16] == 4'd1, "calibrate command ends without failure after a SYNC",
+              $sformatf("SEQUENCE_STATE %08x", state));
+        wait_register(STATUS, 32'h1 << (S_TRAIN_BUSY + 1), 32'h0, 2000.0, after, reached);
+        check(value[S_TRAIN_BUSY + 1] && reached && after[S_TRAINED + 1] && !after[S_TRAIN_ERROR + 1],
+              "input 1 trained after the TRAIN during the calibrate command",
+              $sformatf("status %08x after the write, %08x at the end", value, after));
+        setup_transfer(2, FRAME_RAMP_OFF, value);
+        setup_transfer(3, FRAME_RAMP_OFF, value);
     endtask
 
     //------------------------------------------------------------------
@@ -1958,6 +2399,7 @@ module tb_control;
 
         phase_start = $realtime;
         bring_up();
+        capture_reference();
         note($sformatf("bring-up phase took %0.1f us", ($realtime - phase_start) / US));
 
         host_setup();
@@ -1975,8 +2417,19 @@ module tb_control;
 
         phase_start = $realtime;
         converter_reset();
-        converter_reset_data();
+        converter_reset_data(0);
+        reference_kept("across the input 0 converter reset", reference_first, value);
         note($sformatf("converter reset phase took %0.1f us", ($realtime - phase_start) / US));
+
+        phase_start = $realtime;
+        link_training();
+        reference_clear(1);
+        reference_clear(0);
+        note($sformatf("link training and reference phase took %0.1f us", ($realtime - phase_start) / US));
+
+        phase_start = $realtime;
+        converter_lost_setting();
+        note($sformatf("lost setting phase took %0.1f us", ($realtime - phase_start) / US));
 
         phase_start = $realtime;
         flash_tests();
@@ -1985,6 +2438,7 @@ module tb_control;
         phase_start = $realtime;
         calibrate_requests();
         calibrate_run();
+        sequence_requests();
         accumulator_reset();
         control_reset_calibrate();
         note($sformatf("calibrate phase took %0.1f us", ($realtime - phase_start) / US));

@@ -62,6 +62,49 @@ Utilization after the change (seed 1): 18,952 TRELLIS_COMB (17,506 LUT4),
 21,063 FF, 49 DP16KD, 46 MULT18X18D. The extra coefficient register adds
 72 flops.
 
+## Split table and registered slot decode
+
+The whole image showed a path that the chain alone had not: the stage 8
+rotation table of the forward and inverse transforms, a registered address
+followed by up to ten levels of table logic (`runs/pnr-whole-image`). The
+table is now read in two clocks from an address registered two stages
+early, and the output reorder's slot decode is a flop. The chain, forward
+and inverse transforms were placed and routed again on the tree of
+[d7958fd] (the transforms are the same since [93077c2]):
+
+```
+flow/synth.sh chain <dir> rtl/*/*.sv
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+    --freq 160 --seed N --json <dir>/chain.json
+flow/ooc.sh fft_sdf 160 <dir> rtl/*/*.sv
+flow/ooc.sh fft_sdf:INVERSE=1 160 <dir> rtl/*/*.sv
+```
+
+| Unit | Seed | MHz at 160 | Worst path |
+|---|---:|---:|---|
+| chain | 1 | 155.8 (fails) | operand flop to MULT18X18D in the pair unit |
+| chain | 2 | 144.0 (fails) | operand flop to MULT18X18D in the pair unit |
+| chain | 3 | 160.2 | operand flop to MULT18X18D in the forward stage 4 rotation |
+| chain | 4 | 159.4 (fails) | operand flop to MULT18X18D in the forward stage 4 rotation |
+| fft_sdf, forward | 1 | 173.8 | |
+| fft_sdf, inverse | 1 | 172.3 | |
+
+Every chain seed now ends on the same kind of path, an operand flop that
+the placer puts some rows from its multiplier, in series with the 3.07 ns
+of the multiplier itself:
+
+```
+Info:   clk-to-q  0.40  0.40 Source pair.mul_ar_ui.low_part_TRELLIS_FF_Q_4.Q
+Info: 3.46 ns logic, 3.18 ns routing                                     (seed 2)
+```
+
+The same tree on seed 2 before the slot decode became a flop reached
+138.2 MHz, limited by that decode (two LUTs, then 3.1 ns of routing to the
+enables of some 40 flops). The chain meets 120 MHz with 20 to 34% to spare
+but not the third that the unit rule asks on three of four seeds. Using the
+input registers of the MULT18X18D, which yosys does not infer for the
+ECP5, would take the route out of the multiplier's cycle; it was not tried.
+
 ## Earlier runs
 
 The first chain runs used the earlier transform and seed 1 only. They

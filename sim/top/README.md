@@ -61,13 +61,13 @@ The coefficient memory is written directly for the words that are not sent over 
 
 ## Control bench
 
-`tb_control.sv` tests the control plane of `mmc_top` from the pins: the host port and the register file, the sequencer, the converter setup master, the snapshots and the flash port, with the calibration units running behind them. It reuses the converter models and link receivers of `tb_top.sv` and adds one converter setup model per converter select and the flash model from `sim/models/`. A converter sends the test ramp while its setup model holds 0x0F in the test pattern register (0x000D), and a pseudo-random stimulus otherwise, so the sequencer's setup frames switch the lanes as a real converter would. The flash model takes its clock from the USRMCLK net in the flash port, because the configuration clock has no port. MISO has a weak pull-up in the bench, so a pin left floating reads one.
+`tb_control.sv` tests the control plane of `mmc_top` from the pins: the host port and the register file, the sequencer, the converter setup master, the snapshots and the flash port, with the calibration units running behind them. It reuses the converter models and link receivers of `tb_top.sv` and adds one converter setup model per converter select and the flash model from `sim/models/`. A converter sends the test ramp while its setup model holds 0x0F in the test pattern register (0x000D), and a pseudo-random stimulus otherwise, so the sequencer's setup frames switch the lanes as a real converter would. Each setup model sees its converter's `adc_rst_n`. The models of converters 0 and 1 keep the test pattern register through a converter reset, as the image assumes, and those of converters 2 and 3 return it to normal data (`KEEP_TEST_PATTERN` 0). The flash model takes its clock from the USRMCLK net in the flash port, because the configuration clock has no port. MISO has a weak pull-up in the bench, so a pin left floating reads one.
 
 You run it from the repository root.
 
 ```
-sim/top/run_control.sh          # CI size, Verilator, about 5 minutes and 1.5 minutes to build
-sim/top/run_control.sh full     # long cases added, about 45 minutes
+sim/top/run_control.sh          # CI size, Verilator, about 8 minutes and 1.5 minutes to build
+sim/top/run_control.sh full     # long cases added, about 50 minutes
 TOP_PLUSARGS=+plant=all sim/top/run_control.sh
 ```
 
@@ -76,7 +76,7 @@ The script builds in `control` under `$TOP_BUILD`, prints every check as it is m
 | Plusarg | Default | Use |
 |---|---|---|
 | `+full` | off | long cases, set by `full` |
-| `+time_limit_us` | 8000 | watchdog, in simulated time (60000 in `full`) |
+| `+time_limit_us` | 12000 | watchdog, in simulated time (60000 in `full`) |
 | `+snapshot_words` | 24 | words read at each end of every snapshot in CI size |
 | `+plant=NAME` | | a fault planted in the bench or its models, see below |
 | `+plant_from_us` | 0 | time from which the `miso` fault acts |
@@ -86,19 +86,26 @@ The script builds in `control` under `$TOP_BUILD`, prints every check as it is m
 | Step | What is checked |
 |---|---|
 | Registers | reset value of every address after the board reset and after a control reset, every field of the read-write registers, writes ignored by read-only registers and unused addresses, write-only registers read zero, the index steps of `SNAPSHOT_DATA` and `FLASH_BUFFER_DATA`, frames of 47 and 56 bits, a cut read, frames with SCK paused mid-word at the minimum select gap, a write dropped during a control reset, MISO floating between frames |
-| Bring-up | `SEQUENCE` 1 end to end: setup frames on the wire (ramp on, then off, on every converter, with the timing table of Converter setup), training with the ramp seen on all four converters, sync, both links streaming, a setup write and a second command refused while busy, a snapshot taken during the training |
+| Bring-up | `SEQUENCE` 1 end to end: setup frames on the wire (ramp on, then off, on every converter, with the timing table of Converter setup), training with the ramp seen on all four converters, sync, both links streaming, a setup write and a second command refused while busy, a snapshot taken during the training, `CAPTURE_REFERENCE` taken on both inputs with the right fraction following the left |
 | Converter setup | host write, read-back, identity read, a write refused during a transfer, a converter that does not answer (its MISO stuck high) |
 | Banks | coefficient writes refused on the active bank and taken on the idle one, the bank being left refused until `STATUS` shows the swap, both request levels set or clear keep the bank |
 | Snapshots | all four converters against the stimulus, the same stimulus word on both converters of a side, a read during a capture, a trigger during a read, a trigger of a running converter |
-| Converter reset | reset of both converters of input 0 and a retrain with no setup frame, re-entry at the same sample, input 1 streaming through it, a trigger refused during the reset and taken during the retrain, alignment lost while the converter still sends the ramp (a listed miss, the rule is not built) |
+| Converter reset | reset of both converters of input 0 and a retrain with no setup frame, re-entry at the same sample, input 1 streaming through it, a trigger refused during the reset and taken during the retrain, alignment lost while the converter still sends the ramp that a host write selected and for 48 us after a host write switches it off, `CAPTURE_REFERENCE` unchanged |
+| Link training | a plain sync and syncs with `LINK_TRAINING` 2 (and 12 in `full`): 853 + 192 N training frames without a break, the first data frame at index 1920 N and at the same time from the sync frame, every data frame carrying the same samples as after the plain sync, `CAPTURE_REFERENCE` unchanged by the sync |
+| Reference clear | `TRAIN` bit 5, then bit 4: the register reads zero for the cleared inputs (both for bit 4) until the next sync, and the new reference lies within a quarter word of the old |
+| Lost setting | converters 2 and 3 reset after a host write selected the ramp, which they lose: `TRAIN` fails with alignment lost on input 1 and input 0 streaming, then `SEQUENCE` 4 sets the ramp again and retrains, re-entry at the same sample on input 1, input 0 unchanged, `CAPTURE_REFERENCE` unchanged, alignment lost held 48 us after the sequencer switches the ramp off |
 | Flash | identification, status, write enable and disable, read, page program and sector erase with their polls, a queued command, a command refused while one is queued, buffer accesses refused during a command, refused programs and erases over the golden image and the last sector, a page overrun, byte counts of 0 and 257, refused opcodes, the frame timing of Configuration flash |
-| Calibrate | `SEQUENCE` 2 with the injection ORed with the host bits, settings, coefficient and request writes refused, a command refused, stop, a pass run to its end, an accumulator reset during the accumulation and a control reset during it |
+| Calibrate | `SEQUENCE` 2 with the injection ORed with the host bits, settings, coefficient and request writes refused, a command refused, stop, a pass run to its end, a `SYNC` and then a `TRAIN` of input 1 during the accumulation (both carried out, the pass ends without failure), an accumulator reset during the accumulation and a control reset during it |
 | Resets | a control reset with a flash read, a setup frame and two snapshots in flight, then a right and a left processing reset with a snapshot in flight, each with an access in the first control cycle after it |
 | Full only | every snapshot read in full (4096 words each), the retrain command with a sequencer frame held behind a host frame, a whole page program, a 64 KB erase |
 
 The re-entry after the converter reset is judged from the data. Bank 1 of each chain passes steps 200 to 207 at unit gain (16 words sent over SPI). The bench records two blocks of frames before the reset, restarts the stimulus a whole number of blocks later after the retrain, and requires every frame at the shifted header index to repeat bit for bit. Input 1, which is not reset, must repeat in the same way, which shows that the comparison itself works.
 
-The converter setup model has no reset, so a converter keeps its test pattern through `adc_rst_n`. Training needs the ramp, so the bench selects the ramp through `ADC_SPI` before the reset and turns it off after the retrain, and the check is that no select falls from the reset write to the end of the training.
+Training needs the ramp, so the bench selects the ramp of converters 0 and 1 through `ADC_SPI` before their reset and turns it off after the retrain, and the check is that no select falls from the reset write to the end of the training. Converters 2 and 3 lose the ramp in their reset, so a `TRAIN` write finds normal data. The image still holds their test pattern flags from the host frames, which keeps alignment lost set on input 1 until the retrain command switches the ramp off.
+
+The link training checks do not need the model. After the plain sync the bench records two blocks of frames. After a sync with training blocks it takes the move of the schedule from the link time of header index 0, which is a whole number of beats, restarts the stimulus at that distance plus whole blocks, and requires every frame to repeat the recorded one at the shifted header index.
+
+The right reference fraction must equal the left one less the right link lead, measured from the headers, within 53 steps (two pin-time errors of 0.83 ns and 0.4 ns of converter wander). The left fraction itself is checked only for stability, because the bench cannot find sample zero without the model.
 
 ### Internal signals
 
@@ -106,7 +113,7 @@ The reset of each domain and the control clock are read to start a frame in the 
 
 ### Not tested
 
-A processing reset lasts 64 reference cycles, shorter than one host frame, so a `SYNC` or `TRAIN` write cannot land inside it from the pins. A host frame and a sequencer frame cannot be made to meet in the same control cycle, and a `RESET` write cannot follow another within 100 ns. A bank request replacing a pending one, `SYNC` and `TRAIN` during a sequence, a converter reset or `TRAIN` during training, and a sync during calibration are not exercised.
+A processing reset lasts 64 reference cycles, shorter than one host frame, so a `SYNC` or `TRAIN` write cannot land inside it from the pins. A host frame and a sequencer frame cannot be made to meet in the same control cycle, and a `RESET` write cannot follow another within 100 ns. A bank request replacing a pending one and a converter reset or `TRAIN` during training are not exercised. A sync during calibration is checked only for being carried out and for the pass ending, not for the blocks that the accumulators took. A `LINK_TRAINING` write between a sync and its first data frame and a control reset in that time are not exercised, and neither is the latency against the reference fraction.
 
 ### Planted faults
 
@@ -115,7 +122,7 @@ A processing reset lasts 64 reference cycles, shorter than one host frame, so a 
 | Plant | Fault | Checks that fail |
 |---|---|---|
 | `reset_value` | expected reset value of the `CAL_SETUP` shift changed to 6 | register reset values |
-| `ramp_frame` | expected ramp frame changed to 0x000D0E | setup frames of the bring-up |
+| `ramp_frame` | expected ramp frame changed to 0x000D0E | setup frames of the bring-up and of the retrain of input 1 |
 | `setup_timing` | every SCK rise expected one control cycle later | converter setup bus timing |
 | `setup_read` | converter 1 silent during the read-back | setup read-back |
 | `snapshot` | bit 20 of every second stimulus word of input 0 flipped in the bench's copy | snapshot words, same word on both converters |
@@ -126,9 +133,20 @@ A processing reset lasts 64 reference cycles, shorter than one host frame, so a 
 | `flash_timing` | the first flash clock edge always judged late | flash bus timing |
 | `miso` | every data bit of every read inverted | every check that reads a register |
 | `pins` | `cal_inject`, `cal_shape`, `adc_rst_n` and `flash_cs_n` inverted as the checks see them | the pin checks of `CONVERTER`, the calibrate command and the resets |
-| `link` | every third received frame loses its data and type, and the next is marked alignment lost | data frames, reference data, streaming through the resets |
+| `link` | every third received frame loses its data and type, and the next is marked alignment lost | data frames, reference data, streaming through the resets, training frames after a sync |
+| `reference_lead` | expected right reference fraction moved by half a word | right reference follows the left |
+| `training_data` | stimulus restarted one word late after a sync with training blocks | samples of the data frames unchanged by `LINK_TRAINING` |
+| `training_time` | first data frame after a sync with training blocks taken one frame later | first data word at the time of the index |
+| `lost_ramp` | ramp selected again by the host after the reset of converters 2 and 3 | converters 2 and 3 lose the test pattern, training without the ramp fails |
+| `retrain_silent` | converters 2 and 3 send normal data and ignore the setup frames of the retrain command | retrain command trains input 1 after the lost setting |
+| `lost_reentry` | stimulus restarted one word late after the retrain of input 1 | re-entry of input 1, input 0 unchanged |
+| `lost_skew` | link time of the recorded frames moved by 1 ns before the retrain of input 1 is judged | header index against link pin time of both inputs after the lost setting |
+| `sync_request` | `SYNC` written as 0 during the calibrate command | `SYNC` during a calibrate command carried out |
+| `sync_stop` | a stop written with the `SYNC` | the calibrate command ends without failure after a `SYNC` |
+| `train_request` | `TRAIN` written as 0 during the calibrate command | `TRAIN` during a calibrate command carried out, input 1 trained after it |
+| `train_ramp` | no ramp selected on input 1 before that `TRAIN` | input 1 trained after the `TRAIN` during the calibrate command |
 
-The plant runs left 21 of the 145 CI checks without a fault that makes them fail, mostly checks that compare two reads of the same register (which `miso` inverts alike), the bank swap checks, the two checks of the header index against the link pin time, and the MISO checks.
+The plant runs of the first 145 CI checks left 21 of them without a fault that makes them fail, mostly checks that compare two reads of the same register (which `miso` inverts alike), the bank swap checks, the two checks of the header index against the link pin time, and the MISO checks. The checks of the latency reference, the training blocks, the lost setting and the requests during a calibration each fail under a plant of the table or against an RTL that lacks the rule they test (no `CAPTURE_REFERENCE` source, no training blocks, no test pattern flag).
 
 ## Calibration bench
 
