@@ -418,11 +418,10 @@ CI rows
 
 CI runs the rows flagged ``yes`` (``run --ci``). They are chosen from rows
 already caught and with the cheapest checks: a constraint line of
-``flow/mmc_top.lpf``, a setting of ``flow/pinplan.py``, a model line and a
-line of ``rtl/chain/coef_bank.sv``. With ``--jobs 4`` their baseline and rows
-took 57 s, of which the model tests took 30 s. The coefficient bank row
-was refused in that run because lint and one pair run failed without the
-fault, and its pair bench will add about 30 s once they pass.
+``flow/mmc_top.lpf``, a setting of ``flow/pinplan.py``, three model lines
+(M008, and M009 and M010 in the noise run's overflow cases, caught since
+``tests/model/test_noise.py`` checks those cases with a stand-in chain) and
+a line of ``rtl/chain/coef_bank.sv``.
 
 First draws
 ~~~~~~~~~~~
@@ -485,12 +484,12 @@ checks failed on the unchanged tree, so the RTL rows were judged with
      - ``model/noise.py``
      - ``-1`` to ``-0``
      - model
-     - survived
+     - survived, then caught by model, CI
    * - M010
      - ``model/noise.py``
      - ``n % 2`` to ``n % 1``
      - model
-     - survived
+     - survived, then caught by model, CI
    * - M011
      - ``flow/mmc_top.lpf``
      - ``LOCATE`` of ``ref_clk`` deleted
@@ -512,11 +511,15 @@ checks failed on the unchanged tree, so the RTL rows were judged with
      - lint, unit-pair
      - caught by unit-pair, CI
 
-The rows not judged stay open until their checks pass on the unchanged
-tree. M009 and M010 are not equivalent. No CI check runs ``model/noise.py``
-(the noise run is a ``make model`` step), so a fault in its stimulus or
-its record goes unseen. They stay listed as survivors. No row has been
-found equivalent, so no replacement was drawn.
+The outcomes above are those of the first draws. The rows not judged then
+were run later, and ``tests/mutants.csv`` holds the outcome of every row
+with the commit it was judged on. M009 and M010 survived at first because
+no CI check ran ``model/noise.py``; the overflow cases now have their own
+model test, which catches both. Rows M015 to M031 were drawn later for the
+calibration and control units, the constraints of the new clocks, the
+reference report, the link training blocks and the pattern hold, each
+table committed before its run. No row has been found equivalent, so no
+replacement was drawn.
 
 The runner was also seen to fail on bad rows in a scratch table: a
 ``locate_swap`` with its own port as partner (the fault changes nothing),
