@@ -305,51 +305,51 @@ The "Checked by" column says which run has checked a bound.
      - ``event_toggle``, ``host_cs_n``
      - ``sync_2ff``, reset by the board reset only
      - 20 ns
-     - open
+     - ``runs/pnr-whole-image``
    * - host SPI
      - control
      - ``held_write``, ``held_address``, ``held_data``
      - held while the toggle crosses, taken two control edges after it
      - 20 ns, and skew under 20 ns
-     - open
+     - ``runs/pnr-whole-image``
    * - control
      - host SPI
      - ``read_data``
      - static from the control side at least 200 ns before SCK edge 16
        takes it
      - 40 ns
-     - open
+     - ``runs/pnr-whole-image``
    * - control
      - left processing
      - sync request and acknowledge
      - ``pulse_sync``, four-phase
      - 8.3 ns, 20 ns back
-     - open
+     - ``runs/pnr-whole-image``
    * - control
      - processing (each side)
      - ``calibrating``, ``converter_reset`` and test pattern levels
      - ``sync_2ff``, static levels
      - 8.3 ns
-     - open
+     - ``runs/pnr-whole-image``
    * - control
      - processing (each side)
      - ``training_blocks`` (``LINK_TRAINING`` taken at each sync)
      - ``sync_2ff``, quasi-static: the link reads it only at the first
        data frame after the sync, 853 frames (42.6 us) after it can change
      - 8.3 ns
-     - open
+     - ``runs/pnr-whole-image``
    * - control
      - processing (each side)
      - training start, reference clear
      - ``pulse_sync``
      - 8.3 ns, 20 ns back
-     - open
+     - ``runs/pnr-whole-image``
    * - control
      - processing (each side)
      - ``bank_req[1:0]``
      - ``sync_2ff``, two independent levels
      - 8.3 ns
-     - open
+     - ``runs/pnr-whole-image``
    * - control
      - processing (each side)
      - coefficient RAM write port
@@ -363,7 +363,7 @@ The "Checked by" column says which run has checked a bound.
      - ``STATUS`` bits, active bank
      - ``sync_2ff`` per bit, each bit an independent level
      - 20 ns
-     - open
+     - ``runs/pnr-whole-image``
    * - processing (each side)
      - control
      - ``report_fraction``, ``report_taken`` (``CAPTURE_REFERENCE``)
@@ -372,81 +372,81 @@ The "Checked by" column says which run has checked a bound.
        fraction settles, and the register reads the fraction only with
        the flag
      - 20 ns
-     - open
+     - ``runs/pnr-whole-image``
    * - control
      - reference
      - soft reset mask
      - ``word_sync``, held word and request, acknowledge and ready back
      - 10 ns, 20 ns back
-     - open
+     - ``runs/pnr-whole-image``
    * - reference
      - left processing
      - right edge clock run
      - ``sync_2ff``
      - 8.3 ns
-     - open
+     - ``runs/pnr-whole-image``
    * - reference
      - right processing
      - divider slip
      - ``pulse_sync``
      - 8.3 ns, 10 ns back
-     - open
+     - ``runs/pnr-whole-image``
    * - left and right link PLLs, right processing
      - reference
      - PLL lock, phase valid, phase late
      - ``sync_2ff``
      - 10 ns
-     - open
+     - ``runs/pnr-whole-image``
    * - left processing
      - right processing
      - ``strobe_toggle`` (block schedule start)
      - ``sync_2ff`` in the late half of the left cycle, fixed crossing time
      - 3.5 ns
-     - open
+     - ``runs/pnr-whole-image``
    * - left processing
      - right processing
      - ``published_fraction``, ``published_valid`` (left start fraction)
      - ``sync_2ff``, quasi-static: the data is stable for four cycles
        before the valid rises, and the right reads it only with the valid
      - 3.5 ns (the pair bound)
-     - open
+     - ``runs/pnr-whole-image``
    * - left processing
      - right processing
      - ``beat``, ``beat_half`` (phase check)
      - ``sync_2ff``, a measurement
      - the two within 0.5 ns of each other
-     - open
+     - ``runs/pnr-whole-image``
    * - converter word (each side)
      - processing (same side)
      - elastic buffer write count
      - ``gray_sync``, gray code from a flop
      - 8.3 ns
-     - open
+     - ``runs/pnr-whole-image``
    * - converter word (each side)
      - processing (same side)
      - elastic buffer data (32 words)
      - none in the path. The release reads a word at least one word period
        after it is written, and its fill check raises a phase error if not.
      - 8.3 ns
-     - open
+     - ``runs/pnr-whole-image``
    * - converter word (each side)
      - processing (same side)
      - trained, busy, error, phase-180 clock activity, ramp check
      - ``sync_2ff``, levels
      - 8.3 ns
-     - open
+     - ``runs/pnr-whole-image``
    * - converter word (each side)
      - processing (same side)
      - lane delays, slips, pairing, latency words and fraction
      - static after training, taken two cycles after trained is seen
      - 8.3 ns
-     - open
+     - ``runs/pnr-whole-image``
    * - processing (each side)
      - converter word
      - training start
      - ``pulse_sync``
      - 10 ns, 8.3 ns back
-     - open
+     - ``runs/pnr-whole-image``
    * - processing (each side)
      - converter edge and word clocks
      - edge clock stop, divider and gearing reset, word domain hold
