@@ -113,8 +113,8 @@ Met:
 - Planted faults: CI catches its six rows (one in the constraint
   generator, one in the constraint file, M009 and M010 in the noise run's
   overflow cases, which a new model test catches [bcae07e] after they had
-  survived). M027 to M031, drawn for the
-  sequencer, the capture and the link, are all caught [85218fc]. Of the
+  survived). M027 to M031, drawn for the sequencer, the capture and the
+  link, are all caught [85218fc]. Of the
   older rows run on [5c6f858] and M023 on [1c5e19c], M002, M015, M016, M019
   to M022 and M024 to M026 are caught, and M001, M003, M004, M017, M018 and
   M023 survive (known issue 10).
