@@ -24,10 +24,10 @@ top-level testbenches on short runs (main path, calibration and control
 plane, Verilator), and synthesis of the whole image with `synth_ecp5` and
 nextpnr `--pack-only` for the device. Then the planted faults flagged for
 CI. It needs yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog and
-Python 3 with NumPy and pytest. On a clean clone of [e688ed4] it passed in
-980 s on a machine of 15 cores that was also running a full top-level
-simulation. The calibration testbench, about 13 minutes, is the longest
-step.
+Python 3 with NumPy and pytest. On a clean clone of [f39de3f] it passed in
+800 s on a machine of 15 cores with nothing else running, and in 980 s on
+[e688ed4] beside a full top-level simulation. The calibration testbench,
+about 12 minutes, is the longest step.
 
 | Target | What it does |
 |---|---|
