@@ -8,38 +8,47 @@
 # sequencer sit across the middle, where the routes from both accumulators and
 # to both coefficient banks are shortest. Regions are in tiles, x from 0
 # (left) to 126, y from 0 (top) to 95, both ends included. A cell takes the
-# first region whose prefix it matches, so the narrower regions come first.
-REGIONS = [
-    ("left_link", "sides[0].link.", 0, 34, 24, 95),
-    ("left_link", "sides[0].chain.output_order.", 0, 34, 24, 95),
-    ("right_link", "sides[1].link.", 102, 4, 126, 56),
-    ("right_link", "sides[1].chain.output_order.", 102, 4, 126, 56),
-    ("left_accumulator", "sides[0].accumulator.", 36, 0, 62, 95),
-    ("right_accumulator", "sides[1].accumulator.", 64, 0, 90, 95),
-    ("left_side", "sides[0].", 0, 0, 62, 95),
-    ("right_side", "sides[1].", 64, 0, 126, 95),
-    ("middle", "solver.", 44, 12, 82, 83),
-    ("middle", "basis.", 44, 12, 82, 83),
-    ("middle", "builder.", 44, 12, 82, 83),
-    ("middle", "sequence_control.", 44, 12, 82, 83),
+# region of the first prefix it matches, so the narrower prefixes come first.
+REGIONS = {
+    "left_link": (0, 34, 24, 95),
+    "right_link": (102, 4, 126, 56),
+    "left_accumulator": (36, 0, 62, 95),
+    "right_accumulator": (64, 0, 90, 95),
+    "left_side": (0, 0, 62, 95),
+    "right_side": (64, 0, 126, 95),
+    "middle": (44, 12, 82, 83),
+}
+
+PREFIXES = [
+    ("sides[0].link.", "left_link"),
+    ("sides[0].chain.output_order.", "left_link"),
+    ("sides[1].link.", "right_link"),
+    ("sides[1].chain.output_order.", "right_link"),
+    ("sides[0].accumulator.", "left_accumulator"),
+    ("sides[1].accumulator.", "right_accumulator"),
+    ("sides[0].", "left_side"),
+    ("sides[1].", "right_side"),
+    ("solver.", "middle"),
+    ("basis.", "middle"),
+    ("builder.", "middle"),
+    ("sequence_control.", "middle"),
 ]
+REGION_OF_PREFIX = dict(PREFIXES)
 
 # Nets with more users than this (clocks, resets, enables) do not tie cells
 LOCAL_FANOUT = 4
 
 
-def region_of(cell_name):
-    for name, prefix, *_ in REGIONS:
-        if cell_name.startswith(prefix):
-            return name
-    return None
-
-
 def prefix_of(cell_name):
-    for _, prefix, *_ in REGIONS:
+    for prefix, _ in PREFIXES:
         if cell_name.startswith(prefix):
             return prefix
     return None
+
+
+def region_of(cell_name):
+    prefix = prefix_of(cell_name)
+    return REGION_OF_PREFIX[prefix] if prefix else None
 
 
 def tied_cells():
@@ -65,17 +74,14 @@ def tied_cells():
 
 
 # Make the regions
-made = set()
-for name, prefix, x0, y0, x1, y1 in REGIONS:
-    if name not in made:
-        ctx.createRectangularRegion(name, x0, y0, x1, y1)
-        made.add(name)
+for name, (x0, y0, x1, y1) in REGIONS.items():
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
 # Constrain every cell under each prefix. A cell on a local net with the other
 # side stays free, because the packer may have paired it with a cell there
 # (a LUT named after one side can drive a flip-flop of the other) and the pair
 # could then be placed nowhere.
-counts = {prefix: 0 for _, prefix, *_ in REGIONS}
+counts = {prefix: 0 for prefix, _ in PREFIXES}
 free = 0
 tied = tied_cells()
 for cell_name, cell in ctx.cells:
@@ -88,7 +94,7 @@ for cell_name, cell in ctx.cells:
     ctx.constrainCellToRegion(cell_name, region)
     counts[prefix_of(cell_name)] += 1
 
-for name, prefix, *_ in REGIONS:
+for prefix, name in PREFIXES:
     print(f"floorplan: {counts[prefix]} cells of {prefix} in {name}")
 print(f"floorplan: {free} cells left free at the boundary")
 
