@@ -9,7 +9,8 @@ export TOP_BUILD := $(BUILD)/top-tb
 
 .PHONY: test checks lint model-test flow-test unit top-test top-calibration top-control ci-flow mutants model model-long \
         pnr units bitstream flash-image unit-full top-full top-locks rates four-state model-long-release release \
-        coverage coverage-runs coverage-main coverage-control coverage-calibration coverage-unit results clean
+        coverage coverage-runs coverage-main coverage-control coverage-calibration coverage-unit \
+        gate gate-rtl gate-run gate-plant results clean
 
 # CI set, the README's test command. The simulations and the synthesis run
 # side by side, and the planted faults after them.
@@ -107,7 +108,7 @@ model-long-release:
 # Release run from a clean checkout, every full-size run side by side, each
 # in its own build folder, with one log per step and a summary
 RELEASE := $(BUILD)/release
-RELEASE_STEPS := test flash-image coverage top-locks rates unit-full four-state model-long-release
+RELEASE_STEPS := test flash-image coverage gate top-locks rates unit-full four-state model-long-release
 
 release:
 	@if [ -n "$$(git status --porcelain)" ]; then echo "release: the checkout has uncommitted changes"; exit 1; fi
@@ -120,7 +121,7 @@ release:
 release-%:
 	@echo "release: $* started $$(date -u +%H:%M:%S)"
 	@$(MAKE) --no-print-directory $* TOP_BUILD=$(RELEASE)/$*/top UNIT_BUILD=$(RELEASE)/$*/unit \
-		> $(RELEASE)/$*.log 2>&1; echo $$? > $(RELEASE)/$*.status
+		GATE_DIR=$(RELEASE)/$*/gate > $(RELEASE)/$*.log 2>&1; echo $$? > $(RELEASE)/$*.status
 	@echo "release: $* ended $$(date -u +%H:%M:%S) with exit $$(cat $(RELEASE)/$*.status)"
 
 # Power-up to first data on both links in Icarus, no X or Z at any output
@@ -161,10 +162,27 @@ coverage-unit:
 	set -o pipefail; COVERAGE=1 UNIT_BUILD=$(COVERAGE_BUILD)/unit UNIT_JOBS=1 SIMULATORS=verilator sim/unit/run.sh 2>&1 \
 		| sed -u 's/^/unit: /'
 
-# Every result from committed files
+# Main-path CI case at the pins of the synthesized netlist, compared with
+# the RTL run of the same case, and a netlist with one LUT inverted, which
+# must fail its data check. The synthesis has its own folder, so it does not
+# race the CI synthesis. About two hours, most of it the C++ compile.
+GATE_DIR ?= $(BUILD)/gate
+GATE_ENV := GATE_BUILD=$(GATE_DIR) GATE_SYNTH=$(GATE_DIR)/synth
+
+gate:
+	$(MAKE) --no-print-directory -j2 -k --output-sync=target gate-run gate-plant
+
+gate-rtl:
+	TOP_BUILD=$(GATE_DIR)/top-tb TOP_JOBS=2 sim/top/run.sh ci
+
+gate-run: gate-rtl
+	$(GATE_ENV) GATE_RTL_LOG=$(GATE_DIR)/top-tb/main/logs/run_ci_verilator.log sim/gate/run.sh run
+
+gate-plant:
+	$(GATE_ENV) sim/gate/run.sh plant
 
 # Every result from committed files
-results: test model model-long units pnr flash-image unit-full top-full top-locks rates four-state coverage
+results: test model model-long units pnr flash-image unit-full top-full top-locks rates four-state coverage gate
 
 clean:
-	rm -rf $(BUILD)/unit $(BUILD)/top-tb $(BUILD)/flow
+	rm -rf $(BUILD)/unit $(BUILD)/top-tb $(BUILD)/flow $(BUILD)/gate

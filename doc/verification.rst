@@ -249,11 +249,21 @@ Tests and runs
      -
      - full
      - exists, record in ``runs/coverage``
-   * - gate-level smoke test
-     - the top-level testbench's smoke test on the synthesized netlist
+   * - gate-level smoke test (``make gate``, ``sim/gate/run.sh``)
+     - the main-path testbench's CI case at the pins of the Verilog
+       netlist written by the flow's own ``synth_ecp5 -nowidelut`` run,
+       with the yosys models of the fabric cells, the project's
+       ``DP16KD`` model (checked against a plain array before each
+       build) and the ``sim/ecp5`` models of the clock, I/O and
+       multiplier primitives. Every check of the RTL run must pass, and
+       every latency and sample zero must match an RTL run of the same
+       case. A copy of the netlist with one LUT inverted in the pair
+       unit's output must fail the data check, which shows that the
+       netlist and not the RTL was simulated. Zero-delay, so it checks
+       function and latency in cycles, not timing.
      -
-     - full
-     - not built
+     - full (about two hours, most of it the C++ compile)
+     - exists, record in ``runs/gate-level``
    * - planted faults
      - at least three faults drawn into copies of the design, one in the
        constraints or flow settings, each of which CI must catch
@@ -565,7 +575,9 @@ Not covered yet
 
 The capture testbench checks the left capture only, so the right
 capture's rounding of the left start fraction is tested from the pins by
-the top-level testbench alone. The gate-level smoke test is not built.
+the top-level testbench alone. The gate-level smoke test runs the CI case
+only, not the full case, the calibration bench or the control bench, and
+not in Icarus.
 
 Runs so far
 -----------

@@ -34,11 +34,11 @@ mkdir -p "$out"
 
 # Skip when the sources, this script and the tool are unchanged
 stamp=$( { cat "$0"; yosys -V; echo "$unit $reader"; for file in "$@"; do echo "$file"; cat "$file"; done; } | sha256sum | cut -d' ' -f1)
-if [[ -f $out/$top.json && $(cat "$out/synth.stamp" 2>/dev/null) == "$stamp" ]]; then
+if [[ -f $out/$top.json && -f $out/$top.v && $(cat "$out/synth.stamp" 2>/dev/null) == "$stamp" ]]; then
     echo "synth: $top is up to date in $out"
     exit 0
 fi
-rm -f "$out/synth.stamp" "$out/$top.json"
+rm -f "$out/synth.stamp" "$out/$top.json" "$out/$top.v"
 
 # Refuse overrides that the plain reader cannot apply
 if [[ $reader != slang && ${#overrides[@]} -gt 0 ]]; then
@@ -55,10 +55,10 @@ case $reader in
     *)       echo "synth: unknown reader '$reader'" >&2; exit 2 ;;
 esac
 
-# Synthesize
+# Synthesize, writing the Verilog netlist for the gate-level run too
 echo "synth: $top from $# files with $reader"
 start=$SECONDS
-if ! yosys -q -l "$out/synth.log" -p "$read; synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/stat.txt stat"; then
+if ! yosys -q -l "$out/synth.log" -p "$read; synth_ecp5 -nowidelut -top $top -json $out/$top.json; write_verilog -noattr $out/$top.v; tee -o $out/stat.txt stat"; then
     echo "synth: FAIL, see $out/synth.log" >&2
     exit 1
 fi

@@ -2,6 +2,8 @@
 `timescale 1ps/1ps
 
 // Internal paths, read only to time resets and to show coverage
+// The netlist run defines them in its own include file.
+`ifndef GATE_LEVEL
 `define SIDE(side) dut.sides[side]
 `define CAPTURE(side) dut.sides[side].receiver
 `define CHAIN(side) dut.sides[side].chain
@@ -13,6 +15,7 @@
 `define CONTROL_PLL dut.clocks.control_pll
 `define RIGHT_SLIPS dut.clocks.bringup.slips
 `define BEAT_CHOICE dut.beat_choice
+`endif
 
 module tb_top;
 
@@ -107,6 +110,10 @@ module tb_top;
         .flash_miso   (1'b0),
         .status_led   (status_led)
     );
+
+`ifdef GATE_LEVEL
+`include "gate_paths.svh"
+`endif
 
     // Reference clock, the time base of every converter
     localparam real REF_OFFSET_PS = 1300.0;
@@ -323,10 +330,14 @@ module tb_top;
     endtask
 
     task automatic poke_bank(input int side, input int bank, input int address, input logic [71:0] word);
+`ifdef GATE_LEVEL
+        gate_poke_bank(side, bank, address, word);
+`else
         if (side == 0)
             `CHAIN(0).coefficients.memory[{bank[0], address[9:0]}] = word;
         else
             `CHAIN(1).coefficients.memory[{bank[0], address[9:0]}] = word;
+`endif
     endtask
 
     // Send words of one bank over SPI, the rest stay as preloaded

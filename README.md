@@ -42,6 +42,7 @@ to 18 minutes each on a loaded machine, are the longest steps.
 | `make top-locks` | 24 power-ups and relocks over every lock phase, latency and sample zero at each (`runs/locks`) |
 | `make rates` | 2000 blocks per input at full rate, every sample and word counted (`runs/rates`) |
 | `make coverage` | line coverage of `rtl/` from the full top-level runs, judged against 90% (`runs/coverage`) |
+| `make gate` | the main-path CI case at the pins of the synthesized netlist, compared with the RTL run, and a netlist with one LUT inverted that must fail (`runs/gate-level`) |
 | `make four-state` | power-up to first data in Icarus, no X or Z at a port or in a register read after reset (`runs/four-state`) |
 | `make release` | every full-size run from a clean checkout side by side, one log each, and a summary |
 | `make results` | every result above from committed files |
@@ -114,6 +115,12 @@ Met:
   98.52%, against 90% (`runs/coverage`, [e8286e5] with the new cases).
 - Four-state run in Icarus: no output port and no register read carries X
   or Z after its domain's reset, 93 checks [220a855] (`runs/four-state`).
+- Gate-level smoke test: the main-path CI case at the pins of the netlist
+  from the flow's own `synth_ecp5` run passes the same 422 checks as the
+  RTL run, with every block bit for bit and the same sample zero and
+  latency in all 32 windows to within 17 ps, and a netlist with one LUT
+  inverted fails its data check (`runs/gate-level`, [2c687a0] with the
+  changes that add the run, then not committed).
 - Structural clock crossing check of the synthesized netlist: every one of
   950 crossing destinations is a synchronizer stage or a listed row with
   its guard (`runs/crossing-check`, in CI and in `flow/full.sh`).
