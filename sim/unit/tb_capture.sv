@@ -795,14 +795,22 @@ module tb_capture;
         $display("  %0d good words after the converter started again, before its reset", good_words - good_before);
     endtask
 
+    // The beat is chosen at the first good training after a lock, so after
+    // a refused first training there is none yet, and none may appear
     task automatic processing_reset(input string name);
+        logic       valid_before;
+        logic [2:0] choice_before;
+        valid_before = beat_valid;
+        choice_before = beat_choice;
         @(posedge clk) rst <= 1'b1;
         watch_word_side = 1'b0;
         cycles(77);
         check(lane_delay == '0 && lane_slip == '0 && lane_no_edge == '0 && pair_select == '0 && trained === 1'b0, name,
               "training results cleared by the processing reset");
         check(reference_taken === 1'b0, name, "reference cleared by the processing reset");
-        check(beat_valid === 1'b1, name, "beat choice kept through the processing reset");
+        check(beat_valid === valid_before && (!valid_before || beat_choice === choice_before), name,
+              $sformatf("beat choice kept through the processing reset, chosen %b beat %0d before, %b beat %0d after",
+                        valid_before, choice_before, beat_valid, beat_choice));
         @(posedge clk) rst <= 1'b0;
         need_reference = 1'b1;
         have_reference = 1'b0;
