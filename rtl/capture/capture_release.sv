@@ -18,6 +18,7 @@ module capture_release #(
     input  logic        sched_run,
     input  logic        sched_start,
     input  logic        ready,
+    input  logic        phase180_runs = 1'b1,
     input  logic [9:0]  latency,
     input  logic        reference_clear,
 
@@ -125,6 +126,11 @@ module capture_release #(
     end
 
     assign word_phase = gap_beat;
+
+    // Treat a stopped phase-180 converter like a stopped word clock
+    logic streaming;
+
+    assign streaming = word_clock_runs && phase180_runs;
 
     // Buffer index of the word whose pin time is now, in words and 1/256 of
     // a word. That word is written one capture latency later than the newest
@@ -287,9 +293,9 @@ module capture_release #(
     // then takes one at the next frame start, where the left would read a
     // word whose pin time has the same fraction.
     assign needs_reference = !reference_valid || reference_pending;
-    assign starts          = ready && word_clock_runs && (fraction_ready || !needs_reference);
+    assign starts          = ready && streaming && (fraction_ready || !needs_reference);
     assign take_late       = FOLLOW && reference_wait && !aligned && !sched_start && running && sched_run &&
-                             phase == 3'd5 && ready && word_clock_runs && fraction_ready && needs_reference;
+                             phase == 3'd5 && ready && streaming && fraction_ready && needs_reference;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -312,13 +318,13 @@ module capture_release #(
             take_reference   <= (sched_start && starts && needs_reference) || take_late;
             resync           <= sched_start && starts;
             reenter          <= !sched_start && reentry_due && running && sched_run && phase == 3'd5 &&
-                                ready && word_clock_runs && reference_valid && !take_late;
+                                ready && streaming && reference_valid && !take_late;
             first_zero       <= zero;
             first_zero_fresh <= zero_fresh;
             first_reference  <= reference_fresh;
             first_fraction   <= pin_time[7:0];
             first_deviation  <= deviation;
-            first_wait       <= sched_start && ready && word_clock_runs && needs_reference && !fraction_ready;
+            first_wait       <= sched_start && ready && streaming && needs_reference && !fraction_ready;
         end
     end
 
@@ -400,7 +406,7 @@ module capture_release #(
                 phase_offset <= first_deviation;
             end else if (first_start) begin
                 aligned <= 1'b0;
-            end else if (!ready || !word_clock_runs) begin
+            end else if (!ready || !streaming) begin
                 aligned <= 1'b0;
             end else if (check && wide) begin
                 phase_error <= 1'b1;

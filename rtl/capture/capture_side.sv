@@ -409,6 +409,7 @@ module capture_side #(
         .sched_run           (sched_run),
         .sched_start         (sched_start),
         .ready               (ready),
+        .phase180_runs       (dco180_seen),
         .latency             (release_latency),
         .reference_clear     (reference_clear),
         .read_address        (read_address),
