@@ -339,11 +339,13 @@ module capture_side #(
     // latency.
     logic [4:0] ready_count;
     logic       ready;
+    logic       error_last;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             ready_count  <= '0;
             ready        <= 1'b0;
+            error_last   <= 1'b0;
             lane_delay   <= '0;
             lane_slip    <= '0;
             lane_no_edge <= '0;
@@ -353,14 +355,20 @@ module capture_side #(
                 ready_count <= '0;
             else if (ready_count != 5'd31)
                 ready_count <= ready_count + 5'd1;
-            ready <= (ready_count == 5'd31);
+            ready      <= (ready_count == 5'd31);
+            error_last <= error_seen;
 
             if (trained_seen && ready_count == 5'd2) begin
-                lane_delay   <= delays;
-                lane_slip    <= slips;
-                lane_no_edge <= no_edges;
-                pair_select  <= {phase180_words, phase0_words};
+                lane_delay  <= delays;
+                lane_slip   <= slips;
+                pair_select <= {phase180_words, phase0_words};
             end
+
+            // Take the no-edge flags of a failed training as well. They are
+            // set well before the error and cleared only by the next start,
+            // so they are static when the error is seen.
+            if ((trained_seen && ready_count == 5'd2) || (error_seen && !error_last))
+                lane_no_edge <= no_edges;
         end
     end
 
