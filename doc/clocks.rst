@@ -616,6 +616,14 @@ checks this on the CI netlist (see Verification).
      - static after training, taken two cycles after trained is seen
      - 8.3 ns
      - ``runs/pnr-whole-image``
+   * - converter word (each side)
+     - processing (same side)
+     - no-edge flags of the lanes
+     - static from the lane scan until the next training starts, taken two
+       cycles after trained is seen or one cycle after a training error is
+       seen
+     - 8.3 ns
+     - ``runs/pnr-whole-image``
    * - processing (each side)
      - converter word
      - training start

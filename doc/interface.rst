@@ -119,6 +119,18 @@ is not aligned or has a phase error, and while a converter of the side
 sends a test pattern or its test pattern setting is unknown (see Converter
 setup). ``STATUS.ALIGNMENT_LOST`` shows the same bit.
 
+A converter that stops sending takes its side out of alignment, and the
+phase-0 and phase-180 converters are treated alike. The capture sees the
+phase-0 converter stop when the word clock misses words, and the phase-180
+converter stop when its data clock shows no edge for 15 words in a row.
+Alignment lost rises within about 0.2 us of the stop, so the frames sent in
+that time can carry words of the stopped converter before their headers
+show it. The bit stays set after the converter sends again, until the
+side's lanes are trained again or a sync restarts the schedule, with both
+converters sending. You should retrain the side before that sync, because a
+converter that restarts its data clock can send its bits in other
+positions.
+
 Host SPI frame
 --------------
 
@@ -930,8 +942,8 @@ Capture results and link training
    * - ``LANE_EDGE`` (0x48)
      - 15:0
      - 0
-     - lanes that showed no edge during training, input 0 in bits 7:0 and
-       input 1 in bits 15:8
+     - lanes that showed no edge during the last training, input 0 in bits
+       7:0 and input 1 in bits 15:8
 
 The capture results are read straight from the processing domain of each
 side, and they change only when a training ends. Read them while
@@ -940,6 +952,17 @@ which a training ends can mix old and new bits. A processing reset of a
 side sets that side's results to zero. ``CAPTURE_REFERENCE`` is passed
 through synchronizers instead, and a read never mixes two references,
 because the fraction changes only while the taken bit is clear.
+
+A training that ends with ``STATUS.TRAIN_ERROR`` and without
+``STATUS.TRAINED`` updates ``LANE_EDGE`` only, and the other results keep
+the values of the last training that succeeded. You can therefore read
+``LANE_EDGE`` after a failed training to find a lane that did not change
+at any delay tap, such as a lane stuck at 0 or 1. The delay scan of all
+eight lanes comes before the slip search, where such a lane makes the
+training fail, so a stuck lane is always flagged, except lanes 0 and 4.
+Their bits are always 0, because these lanes carry the low bits of the
+ramp, which change with every word, and a training in which one of them
+never changes fails without a flag.
 
 Configuration flash
 ~~~~~~~~~~~~~~~~~~~
