@@ -148,13 +148,11 @@ UNIT_LENGTH=full SIMULATORS=verilator sim/unit/run.sh capture
 ```
 
 The short form takes about 90 s of simulation in Verilator after a build of
-about a minute, and Icarus runs it about ten times slower. Three runs are
-listed misses in `known_misses.txt`: a stopped phase-180 converter does not
-raise alignment lost, a training that fails on a stuck lane does not report
-it in `LANE_EDGE`, and a board with lanes up to 2.9 unit intervals apart
-can train with one lane a bit out of place and no error. The last one also
-hits one board of the long boards run under Icarus, whose primitive models
-draw other random bits than under Verilator.
+about a minute, and Icarus runs it about ten times slower. One scenario is
+a listed miss in `known_misses.txt`: a board with lanes up to 2.9 unit
+intervals apart can train with one lane a bit out of place and no error.
+It also hits one board of the long boards run under Icarus, whose
+primitive models draw other random bits than under Verilator.
 
 The bench checks only the left capture (`FOLLOW` 0). The right capture's
 rounding of the left start fraction, `published_fraction`,
