@@ -7,8 +7,10 @@ requirements added cases S1 to S5. The model runs found C1, an
 architecture change, and a review of that change by an engineer who had no
 part in it added C1a to C1f. Two faults of the control plane that the
 known issues of the first full build describe became P1 and P2, each with
-its failing case worked through the RTL. The lock run found L1, and the
-structural crossing check X1. Each row gives the failing case,
+its failing case worked through the RTL. The lock run found L1, the
+structural crossing check X1, and the capture unit testbench, written from
+the specification by an engineer who did not write the capture, found U1
+and U2. Each row gives the failing case,
 its severity, the fix, and the test or run that covers it. A row stays open
 until its test or run exists and passes.
 
@@ -301,3 +303,24 @@ until its test or run exists and passes.
        crossing table).
      - structural crossing check of the CI netlist (``flow/crossing_check.py``)
      - covered (``runs/crossing-check``)
+   * - U1
+     - A phase-180 converter that stops sending drops its clock activity
+       flag, but the capture stays aligned, so the chain takes ``b = 0``
+       words in frames with alignment lost clear.
+     - high
+     - The release treats a stopped phase-180 data clock as a stopped word
+       clock. The side loses alignment and stays unaligned until it is
+       retrained or synced (Interface, section Link).
+     - capture testbench, ``capture_stop180`` in the short and long forms
+     - covered (``sim/unit``, Verilator and Icarus)
+   * - U2
+     - A training that fails on lane 6 stuck at zero leaves ``LANE_EDGE``
+       at zero, because the no-edge flags are taken into the processing
+       clock only once trained is seen.
+     - low
+     - The no-edge flags are also taken one cycle after a training error
+       is seen. They are static from the lane scan until the next start,
+       so the crossing keeps its quasi-static guard (Clocks and resets,
+       crossing table).
+     - capture testbench, ``capture_no_edge`` in the short and long forms
+     - covered (``sim/unit``, Verilator and Icarus)

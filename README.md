@@ -163,16 +163,12 @@ failure.
    run as one, so no `runs/release-1.0` record exists and the README does
    not say "Release 1.0". Each of its steps was run on its own on the
    commits named in Status.
-2. **Capture faults found by its unit testbench** (three listed misses of
-   `tb_capture`, [220a855]). A phase-180 converter that stops drops its
-   clock activity flag but not alignment lost, so frames carry b = 0 with
-   no flag. A training that fails on a stuck lane leaves `LANE_EDGE` at
-   zero, because the training results cross to the processing clock only
-   once trained is seen. With lanes 2.4 to 2.9 unit intervals behind lane
-   0 a training can end with no error while one lane is a bit out of place,
-   and the stream is then wrong with no flag. The specification gives no
-   lane skew range, and the test ramp changes its top bits too rarely to
-   show the error. None of the three is fixed.
+2. **Capture fault found by its unit testbench** (listed misses of
+   `tb_capture`, [220a855]). With lanes 2.4 to 2.9 unit intervals behind
+   lane 0 a training can end with no error while one lane is a bit out of
+   place, and the stream is then wrong with no flag. The specification
+   gives no lane skew range, and the test ramp changes its top bits too
+   rarely to show the error. It is not fixed.
 3. **Calibration time.** The default calibration with one broadband
    injection takes 10.7 minutes per pass, because the bandwidth and skew
    responses are almost collinear with a white input and only long
