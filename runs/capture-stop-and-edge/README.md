@@ -68,8 +68,11 @@ processing reset" on both trees, with the same log, in the short form and
 (among its listed failures) in the long form. Its first board is
 refused at power-up, so no training has succeeded since the lock and the
 left capture has not chosen a beat, as Interface gives for
-`STATUS.BEAT_CHOSEN`. The check assumes a beat that cannot
-exist yet. The run is not listed, and the bench is left as it is.
+`STATUS.BEAT_CHOSEN`. The check assumed a beat that cannot exist yet.
+Commit ac31dde, made beside these fixes, changes the check to compare the
+choice before and after the reset, chosen or not. The short Icarus run of
+`boards` then passed 37 checks, and a copy of the release that clears the
+choice at a processing reset failed the new check on board 2.
 
 A stuck lane 0 or 4 makes the training fail without a no-edge flag,
 because every delay tap of the ramp's low lane fails the scan and counts as
