@@ -126,7 +126,7 @@ module link_tx (
     end
 
     // Hold alignment lost after a test pattern
-    // A pattern word takes up to 5141 cycles to the pins, so the flag is
+    // A pattern word takes up to 5142 cycles to the pins, so the flag is
     // held for five blocks after the converter is switched back. A sync
     // flushes the chain and ends the hold, unless the flag fell so shortly
     // before it that sample zero may still be a pattern word.
@@ -221,16 +221,33 @@ module link_tx (
         end
     end
 
+    // Register the word again beside the pins
+    // The lanes and the frame lane span about 30 rows of the pin column,
+    // so the slot logic cannot reach every gearbox in one cycle. This
+    // stage adds one cycle to both links alike.
+    logic [31:0] pin_word;
+    logic        pin_frame;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pin_word  <= '0;
+            pin_frame <= 1'b0;
+        end else begin
+            pin_word  <= tx_word;
+            pin_frame <= tx_frame;
+        end
+    end
+
     // Send each lane lowest bit first
     for (genvar l = 0; l < 8; l++) begin : lanes
         ODDRX2F gear (
             .SCLK (clk),
             .ECLK (eclk),
             .RST  (link_rst),
-            .D0   (tx_word[4*l]),
-            .D1   (tx_word[4*l+1]),
-            .D2   (tx_word[4*l+2]),
-            .D3   (tx_word[4*l+3]),
+            .D0   (pin_word[4*l]),
+            .D1   (pin_word[4*l+1]),
+            .D2   (pin_word[4*l+2]),
+            .D3   (pin_word[4*l+3]),
             .Q    (lane[l])
         );
     end
@@ -239,10 +256,10 @@ module link_tx (
         .SCLK (clk),
         .ECLK (eclk),
         .RST  (link_rst),
-        .D0   (tx_frame),
-        .D1   (tx_frame),
-        .D2   (tx_frame),
-        .D3   (tx_frame),
+        .D0   (pin_frame),
+        .D1   (pin_frame),
+        .D2   (pin_frame),
+        .D3   (pin_frame),
         .Q    (frame)
     );
 

@@ -53,7 +53,7 @@ module tb_calibration #(
     int     cal_blocks = 4;
     int     cal_passes = 1;
     int     cal_setup = 32'h0010_0005;
-    real    latency_centre_us = 42.8298;
+    real    latency_centre_us = 42.8381;
     real    time_limit_us = 16000.0;
     int     build_words_at_reset = 400;
 

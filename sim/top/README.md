@@ -25,8 +25,8 @@ With `COVERAGE=1` each of the three run scripts builds with Verilator's `--cover
 
 | Plusarg | Default | Use |
 |---|---|---|
-| `+latency_min_us`, `+latency_max_us` | 42.820, 42.837 | latency window of the specification |
-| `+latency_centre_us` | 42.8298 | latency of input 0 at the nominal data phase, used to predict sample zero (input 1 is predicted half of `+lead_limit_ps` earlier) |
+| `+latency_min_us`, `+latency_max_us` | 42.828, 42.845 | latency window of the specification |
+| `+latency_centre_us` | 42.8381 | latency of input 0 at the nominal data phase, used to predict sample zero (input 1 is predicted half of `+lead_limit_ps` earlier) |
 | `+training_frames` | 853 | training frames expected after a sync while streaming |
 | `+lead_limit_ps` | 4170 | largest lead of the right link over the left |
 | `+pll_phase` | 0 | reference cycle (0 to 4, counted from the first reference edge) on which the board reset is released, which is the lock phase of the left link PLL |
