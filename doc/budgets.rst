@@ -156,7 +156,7 @@ inputs (``TXDATA0`` to ``TXDATA3``) and outputs (``RXDATA0`` to
 setup, no hold and 0.5 ns clock to output (``getPortClockingInfo`` in
 ``ecp5/arch.cc`` of the nextpnr sources, read for this chapter). These are
 the tool's own placeholders, not device figures. The paths from the link's
-``tx_word`` flops into every ODDRX2F and from each lane's IDDRX2F into
+pin register (``pin_word`` and ``pin_frame``) into every ODDRX2F and from each lane's IDDRX2F into
 its history flops are therefore timed within the processing or converter word
 clock, clock skew included, and they count in the Fmax of those clocks.
 The detailed timing report of the committed seed 2 confirms this for the
@@ -178,7 +178,9 @@ word clock:
      - Left, worst
      - Right, worst
      - Period
-   * - ODDRX2F data (``TXDATA``), from ``tx_word`` and ``tx_frame``
+   * - ODDRX2F data (``TXDATA``), from ``tx_word`` and ``tx_frame``,
+       which the pin register (``pin_word``, ``pin_frame``) has replaced
+       since
      - 36 per side
      - 2.67 ns
      - 2.38 ns
