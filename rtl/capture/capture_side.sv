@@ -162,12 +162,27 @@ module capture_side #(
         .Q3      (dco180_bits[3])
     );
 
+    // Count a word as quiet only when the phase-180 lanes hold still too
+    // The data clock is sampled without a trained delay, and its edges lie
+    // about one period from those of the edge clock. On some boards both
+    // of its samples can fall on edges and read the same level, and the
+    // clock alone would then look stopped while it runs. A running
+    // converter's noise moves its low lane within two words.
+    logic dco180_level;
+    logic lanes180_level;
+
+    assign dco180_level   = (dco180_bits == 4'b0000 || dco180_bits == 4'b1111);
+    assign lanes180_level = (history[71:64] == 8'h00 || history[71:64] == 8'hff) &&
+                            (history[87:80] == 8'h00 || history[87:80] == 8'hff) &&
+                            (history[103:96] == 8'h00 || history[103:96] == 8'hff) &&
+                            (history[119:112] == 8'h00 || history[119:112] == 8'hff);
+
     always_ff @(posedge word_clk or posedge word_rst) begin
         if (word_rst) begin
             dco180_quiet   <= '0;
             dco180_toggles <= 1'b0;
         end else begin
-            if (dco180_bits == 4'b0000 || dco180_bits == 4'b1111)
+            if (dco180_level && lanes180_level)
                 dco180_quiet <= (dco180_quiet == 4'hf) ? dco180_quiet : dco180_quiet + 4'd1;
             else
                 dco180_quiet <= '0;
