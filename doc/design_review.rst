@@ -10,7 +10,8 @@ known issues of the first full build describe became P1 and P2, each with
 its failing case worked through the RTL. The lock run found L1, the
 structural crossing check X1, and the capture unit testbench, written from
 the specification by an engineer who did not write the capture, found U1
-and U2. Each row gives the failing case,
+and U2, and a look at the hazards of the U1 fix found U3. Each row gives
+the failing case,
 its severity, the fix, and the test or run that covers it. A row stays open
 until its test or run exists and passes.
 
@@ -313,6 +314,20 @@ until its test or run exists and passes.
        retrained or synced (Interface, section Link).
      - capture testbench, ``capture_stop180`` in the short and long forms
      - covered (``sim/unit``, Verilator and Icarus)
+   * - U3
+     - With the U1 fix, the phase-180 data clock's activity decides
+       alignment. That clock is sampled without a trained delay and its
+       edges lie about one period from the edge clock's, so on a board
+       where both samples of each period fall on edges and read one level,
+       a running converter is taken as stopped and its side stays
+       unaligned.
+     - high
+     - A word counts as quiet only if each phase-180 lane has also held
+       one level for two words, which a running converter's noise never
+       allows (Interface, section Link).
+     - capture testbench, a running phase-180 converter whose data clock
+       reads one level, then stopped
+     - open
    * - U2
      - A training that fails on lane 6 stuck at zero leaves ``LANE_EDGE``
        at zero, because the no-edge flags are taken into the processing

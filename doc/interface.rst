@@ -122,7 +122,13 @@ setup). ``STATUS.ALIGNMENT_LOST`` shows the same bit.
 A converter that stops sending takes its side out of alignment, and the
 phase-0 and phase-180 converters are treated alike. The capture sees the
 phase-0 converter stop when the word clock misses words, and the phase-180
-converter stop when its data clock shows no edge for 15 words in a row.
+converter stop when, for 15 words in a row, its data clock shows no edge
+and each of its lanes has held one level for two words. The lanes are
+watched too because the phase-180 data clock is sampled without a trained
+delay, and its samples can read one level while it runs. A converter that
+sends one constant value with all four bits of each lane equal (0x0000 or
+0xFFFF, for example) and whose data clock reads quiet is therefore taken
+as stopped.
 Alignment lost rises within about 0.2 us of the stop, so the frames sent in
 that time can carry words of the stopped converter before their headers
 show it. The bit stays set after the converter sends again, until the
