@@ -15,6 +15,8 @@ module tb_capture_converter #(
 
     // Settings that the testbench writes
     real         phase_ps = 0.0;
+    real         clock_offset_ps = 0.0;
+    real         high_change_ps = 0.0;
     real         skew_ps [4];
     real         wander_ps = 0.0;
     real         wander_us = 30.0;
@@ -85,6 +87,9 @@ module tb_capture_converter #(
     end
 
     // Send the data clock, rising with the first bit of each sample
+    // clock_offset_ps moves both edges against the data and high_change_ps
+    // moves the falling edge alone. Keep the high time within a bit
+    // (high_change_ps between -BIT_PS and BIT_PS) so the edges keep their order.
     initial begin : clock_slots
         longint slot;
         longint sample;
@@ -92,7 +97,7 @@ module tb_capture_converter #(
         dco = 1'b0;
         slot = AHEAD * 4;
         forever begin
-            due = slot * BIT_PS + phase_ps;
+            due = slot * BIT_PS + phase_ps + clock_offset_ps + (slot % 2 == 1 ? high_change_ps : 0.0);
             if (due > $realtime)
                 #(due - $realtime);
             sample = slot / 4;
