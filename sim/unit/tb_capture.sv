@@ -467,6 +467,23 @@ module tb_capture;
         end
     end
 
+    // Phase-180 data clock as the capture samples it, four samples a word
+    bit     watch_clock180 = 1'b0;
+    longint clock180_low = 0;
+    longint clock180_high = 0;
+    longint clock180_moving = 0;
+
+    always @(posedge word_clk) begin : clock180_samples
+        if (watch_clock180 && word_rst === 1'b0) begin
+            if (dut.dco180_bits === 4'b0000)
+                clock180_low++;
+            else if (dut.dco180_bits === 4'b1111)
+                clock180_high++;
+            else
+                clock180_moving++;
+        end
+    end
+
     // Watchdog in simulated time
     initial begin
         real limit;
@@ -1104,6 +1121,80 @@ module tb_capture;
         end
     endtask
 
+    // Place the phase-180 data clock against the sampling edges. Edge 0 is
+    // the rising edge of the phase-0 data clock, and the capture samples the
+    // phase-180 clock on it and 2.5 ns later. Each placement keeps both of its
+    // edges 100 ps clear of the samples, outside the 40 ps window of the
+    // IDDRX2F model, with the duty cycle moved by 200 ps (4 %). Placements
+    // 0 and 2 hold a high pulse between two samples, so both read low, and
+    // 1 and 3 a low pulse, so both read high.
+    int clock_level_read = 0;
+
+    task automatic place_clock180(input int placement);
+        real offset_ps;
+        real high_ps;
+        real rise_ps;
+        case (placement)
+            0:       begin offset_ps = 100.0;  high_ps = -200.0; clock_level_read = 0; end
+            1:       begin offset_ps = -100.0; high_ps = 200.0;  clock_level_read = 1; end
+            2:       begin offset_ps = 2600.0; high_ps = -200.0; clock_level_read = 0; end
+            default: begin offset_ps = 2400.0; high_ps = 200.0;  clock_level_read = 1; end
+        endcase
+        converter1.clock_offset_ps = offset_ps;
+        converter1.high_change_ps = high_ps;
+        rise_ps = converter1.phase_ps + offset_ps - converter0.phase_ps;
+        rise_ps = rise_ps - 2.0 * BIT_PS * $floor((rise_ps + BIT_PS / 2.0) / (2.0 * BIT_PS));
+        $display("phase-180 clock placement %0d: offset %0.0f ps, high time %0.0f ps, rises %0.0f ps after sampling edge 0 and falls %0.0f ps after it",
+                 placement, offset_ps, BIT_PS + high_ps, rise_ps, rise_ps + BIT_PS + high_ps);
+    endtask
+
+    // Stream while the phase-180 clock reads one level, and check that every
+    // word read it, because a run that misses the level proves nothing
+    task automatic stream_at_level(input string name, input real microseconds);
+        longint words;
+        longint level_words;
+        clock180_low = 0;
+        clock180_high = 0;
+        clock180_moving = 0;
+        watch_clock180 = 1'b1;
+        stream(name, microseconds);
+        watch_clock180 = 1'b0;
+        words = clock180_low + clock180_high + clock180_moving;
+        level_words = clock_level_read == 1 ? clock180_high : clock180_low;
+        $display("  phase-180 clock samples: %0d words read 0000, %0d read 1111, %0d moved, clock activity %b",
+                 clock180_low, clock180_high, clock180_moving, clock_active);
+        check(level_words == words && words >= $rtoi(microseconds * 100.0) - 2, name,
+              $sformatf("phase-180 clock read %0d in all four samples of %0d of %0d words", clock_level_read,
+                        level_words, words));
+    endtask
+
+    // A running phase-180 converter whose data clock reads one level must
+    // keep the side aligned, and must still take it out of alignment when it
+    // stops. The short form places the clock from power-up. The long form
+    // brings the side up with the clock of the other scenarios and moves it
+    // to each placement while streaming.
+    task automatic run_clock_level();
+        if (full)
+            $display("phase-180 clock placed as in the other scenarios until the first stream");
+        else
+            place_clock180(0);
+        $display("streaming with normal data (scrambled sample index) on both converters");
+        start_up(0.0, pick(8));
+        for (int placement = 0; placement < (full ? 4 : 2); placement++) begin
+            if (full || placement > 0) begin
+                place_clock180(placement);
+                cycles(120);
+            end
+            stream_at_level($sformatf("placement %0d stream", placement), 20.0);
+        end
+
+        converter_stop("phase-180 converter stops with its clock at one level", 1, 5.0);
+        if (full) begin
+            converter_reset("reset after the stop", 2'b11, 0.0, 3, 1'b0, 1'b0);
+            stream_at_level("after the stop", 20.0);
+        end
+    endtask
+
     task automatic run_errors();
         lock_ps = uniform() * 8000.0;
         board_phase_ps = uniform() * WORD_PS;
@@ -1193,6 +1284,8 @@ module tb_capture;
             run_no_edge();
         else if (scenario == "wide_skew")
             run_wide_skew();
+        else if (scenario == "clock_level")
+            run_clock_level();
         else
             check(1'b0, "scenario", {"unknown scenario ", scenario});
         finish();
