@@ -57,7 +57,7 @@ they name ahead of them.
 | `tb_snapshot` | `mmc_regs` with `snapshot` | captures of all four converters read back through `SNAPSHOT_DATA`, the start word and the time to complete, `SNAPSHOT_STATUS` and its refusal count, reads and triggers during captures, a word domain reset and a word clock stall in mid-capture, captures with the lanes not trained, a control reset in mid-capture |
 | `tb_flash_port` | `mmc_regs` with `flash_port` and `spi_flash_model` | every opcode of Interface, section Flash commands, program and erase at both edges of the golden image and the last sector, refused opcodes and byte counts, the page buffer and its byte order, the queue and the refused accesses behind it, the frame and poll timing of Configuration flash, control resets in mid-frame and during an erase, the poll limit |
 | `tb_mult18x18d` | `MULT18X18D` model of `sim/ecp5` | five blocks against a plain product of the operands, 40,000 random steps with edge values: every register bypassed, the chain's mode (input, pipeline and output registers on `CLK0`), and one or two levels on each of `CLK1` to `CLK3` with their own enable and reset, synchronous and asynchronous. Both signed and unsigned operands, the sign flag `SIGNEDP` and the held operands `ROA`, `ROB` and `ROC` |
-| `tb_capture` | `capture_side` (left, `FOLLOW` 0) with `schedule_left` and the `sim/ecp5` models of IDDRX2F, DELAYF, ECLKSYNCB and CLKDIVF | every word on the chain port against the samples that the converter model sent, the start of the chain count, sample zero after each sync and after each converter reset, the pairing of `b[n]` with `a[n]`, the words handed to the snapshots, training results and flags, the reference and phase registers, converter resets on both word clock edges, converters that stop, training errors |
+| `tb_capture` | `capture_side` (left, `FOLLOW` 0) with `schedule_left` and the `sim/ecp5` models of IDDRX2F, DELAYF, ECLKSYNCB and CLKDIVF | every word on the chain port against the samples that the converter model sent, the start of the chain count, sample zero after each sync and after each converter reset, the pairing of `b[n]` with `a[n]`, the words handed to the snapshots, training results and flags, the reference and phase registers, converter resets on both word clock edges, converters that stop, a running phase-180 converter whose data clock reads one level, training errors |
 
 ## Runs
 
@@ -96,6 +96,7 @@ they name ahead of them.
 | `capture_errors` | | training on normal data, training with the pair 8.75 ns apart, then a good training and a stream |
 | `capture_no_edge` | | training with lane 6 stuck at zero must fail and set its `LANE_EDGE` bit |
 | `capture_wide_skew` | | a fixed board, found by a boards run with another seed, with lanes up to 2.9 unit intervals after lane 0, trained once (eight times over converter resets): each training must end with an error or give a correct stream |
+| `capture_clock_level` | | the phase-180 data clock is placed so that both samples of each period read one level, from power-up at two placements in the short form, and moved to four placements while streaming in the long form. The side must stream 20 us at each placement without alignment lost, and every word in that time must read the expected level. The converter then stops, as in `capture_stop180`, and the long form resets, retrains and streams again |
 
 Steps 0 and 512 of the pair unit write one bin twice, and the vector file
 holds only the kept second value. The pair bench therefore accepts a first
@@ -139,7 +140,7 @@ must follow the measured pin time within two pin-time errors of Latency
 run, and the whole words before the start must not change. `phase_offset` is taken in the sense of `CAPTURE_REFERENCE`,
 time before the start, so pins that arrive later read negative.
 
-`run.sh` runs eight scenarios with fixed seeds. Set `UNIT_LENGTH=full` for
+`run.sh` runs nine scenarios with fixed seeds. Set `UNIT_LENGTH=full` for
 the long form, whose runs carry the suffix `_full`:
 
 ```
@@ -162,6 +163,38 @@ to 90 ns before the cycle that reads it, and the stage figures of its
 derivation do not say on which clock edge a word counts as at a port, so
 the top-level testbench, which measures pin to pin, is the check of the
 absolute latency.
+
+### Phase-180 data clock
+
+The capture samples the phase-180 data clock through an IDDRX2F on both
+edges of the edge clock, which is the phase-0 data clock. Neither the edge
+clock nor the DELAYF fixed at 0 adds delay in the bench, so with the
+converters 5 ns apart every edge of the phase-180 clock falls on a sampling
+edge, and the IDDRX2F model returns a random bit for each (its 40 ps
+window). The converter model's `clock_offset_ps` moves both edges of its
+data clock against its data, and `high_change_ps` moves the falling edge
+alone. Both are 0 in every scenario except `capture_clock_level`, which
+uses the placements below. Times are taken from the rising edge of the
+phase-0 clock, and the capture samples at 0 and 2.5 ns.
+
+| Placement | `clock_offset_ps` | `high_change_ps` | Rising edge | Falling edge | Both samples read |
+|---|---|---|---|---|---|
+| 0 | 100 | -200 | 0.1 ns | 2.4 ns | 0 |
+| 1 | -100 | 200 | -0.1 ns | 2.6 ns | 1 |
+| 2 | 2600 | -200 | 2.6 ns | 4.9 ns | 0 |
+| 3 | 2400 | 200 | 2.4 ns | 5.1 ns | 1 |
+
+Each edge lies 100 ps from the nearest sample, outside the model's window,
+with a duty cycle of 46 % or 54 %. The bench counts the words in which the
+capture's `dco180_bits` reads 0000 or 1111, and fails the run if any word
+of a 20 us stream reads otherwise, so you will see it when a change to the
+models stops creating the hazard. Note that this is an internal signal of
+`capture_side`, and a rename there must be followed in the bench.
+
+Both converters send the scrambled index while streaming, which moves every
+lane within two words. A converter whose upper lanes hold still (a small
+input, where only lane 0 moves) is not tested, because the stream checker
+needs every word to name its sample.
 
 ## Calibration cases and stream
 
