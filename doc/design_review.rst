@@ -323,8 +323,10 @@ until its test or run exists and passes.
        unaligned.
      - high
      - A word counts as quiet only if each phase-180 lane has also held
-       one level for two words, which a running converter's noise never
-       allows (Interface, section Link).
+       one level for four words. With the converter's noise (3.7 LSB rms
+       for the assumed 76 dBFS) and its input at rest, 18 samples in a
+       row must then all read 0 or all read -1, about once in 10^17
+       words (Interface, section Link).
      - capture testbench, a running phase-180 converter whose data clock
        reads one level, then stopped
      - open

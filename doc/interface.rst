@@ -123,7 +123,7 @@ A converter that stops sending takes its side out of alignment, and the
 phase-0 and phase-180 converters are treated alike. The capture sees the
 phase-0 converter stop when the word clock misses words, and the phase-180
 converter stop when, for 15 words in a row, its data clock shows no edge
-and each of its lanes has held one level for two words. The lanes are
+and each of its lanes has held one level for four words. The lanes are
 watched too because the phase-180 data clock is sampled without a trained
 delay, and its samples can read one level while it runs. A converter that
 sends one constant value with all four bits of each lane equal (0x0000 or

@@ -167,15 +167,16 @@ module capture_side #(
     // about one period from those of the edge clock. On some boards both
     // of its samples can fall on edges and read the same level, and the
     // clock alone would then look stopped while it runs. A running
-    // converter's noise moves its low lane within two words.
+    // converter's noise moves its low lane within four words, even with
+    // its input at rest near zero.
     logic dco180_level;
     logic lanes180_level;
 
     assign dco180_level   = (dco180_bits == 4'b0000 || dco180_bits == 4'b1111);
-    assign lanes180_level = (history[71:64] == 8'h00 || history[71:64] == 8'hff) &&
-                            (history[87:80] == 8'h00 || history[87:80] == 8'hff) &&
-                            (history[103:96] == 8'h00 || history[103:96] == 8'hff) &&
-                            (history[119:112] == 8'h00 || history[119:112] == 8'hff);
+    assign lanes180_level = (history[79:64] == 16'h0000 || history[79:64] == 16'hffff) &&
+                            (history[95:80] == 16'h0000 || history[95:80] == 16'hffff) &&
+                            (history[111:96] == 16'h0000 || history[111:96] == 16'hffff) &&
+                            (history[127:112] == 16'h0000 || history[127:112] == 16'hffff);
 
     always_ff @(posedge word_clk or posedge word_rst) begin
         if (word_rst) begin

@@ -192,7 +192,7 @@ models stops creating the hazard. Note that this is an internal signal of
 `capture_side`, and a rename there must be followed in the bench.
 
 Both converters send the scrambled index while streaming, which moves every
-lane within two words. A converter whose upper lanes hold still (a small
+lane within four words. A converter whose upper lanes hold still (a small
 input, where only lane 0 moves) is not tested, because the stream checker
 needs every word to name its sample.
 
