@@ -77,3 +77,43 @@ choice at a processing reset failed the new check on board 2.
 A stuck lane 0 or 4 makes the training fail without a no-edge flag,
 because every delay tap of the ramp's low lane fails the scan and counts as
 an edge. Interface states this.
+
+## Phase-180 clock read at one level
+
+The phase-180 fix made that converter's data clock decide alignment. The
+clock is sampled with the delay fixed at 0, and both data clocks run at
+200 MHz one period apart, so its edges lie near the sampling edges. Where
+both samples of each period fall beside an edge and read one level, as a
+duty cycle a few percent off 50 % allows, a running converter was taken
+as stopped and its side stayed unaligned, even after a retrain (design
+review U3). A word now counts as quiet only if each phase-180 lane has
+also held one level for four words (1033105, then four words instead of
+two in the commit after it).
+
+The capture testbench's `clock_level` run (written by an engineer who did
+not write the fix) moves the converter model's data clock 100 ps from the
+sampling edges with a 46 % or 54 % duty cycle, counts the capture's
+samples of it every word, and streams the scrambled sample index for 20 us
+at each placement before it stops the converter.
+
+```
+before  phase-180 clock samples: 2000 words read 0000, 0 read 1111, 0 moved, clock activity 01
+        FAIL placement 0 stream: 0 words in order over 20.0 us, 0 wrong, 2000 zero
+        FAIL reset after the stop: rejoined at count 0, alignment lost low
+after   PASS on both simulators in both forms, and the stop still raises alignment lost
+```
+
+| `capture_clock_level` | before the lane check | two-word lane check |
+|---|---|---|
+| Verilator, short | 15 passed, 8 failed | 30 passed, 0 failed |
+| Verilator, long | 39 passed, 13 failed | 52 passed, 0 failed |
+| Icarus, short | 15 passed, 8 failed | 30 passed, 0 failed |
+| Icarus, long | not run | 52 passed, 0 failed |
+
+The four-word check was run again in the release run that followed. The
+IDDRX2F model draws random bits within 40 ps of an edge, so an edge that
+always resolves to one level is stood in for by the duty cycle. A small
+input, where only the low lane moves, is not streamed, because the
+bench's checker needs every word to name its sample. A converter that
+sends exactly 0x0000 or 0xFFFF while its clock reads one level is taken
+as stopped, as Interface states.
