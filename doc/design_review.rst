@@ -328,8 +328,8 @@ until its test or run exists and passes.
        row must then all read 0 or all read -1, about once in 10^17
        words (Interface, section Link).
      - capture testbench, a running phase-180 converter whose data clock
-       reads one level, then stopped
-     - open
+       reads one level, then stopped (``capture_clock_level``)
+     - covered (``sim/unit``, Verilator and Icarus)
    * - U2
      - A training that fails on lane 6 stuck at zero leaves ``LANE_EDGE``
        at zero, because the no-edge flags are taken into the processing

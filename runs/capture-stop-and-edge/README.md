@@ -103,15 +103,17 @@ before  phase-180 clock samples: 2000 words read 0000, 0 read 1111, 0 moved, clo
 after   PASS on both simulators in both forms, and the stop still raises alignment lost
 ```
 
-| `capture_clock_level` | before the lane check | two-word lane check |
-|---|---|---|
-| Verilator, short | 15 passed, 8 failed | 30 passed, 0 failed |
-| Verilator, long | 39 passed, 13 failed | 52 passed, 0 failed |
-| Icarus, short | 15 passed, 8 failed | 30 passed, 0 failed |
-| Icarus, long | not run | 52 passed, 0 failed |
+| `capture_clock_level` | before the lane check | two-word lane check | four-word lane check |
+|---|---|---|---|
+| Verilator, short | 15 passed, 8 failed | 30 passed, 0 failed | 30 passed, 0 failed |
+| Verilator, long | 39 passed, 13 failed | 52 passed, 0 failed | 52 passed, 0 failed |
+| Icarus, short | 15 passed, 8 failed | 30 passed, 0 failed | 30 passed, 0 failed |
+| Icarus, long | not run | 52 passed, 0 failed | in the release run |
 
-The four-word check was run again in the release run that followed. The
-IDDRX2F model draws random bits within 40 ps of an edge, so an edge that
+With the four-word check every capture run passed on Verilator in both
+forms and on Icarus in the short form (8 passed, 0 failed each, with the
+wide-skew miss listed), and the main-path CI case passed 424 checks with
+the latencies of the link pin register. The IDDRX2F model draws random bits within 40 ps of an edge, so an edge that
 always resolves to one level is stood in for by the duty cycle. A small
 input, where only the low lane moves, is not streamed, because the
 bench's checker needs every word to name its sample. A converter that
