@@ -261,7 +261,8 @@ until its test or run exists and passes.
        the block ticks stopped in the settle, and a restart just inside
        the limit; calibration bench, processing reset with the retrain and
        sync inside the limit
-     - open
+     - covered (``sim/unit`` sequencer bench, calibration bench, release
+       run)
    * - P2
      - After a board reset of the FPGA alone, converters that still send
        the test ramp were taken as sending normal output until the next
@@ -278,7 +279,7 @@ until its test or run exists and passes.
        the ramp, headers before and after the read-back and after the
        host selects normal output, a silent converter, a control reset
        that cuts the read-back
-     - open
+     - covered (control bench, release run)
    * - L1
      - Over 24 power-ups and relocks the left capture took its start beat
        from the gap in its word clock's write count. That clock starts on

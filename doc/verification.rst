@@ -587,6 +587,51 @@ commit each comes from. ``make test`` passed on a clean clone before the
 landing that added this line. The state column above says whether a test
 exists; the README says whether it passes.
 
+Release run
+-----------
+
+``make release`` refuses a checkout with uncommitted changes, then runs
+these steps side by side, each with its own build folder and log, and
+writes a summary that fails a step whose log has no count line or whose
+exit code is not zero:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - What it runs
+   * - ``test``
+     - the CI set and the planted faults flagged for CI
+   * - ``flash-image``
+     - synthesis, the crossing check, place and route on the four seeds,
+       the report, the four bitstreams, the placement picture and the
+       combined flash image with its check
+   * - ``coverage``
+     - the full runs of the main-path, calibration and control
+       testbenches with line coverage, the calibration bench's CI run
+       and the unit benches beside them. These are the release's three
+       top-level full runs; ``make top-full`` runs the same cases without
+       coverage and is not part of the release.
+   * - ``gate``
+     - the gate-level smoke test and its planted netlist
+   * - ``top-locks``
+     - 24 power-ups and relocks of the main-path testbench
+   * - ``rates``
+     - 2000 blocks per input at full rate
+   * - ``unit-full``
+     - every unit bench on Verilator and on Icarus, in the same forms as
+       CI. The capture scenarios' long forms (``UNIT_LENGTH=full``) are
+       not part of it.
+   * - ``four-state``
+     - the four-state run in Icarus
+   * - ``model-long-release``
+     - the default calibration at full length, cited from
+       ``runs/model-default-calibration`` while a hash of ``model/*.py``
+       equals the one in that record, and run again otherwise
+
+The record of each release is in ``runs/``, under the release's name.
+
 Planted faults
 --------------
 

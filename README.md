@@ -158,17 +158,25 @@ in its test and is listed in `sim/unit/known_misses.txt`,
 `sim/top/known_misses_control.txt`, where it still runs and prints its
 failure.
 
-1. **Release run not made.** `make release` runs every full-size step from
-   a clean checkout side by side and summarizes them, but it has not been
-   run as one, so no `runs/release-1.0` record exists and the README does
-   not say "Release 1.0". Each of its steps was run on its own on the
-   commits named in Status.
-2. **Capture fault found by its unit testbench** (listed misses of
+1. **Capture fault found by its unit testbench** (listed misses of
    `tb_capture`, [220a855]). With lanes 2.4 to 2.9 unit intervals behind
    lane 0 a training can end with no error while one lane is a bit out of
    place, and the stream is then wrong with no flag. The specification
    gives no lane skew range, and the test ramp changes its top bits too
    rarely to show the error. It is not fixed.
+2. **Phase-180 converter stop.** A stopped phase-180 converter takes its
+   side out of alignment (design review U1, U3), but alignment lost rises
+   about 0.2 us after the stop, so a few words with `b = 0` reach the
+   chain first (four in the capture bench). A converter that sends exactly
+   0x0000 or 0xFFFF while its data clock reads one level is taken as
+   stopped. A sync alone realigns the side after a stop without a
+   retrain, which Interface advises against. The phase-180 clock activity
+   flag reaches no register, because `clock_active` of the capture is left
+   open in `mmc_top`. The bench stands in for an edge that always resolves
+   to one level by a distorted duty cycle, because the IDDRX2F model draws
+   random bits near an edge, and it streams only data that moves every
+   lane. A stuck lane 0 or 4 fails the training without a `LANE_EDGE` bit,
+   as Interface states.
 3. **Calibration time.** The default calibration with one broadband
    injection takes 10.7 minutes per pass, because the bandwidth and skew
    responses are almost collinear with a white input and only long
