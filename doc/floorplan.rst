@@ -131,12 +131,12 @@ clock-plan stand-in of ``flow/clockplan``) is placed without regions.
 Placement of the committed seed
 -------------------------------
 
-.. figure:: ../runs/pnr-whole-image/placement-seed2.png
+.. figure:: ../runs/release-1.0/placement-seed2.png
    :alt: placement of seed 2
 
-   Placement of seed 2, ``runs/pnr-whole-image``, RTL and floorplan of
-   commit d7958fd, drawn by ``flow/placement_png.py`` from the routed
-   netlist.
+   Placement of the committed seed 2 in the release run of commit
+   8577a1e (``runs/release-1.0``), drawn by ``flow/placement_png.py`` from
+   the routed netlist.
 
 Each tile is one site. Magenta is the left side (``sides[0]``, its chain,
 capture, link and accumulator), green the right side, cyan the solver,

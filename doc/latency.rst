@@ -5,7 +5,7 @@ The latency from a converter pin to a link pin is fixed by the block
 schedule. Inside a processing domain every unit takes its timing from the
 schedule counter, so the chain always takes the same number of cycles. The
 only freedom is where a converter word enters the schedule, and the capture
-fixes that with the rules below. The latency is 42.820 to 42.837 us, well
+fixes that with the rules below. The latency is 42.828 to 42.845 us, well
 inside the 80 us limit, and it is the same sample for both inputs, after
 every sync and converter reset and over every lock of the PLLs.
 
@@ -35,14 +35,14 @@ Derivation
      - 5119
      - 42.658 us
      - RTL (``chain.sv``)
-   * - link (input register, word register, ODDRX2F, first bit at the
-       pin)
-     - 3
-     - 25.0 ns
+   * - link (input register, word register, pin register, ODDRX2F,
+       first bit at the pin)
+     - 4
+     - 33.3 ns
      - top-level testbench, with the project's ODDRX2F model
    * - total
-     - 5122 plus the capture
-     - 42.823 to 42.835 us measured
+     - 5123 plus the capture
+     - 42.832 to 42.843 us measured
      -
 
 The capture does not add a fixed number of cycles. It reads sample zero at
@@ -58,7 +58,11 @@ what the testbench checks as alignment. The link figure rests on the project's
 ODDRX2F model, because the ECP5 documentation of its latency has not been
 read. The link registers the schedule count and every chain output once
 more at its input, which costs one cycle and keeps the long route from the
-capture to the link off the slot logic.
+capture to the link off the slot logic. It also registers each word once
+more beside the pins, because the eight lanes and the frame lane of the
+left link span rows 38 to 92 of its pin column, and the slot logic cannot
+reach them all in one cycle. That stage costs one more cycle on both links
+alike.
 
 Chain
 -----
@@ -291,10 +295,12 @@ whole number is fixed and the fraction is 106 to 150, and the latency
 follows the fraction at 39 ps a step. Input 1 carries the same sample and
 leads by the right link lead.
 
-Over 24 power-ups and relocks of the PLL models in the lock run
-(``runs/locks``), on both halves of each word clock, the latency of input 0
-lay between 42.8303 and 42.8315 us, a spread of 1.23 ns (0.25 composite
-samples), and its reported fraction was 137 or 138 at every lock. You can
+Over 24 power-ups and relocks of the PLL models in the lock run of the
+release (``runs/release-1.0``), on both halves of each word clock, the
+latency of input 0 lay between 42.8386 and 42.8398 us, a spread of 1.23 ns
+(0.25 composite samples), and its reported fraction was 137 or 138 at
+every lock. Before the link pin register the same run gave 42.8303 to
+42.8315 us (``runs/locks``). You can
 therefore place triggers to the sample after every power-up or relock.
 
 What the testbench must show

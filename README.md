@@ -53,14 +53,17 @@ its inputs is unchanged.
 
 ## Status
 
-The figures below come from the runs named in each line, made on the tree
-of the commit given in brackets.
+**Release 1.0 is commit [8577a1e].** `make release` ran on a clean clone
+of it and passed all nine steps (`runs/release-1.0`). Later commits change
+documents and records only. The figures below come from the runs named
+in each line, made on the tree of the commit given in brackets. Those of
+the release run are on [8577a1e].
 
 Met:
 
 - Bit-exact model of both chains and of the calibration path, float
   reference, vector writer and converter model (`model/`), 87 model tests
-  passing.
+  passing [8577a1e].
 - Noise: the processing raises the noise floor by 0.10 to 0.12 dB against
   the 0.3 dB limit (`runs/model-noise`, [33ee866]). Full-scale DC and
   clipped square waves never wrap (design review S5).
@@ -68,7 +71,8 @@ Met:
   of 2^25 blocks (644 s of accumulation) leaves a worst image over 40
   full-scale tones up to 89.99 MHz of -91.7, -83.9 and -85.6 dBc on three
   white seeds and -84.1 dBc with `w[n] + 0.5 w[n-1]`, against -80 dBc
-  (`runs/model-default-calibration`, model of [101e503]).
+  (`runs/model-default-calibration`, model of [101e503], which the release
+  run found unchanged by hash).
 - Quality with the two-spectrum option (an assumed front-end capability):
   -97.6 dBc after 1.6 s (`runs/model-quality`, [33ee866]).
 - RTL of the whole image at full size: capture and word alignment of all
@@ -78,75 +82,79 @@ Met:
   solver with its basis ROM, the kernel builder, the sequencer, the
   register file with every register of the map fed, the converter setup
   SPI master with the test pattern flags, the snapshots and the flash port.
-- `make test` on a clean clone of [b086149]: the unit testbenches pass
-  every run but the capture bench's three listed misses (known issue 2)
-  and match the model bit for bit (transforms, pair unit, chain,
-  accumulator, solver, builder), their device models (setup master,
-  snapshots, flash port, the new MULT18X18D model) or their own stand-ins
-  (link, pattern flags, sequencer with the start limit, 258 checks). The
-  main-path testbench passes 424 checks, and the calibration and control
-  testbenches pass with no listed miss (control 213 on [83a7a5f] with the
-  read-back cases).
-- Full runs: the main-path testbench passes 976 checks with no listed
-  miss [d58aee4], the calibration testbench 156 checks [85218fc] and the
-  control testbench 220 checks (coverage build, [e8286e5] with the new
-  cases), none with a listed miss.
+- CI set in the release run [8577a1e]: lint, 46 flow tests, 87 model
+  tests, the unit testbenches (68 runs passing, the wide-skew capture
+  fault listed) matching the model bit for bit or their device models, the
+  main-path (424 checks), control (213) and calibration (217) testbenches
+  with no listed miss, synthesis with the crossing check and pack, and the
+  six planted faults. On both simulators the unit benches pass 135 runs
+  with the wide-skew misses listed, and the capture bench's long forms 15.
+- Full runs [8577a1e]: the main-path testbench passes 976 checks, the
+  calibration testbench 166 and the control testbench 261, none with a
+  listed miss (coverage builds of the release run).
 - At the pins the calibration testbench matches the model bit for bit on
   the taps, the accumulator sums, theta, the flags and the built banks, and
   every output word before and after each swap. Three closed-loop
   two-spectrum passes of 32 blocks bring the images from -48.1 dBc to
   -74.7 and -78.3 dBc, as the model predicts for that length within the
   bench's 6 dB tolerance.
-- Latency from converter pin to link pin is 42.824 to 42.835 us in the
+- Latency from converter pin to link pin is 42.832 to 42.843 us in the
   main-path full run, the same sample on both inputs after every sync and
-  every converter reset, against the 80 us limit. Over 24 power-ups and
-  relocks covering all ten left PLL phase and divider pairs, both word
-  clock halves and all six beat cycles, input 0's latency stays within
-  42.8303 to 42.8315 us, a spread of 1.23 ns, and both inputs carry the
-  same sample at every lock (`runs/locks`, [d58aee4]; 1,257 checks passed
-  again on [a8815f1]). Design review L1 records the fault that run found.
-- Rates at full length (`runs/rates`, [8cb1e84]): over 1996 blocks per
-  input (19.16 ms) every count equals the specified rate times the window,
-  200 MS/s per input, 1920 new samples per block at 104.17 k blocks/s,
-  480 Mb/s on all sixteen lanes with clock and frame, and every second
-  block into each accumulator during a calibration (53.44 M values/s). No
-  sample is lost or repeated, and every link word matches the model.
-- Line coverage of `rtl/` from the full top-level runs: 8114 of 8236 lines,
-  98.52%, against 90% (`runs/coverage`, [e8286e5] with the new cases).
+  every converter reset, against the 80 us limit [8577a1e]. Over 24
+  power-ups and relocks covering all ten left PLL phase and divider pairs,
+  both word clock halves and all six beat cycles, input 0's latency stays
+  within 42.8386 to 42.8398 us, a spread of 1.23 ns, and both inputs carry
+  the same sample at every lock (1,257 checks, release run). The link pin
+  register added 8.33 ns to the 42.8303 to 42.8315 us of `runs/locks`.
+- Rates at full length [8577a1e]: over 1996 blocks per input (19.16 ms)
+  every count equals the specified rate times the window, 200 MS/s per
+  input, 1920 new samples per block at 104.17 k blocks/s, 480 Mb/s on all
+  sixteen lanes with clock and frame, and every second block into each
+  accumulator during a calibration (53.44 M values/s). No sample is lost
+  or repeated, and every link word matches the model (`runs/rates` for the
+  method).
+- Line coverage of `rtl/` from the full top-level runs: 8147 of 8287
+  lines, 98.31%, against 90% [8577a1e] (`runs/coverage`, whose per-file
+  causes are those of [e8286e5]).
 - Four-state run in Icarus: no output port and no register read carries X
-  or Z after its domain's reset, 93 checks [220a855] (`runs/four-state`).
-- Gate-level smoke test: the main-path CI case at the pins of the netlist
-  from the flow's own `synth_ecp5` run passes the same 422 checks as the
-  RTL run, with every block bit for bit and the same sample zero and
-  latency in all 32 windows to within 17 ps, and a netlist with one LUT
-  inverted fails its data check (`runs/gate-level`, [2c687a0] with the
-  changes that add the run, then not committed).
+  or Z after its domain's reset, 93 checks [8577a1e] (`runs/four-state`).
+- Gate-level smoke test [8577a1e]: the main-path CI case at the pins of
+  the netlist from the flow's own `synth_ecp5` run passes the same 422
+  checks as the RTL run, with every block bit for bit and the same sample
+  zero and latency in all 32 windows, and a netlist with one LUT inverted
+  fails its data check (`runs/gate-level`).
 - Structural clock crossing check of the synthesized netlist: every one of
-  950 crossing destinations is a synchronizer stage or a listed row with
-  its guard (`runs/crossing-check`, in CI and in `flow/full.sh`).
+  951 crossing destinations is a synchronizer stage or a listed row with
+  its guard [8577a1e] (`runs/crossing-check`, in CI and in `flow/full.sh`).
 - Every port has its pin, bank voltage and I/O standard, checked against
   the RTL, the constraint file and `doc/pins.rst` by `flow/io_check.py`
   (CI). The device's own I/O figures come from the High-Speed I/O
-  technical note (Interface timing budgets, known issue 9).
+  technical note (Interface timing budgets, known issue 10).
 - The chain alone at 160 MHz, with the multipliers' own registers: 165.5,
   171.5, 166.7 and 165.6 MHz on seeds 1 to 4 (`runs/unit-chain`), where it
   reached 155.8, 144.0, 160.2 and 159.4 MHz.
-- Place and route of the whole image on four seeds (`runs/pnr-dsp-registers`,
-  [a8815f1]): all four seeds meet every clock with no hold violation, the
-  processing clocks at 121.7 to 163.1 MHz against 120 MHz (the committed
-  seed's left clock 121.7 MHz, on the link's routes along its pin column),
-  the accumulator clock at 93.4 to 110.9 MHz against 80 MHz and the control
-  clock at 79.7 to 84.2 MHz against 50 MHz. Every crossing is within its
-  bound on the committed seed 2, and all four bitstreams pack. Synthesis:
-  48,823 LUT4, 164 DP16KD, 112 MULT18X18D, against estimates of 44,600,
-  142 and 114.
-- The combined flash image is built by a project script and checked by an
-  independent parser, and five damaged copies fail the check
-  (`flow/flash_image.sh`, on the seed 2 bitstream of [d7958fd]).
+- Place and route of the whole image on four seeds [8577a1e]: all four
+  seeds meet every clock with no hold violation. The processing clocks
+  reach 149.3 and 135.8 MHz on the committed seed 2 and 121.9 MHz at the
+  worst (seed 4), against 120 MHz (known issue 3). The accumulator clock
+  reaches 99.7 to 104.1 MHz against 80 MHz and the control clock 72.4 to
+  83.4 MHz against 50 MHz. Every crossing is within its bound on the
+  committed seed, and all four bitstreams pack. Synthesis: 48,923 LUT4,
+  164 DP16KD, 112 MULT18X18D, against estimates of 44,600, 142 and 114.
+  The committed seed's left processing clock rose from 121.7 MHz on
+  [4add6d2] with the link pin register (`runs/pnr-link-pin-register`).
+- The combined flash image is built from the committed seed's bitstream by
+  a project script and checked by an independent parser, and five damaged
+  copies fail the check [8577a1e].
+- Capture faults found by its unit testbench and fixed: a stopped
+  phase-180 converter now takes its side out of alignment, `LANE_EDGE`
+  names a stuck lane after a failed training, and a running phase-180
+  converter whose data clock reads one level stays aligned (design review
+  U1 to U3, `runs/capture-stop-and-edge`).
 - Planted faults: CI catches its six rows. No row of the table survives:
   M001, M017, M023, M033, M035 and M037 are caught on [2c687a0], M029 and
   M037 again on [d58aee4], M032 by the crossing check, and M003, M004, M018
-  and M036 are equivalent (known issue 12).
+  and M036 are equivalent (known issue 13).
 
 Open: see the known issues below.
 
@@ -161,54 +169,64 @@ failure.
 1. **Capture fault found by its unit testbench** (listed misses of
    `tb_capture`, [220a855]). With lanes 2.4 to 2.9 unit intervals behind
    lane 0 a training can end with no error while one lane is a bit out of
-   place, and the stream is then wrong with no flag. The specification
-   gives no lane skew range, and the test ramp changes its top bits too
-   rarely to show the error. It is not fixed.
+   place, and the stream is then wrong with no flag. The specification gives
+   no lane skew range, and the test ramp changes its top bits too rarely to
+   show the error. It is not fixed.
 2. **Phase-180 converter stop.** A stopped phase-180 converter takes its
    side out of alignment (design review U1, U3), but alignment lost rises
-   about 0.2 us after the stop, so a few words with `b = 0` reach the
-   chain first (four in the capture bench). A converter that sends exactly
-   0x0000 or 0xFFFF while its data clock reads one level is taken as
-   stopped. A sync alone realigns the side after a stop without a
-   retrain, which Interface advises against. The phase-180 clock activity
-   flag reaches no register, because `clock_active` of the capture is left
-   open in `mmc_top`. The bench stands in for an edge that always resolves
-   to one level by a distorted duty cycle, because the IDDRX2F model draws
-   random bits near an edge, and it streams only data that moves every
-   lane. A stuck lane 0 or 4 fails the training without a `LANE_EDGE` bit,
-   as Interface states.
-3. **Calibration time.** The default calibration with one broadband
+   about 0.2 us after the stop, so a few words with `b = 0` reach the chain
+   first (four in the capture bench). A converter that sends exactly 0x0000
+   or 0xFFFF while its data clock reads one level is taken as stopped. A
+   sync alone realigns the side after a stop without a retrain, which
+   Interface advises against. The phase-180 clock activity flag reaches no
+   register, because `clock_active` of the capture is left open in
+   `mmc_top`. The bench stands in for an edge that always resolves to one
+   level by a distorted duty cycle, because the IDDRX2F model draws random
+   bits near an edge, and it streams only data that moves every lane. A
+   stuck lane 0 or 4 fails the training without a `LANE_EDGE` bit, as
+   Interface states.
+3. **Timing margin of the link.** Every clock is met on all four seeds, but
+   the left processing clock of seeds 3 and 4 reaches only 122.5 and 121.9
+   MHz against 120 MHz [8577a1e]. The path runs from the link's slot logic
+   to its word register, 1.3 ns of logic and 6.9 ns of routing in five hops,
+   because the placer spreads the slot logic over the link region along the
+   pin column. The pin register took this path off the clock on all four
+   seeds of [8b972cb] (140.3 MHz or more, `runs/pnr-link-pin-register`), but
+   not on the placement of the release. A smaller region for the link's slot
+   logic and word register, or select signals registered a cycle early,
+   would be the next step. The field upgrade keeps every clock and region,
+   so it needs this margin.
+4. **Calibration time.** The default calibration with one broadband
    injection takes 10.7 minutes per pass, because the bandwidth and skew
-   responses are almost collinear with a white input and only long
-   averaging separates them (Calibration). A coloured injection has less
-   margin at this length (4.1 dB in the one coloured run) and needs 2^26
-   blocks for three standard deviations. The two-spectrum option reaches
-   -97.6 dBc in 1.6 s but rests on a front-end capability that the board
-   owners have not confirmed (design review C1a), and the pins have no code
-   for an unshaped spectrum, so such a front end must be set by the board
-   for the default mode.
-4. **A converter reset or retrain during a calibration.** Neither is
-   refused while a calibrate command runs, and the accumulators then count
-   the blocks of zero or untrained words into the pass with no flag
-   (Interface, section Where requests meet). A processing reset abandons
-   the accumulation and starts it again, but these two do not.
-5. **Converter reset and the test ramp.** Lane training needs the test
-   ramp, so a retrain after a converter reset relies on the converter
-   keeping its test pattern setting through its reset pin, or on the
-   retrain command, which selects the ramp over the setup port. The image
-   is not reconfigured and no sync is needed, and the latency is restored,
-   but the converter's setup port is used.
-6. **Test pattern flags.** After a board reset every setting is unknown,
-   and counted as a pattern, until the sequencer has read register 0x000D
-   back from all four converters (16.6 us, during which commands other
-   than stop are refused). A converter whose MISO line is held low would
-   read back as normal output, so the read-back relies on the pull-up of
-   the constraint file. The hold of alignment lost after the ramp is
-   switched off is a fixed 48 us, not a tag on each word, a ramp write
-   while streaming flags frames at once, including frames that still carry
-   good data, and a setup frame to a converter held in reset still changes
-   its flag.
-7. **Margin of equal latency.** The right capture rounds the left's sample
+   responses are almost collinear with a white input and only long averaging
+   separates them (Calibration). A coloured injection has less margin at
+   this length (4.1 dB in the one coloured run) and needs 2^26 blocks for
+   three standard deviations. The two-spectrum option reaches -97.6 dBc in
+   1.6 s but rests on a front-end capability that the board owners have not
+   confirmed (design review C1a), and the pins have no code for an unshaped
+   spectrum, so such a front end must be set by the board for the default
+   mode.
+5. **A converter reset or retrain during a calibration.** Neither is refused
+   while a calibrate command runs, and the accumulators then count the
+   blocks of zero or untrained words into the pass with no flag (Interface,
+   section Where requests meet). A processing reset abandons the
+   accumulation and starts it again, but these two do not.
+6. **Converter reset and the test ramp.** Lane training needs the test ramp,
+   so a retrain after a converter reset relies on the converter keeping its
+   test pattern setting through its reset pin, or on the retrain command,
+   which selects the ramp over the setup port. The image is not reconfigured
+   and no sync is needed, and the latency is restored, but the converter's
+   setup port is used.
+7. **Test pattern flags.** After a board reset every setting is unknown, and
+   counted as a pattern, until the sequencer has read register 0x000D back
+   from all four converters (16.6 us, during which commands other than stop
+   are refused). A converter whose MISO line is held low would read back as
+   normal output, so the read-back relies on the pull-up of the constraint
+   file. The hold of alignment lost after the ramp is switched off is a
+   fixed 48 us, not a tag on each word, a ramp write while streaming flags
+   frames at once, including frames that still carry good data, and a setup
+   frame to a converter held in reset still changes its flag.
+8. **Margin of equal latency.** The right capture rounds the left's sample
    zero with 0.25 ns to spare in the worst case, assuming the pin times of
    the two inputs differ by at most 1 ns (assumed board figure). The left
    divider half still moves the latency by 0.83 ns, which the pin-time
@@ -216,33 +234,33 @@ failure.
    not been reviewed by an engineer with no part in it, and its elastic
    buffer margin (3.9 words) is derived and probed, not checked by a
    testbench.
-8. **Flash boot order.** The boot order in `doc/flash.rst` rests on the
+9. **Flash boot order.** The boot order in `doc/flash.rst` rests on the
    parts of the dual-boot documentation that were readable here and on the
    Trellis assembler, and three points are not confirmed for the ECP5
    (design review R8, open for that reason). `ecpmulti --golden` cannot be
    used because it always reads its `--address` option and then expects a
-   third image, so the image is built by `scripts/flash_image.py`. No
-   image has been loaded into a device.
-9. **Device I/O figures.** The receive window, transmit skew and edge
-   clock limit come from the High-Speed I/O technical note's examples at
-   its maximum speed, whose speed grade the readable text does not state,
-   and the data sheet's speed grade 8 tables could not be read. The DELAYF
-   step (25 ps) stays assumed, as do every board, converter and receiver
-   figure (Interface timing budgets).
-10. **Solver speed and sizes.** An add takes about 113 control cycles per
+   third image, so the image is built by `scripts/flash_image.py`. No image
+   has been loaded into a device.
+10. **Device I/O figures.** The receive window, transmit skew and edge clock
+    limit come from the High-Speed I/O technical note's examples at its
+    maximum speed, whose speed grade the readable text does not state, and
+    the data sheet's speed grade 8 tables could not be read. The DELAYF step
+    (25 ps) stays assumed, as do every board, converter and receiver figure
+    (Interface timing budgets).
+11. **Solver speed and sizes.** An add takes about 113 control cycles per
     qualified step against the 70 of the plan, 2.1 ms per pass of both
     inputs, which is small against the 644 s of accumulation. Each
     accumulator takes 19 DP16KD against the estimate of 12, and the image
-    takes 48,823 LUT4 against the 44,600 estimated. The solver alone
-    closes at 80.5 to 84.1 MHz against 67 MHz (`runs/unit-calibration`),
-    and the basis ROM alone does not converge with the static placer, so it
-    is timed only in the whole image. The accumulator input takes one block
-    more than `CAL_BLOCKS`, which its summing side drops.
-11. **Calibration in CI.** The CI-sized runs check the machinery and the
+    takes 48,923 LUT4 against the 44,600 estimated [8577a1e]. The solver alone closes
+    at 80.5 to 84.1 MHz against 67 MHz (`runs/unit-calibration`), and the
+    basis ROM alone does not converge with the static placer, so it is timed
+    only in the whole image. The accumulator input takes one block more than
+    `CAL_BLOCKS`, which its summing side drops.
+12. **Calibration in CI.** The CI-sized runs check the machinery and the
     bit-exact match. The 80 dBc figure comes from `make model-long`, four
     hours per seed outside CI. The calibration testbench's CI run takes 12
     to 13 minutes of simulation, the longest part of `make test`.
-12. **Planted faults.** No row survives. M003, M004, M018 and M036 are
+13. **Planted faults.** No row survives. M003, M004, M018 and M036 are
     equivalent: M004 and M036 are proved with sby by `tests/formal/run.sh`
     on the current RTL, M018 was proved on an instrumented copy of the
     solver that is not kept, and M003 rests on a simulation probe of the
@@ -250,24 +268,33 @@ failure.
     the sequencer bench was added to its check. No row was drawn in the
     floorplan, which only a place and route would judge, and M032, the
     crossing check's row, is not in CI because it needs two syntheses.
-13. **Primitive models.** The ODDRX2F model uses delayed assignments that
-    are safe only while the delay is shorter than the time between its
-    input edges. The MULT18X18D model follows an older data sheet and
-    nextpnr's rules for the sign controls, the reset against the enable,
-    the product sign flag and the held operand outputs, none of which the
-    image uses. The DELAYF direction, the ODDRX2F latency and the IDDRX2F
-    on C/D pairs follow the project's own models and the tools' acceptance.
-14. **Simulators.** `tb_top`, `tb_rates`, `tb_calibration`, `tb_control`
-    and `tb_sequencer` do not build under Icarus 13 (whole-array copies, a
+14. **Primitive models.** The ODDRX2F model uses delayed assignments that
+    are safe only while the delay is shorter than the time between its input
+    edges. The MULT18X18D model follows an older data sheet and nextpnr's
+    rules for the sign controls, the reset against the enable, the product
+    sign flag and the held operand outputs, none of which the image uses.
+    The DELAYF direction, the ODDRX2F latency and the IDDRX2F on C/D pairs
+    follow the project's own models and the tools' acceptance.
+15. **Simulators.** `tb_top`, `tb_rates`, `tb_calibration`, `tb_control` and
+    `tb_sequencer` do not build under Icarus 13 (whole-array copies, a
     `force` on a module output, queues of unpacked arrays, unpacked-array
     task ports, a `foreach` over an associative array element), so the
     four-state run has a bench of its own. nextpnr reports the number of
     hold violations, not the hold slack of each clock.
-15. **Clock crossings.** The crossing check proves each crossing is a
+16. **Clock crossings.** The crossing check proves each crossing is a
     synchronizer or a listed destination, but each listed guard is a
-    statement of the design, not a proof, and rows that accept any reader
-    of a static source would also accept a new unsynchronized reader.
-    Twelve synchronizer first stages are fed through logic of one domain.
-16. **Capture size.** One side uses 1,297 logic cells against the
-    estimate's 1,100, mostly the per-lane slip multiplexers and the
-    lane-serial trainer (`runs/unit-capture`).
+    statement of the design, not a proof, and rows that accept any reader of
+    a static source would also accept a new unsynchronized reader. Twelve
+    synchronizer first stages are fed through logic of one domain.
+17. **Capture size.** One side uses 1,297 logic cells against the estimate's
+    1,100, mostly the per-lane slip multiplexers and the lane-serial trainer
+    (`runs/unit-capture`).
+18. **Gate-level run and release scope.** The netlist run covers the
+    main-path CI case only, not the full case, the calibration and control
+    benches or Icarus, and it is zero-delay. Its C++ build takes about 40
+    minutes, so it stays out of CI. The release's `unit-full` step runs the
+    capture bench's short forms, and its long forms were run beside the
+    release by hand. `make top-full` is not a release step, because the
+    coverage step runs the same full cases.
+19. **Background tracking.** The field upgrade's background tracking is not
+    built, and design review C1f stays open for it.

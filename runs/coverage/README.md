@@ -11,6 +11,20 @@ Both figures below were made on [e8286e5] with the changes of this landing
 applied (the coverage option of the run scripts, `scripts/coverage.py`, the
 exclusion list and the new top-level cases), before they were committed.
 
+## Release runs
+
+`make coverage` ran again as a step of each release run, in an empty
+build folder. The per-file table and the causes below are those of
+e8286e5. The uncovered groups of the release runs were listed by the
+script (43 each time) but not traced again one by one.
+
+| Commit | Lines covered | Unit benches, beside |
+|---|---|---|
+| e8286e5 with the new cases | 8114 of 8236, 98.52% | |
+| 4add6d2 | 8138 of 8276, 98.33% | 7861 of 8061, 97.5% |
+| 8d49359 | 8147 of 8287, 98.31% | 7880 of 8072, 97.6% |
+| 8577a1e (release 1.0) | 8147 of 8287, 98.31% | 7880 of 8072, 97.6% |
+
 ## How lines are counted
 
 Verilator's `--coverage-line` puts a counter on every statement block and

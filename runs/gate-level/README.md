@@ -138,3 +138,18 @@ whatever the `GSR` setting (yosys issue 778, "ECP5: reg has an unprocessed
 - The full case (`top_full.json`), the calibration and control benches, and
   Icarus.
 - The beat count of the left schedule inside the netlist, see above.
+
+## Release runs
+
+`make gate` ran as a step of each release run, each time in an empty build
+folder, with the RTL run and the planted run side by side.
+
+| Commit | Netlist run | Latency difference to the RTL run | Planted netlist | C++ build of the netlist | Simulation |
+|---|---|---|---|---|---|
+| 4add6d2 | 422 passed, 0 failed, 428 steps | 17 ps at most, same sample zero in every window | fails the data check (747 of 960 words) | 2,522 s | 1,004 s |
+| 8d49359 | 422 passed, 0 failed, 428 steps | 0 ps, same sample zero in every window | fails the data check | 2,595 s | 959 s |
+| 8577a1e (release 1.0) | 422 passed, 0 failed, 428 steps | 0 ps, same sample zero in every window | fails the data check (747 of 960 words) | 2,231 s | 971 s |
+
+The C++ build of the netlist is the long step, as before, on a machine
+shared with the other steps of the release. `runs/release-1.0` has the
+rest of each run.

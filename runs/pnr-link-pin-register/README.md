@@ -17,7 +17,7 @@ Info: 1.29 ns logic, 6.92 ns routing                           (seed 2, 4add6d2)
 
 The slot logic of the link picks the header, the training word or the data
 word for all 33 bits of the next word, and those flip-flops sit beside the
-`ODDRX2F` of their lanes, which span about 30 rows of the left pin column.
+`ODDRX2F` of their lanes, which span rows 38 to 92 of the left pin column.
 Five levels of logic are short, but the routes from the slot counter to the
 far ends of the column are not. `link_tx` now registers the word and the
 frame bit once more beside the pins (8b972cb), so the word register can sit
