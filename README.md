@@ -24,11 +24,11 @@ top-level testbenches on short runs (main path, calibration and control
 plane, Verilator), and synthesis of the whole image with `synth_ecp5` and
 nextpnr `--pack-only` for the device. Then the planted faults flagged for
 CI. It needs yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog and
-Python 3 with NumPy and pytest. On a clean clone of [b086149] `.ci/run`
-passed in 1568 s on a machine of 15 cores that was running four place and
-route seeds and several simulations beside it, and in 800 s on [f39de3f]
-with nothing else running. The calibration and control testbenches, 13
-to 18 minutes each on a loaded machine, are the longest steps.
+Python 3 with NumPy and pytest. On a clean clone of [e755102], with an
+empty `HOME`, `.ci/run` passed in 987 s on a machine of 15 cores with
+nothing else running (800 s on [f39de3f], before the capture bench's new
+scenarios). The calibration and control testbenches are the longest
+steps.
 
 | Target | What it does |
 |---|---|
