@@ -222,9 +222,9 @@ module link_tx (
     end
 
     // Register the word again beside the pins
-    // The lanes and the frame lane span about 30 rows of the pin column,
-    // so the slot logic cannot reach every gearbox in one cycle. This
-    // stage adds one cycle to both links alike.
+    // The lanes and the frame lane of the left link span rows 38 to 92 of
+    // its pin column, so the slot logic cannot reach every gearbox in one
+    // cycle. This stage adds one cycle to both links alike.
     logic [31:0] pin_word;
     logic        pin_frame;
 

@@ -55,9 +55,9 @@ its inputs is unchanged.
 
 **Release 1.0 is commit [8577a1e].** `make release` ran on a clean clone
 of it and passed all nine steps (`runs/release-1.0`). Later commits change
-documents and records only. The figures below come from the runs named
-in each line, made on the tree of the commit given in brackets. Those of
-the release run are on [8577a1e].
+documents, records and one comment of `rtl/link/link_tx.sv` only. The
+figures below come from the runs named in each line, made on the tree of
+the commit given in brackets. Those of the release run are on [8577a1e].
 
 Met:
 
