@@ -7,6 +7,7 @@ module cal_accumulator (
     input  logic        tap_first,
     input  logic        tap_half,
     input  logic [55:0] tap_data,
+    input  logic        alignment_lost,
 
     input  logic        acc_clk,
     input  logic        acc_rst,
@@ -56,17 +57,17 @@ module cal_accumulator (
 
     // Control side
     logic        run;
-    logic        proc_up, proc_active;
+    logic        proc_up, proc_active, proc_abandoned;
     logic        acc_up, acc_busy, acc_finished;
-    logic        proc_up_seen, proc_active_seen;
+    logic        proc_up_seen, proc_active_seen, proc_abandoned_seen;
     logic        acc_up_seen, acc_busy_seen, acc_finished_seen;
     logic [15:0] acc_clipped;
 
-    sync_2ff #(.WIDTH(2)) proc_state_sync (
+    sync_2ff #(.WIDTH(3)) proc_state_sync (
         .clk (ctrl_clk),
         .rst (ctrl_side_rst),
-        .d   ({proc_up, proc_active}),
-        .q   ({proc_up_seen, proc_active_seen})
+        .d   ({proc_up, proc_active, proc_abandoned}),
+        .q   ({proc_up_seen, proc_active_seen, proc_abandoned_seen})
     );
 
     sync_2ff #(.WIDTH(3)) acc_state_sync (
@@ -77,10 +78,12 @@ module cal_accumulator (
     );
 
     // Accept a start only when both far sides are up and show the last run over
-    assign ready = !run && proc_up_seen && acc_up_seen && !proc_active_seen && !acc_busy_seen && !acc_finished_seen;
+    assign ready = !run && proc_up_seen && acc_up_seen && !proc_active_seen && !proc_abandoned_seen
+                && !acc_busy_seen && !acc_finished_seen;
     assign busy  = run;
 
     // Take the clipped count once finished is seen, when it no longer changes
+    // An abandoned run ends with no done and valid low, as after a reset.
     always_ff @(posedge ctrl_clk or posedge ctrl_side_rst) begin
         if (ctrl_side_rst) begin
             run     <= 1'b0;
@@ -93,6 +96,8 @@ module cal_accumulator (
                 run     <= 1'b1;
                 valid   <= 1'b0;
                 clipped <= '0;
+            end else if (run && proc_abandoned_seen) begin
+                run <= 1'b0;
             end else if (run && acc_finished_seen) begin
                 run     <= 1'b0;
                 done    <= 1'b1;
@@ -124,10 +129,12 @@ module cal_accumulator (
         .tap_half       (tap_half),
         .tap_data       (tap_data),
         .run            (proc_run),
+        .alignment_lost (alignment_lost),
         .shift          (shift),
         .window         (window),
         .up             (proc_up),
         .active         (proc_active),
+        .abandoned      (proc_abandoned),
         .read_pointer   (read_pointer_seen),
         .commit_pointer (commit_pointer),
         .fifo_write     (fifo_write),

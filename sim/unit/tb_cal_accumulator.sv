@@ -43,6 +43,7 @@ module tb_cal_accumulator;
     .tap_first(tap_first),
     .tap_half(tap_half),
     .tap_data(tap_data),
+    .alignment_lost(1'b0),
     .acc_clk(acc_clk),
     .acc_rst(acc_rst),
     .ctrl_clk(ctrl_clk),
