@@ -45,6 +45,7 @@ module mmc_regs (
     input  logic        sequence_busy,
     input  logic        sequence_failed,
     input  logic        sequence_timeout,
+    input  logic        sequence_restarted,
     input  logic [3:0]  passes_done,
     output logic [3:0]  cal_passes,
     output logic [26:0] cal_blocks,
@@ -426,6 +427,7 @@ module mmc_regs (
         sequence_word[mmc_regs_pkg::SEQUENCE_STATE_START_TIMEOUT] = sequence_timeout;
         sequence_word[mmc_regs_pkg::SEQUENCE_STATE_REFUSED +: 8]  = sequence_refusals;
         sequence_word[mmc_regs_pkg::SEQUENCE_STATE_PASSES +: 4]   = passes_done;
+        sequence_word[mmc_regs_pkg::SEQUENCE_STATE_RESTARTED]     = sequence_restarted;
 
         spi_word = {24'd0, spi_received};
         spi_word[mmc_regs_pkg::ADC_SPI_OWNED]   = owns_spi;

@@ -100,6 +100,7 @@ package mmc_regs_pkg;
     localparam int SEQUENCE_STATE_START_TIMEOUT   = 7;
     localparam int SEQUENCE_STATE_REFUSED         = 8;   // 15:8
     localparam int SEQUENCE_STATE_PASSES          = 16;  // 19:16
+    localparam int SEQUENCE_STATE_RESTARTED       = 20;
 
     // Calibration settings after a control reset
     localparam logic [3:0]  CAL_PASSES_RESET = 4'd1;

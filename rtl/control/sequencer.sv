@@ -19,6 +19,7 @@ module sequencer #(
     output logic        busy,
     output logic        failed,
     output logic        start_timeout,
+    output logic        restarted,
     output logic [3:0]  passes_done,
 
     output logic [1:0]  inject,
@@ -66,6 +67,7 @@ module sequencer #(
     input  logic [1:0]  train_error,
     output logic        sync,
     input  logic [1:0]  running,
+    input  logic [1:0]  alignment_lost,
     input  logic        block_tick
 );
 
@@ -100,6 +102,7 @@ module sequencer #(
     localparam int SYNC_BLOCKS    = 2;
     localparam int HOLD_BLOCKS    = 3;
     localparam int ACC_GUARD      = 8;
+    localparam int ALIGN_BLOCKS   = 8;
 
     typedef enum logic [4:0] {
         IDLE,
@@ -183,6 +186,27 @@ module sequencer #(
             start_wait <= start_wait + 1'b1;
     end
 
+    // Count left blocks with both sides aligned
+    // The first tick after alignment returns ends a part block, so the
+    // count needs one tick more than the whole blocks it stands for.
+    localparam logic [3:0] ALIGN_TICKS = 4'(ALIGN_BLOCKS + 1);
+
+    logic [3:0] aligned_ticks;
+    logic       aligned;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            aligned_ticks <= '0;
+            aligned       <= 1'b0;
+        end else begin
+            if (alignment_lost != '0)
+                aligned_ticks <= '0;
+            else if (block_tick && aligned_ticks != ALIGN_TICKS)
+                aligned_ticks <= aligned_ticks + 4'd1;
+            aligned <= alignment_lost == '0 && aligned_ticks == ALIGN_TICKS;
+        end
+    end
+
     // Training ends per side once its busy was seen and has fallen with a result
     logic [1:0] sides;
     logic [1:0] train_seen;
@@ -253,6 +277,7 @@ module sequencer #(
             command_refused <= 1'b0;
             failed          <= 1'b0;
             start_timeout   <= 1'b0;
+            restarted       <= 1'b0;
             passes_done     <= '0;
             inject          <= '0;
             shape           <= '0;
@@ -407,8 +432,10 @@ module sequencer #(
                     if (running != 2'b11 && !retried) begin
                         failed <= 1'b1;
                         next   = IDLE;
-                    end else if (running == 2'b11 && acc_ready == 2'b11) begin
+                    end else if (running == 2'b11 && acc_ready == 2'b11 && aligned) begin
                         acc_start <= 1'b1;
+                        if (retried)
+                            restarted <= 1'b1;
                         next      = ACC_WAIT;
                     end else if (start_wait[START_LIMIT]) begin
                         failed        <= 1'b1;
@@ -418,9 +445,10 @@ module sequencer #(
                 end
 
                 // An abandoned accumulation is started again once. After a
-                // processing reset the new start waits until both schedules
-                // run again, which takes a retrain and a sync from the host,
-                // and gives up at the start limit.
+                // processing reset or a loss of alignment the new start waits
+                // until both schedules run and both sides are aligned again,
+                // which can take a retrain and a sync from the host, and
+                // gives up at the start limit.
                 ACC_WAIT: begin
                     acc_finished   <= acc_finished | acc_done | ({2{guard_over}} & acc_valid);
                     acc_quiet_last <= acc_quiet;
@@ -561,6 +589,7 @@ module sequencer #(
             if (stop) begin
                 failed        <= 1'b0;
                 start_timeout <= 1'b0;
+                restarted     <= 1'b0;
                 acc_start     <= 1'b0;
                 solver_valid  <= 1'b0;
                 build_start   <= 1'b0;
@@ -572,6 +601,7 @@ module sequencer #(
             end else if (command_valid && !refuse) begin
                 failed        <= 1'b0;
                 start_timeout <= 1'b0;
+                restarted     <= 1'b0;
                 case (command)
                     COMMAND_CALIBRATE: begin
                         next_job       = TASK_CALIBRATE;

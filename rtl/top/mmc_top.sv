@@ -112,6 +112,7 @@ module mmc_top (
     // Control plane signals
     logic        sequence_valid, sequence_refused, sequence_busy, sequence_failed, sequence_sync;
     logic        sequence_timeout;
+    logic        sequence_restarted;
     logic [3:0]  sequence_command, sequence_state, passes_done;
     logic [3:0]  cal_passes, cal_shift;
     logic [26:0] cal_blocks;
@@ -196,6 +197,7 @@ module mmc_top (
         .sequence_busy           (sequence_busy),
         .sequence_failed         (sequence_failed),
         .sequence_timeout        (sequence_timeout),
+        .sequence_restarted      (sequence_restarted),
         .passes_done             (passes_done),
         .cal_passes              (cal_passes),
         .cal_blocks              (cal_blocks),
@@ -288,6 +290,7 @@ module mmc_top (
         .busy            (sequence_busy),
         .failed          (sequence_failed),
         .start_timeout   (sequence_timeout),
+        .restarted       (sequence_restarted),
         .passes_done     (passes_done),
         .inject          (sequence_inject),
         .shape           (sequence_shape),
@@ -328,6 +331,7 @@ module mmc_top (
         .train_error     (status_seen[mmc_regs_pkg::STATUS_TRAIN_ERROR +: 2]),
         .sync            (sequence_sync),
         .running         (status_seen[mmc_regs_pkg::STATUS_RUN +: 2]),
+        .alignment_lost  (status_seen[mmc_regs_pkg::STATUS_ALIGNMENT_LOST +: 2]),
         .block_tick      (block_tick)
     );
 

@@ -121,6 +121,7 @@ module tb_adc_spi;
         .sequence_state          (4'd0),
         .sequence_busy           (1'b0),
         .sequence_failed         (1'b0),
+        .sequence_restarted      (1'b0),
         .passes_done             (4'd0),
         .cal_passes              (),
         .cal_blocks              (),

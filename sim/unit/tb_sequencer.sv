@@ -91,6 +91,7 @@ module tb_sequencer #(
         .busy            (busy),
         .failed          (failed),
         .start_timeout   (start_timeout),
+        .restarted       (),
         .passes_done     (passes_done),
         .inject          (inject),
         .shape           (shape),
@@ -131,6 +132,7 @@ module tb_sequencer #(
         .train_error     (train_error),
         .sync            (sync),
         .running         (running),
+        .alignment_lost  (2'b00),
         .block_tick      (block_tick)
     );
 
