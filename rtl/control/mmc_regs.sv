@@ -117,7 +117,10 @@ module mmc_regs (
     input  logic [2:0]  capture_pairing [2],
     input  logic [55:0] lane_delay [2],
     input  logic [23:0] lane_slip [2],
-    input  logic [7:0]  lane_no_edge [2]
+    input  logic [7:0]  lane_no_edge [2],
+
+    // Word clock activity, already synchronized
+    input  logic [1:0]  word_clock_runs
 );
 
     wire write = access_valid && access_write;
@@ -414,6 +417,7 @@ module mmc_regs (
     logic [31:0] pattern_word;
     logic [31:0] snapshot_word;
     logic [15:0] cal_status [2];
+    logic [15:0] phase_word [2];
     logic [31:0] lane_delay_word [2][2];
 
     always_comb begin
@@ -452,6 +456,8 @@ module mmc_regs (
             cal_status[i][mmc_regs_pkg::CAL_STATUS_SATURATED]         = saturated[i];
             cal_status[i][mmc_regs_pkg::CAL_STATUS_TILT_MISSING]      = tilt_missing[i];
             cal_status[i][mmc_regs_pkg::CAL_STATUS_INJECTION_MISSING] = injection_missing[i];
+            phase_word[i] = {5'd0, capture_pairing[i], capture_phase[i]};
+            phase_word[i][mmc_regs_pkg::CAPTURE_PHASE_WORD_CLOCK] = word_clock_runs[i];
             for (int half = 0; half < 2; half++)
                 for (int lane = 0; lane < 4; lane++)
                     lane_delay_word[i][half][8*lane +: 8] = {1'b0, lane_delay[i][7*(4*half + lane) +: 7]};
@@ -491,8 +497,7 @@ module mmc_regs (
                 mmc_regs_pkg::ADDRESS_LINK_TRAINING:     read_data <= {24'd0, link_training};
                 mmc_regs_pkg::ADDRESS_CAPTURE_REFERENCE: read_data <= {capture_reference_taken[1], 7'd0, capture_reference[1],
                                                          capture_reference_taken[0], 7'd0, capture_reference[0]};
-                mmc_regs_pkg::ADDRESS_CAPTURE_PHASE:     read_data <= {4'd0, 1'b0, capture_pairing[1], capture_phase[1],
-                                                         4'd0, 1'b0, capture_pairing[0], capture_phase[0]};
+                mmc_regs_pkg::ADDRESS_CAPTURE_PHASE:     read_data <= {phase_word[1], phase_word[0]};
                 mmc_regs_pkg::ADDRESS_LANE_DELAY0_LOW:   read_data <= lane_delay_word[0][0];
                 mmc_regs_pkg::ADDRESS_LANE_DELAY0_HIGH:  read_data <= lane_delay_word[0][1];
                 mmc_regs_pkg::ADDRESS_LANE_DELAY1_LOW:   read_data <= lane_delay_word[1][0];

@@ -63,6 +63,7 @@ package mmc_regs_pkg;
     localparam int STATUS_PHASE_FAULT    = 3;
     localparam int STATUS_CLOCKS_READY   = 4;
     localparam int STATUS_RUN            = 5;   // 5 chain 0, 6 chain 1
+    localparam int STATUS_CLOCK180_LEFT  = 7;
     localparam int STATUS_ACTIVE_BANK    = 8;   // 8 chain 0, 9 chain 1
     localparam int STATUS_BEAT_CHOSEN    = 10;
     localparam int STATUS_REFERENCE_WAIT = 11;
@@ -75,7 +76,8 @@ package mmc_regs_pkg;
     localparam int STATUS_TRAIN_ERROR    = 23;  // 23 input 0, 24 input 1
     localparam int STATUS_PHASE_ERROR    = 25;  // 25 input 0, 26 input 1
     localparam int STATUS_RAMP_OK        = 27;  // 27 to 30, converters 0 to 3
-    localparam int STATUS_BITS           = 31;
+    localparam int STATUS_CLOCK180_RIGHT = 31;
+    localparam int STATUS_BITS           = 32;
 
     // RESET bits
     localparam int RESET_LEFT_PROCESSING  = 0;
@@ -130,6 +132,9 @@ package mmc_regs_pkg;
     // ADC_PATTERN fields
     localparam int ADC_PATTERN_FLAG    = 0;   // 3:0
     localparam int ADC_PATTERN_UNKNOWN = 4;   // 7:4
+
+    // CAPTURE_PHASE fields, per input at bit 0 and bit 16
+    localparam int CAPTURE_PHASE_WORD_CLOCK = 11;
 
     // SNAPSHOT_STATUS fields
     localparam int SNAPSHOT_RUNNING   = 0;   // 3:0

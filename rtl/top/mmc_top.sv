@@ -155,6 +155,7 @@ module mmc_top (
     logic [2:0]  flash_register;
     logic [31:0] flash_write_data, flash_read_data;
     logic [1:0]  side_word_rst, side_word_ready;
+    logic [1:0]  clock180_active, word_clock_seen;
     logic [15:0] side_word_a [2], side_word_b [2];
     logic [7:0]  capture_reference [2], capture_phase [2], lane_no_edge [2];
     logic [1:0]  capture_reference_taken;
@@ -257,7 +258,8 @@ module mmc_top (
         .capture_pairing         (capture_pairing),
         .lane_delay              (lane_delay),
         .lane_slip               (lane_slip),
-        .lane_no_edge            (lane_no_edge)
+        .lane_no_edge            (lane_no_edge),
+        .word_clock_runs         (word_clock_seen)
     );
 
     // Take the training blocks at each sync
@@ -554,6 +556,7 @@ module mmc_top (
         /* verilator lint_on UNUSEDSIGNAL */
         logic        tap_valid, tap_first, tap_half;
         logic [55:0] tap_data;
+        logic [1:0]  clock_active;
 
         link_tx link (
             .clk            (side_proc_clk[side]),
@@ -637,7 +640,7 @@ module mmc_top (
             .reference_clear (clear_request),
             .alignment_lost  (alignment_lost[side]),
             .phase_error     (phase_error[side]),
-            .clock_active    (),
+            .clock_active    (clock_active),
             .word_phase      (),
             .phase_offset    (capture_phase[side]),
             .lane_delay      (lane_delay[side]),
@@ -660,6 +663,16 @@ module mmc_top (
         );
 
         assign adc_rst_n[2*side +: 2] = ~conv_reset;
+
+        // Bring the clock activity over, the phase-180 bit through STATUS
+        assign clock180_active[side] = clock_active[1];
+
+        sync_2ff word_clock_crossing (
+            .clk (ctrl_clk),
+            .rst (ctrl_rst),
+            .d   (clock_active[0]),
+            .q   (word_clock_seen[side])
+        );
 
         // Bring the reference over to the registers
         sync_2ff #(.WIDTH(9)) reference_crossing (
@@ -797,7 +810,7 @@ module mmc_top (
     assign status_levels[mmc_regs_pkg::STATUS_PHASE_FAULT]           = right_phase_fault;
     assign status_levels[mmc_regs_pkg::STATUS_CLOCKS_READY]          = clocks_ready;
     assign status_levels[mmc_regs_pkg::STATUS_RUN +: 2]              = sched_run;
-    assign status_levels[7]                                          = 1'b0;
+    assign status_levels[mmc_regs_pkg::STATUS_CLOCK180_LEFT]         = clock180_active[0];
     assign status_levels[mmc_regs_pkg::STATUS_ACTIVE_BANK +: 2]      = active_bank;
     assign status_levels[mmc_regs_pkg::STATUS_BEAT_CHOSEN]           = beat_valid;
     assign status_levels[mmc_regs_pkg::STATUS_REFERENCE_WAIT]        = reference_wait;
@@ -810,6 +823,7 @@ module mmc_top (
     assign status_levels[mmc_regs_pkg::STATUS_TRAIN_ERROR +: 2]      = train_error;
     assign status_levels[mmc_regs_pkg::STATUS_PHASE_ERROR +: 2]      = phase_error;
     assign status_levels[mmc_regs_pkg::STATUS_RAMP_OK +: 4]          = ramp_ok;
+    assign status_levels[mmc_regs_pkg::STATUS_CLOCK180_RIGHT]        = clock180_active[1];
 
     sync_2ff #(.WIDTH(mmc_regs_pkg::STATUS_BITS)) status_sync (
         .clk (ctrl_clk),

@@ -179,7 +179,8 @@ module tb_adc_spi;
         .capture_pairing         (capture_pairing),
         .lane_delay              (lane_delay),
         .lane_slip               (lane_slip),
-        .lane_no_edge            (lane_no_edge)
+        .lane_no_edge            (lane_no_edge),
+        .word_clock_runs         (2'b00)
     );
 
     adc_spi_master dut (

@@ -183,7 +183,8 @@ module tb_flash_port #(
         .capture_pairing         (capture_pairing),
         .lane_delay              (lane_delay),
         .lane_slip               (lane_slip),
-        .lane_no_edge            (lane_no_edge)
+        .lane_no_edge            (lane_no_edge),
+        .word_clock_runs         (2'b00)
     );
 
     flash_port #(

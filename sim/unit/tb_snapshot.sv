@@ -210,7 +210,8 @@ module tb_snapshot;
         .capture_pairing         (capture_pairing),
         .lane_delay              (lane_delay),
         .lane_slip               (lane_slip),
-        .lane_no_edge            (lane_no_edge)
+        .lane_no_edge            (lane_no_edge),
+        .word_clock_runs         (2'b00)
     );
 
     snapshot dut (
