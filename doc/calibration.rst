@@ -207,8 +207,75 @@ and does not count it as taken, so it takes the first block after the
 sync. The one exception is a sync that falls after the last tap of a whole
 taken block and before the first tap of the next block, after which the
 first block after the sync is skipped and the second one taken. A
-processing or accumulator reset abandons the accumulation instead (see
-Interface, section Where requests meet).
+processing or accumulator reset abandons the accumulation instead, and so
+does a loss of alignment (see below).
+
+Abandoned accumulations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An accumulation of input ``s`` is abandoned by a processing reset of side
+``s``, by an accumulator or control reset, and by the alignment-lost bit of
+side ``s`` while the accumulation runs. That bit is the one that the side's
+link headers and ``STATUS.ALIGNMENT_LOST`` carry. It is set while the
+capture is not aligned or has a phase error, and while a converter of the
+side sends a test pattern or has an unknown setting, so a converter reset,
+a ``TRAIN`` and a converter that stops all set it. The accumulation of the
+other input runs to its end. An abandoned accumulation gives no ``done``,
+and the sequencer starts both accumulators again once (Interface, sections
+Start limit and Where requests meet).
+
+A reset clears the whole accumulator in its three domains. The alignment
+bit acts in the processing domain instead. The accumulator input registers
+the link's header bit once and, in the next cycle, stops taking taps,
+drops the entries of the tap block in progress and commits no further
+block. It then holds the run abandoned until the start level falls. The
+control side sees the abandoned level through ``sync_2ff`` and ends the run
+with no ``done`` and ``valid`` low, which the sequencer reads exactly as
+it reads a reset. Blocks committed before the abandonment may still be
+summed, but the sums of an abandoned run are never used.
+
+No block that holds a word captured while the bit was set can count,
+because the abandonment is much faster than the chain. The figures below
+are in processing cycles (8.33 ns) and come from the chain's schedule
+(Latency, section Chain), confirmed by a probe of the chain unit bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Path
+     - Cycles
+     - Time
+   * - capture's alignment lost to the link's header bit
+     - 1
+     - 8.3 ns
+   * - header bit to the last commit of the accumulator input
+     - 2
+     - 16.7 ns
+   * - framing write of the newest word of a block to the block's first
+       tap (word 991 at ``t`` = 1189, pair unit step 0 at 2389, first tap
+       at 2413)
+     - 1224
+     - 10.20 us
+   * - framing write of the oldest word of a block to the block's first
+       tap (1023 words earlier, five words every six cycles)
+     - 2452
+     - 20.43 us
+
+A word that reaches the chain in the cycle in which the capture's bit rises
+enters the framing a few cycles later still, so the first tap that can
+carry it comes at least 1221 cycles after the accumulator input has
+stopped. The same margin covers words that reached the chain up to 10.2 us
+before the bit rose, such as the words of a phase-180 converter in the
+0.2 us before its stop is seen (Interface, section Link), because no block
+that holds them has reached its last tap when the run is abandoned.
+
+A new start must not take a block that still holds a word captured before
+alignment returned. The last tap block that holds such a word reaches the
+taps at most 20.4 us after the bit falls, and the sequencer starts an
+accumulation only after 8 whole blocks of the left schedule (76.8 us) in
+which neither side's bit was set. That is also longer than the 42.84 us
+from converter pin to link pin, so the chain holds no such word at all.
 
 Pass checks
 -----------

@@ -526,7 +526,8 @@ checks this on the CI netlist (see Verification).
      -
    * - processing (each side)
      - control
-     - ``STATUS`` bits, active bank
+     - ``STATUS`` bits, active bank, word clock activity, accumulator
+       input up, active and abandoned
      - ``sync_2ff`` per bit, each bit an independent level
      - 20 ns
      - ``runs/pnr-whole-image``

@@ -413,6 +413,15 @@ request from the sequencer are ORed, so either one is carried out.
    * - 5, 6
      - ``RUN``
      - schedule of chain 0 or 1 running since a sync
+   * - 7, 31
+     - ``CLOCK180``
+     - the capture of input 0 (bit 7) or input 1 (bit 31) sees its
+       phase-180 converter send. The bit clears after 15 words in a row
+       in which that converter's data clock shows no edge and each of its
+       lanes has held one level for four words (see Link), and it is set
+       again by the first word that is not quiet. It reads 0 while the
+       side's word domain is held in reset (converter reset, processing
+       reset, word clock restart).
    * - 8, 9
      - ``ACTIVE_BANK``
      - bank used by chain 0 or 1
@@ -460,7 +469,11 @@ request from the sequencer are ORed, so either one is carried out.
 
 ``STATUS`` is synchronized bit by bit, so it lags the design by about
 three control cycles, and bits that change together can be seen one read
-apart.
+apart. Every bit reads 0 after a control reset until its synchronizer has
+taken the level, two control cycles later. The phase-180 clock bits come
+through a second ``sync_2ff`` in the side's processing domain, so they lag
+the converter by about 0.1 us more. The word clock of each side is shown
+in ``CAPTURE_PHASE`` (see Capture results and link training).
 
 Sequencer and calibration
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -511,6 +524,13 @@ Sequencer and calibration
      - 19:16
      - 0
      - calibration passes done since the last calibrate command
+   * -
+     - 20
+     - 0
+     - an accumulation of the current or last calibrate command was
+       abandoned, for any cause, and the sequencer started both
+       accumulators again. Set with that start and cleared by the next
+       accepted command, like bit 5.
    * - ``CAL_PASSES``
      - 3:0
      - 1
@@ -596,15 +616,31 @@ Start limit
 
 Each injected spectrum of a pass has one accumulation on each input, and
 the sequencer starts both together. Before each such start it waits for the
-settle blocks, then until both schedules run (``STATUS.RUN``) and both
-accumulators are ready.
-If a schedule does not run when the settle of an injected spectrum ends,
-the command fails at once with bit 5 only. The whole wait is limited to
+settle blocks, then until both schedules run (``STATUS.RUN``), both
+accumulators are ready, and neither ``STATUS.ALIGNMENT_LOST`` bit has been
+set during the last 8 whole blocks of the left schedule (76.8 us). The
+same rules hold for the first start of each injected spectrum and for the
+restart after an abandoned accumulation. If a schedule does not run when
+the settle of an injected spectrum ends, the command fails at once with
+bit 5 only.
+
+The alignment wait makes sure that no block captured before alignment
+returned is still in the chain. A word takes at most 42.84 us from the
+converter pins to the link pins, and the last tap block that holds it
+reaches the accumulator taps at most 20.4 us after the word enters the
+chain (Calibration, section Abandoned accumulations). The
+sequencer counts the block ticks of the left tap stream while both bits are
+clear and starts the count again from zero whenever either bit is set, and
+after a control reset. The first tick ends a part block, so it needs 9
+ticks, and a start comes 76.8 to 86.4 us after the later bit fell, or later
+if a settle or a schedule holds it. Ticks stop while the left side is in
+reset. The whole wait is limited to
 2^26 control cycles (1.342 s), counted from the first settle cycle, and for
 the one restart after an abandoned accumulation (see Where requests meet)
 from the cycle in which the sequencer sees the later of the two
 accumulations end. When the limit passes, the command fails with bits 5 and
-7 set, the injection falls and no accumulator is started. The settle counts
+7 set, the injection falls and no accumulator is started. This is also how
+the command ends when a side does not regain alignment. The settle counts
 blocks of the left schedule, so it stops while the left side is in reset,
 and the limit then ends it as well.
 
@@ -613,8 +649,10 @@ retrained and both schedules synced before the accumulators can start
 again, and the sequencer allows a training of its own 2^25 cycles (0.671 s)
 and a sync of its own 2^20 cycles (21 ms) (see the table below). The start
 limit is twice the training allowance, so a host that writes ``TRAIN`` and
-``SYNC`` within 0.65 s of the reset always meets it. The longest settle,
-65535 blocks (0.629 s), also fits inside it.
+``SYNC`` within 0.65 s of the reset always meets it. A converter reset
+needs a training but no sync, and the 48 us pattern hold and the 86.4 us
+alignment wait that follow it are small against the limit. The longest
+settle, 65535 blocks (0.629 s), also fits inside it.
 
 Every wait of the sequencer but the accumulation itself has a limit, in
 control cycles from the start of the step. Each failure sets bit 5 and
@@ -935,6 +973,14 @@ Capture results and link training
      - 10, 26
      - 0
      - pairing delay of the phase-180 converter in words, 0 or 1
+   * -
+     - 11, 27
+     - 0
+     - word clock of input 0 or 1 runs. The capture judges it once per
+       beat (50 ns) and clears it when the word clock misses three or more
+       of the six processing cycles of a beat. It reads 0 while the side's
+       word domain is held in reset and while the side is in processing
+       reset.
    * - ``LANE_DELAY0_LOW``, ``_HIGH`` (0x42, 0x43), ``LANE_DELAY1_LOW``, ``_HIGH`` (0x44, 0x45)
      - 31:0
      - 0
@@ -957,7 +1003,9 @@ side, and they change only when a training ends. Read them while
 which a training ends can mix old and new bits. A processing reset of a
 side sets that side's results to zero. ``CAPTURE_REFERENCE`` is passed
 through synchronizers instead, and a read never mixes two references,
-because the fraction changes only while the taken bit is clear.
+because the fraction changes only while the taken bit is clear. The word
+clock bits of ``CAPTURE_PHASE`` are levels, each passed through its own
+``sync_2ff``, and lag the capture by about three control cycles.
 
 A training that ends with ``STATUS.TRAIN_ERROR`` and without
 ``STATUS.TRAINED`` updates ``LANE_EDGE`` only, and the other results keep
@@ -1250,13 +1298,15 @@ order that the image does not fix, the table says that the order is free.
    * - processing reset of one side during a calibrate command
      - The side's accumulation is abandoned with no ``done``, and the
        other side's accumulation runs to its end. The sequencer then
-       starts both accumulators again once both schedules run, which
-       takes the retrain and the sync that the reset needs, and shows
-       accumulating until then. If they do not run within the start limit
-       (2^26 control cycles from the end of the later accumulation), the
-       command fails with ``SEQUENCE_STATE`` bits 5 and 7 and the injection
-       off. A second abandonment of the same accumulation fails the command
-       with bit 5, and a stop ends it with the injection off.
+       starts both accumulators again once both schedules run and neither
+       side has lost alignment for 8 whole blocks, which takes the retrain
+       and the sync that the reset needs, and shows accumulating until
+       then. It sets ``SEQUENCE_STATE`` bit 20 with that start. If the
+       start does not come within the start limit (2^26 control cycles
+       from the end of the later accumulation), the command fails with
+       ``SEQUENCE_STATE`` bits 5 and 7 and the injection off. A second
+       abandonment of the same accumulation, for any cause, fails the
+       command with bit 5, and a stop ends it with the injection off.
    * - register access during a processing reset of one side
      - Served normally. That side's ``STATUS`` bits show it not running
        and not trained, with bank 0 active, and coefficient writes to
@@ -1320,10 +1370,33 @@ order that the image does not fix, the table says that the order is free.
        (the first sync after its processing reset or a reference clear)
        stays unaligned until the first sync after its training.
    * - ``CONVERTER`` reset during a calibrate command
-     - Not refused. The accumulators go on and count the blocks in which
-       the chain receives zero words from the side, and nothing in the
-       image marks the pass. You should not reset a converter during a
-       calibrate command.
+     - Not refused. The capture stops the side, and its alignment lost
+       abandons that input's accumulation as a processing reset does (see
+       Calibration, section Abandoned accumulations). The other input's
+       accumulation runs to its end. The sequencer starts both again once,
+       after the side is trained, its converters are back on normal
+       output and neither side has lost alignment for 8 whole blocks, and
+       sets ``SEQUENCE_STATE`` bit 20. The retrain command is refused
+       while the calibrate command runs, so you retrain the side yourself
+       within the start limit: select the ramp on its converters through
+       ``ADC_SPI``, write ``TRAIN``, and select normal output again once
+       ``STATUS.TRAINED`` is set. Otherwise the command fails with bits 5
+       and 7.
+   * - ``TRAIN`` start during a calibrate command
+     - Carried out. The side leaves the schedule while its lanes train,
+       and its alignment lost abandons that input's accumulation and
+       starts it again as for a converter reset. A training with the
+       converters on normal output ends with ``TRAIN_ERROR`` and leaves the
+       side unaligned, and the command then fails at the start limit.
+   * - converter that stops sending during a calibrate command
+     - The capture takes the side out of alignment (see Link), and that
+       input's accumulation is abandoned and started again as for a
+       converter reset. The words that reach the chain in the 0.2 us
+       before alignment lost rises are in no counted block, because the
+       abandonment comes at least 10.2 us before they reach the taps. The
+       side stays unaligned until it is retrained or a sync restarts the
+       schedules, so a converter that does not send again fails the
+       command at the start limit.
    * - flash command or flash buffer access during a snapshot capture or
        read, and the reverse
      - Independent. The flash port and the snapshots share only the host
