@@ -7,7 +7,8 @@ requirements added cases S1 to S5. The model runs found C1, an
 architecture change, and a review of that change by an engineer who had no
 part in it added C1a to C1f. Two faults of the control plane that the
 known issues of the first full build describe became P1 and P2, each with
-its failing case worked through the RTL. The lock run found L1, the
+its failing case worked through the RTL, and one that the known issues of
+the release describe became P3. The lock run found L1, the
 structural crossing check X1, and the capture unit testbench, written from
 the specification by an engineer who did not write the capture, found U1
 and U2, and a look at the hazards of the U1 fix found U3. Each row gives
@@ -280,6 +281,22 @@ until its test or run exists and passes.
        host selects normal output, a silent converter, a control reset
        that cuts the read-back
      - covered (control bench, release run)
+   * - P3
+     - A converter reset, a ``TRAIN`` or a converter that stops during a
+       calibrate command left both accumulations running, so the side's
+       accumulator counted blocks of zero or untrained words into
+       ``CAL_BLOCKS`` and the solver fitted them with no flag.
+     - high
+     - The side's alignment-lost bit abandons that input's accumulation
+       two processing cycles after the header bit, at least 1221 cycles
+       before a block with a marked word reaches the taps. Every start
+       waits for 8 whole blocks with both sides aligned, the restart
+       follows the rules of a processing reset, and ``SEQUENCE_STATE`` bit
+       20 shows it (Calibration, section Abandoned accumulations).
+     - accumulator and sequencer unit benches and the calibration bench,
+       with a converter reset, a ``TRAIN`` and a converter stop during an
+       accumulation
+     - open, the tests are not yet written
    * - L1
      - Over 24 power-ups and relocks the left capture took its start beat
        from the gap in its word clock's write count. That clock starts on
