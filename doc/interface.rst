@@ -975,12 +975,14 @@ Capture results and link training
      - pairing delay of the phase-180 converter in words, 0 or 1
    * -
      - 11, 27
-     - 0
+     - 0, then the level
      - word clock of input 0 or 1 runs. The capture judges it once per
        beat (50 ns) and clears it when the word clock misses three or more
        of the six processing cycles of a beat. It reads 0 while the side's
        word domain is held in reset and while the side is in processing
-       reset.
+       reset. Unlike the other capture results it is a live level, so it
+       reads 1 two control cycles after a control reset if the word clock
+       runs.
    * - ``LANE_DELAY0_LOW``, ``_HIGH`` (0x42, 0x43), ``LANE_DELAY1_LOW``, ``_HIGH`` (0x44, 0x45)
      - 31:0
      - 0
