@@ -624,25 +624,27 @@ restart after an abandoned accumulation. If a schedule does not run when
 the settle of an injected spectrum ends, the command fails at once with
 bit 5 only.
 
+The whole wait is limited to 2^26 control cycles (1.342 s), counted from
+the first settle cycle, and for the one restart after an abandoned
+accumulation (see Where requests meet) from the cycle in which the
+sequencer sees the later of the two accumulations end. When the limit
+passes, the command fails with bits 5 and 7 set, the injection falls and
+no accumulator is started. This is also how the command ends when a side
+does not regain alignment. The settle counts blocks of the left schedule,
+so it stops while the left side is in reset, and the limit then ends it as
+well.
+
 The alignment wait makes sure that no block captured before alignment
 returned is still in the chain. A word takes at most 42.84 us from the
 converter pins to the link pins, and the last tap block that holds it
 reaches the accumulator taps at most 20.4 us after the word enters the
-chain (Calibration, section Abandoned accumulations). The
-sequencer counts the block ticks of the left tap stream while both bits are
-clear and starts the count again from zero whenever either bit is set, and
-after a control reset. The first tick ends a part block, so it needs 9
+chain (Calibration, section Abandoned accumulations). The sequencer counts
+the block ticks of the left tap stream while both bits are clear, and it
+starts the count again from zero whenever either bit is set and after a
+control reset. The first tick ends a part block, so the count needs 9
 ticks, and a start comes 76.8 to 86.4 us after the later bit fell, or later
 if a settle or a schedule holds it. Ticks stop while the left side is in
-reset. The whole wait is limited to
-2^26 control cycles (1.342 s), counted from the first settle cycle, and for
-the one restart after an abandoned accumulation (see Where requests meet)
-from the cycle in which the sequencer sees the later of the two
-accumulations end. When the limit passes, the command fails with bits 5 and
-7 set, the injection falls and no accumulator is started. This is also how
-the command ends when a side does not regain alignment. The settle counts
-blocks of the left schedule, so it stops while the left side is in reset,
-and the limit then ends it as well.
+reset.
 
 The limit follows from what a processing reset needs. Its side must be
 retrained and both schedules synced before the accumulators can start
