@@ -421,7 +421,9 @@ request from the sequencer are ORed, so either one is carried out.
        lanes has held one level for four words (see Link), and it is set
        again by the first word that is not quiet. It reads 0 while the
        side's word domain is held in reset (converter reset, processing
-       reset, word clock restart).
+       reset, word clock restart). The phase-0 converter's word clock
+       takes the samples, so while that clock is stopped the bit keeps
+       its last value, and ``CAPTURE_PHASE`` shows the stopped word clock.
    * - 8, 9
      - ``ACTIVE_BANK``
      - bank used by chain 0 or 1
