@@ -112,6 +112,7 @@ module mmc_top (
     // Control plane signals
     logic        sequence_valid, sequence_refused, sequence_busy, sequence_failed, sequence_sync;
     logic        sequence_timeout;
+    logic        sequence_restarted;
     logic [3:0]  sequence_command, sequence_state, passes_done;
     logic [3:0]  cal_passes, cal_shift;
     logic [26:0] cal_blocks;
@@ -154,6 +155,7 @@ module mmc_top (
     logic [2:0]  flash_register;
     logic [31:0] flash_write_data, flash_read_data;
     logic [1:0]  side_word_rst, side_word_ready;
+    logic [1:0]  clock180_active, word_clock_seen;
     logic [15:0] side_word_a [2], side_word_b [2];
     logic [7:0]  capture_reference [2], capture_phase [2], lane_no_edge [2];
     logic [1:0]  capture_reference_taken;
@@ -196,6 +198,7 @@ module mmc_top (
         .sequence_busy           (sequence_busy),
         .sequence_failed         (sequence_failed),
         .sequence_timeout        (sequence_timeout),
+        .sequence_restarted      (sequence_restarted),
         .passes_done             (passes_done),
         .cal_passes              (cal_passes),
         .cal_blocks              (cal_blocks),
@@ -255,7 +258,8 @@ module mmc_top (
         .capture_pairing         (capture_pairing),
         .lane_delay              (lane_delay),
         .lane_slip               (lane_slip),
-        .lane_no_edge            (lane_no_edge)
+        .lane_no_edge            (lane_no_edge),
+        .word_clock_runs         (word_clock_seen)
     );
 
     // Take the training blocks at each sync
@@ -288,6 +292,7 @@ module mmc_top (
         .busy            (sequence_busy),
         .failed          (sequence_failed),
         .start_timeout   (sequence_timeout),
+        .restarted       (sequence_restarted),
         .passes_done     (passes_done),
         .inject          (sequence_inject),
         .shape           (sequence_shape),
@@ -328,6 +333,7 @@ module mmc_top (
         .train_error     (status_seen[mmc_regs_pkg::STATUS_TRAIN_ERROR +: 2]),
         .sync            (sequence_sync),
         .running         (status_seen[mmc_regs_pkg::STATUS_RUN +: 2]),
+        .alignment_lost  (status_seen[mmc_regs_pkg::STATUS_ALIGNMENT_LOST +: 2]),
         .block_tick      (block_tick)
     );
 
@@ -550,6 +556,7 @@ module mmc_top (
         /* verilator lint_on UNUSEDSIGNAL */
         logic        tap_valid, tap_first, tap_half;
         logic [55:0] tap_data;
+        logic [1:0]  clock_active;
 
         link_tx link (
             .clk            (side_proc_clk[side]),
@@ -633,7 +640,7 @@ module mmc_top (
             .reference_clear (clear_request),
             .alignment_lost  (alignment_lost[side]),
             .phase_error     (phase_error[side]),
-            .clock_active    (),
+            .clock_active    (clock_active),
             .word_phase      (),
             .phase_offset    (capture_phase[side]),
             .lane_delay      (lane_delay[side]),
@@ -656,6 +663,16 @@ module mmc_top (
         );
 
         assign adc_rst_n[2*side +: 2] = ~conv_reset;
+
+        // Bring the clock activity over, the phase-180 bit through STATUS
+        assign clock180_active[side] = clock_active[1];
+
+        sync_2ff word_clock_crossing (
+            .clk (ctrl_clk),
+            .rst (ctrl_rst),
+            .d   (clock_active[0]),
+            .q   (word_clock_seen[side])
+        );
 
         // Bring the reference over to the registers
         sync_2ff #(.WIDTH(9)) reference_crossing (
@@ -725,28 +742,29 @@ module mmc_top (
         assign active_bank[side] = bank;
 
         cal_accumulator accumulator (
-            .proc_clk  (side_proc_clk[side]),
-            .proc_rst  (side_proc_rst[side]),
-            .tap_valid (tap_valid),
-            .tap_first (tap_first),
-            .tap_half  (tap_half),
-            .tap_data  (tap_data),
-            .acc_clk   (acc_clk),
-            .acc_rst   (acc_rst),
-            .ctrl_clk  (ctrl_clk),
-            .ctrl_rst  (ctrl_rst),
-            .start     (acc_start),
-            .blocks    (cal_blocks),
-            .shift     (cal_shift),
-            .window    (cal_window),
-            .ready     (acc_ready[side]),
-            .busy      (acc_busy[side]),
-            .done      (acc_done[side]),
-            .valid     (acc_valid[side]),
-            .clipped   (acc_clipped[side]),
-            .read_step (sum_step),
-            .read_sum  (sum_part),
-            .read_data (acc_read_data[side])
+            .proc_clk       (side_proc_clk[side]),
+            .proc_rst       (side_proc_rst[side]),
+            .tap_valid      (tap_valid),
+            .tap_first      (tap_first),
+            .tap_half       (tap_half),
+            .tap_data       (tap_data),
+            .alignment_lost (header_lost[side]),
+            .acc_clk        (acc_clk),
+            .acc_rst        (acc_rst),
+            .ctrl_clk       (ctrl_clk),
+            .ctrl_rst       (ctrl_rst),
+            .start          (acc_start),
+            .blocks         (cal_blocks),
+            .shift          (cal_shift),
+            .window         (cal_window),
+            .ready          (acc_ready[side]),
+            .busy           (acc_busy[side]),
+            .done           (acc_done[side]),
+            .valid          (acc_valid[side]),
+            .clipped        (acc_clipped[side]),
+            .read_step      (sum_step),
+            .read_sum       (sum_part),
+            .read_data      (acc_read_data[side])
         );
 
         // Block ticks for the sequencer from the left tap stream. The toggle
@@ -792,7 +810,7 @@ module mmc_top (
     assign status_levels[mmc_regs_pkg::STATUS_PHASE_FAULT]           = right_phase_fault;
     assign status_levels[mmc_regs_pkg::STATUS_CLOCKS_READY]          = clocks_ready;
     assign status_levels[mmc_regs_pkg::STATUS_RUN +: 2]              = sched_run;
-    assign status_levels[7]                                          = 1'b0;
+    assign status_levels[mmc_regs_pkg::STATUS_CLOCK180_LEFT]         = clock180_active[0];
     assign status_levels[mmc_regs_pkg::STATUS_ACTIVE_BANK +: 2]      = active_bank;
     assign status_levels[mmc_regs_pkg::STATUS_BEAT_CHOSEN]           = beat_valid;
     assign status_levels[mmc_regs_pkg::STATUS_REFERENCE_WAIT]        = reference_wait;
@@ -805,6 +823,7 @@ module mmc_top (
     assign status_levels[mmc_regs_pkg::STATUS_TRAIN_ERROR +: 2]      = train_error;
     assign status_levels[mmc_regs_pkg::STATUS_PHASE_ERROR +: 2]      = phase_error;
     assign status_levels[mmc_regs_pkg::STATUS_RAMP_OK +: 4]          = ramp_ok;
+    assign status_levels[mmc_regs_pkg::STATUS_CLOCK180_RIGHT]        = clock180_active[1];
 
     sync_2ff #(.WIDTH(mmc_regs_pkg::STATUS_BITS)) status_sync (
         .clk (ctrl_clk),

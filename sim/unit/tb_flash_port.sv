@@ -125,6 +125,7 @@ module tb_flash_port #(
         .sequence_state          (4'd0),
         .sequence_busy           (1'b0),
         .sequence_failed         (1'b0),
+        .sequence_restarted      (1'b0),
         .passes_done             (4'd0),
         .cal_passes              (),
         .cal_blocks              (),
@@ -182,7 +183,8 @@ module tb_flash_port #(
         .capture_pairing         (capture_pairing),
         .lane_delay              (lane_delay),
         .lane_slip               (lane_slip),
-        .lane_no_edge            (lane_no_edge)
+        .lane_no_edge            (lane_no_edge),
+        .word_clock_runs         (2'b00)
     );
 
     flash_port #(

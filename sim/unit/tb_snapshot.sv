@@ -152,6 +152,7 @@ module tb_snapshot;
         .sequence_state          (4'd0),
         .sequence_busy           (1'b0),
         .sequence_failed         (1'b0),
+        .sequence_restarted      (1'b0),
         .passes_done             (4'd0),
         .cal_passes              (),
         .cal_blocks              (),
@@ -209,7 +210,8 @@ module tb_snapshot;
         .capture_pairing         (capture_pairing),
         .lane_delay              (lane_delay),
         .lane_slip               (lane_slip),
-        .lane_no_edge            (lane_no_edge)
+        .lane_no_edge            (lane_no_edge),
+        .word_clock_runs         (2'b00)
     );
 
     snapshot dut (
