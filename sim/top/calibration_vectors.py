@@ -238,6 +238,40 @@ def pack_taps(taps, m):
     return out
 
 
+# Blocks and the unaligned stretches
+
+# A stretch is widened by 32 stream entries (320 ns) each side for the link
+# header path and the capture, and by 1 us in link time
+UNALIGNED_MARGIN = 32
+UNALIGNED_TIME_MARGIN = 1000000
+
+
+def find_blocks(taps, blocks):
+    """Return the model block of each recorded tap block, None where no model block matches."""
+    found = []
+    for block in blocks:
+        lead = np.nonzero((taps[0, :, 0] == signed(block[0] & ((1 << 28) - 1), 28))
+                          & (taps[1, :, 0] == signed(block[0] >> 28, 28)))[0]
+        match = [int(m) for m in lead if np.array_equal(pack_taps(taps, m), block)]
+        found.append(match[0] if match else None)
+    return found
+
+
+def block_spans(blocks, zero):
+    """Return the stream entries that each framed block holds."""
+    return [(zero + chain.HOP * j - chain.KEEP_FIRST, zero + chain.HOP * j - chain.KEEP_FIRST + 1024) for j in blocks]
+
+
+def unaligned_entries(stretches):
+    return [(u["first"], u["last"]) for u in stretches]
+
+
+def touches(blocks, zero, stretches):
+    """Whether any of the framed blocks holds an entry of an unaligned stretch."""
+    spans = block_spans([j for j in blocks if j is not None], zero)
+    return any(s < u["last"] and u["first"] < e for s, e in spans for u in stretches)
+
+
 # Link output
 
 def data_frames(frames):
@@ -343,15 +377,24 @@ def check_run(case, vectors, folder, checks):
         return
     checks("same sample zero on both inputs", zero[0] == zero[1], f"stream entries {zero[0]} and {zero[1]}")
 
-    # Passes and accumulations as the bench saw them
+    # Passes and accumulations as the bench saw them, and the stretches in
+    # which an input's headers showed alignment lost during a pass
     passes = []
+    unaligned = [[], []]
     for event in records.events:
         if event[0] == "pass":
-            passes.append(dict(label=event[1], kind=event[2], starts=[[], []]))
+            passes.append(dict(label=event[1], kind=event[2], starts=[[], []], unaligned=[[], []]))
         elif event[0] == "start" and passes:
             passes[-1]["starts"][int(event[1])].append(
                 dict(id=int(event[2]), blocks=int(event[3]), shift=int(event[4]), window=int(event[5]) != 0,
                      shape=int(event[6])))
+        elif event[0] == "unaligned":
+            side = int(event[1])
+            stretch = dict(first=int(event[2]) - UNALIGNED_MARGIN, last=int(event[3]) + UNALIGNED_MARGIN,
+                           start=int(event[4]) - UNALIGNED_TIME_MARGIN, end=int(event[5]) + UNALIGNED_TIME_MARGIN)
+            unaligned[side].append(stretch)
+            if passes:
+                passes[-1]["unaligned"][side].append(stretch)
     sums_rtl = {(int(h[1]), int(h[2])): body for h, body in records.sums}
     tap_blocks = {}
     for head, body in records.taps:
@@ -386,12 +429,21 @@ def check_run(case, vectors, folder, checks):
             padded = np.concatenate([per[side], np.full(len(za) - len(per[side]), -1)])[:len(za)]
             contents, index, _ = bank_contents(padded, initial, builds[side])
             taps = chain_taps(za, zb, contents, index)
+            stretches = record["unaligned"][side]
+
+            # Only the last accumulation of each spectrum goes to the solver
+            last = {start["shape"]: start["id"] for start in starts}
             for start in starts:
                 key = (side, start["id"])
                 recorded = tap_blocks.get(key, [])
                 name = f"{label} input {side} accumulation {start['id']}"
                 if key not in sums_rtl:
                     print(f"  {name}: abandoned after {len(recorded)} committed blocks", flush=True)
+                    if stretches:
+                        found = find_blocks(taps, recorded)
+                        checks(f"{name}: blocks committed before the abandonment match the model, none from the "
+                               f"unaligned stretch", None not in found and not touches(found, zero[side], stretches),
+                               f"{len(recorded)} committed, {sum(f is not None for f in found)} match, blocks {found}")
                     continue
                 used = recorded[:start["blocks"]]
                 if not checks(f"{name}: blocks recorded", len(used) == start["blocks"],
@@ -399,16 +451,17 @@ def check_run(case, vectors, folder, checks):
                     continue
 
                 # Find each accumulated block among the model's blocks
-                found = []
-                for block in used:
-                    lead = np.nonzero((taps[0, :, 0] == signed(block[0] & ((1 << 28) - 1), 28))
-                                      & (taps[1, :, 0] == signed(block[0] >> 28, 28)))[0]
-                    match = [int(m) for m in lead if np.array_equal(pack_taps(taps, m), block)]
-                    found.append(match[0] if match else None)
+                found = find_blocks(taps, used)
                 checks(f"{name}: chain taps bit for bit", None not in found,
                        f"{sum(f is not None for f in found)} of {len(found)} blocks match a model block")
                 if None in found:
                     continue
+                if stretches:
+                    spans = block_spans(found, zero[side])
+                    checks(f"{name}: no block holds a sample of the unaligned stretch",
+                           not touches(found, zero[side], stretches),
+                           f"input entries {spans[0][0]} to {spans[-1][1]}, unaligned "
+                           f"{', '.join(f'{u[0]} to {u[1]}' for u in unaligned_entries(stretches))}")
                 checks(f"{name}: every second block", all(j - i == 2 for i, j in zip(found, found[1:])),
                        f"blocks {found}")
                 checks(f"{name}: one bank content", len({int(index[j]) for j in found}) == 1,
@@ -434,6 +487,9 @@ def check_run(case, vectors, folder, checks):
                     i = differ[0]
                     detail += f", first step {i // 4 + 1} sum {i % 4}: {rtl[i]:016x}, model {model[i]:016x}"
                 checks(f"{name}: sums bit for bit", not differ, detail)
+                if start["id"] != last[start["shape"]]:
+                    print(f"  {name}: started again later, not solved", flush=True)
+                    continue
                 part = cal.normal_equations(accumulator.sums)
                 equations[side] = part if equations[side] is None else cal.add_equations(equations[side], part)
                 for flag, value in cal.pass_checks(accumulator.sums, start["blocks"], start["shift"],
@@ -453,20 +509,20 @@ def check_run(case, vectors, folder, checks):
                        | (flags[side]["tilt_missing"] << 12) | (flags[side]["injection_missing"] << 13)) << (16 * side)
             print(f"  input {side}: {fit.qualified} steps qualified, fit {fit.theta}, valid {fit.valid}, "
                   f"flags {[k for k, v in flags[side].items() if v] or 'none'}", flush=True)
-            if any(flags[side].values()):
+            if any(flags[side].values()) and record["kind"] != "quiet":
                 checks(f"{label} input {side}: the fit alone would change theta", fit.valid and any(fit.theta),
                        "so a flag is what keeps theta")
             if changed:
                 theta[side] = cal.update(theta[side], fit)
                 record["built"][side] = cal.build_bank(theta[side])
-                if record["kind"] == "complete":
+                if record["kind"] in ("complete", "quiet"):
                     builds[side].append(record["built"][side])
         record["theta"] = [list(theta[0]), list(theta[1])]
         if label in thetas:
             want = theta[0] + theta[1]
             checks(f"{label}: THETA registers bit for bit", thetas[label] == want,
                    f"read {thetas[label]}, model {want}")
-        if record["kind"] == "complete":
+        if record["kind"] in ("complete", "quiet"):
             if label in statuses:
                 checks(f"{label}: CAL_STATUS", statuses[label] == status,
                        f"read {statuses[label]:08x}, model {status:08x}")
@@ -493,6 +549,11 @@ def check_run(case, vectors, folder, checks):
     for side in range(INPUTS):
         za, zb = framed[side]
         usable = np.nonzero(per[side][:len(za)] >= 0)[0]
+        if unaligned[side]:
+            kept = [m for m in usable if not touches([m], zero[side], unaligned[side])]
+            print(f"  input {side}: {len(usable) - len(kept)} blocks with input from an unaligned stretch not compared",
+                  flush=True)
+            usable = np.array(kept, dtype=np.int64)
         contents, index, changes = bank_contents(per[side][:len(za)], initial, builds[side])
         words, sat = chain_outputs(za[usable], zb[usable], contents, index[usable])
         bad = bad_header = 0
@@ -504,7 +565,8 @@ def check_run(case, vectors, folder, checks):
                     bad += 1
                     if first_bad is None:
                         first_bad = (int(m), n)
-                if ((header >> 27) & 1) != int(sat[row, 5 * i:5 * i + 5].any()) or (header >> 26) & 1:
+                lost_allowed = any(u["start"] <= frames[side][n][2] <= u["end"] for u in unaligned[side])
+                if ((header >> 27) & 1) != int(sat[row, 5 * i:5 * i + 5].any()) or ((header >> 26) & 1 and not lost_allowed):
                     bad_header += 1
         detail = f"{len(usable)} blocks, {bad} frames differ"
         if first_bad:

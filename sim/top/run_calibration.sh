@@ -93,13 +93,21 @@ if [ "${COVERAGE:-0}" = 1 ]; then
     rm -f "$coverage_file"
 fi
 
+# Shorten the start limit to 2^16 control cycles (1.3 ms) where mmc_top
+# takes it as a parameter, so that the bench can reach it
+limit_flags=()
+if grep -qE 'parameter +int +START_LIMIT' rtl/top/mmc_top.sv; then
+    limit_flags=(+define+TOP_START_LIMIT -GSTART_LIMIT=16)
+    echo "start limit of the build: 2^16 control cycles"
+fi
+
 # Build. The bench uses unpacked array ports and task arguments, which
 # Icarus Verilog 13 does not support, so it runs on Verilator only.
 echo "building tb_calibration with $simulator"
 start=$(date +%s)
 if [ "$simulator" = verilator ]; then
     nice -n 5 verilator --binary --timing -j ${TOP_JOBS:-3} -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
-        "${coverage_flags[@]+"${coverage_flags[@]}"}" \
+        "${coverage_flags[@]+"${coverage_flags[@]}"}" "${limit_flags[@]+"${limit_flags[@]}"}" \
         --top-module tb_calibration -GSTREAM_DEPTH="$depth" -Mdir "$object" -o tb_calibration \
         $sources > "$log/build_verilator_$mode.log" 2>&1
     code=$?

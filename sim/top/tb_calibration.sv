@@ -15,7 +15,8 @@
 `define SYNC_REQUEST dut.sync_request
 
 module tb_calibration #(
-    parameter int STREAM_DEPTH = 1 << 21
+    parameter int STREAM_DEPTH = 1 << 21,
+    parameter int START_LIMIT  = 26
 );
 
     localparam logic [6:0] ID = 7'h00, STATUS = 7'h01, SYNC = 7'h02, BANK_REQUEST = 7'h03,
@@ -29,7 +30,8 @@ module tb_calibration #(
 
     localparam int S_CLOCKS_READY = 4, S_RUN = 5, S_ACTIVE_BANK = 8, S_TRAINED = 14, S_CHAIN_ORDER = 16,
                    S_WRITE_REFUSED = 20, S_TRAIN_BUSY = 21, S_TRAIN_ERROR = 23;
-    localparam int Q_BUSY = 4, Q_FAILED = 5, Q_PASSES = 16;
+    localparam int S_ALIGNMENT_LOST = 12;
+    localparam int Q_BUSY = 4, Q_FAILED = 5, Q_START_LIMIT = 7, Q_REFUSED = 8, Q_PASSES = 16, Q_RESTARTED = 20;
     localparam int C_CHANGED = 10, C_SATURATED = 11, C_TILT = 12, C_INJECTION = 13;
 
     localparam int COMMAND_BRING_UP = 1, COMMAND_CALIBRATE = 2;
@@ -80,7 +82,12 @@ module tb_calibration #(
     wire         flash_mosi;
     wire  [1:0]  status_led;
 
+    // The script shortens the start limit when mmc_top takes it as a parameter
+`ifdef TOP_START_LIMIT
+    mmc_top #(.START_LIMIT(START_LIMIT)) dut (
+`else
     mmc_top dut (
+`endif
         .ref_clk      (ref_clk),
         .rst_n        (rst_n),
         .adc_dco      (adc_dco),
@@ -145,13 +152,14 @@ module tb_calibration #(
     longint converter_sample [4];
     real    converter_time [4];
     bit     ignore_inject [2] = '{1'b0, 1'b0};
+    bit     bench_ramp [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
     bit     shape_stuck = 1'b0;
     wire [1:0] shape_seen = shape_stuck ? 2'b00 : cal_shape;
 
     always @* begin
         for (int c = 0; c < 4; c++) begin
             converter_offset[c] = 3100.0 + ((c % 2) != 0 ? 5000.0 : 0.0);
-            if (!armed || (host_bring_up ? host_ramp : test_ramp[c] === 1'b1))
+            if (!armed || bench_ramp[c] || (host_bring_up ? host_ramp : test_ramp[c] === 1'b1))
                 converter_mode[c] = MODE_RAMP;
             else
                 converter_mode[c] = MODE_DATA;
@@ -267,6 +275,15 @@ module tb_calibration #(
     int data_seen [2] = '{0, 0};
     int lost_seen [2] = '{0, 0};
 
+    // Changes of the alignment lost bit in the data headers, with the time
+    // and the pin sample of the phase-0 converter at each
+    bit      lost_now [2] = '{1'b0, 1'b0};
+    int      lost_rises [2] = '{0, 0};
+    realtime lost_rise_time [2] = '{-1.0, -1.0};
+    realtime lost_fall_time [2] = '{-1.0, -1.0};
+    longint  lost_rise_entry [2];
+    longint  lost_fall_entry [2];
+
     task automatic watch_header(input int side, input logic [31:0] header);
         if (header[31:28] == 4'b0101) begin
             training_seen[side]++;
@@ -274,6 +291,17 @@ module tb_calibration #(
             if (training_seen[side] > 0 && header[23:0] == 0)
                 restarted[side] = 1'b1;
             data_seen[side]++;
+            if (header[26] && !lost_now[side]) begin
+                lost_rises[side]++;
+                if (lost_rise_time[side] < 0.0) begin
+                    lost_rise_time[side] = $realtime;
+                    lost_rise_entry[side] = converter_sample[2 * side] - data_start;
+                end
+            end else if (!header[26] && lost_now[side]) begin
+                lost_fall_time[side] = $realtime;
+                lost_fall_entry[side] = converter_sample[2 * side] - data_start;
+            end
+            lost_now[side] = header[26];
             if (header[26])
                 lost_seen[side]++;
             if (header_bank[side] >= 0 && int'(header[24]) != header_bank[side]) begin
@@ -307,6 +335,9 @@ module tb_calibration #(
 
     task automatic clear_watch();
         for (int side = 0; side < 2; side++) begin
+            lost_rises[side] = 0;
+            lost_rise_time[side] = -1.0;
+            lost_fall_time[side] = -1.0;
             unit_swaps[side] = 0;
             unit_swaps_off_boundary[side] = 0;
             header_bank[side] = -1;
@@ -433,6 +464,8 @@ module tb_calibration #(
     // Accumulator probes: accepted starts, committed tap blocks and the sums
     int          acc_id [2] = '{0, 0};
     int          acc_starts [2] = '{0, 0};
+    realtime     acc_start_time [2] = '{-1.0, -1.0};
+    realtime     acc_done_time [2] = '{-1.0, -1.0};
     int          acc_commits [2] = '{0, 0};
     logic [56:0] tap_block [2][TAPS];
     int          tap_count [2] = '{0, 0};
@@ -489,6 +522,7 @@ module tb_calibration #(
             if (`ACCUMULATOR(side).start && `ACCUMULATOR(side).ready) begin
                 acc_id[side]++;
                 acc_starts[side]++;
+                acc_start_time[side] = $realtime;
                 commit_order[side] = 0;
                 event_line($sformatf("start %0d %0d %0d %0d %0d %0d", side, acc_id[side],
                                      `ACCUMULATOR(side).blocks, `ACCUMULATOR(side).shift,
@@ -497,6 +531,7 @@ module tb_calibration #(
             end
             if (`ACCUMULATOR(side).done) begin
                 acc_dones[side]++;
+                acc_done_time[side] = $realtime;
                 dump_sums(side);
                 event_line($sformatf("done %0d %0d %0d", side, acc_id[side], `ACCUMULATOR(side).clipped));
             end
@@ -684,6 +719,9 @@ module tb_calibration #(
                              $signed(theta[2]), $signed(theta[3]), $signed(theta[4]), $signed(theta[5])));
     endtask
 
+    // Set when a case leaves SEQUENCE_STATE bit 20 set for the next command to clear
+    bit restart_flag_left = 1'b0;
+
     // Start a calibrate command and log the pass for the checker
     task automatic start_calibrate(input string label, input string kind, input int passes);
         logic [31:0] value;
@@ -694,6 +732,11 @@ module tb_calibration #(
         reg_write(SEQUENCE, COMMAND_CALIBRATE);
         reg_read(SEQUENCE_STATE, value);
         check(value[Q_BUSY], {label, ": calibrate command taken"}, $sformatf("SEQUENCE_STATE %08x", value));
+        if (restart_flag_left) begin
+            check(!value[Q_RESTARTED], {label, ": SEQUENCE_STATE bit 20 of the last command cleared by this one"},
+                  $sformatf("SEQUENCE_STATE %08x", value));
+            restart_flag_left = 1'b0;
+        end
     endtask
 
     // Poll the sequencer state until it shows a step, sampling the injection pins there
@@ -925,6 +968,9 @@ module tb_calibration #(
         reg_read(STATUS, value);
         check(value[S_ACTIVE_BANK +: 2] == banks, "pass4: active banks kept after the reset",
               $sformatf("status %08x, before %b", value, banks));
+
+        // Pass 5 with a converter reset in mid-accumulation
+        converter_reset_in_accumulation();
     endtask
 
     // Closed loop of several passes, with plain input before and after
@@ -1500,6 +1546,269 @@ module tb_calibration #(
                         uncalibrated_frames[0], uncalibrated_frames[1]));
     endtask
 
+
+    // Alignment lost during an accumulation. Each case disturbs one input
+    // in mid-accumulation and checks that its accumulation is abandoned,
+    // that both accumulators start again only once the input has been
+    // aligned for 8 blocks of the left schedule, and SEQUENCE_STATE bit 20.
+    localparam real BLOCK_US = 9.6;
+    localparam int  ALIGNED_BLOCKS = 8;
+
+    // The fall is taken from the first data header without the bit. The
+    // start must lie 8 to 9 blocks after it: 0.6 us is allowed below for
+    // the frame and the link's header path, 1 us above for the crossings
+    // into the control domain.
+    localparam real RESTART_EARLY_US = 0.6;
+    localparam real RESTART_LATE_US = 1.0;
+
+    // Start limit of the sequencer in control cycles, as the bench builds it
+`ifdef TOP_START_LIMIT
+    int start_limit_cycles = 1 << START_LIMIT;
+`else
+    int start_limit_cycles = 1 << 26;
+`endif
+
+    function automatic bit accumulator_busy(input int side);
+        return side == 0 ? `ACCUMULATOR(0).busy : `ACCUMULATOR(1).busy;
+    endfunction
+
+    task automatic abandoned_now(input string label, input int side, input int dones_before [2], input string cause);
+        check(acc_dones[side] == dones_before[side] && !accumulator_busy(side),
+              $sformatf("%s: accumulation of input %0d abandoned without done at the %s", label, side, cause),
+              $sformatf("%0d done, busy %b", acc_dones[side] - dones_before[side], accumulator_busy(side)));
+        check(accumulator_busy(1 - side) || acc_dones[1 - side] > dones_before[1 - side],
+              $sformatf("%s: accumulation of input %0d goes on", label, 1 - side),
+              $sformatf("%0d done, busy %b", acc_dones[1 - side] - dones_before[1 - side], accumulator_busy(1 - side)));
+    endtask
+
+    // Wait for the headers of one input to show alignment again, then for
+    // both accumulators to start again, and judge the start time
+    task automatic restart_after_alignment(input string label, input int side, input int starts_before [2]);
+        real limit;
+        real earliest, latest;
+        bit in_window;
+        limit = $realtime + 300.0 * US;
+        while ((lost_rises[side] == 0 || lost_now[side]) && $realtime < limit)
+            #(0.5 * US);
+        check(lost_rises[side] > 0 && !lost_now[side], $sformatf("%s: input %0d aligned again in the headers", label, side),
+              $sformatf("%0d rises, alignment lost from %0.3f us to %0.3f us", lost_rises[side], lost_rise_time[side] / US,
+                        lost_fall_time[side] / US));
+        event_line($sformatf("unaligned %0d %0d %0d %0d %0d", side, lost_rise_entry[side], lost_fall_entry[side],
+                             longint'(lost_rise_time[side]), longint'(lost_fall_time[side])));
+        limit = $realtime + (ALIGNED_BLOCKS + 4) * BLOCK_US * US;
+        while ((acc_starts[0] - starts_before[0] < 2 || acc_starts[1] - starts_before[1] < 2) && $realtime < limit)
+            #(0.2 * US);
+        earliest = lost_fall_time[side] + (ALIGNED_BLOCKS * BLOCK_US - RESTART_EARLY_US) * US;
+        latest = lost_fall_time[side] + ((ALIGNED_BLOCKS + 1) * BLOCK_US + RESTART_LATE_US) * US;
+        in_window = 1'b1;
+        for (int i = 0; i < 2; i++)
+            in_window &= acc_start_time[i] >= earliest && acc_start_time[i] <= latest;
+        check(acc_starts[0] - starts_before[0] == 2 && acc_starts[1] - starts_before[1] == 2 && in_window,
+              $sformatf("%s: both accumulators started again 8 to 9 left blocks after input %0d is aligned", label, side),
+              $sformatf("%0d and %0d starts, last at %0.1f and %0.1f us after the fall, window %0.1f to %0.1f us",
+                        acc_starts[0] - starts_before[0], acc_starts[1] - starts_before[1],
+                        (acc_start_time[0] - lost_fall_time[side]) / US, (acc_start_time[1] - lost_fall_time[side]) / US,
+                        (earliest - lost_fall_time[side]) / US, (latest - lost_fall_time[side]) / US));
+    endtask
+
+    // The pass after a restart: done without failure, bit 20 set and kept
+    // by a refused command
+    task automatic restarted_pass(input string label, input int side, input int starts_before [2], input int dones_before [2],
+                                  output logic [31:0] value);
+        logic [31:0] refused;
+        wait_idle(label, 1500.0, value);
+        check(value[Q_PASSES +: 4] == 1, {label, ": one pass done"}, $sformatf("SEQUENCE_STATE %08x", value));
+        check(acc_starts[0] - starts_before[0] == 2 && acc_starts[1] - starts_before[1] == 2 &&
+              acc_dones[side] - dones_before[side] == 1 && acc_dones[1 - side] - dones_before[1 - side] == 2,
+              $sformatf("%s: started again once, done on the new start of input %0d and on both starts of input %0d", label,
+                        side, 1 - side),
+              $sformatf("%0d and %0d starts, %0d and %0d done", acc_starts[0] - starts_before[0],
+                        acc_starts[1] - starts_before[1], acc_dones[0] - dones_before[0], acc_dones[1] - dones_before[1]));
+        check(value[Q_RESTARTED] && !value[Q_FAILED] && !value[Q_START_LIMIT],
+              {label, ": SEQUENCE_STATE bit 20 set, bits 5 and 7 clear"}, $sformatf("SEQUENCE_STATE %08x", value));
+        reg_write(SEQUENCE, 32'h0);
+        reg_read(SEQUENCE_STATE, refused);
+        check(refused[Q_RESTARTED] && refused[Q_REFUSED +: 8] == 8'(value[Q_REFUSED +: 8] + 1),
+              {label, ": bit 20 kept by a refused command"}, $sformatf("SEQUENCE_STATE %08x", refused));
+        restart_flag_left = 1'b1;
+    endtask
+
+    // Converter reset of input 0 while both accumulators take blocks, then
+    // its retrain with the ramp. Runs while the records are open, so the
+    // checker compares the taps of every block committed with the model
+    // and finds none from the unaligned interval.
+    task automatic converter_reset_in_accumulation();
+        logic [31:0] value, status;
+        logic [31:0] theta [6];
+        bit reached;
+        int starts_before [2], commits_before [2], dones_before [2];
+        ignore_inject = '{1'b1, 1'b1};
+        quick_settings("pass5", 8);
+        starts_before = acc_starts;
+        commits_before = acc_commits;
+        dones_before = acc_dones;
+        start_calibrate("pass5", "quiet", 1);
+        wait_state("pass5", STATE_ACCUMULATING, 400.0, reached);
+        wait_commits("pass5", commits_before);
+        clear_watch();
+
+        // Reset both converters of input 0
+        reg_write(CONVERTER, 32'h3);
+        #(1.0 * US);
+        reg_write(CONVERTER, 32'h0);
+        abandoned_now("pass5", 0, dones_before, "converter reset");
+
+        retrain("pass5", 0);
+        restart_after_alignment("pass5", 0, starts_before);
+        restarted_pass("pass5", 0, starts_before, dones_before, value);
+        pass_results("pass5", status, theta);
+        ignore_inject = '{1'b0, 1'b0};
+    endtask
+
+    // TRAIN of input 1 while both accumulators take blocks. The bench puts
+    // the converters of input 1 on the ramp itself, with no setup frame, so
+    // that the training alone takes the input out of alignment.
+    task automatic train_in_accumulation();
+        logic [31:0] value;
+        bit reached;
+        int starts_before [2], commits_before [2], dones_before [2];
+        ignore_inject = '{1'b1, 1'b1};
+        quick_settings("train in accumulation", 2);
+        starts_before = acc_starts;
+        commits_before = acc_commits;
+        dones_before = acc_dones;
+        start_calibrate("train in accumulation", "later", 1);
+        wait_state("train in accumulation", STATE_ACCUMULATING, 400.0, reached);
+        wait_commits("train in accumulation", commits_before);
+        clear_watch();
+
+        // Train input 1, the ramp following the write
+        reg_write(TRAIN, 32'h2);
+        bench_ramp[2] = 1'b1;
+        bench_ramp[3] = 1'b1;
+        #(2.0 * US);
+        abandoned_now("train in accumulation", 1, dones_before, "TRAIN");
+        wait_register(STATUS, 32'h1 << (S_TRAIN_BUSY + 1) | 32'h1 << (S_TRAINED + 1), 32'h1 << (S_TRAINED + 1), 1500.0,
+                      "train in accumulation: input 1 trained", value);
+        bench_ramp[2] = 1'b0;
+        bench_ramp[3] = 1'b0;
+        check(!value[S_TRAIN_ERROR + 1] && test_ramp == 4'b0000, "train in accumulation: no training error, no setup frame",
+              $sformatf("status %08x, test_ramp %b", value, test_ramp));
+
+        restart_after_alignment("train in accumulation", 1, starts_before);
+        restarted_pass("train in accumulation", 1, starts_before, dones_before, value);
+        ignore_inject = '{1'b0, 1'b0};
+    endtask
+
+    // Wait for a calibrate command to end with a failure
+    task automatic wait_failed(input string label, input real timeout_us, output logic [31:0] value,
+                               output realtime ended);
+        real limit;
+        limit = $realtime + timeout_us * US;
+        do begin
+            #(5.0 * US);
+            reg_read(SEQUENCE_STATE, value);
+        end while (value[Q_BUSY] && $realtime < limit);
+        ended = $realtime;
+        check(!value[Q_BUSY] && value[Q_FAILED] && cal_inject === 2'b00, {label, ": command fails with the injection off"},
+              $sformatf("SEQUENCE_STATE %08x, cal_inject %b", value, cal_inject));
+    endtask
+
+    // Wait for an input's headers to show alignment again after the ramp is off
+    task automatic realign(input string label, input int side);
+        real limit;
+        limit = $realtime + 150.0 * US;
+        while (lost_now[side] && $realtime < limit)
+            #(1.0 * US);
+        check(!lost_now[side], $sformatf("%s: input %0d aligned again", label, side));
+    endtask
+
+    // The accumulation of input 0 abandoned twice by its test pattern flag.
+    // The second abandonment fails the command with bit 5 only.
+    task automatic abandoned_twice();
+        logic [31:0] value;
+        realtime ended;
+        bit reached;
+        int starts_before [2], commits_before [2], dones_before [2];
+        ignore_inject = '{1'b1, 1'b1};
+        quick_settings("twice", 2);
+        starts_before = acc_starts;
+        commits_before = acc_commits;
+        dones_before = acc_dones;
+        start_calibrate("twice", "later", 1);
+        wait_state("twice", STATE_ACCUMULATING, 400.0, reached);
+        wait_commits("twice", commits_before);
+        clear_watch();
+
+        // First abandonment, ramp selected on converter 0
+        converter_ramp("twice", 0, 1'b1);
+        abandoned_now("twice", 0, dones_before, "ramp selection");
+        converter_ramp("twice", 0, 1'b0);
+        restart_after_alignment("twice", 0, starts_before);
+
+        // Second abandonment of the restarted accumulation
+        commits_before = acc_commits;
+        wait_commits("twice: restart", commits_before);
+        dones_before = acc_dones;
+        converter_ramp("twice", 0, 1'b1);
+        wait_failed("twice", 200.0, value, ended);
+        check(!value[Q_START_LIMIT] && value[Q_RESTARTED] && acc_starts[0] - starts_before[0] == 2 &&
+              acc_dones[0] == dones_before[0],
+              "twice: second abandonment fails with bit 5, bit 7 clear, bit 20 set, no third start",
+              $sformatf("SEQUENCE_STATE %08x, %0d starts, %0d done since", value, acc_starts[0] - starts_before[0],
+                        acc_dones[0] - dones_before[0]));
+        converter_ramp("twice", 0, 1'b0);
+        realign("twice", 0);
+        restart_flag_left = value[Q_RESTARTED];
+        ignore_inject = '{1'b0, 1'b0};
+    endtask
+
+    // Input 1 kept on its test pattern after its accumulation is abandoned,
+    // so it never regains alignment. The command fails at the start limit,
+    // counted from the end of the accumulation of input 0.
+    task automatic unaligned_at_start_limit();
+        logic [31:0] value;
+        realtime ended;
+        real waited_us, limit_us;
+        bit reached;
+        int starts_before [2], commits_before [2], dones_before [2];
+        if (start_limit_cycles > 1 << 18) begin
+            check(1'b0, "start limit: limit short enough to reach", $sformatf("%0d control cycles", start_limit_cycles));
+            return;
+        end
+        ignore_inject = '{1'b1, 1'b1};
+        quick_settings("start limit", 2);
+        starts_before = acc_starts;
+        commits_before = acc_commits;
+        dones_before = acc_dones;
+        start_calibrate("start limit", "later", 1);
+        wait_state("start limit", STATE_ACCUMULATING, 400.0, reached);
+        wait_commits("start limit", commits_before);
+        clear_watch();
+        converter_ramp("start limit", 2, 1'b1);
+        abandoned_now("start limit", 1, dones_before, "ramp selection");
+
+        // Fail at the limit after input 0 ends, polled every 5 us
+        limit_us = start_limit_cycles * 0.02;
+        wait (acc_dones[0] > dones_before[0]);
+        wait_failed("start limit", limit_us + 500.0, value, ended);
+        waited_us = (ended - acc_done_time[0]) / US;
+        check(value[Q_START_LIMIT] && acc_starts[0] - starts_before[0] == 1 && acc_starts[1] - starts_before[1] == 1 &&
+              waited_us >= limit_us - 0.2 && waited_us <= limit_us + 12.0,
+              "start limit: fails with bits 5 and 7 at the limit after input 0 ends, no accumulator started again",
+              $sformatf("SEQUENCE_STATE %08x, %0d and %0d starts, failure seen %0.1f us after the end, limit %0.1f us", value,
+                        acc_starts[0] - starts_before[0], acc_starts[1] - starts_before[1], waited_us, limit_us));
+        converter_ramp("start limit", 2, 1'b0);
+        realign("start limit", 1);
+        ignore_inject = '{1'b0, 1'b0};
+    endtask
+
+    task automatic run_alignment();
+        train_in_accumulation();
+        abandoned_twice();
+        unaligned_at_start_limit();
+    endtask
+
     task automatic run_later();
         logic [31:0] value;
         close_records();
@@ -1630,6 +1939,7 @@ module tb_calibration #(
                 run_tilt();
                 close_records();
                 clipped_saturation();
+                run_alignment();
             end
             "tilt": begin
                 run_tilt();
@@ -1640,6 +1950,14 @@ module tb_calibration #(
             "clipped": begin
                 close_records();
                 clipped_saturation();
+            end
+            "align": begin
+                close_records();
+                run_alignment();
+            end
+            "converter": begin
+                converter_reset_in_accumulation();
+                close_records();
             end
             default: begin
                 run_ci();
