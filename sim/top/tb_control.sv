@@ -34,6 +34,7 @@ module tb_control;
 
     localparam int S_CLOCKS_READY = 4, S_RUN = 5, S_ACTIVE_BANK = 8, S_BEAT_CHOSEN = 10, S_ALIGNMENT_LOST = 12,
                    S_TRAINED = 14, S_WRITE_REFUSED = 20, S_TRAIN_BUSY = 21, S_TRAIN_ERROR = 23, S_RAMP_OK = 27;
+    localparam int S_CLOCK_SEEN_0 = 7, S_CLOCK_SEEN_1 = 31;
 
     localparam int ACCESS_RO = 0, ACCESS_WO = 1, ACCESS_RW = 2, ACCESS_NONE = 3;
 
@@ -1414,14 +1415,38 @@ module tb_control;
         check(reference_words[0].num() > 300 && zero_words < reference_words[0].num() / 4,
               "reference frames carry data", $sformatf("%0d frames of input 0, %0d all zero", reference_words[0].num(), zero_words));
 
+        // Stop the data clock of converter 1 while its word clock runs
+        reg_read(STATUS, value);
+        check(value[S_CLOCK_SEEN_0] && value[S_CLOCK_SEEN_1], "STATUS shows the phase-180 data clock of both inputs",
+              $sformatf("status %08x", value));
+        clock_held[1] = 1'b1;
+        #(3.0 * US);
+        reg_read(STATUS, value);
+        check(!value[S_CLOCK_SEEN_0] && value[S_CLOCK_SEEN_1], "STATUS bit 7 clear after converter 1 stops its data clock",
+              $sformatf("status %08x", value));
+        clock_held[1] = 1'b0;
+        #(3.0 * US);
+        reg_read(STATUS, value);
+        check(value[S_CLOCK_SEEN_0] && value[S_CLOCK_SEEN_1], "STATUS bit 7 set again once converter 1 sends",
+              $sformatf("status %08x", value));
+
         // The converters keep their setup through the reset, so the host
         // selects the ramp for the training previous it resets them
         setup_transfer(0, FRAME_RAMP_ON, value);
         setup_transfer(1, FRAME_RAMP_ON, value);
 
-        // Reset both converters of input 0 and retrain with no setup frame
+        // Reset converter 0 alone, so converter 1 keeps its data clock while
+        // the word domain of input 0 is held
         selects = setup_selects;
         reset_start = $realtime;
+        reg_write(CONVERTER, 32'h1);
+        #(3.0 * US);
+        reg_read(STATUS, value);
+        check(reset_seen === 4'b1110 && !value[S_CLOCK_SEEN_0] && value[S_CLOCK_SEEN_1],
+              "STATUS bit 7 clear while the word domain of input 0 is in reset, converter 1 running",
+              $sformatf("status %08x, adc_rst_n %b", value, adc_rst_n));
+
+        // Reset both converters of input 0 and retrain with no setup frame
         reg_write(CONVERTER, 32'h3);
         #(200000);
         check(reset_seen === 4'b1100, "converter reset pins of input 0 low", $sformatf("adc_rst_n %b", adc_rst_n));
@@ -1444,6 +1469,8 @@ module tb_control;
               $sformatf("status %08x, SNAPSHOT_STATUS %08x", value, after));
         wait_register(STATUS, (32'h1 << S_TRAINED) | (32'h1 << S_TRAIN_BUSY), 32'h1 << S_TRAINED, 2000.0, value, reached);
         check(reached && !value[S_TRAIN_ERROR], "input 0 retrained after the converter reset", $sformatf("status %08x", value));
+        check(value[S_CLOCK_SEEN_0] && value[S_CLOCK_SEEN_1], "STATUS shows the phase-180 data clock of input 0 after the retrain",
+              $sformatf("status %08x", value));
         reg_read(SNAPSHOT_STATUS, after);
         check(after[5:4] == 2'b11 && after[21:20] == 2'b00, "snapshot of the retrain complete and not trained",
               $sformatf("SNAPSHOT_STATUS %08x", after));
@@ -2792,10 +2819,16 @@ module tb_control;
         #(30.0 * US);
         check(`CLOCK_ACTIVE(0) == 2'b01, "late data clock: phase-180 clock missing while the word clock runs",
               $sformatf("clock_active %b", `CLOCK_ACTIVE(0)));
+        reg_read(STATUS, value);
+        check(!value[S_CLOCK_SEEN_0] && value[S_CLOCK_SEEN_1], "late data clock: STATUS bit 7 clear, bit 31 set",
+              $sformatf("status %08x", value));
         clock_held[1] = 1'b0;
         #(5.0 * US);
         check(`CLOCK_ACTIVE(0) == 2'b11, "late data clock: both clocks seen again",
               $sformatf("clock_active %b", `CLOCK_ACTIVE(0)));
+        reg_read(STATUS, value);
+        check(value[S_CLOCK_SEEN_0] && value[S_CLOCK_SEEN_1], "late data clock: STATUS bit 7 set again",
+              $sformatf("status %08x", value));
 
         train_input0("late data clock", 1'b0, value);
         check(data_frames(1, mark) > 0 && lost_frames(1, mark) == 0, "late data clock: input 1 streams throughout",
