@@ -39,6 +39,7 @@ module tb_sequencer #(
     logic        busy;
     logic        failed;
     logic        start_timeout;
+    logic        restarted;
     logic [3:0]  passes_done;
     logic [1:0]  inject;
     logic [1:0]  shape;
@@ -72,6 +73,7 @@ module tb_sequencer #(
     logic [1:0]  train_busy = '0, trained = 2'b11, train_error = '0;
     logic        sync;
     logic [1:0]  running = 2'b11;
+    logic [1:0]  alignment_lost = 2'b00;
     logic        block_tick = 1'b0;
 
     // A short start limit, so that the bench can reach it
@@ -91,6 +93,7 @@ module tb_sequencer #(
         .busy            (busy),
         .failed          (failed),
         .start_timeout   (start_timeout),
+        .restarted       (restarted),
         .passes_done     (passes_done),
         .inject          (inject),
         .shape           (shape),
@@ -131,6 +134,7 @@ module tb_sequencer #(
         .train_error     (train_error),
         .sync            (sync),
         .running         (running),
+        .alignment_lost  (alignment_lost),
         .block_tick      (block_tick)
     );
 
@@ -278,6 +282,33 @@ module tb_sequencer #(
         end
         last_inject = inject;
         last_shape = shape;
+    end
+
+    // Cycles since both alignment lost bits were last set, as the sequencer
+    // samples them, and every start judged against 8 whole blocks of it
+    int      aligned_cycles = 1 << 30;
+    int      early_starts = 0;
+    realtime aligned_since = -1.0;
+    realtime last_start_time = -1.0;
+
+    always @(posedge clk) begin
+        if (acc_start) begin
+            last_start_time = $realtime;
+            if (aligned_cycles < 8 * BLOCK_CYCLES - 1) begin
+                if (early_starts < 4)
+                    $display("[%8.2f us] start %0d cycles after alignment returned", $realtime / 1000.0, aligned_cycles);
+                early_starts++;
+            end
+        end
+        if (alignment_lost != 2'b00) begin
+            aligned_cycles = 0;
+            aligned_since = -1.0;
+        end else begin
+            if (aligned_since < 0.0)
+                aligned_since = $realtime;
+            if (aligned_cycles < 1 << 30)
+                aligned_cycles++;
+        end
     end
 
     // Ends of the accumulations, the failure and the first settle cycle, as
@@ -453,6 +484,8 @@ module tb_sequencer #(
     bit abandon_plan [2][$];
     bit abandoning [2] = '{1'b0, 1'b0};
     int starts_taken [2] = '{0, 0};
+    int lost_abandons [2] = '{0, 0};
+    int starts_at_accept = 0;
     logic [15:0] clipped_plan [2] = '{16'd0, 16'd0};
 
     always_comb
@@ -479,6 +512,10 @@ module tb_sequencer #(
                     if (abandon[i] > 0)
                         abandon[i]--;
                 end
+            end else if (acc_busy[i] && alignment_lost[i]) begin
+                acc_busy[i] <= 1'b0;
+                acc_remaining[i] = 0;
+                lost_abandons[i]++;
             end else if (acc_busy[i] && block_tick) begin
                 acc_remaining[i]--;
                 if (abandoning[i] && acc_remaining[i] == ACC_TICKS / 2) begin
@@ -600,6 +637,7 @@ module tb_sequencer #(
         bit refused;
         clear_trace();
         current = code;
+        starts_at_accept = starts_taken[0] + starts_taken[1];
         issue(code, refused);
         check(!refused && busy && !failed, {label, ": command taken"},
               $sformatf("refused %b, busy %b, failed %b, state %0d", refused, busy, failed, state));
@@ -858,8 +896,8 @@ module tb_sequencer #(
             busy_refusals({label, " while accumulating"});
         end
         wait_idle(label, 20000 * count);
-        check(passes_done == 4'(count) && !failed, {label, ": every pass done without failure"},
-              $sformatf("%0d passes, failed %b", passes_done, failed));
+        check(passes_done == 4'(count) && !failed && !restarted, {label, ": every pass done without failure or restart"},
+              $sformatf("%0d passes, failed %b, restarted %b", passes_done, failed, restarted));
         check(joined_states() == expected_states, {label, ": states"}, {joined_states(), ", expected ", expected_states, " | ", joined(work)});
         foreach (work[i])
             if (work[i] != "clear")
@@ -958,6 +996,7 @@ module tb_sequencer #(
             check(starts == 2 && failed, {label, ": second abandonment fails the command"},
                   $sformatf("%s, failed %b", joined(work), failed));
         end
+        check(restarted, {label, ": restart flag set"}, $sformatf("restarted %b", restarted));
         abandon[0] = 0;
         ready_hold = 0;
         changed_plan[0].delete();
@@ -1295,6 +1334,134 @@ module tb_sequencer #(
         wait_units_idle();
     endtask
 
+    // Wait within a block so that a change falls half a block from a tick
+    task automatic mid_block();
+        while (tick_phase != BLOCK_CYCLES / 2)
+            @(negedge clk);
+    endtask
+
+    // Alignment lost on one input through the first settle. Nothing starts
+    // while it is set, and the start follows 8 whole blocks after it clears.
+    task automatic lost_in_settle(input string label, input int side);
+        int starts;
+        int waited;
+        passes = 4'd1;
+        two_spectra = 1'b0;
+        changed_plan[0].push_back(1'b0);
+        changed_plan[1].push_back(1'b0);
+        accept(label, CALIBRATE);
+        while (settle_entries == 0)
+            @(negedge clk);
+        alignment_lost[side] = 1'b1;
+        repeat ((SETTLE + 3) * BLOCK_CYCLES) @(negedge clk);
+        check(busy && !failed && starts_taken_since() == 0, {label, ": no start while the input is unaligned"},
+              $sformatf("state %0d, failed %b, %s", state, failed, joined(work)));
+        mid_block();
+        alignment_lost[side] = 1'b0;
+        @(posedge clk);
+        wait_idle(label, 20000);
+        starts = 0;
+        foreach (work[i])
+            starts += work[i] == "start";
+        waited = cycles_between(aligned_since, last_start_time);
+        check(!failed && !restarted && passes_done == 1 && starts == 1 && waited >= 8 * BLOCK_CYCLES - 1 &&
+              waited <= 9 * BLOCK_CYCLES + 8,
+              {label, ": one start 8 to 9 blocks after the input is aligned, pass done, no restart flag"},
+              $sformatf("%s, %0d cycles after, failed %b, restarted %b", joined(work), waited, failed, restarted));
+        changed_plan[0].delete();
+        changed_plan[1].delete();
+        wait_units_idle();
+    endtask
+
+    function automatic int starts_taken_since();
+        return starts_taken[0] + starts_taken[1] - starts_at_accept;
+    endfunction
+
+    // Alignment lost on one input in mid-accumulation. Its accumulator
+    // abandons, and both start again 8 whole blocks after it clears.
+    task automatic lost_in_accumulation(input string label, input int side, input int blocks_lost);
+        int starts;
+        int waited;
+        int taken [2];
+        bit refused;
+        passes = 4'd1;
+        two_spectra = 1'b0;
+        changed_plan[0].push_back(1'b0);
+        changed_plan[1].push_back(1'b0);
+        taken = starts_taken;
+        accept(label, CALIBRATE);
+        wait (acc_busy == 2'b11);
+        repeat (BLOCK_CYCLES + 5) @(negedge clk);
+        alignment_lost[side] = 1'b1;
+        repeat (blocks_lost * BLOCK_CYCLES) @(negedge clk);
+        check(busy && state == 4'd5 && starts_taken[side] - taken[side] == 1, {label, ": no start while the input is unaligned"},
+              $sformatf("state %0d, %s", state, joined(work)));
+        mid_block();
+        alignment_lost[side] = 1'b0;
+        @(posedge clk);
+        wait_idle(label, 20000);
+        starts = 0;
+        foreach (work[i])
+            starts += work[i] == "start";
+        waited = cycles_between(aligned_since, last_start_time);
+        check(!failed && passes_done == 1 && starts == 2 && starts_taken[0] - taken[0] == 2 && starts_taken[1] - taken[1] == 2,
+              {label, ": both accumulators started again once, pass done"},
+              $sformatf("%s, failed %b, %0d and %0d starts taken", joined(work), failed, starts_taken[0] - taken[0],
+                        starts_taken[1] - taken[1]));
+        check(waited >= 8 * BLOCK_CYCLES - 1 && waited <= 9 * BLOCK_CYCLES + 8,
+              {label, ": started again 8 to 9 blocks after the input is aligned"},
+              $sformatf("%0d cycles after, block %0d cycles", waited, BLOCK_CYCLES));
+        check(restarted && !start_timeout, {label, ": restart flag set, bit 7 clear"},
+              $sformatf("restarted %b, start limit %b", restarted, start_timeout));
+
+        // Kept by a refused command and a refused setting, cleared by the next accepted command
+        issue(0, refused);
+        check(refused && restarted, {label, ": restart flag kept by a refused command"}, $sformatf("restarted %b", restarted));
+        changed_plan[0].delete();
+        changed_plan[1].delete();
+        wait_units_idle();
+        changed_plan[0].push_back(1'b0);
+        changed_plan[1].push_back(1'b0);
+        accept({label, ", next command"}, CALIBRATE);
+        check(!restarted, {label, ": restart flag cleared by the next accepted command"}, $sformatf("restarted %b", restarted));
+        wait_idle({label, ", next command"}, 20000);
+        check(!restarted && !failed && passes_done == 1, {label, ": next command undisturbed, no restart flag"},
+              $sformatf("restarted %b, failed %b", restarted, failed));
+        changed_plan[0].delete();
+        changed_plan[1].delete();
+        wait_units_idle();
+    endtask
+
+    // An input that stays unaligned after its abandonment fails the command
+    // at the start limit, counted from the end of the later accumulation
+    task automatic lost_at_limit(input string label);
+        int starts;
+        int waited;
+        passes = 4'd1;
+        two_spectra = 1'b0;
+        changed_plan[0].push_back(1'b0);
+        changed_plan[1].push_back(1'b0);
+        accept(label, CALIBRATE);
+        wait (acc_busy == 2'b11);
+        repeat (BLOCK_CYCLES + 5) @(negedge clk);
+        alignment_lost[0] = 1'b1;
+        wait (acc_end_seen[0] && acc_end_seen[1]);
+        wait_idle(label, 2 * LIMIT_CYCLES);
+        alignment_lost[0] = 1'b0;
+        starts = 0;
+        foreach (work[i])
+            starts += work[i] == "start";
+        waited = cycles_between(later_end(), fail_time);
+        check(failed && start_timeout && fail_time > 0.0 && waited >= LIMIT_CYCLES - 1 && waited <= LIMIT_CYCLES + 4 &&
+              starts == 1 && passes_done == 0,
+              {label, ": fails with bits 5 and 7 at the start limit after the later accumulation ends, nothing started again"},
+              $sformatf("failed %b, start limit %b, %0d cycles after the later end (limit %0d), %s", failed, start_timeout,
+                        waited, LIMIT_CYCLES, joined(work)));
+        changed_plan[0].delete();
+        changed_plan[1].delete();
+        wait_units_idle();
+    endtask
+
     // Test pattern read-back after a control reset with settings unknown.
     // Actions: 0 none, 1 commands during it, 2 stop after the first frame,
     // 3 control reset during the third frame.
@@ -1397,7 +1564,7 @@ module tb_sequencer #(
         repeat (5) @(negedge clk);
         rst = 1'b0;
         repeat (5) @(negedge clk);
-        check(!busy && state == 0 && !failed && inject == 0 && shape == 0 && passes_done == 0 && !owns_banks &&
+        check(!busy && state == 0 && !failed && !restarted && inject == 0 && shape == 0 && passes_done == 0 && !owns_banks &&
               !owns_spi, "idle after reset");
 
         idle_refusals();
@@ -1440,6 +1607,12 @@ module tb_sequencer #(
         abandoned_halves("two spectra, one abandonment in each half", '{1'b1, 1'b0, 1'b1, 1'b0}, 1'b0);
         abandoned_halves("two spectra, two abandonments in the second half", '{1'b0, 1'b1, 1'b1}, 1'b1);
 
+        // Alignment lost on an input
+        lost_in_settle("alignment lost in the settle", 1);
+        lost_in_accumulation("alignment lost on input 0 in mid-accumulation", 0, 3);
+        lost_in_accumulation("alignment lost on input 1 in mid-accumulation", 1, 12);
+        lost_at_limit("input 0 unaligned until the start limit");
+
         // Test pattern read-back after a control reset
         read_back("reset with every setting known", 4'h0, 0);
         read_back("read-back", 4'hf, 0);
@@ -1457,6 +1630,8 @@ module tb_sequencer #(
         check(static_errors == 0 && protocol_errors == 0 && idle_bank_errors == 0 && start_not_ready == 0,
               "whole run: inputs static, no command to a busy unit, idle banks only, starts only when ready",
               $sformatf("%0d, %0d, %0d, %0d", static_errors, protocol_errors, idle_bank_errors, start_not_ready));
+        check(early_starts == 0, "whole run: no start within 8 blocks of alignment lost",
+              $sformatf("%0d early starts", early_starts));
         $display("sequencer: %0d passed, %0d failed", passed, failed_checks);
         if (failed_checks != 0)
             $fatal(1, "sequencer failed");
