@@ -81,8 +81,11 @@ Tests and runs
        requests for one and several passes, a stop in every state,
        failures and restarts, the injection held between passes, the start
        limit (reached and just missed after an abandoned accumulation,
-       with the block ticks stopped in the settle), the failure bits, and
-       the test pattern read-back after a control reset (Verilator only).
+       with the block ticks stopped in the settle), the failure bits, an
+       input's alignment lost in the settle, in mid-accumulation and until
+       the start limit (no start while it is set or within 8 whole blocks
+       after it, the restart flag of ``SEQUENCE_STATE`` bit 20), and the
+       test pattern read-back after a control reset (Verilator only).
      - R5, R8, S1, S4, S5, C1a, C1b, P1, P2
      - CI (Verilator), full (both simulators)
      - exists
@@ -134,10 +137,18 @@ Tests and runs
        accumulation (in a skipped block, in a taken block, after a whole
        taken block and after a whole skipped block), with the blocks that
        each accumulator took checked against Calibration, section Blocks
-       taken. The full run closes the loop over three two-spectrum
+       taken. A converter reset of input 0 in mid-accumulation and its
+       retrain: the accumulation abandoned with no ``done``, both
+       accumulators started again 8 to 9 left blocks after the headers
+       show the input aligned, ``SEQUENCE_STATE`` bit 20, and the taps of
+       every block committed against the model, none from the unaligned
+       stretch. The full run closes the loop over three two-spectrum
        passes, with the injection and the calibrating header bit held
        between them, and runs a two-spectrum pass whose front end does
-       not tilt, checking the tilt flag at the pins.
+       not tilt, checking the tilt flag at the pins. It adds a ``TRAIN``
+       of input 1 in mid-accumulation with the same restart checks, a
+       second abandonment of one accumulation (bit 5) and an input that
+       stays unaligned until the start limit (bits 5 and 7).
      - ID, S4, R7, C1a, C1b, C1e, P1
      - CI (short), full
      - exists
@@ -146,7 +157,10 @@ Tests and runs
        frames on the wire, snapshots against the stimulus, flash commands
        with busy time and refusals over the golden image and the last
        block, each domain's reset with an access in the first cycle after
-       it, and the outcomes of Interface, section Where requests meet. The
+       it, and the outcomes of Interface, section Where requests meet.
+       ``STATUS`` bits 7 and 31 while the phase-180 converters run, after
+       converter 1 stops its data clock and while the word domain of input
+       0 is in reset with converter 1 running. The
        test pattern read-back at power-up and after a board reset in
        mid-traffic with every converter on the ramp: ``ADC_PATTERN``, the
        frames on the wire, a control reset that cuts the read-back, a

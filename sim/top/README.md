@@ -109,7 +109,7 @@ The script builds in `control` under `$TOP_BUILD`, prints every check as it is m
 | Converter setup | host write, read-back, identity read, a write refused during a transfer, a converter that does not answer (its MISO stuck high) |
 | Banks | coefficient writes refused on the active bank and taken on the idle one, the bank being left refused until `STATUS` shows the swap, both request levels set or clear keep the bank |
 | Snapshots | all four converters against the stimulus, the same stimulus word on both converters of a side, a read during a capture, a trigger during a read, a trigger of a running converter |
-| Converter reset | reset of both converters of input 0 and a retrain with no setup frame, re-entry at the same sample, input 1 streaming through it, a trigger refused during the reset and taken during the retrain, alignment lost while the converter still sends the ramp that a host write selected and for 48 us after a host write switches it off, `CAPTURE_REFERENCE` unchanged |
+| Converter reset | `STATUS` bits 7 and 31 set on both inputs, bit 7 clear 3 us after converter 1 stops its data clock and set again 3 us after it sends, bit 7 clear with converter 0 alone in reset while converter 1 runs, and set after the retrain. Then reset of both converters of input 0 and a retrain with no setup frame, re-entry at the same sample, input 1 streaming through it, a trigger refused during the reset and taken during the retrain, alignment lost while the converter still sends the ramp that a host write selected and for 48 us after a host write switches it off, `CAPTURE_REFERENCE` unchanged |
 | Link training | a plain sync and syncs with `LINK_TRAINING` 2 (and 12 in `full`): 853 + 192 N training frames without a break, the first data frame at index 1920 N and at the same time from the sync frame, every data frame carrying the same samples as after the plain sync, `CAPTURE_REFERENCE` unchanged by the sync |
 | Reference clear | `TRAIN` bit 5, then bit 4: the register reads zero for the cleared inputs (both for bit 4) until the next sync, and the new reference lies within a quarter word of the old |
 | Lost setting | converters 2 and 3 reset after a host write selected the ramp, which they lose: `TRAIN` fails with alignment lost on input 1 and input 0 streaming, then `SEQUENCE` 4 sets the ramp again and retrains, re-entry at the same sample on input 1, input 0 unchanged, `CAPTURE_REFERENCE` unchanged, alignment lost held 48 us after the sequencer switches the ramp off |
@@ -118,7 +118,7 @@ The script builds in `control` under `$TOP_BUILD`, prints every check as it is m
 | Resets | a control reset with a flash read, a setup frame and two snapshots in flight, then a right and a left processing reset with a snapshot in flight, each with an access in the first control cycle after it |
 | Board reset | the power-up read-back (one 0x800D00 frame per converter, converter 0 first, within 17 us of the control reset's release), then the ramp selected on every converter and a board reset of the image alone while input 1 streams: `adc_rst_n` high and the setup bus idle during it, `ADC_PATTERN` 0xF0 at the first access, the setup master owned and busy in state 1, a control reset in the middle of a read-back frame (the cut frame ignored, the read-back again from converter 0, bits 29 and 31 at the first access), a command and a setup write refused during the read-back, `ADC_PATTERN` and converter 3's answer after it, every data frame flagged after `TRAIN` and `SYNC` on the kept ramp, the 48 us hold on input 0 after the host selects normal output while input 1 stays flagged, a control reset with every setting known (no frame, idle at the first access, flags kept), a converter that leaves MISO undriven (0xFF, flag set), a host read of normal output (flag clear, then the hold) |
 | Full only | every snapshot read in full (4096 words each), the retrain command with a sequencer frame held behind a host frame, a whole page program, a 64 KB erase, and a second board reset whose read-back a stop ends after the first frame: no restart, three settings unknown, and input 1 flagged while converter 3 alone is unknown, until a host read makes it known |
-| Full only, late data clock | both converters of input 0 keep their data clocks off for 80 us after a converter reset: the input gearing starts again while the word clock is missing, input 0 untrained and input 1 streaming, the phase-180 clock seen missing while the word clock runs, then a retrain and re-entry at the same sample |
+| Full only, late data clock | both converters of input 0 keep their data clocks off for 80 us after a converter reset: the input gearing starts again while the word clock is missing, input 0 untrained and input 1 streaming, the phase-180 clock seen missing while the word clock runs, in `STATUS` bit 7 too, then a retrain and re-entry at the same sample |
 | Full only, stuck lanes | lane 0 and then lane 1 of converter 0 held low through a `TRAIN` of input 0: the training fails with `TRAIN_ERROR`, and once the lane is released it trains again, with re-entry at the same sample after both |
 
 The re-entry after the converter reset is judged from the data. Bank 1 of each chain passes steps 200 to 207 at unit gain (16 words sent over SPI). The bench records two blocks of frames before the reset, restarts the stimulus a whole number of blocks later after the retrain, and requires every frame at the shifted header index to repeat bit for bit. Input 1, which is not reset, must repeat in the same way, which shows that the comparison itself works.
@@ -183,7 +183,7 @@ sim/top/run_calibration.sh          # CI size, 13 to 24 minutes
 sim/top/run_calibration.sh full     # two-spectrum loop with images and the tilt pass, 30 to 40 minutes
 ```
 
-The script writes the vectors, builds with Verilator, and runs the bench and then the checker in `calibration` under `$TOP_BUILD`. Every check is printed, and the run ends with `N passed, N failed`. Misses listed in `sim/top/known_misses_calibration.txt` are counted apart, as in `run.sh`. The checker uses three processes (`CHECK_WORKERS`). Most of the CI time is the solver, which takes about 1 ms of simulated time per input and pass, and three passes of the CI run solve in full. The cases after pass 4 run with shift 15 and both front ends ignoring `cal_inject`, so every scaled value rounds to zero and the solver finds no qualified step. Each of those passes ends within a few blocks of its accumulation, with injection missing on both inputs. The bench runs on Verilator only, because Icarus Verilog 13 does not take its unpacked array ports and task arguments.
+The script writes the vectors, builds with Verilator, and runs the bench and then the checker in `calibration` under `$TOP_BUILD`. Every check is printed, and the run ends with `N passed, N failed`. Misses listed in `sim/top/known_misses_calibration.txt` are counted apart, as in `run.sh`. The checker uses three processes (`CHECK_WORKERS`). Most of the CI time is the solver, which takes about 1 ms of simulated time per input and pass, and three passes of the CI run solve in full. Pass 5 and the cases after it run with shift 15 and both front ends ignoring `cal_inject`, so every scaled value rounds to zero and the solver finds no qualified step. Each of those passes ends within a few blocks of its accumulation, with injection missing on both inputs. The bench runs on Verilator only, because Icarus Verilog 13 does not take its unpacked array ports and task arguments.
 
 You can run one part of the bench alone after the bring-up with the binary of a CI run. The tilt part takes about 6 minutes and the later cases about 5. Run the binary directly rather than through the script, because the script counts the listed misses of the CI run, which a part run does not reach.
 
@@ -203,9 +203,10 @@ python3 sim/top/calibration_vectors.py --case tests/cases/top_cal_ci.json --out 
 | Pass 2 with shift 0 and input 0 ignoring `cal_inject` | an accumulator reset in mid-accumulation with an access in the first cycle after it, the accumulation started again and its sums bit for bit, injection missing on input 0 and saturation on input 1 with `theta` kept, no swap |
 | Pass 3 | a control reset in mid-solve with an access in the first cycle after it: injection off, sequencer idle, request levels from the active banks, settings and `CAL_STATUS` at their reset values, `theta` kept |
 | Pass 4 | a control reset in mid-build (design review R7 and S4): the same checks, `theta` of the finished solve kept, the idle bank half written and never requested, the output on the old bank |
-| Bring-up to pass 4 | every word of every complete block of both links, the calibrating header bit against `cal_inject`, link framing, order errors. The records close here, and the checker sees nothing that follows |
+| Pass 5 with shift 15 and both front ends ignoring `cal_inject` | a reset of both converters of input 0 through `CONVERTER` in mid-accumulation, then its retrain with the ramp selected through `ADC_SPI`: the accumulation of input 0 abandoned with no `done` at once, input 1 running to its end, both accumulators started again once 8 to 9 left blocks after alignment lost falls in the headers of input 0, the pass done, `SEQUENCE_STATE` bit 20 set and kept by a refused command. The checker compares the taps of every block committed, before the abandonment too, with the model and finds none that holds a sample of the unaligned stretch |
+| Bring-up to pass 5 | every word of every complete block of both links, except the blocks of input 0 whose input lies in the unaligned stretch, the calibrating header bit against `cal_inject`, alignment lost in no header outside that stretch, link framing, order errors. The records close here, and the checker sees nothing that follows |
 | Two `BANK_REQUEST` writes within one block | the second replaces the first before the boundary: chain 0 keeps its bank and chain 1 swaps once, on a block start, in `STATUS`, at both pair units and in the bank bit of every link header |
-| `SYNC` in mid-accumulation | the sync carried out (training frames, then block 0 on both links), a tap block cut short on both inputs, exactly `CAL_BLOCKS` complete blocks committed and none short, no new start, the pass done without failure, no framing error |
+| `SYNC` in mid-accumulation | bit 20 of pass 5 cleared by the calibrate command, the sync carried out (training frames, then block 0 on both links), a tap block cut short on both inputs, exactly `CAL_BLOCKS` complete blocks committed and none short, no new start, the pass done without failure, no framing error |
 | `TRAIN` of input 0 while the command settles (`settle` 64 blocks) | ramp selected through `ADC_SPI`, the training carried out within the command, ramp off, one accumulation per input, the pass done without failure, input 0 streaming without alignment lost |
 | Four syncs in one accumulation (`CAL_BLOCKS` 8) | the first in a skipped block, the second in a taken block, the third after the last tap of a whole taken block and the fourth after a whole skipped block, on both inputs. The whole blocks that each accumulator committed must be those of Calibration, section Blocks taken (a block is taken unless the one before it was taken whole), with one accumulation per input, no cut block committed and the pass done |
 | Right processing reset in mid-accumulation | an access in the first cycle after it, the accumulation of input 1 abandoned with no `done`, input 1 stopped with bank 0 active, the command going on, retrain of input 1 and a sync inside the start limit, both accumulators started again once, the pass done, both links at block 0 on the requested banks |
@@ -215,6 +216,18 @@ The full run (`tests/cases/top_cal_full.json`) has three tones of -12 dBFS as th
 After the loop, the full run makes one more two-spectrum pass with `cal_shape` held low at both front ends, so both halves inject the falling spectrum and the rising half has no tilt (design review C1a and C1b). The solver must report the missing tilt of both inputs in `CAL_STATUS`, `theta` must stay, no bank is built, and the active banks and request levels must not change. The checker follows this pass like the others, so `CAL_STATUS` and `THETA` are compared with the model bit for bit. With `+part=tilt` and the CI case the same pass runs after the bring-up, and both front ends inject the same flat noise in both halves.
 
 After the records close, the full run makes a two-spectrum pass of 96 blocks per half at shift 0, in which both inputs clip. The clipped count of each accumulator and each half of `CAL_CLIPPED` must stop at 65535, both inputs must report saturation and `theta` must stay. With `+part=clipped` the same pass runs after the bring-up of the CI case.
+
+The full run then takes an input out of alignment in mid-accumulation in three cases, with the settings of the later CI cases. With `+part=align` these cases run alone after the bring-up of the CI case, and with `+part=converter` pass 5 of the CI run does, with the records open.
+
+| Case of the full run | What is checked |
+|---|---|
+| `TRAIN` of input 1 in mid-accumulation | the bench puts converters 2 and 3 on the ramp itself when the write is sent, so no test pattern flag is set and the training alone takes the input out of alignment: the accumulation of input 1 abandoned with no `done`, input 0 running to its end, no setup frame, both accumulators started again once 8 to 9 left blocks after the training ends, the pass done, bit 20 set, kept by a refused command and cleared by the next calibrate command |
+| Two abandonments of one accumulation | the ramp selected on converter 0 abandons the accumulation of input 0, and once the input is aligned again and both have started again, the ramp selected a second time fails the command with bit 5, bit 7 clear, bit 20 set and the injection off, with no third start |
+| An input that stays unaligned | the ramp selected on converter 2 in mid-accumulation and kept: no accumulator started again, and the command fails with bits 5 and 7 and the injection off at the start limit, counted from the `done` of input 0, seen by polling every 7 us |
+
+The start limit of 2^26 control cycles (1.34 s) is out of reach of a simulation. When `mmc_top` declares a `START_LIMIT` parameter, `run_calibration.sh` builds the bench with it set to 16 (2^16 cycles, 1.31 ms), which every other case of both runs fits. Without that parameter the case fails with `start limit: limit short enough to reach`.
+
+The restart is timed from the first data header without alignment lost to the accumulator's start. It must come 76.8 to 86.4 us later, 8 to 9 blocks of the left schedule, with 0.6 us allowed below for the frame and the link's header path and 1 us above for the crossings into the control domain.
 
 ### Records and checks
 
@@ -227,14 +240,18 @@ The bench writes what it sees into the run folder, and the checker rebuilds the 
 | `taps.txt` | every block that an accumulator commits | the chain model's taps of the matching block |
 | `sums.txt` | at the `done` of every accumulation | `Accumulator` on the model's taps of exactly the blocks committed after the start |
 | `banks.txt` | after pass 1 and after the reset in mid-build | `build_bank` of the model's `theta` |
-| `events.txt` | starts, passes, `cal_inject`, and the `THETA`, `CAL_STATUS` and `CAL_CLIPPED` reads | the model's loop, pass by pass |
+| `events.txt` | starts, passes, `cal_inject`, the stretches with alignment lost, and the `THETA`, `CAL_STATUS` and `CAL_CLIPPED` reads | the model's loop, pass by pass |
 
-The checker finds sample zero by matching block 0 of each link with the chain model for every stream entry within `search` of the entry that the latency predicts. For each pass it then forms every accumulation from the model's taps of the blocks that the RTL took, applies the pass checks, `solve_normal` and `update`, and builds the new banks. Each change of the header bank bit must take the next built bank, and every block must match its bank on every word, so a swap shows at a block boundary.
+The checker finds sample zero by matching block 0 of each link with the chain model for every stream entry within `search` of the entry that the latency predicts. For each pass it then forms every accumulation from the model's taps of the blocks that the RTL took, applies the pass checks, `solve_normal` and `update`, and builds the new banks. Only the last accumulation of each input and spectrum goes into the solve, because the sequencer starts both accumulators again after an abandonment. Each change of the header bank bit must take the next built bank, and every block must match its bank on every word, so a swap shows at a block boundary.
+
+An `unaligned` event gives the stream entries at the pins and the link times at which alignment lost rose and fell in the headers of one input. The checker widens the stretch by 32 entries and 1 us on each side. It leaves the link blocks whose input lies in the stretch out of the data check and accepts alignment lost in the headers sent within it. Every block that an accumulation of that pass committed, also one abandoned later, must match a model block and hold no entry of the stretch. Pass 5 has the kind `quiet`: it is checked like a complete pass, except that the fit is not required to be valid under its flags, because its sums are zero.
+
+After pass 5 the checker can compare the taps of the blocks taken after the restart bit for bit, and the zero sums, `CAL_STATUS` and `THETA` that follow from them. The injection and a full solve are left out of that pass, because a solve of both inputs takes about 2 ms of simulated time, about three minutes of the CI run.
 
 | Plusarg | Default | Use |
 |---|---|---|
 | `+sequence` | from the case | `ci` or `loop` |
-| `+part` | | `later` (the cases after pass 4), `tilt` (the tilt pass) or `clipped` (the clipped pass), run alone after the bring-up. It overrides `+sequence` |
+| `+part` | | `later` (the cases after pass 5), `tilt` (the tilt pass), `clipped` (the clipped pass), `align` (the full run's alignment cases) or `converter` (pass 5), run alone after the bring-up. It overrides `+sequence` |
 | `+cal_blocks`, `+cal_passes`, `+cal_setup` | from the case | settings of each pass |
 | `+shaping` | from the case | the front end shapes the injection by `cal_shape` |
 | `+host_bring_up` | off | bring-up by `TRAIN` and `SYNC` |
@@ -243,7 +260,7 @@ The checker finds sample zero by matching block 0 of each link with the chain mo
 
 ### Internal signals
 
-The pins cannot show the sums or which blocks were taken, so the bench reads the accumulator's tap port, its commit pointer and its sum memory. It reads the builder's busy and write strobe and the solver's busy to time the control resets and to show that they hit the build and the solve, and the sequencer's pass count to split a command into passes. It also reads the request levels at each chain, and it writes and dumps the coefficient memories for the preload and the bank records. For the two bank requests it reads the pair unit's block start, to place both writes within one block, and the active bank of each pair unit, which must change only on a block start. The accumulator's first tap is read to aim the sync into a block of taps. The sequencer's busy bounds the window in which the injection and the calibrating bit must stay set. One signal is driven: for the four syncs in one accumulation the bench forces the synchronized sync request (`sync_request` in `mmc_top`) high for one left processing cycle, as the main-path bench does, so that a sync can be placed in the 126 cycles between two tap blocks. The paths are defined once at the top of `tb_calibration.sv`.
+The pins cannot show the sums or which blocks were taken, so the bench reads the accumulator's tap port, its commit pointer and its sum memory. It reads the builder's busy and write strobe and the solver's busy to time the control resets and to show that they hit the build and the solve, and the sequencer's pass count to split a command into passes. It also reads the request levels at each chain, and it writes and dumps the coefficient memories for the preload and the bank records. For the two bank requests it reads the pair unit's block start, to place both writes within one block, and the active bank of each pair unit, which must change only on a block start. The accumulator's first tap is read to aim the sync into a block of taps, and its busy, start and `done` are read to show an abandonment at once and to time a restart. The sequencer's busy bounds the window in which the injection and the calibrating bit must stay set. One signal is driven: for the four syncs in one accumulation the bench forces the synchronized sync request (`sync_request` in `mmc_top`) high for one left processing cycle, as the main-path bench does, so that a sync can be placed in the 126 cycles between two tap blocks. The paths are defined once at the top of `tb_calibration.sv`.
 
 ### Planted faults
 
