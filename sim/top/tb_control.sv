@@ -35,6 +35,8 @@ module tb_control;
     localparam int S_CLOCKS_READY = 4, S_RUN = 5, S_ACTIVE_BANK = 8, S_BEAT_CHOSEN = 10, S_ALIGNMENT_LOST = 12,
                    S_TRAINED = 14, S_WRITE_REFUSED = 20, S_TRAIN_BUSY = 21, S_TRAIN_ERROR = 23, S_RAMP_OK = 27;
     localparam int S_CLOCK_SEEN_0 = 7, S_CLOCK_SEEN_1 = 31;
+    localparam logic [6:0] CAPTURE_PHASE = 7'h41;
+    localparam logic [31:0] WORD_CLOCK_RUNS = 32'h0800_0800;
 
     localparam int ACCESS_RO = 0, ACCESS_WO = 1, ACCESS_RW = 2, ACCESS_NONE = 3;
 
@@ -772,6 +774,10 @@ module tb_control;
                 continue;
             read++;
             reg_read(7'(a), value);
+
+            // The word clock bits of CAPTURE_PHASE are live once the clock runs
+            if (7'(a) == CAPTURE_PHASE)
+                value &= ~WORD_CLOCK_RUNS;
             if (value !== reset_of[a]) begin
                 wrong++;
                 if (wrong <= 6)
@@ -1439,12 +1445,18 @@ module tb_control;
         // the word domain of input 0 is held
         selects = setup_selects;
         reset_start = $realtime;
+        reg_read(CAPTURE_PHASE, after);
+        check((after & WORD_CLOCK_RUNS) == WORD_CLOCK_RUNS, "CAPTURE_PHASE shows the word clock of both inputs",
+              $sformatf("CAPTURE_PHASE %08x", after));
         reg_write(CONVERTER, 32'h1);
         #(3.0 * US);
         reg_read(STATUS, value);
         check(reset_seen === 4'b1110 && !value[S_CLOCK_SEEN_0] && value[S_CLOCK_SEEN_1],
               "STATUS bit 7 clear while the word domain of input 0 is in reset, converter 1 running",
               $sformatf("status %08x, adc_rst_n %b", value, adc_rst_n));
+        reg_read(CAPTURE_PHASE, after);
+        check((after & WORD_CLOCK_RUNS) == 32'h0800_0000, "CAPTURE_PHASE bit 11 clear with converter 0 in reset, bit 27 set",
+              $sformatf("CAPTURE_PHASE %08x", after));
 
         // Reset both converters of input 0 and retrain with no setup frame
         reg_write(CONVERTER, 32'h3);

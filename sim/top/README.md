@@ -109,7 +109,7 @@ The script builds in `control` under `$TOP_BUILD`, prints every check as it is m
 | Converter setup | host write, read-back, identity read, a write refused during a transfer, a converter that does not answer (its MISO stuck high) |
 | Banks | coefficient writes refused on the active bank and taken on the idle one, the bank being left refused until `STATUS` shows the swap, both request levels set or clear keep the bank |
 | Snapshots | all four converters against the stimulus, the same stimulus word on both converters of a side, a read during a capture, a trigger during a read, a trigger of a running converter |
-| Converter reset | `STATUS` bits 7 and 31 set on both inputs, bit 7 clear 3 us after converter 1 stops its data clock and set again 3 us after it sends, bit 7 clear with converter 0 alone in reset while converter 1 runs, and set after the retrain. Then reset of both converters of input 0 and a retrain with no setup frame, re-entry at the same sample, input 1 streaming through it, a trigger refused during the reset and taken during the retrain, alignment lost while the converter still sends the ramp that a host write selected and for 48 us after a host write switches it off, `CAPTURE_REFERENCE` unchanged |
+| Converter reset | `STATUS` bits 7 and 31 set on both inputs, bit 7 clear 3 us after converter 1 stops its data clock and set again 3 us after it sends, bit 7 clear with converter 0 alone in reset while converter 1 runs, and set after the retrain. `CAPTURE_PHASE` bits 11 and 27 (word clock runs) set on both inputs, and bit 11 clear with converter 0 in reset. The register reset checks leave these two bits out, because they follow the word clock. Then reset of both converters of input 0 and a retrain with no setup frame, re-entry at the same sample, input 1 streaming through it, a trigger refused during the reset and taken during the retrain, alignment lost while the converter still sends the ramp that a host write selected and for 48 us after a host write switches it off, `CAPTURE_REFERENCE` unchanged |
 | Link training | a plain sync and syncs with `LINK_TRAINING` 2 (and 12 in `full`): 853 + 192 N training frames without a break, the first data frame at index 1920 N and at the same time from the sync frame, every data frame carrying the same samples as after the plain sync, `CAPTURE_REFERENCE` unchanged by the sync |
 | Reference clear | `TRAIN` bit 5, then bit 4: the register reads zero for the cleared inputs (both for bit 4) until the next sync, and the new reference lies within a quarter word of the old |
 | Lost setting | converters 2 and 3 reset after a host write selected the ramp, which they lose: `TRAIN` fails with alignment lost on input 1 and input 0 streaming, then `SEQUENCE` 4 sets the ramp again and retrains, re-entry at the same sample on input 1, input 0 unchanged, `CAPTURE_REFERENCE` unchanged, alignment lost held 48 us after the sequencer switches the ramp off |
