@@ -1910,16 +1910,19 @@ module tb_control;
         check(state[4] && value[S_TRAIN_BUSY + 1], "TRAIN during a calibrate command carried out",
               $sformatf("SEQUENCE_STATE %08x, status %08x", state, value));
 
-        // Wait for the pass to end
-        wait_sequence_idle(1500.0, state, reached);
-        check(reached && !state[5] && state[19:16] == 4'd1, "calibrate command ends without failure after a SYNC",
-              $sformatf("SEQUENCE_STATE %08x", state));
+        // Put input 1 back on normal output after its training. No
+        // accumulation starts while the ramp flags the input unaligned.
         wait_register(STATUS, 32'h1 << (S_TRAIN_BUSY + 1), 32'h0, 2000.0, after, reached);
         check(value[S_TRAIN_BUSY + 1] && reached && after[S_TRAINED + 1] && !after[S_TRAIN_ERROR + 1],
               "input 1 trained after the TRAIN during the calibrate command",
               $sformatf("status %08x after the write, %08x at the end", value, after));
         setup_transfer(2, FRAME_RAMP_OFF, value);
         setup_transfer(3, FRAME_RAMP_OFF, value);
+
+        // Wait for the pass to end
+        wait_sequence_idle(1500.0, state, reached);
+        check(reached && !state[5] && state[19:16] == 4'd1, "calibrate command ends without failure after a SYNC",
+              $sformatf("SEQUENCE_STATE %08x", state));
     endtask
 
     //------------------------------------------------------------------
