@@ -6,8 +6,9 @@ BUILD ?= $(CURDIR)/build
 
 export UNIT_BUILD := $(BUILD)/unit
 export TOP_BUILD := $(BUILD)/top-tb
+export FORMAL_BUILD := $(BUILD)/formal
 
-.PHONY: test checks lint model-test flow-test unit top-test top-calibration top-control ci-flow mutants model model-long \
+.PHONY: test checks lint model-test flow-test unit top-test top-calibration top-control ci-flow formal-equiv mutants model model-long \
         pnr units bitstream flash-image unit-full top-full top-locks rates four-state model-long-release release \
         coverage coverage-runs coverage-main coverage-control coverage-calibration coverage-unit \
         gate gate-rtl gate-run gate-plant results clean
@@ -19,7 +20,7 @@ test:
 	$(MAKE) --no-print-directory mutants
 	@echo "make test: every step passed"
 
-checks: lint model-test flow-test unit top-test top-calibration top-control ci-flow
+checks: lint model-test flow-test unit top-test top-calibration top-control ci-flow formal-equiv
 
 lint:
 	scripts/lint.sh
@@ -44,6 +45,9 @@ flow-test:
 
 ci-flow:
 	flow/ci.sh $(BUILD)/flow/ci
+
+formal-equiv:
+	tests/formal/equiv_release.sh
 
 # Planted faults, the rows flagged for CI
 mutants:

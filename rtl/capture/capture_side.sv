@@ -172,11 +172,16 @@ module capture_side #(
     logic dco180_level;
     logic lanes180_level;
 
-    assign dco180_level   = (dco180_bits == 4'b0000 || dco180_bits == 4'b1111);
-    assign lanes180_level = (history[79:64] == 16'h0000 || history[79:64] == 16'hffff) &&
-                            (history[95:80] == 16'h0000 || history[95:80] == 16'hffff) &&
-                            (history[111:96] == 16'h0000 || history[111:96] == 16'hffff) &&
-                            (history[127:112] == 16'h0000 || history[127:112] == 16'hffff);
+    logic [3:0] lane180_level;
+
+    assign dco180_level = (dco180_bits == 4'b0000 || dco180_bits == 4'b1111);
+
+    for (genvar l = 0; l < 4; l++) begin : phase180_lanes
+        wire [15:0] lane_history = history[64 + 16*l +: 16];
+        assign lane180_level[l] = (lane_history == 16'h0000 || lane_history == 16'hffff);
+    end
+
+    assign lanes180_level = &lane180_level;
 
     always_ff @(posedge word_clk or posedge word_rst) begin
         if (word_rst) begin
@@ -356,6 +361,7 @@ module capture_side #(
     logic [4:0] ready_count;
     logic       ready;
     logic       error_last;
+    wire        take_results = trained_seen && ready_count == 5'd2;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -374,7 +380,7 @@ module capture_side #(
             ready      <= (ready_count == 5'd31);
             error_last <= error_seen;
 
-            if (trained_seen && ready_count == 5'd2) begin
+            if (take_results) begin
                 lane_delay  <= delays;
                 lane_slip   <= slips;
                 pair_select <= {phase180_words, phase0_words};
@@ -383,7 +389,7 @@ module capture_side #(
             // Take the no-edge flags of a failed training as well. They are
             // set well before the error and cleared only by the next start,
             // so they are static when the error is seen.
-            if ((trained_seen && ready_count == 5'd2) || (error_seen && !error_last))
+            if (take_results || (error_seen && !error_last))
                 lane_no_edge <= no_edges;
         end
     end
@@ -394,7 +400,7 @@ module capture_side #(
     always_ff @(posedge clk or posedge rst)
         if (rst)
             release_latency <= '0;
-        else if (trained_seen && ready_count == 5'd2)
+        else if (take_results)
             release_latency <= latency;
 
     // Take the pairing range flag with the other results
@@ -403,7 +409,7 @@ module capture_side #(
             pair_wide_taken <= 1'b0;
         else if (!trained_seen)
             pair_wide_taken <= 1'b0;
-        else if (ready_count == 5'd2)
+        else if (take_results)
             pair_wide_taken <= pair_wide;
 
     // Report the left side trained only once it has chosen the start beat,

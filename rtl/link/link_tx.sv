@@ -81,7 +81,6 @@ module link_tx (
     logic [2:0]  slot_last;
     logic [2:0]  place;
     logic [2:0]  place_last;
-    logic [31:0] tx_word;
     logic        tx_frame;
     logic        frame_live;
     logic        restart_frame;
@@ -187,14 +186,27 @@ module link_tx (
         end
     end
 
-    // Build the header or data word of this slot
+    // Choose the word of each slot
+    // The choice is registered on its own and applied beside the pins, so
+    // the slot logic drives four flip-flops rather than every lane of the
+    // pin column.
+    logic        pick_data_header;
+    logic        pick_training_header;
+    logic        pick_word;
+    logic        pick_training_word;
+    logic [31:0] data_word;
+    logic [27:0] header_fields;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            tx_word       <= '0;
-            tx_frame      <= 1'b0;
-            frame_live    <= 1'b0;
-            restart_frame <= 1'b0;
-            order_error   <= 1'b0;
+            pick_data_header     <= 1'b0;
+            pick_training_header <= 1'b0;
+            pick_word            <= 1'b0;
+            pick_training_word   <= 1'b0;
+            tx_frame             <= 1'b0;
+            frame_live           <= 1'b0;
+            restart_frame        <= 1'b0;
+            order_error          <= 1'b0;
         end else begin
             tx_frame <= send_header;
             if (header_slot) begin
@@ -202,14 +214,18 @@ module link_tx (
                 restart_frame <= restart;
             end
 
+            pick_data_header     <= 1'b0;
+            pick_training_header <= 1'b0;
+            pick_word            <= 1'b0;
+            pick_training_word   <= 1'b0;
             if (live_header && !training_more)
-                tx_word <= {DATA_MARK, frame_sat, lost, injecting, bank, frame_index};
+                pick_data_header <= 1'b1;
             else if (send_header)
-                tx_word <= {TRAINING_MARK, 1'b0, lost, injecting, bank, 24'd0};
+                pick_training_header <= 1'b1;
             else if (frame_live && word_valid)
-                tx_word <= word;
+                pick_word <= 1'b1;
             else
-                tx_word <= TRAINING_WORD;
+                pick_training_word <= 1'b1;
 
             // Flag a header or data word outside its slot
             // The frame that a sync starts is skipped, because the chain is
@@ -221,10 +237,15 @@ module link_tx (
         end
     end
 
-    // Register the word again beside the pins
+    always_ff @(posedge clk) begin
+        data_word     <= word;
+        header_fields <= {frame_sat, lost, injecting, bank, frame_index};
+    end
+
+    // Build the word beside the pins
     // The lanes and the frame lane of the left link span rows 38 to 92 of
-    // its pin column, so the slot logic cannot reach every gearbox in one
-    // cycle. This stage adds one cycle to both links alike.
+    // its pin column, so only registered choices and fields reach this
+    // stage. It adds one cycle to both links alike.
     logic [31:0] pin_word;
     logic        pin_frame;
 
@@ -233,7 +254,10 @@ module link_tx (
             pin_word  <= '0;
             pin_frame <= 1'b0;
         end else begin
-            pin_word  <= tx_word;
+            pin_word  <= ({32{pick_data_header}}     & {DATA_MARK, header_fields}) |
+                         ({32{pick_training_header}} & {TRAINING_MARK, 1'b0, header_fields[26:24], 24'd0}) |
+                         ({32{pick_word}}            & data_word) |
+                         ({32{pick_training_word}}   & TRAINING_WORD);
             pin_frame <= tx_frame;
         end
     end

@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+# Equivalence of rewritten units with release 1.0
+
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=${FORMAL_BUILD:-$root/build/formal}/equiv_release
+rm -rf "$work" && mkdir -p "$work"
+rtl=$root/rtl
+passed=0
+failed=0
+
+if ! command -v yosys > /dev/null; then
+    echo "FAIL yosys not found"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+
+# Prove one unit against its release copy, or show that a planted copy fails
+prove() {
+    local unit=$1 gate=$2 name=$3
+    shift 3
+    local folder=$work/$name
+    mkdir -p "$folder"
+    sed "s/^module $unit /module ${unit}_release /" "$root/tests/formal/release/$unit.sv" > "$folder/release.sv"
+    if ! grep -q "^module ${unit}_release " "$folder/release.sv"; then
+        echo "FAIL $name: no module $unit in the release copy"
+        return 2
+    fi
+    local units=""
+    [ $# -gt 0 ] && units="read_verilog -sv -lib $*"
+    cat > "$folder/proof.ys" <<YS
+read_verilog -lib $(yosys-config --datdir)/ecp5/cells_bb.v
+$units
+read_verilog -sv $folder/release.sv $gate
+hierarchy -check
+proc
+async2sync
+opt_clean
+equiv_make ${unit}_release $unit equiv
+hierarchy -top equiv
+equiv_simple -seq 5 -ignore-unknown-cells
+equiv_induct -seq 5 -ignore-unknown-cells
+equiv_status -assert
+YS
+    yosys -q -l "$folder/proof.log" "$folder/proof.ys" > /dev/null 2>&1
+    local rc=$?
+    if grep -q "Equivalence successfully proven" "$folder/proof.log"; then
+        return 0
+    elif grep -q "unproven \$equiv cells in 'equiv_status -assert'" "$folder/proof.log"; then
+        return 1
+    fi
+    echo "FAIL $name: yosys ended with $rc and no equivalence verdict, see $folder/proof.log"
+    return 2
+}
+
+# Check one unit and a copy with one planted change
+check() {
+    local unit=$1 plant=$2
+    shift 2
+    local source=$rtl/$(cd "$rtl" && ls */"$unit.sv")
+    echo "equiv: $unit against release 1.0"
+    prove "$unit" "$source" "$unit" "$@"
+    case $? in
+        0) passed=$((passed + 1)); echo "PASS $unit equivalent to release 1.0" ;;
+        1) failed=$((failed + 1)); echo "FAIL $unit differs from release 1.0: $(grep -m1 'Unproven' "$work/$unit/proof.log")" ;;
+        *) failed=$((failed + 1)) ;;
+    esac
+
+    sed "$plant" "$source" > "$work/${unit}_planted.sv"
+    if cmp -s "$source" "$work/${unit}_planted.sv"; then
+        failed=$((failed + 1)); echo "FAIL $unit planted copy: the change '$plant' matched nothing"
+        return
+    fi
+    prove "$unit" "$work/${unit}_planted.sv" "${unit}_planted" "$@"
+    case $? in
+        1) passed=$((passed + 1)); echo "PASS $unit planted copy fails the proof" ;;
+        0) failed=$((failed + 1)); echo "FAIL $unit planted copy proven equivalent" ;;
+        *) failed=$((failed + 1)) ;;
+    esac
+}
+
+# Link word register moved beside the pins
+check link_tx "s/({32{pick_word}}            & data_word)/({32{pick_word}} \& {data_word[31:1], 1'b0})/"
+
+# Capture result condition and phase-180 lane test named once
+check capture_side "s/take_results = trained_seen \&\& ready_count == 5'd2/take_results = trained_seen \&\& ready_count == 5'd3/" \
+    "$rtl"/capture/capture_{lane,buffer,gearing,pair,release,train,word}.sv "$rtl"/common/*.sv
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
