@@ -83,7 +83,7 @@ module tb_link_tx;
     );
 
     // Collect the frames that the link sends
-    // The word register in front of the gearing is read by name, which
+    // The pin register in front of the gearing is read by name, which
     // spares a deserializer here. The gearing is covered by the top bench.
     int          frames = 0;
     int          data_frames = 0;
@@ -98,8 +98,8 @@ module tb_link_tx;
 
     always_ff @(posedge clk) begin
         if (!rst) begin
-            if (dut.tx_frame) begin
-                header = dut.tx_word;
+            if (dut.pin_frame) begin
+                header = dut.pin_word;
                 slot <= 0;
                 frames <= frames + 1;
                 if (header[26])
@@ -115,7 +115,7 @@ module tb_link_tx;
                 end
             end else if (slot >= 0 && slot < 5) begin
                 slot <= slot + 1;
-                if (sending_data ? dut.tx_word != {8'ha5, 24'(expected_word + slot)} : dut.tx_word != TRAINING_WORD)
+                if (sending_data ? dut.pin_word != {8'ha5, 24'(expected_word + slot)} : dut.pin_word != TRAINING_WORD)
                     word_errors <= word_errors + 1;
             end
         end
