@@ -264,6 +264,18 @@ Tests and runs
      -
      - full (about two hours, most of it the C++ compile)
      - exists, record in ``runs/gate-level``
+   * - equivalence with release 1.0 (``make formal-equiv``,
+       ``tests/formal/equiv_release.sh``)
+     - each unit rewritten after release 1.0 without a change of function
+       (the link's word choice and the capture's result condition) against
+       its release copy in ``tests/formal/release``. yosys matches the
+       signals of both by name, proves them equal by induction over five
+       cycles from equal states (``equiv_simple``, ``equiv_induct``) and
+       treats submodules and primitives as black boxes. A copy of each unit
+       with one planted change must fail the proof.
+     -
+     - CI
+     - exists
    * - planted faults
      - at least three faults drawn into copies of the design, one in the
        constraints or flow settings, each of which CI must catch
