@@ -30,7 +30,9 @@ module cal_acc_input (
     localparam logic [10:0] BLOCK_ENTRIES = 11'd511;
 
     // Register the tap port
-    logic               in_valid, in_first, in_half;
+    // The last tap is flagged with the index, so the block choice and the
+    // FIFO claim do not wait for an 11-bit compare.
+    logic               in_valid, in_first, in_half, in_last;
     logic signed [27:0] in_re, in_im;
     logic [10:0]        in_index;
 
@@ -39,13 +41,17 @@ module cal_acc_input (
             in_valid <= 1'b0;
             in_first <= 1'b0;
             in_index <= '1;
+            in_last  <= 1'b0;
         end else begin
             in_valid <= tap_valid;
             in_first <= tap_valid && tap_first;
-            if (tap_valid && tap_first)
+            if (tap_valid && tap_first) begin
                 in_index <= '0;
-            else if (tap_valid && in_index != '1)
+                in_last  <= 1'b0;
+            end else if (tap_valid && in_index != '1) begin
                 in_index <= in_index + 11'd1;
+                in_last  <= (in_index == LAST_TAP - 11'd1);
+            end
         end
     end
 
@@ -97,7 +103,7 @@ module cal_acc_input (
             read_pointer_late <= read_pointer;
             if (!active)
                 claim_pointer <= commit_pointer;
-            else if (in_valid && tap_taken && in_index == LAST_TAP)
+            else if (in_valid && tap_taken && in_last)
                 claim_pointer <= claim_pointer + BLOCK_ENTRIES;
             room <= 11'(claim_pointer - read_pointer_late) <= MOST_HELD;
         end
@@ -111,8 +117,8 @@ module cal_acc_input (
             taking    <= 1'b0;
             skip_next <= 1'b0;
         end else if (in_valid) begin
-            taking <= tap_taken && in_index != LAST_TAP;
-            if (tap_taken && in_index == LAST_TAP)
+            taking <= tap_taken && !in_last;
+            if (tap_taken && in_last)
                 skip_next <= 1'b1;
             else if (in_first)
                 skip_next <= 1'b0;
@@ -176,7 +182,7 @@ module cal_acc_input (
         tag_taken  <= {tag_taken[SCALE_LATENCY-2:0], tap_taken};
         tag_half   <= {tag_half[SCALE_LATENCY-2:0], in_index[0]};
         tag_output <= {tag_output[SCALE_LATENCY-2:0], in_index >= FIRST_OUTPUT && in_index <= LAST_TAP};
-        tag_last   <= {tag_last[SCALE_LATENCY-2:0], in_index == LAST_TAP};
+        tag_last   <= {tag_last[SCALE_LATENCY-2:0], in_last};
     end
 
     logic out_valid, out_first, out_taken, out_half, out_output, out_last;
