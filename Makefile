@@ -47,7 +47,7 @@ ci-flow:
 	flow/ci.sh $(BUILD)/flow/ci
 
 formal-equiv:
-	tests/formal/equiv_release.sh
+	tests/formal/equiv_reference.sh
 
 # Planted faults, the rows flagged for CI
 mutants:

@@ -3,7 +3,9 @@
 // Unused outputs of primitives and units are left open by name
 /* verilator lint_off PINCONNECTEMPTY */
 
-module mmc_top (
+module mmc_top #(
+    parameter int START_LIMIT = 26
+) (
     input  logic        ref_clk,
     input  logic        rst_n,
 
@@ -276,7 +278,9 @@ module mmc_top (
     assign cal_inject = calibrating;
     assign cal_shape  = injection_shape;
 
-    sequencer sequence_control (
+    sequencer #(
+        .START_LIMIT (START_LIMIT)
+    ) sequence_control (
         .clk             (ctrl_clk),
         .rst             (ctrl_rst),
         .command_valid   (sequence_valid),

@@ -10,10 +10,12 @@ module cal_acc_input (
     input  logic [55:0] tap_data,
 
     input  logic        run,
+    input  logic        alignment_lost,
     input  logic [3:0]  shift,
     input  logic        window,
     output logic        up,
     output logic        active,
+    output logic        abandoned,
 
     input  logic [10:0] read_pointer,
     output logic [10:0] commit_pointer,
@@ -56,21 +58,29 @@ module cal_acc_input (
     end
 
     // Follow the start level
+    // Alignment lost ends the run two cycles after the side's header bit,
+    // long before a block that holds a marked word reaches the taps, and
+    // the run stays abandoned until the start level falls.
     logic [3:0] scale_shift;
     logic       scale_window;
+    logic       lost;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            up     <= 1'b0;
-            active <= 1'b0;
+            up        <= 1'b0;
+            active    <= 1'b0;
+            abandoned <= 1'b0;
+            lost      <= 1'b1;
         end else begin
-            up     <= 1'b1;
-            active <= run;
+            up        <= 1'b1;
+            active    <= run && !abandoned && !lost;
+            abandoned <= run && (abandoned || lost);
+            lost      <= alignment_lost;
         end
     end
 
     always_ff @(posedge clk)
-        if (run && !active) begin
+        if (run && !active && !abandoned) begin
             scale_shift  <= shift;
             scale_window <= window;
         end

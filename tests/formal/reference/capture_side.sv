@@ -459,7 +459,7 @@ module capture_side #(
     );
 
     assign word_running = word_clock_runs;
-    assign clock_active = {dco180_seen, word_clock_runs};
+    assign clock_active = {dco180_seen, word_clock_runs && !word_hold};
 
     // Tap words for snapshots
     assign word_a     = phase0_paired;

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# Equivalence of rewritten units with release 1.0
+# Equivalence of rewritten units with their earlier form
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${FORMAL_BUILD:-$root/build/formal}/equiv_release
+work=${FORMAL_BUILD:-$root/build/formal}/equiv_reference
 rm -rf "$work" && mkdir -p "$work"
 rtl=$root/rtl
 passed=0
@@ -15,15 +15,15 @@ if ! command -v yosys > /dev/null; then
     exit 1
 fi
 
-# Prove one unit against its release copy, or show that a planted copy fails
+# Prove one unit against its reference copy, or show that a planted copy fails
 prove() {
     local unit=$1 gate=$2 name=$3
     shift 3
     local folder=$work/$name
     mkdir -p "$folder"
-    sed "s/^module $unit /module ${unit}_release /" "$root/tests/formal/release/$unit.sv" > "$folder/release.sv"
-    if ! grep -q "^module ${unit}_release " "$folder/release.sv"; then
-        echo "FAIL $name: no module $unit in the release copy"
+    sed "s/^module $unit /module ${unit}_reference /" "$root/tests/formal/reference/$unit.sv" > "$folder/reference.sv"
+    if ! grep -q "^module ${unit}_reference " "$folder/reference.sv"; then
+        echo "FAIL $name: no module $unit in the reference copy"
         return 2
     fi
     local units=""
@@ -31,12 +31,12 @@ prove() {
     cat > "$folder/proof.ys" <<YS
 read_verilog -lib $(yosys-config --datdir)/ecp5/cells_bb.v
 $units
-read_verilog -sv $folder/release.sv $gate
+read_verilog -sv $folder/reference.sv $gate
 hierarchy -check
 proc
 async2sync
 opt_clean
-equiv_make ${unit}_release $unit equiv
+equiv_make ${unit}_reference $unit equiv
 hierarchy -top equiv
 equiv_simple -seq 5 -ignore-unknown-cells
 equiv_induct -seq 5 -ignore-unknown-cells
@@ -58,11 +58,11 @@ check() {
     local unit=$1 plant=$2
     shift 2
     local source=$rtl/$(cd "$rtl" && ls */"$unit.sv")
-    echo "equiv: $unit against release 1.0"
+    echo "equiv: $unit against tests/formal/reference/$unit.sv"
     prove "$unit" "$source" "$unit" "$@"
     case $? in
-        0) passed=$((passed + 1)); echo "PASS $unit equivalent to release 1.0" ;;
-        1) failed=$((failed + 1)); echo "FAIL $unit differs from release 1.0: $(grep -m1 'Unproven' "$work/$unit/proof.log")" ;;
+        0) passed=$((passed + 1)); echo "PASS $unit equivalent to its reference" ;;
+        1) failed=$((failed + 1)); echo "FAIL $unit differs from its reference: $(grep -m1 'Unproven' "$work/$unit/proof.log")" ;;
         *) failed=$((failed + 1)) ;;
     esac
 
