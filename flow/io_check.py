@@ -31,7 +31,8 @@ def rtl_ports(path, top):
         text = handle.read()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
-    header = re.search(r"\bmodule\s+" + re.escape(top) + r"\b[^(]*\((.*?)\)\s*;", text, flags=re.S)
+    # Skip a parameter list, whose defaults hold no parentheses here
+    header = re.search(r"\bmodule\s+" + re.escape(top) + r"\b\s*(?:#\s*\([^()]*\)\s*)?\((.*?)\)\s*;", text, flags=re.S)
     if header is None:
         raise CheckError(f"{path}: no port list of module {top}")
 

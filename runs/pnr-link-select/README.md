@@ -1,4 +1,4 @@
-# Whole image with the link's word choice registered, four seeds
+# Whole image with the link's word choice and the accumulator's last tap registered, four seeds
 
 Release 1.0 (8577a1e) met every clock on all four seeds, but the left
 processing clock reached only 122.5 and 121.9 MHz on seeds 3 and 4. Both
@@ -57,11 +57,48 @@ Info: 1.48 ns logic, 6.58 ns routing                           (seed 2, ed4c832)
 ```
 
 Synthesis gives 48,978 LUT4 and 48,671 TRELLIS_FF, 55 and 62 more than
-the release. `flow/report.py` states the release rule as met.
-`placement-seed2.png` is the committed seed of ed4c832.
+the release.
+
+## Accumulator input
+
+The path above ends on the enable of the claim pointer through the compare
+of the tap index with the last tap, an 11-bit compare that the block choice
+and the claim both wait for. In f977e68 the accumulator input flags the
+last tap in the same cycle as it counts the index, so the choice and the
+claim take a flip-flop instead of the compare. yosys proves the unit equal
+to its earlier form (`make formal-equiv`), and the accumulator's unit bench
+passed its 15 runs.
+
+| Clock | Target MHz | ed4c832, seeds 2 / 1 / 3 / 4 | f977e68, seeds 2 / 1 / 3 / 4 |
+|---|---:|---|---|
+| left_proc_clk | 120 | 159.1 / 147.4 / 139.6 / 163.2 | 144.8 / 153.4 / 139.8 / 147.2 |
+| right_proc_clk | 120 | 124.2 / 136.0 / 153.9 / 144.7 | 160.0 / 161.2 / 166.0 / 159.7 |
+| left_word_clk | 100 | 129.2 / 134.6 / 129.7 / 135.7 | 136.6 / 124.0 / 132.5 / 139.0 |
+| right_word_clk | 100 | 127.7 / 131.2 / 122.2 / 132.9 | 127.7 / 134.4 / 133.9 / 129.1 |
+| acc_clk | 80 | 108.4 / 103.5 / 106.0 / 98.0 | 99.3 / 107.8 / 97.3 / 89.9 |
+| ctrl_clk | 50 | 85.2 / 76.9 / 76.2 / 82.2 | 81.0 / 83.3 / 81.8 / 83.5 |
+| hold violations | 0 | 0 on every seed | 0 on every seed |
+
+The worst processing clock of the four seeds is now 139.8 MHz (seed 3, in
+the capture's release logic), against 121.9 MHz for the release. The
+accumulator clock falls to 89.9 MHz on seed 4, where the sums side's issue
+logic, after the gray decode of the commit pointer, is placed 31 rows away
+from both its source and its sink:
+
+```
+Info:   clk-to-q  0.40  0.40 Source sides[1].accumulator.commit_sync.bits.stable_TRELLIS_FF_Q_8.Q
+Info:    routing  2.32  8.51 Net sides[1].accumulator.acc_run_sync.stable_LUT4_D_Z[2] (76,72) -> (66,41)
+Info:    routing  2.43  11.12 Net sides[1].accumulator.sums.issue_LUT4_D_Z (66,41) -> (77,69)
+Info:                          Sink sides[1].accumulator.sums.fresh_TRELLIS_FF_Q.CE
+Info: 2.38 ns logic, 8.74 ns routing                           (seed 4, f977e68)
+```
+
+Synthesis of f977e68 gives 48,935 LUT4 and 48,673 TRELLIS_FF.
+`flow/report.py` states the release rule as met on both runs.
+`placement-seed2.png` is the committed seed of f977e68.
 
 ## Not checked here
 
-The accumulator input path was not changed in this run. The other
-top-level benches, the gate-level run and the lock run were not run on
-ed4c832.
+Neither tree holds the abandonment on alignment lost, which was merged
+after these runs. The other top-level benches, the gate-level run and the
+lock run were not run on ed4c832 or f977e68.
