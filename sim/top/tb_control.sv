@@ -1912,7 +1912,10 @@ module tb_control;
 
         // Put input 1 back on normal output after its training. No
         // accumulation starts while the ramp flags the input unaligned.
-        wait_register(STATUS, 32'h1 << (S_TRAIN_BUSY + 1), 32'h0, 2000.0, after, reached);
+        // Trained follows the end of busy by about 32 processing cycles, so
+        // both are waited for.
+        wait_register(STATUS, (32'h1 << (S_TRAIN_BUSY + 1)) | (32'h1 << (S_TRAINED + 1)), 32'h1 << (S_TRAINED + 1),
+                      2000.0, after, reached);
         check(value[S_TRAIN_BUSY + 1] && reached && after[S_TRAINED + 1] && !after[S_TRAIN_ERROR + 1],
               "input 1 trained after the TRAIN during the calibrate command",
               $sformatf("status %08x after the write, %08x at the end", value, after));
