@@ -293,10 +293,13 @@ until its test or run exists and passes.
        waits for 8 whole blocks with both sides aligned, the restart
        follows the rules of a processing reset, and ``SEQUENCE_STATE`` bit
        20 shows it (Calibration, section Abandoned accumulations).
-     - accumulator and sequencer unit benches and the calibration bench,
-       with a converter reset, a ``TRAIN`` and a converter stop during an
-       accumulation
-     - open, the tests are not yet written
+     - sequencer unit bench (no start while an input is unaligned or
+       within 8 blocks after, bit 20, the start limit), calibration bench
+       with a converter reset in mid-accumulation (CI) and a ``TRAIN``, a
+       second abandonment and the start limit (full run), every taken block
+       checked against the model
+     - covered (release 1.1 run). A converter stop during an accumulation
+       is not exercised.
    * - L1
      - Over 24 power-ups and relocks the left capture took its start beat
        from the gap in its word clock's write count. That clock starts on

@@ -278,15 +278,20 @@ Tests and runs
      -
      - full (about two hours, most of it the C++ compile)
      - exists, record in ``runs/gate-level``
-   * - equivalence with release 1.0 (``make formal-equiv``,
-       ``tests/formal/equiv_release.sh``)
+   * - equivalence of rewritten units (``make formal-equiv``,
+       ``tests/formal/equiv_reference.sh``)
      - each unit rewritten after release 1.0 without a change of function
-       (the link's word choice and the capture's result condition) against
-       its release copy in ``tests/formal/release``. yosys matches the
-       signals of both by name, proves them equal by induction over five
-       cycles from equal states (``equiv_simple``, ``equiv_induct``) and
-       treats submodules and primitives as black boxes. A copy of each unit
-       with one planted change must fail the proof.
+       against its earlier form in ``tests/formal/reference``: the link's
+       word choice (reference: release 1.0, 8577a1e), the capture's result
+       condition and phase-180 lane test, and the accumulator input's last
+       tap flag (reference: 708be22, the tree with the alignment rules just
+       before the rewrite). yosys matches the signals of both by name,
+       proves them equal by induction over five cycles from equal states
+       (``equiv_simple``, ``equiv_induct``) and treats submodules and
+       primitives as black boxes. Such a proof holds from any state in
+       which both forms agree, so the start after reset rests on the unit
+       and top-level benches. A copy of each unit with one planted change
+       must fail the proof.
      -
      - CI
      - exists
@@ -370,6 +375,13 @@ pass before the row is closed.
        normal output, a converter that does not drive MISO, a control
        reset that cuts the read-back), test pattern unit bench (read
        frames and unknown settings)
+   * - P3
+     - sequencer unit bench (no start while an input is unaligned or within
+       8 left blocks after, bit 20, the start limit with an input that
+       stays unaligned), calibration bench (converter reset of input 0 in
+       mid-accumulation in CI, and in the full run a ``TRAIN`` of input 1,
+       a second abandonment and the start limit, every taken block against
+       the model)
 
 Clock-crossing check
 --------------------

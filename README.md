@@ -21,14 +21,16 @@ make test
 RTL, the model tests and the flow tests (pytest), the unit testbenches
 against the model vectors and the device models (Verilator), the three
 top-level testbenches on short runs (main path, calibration and control
-plane, Verilator), and synthesis of the whole image with `synth_ecp5` and
+plane, Verilator), the yosys equivalence proofs of the units rewritten
+since release 1.0, and synthesis of the whole image with `synth_ecp5` and
 nextpnr `--pack-only` for the device. Then the planted faults flagged for
 CI. It needs yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog and
-Python 3 with NumPy and pytest. On a clean clone of [e755102], with an
-empty `HOME`, `.ci/run` passed in 987 s on a machine of 15 cores with
-nothing else running (800 s on [f39de3f], before the capture bench's new
-scenarios). The calibration and control testbenches are the longest
-steps.
+Python 3 with NumPy and pytest. On a clean clone of [2798ccc], with an
+empty `HOME`, `.ci/run` passed in 1311 s on a machine of 15 cores while a
+coverage run of the control testbench took one more core (987 s on
+[e755102] with nothing else running, before the alignment cases). The
+calibration testbench is the longest step, 1066 s of simulation, so CI
+runs a little over its twenty-minute aim (known issue 12).
 
 | Target | What it does |
 |---|---|
@@ -44,6 +46,7 @@ steps.
 | `make coverage` | line coverage of `rtl/` from the full top-level runs, judged against 90% (`runs/coverage`) |
 | `make gate` | the main-path CI case at the pins of the synthesized netlist, compared with the RTL run, and a netlist with one LUT inverted that must fail (`runs/gate-level`) |
 | `make four-state` | power-up to first data in Icarus, no X or Z at a port or in a register read after reset (`runs/four-state`) |
+| `make formal-equiv` | yosys proofs that the units rewritten since release 1.0 equal their earlier form, each with a planted copy that must fail |
 | `make release` | every full-size run from a clean checkout side by side, one log each, and a summary |
 | `make results` | every result above from committed files |
 
@@ -53,17 +56,29 @@ its inputs is unchanged.
 
 ## Status
 
-**Release 1.0 is commit [8577a1e].** `make release` ran on a clean clone
-of it and passed all nine steps (`runs/release-1.0`). Later commits change
-documents, records and one comment of `rtl/link/link_tx.sv` only. The
-figures below come from the runs named in each line, made on the tree of
-the commit given in brackets. Those of the release run are on [8577a1e].
+**Release 1.1 is commit [2798ccc].** `make release` ran on a clean clone
+of [de371a2], which differs from it in one wait of the control testbench.
+Eight steps passed. The coverage step failed one check of the control
+testbench's full run, a race of the bench's register poll, which 2798ccc
+fixes, and the control full run then passed on a clean clone of 2798ccc
+(`runs/release-1.1`). Against release 1.0
+([8577a1e], `runs/release-1.0`) it abandons an accumulation when its side
+loses alignment and waits for 8 aligned blocks before every start (design
+review P3), shows the clock activity of the capture in `STATUS` bits 7
+and 31 and `CAPTURE_PHASE` bits 11 and 27, and raises the worst
+processing clock over the four seeds from 121.9 to 141.1 MHz by
+registering the link's word choice and the accumulator input's last tap
+(`runs/pnr-link-select`). Both timing changes and a renaming in the
+capture are proven equal to the earlier units in CI. Later commits change
+documents and records only. The figures below come from the runs named in
+each line, made on the tree of the commit given in brackets. Those of the
+release run are on [de371a2], whose RTL is that of [2798ccc].
 
 Met:
 
 - Bit-exact model of both chains and of the calibration path, float
   reference, vector writer and converter model (`model/`), 87 model tests
-  passing [8577a1e].
+  passing [de371a2].
 - Noise: the processing raises the noise floor by 0.10 to 0.12 dB against
   the 0.3 dB limit (`runs/model-noise`, [33ee866]). Full-scale DC and
   clipped square waves never wrap (design review S5).
@@ -82,16 +97,18 @@ Met:
   solver with its basis ROM, the kernel builder, the sequencer, the
   register file with every register of the map fed, the converter setup
   SPI master with the test pattern flags, the snapshots and the flash port.
-- CI set in the release run [8577a1e]: lint, 46 flow tests, 87 model
+- CI set in the release run [de371a2]: lint, 46 flow tests, 87 model
   tests, the unit testbenches (68 runs passing, the wide-skew capture
   fault listed) matching the model bit for bit or their device models, the
-  main-path (424 checks), control (213) and calibration (217) testbenches
-  with no listed miss, synthesis with the crossing check and pack, and the
-  six planted faults. On both simulators the unit benches pass 135 runs
-  with the wide-skew misses listed, and the capture bench's long forms 15.
-- Full runs [8577a1e]: the main-path testbench passes 976 checks, the
-  calibration testbench 166 and the control testbench 261, none with a
-  listed miss (coverage builds of the release run).
+  main-path (424 checks), control (220) and calibration (265) testbenches
+  with no listed miss, synthesis with the crossing check and pack, the
+  equivalence proofs of the three rewritten units (6 checks) and the six
+  planted faults. On both simulators the unit benches pass 135 runs with
+  the wide-skew misses listed [de371a2], and the capture bench's long
+  forms 15 [8577a1e].
+- Full runs: the main-path testbench passes 976 checks and the
+  calibration testbench 216 [de371a2], and the control testbench
+  270 [2798ccc], none with a listed miss (coverage builds).
 - At the pins the calibration testbench matches the model bit for bit on
   the taps, the accumulator sums, theta, the flags and the built banks, and
   every output word before and after each swap. Three closed-loop
@@ -104,28 +121,31 @@ Met:
   power-ups and relocks covering all ten left PLL phase and divider pairs,
   both word clock halves and all six beat cycles, input 0's latency stays
   within 42.8386 to 42.8398 us, a spread of 1.23 ns, and both inputs carry
-  the same sample at every lock (1,257 checks, release run). The link pin
+  the same sample at every lock (1,257 checks, [de371a2], the same figures
+  as [8577a1e]). The link pin
   register added 8.33 ns to the 42.8303 to 42.8315 us of `runs/locks`.
-- Rates at full length [8577a1e]: over 1996 blocks per input (19.16 ms)
+- Rates at full length [de371a2]: over 1996 blocks per input (19.16 ms)
   every count equals the specified rate times the window, 200 MS/s per
   input, 1920 new samples per block at 104.17 k blocks/s, 480 Mb/s on all
   sixteen lanes with clock and frame, and every second block into each
   accumulator during a calibration (53.44 M values/s). No sample is lost
   or repeated, and every link word matches the model (`runs/rates` for the
   method).
-- Line coverage of `rtl/` from the full top-level runs: 8147 of 8287
-  lines, 98.31%, against 90% [8577a1e] (`runs/coverage`, whose per-file
-  causes are those of [e8286e5]).
+- Line coverage of `rtl/` from the full top-level runs: 8192 of 8324
+  lines, 98.41%, against 90% [2798ccc], the same figure as the release
+  run's merge on [de371a2], and 7916 of 8109 lines (97.6%) from the unit
+  benches beside it (`runs/release-1.1`; `runs/coverage` for the method,
+  whose per-file causes are those of [e8286e5]).
 - Four-state run in Icarus: no output port and no register read carries X
-  or Z after its domain's reset, 93 checks [8577a1e] (`runs/four-state`).
-- Gate-level smoke test [8577a1e]: the main-path CI case at the pins of
+  or Z after its domain's reset, 93 checks [de371a2] (`runs/four-state`).
+- Gate-level smoke test [de371a2]: the main-path CI case at the pins of
   the netlist from the flow's own `synth_ecp5` run passes the same 422
   checks as the RTL run, with every block bit for bit and the same sample
   zero and latency in all 32 windows, and a netlist with one LUT inverted
   fails its data check (`runs/gate-level`).
 - Structural clock crossing check of the synthesized netlist: every one of
-  951 crossing destinations is a synchronizer stage or a listed row with
-  its guard [8577a1e] (`runs/crossing-check`, in CI and in `flow/full.sh`).
+  957 crossing destinations is a synchronizer stage or a listed row with
+  its guard [de371a2] (`runs/crossing-check`, in CI and in `flow/full.sh`).
 - Every port has its pin, bank voltage and I/O standard, checked against
   the RTL, the constraint file and `doc/pins.rst` by `flow/io_check.py`
   (CI). The device's own I/O figures come from the High-Speed I/O
@@ -133,19 +153,20 @@ Met:
 - The chain alone at 160 MHz, with the multipliers' own registers: 165.5,
   171.5, 166.7 and 165.6 MHz on seeds 1 to 4 (`runs/unit-chain`), where it
   reached 155.8, 144.0, 160.2 and 159.4 MHz.
-- Place and route of the whole image on four seeds [8577a1e]: all four
+- Place and route of the whole image on four seeds [de371a2]: all four
   seeds meet every clock with no hold violation. The processing clocks
-  reach 149.3 and 135.8 MHz on the committed seed 2 and 121.9 MHz at the
-  worst (seed 4), against 120 MHz (known issue 3). The accumulator clock
-  reaches 99.7 to 104.1 MHz against 80 MHz and the control clock 72.4 to
-  83.4 MHz against 50 MHz. Every crossing is within its bound on the
-  committed seed, and all four bitstreams pack. Synthesis: 48,923 LUT4,
-  164 DP16KD, 112 MULT18X18D, against estimates of 44,600, 142 and 114.
-  The committed seed's left processing clock rose from 121.7 MHz on
-  [4add6d2] with the link pin register (`runs/pnr-link-pin-register`).
+  reach 141.1 and 154.4 MHz on the committed seed 2 and 141.1 MHz at the
+  worst, against 120 MHz, where release 1.0 had 121.9 MHz on seed 4
+  (`runs/pnr-link-select`). The accumulator clock reaches 95.7 to 109.1
+  MHz against 80 MHz, the control clock 82.0 to 84.8 MHz against 50 MHz
+  and the converter word clocks 123.9 to 140.2 MHz against 100 MHz. Every
+  crossing is within its bound on the committed seed, and all four
+  bitstreams pack. Synthesis: 48,986 LUT4, 48,695 TRELLIS_FF, 164 DP16KD,
+  112 MULT18X18D, against estimates of 44,600 LUT4, 142 DP16KD and 114
+  multipliers.
 - The combined flash image is built from the committed seed's bitstream by
   a project script and checked by an independent parser, and five damaged
-  copies fail the check [8577a1e].
+  copies fail the check [de371a2].
 - Capture faults found by its unit testbench and fixed: a stopped
   phase-180 converter now takes its side out of alignment, `LANE_EDGE`
   names a stuck lane after a failed training, and a running phase-180
@@ -178,24 +199,24 @@ failure.
    first (four in the capture bench). A converter that sends exactly 0x0000
    or 0xFFFF while its data clock reads one level is taken as stopped. A
    sync alone realigns the side after a stop without a retrain, which
-   Interface advises against. The phase-180 clock activity flag reaches no
-   register, because `clock_active` of the capture is left open in
-   `mmc_top`. The bench stands in for an edge that always resolves to one
-   level by a distorted duty cycle, because the IDDRX2F model draws random
-   bits near an edge, and it streams only data that moves every lane. A
-   stuck lane 0 or 4 fails the training without a `LANE_EDGE` bit, as
-   Interface states.
-3. **Timing margin of the link.** Every clock is met on all four seeds, but
-   the left processing clock of seeds 3 and 4 reaches only 122.5 and 121.9
-   MHz against 120 MHz [8577a1e]. The path runs from the link's slot logic
-   to its word register, 1.3 ns of logic and 6.9 ns of routing in five hops,
-   because the placer spreads the slot logic over the link region along the
-   pin column. The pin register took this path off the clock on all four
-   seeds of [8b972cb] (140.3 MHz or more, `runs/pnr-link-pin-register`), but
-   not on the placement of the release. A smaller region for the link's slot
-   logic and word register, or select signals registered a cycle early,
-   would be the next step. The field upgrade keeps every clock and region,
-   so it needs this margin.
+   Interface advises against. `STATUS` bits 7 and 31 show the phase-180
+   clock activity, but keep their last value while the phase-0 word clock
+   is stopped, because the flag lives in the word domain. The bench stands
+   in for an edge that always resolves to one level by a distorted duty
+   cycle, because the IDDRX2F model draws random bits near an edge, and it
+   streams only data that moves every lane. A stuck lane 0 or 4 fails the
+   training without a `LANE_EDGE` bit, as Interface states.
+3. **Timing margin.** Every clock is met on all four seeds [de371a2],
+   and the least margin is 17.6% on the processing clocks (141.1 MHz
+   against 120) and 19.6% on the accumulator clock (95.7 MHz against 80).
+   The left processing clock now ends on seeds 1, 3 and 4 on the link reset
+   of the lane gearing, 6.1 to 6.5 ns of routing along the pin column, and
+   the accumulator clock on the gray decode of the FIFO commit pointer into
+   the sums side's issue logic. Release 1.0 had 1.6% on seed 4, on the
+   link's slot logic (`runs/pnr-link-select`). A run between the two had
+   89.9 MHz on the accumulator clock of seed 4, so that clock moves by
+   about 15% with the placement. The field upgrade keeps every clock and
+   region, so it needs this margin.
 4. **Calibration time.** The default calibration with one broadband
    injection takes 10.7 minutes per pass, because the bandwidth and skew
    responses are almost collinear with a white input and only long averaging
@@ -206,11 +227,15 @@ failure.
    confirmed (design review C1a), and the pins have no code for an unshaped
    spectrum, so such a front end must be set by the board for the default
    mode.
-5. **A converter reset or retrain during a calibration.** Neither is refused
-   while a calibrate command runs, and the accumulators then count the
-   blocks of zero or untrained words into the pass with no flag (Interface,
-   section Where requests meet). A processing reset abandons the
-   accumulation and starts it again, but these two do not.
+5. **Alignment lost during a calibration.** Since [1192e12] the side's
+   alignment-lost bit abandons that input's accumulation and the sequencer
+   starts both again after 8 aligned blocks (design review P3). The tests
+   cover a converter reset (CI), a `TRAIN`, a second abandonment through the
+   test ramp and the start limit (full run), but no converter that stops
+   sending during an accumulation. `SEQUENCE_STATE` bit 20 is set only when
+   the restart is issued, so a command that fails at the start limit after
+   an abandonment shows bits 5 and 7 without bit 20. After a control reset
+   the first start waits at least 86.4 us for the aligned blocks.
 6. **Converter reset and the test ramp.** Lane training needs the test ramp,
    so a retrain after a converter reset relies on the converter keeping its
    test pattern setting through its reset pin, or on the retrain command,
@@ -251,15 +276,18 @@ failure.
     qualified step against the 70 of the plan, 2.1 ms per pass of both
     inputs, which is small against the 644 s of accumulation. Each
     accumulator takes 19 DP16KD against the estimate of 12, and the image
-    takes 48,923 LUT4 against the 44,600 estimated [8577a1e]. The solver alone closes
+    takes 48,986 LUT4 against the 44,600 estimated [de371a2]. The solver alone closes
     at 80.5 to 84.1 MHz against 67 MHz (`runs/unit-calibration`), and the
     basis ROM alone does not converge with the static placer, so it is timed
     only in the whole image. The accumulator input takes one block more than
     `CAL_BLOCKS`, which its summing side drops.
 12. **Calibration in CI.** The CI-sized runs check the machinery and the
     bit-exact match. The 80 dBc figure comes from `make model-long`, four
-    hours per seed outside CI. The calibration testbench's CI run takes 12
-    to 13 minutes of simulation, the longest part of `make test`.
+    hours per seed outside CI. The calibration testbench's CI run takes
+    about 17 minutes of simulation since the alignment case was added
+    (1066 s in the CI run of [2798ccc]), the longest part of `make test`,
+    which then takes about 22 minutes against the aim of 20. Its solver
+    passes take most of it, and the bench runs on one thread.
 13. **Planted faults.** No row survives. M003, M004, M018 and M036 are
     equivalent: M004 and M036 are proved with sby by `tests/formal/run.sh`
     on the current RTL, M018 was proved on an instrumented copy of the

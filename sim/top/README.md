@@ -179,7 +179,7 @@ The vector writer takes the streams of every source from `model/`: the requireme
 ### Running
 
 ```
-sim/top/run_calibration.sh          # CI size, 13 to 24 minutes
+sim/top/run_calibration.sh          # CI size, 15 to 25 minutes
 sim/top/run_calibration.sh full     # two-spectrum loop with images and the tilt pass, 30 to 40 minutes
 ```
 
