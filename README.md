@@ -321,8 +321,10 @@ failure.
     main-path CI case only, not the full case, the calibration and control
     benches or Icarus, and it is zero-delay. Its C++ build takes about 40
     minutes, so it stays out of CI. The release's `unit-full` step runs the
-    capture bench's short forms, and its long forms were run beside the
-    release by hand. `make top-full` is not a release step, because the
+    capture bench's short forms. Its long forms were run beside release
+    1.0 by hand, but not beside release 1.1, whose capture changed only by
+    a renaming that `make formal-equiv` proves equal and by the gated
+    word-clock bit of `clock_active`. `make top-full` is not a release step, because the
     coverage step runs the same full cases.
 19. **Background tracking.** The field upgrade's background tracking is not
     built, and design review C1f stays open for it.
