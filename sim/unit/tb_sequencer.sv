@@ -1169,11 +1169,8 @@ module tb_sequencer #(
         wait_units_idle();
     endtask
 
-    // Block ticks stopped in the first settle, as while the left side is in
-    // reset. Ticks that resume inside the limit let the pass go on.
-    task automatic limit_in_settle(input string label, input bit resume);
-        int starts;
-        int waited;
+    // Start a one-pass calibration and wait for its first settle
+    task automatic calibrate_into_settle(input string label);
         passes = 4'd1;
         two_spectra = 1'b0;
         changed_plan[0].push_back(1'b0);
@@ -1181,6 +1178,14 @@ module tb_sequencer #(
         accept(label, CALIBRATE);
         while (settle_entries == 0)
             @(negedge clk);
+    endtask
+
+    // Block ticks stopped in the first settle, as while the left side is in
+    // reset. Ticks that resume inside the limit let the pass go on.
+    task automatic limit_in_settle(input string label, input bit resume);
+        int starts;
+        int waited;
+        calibrate_into_settle(label);
         ticks_stopped = 1'b1;
         if (resume) begin
             while (cycles_between(settle_time, $realtime) < LIMIT_CYCLES - 6 * BLOCK_CYCLES)
@@ -1345,13 +1350,7 @@ module tb_sequencer #(
     task automatic lost_in_settle(input string label, input int side);
         int starts;
         int waited;
-        passes = 4'd1;
-        two_spectra = 1'b0;
-        changed_plan[0].push_back(1'b0);
-        changed_plan[1].push_back(1'b0);
-        accept(label, CALIBRATE);
-        while (settle_entries == 0)
-            @(negedge clk);
+        calibrate_into_settle(label);
         alignment_lost[side] = 1'b1;
         repeat ((SETTLE + 3) * BLOCK_CYCLES) @(negedge clk);
         check(busy && !failed && starts_taken_since() == 0, {label, ": no start while the input is unaligned"},
