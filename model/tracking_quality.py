@@ -1,0 +1,521 @@
+"""Tracking quality runs"""
+
+import argparse
+import json
+import math
+import multiprocessing
+import os
+import sys
+import time
+
+import numpy as np
+
+from . import calibration as cal
+from . import chain
+from . import quality
+from . import tracking as tr
+from .converter import FULL_SCALE, NOISE_FLOOR, PERIOD, RATE, SEGMENT, Converters
+
+BLOCK_TIME = cal.BLOCK_TIME
+GRID = SEGMENT
+FLUCTUATION_BLOCKS = 1024
+START_BLOCK = 2
+
+# Converter figures of the runs (assumed)
+MISMATCH = dict(quality.MISMATCH)
+GAIN_DRIFT = 2e-4 / 3600.0
+SKEW_DRIFT = 0.5e-12 / 3600.0
+
+# Fitted parameters of the default calibration runs, as recorded to their printed digits
+CALIBRATIONS = {
+    "white-1": dict(gain=0.005038, skew=5.87e-12, bandwidth=0.0171),
+    "white-2": dict(gain=0.005091, skew=7.25e-12, bandwidth=0.0130),
+}
+
+TONES = (4.9e6, 10.0e6, 27.3e6, 61.7e6, 88.6e6)
+MULTITONE = (3.1e6, 14.7e6, 26.2e6, 37.9e6, 58.3e6, 69.6e6, 81.2e6, 89.4e6)
+LEVEL = 4096.0
+TONE_LEVEL = 0.99 * FULL_SCALE
+BURST_PERIOD = 10000
+BURST_WORDS = 4
+
+
+# Signals
+
+def signal_tones(signal):
+    return [(float(f), float(a), float(p)) for f, a, p in signal.get("tones", [])]
+
+
+def noise_mask(signal, length=GRID):
+    """Return the per-bin amplitude of the signal's Gaussian part on the grid, rms LEVEL."""
+    noise = signal.get("noise")
+    if not noise:
+        return None
+    f = np.arange(length // 2 + 1) * RATE / length
+    mask = np.ones(len(f))
+    if noise.get("band"):
+        low, high = noise["band"]
+        mask = ((f >= low) & (f <= high)).astype(float)
+    mask[0] = 0.0
+    mask[-1] = 0.0
+    return mask * noise["level"] / math.sqrt(np.mean(mask ** 2) * length / (length - 2))
+
+
+def tone_codes(converters, tones, first_words, words=chain.N):
+    """Return the analogue a, b of the tones for blocks starting at the given words."""
+    n = np.asarray(first_words, dtype=np.float64)[:, None] + np.arange(words)[None, :]
+    a = np.zeros(n.shape)
+    b = np.zeros(n.shape)
+    for f, amplitude, phase in tones:
+        Ha, Hb = converters.response(f)
+        omega = 2.0 * np.pi * f * PERIOD
+        a += amplitude * np.real(Ha * np.exp(1j * (omega * 2.0 * n + phase)))
+        b += amplitude * np.real(Hb * np.exp(1j * (omega * (2.0 * n + 1.0) + phase)))
+    return a, b
+
+
+def block_codes(converters, signal, taken, rng_noise=True):
+    """Return the codes a, b (blocks, 1024) of the taken blocks, each with its own noise."""
+    first = chain.HOP * np.asarray(taken) + tr.FIRST_WORD
+    a, b = tone_codes(converters, signal_tones(signal), first)
+    mask = noise_mask(signal)
+    if mask is not None:
+        count = len(taken)
+        scale = math.sqrt(GRID / 2.0)
+        spectrum = mask * scale * (converters.rng.standard_normal((count, len(mask)))
+                                   + 1j * converters.rng.standard_normal((count, len(mask))))
+        na, nb = converters._shaped(spectrum, GRID, None)
+        a = a + na[:, :chain.N]
+        b = b + nb[:, :chain.N]
+    return converters._digitize(a, b)
+
+
+def burst_taken(bursts, count):
+    """Return the blocks taken when every block that holds a clipped burst word is skipped."""
+    span = int(2.5 * count) + 16
+    skip = np.zeros(span, dtype=bool)
+    last_word = chain.HOP * span
+    for first in range(bursts["offset"], last_word, bursts["period"]):
+        for word in range(first, first + BURST_WORDS):
+            for m in tr.blocks_holding(word):
+                if m < span:
+                    skip[m] = True
+    return tr.taken_blocks(skip, START_BLOCK, count)
+
+
+# Closed-form expected sums
+
+def _coefficients(bank):
+    g = chain.coefficients(bank).astype(np.float64) / 65536.0
+    return g[:, 0] + 1j * g[:, 1]
+
+
+def q_map(x, g, shift=tr.TRACK_SHIFT):
+    """Return the windowed, scaled accumulator inputs Qu, Qv (..., 511) of composite blocks x."""
+    Y = np.fft.fft(x, axis=-1)
+    k = np.arange(chain.STEPS)
+    U = Y[..., k]
+    V = np.conj(Y[..., 1024 - k])
+    Uc = g[0] * U + g[1] * V
+    Vc = g[2] * U + g[3] * V
+    scale = 2.0 ** -shift
+    window = lambda X: (2 * X[..., 1:512] - X[..., 0:511] - X[..., 2:513]) * scale
+    return window(Uc), window(Vc)
+
+
+def _composite(a, b):
+    x = np.empty(a.shape[:-1] + (2 * a.shape[-1],))
+    x[..., 0::2] = a
+    x[..., 1::2] = b
+    return x
+
+
+def tone_components(converters, g, frequency, amplitude, first_word=tr.FIRST_WORD):
+    """Return alpha and beta of Qu and Qv for a tone, so that Q = alpha e^{j phi} + beta e^{-j phi}."""
+    a, b = tone_codes(converters, [(frequency, amplitude, 0.0), ], [first_word])
+    q0 = q_map(_composite(a, b), g)
+    a, b = tone_codes(converters, [(frequency, amplitude, np.pi / 2)], [first_word])
+    q1 = q_map(_composite(a, b), g)
+    alpha = [(q0[i][0] - 1j * q1[i][0]) / 2 for i in range(2)]
+    beta = [(q0[i][0] + 1j * q1[i][0]) / 2 for i in range(2)]
+    return alpha, beta
+
+
+def noise_moments(converters, g, signal):
+    """Return the expected products per block of the signal's Gaussian part, (4, 511)."""
+    mask = noise_mask(signal)
+    out = np.zeros((4, 511))
+    if mask is None:
+        return out
+    bins = np.nonzero(mask)[0]
+    power = 4.0 * mask[bins] ** 2 / GRID
+    f = bins * RATE / GRID
+    Ha, Hb = converters.response(f)
+    i = np.arange(2 * chain.N)
+    omega = 2.0 * np.pi * f * PERIOD
+    response = np.where(i % 2 == 0, Ha[:, None], Hb[:, None])
+    phase = np.exp(1j * omega[:, None] * i[None, :])
+    for start in range(0, len(bins), 256):
+        part = slice(start, start + 256)
+        x0 = np.real(response[part] * phase[part])
+        x1 = np.real(response[part] * phase[part] * 1j)
+        q0u, q0v = q_map(x0, g)
+        q1u, q1v = q_map(x1, g)
+        alpha = ((q0u - 1j * q1u) / 2, (q0v - 1j * q1v) / 2)
+        beta = ((q0u + 1j * q1u) / 2, (q0v + 1j * q1v) / 2)
+        w = power[part][:, None]
+        out[0] += np.sum(w * (np.abs(alpha[0]) ** 2 + np.abs(beta[0]) ** 2), axis=0)
+        out[1] += np.sum(w * (np.abs(alpha[1]) ** 2 + np.abs(beta[1]) ** 2), axis=0)
+        cross = np.sum(w * (alpha[0] * np.conj(alpha[1]) + beta[0] * np.conj(beta[1])), axis=0)
+        out[2] += cross.real
+        out[3] += cross.imag
+    return out
+
+
+def converter_noise_moments(g, shift=tr.TRACK_SHIFT, noise=NOISE_FLOOR):
+    """Return the expected products per block of the converters' white noise and the
+    accumulator's rounding, (4, 511)."""
+    p0 = 2.0 * chain.N * noise
+    uu = (np.abs(g[0]) ** 2 + np.abs(g[1]) ** 2) * p0
+    vv = (np.abs(g[2]) ** 2 + np.abs(g[3]) ** 2) * p0
+    uv = (g[0] * np.conj(g[2]) + g[1] * np.conj(g[3])) * p0
+    taps = lambda X: (4 * X[1:512] + X[0:511] + X[2:513]) * 2.0 ** (-2 * shift)
+    rounding = 2.0 / 12.0
+    cross = taps(uv)
+    return np.array([taps(uu) + rounding, taps(vv) + rounding, cross.real, cross.imag])
+
+
+def _phase_sum(rate, taken):
+    """Return the sum of e^{j rate m} over the taken blocks m."""
+    taken = np.asarray(taken)
+    stride = np.diff(taken)
+    if len(taken) > 2 and np.all(stride == 2):
+        z = np.exp(2j * rate)
+        if abs(1 - z) < 1e-9:
+            return len(taken) * np.exp(1j * rate * taken[0])
+        return np.exp(1j * rate * taken[0]) * (1 - np.exp(2j * rate * len(taken))) / (1 - z)
+    return np.sum(np.exp(1j * np.mod(rate * taken, 2 * np.pi)))
+
+
+def tone_sums(converters, g, tones, taken):
+    """Return the sums of the tones' deterministic part over the taken blocks, (4, 511)."""
+    components = []
+    for f, amplitude, phase in tones:
+        alpha, beta = tone_components(converters, g, f, amplitude)
+        rate = 2.0 * np.pi * f * PERIOD * 2 * chain.HOP
+        components.append((alpha, phase, rate))
+        components.append((beta, -phase, -rate))
+    out = np.zeros((4, 511))
+    for gq, pq, rq in components:
+        for gr, pr, rr in components:
+            weight = np.exp(1j * (pq - pr)) * _phase_sum(rq - rr, taken)
+            out[0] += np.real(gq[0] * np.conj(gr[0]) * weight)
+            out[1] += np.real(gq[1] * np.conj(gr[1]) * weight)
+            cross = gq[0] * np.conj(gr[1]) * weight
+            out[2] += cross.real
+            out[3] += cross.imag
+    return out
+
+
+# Statistical form of one accumulation
+
+def expected_sums(converters, bank, signal, taken):
+    g = _coefficients(bank)
+    mean = len(taken) * (noise_moments(converters, g, signal) + converter_noise_moments(g))
+    return mean + tone_sums(converters, g, signal_tones(signal), taken)
+
+
+def block_sums(converters, bank, signal, taken, chunk=256):
+    """Accumulate the taken blocks on the bit-exact chain, each with its own noise."""
+    acc = cal.Accumulator(tr.TRACK_SHIFT, True)
+    skipped = 0
+    for start in range(0, len(taken), chunk):
+        part = taken[start:start + chunk]
+        a, b = block_codes(converters, signal, part)
+        clean = ~np.any(tr.clipped_words(a, b), axis=1)
+        skipped += int(np.count_nonzero(~clean))
+        if np.any(clean):
+            acc.add(*chain.forward_tap(a[clean], b[clean], bank))
+    return acc, skipped
+
+
+def statistical_sums(converters, bank, signal, taken, fluctuation=FLUCTUATION_BLOCKS):
+    """Return sums of the taken blocks from the closed-form mean and a scaled fluctuation.
+
+    The fluctuation is that of the first blocks on the bit-exact chain about their own
+    closed-form mean, scaled by the square root of the ratio of the lengths, because the
+    blocks are independent and their sums add.
+    """
+    count = len(taken)
+    first = taken[:min(fluctuation, count)]
+    acc, skipped = block_sums(converters, bank, signal, first)
+    mean_first = expected_sums(converters, bank, signal, first)
+    mean = expected_sums(converters, bank, signal, taken)
+    scale = math.sqrt(count / len(first))
+    sums = np.round(mean + scale * (acc.sums - mean_first)).astype(np.int64)
+    return sums, acc.clipped
+
+
+# Runs
+
+def drifted(start, seconds, drift=True):
+    spec = dict(start)
+    if drift:
+        spec["gain"] += GAIN_DRIFT * seconds
+        spec["skew"] += SKEW_DRIFT * seconds
+    return spec
+
+
+def scenario_signal(kind, seed):
+    rng = np.random.default_rng(seed)
+    phase = lambda: float(2 * np.pi * rng.random())
+    if kind.startswith("tone-"):
+        f = float(kind.split("-")[1]) * 1e6
+        return dict(tones=[(f, TONE_LEVEL, phase())])
+    if kind == "multitone":
+        return dict(tones=[(f, TONE_LEVEL / len(MULTITONE), phase()) for f in MULTITONE])
+    if kind == "band":
+        return dict(noise=dict(level=LEVEL, band=(10e6, 40e6)))
+    if kind == "white":
+        return dict(noise=dict(level=LEVEL))
+    if kind == "silence":
+        return dict()
+    if kind == "symmetric-band":
+        return dict(noise=dict(level=LEVEL, band=(30e6, 70e6)))
+    if kind == "symmetric-tones":
+        return dict(tones=[(30e6, TONE_LEVEL / 2, phase()), (70e6, TONE_LEVEL / 2, phase())])
+    if kind == "carrier":
+        tones = [(50e6, TONE_LEVEL / 2, phase())]
+        for offset in (1.3e6, 4.1e6, 7.9e6, 12.2e6):
+            p = phase()
+            tones += [(50e6 - offset, TONE_LEVEL / 16, p), (50e6 + offset, TONE_LEVEL / 16, p)]
+        return dict(tones=tones)
+    if kind == "overdriven":
+        return dict(tones=[(27.3e6, 1.25 * FULL_SCALE, phase())])
+    if kind == "bursts":
+        return dict(tones=[(27.3e6, TONE_LEVEL, phase())], bursts=dict(period=BURST_PERIOD,
+                                                                   offset=int(rng.integers(BURST_PERIOD))))
+    raise ValueError("unknown signal %s" % kind)
+
+
+RUNS = {}
+for _calibration in CALIBRATIONS:
+    for _kind in ["tone-%.1f" % (f / 1e6) for f in TONES] + ["multitone", "band", "white"]:
+        RUNS["drift-%s-%s" % (_calibration, _kind)] = dict(
+            kind="drift", calibration=_calibration, signal=[(0, _kind)], updates=180, drift=True)
+for _kind in ("silence", "tone-50.0", "tone-50.3", "symmetric-band", "symmetric-tones", "carrier",
+              "overdriven", "bursts"):
+    RUNS["hold-%s" % _kind] = dict(kind="hold", calibration="white-2", signal=[(0, _kind)],
+                                   updates=30, drift=False)
+RUNS["hold-silent-hour"] = dict(kind="hold", calibration="white-2",
+                                signal=[(0, "silence"), (90, "tone-27.3")], updates=120, drift=True)
+RUNS["hold-silent-hour-white"] = dict(kind="hold", calibration="white-2",
+                                      signal=[(0, "silence"), (90, "white")], updates=120, drift=True)
+
+
+def _signal_at(run, update, seed):
+    kind = [k for first, k in run["signal"] if first <= update][-1]
+    return kind, scenario_signal(kind, (seed, sum(1 for first, _ in run["signal"] if first <= update)))
+
+
+def run_one(name, folder, blocks=tr.DEFAULT_TRACK_BLOCKS, seed=1, updates=None, sweep_every=1,
+            log=print):
+    """Run one tracking scenario update by update, appending each record to its file."""
+    run = RUNS[name]
+    updates = run["updates"] if updates is None else updates
+    os.makedirs(folder, exist_ok=True)
+    path = os.path.join(folder, name + ".jsonl")
+    bins = quality.tone_bins(40)
+    start = quality.MISMATCH
+    calibrated = cal.theta_from_physical(**{k: v for k, v in CALIBRATIONS[run["calibration"]].items()})
+    tracker = tr.Tracker(calibrated, blocks=blocks)
+    update_time = 2 * blocks * BLOCK_TIME
+    done = 0
+    records = []
+    if os.path.exists(path):
+        with open(path) as handle:
+            records = [json.loads(line) for line in handle if line.strip()]
+        if records:
+            tracker.theta = list(records[-1]["theta"])
+            tracker.updates = records[-1]["update"]
+            done = records[-1]["update"]
+    else:
+        spec = drifted(start, update_time, run["drift"])
+        images = quality.sweep(cal.build_bank(tracker.theta), spec, bins, seed=500)
+        record = dict(update=0, seconds=0.0, signal="", theta=tracker.theta, worst=max(images),
+                      worst_mhz=bins[int(np.argmax(images))] * RATE / quality.ANALYSIS / 1e6)
+        with open(path, "a") as handle:
+            handle.write(json.dumps(record) + "\n")
+        records.append(record)
+        log("%s: start, worst image %.1f dBc" % (name, record["worst"]))
+
+    for update in range(done + 1, updates + 1):
+        began = time.time()
+        seconds = (update - 1) * update_time
+        kind, signal = _signal_at(run, update, seed)
+        spec = drifted(start, seconds + update_time / 2, run["drift"])
+        converters = Converters(**spec, seed=(seed, update, 7))
+        bank = cal.build_bank(tracker.theta)
+        taken = list(range(START_BLOCK, START_BLOCK + 2 * blocks, 2))
+        if signal.get("bursts"):
+            taken = burst_taken(signal["bursts"], blocks)
+        if kind == "overdriven":
+            a, b = block_codes(converters, signal, taken[:4])
+            waiting = bool(np.all(np.any(tr.clipped_words(a, b), axis=1)))
+        else:
+            waiting = False
+        if waiting:
+            result = dict(qualified=0, terms=[], changed=False, reason="every block clipped",
+                          fit=[0, 0, 0], clamped=[False] * 3, bounded=[False] * 3, correlated=0,
+                          residual=0, saturated=False, theta=list(tracker.theta))
+        else:
+            sums, clipped = statistical_sums(converters, bank, signal, taken)
+            result = tracker.update(sums, clipped)
+        images = None
+        if update % sweep_every == 0 or update == updates:
+            after = drifted(start, seconds + 2 * update_time, run["drift"])
+            images = quality.sweep(cal.build_bank(tracker.theta), after, bins, seed=500 + update)
+        record = dict(update=update, seconds=seconds + update_time, signal=kind,
+                      theta=list(tracker.theta), qualified=result["qualified"],
+                      correlated=result["correlated"], terms=result["terms"],
+                      changed=result["changed"], reason=result["reason"], fit=result["fit"],
+                      clamped=result["clamped"], bounded=result["bounded"],
+                      truth=cal.theta_from_physical(spec["gain"], spec["skew"], spec["bandwidth"]))
+        if images is not None:
+            record["worst"] = max(images)
+            record["worst_mhz"] = bins[int(np.argmax(images))] * RATE / quality.ANALYSIS / 1e6
+        with open(path, "a") as handle:
+            handle.write(json.dumps(record) + "\n")
+        log("%s: update %d (%s), %d pairs, terms %s, %s, worst image %s (%.0f s)"
+            % (name, update, kind, record["qualified"], record["terms"],
+               "theta changed" if record["changed"] else "theta kept: %s" % (record["reason"] or "no step"),
+               "%.1f dBc" % record["worst"] if images is not None else "not swept",
+               time.time() - began))
+    return path
+
+
+def _run_job(job):
+    name, folder, blocks, seed = job
+    os.environ.setdefault("OMP_NUM_THREADS", "1")
+    try:
+        return name, run_one(name, folder, blocks, seed), None
+    except Exception as error:
+        return name, None, repr(error)
+
+
+def summarize(folder, names):
+    """Return one row per run from the records on disk."""
+    rows = []
+    for name in names:
+        path = os.path.join(folder, name + ".jsonl")
+        if not os.path.exists(path):
+            rows.append(dict(name=name, updates=0, complete=False))
+            continue
+        with open(path) as handle:
+            records = [json.loads(line) for line in handle if line.strip()]
+        swept = [r for r in records[1:] if "worst" in r]
+        first_follow = None
+        row = dict(name=name, updates=records[-1]["update"], complete=records[-1]["update"] >= RUNS[name]["updates"],
+                   start=records[0]["worst"], worst=max((r["worst"] for r in swept), default=None),
+                   last=swept[-1]["worst"] if swept else None,
+                   changed=sum(1 for r in records[1:] if r.get("changed")),
+                   clamped=sum(1 for r in records[1:] if any(r.get("clamped", []))),
+                   bounded=sum(1 for r in records[1:] if any(r.get("bounded", []))),
+                   terms=sorted({tuple(r.get("terms", [])) for r in records[1:]}))
+        if swept:
+            row["worst_at"] = max(swept, key=lambda r: r["worst"])["update"]
+        rows.append(row)
+    return rows
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.tracking_quality")
+    parser.add_argument("--run", action="append", default=[], help="run name, or 'all', 'drift', 'hold'")
+    parser.add_argument("--folder", default="build/tracking/runs")
+    parser.add_argument("--blocks", type=int, default=tr.DEFAULT_TRACK_BLOCKS)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--workers", type=int, default=4)
+    parser.add_argument("--summary", action="store_true", help="print the table of the records on disk")
+    parser.add_argument("--list", action="store_true")
+    args = parser.parse_args(argv)
+    if args.list:
+        for name in RUNS:
+            print(name)
+        return 0
+    names = []
+    for item in args.run or ["all"]:
+        if item == "all":
+            names += list(RUNS)
+        elif item in ("drift", "hold"):
+            names += [n for n in RUNS if RUNS[n]["kind"] == item]
+        else:
+            names.append(item)
+    os.makedirs(args.folder, exist_ok=True)
+    if not args.summary:
+        jobs = [(name, args.folder, args.blocks, args.seed) for name in names]
+        failed = 0
+        with multiprocessing.get_context("fork").Pool(args.workers, maxtasksperchild=1) as pool:
+            for name, path, error in pool.imap_unordered(_run_job, jobs):
+                if error:
+                    failed += 1
+                    print("FAIL: %s (%s)" % (name, error))
+                else:
+                    print("done: %s (%s)" % (name, path))
+    rows = summarize(args.folder, names)
+    misses = 0
+    for row in rows:
+        if not row.get("updates"):
+            print("%-40s no records" % row["name"])
+            misses += 1
+            continue
+        kind = RUNS[row["name"]]["kind"]
+        ok = row["complete"] and row["worst"] is not None and (kind == "hold" or row["worst"] <= quality.TARGET)
+        misses += not ok
+        print("%s: %-40s %4d updates, start %.1f dBc, worst %s at update %s, last %s, %d changed, %d clamped"
+              % ("PASS" if ok else "FAIL", row["name"], row["updates"], row["start"],
+                 "%.1f dBc" % row["worst"] if row["worst"] is not None else "none",
+                 row.get("worst_at"), "%.1f dBc" % row["last"] if row["last"] is not None else "none",
+                 row["changed"], row["clamped"]))
+    print("%d passed, %d failed" % (len(rows) - misses, misses))
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
+
+
+def agreement(kind, blocks, seeds, fluctuation=FLUCTUATION_BLOCKS, calibration="white-2",
+              decide_blocks=tr.DEFAULT_TRACK_BLOCKS, log=print):
+    """Compare the statistical form with the block-by-block model at one length.
+
+    Both forms run the same seeds on the same converters and bank, and each fit is solved
+    with the decisions of decide_blocks, so both fit the same terms. Returns the fits of
+    both forms, (seeds, 3) each, and the qualified counts.
+    """
+    theta = cal.theta_from_physical(**CALIBRATIONS[calibration])
+    bank = cal.build_bank(theta)
+    taken = list(range(START_BLOCK, START_BLOCK + 2 * blocks, 2))
+    fits = {"block": [], "statistical": []}
+    qualified = {"block": [], "statistical": []}
+    for seed in range(seeds):
+        signal = scenario_signal(kind, (seed, 11))
+        for form in fits:
+            converters = Converters(**MISMATCH, seed=(seed, 13, form == "block"))
+            if form == "block":
+                acc, _ = block_sums(converters, bank, signal, taken)
+                sums = acc.sums
+            else:
+                sums, _ = statistical_sums(converters, bank, signal, taken, fluctuation)
+            eq = tr.equations(sums, blocks)
+            n = [[rnd_float(x) for x in row] for row in eq.normal]
+            solution = tr.solve(eq, decide_blocks)
+            fits[form].append(solution.fit)
+            qualified[form].append(eq.qualified)
+        if log:
+            log("  %s seed %d: block %s, statistical %s" % (kind, seed, fits["block"][-1],
+                                                              fits["statistical"][-1]))
+    return {k: np.array(v, dtype=float) for k, v in fits.items()}, qualified
+
+
+def rnd_float(x):
+    return float(x)
