@@ -35,9 +35,12 @@ MIN_PAIRS = 3
 # Solver
 UPDATE_SHIFT = 2
 RESIDUAL_BITS = 4
+RESIDUAL_FLOOR_BITS = 14
 UNEXPLAINED_BITS = 2
 PIVOT_IMAGE_SQUARED = 10.0 ** (-90.0 / 10.0)
 PIVOT_SIGMAS = 3
+CHAIN_IMAGE = 2.0 ** -18
+MODEL_IMAGE_SQUARED = 10.0 ** (-86.0 / 10.0)
 GAIN, SKEW, BANDWIDTH = 0, 1, 2
 
 # Window and step limits, exponents of theta LSBs
@@ -119,7 +122,33 @@ def pivot_limits(rom=None):
     return limits
 
 
+def model_limits(rom=None):
+    """Return the limits that each Schur pivot must reach per unit of the summed weights.
+
+    The chain's own image (CHAIN_IMAGE of the stronger power at most) is the same in every
+    block, so it does not average away. Through the weights it moves a parameter by at most
+    CHAIN_IMAGE sqrt(W / s), where W sums the weight of each pair in units of the stronger
+    power. The limit asks that this leaves less than -86 dBc on any tone.
+    """
+    rom = cal.basis() if rom is None else rom
+    image_bins = np.arange(1024 - 922, 1024 - 10 + 1)
+    limits = []
+    for p in range(3):
+        sensitivity = float((np.hypot(rom[p, 0, image_bins], rom[p, 1, image_bins]) / 65536.0).max())
+        limits.append(sensitivity ** 2 * CHAIN_IMAGE ** 2 / MODEL_IMAGE_SQUARED)
+    return limits
+
+
 _pivot_words = None
+_model_words = None
+
+
+def model_words():
+    """Return the model limits in Q40 of the matrix per Q8 of the summed weights."""
+    global _model_words
+    if _model_words is None:
+        _model_words = tuple(int(math.ceil(limit * 2.0 ** 32)) for limit in model_limits())
+    return _model_words
 
 
 def pivot_words():
@@ -137,14 +166,32 @@ class Equations:
         self.qualified = 0
         self.correlated = 0
         self.signal = 0
+        self.weights = 0
         self.rows = []
 
 
-def equations(sums, blocks, rom=None, first=TRACK_FIRST, last=TRACK_LAST):
-    """Qualify the steps of one accumulation and form the weighted normal equations."""
+def rounding(theta, rom=None):
+    """Return what the kernel builder's rounding left in each bin of the bank built from theta,
+    per part, in Q40 of the coefficient."""
+    rom = cal.basis() if rom is None else rom
+    Ga, Gb = cal.build(theta, rom)
+    out = [[0] * cal.BINS for _ in range(2)]
+    for part in range(2):
+        for k in range(cal.BINS):
+            exact = sum(int(t) * int(rom[p, part, k]) for p, t in enumerate(theta))
+            out[part][k] = (int(Gb[part, k]) << cal.THETA_FRACTION) - exact
+    return out
+
+
+def equations(sums, blocks, theta=None, rom=None, first=TRACK_FIRST, last=TRACK_LAST):
+    """Qualify the steps of one accumulation and form the weighted normal equations.
+
+    theta is that of the bank in use, whose rounding is taken out of every equation.
+    """
     rom = cal.basis() if rom is None else rom
     su, sv, cr, ci = [[int(x) for x in row] for row in sums]
     beta = [[[int(x) for x in part] for part in term] for term in rom]
+    left = rounding(theta, rom) if theta is not None else [[0] * cal.BINS for _ in range(2)]
     index = lambda k: k - cal.ACC_FIRST
     steps = range(first, last + 1)
     out = Equations()
@@ -186,13 +233,18 @@ def equations(sums, blocks, rom=None, first=TRACK_FIRST, last=TRACK_LAST):
         inverse = (1 << 48) // g
         ratio_u = rnd(u * inverse, 24)
         ratio_v = rnd(v * inverse, 24)
-        c = (rnd(c_re * inverse, 24), rnd(c_im * inverse, 24))
         image = 1024 - k
+
+        # Take the bank's own rounding out of the cross-spectrum
+        c = tuple(rnd(c_part * inverse, 24)
+                  - rnd(ratio_u * left[part][image] + ratio_v * left[part][k], 40)
+                  for part, c_part in enumerate((c_re, c_im)))
         m = [(rnd(ratio_u * t[0][image] + ratio_v * t[0][k], cal.MODEL_FRACTION),
               rnd(ratio_u * t[1][image] + ratio_v * t[1][k], cal.MODEL_FRACTION)) for t in beta]
 
         out.qualified += 1
         out.signal += c[0] * c[0] + c[1] * c[1]
+        out.weights += rnd(max(ratio_u, ratio_v) ** 2, 40)
         out.rows.append((k, m, c))
         for p in range(3):
             out.rhs[p] += m[p][0] * c[0] + m[p][1] * c[1]
@@ -277,7 +329,7 @@ class System:
         return out
 
 
-def choose_terms(system, blocks, update_shift=UPDATE_SHIFT, limits=None):
+def choose_terms(system, blocks, weights, update_shift=UPDATE_SHIFT, limits=None, models=None):
     """Return the terms to fit.
 
     Bandwidth is fitted only if every pivot of the three by three system reaches its limit.
@@ -285,16 +337,19 @@ def choose_terms(system, blocks, update_shift=UPDATE_SHIFT, limits=None):
     after the other is eliminated, and a term that fails is held.
     """
     limits = pivot_words() if limits is None else limits
+    models = model_words() if models is None else models
     n, K, det = system.n, system.K, system.det
-    gain = int(blocks) * ((1 << (update_shift + 1)) - 1) << system.t
+    length = int(blocks) * ((1 << (update_shift + 1)) - 1)
+    gain = length << system.t
+    need = [limits[p] + models[p] * weights * length for p in range(3)]
 
     # Three by three pivots: det / K[p][p]
-    if det > 0 and all(K[p][p] > 0 and det * gain >= limits[p] * K[p][p] for p in range(3)):
+    if det > 0 and all(K[p][p] > 0 and det * gain >= need[p] * K[p][p] for p in range(3)):
         return (GAIN, SKEW, BANDWIDTH)
 
     # Two by two pivots: d2 / n[q][q] for the other term q
     d2 = system.pair_det(GAIN, SKEW)
-    passes = [d2 > 0 and n[1 - p][1 - p] > 0 and d2 * gain >= limits[p] * n[1 - p][1 - p]
+    passes = [d2 > 0 and n[1 - p][1 - p] > 0 and d2 * gain >= need[p] * n[1 - p][1 - p]
               for p in (GAIN, SKEW)]
     if all(passes):
         return (GAIN, SKEW)
@@ -310,21 +365,25 @@ def solve(eq, blocks, update_shift=UPDATE_SHIFT, limits=None):
     if eq.qualified < MIN_PAIRS:
         return Solution([0, 0, 0], (), eq.qualified, eq.correlated, reason="few pairs")
     system = System(eq)
-    terms = choose_terms(system, blocks, update_shift, limits)
+    terms = choose_terms(system, blocks, eq.weights, update_shift, limits)
     if not terms:
         return Solution([0, 0, 0], (), eq.qualified, eq.correlated, reason="all held",
                         system=system)
     fit = system.fit(terms)
 
-    # Weighted fit residual against the self-noise of the equations
+    # Judge the residual of the terms that the noise alone allows, so a term held for the chain's
+    # own image never reads as content outside the basis
+    seen = choose_terms(system, blocks, eq.weights, update_shift, limits, models=(0, 0, 0))
+    full = system.fit(seen) if len(seen) > len(terms) else fit
     residual = 0
     for _, m, c in eq.rows:
         for part in range(2):
-            model = rnd(sum(m[p][part] * fit[p] for p in range(3)), cal.MODEL_FRACTION)
+            model = rnd(sum(m[p][part] * full[p] for p in range(3)), cal.MODEL_FRACTION)
             error = sat(c[part] - model, 32)
             residual += error * error
-    noisy = residual * int(blocks) > eq.qualified << (48 + RESIDUAL_BITS)
-    rejected = noisy and residual > eq.signal >> UNEXPLAINED_BITS
+    rejected = (residual * int(blocks) > eq.qualified << (48 + RESIDUAL_BITS)
+                and residual > eq.qualified << (48 - RESIDUAL_FLOOR_BITS)
+                and residual > eq.signal >> UNEXPLAINED_BITS)
     return Solution(fit, terms, eq.qualified, eq.correlated, residual, rejected,
                     "residual" if rejected else "", system)
 
@@ -394,10 +453,11 @@ class Tracker:
 
     def update(self, sums, clipped=0):
         """Run the solver on one accumulation and return the record of the update."""
-        eq = equations(sums, self.blocks)
+        eq = equations(sums, self.blocks, self.theta)
         solution = solve(eq, self.blocks, self.update_shift)
         record = dict(qualified=solution.qualified, correlated=solution.correlated,
                       terms=list(solution.terms), fit=solution.fit, residual=solution.residual,
+                      signal=eq.signal,
                       saturated=clipped != 0, changed=False, clamped=[False] * 3,
                       bounded=[False] * 3, reason=solution.reason)
         if clipped:

@@ -367,7 +367,7 @@ def run_one(name, folder, blocks=tr.DEFAULT_TRACK_BLOCKS, seed=1, updates=None, 
         if waiting:
             result = dict(qualified=0, terms=[], changed=False, reason="every block clipped",
                           fit=[0, 0, 0], clamped=[False] * 3, bounded=[False] * 3, correlated=0,
-                          residual=0, saturated=False, theta=list(tracker.theta))
+                          residual=0, signal=0, saturated=False, theta=list(tracker.theta))
         else:
             sums, clipped = statistical_sums(converters, bank, signal, taken)
             result = tracker.update(sums, clipped)
@@ -380,6 +380,7 @@ def run_one(name, folder, blocks=tr.DEFAULT_TRACK_BLOCKS, seed=1, updates=None, 
                       correlated=result["correlated"], terms=result["terms"],
                       changed=result["changed"], reason=result["reason"], fit=result["fit"],
                       clamped=result["clamped"], bounded=result["bounded"],
+                      residual=result["residual"] / 2.0 ** 48, correlation=result["signal"] / 2.0 ** 48,
                       truth=cal.theta_from_physical(spec["gain"], spec["skew"], spec["bandwidth"]))
         if images is not None:
             record["worst"] = max(images)
@@ -507,7 +508,6 @@ def agreement(kind, blocks, seeds, fluctuation=FLUCTUATION_BLOCKS, calibration="
             else:
                 sums, _ = statistical_sums(converters, bank, signal, taken, fluctuation)
             eq = tr.equations(sums, blocks)
-            n = [[rnd_float(x) for x in row] for row in eq.normal]
             solution = tr.solve(eq, decide_blocks)
             fits[form].append(solution.fit)
             qualified[form].append(eq.qualified)
@@ -516,6 +516,3 @@ def agreement(kind, blocks, seeds, fluctuation=FLUCTUATION_BLOCKS, calibration="
                                                               fits["statistical"][-1]))
     return {k: np.array(v, dtype=float) for k, v in fits.items()}, qualified
 
-
-def rnd_float(x):
-    return float(x)
