@@ -11,7 +11,7 @@ export FORMAL_BUILD := $(BUILD)/formal
 .PHONY: test checks lint model-test flow-test unit top-test top-calibration top-control ci-flow formal-equiv mutants model model-long \
         pnr units bitstream flash-image unit-full top-full top-locks rates four-state model-long-release release \
         coverage coverage-runs coverage-main coverage-control coverage-calibration coverage-unit \
-        gate gate-rtl gate-run gate-plant results clean
+        gate gate-rtl gate-run gate-plant model-tracking results clean
 
 # CI set, the README's test command. The simulations and the synthesis run
 # side by side, and the planted faults after them.
@@ -65,6 +65,11 @@ model-long:
 		$(PYTHON) -m model.quality --long white --seed $$seed --prefixes --out $(BUILD)/quality/white-$$seed.json || exit 1; \
 	done
 	$(PYTHON) -m model.quality --long coloured --seed 1 --prefixes --out $(BUILD)/quality/coloured-1.json
+
+# Tracking runs on the statistical form of the accumulation, four worker
+# processes, resumable from the records in the folder
+model-tracking:
+	$(PYTHON) -m model.tracking_quality --run all --workers 4 --folder $(BUILD)/tracking/runs
 
 # Whole design on the four seeds, with bitstreams, report and picture
 pnr:
