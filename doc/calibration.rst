@@ -525,6 +525,428 @@ converters. The windowed fit reads exactly zero. Simulated sums over
 2^20 blocks carry the closed-form bias with the window off and none of it
 with the window on (see the run record).
 
+Background tracking
+-------------------
+
+Tracking keeps the kernels on the converters while the instrument runs, with
+no injection and with the data stream never interrupted. It is the
+sequencer's tracking command (Interface, section Tracking). The command
+repeats one update per input until you stop it, and the two inputs are
+updated independently:
+
+1. The input's accumulator clears and sums every second clean block of its
+   live corrected spectrum, starting with the first block computed with the
+   bank in use, until it has taken ``TRACK_BLOCKS`` blocks (2^21 after reset,
+   40.3 s).
+2. The solver qualifies the pairs of that accumulation and forms weighted
+   normal equations (Tracking solver below).
+3. It decides which terms the accumulation can move (Weak directions), fits
+   them and rejects the update if the fit leaves a residual that the basis
+   cannot explain (Fit residual).
+4. Each fitted term moves by ``2^-m`` of its fit, ``m`` from ``TRACK_SETUP``,
+   within a step limit and a window around the last calibration (Window and
+   step limit).
+5. If ``theta`` changed, the kernel builder writes the idle bank and
+   requests it, and the next accumulation of that input starts with the
+   first block of the new bank. Otherwise the next accumulation starts at
+   once.
+
+Successive updates average, so the noise of the held estimate falls with
+the number of updates while a slow drift is followed within a few updates.
+The loop is closed as in calibration, because every update measures the
+residual of the bank in use. Tracking needs a starting ``theta`` from a
+calibration, because the bandwidth term is seldom observable on live
+signals and stays where the calibration put it.
+
+The model of this section is ``model/tracking.py``, and its long runs are
+``model/tracking_quality.py`` (see Running the model).
+
+Accumulation
+~~~~~~~~~~~~
+
+Tracking uses the calibration accumulator unchanged, with the window on and
+its own shift, ``TRACK_SETUP`` bits 3:0, which is 9 after reset. A
+full-scale tone on a bin gives ``|W| = 2 x 32767 x 1024 = 2^26``, and the
+shift of 9 brings it to 131,068, inside the 18-bit scaled input (131,071).
+A 0.99 full-scale tone reaches 129,762. The converters' noise then gives
+0.633 per block in the power of one step (165,888 before the shift), and
+the rounding of the scaled input adds 1/6. An update in which any scaled
+input saturated (a full-scale square wave that stays off the rails, for
+example) leaves ``theta`` unchanged and sets ``TRACK_STATUS`` bit 6.
+
+Clean blocks
+~~~~~~~~~~~~
+
+Each input has a full-scale detector on its converter words at the framing
+input, in the processing domain. A word is clipped when ``a`` or ``b`` is
+-32768 or 32767. Block ``m`` holds words ``960 m - 32`` to ``960 m + 991``
+(Numeric format), so the 64 words ``960 m + 928`` to ``960 m + 991`` are in
+blocks ``m`` and ``m + 1`` and every other word is in one block. The
+detector keeps two bits per hop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Words of hop ``m``
+     - Marks
+   * - body
+     - ``960 m + 32`` to ``960 m + 927``
+     - block ``m``
+   * - tail
+     - ``960 m + 928`` to ``960 m + 991``
+     - blocks ``m`` and ``m + 1``
+
+Block ``m`` is clipped when the body bit of hop ``m``, the tail bit of hop
+``m`` or the tail bit of hop ``m - 1`` is set. Its flag is complete when the
+framing writes word ``960 m + 991``, which is 1224 processing cycles before
+the block's first tap (Abandoned accumulations). The schedule is fixed, so
+the flag is delayed by exactly 1224 cycles, one block period and 72 cycles,
+and the accumulator input reads it at the block's first tap, where it
+decides whether to take the block. A sync clears the detector and the
+delay, because the framing restarts with zeros ahead of word 0.
+
+The accumulator takes a block unless the block is clipped or it took the
+block just before it whole. A skipped block is not counted, and the next
+clean block is taken, so the parity shifts by one block after a skip and a
+clipped block is never taken. Only taken blocks count towards
+``TRACK_BLOCKS``, so clipping lengthens the update, and an input that clips
+in every block never completes one. ``TRACK_SKIPPED`` counts the clipped
+blocks passed over. Cut blocks at a sync and an abandonment on alignment
+lost follow Blocks taken and Abandoned accumulations, as in calibration.
+
+Tracking solver
+~~~~~~~~~~~~~~~
+
+Live signals are often tones or narrow bands. The most informative pair then
+has a strong bin and an image bin that holds only the residual image and the
+noise, and ``C / Pu`` is the residual at the image frequency. The
+calibration's normalization by ``sqrt(Su Sv)`` fails on such a pair (design
+review T1), so tracking normalizes each equation by the stronger power and
+lets the weaker power enter only as their ratio, raised to at least 2^-16.
+The weight of a pair is therefore ``1 / max(rho, 2^-16)`` in units of the
+stronger power, where ``rho`` is the ratio of the two powers, and no pair
+carries more than 2^16 times the weight of a pair with equal powers.
+
+For each step ``k`` from 32 to 464 of one accumulation of ``L`` blocks, with
+``P = max(Su, Sv)``:
+
+1. ``T`` is the sum of ``Su + Sv`` over steps 32 to 464 and
+   ``F = max(L << 10, T >> 12)``. The step is a candidate if ``P > F`` and
+   ``P >= Q >> 6``, where ``Q`` is the largest ``max(Su, Sv)`` of steps
+   ``k - 2`` to ``k + 2``.
+2. ``e = bitlen(P) - 24``, ``u = rnd(Su, e)``, ``v = rnd(Sv, e)``,
+   ``c0 = rnd(C, e)`` (each part). The weaker is raised: if ``u >= v`` then
+   ``v = max(v, u >> 16)``, otherwise ``u = max(u, v >> 16)``.
+3. ``g = isqrt(u v)``. The step is dropped as correlated if
+   ``max(|c0.re|, |c0.im|) > (max(u, v) >> 8) + (g >> h)`` with
+   ``h = max(0, floor(floor(log2 L) / 2) - 2)``.
+4. ``i = floor(2^48 / g)``, ``ru = rnd(u i, 24)``, ``rv = rnd(v i, 24)``.
+5. ``c = rnd(c0 i, 24) - rnd(ru d[1024-k] + rv d[k], 40)``, each part, where
+   ``d[k] = Gb[k] 2^24 - (theta[0] beta[0][k] + theta[1] beta[1][k] + theta[2] beta[2][k])``
+   is the rounding that the kernel builder left in bin ``k`` of the bank in
+   use (Q40).
+6. ``m[p]`` as in the calibration solver, and ``N``, ``b`` add as there.
+   Two more sums add per qualified step: ``W += rnd(max(ru, rv)^2, 40)``
+   (the pair weight, Q8) and ``S += c.re^2 + c.im^2``.
+
+The steps in the table below are the candidates' reasons to leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reason
+   * - ``P > L << 10``
+     - 32 dB above the noise of one bin. The correction applied to the
+       converters' own noise reads as a residual of the kernels' own
+       response, scaled by the noise's share of the power, so this floor
+       keeps that pull below 2^-10 of the correction (below -110 dBc).
+   * - ``P > T >> 12``
+     - Leakage far from a strong tone carries the tone in both bins of the
+       pair, and for a tone whose double frequency is a multiple of the
+       every-second-block rate this correlation does not average away.
+   * - ``P >= Q >> 6``
+     - A side lobe of a tone (two or more bins from it) is a small difference
+       of three corrected bins, and the window mixes three corrections there.
+       Main-lobe steps, within 1.5 bins of the tone, are kept.
+   * - last step 464
+     - Pairs near a quarter of the sample rate hold leakage of one tone in
+       both bins. A tone within 1.5 bins of step 464 is at least 94 bins
+       from the image bin, which leaves a correlation below -108 dB. Tones
+       from 45.3 to 54.7 MHz are therefore not used.
+   * - correlated
+     - No ``theta`` in its window leaves a residual above 2^-8 of the
+       stronger power, so a larger correlation is content, such as two tones
+       symmetric about a quarter of the sample rate or a modulated carrier
+       on it. The second part allows 5.7 to 8 standard deviations of the
+       estimator's noise, which matters only at short ``L``.
+
+Then, for the accumulation:
+
+7. If fewer than 3 steps qualified, the update holds every term.
+8. ``t``, ``n``, ``x``, ``bn``, ``K`` and ``det`` follow the calibration
+   solver, steps 8 and 9.
+9. The terms are chosen as Weak directions describes.
+10. The chosen terms are fitted. Three terms use the calibration's step 10.
+    Two terms ``p`` and ``q`` use ``D = n[p][p] n[q][q] - n[p][q]^2`` and
+    ``fit[p] = sat(rdiv((n[q][q] bn[p] - n[p][q] bn[q]) << (20 + x), D), 32)``,
+    and one term uses ``fit[p] = sat(rdiv(bn[p] << (20 + x), n[p][p]), 32)``.
+    A term not chosen has ``fit[p] = 0``.
+11. The residual test of Fit residual decides whether ``theta`` moves.
+12. Window and step limit gives the new ``theta``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Largest width (bits)
+   * - ``u``, ``v``, ``g``
+     - 25 unsigned, and the raised weaker mantissa is at least 2^7, so ``g >= 2^15``
+   * - ``i``
+     - 34 unsigned
+   * - ``ru``, ``rv``
+     - 33 unsigned (at most ``2^24 x 2^8``)
+   * - ``c0``, ``c``
+     - 26 (the rounding term is below 2^15)
+   * - ``d``
+     - 24 (at most 2^23)
+   * - ``m``
+     - 31
+   * - ``N``, ``b``
+     - 70, 66
+   * - ``W``, ``S``
+     - 33, 60 unsigned
+   * - residual ``E``
+     - 72 unsigned
+   * - pivot products (Weak directions)
+     - 72 by 34 bits, then shifted by ``t``
+
+The widths hold for every ratio of the two powers, including an empty image
+bin. For design review T1's case (``Su = 2^53``, ``Sv = 3.6e7``) the weaker
+mantissa is raised from 0 to 128, ``g`` is 2^15 and ``ru`` is 2^32.
+
+Per qualified step the solver adds to the calibration's work two products
+for the rounding term and three for ``W`` and ``S``, and it reads the sums a
+third time for the residual. The bin roundings ``d`` are written by the
+kernel builder when it builds the bank (2 x 1025 values of 24 bits, three
+DP16KD). With the solver's eight multipliers, square root and divider this
+is about 250 control cycles per qualified step and 2.2 ms per input, and
+no multiplier is added.
+
+Weak directions
+~~~~~~~~~~~~~~~
+
+A term is fitted only if the accumulation determines it well enough. With
+a live spectrum symmetric about a quarter of the sample rate the bandwidth
+term is almost unobservable (design review C1f), and on one tone there are
+two real equations for three unknowns. Judging each term after eliminating
+the other two would then hold all three on a tone (design review T2), so the
+solver judges bandwidth on the three by three system and gain and skew on
+the two by two system, where a single tone separates them (one real, one
+imaginary).
+
+Each weighted equation carries at most ``1 / (2 L)`` of noise per part,
+because the weaker power is never below its true value. The fitted step of
+term ``p`` therefore has a standard deviation of at most
+``1 / sqrt(2 L s)``, where ``s`` is the Schur pivot of ``p`` (its diagonal
+after the other fitted terms are eliminated, in the units of ``N``). The
+held estimate averages ``2^-m`` of each step, which leaves ``1 / (2^(m+1) - 1)``
+of the step's variance. The term is fitted if three standard deviations of
+the image that it then leaves on any full-scale tone up to 90 MHz stay
+below -90 dBc:
+
+.. code-block:: text
+
+   s >= 9 a^2 / (2 L (2^(m+1) - 1) 10^-9) + a^2 e^2 W / 10^-8.6
+
+where ``a`` is the largest image of one unit of the term (0.5 for gain,
+1.412 for skew and 0.0885 for bandwidth, all at bin 102, the image of a
+90 MHz tone). The second part covers the chain's own image, which does not
+average away: the fixed-point split leaves ``e = 2^-18`` of the stronger
+power in the image bin at most (1.5e-6 to 4.4e-6 on five tones, see the
+run record), and through the weights this moves a term by at most
+``e sqrt(W / s)``. The part asks that this stay below -86 dBc. With
+``lambda = L (2^(m+1) - 1)`` the test is done in integers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ``Pi`` (noise, real units)
+     - ``M`` (chain image, ``2^32`` per unit)
+     - Pivot at the default ``L`` and ``m`` (noise part)
+   * - gain
+     - 1,125,000,000
+     - 6,220,425
+     - 76.6
+   * - skew
+     - 8,975,953,507
+     - 49,630,437
+     - 611.4
+   * - bandwidth
+     - 35,231,898
+     - 194,807
+     - 2.40
+
+With ``R[p] = (Pi[p] << 40) + M[p] W lambda``:
+
+* All three terms are fitted if ``det > 0`` and
+  ``det lambda 2^t >= R[p] K[p][p]`` for every ``p``.
+* Otherwise bandwidth is held, and with ``D = n[0][0] n[1][1] - n[0][1]^2``
+  gain passes if ``D lambda 2^t >= R[0] n[1][1]`` and skew if
+  ``D lambda 2^t >= R[1] n[0][0]``. Both pass: gain and skew are fitted.
+  One passes: that term alone is fitted. None: every term is held.
+
+``TRACK_STATUS`` bits 10:8 show the held terms of the last update. The
+table gives the decisions of the model at the default ``L`` and ``m``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Pairs
+     - Fitted
+   * - white noise, 4096 LSB rms
+     - 433
+     - gain, skew (skew pivot 1,055 against the limit of 617)
+   * - noise from 30 to 70 MHz
+     - 158
+     - gain (skew pivot 389 against 613)
+   * - noise from 10 to 40 MHz, eight tones across the band
+     - 309, 26
+     - gain, skew (bandwidth through the chain-image part)
+   * - one full-scale tone from 10 to 89 MHz
+     - 3 or 4
+     - gain, skew
+   * - one full-scale tone at 4.9 MHz
+     - 3
+     - gain (skew's image lever is too short against the chain's own image)
+   * - silence, a tone from 45.3 to 54.7 MHz
+     - 0
+     - none
+
+Fit residual
+~~~~~~~~~~~~
+
+The solver reads the qualified steps again and forms the residual of a
+fit. It chooses the terms a second time with ``M = 0`` (the noise alone),
+so a term held only for the chain's image does not read as content outside
+the basis, and it fits them as above (``fit*``). Then
+
+.. code-block:: text
+
+   E = sum over qualified steps and parts of sat(c - rnd(m[0] fit*[0] + m[1] fit*[1] + m[2] fit*[2], 20), 32)^2
+
+and the update is rejected, with ``theta`` kept and ``TRACK_STATUS`` bit 5
+set, if all three of these hold, with ``q`` qualified steps:
+
+* ``E L > q << 52``: sixteen times the self-noise bound of the weighted
+  equations.
+* ``E > q << 34``: more than 2^-14 per step, above the model error of a
+  single tone at the weight limit (at most 4e-6 in the model runs).
+* ``E > S >> 2``: the fit leaves more than a quarter of the weighted
+  correlation unexplained. Because this part scales with the correlation, a
+  real drift that built up while the input was silent is never rejected for
+  its size.
+
+Window and step limit
+~~~~~~~~~~~~~~~~~~~~~
+
+Each term stays within a window around its reference, the ``theta`` of the
+last calibration (``REFERENCE0_GAIN`` to ``REFERENCE1_BANDWIDTH``), and no
+update moves it by more than a step limit. Both are powers of two of the
+``theta`` LSB, set in ``TRACK_LIMIT``. The defaults follow from the drift
+that the specification assumes for the converters: at most 2e-4 of gain and
+0.5 ps of skew per hour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Window after reset
+     - Step limit after reset
+     - Assumed drift per update
+   * - gain
+     - 2^13 (4.9e-4)
+     - 2^8 (1.5e-5)
+     - 2.2e-6
+   * - skew
+     - 2^12 (1.22 ps)
+     - 2^7 (38 fs)
+     - 5.6 fs
+   * - bandwidth
+     - 2^13 (4.9e-4)
+     - 2^8 (1.5e-5)
+     - held in most updates
+
+The window holds about two and a half hours of the assumed drift, so you
+recalibrate at least that often, and whenever ``TRACK_STATUS`` bit 12 shows
+a term at its window. The step limit is seven times the assumed drift per
+update, so an hour's drift (2e-4 and 0.5 ps) that built up while an input
+was silent is followed within 14 updates (9.4 minutes). A step above the
+limit is clamped, not rejected (design review T5).
+
+For each fitted term the step is ``rnd(fit[p], m)``, clamped to
+``+-2^step``, and ``theta - step`` is kept within ``reference +- 2^window``.
+A term whose step the limit or the window changed is fixed at its changed
+step ``s``, and the other fitted terms are fitted again given it, with
+``bn[o]`` replaced by ``bn[o] - rnd(n[o][p] (s << m), 20 + x)``. This
+repeats until no further term is changed, at most three times. Without it,
+skew would move all the way to the value that a clamped bandwidth step
+assumes, and leave images far above the ones it started from.
+
+``theta`` is committed when the bank request is issued. The input also keeps
+the ``theta`` it had before, with the number of the bank that each belongs
+to, through a control reset (design review T6 and T7).
+
+Update time
+~~~~~~~~~~~
+
+An update of ``L`` taken blocks lasts ``2 L x 9.6 us`` of accumulation, 40.27
+s at the default, plus one block for every clipped block skipped. The solver
+then needs about 2.2 ms, the builder 62 us and the swap up to two blocks.
+The solver serves the inputs one after the other, so an input whose
+accumulation ends while the other is being solved waits up to 2.2 ms more.
+The accumulator of an input is therefore idle for at most about 4.5 ms per
+update, 0.011% of the time, and no block of its input is lost to the link.
+
+Signals that still bias the estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Effect
+   * - content correlated with its image below 2^-8 of the stronger power
+       whose pattern the basis can follow (a weak tone exactly at the image
+       frequency of a stronger one and coherent with it, a carrier modulated
+       about a quarter of the sample rate mixed with enough uncorrelated
+       content, a tone at 50, 33.3, 25 or 20 MHz whose second to fourth
+       harmonic falls on its own image)
+     - read as mismatch. ``theta`` walks towards it at the step limit and
+       stops at the window, which leaves images up to about -70 dBc (gain
+       window 2.4e-4 of image, skew window 3.5e-4 at 90 MHz).
+   * - a single tone or narrow band
+     - bandwidth is held at the calibration's value, and gain and skew null
+       the image at the tone. The calibration's error along its weak
+       direction then moves to other frequencies. For the recorded default
+       calibrations the worst image after tracking on one tone is given in
+       the run record.
+   * - tones below about 7 MHz, alone
+     - skew is held, so its drift is not followed until other content
+       appears.
+   * - the chain's own image
+     - at most ``2^-18`` of the tone, read as mismatch on single tones and
+       bounded by the pivot rule to -86 dBc.
+   * - the converters' noise
+     - through the correction it reads as up to 2^-10 of the kernels' own
+       response on the weakest qualified pairs (below -110 dBc).
+   * - clipping, non-clipping distortion
+     - clipped blocks are not taken. Harmonics from the converters' own
+       nonlinearity are not modeled.
+
 Limitations
 -----------
 
@@ -534,9 +956,8 @@ Limitations
 * With one injected spectrum the result is limited by self-noise, as shown
   above. The front end must provide two spectra to reach -80 dBc in
   seconds.
-* Qualification only checks power levels and their ratio. Background
-  tracking on live signals will need a rule for tones, whose bins do not
-  satisfy the stationary model.
+* Calibration qualification only checks power levels and their ratio.
+  Tracking has its own rules for tones (Background tracking).
 * Bins below 24 and above 1000 are outside the fitted range, so the
   kernels there follow from the basis alone.
 

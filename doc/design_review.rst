@@ -11,7 +11,10 @@ its failing case worked through the RTL, and one that the known issues of
 the release describe became P3. The lock run found L1, the
 structural crossing check X1, and the capture unit testbench, written from
 the specification by an engineer who did not write the capture, found U1
-and U2, and a look at the hazards of the U1 fix found U3. Each row gives
+and U2, and a look at the hazards of the U1 fix found U3. The review of the
+field upgrade's background tracking plan, by an engineer who had no part in
+it, found T1 to T6 (T6 is its lesser case), and writing the tracking
+specification found T7. Each row gives
 the failing case,
 its severity, the fix, and the test or run that covers it. A row stays open
 until its test or run exists and passes.
@@ -241,12 +244,114 @@ until its test or run exists and passes.
      - Background tracking has no injection, so with white-like live
        signals a refit over 0.8 s leaves -65.5 dBc.
      - medium
-     - The tracker averages at least 1.5 million blocks per update and
-       holds the weak direction when the live spectrum is too symmetric.
-       This belongs to the field upgrade.
-     - none (field upgrade)
-     - open
+     - The tracker averages 2^21 blocks per update and holds the weak
+       direction when its pivot is below the limit that Calibration, section
+       Weak directions, derives.
+     - tracking quality runs on white noise, band-limited noise and
+       content symmetric about a quarter of the sample rate
+       (``runs/model-tracking``); bandwidth is held on all of them
+     - open (no RTL)
 
+   * - T1
+     - A 0.99 full-scale tone with its image at -84 dBc over 2^21 blocks gives
+       ``Su = 2^53`` and ``Sv = 3.6e7``. The calibration solver rounds the
+       weaker mantissa to 0 and divides by ``g = 0``, ratios from 2^16 to
+       2^25 overflow ``ru``, ``m`` and ``N``, the weight ``u / v`` lets the
+       tone dominate, and a shift of 5 saturates the scaled input for any
+       tone above -24 dBFS.
+     - high
+     - Tracking normalizes each equation by the stronger power, raises the
+       weaker to at least 2^-16 of it, so no pair outweighs an equal pair by
+       more than 2^16, and has its own accumulator shift of 9, which holds a
+       full-scale tone. Every width is derived (Calibration, section Tracking
+       solver).
+     - model tests at ratios 1, 2^16, 2^25 and an empty image bin
+       (``tests/model/test_tracking.py``); solver unit bench bit-exact with
+       the model; tracking quality run on full-scale tones
+     - open (model tests pass; no RTL)
+   * - T2
+     - One tone gives two real equations for three unknowns, so every Schur
+       pivot collapses together, and a threshold that holds bandwidth on
+       white noise holds all three terms on a tone. A 0.5 ps skew drift then
+       leaves the 70 MHz image at -79 dBc for ever.
+     - high
+     - Bandwidth is judged on the three by three system and held if weak,
+       and gain and skew are then judged on the two by two system, where a
+       tone separates them. The limits follow from the noise of the held
+       estimate and from the chain's own image (Calibration, section Weak
+       directions).
+     - tracking quality runs with single tones at five frequencies under a
+       skew drift, images after every update
+     - open (runs in ``runs/model-tracking``; a tone below about 7 MHz holds
+       skew, so its drift run misses 80 dBc)
+   * - T3
+     - A controller that syncs before each acquisition every 20 s never lets
+       a 40.3 s update end if a sync abandons it, and under the
+       calibration's rules the second abandonment ends the command. A
+       converter of input 1 held in reset for 2 s passes the 1.342 s start
+       limit and ends tracking of input 0 too.
+     - high
+     - A sync drops only the block it cuts. A converter reset, retrain,
+       alignment loss or processing reset abandons only that input's update,
+       which starts again after 8 aligned blocks of its own schedule.
+       Tracking has no start limit and never fails on abandonment, and
+       ``TRACK_STATUS`` shows the wait (Interface, section Tracking).
+     - calibration testbench with a sync every few updates, and a converter
+       of one input held in reset across several start waits while the
+       other input keeps updating
+     - open (no RTL)
+   * - T4
+     - The alignment-lost bit reaches the accumulator input 3 cycles after
+       the capture, while a word reaches the first tap of its block 1,224 to
+       2,452 cycles later. A clip flag sent the same way marks the wrong
+       block, the every-second-block rule then takes the block that holds
+       the clipped word, and no unit detects a full-scale code.
+     - medium
+     - A full-scale detector per input at the framing input keeps a body
+       and a tail bit per hop, and the block's flag, complete 1224 cycles
+       before its first tap, is delayed by the fixed schedule to that tap.
+       A clipped block is never taken, and a skip moves the parity onto the
+       next clean block (Calibration, section Clean blocks).
+     - model tests of the word-to-block rule and the blocks taken;
+       calibration testbench with clipped bursts at several offsets in the
+       block, checking from the model which blocks were taken
+     - open (model tests pass; no RTL)
+   * - T5
+     - At 90 MHz 0.35 ps of skew is -80 dBc. With ``m = 2`` a persistent
+       0.35 ps bias passes any step limit above 0.09 ps, and with the limit
+       below that a 0.5 ps drift built up in an hour of silence is rejected
+       at every update.
+     - medium
+     - Each term stays in a window around the last calibration, a step
+       above the limit is clamped, not rejected, and a limited term is
+       fixed while the others are fitted again. Correlated content is
+       caught by a pair limit and the fit residual, and the signals that
+       still bias the estimate are listed (Calibration, sections Window and
+       step limit and Signals that still bias the estimate).
+     - tracking quality runs with an hour of silence and drift then a
+       signal, and with content symmetric about a quarter of the sample rate
+     - open (runs in ``runs/model-tracking``)
+   * - T6
+     - A stop after the builder has set the request level does not withdraw
+       it, so the chain swaps while ``theta`` stays old.
+     - low
+     - ``theta`` is committed with the request, and a stop after the request
+       waits for the swap.
+     - calibration testbench, stop in every tracking state, ``theta``
+       checked against the bank in use
+     - open (no RTL)
+   * - T7
+     - A control reset between the request and the swap clears the request
+       levels and reloads them from the active bank, so the chain keeps the
+       old bank while the committed ``theta`` is the new one.
+     - low
+     - Each input keeps the ``theta`` it had before the commit and the bank
+       that each belongs to through a control reset, and after the reset
+       ``theta`` takes the value of the bank in use (Interface, section
+       Tracking).
+     - control testbench, control reset between a tracking request and its
+       swap, with and without the swap
+     - open (no RTL)
    * - P1
      - A processing reset of one side in mid-accumulation, with no retrain
        and sync from the host afterwards, leaves the calibrate command in

@@ -438,7 +438,11 @@ def main(argv=None):
     parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--summary", action="store_true", help="print the table of the records on disk")
     parser.add_argument("--list", action="store_true")
+    parser.add_argument("--agreement", type=int, metavar="SEEDS",
+                        help="compare the statistical form with the block-by-block model")
     args = parser.parse_args(argv)
+    if args.agreement:
+        return run_agreement(args.agreement, os.path.join(args.folder, "agreement.json"))
     if args.list:
         for name in RUNS:
             print(name)
@@ -481,9 +485,6 @@ def main(argv=None):
     return 1 if misses else 0
 
 
-if __name__ == "__main__":
-    sys.exit(main())
-
 
 def agreement(kind, blocks, seeds, fluctuation=FLUCTUATION_BLOCKS, calibration="white-2",
               decide_blocks=tr.DEFAULT_TRACK_BLOCKS, log=print):
@@ -516,3 +517,56 @@ def agreement(kind, blocks, seeds, fluctuation=FLUCTUATION_BLOCKS, calibration="
                                                               fits["statistical"][-1]))
     return {k: np.array(v, dtype=float) for k, v in fits.items()}, qualified
 
+
+
+AGREEMENT_KINDS = ("white", "band", "tone-61.7", "tone-27.3")
+AGREEMENT_BLOCKS = 1 << 13
+
+
+def run_agreement(seeds, path, blocks=AGREEMENT_BLOCKS, log=print):
+    """Compare both forms over many seeds and judge the means and spreads of the fits.
+
+    The means must agree within four combined standard errors plus the chain's own image in
+    theta words (CHAIN_IMAGE of a unit, 64 LSB), which the statistical form scales with the
+    fluctuation rather than the mean. The spreads must agree within a factor of 1.5, or both
+    stay within 8 LSB, where the fit's own rounding sets them.
+    """
+    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+    allowance = tr.CHAIN_IMAGE * 2 ** cal.THETA_FRACTION
+    out = dict(blocks=blocks, seeds=seeds, fluctuation=FLUCTUATION_BLOCKS, kinds={})
+    failed = 0
+    for kind in AGREEMENT_KINDS:
+        fits, qualified = agreement(kind, blocks, seeds, log=None)
+        block, stat = fits["block"], fits["statistical"]
+        rows = []
+        for term in range(3):
+            if not np.any(block[:, term]) and not np.any(stat[:, term]):
+                continue
+            error = math.sqrt((block[:, term].var(ddof=1) + stat[:, term].var(ddof=1)) / seeds)
+            difference = abs(block[:, term].mean() - stat[:, term].mean())
+            ratio = stat[:, term].std(ddof=1) / max(block[:, term].std(ddof=1), 1e-9)
+            spreads = (block[:, term].std(ddof=1), stat[:, term].std(ddof=1))
+            ok = difference <= 4 * error + allowance and (1 / 1.5 <= ratio <= 1.5 or max(spreads) <= 8)
+            failed += not ok
+            rows.append(dict(term=cal.TERMS[term], block_mean=block[:, term].mean(),
+                             statistical_mean=stat[:, term].mean(), block_spread=block[:, term].std(ddof=1),
+                             statistical_spread=stat[:, term].std(ddof=1), difference=difference,
+                             allowed=4 * error + allowance, ratio=ratio, ok=ok))
+            log("%s: %s %s, means %.1f and %.1f (allowed %.1f apart), spreads %.1f and %.1f"
+                % ("PASS" if ok else "FAIL", kind, cal.TERMS[term], block[:, term].mean(),
+                   stat[:, term].mean(), 4 * error + allowance, block[:, term].std(ddof=1),
+                   stat[:, term].std(ddof=1)))
+        same = qualified["block"] == qualified["statistical"]
+        log("%s: %s qualified pairs %s" % ("PASS" if same else "FAIL", kind,
+                                           "equal" if same else "differ"))
+        failed += not same
+        out["kinds"][kind] = dict(terms=rows, qualified_block=qualified["block"],
+                                  qualified_statistical=qualified["statistical"])
+        with open(path, "w") as handle:
+            json.dump(out, handle, indent=1, default=float)
+    log("%d failed" % failed)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
