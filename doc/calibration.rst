@@ -986,6 +986,28 @@ four hours with four worker processes and saves the sums of every piece of
 2^21 blocks in a folder next to its output file, so a stopped run resumes where it
 stopped. ``--prefixes`` also solves on the first 2^21, 2^22, ... blocks.
 
+The tracking model has its own case files and long runs:
+
+.. code-block:: text
+
+   python3 -m model.tracking --case tests/cases/track_tone.json --case tests/cases/track_clipped.json --out build/tracking/vectors
+   python3 -m model.tracking_quality --run all --workers 4 --folder build/tracking/runs
+   python3 -m model.tracking_quality --agreement 24 --folder build/tracking
+
+A tracking case names the blocks taken, the update shift, the converter
+mismatch, the ``theta`` of the bank in use and its reference, the tones or
+the noise level, full-scale bursts forced onto converter ``a`` and a seed.
+It writes ``sums.hex`` (as above), ``fit.hex`` (the three fits, then the new
+``theta``), ``bank.hex`` and ``manifest.json``, which also holds the blocks
+taken and skipped and every decision of the solver. ``make model-tracking``
+runs the long runs, each update appended to its own file as it ends, so a
+stopped run resumes with its next update. Each update uses a statistical
+form of the accumulation: the closed-form mean of the sums plus the
+fluctuation of 1024 blocks of the bit-exact chain, scaled by the square root
+of the ratio of the lengths. ``--agreement`` compares that form with the
+block-by-block model at 2^13 blocks over many seeds (see
+``runs/model-tracking``).
+
 For the RTL of the accumulator, solver and builder you write vectors from a
 case file:
 

@@ -506,7 +506,8 @@ def write_case(case, out):
     blocks = int(case["blocks"])
     bank = cal.build_bank(theta)
     converters = Converters(**spec, seed=case.get("seed", 1))
-    words = HOP * (2 * blocks + 4) + BLOCK_WORDS
+    bursts = case.get("bursts")
+    words = HOP * ((3 if bursts else 2) * blocks + 4) + BLOCK_WORDS
     a = np.zeros(words)
     b = np.zeros(words)
     rng = np.random.default_rng(case.get("seed", 1))
@@ -520,6 +521,11 @@ def write_case(case, out):
         a = a + na
         b = b + nb
     codes = converters._digitize(a, b)
+
+    # Force full-scale bursts onto converter a
+    if bursts:
+        for first in range(bursts["offset"], words, bursts["period"]):
+            codes[0][first:first + bursts.get("words", 4)] = FULL_SCALE_CODES[1]
     acc, taken, passed = accumulate_stream(*codes, bank, 0, blocks, case.get("shift", TRACK_SHIFT))
     tracker = Tracker(theta, reference, blocks, case.get("update_shift", UPDATE_SHIFT))
     record = tracker.update(acc.sums, acc.clipped)

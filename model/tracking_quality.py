@@ -185,11 +185,9 @@ def converter_noise_moments(g, shift=tr.TRACK_SHIFT, noise=NOISE_FLOOR):
     return np.array([taps(uu) + rounding, taps(vv) + rounding, cross.real, cross.imag])
 
 
-def _phase_sum(rate, taken):
-    """Return the sum of e^{j rate m} over the taken blocks m."""
-    taken = np.asarray(taken)
-    stride = np.diff(taken)
-    if len(taken) > 2 and np.all(stride == 2):
+def _phase_sum(rate, taken, regular):
+    """Return the sum of e^{j rate m} over the taken blocks m (an int64 array)."""
+    if regular:
         z = np.exp(2j * rate)
         if abs(1 - z) < 1e-9:
             return len(taken) * np.exp(1j * rate * taken[0])
@@ -206,9 +204,11 @@ def tone_sums(converters, g, tones, taken):
         components.append((alpha, phase, rate))
         components.append((beta, -phase, -rate))
     out = np.zeros((4, 511))
+    taken = np.asarray(taken, dtype=np.int64)
+    regular = len(taken) > 2 and bool(np.all(np.diff(taken) == 2))
     for gq, pq, rq in components:
         for gr, pr, rr in components:
-            weight = np.exp(1j * (pq - pr)) * _phase_sum(rq - rr, taken)
+            weight = np.exp(1j * (pq - pr)) * _phase_sum(rq - rr, taken, regular)
             out[0] += np.real(gq[0] * np.conj(gr[0]) * weight)
             out[1] += np.real(gq[1] * np.conj(gr[1]) * weight)
             cross = gq[0] * np.conj(gr[1]) * weight
@@ -313,6 +313,20 @@ RUNS["hold-silent-hour-white"] = dict(kind="hold", calibration="white-2",
                                       signal=[(0, "silence"), (90, "white")], updates=120, drift=True)
 
 
+def read_records(path):
+    """Return the records of a run file, leaving out a last line cut by a stopped run."""
+    records = []
+    with open(path) as handle:
+        for line in handle:
+            if not line.strip():
+                continue
+            try:
+                records.append(json.loads(line))
+            except json.JSONDecodeError:
+                break
+    return records
+
+
 def _signal_at(run, update, seed):
     kind = [k for first, k in run["signal"] if first <= update][-1]
     return kind, scenario_signal(kind, (seed, sum(1 for first, _ in run["signal"] if first <= update)))
@@ -333,8 +347,9 @@ def run_one(name, folder, blocks=tr.DEFAULT_TRACK_BLOCKS, seed=1, updates=None, 
     done = 0
     records = []
     if os.path.exists(path):
-        with open(path) as handle:
-            records = [json.loads(line) for line in handle if line.strip()]
+        records = read_records(path)
+        with open(path, "w") as handle:
+            handle.write("".join(json.dumps(r) + "\n" for r in records))
         if records:
             tracker.theta = list(records[-1]["theta"])
             tracker.updates = records[-1]["update"]
@@ -412,8 +427,7 @@ def summarize(folder, names):
         if not os.path.exists(path):
             rows.append(dict(name=name, updates=0, complete=False))
             continue
-        with open(path) as handle:
-            records = [json.loads(line) for line in handle if line.strip()]
+        records = read_records(path)
         swept = [r for r in records[1:] if "worst" in r]
         first_follow = None
         row = dict(name=name, updates=records[-1]["update"], complete=records[-1]["update"] >= RUNS[name]["updates"],
@@ -429,6 +443,33 @@ def summarize(folder, names):
     return rows
 
 
+def write_csv(folder, names, path):
+    """Write every update of the runs, with theta's error against the converters in physical units."""
+    units = cal.theta_units()
+    with open(path, "w") as handle:
+        handle.write("# python3 -m model.tracking_quality --summary --csv, from the records of each run\n")
+        handle.write("run,update,seconds,signal,worst_dbc,worst_mhz,pairs,terms,changed,reason,"
+                     "gain_error,skew_error_ps,bandwidth_error\n")
+        for name in names:
+            path_run = os.path.join(folder, name + ".jsonl")
+            if not os.path.exists(path_run):
+                continue
+            for r in read_records(path_run):
+                truth = r.get("truth")
+                error = ["", "", ""]
+                if truth:
+                    error = ["%.3e" % ((r["theta"][0] - truth[0]) * units["gain"]),
+                             "%.4f" % ((r["theta"][1] - truth[1]) * units["skew"] * 1e12),
+                             "%.3e" % ((r["theta"][2] - truth[2]) * units["bandwidth"])]
+                handle.write(",".join([name, str(r["update"]), "%.1f" % r["seconds"], r.get("signal", ""),
+                                       "%.2f" % r["worst"] if "worst" in r else "",
+                                       "%.2f" % r["worst_mhz"] if "worst_mhz" in r else "",
+                                       str(r.get("qualified", "")),
+                                       "".join("gsb"[t] for t in r.get("terms", [])) or "-",
+                                       "1" if r.get("changed") else "0",
+                                       (r.get("reason") or "").replace(",", ";")] + error) + "\n")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.tracking_quality")
     parser.add_argument("--run", action="append", default=[], help="run name, or 'all', 'drift', 'hold'")
@@ -438,6 +479,7 @@ def main(argv=None):
     parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--summary", action="store_true", help="print the table of the records on disk")
     parser.add_argument("--list", action="store_true")
+    parser.add_argument("--csv", help="write one line per update of every run to this file")
     parser.add_argument("--agreement", type=int, metavar="SEEDS",
                         help="compare the statistical form with the block-by-block model")
     args = parser.parse_args(argv)
@@ -467,6 +509,8 @@ def main(argv=None):
                 else:
                     print("done: %s (%s)" % (name, path))
     rows = summarize(args.folder, names)
+    if args.csv:
+        write_csv(args.folder, names, args.csv)
     misses = 0
     for row in rows:
         if not row.get("updates"):

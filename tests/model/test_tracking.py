@@ -295,3 +295,15 @@ def test_statistical_form_agrees_with_blocks():
         assert abs(block[:, term].mean() - stat[:, term].mean()) < 4 * spread
         assert 0.4 < ratio < 2.5
     assert qualified["block"] == qualified["statistical"]
+
+
+def test_case_writer_skips_the_clipped_blocks(tmp_path):
+    import json
+    with open("tests/cases/track_clipped.json") as handle:
+        case = json.load(handle)
+    manifest = tr.write_case(case, str(tmp_path))
+    assert manifest["clipped_blocks"] > 0
+    assert manifest["taken_last"] - manifest["taken_first"] + 1 > 2 * case["blocks"] - 1
+    for name in ("sums.hex", "fit.hex", "bank.hex", "manifest.json"):
+        assert (tmp_path / name).exists()
+    assert len((tmp_path / "fit.hex").read_text().split()) == 6
