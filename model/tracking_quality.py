@@ -312,6 +312,14 @@ RUNS["hold-silent-hour"] = dict(kind="hold", calibration="white-2",
 RUNS["hold-silent-hour-white"] = dict(kind="hold", calibration="white-2",
                                       signal=[(0, "silence"), (90, "white")], updates=120, drift=True)
 
+# The same from the better of the two calibrations
+for _kind in ("symmetric-band", "bursts", "tone-27.3"):
+    RUNS["hold-%s-white-1" % _kind] = dict(kind="hold", calibration="white-1", signal=[(0, _kind)],
+                                           updates=30, drift=False)
+RUNS["hold-silent-hour-white-1"] = dict(kind="hold", calibration="white-1",
+                                        signal=[(0, "silence"), (90, "tone-27.3")], updates=120,
+                                        drift=True)
+
 
 def read_records(path):
     """Return the records of a run file, leaving out a last line cut by a stopped run."""
@@ -439,8 +447,32 @@ def summarize(folder, names):
                    terms=sorted({tuple(r.get("terms", [])) for r in records[1:]}))
         if swept:
             row["worst_at"] = max(swept, key=lambda r: r["worst"])["update"]
+        run = RUNS[name]
+        if run["drift"] and len(records) > 2:
+            update_time = records[2]["seconds"] - records[1]["seconds"]
+            rates = cal.theta_from_physical(GAIN_DRIFT * update_time, SKEW_DRIFT * update_time, 0.0)[:2]
+            first = max(first for first, _ in run["signal"])
+            row["following"] = following(records, rates, first if first else 1)
+            back = [r for r in swept if r["update"] > first and r["worst"] <= quality.TARGET]
+            row["back_after"] = back[0]["update"] - first if (first and back) else None
         rows.append(row)
     return rows
+
+
+def following(records, rates, first=1):
+    """Return, per term, the change of theta over the records from update first on, the change
+    of the converters, and the lag at the end in updates of drift."""
+    start = next((r for r in records if r["update"] >= first and r.get("truth")), None)
+    end = records[-1]
+    if start is None or end is start:
+        return None
+    out = []
+    for p in (0, 1):
+        moved = end["theta"][p] - start["theta"][p]
+        drifted_by = end["truth"][p] - start["truth"][p]
+        lag = ((end["truth"][p] - end["theta"][p]) - (start["truth"][p] - start["theta"][p])) / rates[p]
+        out.append(dict(moved=moved, drifted=drifted_by, lag=lag))
+    return out
 
 
 def write_csv(folder, names, path):
@@ -525,6 +557,12 @@ def main(argv=None):
                  "%.1f dBc" % row["worst"] if row["worst"] is not None else "none",
                  row.get("worst_at"), "%.1f dBc" % row["last"] if row["last"] is not None else "none",
                  row["changed"], row["clamped"]))
+        if row.get("following"):
+            gain, skew = row["following"]
+            print("      gain moved %d of %d LSB (lag %.1f updates), skew moved %d of %d LSB (lag %.1f updates)%s"
+                  % (gain["moved"], gain["drifted"], gain["lag"], skew["moved"], skew["drifted"], skew["lag"],
+                     "" if row.get("back_after") is None else ", below %d dBc %d updates after the signal"
+                     % (quality.TARGET, row["back_after"])))
     print("%d passed, %d failed" % (len(rows) - misses, misses))
     return 1 if misses else 0
 
@@ -570,13 +608,13 @@ AGREEMENT_BLOCKS = 1 << 13
 def run_agreement(seeds, path, blocks=AGREEMENT_BLOCKS, log=print):
     """Compare both forms over many seeds and judge the means and spreads of the fits.
 
-    The means must agree within four combined standard errors plus the chain's own image in
-    theta words (CHAIN_IMAGE of a unit, 64 LSB), which the statistical form scales with the
+    The means must agree within four combined standard errors plus the chain's own image read
+    as gain (twice CHAIN_IMAGE of a unit, 128 LSB), which the statistical form scales with the
     fluctuation rather than the mean. The spreads must agree within a factor of 1.5, or both
     stay within 8 LSB, where the fit's own rounding sets them.
     """
     os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
-    allowance = tr.CHAIN_IMAGE * 2 ** cal.THETA_FRACTION
+    allowance = 2 * tr.CHAIN_IMAGE * 2 ** cal.THETA_FRACTION
     out = dict(blocks=blocks, seeds=seeds, fluctuation=FLUCTUATION_BLOCKS, kinds={})
     failed = 0
     for kind in AGREEMENT_KINDS:
