@@ -763,10 +763,11 @@ below -90 dBc:
 where ``a`` is the largest image of one unit of the term (0.5 for gain,
 1.412 for skew and 0.0885 for bandwidth, all at bin 102, the image of a
 90 MHz tone). The second part covers the chain's own image, which does not
-average away: the fixed-point split leaves ``e = 2^-18`` of the stronger
-power in the image bin at most (1.5e-6 to 4.4e-6 on five tones, see the
+average away. The fixed-point split leaves about ``e = 2^-18`` of the
+stronger power in the image bin (2.2e-6 to 4.4e-6 on five tones, see the
 run record), and through the weights this moves a term by at most
-``e sqrt(W / s)``. The part asks that this stay below -86 dBc. With
+``e sqrt(W / s)``. The part asks that this stay below -86 dBc, which the
+largest measured image exceeds by 1.3 dB. With
 ``lambda = L (2^(m+1) - 1)`` the test is done in integers:
 
 .. list-table::
@@ -938,8 +939,9 @@ Signals that still bias the estimate
      - skew is held, so its drift is not followed until other content
        appears.
    * - the chain's own image
-     - at most ``2^-18`` of the tone, read as mismatch on single tones and
-       bounded by the pivot rule to -86 dBc.
+     - about ``2^-18`` of the tone (up to 4.4e-6 measured), read as
+       mismatch on single tones and bounded by the pivot rule to about
+       -85 dBc.
    * - the converters' noise
      - through the correction it reads as up to 2^-10 of the kernels' own
        response on the weakest qualified pairs (below -110 dBc).

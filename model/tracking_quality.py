@@ -36,6 +36,7 @@ TONES = (4.9e6, 10.0e6, 27.3e6, 61.7e6, 88.6e6)
 MULTITONE = (3.1e6, 14.7e6, 26.2e6, 37.9e6, 58.3e6, 69.6e6, 81.2e6, 89.4e6)
 LEVEL = 4096.0
 TONE_LEVEL = 0.99 * FULL_SCALE
+FOLLOW_UPDATES = 20
 BURST_PERIOD = 10000
 BURST_WORDS = 4
 
@@ -455,6 +456,13 @@ def summarize(folder, names):
             row["following"] = following(records, rates, first if first else 1)
             back = [r for r in swept if r["update"] > first and r["worst"] <= quality.TARGET]
             row["back_after"] = back[0]["update"] - first if (first and back) else None
+
+        # Judge every update on a signal; after a silence, from FOLLOW_UPDATES after it ends
+        start_judging = max(first for first, _ in run["signal"])
+        if start_judging:
+            start_judging += FOLLOW_UPDATES
+        judged = [r["worst"] for r in swept if r["update"] >= start_judging]
+        row["judged"] = max(judged) if judged else None
         rows.append(row)
     return rows
 
@@ -514,7 +522,17 @@ def main(argv=None):
     parser.add_argument("--csv", help="write one line per update of every run to this file")
     parser.add_argument("--agreement", type=int, metavar="SEEDS",
                         help="compare the statistical form with the block-by-block model")
+    parser.add_argument("--chain-image", action="store_true",
+                        help="measure the chain's own image on full-scale tones")
+    parser.add_argument("--weak-direction", action="store_true",
+                        help="worst image on the ideal basis after one tone is nulled")
     args = parser.parse_args(argv)
+    if args.weak_direction:
+        weak_direction()
+        return 0
+    if args.chain_image:
+        chain_image()
+        return 0
     if args.agreement:
         return run_agreement(args.agreement, os.path.join(args.folder, "agreement.json"))
     if args.list:
@@ -549,11 +567,11 @@ def main(argv=None):
             print("%-40s no records" % row["name"])
             misses += 1
             continue
-        kind = RUNS[row["name"]]["kind"]
-        ok = row["complete"] and row["worst"] is not None and (kind == "hold" or row["worst"] <= quality.TARGET)
+        ok = row["complete"] and row.get("judged") is not None and row["judged"] <= quality.TARGET
         misses += not ok
-        print("%s: %-40s %4d updates, start %.1f dBc, worst %s at update %s, last %s, %d changed, %d clamped"
+        print("%s: %-40s %4d updates, start %.1f dBc, judged %s, worst %s at update %s, last %s, %d changed, %d clamped"
               % ("PASS" if ok else "FAIL", row["name"], row["updates"], row["start"],
+                 "%.1f dBc" % row["judged"] if row.get("judged") is not None else "none",
                  "%.1f dBc" % row["worst"] if row["worst"] is not None else "none",
                  row.get("worst_at"), "%.1f dBc" % row["last"] if row["last"] is not None else "none",
                  row["changed"], row["clamped"]))
@@ -599,6 +617,53 @@ def agreement(kind, blocks, seeds, fluctuation=FLUCTUATION_BLOCKS, calibration="
                                                               fits["statistical"][-1]))
     return {k: np.array(v, dtype=float) for k, v in fits.items()}, qualified
 
+
+
+def chain_image(frequencies=TONES, blocks=4096, log=print):
+    """Return the cross-spectrum of the strongest step over its power for full-scale tones on
+    matched converters through the identity bank, which is the chain's own image."""
+    bank = cal.build_bank([0, 0, 0])
+    matched = dict(gain=0.0, skew=0.0, bandwidth=0.0)
+    out = []
+    for f in frequencies:
+        converters = Converters(**matched, seed=5)
+        signal = dict(tones=[(f, TONE_LEVEL, 0.7)])
+        taken = list(range(START_BLOCK, START_BLOCK + 2 * blocks, 2))
+        acc, _ = block_sums(converters, bank, signal, taken)
+        su, sv, cr, ci = np.asarray(acc.sums, dtype=float)
+        power = np.maximum(su, sv)
+        i = int(np.argmax(power[tr.TRACK_FIRST - 1:tr.TRACK_LAST])) + tr.TRACK_FIRST - 1
+        ratio = complex(cr[i], ci[i]) / power[i]
+        noise = math.sqrt(min(su[i], sv[i]) / power[i] / 2 / blocks)
+        out.append(dict(frequency=f, step=i + 1, ratio=[ratio.real, ratio.imag], noise=noise))
+        log("%.1f MHz, step %d: chain image %.2e %+.2ej of the tone, noise %.1e"
+            % (f / 1e6, i + 1, ratio.real, ratio.imag, noise))
+    return out
+
+
+def weak_direction(tones=(5e6, 10e6, 30e6, 60e6, 89e6), log=print):
+    """Return the worst image on the ideal basis after gain and skew null the image of one tone,
+    with the bandwidth of each recorded calibration held, for every tone."""
+    responses = cal.ideal_basis()
+    truth = np.array([MISMATCH["gain"], MISMATCH["skew"] / PERIOD, MISMATCH["bandwidth"]])
+    image_bins = 1024 - np.arange(10, 922)
+    out = {}
+    for name, fitted in CALIBRATIONS.items():
+        error = np.array([fitted["gain"], fitted["skew"] / PERIOD, fitted["bandwidth"]]) - truth
+        worst = lambda e: float(20 * np.log10(np.abs(e @ responses)[image_bins].max()))
+        row = dict(calibration=worst(error), tones={})
+        for f in tones:
+            k = int(round(1024 - f / (RATE / 2048)))
+            A = np.array([[responses[0, k].real, responses[1, k].real],
+                          [responses[0, k].imag, responses[1, k].imag]])
+            left = error @ responses[:, k]
+            step = np.linalg.solve(A, -np.array([left.real, left.imag]))
+            row["tones"][f] = worst(error + np.array([step[0], step[1], 0.0]))
+        out[name] = row
+        log("%s: %.1f dBc as calibrated; one tone nulled at %s MHz: %s dBc"
+            % (name, row["calibration"], ", ".join("%.0f" % (f / 1e6) for f in tones),
+               ", ".join("%.1f" % v for v in row["tones"].values())))
+    return out
 
 
 AGREEMENT_KINDS = ("white", "band", "tone-61.7", "tone-27.3")
