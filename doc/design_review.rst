@@ -282,8 +282,10 @@ until its test or run exists and passes.
        directions).
      - tracking quality runs with single tones at five frequencies under a
        skew drift, images after every update
-     - open (runs in ``runs/model-tracking``; a tone below about 7 MHz holds
-       skew, so its drift run misses 80 dBc)
+     - open (``runs/model-tracking``: tones from 10 to 89 MHz follow a 1 ps
+       skew drift, a 4.9 MHz tone holds skew and misses 80 dBc, and from the
+       worse default calibration four of the signals miss it through the
+       weak direction; no RTL)
    * - T3
      - A controller that syncs before each acquisition every 20 s never lets
        a 40.3 s update end if a sync abandons it, and under the
@@ -330,7 +332,9 @@ until its test or run exists and passes.
        step limit and Signals that still bias the estimate).
      - tracking quality runs with an hour of silence and drift then a
        signal, and with content symmetric about a quarter of the sample rate
-     - open (runs in ``runs/model-tracking``)
+     - open (``runs/model-tracking``: after an hour of silence the drift is
+       followed within 9 to 19 updates, and correlated symmetric content
+       holds; no RTL)
    * - T6
      - A stop after the builder has set the request level does not withdraw
        it, so the chain swaps while ``theta`` stays old.
