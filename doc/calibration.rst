@@ -732,7 +732,11 @@ third time for the residual. The bin roundings ``d`` are written by the
 kernel builder when it builds the bank (2 x 1025 values of 24 bits, three
 DP16KD). With the solver's eight multipliers, square root and divider this
 is about 250 control cycles per qualified step and 2.2 ms per input, and
-no multiplier is added.
+no multiplier is added. The whole of tracking (the detectors and flag
+delays, the floors and pair tests, the two sums, the residual pass, the
+pivot tests and refits, the limits, the command and its registers) is
+estimated at about 3,000 LUT4 and 3 DP16KD, within the upgrade's growth of
+4,898 LUT4, 16 DP16KD and 11 MULT18X18D. It has not been synthesized.
 
 Weak directions
 ~~~~~~~~~~~~~~~
