@@ -444,8 +444,16 @@ module capture_release #(
         logic [7:0] fraction_held;
         logic       valid_held;
 
-        assign candidate_ok = (reference_valid && !reference_pending) || live_loaded;
-        assign candidate    = (reference_valid && !reference_pending) ? reference_fraction : live_fraction;
+        // Register the candidate so the compare below starts from flops
+        always_ff @(posedge clk or posedge rst) begin
+            if (rst) begin
+                candidate_ok <= 1'b0;
+                candidate    <= '0;
+            end else begin
+                candidate_ok <= (reference_valid && !reference_pending) || live_loaded;
+                candidate    <= (reference_valid && !reference_pending) ? reference_fraction : live_fraction;
+            end
+        end
 
         // Sample the fraction on the cycle in which a start would arrive
         always_ff @(posedge clk or posedge rst) begin
