@@ -243,7 +243,12 @@ module mmc_clocks (
         .right_phase_fault (right_phase_fault)
     );
 
-    assign clocks_ready = left_ready && right_ready;
+    // Register the ready level ahead of its synchronizers
+    always_ff @(posedge ref_clk or posedge ref_rst)
+        if (ref_rst)
+            clocks_ready <= 1'b0;
+        else
+            clocks_ready <= left_ready && right_ready;
 
     // Start the right edge clock from a left flop, so the edge it starts on
     // keeps one relation to the left clock

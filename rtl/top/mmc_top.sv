@@ -561,6 +561,8 @@ module mmc_top #(
         logic        tap_valid, tap_first, tap_half;
         logic [55:0] tap_data;
         logic [1:0]  clock_active;
+        logic        side_trained, side_train_busy, side_train_error;
+        logic        trained_level, busy_level, error_level, word_clock_level;
 
         link_tx link (
             .clk            (side_proc_clk[side]),
@@ -635,9 +637,9 @@ module mmc_top #(
             .beat_choice     (side_beat_choice),
             .beat_valid      (side_beat_valid),
             .train_start     (train_request),
-            .train_busy      (train_busy[side]),
-            .trained         (trained[side]),
-            .train_error     (train_error[side]),
+            .train_busy      (side_train_busy),
+            .trained         (side_trained),
+            .train_error     (side_train_error),
             .ramp_ok         (ramp_ok[2*side +: 2]),
             .conv_reset_req  (conv_reset_request),
             .conv_reset_ack  (),
@@ -668,13 +670,33 @@ module mmc_top #(
 
         assign adc_rst_n[2*side +: 2] = ~conv_reset;
 
+        // Register the capture levels that the control synchronizers take
+        // The capture forms them in gates of several processing flops, which
+        // can glitch into a first stage.
+        always_ff @(posedge side_proc_clk[side] or posedge side_proc_rst[side])
+            if (side_proc_rst[side]) begin
+                trained_level    <= 1'b0;
+                busy_level       <= 1'b0;
+                error_level      <= 1'b0;
+                word_clock_level <= 1'b0;
+            end else begin
+                trained_level    <= side_trained;
+                busy_level       <= side_train_busy;
+                error_level      <= side_train_error;
+                word_clock_level <= clock_active[0];
+            end
+
+        assign trained[side]     = trained_level;
+        assign train_busy[side]  = busy_level;
+        assign train_error[side] = error_level;
+
         // Bring the clock activity over, the phase-180 bit through STATUS
         assign clock180_active[side] = clock_active[1];
 
         sync_2ff word_clock_crossing (
             .clk (ctrl_clk),
             .rst (ctrl_rst),
-            .d   (clock_active[0]),
+            .d   (word_clock_level),
             .q   (word_clock_seen[side])
         );
 
