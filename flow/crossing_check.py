@@ -43,6 +43,7 @@ ROW_KINDS = {
     "gray code": "data",
     "reset": "reset",
     "clock control": "control",
+    "logic before synchronizer": "logic",
 }
 
 # Combinational cells: every input reaches every output
@@ -68,6 +69,9 @@ CLOCK_SOURCES = {
                  "PLLWAKESYNC", "ENCLKOP", "ENCLKOS", "ENCLKOS2", "ENCLKOS3")),
 }
 ASYNC_OUTPUTS = {("EHXPLLL", "LOCK"), ("EHXPLLL", "INTLOCK"), ("DELAYF", "CFLAG")}
+
+# Raw sources that a first stage may take alone, besides a flop and a pin
+RAW_OUTPUTS = {("EHXPLLL", "LOCK"), ("EHXPLLL", "INTLOCK")}
 SINKS = {"USRMCLK"}
 MULTIPLIER_OPERAND = re.compile(r"^([ABC]\d+|SIGNED[AB]|SOURCE[AB])$")
 MULTIPLIER_INPUT = re.compile(r"^([ABC]\d+|SIGNED[AB]|SOURCE[AB]|CE\d|RST\d)$")
@@ -705,6 +709,47 @@ class Checker:
             return None, f"second stage {stage.name} takes more than the first stage"
         return stage, None
 
+    def front_logic(self, element):
+        # None when the first stage takes one flop, pin or PLL lock through
+        # wiring, else the cells in front of it
+        netlist = self.netlist
+        if len(element.data) == 1:
+            bit = element.data[0]
+            source = self.design.element_of_output.get(bit)
+            driver = netlist.driver.get(bit)
+            if source is not None:
+                if source.kind == "flop":
+                    return None
+                return f"the {source.kind} {source.name}"
+            if bit in netlist.pins:
+                return None
+            if driver is not None and (netlist.cells[driver[0]]["type"], driver[1]) in RAW_OUTPUTS:
+                return None
+        cells = []
+        seen = set()
+        stack = list(element.data)
+        while stack:
+            bit = stack.pop()
+            if bit in seen or isinstance(bit, str):
+                continue
+            seen.add(bit)
+            if bit in self.design.element_of_output or bit in netlist.pins or bit in self.design.clock_nets:
+                continue
+            driver = netlist.driver.get(bit)
+            if driver is None:
+                continue
+            cell = netlist.cells[driver[0]]
+            if (cell["type"], driver[1]) in ASYNC_OUTPUTS:
+                continue
+            cells.append(f"{cell['type']} {driver[0]}")
+            if cell["type"] in COMBINATIONAL:
+                stack.extend(live(sum((connection(cell, pin) for pin in COMBINATIONAL[cell["type"]]), [])))
+        if not cells:
+            return f"{len(element.data)} inputs (data, enable or synchronous reset)"
+        cells = sorted(set(cells))
+        more = f" and {len(cells) - 3} more cells" if len(cells) > 3 else ""
+        return ", ".join(cells[:3]) + more
+
     def parent_kind(self, scope):
         parent, slot = scope_of(scope)
         if slot in PARENT_SLOTS:
@@ -791,11 +836,21 @@ class Checker:
                     return
                 crossing.listed = crossing.kind
             module, kind, parent = self.parent_kind(scope)
-            crossing.kind = f"{module} ({kind})"
+
+            # Logic in front of a first stage can glitch into the destination,
+            # so it passes only with a row that gives the reason
+            logic = self.front_logic(element)
+            if logic:
+                crossing.through_logic = True
+                if not self.classify_row(crossing, "logic"):
+                    sources = ", ".join(sorted(self.source_name(source) for source in crossing.sources)[:4])
+                    crossing.problem = (f"first stage {element.name} ({element.domain}) takes {logic} "
+                                        f"of {sources}, not one flop through wiring")
+                    crossing.kind = None
+                    return
+                crossing.listed = " + ".join(filter(None, [crossing.listed, crossing.kind]))
+            crossing.kind = f"{module} ({kind})" + (", listed logic" if logic else "")
             crossing.detail = parent
-            crossing.through_logic = not any(
-                self.design.element_of_output.get(bit) is not None or bit in self.netlist.pins
-                for bit in element.data)
             self.first_stages[element.ident] = (crossing, kind, stage)
             return
 
@@ -879,7 +934,7 @@ class Checker:
             listed = ", ".join(sorted(self.source_name(source) for source in remaining)[:4])
             more = f" and {len(remaining) - 4} more" if len(remaining) > 4 else ""
             what = {"data": "unsynchronized crossing", "reset": "reset crossing",
-                    "control": "clock control crossing"}[group]
+                    "control": "clock control crossing", "logic": "crossing through logic"}[group]
             end = crossing.element.domain if crossing.element is not None else "a clock primitive"
             crossing.problem = f"{what} into {crossing.destination} ({end}) from {listed}{more}"
             return False
@@ -1000,7 +1055,7 @@ def main():
     lines.append(f"| failed | {len(failed)} |")
     lines.append("")
     logic = sum(crossing.through_logic for crossing in passed)
-    lines.append(f"First stages fed through logic: {logic}. Rows used: "
+    lines.append(f"First stages fed through listed logic: {logic}. Rows used: "
                  f"{sum(row.used > 0 for row in rows)} of {len(rows)}.")
     lines.append("")
     tables = "\n".join(lines)

@@ -475,6 +475,41 @@ def test_crossing_first_stage_feeds_logic(tmp_path):
     assert "first stage unit.level_sync.meta also drives LUT4" in result.stdout
 
 
+def test_crossing_logic_before_first_stage(tmp_path):
+    design = synchronized()
+    design.flop("other", "ctrl_clk", "level")
+    design.lut("either", "level", "other")
+    design.synchronizer("unit.either_sync", "acc_clk", "either")
+    result = crossings(tmp_path, design)
+    assert result.returncode == 1
+    assert ("FAIL first stage unit.either_sync.meta (acc_clk) takes LUT4 either_LUT4_Z of level, other, "
+            "not one flop through wiring") in result.stdout
+    listed = ("posedge ctrl_clk,posedge acc_clk,12.5,logic before synchronizer,unit.either_sync.*,*,"
+              "other set only while level is held\n")
+    result = crossings(tmp_path, design, listed)
+    assert result.returncode == 0, result.stdout
+    assert "| sync_2ff (level), listed logic | 1 |" in result.stdout
+    quasi = listed.replace("logic before synchronizer", "quasi-static")
+    assert crossings(tmp_path, design, quasi).returncode == 1
+
+
+def test_crossing_lock_and_pin_alone(tmp_path):
+    design = synchronized()
+    design.cell("lock_pll", "EHXPLLL", {"CLKI": ("input", "ref_clk"), "LOCK": ("output", "lock")})
+    design.port("flag_pin", "input")
+    design.synchronizer("unit.lock_sync", "acc_clk", "lock")
+    design.synchronizer("unit.pin_sync", "acc_clk", "flag_pin")
+    result = crossings(tmp_path, design)
+    assert result.returncode == 0, result.stdout
+    assert "First stages fed through listed logic: 0." in result.stdout
+    design.lut("unlocked", "lock")
+    design.synchronizer("unit.unlocked_sync", "acc_clk", "unlocked")
+    result = crossings(tmp_path, design)
+    assert result.returncode == 1
+    assert ("FAIL first stage unit.unlocked_sync.meta (acc_clk) takes LUT4 unlocked_LUT4_Z of lock_pll.LOCK, "
+            "not one flop through wiring") in result.stdout
+
+
 def test_crossing_listed_and_stale_rows(tmp_path):
     design = synchronized()
     design.flop("raw", "acc_clk", "level")
