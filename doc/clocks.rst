@@ -454,7 +454,13 @@ clocks. The table that ``flow/full.sh`` passes is ``flow/crossings.csv``.
 The "Checked by" column says which run has checked a bound. Every crossing
 that is not the first stage of a synchronizer is also a row of
 ``flow/crossings.csv`` with its guard, and ``flow/crossing_check.py``
-checks this on the CI netlist (see Verification).
+checks this on the CI netlist (see Verification). A synchronizer takes its
+level from one register of the source clock, or alone from an input pin or
+a PLL lock output, because a gate in front of its first stage can pass a
+glitch. A level formed from several flops is registered in their clock
+first, which delays it by one cycle of that clock. A lock output or a pin
+belongs to no clock, so each one is synchronized alone and combined after
+its synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -524,6 +530,14 @@ checks this on the CI netlist (see Verification).
        after its last write.
      - none
      -
+   * - reference, link and control PLLs
+     - control
+     - ``STATUS`` bits ``LEFT_LOCK``, ``RIGHT_LOCK``, ``CONTROL_LOCK``,
+       ``PHASE_FAULT``, ``CLOCKS_READY``
+     - ``sync_2ff`` per bit. Each lock output has a synchronizer of its
+       own.
+     - 20 ns, none from the lock outputs
+     - not routed since ``CLOCKS_READY`` was registered
    * - processing (each side)
      - control
      - ``STATUS`` bits, active bank, word clock activity, accumulator

@@ -471,8 +471,11 @@ request from the sequencer are ORed, so either one is carried out.
 
 ``STATUS`` is synchronized bit by bit, so it lags the design by about
 three control cycles, and bits that change together can be seen one read
-apart. Every bit reads 0 after a control reset until its synchronizer has
-taken the level, two control cycles later. The phase-180 clock bits come
+apart. ``CLOCKS_READY`` passes through one more reference clock register
+(10 ns), and ``TRAINED``, ``TRAIN_BUSY`` and ``TRAIN_ERROR`` through one
+more processing clock register (8.3 ns). Every bit reads 0 after a control
+reset until its synchronizer has taken the level, two control cycles
+later. The phase-180 clock bits come
 through a second ``sync_2ff`` in the side's processing domain, so they lag
 the converter by about 0.1 us more. The word clock of each side is shown
 in ``CAPTURE_PHASE`` (see Capture results and link training).
@@ -1010,8 +1013,9 @@ which a training ends can mix old and new bits. A processing reset of a
 side sets that side's results to zero. ``CAPTURE_REFERENCE`` is passed
 through synchronizers instead, and a read never mixes two references,
 because the fraction changes only while the taken bit is clear. The word
-clock bits of ``CAPTURE_PHASE`` are levels, each passed through its own
-``sync_2ff``, and lag the capture by about three control cycles.
+clock bits of ``CAPTURE_PHASE`` are levels, each registered once on the
+processing clock and passed through its own ``sync_2ff``, and lag the
+capture by about three control cycles.
 
 A training that ends with ``STATUS.TRAIN_ERROR`` and without
 ``STATUS.TRAINED`` updates ``LANE_EDGE`` only, and the other results keep

@@ -222,9 +222,10 @@ Tests and runs
        netlist has a clock traced to a pin, PLL output or divider. Every
        flop whose data, enable or reset cone holds another clock's flop or
        an input pin is the first stage of a synchronizer, or is listed in
-       ``flow/crossings.csv`` with its guard. Bits of one bus that enter a
-       unit through separate two-flop synchronizers, and listed rows that
-       match nothing, fail.
+       ``flow/crossings.csv`` with its guard. A first stage must take one
+       flop, pin or PLL lock through wiring. Logic in front of a first
+       stage, bits of one bus that enter a unit through separate two-flop
+       synchronizers, and listed rows that match nothing, fail.
      -
      - CI
      - exists, see Clock-crossing check
@@ -415,8 +416,10 @@ these ways.
    * - two-flop synchronizer
      - the element is the ``meta`` flop of a ``sync_2ff`` (also inside
        ``gray_sync``, ``pulse_sync`` and ``word_sync``), it drives nothing
-       but its ``stable`` flop on the same clock edge, and its sources
-       come from one domain. Sources of a second domain need a row.
+       but its ``stable`` flop on the same clock edge, its sources come
+       from one domain, and its data input is the output of one flop, an
+       input pin or a PLL lock output, with no cell between. Sources of a
+       second domain and logic in front of the stage need a row.
    * - ``word_sync`` held word
      - the element is ``dst_data`` of a ``word_sync`` and every source is
        ``held`` of the same instance
@@ -459,6 +462,9 @@ the ``guard`` column says what makes the crossing safe.
      - an asynchronous reset from another domain or a pin
    * - ``clock control``
      - a control input of a PLL, edge clock buffer or divider
+   * - ``logic before synchronizer``
+     - a gate in front of a first stage, where the guard says why it cannot
+       glitch or why a glitch is harmless
 
 Patterns use ``*`` as their only wildcard, so brackets match themselves. A
 pattern is matched against every name of the net that a flop drives, and
@@ -473,10 +479,20 @@ bits of one bus in one domain enter the same unit through separate
 ``independent levels``, ``gray code``, ``held word`` or ``quasi-static``
 row. ``gray_sync``, ``pulse_sync`` and ``word_sync`` pass without one.
 
+A gate of several flops can pulse while its inputs change, and a first
+stage that takes the gate can capture the pulse as a level that the source
+never held. The check therefore fails a first stage that takes anything
+but one flop, one input pin or one PLL lock output through wiring, unless
+a ``logic before synchronizer`` row gives the reason (Clocks and resets,
+section Clock-domain crossings, gives the design rule). The failure names
+the first stage, the cells in front of it and their sources::
+
+   crossings: FAIL first stage unit.either_sync.meta (acc_clk) takes LUT4 either_LUT4_Z of level, other, not one flop through wiring
+
 ``runs/crossing-check`` gives the count of each kind. The check does not
-look at output pins, at the timing of an enable against its guard or at
-the order in which resets are released, and it counts first stages that
-are fed through logic without failing them.
+look at output pins, at the timing of an enable against its guard, at
+logic in front of the asynchronous reset of a ``reset_sync``, or at the
+order in which resets are released.
 
 Four-state run
 --------------
