@@ -2,35 +2,37 @@
 
 `flow/report.py` bounds the routed delay of every clock pair that nextpnr
 reports, but a bound shows neither that a crossing is synchronized nor that
-every crossing was listed. `flow/crossing_check.py` now reads the netlist
-that `flow/ci.sh` synthesizes and accounts for every flop, block RAM port
-and I/O gearing cell whose data, enable or reset cone reaches another
-clock or an input pin. This record is of the tree of commit e8286e5 with
-the check, the destination rows of `flow/crossings.csv` and the `keep`
-attributes below.
+every crossing was listed. `flow/crossing_check.py` reads the netlist that
+`flow/ci.sh` synthesizes and accounts for every flop, block RAM port and
+I/O gearing cell whose data, enable or reset cone reaches another clock or
+an input pin. The check was first run on the tree of commit e8286e5, with
+the destination rows of `flow/crossings.csv` and the `keep` attributes
+below. The result below is of the netlist that `flow/ci.sh` synthesized
+from commit 54605f5 of the `sync` branch, after the first stages fed
+through logic were registered and the check was made to fail them.
 
 ```
-flow/ci.sh build/flow/ci    (synthesis 366 s on a loaded machine, check 9 s, packing 23 s)
+flow/ci.sh build/flow/ci    (54605f5: synthesis 231 s beside two Verilator builds, check 6 s, packing 17 s)
 ```
 
 ## Result
 
-Every one of the 57,587 sequential elements has a clock traced to a pin,
+Every one of the 49,425 sequential elements has a clock traced to a pin,
 a PLL output or a divider, in eight domains.
 
 | Domain | Elements |
 |---|---:|
 | acc_clk | 3,261 |
-| ctrl_clk | 6,200 |
+| ctrl_clk | 6,268 |
 | host_sck | 118 |
-| left_proc_clk | 23,365 |
-| left_word_clk | 614 |
-| ref_clk | 55 |
-| right_proc_clk | 23,360 |
-| right_word_clk | 614 |
+| left_proc_clk | 19,246 |
+| left_word_clk | 618 |
+| ref_clk | 56 |
+| right_proc_clk | 19,240 |
+| right_word_clk | 618 |
 
-The check passes 948 crossing destinations and fails none, and all 80
-destination rows match a crossing.
+The check passes 957 crossing destinations and fails none, and all 81
+destination rows match a crossing. No first stage takes logic.
 
 | Crossing kind | Destinations |
 |---|---:|
@@ -39,12 +41,12 @@ destination rows match a crossing.
 | `word_sync` first stage | 3 |
 | `word_sync` held word | 4 |
 | `reset_sync` | 51 |
-| `sync_2ff` first stage, single level | 55 |
-| `sync_2ff` first stage, bus bit with an `independent levels` row | 36 |
+| `sync_2ff` first stage, single level | 54 |
+| `sync_2ff` first stage, bus bit with an `independent levels` row | 44 |
 | `sync_2ff` first stage, bus bit with a `quasi-static` row | 24 |
 | `sync_2ff` first stage, bus bit with a `held word` row | 16 |
 | `sync_2ff` first stage, bus bit with a `gray code` row | 8 |
-| `quasi-static` row | 433 |
+| `quasi-static` row | 435 |
 | `held word` row | 40 |
 | `dual-clock RAM` row | 72 |
 | `source-synchronous` row | 22 |
@@ -54,14 +56,69 @@ destination rows match a crossing.
 
 The `quasi-static` destinations are many because each flop that reads a
 static register counts, for example every accumulator flop whose next
-state depends on `CAL_BLOCKS`. Twelve first stages are fed through logic
-of one domain (the PLL lock inputs, `clocks_ready`, the OR of the two
-test pattern flags, `TRAIN_BUSY` and `TRAIN_ERROR`). The check counts
-them and does not fail them.
+state depends on `CAL_BLOCKS`. The synthesis reports 48,918 LUT4, 48,703
+flops, 164 DP16KD and 112 MULT18X18D, where commit aa1f8da gave 48,986
+LUT4 and 48,695 flops.
+
+## First stages fed through logic
+
+A gate of several flops in front of a synchronizer can pulse while its
+inputs change, and the first stage can take the pulse as a level that the
+source never held. Until commit fbd52a7 the check counted a first stage as
+fed through logic when its data input was not a flop output or a pin, and
+passed it. On the netlist of commit aa1f8da it counted 13. Five of them
+take a PLL lock output alone through wiring, a raw source synchronized on
+its own, which is sound. The other eight take a LUT of flops of one
+source clock.
+
+| First stage | Level | Logic on aa1f8da | On 54605f5 |
+|---|---|---|---|
+| `status_sync.meta[4]` | `CLOCKS_READY` | AND of `left_ready` and `right_ready` (ref_clk) | `clocks.clocks_ready` |
+| `status_sync.meta[14]` | `TRAINED`, input 0 | AND of `ready` and `beat_valid` (left_proc_clk) | `sides[0].trained_level` |
+| `status_sync.meta[21]`, `[22]` | `TRAIN_BUSY` | OR of `busy_seen` and the training request's busy (processing clock) | `sides[*].busy_level` |
+| `status_sync.meta[23]`, `[24]` | `TRAIN_ERROR` | OR of `error_seen` and `pair_wide_taken` (processing clock) | `sides[*].error_level` |
+| `sides[*].word_clock_crossing.meta` | `CAPTURE_PHASE` bits 11, 27 | `word_clock_runs` and not `word_hold` (processing clock) | `sides[*].word_clock_level` |
+| `status_sync.meta[0]` to `[2]`, `clocks.bringup.status.meta[2]`, `[3]` | PLL locks | lock output alone | unchanged, passes |
+
+Each level is now a register of its source clock, added in `mmc_clocks`
+for `CLOCKS_READY` and in the side block of `mmc_top` for the others, so
+`capture_side` is unchanged. `TRAINED` of input 1 is already one flop,
+and it is registered as well, so that the three training bits of both
+inputs keep their relative timing. Each register adds one source cycle
+(10 ns or 8.3 ns) to the bit, which Interface now states. The figure of
+twelve on e8286e5 included the OR of the two test pattern flags, which
+commit a2ff900 registered as `pattern_lost`. The beat choice in `TRAINED`
+and the word clock bits came after e8286e5.
+
+With `clocks_ready` a flop, `PHASE_FAULT` and `CLOCKS_READY` are two
+reference clock flops of the vector `status_levels`, and the bus rule
+asked for a row. The `independent levels` row for `status_seen[*]` that
+the processing clocks already had was added for ref_clk.
+
+The check now fails a first stage whose data input is anything but the
+output of one flop, one input pin or one PLL lock output with no cell
+between, unless a `logic before synchronizer` row names it with its
+reason. No such row is needed. With the new check, the netlist of aa1f8da
+fails the eight stages above, for example
+
+```
+crossings: FAIL first stage status_sync.meta[4] (ctrl_clk) takes LUT4 clocks.clocks_ready_LUT4_Z of clocks.clocks_ready_LUT4_Z_C, clocks.left_reset.rst_in_LUT4_Z_C[1], not one flop through wiring
+crossings: FAIL first stage status_sync.meta[21] (ctrl_clk) takes LUT4 sides[0].receiver.train_busy_LUT4_Z of sides[0].receiver.busy_seen, sides[0].receiver.train_crossing.acknowledge_sync.stable, sides[0].receiver.train_crossing.request, not one flop through wiring
+crossings: FAIL row 137 (independent levels, status_seen[*]) matches no crossing
+949 passed, 9 failed
+```
+
+where the last line is the new row, which matches nothing on that netlist.
+
+| Netlist and check | Passed | Failed | First stages through logic |
+|---|---:|---:|---:|
+| aa1f8da, check of aa1f8da | 957 | 0 | 13, counted |
+| aa1f8da, check of fbd52a7 | 949 | 9 | 8 failed |
+| 54605f5, check of fbd52a7 | 957 | 0 | 0 |
 
 ## Names that synthesis drops
 
-Synthesis left about 2,600 of the 56,957 flops without a name of their
+On e8286e5 synthesis left about 2,600 of the 56,957 flops without a name of their
 own, among them `lane_delay`, `read_data`, `clipped` and the snapshot
 `mask`, and yosys named them after a neighbouring cell (for example
 `flash.buffer.0.5_DO_LUT4_B_Z_...` for a capture register). A row cannot
@@ -85,7 +142,8 @@ destination has no name, so no row can match them.
 
 ## Seen to fail
 
-A copy of the crossing table without the coefficient RAM rows fails with
+On e8286e5, a copy of the crossing table without the coefficient RAM rows
+fails with
 
 ```
 crossings: FAIL unsynchronized crossing into sides[0].chain.coefficients.memory.0.0.port_b (left_proc_clk) from sides[0].chain.coefficients.memory.0.0.port_a
@@ -103,7 +161,19 @@ The flow tests feed the check small netlists with an unsynchronized flop,
 a first stage that also drives logic, a bus through separate
 synchronizers, a pin, a clock from a LUT, a registered multiplier, an
 unknown cell, a stale row, a row whose bound differs from its pair and a
-table without the new columns, and each of them fails.
+table without the new columns, and each of them fails. Two tests plant
+logic in front of a first stage, an OR of two control flops and an
+inverted PLL lock, and the check fails both:
+
+```
+crossings: FAIL first stage unit.either_sync.meta (acc_clk) takes LUT4 either_LUT4_Z of level, other, not one flop through wiring
+crossings: FAIL first stage unit.unlocked_sync.meta (acc_clk) takes LUT4 unlocked_LUT4_Z of lock_pll.LOCK, not one flop through wiring
+```
+
+A `logic before synchronizer` row lets the OR pass, and a `quasi-static`
+row does not. A lock and a pin wired alone into a first stage pass. Run
+against the check of aa1f8da, both tests fail, because that check passed
+the planted stages.
 
 The planted fault M032 (`clock_swap`, drawn with seed 32) moves the
 process that registers the trained, busy and error flags of
@@ -127,9 +197,11 @@ minutes to `make test`.
 ## Not checked
 
 The check does not look at output pins, at the timing of an enable
-against its guard, or at the order in which resets are released. A guard
-in a row is the designer's statement and is not proved. First stages fed
-through logic are counted, not failed. Bus bits are grouped by vector name
+against its guard, at logic in front of the asynchronous reset of a
+`reset_sync` (for example the OR of the board reset, the lock and the soft
+reset of the control domain), or at the order in which resets are
+released. A guard in a row is the designer's statement and is not proved.
+M032 was not run again with the new check. Bus bits are grouped by vector name
 or, for an unnamed flop, by process, so two separately synchronized bits
 of a bus that synthesis renamed into different processes would not be
 grouped.
