@@ -107,7 +107,9 @@ RAM is blue, multipliers orange, I/O grey and clock resources red.
 `crossing_check.py` reads the synthesized JSON netlist and fails unless
 every flop that takes a signal of another clock, or an input pin, is the
 first stage of one of the project's synchronizers or is listed in
-`crossings.csv`. The rows that list a crossing fill the `destination`,
+`crossings.csv`. A first stage must take one flop, one input pin or one
+PLL lock output through wiring, and logic in front of it fails unless a
+`logic before synchronizer` row gives the reason. The rows that list a crossing fill the `destination`,
 `source` and `guard` columns and give its kind in `method`, and `report.py`
 reads only their first three columns, which must repeat a clock pair row.
 The rules and the kinds are in the specification, section Verification.
