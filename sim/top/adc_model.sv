@@ -23,6 +23,10 @@ module adc_model #(
     localparam int  MODE_RAMP = 0;
     localparam int  MODE_DATA = 1;
 
+    // First sample that a stopped converter no longer sends, set by the
+    // bench (-1 while it runs)
+    longint      stop_from = -1;
+
     logic [31:0] stimulus [0:DEPTH-1];
     string       stimulus_file;
     bit          stimulus_given;
@@ -81,13 +85,17 @@ module adc_model #(
                 sample_time = $realtime;
                 word = value_of(sample);
             end
-            if (rst_n) begin
-                dco <= (position % 2 == 0);
-                for (int l = 0; l < 4; l++)
-                    lane[l] <= word[4 * l + 3 - position];
-            end else begin
-                dco <= 1'b0;
-                lane <= 4'b0000;
+
+            // Hold the clock and the lanes from the stop on
+            if (stop_from < 0 || slot / 4 < stop_from) begin
+                if (rst_n) begin
+                    dco <= (position % 2 == 0);
+                    for (int l = 0; l < 4; l++)
+                        lane[l] <= word[4 * l + 3 - position];
+                end else begin
+                    dco <= 1'b0;
+                    lane <= 4'b0000;
+                end
             end
             slot++;
         end
