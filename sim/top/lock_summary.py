@@ -30,8 +30,12 @@ class Judge:
             print(f"FAIL {name} {detail}", flush=True)
 
 
+MARGIN_FIELDS = {"side": int, "reads": int, "least": float, "most": float, "outside": int, "low": float, "high": float}
+
+
 def parse(paths, judge):
     records = []
+    margins = []
     bad = 0
     for path in paths:
         try:
@@ -40,6 +44,14 @@ def parse(paths, judge):
             judge.check(False, "lock log readable", f"{path}: {error}")
             continue
         for line in lines:
+            if line.startswith("MARGIN "):
+                pairs = dict(re.findall(r"(\w+)=(\S+)", line))
+                try:
+                    margins.append({key: kind(pairs[key]) for key, kind in MARGIN_FIELDS.items()})
+                except (KeyError, ValueError):
+                    bad += 1
+                    print(f"unparsed: {line}", flush=True)
+                continue
             if not line.startswith("LOCK "):
                 continue
             pairs = dict(re.findall(r"(\w+)=(\S+)", line))
@@ -50,8 +62,28 @@ def parse(paths, judge):
                 print(f"unparsed: {line}", flush=True)
                 continue
             records.append(record)
-    judge.check(bad == 0, "lock lines parsed", f"{len(records)} parsed, {bad} not")
-    return sorted(records, key=lambda record: record["index"])
+    judge.check(bad == 0, "lock lines parsed", f"{len(records)} LOCK and {len(margins)} MARGIN lines parsed, {bad} not")
+    return sorted(records, key=lambda record: record["index"]), margins
+
+
+def judge_margins(margins, runs, judge):
+    """Buffer margin of each input over every run, against the bounds that the runs applied"""
+    sides = sorted(margin["side"] for margin in margins)
+    for side in range(2):
+        lines = [margin for margin in margins if margin["side"] == side]
+        if not lines:
+            judge.check(False, f"input {side} elastic buffer margin over every lock", "no MARGIN line")
+            continue
+        low = max(margin["low"] for margin in lines)
+        high = min(margin["high"] for margin in lines)
+        least = min(margin["least"] for margin in lines)
+        most = max(margin["most"] for margin in lines)
+        reads = sum(margin["reads"] for margin in lines)
+        outside = sum(margin["outside"] for margin in lines)
+        judge.check(sides == sorted([0, 1] * runs) and reads > 0 and outside == 0 and
+                    low <= least and most <= high, f"input {side} elastic buffer margin over every lock",
+                    f"{reads} used reads in {len(lines)} runs, {least:.3f} to {most:.3f} words after their writes, "
+                    f"{outside} outside {low:.1f} to {high:.1f}")
 
 
 def spread(values):
@@ -64,7 +96,7 @@ def main(argv=None):
     parser.add_argument("logs", nargs="+")
     args = parser.parse_args(argv)
     judge = Judge()
-    records = parse(args.logs, judge)
+    records, margins = parse(args.logs, judge)
     indices = [record["index"] for record in records]
     judge.check(len(records) == args.expect and len(set(indices)) == len(indices), "one LOCK line for every lock",
                 f"{len(records)} lines for {args.expect} locks")
@@ -129,6 +161,9 @@ def main(argv=None):
     lead = [record["lead_ps"] for record in records]
     print(f"input 1 latency {min(latency) / 1000:.3f} to {max(latency) / 1000:.3f} ns, spread {spread(latency):.0f} ps, "
           f"plus the lead {spread(led):.0f} ps, right link lead {min(lead)} to {max(lead)} ps", flush=True)
+
+    # Buffer margin over every run
+    judge_margins(margins, len(args.logs), judge)
     finish(judge)
 
 

@@ -59,7 +59,7 @@ sources="$(ls rtl/*/*_pkg.sv | tr '\n' ' ')"
 for file in rtl/*/*.sv sim/ecp5/*.v; do
     case $file in *_pkg.sv) ;; *) sources="$sources $file" ;; esac
 done
-sources="$sources sim/top/adc_model.sv sim/top/link_rx.sv sim/top/tb_top.sv"
+sources="$sources sim/top/adc_model.sv sim/top/link_rx.sv sim/top/buffer_margin.sv sim/top/tb_top.sv"
 
 # Add line coverage on request, in a folder of its own
 object=$build/verilator

@@ -7,6 +7,8 @@
 `define CHAIN(side) dut.sides[side].chain
 `define ACC_INPUT(side) dut.sides[side].accumulator.input_side
 `define ACC_SUMS(side) dut.sides[side].accumulator.sums
+`define CAPTURE(side) dut.sides[side].receiver
+`define RELEASE(side) dut.sides[side].receiver.release_side
 
 module tb_rates #(
     parameter int STREAM_DEPTH = 1 << 21
@@ -312,6 +314,24 @@ module tb_rates #(
             end
         end
     end
+
+    // Elastic buffer margin of every used read
+    for (genvar side = 0; side < 2; side++) begin : margins
+        buffer_margin #(.SIDE(side)) monitor (
+            .word_clk     (`CAPTURE(side).word_clk),
+            .write_count  (`CAPTURE(side).write_count),
+            .clk          (`CAPTURE(side).clk),
+            .read_address (`RELEASE(side).address_last),
+            .used         (`RELEASE(side).second_good)
+        );
+    end
+
+    task automatic margin_check(input int side, input longint reads, input real least, input real most,
+                                input longint outside, input real low, input real high);
+        check(reads > 0 && outside == 0, $sformatf("input %0d elastic buffer margin", side),
+              $sformatf("%0d used reads %0.3f to %0.3f words after their writes, %0d outside %0.1f to %0.1f", reads,
+                        least, most, outside, low, high));
+    endtask
 
     // Accumulators: blocks offered and taken at the input, steps summed at 80 MHz
     longint acc_cycles = 0;
@@ -802,6 +822,12 @@ module tb_rates #(
             $fdisplay(summary_file, "zero %0d %0d", side, chain_zero[side]);
             $fdisplay(summary_file, "frames %0d %0d %0d", side, training_frames[side], data_frames[side]);
         end
+
+        // Buffer margin over the whole run
+        margin_check(0, margins[0].monitor.reads, margins[0].monitor.least, margins[0].monitor.most,
+                     margins[0].monitor.outside, margins[0].monitor.low_words, margins[0].monitor.high_words);
+        margin_check(1, margins[1].monitor.reads, margins[1].monitor.least, margins[1].monitor.most,
+                     margins[1].monitor.outside, margins[1].monitor.low_words, margins[1].monitor.high_words);
 
         // Accumulators during the calibration
         for (int side = 0; side < 2; side++) begin

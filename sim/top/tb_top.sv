@@ -15,6 +15,7 @@
 `define CONTROL_PLL dut.clocks.control_pll
 `define RIGHT_SLIPS dut.clocks.bringup.slips
 `define BEAT_CHOICE dut.beat_choice
+`define RELEASE(side) dut.sides[side].receiver.release_side
 `endif
 
 module tb_top;
@@ -872,6 +873,19 @@ module tb_top;
     always @(posedge `CAPTURE(1).word_clk)
         word_edge[1] = $realtime;
 
+`ifndef GATE_LEVEL
+    // Elastic buffer margin of every used read
+    for (genvar side = 0; side < 2; side++) begin : margins
+        buffer_margin #(.SIDE(side)) monitor (
+            .word_clk     (`CAPTURE(side).word_clk),
+            .write_count  (`CAPTURE(side).write_count),
+            .clk          (`CAPTURE(side).clk),
+            .read_address (`RELEASE(side).address_last),
+            .used         (`RELEASE(side).second_good)
+        );
+    end
+`endif
+
     // Divider half of a side's word clock against its phase-0 samples
     function automatic int word_half(input int side);
         real since;
@@ -1540,6 +1554,22 @@ module tb_top;
         check(miso_outside == 0, "MISO low outside the data field", $sformatf("%0d bits high", miso_outside));
         reg_read(STATUS, value);
         check(value[S_CHAIN_ORDER +: 4] == 0, "no chain or link order error", $sformatf("status %08x", value));
+`ifndef GATE_LEVEL
+        margin_check(0, margins[0].monitor.reads, margins[0].monitor.least, margins[0].monitor.most,
+                     margins[0].monitor.outside, margins[0].monitor.low_words, margins[0].monitor.high_words);
+        margin_check(1, margins[1].monitor.reads, margins[1].monitor.least, margins[1].monitor.most,
+                     margins[1].monitor.outside, margins[1].monitor.low_words, margins[1].monitor.high_words);
+`endif
+    endtask
+
+    // Buffer margin of one input over the run, with a MARGIN line for sim/top/lock_summary.py
+    task automatic margin_check(input int side, input longint reads, input real least, input real most,
+                                input longint outside, input real low, input real high);
+        $display("MARGIN side=%0d reads=%0d least=%0.4f most=%0.4f outside=%0d low=%0.2f high=%0.2f", side, reads,
+                 least, most, outside, low, high);
+        check(reads > 0 && outside == 0, $sformatf("input %0d elastic buffer margin", side),
+              $sformatf("%0d used reads %0.3f to %0.3f words after their writes, %0d outside %0.1f to %0.1f", reads,
+                        least, most, outside, low, high));
     endtask
 
 endmodule

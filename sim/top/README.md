@@ -33,6 +33,7 @@ With `COVERAGE=1` each of the three run scripts builds with Verilator's `--cover
 | `+locks`, `+lock_first` | 0, 0 | run only the locks from `+lock_first` on, `+locks` of them (see Locks) |
 | `+time_limit_us` | 6000 | watchdog, in simulated time |
 | `+dump=FILE` | | writes every checked data word with its input, candidate and index |
+| `+margin_low_words`, `+margin_high_words` | 4.3, 10.3 | bounds of the elastic buffer margin (see Elastic buffer margin) |
 
 ## Cases
 
@@ -55,6 +56,10 @@ The case files are `tests/cases/top_ci.json` and `tests/cases/top_full.json`. Th
 
 The link framing check counts every framing error of the receivers except those of a processing reset or of a board reset after the first, which stop the link in mid-frame. A frame cut at the first power-up or at any sync fails it.
 
+## Elastic buffer margin
+
+Every used read of each capture's elastic buffer is timed from the word clock edge that wrote its word, in words of 10 ns, by `buffer_margin.sv`. A read is used when its word goes into the chain (`second_good` in `capture_release`). The check fails if any used read of the run comes less than 4.3 or more than 10.3 words after its write, which are the bounds of Latency, section Elastic buffer margin, with the chosen beat. Every start of this testbench falls on the chosen beat. The write address is taken half a word clock ahead of its edge and each read is judged half a processing cycle after its edge, so that no register is sampled on the edge that moves it. A read of a word that was overwritten shows as a read less than one word after its write. The first three reads outside the bounds are printed. At the end each input prints a `MARGIN` line with its number of used reads and the least and largest margin, and the check `input N elastic buffer margin`. The rates bench makes the same check.
+
 ## Locks
 
 `sim/top/run.sh locks` runs power-ups and relocks only (`tests/cases/top_locks.json`, `LOCKS` in all, 24 by default, split over `LOCK_JOBS` parallel runs, 3 by default). Each run starts with a power-up, and lock `k` is a relock when `k` is odd. A relock holds the reference low for 30 to 39 whole cycles, so every PLL loses lock and locks again with its detector moved by that many cycles, while the converters keep running. After each lock the testbench trains both inputs, writes `SYNC`, which takes the new reference, reads `CAPTURE_REFERENCE`, and forces a second sync on one beat cycle. Both syncs get the checks of the main sequence, and the second must keep the latency of the first within 1 ns.
@@ -67,11 +72,11 @@ The link framing check counts every framing error of the receivers except those 
 | right link PLL clock tree delay (`output_delay` of the model) | 600 ps plus 0 to 3 steps of 1.04 ns | both right divider halves, right link lead of 0.44 to 3.57 ns |
 | forced sync | beat cycle `k` mod 6 | all six beat cycles |
 
-Each lock prints a `LOCK` line with the phases that it reached and its latencies. `lock_summary.py` then reads the `LOCK` lines of every run and checks that each phase above was reached, that both inputs carried the same sample at every lock, and that the latency of input 0 lies within one composite sample (5 ns) over all locks, both as measured and less the reported reference fraction. Input 1 is judged by the same-sample check, because the run moves the right link lead on purpose. Its misses are judged against `known_misses.txt` with the testbench's own.
+Each lock prints a `LOCK` line with the phases that it reached and its latencies. `lock_summary.py` then reads the `LOCK` lines of every run and checks that each phase above was reached, that both inputs carried the same sample at every lock, and that the latency of input 0 lies within one composite sample (5 ns) over all locks, both as measured and less the reported reference fraction. Input 1 is judged by the same-sample check, because the run moves the right link lead on purpose. It also takes the `MARGIN` lines of every run and checks the least and largest margin of each input over all locks against the bounds that the runs applied. Its misses are judged against `known_misses.txt` with the testbench's own.
 
 ## Internal signals
 
-A few internal signals are read where the pins cannot show what is needed. The reset of each domain is read to start an SPI frame in the first control cycle after it ends, and the pair unit's block start is read to time a control reset across a block boundary. The word clock of each capture is read to tell which 200 MHz edge it restarted on after a converter reset, and the beat counter is read to record which beat cycle each sync request met. The first chain input word after each sync is read and reported with the stage latencies, which you can compare with the latency chapter when the data check cannot find sample zero. After every power-up or relock the testbench reads the lock record of each PLL model (`lock_time`, the detector edge on which the model started its outputs), the right divider's slip count in the clock bring-up and the left beat choice, and before a lock of the lock run it sets the left link PLL's `lock_wait` and the right link PLL's `output_delay`, which are settings of the model, not of the design. None of these signals decides a data or latency result. The paths are defined once at the top of `tb_top.sv`.
+A few internal signals are read where the pins cannot show what is needed. The reset of each domain is read to start an SPI frame in the first control cycle after it ends, and the pair unit's block start is read to time a control reset across a block boundary. The word clock of each capture is read to tell which 200 MHz edge it restarted on after a converter reset, and the beat counter is read to record which beat cycle each sync request met. The first chain input word after each sync is read and reported with the stage latencies, which you can compare with the latency chapter when the data check cannot find sample zero. After every power-up or relock the testbench reads the lock record of each PLL model (`lock_time`, the detector edge on which the model started its outputs), the right divider's slip count in the clock bring-up and the left beat choice, and before a lock of the lock run it sets the left link PLL's `lock_wait` and the right link PLL's `output_delay`, which are settings of the model, not of the design. The elastic buffer margin reads the word clock and write count of each capture and the read address and word use that its release registers (`address_last`, `second_good`), and decides only that check. None of these signals decides a data or latency result. The paths are defined once at the top of `tb_top.sv`. The netlist run leaves the margin check out, because `gate_paths.svh` does not give those registers.
 
 One signal is driven. The control clock meets only five of the six beat cycles in one lock and cannot aim a sync at one cycle of the schedule, so for the syncs on each beat cycle and the sync on the block boundary the testbench forces the synchronized sync request (`sync_request` in `mmc_top`, the output of the control-to-left synchronizer) high for one left processing cycle on the wanted beat cycle or schedule count, instead of writing `SYNC`. Everything after that synchronizer is the RTL's own.
 
@@ -310,6 +315,8 @@ Each side has its own window of whole blocks on its own link, from the header of
 
 Over the whole run, every word of the capture output must be the next word of the stimulus, from the word that starts the first block, and every data frame's header index must follow the one before by ten. The checker then finds sample zero from block 0 of each link alone, among the first 2048 stimulus words, requires it to be the capture output's first word, and compares every link word of the 2000 blocks and every clip flag with the model. A lost or repeated sample anywhere from the pins to the link breaks one of these.
 
+Over the whole run every used read of each elastic buffer must come 4.3 to 10.3 words after its write, as in the main-path bench (`+margin_low_words`, `+margin_high_words`).
+
 During the calibration the bench counts, per accumulator, the blocks offered and taken at its input, the taps of each taken block, the blocks and steps summed at 80 MHz and the cycles between the first and the last summed block. It then stops the command once the solve starts, so that no bank is built and every block stays on bank 0 for the data check.
 
 | Plusarg | Default | Use |
@@ -321,7 +328,7 @@ During the calibration the bench counts, per accumulator, the blocks offered and
 
 ### Internal signals
 
-The capture output (`chain_valid`, `chain_word`, `chain_run`, `chain_count`) and the tap port (`tap_valid`, `tap_first`) of each side are read, and so are the input side (`in_valid`, `in_first`, `active`, `tap_taken`) and the sum side (`issue`, `step`) of each accumulator. None of them decides a pin count. The coefficient memories are written directly.
+The capture output (`chain_valid`, `chain_word`, `chain_run`, `chain_count`) and the tap port (`tap_valid`, `tap_first`) of each side are read, and so are the input side (`in_valid`, `in_first`, `active`, `tap_taken`) and the sum side (`issue`, `step`) of each accumulator. None of them decides a pin count. The elastic buffer margin reads the same registers as in the main-path bench. The coefficient memories are written directly.
 
 ### Planted faults
 
