@@ -36,6 +36,7 @@ module tb_top;
     localparam real SPI_HALF_PS = 20000.0;
     localparam real US = 1.0e6;
     localparam int  HOP = 960;
+    localparam int  BLOCK_TAIL = 991;
     localparam int  TRAINING_FRAMES = 853;
     localparam int  LOG = 65536;
     localparam int  EXPECT_DEPTH = 1 << 21;
@@ -65,6 +66,7 @@ module tb_top;
     int     lead_limit_ps = 4170;
     int     words_per_run;
     string  dump_name;
+    string  part = "";
     int     dump_file = 0;
 
     // Pins
@@ -320,10 +322,10 @@ module tb_top;
     // Coefficient banks, hierarchical preload for the words not sent over SPI
     logic [71:0] bank_file [1024];
 
-    task automatic preload_bank(input int side, input int bank);
+    task automatic preload_bank(input int side, input int bank, input bit whole = 1'b0);
         $readmemh($sformatf("%s/bank%0d%0d.hex", vectors, side, bank), bank_file);
         for (int a = 0; a < 1024; a++) begin
-            if (a < spi_words)
+            if (a < spi_words && !whole)
                 poke_bank(side, bank, a, 72'h0);
             else
                 poke_bank(side, bank, a, bank_file[a]);
@@ -387,6 +389,7 @@ module tb_top;
     real    lock_latency_ps [2];
     bit     data_ok [2];
     longint rebase_from [2];
+    longint block0_position [2];
 
     // Find block 0 after a sync and check it with the blocks that follow
     task automatic check_segment(input int side);
@@ -442,6 +445,7 @@ module tb_top;
             end
             position++;
         end
+        block0_position[side] = position;
         check(found == 1, {label, " block 0 arrives"}, $sformatf("%0d training frames", training));
         if (found != 1) begin
             segment_done[side] = 1'b1;
@@ -1319,6 +1323,171 @@ module tb_top;
         wait_segment({name, " reset then sync"});
     endtask
 
+    // Converter stop, a setting of its model
+    task automatic set_stop(input int converter, input longint sample);
+        case (converter)
+            0: converters[0].converter.stop_from = sample;
+            1: converters[1].converter.stop_from = sample;
+            2: converters[2].converter.stop_from = sample;
+            default: converters[3].converter.stop_from = sample;
+        endcase
+    endtask
+
+    typedef struct {
+        int  frames;
+        int  breaks;
+        int  stopped;
+        int  stopped_good;
+        int  holding_good;
+        int  earlier;
+        int  earlier_lost;
+        int  earlier_wrong;
+        int  sent_before;
+        int  sent_before_lost;
+        real first_lost_ps;
+    } stop_tally_t;
+
+    // Judge the frames of one input from block 0 of the segment to a last
+    // word against a stop at a pin sample (-1 for none). A block holds the
+    // stop when the last word of its transform input was sent at or after
+    // it, because every output word of a block is computed from all of that
+    // input. Block m takes words 960 m - 32 to 960 m + 991 and sends words
+    // 960 m to 960 m + 959.
+    task automatic tally_stop(input int side, input longint stop, input real stop_time, input longint last_word,
+                              output stop_tally_t tally);
+        logic [191:0] words;
+        logic [31:0] header;
+        longint position;
+        longint limit_ps;
+        longint n;
+        longint expected;
+        real sent;
+        tally = '{default: 0};
+        tally.first_lost_ps = -1.0;
+        position = block0_position[side];
+        expected = 0;
+        limit_ps = longint'($realtime) + longint'(last_word / 5 + 2000) * 50000;
+        while (expected <= last_word) begin
+            while (frames_seen[side] <= position && longint'($realtime) < limit_ps)
+                #(10000);
+            if (frames_seen[side] <= position)
+                break;
+            words = log_words[side][position % LOG];
+            header = words[31:0];
+            sent = real'(log_data_time[side][position % LOG]);
+            position++;
+            n = header[23:0] / 2;
+            if (header[31:28] != 4'b1010 || n != expected) begin
+                tally.breaks++;
+                if (header[31:28] == 4'b1010 && n > expected)
+                    expected = n + 5;
+                continue;
+            end
+            expected = n + 5;
+            tally.frames++;
+            if (header[26] && tally.first_lost_ps < 0.0 && stop >= 0)
+                tally.first_lost_ps = sent - stop_time;
+
+            // Blocks with a stopped word, then the blocks before them
+            if (stop >= 0 && sample_zero[side] + (n / HOP) * HOP + BLOCK_TAIL >= stop) begin
+                tally.stopped++;
+                if (!header[26]) begin
+                    tally.stopped_good++;
+                    if (sample_zero[side] + n + 4 >= stop)
+                        tally.holding_good++;
+                end
+            end else begin
+                tally.earlier++;
+                tally.earlier_lost += header[26];
+                tally.earlier_wrong += !frame_matches(side, position - 1, chosen[side], 0);
+                if (stop >= 0 && sent < stop_time) begin
+                    tally.sent_before++;
+                    tally.sent_before_lost += header[26];
+                end
+            end
+        end
+    endtask
+
+    // Stop the phase-180 converter of one input at a word of a block
+    // The converter holds its data clock and lanes, as a real one does when
+    // it stops, and sends again once the frames are judged. The next sync
+    // realigns the side, because the model resumes on its old bit grid.
+    task automatic phase180_stop(input int side, input int offset);
+        string name;
+        int other;
+        int stop_block;
+        int first_held;
+        longint stop;
+        longint last_word;
+        real stop_time;
+        bit placed;
+        stop_tally_t stopped;
+        stop_tally_t running;
+        string rise;
+        other = 1 - side;
+        name = $sformatf("input %0d phase-180 stop at block word %0d", side, offset);
+        sync_segment(name, 1, 0.0);
+        wait_segment(name);
+
+        // Put the stop on the first block whose word lies 2 us ahead of the pins
+        stop_block = int'((converter_sample[2 * side] + 200 - sample_zero[side] - offset + HOP - 1) / HOP);
+        stop = sample_zero[side] + longint'(stop_block) * HOP + offset;
+        first_held = offset + HOP > BLOCK_TAIL ? stop_block : stop_block - 1;
+        last_word = longint'(stop_block + 2) * HOP - 5;
+        placed = found_in_data[side] && found_in_data[other] && last_word + 5 <= words_per_run;
+        check(placed, {name, ": stop placed"}, $sformatf("pin sample %0d, word %0d of block %0d, vectors of %0d blocks",
+                                                         stop, offset, stop_block, blocks));
+        if (!placed)
+            return;
+        set_stop(2 * side + 1, stop);
+        wait (converter_sample[2 * side + 1] >= stop);
+        stop_time = converter_time[2 * side + 1];
+        note($sformatf("converter %0d stopped before pin sample %0d", 2 * side + 1, stop));
+
+        // Judge both links through the block after the stop
+        tally_stop(side, stop, stop_time, last_word, stopped);
+        tally_stop(other, -1, stop_time, last_word, running);
+        set_stop(2 * side + 1, -1);
+        note($sformatf("converter %0d sends again", 2 * side + 1));
+        rise = stopped.first_lost_ps < 0.0 ? "never" : $sformatf("%0.3f us after the stop", stopped.first_lost_ps / US);
+        check(stopped.frames == last_word / 5 + 1 && stopped.breaks == 0 && stopped.stopped > 0 &&
+              stopped.stopped_good == 0, {name, ": stopped words only in flagged blocks"},
+              $sformatf("%0d frames of blocks %0d to %0d, %0d with a good header, %0d of those holding a stopped word, %0d frames out of sequence",
+                        stopped.stopped, first_held, stop_block + 1, stopped.stopped_good, stopped.holding_good,
+                        stopped.breaks));
+        check(stopped.sent_before > 0 && stopped.sent_before_lost == 0, {name, ": frames sent before the stop good"},
+              $sformatf("%0d frames, %0d with alignment lost", stopped.sent_before, stopped.sent_before_lost));
+        check(stopped.earlier > 0 && stopped.earlier_lost == 0, {name, ": earlier blocks keep good headers"},
+              $sformatf("%0d frames of blocks 0 to %0d, %0d with alignment lost, the link flagging %s", stopped.earlier,
+                        first_held - 1, stopped.earlier_lost, rise));
+        check(stopped.earlier > 0 && stopped.earlier_wrong == 0, {name, ": earlier blocks match the model"},
+              $sformatf("%0d frames of blocks 0 to %0d, %0d differ", stopped.earlier, first_held - 1,
+                        stopped.earlier_wrong));
+        check(running.frames == last_word / 5 + 1 && running.breaks == 0 && running.earlier_lost == 0 &&
+              running.earlier_wrong == 0, $sformatf("%s: input %0d unaffected", name, other),
+              $sformatf("%0d frames of blocks 0 to %0d, %0d with alignment lost, %0d differ, %0d out of sequence",
+                        running.frames, stop_block + 1, running.earlier_lost, running.earlier_wrong, running.breaks));
+    endtask
+
+    // Stops around a block boundary, at the end of the transform input of
+    // the block before, and within the block, then a sync with both
+    // converters sending
+    task automatic phase180_stops();
+        phase180_stop(0, 959);
+        if (full) begin
+            phase180_stop(0, 0);
+            phase180_stop(0, 1);
+            phase180_stop(0, 31);
+            phase180_stop(0, 32);
+            phase180_stop(0, 480);
+            phase180_stop(0, 896);
+            phase180_stop(1, 959);
+            phase180_stop(1, 0);
+        end
+        sync_segment("sync after the phase-180 stops", 1, 0.0);
+        wait_segment("sync after the phase-180 stops");
+    endtask
+
     logic [31:0] value;
     logic [32:0] first_word;
     logic [32:0] last_word;
@@ -1344,6 +1513,7 @@ module tb_top;
         void'($value$plusargs("latency_min_us=%f", latency_min_us));
         void'($value$plusargs("latency_max_us=%f", latency_max_us));
         void'($value$plusargs("latency_centre_us=%f", latency_centre_us));
+        void'($value$plusargs("part=%s", part));
         words_per_run = blocks * HOP;
         miso_outside = 0;
         if ($value$plusargs("dump=%s", dump_name))
@@ -1378,6 +1548,16 @@ module tb_top;
 
         // Bring-up
         power_up(pll_phase);
+
+        // Phase-180 stops alone, for work on that case
+        if (part == "stop") begin
+            for (int side = 0; side < 2; side++)
+                for (int bank = 0; bank < 2; bank++)
+                    preload_bank(side, bank, 1'b1);
+            phase180_stops();
+            closing_checks();
+            finish();
+        end
 
         // Bank 1 over SPI while bank 0 is active, then request it
         for (int side = 0; side < 2; side++)
@@ -1495,6 +1675,9 @@ module tb_top;
             reentry(0, 2'b10, 1'b1, 500.0);
             reentry(1, 2'b10, 1'b0, -500.0);
         end
+
+        // Phase-180 converter stops
+        phase180_stops();
 
         // Data phase over a whole word, new reference at each step
         if (full)

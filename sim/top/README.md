@@ -34,6 +34,7 @@ With `COVERAGE=1` each of the three run scripts builds with Verilator's `--cover
 | `+time_limit_us` | 6000 | watchdog, in simulated time |
 | `+dump=FILE` | | writes every checked data word with its input, candidate and index |
 | `+margin_low_words`, `+margin_high_words` | 4.3, 10.3 | bounds of the elastic buffer margin (see Elastic buffer margin) |
+| `+part=stop` | | the power-up and the phase-180 stops alone, with both banks written straight into memory, for work on that case |
 
 ## Cases
 
@@ -52,9 +53,26 @@ The case files are `tests/cases/top_ci.json` and `tests/cases/top_full.json`. Th
 | Left converter reset | word clock restarted on the other 200 MHz edge with the data phase drifted by 1.5 ns, alignment lost during the retrain, re-entry checked word for word at the old sample zero, then a sync |
 | Converter 2 reset alone | the same re-entry checks on the right, and the same sample on both inputs afterwards |
 | Left processing reset | link quiet during the reset, other side streaming, first access after it, retrain and sync |
-| Full only | right processing reset, right converter reset on the same edge, converters 0, 1 and 3 reset alone with re-entry checks, data phase swept over a word in eight steps with the phase-180 skew varied by 1 ns, five power-ups, one on each lock phase of the left link PLL, with every phase read from the PLL model |
+| Phase-180 converter stop (see below) | converter 1 stopped at word 959 of a block after a sync, the frames of both links judged against the stop, then a sync with both converters sending |
+| Full only | right processing reset, right converter reset on the same edge, converters 0, 1 and 3 reset alone with re-entry checks, converter 1 stopped at words 0, 1, 31, 32, 480 and 896 of a block and converter 3 at words 959 and 0, data phase swept over a word in eight steps with the phase-180 skew varied by 1 ns, five power-ups, one on each lock phase of the left link PLL, with every phase read from the PLL model |
 
 The link framing check counts every framing error of the receivers except those of a processing reset or of a board reset after the first, which stop the link in mid-frame. A frame cut at the first power-up or at any sync fails it.
+
+## Phase-180 converter stop
+
+A stopped converter holds its data clock and its lanes at their last levels, as a real converter does when it stops. The stop is a setting of the converter model (`stop_from`, the first pin sample that it no longer sends). After a sync and the check of block 0, the testbench stops the phase-180 converter of one input from the word at the chosen offset of the first block that lies at least 2 us ahead of the pins. Output word `n` carries the samples of pin sample `sample_zero + n`, so the header index of each frame gives its samples. Block `m` sends words `960 m` to `960 m + 959` but is computed from words `960 m - 32` to `960 m + 991` (Signal path, section Units), so a block holds the stop when the last of those words was sent at or after it. A stop in the first 32 words of a block therefore also holds the block before it.
+
+The testbench decodes every frame of both links from block 0 to the end of the block after the stop and makes these checks.
+
+| Check | Passes when |
+|---|---|
+| stopped words only in flagged blocks | every frame of every block that holds the stop carries alignment lost (header bit 26), with no frame missing or out of sequence |
+| frames sent before the stop good | every frame that reached the link pins before the stop carries a good header |
+| earlier blocks keep good headers | every frame of the blocks before the first one that holds the stop carries a good header |
+| earlier blocks match the model | every word of those blocks equals the model |
+| input N unaffected | every frame of the other input carries a good header and the model's words |
+
+The converter then sends again on its old bit grid, and the next sync realigns the side without a retrain, which the sync case of the next stop and the closing sync check word for word. On the current RTL the header takes alignment lost from the capture when the frame is sent, about 0.3 us after the stop, so the frames of the four to five blocks still in the chain carry it although their samples all came before the stop. `earlier blocks keep good headers` fails at every stop position for that reason and is listed in `known_misses.txt`.
 
 ## Elastic buffer margin
 
