@@ -255,3 +255,52 @@ and no check of the testbench measures them. The training latency stayed
 at 287 or 415 of 256 in these runs, well below the 783 that the derivation
 allows. The converter data phase stayed at 3.1 ns over the locks, the run
 used Verilator only, and the change was not placed and routed.
+
+## Elastic buffer margin as a check
+
+The margin that the probe above measured is now a check of the testbench.
+`sim/top/buffer_margin.sv` keeps the time of the word clock edge that
+writes each address of a capture's buffer, and for every read whose word
+goes into the chain it takes the time from that write to the processing
+clock edge of the read. A run fails if a used read lies outside 4.3 to
+10.3 words, the bounds of Latency, section Elastic buffer margin, with the
+chosen beat, on which every start of the testbench falls.
+`lock_summary.py` applies the same bounds to the least and largest margin
+over the three runs. `make top-locks` was run on b694584 and passed 1,265
+checks with no listed miss, its three simulations taking 609 to 617 s.
+
+```
+PASS input 0 elastic buffer margin over every lock 262055 used reads in 3 runs, 6.860 to 8.150 words after their writes, 0 outside 4.3 to 10.3
+PASS input 1 elastic buffer margin over every lock 262062 used reads in 3 runs, 6.503 to 8.106 words after their writes, 0 outside 4.3 to 10.3
+```
+
+| Used reads over 24 locks | Input 0 (left) | Input 1 (right) |
+|---|---|---|
+| reads checked | 262,055 | 262,062 |
+| observed | 6.86 to 8.15 words (68.6 to 81.5 ns) | 6.50 to 8.11 words (65.0 to 81.1 ns) |
+| derived with the chosen beat, including a quarter word from the reference | 5.02 to 9.59 words | 4.34 to 9.85 words |
+| bound of the check | 4.3 to 10.3 words | 4.3 to 10.3 words |
+
+The left range equals that of the probe, and the right reaches 0.9 ns
+further, still inside the derived range. The derived range is wider
+because it allows every pairing latency of training (0 to 3.06 words) and
+every start fraction of the chosen beat, which one bring-up of these
+converter models does not reach.
+
+The check was seen to fail with `+part=stop`, which runs the power-up and
+one phase-180 stop. With the bounds tightened to 7.0 words below, and
+then to 7.2 words above, both inputs failed it (2,242 and 6,729 reads of
+input 0 outside). In copies of the tree the capture took sample zero 3
+words and 10 words back instead of 6 (`BACK_WORDS` of `capture_side`).
+Both inputs failed the check, and the capture's own fill check raised no
+phase error in either copy.
+
+| `BACK_WORDS` | Input 0 | Input 1 |
+|---|---|---|
+| 6, as built | 6.94 to 7.65 words, passed | 6.59 to 7.29 words, passed |
+| 3 | 3.94 to 4.65 words, failed | 3.59 to 4.29 words, failed |
+| 10 | 10.94 to 11.65 words, failed | 10.59 to 11.29 words, failed |
+
+Not checked: the bounds of any left start fraction (3.9 words) are not
+reached, because every start falls on the chosen beat. The netlist run
+leaves the check out.

@@ -138,3 +138,32 @@ beat rather than the block.
   signals. No input clipped, so the clip flags were checked only at zero.
 - There is one sync and no reset in the run. The bench was not run on
   Icarus Verilog.
+
+## Elastic buffer margin
+
+The bench now times every used read of both elastic buffers from the word
+clock edge that wrote its word (`sim/top/buffer_margin.sv`, as in the
+main-path bench) and fails if one lies outside 4.3 to 10.3 words, the
+bounds of Latency, section Elastic buffer margin, with the chosen beat.
+`make rates` was run on b694584 and passed 98 checks, 88 in the bench,
+8 in the checker and the vectors and the build, in 2435 s of wall time
+(build 31 s with 2 jobs, simulation 2380 s) on a shared machine.
+
+```
+PASS input 0 elastic buffer margin 1924476 used reads 6.943 to 7.650 words after their writes, 0 outside 4.3 to 10.3
+PASS input 1 elastic buffer margin 1924476 used reads 6.587 to 7.293 words after their writes, 0 outside 4.3 to 10.3
+```
+
+| Used reads over 2000 blocks | Input 0 (left) | Input 1 (right) |
+|---|---|---|
+| reads checked | 1,924,476 | 1,924,476 |
+| observed | 6.94 to 7.65 words (69.4 to 76.5 ns) | 6.59 to 7.29 words (65.9 to 72.9 ns) |
+| derived with the chosen beat, including a quarter word from the reference | 5.02 to 9.59 words | 4.34 to 9.85 words |
+| bound of the check | 4.3 to 10.3 words | 4.3 to 10.3 words |
+
+The run has one lock and one sync, so each input spans the two thirds of
+a word by which the reads of one beat close on their writes, plus the
+200 ps wander of the converter clocks. The check was seen to fail with its
+upper bound at 7.2 words on the short case (`TOP_PLUSARGS=+margin_high_words=7.2
+sim/top/run_rates.sh short`): 54,526 reads of input 0 and 18,176 of input
+1 outside, 96 passed and 2 failed.
