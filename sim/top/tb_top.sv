@@ -1333,6 +1333,7 @@ module tb_top;
         endcase
     endtask
 
+    // Frame counts of one input in a stop case
     typedef struct {
         int  frames;
         int  breaks;
