@@ -129,9 +129,12 @@ delay, and its samples can read one level while it runs. A converter that
 sends one constant value with all four bits of each lane equal (0x0000 or
 0xFFFF, for example) and whose data clock reads quiet is therefore taken
 as stopped.
-Alignment lost rises within about 0.2 us of the stop, so the frames sent in
-that time can carry words of the stopped converter before their headers
-show it. The bit stays set after the converter sends again, until the
+Alignment lost rises within about 0.2 us of the stop. The headers take
+the bit as it stands when each frame is sent, about 42.8 us after its
+samples were taken, so no frame with a good header holds a word of the
+stopped converter. For the same reason the frames of the four to five
+blocks still in the chain at the stop carry alignment lost too, although
+their samples came before it. The bit stays set after the converter sends again, until the
 side's lanes are trained again or a sync restarts the schedule, with both
 converters sending. You should retrain the side before that sync, because a
 converter that restarts its data clock can send its bits in other
