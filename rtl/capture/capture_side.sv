@@ -6,6 +6,10 @@ module capture_side #(
     parameter int WAKE_CYCLES   = 2048,
     parameter int BACK_WORDS    = 6,
 
+    // Ramp words that training compares after the slip search. Benches that
+    // cannot spend the production length shorten it.
+    parameter int TRAIN_CHECK_WORDS = 32768,
+
     // The right side follows the left start. LEAD_NOMINAL is how far its own
     // start leads the left start, in 1/256 word, and START_DELAY the cycles
     // from the chosen beat cycle to the left start.
@@ -243,7 +247,11 @@ module capture_side #(
         .ramp_ok   (converter_ramp[1])
     );
 
-    capture_train #(.SCAN_SAMPLES(SCAN_SAMPLES), .EYE_HALF_TAPS(EYE_HALF_TAPS)) training (
+    capture_train #(
+        .SCAN_SAMPLES  (SCAN_SAMPLES),
+        .EYE_HALF_TAPS (EYE_HALF_TAPS),
+        .CHECK_WORDS   (TRAIN_CHECK_WORDS)
+    ) training (
         .clk           (word_clk),
         .rst           (word_rst),
         .start         (train_request),

@@ -2,7 +2,8 @@
 
 module capture_train #(
     parameter int SCAN_SAMPLES  = 32,
-    parameter int EYE_HALF_TAPS = 47
+    parameter int EYE_HALF_TAPS = 47,
+    parameter int CHECK_WORDS   = 32768
 ) (
     input  logic         clk,
     input  logic         rst,
@@ -27,9 +28,11 @@ module capture_train #(
     localparam int SETTLE        = 7;
     localparam int LANE0_SAMPLES = 31;
     localparam int SLIP_LIMIT    = 8191;
-    localparam int CHECK_SAMPLES = 63;
+    localparam int CHECK_SKIP    = 4;
+    localparam int CHECK_LAST    = CHECK_SKIP + CHECK_WORDS;
     localparam int LAST_TAP      = 127;
     localparam int SCANS         = 3;
+    localparam int COUNT_BITS    = $clog2(CHECK_LAST + 1) > 13 ? $clog2(CHECK_LAST + 1) : 13;
 
     typedef enum logic [3:0] {
         IDLE,
@@ -50,7 +53,7 @@ module capture_train #(
 
     state_t      state;
     logic [2:0]  lane;
-    logic [12:0] count;
+    logic [COUNT_BITS-1:0] count;
     logic [1:0]  scans;
     logic [6:0]  tap;
     logic [6:0]  position;
@@ -108,6 +111,7 @@ module capture_train #(
     logic [7:0] best_length;
     logic       edge_seen;
     logic       carry_seen;
+    logic       carry_last;
     logic [6:0] centre;
     logic [6:0] target;
     logic [6:0] low_lane_centre;
@@ -156,6 +160,7 @@ module capture_train #(
             best_length     <= '0;
             edge_seen       <= 1'b0;
             carry_seen      <= 1'b0;
+            carry_last      <= 1'b0;
             low_lane_centre <= '0;
             target          <= '0;
             position        <= '0;
@@ -171,7 +176,8 @@ module capture_train #(
         end else begin
             delay_load_n <= '1;
             delay_move   <= '0;
-            count        <= count + 13'd1;
+            count        <= count + 1'b1;
+            carry_last   <= carry;
 
             if (start) begin
                 busy    <= 1'b1;
@@ -191,14 +197,14 @@ module capture_train #(
                         run_length         <= '0;
                         best_length        <= '0;
                         edge_seen          <= 1'b0;
-                        if (count == 13'd3) begin
+                        if (count == COUNT_BITS'(3)) begin
                             count <= '0;
                             state <= SCAN_SETTLE;
                         end
                     end
 
                     SCAN_SETTLE:
-                        if (count == 13'(SETTLE)) begin
+                        if (count == COUNT_BITS'(SETTLE)) begin
                             count <= '0;
                             alive <= '1;
                             state <= SCAN_OBSERVE;
@@ -206,7 +212,7 @@ module capture_train #(
 
                     SCAN_OBSERVE: begin
                         alive <= alive & scan_ok;
-                        if (count == 13'(SCAN_SAMPLES - 1))
+                        if (count == COUNT_BITS'(SCAN_SAMPLES - 1))
                             state <= SCAN_JUDGE;
                     end
 
@@ -265,7 +271,7 @@ module capture_train #(
                     CENTRE_LOAD: begin
                         delay_load_n[lane] <= 1'b0;
                         position           <= '0;
-                        if (count == 13'd3) begin
+                        if (count == COUNT_BITS'(3)) begin
                             count <= '0;
                             state <= CENTRE_MOVE;
                         end
@@ -293,7 +299,7 @@ module capture_train #(
                     SLIP_NEXT: begin
                         alive      <= '1;
                         carry_seen <= 1'b0;
-                        if (count == 13'(SETTLE)) begin
+                        if (count == COUNT_BITS'(SETTLE)) begin
                             count <= '0;
                             state <= SLIP;
                         end
@@ -302,13 +308,15 @@ module capture_train #(
                     // The low lane keeps candidates k and k+4, one word
                     // apart, and the one in 2..5 is taken. A higher lane must
                     // hold its nibble and count up exactly when the lanes
-                    // below wrap, which leaves one candidate after a carry.
+                    // below wrap. A window one to three bits off can also
+                    // count up at the carry, but it changes again in the next
+                    // word, so a candidate is taken only after that word.
                     SLIP: begin
                         alive <= alive & slip_ok;
                         if (carry)
                             carry_seen <= 1'b1;
                         if (lane[1:0] == 2'd0) begin
-                            if (count == 13'(LANE0_SAMPLES)) begin
+                            if (count == COUNT_BITS'(LANE0_SAMPLES)) begin
                                 count <= '0;
                                 if (single(pair)) begin
                                     slip[lane] <= 3'd2 + lowest(pair);
@@ -318,12 +326,12 @@ module capture_train #(
                                     state <= FAIL;
                                 end
                             end
-                        end else if (alive == 8'd0 || count == 13'(SLIP_LIMIT)) begin
+                        end else if (alive == 8'd0 || count == COUNT_BITS'(SLIP_LIMIT)) begin
                             state <= FAIL;
-                        end else if (carry_seen && single(alive)) begin
+                        end else if (carry_seen && !carry_last && single(alive)) begin
                             slip[lane] <= lowest(alive);
                             count      <= '0;
-                            if (lane[1:0] == 2'd3) begin
+                            if (lane == 3'd7) begin
                                 state <= CHECK;
                             end else begin
                                 lane  <= lane + 3'd1;
@@ -332,19 +340,14 @@ module capture_train #(
                         end
                     end
 
-                    // Check whole words
+                    // Check whole words of both converters. Every ramp bit
+                    // must change in the check, bit 15 once per 2^15 words,
+                    // so that a lane out of place cannot pass it.
                     CHECK:
-                        if (count > 13'd4 && !ramp_ok[lane[2]]) begin
+                        if (count > COUNT_BITS'(CHECK_SKIP) && ramp_ok != 2'b11)
                             state <= FAIL;
-                        end else if (count == 13'(CHECK_SAMPLES)) begin
-                            count <= '0;
-                            if (lane == 3'd3) begin
-                                lane  <= 3'd4;
-                                state <= SLIP_NEXT;
-                            end else begin
-                                state <= DONE;
-                            end
-                        end
+                        else if (count == COUNT_BITS'(CHECK_LAST))
+                            state <= DONE;
 
                     DONE: begin
                         busy <= 1'b0;

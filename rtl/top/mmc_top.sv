@@ -4,7 +4,8 @@
 /* verilator lint_off PINCONNECTEMPTY */
 
 module mmc_top #(
-    parameter int START_LIMIT = 26
+    parameter int START_LIMIT       = 26,
+    parameter int TRAIN_CHECK_WORDS = 32768
 ) (
     input  logic        ref_clk,
     input  logic        rst_n,
@@ -617,7 +618,10 @@ module mmc_top #(
         // Keep this instance name after "link". Placement hands out bank edge
         // clocks in the name order of the netlist, and the bridged link clock
         // must take its index in both banks of the side before the capture.
-        capture_side #(.FOLLOW(side == 1)) receiver (
+        capture_side #(
+            .FOLLOW            (side == 1),
+            .TRAIN_CHECK_WORDS (TRAIN_CHECK_WORDS)
+        ) receiver (
             .dco             (adc_dco[2*side +: 2]),
             .lane            (adc_lane[8*side +: 8]),
             .conv_reset      (conv_reset),
