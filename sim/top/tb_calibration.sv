@@ -16,7 +16,10 @@
 
 module tb_calibration #(
     parameter int STREAM_DEPTH = 1 << 21,
-    parameter int START_LIMIT  = 26
+    parameter int START_LIMIT  = 26,
+
+    // Compare 64 ramp words after the slip search, not the 32768 of the image
+    parameter int TRAIN_CHECK_WORDS = 64
 );
 
     localparam logic [6:0] ID = 7'h00, STATUS = 7'h01, SYNC = 7'h02, BANK_REQUEST = 7'h03,
@@ -84,9 +87,9 @@ module tb_calibration #(
 
     // The script shortens the start limit when mmc_top takes it as a parameter
 `ifdef TOP_START_LIMIT
-    mmc_top #(.START_LIMIT(START_LIMIT)) dut (
+    mmc_top #(.START_LIMIT(START_LIMIT), .TRAIN_CHECK_WORDS(TRAIN_CHECK_WORDS)) dut (
 `else
-    mmc_top dut (
+    mmc_top #(.TRAIN_CHECK_WORDS(TRAIN_CHECK_WORDS)) dut (
 `endif
         .ref_clk      (ref_clk),
         .rst_n        (rst_n),

@@ -16,7 +16,10 @@
 `define FLASH_CLOCK dut.flash.flash_clock.mclk
 `endif
 
-module tb_control;
+module tb_control #(
+    // Compare 64 ramp words after the slip search, not the 32768 of the image
+    parameter int TRAIN_CHECK_WORDS = 64
+);
 
     // Register map
     localparam logic [6:0] ID = 7'h00, STATUS = 7'h01, SYNC = 7'h02, BANK_REQUEST = 7'h03,
@@ -92,7 +95,7 @@ module tb_control;
     wire         flash_miso;
     wire  [1:0]  status_led;
 
-    mmc_top dut (
+    mmc_top #(.TRAIN_CHECK_WORDS(TRAIN_CHECK_WORDS)) dut (
         .ref_clk      (ref_clk),
         .rst_n        (rst_n),
         .adc_dco      (adc_dco),

@@ -11,7 +11,10 @@
 `define RIGHT_LINK_RESET dut.right_link_rst
 `define CHAIN(side) dut.sides[side].chain
 
-module tb_four_state;
+module tb_four_state #(
+    // Compare 64 ramp words after the slip search, not the 32768 of the image
+    parameter int TRAIN_CHECK_WORDS = 64
+);
 
     localparam logic [6:0] ID = 7'h00, STATUS = 7'h01, SYNC = 7'h02, CONVERTER = 7'h08, TRAIN = 7'h0a,
                            ADC_SPI = 7'h20, ADC_SPI_STATUS = 7'h21, SNAPSHOT_TRIGGER = 7'h28,
@@ -63,7 +66,7 @@ module tb_four_state;
     wire         flash_mosi;
     wire  [1:0]  status_led;
 
-    mmc_top dut (
+    mmc_top #(.TRAIN_CHECK_WORDS(TRAIN_CHECK_WORDS)) dut (
         .ref_clk      (ref_clk),
         .rst_n        (rst_n),
         .adc_dco      (adc_dco),

@@ -9,7 +9,10 @@
 `define ACC_SUMS(side) dut.sides[side].accumulator.sums
 
 module tb_rates #(
-    parameter int STREAM_DEPTH = 1 << 21
+    parameter int STREAM_DEPTH = 1 << 21,
+
+    // Compare 64 ramp words after the slip search, not the 32768 of the image
+    parameter int TRAIN_CHECK_WORDS = 64
 );
 
     localparam logic [6:0] ID = 7'h00, STATUS = 7'h01, SYNC = 7'h02, BANK_REQUEST = 7'h03, TRAIN = 7'h0a,
@@ -92,7 +95,7 @@ module tb_rates #(
     wire         flash_mosi;
     wire  [1:0]  status_led;
 
-    mmc_top dut (
+    mmc_top #(.TRAIN_CHECK_WORDS(TRAIN_CHECK_WORDS)) dut (
         .ref_clk      (ref_clk),
         .rst_n        (rst_n),
         .adc_dco      (adc_dco),

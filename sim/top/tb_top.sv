@@ -17,7 +17,10 @@
 `define BEAT_CHOICE dut.beat_choice
 `endif
 
-module tb_top;
+module tb_top #(
+    // Compare 64 ramp words after the slip search, not the 32768 of the image
+    parameter int TRAIN_CHECK_WORDS = 64
+);
 
     localparam logic [6:0] ID = 7'h00, STATUS = 7'h01, SYNC = 7'h02, BANK_REQUEST = 7'h03,
                            COEF_ADDRESS = 7'h04, COEF_DATA_LOW = 7'h05, COEF_DATA_MID = 7'h06,
@@ -87,7 +90,12 @@ module tb_top;
     wire         flash_mosi;
     wire  [1:0]  status_led;
 
+    // The netlist keeps the check length of the image
+`ifdef GATE_LEVEL
     mmc_top dut (
+`else
+    mmc_top #(.TRAIN_CHECK_WORDS(TRAIN_CHECK_WORDS)) dut (
+`endif
         .ref_clk      (ref_clk),
         .rst_n        (rst_n),
         .adc_dco      (adc_dco),

@@ -21,6 +21,8 @@ The script writes the vectors, builds the testbench and runs it in `main` under 
 
 Extra plusargs can be passed in `TOP_PLUSARGS`.
 
+Every top-level testbench (`tb_top`, `tb_control`, `tb_calibration`, `tb_rates` and `tb_four_state`) builds `mmc_top` with a shortened lane training. Its parameter `TRAIN_CHECK_WORDS` is 64 in the benches, so the ramp check at the end of each training compares 64 words of both converters instead of the image's 32,768. A training then takes 0.43 to 0.54 ms instead of 0.76 to 0.87 ms (Interface, section Lane training). The short check sees a lane out of place only when a carry into that lane falls within its 64 words, so in these benches the slip search alone guards lanes 2, 3, 6 and 7. The capture unit testbench keeps the image's length and is the test of the long check. The gate-level run also keeps it, because the netlist is synthesized with the image's defaults and has no parameters. To run a bench at the image's length, build it with `-GTRAIN_CHECK_WORDS=32768`.
+
 With `COVERAGE=1` each of the three run scripts builds with Verilator's `--coverage-line` in a folder of its own (`verilator_coverage`) and writes `coverage_<mode>.dat` beside its logs. The run fails if that file is missing at the end. Under coverage the testbenches leave through `$finish` even after a failed check, because Verilator writes the file only then, and the script still judges the run by its summary line. `make coverage` runs the three benches this way and merges the files (see `runs/coverage`).
 
 | Plusarg | Default | Use |
