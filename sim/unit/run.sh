@@ -319,8 +319,11 @@ flash_runs() {
 capture_runs() {
     local sim=$1 top=$2 case scenario seed form=() suffix=
     build_bench "$sim" "$top" capture || return
+
+    # Give the watchdog room for the 0.33 ms ramp check that ends every training
+    form=(+time_limit_us=8000)
     if [ "${UNIT_LENGTH:-short}" = full ]; then
-        form=(+full)
+        form=(+full +time_limit_us=32000)
         suffix=_full
     fi
     for case in $capture_cases; do
