@@ -282,10 +282,11 @@ Tests and runs
        ``tests/formal/equiv_reference.sh``)
      - each unit rewritten after release 1.0 without a change of function
        against its earlier form in ``tests/formal/reference``: the link's
-       word choice (reference: release 1.0, 8577a1e), the capture's result
-       condition and phase-180 lane test, and the accumulator input's last
-       tap flag (reference: 708be22, the tree with the alignment rules just
-       before the rewrite). yosys matches the signals of both by name,
+       word choice (reference: release 1.0, 8577a1e) and the accumulator
+       input's last tap flag (reference: 708be22, the tree with the
+       alignment rules just before the rewrite). The capture's proof of
+       its renamed result condition was retired when the lane trainer
+       changed function (design review U4). yosys matches the signals of both by name,
        proves them equal by induction over five cycles from equal states
        (``equiv_simple``, ``equiv_induct``) and treats submodules and
        primitives as black boxes. Such a proof holds from any state in

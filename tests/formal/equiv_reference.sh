@@ -82,10 +82,6 @@ check() {
 # Link word register moved beside the pins
 check link_tx "s/({32{pick_word}}            & data_word)/({32{pick_word}} \& {data_word[31:1], 1'b0})/"
 
-# Capture result condition and phase-180 lane test named once
-check capture_side "s/take_results = trained_seen \&\& ready_count == 5'd2/take_results = trained_seen \&\& ready_count == 5'd3/" \
-    "$rtl"/capture/capture_{lane,buffer,gearing,pair,release,train,word}.sv "$rtl"/common/*.sv
-
 # Accumulator input with its last tap flagged ahead
 check cal_acc_input "s/in_last  <= (in_index == LAST_TAP - 11'd1);/in_last  <= (in_index == LAST_TAP - 11'd2);/" \
     "$rtl"/calibration/cal_acc_scale.sv
