@@ -106,6 +106,86 @@ to ``4i``, most significant bit first. This format and the test pattern, a
 16-bit ramp that counts up by one per sample and is selected through the
 setup SPI, are assumed converter properties. Lane training needs the ramp.
 
+Lane training
+~~~~~~~~~~~~~
+
+A training aligns the eight lanes of one side while both of its converters
+send the test ramp. It runs on the side's word clock, one lane at a time,
+in four steps:
+
+#. Each lane's DELAYF is stepped through its 128 taps, 32 words at each,
+   and set to the middle of the longest run of taps at which some 4-bit
+   window of the lane holds or counts up. A run that an end of the delay
+   line cuts off is centred 47 taps (1.175 ns) from its one edge. A lane
+   that shows no edge is scanned up to twice more, and one that still
+   shows none takes the delay of lane 0 of its converter and sets its
+   ``LANE_EDGE`` bit.
+#. Lane 0 of each converter takes the bit slip, from 2 to 5, at which its
+   nibble counts up by one in every word.
+#. Lanes 1 to 3 of each converter take the slip, from 0 to 7, at which
+   their nibble holds and counts up exactly when the lanes below carry. A
+   slip is taken once one candidate is left after a carry and the word
+   after it, because a window one to three bits off can also count up at
+   the carry but changes again in the next word.
+#. The words of both converters are compared with the ramp for 32,768
+   successive words. Each word must be the one before it plus one. Every
+   bit changes at least once in that time, bit 15 included, and a lane
+   one or more bits out of place fails the compare at the next carry into
+   it, at most 4,096 words later.
+
+A step that fails ends the training with ``STATUS.TRAIN_ERROR``. A training
+therefore ends either with every lane in place or with the error, whatever
+the skew.
+
+With the receive budget of Interface timing budgets met, the training
+succeeds whenever lanes 1 to 3 of a converter reach the pins within
+3.075 ns (1.23 unit intervals) before or after lane 0 of the same
+converter. This skew is the converter's lane-to-lane output skew plus the
+board's trace skew, both assumed figures that the board must keep within
+the range. The range follows from the figures below, with a unit interval
+(UI) of 2.5 ns at 400 Mb/s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 22 28
+
+   * - Quantity
+     - Value
+     - Source
+   * - slip of lane 0
+     - 2 to 5 bits
+     - step 2
+   * - slip of lanes 1 to 3
+     - 0 to 7 bits
+     - step 3
+   * - lane sampled at most this many bits before or after lane 0
+     - 2 bits
+     - 7 - 5 and 2 - 0
+   * - difference of two lane delays
+     - at most 3.175 ns
+     - 127 steps of 25 ps (assumed DELAYF step)
+   * - sampling point from the centre of its eye
+     - less than 0.625 ns (UI / 4)
+     - step 1
+
+Two lanes are sampled a whole number of bits apart, which is their pin skew
+plus the difference of their delays, rounded to the nearest bit, because
+their two sampling errors together stay under half a bit. That number stays
+within 2 bits while the skew plus the largest delay difference stays under
+2.5 UI (6.25 ns). For any delays and any slip of lane 0 the skew may
+therefore be up to 6.25 - 3.175 = 3.075 ns either way. A larger skew can still train, but
+only when lane 0's slip, which follows the phase of the data against the
+word clock, leaves the lane a slip of its own. Such a board can train at
+one power-up and end with ``STATUS.TRAIN_ERROR`` at the next.
+
+A training takes 0.76 to 0.87 ms, counted in words of 10 ns. The delay
+scans take 5,386 words per lane plus two words per tap of the delay that
+is set, 0.43 to 0.45 ms for eight lanes. The slip search waits for the
+carry into lane 3 of each converter, up to 4,096 words, and takes at most
+89 us. The compare of step 4 takes 0.33 ms. Each extra scan of a lane
+that shows no edge adds 54 us, and the six lanes that may have them can
+bring a training up to 1.51 ms.
+
 Link
 ~~~~
 
@@ -650,7 +730,8 @@ reset.
 
 The limit follows from what a processing reset needs. Its side must be
 retrained and both schedules synced before the accumulators can start
-again, and the sequencer allows a training of its own 2^25 cycles (0.671 s)
+again, and the sequencer allows a training of its own 2^25 cycles (0.671 s,
+against the 1.51 ms that a training takes at most, see Lane training)
 and a sync of its own 2^20 cycles (21 ms) (see the table below). The start
 limit is twice the training allowance, so a host that writes ``TRAIN`` and
 ``SYNC`` within 0.65 s of the reset always meets it. A converter reset
