@@ -11,8 +11,8 @@ its failing case worked through the RTL, and one that the known issues of
 the release describe became P3. The lock run found L1, the
 structural crossing check X1, and the capture unit testbench, written from
 the specification by an engineer who did not write the capture, found U1
-and U2, and a look at the hazards of the U1 fix found U3. Each row gives
-the failing case,
+and U2, and a look at the hazards of the U1 fix found U3. Its board with
+wide lane skews found U4. Each row gives the failing case,
 its severity, the fix, and the test or run that covers it. A row stays open
 until its test or run exists and passes.
 
@@ -362,3 +362,23 @@ until its test or run exists and passes.
        crossing table).
      - capture testbench, ``capture_no_edge`` in the short and long forms
      - covered (``sim/unit``, Verilator and Icarus)
+   * - U4
+     - On a board with lanes 1 to 3 up to 2.9 unit intervals after lane 0
+       of their converter, lane 6 was sampled three bits after lane 4,
+       whose slip was 2, so its own slip had to be -1. At the first carry
+       into it the window one bit older also counted up and was the only
+       candidate left, and the slip search took it. The 63-word ramp check
+       saw no carry into the lane, which comes every 256 words, so the
+       training ended trained with no error and the stream had lane 6 one
+       bit out of place.
+     - high
+     - A slip is taken only after the word that follows the carry, in
+       which every window one to three bits off changes. The check after
+       the slip search compares 32,768 ramp words of both converters, so
+       every bit changes in it. The lane skew that a training always
+       corrects, 3.075 ns either way, is derived in Interface, section
+       Lane training.
+     - capture testbench, ``capture_wide_skew`` in the short and long
+       forms, and the long ``capture_boards``, whose board 7 trained with
+       lane 6 out of place under Icarus
+     - covered (``sim/unit``, Verilator and Icarus, short and long forms)
