@@ -137,7 +137,7 @@ step "build on the netlist" $code
 # Run, echoing the testbench as it goes. The planted run stops after the
 # first sync segment, which is enough to judge it.
 if [ "$mode" = plant ]; then
-    plusargs="$plusargs +time_limit_us=${PLANT_TIME_LIMIT_US:-900}"
+    plusargs="$plusargs +time_limit_us=${PLANT_TIME_LIMIT_US:-1300}"
 fi
 echo "running tb_top on the netlist ($mode)"
 start=$(date +%s)

@@ -36,7 +36,7 @@ hash of the netlist, the models, the testbench and the script is unchanged.
 | `GATE_MODELS` | | folder of stand-in models for primitives that `sim/ecp5` lacks |
 | `GATE_JOBS` | 2 | Verilator and compiler jobs |
 | `GATE_TIMEOUT` | 172800 | wall-clock limit of the run, in seconds |
-| `PLANT_TIME_LIMIT_US` | 900 | simulated time of the planted run |
+| `PLANT_TIME_LIMIT_US` | 1300 | simulated time of the planted run |
 
 ## Cell models
 
@@ -79,5 +79,8 @@ A name that synthesis drops or renames fails `gate_paths.py` or the build.
 `sim/gate/run.sh plant` inverts the `INIT` of the first `LUT4` by name under
 `sides[0].chain.pair.corr_out_re`, in the real part of the pair unit's
 output, in a copy of the netlist (`plant.py`), builds it and
-runs the testbench for 900 us of simulated time, which covers the first
-sync. It passes only when a data check of the testbench fails.
+runs the testbench for 1300 us of simulated time, which covers the first
+sync. It passes only when a data check of the testbench fails. The netlist
+trains with the image's 32,768-word ramp check, so its first sync comes at
+about 1.03 ms, against 0.70 ms in the RTL runs of `sim/top`, whose benches
+shorten the check.
