@@ -148,8 +148,12 @@ SIMULATORS=verilator sim/unit/run.sh capture
 UNIT_LENGTH=full SIMULATORS=verilator sim/unit/run.sh capture
 ```
 
-The short form takes about 90 s of simulation in Verilator after a build of
-about a minute, and Icarus runs it about ten times slower. One scenario is
+The short form takes about 110 s of simulation in Verilator after a build
+of about a minute, and the long form about 4 minutes. Icarus runs them
+about ten times slower. The bench instantiates `capture_side` with the
+image's training check of 32,768 words, 0.33 ms of every training, so
+`run.sh` sets the watchdog to 8 ms of simulated time in the short form and
+32 ms in the long form. One scenario is
 a listed miss in `known_misses.txt`: a board with lanes up to 2.9 unit
 intervals apart can train with one lane a bit out of place and no error.
 It also hits one board of the long boards run under Icarus, whose
