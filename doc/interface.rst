@@ -173,9 +173,9 @@ plus the difference of their delays, rounded to the nearest bit, because
 their two sampling errors together stay under half a bit. That number stays
 within 2 bits while the skew plus the largest delay difference stays under
 2.5 UI (6.25 ns). For any delays and any slip of lane 0 the skew may
-therefore be up to 6.25 - 3.175 = 3.075 ns either way. A larger skew can still train, but
-only when lane 0's slip, which follows the phase of the data against the
-word clock, leaves the lane a slip of its own. Such a board can train at
+therefore be up to 6.25 - 3.175 = 3.075 ns either way. A larger skew can
+still train, but only when lane 0's slip, which follows the phase of the
+data against the word clock, leaves the lane a slip of its own. Such a board can train at
 one power-up and end with ``STATUS.TRAIN_ERROR`` at the next.
 
 A training takes 0.76 to 0.87 ms, counted in words of 10 ns. The delay
