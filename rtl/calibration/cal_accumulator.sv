@@ -156,7 +156,11 @@ module cal_accumulator (
         .read_data     (fifo_read_data)
     );
 
-    gray_sync #(.WIDTH(11)) commit_sync (
+    // Register the commit pointer on the accumulator side
+    // Its decode fed the issue logic of the sums in the same cycle and set
+    // the clock. A committed block now starts up to two cycles later, which
+    // the sums' slack of more than 6 us per taken block absorbs.
+    gray_sync #(.WIDTH(11), .REGISTER_OUTPUT(1'b1)) commit_sync (
         .src_clk   (proc_clk),
         .src_rst   (proc_side_rst),
         .src_count (commit_pointer),

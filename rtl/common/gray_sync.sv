@@ -1,7 +1,8 @@
 // Gray-coded counter synchronizer
 
 module gray_sync #(
-    parameter int WIDTH = 4
+    parameter int WIDTH = 4,
+    parameter bit REGISTER_OUTPUT = 1'b0
 ) (
     input  logic             src_clk,
     input  logic             src_rst,
@@ -31,8 +32,22 @@ module gray_sync #(
     );
 
     // Decode back to binary
+    logic [WIDTH-1:0] decoded;
+
     always_comb
         for (int i = 0; i < WIDTH; i++)
-            dst_count[i] = ^(dst_gray >> i);
+            decoded[i] = ^(dst_gray >> i);
+
+    // Register the decode for users far from the synchronizer
+    // The count then arrives one destination cycle later.
+    if (REGISTER_OUTPUT) begin : registered
+        always_ff @(posedge dst_clk or posedge dst_rst)
+            if (dst_rst)
+                dst_count <= '0;
+            else
+                dst_count <= decoded;
+    end else begin : direct
+        assign dst_count = decoded;
+    end
 
 endmodule
