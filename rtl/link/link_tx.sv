@@ -262,12 +262,28 @@ module link_tx (
         end
     end
 
+    // Copy the link reset beside each gearing cell
+    // The link reset also reaches the schedule and the capture, and its one
+    // net along the pin column set the processing clock. Each copy is set
+    // with the link reset and released one cycle after it. The copies are
+    // kept apart, so that each can be placed next to its own cell.
+    logic [9:0] gear_rst;
+
+    for (genvar g = 0; g < 10; g++) begin : gear_reset
+        (* keep *)
+        always_ff @(posedge clk or posedge link_rst)
+            if (link_rst)
+                gear_rst[g] <= 1'b1;
+            else
+                gear_rst[g] <= 1'b0;
+    end
+
     // Send each lane lowest bit first
     for (genvar l = 0; l < 8; l++) begin : lanes
         ODDRX2F gear (
             .SCLK (clk),
             .ECLK (eclk),
-            .RST  (link_rst),
+            .RST  (gear_rst[l]),
             .D0   (pin_word[4*l]),
             .D1   (pin_word[4*l+1]),
             .D2   (pin_word[4*l+2]),
@@ -279,7 +295,7 @@ module link_tx (
     ODDRX2F frame_gear (
         .SCLK (clk),
         .ECLK (eclk),
-        .RST  (link_rst),
+        .RST  (gear_rst[8]),
         .D0   (pin_frame),
         .D1   (pin_frame),
         .D2   (pin_frame),
@@ -291,7 +307,7 @@ module link_tx (
     ODDRX2F clock_gear (
         .SCLK (clk),
         .ECLK (eclk),
-        .RST  (link_rst),
+        .RST  (gear_rst[9]),
         .D0   (1'b1),
         .D1   (1'b0),
         .D2   (1'b1),

@@ -26,6 +26,17 @@ prove() {
         echo "FAIL $name: no module $unit in the reference copy"
         return 2
     fi
+
+    # Apply the stated change of behaviour to the reference, if the unit has one
+    local edit=$root/tests/formal/${unit}_reference.sed
+    if [ -f "$edit" ]; then
+        sed -f "$edit" "$folder/reference.sv" > "$folder/reference_edited.sv"
+        if cmp -s "$folder/reference.sv" "$folder/reference_edited.sv"; then
+            echo "FAIL $name: $(basename "$edit") changed nothing in the reference copy"
+            return 2
+        fi
+        mv "$folder/reference_edited.sv" "$folder/reference.sv"
+    fi
     local units=""
     [ $# -gt 0 ] && units="read_verilog -sv -lib $*"
     cat > "$folder/proof.ys" <<YS
@@ -58,7 +69,9 @@ check() {
     local unit=$1 plant=$2
     shift 2
     local source=$rtl/$(cd "$rtl" && ls */"$unit.sv")
-    echo "equiv: $unit against tests/formal/reference/$unit.sv"
+    local against=tests/formal/reference/$unit.sv
+    [ -f "$root/tests/formal/${unit}_reference.sed" ] && against="$against with tests/formal/${unit}_reference.sed"
+    echo "equiv: $unit against $against"
     prove "$unit" "$source" "$unit" "$@"
     case $? in
         0) passed=$((passed + 1)); echo "PASS $unit equivalent to its reference" ;;
@@ -79,7 +92,9 @@ check() {
     esac
 }
 
-# Link word register moved beside the pins
+# Link word register moved beside the pins, and the gearing reset copied
+# beside each cell, against a reference whose gearing leaves reset one cycle
+# after the link reset
 check link_tx "s/({32{pick_word}}            & data_word)/({32{pick_word}} \& {data_word[31:1], 1'b0})/"
 
 # Capture result condition and phase-180 lane test named once
