@@ -213,15 +213,20 @@ above. The other three seeds were not run with the detailed report, and
 their figures here are not known.
 
 **Inside the cell.** nextpnr does not time the transfer from SCLK to ECLK,
-because ECLK is only a clock input of the cell. The transfer is correct by
-construction. Each gearing cell takes SCLK from the CLKDIVF that divides
-its own ECLK by 2, after the ECLKSYNCB that drives that ECLK, and every
-bring-up releases the divider and the gearing while the edge clock is
-stopped, so that all of them start on one edge (Clocks and resets, section
-Bring-up). ``flow/io_check.py`` checks the first part on the CI netlist:
-every IDDRX2F and ODDRX2F must take SCLK from a CLKDIVF whose input is its
-own ECLK net, driven by an ECLKSYNCB. The start order is checked only by
-the top-level testbench with the project's primitive models.
+because ECLK is only a clock input of the cell. Each gearing cell takes
+SCLK from the CLKDIVF that divides its own ECLK by 2, after the ECLKSYNCB
+that drives that ECLK, and every bring-up releases the divider while the
+edge clock is stopped, so that the divided clock starts on a known edge
+(Clocks and resets, section Bring-up). The capture releases its input
+gearing at the same time. The link gearing leaves reset on its own SCLK
+once the edge clock runs, one cycle after the link reset (Clocks and
+resets, section Resets). Whether the device needs the link gearing
+released while its edge clock is stopped was not read from its
+documentation. ``flow/io_check.py`` checks the first part on the CI
+netlist: every IDDRX2F and ODDRX2F must take SCLK from a CLKDIVF whose
+input is its own ECLK net, driven by an ECLKSYNCB. The start order is
+checked only by the top-level testbench with the project's primitive
+models.
 
 Host SPI (25 MHz)
 -----------------

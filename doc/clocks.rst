@@ -179,6 +179,14 @@ stretched to 64 reference cycles before it reaches the domain.
      - board reset, or ``host_cs_n`` high
      - asynchronous, see below
 
+Each ODDRX2F of a link takes the link reset through a flop of its own
+beside it, ten per side. Each copy is set with the link reset and released
+on the next processing clock edge, so the gearing leaves reset one
+processing cycle after the rest of the link domain. Like the link reset,
+the copies run on the processing clock that the side's edge clock makes,
+so they are released at least 640 ns after that edge clock has started
+(see Bring-up), never while it is stopped.
+
 The host SPI clock runs only during a transfer, so the shift logic cannot
 release a reset on its own clock. It is held in reset asynchronously
 whenever ``host_cs_n`` is high, and it leaves reset with the falling chip

@@ -280,18 +280,22 @@ Tests and runs
      - exists, record in ``runs/gate-level``
    * - equivalence of rewritten units (``make formal-equiv``,
        ``tests/formal/equiv_reference.sh``)
-     - each unit rewritten after release 1.0 without a change of function
-       against its earlier form in ``tests/formal/reference``: the link's
-       word choice (reference: release 1.0, 8577a1e), the capture's result
-       condition and phase-180 lane test, and the accumulator input's last
-       tap flag (reference: 708be22, the tree with the alignment rules just
-       before the rewrite). yosys matches the signals of both by name,
-       proves them equal by induction over five cycles from equal states
-       (``equiv_simple``, ``equiv_induct``) and treats submodules and
-       primitives as black boxes. Such a proof holds from any state in
-       which both forms agree, so the start after reset rests on the unit
-       and top-level benches. A copy of each unit with one planted change
-       must fail the proof.
+     - each unit rewritten after release 1.0 against its earlier form in
+       ``tests/formal/reference``: the link's word choice and the copies
+       of its gearing reset (reference: release 1.0, 8577a1e), the
+       capture's result condition and phase-180 lane test, and the
+       accumulator input's last tap flag (reference: 708be22, the tree
+       with the alignment rules just before the rewrite). Only the
+       gearing reset changes function, because its copies leave reset
+       one processing cycle after the link reset, so the proof takes the
+       reference's gearing reset through one such release flop
+       (``tests/formal/link_tx_reference.sed``). yosys matches the
+       signals of both by name, proves them equal by induction over five
+       cycles from equal states (``equiv_simple``, ``equiv_induct``) and
+       treats submodules and primitives as black boxes. Such a proof
+       holds from any state in which both forms agree, so the start
+       after reset rests on the unit and top-level benches. A copy of
+       each unit with one planted change must fail the proof.
      -
      - CI
      - exists
