@@ -156,10 +156,10 @@ module cal_accumulator (
         .read_data     (fifo_read_data)
     );
 
-    // Register the commit pointer on the accumulator side
-    // Its decode fed the issue logic of the sums in the same cycle and set
-    // the clock. A committed block now starts up to two cycles later, which
-    // the sums' slack of more than 6 us per taken block absorbs.
+    // Register the commit pointer after its decode
+    // The gray decode and the issue logic of the sums then take a cycle
+    // each. A waiting block starts up to two cycles later, well within the
+    // 6.45 us that the sums idle between taken blocks.
     gray_sync #(.WIDTH(11), .REGISTER_OUTPUT(1'b1)) commit_sync (
         .src_clk   (proc_clk),
         .src_rst   (proc_side_rst),

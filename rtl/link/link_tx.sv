@@ -263,10 +263,10 @@ module link_tx (
     end
 
     // Copy the link reset beside each gearing cell
-    // The link reset also reaches the schedule and the capture, and its one
-    // net along the pin column set the processing clock. Each copy is set
-    // with the link reset and released one cycle after it. The copies are
-    // kept apart, so that each can be placed next to its own cell.
+    // Each copy is set with the link reset and released one cycle after it,
+    // so no net from the reset source has to span the pin column within a
+    // cycle. The copies are kept apart so that each is placed next to its
+    // own cell.
     logic [9:0] gear_rst;
 
     for (genvar g = 0; g < 10; g++) begin : gear_reset
