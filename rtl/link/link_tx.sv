@@ -266,8 +266,11 @@ module link_tx (
     // Each copy is set with the link reset and released one cycle after it,
     // so no net from the reset source has to span the pin column within a
     // cycle. The copies are kept apart so that each is placed next to its
-    // own cell.
-    logic [9:0] gear_rst;
+    // own cell. They power up set, as the link reset does, because the
+    // processing clock starts only after the link reset is already high.
+    /* verilator lint_off PROCASSINIT */
+    logic [9:0] gear_rst = '1;
+    /* verilator lint_on PROCASSINIT */
 
     for (genvar g = 0; g < 10; g++) begin : gear_reset
         (* keep *)
