@@ -107,8 +107,8 @@ which had no power-up value, never saw it rise and held an unknown value
 until the first clock edge. The ODDRX2F model took that edge as a clock
 edge out of reset and then sent one unknown bit after the release. In
 983db6d the copies power up set, as `reset_sync` does, and the run passes
-its 93 checks. The synthesized flip-flops were already set by their
-asynchronous set and do not change.
+its 93 checks. The synthesized netlist does not change, because each
+copy is already a TRELLIS_FF with `REGSET` set.
 
 ## Not checked
 
