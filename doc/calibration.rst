@@ -256,7 +256,7 @@ The last step of every block, and so ``finished`` and ``done``, can come
 two accumulator cycles later than without the register, which can move
 ``done`` by one control cycle. In the schedule of the accumulator unit
 testbench a probe saw 45.9 to 68.0 ns from the commit on the processing
-clock to the first step, against 35.3 to 58.3 ns without the register.
+clock to the first step, against 33.7 to 58.3 ns without the register.
 
 **Depth.** A taken block is committed at most once every two blocks (2304
 processing cycles, 19.2 us), and the sums need 1022 cycles (12.78 us) for
