@@ -221,8 +221,8 @@ its decoded value is registered there (``commit_pointer_seen``). The read
 pointer crosses back the same way, without the register. The sums side
 starts a block when the registered commit pointer differs from its read
 pointer. It then issues the 511 steps of the block on consecutive even
-accumulator cycles (``phase`` low) without looking at the commit pointer
-again, and the read pointer moves on by one with each step.
+accumulator cycles (``sums.phase`` low) without looking at the commit
+pointer again, and the read pointer moves on by one with each step.
 
 The register shows each commit to the sums one accumulator cycle later.
 Because a step can start only on an even cycle, a block that waits for its
@@ -241,7 +241,7 @@ below count edges of ``acc_clk`` (12.5 ns).
      - Without the register
    * - the second stage of the commit synchronizer
        (``commit_sync.dst_gray``) shows the commit, to the edge that issues
-       the first step of the block (``read_pointer`` moves on)
+       the first step of the block (``sums.read_pointer`` moves on)
      - 2 or 3
      - 1 or 2
    * - ``commit_pointer_seen`` changes, to the edge that issues the first
@@ -261,33 +261,33 @@ clock to the first step, against 33.7 to 58.3 ns without the register.
 **Depth.** A taken block is committed at most once every two blocks (2304
 processing cycles, 19.2 us), and the sums need 1022 cycles (12.78 us) for
 it, so 6.45 us pass between the last step of one block and the first step
-of the next, and the later start never builds up. At the first tap of a block that may be taken, the
-same probe saw at most 91 entries still waiting (90 without the register),
-against the 513 above which the block is skipped. At the first tap of the
-block just after a taken one, which is never taken, up to 475 entries wait
-(474).
+of the next, and the later start never builds up. At the first tap of a
+block that may be taken, the same probe saw at most 91 entries still
+waiting (90 without the register), against the 513 above which the block
+is skipped. At the first tap of the block just after a taken one, which is
+never taken, up to 475 entries wait (474).
 
 **Drop while idle.** While the sums are idle they copy the registered
 commit pointer into their read pointer on every cycle, and once more on
-the edge on which they take a start (``busy`` rises). A committed block is
-dropped if the first stage of the commit synchronizer took its code at
-least three edges before that edge (two without the register). Otherwise
-it is summed as the first block of the new run. The last block of a run
-is committed at the latest on the processing edge on which the input's
-``active`` falls, at most 25 ns after the control edge on which ``run``
-falls, plus the routed delay of ``run`` into the processing clock. The
-first synchronizer stage takes it at most 20.8 ns later, plus the routed
-delay of the commit pointer. ``ready`` rises only after the sums' ``busy``
-has fallen and crossed back to the control clock, so the sums take the
-next start at least 105 ns after that control edge. The drop therefore
-holds while the two routed delays add up to less than 21.7 ns (34.2 ns
-without the register), not counting the clock skew between the domains.
-The crossing table bounds them to 8.33 ns and 12.5 ns, 20.8 ns together,
-and ``flow/report.py`` checks both on every routed seed. In the image the
-sequencer starts an accumulation only after a solver step or, after an
-abandonment, after 8 aligned blocks, so the drop has microseconds to
-spare. The limit matters to a testbench that starts the accumulator as
-soon as ``ready`` rises.
+the edge on which they take a start (``sums.busy`` rises). A committed
+block is dropped if the first stage of the commit synchronizer took its
+code at least three edges before that edge (two without the register).
+Otherwise it is summed as the first block of the new run. The last block
+of a run is committed at the latest on the processing edge on which the
+input's ``input_side.active`` falls, at most 25 ns after the control edge
+on which ``run`` falls, plus the routed delay of ``run`` into the
+processing clock. The first synchronizer stage takes it at most 20.8 ns
+later, plus the routed delay of the commit pointer. ``ready`` rises only
+after the sums' ``busy`` has fallen and crossed back to the control clock,
+so the sums take the next start at least 105 ns after that control edge.
+The drop therefore holds while the two routed delays add up to less than
+21.7 ns (34.2 ns without the register), not counting the clock skew
+between the domains. The crossing table bounds them to 8.33 ns and 12.5
+ns, 20.8 ns together, and ``flow/report.py`` checks both on every routed
+seed. In the image the sequencer starts an accumulation only after a
+solver step or, after an abandonment, after 8 aligned blocks, so the drop
+has microseconds to spare. The limit matters to a testbench that starts
+the accumulator as soon as ``ready`` rises.
 
 Abandoned accumulations
 ~~~~~~~~~~~~~~~~~~~~~~~
