@@ -156,7 +156,11 @@ module cal_accumulator (
         .read_data     (fifo_read_data)
     );
 
-    gray_sync #(.WIDTH(11)) commit_sync (
+    // Register the commit pointer after its decode
+    // The gray decode and the issue logic of the sums then take a cycle
+    // each. A waiting block starts up to two cycles later, well within the
+    // 6.45 us that the sums idle between taken blocks.
+    gray_sync #(.WIDTH(11), .REGISTER_OUTPUT(1'b1)) commit_sync (
         .src_clk   (proc_clk),
         .src_rst   (proc_side_rst),
         .src_count (commit_pointer),
