@@ -30,6 +30,7 @@ module cal_acc_sums (
     logic        phase;
     logic [8:0]  step;
     logic [26:0] remaining;
+    logic        remaining_zero;
     logic        fresh;
     logic        issue;
     logic        in_block;
@@ -41,7 +42,7 @@ module cal_acc_sums (
 
     assign in_block  = step != 9'd1;
     assign available = commit_pointer != read_pointer;
-    assign issue     = run && busy && !finished && !phase && (in_block || (remaining != '0 && available));
+    assign issue     = run && busy && !finished && !phase && (in_block || (!remaining_zero && available));
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -51,6 +52,7 @@ module cal_acc_sums (
             phase        <= 1'b0;
             step         <= 9'd1;
             remaining    <= '0;
+            remaining_zero <= 1'b1;
             fresh        <= 1'b0;
             read_pointer <= '0;
         end else begin
@@ -65,7 +67,8 @@ module cal_acc_sums (
 
             if (run && !busy) begin
                 busy      <= 1'b1;
-                remaining <= blocks;
+                remaining      <= blocks;
+                remaining_zero <= (blocks == '0);
                 fresh     <= 1'b1;
             end else if (!run) begin
                 busy     <= 1'b0;
@@ -74,16 +77,24 @@ module cal_acc_sums (
                 read_pointer <= read_pointer + 11'd1;
                 if (step == LAST_STEP) begin
                     step      <= 9'd1;
-                    remaining <= remaining - 27'd1;
+                    remaining      <= remaining - 27'd1;
+                    remaining_zero <= (remaining == 27'd1);
                     fresh     <= 1'b0;
                 end else begin
                     step <= step + 9'd1;
                 end
-            end else if (!finished && !in_block && remaining == '0 && stage == '0) begin
+            end else if (!finished && !in_block && remaining_zero && stage == '0) begin
                 finished <= 1'b1;
             end
         end
     end
+
+    // Check that the zero flag follows the count it stands for
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        if (remaining_zero != (remaining == '0))
+            $error("cal_acc_sums: remaining_zero %b with remaining %0d", remaining_zero, remaining);
+`endif
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
