@@ -313,6 +313,16 @@ module tb_capture;
     bit     zero_paired = 1'b0;
     bit     zero_first = 1'b0;
 
+    // Bits of the expected words that moved between consecutive samples
+    // while a stream is checked. A word bit that never rises and falls, or a
+    // lane that never changes level between two bit times, would hide a lane
+    // out of place by a bit or a word. Lane l, bit time p is serial bit 4l + p.
+    logic [31:0] bits_rose = '0;
+    logic [31:0] bits_fell = '0;
+    logic [31:0] serial_moved = '0;
+    logic [31:0] moved_last = '0;
+    longint      moved_sample = -10;
+
     // Find the recent phase-0 sample that carried a value, or -1
     function automatic longint find_sample(input logic [15:0] value);
         longint newest;
@@ -381,6 +391,18 @@ module tb_capture;
                 s = sample_zero + n;
                 expected = {converter1.value_history[s % HISTORY], converter0.value_history[s % HISTORY]};
                 sent = converter0.sent_history[s % HISTORY] && converter1.sent_history[s % HISTORY];
+                if (s == moved_sample + 1) begin
+                    bits_rose = bits_rose | (expected & ~moved_last);
+                    bits_fell = bits_fell | (~expected & moved_last);
+                    for (int l = 0; l < 8; l++) begin
+                        serial_moved[4 * l]     = serial_moved[4 * l] | (expected[4 * l + 3] ^ moved_last[4 * l]);
+                        serial_moved[4 * l + 1] = serial_moved[4 * l + 1] | (expected[4 * l + 2] ^ expected[4 * l + 3]);
+                        serial_moved[4 * l + 2] = serial_moved[4 * l + 2] | (expected[4 * l + 1] ^ expected[4 * l + 2]);
+                        serial_moved[4 * l + 3] = serial_moved[4 * l + 3] | (expected[4 * l] ^ expected[4 * l + 1]);
+                    end
+                end
+                moved_last = expected;
+                moved_sample = s;
                 if (sent && chain_word == expected && s <= converter0.newest) begin
                     good_words++;
                     if (watch_first_good && !first_good_seen) begin
@@ -603,6 +625,7 @@ module tb_capture;
         wait_for(IDLE, 300000, seen_idle);
         cycles(4);
         trainings++;
+        training_ended(name);
         show_results();
         if (expect_pass) begin
             check(seen_busy && seen_idle && trained === 1'b1 && train_error === 1'b0 && lane_no_edge == 8'h00, name,
@@ -698,8 +721,19 @@ module tb_capture;
               $sformatf("phase error %b, alignment lost %b", phase_error, alignment_lost));
     endtask
 
-    // Stream for a while and check that every word arrived
-    task automatic stream(input string name, input real microseconds);
+    // Stream for a while and measure what arrived. The words are right
+    // when every word is the expected one, and the check could see a lane
+    // out of place only when every bit moved.
+    bit     measured_words = 1'b0;
+    bit     measured_flags = 1'b0;
+    bit     measured_bits = 1'b0;
+    longint measured_wrong = 0;
+    longint measured_unflagged = 0;
+    string  words_text;
+    string  flags_text;
+    string  bits_text;
+
+    task automatic stream_measure(input real microseconds);
         longint good_before, unflagged_before, lost_before, valid_before, wrong_before, zero_before;
         longint wanted;
         good_before = good_words;
@@ -708,14 +742,47 @@ module tb_capture;
         valid_before = valid_errors;
         wrong_before = wrong_words;
         zero_before = zero_words;
+        bits_rose = '0;
+        bits_fell = '0;
+        serial_moved = '0;
         cycles($rtoi(microseconds * 120.0));
         wanted = $rtoi(microseconds * 100.0) - 2;
-        check(good_words - good_before >= wanted && wrong_words == wrong_before && zero_words == zero_before, name,
-              $sformatf("%0d words in order over %0.1f us, %0d wrong, %0d zero", good_words - good_before, microseconds,
-                        wrong_words - wrong_before, zero_words - zero_before));
-        check(lost_cycles == lost_before && valid_errors == valid_before && unflagged_words == unflagged_before, name,
-              $sformatf("alignment lost for %0d cycles, %0d valid errors, %0d unflagged bad words",
-                        lost_cycles - lost_before, valid_errors - valid_before, unflagged_words - unflagged_before));
+        measured_wrong = wrong_words - wrong_before + zero_words - zero_before;
+        measured_unflagged = unflagged_words - unflagged_before;
+        measured_words = good_words - good_before >= wanted && measured_wrong == 0;
+        measured_flags = lost_cycles == lost_before && valid_errors == valid_before && measured_unflagged == 0;
+        measured_bits = &bits_rose && &bits_fell && &serial_moved;
+        words_text = $sformatf("%0d words in order over %0.1f us, %0d wrong, %0d zero", good_words - good_before,
+                               microseconds, wrong_words - wrong_before, zero_words - zero_before);
+        flags_text = $sformatf("alignment lost for %0d cycles, %0d valid errors, %0d unflagged bad words",
+                               lost_cycles - lost_before, valid_errors - valid_before, measured_unflagged);
+        bits_text = $sformatf("every bit moved in the expected words: rose %08h, fell %08h, lane bit times %08h",
+                              bits_rose, bits_fell, serial_moved);
+    endtask
+
+    // Stream and check every word and every bit. This is the check that
+    // follows every training that ends trained.
+    bit     stream_right = 1'b0;
+    string  unchecked_training = "";
+
+    task automatic stream(input string name, input real microseconds);
+        stream_measure(microseconds);
+        check(measured_words, name, words_text);
+        check(measured_flags, name, flags_text);
+        check(measured_bits, name, bits_text);
+        stream_right = measured_words && measured_flags && measured_bits;
+        unchecked_training = "";
+    endtask
+
+    // Note a training that ended trained, and fail the one before it if no
+    // stream checked it
+    task automatic training_ended(input string name);
+        if (unchecked_training != "")
+            check(1'b0, "every-bit check", {"training ", unchecked_training, " ended trained without a stream after it"});
+        if (trained === 1'b1)
+            unchecked_training = name;
+        else
+            unchecked_training = "";
     endtask
 
     // Reset the converters, move their phase while they are held, and
@@ -857,6 +924,8 @@ module tb_capture;
         $display("word clock restarts on edge 0: %0d, on edge 1: %0d", halves_seen[0], halves_seen[1]);
         $display("words: %0d good, %0d zero, %0d wrong, %0d covered by alignment lost, %0d not covered",
                  good_words, zero_words, wrong_words, flagged_words, unflagged_words);
+        if (unchecked_training != "")
+            check(1'b0, "every-bit check", {"training ", unchecked_training, " ended trained without a stream after it"});
         check(unflagged_words == 0, "stream", $sformatf("%0d bad words without alignment lost over the run", unflagged_words));
         check(valid_errors == 0, "stream", $sformatf("%0d cycles with the word valid off the schedule pattern", valid_errors));
         check(word_side_errors == 0 && (word_side_checked > 0 || good_words == 0), "word side",
@@ -1098,6 +1167,7 @@ module tb_capture;
         wait_for(IDLE, 300000, seen);
         cycles(4);
         trainings++;
+        training_ended(name);
         show_results();
         check(seen, name, $sformatf("training ended, trained %b, error %b, word clock on edge %0d", trained, train_error,
                                     restart_half));
