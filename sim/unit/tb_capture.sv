@@ -581,6 +581,9 @@ module tb_capture;
         for (int i = 0; i < 8; i++)
             slips_seen[i] = 0;
 
+    // Bad words of lanes moved on purpose
+    longint excused_words = 0;
+
     task automatic show_results();
         $display("  delays %0d %0d %0d %0d | %0d %0d %0d %0d, slips %0d %0d %0d %0d | %0d %0d %0d %0d, pairing %0d/%0d, no edge %02h",
                  lane_delay[6:0], lane_delay[13:7], lane_delay[20:14], lane_delay[27:21],
@@ -922,11 +925,12 @@ module tb_capture;
                      latency_high_ps / 1000.0);
         end
         $display("word clock restarts on edge 0: %0d, on edge 1: %0d", halves_seen[0], halves_seen[1]);
-        $display("words: %0d good, %0d zero, %0d wrong, %0d covered by alignment lost, %0d not covered",
-                 good_words, zero_words, wrong_words, flagged_words, unflagged_words);
+        $display("words: %0d good, %0d zero, %0d wrong, %0d covered by alignment lost, %0d not covered, %0d of them excused",
+                 good_words, zero_words, wrong_words, flagged_words, unflagged_words, excused_words);
         if (unchecked_training != "")
             check(1'b0, "every-bit check", {"training ", unchecked_training, " ended trained without a stream after it"});
-        check(unflagged_words == 0, "stream", $sformatf("%0d bad words without alignment lost over the run", unflagged_words));
+        check(unflagged_words == excused_words, "stream",
+              $sformatf("%0d bad words without alignment lost over the run", unflagged_words - excused_words));
         check(valid_errors == 0, "stream", $sformatf("%0d cycles with the word valid off the schedule pattern", valid_errors));
         check(word_side_errors == 0 && (word_side_checked > 0 || good_words == 0), "word side",
               $sformatf("%0d words to the snapshots checked for pairing and order, %0d errors", word_side_checked, word_side_errors));
@@ -1191,6 +1195,52 @@ module tb_capture;
         end
     endtask
 
+    // Move a lane by whole bits after a good training, which the capture
+    // cannot see. The stream check must fail, and pass again once the lane
+    // is back. The bad words of the move are excused from the run's count.
+    task automatic misplace(input string name, input int which, input int lane_index, input real move_ps);
+        longint unflagged_before;
+        unflagged_before = unflagged_words;
+        watch_word_side = 1'b0;
+        if (which == 0)
+            converter0.skew_ps[lane_index] = converter0.skew_ps[lane_index] + move_ps;
+        else
+            converter1.skew_ps[lane_index] = converter1.skew_ps[lane_index] + move_ps;
+        cycles(60);
+        stream_measure(3.0);
+        check(!measured_words, name, {"the stream check fails: ", words_text});
+        if (which == 0)
+            converter0.skew_ps[lane_index] = converter0.skew_ps[lane_index] - move_ps;
+        else
+            converter1.skew_ps[lane_index] = converter1.skew_ps[lane_index] - move_ps;
+        cycles(60);
+        excused_words += unflagged_words - unflagged_before;
+        watch_word_side = 1'b1;
+        stream({name, ", lane back"}, 3.0);
+    endtask
+
+    // Lanes one bit and one word out of place must fail the stream check,
+    // and the ramp, whose upper bits hold still, must fail its every-bit
+    // part while its words are right
+    task automatic run_misplaced();
+        start_up(0.0, pick(8));
+        misplace("phase-0 lane 0 one bit late", 0, 0, BIT_PS);
+        misplace("phase-0 lane 2 one bit early", 0, 2, -BIT_PS);
+        misplace("phase-180 lane 3 one bit late", 1, 3, BIT_PS);
+        misplace("phase-180 lane 1 one word late", 1, 1, WORD_PS);
+
+        // Stream the ramp
+        ramp_mode();
+        cycles(60);
+        stream_measure(3.0);
+        check(measured_words && measured_flags && !measured_bits, "ramp stream",
+              $sformatf("words right %b, flags right %b, every bit moved %b: %0s", measured_words, measured_flags,
+                        measured_bits, bits_text));
+        data_mode();
+        cycles(60);
+        stream("normal data again", 3.0);
+    endtask
+
     // Place the phase-180 data clock against the sampling edges. Edge 0 is
     // the rising edge of the phase-0 data clock, and the capture samples the
     // phase-180 clock on it and 2.5 ns later. Each placement keeps both of its
@@ -1356,6 +1406,8 @@ module tb_capture;
             run_wide_skew();
         else if (scenario == "clock_level")
             run_clock_level();
+        else if (scenario == "misplaced")
+            run_misplaced();
         else
             check(1'b0, "scenario", {"unknown scenario ", scenario});
         finish();
