@@ -509,8 +509,9 @@ module tb_capture;
     // Watchdog in simulated time
     initial begin
         real limit;
+        #1;
         if (!$value$plusargs("time_limit_us=%f", limit))
-            limit = $test$plusargs("full") ? 4.0 * time_limit_us : time_limit_us;
+            limit = time_limit_us;
         #(limit * 1.0e6);
         $display("FAIL %s: time limit of %0.0f us reached", label, limit);
         $display("%s: %0d passed, %0d failed", label, passed, failed + 1);
@@ -580,6 +581,18 @@ module tb_capture;
     initial
         for (int i = 0; i < 8; i++)
             slips_seen[i] = 0;
+
+    // Outcomes of the trainings that may be refused
+    int right_inside = 0;
+    int right_beyond = 0;
+    int refused_inside = 0;
+    int refused_beyond = 0;
+    int trained_wrong = 0;
+    int lane0_slips_seen [8];
+
+    initial
+        for (int i = 0; i < 8; i++)
+            lane0_slips_seen[i] = 0;
 
     // Bad words of lanes moved on purpose
     longint excused_words = 0;
@@ -927,6 +940,14 @@ module tb_capture;
         $display("word clock restarts on edge 0: %0d, on edge 1: %0d", halves_seen[0], halves_seen[1]);
         $display("words: %0d good, %0d zero, %0d wrong, %0d covered by alignment lost, %0d not covered, %0d of them excused",
                  good_words, zero_words, wrong_words, flagged_words, unflagged_words, excused_words);
+        if (right_inside + right_beyond + refused_inside + refused_beyond + trained_wrong > 0) begin
+            $display("outcomes: %0d trained right inside the range, %0d beyond it, %0d refused inside, %0d refused beyond, %0d trained wrong",
+                     right_inside, right_beyond, refused_inside, refused_beyond, trained_wrong);
+            slips = "";
+            for (int i = 0; i < 8; i++)
+                slips = {slips, $sformatf(" %0d:%0d", i, lane0_slips_seen[i])};
+            $display("lane 0 and lane 4 slips of the trainings that ended trained:%s", slips);
+        end
         if (unchecked_training != "")
             check(1'b0, "every-bit check", {"training ", unchecked_training, " ended trained without a stream after it"});
         check(unflagged_words == excused_words, "stream",
@@ -1163,8 +1184,46 @@ module tb_capture;
         end
     endtask
 
+    // Range of lane skew that training corrects, in unit intervals either
+    // side of lane 0 of the lane's converter. The slips span eight bits, and
+    // four of them place lane 0 on its word boundary at any phase, which
+    // leaves two bits either side. A lane whose eye centre is taken within
+    // one unit interval of lane 0's, which the 128 taps of 25 ps always
+    // allow, then needs a slip within two bits of lane 0's. The bench counts
+    // a board as inside when every lane lies within that range less twice
+    // the lane wander, because a lane and its lane 0 wander independently.
+    // Set range_ui to follow the range that Interface states.
+    real range_ui = 2.0;
+
+    function automatic real widest_skew();
+        real widest;
+        real distance;
+        widest = 0.0;
+        for (int l = 1; l < 4; l++) begin
+            distance = converter0.skew_ps[l] - converter0.skew_ps[0];
+            if (distance < 0.0)
+                distance = -distance;
+            if (distance > widest)
+                widest = distance;
+            distance = converter1.skew_ps[l] - converter1.skew_ps[0];
+            if (distance < 0.0)
+                distance = -distance;
+            if (distance > widest)
+                widest = distance;
+        end
+        return widest;
+    endfunction
+
+    // Train a board that training may refuse. Exactly two outcomes pass:
+    // trained with every bit right over the stream after it, or
+    // TRAIN_ERROR. A refusal of a board inside the range is a miss of its
+    // own, named by the check "range".
     task automatic train_either(input string name);
-        bit seen;
+        bit  seen;
+        bit  in_range;
+        real widest;
+        widest = widest_skew();
+        in_range = widest + 2.0 * converter0.wander_ps <= range_ui * BIT_PS;
         @(posedge clk) train_start <= 1'b1;
         @(posedge clk) train_start <= 1'b0;
         wait_for(BUSY, 400, seen);
@@ -1173,25 +1232,111 @@ module tb_capture;
         trainings++;
         training_ended(name);
         show_results();
-        check(seen, name, $sformatf("training ended, trained %b, error %b, word clock on edge %0d", trained, train_error,
-                                    restart_half));
+        check(seen && ((trained === 1'b1) != (train_error === 1'b1)), name,
+              $sformatf("training ended with one of trained %b and error %b, word clock on edge %0d, widest lane %0.2f UI from its lane 0, %0s the range of %0.2f UI",
+                        trained, train_error, restart_half, widest / BIT_PS, in_range ? "inside" : "beyond",
+                        range_ui - 2.0 * converter0.wander_ps / BIT_PS));
         if (restart_half >= 0)
             halves_seen[restart_half]++;
         if (trained === 1'b1) begin
             for (int l = 0; l < 8; l++)
                 slips_seen[lane_slip[3 * l +: 3]]++;
+            lane0_slips_seen[lane_slip[2:0]]++;
+            lane0_slips_seen[lane_slip[14:12]]++;
             check_eyes(name);
             data_mode();
             cycles(200);
             if (have_reference)
                 clear_reference(name);
+            stream_right = 1'b0;
             sync(name, 1'b1, 1'b0);
             watch_word_side = 1'b1;
             stream(name, 5.0);
             watch_word_side = 1'b0;
+            if (stream_right) begin
+                check(1'b1, name, "trained, and every bit of every lane right over the stream");
+                if (in_range)
+                    right_inside++;
+                else
+                    right_beyond++;
+            end else begin
+                check(1'b0, name, $sformatf("trained with no error on a board whose widest lane is %0.2f UI from its lane 0, but the stream is wrong",
+                                            widest / BIT_PS));
+                trained_wrong++;
+            end
         end else begin
             cycles(400);
             check(alignment_lost === 1'b1, name, "alignment lost after the refused training");
+            if (in_range) begin
+                refused_inside++;
+                check(1'b0, "range", $sformatf("%0s: TRAIN_ERROR on a board whose widest lane is %0.2f UI from its lane 0, inside the %0.2f UI that training corrects (%0.2f UI less twice the lane wander)",
+                                                name, widest / BIT_PS, range_ui - 2.0 * converter0.wander_ps / BIT_PS, range_ui));
+            end else begin
+                refused_beyond++;
+                $display("  refused with the widest lane %0.2f UI from its lane 0, beyond the range", widest / BIT_PS);
+            end
+        end
+    endtask
+
+    // Sweep one lane of each converter against its lane 0 in equal steps,
+    // from inside the range to 8 unit intervals, beyond every slip. The
+    // swept lane moves from lane to lane, and the other lanes lie within a
+    // quarter unit interval of lane 0, or anywhere inside the range when
+    // spread is set, where the swept lane is alternately late and early.
+    // The board is shifted by 0 to 3 unit intervals from point to point so
+    // that lane 0 takes each of its slips, and each point moves by up to a
+    // tenth of a unit interval from its nominal skew.
+    function automatic int sweep_points(input bit spread);
+        return full ? 32 : (spread ? 3 : 8);
+    endfunction
+
+    task automatic run_skew(input real direction, input bit spread);
+        int    points;
+        real   top_ui;
+        real   skew_ps;
+        real   base_ps;
+        real   other_ps;
+        real   inner_ps;
+        int    shift;
+        int    swept [2];
+        points = sweep_points(spread);
+        top_ui = 8.0;
+        inner_ps = range_ui * BIT_PS - 2.0 * lane_wander_ps;
+        lock_ps = uniform() * 8000.0;
+        board_phase_ps = uniform() * WORD_PS;
+        set_wander(lane_wander_ps, common_wander_ps);
+        $display("lock phase %0.0f ps, %0d points up to %0.2f UI", lock_ps, points, top_ui);
+        power_up();
+        for (int i = 1; i <= points; i++) begin
+            if (i > 1)
+                processing_reset($sformatf("point %0d processing reset", i));
+
+            // Place lane 0, the swept lanes and the others
+            skew_ps = BIT_PS * (top_ui * (i - 0.5) / points + 0.2 * uniform() - 0.1);
+            if (spread)
+                skew_ps = i % 2 == 1 ? skew_ps : -skew_ps;
+            else
+                skew_ps = skew_ps * direction;
+            shift = (i + (spread ? 2 : 0)) % 4;
+            base_ps = 12500.0 + BIT_PS * shift + uniform() * BIT_PS;
+            pair_offset_ps = 1200.0 * uniform() - 600.0;
+            swept[0] = 1 + i % 3;
+            swept[1] = 1 + (i + 1) % 3;
+            converter0.skew_ps[0] = base_ps;
+            converter1.skew_ps[0] = base_ps;
+            for (int l = 1; l < 4; l++) begin
+                other_ps = spread ? inner_ps * (2.0 * uniform() - 1.0) : BIT_PS * (0.5 * uniform() - 0.25);
+                converter0.skew_ps[l] = base_ps + (l == swept[0] ? skew_ps : other_ps);
+                other_ps = spread ? inner_ps * (2.0 * uniform() - 1.0) : BIT_PS * (0.5 * uniform() - 0.25);
+                converter1.skew_ps[l] = base_ps + (l == swept[1] ? skew_ps : other_ps);
+            end
+            $display("point %0d: lanes %0d and %0d at %0.2f UI from their lane 0, shift %0d UI, pair offset %0.0f ps, skews %0.0f %0.0f %0.0f %0.0f | %0.0f %0.0f %0.0f %0.0f ps",
+                     i, swept[0], swept[1] + 4, skew_ps / BIT_PS, shift, pair_offset_ps,
+                     converter0.skew_ps[0], converter0.skew_ps[1], converter0.skew_ps[2], converter0.skew_ps[3],
+                     converter1.skew_ps[0], converter1.skew_ps[1], converter1.skew_ps[2], converter1.skew_ps[3]);
+            cycles(60);
+            ramp_mode();
+            train_either($sformatf("point %0d", i));
         end
     endtask
 
@@ -1381,6 +1526,11 @@ module tb_capture;
         full = $test$plusargs("full");
         void'($value$plusargs("lane_wander_ps=%f", lane_wander_ps));
         void'($value$plusargs("common_wander_ps=%f", common_wander_ps));
+        void'($value$plusargs("range_ui=%f", range_ui));
+        if (scenario == "skew_late" || scenario == "skew_early" || scenario == "skew_spread")
+            time_limit_us = 1000.0 + 800.0 * sweep_points(scenario == "skew_spread");
+        else if (full)
+            time_limit_us = 4.0 * time_limit_us;
         random_state = random_state ^ longint'(seed) * 64'd2654435761;
         for (int i = 0; i < 4; i++)
             void'(uniform());
@@ -1406,6 +1556,12 @@ module tb_capture;
             run_wide_skew();
         else if (scenario == "clock_level")
             run_clock_level();
+        else if (scenario == "skew_late")
+            run_skew(1.0, 1'b0);
+        else if (scenario == "skew_early")
+            run_skew(-1.0, 1'b0);
+        else if (scenario == "skew_spread")
+            run_skew(1.0, 1'b1);
         else if (scenario == "misplaced")
             run_misplaced();
         else
