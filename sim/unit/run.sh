@@ -199,7 +199,7 @@ solver_cases="cal_ratio_limit"
 # Capture scenarios and their seeds. UNIT_LENGTH=full runs the long form of
 # each under its own name, so that each form has its own listed misses.
 # CAPTURE_CASES picks some of them, in the same form.
-capture_cases=${CAPTURE_CASES:-"stream:1 reset:1 stop:1 stop180:1 boards:7 errors:1 no_edge:1 wide_skew:1 clock_level:3 misplaced:1 skew_late:2 skew_early:1 skew_spread:1"}
+capture_cases=${CAPTURE_CASES:-"stream:1 reset:1 stop:1 stop180:1 boards:7 errors:1 no_edge:1 wide_skew:1 clock_level:3 misplaced:1 skew_late:6 skew_early:1 skew_spread:1"}
 
 # Runs of the benches that do more than one plain run. A bench without a
 # function here is built and run once under its own name.

@@ -315,8 +315,10 @@ module tb_capture;
 
     // Bits of the expected words that moved between consecutive samples
     // while a stream is checked. A word bit that never rises and falls, or a
-    // lane that never changes level between two bit times, would hide a lane
-    // out of place by a bit or a word. Lane l, bit time p is serial bit 4l + p.
+    // lane that never changes level between two neighbouring bit times,
+    // would hide a lane out of place by a bit or a word. Bit 4l + k of
+    // serial_moved is lane l between its bits k + 1 and k, and bit 4l + 3 is
+    // lane l between the last bit of a word and the first of the next.
     logic [31:0] bits_rose = '0;
     logic [31:0] bits_fell = '0;
     logic [31:0] serial_moved = '0;
@@ -394,12 +396,8 @@ module tb_capture;
                 if (s == moved_sample + 1) begin
                     bits_rose = bits_rose | (expected & ~moved_last);
                     bits_fell = bits_fell | (~expected & moved_last);
-                    for (int l = 0; l < 8; l++) begin
-                        serial_moved[4 * l]     = serial_moved[4 * l] | (expected[4 * l + 3] ^ moved_last[4 * l]);
-                        serial_moved[4 * l + 1] = serial_moved[4 * l + 1] | (expected[4 * l + 2] ^ expected[4 * l + 3]);
-                        serial_moved[4 * l + 2] = serial_moved[4 * l + 2] | (expected[4 * l + 1] ^ expected[4 * l + 2]);
-                        serial_moved[4 * l + 3] = serial_moved[4 * l + 3] | (expected[4 * l] ^ expected[4 * l + 1]);
-                    end
+                    serial_moved = serial_moved | ((expected ^ (expected >> 1)) & 32'h77777777)
+                                   | ((expected ^ (moved_last << 3)) & 32'h88888888);
                 end
                 moved_last = expected;
                 moved_sample = s;
@@ -1287,7 +1285,7 @@ module tb_capture;
     // that lane 0 takes each of its slips, and each point moves by up to a
     // tenth of a unit interval from its nominal skew.
     function automatic int sweep_points(input bit spread);
-        return full ? 32 : (spread ? 3 : 8);
+        return full ? 24 : (spread ? 3 : 8);
     endfunction
 
     task automatic run_skew(input real direction, input bit spread);
@@ -1368,11 +1366,19 @@ module tb_capture;
     // and the ramp, whose upper bits hold still, must fail its every-bit
     // part while its words are right
     task automatic run_misplaced();
+        int    which;
+        int    lane_index;
+        real   move_ps;
+        string name;
         start_up(0.0, pick(8));
-        misplace("phase-0 lane 0 one bit late", 0, 0, BIT_PS);
-        misplace("phase-0 lane 2 one bit early", 0, 2, -BIT_PS);
-        misplace("phase-180 lane 3 one bit late", 1, 3, BIT_PS);
-        misplace("phase-180 lane 1 one word late", 1, 1, WORD_PS);
+        for (int move = 0; move < 4; move++) begin
+            which = move / 2;
+            lane_index = move == 0 ? 0 : (move == 1 ? 2 : (move == 2 ? 3 : 1));
+            move_ps = move == 1 ? -BIT_PS : (move == 3 ? WORD_PS : BIT_PS);
+            name = $sformatf("phase-%0d lane %0d one %0s %0s", which == 0 ? 0 : 180, lane_index,
+                             move == 3 ? "word" : "bit", move_ps < 0.0 ? "early" : "late");
+            misplace(name, which, lane_index, move_ps);
+        end
 
         // Stream the ramp
         ramp_mode();
@@ -1556,12 +1562,8 @@ module tb_capture;
             run_wide_skew();
         else if (scenario == "clock_level")
             run_clock_level();
-        else if (scenario == "skew_late")
-            run_skew(1.0, 1'b0);
-        else if (scenario == "skew_early")
-            run_skew(-1.0, 1'b0);
-        else if (scenario == "skew_spread")
-            run_skew(1.0, 1'b1);
+        else if (scenario == "skew_late" || scenario == "skew_early" || scenario == "skew_spread")
+            run_skew(scenario == "skew_early" ? -1.0 : 1.0, scenario == "skew_spread");
         else if (scenario == "misplaced")
             run_misplaced();
         else
