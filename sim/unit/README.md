@@ -92,10 +92,13 @@ they name ahead of them.
 | `capture_stream` | | training, a sync that takes the reference, two more syncs (four in the long form), then the data phase swept over a word in three steps (eight) with a processing reset, a training and a new reference at each |
 | `capture_reset` | | the data phase at which the word clock restarts on the other edge is found first, then converter resets that move the phase 1.2 ns across it, so the capture rejoins after restarts on both edges (one move in the short form, 24 in the long), resets of each converter alone, a train request 2 us after the reset ends, and a 4.5 ns move that must raise the phase error |
 | `capture_stop`, `capture_stop180` | | the phase-0 or phase-180 converter stops sending for 5 us in mid-traffic, then starts again, then both are reset and retrained (`capture_stop180` only in the long form) |
-| `capture_boards` | | three boards (nine), the first at power-up and each later one after a processing reset, lanes from two unit intervals before to three after lane 0, shifted by up to seven unit intervals, the phase-180 lanes offset over a whole unit interval. A board may be refused, at most half of them (a limit of the bench), a board that trains must stream correctly, and the long form must use every slip value |
+| `capture_boards` | | three boards (nine), the first at power-up and each later one after a processing reset, lanes from two unit intervals before to three after lane 0, shifted by up to seven unit intervals, the phase-180 lanes offset over a whole unit interval. A board may be refused, at most half of them (a limit of the bench), unless it lies inside the range, a board that trains must pass the every-bit check, and the long form must use every slip value |
 | `capture_errors` | | training on normal data, training with the pair 8.75 ns apart, then a good training and a stream |
 | `capture_no_edge` | | training with lane 6 stuck at zero must fail and set its `LANE_EDGE` bit |
-| `capture_wide_skew` | | a fixed board, found by a boards run with another seed, with lanes up to 2.9 unit intervals after lane 0, trained once (eight times over converter resets): each training must end with an error or give a correct stream |
+| `capture_wide_skew` | | a fixed board, found by a boards run with another seed, with lanes up to 2.9 unit intervals after lane 0, trained once (eight times over converter resets): each training must end with `TRAIN_ERROR` or pass the every-bit check |
+| `capture_misplaced` | | after a good training, phase-0 lanes 0 and 2 and phase-180 lanes 3 and 1 are moved in turn by one bit late, one bit early, one bit late and one word late. The stream check must fail on each move and pass once the lane is back, and a stream of the ramp must fail the every-bit part of the check while its words are right |
+| `capture_skew_late`, `capture_skew_early` | | one lane of each converter swept against its lane 0, late or early, in 8 (32) equal steps from inside the range to 8 unit intervals, the other lanes within a quarter unit interval of lane 0, the board shifted by 0 to 3 unit intervals from point to point, a processing reset between points. Each training must end with `TRAIN_ERROR` or pass the every-bit check, and one inside the range must not be refused |
+| `capture_skew_spread` | | as `capture_skew_late` in 3 (32) steps, the swept lane alternately late and early, and the other lanes anywhere inside the range |
 | `capture_clock_level` | | the phase-180 data clock is placed so that both samples of each period read one level, from power-up at two placements in the short form, and moved to four placements while streaming in the long form. The side must stream 20 us at each placement without alignment lost, and every word in that time must read the expected level. The converter then stops, as in `capture_stop180`, and the long form resets, retrains and streams again |
 
 Steps 0 and 512 of the pair unit write one bin twice, and the vector file
@@ -129,7 +132,16 @@ word, zero words included, must fall within 12 cycles of alignment lost.
 The words handed to the snapshots must pair `a` and `b` of one sample and
 step by one sample.
 
-Each training must end with `trained` and no error, with every lane's
+Each stream is checked for every bit. Over the words compared in a
+stream, every one of the 32 bits of `{b, a}` must rise and fall between
+consecutive samples, and every lane must change level between each pair of
+neighbouring bit times, so a lane one bit or one word out of place gives a
+wrong word. The scrambled index does this within about 22 words, and the
+ramp does not, because its upper bits hold still. A training that ends
+trained must be followed by such a stream before the next training or the
+end of the run.
+
+In most scenarios a training must end with `trained` and no error, with every lane's
 sampling edge within a quarter unit interval plus the lane wander of its
 eye centre (from the model's skews and `lane_delay`). After the first
 training `ramp_ok` must show the ramp on both converters, and on neither
@@ -140,20 +152,49 @@ must follow the measured pin time within two pin-time errors of Latency
 run, and the whole words before the start must not change. `phase_offset` is taken in the sense of `CAPTURE_REFERENCE`,
 time before the start, so pins that arrive later read negative.
 
-`run.sh` runs nine scenarios with fixed seeds. Set `UNIT_LENGTH=full` for
+The boards, wide-skew and skew sweep scenarios place lanes beyond what
+training can correct, so there a training has exactly two accepted
+outcomes: `trained` and a stream that passes the every-bit check, or
+`TRAIN_ERROR` with alignment lost. A `TRAIN_ERROR` on a board whose lanes
+all lie inside the range fails the check `range`, and a training that ends
+trained with a wrong stream fails the training's own check. The bench
+takes the range as 2 unit intervals either side of lane 0 of the lane's
+converter. The eight slips span two words, one word of which places lane 0
+on its word boundary at any phase, which leaves two bits either side, and
+the 128 delay taps of 25 ps (3.2 ns) always allow an eye centre within one
+unit interval of lane 0's. A board counts as inside when every lane lies
+within that range less twice the lane wander (1.84 UI). `+range_ui=` sets
+the range, and it must follow the figure that Interface states. Each of
+these runs prints its outcomes at the end, with the slips that lanes 0
+and 4 took.
+
+`run.sh` runs thirteen scenarios with fixed seeds. Set `UNIT_LENGTH=full` for
 the long form, whose runs carry the suffix `_full`:
 
 ```
 SIMULATORS=verilator sim/unit/run.sh capture
 UNIT_LENGTH=full SIMULATORS=verilator sim/unit/run.sh capture
+CAPTURE_CASES="skew_late:2 misplaced:1" SIMULATORS=icarus sim/unit/run.sh capture
 ```
 
-The short form takes about 90 s of simulation in Verilator after a build of
-about a minute, and Icarus runs it about ten times slower. One scenario is
-a listed miss in `known_misses.txt`: a board with lanes up to 2.9 unit
-intervals apart can train with one lane a bit out of place and no error.
-It also hits one board of the long boards run under Icarus, whose
-primitive models draw other random bits than under Verilator.
+`CAPTURE_CASES` picks scenarios and seeds in the form of the table in
+`run.sh`. The seed of `capture_skew_late` is one at which the capture of
+aa1f8da trains a point with a lane one bit out of place on both
+simulators.
+
+The short form takes about 140 s of simulation in Verilator after a build
+of about a minute, of which the skew sweeps and `capture_misplaced` take
+about 55 s, and Icarus takes about 18 minutes. The long form takes about
+6 minutes in Verilator and about 55 minutes in Icarus, where each long
+sweep takes about 10 minutes. `make unit-full` runs both forms on both
+simulators. The listed misses in `known_misses.txt` are all one fault:
+a lane whose skew and trained delay put it one bit later than slip 0 can
+reach trains at slip 0, and the training ends with no error. Lanes 2, 3, 6 and 7
+carry bits 15:8, which the ramp changes every 256 words, so the trainer's
+63-word ramp check cannot see it. The skew sweeps find it at lanes 2.2 to
+4.1 unit intervals late. The primitive models draw other random bits
+under Icarus than under Verilator, so the two simulators can differ in
+which board or point shows it.
 
 The bench checks only the left capture (`FOLLOW` 0). The right capture's
 rounding of the left start fraction, `published_fraction`,
