@@ -82,6 +82,7 @@ flash-image: pnr
 # Full-length simulations
 unit-full:
 	SIMULATORS="verilator icarus" sim/unit/run.sh
+	UNIT_LENGTH=full SIMULATORS="verilator icarus" sim/unit/run.sh capture
 
 top-full:
 	sim/top/run.sh full
