@@ -255,8 +255,11 @@ chain_runs() {
 }
 
 accumulator_runs() {
-    local sim=$1 top=$2 case domain
-    build_bench "$sim" "$top" accumulator || return
+    local sim=$1 top=$2 case domain timing=()
+
+    # Expect the commit pointer one edge earlier from a gray_sync without the output register
+    grep -q 'REGISTER_OUTPUT' rtl/common/gray_sync.sv || timing=(-GCOMMIT_REGISTERED=0)
+    build_bench "$sim" "$top" accumulator "${timing[@]+"${timing[@]}"}" || return
     for case in $accumulator_cases; do
         simulate "$sim" accumulator "accumulator_$case" +vectors=$build/vectors/$case \
             +label=accumulator_$case
@@ -267,6 +270,8 @@ accumulator_runs() {
         simulate "$sim" accumulator "accumulator_reset_$domain" +vectors=$build/vectors/cal_white \
             +reset=$domain +label=accumulator_reset_$domain
     done
+    simulate "$sim" accumulator accumulator_abandon +vectors=$build/vectors/cal_white +abandon=1 \
+        +label=accumulator_abandon
 }
 
 solver_runs() {

@@ -2,7 +2,13 @@
 
 `timescale 1ns / 1ps
 
-module tb_cal_accumulator;
+module tb_cal_accumulator #(
+  // FIFO figures in accumulator edges and entries. COMMIT_REGISTERED is 0
+  // for a commit pointer decoded without the output register.
+  parameter bit COMMIT_REGISTERED = 1'b1,
+  parameter int FIFO_DEPTH = 1024,
+  parameter int MOST_WAITING = 513
+);
 
   localparam int STEPS = 513;
   localparam int TAPS = 2 * STEPS;
@@ -23,6 +29,7 @@ module tb_cal_accumulator;
   logic tap_half = 1'b0;
   logic [55:0] tap_data = '0;
 
+  logic alignment_lost = 1'b0;
   logic start = 1'b0;
   logic [26:0] blocks = '0;
   logic [3:0] shift = '0;
@@ -43,7 +50,7 @@ module tb_cal_accumulator;
     .tap_first(tap_first),
     .tap_half(tap_half),
     .tap_data(tap_data),
-    .alignment_lost(1'b0),
+    .alignment_lost(alignment_lost),
     .acc_clk(acc_clk),
     .acc_rst(acc_rst),
     .ctrl_clk(ctrl_clk),
@@ -104,6 +111,7 @@ module tb_cal_accumulator;
   string reset_domain;
   int cut = 0;
   int violate_static = 0;
+  int abandon = 0;
 
   int spectra;
   int case_blocks;
@@ -180,6 +188,7 @@ module tb_cal_accumulator;
       reset_domain = "none";
     void'($value$plusargs("cut=%d", cut));
     void'($value$plusargs("violate_static=%d", violate_static));
+    void'($value$plusargs("abandon=%d", abandon));
     read_expect({folder, "/expect.txt"});
     if (spectra < 1 || spectra > 2)
       $fatal(1, "%0d spectra", spectra);
@@ -206,6 +215,8 @@ module tb_cal_accumulator;
   int current_tap = 0;
   int blocks_begun = 0;
   int resume_delay = 600;
+  longint proc_cycle = 0;
+  longint first_tap_cycle = 0;
   realtime delivered_at = 0;
 
   function automatic logic [55:0] noise();
@@ -254,6 +265,8 @@ module tb_cal_accumulator;
         break;
       end
       current_tap = tap;
+      if (tap == 0)
+        first_tap_cycle = proc_cycle;
       tap_valid = 1'b1;
       tap_first = tap == 0;
       tap_half = tap[0];
@@ -395,6 +408,185 @@ module tb_cal_accumulator;
     end
   end
 
+  // Watch the FIFO on the accumulator clock
+  // Each value is sampled on the falling edge after the rising edge that
+  // set it, and edges are counted from the last accumulator reset.
+  function automatic logic [10:0] gray_decode(input logic [10:0] gray);
+    logic [10:0] value;
+    for (int i = 0; i < 11; i++)
+      value[i] = ^(gray >> i);
+    return value;
+  endfunction
+
+  int acc_edge = 0;
+  logic [10:0] first_stage [8];
+  logic [10:0] stable_last = '0;
+  logic [10:0] seen_last = '0;
+  logic [10:0] read_last = '0;
+  logic busy_last = 1'b0;
+  int stable_edge [2048];
+  int seen_edge [2048];
+  bit in_sum_block = 1'b0;
+  logic [10:0] block_end = '0;
+  int block_first_edge = 0;
+  int last_step_edge = -1000;
+  int start_edge = -1000;
+  int steps_in_run = 0;
+  int waiting_blocks = 0;
+  int whole_blocks = 0;
+  int latency_errors = 0;
+  int seen_latency_errors = 0;
+  int length_errors = 0;
+  int uncommitted_reads = 0;
+  int idle_copy_errors = 0;
+  int drop_errors = 0;
+  int starts_watched = 0;
+  int held_at_end = 0;
+  int latency_low = 99;
+  int latency_high = -1;
+
+  always @(negedge acc_clk) begin : acc_watch
+    logic [10:0] stable_now, seen_now, read_now, wanted;
+    logic busy_now;
+    stable_now = gray_decode(dut.commit_sync.dst_gray);
+    seen_now = dut.commit_pointer_seen;
+    read_now = dut.read_pointer;
+    busy_now = dut.sums.busy;
+    if (dut.acc_side_rst) begin
+      acc_edge = 0;
+      for (int i = 0; i < 2048; i++) begin
+        stable_edge[i] = 0;
+        seen_edge[i] = 0;
+      end
+      in_sum_block = 1'b0;
+      last_step_edge = -1000;
+      start_edge = -1000;
+    end else begin
+      acc_edge++;
+      first_stage[acc_edge % 8] = gray_decode(dut.commit_sync.bits.meta);
+      if (stable_now != stable_last)
+        stable_edge[stable_now] = acc_edge;
+      if (seen_now != seen_last)
+        seen_edge[seen_now] = acc_edge;
+
+      // Check the idle copy, the last one on the start edge
+      if (acc_edge > 8 && !busy_last && read_now !== seen_last) begin
+        if (idle_copy_errors < 4)
+          $display("  read pointer %0d at %t while idle, commit pointer seen %0d", read_now, $realtime, seen_last);
+        idle_copy_errors++;
+      end
+      if (busy_now && !busy_last && acc_edge > 8) begin
+        wanted = first_stage[(acc_edge - 2 - COMMIT_REGISTERED) % 8];
+        starts_watched++;
+        start_edge = acc_edge;
+        steps_in_run = 0;
+        if (read_now !== wanted) begin
+          if (drop_errors < 4)
+            $display("  start at %t took read pointer %0d, first synchronizer stage held %0d %0d edges before",
+                     $realtime, read_now, wanted, 2 + COMMIT_REGISTERED);
+          drop_errors++;
+        end
+      end
+      if (!busy_now && busy_last)
+        held_at_end = int'(11'(seen_now - read_now));
+
+      // Time each step against the commit it reads
+      if (busy_last && read_now == read_last + 11'd1) begin
+        steps_in_run++;
+        if (11'(seen_last - read_last) == 0 || 11'(seen_last - read_last) > FIFO_DEPTH)
+          uncommitted_reads++;
+        if (!in_sum_block) begin
+          in_sum_block = 1'b1;
+          block_first_edge = acc_edge;
+          block_end = read_last + 11'(ROWS);
+          if (stable_edge[block_end] > last_step_edge && stable_edge[block_end] >= start_edge) begin
+            waiting_blocks++;
+            if (acc_edge - stable_edge[block_end] < latency_low)
+              latency_low = acc_edge - stable_edge[block_end];
+            if (acc_edge - stable_edge[block_end] > latency_high)
+              latency_high = acc_edge - stable_edge[block_end];
+            if (acc_edge - stable_edge[block_end] < 1 + COMMIT_REGISTERED
+                || acc_edge - stable_edge[block_end] > 2 + COMMIT_REGISTERED) begin
+              if (latency_errors < 4)
+                $display("  block to pointer %0d: first step at %t, %0d edges after the second stage showed its commit",
+                         block_end, $realtime, acc_edge - stable_edge[block_end]);
+              latency_errors++;
+            end
+            if (acc_edge - seen_edge[block_end] < 1 || acc_edge - seen_edge[block_end] > 2) begin
+              if (seen_latency_errors < 4)
+                $display("  block to pointer %0d: first step at %t, %0d edges after commit_pointer_seen changed",
+                         block_end, $realtime, acc_edge - seen_edge[block_end]);
+              seen_latency_errors++;
+            end
+          end
+        end
+        if (read_now == block_end) begin
+          in_sum_block = 1'b0;
+          last_step_edge = acc_edge;
+          whole_blocks++;
+          if (acc_edge - block_first_edge != 2 * (ROWS - 1)) begin
+            if (length_errors < 4)
+              $display("  block to pointer %0d: %0d edges from the first to the last step", block_end,
+                       acc_edge - block_first_edge);
+            length_errors++;
+          end
+        end
+      end else if (read_now != read_last) begin
+        in_sum_block = 1'b0;
+      end
+    end
+    stable_last = stable_now;
+    seen_last = seen_now;
+    read_last = read_now;
+    busy_last = busy_now;
+  end
+
+  // Watch the FIFO and the block choice on the processing clock
+  int most_held = 0;
+  int most_waiting_taken = 0;
+  int most_waiting_skipped = 0;
+  int skipped_for_room = 0;
+  longint taken_cycles[$];
+
+  always @(negedge proc_clk) begin : proc_watch
+    int held;
+    proc_cycle++;
+    if (!dut.proc_side_rst && !dut.acc_side_rst) begin
+      held = int'(11'(dut.input_side.write_pointer - dut.read_pointer));
+      if (held > most_held)
+        most_held = held;
+      if (dut.input_side.in_valid && dut.input_side.in_first && dut.input_side.active) begin
+        held = int'(11'(dut.commit_pointer - dut.read_pointer));
+        if (!dut.input_side.skip_next) begin
+          if (!dut.input_side.room)
+            skipped_for_room++;
+          if (held > most_waiting_taken)
+            most_waiting_taken = held;
+        end else if (held > most_waiting_skipped) begin
+          most_waiting_skipped = held;
+        end
+        if (dut.input_side.tap_taken)
+          taken_cycles.push_back(proc_cycle);
+      end
+    end
+  end
+
+  // Check that the blocks of a whole accumulation were taken back to back
+  // and summed. Every second block of the schedule carries 1026 taps, the
+  // fastest rate of a calibration (53.44 M values/s).
+  task automatic back_to_back(input string what);
+    bit spaced;
+    spaced = taken_cycles.size() >= case_blocks;
+    for (int n = 1; n < case_blocks && n < taken_cycles.size(); n++)
+      spaced &= taken_cycles[n] - taken_cycles[n-1] == 2 * SPACING;
+    check(spaced && skipped_for_room == 0 && steps_in_run == ROWS * case_blocks,
+          $sformatf("%s: %0d blocks taken every %0d cycles, %0d skipped for room, %0d steps summed", what,
+                    taken_cycles.size(), 2 * SPACING, skipped_for_room, steps_in_run));
+    $display("  %s: %0d blocks taken %0d cycles apart, %0.2f M values/s, %0d steps summed", what, taken_cycles.size(),
+             taken_cycles.size() > 1 ? taken_cycles[1] - taken_cycles[0] : 0, 1.0e3 * TAPS / (8.334 * 2 * SPACING),
+             steps_in_run);
+  endtask
+
   // Scramble the settings while idle
   always @(negedge ctrl_clk) begin
     if (!hold_settings) begin
@@ -428,6 +620,7 @@ module tb_cal_accumulator;
     if (accepted) begin
       next_model = -1;
       delivered_at = 0;
+      taken_cycles.delete();
     end else begin
       plan_armed = 1'b0;
     end
@@ -525,10 +718,62 @@ module tb_cal_accumulator;
     end
     wait_done(spectrum, seen);
     check(seen, $sformatf("%s: done seen", what));
+    if (cut == 0)
+      back_to_back(what);
     repeat (2) @(negedge ctrl_clk);
     check(valid === 1'b1 && busy === 1'b0, $sformatf("%s: valid %0d and busy %0d after done", what, valid, busy));
     if (seen)
       read_back(spectrum, what);
+    hold_settings = 1'b0;
+  endtask
+
+  // Abandon an accumulation by alignment lost while the sums work through a
+  // committed block, then start again in the first control cycle of ready
+  task automatic abandon_case(input int spectrum);
+    bit accepted;
+    bit seen;
+    logic [10:0] committed;
+    int ready_cycles;
+    start_aligned(spectrum);
+    committed = dut.commit_pointer;
+    wait (dut.commit_pointer != committed);
+    repeat (200) @(negedge acc_clk);
+    check(dut.sums.busy === 1'b1 && in_sum_block, "abandon: sums in a committed block at the loss");
+    abandon_pending = 1'b1;
+    busy_fell = 1'b0;
+    outstanding = 1'b0;
+    valid_rule = 1;
+    since_start = 0;
+    @(negedge proc_clk) alignment_lost = 1'b1;
+    $display("  alignment lost at %t in model block %0d", $realtime, current_model);
+    repeat (4) @(negedge proc_clk);
+    alignment_lost = 1'b0;
+
+    // Start in the first control cycle of ready, away from a first tap
+    ready_cycles = 0;
+    while (ready !== 1'b1) begin
+      @(negedge ctrl_clk);
+      ready_cycles++;
+    end
+    if (proc_cycle - first_tap_cycle > SPACING - 24) begin
+      @(blocks_begun);
+      repeat (ALIGN) @(negedge proc_clk);
+      @(negedge ctrl_clk);
+    end
+    $display("  sums stopped with %0d entries held, start in the first control cycle of ready", held_at_end);
+    check(busy_fell, "abandon: busy fell with no done");
+    check(held_at_end > 0, $sformatf("abandon: %0d entries held in the FIFO when the sums stopped", held_at_end));
+    pulse_start(spectrum, accepted);
+    $display("  start %0s %0d control cycles after the loss", accepted ? "accepted" : "refused", ready_cycles);
+    if (!accepted)
+      start_aligned(spectrum);
+    abandon_pending = 1'b0;
+    wait_done(spectrum, seen);
+    check(seen, "abandon: done of the new accumulation seen");
+    repeat (2) @(negedge ctrl_clk);
+    check(valid === 1'b1 && busy === 1'b0, $sformatf("abandon: valid %0d and busy %0d after done", valid, busy));
+    if (seen)
+      read_back(spectrum, "abandon, accumulation after it");
     hold_settings = 1'b0;
   endtask
 
@@ -625,6 +870,8 @@ module tb_cal_accumulator;
 
     if (reset_domain != "none") begin
       reset_case(reset_domain, 0);
+    end else if (abandon != 0) begin
+      abandon_case(0);
     end else begin
       for (int n = 0; n < spectra; n++)
         accumulate(n, $sformatf("spectrum %0d", n));
@@ -643,6 +890,27 @@ module tb_cal_accumulator;
     check(static_errors == 0, $sformatf("%0d cycles with a static input changed while busy", static_errors));
     check(unknown_count == 0, $sformatf("%0d cycles with unknown control outputs", unknown_count));
     $display("  %0d starts accepted, %0d done pulses", starts_accepted, done_count);
+
+    // FIFO cycle behaviour
+    $display("  FIFO: first step %0d to %0d edges after the second stage shows the commit in %0d waiting blocks",
+             latency_low, latency_high, waiting_blocks);
+    $display("  FIFO: at most %0d entries held, %0d waiting at a first tap that may be taken, %0d after a taken block",
+             most_held, most_waiting_taken, most_waiting_skipped);
+    check(waiting_blocks > 0 && latency_errors == 0,
+          $sformatf("FIFO: first step %0d to %0d edges after the second stage shows the commit, in %0d waiting blocks",
+                    latency_low, latency_high, waiting_blocks));
+    check(seen_latency_errors == 0, $sformatf("FIFO: %0d first steps not 1 or 2 edges after commit_pointer_seen",
+                                              seen_latency_errors));
+    check(whole_blocks > 0 && length_errors == 0,
+          $sformatf("FIFO: %0d of %0d blocks not 1020 edges from first to last step", length_errors, whole_blocks));
+    check(uncommitted_reads == 0, $sformatf("FIFO: %0d steps read an entry not committed", uncommitted_reads));
+    check(starts_watched > 0 && idle_copy_errors == 0 && drop_errors == 0,
+          $sformatf("FIFO: %0d starts, %0d idle cycles without the copy, %0d starts not on the first stage %0d edges before",
+                    starts_watched, idle_copy_errors, drop_errors, 2 + COMMIT_REGISTERED));
+    check(most_held <= FIFO_DEPTH, $sformatf("FIFO: at most %0d entries held, %0d allowed", most_held, FIFO_DEPTH));
+    check(most_waiting_taken <= MOST_WAITING,
+          $sformatf("FIFO: at most %0d entries waiting at the first tap of a block taken (%0d after a taken block)",
+                    most_waiting_taken, most_waiting_skipped));
     $display("%s: %0d passed, %0d failed", label, passed, failed);
     if (failed != 0)
       $fatal(1, "%s failed", label);

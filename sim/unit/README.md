@@ -49,7 +49,7 @@ they name ahead of them.
 | `tb_fft_sdf` (INVERSE 0 and 1) | `fft_sdf` | every output element and `out_first`, in pipeline order, with no pauses, the 1152-cycle schedule pattern and two random pause patterns; `order_error` stays low, and rises on an extra `in_first` |
 | `tb_pair_correct` | `pair_correct` with `coef_bank` | `Z'` and its write address, the accumulator tap (`Uc`, `Vc`, half and first), the active bank of each block; the idle bank is written through the control-clock port during traffic and swapped at a block boundary |
 | `tb_chain` | `chain` | every live output word and clip flag, the header index and frame clip flag of every frame, no valid word or clip flag outside a live frame (in reset too), the tap, the active bank per block, a constant latency from input word to output word, and `order_error` |
-| `tb_cal_accumulator` | `cal_accumulator` | every sum of steps 1 to 511 read back through the control port (two-cycle latency), the clipped count, `ready`, `busy`, `done` and `valid` against their rules, every second block taken from the first block after the start, a block cut short dropped, each domain reset alone in mid-accumulation, and `blocks`, `shift` and `window` held while busy |
+| `tb_cal_accumulator` | `cal_accumulator` | every sum of steps 1 to 511 read back through the control port (two-cycle latency), the clipped count, `ready`, `busy`, `done` and `valid` against their rules, every second block taken from the first block after the start, a block cut short dropped, each domain reset alone in mid-accumulation, an abandonment by alignment lost, `blocks`, `shift` and `window` held while busy, and the FIFO's cycle behaviour of Calibration, section Accumulator FIFO |
 | `tb_cal_solver` | `cal_solver` with `cal_basis_rom` | every ROM word against `basis.hex`, then clear, add and solve on both inputs in sequencer order: `theta`, `qualified`, `changed` and the three flags after every solve, flags low after a clear, one `done` per accepted command, a command while busy ignored, `theta` kept through control resets and cleared by `theta_rst` |
 | `tb_capture_release` | `capture_release` | the word clock watch: high within a few beats of the resets, steady with the word edges clear of the sampling edges and while wander carries a word edge back and forth across a sampling edge (which must move the gap), low within four beats of a stopped word clock and high again within four beats of its restart |
 | `tb_cal_builder` | `cal_builder` | every written word against `bank.hex` in any order, each address once, only the requested chain and bank, all writes before `done`, a start while busy ignored, no write or `done` after a control reset in mid-build |
@@ -75,6 +75,7 @@ they name ahead of them.
 | `accumulator_*` | every calibration case | each spectrum of the case accumulated and read back in turn |
 | `accumulator_cut` | `cal_short` | the second taken block of the first spectrum is cut after 600 taps and the first of the second spectrum after 1025, and the next block must be taken instead |
 | `accumulator_reset_proc`, `_acc`, `_ctrl` | `cal_white` | one domain reset in taken block 1, a start in the first control cycle after the release, then the whole accumulation again |
+| `accumulator_abandon` | `cal_white` | alignment lost for four processing cycles while the sums work through a committed block, a start in the first control cycle in which `ready` is high, then the whole accumulation again |
 | `solver_rounds_1` | `cal_short`, `cal_white`, `cal_second_pass`, `cal_coloured` | two rounds with theta carried over, both modes |
 | `solver_rounds_2` | `cal_saturating`, `cal_no_injection`, `cal_tilt_missing`, `cal_few_qualified`, `cal_coloured_no_window`, `cal_second_pass` | each pass rule and a fit with too few steps keep theta, then a clear and a round that changes it |
 | `solver_reset` | `cal_white`, `cal_short` | control resets in mid-add and at a quarter, half and three quarters of the solve, then the round again |
@@ -228,6 +229,37 @@ to a correct result, otherwise the bench starts again once `ready` rises.
 The bench cuts only blocks that would be taken. A cut in a skipped block is
 not tested, because the rule does not say whether that block still counts
 as the skipped one.
+
+Every run also times the FIFO against Calibration, section Accumulator
+FIFO. The bench counts `acc_clk` edges from the accumulator reset and
+samples each register on the falling edge after the one that set it.
+
+| Check | Figure |
+|---|---|
+| first step of a block that the sums wait for, after the second stage of the commit synchronizer shows its commit | 2 or 3 edges |
+| the same, after `commit_pointer_seen` changes | 1 or 2 edges |
+| first step of a block to its last | 1020 edges |
+| entry read by a step | below the commit pointer that the sums see |
+| read pointer while the sums are idle | `commit_pointer_seen` of the edge before |
+| read pointer on the edge on which `busy` rises | the commit pointer that the first synchronizer stage held 3 edges before |
+| entries held | at most 1024 |
+| entries waiting at the first tap of a block that can be taken | at most 513 |
+| blocks of a whole accumulation | taken 2304 processing cycles apart, none skipped for room, 511 steps summed per block |
+
+The blocks of a whole accumulation come every second block of the
+schedule, 1026 taps each, which is the fastest rate of a calibration
+(53.44 M values/s). In `accumulator_abandon` the FIFO still holds part of
+a block when the sums stop, so the sums of the new run match only if the
+idle copy drops it. The other runs never leave a committed entry to the
+idle copy.
+
+The figures are parameters of the bench (`COMMIT_REGISTERED`,
+`FIFO_DEPTH`, `MOST_WAITING`). `run.sh` builds it with `COMMIT_REGISTERED`
+0 when `gray_sync` has no `REGISTER_OUTPUT` parameter, because a commit
+pointer decoded without the register reaches the sums one edge earlier (1
+or 2 edges after the second stage, and 2 edges after the first stage on a
+start). The bench prints the range of first-step times it saw and the most
+entries held and waiting.
 
 The solver has no shift input, so the injection check of Pass checks can
 only assume shift 5. Every case of the solver runs uses shift 5.
