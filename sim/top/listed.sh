@@ -41,3 +41,22 @@ judge_listed() {
         fi
     done < <(grep -vE '^(#|$)' "$listed" 2>/dev/null)
 }
+
+# Judge the "repeat missed:" lines of one run of several. A repeated check
+# is counted in another run, so a listed one adds nothing and a new one
+# adds to failed.
+judge_repeated() {
+    local listed=$1 mode=$2 run=$3 file=$4 name reason
+    while read -r name; do
+        reason=$(awk -F'|' -v name="$name" -v mode="$mode" '
+            function trim(text) { gsub(/^[ \t]+|[ \t]+$/, "", text); return text }
+            /^#/ || NF < 3 { next }
+            (trim($1) == "both" || trim($1) == mode) && trim($2) == name { print trim($3); exit }' "$listed" 2>/dev/null)
+        if [ -n "$reason" ]; then
+            echo "LISTED MISS $name, repeated in $run: $reason"
+        else
+            failed=$((failed + 1))
+            echo "NEW MISS $name, repeated in $run"
+        fi
+    done < <(grep -E '^repeat missed: ' "$file" | sed 's/^repeat missed: //')
+}

@@ -47,6 +47,29 @@ take() {
     collect_missed "$file"
 }
 
+# Add one group's counts and misses. A group that crashed, timed out or
+# printed no count line fails, and so does one that did not end every case.
+take_group() {
+    local name=$1 file=$2 code=$3 cases=$4 summary case
+    summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$file" | tail -1)
+    if [ "$code" -eq 124 ]; then
+        step "group $name within ${TOP_TIMEOUT:-7200} s" 1
+    elif [ "$code" -ne 0 ]; then
+        step "group $name exit" "$code"
+    fi
+    if [ -z "$summary" ]; then
+        step "group $name summary line" 1
+        return
+    fi
+    for case in ${cases//,/ }; do
+        grep -qE "\] case $case ended\$" "$file" || step "group $name case $case ended" 1
+    done
+    echo "group $name: $summary$(grep -E '^[0-9]+ repeated checks' "$file" | sed 's/^/, /')"
+    passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
+    collect_missed "$file"
+    judge_repeated "$listed" "$mode" "$name" "$file"
+}
+
 # Judge the misses against the list and close the run
 finish() {
     judge_listed "$listed" "$mode" "${missed_names[@]+"${missed_names[@]}"}"
@@ -89,7 +112,6 @@ if [ "${COVERAGE:-0}" = 1 ]; then
     object=$build/verilator_${mode}_coverage
     coverage_file=$build/coverage_$mode.dat
     coverage_flags=(--coverage-line)
-    plusargs="$plusargs +coverage +verilator+coverage+file+$coverage_file"
     rm -f "$coverage_file"
 fi
 
@@ -103,10 +125,13 @@ fi
 
 # Build. The bench uses unpacked array ports and task arguments, which
 # Icarus Verilog 13 does not support, so it runs on Verilator only.
+# The model's fast path is compiled with -O2 instead of Verilator's -Os,
+# because the bench then runs about 1.6 times faster with the same output.
 echo "building tb_calibration with $simulator"
 start=$(date +%s)
 if [ "$simulator" = verilator ]; then
-    nice -n 5 verilator --binary --timing -j ${TOP_JOBS:-3} -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+    nice -n 5 verilator --binary --timing -j ${TOP_JOBS:-3} -MAKEFLAGS OPT_FAST=-O2 \
+        -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
         "${coverage_flags[@]+"${coverage_flags[@]}"}" "${limit_flags[@]+"${limit_flags[@]}"}" \
         --top-module tb_calibration -GSTREAM_DEPTH="$depth" -Mdir "$object" -o tb_calibration \
         $sources > "$log/build_verilator_$mode.log" 2>&1
@@ -123,25 +148,61 @@ fi
 step "build with $simulator" $code
 [ $code -eq 0 ] || finish
 
-# Run, echoing the testbench as it goes
-echo "running tb_calibration ($mode) on $simulator"
-rm -f "$run"/*.txt
-start=$(date +%s)
-timeout ${TOP_TIMEOUT:-7200} nice -n 5 "${binary[@]}" $plusargs +out="$run" ${TOP_PLUSARGS:-} 2>&1 \
-    | tee "$log/run_${mode}_$simulator.log"
-code=${PIPESTATUS[0]}
-echo "simulation took $(( $(date +%s) - start )) s"
-take "testbench" "$log/run_${mode}_$simulator.log" $code
+# Split the CI cases into groups, one simulation each, run side by side.
+# The first group takes the passes, keeps the records for the checker and
+# counts the bring-up. The others repeat the bring-up without counting it.
+if [ "$mode" = ci ]; then
+    groups=(${CAL_GROUPS:-passes request,blocks,train,right_reset,sync})
+else
+    groups=(all)
+fi
 
-# Compare the records with the model
-echo "checking the records against the model"
+# Run one group, echoing its lines under its name
+run_group() {
+    local cases=$1 flags=$2 name=${1%%,*} group_args=()
+    [ "$cases" = all ] || group_args=(+cases="$cases")
+    [ -n "$flags" ] && group_args+=("$flags")
+    [ ${#coverage_flags[@]} -eq 0 ] || group_args+=(+coverage +verilator+coverage+file+$build/coverage_${mode}_$name.dat)
+    mkdir -p "$run/$name"
+    rm -f "$run/$name"/*.txt "$build/coverage_${mode}_$name.dat"
+    timeout ${TOP_TIMEOUT:-7200} nice -n 5 "${binary[@]}" $plusargs +out="$run/$name" "${group_args[@]}" \
+        ${TOP_PLUSARGS:-} 2>&1 | tee "$log/run_${mode}_$name.log" | sed -u "s/^/$name: /"
+    echo "${PIPESTATUS[0]}" > "$log/exit_${mode}_$name"
+}
+
+echo "running tb_calibration ($mode) on $simulator in ${#groups[@]} groups: ${groups[*]}"
 start=$(date +%s)
-nice -n 5 python3 sim/top/calibration_vectors.py --case "$case_file" --out "$vectors" --check "$run" 2>&1 \
+flags=
+for cases in "${groups[@]}"; do
+    run_group "$cases" "$flags" &
+    flags=+repeat_shared
+done
+wait
+echo "simulation took $(( $(date +%s) - start )) s"
+for cases in "${groups[@]}"; do
+    name=${cases%%,*}
+    take_group "$name" "$log/run_${mode}_$name.log" "$(cat "$log/exit_${mode}_$name" 2>/dev/null || echo 1)" "$cases"
+done
+
+# Compare the records of the first group with the model
+records=$run/${groups[0]%%,*}
+echo "checking the records in $records against the model"
+start=$(date +%s)
+nice -n 5 python3 sim/top/calibration_vectors.py --case "$case_file" --out "$vectors" --check "$records" 2>&1 \
     | tee "$log/check_$mode.log"
 code=${PIPESTATUS[0]}
 echo "checker took $(( $(date +%s) - start )) s"
 take "checker" "$log/check_$mode.log" $code
+
+# Merge the line coverage of the groups
 if [ "${COVERAGE:-0}" = 1 ]; then
+    parts=()
+    for cases in "${groups[@]}"; do
+        part=$build/coverage_${mode}_${cases%%,*}.dat
+        [ -s "$part" ] || step "line coverage file $part" 1
+        [ -s "$part" ] && parts+=("$part")
+    done
+    [ ${#parts[@]} -eq 0 ] || verilator_coverage --write "$coverage_file" "${parts[@]}" > "$log/coverage_$mode.log" 2>&1
     [ -s "$coverage_file" ] && echo "line coverage in $coverage_file"
     [ -s "$coverage_file" ] || step "line coverage file $coverage_file" 1
 fi

@@ -351,19 +351,35 @@ module tb_calibration #(
     endtask
 
     // Results
+    // With +repeat_shared the checks made outside the selected cases (the
+    // bring-up, the closing of the records and the last MISO check) are
+    // repeats of those that another run of the same build counts. They are
+    // printed and their misses listed apart, so a sum over several runs
+    // counts each check once.
     int passed = 0;
     int failed = 0;
     string misses [$];
+    bit repeat_shared = 1'b0;
+    bit in_case = 1'b0;
+    int repeats_passed = 0;
+    int repeats_failed = 0;
+    string repeat_misses [$];
 
     task automatic check(bit condition, string name, string detail = "");
-        if (condition) begin
+        string kind;
+        kind = repeat_shared && !in_case ? "(repeat) " : "";
+        if (condition && kind != "") begin
+            repeats_passed++;
+        end else if (kind != "") begin
+            repeats_failed++;
+            repeat_misses.push_back(name);
+        end else if (condition) begin
             passed++;
-            $display("[%9.3f us] PASS %s %s", $realtime / US, name, detail);
         end else begin
             failed++;
             misses.push_back(name);
-            $display("[%9.3f us] FAIL %s %s", $realtime / US, name, detail);
         end
+        $display("[%9.3f us] %s %s%s %s", $realtime / US, condition ? "PASS" : "FAIL", kind, name, detail);
         $fflush();
     endtask
 
@@ -381,6 +397,10 @@ module tb_calibration #(
         $fclose(banks_file);
         foreach (misses[i])
             $display("missed: %s", misses[i]);
+        foreach (repeat_misses[i])
+            $display("repeat missed: %s", repeat_misses[i]);
+        if (repeat_shared)
+            $display("%0d repeated checks passed, %0d failed", repeats_passed, repeats_failed);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     endtask
@@ -1134,6 +1154,9 @@ module tb_calibration #(
         commits_before = acc_commits;
         dones_before = acc_dones;
         short_before = short_commits;
+        if (!restart_flag_left)
+            check(1'b0, "sync: SEQUENCE_STATE bit 20 of the last command cleared by this one",
+                  "no case before this one left bit 20 set");
         start_calibrate("sync", "later", 1);
         wait_state("sync", STATE_ACCUMULATING, 400.0, reached);
         wait_commits("sync", commits_before);
@@ -1236,6 +1259,7 @@ module tb_calibration #(
         clear_watch();
         reg_write(SYNC, 32'h1);
         wait_idle("right reset", 3000.0, value);
+        restart_flag_left = value[Q_RESTARTED];
         check(value[Q_PASSES +: 4] == 1, "right reset: one pass done", $sformatf("SEQUENCE_STATE %08x", value));
         check(acc_starts[0] - starts_before[0] == 2 && acc_starts[1] - starts_before[1] == 2,
               "right reset: accumulation started again once",
@@ -1809,18 +1833,67 @@ module tb_calibration #(
         unaligned_at_start_limit();
     endtask
 
-    task automatic run_later();
+    // Cases of the CI run, in their order in one simulation. A run can take
+    // any of them with +cases. The passes need the records from the
+    // bring-up on, so they come first. The sync case checks that its
+    // command clears the bit 20 that pass 5 or the right reset left, so it
+    // must follow one of them.
+    localparam string CI_CASES = "passes,request,sync,blocks,train,right_reset";
+    string case_list = "";
+    string case_names [$];
+
+    function automatic bit known_case(input string name);
+        return name == "passes" || name == "request" || name == "sync" || name == "blocks" || name == "train" ||
+               name == "right_reset";
+    endfunction
+
+    // Split the comma-separated case list
+    function automatic void split_cases();
+        int from;
+        case_names.delete();
+        from = 0;
+        for (int i = 0; i <= case_list.len(); i++)
+            if (i == case_list.len() || case_list[i] == 8'h2c) begin
+                if (i > from)
+                    case_names.push_back(case_list.substr(from, i - 1));
+                from = i + 1;
+            end
+    endfunction
+
+    task automatic run_case(input string name);
         logic [31:0] value;
-        close_records();
-        ignore_inject = '{1'b1, 1'b1};
-        request_replaced();
-        sync_in_accumulation();
-        sync_blocks_taken();
-        train_in_settling();
-        processing_reset_in_accumulation();
-        reg_read(STATUS, value);
-        check(value[S_CHAIN_ORDER +: 4] == 0 && !value[S_WRITE_REFUSED], "later cases: no order error and no refused write",
-              $sformatf("status %08x", value));
+
+        // Close the records before a later case
+        if (name != "passes") begin
+            if (records_open)
+                close_records();
+            ignore_inject = '{1'b1, 1'b1};
+        end
+
+        note($sformatf("case %s started", name));
+        in_case = 1'b1;
+        case (name)
+            "passes": begin
+                run_ci();
+                close_records();
+            end
+            "request":
+                request_replaced();
+            "sync":
+                sync_in_accumulation();
+            "blocks":
+                sync_blocks_taken();
+            "train":
+                train_in_settling();
+            default: begin
+                processing_reset_in_accumulation();
+                reg_read(STATUS, value);
+                check(value[S_CHAIN_ORDER +: 4] == 0 && !value[S_WRITE_REFUSED],
+                      "later cases: no order error and no refused write", $sformatf("status %08x", value));
+            end
+        endcase
+        in_case = 1'b0;
+        note($sformatf("case %s ended", name));
     endtask
 
     // Two-spectrum pass with a front end that keeps the falling shape, so
@@ -1913,6 +1986,21 @@ module tb_calibration #(
         void'($value$plusargs("build_words_at_reset=%d", build_words_at_reset));
         host_bring_up = $test$plusargs("host_bring_up");
         shaping = $test$plusargs("shaping");
+        repeat_shared = $test$plusargs("repeat_shared");
+
+        // Take the CI cases to run, stopping at once on a name that is not one
+        if (sequence_name == "later")
+            case_list = "request,blocks,train,right_reset,sync";
+        else if (sequence_name == "ci")
+            case_list = CI_CASES;
+        else if (!(sequence_name inside {"loop", "tilt", "clipped", "align", "converter"}))
+            $fatal(1, "no sequence or part named %s", sequence_name);
+        void'($value$plusargs("cases=%s", case_list));
+        split_cases();
+        foreach (case_names[i])
+            if (!known_case(case_names[i]) || (case_names[i] == "passes" && i != 0))
+                $fatal(1, "case %s of %s is not a CI case, or the passes do not come first", case_names[i], case_list);
+
         events_file = $fopen({out, "/events.txt"}, "w");
         frames_file[0] = $fopen({out, "/frames0.txt"}, "w");
         frames_file[1] = $fopen({out, "/frames1.txt"}, "w");
@@ -1920,8 +2008,8 @@ module tb_calibration #(
         sums_file = $fopen({out, "/sums.txt"}, "w");
         banks_file = $fopen({out, "/banks.txt"}, "w");
         check(vectors != "" && events_file != 0 && taps_file != 0, "run settings",
-              $sformatf("vectors %s, records in %s, sequence %s", vectors, out, sequence_name));
-        if (failed != 0)
+              $sformatf("vectors %s, records in %s, sequence %s, cases %s", vectors, out, sequence_name, case_list));
+        if (failed != 0 || repeats_failed != 0)
             finish();
 
         power_up();
@@ -1945,8 +2033,6 @@ module tb_calibration #(
                 run_tilt();
                 close_records();
             end
-            "later":
-                run_later();
             "clipped": begin
                 close_records();
                 clipped_saturation();
@@ -1959,10 +2045,9 @@ module tb_calibration #(
                 converter_reset_in_accumulation();
                 close_records();
             end
-            default: begin
-                run_ci();
-                run_later();
-            end
+            default:
+                foreach (case_names[i])
+                    run_case(case_names[i]);
         endcase
 
         check(miso_outside == 0, "MISO low outside the data field", $sformatf("%0d bits high", miso_outside));
