@@ -61,6 +61,7 @@ take_group() {
         step "group $name summary line" 1
         return
     fi
+    [ "$cases" = all ] && cases=
     for case in ${cases//,/ }; do
         grep -qE "\] case $case ended\$" "$file" || step "group $name case $case ended" 1
     done
@@ -170,7 +171,7 @@ run_group() {
     echo "${PIPESTATUS[0]}" > "$log/exit_${mode}_$name"
 }
 
-echo "running tb_calibration ($mode) on $simulator in ${#groups[@]} groups: ${groups[*]}"
+echo "running tb_calibration ($mode) on $simulator, groups: ${groups[*]}"
 start=$(date +%s)
 flags=
 for cases in "${groups[@]}"; do

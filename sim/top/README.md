@@ -179,13 +179,30 @@ The vector writer takes the streams of every source from `model/`: the requireme
 ### Running
 
 ```
-sim/top/run_calibration.sh          # CI size, 15 to 25 minutes
-sim/top/run_calibration.sh full     # two-spectrum loop with images and the tilt pass, 30 to 40 minutes
+sim/top/run_calibration.sh          # CI size, two runs side by side, about 14 minutes
+sim/top/run_calibration.sh full     # two-spectrum loop with images and the tilt pass, about 40 minutes
 ```
 
-The script writes the vectors, builds with Verilator, and runs the bench and then the checker in `calibration` under `$TOP_BUILD`. Every check is printed, and the run ends with `N passed, N failed`. Misses listed in `sim/top/known_misses_calibration.txt` are counted apart, as in `run.sh`. The checker uses three processes (`CHECK_WORKERS`). Most of the CI time is the solver, which takes about 1 ms of simulated time per input and pass, and three passes of the CI run solve in full. Pass 5 and the cases after it run with shift 15 and both front ends ignoring `cal_inject`, so every scaled value rounds to zero and the solver finds no qualified step. Each of those passes ends within a few blocks of its accumulation, with injection missing on both inputs. The bench runs on Verilator only, because Icarus Verilog 13 does not take its unpacked array ports and task arguments.
+The script writes the vectors, builds with Verilator, and runs the bench and then the checker in `calibration` under `$TOP_BUILD`. The model's fast path is compiled with `-O2` instead of Verilator's `-Os`, which runs the bench about 1.6 times faster with the same log and records. Every check is printed, and the run ends with `N passed, N failed`. Misses listed in `sim/top/known_misses_calibration.txt` are counted apart, as in `run.sh`. The checker uses three processes (`CHECK_WORKERS`). Most of the CI time is the solver, which takes about 1 ms of simulated time per input and pass, and three passes of the CI run solve in full. Pass 5 and the cases after it run with shift 15 and both front ends ignoring `cal_inject`, so every scaled value rounds to zero and the solver finds no qualified step. Each of those passes ends within a few blocks of its accumulation, with injection missing on both inputs. The bench runs on Verilator only, because Icarus Verilog 13 does not take its unpacked array ports and task arguments.
 
-You can run one part of the bench alone after the bring-up with the binary of a CI run. The tilt part takes about 6 minutes and the later cases about 5. Run the binary directly rather than through the script, because the script counts the listed misses of the CI run, which a part run does not reach.
+The CI run splits its cases into groups. Each group is one run of the same binary, side by side with the others, and `+cases` names the cases that a run takes, in order. `CAL_GROUPS` sets the groups, one comma-separated case list each, by default `passes request,blocks,train,right_reset,sync`.
+
+| Case | Steps of the CI table below |
+|---|---|
+| `passes` | passes 1 to 5, then the framing and order checks that close the records |
+| `request` | two `BANK_REQUEST` writes within one block |
+| `sync` | `SYNC` in mid-accumulation |
+| `blocks` | four syncs in one accumulation |
+| `train` | `TRAIN` while the command settles |
+| `right_reset` | right processing reset in mid-accumulation, then the order and refused-write check of the later cases |
+
+Every run powers up and brings the design up. The first group counts those checks and keeps the records, and it must start with `passes`, because the checker follows the loop from the bring-up. The other runs get `+repeat_shared`. They make the checks of the bring-up, of the closing of the records and the last MISO check again, print them as `PASS (repeat)`, list their misses as `repeat missed:` and leave them out of their count, so the sum over the groups counts each check of the CI run once: 265 with the vectors, the build and the checker, the same names as in one run. A repeated check that fails counts as a failure unless it is listed. The `sync` case checks that its command clears the `SEQUENCE_STATE` bit 20 that pass 5 or the right reset left, so it must follow one of them in its run, or that check fails.
+
+The passes cannot be split over runs, because each pass starts from the `theta`, the banks and the accumulation count that the one before left. Their group therefore sets the time of the CI run. On a machine of 15 cores shared with other jobs it took 567 s of simulation and the other group 231 s, after a build of 216 s. One run of all cases with the `-Os` build took 1421 s on the same machine under a heavier load.
+
+The script fails a group that exits with an error, that runs past `TOP_TIMEOUT` (7200 s by default), that prints no count line or that lacks the line `case NAME ended` for one of its cases. An unknown case name stops the bench before the power-up. Each group writes `logs/run_ci_NAME.log` and its records in `run_ci/NAME`, where `NAME` is its first case. With `COVERAGE=1` each group writes its own coverage file, and the script merges them into `coverage_ci.dat`. The full run is one group, `all`.
+
+You can run one part of the bench alone after the bring-up with the binary of a CI run. The later cases take about 4 minutes, and the tilt part took about 6 with the `-Os` build. Run the binary directly rather than through the script, because the script counts the listed misses of the CI run, which a part run does not reach.
 
 ```
 build=/var/cache/mmc-build/top-tb/calibration
@@ -206,7 +223,7 @@ python3 sim/top/calibration_vectors.py --case tests/cases/top_cal_ci.json --out 
 | Pass 5 with shift 15 and both front ends ignoring `cal_inject` | a reset of both converters of input 0 through `CONVERTER` in mid-accumulation, then its retrain with the ramp selected through `ADC_SPI`: the accumulation of input 0 abandoned with no `done` at once, input 1 running to its end, both accumulators started again once 8 to 9 left blocks after alignment lost falls in the headers of input 0, the pass done, `SEQUENCE_STATE` bit 20 set and kept by a refused command. The checker compares the taps of every block committed, before the abandonment too, with the model and finds none that holds a sample of the unaligned stretch |
 | Bring-up to pass 5 | every word of every complete block of both links, except the blocks of input 0 whose input lies in the unaligned stretch, the calibrating header bit against `cal_inject`, alignment lost in no header outside that stretch, link framing, order errors. The records close here, and the checker sees nothing that follows |
 | Two `BANK_REQUEST` writes within one block | the second replaces the first before the boundary: chain 0 keeps its bank and chain 1 swaps once, on a block start, in `STATUS`, at both pair units and in the bank bit of every link header |
-| `SYNC` in mid-accumulation | bit 20 of pass 5 cleared by the calibrate command, the sync carried out (training frames, then block 0 on both links), a tap block cut short on both inputs, exactly `CAL_BLOCKS` complete blocks committed and none short, no new start, the pass done without failure, no framing error |
+| `SYNC` in mid-accumulation | bit 20 of pass 5, or of the right reset when the case follows it, cleared by the calibrate command, the sync carried out (training frames, then block 0 on both links), a tap block cut short on both inputs, exactly `CAL_BLOCKS` complete blocks committed and none short, no new start, the pass done without failure, no framing error |
 | `TRAIN` of input 0 while the command settles (`settle` 64 blocks) | ramp selected through `ADC_SPI`, the training carried out within the command, ramp off, one accumulation per input, the pass done without failure, input 0 streaming without alignment lost |
 | Four syncs in one accumulation (`CAL_BLOCKS` 8) | the first in a skipped block, the second in a taken block, the third after the last tap of a whole taken block and the fourth after a whole skipped block, on both inputs. The whole blocks that each accumulator committed must be those of Calibration, section Blocks taken (a block is taken unless the one before it was taken whole), with one accumulation per input, no cut block committed and the pass done |
 | Right processing reset in mid-accumulation | an access in the first cycle after it, the accumulation of input 1 abandoned with no `done`, input 1 stopped with bank 0 active, the command going on, retrain of input 1 and a sync inside the start limit, both accumulators started again once, the pass done, both links at block 0 on the requested banks |
@@ -251,7 +268,9 @@ After pass 5 the checker can compare the taps of the blocks taken after the rest
 | Plusarg | Default | Use |
 |---|---|---|
 | `+sequence` | from the case | `ci` or `loop` |
-| `+part` | | `later` (the cases after pass 5), `tilt` (the tilt pass), `clipped` (the clipped pass), `align` (the full run's alignment cases) or `converter` (pass 5), run alone after the bring-up. It overrides `+sequence` |
+| `+cases` | all CI cases | the CI cases to run after the bring-up, comma-separated, `passes` first if given |
+| `+repeat_shared` | off | checks outside the cases are repeats, printed but not counted |
+| `+part` | | `later` (the cases after pass 5, as `+cases=request,blocks,train,right_reset,sync`), `tilt` (the tilt pass), `clipped` (the clipped pass), `align` (the full run's alignment cases) or `converter` (pass 5), run alone after the bring-up. It overrides `+sequence` |
 | `+cal_blocks`, `+cal_passes`, `+cal_setup` | from the case | settings of each pass |
 | `+shaping` | from the case | the front end shapes the injection by `cal_shape` |
 | `+host_bring_up` | off | bring-up by `TRAIN` and `SYNC` |
