@@ -187,25 +187,37 @@ in its test and is listed in `sim/unit/known_misses.txt`,
 `sim/top/known_misses_control.txt`, where it still runs and prints its
 failure.
 
-1. **Capture fault found by its unit testbench** (listed misses of
-   `tb_capture`, [220a855]). With lanes 2.4 to 2.9 unit intervals behind
-   lane 0 a training can end with no error while one lane is a bit out of
-   place, and the stream is then wrong with no flag. The specification gives
-   no lane skew range, and the test ramp changes its top bits too rarely to
-   show the error. It is not fixed.
+1. **Lane skew range.** A training succeeds whenever lanes 1 to 3 of a
+   converter lie within 3.075 ns of its lane 0 (Interface, section Lane
+   training), a range that rests on the assumed 25 ps DELAYF step. A wider
+   skew trains or ends with `TRAIN_ERROR`, depending on the phase of the
+   data against the word clock at that training, and never ends trained
+   with a lane out of place (design review U4). The ramp check that ends
+   every training compares 32,768 words (0.33 ms). The top-level
+   testbenches shorten it to 64 words through `TRAIN_CHECK_WORDS`, so only
+   the capture unit testbench and the gate-level netlist train at the
+   image's length, and a wrong slip on lanes 2, 3, 6 or 7 is caught in
+   the top-level benches only by the slip search. A lane that shows no
+   edge takes lane 0's delay, and if that puts it on its own eye edge
+   only an error during the check catches it.
 2. **Phase-180 converter stop.** A stopped phase-180 converter takes its
-   side out of alignment (design review U1, U3), but alignment lost rises
-   about 0.2 us after the stop, so a few words with `b = 0` reach the chain
-   first (four in the capture bench). A converter that sends exactly 0x0000
-   or 0xFFFF while its data clock reads one level is taken as stopped. A
-   sync alone realigns the side after a stop without a retrain, which
-   Interface advises against. `STATUS` bits 7 and 31 show the phase-180
-   clock activity, but keep their last value while the phase-0 word clock
-   is stopped, because the flag lives in the word domain. The bench stands
-   in for an edge that always resolves to one level by a distorted duty
-   cycle, because the IDDRX2F model draws random bits near an edge, and it
-   streams only data that moves every lane. A stuck lane 0 or 4 fails the
-   training without a `LANE_EDGE` bit, as Interface states.
+   side out of alignment within about 0.3 us (design review U1, U3). The
+   link headers take alignment lost as it stands when each frame is sent,
+   about 42.8 us after its samples, and it stays set until the next sync or
+   training, so at nine stop positions no block with good headers holds a
+   stopped word. For the same reason the frames of the four to five blocks
+   still in the chain at the stop carry alignment lost too, although their
+   samples came before it (listed misses `earlier blocks keep good headers`
+   of the main-path full run). A converter that sends exactly 0x0000 or
+   0xFFFF while its data clock reads one level is taken as stopped. A sync
+   alone realigns the side after a stop without a retrain, which Interface
+   advises against. `STATUS` bits 7 and 31 show the phase-180 clock
+   activity, but keep their last value while the phase-0 word clock is
+   stopped, because the flag lives in the word domain. The capture bench
+   stands in for an edge that always resolves to one level by a distorted
+   duty cycle, because the IDDRX2F model draws random bits near an edge. A
+   stuck lane 0 or 4 fails the training without a `LANE_EDGE` bit, as
+   Interface states.
 3. **Timing margin.** Every clock is met on all four seeds [de371a2],
    and the least margin is 17.6% on the processing clocks (141.1 MHz
    against 120) and 19.6% on the accumulator clock (95.7 MHz against 80).
@@ -256,9 +268,12 @@ failure.
    the two inputs differ by at most 1 ns (assumed board figure). The left
    divider half still moves the latency by 0.83 ns, which the pin-time
    measurement cannot see. The new start-beat rule (design review L1) has
-   not been reviewed by an engineer with no part in it, and its elastic
-   buffer margin (3.9 words) is derived and probed, not checked by a
-   testbench.
+   not been reviewed by an engineer with no part in it. Its elastic buffer
+   margin is checked by the main-path and rates testbenches against the
+   4.3 to 10.3 words of Latency for the chosen beat: every used read lay
+   6.50 to 8.43 words after its write over the lock, rates and full runs
+   (`runs/locks`, `runs/rates`). The check reads internal registers of the
+   capture.
 9. **Flash boot order.** The boot order in `doc/flash.rst` rests on the
    parts of the dual-boot documentation that were readable here and on the
    Trellis assembler, and three points are not confirmed for the ECP5
@@ -311,20 +326,35 @@ failure.
     hold violations, not the hold slack of each clock.
 16. **Clock crossings.** The crossing check proves each crossing is a
     synchronizer or a listed destination, but each listed guard is a
-    statement of the design, not a proof, and rows that accept any reader of
-    a static source would also accept a new unsynchronized reader. Twelve
-    synchronizer first stages are fed through logic of one domain.
-17. **Capture size.** One side uses 1,297 logic cells against the estimate's
-    1,100, mostly the per-lane slip multiplexers and the lane-serial trainer
-    (`runs/unit-capture`).
+    statement of the design, not a proof, and rows that accept any reader
+    of a static source would also accept a new unsynchronized reader.
+    Every synchronizer first stage takes one flop, pin or PLL lock through
+    wiring, and the check fails logic in front of one. It does not look at
+    logic in front of the asynchronous reset of a reset synchronizer.
+17. **Capture size.** One side uses about 1,413 logic cells (1,129 LUT4,
+    142 CCU2C) against the estimate's 1,100, mostly the per-lane slip
+    multiplexers and the lane-serial trainer (`runs/capture-wide-skew`).
 18. **Gate-level run and release scope.** The netlist run covers the
     main-path CI case only, not the full case, the calibration and control
     benches or Icarus, and it is zero-delay. Its C++ build takes about 40
-    minutes, so it stays out of CI. The release's `unit-full` step runs the
-    capture bench's short forms. Its long forms were run beside release
-    1.0 by hand, but not beside release 1.1, whose capture changed only by
-    a renaming that `make formal-equiv` proves equal and by the gated
-    word-clock bit of `clock_active`. `make top-full` is not a release step, because the
-    coverage step runs the same full cases.
+    minutes, so it stays out of CI. The netlist trains with the image's
+    32,768-word check, so its first sync comes at about 1.03 ms. The
+    release's `unit-full` step runs the capture bench's long forms on both
+    simulators after the short forms of every unit bench. `make top-full`
+    is not a release step, because the coverage step runs the same full
+    cases. The capture's equivalence proof was retired when the trainer
+    changed function, so `make formal-equiv` proves two units (4 checks).
 19. **Background tracking.** The field upgrade's background tracking is not
     built, and design review C1f stays open for it.
+20. **Accumulator idle drop.** With the registered commit pointer, a block
+    committed just before an accumulation starts is dropped only if the
+    routed delays of the start (control into processing clock) and of the
+    pointer (processing into accumulator clock) add up to less than
+    21.7 ns (Calibration, section Accumulator FIFO). The crossing table
+    bounds them to 20.8 ns, 0.8 ns inside that figure, and the routed
+    figures are 5.3 to 6.5 ns. No bench starts an accumulation right after
+    the accumulator becomes ready with a block in flight.
+21. **Theta before the swap.** The calibrate command writes `theta` at the
+    solve, before the kernel build and the swap, so a control reset between
+    the solve and the swap leaves `theta` ahead of the bank in use. This was
+    found while specifying tracking and is not tested.

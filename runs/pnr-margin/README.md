@@ -117,3 +117,48 @@ the four-seed figures are open. On these two seeds the left processing
 clock stays below 150 MHz and the left word clock of seed 1 below 125 MHz,
 a quarter above their targets. The accumulator and control clocks reach a
 quarter above theirs.
+
+## Four seeds of the merged tree
+
+`make pnr` ran on 09e8626, which adds to the two changes above the lane
+trainer's new slip rule and 32,768-word check, the registered capture
+levels in front of the control synchronizers, the registered candidate of
+the left release's publisher (fd44fcd) and the ramp test from two
+registered words (317fab6). Synthesis gives 49,016 LUT4, 48,778
+TRELLIS_FF, 164 DP16KD and 112 MULT18X18D. All four seeds meet every
+clock with no hold violation and pack. A quarter above target is 150 MHz
+for the processing clocks, 100 MHz for the accumulator clock, 125 MHz for
+the word clocks and 62.5 MHz for the control clock.
+
+| Clock | Target MHz | de371a2, seeds 2 / 1 / 3 / 4 | 09e8626, seeds 2 / 1 / 3 / 4 |
+|---|---:|---|---|
+| left_proc_clk | 120 | 141.1 / 144.8 / 151.5 / 142.1 | 151.6 / 158.4 / 147.5 / 142.5 |
+| right_proc_clk | 120 | 154.4 / 155.8 / 153.4 / 159.8 | 140.3 / 145.5 / 146.7 / 155.2 |
+| acc_clk | 80 | 95.7 / 109.1 / 105.0 / 100.3 | 102.6 / 104.5 / 120.0 / 104.7 |
+| ctrl_clk | 50 | 84.2 / 83.1 / 82.0 / 84.8 | 80.6 / 82.0 / 82.1 / 83.5 |
+| left_word_clk | 100 | 135.2 / 129.4 / 130.3 / 140.2 | 129.8 / 135.2 / 121.9 / 130.1 |
+| right_word_clk | 100 | 131.2 / 132.8 / 127.7 / 123.9 | 124.4 / 135.6 / 139.4 / 133.6 |
+
+The accumulator clock is now a quarter above its target on every seed.
+Seven of the other twenty clock and seed pairs fall short of a quarter,
+on these paths:
+
+```
+seed 2 right_proc_clk: accumulator.input_side.in_first -> its enable          1.29 ns logic, 5.83 ns routing
+seed 1 right_proc_clk: chain.coefficients.memory DOB8 -> read_data            4.26 ns logic, 2.61 ns routing
+seed 3 right_proc_clk: chain.framing.source -> forward.input_first enable     2.14 ns logic, 4.67 ns routing
+seed 3 left_proc_clk:  forward.stage[1] memory_line DOA6 -> tail_re           4.10 ns logic, 2.68 ns routing
+seed 4 left_proc_clk:  inverse.stage[4] rotation out_re -> stage[5] memory    2.52 ns logic, 4.50 ns routing
+seed 3 left_word_clk:  receiver.training.position -> training.state           1.84 ns logic, 6.37 ns routing
+seed 2 right_word_clk: receiver.training.done -> phase0_assembly.ramp_ok      2.72 ns logic, 5.32 ns routing
+```
+
+Two of them start at a DP16KD read without its output register, whose
+clock-to-out alone is 4.1 to 4.26 ns of the 6.67 ns that 150 MHz allows.
+Only the RAM's output register would remove it, which adds a cycle to
+every chain memory and moves the latency and the schedule, so it was not
+done. The others are routes of 4.5 to 6.4 ns across the capture's trainer,
+the accumulator input and the chain's framing, which move from seed to
+seed. The accumulator sums' zero test of its block count, the worst path
+of both seeds above, is a flag of its own since d37386f, after this run.
+`placement-seed2.png` is seed 2 of this run.
