@@ -167,12 +167,16 @@ simulate() {
     local sim=$1 tag=$2 name=$3
     shift 3
     local log="$build/logs/${sim}_$name.log"
+    # Allow an Icarus long capture sweep an hour, since it takes 10 to 14
+    # minutes alone and the release runs it beside every other step
+    local run_limit=1200
+    [ "${UNIT_LENGTH:-short}" = full ] && [ "$sim" = icarus ] && run_limit=3600
     echo "running $name on $sim"
     if [ "$sim" = verilator ]; then
         [ ${#coverage_build[@]} -eq 0 ] || set -- +verilator+coverage+file+$build/coverage/$name.dat "$@"
-        timeout 1200 "$build/verilator/$tag/$tag" +verilator+rand+reset+2 +verilator+seed+7 "$@" > "$log" 2>&1
+        timeout "$run_limit" "$build/verilator/$tag/$tag" +verilator+rand+reset+2 +verilator+seed+7 "$@" > "$log" 2>&1
     else
-        timeout 1200 vvp -n "$build/icarus/$tag.vvp" "$@" > "$log" 2>&1
+        timeout "$run_limit" vvp -n "$build/icarus/$tag.vvp" "$@" > "$log" 2>&1
     fi
     local code=$?
     grep -E 'mismatch|block [0-9]+:|latency|order_error|passed' "$log" | head -12 | sed 's/^/    /'

@@ -1183,15 +1183,11 @@ module tb_capture;
     endtask
 
     // Range of lane skew that training corrects, in unit intervals either
-    // side of lane 0 of the lane's converter. The slips span eight bits, and
-    // four of them place lane 0 on its word boundary at any phase, which
-    // leaves two bits either side. A lane whose eye centre is taken within
-    // one unit interval of lane 0's, which the 128 taps of 25 ps always
-    // allow, then needs a slip within two bits of lane 0's. The bench counts
-    // a board as inside when every lane lies within that range less twice
-    // the lane wander, because a lane and its lane 0 wander independently.
-    // Set range_ui to follow the range that Interface states.
-    real range_ui = 2.0;
+    // side of lane 0 of the lane's converter, from Interface (3.075 ns).
+    // The bench counts a board as inside when every lane lies within that
+    // range less twice the lane wander, because a lane and its lane 0
+    // wander independently.
+    real range_ui = 3.075 / 2.5;
 
     function automatic real widest_skew();
         real widest;

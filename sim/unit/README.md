@@ -159,13 +159,13 @@ outcomes: `trained` and a stream that passes the every-bit check, or
 `TRAIN_ERROR` with alignment lost. A `TRAIN_ERROR` on a board whose lanes
 all lie inside the range fails the check `range`, and a training that ends
 trained with a wrong stream fails the training's own check. The bench
-takes the range as 2 unit intervals either side of lane 0 of the lane's
-converter. The eight slips span two words, one word of which places lane 0
-on its word boundary at any phase, which leaves two bits either side, and
-the 128 delay taps of 25 ps (3.2 ns) always allow an eye centre within one
-unit interval of lane 0's. A board counts as inside when every lane lies
-within that range less twice the lane wander (1.84 UI). `+range_ui=` sets
-the range, and it must follow the figure that Interface states. Each of
+takes the range that Interface states, 3.075 ns (1.23 unit intervals)
+either side of lane 0 of the lane's converter (Interface, section Lane
+training). A board counts as inside when every lane lies within that range
+less twice the lane wander (1.07 UI). `+range_ui=` sets the range. The
+first form of the bench took 2 unit intervals from its own reading of the
+slip range, and with it no training inside that wider range was refused
+either. Each of
 these runs prints its outcomes at the end, with the slips that lanes 0
 and 4 took.
 
