@@ -99,11 +99,15 @@ Tests and runs
        lanes offset over a whole unit interval, the data phase swept over a
        word period, converter resets that restart the word clock on both
        edges with the data phase moved, converters that stop, training
-       errors
-     - R1, R3, R4, S2
-     - CI (short form, Verilator), full (short form, both simulators),
-       ``UNIT_LENGTH=full`` for the long form
-     - exists, three misses listed in ``sim/unit/known_misses.txt``
+       errors. After every training that ends trained, a stream in which
+       every bit of both converters rises and falls must match word for
+       word. Lane skew sweeps to 8 unit intervals accept only a training
+       that is right or ends with ``TRAIN_ERROR``, and none refused
+       inside the range of Interface. Lanes moved by a bit or a word after
+       a good training must fail the stream check
+     - R1, R3, R4, S2, U4
+     - CI (short form, Verilator), full (both forms, both simulators)
+     - exists, no listed miss
    * - top-level testbench (``sim/top``)
      - pins to pins against the model with short frames, stalls, errors,
        resets and drifting clocks. The latency cases of Latency, section
@@ -680,8 +684,8 @@ exit code is not zero:
      - 2000 blocks per input at full rate
    * - ``unit-full``
      - every unit bench on Verilator and on Icarus, in the same forms as
-       CI. The capture scenarios' long forms (``UNIT_LENGTH=full``) are
-       not part of it.
+       CI, and then the capture scenarios' long forms
+       (``UNIT_LENGTH=full``) on both simulators
    * - ``four-state``
      - the four-state run in Icarus
    * - ``model-long-release``
