@@ -99,11 +99,15 @@ Tests and runs
        lanes offset over a whole unit interval, the data phase swept over a
        word period, converter resets that restart the word clock on both
        edges with the data phase moved, converters that stop, training
-       errors
-     - R1, R3, R4, S2
-     - CI (short form, Verilator), full (short form, both simulators),
-       ``UNIT_LENGTH=full`` for the long form
-     - exists, three misses listed in ``sim/unit/known_misses.txt``
+       errors. After every training that ends trained, a stream in which
+       every bit of both converters rises and falls must match word for
+       word. Lane skew sweeps to 8 unit intervals accept only a training
+       that is right or ends with ``TRAIN_ERROR``, and none refused
+       inside the range of Interface. Lanes moved by a bit or a word after
+       a good training must fail the stream check
+     - R1, R3, R4, S2, U4
+     - CI (short form, Verilator), full (both forms, both simulators)
+     - exists, no listed miss
    * - top-level testbench (``sim/top``)
      - pins to pins against the model with short frames, stalls, errors,
        resets and drifting clocks. The latency cases of Latency, section
@@ -222,9 +226,10 @@ Tests and runs
        netlist has a clock traced to a pin, PLL output or divider. Every
        flop whose data, enable or reset cone holds another clock's flop or
        an input pin is the first stage of a synchronizer, or is listed in
-       ``flow/crossings.csv`` with its guard. Bits of one bus that enter a
-       unit through separate two-flop synchronizers, and listed rows that
-       match nothing, fail.
+       ``flow/crossings.csv`` with its guard. A first stage must take one
+       flop, pin or PLL lock through wiring. Logic in front of a first
+       stage, bits of one bus that enter a unit through separate two-flop
+       synchronizers, and listed rows that match nothing, fail.
      -
      - CI
      - exists, see Clock-crossing check
@@ -280,18 +285,23 @@ Tests and runs
      - exists, record in ``runs/gate-level``
    * - equivalence of rewritten units (``make formal-equiv``,
        ``tests/formal/equiv_reference.sh``)
-     - each unit rewritten after release 1.0 without a change of function
-       against its earlier form in ``tests/formal/reference``: the link's
-       word choice (reference: release 1.0, 8577a1e), the capture's result
-       condition and phase-180 lane test, and the accumulator input's last
-       tap flag (reference: 708be22, the tree with the alignment rules just
-       before the rewrite). yosys matches the signals of both by name,
-       proves them equal by induction over five cycles from equal states
-       (``equiv_simple``, ``equiv_induct``) and treats submodules and
-       primitives as black boxes. Such a proof holds from any state in
-       which both forms agree, so the start after reset rests on the unit
-       and top-level benches. A copy of each unit with one planted change
-       must fail the proof.
+     - each unit rewritten after release 1.0 against its earlier form in
+       ``tests/formal/reference``: the link's word choice and the copies
+       of its gearing reset (reference: release 1.0, 8577a1e) and the
+       accumulator input's last tap flag (reference: 708be22, the tree
+       with the alignment rules just before the rewrite). Only the
+       gearing reset changes function, because its copies leave reset
+       one processing cycle after the link reset, so the proof takes the
+       reference's gearing reset through one such release flop
+       (``tests/formal/link_tx_reference.sed``). The capture's proof of
+       its renamed result condition was retired when the lane trainer
+       changed function (design review U4). yosys matches the signals of
+       both by name, proves them equal by induction over five cycles from
+       equal states (``equiv_simple``, ``equiv_induct``) and treats
+       submodules and primitives as black boxes. Such a proof holds from
+       any state in which both forms agree, so the start after reset
+       rests on the unit and top-level benches. A copy of each unit with
+       one planted change must fail the proof.
      -
      - CI
      - exists
@@ -415,8 +425,10 @@ these ways.
    * - two-flop synchronizer
      - the element is the ``meta`` flop of a ``sync_2ff`` (also inside
        ``gray_sync``, ``pulse_sync`` and ``word_sync``), it drives nothing
-       but its ``stable`` flop on the same clock edge, and its sources
-       come from one domain. Sources of a second domain need a row.
+       but its ``stable`` flop on the same clock edge, its sources come
+       from one domain, and its data input is the output of one flop, an
+       input pin or a PLL lock output, with no cell between. Sources of a
+       second domain and logic in front of the stage need a row.
    * - ``word_sync`` held word
      - the element is ``dst_data`` of a ``word_sync`` and every source is
        ``held`` of the same instance
@@ -459,6 +471,9 @@ the ``guard`` column says what makes the crossing safe.
      - an asynchronous reset from another domain or a pin
    * - ``clock control``
      - a control input of a PLL, edge clock buffer or divider
+   * - ``logic before synchronizer``
+     - a gate in front of a first stage, where the guard says why it cannot
+       glitch or why a glitch is harmless
 
 Patterns use ``*`` as their only wildcard, so brackets match themselves. A
 pattern is matched against every name of the net that a flop drives, and
@@ -473,10 +488,20 @@ bits of one bus in one domain enter the same unit through separate
 ``independent levels``, ``gray code``, ``held word`` or ``quasi-static``
 row. ``gray_sync``, ``pulse_sync`` and ``word_sync`` pass without one.
 
+A gate of several flops can pulse while its inputs change, and a first
+stage that takes the gate can capture the pulse as a level that the source
+never held. The check therefore fails a first stage that takes anything
+but one flop, one input pin or one PLL lock output through wiring, unless
+a ``logic before synchronizer`` row gives the reason (Clocks and resets,
+section Clock-domain crossings, gives the design rule). The failure names
+the first stage, the cells in front of it and their sources::
+
+   crossings: FAIL first stage unit.either_sync.meta (acc_clk) takes LUT4 either_LUT4_Z of level, other, not one flop through wiring
+
 ``runs/crossing-check`` gives the count of each kind. The check does not
-look at output pins, at the timing of an enable against its guard or at
-the order in which resets are released, and it counts first stages that
-are fed through logic without failing them.
+look at output pins, at the timing of an enable against its guard, at
+logic in front of the asynchronous reset of a ``reset_sync``, or at the
+order in which resets are released.
 
 Four-state run
 --------------
@@ -659,8 +684,8 @@ exit code is not zero:
      - 2000 blocks per input at full rate
    * - ``unit-full``
      - every unit bench on Verilator and on Icarus, in the same forms as
-       CI. The capture scenarios' long forms (``UNIT_LENGTH=full``) are
-       not part of it.
+       CI, and then the capture scenarios' long forms
+       (``UNIT_LENGTH=full``) on both simulators
    * - ``four-state``
      - the four-state run in Icarus
    * - ``model-long-release``

@@ -167,12 +167,16 @@ simulate() {
     local sim=$1 tag=$2 name=$3
     shift 3
     local log="$build/logs/${sim}_$name.log"
+    # Allow an Icarus long capture sweep an hour, since it takes 10 to 14
+    # minutes alone and the release runs it beside every other step
+    local run_limit=1200
+    [ "${UNIT_LENGTH:-short}" = full ] && [ "$sim" = icarus ] && run_limit=3600
     echo "running $name on $sim"
     if [ "$sim" = verilator ]; then
         [ ${#coverage_build[@]} -eq 0 ] || set -- +verilator+coverage+file+$build/coverage/$name.dat "$@"
-        timeout 1200 "$build/verilator/$tag/$tag" +verilator+rand+reset+2 +verilator+seed+7 "$@" > "$log" 2>&1
+        timeout "$run_limit" "$build/verilator/$tag/$tag" +verilator+rand+reset+2 +verilator+seed+7 "$@" > "$log" 2>&1
     else
-        timeout 1200 vvp -n "$build/icarus/$tag.vvp" "$@" > "$log" 2>&1
+        timeout "$run_limit" vvp -n "$build/icarus/$tag.vvp" "$@" > "$log" 2>&1
     fi
     local code=$?
     grep -E 'mismatch|block [0-9]+:|latency|order_error|passed' "$log" | head -12 | sed 's/^/    /'
@@ -198,7 +202,8 @@ solver_cases="cal_ratio_limit"
 
 # Capture scenarios and their seeds. UNIT_LENGTH=full runs the long form of
 # each under its own name, so that each form has its own listed misses.
-capture_cases="stream:1 reset:1 stop:1 stop180:1 boards:7 errors:1 no_edge:1 wide_skew:1 clock_level:3"
+# CAPTURE_CASES picks some of them, in the same form.
+capture_cases=${CAPTURE_CASES:-"stream:1 reset:1 stop:1 stop180:1 boards:7 errors:1 no_edge:1 wide_skew:1 clock_level:3 misplaced:1 skew_late:6 skew_early:1 skew_spread:1"}
 
 # Runs of the benches that do more than one plain run. A bench without a
 # function here is built and run once under its own name.
@@ -255,8 +260,11 @@ chain_runs() {
 }
 
 accumulator_runs() {
-    local sim=$1 top=$2 case domain
-    build_bench "$sim" "$top" accumulator || return
+    local sim=$1 top=$2 case domain timing=()
+
+    # Expect the commit pointer one edge earlier from a gray_sync without the output register
+    grep -q 'REGISTER_OUTPUT' rtl/common/gray_sync.sv || timing=(-GCOMMIT_REGISTERED=0)
+    build_bench "$sim" "$top" accumulator "${timing[@]+"${timing[@]}"}" || return
     for case in $accumulator_cases; do
         simulate "$sim" accumulator "accumulator_$case" +vectors=$build/vectors/$case \
             +label=accumulator_$case
@@ -267,6 +275,8 @@ accumulator_runs() {
         simulate "$sim" accumulator "accumulator_reset_$domain" +vectors=$build/vectors/cal_white \
             +reset=$domain +label=accumulator_reset_$domain
     done
+    simulate "$sim" accumulator accumulator_abandon +vectors=$build/vectors/cal_white +abandon=1 \
+        +label=accumulator_abandon
 }
 
 solver_runs() {
@@ -319,8 +329,11 @@ flash_runs() {
 capture_runs() {
     local sim=$1 top=$2 case scenario seed form=() suffix=
     build_bench "$sim" "$top" capture || return
+
+    # Give the watchdog room for the 0.33 ms ramp check that ends every training
+    form=(+time_limit_us=8000)
     if [ "${UNIT_LENGTH:-short}" = full ]; then
-        form=(+full)
+        form=(+full +time_limit_us=32000)
         suffix=_full
     fi
     for case in $capture_cases; do

@@ -313,6 +313,18 @@ module tb_capture;
     bit     zero_paired = 1'b0;
     bit     zero_first = 1'b0;
 
+    // Bits of the expected words that moved between consecutive samples
+    // while a stream is checked. A word bit that never rises and falls, or a
+    // lane that never changes level between two neighbouring bit times,
+    // would hide a lane out of place by a bit or a word. Bit 4l + k of
+    // serial_moved is lane l between its bits k + 1 and k, and bit 4l + 3 is
+    // lane l between the last bit of a word and the first of the next.
+    logic [31:0] bits_rose = '0;
+    logic [31:0] bits_fell = '0;
+    logic [31:0] serial_moved = '0;
+    logic [31:0] moved_last = '0;
+    longint      moved_sample = -10;
+
     // Find the recent phase-0 sample that carried a value, or -1
     function automatic longint find_sample(input logic [15:0] value);
         longint newest;
@@ -381,6 +393,14 @@ module tb_capture;
                 s = sample_zero + n;
                 expected = {converter1.value_history[s % HISTORY], converter0.value_history[s % HISTORY]};
                 sent = converter0.sent_history[s % HISTORY] && converter1.sent_history[s % HISTORY];
+                if (s == moved_sample + 1) begin
+                    bits_rose = bits_rose | (expected & ~moved_last);
+                    bits_fell = bits_fell | (~expected & moved_last);
+                    serial_moved = serial_moved | ((expected ^ (expected >> 1)) & 32'h77777777)
+                                   | ((expected ^ (moved_last << 3)) & 32'h88888888);
+                end
+                moved_last = expected;
+                moved_sample = s;
                 if (sent && chain_word == expected && s <= converter0.newest) begin
                     good_words++;
                     if (watch_first_good && !first_good_seen) begin
@@ -487,8 +507,9 @@ module tb_capture;
     // Watchdog in simulated time
     initial begin
         real limit;
+        #1;
         if (!$value$plusargs("time_limit_us=%f", limit))
-            limit = $test$plusargs("full") ? 4.0 * time_limit_us : time_limit_us;
+            limit = time_limit_us;
         #(limit * 1.0e6);
         $display("FAIL %s: time limit of %0.0f us reached", label, limit);
         $display("%s: %0d passed, %0d failed", label, passed, failed + 1);
@@ -559,6 +580,21 @@ module tb_capture;
         for (int i = 0; i < 8; i++)
             slips_seen[i] = 0;
 
+    // Outcomes of the trainings that may be refused
+    int right_inside = 0;
+    int right_beyond = 0;
+    int refused_inside = 0;
+    int refused_beyond = 0;
+    int trained_wrong = 0;
+    int lane0_slips_seen [8];
+
+    initial
+        for (int i = 0; i < 8; i++)
+            lane0_slips_seen[i] = 0;
+
+    // Bad words of lanes moved on purpose
+    longint excused_words = 0;
+
     task automatic show_results();
         $display("  delays %0d %0d %0d %0d | %0d %0d %0d %0d, slips %0d %0d %0d %0d | %0d %0d %0d %0d, pairing %0d/%0d, no edge %02h",
                  lane_delay[6:0], lane_delay[13:7], lane_delay[20:14], lane_delay[27:21],
@@ -603,6 +639,7 @@ module tb_capture;
         wait_for(IDLE, 300000, seen_idle);
         cycles(4);
         trainings++;
+        training_ended(name);
         show_results();
         if (expect_pass) begin
             check(seen_busy && seen_idle && trained === 1'b1 && train_error === 1'b0 && lane_no_edge == 8'h00, name,
@@ -698,8 +735,19 @@ module tb_capture;
               $sformatf("phase error %b, alignment lost %b", phase_error, alignment_lost));
     endtask
 
-    // Stream for a while and check that every word arrived
-    task automatic stream(input string name, input real microseconds);
+    // Stream for a while and measure what arrived. The words are right
+    // when every word is the expected one, and the check could see a lane
+    // out of place only when every bit moved.
+    bit     measured_words = 1'b0;
+    bit     measured_flags = 1'b0;
+    bit     measured_bits = 1'b0;
+    longint measured_wrong = 0;
+    longint measured_unflagged = 0;
+    string  words_text;
+    string  flags_text;
+    string  bits_text;
+
+    task automatic stream_measure(input real microseconds);
         longint good_before, unflagged_before, lost_before, valid_before, wrong_before, zero_before;
         longint wanted;
         good_before = good_words;
@@ -708,14 +756,47 @@ module tb_capture;
         valid_before = valid_errors;
         wrong_before = wrong_words;
         zero_before = zero_words;
+        bits_rose = '0;
+        bits_fell = '0;
+        serial_moved = '0;
         cycles($rtoi(microseconds * 120.0));
         wanted = $rtoi(microseconds * 100.0) - 2;
-        check(good_words - good_before >= wanted && wrong_words == wrong_before && zero_words == zero_before, name,
-              $sformatf("%0d words in order over %0.1f us, %0d wrong, %0d zero", good_words - good_before, microseconds,
-                        wrong_words - wrong_before, zero_words - zero_before));
-        check(lost_cycles == lost_before && valid_errors == valid_before && unflagged_words == unflagged_before, name,
-              $sformatf("alignment lost for %0d cycles, %0d valid errors, %0d unflagged bad words",
-                        lost_cycles - lost_before, valid_errors - valid_before, unflagged_words - unflagged_before));
+        measured_wrong = wrong_words - wrong_before + zero_words - zero_before;
+        measured_unflagged = unflagged_words - unflagged_before;
+        measured_words = good_words - good_before >= wanted && measured_wrong == 0;
+        measured_flags = lost_cycles == lost_before && valid_errors == valid_before && measured_unflagged == 0;
+        measured_bits = &bits_rose && &bits_fell && &serial_moved;
+        words_text = $sformatf("%0d words in order over %0.1f us, %0d wrong, %0d zero", good_words - good_before,
+                               microseconds, wrong_words - wrong_before, zero_words - zero_before);
+        flags_text = $sformatf("alignment lost for %0d cycles, %0d valid errors, %0d unflagged bad words",
+                               lost_cycles - lost_before, valid_errors - valid_before, measured_unflagged);
+        bits_text = $sformatf("every bit moved in the expected words: rose %08h, fell %08h, lane bit times %08h",
+                              bits_rose, bits_fell, serial_moved);
+    endtask
+
+    // Stream and check every word and every bit. This is the check that
+    // follows every training that ends trained.
+    bit     stream_right = 1'b0;
+    string  unchecked_training = "";
+
+    task automatic stream(input string name, input real microseconds);
+        stream_measure(microseconds);
+        check(measured_words, name, words_text);
+        check(measured_flags, name, flags_text);
+        check(measured_bits, name, bits_text);
+        stream_right = measured_words && measured_flags && measured_bits;
+        unchecked_training = "";
+    endtask
+
+    // Note a training that ended trained, and fail the one before it if no
+    // stream checked it
+    task automatic training_ended(input string name);
+        if (unchecked_training != "")
+            check(1'b0, "every-bit check", {"training ", unchecked_training, " ended trained without a stream after it"});
+        if (trained === 1'b1)
+            unchecked_training = name;
+        else
+            unchecked_training = "";
     endtask
 
     // Reset the converters, move their phase while they are held, and
@@ -855,9 +936,20 @@ module tb_capture;
                      latency_high_ps / 1000.0);
         end
         $display("word clock restarts on edge 0: %0d, on edge 1: %0d", halves_seen[0], halves_seen[1]);
-        $display("words: %0d good, %0d zero, %0d wrong, %0d covered by alignment lost, %0d not covered",
-                 good_words, zero_words, wrong_words, flagged_words, unflagged_words);
-        check(unflagged_words == 0, "stream", $sformatf("%0d bad words without alignment lost over the run", unflagged_words));
+        $display("words: %0d good, %0d zero, %0d wrong, %0d covered by alignment lost, %0d not covered, %0d of them excused",
+                 good_words, zero_words, wrong_words, flagged_words, unflagged_words, excused_words);
+        if (right_inside + right_beyond + refused_inside + refused_beyond + trained_wrong > 0) begin
+            $display("outcomes: %0d trained right inside the range, %0d beyond it, %0d refused inside, %0d refused beyond, %0d trained wrong",
+                     right_inside, right_beyond, refused_inside, refused_beyond, trained_wrong);
+            slips = "";
+            for (int i = 0; i < 8; i++)
+                slips = {slips, $sformatf(" %0d:%0d", i, lane0_slips_seen[i])};
+            $display("lane 0 and lane 4 slips of the trainings that ended trained:%s", slips);
+        end
+        if (unchecked_training != "")
+            check(1'b0, "every-bit check", {"training ", unchecked_training, " ended trained without a stream after it"});
+        check(unflagged_words == excused_words, "stream",
+              $sformatf("%0d bad words without alignment lost over the run", unflagged_words - excused_words));
         check(valid_errors == 0, "stream", $sformatf("%0d cycles with the word valid off the schedule pattern", valid_errors));
         check(word_side_errors == 0 && (word_side_checked > 0 || good_words == 0), "word side",
               $sformatf("%0d words to the snapshots checked for pairing and order, %0d errors", word_side_checked, word_side_errors));
@@ -1090,35 +1182,210 @@ module tb_capture;
         end
     endtask
 
+    // Range of lane skew that training corrects, in unit intervals either
+    // side of lane 0 of the lane's converter, from Interface (3.075 ns).
+    // The bench counts a board as inside when every lane lies within that
+    // range less twice the lane wander, because a lane and its lane 0
+    // wander independently.
+    real range_ui = 3.075 / 2.5;
+
+    function automatic real widest_skew();
+        real widest;
+        real distance;
+        widest = 0.0;
+        for (int l = 1; l < 4; l++) begin
+            distance = converter0.skew_ps[l] - converter0.skew_ps[0];
+            if (distance < 0.0)
+                distance = -distance;
+            if (distance > widest)
+                widest = distance;
+            distance = converter1.skew_ps[l] - converter1.skew_ps[0];
+            if (distance < 0.0)
+                distance = -distance;
+            if (distance > widest)
+                widest = distance;
+        end
+        return widest;
+    endfunction
+
+    // Train a board that training may refuse. Exactly two outcomes pass:
+    // trained with every bit right over the stream after it, or
+    // TRAIN_ERROR. A refusal of a board inside the range is a miss of its
+    // own, named by the check "range".
     task automatic train_either(input string name);
-        bit seen;
+        bit  seen;
+        bit  in_range;
+        real widest;
+        widest = widest_skew();
+        in_range = widest + 2.0 * converter0.wander_ps <= range_ui * BIT_PS;
         @(posedge clk) train_start <= 1'b1;
         @(posedge clk) train_start <= 1'b0;
         wait_for(BUSY, 400, seen);
         wait_for(IDLE, 300000, seen);
         cycles(4);
         trainings++;
+        training_ended(name);
         show_results();
-        check(seen, name, $sformatf("training ended, trained %b, error %b, word clock on edge %0d", trained, train_error,
-                                    restart_half));
+        check(seen && ((trained === 1'b1) != (train_error === 1'b1)), name,
+              $sformatf("training ended with one of trained %b and error %b, word clock on edge %0d, widest lane %0.2f UI from its lane 0, %0s the range of %0.2f UI",
+                        trained, train_error, restart_half, widest / BIT_PS, in_range ? "inside" : "beyond",
+                        range_ui - 2.0 * converter0.wander_ps / BIT_PS));
         if (restart_half >= 0)
             halves_seen[restart_half]++;
         if (trained === 1'b1) begin
             for (int l = 0; l < 8; l++)
                 slips_seen[lane_slip[3 * l +: 3]]++;
+            lane0_slips_seen[lane_slip[2:0]]++;
+            lane0_slips_seen[lane_slip[14:12]]++;
             check_eyes(name);
             data_mode();
             cycles(200);
             if (have_reference)
                 clear_reference(name);
+            stream_right = 1'b0;
             sync(name, 1'b1, 1'b0);
             watch_word_side = 1'b1;
             stream(name, 5.0);
             watch_word_side = 1'b0;
+            if (stream_right) begin
+                check(1'b1, name, "trained, and every bit of every lane right over the stream");
+                if (in_range)
+                    right_inside++;
+                else
+                    right_beyond++;
+            end else begin
+                check(1'b0, name, $sformatf("trained with no error on a board whose widest lane is %0.2f UI from its lane 0, but the stream is wrong",
+                                            widest / BIT_PS));
+                trained_wrong++;
+            end
         end else begin
             cycles(400);
             check(alignment_lost === 1'b1, name, "alignment lost after the refused training");
+            if (in_range) begin
+                refused_inside++;
+                check(1'b0, "range", $sformatf("%0s: TRAIN_ERROR on a board whose widest lane is %0.2f UI from its lane 0, inside the %0.2f UI that training corrects (%0.2f UI less twice the lane wander)",
+                                                name, widest / BIT_PS, range_ui - 2.0 * converter0.wander_ps / BIT_PS, range_ui));
+            end else begin
+                refused_beyond++;
+                $display("  refused with the widest lane %0.2f UI from its lane 0, beyond the range", widest / BIT_PS);
+            end
         end
+    endtask
+
+    // Sweep one lane of each converter against its lane 0 in equal steps,
+    // from inside the range to 8 unit intervals, beyond every slip. The
+    // swept lane moves from lane to lane, and the other lanes lie within a
+    // quarter unit interval of lane 0, or anywhere inside the range when
+    // spread is set, where the swept lane is alternately late and early.
+    // The board is shifted by 0 to 3 unit intervals from point to point so
+    // that lane 0 takes each of its slips, and each point moves by up to a
+    // tenth of a unit interval from its nominal skew.
+    function automatic int sweep_points(input bit spread);
+        return full ? 24 : (spread ? 3 : 8);
+    endfunction
+
+    task automatic run_skew(input real direction, input bit spread);
+        int    points;
+        real   top_ui;
+        real   skew_ps;
+        real   base_ps;
+        real   other_ps;
+        real   inner_ps;
+        int    shift;
+        int    swept [2];
+        points = sweep_points(spread);
+        top_ui = 8.0;
+        inner_ps = range_ui * BIT_PS - 2.0 * lane_wander_ps;
+        lock_ps = uniform() * 8000.0;
+        board_phase_ps = uniform() * WORD_PS;
+        set_wander(lane_wander_ps, common_wander_ps);
+        $display("lock phase %0.0f ps, %0d points up to %0.2f UI", lock_ps, points, top_ui);
+        power_up();
+        for (int i = 1; i <= points; i++) begin
+            if (i > 1)
+                processing_reset($sformatf("point %0d processing reset", i));
+
+            // Place lane 0, the swept lanes and the others
+            skew_ps = BIT_PS * (top_ui * (i - 0.5) / points + 0.2 * uniform() - 0.1);
+            if (spread)
+                skew_ps = i % 2 == 1 ? skew_ps : -skew_ps;
+            else
+                skew_ps = skew_ps * direction;
+            shift = (i + (spread ? 2 : 0)) % 4;
+            base_ps = 12500.0 + BIT_PS * shift + uniform() * BIT_PS;
+            pair_offset_ps = 1200.0 * uniform() - 600.0;
+            swept[0] = 1 + i % 3;
+            swept[1] = 1 + (i + 1) % 3;
+            converter0.skew_ps[0] = base_ps;
+            converter1.skew_ps[0] = base_ps;
+            for (int l = 1; l < 4; l++) begin
+                other_ps = spread ? inner_ps * (2.0 * uniform() - 1.0) : BIT_PS * (0.5 * uniform() - 0.25);
+                converter0.skew_ps[l] = base_ps + (l == swept[0] ? skew_ps : other_ps);
+                other_ps = spread ? inner_ps * (2.0 * uniform() - 1.0) : BIT_PS * (0.5 * uniform() - 0.25);
+                converter1.skew_ps[l] = base_ps + (l == swept[1] ? skew_ps : other_ps);
+            end
+            $display("point %0d: lanes %0d and %0d at %0.2f UI from their lane 0, shift %0d UI, pair offset %0.0f ps, skews %0.0f %0.0f %0.0f %0.0f | %0.0f %0.0f %0.0f %0.0f ps",
+                     i, swept[0], swept[1] + 4, skew_ps / BIT_PS, shift, pair_offset_ps,
+                     converter0.skew_ps[0], converter0.skew_ps[1], converter0.skew_ps[2], converter0.skew_ps[3],
+                     converter1.skew_ps[0], converter1.skew_ps[1], converter1.skew_ps[2], converter1.skew_ps[3]);
+            cycles(60);
+            ramp_mode();
+            train_either($sformatf("point %0d", i));
+        end
+    endtask
+
+    // Move a lane by whole bits after a good training, which the capture
+    // cannot see. The stream check must fail, and pass again once the lane
+    // is back. The bad words of the move are excused from the run's count.
+    task automatic misplace(input string name, input int which, input int lane_index, input real move_ps);
+        longint unflagged_before;
+        unflagged_before = unflagged_words;
+        watch_word_side = 1'b0;
+        if (which == 0)
+            converter0.skew_ps[lane_index] = converter0.skew_ps[lane_index] + move_ps;
+        else
+            converter1.skew_ps[lane_index] = converter1.skew_ps[lane_index] + move_ps;
+        cycles(60);
+        stream_measure(3.0);
+        check(!measured_words, name, {"the stream check fails: ", words_text});
+        if (which == 0)
+            converter0.skew_ps[lane_index] = converter0.skew_ps[lane_index] - move_ps;
+        else
+            converter1.skew_ps[lane_index] = converter1.skew_ps[lane_index] - move_ps;
+        cycles(60);
+        excused_words += unflagged_words - unflagged_before;
+        watch_word_side = 1'b1;
+        stream({name, ", lane back"}, 3.0);
+    endtask
+
+    // Lanes one bit and one word out of place must fail the stream check,
+    // and the ramp, whose upper bits hold still, must fail its every-bit
+    // part while its words are right
+    task automatic run_misplaced();
+        int    which;
+        int    lane_index;
+        real   move_ps;
+        string name;
+        start_up(0.0, pick(8));
+        for (int move = 0; move < 4; move++) begin
+            which = move / 2;
+            lane_index = move == 0 ? 0 : (move == 1 ? 2 : (move == 2 ? 3 : 1));
+            move_ps = move == 1 ? -BIT_PS : (move == 3 ? WORD_PS : BIT_PS);
+            name = $sformatf("phase-%0d lane %0d one %0s %0s", which == 0 ? 0 : 180, lane_index,
+                             move == 3 ? "word" : "bit", move_ps < 0.0 ? "early" : "late");
+            misplace(name, which, lane_index, move_ps);
+        end
+
+        // Stream the ramp
+        ramp_mode();
+        cycles(60);
+        stream_measure(3.0);
+        check(measured_words && measured_flags && !measured_bits, "ramp stream",
+              $sformatf("words right %b, flags right %b, every bit moved %b: %0s", measured_words, measured_flags,
+                        measured_bits, bits_text));
+        data_mode();
+        cycles(60);
+        stream("normal data again", 3.0);
     endtask
 
     // Place the phase-180 data clock against the sampling edges. Edge 0 is
@@ -1261,6 +1528,11 @@ module tb_capture;
         full = $test$plusargs("full");
         void'($value$plusargs("lane_wander_ps=%f", lane_wander_ps));
         void'($value$plusargs("common_wander_ps=%f", common_wander_ps));
+        void'($value$plusargs("range_ui=%f", range_ui));
+        if (scenario == "skew_late" || scenario == "skew_early" || scenario == "skew_spread")
+            time_limit_us = 1000.0 + 800.0 * sweep_points(scenario == "skew_spread");
+        else if (full)
+            time_limit_us = 4.0 * time_limit_us;
         random_state = random_state ^ longint'(seed) * 64'd2654435761;
         for (int i = 0; i < 4; i++)
             void'(uniform());
@@ -1286,6 +1558,10 @@ module tb_capture;
             run_wide_skew();
         else if (scenario == "clock_level")
             run_clock_level();
+        else if (scenario == "skew_late" || scenario == "skew_early" || scenario == "skew_spread")
+            run_skew(scenario == "skew_early" ? -1.0 : 1.0, scenario == "skew_spread");
+        else if (scenario == "misplaced")
+            run_misplaced();
         else
             check(1'b0, "scenario", {"unknown scenario ", scenario});
         finish();

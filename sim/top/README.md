@@ -21,6 +21,8 @@ The script writes the vectors, builds the testbench and runs it in `main` under 
 
 Extra plusargs can be passed in `TOP_PLUSARGS`.
 
+Every top-level testbench (`tb_top`, `tb_control`, `tb_calibration`, `tb_rates` and `tb_four_state`) builds `mmc_top` with a shortened lane training. Its parameter `TRAIN_CHECK_WORDS` is 64 in the benches, so the ramp check at the end of each training compares 64 words of both converters instead of the image's 32,768. A training then takes 0.43 to 0.54 ms instead of 0.76 to 0.87 ms (Interface, section Lane training). The short check sees a lane out of place only when a carry into that lane falls within its 64 words, so in these benches the slip search alone guards lanes 2, 3, 6 and 7. The capture unit testbench keeps the image's length and is the test of the long check. The gate-level run also keeps it, because the netlist is synthesized with the image's defaults and has no parameters. To run a bench at the image's length, build it with `-GTRAIN_CHECK_WORDS=32768`.
+
 With `COVERAGE=1` each of the three run scripts builds with Verilator's `--coverage-line` in a folder of its own (`verilator_coverage`) and writes `coverage_<mode>.dat` beside its logs. The run fails if that file is missing at the end. Under coverage the testbenches leave through `$finish` even after a failed check, because Verilator writes the file only then, and the script still judges the run by its summary line. `make coverage` runs the three benches this way and merges the files (see `runs/coverage`).
 
 | Plusarg | Default | Use |
@@ -33,6 +35,8 @@ With `COVERAGE=1` each of the three run scripts builds with Verilator's `--cover
 | `+locks`, `+lock_first` | 0, 0 | run only the locks from `+lock_first` on, `+locks` of them (see Locks) |
 | `+time_limit_us` | 6000 | watchdog, in simulated time |
 | `+dump=FILE` | | writes every checked data word with its input, candidate and index |
+| `+margin_low_words`, `+margin_high_words` | 4.3, 10.3 | bounds of the elastic buffer margin (see Elastic buffer margin) |
+| `+part=stop` | | the power-up and the phase-180 stops alone, with both banks written straight into memory, for work on that case |
 
 ## Cases
 
@@ -51,9 +55,30 @@ The case files are `tests/cases/top_ci.json` and `tests/cases/top_full.json`. Th
 | Left converter reset | word clock restarted on the other 200 MHz edge with the data phase drifted by 1.5 ns, alignment lost during the retrain, re-entry checked word for word at the old sample zero, then a sync |
 | Converter 2 reset alone | the same re-entry checks on the right, and the same sample on both inputs afterwards |
 | Left processing reset | link quiet during the reset, other side streaming, first access after it, retrain and sync |
-| Full only | right processing reset, right converter reset on the same edge, converters 0, 1 and 3 reset alone with re-entry checks, data phase swept over a word in eight steps with the phase-180 skew varied by 1 ns, five power-ups, one on each lock phase of the left link PLL, with every phase read from the PLL model |
+| Phase-180 converter stop (see below) | converter 1 stopped at word 959 of a block after a sync, the frames of both links judged against the stop, then a sync with both converters sending |
+| Full only | right processing reset, right converter reset on the same edge, converters 0, 1 and 3 reset alone with re-entry checks, converter 1 stopped at words 0, 1, 31, 32, 480 and 896 of a block and converter 3 at words 959 and 0, data phase swept over a word in eight steps with the phase-180 skew varied by 1 ns, five power-ups, one on each lock phase of the left link PLL, with every phase read from the PLL model |
 
 The link framing check counts every framing error of the receivers except those of a processing reset or of a board reset after the first, which stop the link in mid-frame. A frame cut at the first power-up or at any sync fails it.
+
+## Phase-180 converter stop
+
+A stopped converter holds its data clock and its lanes at their last levels, as a real converter does when it stops. The stop is a setting of the converter model (`stop_from`, the first pin sample that it no longer sends). After a sync and the check of block 0, the testbench stops the phase-180 converter of one input from the word at the chosen offset of the first block that lies at least 2 us ahead of the pins. Output word `n` carries the samples of pin sample `sample_zero + n`, so the header index of each frame gives its samples. Block `m` sends words `960 m` to `960 m + 959` but is computed from words `960 m - 32` to `960 m + 991` (Signal path, section Units), so a block holds the stop when the last of those words was sent at or after it. A stop in the first 32 words of a block therefore also holds the block before it.
+
+The testbench decodes every frame of both links from block 0 to the end of the block after the stop and makes these checks.
+
+| Check | Passes when |
+|---|---|
+| stopped words only in flagged blocks | every frame of every block that holds the stop carries alignment lost (header bit 26), with no frame missing or out of sequence |
+| frames sent before the stop good | every frame that reached the link pins before the stop carries a good header |
+| earlier blocks keep good headers | every frame of the blocks before the first one that holds the stop carries a good header |
+| earlier blocks match the model | every word of those blocks equals the model |
+| input N unaffected | every frame of the other input carries a good header and the model's words |
+
+The converter then sends again on its old bit grid, and the next sync realigns the side without a retrain, which the sync case of the next stop and the closing sync check word for word. On the current RTL the header takes alignment lost from the capture when the frame is sent, about 0.3 us after the stop, so the frames of the four to five blocks still in the chain carry it although their samples all came before the stop. `earlier blocks keep good headers` fails at every stop position for that reason and is listed in `known_misses.txt`.
+
+## Elastic buffer margin
+
+Every used read of each capture's elastic buffer is timed from the word clock edge that wrote its word, in words of 10 ns, by `buffer_margin.sv`. A read is used when its word goes into the chain (`second_good` in `capture_release`). The check fails if any used read of the run comes less than 4.3 or more than 10.3 words after its write, which are the bounds of Latency, section Elastic buffer margin, with the chosen beat. Every start of this testbench falls on the chosen beat. The write address is taken half a word clock ahead of its edge and each read is judged half a processing cycle after its edge, so that no register is sampled on the edge that moves it. A read of a word that was overwritten shows as a read less than one word after its write. The first three reads outside the bounds are printed. At the end each input prints a `MARGIN` line with its number of used reads and the least and largest margin, and the check `input N elastic buffer margin`. The rates bench makes the same check.
 
 ## Locks
 
@@ -67,11 +92,11 @@ The link framing check counts every framing error of the receivers except those 
 | right link PLL clock tree delay (`output_delay` of the model) | 600 ps plus 0 to 3 steps of 1.04 ns | both right divider halves, right link lead of 0.44 to 3.57 ns |
 | forced sync | beat cycle `k` mod 6 | all six beat cycles |
 
-Each lock prints a `LOCK` line with the phases that it reached and its latencies. `lock_summary.py` then reads the `LOCK` lines of every run and checks that each phase above was reached, that both inputs carried the same sample at every lock, and that the latency of input 0 lies within one composite sample (5 ns) over all locks, both as measured and less the reported reference fraction. Input 1 is judged by the same-sample check, because the run moves the right link lead on purpose. Its misses are judged against `known_misses.txt` with the testbench's own.
+Each lock prints a `LOCK` line with the phases that it reached and its latencies. `lock_summary.py` then reads the `LOCK` lines of every run and checks that each phase above was reached, that both inputs carried the same sample at every lock, and that the latency of input 0 lies within one composite sample (5 ns) over all locks, both as measured and less the reported reference fraction. Input 1 is judged by the same-sample check, because the run moves the right link lead on purpose. It also takes the `MARGIN` lines of every run and checks the least and largest margin of each input over all locks against the bounds that the runs applied. Its misses are judged against `known_misses.txt` with the testbench's own.
 
 ## Internal signals
 
-A few internal signals are read where the pins cannot show what is needed. The reset of each domain is read to start an SPI frame in the first control cycle after it ends, and the pair unit's block start is read to time a control reset across a block boundary. The word clock of each capture is read to tell which 200 MHz edge it restarted on after a converter reset, and the beat counter is read to record which beat cycle each sync request met. The first chain input word after each sync is read and reported with the stage latencies, which you can compare with the latency chapter when the data check cannot find sample zero. After every power-up or relock the testbench reads the lock record of each PLL model (`lock_time`, the detector edge on which the model started its outputs), the right divider's slip count in the clock bring-up and the left beat choice, and before a lock of the lock run it sets the left link PLL's `lock_wait` and the right link PLL's `output_delay`, which are settings of the model, not of the design. None of these signals decides a data or latency result. The paths are defined once at the top of `tb_top.sv`.
+A few internal signals are read where the pins cannot show what is needed. The reset of each domain is read to start an SPI frame in the first control cycle after it ends, and the pair unit's block start is read to time a control reset across a block boundary. The word clock of each capture is read to tell which 200 MHz edge it restarted on after a converter reset, and the beat counter is read to record which beat cycle each sync request met. The first chain input word after each sync is read and reported with the stage latencies, which you can compare with the latency chapter when the data check cannot find sample zero. After every power-up or relock the testbench reads the lock record of each PLL model (`lock_time`, the detector edge on which the model started its outputs), the right divider's slip count in the clock bring-up and the left beat choice, and before a lock of the lock run it sets the left link PLL's `lock_wait` and the right link PLL's `output_delay`, which are settings of the model, not of the design. The elastic buffer margin reads the word clock and write count of each capture and the read address and word use that its release registers (`address_last`, `second_good`), and decides only that check. None of these signals decides a data or latency result. The paths are defined once at the top of `tb_top.sv`. The netlist run leaves the margin check out, because `gate_paths.svh` does not give those registers.
 
 One signal is driven. The control clock meets only five of the six beat cycles in one lock and cannot aim a sync at one cycle of the schedule, so for the syncs on each beat cycle and the sync on the block boundary the testbench forces the synchronized sync request (`sync_request` in `mmc_top`, the output of the control-to-left synchronizer) high for one left processing cycle on the wanted beat cycle or schedule count, instead of writing `SYNC`. Everything after that synchronizer is the RTL's own.
 
@@ -179,13 +204,30 @@ The vector writer takes the streams of every source from `model/`: the requireme
 ### Running
 
 ```
-sim/top/run_calibration.sh          # CI size, 15 to 25 minutes
-sim/top/run_calibration.sh full     # two-spectrum loop with images and the tilt pass, 30 to 40 minutes
+sim/top/run_calibration.sh          # CI size, two runs side by side, about 14 minutes
+sim/top/run_calibration.sh full     # two-spectrum loop with images and the tilt pass, about 40 minutes
 ```
 
-The script writes the vectors, builds with Verilator, and runs the bench and then the checker in `calibration` under `$TOP_BUILD`. Every check is printed, and the run ends with `N passed, N failed`. Misses listed in `sim/top/known_misses_calibration.txt` are counted apart, as in `run.sh`. The checker uses three processes (`CHECK_WORKERS`). Most of the CI time is the solver, which takes about 1 ms of simulated time per input and pass, and three passes of the CI run solve in full. Pass 5 and the cases after it run with shift 15 and both front ends ignoring `cal_inject`, so every scaled value rounds to zero and the solver finds no qualified step. Each of those passes ends within a few blocks of its accumulation, with injection missing on both inputs. The bench runs on Verilator only, because Icarus Verilog 13 does not take its unpacked array ports and task arguments.
+The script writes the vectors, builds with Verilator, and runs the bench and then the checker in `calibration` under `$TOP_BUILD`. The model's fast path is compiled with `-O2` instead of Verilator's `-Os`, which runs the bench about 1.6 times faster with the same log and records. Every check is printed, and the run ends with `N passed, N failed`. Misses listed in `sim/top/known_misses_calibration.txt` are counted apart, as in `run.sh`. The checker uses three processes (`CHECK_WORKERS`). Most of the CI time is the solver, which takes about 1 ms of simulated time per input and pass, and three passes of the CI run solve in full. Pass 5 and the cases after it run with shift 15 and both front ends ignoring `cal_inject`, so every scaled value rounds to zero and the solver finds no qualified step. Each of those passes ends within a few blocks of its accumulation, with injection missing on both inputs. The bench runs on Verilator only, because Icarus Verilog 13 does not take its unpacked array ports and task arguments.
 
-You can run one part of the bench alone after the bring-up with the binary of a CI run. The tilt part takes about 6 minutes and the later cases about 5. Run the binary directly rather than through the script, because the script counts the listed misses of the CI run, which a part run does not reach.
+The CI run splits its cases into groups. Each group is one run of the same binary, side by side with the others, and `+cases` names the cases that a run takes, in order. `CAL_GROUPS` sets the groups, one comma-separated case list each, by default `passes request,blocks,train,right_reset,sync`.
+
+| Case | Steps of the CI table below |
+|---|---|
+| `passes` | passes 1 to 5, then the framing and order checks that close the records |
+| `request` | two `BANK_REQUEST` writes within one block |
+| `sync` | `SYNC` in mid-accumulation |
+| `blocks` | four syncs in one accumulation |
+| `train` | `TRAIN` while the command settles |
+| `right_reset` | right processing reset in mid-accumulation, then the order and refused-write check of the later cases |
+
+Every run powers up and brings the design up. The first group counts those checks and keeps the records, and it must start with `passes`, because the checker follows the loop from the bring-up. The other runs get `+repeat_shared`. They make the checks of the bring-up, of the closing of the records and the last MISO check again, print them as `PASS (repeat)`, list their misses as `repeat missed:` and leave them out of their count, so the sum over the groups counts each check of the CI run once: 265 with the vectors, the build and the checker, the same names as in one run. A repeated check that fails counts as a failure unless it is listed. The `sync` case checks that its command clears the `SEQUENCE_STATE` bit 20 that pass 5 or the right reset left, so it must follow one of them in its run, or that check fails.
+
+The passes cannot be split over runs, because each pass starts from the `theta`, the banks and the accumulation count that the one before left. Their group therefore sets the time of the CI run. On a machine of 15 cores shared with other jobs it took 567 s of simulation and the other group 231 s, after a build of 216 s. One run of all cases with the `-Os` build took 1421 s on the same machine under a heavier load.
+
+The script fails a group that exits with an error, that runs past `TOP_TIMEOUT` (7200 s by default), that prints no count line or that lacks the line `case NAME ended` for one of its cases. An unknown case name stops the bench before the power-up. Each group writes `logs/run_ci_NAME.log` and its records in `run_ci/NAME`, where `NAME` is its first case. With `COVERAGE=1` each group writes its own coverage file, and the script merges them into `coverage_ci.dat`. The full run is one group, `all`.
+
+You can run one part of the bench alone after the bring-up with the binary of a CI run. The later cases take about 4 minutes, and the tilt part took about 6 with the `-Os` build. Run the binary directly rather than through the script, because the script counts the listed misses of the CI run, which a part run does not reach.
 
 ```
 build=/var/cache/mmc-build/top-tb/calibration
@@ -206,7 +248,7 @@ python3 sim/top/calibration_vectors.py --case tests/cases/top_cal_ci.json --out 
 | Pass 5 with shift 15 and both front ends ignoring `cal_inject` | a reset of both converters of input 0 through `CONVERTER` in mid-accumulation, then its retrain with the ramp selected through `ADC_SPI`: the accumulation of input 0 abandoned with no `done` at once, input 1 running to its end, both accumulators started again once 8 to 9 left blocks after alignment lost falls in the headers of input 0, the pass done, `SEQUENCE_STATE` bit 20 set and kept by a refused command. The checker compares the taps of every block committed, before the abandonment too, with the model and finds none that holds a sample of the unaligned stretch |
 | Bring-up to pass 5 | every word of every complete block of both links, except the blocks of input 0 whose input lies in the unaligned stretch, the calibrating header bit against `cal_inject`, alignment lost in no header outside that stretch, link framing, order errors. The records close here, and the checker sees nothing that follows |
 | Two `BANK_REQUEST` writes within one block | the second replaces the first before the boundary: chain 0 keeps its bank and chain 1 swaps once, on a block start, in `STATUS`, at both pair units and in the bank bit of every link header |
-| `SYNC` in mid-accumulation | bit 20 of pass 5 cleared by the calibrate command, the sync carried out (training frames, then block 0 on both links), a tap block cut short on both inputs, exactly `CAL_BLOCKS` complete blocks committed and none short, no new start, the pass done without failure, no framing error |
+| `SYNC` in mid-accumulation | bit 20 of pass 5, or of the right reset when the case follows it, cleared by the calibrate command, the sync carried out (training frames, then block 0 on both links), a tap block cut short on both inputs, exactly `CAL_BLOCKS` complete blocks committed and none short, no new start, the pass done without failure, no framing error |
 | `TRAIN` of input 0 while the command settles (`settle` 64 blocks) | ramp selected through `ADC_SPI`, the training carried out within the command, ramp off, one accumulation per input, the pass done without failure, input 0 streaming without alignment lost |
 | Four syncs in one accumulation (`CAL_BLOCKS` 8) | the first in a skipped block, the second in a taken block, the third after the last tap of a whole taken block and the fourth after a whole skipped block, on both inputs. The whole blocks that each accumulator committed must be those of Calibration, section Blocks taken (a block is taken unless the one before it was taken whole), with one accumulation per input, no cut block committed and the pass done |
 | Right processing reset in mid-accumulation | an access in the first cycle after it, the accumulation of input 1 abandoned with no `done`, input 1 stopped with bank 0 active, the command going on, retrain of input 1 and a sync inside the start limit, both accumulators started again once, the pass done, both links at block 0 on the requested banks |
@@ -251,7 +293,9 @@ After pass 5 the checker can compare the taps of the blocks taken after the rest
 | Plusarg | Default | Use |
 |---|---|---|
 | `+sequence` | from the case | `ci` or `loop` |
-| `+part` | | `later` (the cases after pass 5), `tilt` (the tilt pass), `clipped` (the clipped pass), `align` (the full run's alignment cases) or `converter` (pass 5), run alone after the bring-up. It overrides `+sequence` |
+| `+cases` | all CI cases | the CI cases to run after the bring-up, comma-separated, `passes` first if given |
+| `+repeat_shared` | off | checks outside the cases are repeats, printed but not counted |
+| `+part` | | `later` (the cases after pass 5, as `+cases=request,blocks,train,right_reset,sync`), `tilt` (the tilt pass), `clipped` (the clipped pass), `align` (the full run's alignment cases) or `converter` (pass 5), run alone after the bring-up. It overrides `+sequence` |
 | `+cal_blocks`, `+cal_passes`, `+cal_setup` | from the case | settings of each pass |
 | `+shaping` | from the case | the front end shapes the injection by `cal_shape` |
 | `+host_bring_up` | off | bring-up by `TRAIN` and `SYNC` |
@@ -310,6 +354,8 @@ Each side has its own window of whole blocks on its own link, from the header of
 
 Over the whole run, every word of the capture output must be the next word of the stimulus, from the word that starts the first block, and every data frame's header index must follow the one before by ten. The checker then finds sample zero from block 0 of each link alone, among the first 2048 stimulus words, requires it to be the capture output's first word, and compares every link word of the 2000 blocks and every clip flag with the model. A lost or repeated sample anywhere from the pins to the link breaks one of these.
 
+Over the whole run every used read of each elastic buffer must come 4.3 to 10.3 words after its write, as in the main-path bench (`+margin_low_words`, `+margin_high_words`).
+
 During the calibration the bench counts, per accumulator, the blocks offered and taken at its input, the taps of each taken block, the blocks and steps summed at 80 MHz and the cycles between the first and the last summed block. It then stops the command once the solve starts, so that no bank is built and every block stays on bank 0 for the data check.
 
 | Plusarg | Default | Use |
@@ -321,7 +367,7 @@ During the calibration the bench counts, per accumulator, the blocks offered and
 
 ### Internal signals
 
-The capture output (`chain_valid`, `chain_word`, `chain_run`, `chain_count`) and the tap port (`tap_valid`, `tap_first`) of each side are read, and so are the input side (`in_valid`, `in_first`, `active`, `tap_taken`) and the sum side (`issue`, `step`) of each accumulator. None of them decides a pin count. The coefficient memories are written directly.
+The capture output (`chain_valid`, `chain_word`, `chain_run`, `chain_count`) and the tap port (`tap_valid`, `tap_first`) of each side are read, and so are the input side (`in_valid`, `in_first`, `active`, `tap_taken`) and the sum side (`issue`, `step`) of each accumulator. None of them decides a pin count. The elastic buffer margin reads the same registers as in the main-path bench. The coefficient memories are written directly.
 
 ### Planted faults
 

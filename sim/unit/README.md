@@ -49,7 +49,7 @@ they name ahead of them.
 | `tb_fft_sdf` (INVERSE 0 and 1) | `fft_sdf` | every output element and `out_first`, in pipeline order, with no pauses, the 1152-cycle schedule pattern and two random pause patterns; `order_error` stays low, and rises on an extra `in_first` |
 | `tb_pair_correct` | `pair_correct` with `coef_bank` | `Z'` and its write address, the accumulator tap (`Uc`, `Vc`, half and first), the active bank of each block; the idle bank is written through the control-clock port during traffic and swapped at a block boundary |
 | `tb_chain` | `chain` | every live output word and clip flag, the header index and frame clip flag of every frame, no valid word or clip flag outside a live frame (in reset too), the tap, the active bank per block, a constant latency from input word to output word, and `order_error` |
-| `tb_cal_accumulator` | `cal_accumulator` | every sum of steps 1 to 511 read back through the control port (two-cycle latency), the clipped count, `ready`, `busy`, `done` and `valid` against their rules, every second block taken from the first block after the start, a block cut short dropped, each domain reset alone in mid-accumulation, and `blocks`, `shift` and `window` held while busy |
+| `tb_cal_accumulator` | `cal_accumulator` | every sum of steps 1 to 511 read back through the control port (two-cycle latency), the clipped count, `ready`, `busy`, `done` and `valid` against their rules, every second block taken from the first block after the start, a block cut short dropped, each domain reset alone in mid-accumulation, an abandonment by alignment lost, `blocks`, `shift` and `window` held while busy, and the FIFO's cycle behaviour of Calibration, section Accumulator FIFO |
 | `tb_cal_solver` | `cal_solver` with `cal_basis_rom` | every ROM word against `basis.hex`, then clear, add and solve on both inputs in sequencer order: `theta`, `qualified`, `changed` and the three flags after every solve, flags low after a clear, one `done` per accepted command, a command while busy ignored, `theta` kept through control resets and cleared by `theta_rst` |
 | `tb_capture_release` | `capture_release` | the word clock watch: high within a few beats of the resets, steady with the word edges clear of the sampling edges and while wander carries a word edge back and forth across a sampling edge (which must move the gap), low within four beats of a stopped word clock and high again within four beats of its restart |
 | `tb_cal_builder` | `cal_builder` | every written word against `bank.hex` in any order, each address once, only the requested chain and bank, all writes before `done`, a start while busy ignored, no write or `done` after a control reset in mid-build |
@@ -75,6 +75,7 @@ they name ahead of them.
 | `accumulator_*` | every calibration case | each spectrum of the case accumulated and read back in turn |
 | `accumulator_cut` | `cal_short` | the second taken block of the first spectrum is cut after 600 taps and the first of the second spectrum after 1025, and the next block must be taken instead |
 | `accumulator_reset_proc`, `_acc`, `_ctrl` | `cal_white` | one domain reset in taken block 1, a start in the first control cycle after the release, then the whole accumulation again |
+| `accumulator_abandon` | `cal_white` | alignment lost for four processing cycles while the sums work through a committed block, a start in the first control cycle in which `ready` is high, then the whole accumulation again |
 | `solver_rounds_1` | `cal_short`, `cal_white`, `cal_second_pass`, `cal_coloured` | two rounds with theta carried over, both modes |
 | `solver_rounds_2` | `cal_saturating`, `cal_no_injection`, `cal_tilt_missing`, `cal_few_qualified`, `cal_coloured_no_window`, `cal_second_pass` | each pass rule and a fit with too few steps keep theta, then a clear and a round that changes it |
 | `solver_reset` | `cal_white`, `cal_short` | control resets in mid-add and at a quarter, half and three quarters of the solve, then the round again |
@@ -92,10 +93,13 @@ they name ahead of them.
 | `capture_stream` | | training, a sync that takes the reference, two more syncs (four in the long form), then the data phase swept over a word in three steps (eight) with a processing reset, a training and a new reference at each |
 | `capture_reset` | | the data phase at which the word clock restarts on the other edge is found first, then converter resets that move the phase 1.2 ns across it, so the capture rejoins after restarts on both edges (one move in the short form, 24 in the long), resets of each converter alone, a train request 2 us after the reset ends, and a 4.5 ns move that must raise the phase error |
 | `capture_stop`, `capture_stop180` | | the phase-0 or phase-180 converter stops sending for 5 us in mid-traffic, then starts again, then both are reset and retrained (`capture_stop180` only in the long form) |
-| `capture_boards` | | three boards (nine), the first at power-up and each later one after a processing reset, lanes from two unit intervals before to three after lane 0, shifted by up to seven unit intervals, the phase-180 lanes offset over a whole unit interval. A board may be refused, at most half of them (a limit of the bench), a board that trains must stream correctly, and the long form must use every slip value |
+| `capture_boards` | | three boards (nine), the first at power-up and each later one after a processing reset, lanes from two unit intervals before to three after lane 0, shifted by up to seven unit intervals, the phase-180 lanes offset over a whole unit interval. A board may be refused, at most half of them (a limit of the bench), unless it lies inside the range, a board that trains must pass the every-bit check, and the long form must use every slip value |
 | `capture_errors` | | training on normal data, training with the pair 8.75 ns apart, then a good training and a stream |
 | `capture_no_edge` | | training with lane 6 stuck at zero must fail and set its `LANE_EDGE` bit |
-| `capture_wide_skew` | | a fixed board, found by a boards run with another seed, with lanes up to 2.9 unit intervals after lane 0, trained once (eight times over converter resets): each training must end with an error or give a correct stream |
+| `capture_wide_skew` | | a fixed board, found by a boards run with another seed, with lanes up to 2.9 unit intervals after lane 0, trained once (eight times over converter resets): each training must end with `TRAIN_ERROR` or pass the every-bit check |
+| `capture_misplaced` | | after a good training, phase-0 lanes 0 and 2 and phase-180 lanes 3 and 1 are moved in turn by one bit late, one bit early, one bit late and one word late. The stream check must fail on each move and pass once the lane is back, and a stream of the ramp must fail the every-bit part of the check while its words are right |
+| `capture_skew_late`, `capture_skew_early` | | one lane of each converter swept against its lane 0, late or early, in 8 (32) equal steps from inside the range to 8 unit intervals, the other lanes within a quarter unit interval of lane 0, the board shifted by 0 to 3 unit intervals from point to point, a processing reset between points. Each training must end with `TRAIN_ERROR` or pass the every-bit check, and one inside the range must not be refused |
+| `capture_skew_spread` | | as `capture_skew_late` in 3 (32) steps, the swept lane alternately late and early, and the other lanes anywhere inside the range |
 | `capture_clock_level` | | the phase-180 data clock is placed so that both samples of each period read one level, from power-up at two placements in the short form, and moved to four placements while streaming in the long form. The side must stream 20 us at each placement without alignment lost, and every word in that time must read the expected level. The converter then stops, as in `capture_stop180`, and the long form resets, retrains and streams again |
 
 Steps 0 and 512 of the pair unit write one bin twice, and the vector file
@@ -129,7 +133,16 @@ word, zero words included, must fall within 12 cycles of alignment lost.
 The words handed to the snapshots must pair `a` and `b` of one sample and
 step by one sample.
 
-Each training must end with `trained` and no error, with every lane's
+Each stream is checked for every bit. Over the words compared in a
+stream, every one of the 32 bits of `{b, a}` must rise and fall between
+consecutive samples, and every lane must change level between each pair of
+neighbouring bit times, so a lane one bit or one word out of place gives a
+wrong word. The scrambled index does this within about 22 words, and the
+ramp does not, because its upper bits hold still. A training that ends
+trained must be followed by such a stream before the next training or the
+end of the run.
+
+In most scenarios a training must end with `trained` and no error, with every lane's
 sampling edge within a quarter unit interval plus the lane wander of its
 eye centre (from the model's skews and `lane_delay`). After the first
 training `ramp_ok` must show the ramp on both converters, and on neither
@@ -140,20 +153,48 @@ must follow the measured pin time within two pin-time errors of Latency
 run, and the whole words before the start must not change. `phase_offset` is taken in the sense of `CAPTURE_REFERENCE`,
 time before the start, so pins that arrive later read negative.
 
-`run.sh` runs nine scenarios with fixed seeds. Set `UNIT_LENGTH=full` for
+The boards, wide-skew and skew sweep scenarios place lanes beyond what
+training can correct, so there a training has exactly two accepted
+outcomes: `trained` and a stream that passes the every-bit check, or
+`TRAIN_ERROR` with alignment lost. A `TRAIN_ERROR` on a board whose lanes
+all lie inside the range fails the check `range`, and a training that ends
+trained with a wrong stream fails the training's own check. The bench
+takes the range that Interface states, 3.075 ns (1.23 unit intervals)
+either side of lane 0 of the lane's converter (Interface, section Lane
+training). A board counts as inside when every lane lies within that range
+less twice the lane wander (1.07 UI). `+range_ui=` sets the range. The
+first form of the bench took 2 unit intervals from its own reading of the
+slip range, and with it no training inside that wider range was refused
+either. Each of
+these runs prints its outcomes at the end, with the slips that lanes 0
+and 4 took.
+
+`run.sh` runs thirteen scenarios with fixed seeds. Set `UNIT_LENGTH=full` for
 the long form, whose runs carry the suffix `_full`:
 
 ```
 SIMULATORS=verilator sim/unit/run.sh capture
 UNIT_LENGTH=full SIMULATORS=verilator sim/unit/run.sh capture
+CAPTURE_CASES="skew_late:2 misplaced:1" SIMULATORS=icarus sim/unit/run.sh capture
 ```
 
-The short form takes about 90 s of simulation in Verilator after a build of
-about a minute, and Icarus runs it about ten times slower. One scenario is
-a listed miss in `known_misses.txt`: a board with lanes up to 2.9 unit
-intervals apart can train with one lane a bit out of place and no error.
-It also hits one board of the long boards run under Icarus, whose
-primitive models draw other random bits than under Verilator.
+`CAPTURE_CASES` picks scenarios and seeds in the form of the table in
+`run.sh`. The seed of `capture_skew_late` is one at which the capture of
+aa1f8da, before the trainer took a slip only after the word that follows
+its carry, trained a point with a lane one bit out of place on both
+simulators.
+
+The bench instantiates `capture_side` with the image's training check of
+32,768 words, 0.33 ms of every training, so `run.sh` sets the watchdog to
+8 ms of simulated time in the short form and 32 ms in the long form. The
+short form takes about 140 s of simulation in Verilator after a build of
+about a minute, of which the skew sweeps and `capture_misplaced` take
+about 55 s, and Icarus takes about 18 minutes. The long form takes about
+6 minutes in Verilator and about 55 minutes in Icarus, where each long
+sweep takes about 10 minutes. `make unit-full` runs both forms on both
+simulators. The primitive models draw other random bits under Icarus than
+under Verilator, so the two simulators can differ in which board or point
+trains and which is refused.
 
 The bench checks only the left capture (`FOLLOW` 0). The right capture's
 rounding of the left start fraction, `published_fraction`,
@@ -228,6 +269,37 @@ to a correct result, otherwise the bench starts again once `ready` rises.
 The bench cuts only blocks that would be taken. A cut in a skipped block is
 not tested, because the rule does not say whether that block still counts
 as the skipped one.
+
+Every run also times the FIFO against Calibration, section Accumulator
+FIFO. The bench counts `acc_clk` edges from the accumulator reset and
+samples each register on the falling edge after the one that set it.
+
+| Check | Figure |
+|---|---|
+| first step of a block that the sums wait for, after the second stage of the commit synchronizer shows its commit | 2 or 3 edges |
+| the same, after `commit_pointer_seen` changes | 1 or 2 edges |
+| first step of a block to its last | 1020 edges |
+| entry read by a step | below the commit pointer that the sums see |
+| read pointer while the sums are idle | `commit_pointer_seen` of the edge before |
+| read pointer on the edge on which `busy` rises | the commit pointer that the first synchronizer stage held 3 edges before |
+| entries held | at most 1024 |
+| entries waiting at the first tap of a block that can be taken | at most 513 |
+| blocks of a whole accumulation | taken 2304 processing cycles apart, none skipped for room, 511 steps summed per block |
+
+The blocks of a whole accumulation come every second block of the
+schedule, 1026 taps each, which is the fastest rate of a calibration
+(53.44 M values/s). In `accumulator_abandon` the FIFO still holds part of
+a block when the sums stop, so the sums of the new run match only if the
+idle copy drops it. The other runs never leave a committed entry to the
+idle copy.
+
+The figures are parameters of the bench (`COMMIT_REGISTERED`,
+`FIFO_DEPTH`, `MOST_WAITING`). `run.sh` builds it with `COMMIT_REGISTERED`
+0 when `gray_sync` has no `REGISTER_OUTPUT` parameter, because a commit
+pointer decoded without the register reaches the sums one edge earlier (1
+or 2 edges after the second stage, and 2 edges after the first stage on a
+start). The bench prints the range of first-step times it saw and the most
+entries held and waiting.
 
 The solver has no shift input, so the injection check of Pass checks can
 only assume shift 5. Every case of the solver runs uses shift 5.
