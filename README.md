@@ -344,8 +344,18 @@ failure.
     is not a release step, because the coverage step runs the same full
     cases. The capture's equivalence proof was retired when the trainer
     changed function, so `make formal-equiv` proves two units (4 checks).
-19. **Background tracking.** The field upgrade's background tracking is not
-    built, and design review C1f stays open for it.
+19. **Background tracking.** The field upgrade's background tracking is
+    not built. It is specified in the chapter Background tracking and in
+    Calibration, section Background tracking, and modelled bit for bit in
+    `model/tracking.py` with 37 model tests. On the model, 22 of 30 drift
+    and hold runs meet 80 dBc after every update (`runs/model-tracking`,
+    a statistical form of the accumulation that agrees with the
+    block-by-block model on 24 seeds and leaves out the chain's own image).
+    A tone below about 7 MHz holds skew, so its drift is not followed, and
+    from a default calibration whose weak-direction error is as large as
+    white seed 2's, single tones and band-limited noise leave images up to
+    -77.6 dBc. Design review C1f and T1 to T7 stay open until it has RTL
+    and its runs.
 20. **Accumulator idle drop.** With the registered commit pointer, a block
     committed just before an accumulation starts is dropped only if the
     routed delays of the start (control into processing clock) and of the
