@@ -57,11 +57,13 @@ if [ "${COVERAGE:-0}" = 1 ]; then
     rm -f "$coverage_file"
 fi
 
-# Build
+# Build. The model's fast path is compiled with -O2 instead of Verilator's
+# -Os, because the bench then runs about 1.5 times faster with the same output.
 echo "building tb_control with $simulator"
 start=$(date +%s)
 if [ "$simulator" = verilator ]; then
-    verilator --binary --timing -j ${TOP_JOBS:-3} -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+    verilator --binary --timing -j ${TOP_JOBS:-3} -MAKEFLAGS OPT_FAST=-O2 \
+        -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
         "${coverage_flags[@]+"${coverage_flags[@]}"}" \
         --top-module tb_control -Mdir "$object" -o tb_control $sources > "$log/build_verilator.log" 2>&1
     code=$?

@@ -84,12 +84,12 @@ The coefficient memory is written directly for the words that are not sent over 
 You run it from the repository root.
 
 ```
-sim/top/run_control.sh          # CI size, Verilator, about 8 minutes and 1.5 minutes to build
+sim/top/run_control.sh          # CI size, Verilator, about 11 minutes and 3 minutes to build
 sim/top/run_control.sh full     # long cases added, about 50 minutes
 TOP_PLUSARGS=+plant=all sim/top/run_control.sh
 ```
 
-The script builds in `control` under `$TOP_BUILD`, prints every check as it is made and ends with `N passed, N failed`, counting the build as a check. Failing checks that are known are listed in `known_misses_control.txt`, in the format of `known_misses.txt`.
+The script builds in `control` under `$TOP_BUILD`, prints every check as it is made and ends with `N passed, N failed`, counting the build as a check. It compiles the model's fast path with `-O2` instead of Verilator's `-Os`. The CI size then took 662 s of simulation against 996 s, with the same 220 checks and details, though under different loads of a shared machine. Failing checks that are known are listed in `known_misses_control.txt`, in the format of `known_misses.txt`.
 
 | Plusarg | Default | Use |
 |---|---|---|
