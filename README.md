@@ -298,11 +298,13 @@ failure.
     `CAL_BLOCKS`, which its summing side drops.
 12. **Calibration in CI.** The CI-sized runs check the machinery and the
     bit-exact match. The 80 dBc figure comes from `make model-long`, four
-    hours per seed outside CI. The calibration testbench's CI run takes
-    about 17 minutes of simulation since the alignment case was added
-    (1066 s in the CI run of [2798ccc]), the longest part of `make test`,
-    which then takes about 22 minutes against the aim of 20. Its solver
-    passes take most of it, and the bench runs on one thread.
+    hours per seed outside CI. The calibration testbench's CI cases run in
+    two simulations side by side, compiled at `-O2`. The one that holds
+    passes 1 to 5 is the longest step of `make test`, 525 s of simulation
+    in a `make test` of 784 s on [9baeb57], because each pass starts from
+    the `theta`, banks and accumulation count that the one before left and
+    three of them solve in full, so it cannot be split further without
+    changing what the later passes start from.
 13. **Planted faults.** No row survives. M003, M004, M018 and M036 are
     equivalent: M004 and M036 are proved with sby by `tests/formal/run.sh`
     on the current RTL, M018 was proved on an instrumented copy of the
