@@ -13,6 +13,10 @@ WINDOW = re.compile(r"^(input [01]) latency window ([0-9.]+) ns \([0-9.]+ compos
 NUMBER = re.compile(r"\S*[\d/]\S*")
 SAMPLE_PS = 5000.0
 
+# The bench times the elastic buffers from capture registers that the netlist
+# does not keep, so these checks run in the RTL run alone
+RTL_ONLY = re.compile(r"^input # elastic buffer margin ")
+
 
 def read(path):
     """Checks, and the latency and sample zero of every segment after its sync"""
@@ -59,6 +63,15 @@ def main():
     rtl_checks, rtl_latency = read(args.rtl)
     gate_checks, gate_latency = read(args.gate)
     failed = 0
+
+    # Set aside the RTL-only checks, which must not appear on the netlist
+    rtl_only = [key for key in rtl_checks if RTL_ONLY.match(key[1])]
+    for key in rtl_only:
+        print(f"compare: RTL only, {rtl_checks[key]} of {key[0]} {key[1]}")
+        del rtl_checks[key]
+    for key in [key for key in gate_checks if RTL_ONLY.match(key[1])]:
+        failed += 1
+        print(f"compare: FAIL {key[0]} {key[1]} on the netlist, where the bench leaves it out")
 
     # Same sample zero after every sync, and the same latency to the sample
     print(f"compare: {len(gate_latency)} latency results on the netlist, {len(rtl_latency)} in the RTL run")
