@@ -25,12 +25,11 @@ plane, Verilator), the yosys equivalence proofs of the units rewritten
 since release 1.0, and synthesis of the whole image with `synth_ecp5` and
 nextpnr `--pack-only` for the device. Then the planted faults flagged for
 CI. It needs yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog and
-Python 3 with NumPy and pytest. On a clean clone of [2798ccc], with an
-empty `HOME`, `.ci/run` passed in 1311 s on a machine of 15 cores while a
-coverage run of the control testbench took one more core (987 s on
-[e755102] with nothing else running, before the alignment cases). The
-calibration testbench is the longest step, 1066 s of simulation, so CI
-runs a little over its twenty-minute aim (known issue 12).
+Python 3 with NumPy and pytest. On a clean clone of [c44626c], with an
+empty `HOME`, `.ci/run` passed in 825 s on a machine of 15 cores while the
+release run's last steps took about three cores. The calibration
+testbench's CI cases run in two simulations side by side, and its pass
+chain is the longest step (known issue 12).
 
 | Target | What it does |
 |---|---|
@@ -56,29 +55,33 @@ its inputs is unchanged.
 
 ## Status
 
-**Release 1.1 is commit [2798ccc].** `make release` ran on a clean clone
-of [de371a2], which differs from it in one wait of the control testbench.
-Eight steps passed. The coverage step failed one check of the control
-testbench's full run, a race of the bench's register poll, which 2798ccc
-fixes, and the control full run then passed on a clean clone of 2798ccc
-(`runs/release-1.1`). Against release 1.0
-([8577a1e], `runs/release-1.0`) it abandons an accumulation when its side
-loses alignment and waits for 8 aligned blocks before every start (design
-review P3), shows the clock activity of the capture in `STATUS` bits 7
-and 31 and `CAPTURE_PHASE` bits 11 and 27, and raises the worst
-processing clock over the four seeds from 121.9 to 141.1 MHz by
-registering the link's word choice and the accumulator input's last tap
-(`runs/pnr-link-select`). Both timing changes and a renaming in the
-capture are proven equal to the earlier units in CI. Later commits change
-documents and records only. The figures below come from the runs named in
-each line, made on the tree of the commit given in brackets. Those of the
-release run are on [de371a2], whose RTL is that of [2798ccc].
+**Release 1.2 is commit [404d457], the shipping image.** `make release`
+ran on a clean clone of it (`runs/release-1.2`). Eight steps passed. The
+gate step failed only in its compare of check names, because the
+main-path bench leaves its two elastic buffer checks out on the netlist;
+[25a11ef] fixes the compare script, and the compare then passed on the
+release run's own logs. Against release 1.1 ([2798ccc],
+`runs/release-1.1`) a lane training now ends either with every lane in
+place or with `TRAIN_ERROR`, for any lane skew, and Interface states the
+3.075 ns skew that it always corrects (design review U4). Every
+synchronizer first stage takes one flop, pin or PLL lock through wiring,
+and the crossing check fails logic in front of one. The accumulator
+registers its decoded commit pointer and its block count zero test, each
+link gearing cell has its own reset copy, and the accumulator clock rises
+from 95.7 to 129.6 MHz at worst. The elastic buffer margin is checked in
+the lock and rates runs, and a stopped phase-180 converter is judged from
+the link pins. Later commits add the background tracking specification
+and model of the field upgrade, the `-O2` build of the control bench and
+the gate compare fix, none of which changes the image. The figures below
+come from the runs named in each line, made on the tree of the commit
+given in brackets.
 
 Met:
 
 - Bit-exact model of both chains and of the calibration path, float
   reference, vector writer and converter model (`model/`), 87 model tests
-  passing [de371a2].
+  passing [404d457], and the tracking model's 37 tests beside them since
+  [2b046cb].
 - Noise: the processing raises the noise floor by 0.10 to 0.12 dB against
   the 0.3 dB limit (`runs/model-noise`, [33ee866]). Full-scale DC and
   clipped square waves never wrap (design review S5).
@@ -97,81 +100,93 @@ Met:
   solver with its basis ROM, the kernel builder, the sequencer, the
   register file with every register of the map fed, the converter setup
   SPI master with the test pattern flags, the snapshots and the flash port.
-- CI set in the release run [de371a2]: lint, 46 flow tests, 87 model
-  tests, the unit testbenches (68 runs passing, the wide-skew capture
-  fault listed) matching the model bit for bit or their device models, the
-  main-path (424 checks), control (220) and calibration (265) testbenches
-  with no listed miss, synthesis with the crossing check and pack, the
-  equivalence proofs of the three rewritten units (6 checks) and the six
-  planted faults. On both simulators the unit benches pass 135 runs with
-  the wide-skew misses listed [de371a2], and the capture bench's long
-  forms 15 [8577a1e].
-- Full runs: the main-path testbench passes 976 checks and the
-  calibration testbench 216 [de371a2], and the control testbench
-  270 [2798ccc], none with a listed miss (coverage builds).
+- CI set in the release run [404d457]: lint, 48 flow tests, 87 model
+  tests, the crossing check, the unit testbenches (74 runs passing, no
+  listed miss) matching the model bit for bit or their device models, the
+  main-path (475 checks, the earlier-blocks header check of the phase-180
+  stop listed), control (220) and calibration (265) testbenches, synthesis
+  and pack, the equivalence proofs of the two rewritten units (4 checks)
+  and the six planted faults. `.ci/run` on a clean clone of [c44626c]
+  with an empty `HOME` passed in 825 s.
+- Unit benches on both simulators and the capture bench's long forms in
+  `make unit-full` [404d457]: 147 runs of every unit bench on Verilator and
+  Icarus and the capture bench's 26 long-form runs, all passing with no
+  listed miss.
+- Full runs [404d457]: the main-path testbench passes 1243 checks with 9
+  listed misses (the earlier blocks' headers at each phase-180 stop
+  position, known issue 2), the calibration testbench 216 and the control
+  testbench 270, with no other listed miss (coverage builds).
 - At the pins the calibration testbench matches the model bit for bit on
   the taps, the accumulator sums, theta, the flags and the built banks, and
   every output word before and after each swap. Three closed-loop
   two-spectrum passes of 32 blocks bring the images from -48.1 dBc to
   -74.7 and -78.3 dBc, as the model predicts for that length within the
   bench's 6 dB tolerance.
-- Latency from converter pin to link pin is 42.832 to 42.843 us in the
-  main-path full run, the same sample on both inputs after every sync and
-  every converter reset, against the 80 us limit [8577a1e]. Over 24
-  power-ups and relocks covering all ten left PLL phase and divider pairs,
-  both word clock halves and all six beat cycles, input 0's latency stays
-  within 42.8386 to 42.8398 us, a spread of 1.23 ns, and both inputs carry
-  the same sample at every lock (1,257 checks, [de371a2], the same figures
-  as [8577a1e]). The link pin
-  register added 8.33 ns to the 42.8303 to 42.8315 us of `runs/locks`.
-- Rates at full length [de371a2]: over 1996 blocks per input (19.16 ms)
+- Latency from converter pin to link pin is 42.832 to 42.842 us over the
+  94 windows of the main-path full run, the same sample on both inputs
+  after every sync and every converter reset, against the 80 us limit
+  [404d457]. Over 24 power-ups and relocks covering all ten left PLL phase
+  and divider pairs, both word clock halves and all six beat cycles, input
+  0's latency stays within 42.8386 to 42.8398 us, a spread of 1.23 ns, and
+  both inputs carry the same sample at every lock (1,265 checks, the same
+  figures as [de371a2]).
+- Elastic buffer margin [404d457]: every used read of both capture
+  buffers lies 6.50 to 8.15 words after its write over the 24 locks and
+  6.59 to 7.65 words over the rates run, against the 4.3 to 10.3 words of
+  Latency for the chosen beat (`runs/locks`, `runs/rates`).
+- Rates at full length [404d457]: over 1996 blocks per input (19.16 ms)
   every count equals the specified rate times the window, 200 MS/s per
   input, 1920 new samples per block at 104.17 k blocks/s, 480 Mb/s on all
   sixteen lanes with clock and frame, and every second block into each
   accumulator during a calibration (53.44 M values/s). No sample is lost
   or repeated, and every link word matches the model (`runs/rates` for the
   method).
-- Line coverage of `rtl/` from the full top-level runs: 8192 of 8324
-  lines, 98.41%, against 90% [2798ccc], the same figure as the release
-  run's merge on [de371a2], and 7916 of 8109 lines (97.6%) from the unit
-  benches beside it (`runs/release-1.1`; `runs/coverage` for the method,
-  whose per-file causes are those of [e8286e5]).
+- Line coverage of `rtl/` from the full top-level runs: 8224 of 8356
+  lines, 98.42%, against 90% [404d457], and 7935 of 8126 lines (97.6%)
+  from the unit benches beside it (`runs/release-1.2`; `runs/coverage`
+  for the method, whose per-file causes are those of [e8286e5]).
 - Four-state run in Icarus: no output port and no register read carries X
-  or Z after its domain's reset, 93 checks [de371a2] (`runs/four-state`).
-- Gate-level smoke test [de371a2]: the main-path CI case at the pins of
-  the netlist from the flow's own `synth_ecp5` run passes the same 422
-  checks as the RTL run, with every block bit for bit and the same sample
-  zero and latency in all 32 windows, and a netlist with one LUT inverted
-  fails its data check (`runs/gate-level`).
+  or Z after its domain's reset, 93 checks [404d457] (`runs/four-state`).
+- Gate-level smoke test [404d457]: the main-path CI case at the pins of
+  the netlist from the flow's own `synth_ecp5` run passes its 472 checks,
+  the same as the RTL run, with every block bit for bit and the same
+  sample zero in every window, within 394 ps of the RTL run's latency, and
+  a netlist with one LUT inverted fails its data check
+  (`runs/release-1.2`, compare of [25a11ef] on the release run's logs).
 - Structural clock crossing check of the synthesized netlist: every one of
-  957 crossing destinations is a synchronizer stage or a listed row with
-  its guard [de371a2] (`runs/crossing-check`, in CI and in `flow/full.sh`).
+  959 crossing destinations is a synchronizer stage or a listed row with
+  its guard, and no first stage takes logic [404d457]
+  (`runs/crossing-check`, in CI and in `flow/full.sh`).
+- Lane training ends either with every lane in place or with
+  `TRAIN_ERROR` at every lane skew the capture bench tried, to 8 unit
+  intervals, and succeeds within the 3.075 ns of Interface; a lane moved
+  by a bit or a word after training fails the bench's every-bit check
+  (design review U4, `runs/capture-wide-skew`).
 - Every port has its pin, bank voltage and I/O standard, checked against
   the RTL, the constraint file and `doc/pins.rst` by `flow/io_check.py`
   (CI). The device's own I/O figures come from the High-Speed I/O
   technical note (Interface timing budgets, known issue 10).
 - The chain alone at 160 MHz, with the multipliers' own registers: 165.5,
-  171.5, 166.7 and 165.6 MHz on seeds 1 to 4 (`runs/unit-chain`), where it
-  reached 155.8, 144.0, 160.2 and 159.4 MHz.
-- Place and route of the whole image on four seeds [de371a2]: all four
+  171.5, 166.7 and 165.6 MHz on seeds 1 to 4 (`runs/unit-chain`).
+- Place and route of the whole image on four seeds [404d457]: all four
   seeds meet every clock with no hold violation. The processing clocks
-  reach 141.1 and 154.4 MHz on the committed seed 2 and 141.1 MHz at the
-  worst, against 120 MHz, where release 1.0 had 121.9 MHz on seed 4
-  (`runs/pnr-link-select`). The accumulator clock reaches 95.7 to 109.1
-  MHz against 80 MHz, the control clock 82.0 to 84.8 MHz against 50 MHz
-  and the converter word clocks 123.9 to 140.2 MHz against 100 MHz. Every
-  crossing is within its bound on the committed seed, and all four
-  bitstreams pack. Synthesis: 48,986 LUT4, 48,695 TRELLIS_FF, 164 DP16KD,
+  reach 132.3 to 149.8 MHz on the left and 153.0 to 166.1 MHz on the
+  right against 120 MHz, the accumulator clock 129.6 to 141.7 MHz against
+  80 MHz, the control clock 72.0 to 83.8 MHz against 50 MHz and the
+  converter word clocks 120.0 to 136.0 MHz against 100 MHz. Every
+  crossing is within its bound on the committed seed 2, and all four
+  bitstreams pack. Synthesis: 48,984 LUT4, 48,780 TRELLIS_FF, 164 DP16KD,
   112 MULT18X18D, against estimates of 44,600 LUT4, 142 DP16KD and 114
-  multipliers.
+  multipliers (`runs/release-1.2`).
 - The combined flash image is built from the committed seed's bitstream by
   a project script and checked by an independent parser, and five damaged
-  copies fail the check [de371a2].
+  copies fail the check [404d457].
 - Capture faults found by its unit testbench and fixed: a stopped
-  phase-180 converter now takes its side out of alignment, `LANE_EDGE`
-  names a stuck lane after a failed training, and a running phase-180
-  converter whose data clock reads one level stays aligned (design review
-  U1 to U3, `runs/capture-stop-and-edge`).
+  phase-180 converter takes its side out of alignment, `LANE_EDGE` names a
+  stuck lane after a failed training, a running phase-180 converter whose
+  data clock reads one level stays aligned (design review U1 to U3,
+  `runs/capture-stop-and-edge`), and a lane one bit out of place ends the
+  training with an error (U4).
 - Planted faults: CI catches its six rows. No row of the table survives:
   M001, M017, M023, M033, M035 and M037 are caught on [2c687a0], M029 and
   M037 again on [d58aee4], M032 by the crossing check, and M003, M004, M018
@@ -218,17 +233,24 @@ failure.
    duty cycle, because the IDDRX2F model draws random bits near an edge. A
    stuck lane 0 or 4 fails the training without a `LANE_EDGE` bit, as
    Interface states.
-3. **Timing margin.** Every clock is met on all four seeds [de371a2],
-   and the least margin is 17.6% on the processing clocks (141.1 MHz
-   against 120) and 19.6% on the accumulator clock (95.7 MHz against 80).
-   The left processing clock now ends on seeds 1, 3 and 4 on the link reset
-   of the lane gearing, 6.1 to 6.5 ns of routing along the pin column, and
-   the accumulator clock on the gray decode of the FIFO commit pointer into
-   the sums side's issue logic. Release 1.0 had 1.6% on seed 4, on the
-   link's slot logic (`runs/pnr-link-select`). A run between the two had
-   89.9 MHz on the accumulator clock of seed 4, so that clock moves by
-   about 15% with the placement. The field upgrade keeps every clock and
-   region, so it needs this margin.
+3. **Timing margin.** Every clock is met on all four seeds [404d457].
+   The least margins are 10.3% on the left processing clock (132.3 MHz on
+   seed 2 against 120), 20.0% on the word clocks (120.0 MHz), 44% on the
+   control clock and 62% on the accumulator clock. The aim of a quarter
+   above every target before the field upgrade is met by the accumulator,
+   control and right processing clocks on every seed, by the word clocks on
+   five of eight and by the left processing clock on none (132.3 to 149.8
+   MHz). The left processing clock ends on routes of 4.3 to 6.3 ns in the
+   left chain and its link (the link slot into the output reorder, the
+   reorder into the inverse transform's input, transform stage to stage),
+   and the word clocks on the trainer's carry and slip enables, 5.6 to
+   5.8 ns of routing (`runs/release-1.2`). Two seeds of the merged tree
+   before the block count flag ended on DP16KD reads without their output
+   register, whose 4.1 to 4.26 ns of clock-to-out leave 2.4 ns of the
+   6.67 ns of 150 MHz; only the RAMs' output registers would remove that,
+   at a cycle more in every chain memory (`runs/pnr-margin`). The paths
+   move from seed to seed, and release 1.1 had 141.1 MHz on seed 2, so the
+   left clock moves by about 10% with the placement.
 4. **Calibration time.** The default calibration with one broadband
    injection takes 10.7 minutes per pass, because the bandwidth and skew
    responses are almost collinear with a white input and only long averaging

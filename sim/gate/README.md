@@ -25,7 +25,10 @@ they write carries the mode in its name (`logs/run_run.log`,
 they can run side by side. It then checks the block RAM model, builds the
 testbench on the netlist with Verilator and runs it. It ends with
 `N passed, N failed`. With `GATE_RTL_LOG` it also compares every latency and
-sample zero, and every check, with the RTL run. The build is skipped while a
+sample zero, and every check, with the RTL run. The two elastic buffer
+margin checks read capture registers that the netlist does not keep, so the
+bench leaves them out on the netlist and the compare sets them aside on the
+RTL side. The build is skipped while a
 hash of the netlist, the models, the testbench and the script is unchanged.
 
 | Variable | Default | Use |
