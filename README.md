@@ -39,7 +39,7 @@ chain is the longest step (known issue 12).
 | `make units` | every chain unit alone with nextpnr `--out-of-context` at 160 MHz |
 | `make pnr` | whole image, place and route on four seeds, bitstreams, report, placement picture |
 | `make flash-image` | combined flash image (update at 0, shipping image as golden), checked against the layout |
-| `make unit-full`, `make top-full` | unit benches on both simulators, the three top-level testbenches with every case |
+| `make unit-full`, `make top-full` | unit benches on both simulators and the capture bench's long forms, the three top-level testbenches with every case |
 | `make top-locks` | 24 power-ups and relocks over every lock phase, latency and sample zero at each (`runs/locks`) |
 | `make rates` | 2000 blocks per input at full rate, every sample and word counted (`runs/rates`) |
 | `make coverage` | line coverage of `rtl/` from the full top-level runs, judged against 90% (`runs/coverage`) |
