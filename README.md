@@ -25,9 +25,10 @@ plane, Verilator), the yosys equivalence proofs of the units rewritten
 since release 1.0, and synthesis of the whole image with `synth_ecp5` and
 nextpnr `--pack-only` for the device. Then the planted faults flagged for
 CI. It needs yosys, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog and
-Python 3 with NumPy and pytest. On a clean clone of [c44626c], with an
-empty `HOME`, `.ci/run` passed in 825 s on a machine of 15 cores while the
-release run's last steps took about three cores. The calibration
+Python 3 with NumPy and pytest. On a clean clone of [526a22f], with an
+empty `HOME`, `.ci/run` passed in 764 s on a machine of 15 cores with
+nothing else running (825 s on [c44626c] while the release run's last
+steps took about three cores). The calibration
 testbench's CI cases run in two simulations side by side, and its pass
 chain is the longest step (known issue 12).
 
@@ -106,8 +107,8 @@ Met:
   main-path (475 checks, the earlier-blocks header check of the phase-180
   stop listed), control (220) and calibration (265) testbenches, synthesis
   and pack, the equivalence proofs of the two rewritten units (4 checks)
-  and the six planted faults. `.ci/run` on a clean clone of [c44626c]
-  with an empty `HOME` passed in 825 s.
+  and the six planted faults. `.ci/run` on a clean clone of [526a22f]
+  with an empty `HOME` passed in 764 s.
 - Unit benches on both simulators and the capture bench's long forms in
   `make unit-full` [404d457]: 147 runs of every unit bench on Verilator and
   Icarus and the capture bench's 26 long-form runs, all passing with no
