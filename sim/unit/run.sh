@@ -260,11 +260,9 @@ chain_runs() {
 }
 
 accumulator_runs() {
-    local sim=$1 top=$2 case domain timing=()
+    local sim=$1 top=$2 case domain
 
-    # Expect the commit pointer one edge earlier from a gray_sync without the output register
-    grep -q 'REGISTER_OUTPUT' rtl/common/gray_sync.sv || timing=(-GCOMMIT_REGISTERED=0)
-    build_bench "$sim" "$top" accumulator "${timing[@]+"${timing[@]}"}" || return
+    build_bench "$sim" "$top" accumulator || return
     for case in $accumulator_cases; do
         simulate "$sim" accumulator "accumulator_$case" +vectors=$build/vectors/$case \
             +label=accumulator_$case

@@ -294,11 +294,10 @@ idle copy drops it. The other runs never leave a committed entry to the
 idle copy.
 
 The figures are parameters of the bench (`COMMIT_REGISTERED`,
-`FIFO_DEPTH`, `MOST_WAITING`). `run.sh` builds it with `COMMIT_REGISTERED`
-0 when `gray_sync` has no `REGISTER_OUTPUT` parameter, because a commit
-pointer decoded without the register reaches the sums one edge earlier (1
-or 2 edges after the second stage, and 2 edges after the first stage on a
-start). The bench prints the range of first-step times it saw and the most
+`FIFO_DEPTH`, `MOST_WAITING`). `COMMIT_REGISTERED` 0 gives the figures of
+a commit pointer decoded without the register, which reaches the sums one
+edge earlier (1 or 2 edges after the second stage, and 2 edges after the
+first stage on a start). The bench prints the range of first-step times it saw and the most
 entries held and waiting.
 
 The solver has no shift input, so the injection check of Pass checks can
