@@ -70,4 +70,20 @@ module buffer_margin #(
             end
         end
 
+    // Judge the run for the benches' checks
+    function automatic bit passed();
+        return reads > 0 && outside == 0;
+    endfunction
+
+    function automatic string summary();
+        return $sformatf("%0d used reads %0.3f to %0.3f words after their writes, %0d outside %0.1f to %0.1f",
+                         reads, least, most, outside, low_words, high_words);
+    endfunction
+
+    // Give the MARGIN line that sim/top/lock_summary.py reads
+    function automatic string record();
+        return $sformatf("MARGIN side=%0d reads=%0d least=%0.4f most=%0.4f outside=%0d low=%0.2f high=%0.2f",
+                         SIDE, reads, least, most, outside, low_words, high_words);
+    endfunction
+
 endmodule

@@ -329,13 +329,6 @@ module tb_rates #(
         );
     end
 
-    task automatic margin_check(input int side, input longint reads, input real least, input real most,
-                                input longint outside, input real low, input real high);
-        check(reads > 0 && outside == 0, $sformatf("input %0d elastic buffer margin", side),
-              $sformatf("%0d used reads %0.3f to %0.3f words after their writes, %0d outside %0.1f to %0.1f", reads,
-                        least, most, outside, low, high));
-    endtask
-
     // Accumulators: blocks offered and taken at the input, steps summed at 80 MHz
     longint acc_cycles = 0;
     int     acc_offered [2] = '{0, 0};
@@ -827,10 +820,8 @@ module tb_rates #(
         end
 
         // Buffer margin over the whole run
-        margin_check(0, margins[0].monitor.reads, margins[0].monitor.least, margins[0].monitor.most,
-                     margins[0].monitor.outside, margins[0].monitor.low_words, margins[0].monitor.high_words);
-        margin_check(1, margins[1].monitor.reads, margins[1].monitor.least, margins[1].monitor.most,
-                     margins[1].monitor.outside, margins[1].monitor.low_words, margins[1].monitor.high_words);
+        check(margins[0].monitor.passed(), "input 0 elastic buffer margin", margins[0].monitor.summary());
+        check(margins[1].monitor.passed(), "input 1 elastic buffer margin", margins[1].monitor.summary());
 
         // Accumulators during the calibration
         for (int side = 0; side < 2; side++) begin

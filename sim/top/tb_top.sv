@@ -1747,21 +1747,11 @@ module tb_top #(
         reg_read(STATUS, value);
         check(value[S_CHAIN_ORDER +: 4] == 0, "no chain or link order error", $sformatf("status %08x", value));
 `ifndef GATE_LEVEL
-        margin_check(0, margins[0].monitor.reads, margins[0].monitor.least, margins[0].monitor.most,
-                     margins[0].monitor.outside, margins[0].monitor.low_words, margins[0].monitor.high_words);
-        margin_check(1, margins[1].monitor.reads, margins[1].monitor.least, margins[1].monitor.most,
-                     margins[1].monitor.outside, margins[1].monitor.low_words, margins[1].monitor.high_words);
+        $display("%s", margins[0].monitor.record());
+        check(margins[0].monitor.passed(), "input 0 elastic buffer margin", margins[0].monitor.summary());
+        $display("%s", margins[1].monitor.record());
+        check(margins[1].monitor.passed(), "input 1 elastic buffer margin", margins[1].monitor.summary());
 `endif
-    endtask
-
-    // Buffer margin of one input over the run, with a MARGIN line for sim/top/lock_summary.py
-    task automatic margin_check(input int side, input longint reads, input real least, input real most,
-                                input longint outside, input real low, input real high);
-        $display("MARGIN side=%0d reads=%0d least=%0.4f most=%0.4f outside=%0d low=%0.2f high=%0.2f", side, reads,
-                 least, most, outside, low, high);
-        check(reads > 0 && outside == 0, $sformatf("input %0d elastic buffer margin", side),
-              $sformatf("%0d used reads %0.3f to %0.3f words after their writes, %0d outside %0.1f to %0.1f", reads,
-                        least, most, outside, low, high));
     endtask
 
 endmodule
