@@ -8,7 +8,7 @@ export UNIT_BUILD := $(BUILD)/unit
 export TOP_BUILD := $(BUILD)/top-tb
 export FORMAL_BUILD := $(BUILD)/formal
 
-.PHONY: test checks lint model-test flow-test unit top-test top-calibration top-control ci-flow formal-equiv mutants model model-long \
+.PHONY: test checks lint model-test flow-test shipping-compare unit top-test top-calibration top-control ci-flow formal-equiv mutants model model-long \
         pnr units bitstream flash-image unit-full top-full top-locks rates four-state model-long-release release \
         coverage coverage-runs coverage-main coverage-control coverage-calibration coverage-unit \
         gate gate-rtl gate-run gate-plant model-tracking results clean
@@ -20,7 +20,7 @@ test:
 	$(MAKE) --no-print-directory mutants
 	@echo "make test: every step passed"
 
-checks: lint model-test flow-test unit top-test top-calibration top-control ci-flow formal-equiv
+checks: lint model-test flow-test shipping-compare unit top-test top-calibration top-control ci-flow formal-equiv
 
 lint:
 	scripts/lint.sh
@@ -42,6 +42,11 @@ top-control:
 
 flow-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider flow/test_flow.py
+
+# Pins, I/O standards, bank voltages, clocks and the shipping units'
+# regions against release 1.2
+shipping-compare:
+	$(PYTHON) flow/shipping_compare.py
 
 ci-flow:
 	flow/ci.sh $(BUILD)/flow/ci

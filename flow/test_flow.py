@@ -2,6 +2,7 @@
 
 import json
 import os
+import shutil
 import subprocess
 import sys
 
@@ -591,3 +592,92 @@ def test_glob_keeps_brackets():
     assert crossing_check.glob_match("sides[0].*.meta[*]", "sides[0].unit.meta[3]")
     assert not crossing_check.glob_match("sides[0].*", "sides0.unit")
     assert not crossing_check.glob_match("a*b*c", "acb")
+
+
+# Compare with the shipping image
+
+SHIPPING = "404d457"
+
+
+@pytest.fixture(scope="module")
+def shipping_tree(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("shipping")
+    archive = subprocess.run(["git", "-C", os.path.dirname(HERE), "archive", SHIPPING, "flow", "rtl"],
+                             capture_output=True, check=True)
+    subprocess.run(["tar", "-x", "-C", str(folder)], input=archive.stdout, check=True)
+    return folder
+
+
+def shipping_compare(tree):
+    result = subprocess.run([sys.executable, os.path.join(HERE, "shipping_compare.py"), "--commit", SHIPPING,
+                             "--tree", str(tree)], capture_output=True, text=True)
+    assert result.stdout.splitlines()[-1].endswith(" failed"), result.stdout + result.stderr
+    return result
+
+
+def planted(tmp_path, shipping_tree, path, old, new):
+    tree = tmp_path / "tree"
+    shutil.copytree(shipping_tree, tree)
+    text = (tree / path).read_text()
+    assert text.count(old) == 1
+    (tree / path).write_text(text.replace(old, new))
+    return tree
+
+
+def test_shipping_compare_unchanged(shipping_tree):
+    result = shipping_compare(shipping_tree)
+    assert result.returncode == 0, result.stdout
+    assert result.stdout.splitlines()[-1] == "11 passed, 0 failed"
+
+
+def test_shipping_compare_moved_pin(tmp_path, shipping_tree):
+    tree = planted(tmp_path, shipping_tree, "flow/mmc_top.lpf", 'COMP "adc_lane[0]" SITE "H5"',
+                   'COMP "adc_lane[0]" SITE "C4"')
+    result = shipping_compare(tree)
+    assert result.returncode == 1
+    assert f"FAIL pin, adc_lane[0]: H5 in {SHIPPING}, C4 in {tree}" in result.stdout
+    assert result.stdout.splitlines()[-1] == "10 passed, 1 failed"
+
+
+def test_shipping_compare_changed_io_type(tmp_path, shipping_tree):
+    tree = planted(tmp_path, shipping_tree, "flow/mmc_top.lpf", '"host_miso" IO_TYPE=LVCMOS33',
+                   '"host_miso" IO_TYPE=LVCMOS25')
+    result = shipping_compare(tree)
+    assert result.returncode == 1
+    assert "FAIL I/O buffer, host_miso: DRIVE=8 IO_TYPE=LVCMOS33 in" in result.stdout
+    assert f"FAIL bank voltage, bank 1: 3.3 V in {SHIPPING}, 2.5/3.3 V in {tree}" in result.stdout
+
+
+def test_shipping_compare_changed_frequency(tmp_path, shipping_tree):
+    tree = planted(tmp_path, shipping_tree, "flow/mmc_top.lpf", '"left_proc_clk" 120.0 MHz',
+                   '"left_proc_clk" 125.0 MHz')
+    result = shipping_compare(tree)
+    assert result.returncode == 1
+    assert f"FAIL clock constraint, NET left_proc_clk: 120 MHz in {SHIPPING}, 125 MHz in {tree}" in result.stdout
+    assert result.stdout.splitlines()[-1] == "10 passed, 1 failed"
+
+
+def test_shipping_compare_moved_region(tmp_path, shipping_tree):
+    tree = planted(tmp_path, shipping_tree, "flow/floorplan.py", '"left_link": (0, 34, 24, 95)',
+                   '"left_link": (0, 30, 24, 95)')
+    result = shipping_compare(tree)
+    assert result.returncode == 1
+    assert (f"FAIL region, sides[0].link.: left_link x 0 to 24, y 34 to 95 in {SHIPPING}, "
+            f"left_link x 0 to 24, y 30 to 95 in {tree}") in result.stdout
+    assert "FAIL region, sides[0].chain.output_order.:" in result.stdout
+    assert result.stdout.splitlines()[-1] == "10 passed, 1 failed"
+
+
+def test_shipping_compare_changed_pll(tmp_path, shipping_tree):
+    tree = planted(tmp_path, shipping_tree, "rtl/top/mmc_clocks.sv", ".CLKOP_DIV    (10)", ".CLKOP_DIV    (9)")
+    result = shipping_compare(tree)
+    assert result.returncode == 1
+    assert "FAIL clock primitive, rtl/top/mmc_clocks.sv EHXPLLL control_pll:" in result.stdout
+
+
+def test_shipping_compare_unread_statement(tmp_path, shipping_tree):
+    tree = planted(tmp_path, shipping_tree, "flow/mmc_top.lpf", "SYSCONFIG CONFIG_IOVOLTAGE=3.3;",
+                   "SYSCONFIG CONFIG_IOVOLTAGE=3.3;\n3.3 VOLTS;")
+    result = shipping_compare(tree)
+    assert result.returncode == 1
+    assert "FAIL constraint file, " in result.stdout and "cannot read '3.3 VOLTS'" in result.stdout
