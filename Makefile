@@ -109,15 +109,22 @@ top-locks:
 rates:
 	sim/top/run_rates.sh full
 
-# Default calibration at full length, cited from its record while the model
-# sources are those of the record, run again otherwise
+# Default calibration at full length, cited from its record while the files
+# the record lists are unchanged and list every model module that
+# model.quality imports, run again when a listed file changed
+MODEL_RECORD := runs/model-default-calibration/model.sha256
+
 model-long-release:
-	@if sha256sum model/*.py | diff -q - runs/model-default-calibration/model.sha256 >/dev/null; then \
-		echo "model-long: model/*.py match runs/model-default-calibration/model.sha256, the record stands"; \
+	@$(PYTHON) scripts/model_record.py $(MODEL_RECORD); status=$$?; \
+	if [ $$status -eq 0 ]; then \
+		echo "model-long: the record stands"; \
 		echo "1 passed, 0 failed"; \
+	elif [ $$status -eq 1 ]; then \
+		echo "model-long: a listed model file changed, running make model-long"; \
+		$(MAKE) --no-print-directory model-long && echo "1 passed, 0 failed" || { echo "0 passed, 1 failed"; exit 1; }; \
 	else \
-		echo "model-long: model/*.py differ from the record, running make model-long"; \
-		$(MAKE) --no-print-directory model-long && echo "1 passed, 0 failed"; \
+		echo "model-long: the record cannot be judged"; \
+		echo "0 passed, 1 failed"; exit 1; \
 	fi
 
 # Release run from a clean checkout, every full-size run side by side, each

@@ -681,3 +681,79 @@ def test_shipping_compare_unread_statement(tmp_path, shipping_tree):
     result = shipping_compare(tree)
     assert result.returncode == 1
     assert "FAIL constraint file, " in result.stdout and "cannot read '3.3 VOLTS'" in result.stdout
+
+
+# Model record check
+
+RECORD = os.path.join(os.path.dirname(HERE), "runs", "model-default-calibration", "model.sha256")
+
+
+def model_record(root, record, *options):
+    result = subprocess.run([sys.executable, os.path.join(os.path.dirname(HERE), "scripts", "model_record.py"),
+                             str(record), "--root", str(root), *options], capture_output=True, text=True)
+    return result
+
+
+def model_copy(tmp_path):
+    # Take the model sources of the record, so the tests hold whatever the tree's model becomes
+    root = tmp_path / "tree"
+    (root / "model").mkdir(parents=True)
+    for line in open(RECORD):
+        path = line.split()[1]
+        text = subprocess.run(["git", "-C", os.path.dirname(HERE), "show", f"{SHIPPING}:{path}"],
+                              capture_output=True, text=True, check=True).stdout
+        (root / path).write_text(text)
+    record = tmp_path / "model.sha256"
+    shutil.copy(RECORD, record)
+    return root, record
+
+
+def test_model_record_stands(tmp_path):
+    root, record = model_copy(tmp_path)
+    result = model_record(root, record)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "model_record: the record stands" in result.stdout
+    assert "imports model/__init__.py, model/calibration.py, model/chain.py" in result.stdout
+
+
+def test_model_record_edited_listed_file(tmp_path):
+    root, record = model_copy(tmp_path)
+    with open(root / "model" / "fft.py", "a") as handle:
+        handle.write("\nEXTRA_STAGE = 0\n")
+    result = model_record(root, record)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "model_record: model/fft.py differs from the record" in result.stdout
+    assert "the record does not stand" in result.stdout
+
+
+def test_model_record_unlisted_import(tmp_path):
+    root, record = model_copy(tmp_path)
+    lines = [line for line in open(RECORD) if not line.endswith(" model/chain.py\n")]
+    record.write_text("".join(lines))
+    result = model_record(root, record)
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "FAIL, model/chain.py is imported by model.quality but not listed in the record" in result.stdout
+
+
+def test_model_record_import_inside_function(tmp_path):
+    package = tmp_path / "tree" / "probe"
+    package.mkdir(parents=True)
+    (package / "__init__.py").write_text("")
+    (package / "main.py").write_text("import argparse\n\nfrom . import first\n\n\ndef run():\n"
+                                     "    from .second import VALUE\n    return VALUE\n\n\n"
+                                     "argparse.ArgumentParser().parse_args()\n")
+    (package / "first.py").write_text("VALUE = 1\n")
+    (package / "second.py").write_text("VALUE = 2\n")
+    record = tmp_path / "probe.sha256"
+    record.write_text(subprocess.run(["sha256sum", "probe/__init__.py", "probe/main.py", "probe/first.py"],
+                                     cwd=tmp_path / "tree", capture_output=True, text=True, check=True).stdout)
+    result = model_record(tmp_path / "tree", record, "--entry", "probe.main")
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "FAIL, probe/second.py is imported by probe.main but not listed in the record" in result.stdout
+
+
+def test_model_record_trace_fails(tmp_path):
+    root, record = model_copy(tmp_path)
+    result = model_record(root, record, "--entry", "model.absent")
+    assert result.returncode == 2
+    assert "FAIL, the import trace did not run" in result.stdout

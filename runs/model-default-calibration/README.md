@@ -26,8 +26,12 @@ this record (c536379). The passes ran on the model of 101e503; the two
 later changes before the record added the prefix report and renamed the
 converter's noise power attribute beside a new noise method, and neither
 touches the arithmetic of a pass. A release cites this record only while
-`sha256sum model/*.py` matches the file, and otherwise runs
-`make model-long` again.
+every file listed there is unchanged and every model module that
+`python3 -m model.quality` imports is listed (`scripts/model_record.py`,
+which traces the imports). A changed listed file makes the release run
+`make model-long` again, and an imported module that is not listed fails
+the step. Model files that `model.quality` does not import, such as the
+tracking model, leave the record standing.
 
 ## Results
 
