@@ -9,7 +9,7 @@ export TOP_BUILD := $(BUILD)/top-tb
 export FORMAL_BUILD := $(BUILD)/formal
 
 .PHONY: test checks lint model-test flow-test shipping-compare unit top-test top-calibration top-control ci-flow formal-equiv mutants model model-long \
-        pnr units bitstream flash-image unit-full top-full top-locks rates four-state model-long-release release \
+        pnr units bitstream shipping flash-image unit-full top-full top-locks rates four-state model-long-release release \
         coverage coverage-runs coverage-main coverage-control coverage-calibration coverage-unit \
         gate gate-rtl gate-run gate-plant model-tracking results clean
 
@@ -86,8 +86,17 @@ units:
 
 bitstream: pnr
 
-flash-image: pnr
-	flow/flash_image.sh $(BUILD)/flow/mmc_top
+# Shipping bitstream, rebuilt from an export of release 1.2 with that
+# commit's own flow and required to match the release run bit for bit
+SHIPPING_COMMIT := 404d457
+
+shipping:
+	SHIPPING_COMMIT=$(SHIPPING_COMMIT) flow/shipping.sh $(BUILD)/shipping
+
+# Update image of the working tree at 0, shipping image as golden
+flash-image: pnr shipping
+	flow/flash_image.sh $(BUILD)/flow/mmc_top $(BUILD)/flow/mmc_top/seed$$(cut -d' ' -f1 flow/seeds.txt)/top.bit \
+		$(BUILD)/shipping/top.bit
 
 # Full-length simulations
 unit-full:
@@ -130,7 +139,7 @@ model-long-release:
 # Release run from a clean checkout, every full-size run side by side, each
 # in its own build folder, with one log per step and a summary
 RELEASE := $(BUILD)/release
-RELEASE_STEPS := test flash-image coverage gate top-locks rates unit-full four-state model-long-release
+RELEASE_STEPS := test shipping-compare flash-image coverage gate top-locks rates unit-full four-state model-long-release
 
 release:
 	@if [ -n "$$(git status --porcelain)" ]; then echo "release: the checkout has uncommitted changes"; exit 1; fi
@@ -204,7 +213,7 @@ gate-plant:
 	$(GATE_ENV) sim/gate/run.sh plant
 
 # Every result from committed files
-results: test model model-long units pnr flash-image unit-full top-full top-locks rates four-state coverage gate
+results: test model model-long units pnr shipping flash-image unit-full top-full top-locks rates four-state coverage gate
 
 clean:
-	rm -rf $(BUILD)/unit $(BUILD)/top-tb $(BUILD)/flow $(BUILD)/gate
+	rm -rf $(BUILD)/unit $(BUILD)/top-tb $(BUILD)/flow $(BUILD)/gate $(BUILD)/shipping

@@ -65,10 +65,9 @@ Layout
 
 The layout assumes a 128 Mbit SPI NOR flash with 4 KB sectors, 64 KB
 blocks and 256-byte pages (assumed part). The last sector in this chapter
-means the last 64 KB block. A compressed LFE5U-85F bitstream of the whole
-design is about 1.2 MB, and an uncompressed one with every block RAM
-initialised is at most 2.4 MB, so each image gets a 4 MB region with room
-to spare.
+means the last 64 KB block. The compressed bitstream of release 1.2 is
+1,550,222 bytes, and an uncompressed one with every block RAM initialised
+is at most 2.4 MB, so each image gets a 4 MB region with room to spare.
 
 .. list-table::
    :header-rows: 1
@@ -138,15 +137,45 @@ is 0xFF.
 Building the image
 ------------------
 
-``make flash-image`` runs ``flow/flash_image.sh`` on the bitstreams of
-``make pnr``. It writes ``flash.bin`` (16 MiB) into the run folder, checks
-it, and then checks five damaged copies, each of which must fail. By default
-the update and the shipping image are both the bitstream of the committed
-seed. You can name other files:
+``make flash-image`` writes ``flash.bin`` (16 MiB) into the run folder of
+``make pnr``, checks it, and then checks five damaged copies, each of which
+must fail. The two images come from different trees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Region
+     - Image
+     - Built by
+   * - primary
+     - field update
+     - ``make pnr`` on the working tree, bitstream of the committed seed
+   * - golden
+     - shipping image, release 1.2
+     - ``make shipping`` from commit 404d457
+
+``make shipping`` runs ``flow/shipping.sh``. It exports 404d457 with
+``git archive`` into ``build/shipping/src``, so no file of the working tree
+takes part, and runs that commit's own pin check, synthesis, place and
+route on its committed seed (2) and report. The rebuilt bitstream must then
+equal the release run's bitstream byte for byte, by the SHA-256 kept in
+``flow/releases.txt``, or the step fails. With yosys 0.69 and nextpnr
+0.11.1 the rebuild gives that bitstream exactly, in about 19 minutes on one
+core. Other tool versions place and route differently, and their
+bitstream was never released, so you must then take the released file
+itself rather than relax the check. Set ``SHIPPING_COMMIT`` to rebuild
+another release listed in ``flow/releases.txt``.
+
+``flow/flash_image.sh`` prints the SHA-256 of both files before it builds
+the image. You can name other files:
 
 .. code-block:: text
 
    flow/flash_image.sh RUN_DIR [UPDATE_BIT] [SHIPPING_BIT]
+
+The update defaults to the committed seed's bitstream in ``RUN_DIR`` and
+the shipping image to ``build/shipping/top.bit``.
 
 The image is assembled by ``scripts/flash_image.py`` and not by
 ``ecpmulti``. With ``--golden`` and no ``--address``, ``ecpmulti`` looks up

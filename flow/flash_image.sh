@@ -10,7 +10,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 run=$1
 seed=$(cut -d' ' -f1 "$root/flow/seeds.txt")
 update=${2:-$run/seed$seed/top.bit}
-shipping=${3:-$run/seed$seed/top.bit}
+shipping=${3:-$root/build/shipping/top.bit}
 out=$run/flash.bin
 passed=0
 failed=0
@@ -25,6 +25,8 @@ done
 
 # Build the image, update at 0 and shipping image at the golden address
 echo "flash_image: update $update, shipping $shipping"
+echo "flash_image: update sha256 $(sha256sum "$update" | cut -d' ' -f1)"
+echo "flash_image: shipping sha256 $(sha256sum "$shipping" | cut -d' ' -f1)"
 rm -f "$out"
 if python3 "$root/scripts/flash_image.py" --update "$update" --shipping "$shipping" --output "$out"; then
     passed=$((passed + 1))
