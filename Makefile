@@ -9,7 +9,7 @@ export TOP_BUILD := $(BUILD)/top-tb
 export FORMAL_BUILD := $(BUILD)/formal
 
 .PHONY: test checks lint model-test flow-test shipping-compare unit top-test top-calibration top-control ci-flow formal-equiv mutants model model-long \
-        pnr units bitstream shipping flash-image unit-full top-full top-locks rates four-state model-long-release release \
+        pnr units unit-sizes bitstream shipping flash-image unit-full top-full top-locks rates four-state model-long-release release \
         coverage coverage-runs coverage-main coverage-control coverage-calibration coverage-unit \
         gate gate-rtl gate-run gate-plant model-tracking results clean
 
@@ -84,6 +84,11 @@ pnr:
 units:
 	flow/units.sh
 
+# LUT4, FF, DP16KD and MULT18X18D of every unit against release 1.2, and
+# the image's growth against a tenth of release 1.2
+unit-sizes:
+	$(PYTHON) flow/unit_sizes.py --build $(BUILD)/flow/sizes --markdown $(BUILD)/flow/sizes/summary.md
+
 bitstream: pnr
 
 # Shipping bitstream, rebuilt from an export of release 1.2 with that
@@ -139,7 +144,7 @@ model-long-release:
 # Release run from a clean checkout, every full-size run side by side, each
 # in its own build folder, with one log per step and a summary
 RELEASE := $(BUILD)/release
-RELEASE_STEPS := test shipping-compare flash-image coverage gate top-locks rates unit-full four-state model-long-release
+RELEASE_STEPS := test shipping-compare unit-sizes flash-image coverage gate top-locks rates unit-full four-state model-long-release
 
 release:
 	@if [ -n "$$(git status --porcelain)" ]; then echo "release: the checkout has uncommitted changes"; exit 1; fi
@@ -213,7 +218,7 @@ gate-plant:
 	$(GATE_ENV) sim/gate/run.sh plant
 
 # Every result from committed files
-results: test model model-long units pnr shipping flash-image unit-full top-full top-locks rates four-state coverage gate
+results: test model model-long units unit-sizes pnr shipping flash-image unit-full top-full top-locks rates four-state coverage gate
 
 clean:
 	rm -rf $(BUILD)/unit $(BUILD)/top-tb $(BUILD)/flow $(BUILD)/gate $(BUILD)/shipping

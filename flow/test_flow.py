@@ -14,6 +14,7 @@ sys.path.insert(0, HERE)
 import crossing_check  # noqa: E402
 import pinplan  # noqa: E402
 import report  # noqa: E402
+import unit_sizes  # noqa: E402
 
 
 @pytest.fixture(scope="module")
@@ -757,3 +758,46 @@ def test_model_record_trace_fails(tmp_path):
     result = model_record(root, record, "--entry", "model.absent")
     assert result.returncode == 2
     assert "FAIL, the import trace did not run" in result.stdout
+
+
+# Unit size table
+
+
+def test_unit_sizes_lut_positions():
+    figures = unit_sizes.weigh({"LUT4": 10, "CCU2C": 3, "TRELLIS_DPR16X4": 1, "TRELLIS_FF": 5, "DP16KD": 2,
+                                "MULT18X18D": 1, "EHXPLLL": 1}, "test")
+    assert figures == {"LUT4": 22, "FF": 5, "DP16KD": 2, "MULT18X18D": 1}
+
+
+def test_unit_sizes_unknown_cell():
+    with pytest.raises(unit_sizes.SizeError, match="cannot count cell type PFUMX"):
+        unit_sizes.weigh({"LUT4": 1, "PFUMX": 4}, "test")
+
+
+def test_unit_sizes_flat_statistics(tmp_path):
+    text = "=== mmc_top ===\n\n   40 wires\n   14 cells\n     3   CCU2C\n     6   LUT4\n     5   TRELLIS_FF\n\n"
+    (tmp_path / "stat.txt").write_text(text)
+    assert unit_sizes.read_flat(str(tmp_path / "stat.txt")) == {"LUT4": 12, "FF": 5, "DP16KD": 0, "MULT18X18D": 0}
+    (tmp_path / "stat.txt").write_text(text.replace("6   LUT4", "7   LUT4"))
+    with pytest.raises(unit_sizes.SizeError, match="does not add up"):
+        unit_sizes.read_flat(str(tmp_path / "stat.txt"))
+
+
+def test_unit_sizes_hierarchy(tmp_path):
+    modules = {
+        "\\mmc_top": {"num_cells_by_type": {"LUT4": 2, "chain$mmc_top.sides[0].chain": 1}},
+        "\\chain$mmc_top.sides[0].chain": {"num_cells_by_type": {"LUT4": 5, "fft$mmc_top.sides[0].chain.forward": 2}},
+        "\\fft$mmc_top.sides[0].chain.forward": {"num_cells_by_type": {"MULT18X18D": 3, "TRELLIS_FF": 1}},
+    }
+    (tmp_path / "stat.json").write_text(json.dumps({"modules": modules}))
+    units, total = unit_sizes.read_hierarchy(str(tmp_path / "stat.json"))
+    assert units["sides[0].chain"] == ("chain", {"LUT4": 5, "FF": 2, "DP16KD": 0, "MULT18X18D": 6})
+    assert units["mmc_top (own cells)"][1]["LUT4"] == 2
+    assert total == {"LUT4": 7, "FF": 2, "DP16KD": 0, "MULT18X18D": 6}
+
+
+def test_unit_sizes_growth_over_bar():
+    shipping = {"LUT4": 48984, "FF": 48780, "DP16KD": 164, "MULT18X18D": 112}
+    upgrade = {"LUT4": 48984 + 4899, "FF": 60000, "DP16KD": 180, "MULT18X18D": 123}
+    verdicts = {resource: (growth, limit, met) for resource, growth, limit, met in unit_sizes.judge(shipping, upgrade)}
+    assert verdicts == {"LUT4": (4899, 4898, False), "DP16KD": (16, 16, True), "MULT18X18D": (11, 11, True)}
