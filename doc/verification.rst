@@ -192,11 +192,31 @@ Tests and runs
      - full
      - exists, record in ``runs/rates``
    * - flash image check (``make flash-image``)
-     - the combined image built by ``scripts/flash_image.py`` and walked
-       by ``scripts/check_flash_image.py`` against the layout of
-       Configuration flash, and five damaged copies that must fail
+     - the combined image built by ``scripts/flash_image.py`` from the
+       working tree's bitstream and the shipping image rebuilt from
+       404d457 (``make shipping``, which requires the release run's
+       bitstream hash), walked by ``scripts/check_flash_image.py`` against
+       the layout of Configuration flash, and five damaged copies that
+       must fail
      - R8
      - full
+     - exists
+   * - shipping compare (``make shipping-compare``)
+     - pins, I/O buffer settings, bank voltages, ``SYSCONFIG``,
+       ``FREQUENCY`` and ``PERIOD`` lines, the RTL's clock primitives and
+       I/O attributes, the device and constraint options that ``pnr.sh``
+       gives nextpnr and the regions that its pre-place script gives the
+       capture, chains, output reorders and links, each against release
+       1.2 (404d457). Any difference fails.
+     -
+     - CI, release
+     - exists
+   * - unit size table (``make unit-sizes``)
+     - LUT4, FF, DP16KD and MULT18X18D of every instance of ``mmc_top``
+       against release 1.2, and the flattened image's growth against a
+       tenth of release 1.2's image
+     -
+     - release
      - exists
    * - lint (Verilator ``--lint-only -Wall``)
      - every RTL file, each waiver justified where it is made
@@ -666,10 +686,15 @@ exit code is not zero:
      - What it runs
    * - ``test``
      - the CI set and the planted faults flagged for CI
+   * - ``shipping-compare``
+     - the shipping compare of the tests above
+   * - ``unit-sizes``
+     - the unit size table and its growth bar
    * - ``flash-image``
      - synthesis, the crossing check, place and route on the four seeds,
-       the report, the four bitstreams, the placement picture and the
-       combined flash image with its check
+       the report, the four bitstreams, the placement picture, the
+       shipping image rebuilt from 404d457 and the combined flash image
+       with its check
    * - ``coverage``
      - the full runs of the main-path, calibration and control
        testbenches with line coverage, the calibration bench's CI run
@@ -690,8 +715,11 @@ exit code is not zero:
      - the four-state run in Icarus
    * - ``model-long-release``
      - the default calibration at full length, cited from
-       ``runs/model-default-calibration`` while a hash of ``model/*.py``
-       equals the one in that record, and run again otherwise
+       ``runs/model-default-calibration`` while every file that record
+       lists keeps its hash and every model module that
+       ``python3 -m model.quality`` imports is listed
+       (``scripts/model_record.py``). A changed listed file runs it again,
+       and an imported module that is not listed fails the step.
 
 The record of each release is in ``runs/``, under the release's name.
 

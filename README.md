@@ -18,7 +18,8 @@ make test
 
 `make test` runs what CI runs (`.ci/run` installs the Python packages of
 `requirements.txt` and calls it). Side by side: Verilator lint of the whole
-RTL, the model tests and the flow tests (pytest), the unit testbenches
+RTL, the model tests and the flow tests (pytest), the comparison of the
+pins, clocks and shipping units' regions with release 1.2, the unit testbenches
 against the model vectors and the device models (Verilator), the three
 top-level testbenches on short runs (main path, calibration and control
 plane, Verilator), the yosys equivalence proofs of the units rewritten
@@ -39,7 +40,10 @@ chain is the longest step (known issue 12).
 | `make model-long` | the default calibration at full length on four seeds, about four hours each, resumable |
 | `make units` | every chain unit alone with nextpnr `--out-of-context` at 160 MHz |
 | `make pnr` | whole image, place and route on four seeds, bitstreams, report, placement picture |
-| `make flash-image` | combined flash image (update at 0, shipping image as golden), checked against the layout |
+| `make shipping` | the shipping bitstream rebuilt from an export of [404d457] on its committed seed, required to equal the release run's bitstream |
+| `make flash-image` | combined flash image, the working tree's bitstream at 0 and the rebuilt shipping image as golden, checked against the layout |
+| `make shipping-compare` | pins, I/O standards, bank voltages, clocks and the regions of capture, chains and links against [404d457] (CI) |
+| `make unit-sizes` | every unit's LUT4, FF, DP16KD and MULT18X18D against [404d457], and the image's growth against a tenth of it |
 | `make unit-full`, `make top-full` | unit benches on both simulators and the capture bench's long forms, the three top-level testbenches with every case |
 | `make top-locks` | 24 power-ups and relocks over every lock phase, latency and sample zero at each (`runs/locks`) |
 | `make rates` | 2000 blocks per input at full rate, every sample and word counted (`runs/rates`) |
@@ -179,9 +183,16 @@ Met:
   bitstreams pack. Synthesis: 48,984 LUT4, 48,780 TRELLIS_FF, 164 DP16KD,
   112 MULT18X18D, against estimates of 44,600 LUT4, 142 DP16KD and 114
   multipliers (`runs/release-1.2`).
-- The combined flash image is built from the committed seed's bitstream by
-  a project script and checked by an independent parser, and five damaged
-  copies fail the check [404d457].
+- The combined flash image is built by a project script and checked by an
+  independent parser, and five damaged copies fail the check [404d457].
+  It now takes the working tree's committed seed at address 0 and, as the
+  golden image, release 1.2 rebuilt from an export of [404d457] with that
+  commit's own flow, which gives the release run's seed 2 bitstream bit for
+  bit in 19 minutes (`runs/shipping-rebuild`).
+- Against release 1.2 the working tree keeps every pin, I/O buffer setting,
+  bank voltage, clock constraint, clock primitive and the regions of the
+  capture, chains, output reorders and links (`make shipping-compare`, in
+  CI), and the unit size table shows no growth (`make unit-sizes`).
 - Capture faults found by its unit testbench and fixed: a stopped
   phase-180 converter takes its side out of alignment, `LANE_EDGE` names a
   stuck lane after a failed training, a running phase-180 converter whose
@@ -303,7 +314,10 @@ failure.
    (design review R8, open for that reason). `ecpmulti --golden` cannot be
    used because it always reads its `--address` option and then expects a
    third image, so the image is built by `scripts/flash_image.py`. No image
-   has been loaded into a device.
+   has been loaded into a device. The golden image is rebuilt from
+   [404d457] and must equal the release run's bitstream by its hash, so
+   another yosys or nextpnr version stops `make flash-image` until the
+   released file itself is supplied.
 10. **Device I/O figures.** The receive window, transmit skew and edge clock
     limit come from the High-Speed I/O technical note's examples at its
     maximum speed, whose speed grade the readable text does not state, and

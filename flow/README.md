@@ -55,6 +55,9 @@ which also fails the run.
 | `flow/pnr.sh [--pack-only] JSON LPF OUT [SEED]` | place and route of one seed, then ecppack |
 | `flow/seeds.sh [--crossings CSV] JSON LPF OUT [SEED...]` | all seeds side by side, then `report.py` and `placement_png.py` |
 | `flow/ooc.sh UNIT MHZ OUT FILE...` | one unit out of context |
+| `flow/shipping.sh [OUT]` | the shipping bitstream rebuilt from an export of 404d457, checked against the release run's hash |
+| `flow/shipping_compare.py [--commit C] [--tree DIR]` | pins, I/O, bank voltages, clocks and the shipping units' regions against 404d457 |
+| `flow/unit_sizes.py [--commit C] [--tree DIR]` | every unit's size against 404d457 and the image's growth against a tenth of it |
 
 Each step stores a hash of its inputs (sources, constraint file, settings,
 script and tool versions) and skips itself when the hash is unchanged, so a
@@ -78,6 +81,34 @@ by the packer (I/O, PLLs, edge clock buffers) are left alone. If you rename
 the side instances in `mmc_top`, change the prefixes here too. The hook stops
 the run when some regions find cells and others find none. A top with no side
 instances at all, such as the clock plan test top, is placed without regions.
+
+## Against the shipping image
+
+The field upgrade must keep every pin, I/O standard, bank voltage and clock
+of release 1.2 (404d457) and the regions of its capture, chains and links.
+`shipping_compare.py` reads the constraint file of the working tree and of
+the commit (`git show 404d457:flow/mmc_top.lpf`) and compares every
+`LOCATE`, every `IOBUF` setting, the bank voltages that the I/O standards
+and `CONFIG_IOVOLTAGE` give each bank, and every `FREQUENCY` and `PERIOD`
+line. It also compares the parameters of every PLL, divider and edge clock
+primitive in `rtl/`, and any I/O attribute there. For the regions it runs
+each tree's own `pnr.sh` with a stand-in `nextpnr-ecp5` that records its
+arguments, and then runs the pre-place script it was given on probe cells
+named after each unit. That way the device options, the constraint file
+and the rectangles are those that nextpnr would get. A moved region of
+another unit (the accumulators or the middle) is printed as a note and
+does not fail. The floorplan's rules for boundary cells and carry chains
+are not probed, because they need a real netlist.
+
+`unit_sizes.py` synthesizes both trees twice, flattened as `synth.sh` does
+and a second time with the hierarchy kept, and prints each unit's LUT4,
+FF, DP16KD and MULT18X18D with its growth. The totals and the bar come from
+the flattened image. LUT4 counts packed LUT4 positions (LUT4, two per
+CCU2C and six per TRELLIS_DPR16X4), which gives nextpnr's figure of 48,984
+on 404d457. The hierarchical run sums to 49,789, because no logic is
+optimized across a unit boundary there. Both trees' runs take about
+2.5 minutes side by side, and a tree with the same sources as 404d457
+runs each synthesis once.
 
 ## Reports
 
@@ -124,8 +155,12 @@ the RTL where a row needs them.
 
 ## Tests
 
-`flow/test_flow.py` feeds the pin plan, the report parser, the picture and
-the crossing check with good and broken inputs:
+`flow/test_flow.py` feeds the pin plan, the report parser, the picture,
+the crossing check, the shipping compare, the unit size table and the model
+record check with good and broken inputs. The shipping compare is shown to
+pass on an export of 404d457 and to fail on a moved pin, a changed
+`IO_TYPE`, a changed `FREQUENCY`, a moved region, a changed PLL divider and
+a statement it cannot read:
 
 ```
 python3 -m pytest flow/test_flow.py
