@@ -448,7 +448,8 @@ def compare_placement(report):
             with tree.flow_folder() as flow:
                 results[tree.label] = regions(flow)
         except (CompareError, OSError, subprocess.SubprocessError, SyntaxError, RuntimeError) as error:
-            report.error("nextpnr input", f"{tree.label}: {error}")
+            text = str(error)
+            report.error("nextpnr input", text if text.startswith(tree.label) else f"{tree.label}: {text}")
             return
     (old_options, old_probes, old_clocks) = results[report.old.label]
     (new_options, new_probes, new_clocks) = results[report.new.label]
@@ -469,13 +470,14 @@ def main():
                                                  "shipping units' regions with a release commit")
     parser.add_argument("--commit", default=SHIPPING, help=f"release commit to compare with ({SHIPPING})")
     parser.add_argument("--tree", default=ROOT, help="tree to check (the working tree)")
+    parser.add_argument("--against", help="folder holding flow/ and rtl/ of the release, instead of a commit")
     parser.add_argument("--database", default=os.environ.get("TRELLIS_IODB", pinplan.DATABASE))
     args = parser.parse_args()
 
-    old = Tree(args.commit, commit=args.commit)
+    old = Tree(args.against, folder=args.against) if args.against else Tree(args.commit, commit=args.commit)
     new = Tree("the working tree" if os.path.abspath(args.tree) == ROOT else args.tree, folder=args.tree)
     report = Report(old, new)
-    print(f"shipping_compare: {new.label} against {args.commit}")
+    print(f"shipping_compare: {new.label} against {old.label}")
     try:
         balls = pinplan.load_database(args.database)
     except (OSError, ValueError, pinplan.PlanError) as error:

@@ -1,5 +1,6 @@
 # Flow script tests
 
+import hashlib
 import json
 import os
 import shutil
@@ -597,20 +598,21 @@ def test_glob_keeps_brackets():
 
 # Compare with the shipping image
 
-SHIPPING = "404d457"
+# The tests compare two folders, because the planted-fault copies carry no
+# git history to read a commit from
 
 
 @pytest.fixture(scope="module")
 def shipping_tree(tmp_path_factory):
     folder = tmp_path_factory.mktemp("shipping")
-    archive = subprocess.run(["git", "-C", os.path.dirname(HERE), "archive", SHIPPING, "flow", "rtl"],
-                             capture_output=True, check=True)
-    subprocess.run(["tar", "-x", "-C", str(folder)], input=archive.stdout, check=True)
+    for name in ("flow", "rtl"):
+        shutil.copytree(os.path.join(os.path.dirname(HERE), name), folder / name,
+                        ignore=shutil.ignore_patterns("__pycache__", "*.pyc"))
     return folder
 
 
-def shipping_compare(tree):
-    result = subprocess.run([sys.executable, os.path.join(HERE, "shipping_compare.py"), "--commit", SHIPPING,
+def shipping_compare(tree, against):
+    result = subprocess.run([sys.executable, os.path.join(HERE, "shipping_compare.py"), "--against", str(against),
                              "--tree", str(tree)], capture_output=True, text=True)
     assert result.stdout.splitlines()[-1].endswith(" failed"), result.stdout + result.stderr
     return result
@@ -626,7 +628,7 @@ def planted(tmp_path, shipping_tree, path, old, new):
 
 
 def test_shipping_compare_unchanged(shipping_tree):
-    result = shipping_compare(shipping_tree)
+    result = shipping_compare(shipping_tree, shipping_tree)
     assert result.returncode == 0, result.stdout
     assert result.stdout.splitlines()[-1] == "11 passed, 0 failed"
 
@@ -634,36 +636,36 @@ def test_shipping_compare_unchanged(shipping_tree):
 def test_shipping_compare_moved_pin(tmp_path, shipping_tree):
     tree = planted(tmp_path, shipping_tree, "flow/mmc_top.lpf", 'COMP "adc_lane[0]" SITE "H5"',
                    'COMP "adc_lane[0]" SITE "C4"')
-    result = shipping_compare(tree)
+    result = shipping_compare(tree, shipping_tree)
     assert result.returncode == 1
-    assert f"FAIL pin, adc_lane[0]: H5 in {SHIPPING}, C4 in {tree}" in result.stdout
+    assert f"FAIL pin, adc_lane[0]: H5 in {shipping_tree}, C4 in {tree}" in result.stdout
     assert result.stdout.splitlines()[-1] == "10 passed, 1 failed"
 
 
 def test_shipping_compare_changed_io_type(tmp_path, shipping_tree):
     tree = planted(tmp_path, shipping_tree, "flow/mmc_top.lpf", '"host_miso" IO_TYPE=LVCMOS33',
                    '"host_miso" IO_TYPE=LVCMOS25')
-    result = shipping_compare(tree)
+    result = shipping_compare(tree, shipping_tree)
     assert result.returncode == 1
     assert "FAIL I/O buffer, host_miso: DRIVE=8 IO_TYPE=LVCMOS33 in" in result.stdout
-    assert f"FAIL bank voltage, bank 1: 3.3 V in {SHIPPING}, 2.5/3.3 V in {tree}" in result.stdout
+    assert f"FAIL bank voltage, bank 1: 3.3 V in {shipping_tree}, 2.5/3.3 V in {tree}" in result.stdout
 
 
 def test_shipping_compare_changed_frequency(tmp_path, shipping_tree):
     tree = planted(tmp_path, shipping_tree, "flow/mmc_top.lpf", '"left_proc_clk" 120.0 MHz',
                    '"left_proc_clk" 125.0 MHz')
-    result = shipping_compare(tree)
+    result = shipping_compare(tree, shipping_tree)
     assert result.returncode == 1
-    assert f"FAIL clock constraint, NET left_proc_clk: 120 MHz in {SHIPPING}, 125 MHz in {tree}" in result.stdout
+    assert f"FAIL clock constraint, NET left_proc_clk: 120 MHz in {shipping_tree}, 125 MHz in {tree}" in result.stdout
     assert result.stdout.splitlines()[-1] == "10 passed, 1 failed"
 
 
 def test_shipping_compare_moved_region(tmp_path, shipping_tree):
     tree = planted(tmp_path, shipping_tree, "flow/floorplan.py", '"left_link": (0, 34, 24, 95)',
                    '"left_link": (0, 30, 24, 95)')
-    result = shipping_compare(tree)
+    result = shipping_compare(tree, shipping_tree)
     assert result.returncode == 1
-    assert (f"FAIL region, sides[0].link.: left_link x 0 to 24, y 34 to 95 in {SHIPPING}, "
+    assert (f"FAIL region, sides[0].link.: left_link x 0 to 24, y 34 to 95 in {shipping_tree}, "
             f"left_link x 0 to 24, y 30 to 95 in {tree}") in result.stdout
     assert "FAIL region, sides[0].chain.output_order.:" in result.stdout
     assert result.stdout.splitlines()[-1] == "10 passed, 1 failed"
@@ -671,7 +673,7 @@ def test_shipping_compare_moved_region(tmp_path, shipping_tree):
 
 def test_shipping_compare_changed_pll(tmp_path, shipping_tree):
     tree = planted(tmp_path, shipping_tree, "rtl/top/mmc_clocks.sv", ".CLKOP_DIV    (10)", ".CLKOP_DIV    (9)")
-    result = shipping_compare(tree)
+    result = shipping_compare(tree, shipping_tree)
     assert result.returncode == 1
     assert "FAIL clock primitive, rtl/top/mmc_clocks.sv EHXPLLL control_pll:" in result.stdout
 
@@ -679,7 +681,7 @@ def test_shipping_compare_changed_pll(tmp_path, shipping_tree):
 def test_shipping_compare_unread_statement(tmp_path, shipping_tree):
     tree = planted(tmp_path, shipping_tree, "flow/mmc_top.lpf", "SYSCONFIG CONFIG_IOVOLTAGE=3.3;",
                    "SYSCONFIG CONFIG_IOVOLTAGE=3.3;\n3.3 VOLTS;")
-    result = shipping_compare(tree)
+    result = shipping_compare(tree, shipping_tree)
     assert result.returncode == 1
     assert "FAIL constraint file, " in result.stdout and "cannot read '3.3 VOLTS'" in result.stdout
 
@@ -696,16 +698,17 @@ def model_record(root, record, *options):
 
 
 def model_copy(tmp_path):
-    # Take the model sources of the record, so the tests hold whatever the tree's model becomes
+    # Write a record of the tree's own model files, so the tests hold whatever the model becomes
     root = tmp_path / "tree"
     (root / "model").mkdir(parents=True)
+    lines = []
     for line in open(RECORD):
         path = line.split()[1]
-        text = subprocess.run(["git", "-C", os.path.dirname(HERE), "show", f"{SHIPPING}:{path}"],
-                              capture_output=True, text=True, check=True).stdout
-        (root / path).write_text(text)
+        shutil.copy(os.path.join(os.path.dirname(HERE), path), root / path)
+        digest = hashlib.sha256((root / path).read_bytes()).hexdigest()
+        lines.append(f"{digest}  {path}\n")
     record = tmp_path / "model.sha256"
-    shutil.copy(RECORD, record)
+    record.write_text("".join(lines))
     return root, record
 
 
@@ -729,7 +732,7 @@ def test_model_record_edited_listed_file(tmp_path):
 
 def test_model_record_unlisted_import(tmp_path):
     root, record = model_copy(tmp_path)
-    lines = [line for line in open(RECORD) if not line.endswith(" model/chain.py\n")]
+    lines = [line for line in open(record) if not line.endswith(" model/chain.py\n")]
     record.write_text("".join(lines))
     result = model_record(root, record)
     assert result.returncode == 2, result.stdout + result.stderr

@@ -157,8 +157,10 @@ the RTL where a row needs them.
 
 `flow/test_flow.py` feeds the pin plan, the report parser, the picture,
 the crossing check, the shipping compare, the unit size table and the model
-record check with good and broken inputs. The shipping compare is shown to
-pass on an export of 404d457 and to fail on a moved pin, a changed
+record check with good and broken inputs. The tests compare two folders
+(`--against`), because the copies that the planted faults run in have no
+git history. The shipping compare is shown to pass on two copies of the
+tree and to fail on a moved pin, a changed
 `IO_TYPE`, a changed `FREQUENCY`, a moved region, a changed PLL divider and
 a statement it cannot read:
 
