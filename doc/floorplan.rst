@@ -112,6 +112,19 @@ the block RAM rows at y 22, 46 and 70 that they need. With it, the worst
 control clock path of seed 2 went from a 3.49 ns route across 42 columns
 to 1.21 ns.
 
+Regions of the field upgrade
+----------------------------
+
+The field upgrade must keep the regions of the shipping units. You can
+move the accumulator and middle regions, but the capture (``receiver``),
+the chains with their output reorders and the links must land in the
+same rectangles as in release 1.2 (404d457). ``make shipping-compare``
+runs the ``pnr.sh`` of the working tree and of 404d457 with a stand-in
+nextpnr, and runs the pre-place script each one hands over on one probe
+cell per unit. It fails on any other rectangle for these units, and prints
+a moved accumulator or middle region as a note. It does not judge the
+boundary and carry chain rules below, which act only on a real netlist.
+
 Boundary cells
 --------------
 
