@@ -376,7 +376,7 @@ class Report:
                 print(f"shipping_compare: FAIL {title}, {difference}")
         else:
             self.passed += 1
-            print(f"shipping_compare: ok, {title} the same ({len(old)} entries)")
+            print(f"shipping_compare: ok, {title} the same ({len(old)} {'entry' if len(old) == 1 else 'entries'})")
 
     def error(self, title, error):
         self.failed += 1
@@ -455,9 +455,8 @@ def compare_placement(report):
     (new_options, new_probes, new_clocks) = results[report.new.label]
     report.group("nextpnr option", old_options, new_options, describe_list)
     report.group("script clock", old_clocks, new_clocks, lambda mhz: f"{mhz:g} MHz")
-    shipping = [unit for unit in SHIPPING_UNITS]
-    report.group("region", {unit: old_probes.get(unit, ("none", (0, 0, 0, 0))) for unit in shipping},
-                 {unit: new_probes.get(unit, ("none", (0, 0, 0, 0))) for unit in shipping}, describe_region)
+    report.group("region", {unit: old_probes.get(unit, ("none", (0, 0, 0, 0))) for unit in SHIPPING_UNITS},
+                 {unit: new_probes.get(unit, ("none", (0, 0, 0, 0))) for unit in SHIPPING_UNITS}, describe_region)
     for unit in OTHER_UNITS:
         if old_probes.get(unit) != new_probes.get(unit):
             old = describe_region(old_probes[unit]) if unit in old_probes else "free"
