@@ -8,14 +8,18 @@ module cal_acc_input (
     input  logic        tap_first,
     input  logic        tap_half,
     input  logic [55:0] tap_data,
+    input  logic        tap_clipped,
 
     input  logic        run,
     input  logic        alignment_lost,
     input  logic [3:0]  shift,
     input  logic        window,
+    input  logic        clean_only,
+    input  logic [26:0] blocks,
     output logic        up,
     output logic        active,
     output logic        abandoned,
+    output logic [15:0] skipped,
 
     input  logic [10:0] read_pointer,
     output logic [10:0] commit_pointer,
@@ -34,7 +38,7 @@ module cal_acc_input (
     // Register the tap port
     // The last tap is flagged with the index, so the block choice and the
     // FIFO claim do not wait for an 11-bit compare.
-    logic               in_valid, in_first, in_half, in_last;
+    logic               in_valid, in_first, in_half, in_last, in_clipped;
     logic signed [27:0] in_re, in_im;
     logic [10:0]        in_index;
 
@@ -58,7 +62,8 @@ module cal_acc_input (
     end
 
     always_ff @(posedge clk) begin
-        in_half <= tap_half;
+        in_half    <= tap_half;
+        in_clipped <= tap_clipped;
         in_re   <= tap_data[27:0];
         in_im   <= tap_data[55:28];
     end
@@ -67,9 +72,11 @@ module cal_acc_input (
     // Alignment lost ends the run two cycles after the side's header bit,
     // long before a block that holds a marked word reaches the taps, and
     // the run stays abandoned until the start level falls.
-    logic [3:0] scale_shift;
-    logic       scale_window;
-    logic       lost;
+    logic [3:0]  scale_shift;
+    logic        scale_window;
+    logic        clean;
+    logic [26:0] remaining;
+    logic        lost;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -89,17 +96,19 @@ module cal_acc_input (
         if (run && !active && !abandoned) begin
             scale_shift  <= shift;
             scale_window <= window;
+            clean        <= clean_only;
         end
 
     // Choose blocks
     // A block is taken at its first tap if it is not the one after a taken
     // block and the FIFO has room for all of it. A cut or broken block gives
-    // way to the next one.
+    // way to the next one, and so does a clipped block in clean mode.
     logic        taking, skip_next, room;
     logic        tap_taken;
     logic [10:0] read_pointer_late, claim_pointer;
 
-    assign tap_taken = (in_first ? active && !skip_next && room : taking) && in_half == in_index[0];
+    assign tap_taken = (in_first ? active && !skip_next && room && !(clean && in_clipped) : taking)
+                    && in_half == in_index[0];
 
     // Count a block as held from its last tap here, ahead of its commit
     // A sync can cut the skipped block after one tap, so the next first tap
@@ -177,7 +186,7 @@ module cal_acc_input (
 
     // Carry each tap's tags past the scaling
     // An entry for step k comes with the taps of step k + 1.
-    logic [SCALE_LATENCY-1:0] tag_valid, tag_first, tag_taken, tag_half, tag_output, tag_last;
+    logic [SCALE_LATENCY-1:0] tag_valid, tag_first, tag_taken, tag_half, tag_output, tag_last, tag_clipped;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -193,9 +202,10 @@ module cal_acc_input (
         tag_half   <= {tag_half[SCALE_LATENCY-2:0], in_index[0]};
         tag_output <= {tag_output[SCALE_LATENCY-2:0], in_index >= FIRST_OUTPUT && in_index <= LAST_TAP};
         tag_last   <= {tag_last[SCALE_LATENCY-2:0], in_last};
+        tag_clipped <= {tag_clipped[SCALE_LATENCY-2:0], in_clipped};
     end
 
-    logic out_valid, out_first, out_taken, out_half, out_output, out_last;
+    logic out_valid, out_first, out_taken, out_half, out_output, out_last, out_clipped;
 
     assign out_valid  = tag_valid[SCALE_LATENCY-1];
     assign out_first  = tag_first[SCALE_LATENCY-1];
@@ -203,6 +213,7 @@ module cal_acc_input (
     assign out_half   = tag_half[SCALE_LATENCY-1];
     assign out_output = tag_output[SCALE_LATENCY-1];
     assign out_last   = tag_last[SCALE_LATENCY-1];
+    assign out_clipped = tag_clipped[SCALE_LATENCY-1];
 
     // Hold Qu until Qv of the same step
     logic [35:0] held_u;
@@ -243,6 +254,43 @@ module cal_acc_input (
         fifo_address <= write_pointer[9:0];
         fifo_data    <= {3'({1'b0, clipped_u} + {2'b0, clipped_re} + {2'b0, clipped_im}),
                          scaled_im, scaled_re, held_u};
+    end
+
+    // Count clipped blocks passed over between the first and last summed block
+    // The count follows the tap stream behind the scaling, so each clipped
+    // first tap is ordered against the commits around it. The sums take the
+    // first blocks committed in a run, so the count stops once the block
+    // that ends the accumulation is committed. A clipped block ahead of the
+    // first commit is not counted.
+    logic committed, remaining_zero;
+
+    always_ff @(posedge clk)
+        if (run && !active && !abandoned)
+            remaining <= blocks;
+        else if (active && write_entry && out_last && !remaining_zero)
+            remaining <= remaining - 27'd1;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            committed      <= 1'b0;
+            remaining_zero <= 1'b1;
+            skipped        <= '0;
+        end else if (!run) begin
+            committed      <= 1'b0;
+            remaining_zero <= 1'b1;
+            skipped        <= '0;
+        end else if (!active) begin
+            committed      <= 1'b0;
+            remaining_zero <= blocks == '0;
+        end else begin
+            if (write_entry && out_last) begin
+                committed      <= 1'b1;
+                remaining_zero <= remaining == 27'd1 || remaining_zero;
+            end
+            if (clean && out_valid && out_first && out_clipped && committed && !remaining_zero
+                && skipped != '1)
+                skipped <= skipped + 16'd1;
+        end
     end
 
 endmodule

@@ -7,6 +7,7 @@ module cal_accumulator (
     input  logic        tap_first,
     input  logic        tap_half,
     input  logic [55:0] tap_data,
+    input  logic        tap_clipped,
     input  logic        alignment_lost,
 
     input  logic        acc_clk,
@@ -18,11 +19,13 @@ module cal_accumulator (
     input  logic [26:0] blocks,
     input  logic [3:0]  shift,
     input  logic        window,
+    input  logic        clean_only,
     output logic        ready,
     output logic        busy,
     output logic        done,
     output logic        valid,
     output logic [15:0] clipped,
+    output logic [15:0] skipped,
     input  logic [8:0]  read_step,
     input  logic [1:0]  read_sum,
     output logic [63:0] read_data
@@ -62,6 +65,7 @@ module cal_accumulator (
     logic        proc_up_seen, proc_active_seen, proc_abandoned_seen;
     logic        acc_up_seen, acc_busy_seen, acc_finished_seen;
     logic [15:0] acc_clipped;
+    logic [15:0] proc_skipped, proc_skipped_seen;
 
     sync_2ff #(.WIDTH(3)) proc_state_sync (
         .clk (ctrl_clk),
@@ -107,6 +111,20 @@ module cal_accumulator (
         end
     end
 
+    // Follow the skipped count while the run is seen active
+    // The processing side clears its count while its run level is low and
+    // steps it by one at most once a block, so the gray code is safe. The
+    // count is final long before finished is seen, because it stops at the
+    // last commit and the sums take a whole block after that.
+    always_ff @(posedge ctrl_clk or posedge ctrl_side_rst) begin
+        if (ctrl_side_rst)
+            skipped <= '0;
+        else if (start && ready)
+            skipped <= '0;
+        else if (run && proc_active_seen)
+            skipped <= proc_skipped_seen;
+    end
+
     // Processing side
     logic        proc_run;
     logic [10:0] commit_pointer, read_pointer_seen;
@@ -128,18 +146,31 @@ module cal_accumulator (
         .tap_first      (tap_first),
         .tap_half       (tap_half),
         .tap_data       (tap_data),
+        .tap_clipped    (tap_clipped),
         .run            (proc_run),
         .alignment_lost (alignment_lost),
         .shift          (shift),
         .window         (window),
+        .clean_only     (clean_only),
+        .blocks         (blocks),
         .up             (proc_up),
         .active         (proc_active),
         .abandoned      (proc_abandoned),
+        .skipped        (proc_skipped),
         .read_pointer   (read_pointer_seen),
         .commit_pointer (commit_pointer),
         .fifo_write     (fifo_write),
         .fifo_address   (fifo_write_address),
         .fifo_data      (fifo_write_data)
+    );
+
+    gray_sync #(.WIDTH(16)) skipped_sync (
+        .src_clk   (proc_clk),
+        .src_rst   (proc_side_rst),
+        .src_count (proc_skipped),
+        .dst_clk   (ctrl_clk),
+        .dst_rst   (ctrl_side_rst),
+        .dst_count (proc_skipped_seen)
     );
 
     // FIFO into the accumulator clock

@@ -30,6 +30,7 @@ module chain (
     output logic        tap_first,
     output logic        tap_half,
     output logic [55:0] tap_data,
+    output logic        tap_clipped,
 
     output logic        order_error
 );
@@ -235,6 +236,17 @@ module chain (
         .tap_half    (tap_half),
         .tap_data    (tap_data),
         .order_error (pair_error)
+    );
+
+    // Flag blocks that hold a full-scale word
+    chain_full_scale full_scale (
+        .clk         (clk),
+        .rst         (flush),
+        .in_valid    (word_valid[3]),
+        .in_word     (word[3]),
+        .tap_valid   (tap_valid),
+        .tap_first   (tap_first),
+        .tap_clipped (tap_clipped)
     );
 
     // Keep the active bank across a sync, only the processing reset clears it

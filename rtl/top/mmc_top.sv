@@ -132,6 +132,11 @@ module mmc_top #(
     logic [1:0]  acc_ready, acc_busy, acc_done, acc_valid;
     logic [15:0] acc_clipped [2];
     logic [63:0] acc_read_data [2];
+
+    // Clipped blocks passed over, for the tracking registers
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] acc_skipped [2];
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        solver_valid, solver_input, solver_busy, solver_done;
     logic [1:0]  solver_command, solver_shape, solver_changed;
     logic [8:0]  sum_step;
@@ -559,7 +564,7 @@ module mmc_top #(
         /* verilator lint_off UNUSEDSIGNAL */
         logic        out_sat;
         /* verilator lint_on UNUSEDSIGNAL */
-        logic        tap_valid, tap_first, tap_half;
+        logic        tap_valid, tap_first, tap_half, tap_clipped;
         logic [55:0] tap_data;
         logic [1:0]  clock_active;
         logic        side_trained, side_train_busy, side_train_error;
@@ -766,6 +771,7 @@ module mmc_top #(
             .tap_first     (tap_first),
             .tap_half      (tap_half),
             .tap_data      (tap_data),
+            .tap_clipped   (tap_clipped),
             .order_error   (chain_order_error[side])
         );
 
@@ -778,6 +784,7 @@ module mmc_top #(
             .tap_first      (tap_first),
             .tap_half       (tap_half),
             .tap_data       (tap_data),
+            .tap_clipped    (tap_clipped),
             .alignment_lost (header_lost[side]),
             .acc_clk        (acc_clk),
             .acc_rst        (acc_rst),
@@ -787,11 +794,13 @@ module mmc_top #(
             .blocks         (cal_blocks),
             .shift          (cal_shift),
             .window         (cal_window),
+            .clean_only     (1'b0),
             .ready          (acc_ready[side]),
             .busy           (acc_busy[side]),
             .done           (acc_done[side]),
             .valid          (acc_valid[side]),
             .clipped        (acc_clipped[side]),
+            .skipped        (acc_skipped[side]),
             .read_step      (sum_step),
             .read_sum       (sum_part),
             .read_data      (acc_read_data[side])

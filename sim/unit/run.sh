@@ -93,6 +93,19 @@ vectors() {
         > "$build/logs/vectors_$case.log" 2>&1
 }
 
+# Write the clipped block flags of a chain case from its stimulus
+# With "forced", write the case's vectors first, its clip_words on full scale.
+clip_vectors() {
+    local case=$1 forced=${2:-}
+    local writer=(python3 sim/unit/clip_vectors.py --out "$build/vectors/$case")
+    echo "writing clip flags of $case"
+    if [ -n "$forced" ]; then
+        rm -rf "$build/vectors/$case"
+        writer+=(--case "tests/cases/$case.json")
+    fi
+    "${writer[@]}" > "$build/logs/clip_vectors_$case.log" 2>&1
+}
+
 # Write the calibration vectors of one case and its expectation file
 # expect.txt holds one decimal value a line: spectra, blocks, shift, window, qualified, valid,
 # changed, the three flags, fit, theta and new theta (three each), then for every accumulation
@@ -257,6 +270,12 @@ chain_runs() {
         +offset=3 +label=chain_resync
     simulate "$sim" chain chain_reset +vectors=$build/vectors/ci_short +banks=$banks +passes=2 \
         +reset_pass=1 +label=chain_reset
+
+    # Sync twice in mid-stream with clipped words in flight, then run the whole case
+    banks=$(plan chain_clip)
+    simulate "$sim" chain chain_clip +vectors=$build/vectors/chain_clip +banks=$banks +label=chain_clip
+    simulate "$sim" chain chain_clip_sync +vectors=$build/vectors/chain_clip +banks=$banks +passes=3 \
+        +cut0=2904 +cut1=5810 +label=chain_clip_sync
 }
 
 accumulator_runs() {
@@ -353,6 +372,10 @@ if [[ $wanted == *" model "* ]]; then
     for case in $(echo $fft_cases $pair_cases $chain_cases | tr ' ' '\n' | sort -u); do
         vectors "$case" || { failed=$((failed + 1)); failures+=("vectors_$case"); echo "FAIL vectors $case"; }
     done
+    for case in $chain_cases; do
+        clip_vectors "$case" || { failed=$((failed + 1)); failures+=("clip_$case"); echo "FAIL clip flags $case"; }
+    done
+    clip_vectors chain_clip forced || { failed=$((failed + 1)); failures+=("clip_chain_clip"); echo "FAIL clip vectors chain_clip"; }
 fi
 
 # Write the calibration vectors

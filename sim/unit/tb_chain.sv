@@ -34,6 +34,7 @@ module tb_chain;
   logic tap_first;
   logic tap_half;
   logic [55:0] tap_data;
+  logic tap_clipped;
   logic order_error;
 
   chain dut (.*);
@@ -47,12 +48,14 @@ module tb_chain;
   int passes = 1;
   int offset = 0;
   int reset_pass = 0;
+  int cut_cycles[2] = '{0, 0};
 
   logic [63:0] stimulus[$];
   logic [63:0] expected[$];
   logic [63:0] sat_expected[$];
   logic [63:0] tap_expected[$];
   logic [71:0] bank_words[2][1024];
+  int clip_expected[$];
 
   int blocks;
   int pass_number = -1;
@@ -109,6 +112,17 @@ module tb_chain;
     $fclose(fd);
   endtask
 
+  task automatic read_flags(input string name);
+    int fd;
+    int flag;
+    fd = $fopen(name, "r");
+    if (fd == 0)
+      $fatal(1, "cannot open %s", name);
+    while ($fscanf(fd, "%d", flag) == 1)
+      clip_expected.push_back(flag);
+    $fclose(fd);
+  endtask
+
   task automatic read_bank(input string name, input int bank);
     int fd;
     int count;
@@ -149,6 +163,8 @@ module tb_chain;
     void'($value$plusargs("passes=%d", passes));
     void'($value$plusargs("offset=%d", offset));
     void'($value$plusargs("reset_pass=%d", reset_pass));
+    void'($value$plusargs("cut0=%d", cut_cycles[0]));
+    void'($value$plusargs("cut1=%d", cut_cycles[1]));
 
     read_hex({folder, "/in_words.hex"}, 0);
     read_hex({folder, "/out_words.hex"}, 1);
@@ -156,6 +172,7 @@ module tb_chain;
     read_hex({folder, "/tap.hex"}, 3);
     read_bank({folder, "/bank0.hex"}, 0);
     read_bank({folder, "/bank1.hex"}, 1);
+    read_flags({folder, "/clip_blocks.txt"});
     if (expected.size() == 0 || expected.size() % HOP != 0)
       $fatal(1, "out_words.hex holds %0d words, not whole blocks", expected.size());
     blocks = expected.size() / HOP;
@@ -245,6 +262,16 @@ module tb_chain;
         repeat (10) @(negedge clk);
         bank_req = 2'b01 << bank_of(0);
         rst = 1'b0;
+        continue;
+      end
+
+      // Sync again in mid-stream, while clipped words are in the framing and the flag delay
+      if (pass < 2 && cut_cycles[pass] > 0 && pass + 1 < passes) begin
+        for (int period = 0; PERIOD * period < cut_cycles[pass]; period++)
+          run_period(period, cut_cycles[pass] - PERIOD * period < PERIOD ? cut_cycles[pass] - PERIOD * period
+                                                                        : PERIOD, 1'b1);
+        $display("  sync %0d cut after %0d cycles at cycle %0d", pass, cut_cycles[pass], cycle);
+        bank_req = 2'b01 << bank_of(0);
         continue;
       end
 
@@ -340,6 +367,61 @@ module tb_chain;
     end
   end
 
+  // Check the clip flag of every tap block against the model
+  // Blocks are counted from the chain's own restart, and each flag must be
+  // complete when the framing writes word 960 m + 991, 1224 cycles ahead of
+  // the block's first tap.
+  localparam int FLAG_LEAD = 1224;
+
+  int clip_block = 0;
+  int framing_writes = 0;
+  longint complete_cycle[64];
+  int clip_blocks_checked = 0;
+  int clip_blocks_set = 0;
+  int clip_errors = 0;
+  int lead_errors = 0;
+
+  always @(posedge clk) begin
+    int block;
+    if (rst || dut.flush) begin
+      clip_block <= 0;
+      framing_writes <= 0;
+    end else begin
+      if (dut.framing.in_valid && dut.framing.slot != 3'd5) begin
+        if (framing_writes >= HOP + 31 && (framing_writes - HOP - 31) % HOP == 0) begin
+          block = (framing_writes - HOP - 31) / HOP;
+          if (block < 64)
+            complete_cycle[block] <= cycle;
+        end
+        framing_writes <= framing_writes + 1;
+      end
+      if (tap_valid && tap_first) begin
+        if (clip_block >= clip_expected.size() || clip_block >= 64) begin
+          if (clip_errors < 4)
+            $display("  no expected clip flag for tap block %0d", clip_block);
+          clip_errors++;
+        end else begin
+          if (tap_clipped !== 1'(clip_expected[clip_block])) begin
+            if (clip_errors < 8)
+              $display("  tap block %0d: tap_clipped %0d, expected %0d", clip_block, tap_clipped,
+                       clip_expected[clip_block]);
+            clip_errors++;
+          end
+          if (framing_writes < HOP * clip_block + 992 || cycle - complete_cycle[clip_block] != FLAG_LEAD) begin
+            if (lead_errors < 4)
+              $display("  tap block %0d: first tap %0d cycles after word %0d was written, not %0d", clip_block,
+                       cycle - complete_cycle[clip_block], HOP * clip_block + 991, FLAG_LEAD);
+            lead_errors++;
+          end
+        end
+        clip_blocks_checked++;
+        if (tap_clipped === 1'b1)
+          clip_blocks_set++;
+        clip_block <= clip_block + 1;
+      end
+    end
+  end
+
   // Flag unknown bits, which would hide from the comparisons
   // Icarus can return 1 from $isunknown inside a larger expression, so the reduction is used.
   int unknown_count = 0;
@@ -353,7 +435,8 @@ module tb_chain;
         && (unknown({out_valid, out_frame, out_live, tap_valid, order_error, active_bank})
             || (out_valid === 1'b1 && out_live === 1'b1 && unknown({out_word, out_sat}))
             || (out_frame === 1'b1 && out_live === 1'b1 && unknown({out_index, out_frame_sat}))
-            || (tap_valid === 1'b1 && unknown({tap_first, tap_half, tap_data})))) begin
+            || (tap_valid === 1'b1 && unknown({tap_first, tap_half, tap_data}))
+            || (tap_valid === 1'b1 && tap_first === 1'b1 && unknown({127'd0, tap_clipped})))) begin
       if (unknown_count < 4)
         $display("  unknown output bits at cycle %0d", cycle);
       unknown_count++;
@@ -419,6 +502,12 @@ module tb_chain;
       $display("  %0d cycles with unknown bits on the outputs", unknown_count);
       failed++;
     end
+    $display("  clip flags: %0d tap blocks checked, %0d clipped, %0d wrong, %0d off the %0d-cycle lead",
+             clip_blocks_checked, clip_blocks_set, clip_errors, lead_errors, FLAG_LEAD);
+    if (clip_errors == 0 && clip_blocks_checked > 0) passed++;
+    else failed++;
+    if (lead_errors == 0 && clip_blocks_checked > 0) passed++;
+    else failed++;
     if (order_error) begin
       $display("  order_error raised");
       failed++;
