@@ -19,7 +19,7 @@ module cal_acc_input (
     output logic        up,
     output logic        active,
     output logic        abandoned,
-    output logic [15:0] skipped,
+    output logic        skip_toggle,
 
     input  logic [10:0] read_pointer,
     output logic [10:0] commit_pointer,
@@ -72,11 +72,10 @@ module cal_acc_input (
     // Alignment lost ends the run two cycles after the side's header bit,
     // long before a block that holds a marked word reaches the taps, and
     // the run stays abandoned until the start level falls.
-    logic [3:0]  scale_shift;
-    logic        scale_window;
-    logic        clean;
-    logic [26:0] remaining;
-    logic        lost;
+    logic [3:0] scale_shift;
+    logic       scale_window;
+    logic       clean;
+    logic       lost;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -256,40 +255,30 @@ module cal_acc_input (
                          scaled_im, scaled_re, held_u};
     end
 
-    // Count clipped blocks passed over between the first and last summed block
-    // The count follows the tap stream behind the scaling, so each clipped
+    // Mark each clipped block passed over between the first and last summed block
+    // The marks follow the tap stream behind the scaling, so each clipped
     // first tap is ordered against the commits around it. The sums take the
-    // first blocks committed in a run, so the count stops once the block
-    // that ends the accumulation is committed. A clipped block ahead of the
-    // first commit is not counted.
-    logic committed, remaining_zero;
-
-    always_ff @(posedge clk)
-        if (run && !active && !abandoned)
-            remaining <= blocks;
-        else if (active && write_entry && out_last && !remaining_zero)
-            remaining <= remaining - 27'd1;
+    // first blocks committed in a run, so the marks stop once the block that
+    // ends the accumulation is committed. A clipped block ahead of the first
+    // commit is not marked.
+    logic [26:0] commits;
+    logic        committed;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            committed      <= 1'b0;
-            remaining_zero <= 1'b1;
-            skipped        <= '0;
-        end else if (!run) begin
-            committed      <= 1'b0;
-            remaining_zero <= 1'b1;
-            skipped        <= '0;
+            commits     <= '0;
+            committed   <= 1'b0;
+            skip_toggle <= 1'b0;
         end else if (!active) begin
-            committed      <= 1'b0;
-            remaining_zero <= blocks == '0;
+            commits   <= '0;
+            committed <= 1'b0;
         end else begin
-            if (write_entry && out_last) begin
-                committed      <= 1'b1;
-                remaining_zero <= remaining == 27'd1 || remaining_zero;
+            if (write_entry && out_last && commits != blocks) begin
+                commits   <= commits + 27'd1;
+                committed <= 1'b1;
             end
-            if (clean && out_valid && out_first && out_clipped && committed && !remaining_zero
-                && skipped != '1)
-                skipped <= skipped + 16'd1;
+            if (clean && out_valid && out_first && out_clipped && committed && commits != blocks)
+                skip_toggle <= !skip_toggle;
         end
     end
 

@@ -65,7 +65,7 @@ module cal_accumulator (
     logic        proc_up_seen, proc_active_seen, proc_abandoned_seen;
     logic        acc_up_seen, acc_busy_seen, acc_finished_seen;
     logic [15:0] acc_clipped;
-    logic [15:0] proc_skipped, proc_skipped_seen;
+    logic        skip_toggle, skip_seen, skip_last;
 
     sync_2ff #(.WIDTH(3)) proc_state_sync (
         .clk (ctrl_clk),
@@ -111,18 +111,28 @@ module cal_accumulator (
         end
     end
 
-    // Follow the skipped count while the run is seen active
-    // The processing side clears its count while its run level is low and
-    // steps it by one at most once a block, so the gray code is safe. The
-    // count is final long before finished is seen, because it stops at the
-    // last commit and the sums take a whole block after that.
+    // Count the clipped blocks passed over, up to 65535
+    // The processing side flips its toggle at most once a block and never
+    // after the commit that ends the run, a whole block of sums ahead of
+    // finished, so the count is final at done and holds to the next start.
+    sync_2ff skip_sync (
+        .clk (ctrl_clk),
+        .rst (ctrl_side_rst),
+        .d   (skip_toggle),
+        .q   (skip_seen)
+    );
+
     always_ff @(posedge ctrl_clk or posedge ctrl_side_rst) begin
-        if (ctrl_side_rst)
-            skipped <= '0;
-        else if (start && ready)
-            skipped <= '0;
-        else if (run && proc_active_seen)
-            skipped <= proc_skipped_seen;
+        if (ctrl_side_rst) begin
+            skip_last <= 1'b0;
+            skipped   <= '0;
+        end else begin
+            skip_last <= skip_seen;
+            if (start && ready)
+                skipped <= '0;
+            else if (run && skip_seen != skip_last && skipped != '1)
+                skipped <= skipped + 16'd1;
+        end
     end
 
     // Processing side
@@ -156,21 +166,12 @@ module cal_accumulator (
         .up             (proc_up),
         .active         (proc_active),
         .abandoned      (proc_abandoned),
-        .skipped        (proc_skipped),
+        .skip_toggle    (skip_toggle),
         .read_pointer   (read_pointer_seen),
         .commit_pointer (commit_pointer),
         .fifo_write     (fifo_write),
         .fifo_address   (fifo_write_address),
         .fifo_data      (fifo_write_data)
-    );
-
-    gray_sync #(.WIDTH(16)) skipped_sync (
-        .src_clk   (proc_clk),
-        .src_rst   (proc_side_rst),
-        .src_count (proc_skipped),
-        .dst_clk   (ctrl_clk),
-        .dst_rst   (ctrl_side_rst),
-        .dst_count (proc_skipped_seen)
     );
 
     // FIFO into the accumulator clock

@@ -294,6 +294,10 @@ accumulator_runs() {
     done
     simulate "$sim" accumulator accumulator_abandon +vectors=$build/vectors/cal_white +abandon=1 \
         +label=accumulator_abandon
+
+    # Pass over clipped blocks in clean mode: before the first taken block, in turn and out of turn, and after the last
+    simulate "$sim" accumulator accumulator_clean +vectors=$build/vectors/cal_short +clean=1 +clips=1001101110010 \
+        +label=accumulator_clean
 }
 
 solver_runs() {

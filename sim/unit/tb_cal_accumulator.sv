@@ -28,17 +28,20 @@ module tb_cal_accumulator #(
   logic tap_first = 1'b0;
   logic tap_half = 1'b0;
   logic [55:0] tap_data = '0;
+  logic tap_clipped = 1'b0;
 
   logic alignment_lost = 1'b0;
   logic start = 1'b0;
   logic [26:0] blocks = '0;
   logic [3:0] shift = '0;
   logic window = 1'b0;
+  logic clean_only = 1'b0;
   logic ready;
   logic busy;
   logic done;
   logic valid;
   logic [15:0] clipped;
+  logic [15:0] skipped;
   logic [8:0] read_step = 9'd1;
   logic [1:0] read_sum = 2'd0;
   logic [63:0] read_data;
@@ -50,6 +53,7 @@ module tb_cal_accumulator #(
     .tap_first(tap_first),
     .tap_half(tap_half),
     .tap_data(tap_data),
+    .tap_clipped(tap_clipped),
     .alignment_lost(alignment_lost),
     .acc_clk(acc_clk),
     .acc_rst(acc_rst),
@@ -59,11 +63,13 @@ module tb_cal_accumulator #(
     .blocks(blocks),
     .shift(shift),
     .window(window),
+    .clean_only(clean_only),
     .ready(ready),
     .busy(busy),
     .done(done),
     .valid(valid),
     .clipped(clipped),
+    .skipped(skipped),
     .read_step(read_step),
     .read_sum(read_sum),
     .read_data(read_data)
@@ -112,6 +118,8 @@ module tb_cal_accumulator #(
   int cut = 0;
   int violate_static = 0;
   int abandon = 0;
+  int clean = 0;
+  string clips;
 
   int spectra;
   int case_blocks;
@@ -189,6 +197,9 @@ module tb_cal_accumulator #(
     void'($value$plusargs("cut=%d", cut));
     void'($value$plusargs("violate_static=%d", violate_static));
     void'($value$plusargs("abandon=%d", abandon));
+    void'($value$plusargs("clean=%d", clean));
+    if (!$value$plusargs("clips=%s", clips))
+      clips = "";
     read_expect({folder, "/expect.txt"});
     if (spectra < 1 || spectra > 2)
       $fatal(1, "%0d spectra", spectra);
@@ -196,14 +207,18 @@ module tb_cal_accumulator #(
       read_hex($sformatf("%s/tap%0d.hex", folder, n), 0, case_blocks * TAPS);
       read_hex($sformatf("%s/sums%0d.hex", folder, n), 1, WORDS);
     end
-    $display("%s: %0d spectra of %0d blocks, shift %0d, window %0d, reset %s, cut %0d", label, spectra,
-             case_blocks, case_shift, case_window, reset_domain, cut);
+    $display("%s: %0d spectra of %0d blocks, shift %0d, window %0d, reset %s, cut %0d, clean %0d, clips %s",
+             label, spectra, case_blocks, case_shift, case_window, reset_domain, cut, clean,
+             clips.len() > 0 ? clips : "every third block");
     loaded = 1'b1;
   end
 
   // Plan the tap stream
   // The next block to begin after plan_armed is the first taken one. Blocks that must not be
   // taken carry random values that clip, so a wrong block shows in the sums and the clipped count.
+  // Each block's tap_clipped comes from +clips, counted from the first block after the start, and
+  // is every third block otherwise. In clean mode a clipped block is never taken and the next
+  // clean one is, and the clipped blocks between the first and the last taken block are counted.
   bit plan_armed = 1'b0;
   int plan_spectrum = 0;
   int plan_count = 0;
@@ -214,6 +229,10 @@ module tb_cal_accumulator #(
   int current_model = -1;
   int current_tap = 0;
   int blocks_begun = 0;
+  int plan_block = -1;
+  int expected_skipped = 0;
+  int follow_errors = 0;
+  int follow_checks = 0;
   int resume_delay = 600;
   longint proc_cycle = 0;
   longint first_tap_cycle = 0;
@@ -228,11 +247,14 @@ module tb_cal_accumulator #(
     tap_first = 1'b0;
     tap_half = 1'b0;
     tap_data = noise();
+    tap_clipped = ^tap_data;
   endtask
 
   task automatic drive_block();
     bit carry;
     bit aborted;
+    bit block_clipped;
+    bit counted;
     int model;
     int length;
     int gap;
@@ -242,8 +264,18 @@ module tb_cal_accumulator #(
       plan_armed = 1'b0;
       next_model = 0;
       skip_next = 1'b0;
+      plan_block = 0;
     end
-    carry = next_model >= 0 && next_model < plan_count && !skip_next;
+    if (plan_block >= 0 && clips.len() > 0)
+      block_clipped = clips[plan_block % clips.len()] == "1";
+    else
+      block_clipped = blocks_begun % 3 == 1;
+    if (plan_block >= 0)
+      plan_block++;
+    counted = clean != 0 && block_clipped && next_model >= 1 && next_model < plan_count;
+    if (counted)
+      expected_skipped++;
+    carry = next_model >= 0 && next_model < plan_count && !skip_next && !(clean != 0 && block_clipped);
     model = carry ? next_model : -1;
     length = TAPS;
     gap = SPACING - TAPS;
@@ -271,7 +303,19 @@ module tb_cal_accumulator #(
       tap_first = tap == 0;
       tap_half = tap[0];
       tap_data = model >= 0 ? taps[(plan_spectrum * case_blocks + model) * TAPS + tap] : noise();
+      tap_clipped = tap == 0 ? block_clipped : ^tap_data;
       @(negedge proc_clk);
+
+      // Check that the skipped count follows within 2 us of the first tap
+      if (tap == 250 && busy === 1'b1 && outstanding && !done) begin
+        follow_checks++;
+        if (skipped !== 16'(expected_skipped)) begin
+          if (follow_errors < 4)
+            $display("  skipped %0d at %t, %0d clipped blocks passed over so far", skipped, $realtime,
+                     expected_skipped);
+          follow_errors++;
+        end
+      end
     end
     idle_taps();
     current_model = -1;
@@ -371,7 +415,8 @@ module tb_cal_accumulator #(
       ready_errors++;
     end
 
-    if (!ctrl_rst && (unknown({ready, busy, done, valid}) || (valid === 1'b1 && unknown({clipped, 64'd0})))) begin
+    if (!ctrl_rst && (unknown({ready, busy, done, valid}) || (valid === 1'b1 && unknown({clipped, 64'd0}))
+                      || unknown({skipped, 64'd0}))) begin
       if (unknown_count < 4)
         $display("  unknown control outputs at %t", $realtime);
       unknown_count++;
@@ -394,15 +439,15 @@ module tb_cal_accumulator #(
     if (!ctrl_rst && start && ready) begin
       holding <= 1'b1;
       holding_busy <= 1'b0;
-      held <= {blocks, shift, window};
+      held <= {blocks, shift, window, clean_only};
     end else if (holding) begin
       if (busy)
         holding_busy <= 1'b1;
       if ((holding_busy && !busy) || ctrl_rst)
         holding <= 1'b0;
-      if ({blocks, shift, window} != held) begin
+      if ({blocks, shift, window, clean_only} != held) begin
         if (static_errors < 4)
-          $display("  blocks, shift or window changed at %t while busy", $realtime);
+          $display("  blocks, shift, window or clean_only changed at %t while busy", $realtime);
         static_errors++;
       end
     end
@@ -593,6 +638,7 @@ module tb_cal_accumulator #(
       blocks = 27'($urandom);
       shift = 4'($urandom);
       window = 1'($urandom);
+      clean_only = ~clean_only;
     end
   end
 
@@ -602,6 +648,7 @@ module tb_cal_accumulator #(
     blocks = 27'(case_blocks);
     shift = 4'(case_shift);
     window = case_window != 0;
+    clean_only = clean != 0;
   endtask
 
   // Pulse start and arm the stream plan
@@ -620,6 +667,7 @@ module tb_cal_accumulator #(
     if (accepted) begin
       next_model = -1;
       delivered_at = 0;
+      expected_skipped = 0;
       taken_cycles.delete();
     end else begin
       plan_armed = 1'b0;
@@ -663,7 +711,7 @@ module tb_cal_accumulator #(
   task automatic wait_done(input int spectrum, output bit seen);
     realtime limit;
     seen = 1'b0;
-    limit = $realtime + (2 * case_blocks + 8) * SPACING * 8.4 + 100000;
+    limit = $realtime + ((clean != 0 ? 4 : 2) * case_blocks + 8) * SPACING * 8.4 + 100000;
     while (!seen && $realtime < limit) begin
       @(posedge ctrl_clk);
       seen = !ctrl_rst && done === 1'b1;
@@ -703,6 +751,8 @@ module tb_cal_accumulator #(
       $display("  %s: all %0d sums match", what, WORDS);
     check(clipped === 16'(expected_clipped[spectrum] > 65535 ? 65535 : expected_clipped[spectrum]),
           $sformatf("%s: clipped %0d, expected %0d", what, clipped, expected_clipped[spectrum]));
+    check(skipped === 16'(expected_skipped),
+          $sformatf("%s: skipped %0d after the read-back, expected %0d", what, skipped, expected_skipped));
   endtask
 
   // Run one whole accumulation
@@ -718,8 +768,15 @@ module tb_cal_accumulator #(
     end
     wait_done(spectrum, seen);
     check(seen, $sformatf("%s: done seen", what));
-    if (cut == 0)
+    if (cut == 0 && clean == 0)
       back_to_back(what);
+    if (clean != 0)
+      check(skipped_for_room == 0 && steps_in_run == ROWS * case_blocks,
+            $sformatf("%s: %0d blocks skipped for room, %0d steps summed", what, skipped_for_room, steps_in_run));
+    @(negedge ctrl_clk);
+    check(skipped === 16'(expected_skipped),
+          $sformatf("%s: skipped %0d at done, expected %0d", what, skipped, expected_skipped));
+    $display("  %s: skipped %0d, %0d clipped blocks passed over", what, skipped, expected_skipped);
     repeat (2) @(negedge ctrl_clk);
     check(valid === 1'b1 && busy === 1'b0, $sformatf("%s: valid %0d and busy %0d after done", what, valid, busy));
     if (seen)
@@ -889,6 +946,9 @@ module tb_cal_accumulator #(
     check(ready_errors == 0, $sformatf("%0d cycles of ready with the accumulator domain in reset", ready_errors));
     check(static_errors == 0, $sformatf("%0d cycles with a static input changed while busy", static_errors));
     check(unknown_count == 0, $sformatf("%0d cycles with unknown control outputs", unknown_count));
+    check(follow_errors == 0, $sformatf("skipped count: %0d of %0d checks 2 us after a first tap behind the count",
+                                        follow_errors, follow_checks));
+    $display("  skipped count followed in %0d checks", follow_checks);
     $display("  %0d starts accepted, %0d done pulses", starts_accepted, done_count);
 
     // FIFO cycle behaviour
