@@ -661,42 +661,69 @@ Clean blocks
 ~~~~~~~~~~~~
 
 Each input has a full-scale detector on its converter words at the framing
-input, in the processing domain. A word is clipped when ``a`` or ``b`` is
--32768 or 32767. Block ``m`` holds words ``960 m - 32`` to ``960 m + 991``
-(Numeric format), so the 64 words ``960 m + 928`` to ``960 m + 991`` are in
-blocks ``m`` and ``m + 1`` and every other word is in one block. The
-detector keeps two bits per hop:
+input, in the processing domain (``chain_full_scale``). It registers each
+word and its place in the hop before it compares, so none of its logic lies
+on a path of the chain. A word is clipped when ``a`` or ``b`` is -32768 or
+32767. Block ``m`` holds words ``960 m - 32`` to ``960 m + 991`` (Numeric
+format), so its first 64 words are also the last 64 words of block
+``m - 1`` and every other word is in one block. The detector keeps two bits:
 
 .. list-table::
    :header-rows: 1
 
    * - Bit
-     - Words of hop ``m``
+     - Collects the clipped words
      - Marks
-   * - body
-     - ``960 m + 32`` to ``960 m + 927``
+   * - pending
+     - from word ``960 m - 32`` on
      - block ``m``
-   * - tail
+   * - shared
      - ``960 m + 928`` to ``960 m + 991``
-     - blocks ``m`` and ``m + 1``
+     - block ``m + 1``
 
-Block ``m`` is clipped when the body bit of hop ``m``, the tail bit of hop
-``m`` or the tail bit of hop ``m - 1`` is set. Its flag is complete when the
-framing writes word ``960 m + 991``, which is 1224 processing cycles before
-the block's first tap (Abandoned accumulations). The schedule is fixed, so
-the flag is delayed by exactly 1224 cycles, one block period and 72 cycles,
-and the accumulator input reads it at the block's first tap, where it
-decides whether to take the block. A sync clears the detector and the
-delay, because the framing restarts with zeros ahead of word 0.
+The flag of block ``m`` is complete when the framing writes word
+``960 m + 991``. The pending bit, with that word, is then the flag, pending
+starts again from the shared bit, and the shared bit clears. The flag
+reaches the block's first tap exactly 1224 processing cycles later (word 991
+at ``t`` = 1189, first tap at 2413, Abandoned accumulations), and the chain
+unit testbench measures that figure for every block. The next block
+completes 72 cycles before that tap, so at most two flags wait at a time.
+They take turns in two registers, one written at each completion and one
+read at each first tap, which costs no block RAM. The chain gives the flag
+as ``tap_clipped`` in the cycle of the block's first tap, where the
+accumulator input decides whether to take the block.
+
+A sync restarts every unit of the chain (Latency, section Chain), and the
+detector, both registers and their turns are cleared with them. Every block
+in flight is dropped. The tap block in progress is cut, which the
+accumulator drops (Blocks taken), and no block of the old schedule reaches
+the taps after it. The first tap after the sync belongs to block 0 of the
+new schedule, 2413 cycles after the restart, and its flag covers words 0 to
+991, because the framing puts zeros ahead of word 0. A clipped word before
+the sync therefore never marks a block, as in the model
+(``clipped_blocks``).
 
 The accumulator takes a block unless the block is clipped or it took the
 block just before it whole. A skipped block is not counted, and the next
 clean block is taken, so the parity shifts by one block after a skip and a
 clipped block is never taken. Only taken blocks count towards
 ``TRACK_BLOCKS``, so clipping lengthens the update, and an input that clips
-in every block never completes one. ``TRACK_SKIPPED`` counts the clipped
-blocks passed over. Cut blocks at a sync and an abandonment on alignment
-lost follow Blocks taken and Abandoned accumulations, as in calibration.
+in every block never completes one. The rule holds only while the
+accumulator's ``clean_only`` input is high, which it samples at the start
+as it samples the shift and the window. With it low, the accumulator takes
+blocks exactly as in calibration. Cut blocks at a sync and an abandonment on
+alignment lost follow Blocks taken and Abandoned accumulations, as in
+calibration.
+
+``TRACK_SKIPPED`` counts the clipped blocks that the accumulator passes
+over between the first and the last block it takes, as the model counts
+them (``accumulate_stream``), and stops at 65535. A clipped block ahead of
+the first taken block is passed over but not counted, so an input that clips
+in every block from the start of an update shows 0. The accumulator input
+marks each counted block at its first tap, in order with its commits, and
+stops marking at the commit of the last block, so it reads ``blocks``
+throughout the run. The count reaches the control clock within a
+microsecond and holds from ``done`` to the next start.
 
 Tracking solver
 ~~~~~~~~~~~~~~~

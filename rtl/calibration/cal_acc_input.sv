@@ -264,19 +264,23 @@ module cal_acc_input (
     logic [26:0] commits;
     logic        committed;
 
+    // Clear the commit count without the unit reset, so the clear maps onto
+    // the flops' own set and reset line and not onto a LUT per bit
+    always_ff @(posedge clk)
+        if (!active)
+            commits <= '0;
+        else if (write_entry && out_last && commits != blocks)
+            commits <= commits + 27'd1;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            commits     <= '0;
             committed   <= 1'b0;
             skip_toggle <= 1'b0;
         end else if (!active) begin
-            commits   <= '0;
             committed <= 1'b0;
         end else begin
-            if (write_entry && out_last && commits != blocks) begin
-                commits   <= commits + 27'd1;
+            if (write_entry && out_last)
                 committed <= 1'b1;
-            end
             if (clean && out_valid && out_first && out_clipped && committed && commits != blocks)
                 skip_toggle <= !skip_toggle;
         end

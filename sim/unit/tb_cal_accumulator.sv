@@ -199,7 +199,7 @@ module tb_cal_accumulator #(
     void'($value$plusargs("abandon=%d", abandon));
     void'($value$plusargs("clean=%d", clean));
     if (!$value$plusargs("clips=%s", clips))
-      clips = "";
+      clips = "every-third";
     read_expect({folder, "/expect.txt"});
     if (spectra < 1 || spectra > 2)
       $fatal(1, "%0d spectra", spectra);
@@ -208,8 +208,7 @@ module tb_cal_accumulator #(
       read_hex($sformatf("%s/sums%0d.hex", folder, n), 1, WORDS);
     end
     $display("%s: %0d spectra of %0d blocks, shift %0d, window %0d, reset %s, cut %0d, clean %0d, clips %s",
-             label, spectra, case_blocks, case_shift, case_window, reset_domain, cut, clean,
-             clips.len() > 0 ? clips : "every third block");
+             label, spectra, case_blocks, case_shift, case_window, reset_domain, cut, clean, clips);
     loaded = 1'b1;
   end
 
@@ -233,6 +232,7 @@ module tb_cal_accumulator #(
   int expected_skipped = 0;
   int follow_errors = 0;
   int follow_checks = 0;
+  bit outstanding = 1'b0;
   int resume_delay = 600;
   longint proc_cycle = 0;
   longint first_tap_cycle = 0;
@@ -266,7 +266,7 @@ module tb_cal_accumulator #(
       skip_next = 1'b0;
       plan_block = 0;
     end
-    if (plan_block >= 0 && clips.len() > 0)
+    if (plan_block >= 0 && clips != "every-third")
       block_clipped = clips[plan_block % clips.len()] == "1";
     else
       block_clipped = blocks_begun % 3 == 1;
@@ -352,7 +352,6 @@ module tb_cal_accumulator #(
 
   // Track starts, done and valid
   int starts_accepted = 0;
-  bit outstanding = 1'b0;
   bit abandon_pending = 1'b0;
   bit busy_fell = 1'b0;
   int done_count = 0;

@@ -48,7 +48,9 @@ module tb_chain;
   int passes = 1;
   int offset = 0;
   int reset_pass = 0;
-  int cut_cycles[2] = '{0, 0};
+  int cut_first = 0;
+  int cut_second = 0;
+  int cut_cycles[2];
 
   logic [63:0] stimulus[$];
   logic [63:0] expected[$];
@@ -163,8 +165,10 @@ module tb_chain;
     void'($value$plusargs("passes=%d", passes));
     void'($value$plusargs("offset=%d", offset));
     void'($value$plusargs("reset_pass=%d", reset_pass));
-    void'($value$plusargs("cut0=%d", cut_cycles[0]));
-    void'($value$plusargs("cut1=%d", cut_cycles[1]));
+    void'($value$plusargs("cut0=%d", cut_first));
+    void'($value$plusargs("cut1=%d", cut_second));
+    cut_cycles[0] = cut_first;
+    cut_cycles[1] = cut_second;
 
     read_hex({folder, "/in_words.hex"}, 0);
     read_hex({folder, "/out_words.hex"}, 1);
