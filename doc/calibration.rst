@@ -709,9 +709,12 @@ clean block is taken, so the parity shifts by one block after a skip and a
 clipped block is never taken. Only taken blocks count towards
 ``TRACK_BLOCKS``, so clipping lengthens the update, and an input that clips
 in every block never completes one. The rule holds only while the
-accumulator's ``clean_only`` input is high, which it samples at the start
-as it samples the shift and the window. With it low, the accumulator takes
-blocks exactly as in calibration. Cut blocks at a sync and an abandonment on
+accumulator's ``clean_only`` input is high. With it low, the accumulator
+takes blocks exactly as in calibration, and a proof against its earlier
+form shows that its input side is unchanged. The accumulator input reads
+``clean_only`` and ``blocks`` in the processing domain throughout the run, so
+both must be held from the start to ``done``, as ``shift`` and ``window``
+are. Cut blocks at a sync and an abandonment on
 alignment lost follow Blocks taken and Abandoned accumulations, as in
 calibration.
 
@@ -721,8 +724,7 @@ them (``accumulate_stream``), and stops at 65535. A clipped block ahead of
 the first taken block is passed over but not counted, so an input that clips
 in every block from the start of an update shows 0. The accumulator input
 marks each counted block at its first tap, in order with its commits, and
-stops marking at the commit of the last block, so it reads ``blocks``
-throughout the run. The count reaches the control clock within a
+stops marking at the commit of the last block. The count reaches the control clock within a
 microsecond and holds from ``done`` to the next start.
 
 Tracking solver

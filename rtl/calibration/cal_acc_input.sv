@@ -74,7 +74,6 @@ module cal_acc_input (
     // the run stays abandoned until the start level falls.
     logic [3:0] scale_shift;
     logic       scale_window;
-    logic       clean;
     logic       lost;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -95,18 +94,19 @@ module cal_acc_input (
         if (run && !active && !abandoned) begin
             scale_shift  <= shift;
             scale_window <= window;
-            clean        <= clean_only;
         end
 
     // Choose blocks
     // A block is taken at its first tap if it is not the one after a taken
     // block and the FIFO has room for all of it. A cut or broken block gives
     // way to the next one, and so does a clipped block in clean mode.
+    // clean_only is read directly, like blocks, because the sequencer holds
+    // both while the accumulator is busy.
     logic        taking, skip_next, room;
     logic        tap_taken;
     logic [10:0] read_pointer_late, claim_pointer;
 
-    assign tap_taken = (in_first ? active && !skip_next && room && !(clean && in_clipped) : taking)
+    assign tap_taken = (in_first ? active && !skip_next && room && !(clean_only && in_clipped) : taking)
                     && in_half == in_index[0];
 
     // Count a block as held from its last tap here, ahead of its commit
@@ -281,7 +281,7 @@ module cal_acc_input (
         end else begin
             if (write_entry && out_last)
                 committed <= 1'b1;
-            if (clean && out_valid && out_first && out_clipped && committed && commits != blocks)
+            if (clean_only && out_valid && out_first && out_clipped && committed && commits != blocks)
                 skip_toggle <= !skip_toggle;
         end
     end

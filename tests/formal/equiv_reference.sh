@@ -37,6 +37,17 @@ prove() {
         fi
         mv "$folder/reference_edited.sv" "$folder/reference.sv"
     fi
+
+    # Set the unit up as its earlier use sees it, if it has grown an option since
+    local setup=$root/tests/formal/${unit}_gate.sed
+    if [ -f "$setup" ]; then
+        sed -f "$setup" "$gate" > "$folder/gate.sv"
+        if cmp -s "$gate" "$folder/gate.sv"; then
+            echo "FAIL $name: $(basename "$setup") changed nothing in the unit"
+            return 2
+        fi
+        gate=$folder/gate.sv
+    fi
     local units=""
     [ $# -gt 0 ] && units="read_verilog -sv -lib $*"
     cat > "$folder/proof.ys" <<YS
@@ -71,6 +82,7 @@ check() {
     local source=$rtl/$(cd "$rtl" && ls */"$unit.sv")
     local against=tests/formal/reference/$unit.sv
     [ -f "$root/tests/formal/${unit}_reference.sed" ] && against="$against with tests/formal/${unit}_reference.sed"
+    [ -f "$root/tests/formal/${unit}_gate.sed" ] && against="$against, the unit set up by tests/formal/${unit}_gate.sed"
     echo "equiv: $unit against $against"
     prove "$unit" "$source" "$unit" "$@"
     case $? in
@@ -97,7 +109,8 @@ check() {
 # after the link reset
 check link_tx "s/({32{pick_word}}            & data_word)/({32{pick_word}} \& {data_word[31:1], 1'b0})/"
 
-# Accumulator input with its last tap flagged ahead
+# Accumulator input with its last tap flagged ahead, and with clean_only low
+# since the clean-block rule was added
 check cal_acc_input "s/in_last  <= (in_index == LAST_TAP - 11'd1);/in_last  <= (in_index == LAST_TAP - 11'd2);/" \
     "$rtl"/calibration/cal_acc_scale.sv
 

@@ -38,7 +38,12 @@ read JSON. A case with a `ratio_limit` list is written by
 steps of every accumulation exactly on the power ratio limit of Calibration,
 section Solver, step 1, or one count past it, and clears their cross-
 spectrum before the solve. Its taps are not edited, so such a case is used
-by the solver bench only. `sources.py` finds the RTL files of a top module
+by the solver bench only. The chain bench also reads `clip_blocks.txt`, the clipped flag of every tap
+block, which `clip_vectors.py` writes from the case's `in_words.hex` with
+`model.tracking.clipped_blocks`. A case with a `clip_words` list
+(`chain_clip`) is written by the same script, which puts the listed words on
+a full-scale code before `model.vectors` runs the chain, so every output and
+tap still matches the model. `sources.py` finds the RTL files of a top module
 by following its instances through `rtl/` and `sim/`, and adds the packages
 they name ahead of them.
 
@@ -48,8 +53,8 @@ they name ahead of them.
 |---|---|---|
 | `tb_fft_sdf` (INVERSE 0 and 1) | `fft_sdf` | every output element and `out_first`, in pipeline order, with no pauses, the 1152-cycle schedule pattern and two random pause patterns; `order_error` stays low, and rises on an extra `in_first` |
 | `tb_pair_correct` | `pair_correct` with `coef_bank` | `Z'` and its write address, the accumulator tap (`Uc`, `Vc`, half and first), the active bank of each block; the idle bank is written through the control-clock port during traffic and swapped at a block boundary |
-| `tb_chain` | `chain` | every live output word and clip flag, the header index and frame clip flag of every frame, no valid word or clip flag outside a live frame (in reset too), the tap, the active bank per block, a constant latency from input word to output word, and `order_error` |
-| `tb_cal_accumulator` | `cal_accumulator` | every sum of steps 1 to 511 read back through the control port (two-cycle latency), the clipped count, `ready`, `busy`, `done` and `valid` against their rules, every second block taken from the first block after the start, a block cut short dropped, each domain reset alone in mid-accumulation, an abandonment by alignment lost, `blocks`, `shift` and `window` held while busy, and the FIFO's cycle behaviour of Calibration, section Accumulator FIFO |
+| `tb_chain` | `chain` | every live output word and clip flag, the header index and frame clip flag of every frame, no valid word or clip flag outside a live frame (in reset too), the tap, the active bank per block, a constant latency from input word to output word, `order_error`, and `tap_clipped` at the first tap of every tap block against `model.tracking.clipped_blocks`, 1224 cycles after the framing wrote the block's last word |
+| `tb_cal_accumulator` | `cal_accumulator` | every sum of steps 1 to 511 read back through the control port (two-cycle latency), the clipped count, `ready`, `busy`, `done` and `valid` against their rules, every second block taken from the first block after the start, a block cut short dropped, each domain reset alone in mid-accumulation, an abandonment by alignment lost, `blocks`, `shift`, `window` and `clean_only` held while busy, the FIFO's cycle behaviour of Calibration, section Accumulator FIFO, `tap_clipped` ignored with `clean_only` low, and in clean mode no clipped block taken, the next clean one taken instead, and `skipped` against the model's count 2 us after every first tap, at `done` and after the read-back |
 | `tb_cal_solver` | `cal_solver` with `cal_basis_rom` | every ROM word against `basis.hex`, then clear, add and solve on both inputs in sequencer order: `theta`, `qualified`, `changed` and the three flags after every solve, flags low after a clear, one `done` per accepted command, a command while busy ignored, `theta` kept through control resets and cleared by `theta_rst` |
 | `tb_capture_release` | `capture_release` | the word clock watch: high within a few beats of the resets, steady with the word edges clear of the sampling edges and while wander carries a word edge back and forth across a sampling edge (which must move the gap), low within four beats of a stopped word clock and high again within four beats of its restart |
 | `tb_cal_builder` | `cal_builder` | every written word against `bank.hex` in any order, each address once, only the requested chain and bank, all writes before `done`, a start while busy ignored, no write or `done` after a control reset in mid-build |
@@ -72,9 +77,12 @@ they name ahead of them.
 | `chain_*` | `random_swap`, `ci_short` | the whole chain with a bank swap at a block boundary |
 | `chain_resync` | `ci_short` | three syncs, the later ones jumping the schedule count to 0 in mid-period; output and latency must repeat |
 | `chain_reset` | `ci_short` | a processing reset in mid-traffic, then a sync in the first cycle after the reset ends |
+| `chain_clip` | `chain_clip` | five words forced to full scale, at the body and shared words of blocks and on both sides of each boundary |
+| `chain_clip_sync` | `chain_clip` | syncs after 2904 and 5810 cycles, with clipped words in the framing and flags waiting for their taps, then the whole case; blocks 0 and 1 after each sync must stay clean |
 | `accumulator_*` | every calibration case | each spectrum of the case accumulated and read back in turn |
 | `accumulator_cut` | `cal_short` | the second taken block of the first spectrum is cut after 600 taps and the first of the second spectrum after 1025, and the next block must be taken instead |
 | `accumulator_reset_proc`, `_acc`, `_ctrl` | `cal_white` | one domain reset in taken block 1, a start in the first control cycle after the release, then the whole accumulation again |
+| `accumulator_clean` | `cal_short` | clean mode with the clip pattern `1001101110010` from the first block after the start: a clipped block before the first taken one (not counted), clipped blocks in and out of turn, three in a row, and one after the last taken block (not counted) |
 | `accumulator_abandon` | `cal_white` | alignment lost for four processing cycles while the sums work through a committed block, a start in the first control cycle in which `ready` is high, then the whole accumulation again |
 | `solver_rounds_1` | `cal_short`, `cal_white`, `cal_second_pass`, `cal_coloured` | two rounds with theta carried over, both modes |
 | `solver_rounds_2` | `cal_saturating`, `cal_no_injection`, `cal_tilt_missing`, `cal_few_qualified`, `cal_coloured_no_window`, `cal_second_pass` | each pass rule and a fit with too few steps keep theta, then a clear and a round that changes it |
