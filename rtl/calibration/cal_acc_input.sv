@@ -64,8 +64,8 @@ module cal_acc_input (
     always_ff @(posedge clk) begin
         in_half    <= tap_half;
         in_clipped <= tap_clipped;
-        in_re   <= tap_data[27:0];
-        in_im   <= tap_data[55:28];
+        in_re      <= tap_data[27:0];
+        in_im      <= tap_data[55:28];
     end
 
     // Follow the start level
@@ -196,22 +196,22 @@ module cal_acc_input (
     end
 
     always_ff @(posedge clk) begin
-        tag_first  <= {tag_first[SCALE_LATENCY-2:0], in_first};
-        tag_taken  <= {tag_taken[SCALE_LATENCY-2:0], tap_taken};
-        tag_half   <= {tag_half[SCALE_LATENCY-2:0], in_index[0]};
-        tag_output <= {tag_output[SCALE_LATENCY-2:0], in_index >= FIRST_OUTPUT && in_index <= LAST_TAP};
-        tag_last   <= {tag_last[SCALE_LATENCY-2:0], in_last};
+        tag_first   <= {tag_first[SCALE_LATENCY-2:0], in_first};
+        tag_taken   <= {tag_taken[SCALE_LATENCY-2:0], tap_taken};
+        tag_half    <= {tag_half[SCALE_LATENCY-2:0], in_index[0]};
+        tag_output  <= {tag_output[SCALE_LATENCY-2:0], in_index >= FIRST_OUTPUT && in_index <= LAST_TAP};
+        tag_last    <= {tag_last[SCALE_LATENCY-2:0], in_last};
         tag_clipped <= {tag_clipped[SCALE_LATENCY-2:0], in_clipped};
     end
 
     logic out_valid, out_first, out_taken, out_half, out_output, out_last, out_clipped;
 
-    assign out_valid  = tag_valid[SCALE_LATENCY-1];
-    assign out_first  = tag_first[SCALE_LATENCY-1];
-    assign out_taken  = tag_taken[SCALE_LATENCY-1];
-    assign out_half   = tag_half[SCALE_LATENCY-1];
-    assign out_output = tag_output[SCALE_LATENCY-1];
-    assign out_last   = tag_last[SCALE_LATENCY-1];
+    assign out_valid   = tag_valid[SCALE_LATENCY-1];
+    assign out_first   = tag_first[SCALE_LATENCY-1];
+    assign out_taken   = tag_taken[SCALE_LATENCY-1];
+    assign out_half    = tag_half[SCALE_LATENCY-1];
+    assign out_output  = tag_output[SCALE_LATENCY-1];
+    assign out_last    = tag_last[SCALE_LATENCY-1];
     assign out_clipped = tag_clipped[SCALE_LATENCY-1];
 
     // Hold Qu until Qv of the same step
