@@ -155,8 +155,9 @@ zero.
    * - ``TRACK_SKIPPED`` (0x54)
      - 15:0, 31:16
      - 0
-     - clipped blocks passed over in the update in progress or the last
-       one, input 0 and input 1, stopping at 65535
+     - clipped blocks passed over between the first and the last block
+       taken in the update in progress or the last one, input 0 and input 1,
+       stopping at 65535
    * - ``TRACK_LIMIT`` (0x55)
      - 4:0, 9:5, 14:10
      - 13, 12, 13
@@ -285,9 +286,10 @@ Events during tracking
    * - ``TRACK_*`` or ``CAL_*`` settings write
      - Refused, with ``SEQUENCE_STATE`` bit 6.
    * - an input that clips in every block
-     - Its update never completes. It stays accumulating, ``TRACK_SKIPPED``
-       counts the clipped blocks, and ``theta`` is unchanged. The other input
-       goes on.
+     - Its update never completes. It stays accumulating and ``theta`` is
+       unchanged. ``TRACK_SKIPPED`` counts only the clipped blocks after the
+       first block taken, so it stays 0 if the input clipped from the start of
+       the update. The other input goes on.
    * - tracking command without a calibration
      - Refused and counted while either input shows ``TRACK_STATUS`` bit 14
        or 30. A calibrate command sets the references of the inputs whose
