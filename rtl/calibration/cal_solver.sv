@@ -3,7 +3,6 @@
 module cal_solver (
     input  logic               clk,
     input  logic               rst,
-    input  logic               theta_rst,
 
     input  logic               command_valid,
     input  logic [1:0]         command,
@@ -22,7 +21,10 @@ module cal_solver (
     output logic [11:0]        rom_address,
     input  logic [35:0]        rom_data,
 
-    output logic signed [31:0] theta [2][3],
+    input  logic signed [31:0] theta [2][3],
+    output logic               theta_write,
+    output logic               theta_input,
+    output logic signed [31:0] theta_new [3],
     output logic [9:0]         qualified [2],
     output logic [1:0]         changed,
     output logic [1:0]         tilt_missing,
@@ -1037,16 +1039,12 @@ module cal_solver (
         end
     end
 
-    // Commit the parameter words
-    always_ff @(posedge clk or posedge theta_rst) begin
-        if (theta_rst) begin
-            for (int s = 0; s < 2; s++)
-                for (int p = 0; p < 3; p++)
-                    theta[s][p] <= '0;
-        end else if (state == SOLVE_COMMIT && accepted) begin
-            for (int p = 0; p < 3; p++)
-                theta[selected][p] <= theta_next[p];
-        end
+    // Hand the parameter words to the store once the pass is accepted
+    assign theta_write = state == SOLVE_COMMIT && accepted;
+    assign theta_input = selected;
+
+    for (genvar p = 0; p < 3; p++) begin : new_words
+        assign theta_new[p] = theta_next[p];
     end
 
 endmodule

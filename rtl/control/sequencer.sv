@@ -1,4 +1,4 @@
-// Bring-up and calibration sequencer
+// Bring-up, calibration and tracking sequencer
 
 module sequencer #(
     parameter int START_LIMIT = 26
@@ -15,6 +15,8 @@ module sequencer #(
     input  logic        window,
     input  logic        two_spectra,
     input  logic [15:0] settle,
+    input  logic [26:0] track_blocks,
+    input  logic [1:0]  no_reference,
     output logic [3:0]  state,
     output logic        busy,
     output logic        failed,
@@ -22,10 +24,17 @@ module sequencer #(
     output logic        restarted,
     output logic [3:0]  passes_done,
 
+    output logic        tracking,
+    output logic        track_begin,
+    output logic [2:0]  track_state [2],
+    output logic [1:0]  track_abandoned,
+    output logic [1:0]  track_report,
+
     output logic [1:0]  inject,
     output logic [1:0]  shape,
 
-    output logic        acc_start,
+    output logic [1:0]  acc_start,
+    output logic [1:0]  acc_track,
     input  logic [1:0]  acc_ready,
     input  logic [1:0]  acc_busy,
     input  logic [1:0]  acc_done,
@@ -41,9 +50,17 @@ module sequencer #(
     input  logic        solver_done,
     input  logic [1:0]  solver_changed,
 
+    output logic        track_start,
+    output logic        track_abort,
+    output logic        track_select,
+    input  logic        track_busy,
+    input  logic        track_done,
+    input  logic        track_changed,
+
     output logic        build_start,
     output logic        build_chain,
     output logic        build_bank,
+    output logic        build_drop,
     input  logic        build_busy,
     input  logic        build_done,
 
@@ -52,6 +69,7 @@ module sequencer #(
     output logic        request_valid,
     output logic        request_chain,
     output logic        request_bank,
+    output logic        theta_commit,
     output logic        owns_banks,
 
     output logic        spi_valid,
@@ -68,7 +86,7 @@ module sequencer #(
     output logic        sync,
     input  logic [1:0]  running,
     input  logic [1:0]  alignment_lost,
-    input  logic        block_tick
+    input  logic [1:0]  block_tick
 );
 
     // Commands of SEQUENCE
@@ -168,7 +186,7 @@ module sequencer #(
         end else begin
             if (timer != '1)
                 timer <= timer + 1'b1;
-            if (block_tick && ticks != '1)
+            if (block_tick[0] && ticks != '1)
                 ticks <= ticks + 16'd1;
         end
     end
@@ -201,7 +219,7 @@ module sequencer #(
         end else begin
             if (alignment_lost != '0)
                 aligned_ticks <= '0;
-            else if (block_tick && aligned_ticks != ALIGN_TICKS)
+            else if (block_tick[0] && aligned_ticks != ALIGN_TICKS)
                 aligned_ticks <= aligned_ticks + 4'd1;
             aligned <= alignment_lost == '0 && aligned_ticks == ALIGN_TICKS;
         end
@@ -317,7 +335,7 @@ module sequencer #(
             checked         <= 1'b0;
         end else begin
             command_refused <= refuse;
-            acc_start       <= 1'b0;
+            acc_start       <= '0;
             solver_valid    <= 1'b0;
             build_start     <= 1'b0;
             request_valid   <= 1'b0;
@@ -433,7 +451,7 @@ module sequencer #(
                         failed <= 1'b1;
                         next   = IDLE;
                     end else if (running == 2'b11 && acc_ready == 2'b11 && aligned) begin
-                        acc_start <= 1'b1;
+                        acc_start <= 2'b11;
                         if (retried)
                             restarted <= 1'b1;
                         next      = ACC_WAIT;
@@ -590,7 +608,7 @@ module sequencer #(
                 failed        <= 1'b0;
                 start_timeout <= 1'b0;
                 restarted     <= 1'b0;
-                acc_start     <= 1'b0;
+                acc_start     <= '0;
                 solver_valid  <= 1'b0;
                 build_start   <= 1'b0;
                 request_valid <= 1'b0;

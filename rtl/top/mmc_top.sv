@@ -128,7 +128,8 @@ module mmc_top #(
     logic [9:0]  build_addr;
     logic [71:0] build_wdata;
     logic signed [31:0] build_theta [3];
-    logic        acc_start, acc_read_select;
+    logic [1:0]  acc_start;
+    logic        acc_read_select;
     logic [1:0]  acc_ready, acc_busy, acc_done, acc_valid;
     logic [15:0] acc_clipped [2];
     logic [63:0] acc_read_data [2];
@@ -137,6 +138,11 @@ module mmc_top #(
     logic [8:0]  sum_step;
     logic [1:0]  sum_part;
     logic signed [31:0] theta [2][3];
+    logic signed [31:0] reference [2][3];
+    logic [1:0]  no_reference;
+    logic        solver_theta_write, solver_theta_input, theta_commit, banks_known;
+    logic signed [31:0] solver_theta [3];
+    logic signed [31:0] track_result [3];
     logic [9:0]  qualified [2];
     logic [1:0]  tilt_missing, injection_missing, saturated;
     logic [11:0] rom_address_a, rom_address_b;
@@ -339,7 +345,7 @@ module mmc_top #(
         .sync            (sequence_sync),
         .running         (status_seen[mmc_regs_pkg::STATUS_RUN +: 2]),
         .alignment_lost  (status_seen[mmc_regs_pkg::STATUS_ALIGNMENT_LOST +: 2]),
-        .block_tick      (block_tick)
+        .block_tick      ({1'b0, block_tick})
     );
 
     // Theta survives a control reset and is cleared by the board reset only
@@ -352,7 +358,6 @@ module mmc_top #(
     cal_solver solver (
         .clk               (ctrl_clk),
         .rst               (ctrl_rst),
-        .theta_rst         (theta_rst),
         .command_valid     (solver_valid),
         .command           (solver_command),
         .input_select      (solver_input),
@@ -368,11 +373,31 @@ module mmc_top #(
         .rom_address       (rom_address_a),
         .rom_data          (rom_data_a),
         .theta             (theta),
+        .theta_write       (solver_theta_write),
+        .theta_input       (solver_theta_input),
+        .theta_new         (solver_theta),
         .qualified         (qualified),
         .changed           (solver_changed),
         .tilt_missing      (tilt_missing),
         .injection_missing (injection_missing),
         .saturated         (saturated)
+    );
+
+    cal_theta theta_store (
+        .clk          (ctrl_clk),
+        .rst          (theta_rst),
+        .solver_write (solver_theta_write),
+        .solver_input (solver_theta_input),
+        .solver_theta (solver_theta),
+        .track_write  (theta_commit),
+        .track_input  (request_chain),
+        .track_bank   (request_bank),
+        .track_theta  (track_result),
+        .banks_known  (banks_known),
+        .active_bank  (active_bank_seen),
+        .theta        (theta),
+        .reference    (reference),
+        .no_reference (no_reference)
     );
 
     cal_basis_rom basis (
@@ -783,7 +808,7 @@ module mmc_top #(
             .acc_rst        (acc_rst),
             .ctrl_clk       (ctrl_clk),
             .ctrl_rst       (ctrl_rst),
-            .start          (acc_start),
+            .start          (acc_start[side]),
             .blocks         (cal_blocks),
             .shift          (cal_shift),
             .window         (cal_window),

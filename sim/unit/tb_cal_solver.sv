@@ -48,10 +48,15 @@ module tb_cal_solver;
     .data_b(check_data)
   );
 
+  logic               theta_write, theta_input;
+  logic signed [31:0] theta_new [3];
+  logic signed [31:0] no_track [3];
+  logic signed [31:0] reference [2][3];
+  logic [1:0]         no_reference;
+
   cal_solver dut (
     .clk(clk),
     .rst(rst),
-    .theta_rst(theta_rst),
     .command_valid(command_valid),
     .command(command),
     .input_select(input_select),
@@ -67,11 +72,34 @@ module tb_cal_solver;
     .rom_address(rom_address),
     .rom_data(rom_data),
     .theta(theta),
+    .theta_write(theta_write),
+    .theta_input(theta_input),
+    .theta_new(theta_new),
     .qualified(qualified),
     .changed(changed),
     .tilt_missing(tilt_missing),
     .injection_missing(injection_missing),
     .saturated(saturated)
+  );
+
+  // Keep theta in the store, as the top level does
+  assign no_track = '{0, 0, 0};
+
+  cal_theta store (
+    .clk(clk),
+    .rst(theta_rst),
+    .solver_write(theta_write),
+    .solver_input(theta_input),
+    .solver_theta(theta_new),
+    .track_write(1'b0),
+    .track_input(1'b0),
+    .track_bank(1'b0),
+    .track_theta(no_track),
+    .banks_known(1'b0),
+    .active_bank(2'b00),
+    .theta(theta),
+    .reference(reference),
+    .no_reference(no_reference)
   );
 
   always #10 clk = ~clk;
