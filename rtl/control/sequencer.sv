@@ -94,6 +94,7 @@ module sequencer #(
     localparam logic [3:0] COMMAND_CALIBRATE = 4'd2;
     localparam logic [3:0] COMMAND_RETRAIN_0 = 4'd3;
     localparam logic [3:0] COMMAND_RETRAIN_1 = 4'd4;
+    localparam logic [3:0] COMMAND_TRACK     = 4'd5;
     localparam logic [3:0] COMMAND_STOP      = 4'd15;
 
     // Solver commands
@@ -143,25 +144,29 @@ module sequencer #(
         BUILD_WAIT,
         SWAP_SEND,
         SWAP_WAIT,
-        PASS_END
+        PASS_END,
+        TRACK
     } step_t;
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         TASK_BRING_UP,
         TASK_CALIBRATE,
         TASK_RETRAIN,
-        TASK_READ_BACK
+        TASK_READ_BACK,
+        TASK_TRACK
     } task_t;
 
     step_t step;
     task_t job;
 
     // Judge the command against the current step and settings
-    logic stop, startable, settings_bad, refuse;
+    logic stop, startable, settings_bad, track_ready, refuse;
 
     assign stop         = command_valid && command == COMMAND_STOP;
     assign startable    = command == COMMAND_BRING_UP || command == COMMAND_CALIBRATE
-                       || command == COMMAND_RETRAIN_0 || command == COMMAND_RETRAIN_1;
+                       || command == COMMAND_RETRAIN_0 || command == COMMAND_RETRAIN_1
+                       || (command == COMMAND_TRACK && track_ready);
+    assign track_ready  = no_reference == '0 && track_blocks >= 27'd1024 && track_blocks <= 27'h400_0000;
     assign settings_bad = passes == '0 || blocks == '0 || (blocks[26] && blocks[25:0] != '0);
     assign refuse       = command_valid && !stop
                        && (busy || !startable || (command == COMMAND_CALIBRATE && settings_bad));
@@ -263,6 +268,7 @@ module sequencer #(
             SOLVER_SEND, SOLVER_WAIT, CHOOSE, PASS_END:    state_code = 4'd6;
             BANK_CHECK, BANK_HOLD, BUILD_SEND, BUILD_WAIT: state_code = 4'd7;
             SWAP_SEND, SWAP_WAIT:                          state_code = 4'd8;
+            TRACK:                                         state_code = 4'd10;
             default:                                       state_code = 4'd0;
         endcase
     endfunction
@@ -280,6 +286,14 @@ module sequencer #(
     logic        rebuild_second;
     logic        target;
     logic        checked;
+    logic        calibrate_start;
+    logic        cal_request, cal_request_chain, cal_request_bank;
+    logic        cal_build, cal_build_chain, cal_build_bank;
+
+    // Tracking state that the sequence reads
+    logic        stopping;
+    logic        track_fail;
+    logic [1:0]  swapping;
 
     always_ff @(posedge clk or posedge rst) begin
         step_t next;
@@ -288,57 +302,59 @@ module sequencer #(
         next     = step;
         next_job = job;
         if (rst) begin
-            step            <= IDLE;
-            busy            <= 1'b0;
-            state           <= '0;
-            job             <= TASK_BRING_UP;
-            command_refused <= 1'b0;
-            failed          <= 1'b0;
-            start_timeout   <= 1'b0;
-            restarted       <= 1'b0;
-            passes_done     <= '0;
-            inject          <= '0;
-            shape           <= '0;
-            acc_start       <= 1'b0;
-            solver_valid    <= 1'b0;
-            solver_command  <= SOLVER_CLEAR;
-            solver_input    <= 1'b0;
-            solver_shape    <= '0;
-            build_start     <= 1'b0;
-            build_chain     <= 1'b0;
-            build_bank      <= 1'b0;
-            request_valid   <= 1'b0;
-            request_chain   <= 1'b0;
-            request_bank    <= 1'b0;
-            spi_valid       <= 1'b0;
-            spi_converter   <= '0;
-            spi_frame       <= '0;
-            train_start     <= '0;
-            sync            <= 1'b0;
-            sides           <= '0;
-            train_seen      <= '0;
-            acc_finished    <= '0;
-            acc_quiet_last  <= '0;
-            acc_abandoned   <= '0;
-            chain           <= 1'b0;
-            first_converter <= '0;
-            last_converter  <= '0;
-            ramp            <= 1'b0;
-            spi_seen        <= 1'b0;
-            passes_set      <= '0;
-            two_set         <= 1'b0;
-            settle_set      <= '0;
-            half            <= 1'b0;
-            retried         <= 1'b0;
-            rebuild_second  <= 1'b0;
-            target          <= 1'b0;
-            checked         <= 1'b0;
+            step              <= IDLE;
+            busy              <= 1'b0;
+            state             <= '0;
+            job               <= TASK_BRING_UP;
+            command_refused   <= 1'b0;
+            failed            <= 1'b0;
+            start_timeout     <= 1'b0;
+            restarted         <= 1'b0;
+            passes_done       <= '0;
+            inject            <= '0;
+            shape             <= '0;
+            calibrate_start   <= 1'b0;
+            solver_valid      <= 1'b0;
+            solver_command    <= SOLVER_CLEAR;
+            solver_input      <= 1'b0;
+            solver_shape      <= '0;
+            cal_build         <= 1'b0;
+            cal_build_chain   <= 1'b0;
+            cal_build_bank    <= 1'b0;
+            cal_request       <= 1'b0;
+            cal_request_chain <= 1'b0;
+            cal_request_bank  <= 1'b0;
+            spi_valid         <= 1'b0;
+            spi_converter     <= '0;
+            spi_frame         <= '0;
+            train_start       <= '0;
+            sync              <= 1'b0;
+            sides             <= '0;
+            train_seen        <= '0;
+            acc_finished      <= '0;
+            acc_quiet_last    <= '0;
+            acc_abandoned     <= '0;
+            chain             <= 1'b0;
+            first_converter   <= '0;
+            last_converter    <= '0;
+            ramp              <= 1'b0;
+            spi_seen          <= 1'b0;
+            passes_set        <= '0;
+            two_set           <= 1'b0;
+            settle_set        <= '0;
+            half              <= 1'b0;
+            retried           <= 1'b0;
+            rebuild_second    <= 1'b0;
+            target            <= 1'b0;
+            checked           <= 1'b0;
+            track_begin       <= 1'b0;
         end else begin
             command_refused <= refuse;
-            acc_start       <= '0;
+            track_begin     <= 1'b0;
+            calibrate_start <= 1'b0;
             solver_valid    <= 1'b0;
-            build_start     <= 1'b0;
-            request_valid   <= 1'b0;
+            cal_build       <= 1'b0;
+            cal_request     <= 1'b0;
             spi_valid       <= 1'b0;
             train_start     <= '0;
             sync            <= 1'b0;
@@ -451,10 +467,10 @@ module sequencer #(
                         failed <= 1'b1;
                         next   = IDLE;
                     end else if (running == 2'b11 && acc_ready == 2'b11 && aligned) begin
-                        acc_start <= 2'b11;
+                        calibrate_start <= 1'b1;
                         if (retried)
                             restarted <= 1'b1;
-                        next      = ACC_WAIT;
+                        next = ACC_WAIT;
                     end else if (start_wait[START_LIMIT]) begin
                         failed        <= 1'b1;
                         start_timeout <= 1'b1;
@@ -534,10 +550,10 @@ module sequencer #(
                         target <= !chain_active;
                         next   = BUILD_SEND;
                     end else begin
-                        request_valid <= 1'b1;
-                        request_chain <= chain;
-                        request_bank  <= chain_active;
-                        next          = BANK_HOLD;
+                        cal_request       <= 1'b1;
+                        cal_request_chain <= chain;
+                        cal_request_bank  <= chain_active;
+                        next              = BANK_HOLD;
                     end
 
                 BANK_HOLD:
@@ -551,10 +567,10 @@ module sequencer #(
 
                 BUILD_SEND:
                     if (!build_busy) begin
-                        build_start <= 1'b1;
-                        build_chain <= chain;
-                        build_bank  <= target;
-                        next        = BUILD_WAIT;
+                        cal_build       <= 1'b1;
+                        cal_build_chain <= chain;
+                        cal_build_bank  <= target;
+                        next            = BUILD_WAIT;
                     end
 
                 BUILD_WAIT:
@@ -567,10 +583,10 @@ module sequencer #(
 
                 // Request the new bank only and wait until the chain uses it
                 SWAP_SEND: begin
-                    request_valid <= 1'b1;
-                    request_chain <= chain;
-                    request_bank  <= target;
-                    next          = SWAP_WAIT;
+                    cal_request       <= 1'b1;
+                    cal_request_chain <= chain;
+                    cal_request_bank  <= target;
+                    next              = SWAP_WAIT;
                 end
 
                 SWAP_WAIT:
@@ -597,6 +613,15 @@ module sequencer #(
                         next = SOLVER_SEND;
                 end
 
+                // The update machines below run the inputs
+                TRACK:
+                    if (track_fail) begin
+                        failed <= 1'b1;
+                        next   = IDLE;
+                    end else if (stopping && swapping == '0) begin
+                        next = IDLE;
+                    end
+
                 default:
                     next = IDLE;
             endcase
@@ -604,18 +629,19 @@ module sequencer #(
             // Accept a command while idle, stop at any time
             // A stop also withdraws the request of its own cycle, so that no
             // unit starts after busy has fallen.
+            // A tracking input whose bank is requested finishes its swap first.
             if (stop) begin
-                failed        <= 1'b0;
-                start_timeout <= 1'b0;
-                restarted     <= 1'b0;
-                acc_start     <= '0;
-                solver_valid  <= 1'b0;
-                build_start   <= 1'b0;
-                request_valid <= 1'b0;
-                spi_valid     <= 1'b0;
-                train_start   <= '0;
-                sync          <= 1'b0;
-                next          = IDLE;
+                failed          <= 1'b0;
+                start_timeout   <= 1'b0;
+                restarted       <= 1'b0;
+                calibrate_start <= 1'b0;
+                solver_valid    <= 1'b0;
+                cal_build       <= 1'b0;
+                cal_request     <= 1'b0;
+                spi_valid       <= 1'b0;
+                train_start     <= '0;
+                sync            <= 1'b0;
+                next            = (step == TRACK && swapping != '0) ? TRACK : IDLE;
             end else if (command_valid && !refuse) begin
                 failed        <= 1'b0;
                 start_timeout <= 1'b0;
@@ -631,6 +657,11 @@ module sequencer #(
                         solver_command <= SOLVER_CLEAR;
                         solver_input   <= 1'b0;
                         next           = SOLVER_SEND;
+                    end
+                    COMMAND_TRACK: begin
+                        next_job    = TASK_TRACK;
+                        track_begin <= 1'b1;
+                        next        = TRACK;
                     end
                     COMMAND_RETRAIN_0, COMMAND_RETRAIN_1: begin
                         next_job        = TASK_RETRAIN;
@@ -665,7 +696,324 @@ module sequencer #(
         end
     end
 
-    assign acc_read_select = solver_input;
+    // Tracking: an update machine per input, and the engine (cal_track and
+    // the builder) that serves one input at a time, from its solve to its
+    // bank request
+    typedef enum logic [2:0] {
+        UPDATE_IDLE       = 3'd0,
+        UPDATE_WAIT       = 3'd1,
+        UPDATE_ACCUMULATE = 3'd2,
+        UPDATE_SOLVE      = 3'd3,
+        UPDATE_BUILD      = 3'd4,
+        UPDATE_SWAP       = 3'd5
+    } update_t;
+
+    typedef enum logic [2:0] {
+        ENGINE_IDLE,
+        ENGINE_SOLVE,
+        ENGINE_CHECK,
+        ENGINE_HOLD,
+        ENGINE_BUILD_SEND,
+        ENGINE_BUILD,
+        ENGINE_COMMIT
+    } engine_t;
+
+    localparam logic [2:0] START_GUARD = 3'd7;
+
+    update_t    update [2];
+    engine_t    engine;
+    logic       track_run, go;
+    logic [1:0] committing;
+    logic       older;
+    logic       engine_target;
+    logic [2:0] guard [2];
+    logic [6:0] swap_ticks [2];
+    logic [6:0] hold_ticks;
+    logic [1:0] swap_bank;
+    logic [3:0] input_ticks [2];
+    logic [1:0] input_aligned;
+    logic [1:0] track_acc_start;
+    logic [1:0] acc_mode;
+    logic [1:0] waiting;
+    logic [1:0] lost;
+    logic       serving_settled;
+    logic       track_request, track_request_chain, track_request_bank;
+    logic       track_build, track_build_chain, track_build_bank;
+    logic [SOLVER_LIMIT:0] engine_timer;
+
+    assign track_run = step == TRACK && !stopping;
+    assign go        = track_run && !stop && !track_fail;
+
+    // An input waits for the engine from the end of its accumulation until
+    // the engine takes it
+    for (genvar s = 0; s < 2; s++) begin : inputs
+        assign waiting[s]       = update[s] == UPDATE_SOLVE && !(engine != ENGINE_IDLE && track_select == 1'(s));
+        assign committing[s]    = engine == ENGINE_COMMIT && track_select == 1'(s);
+        assign swapping[s]      = update[s] == UPDATE_SWAP || committing[s];
+        assign input_aligned[s] = !alignment_lost[s] && input_ticks[s] == ALIGN_TICKS;
+        assign track_state[s]   = update[s];
+        assign lost[s]          = (update[s] == UPDATE_SOLVE || update[s] == UPDATE_BUILD) && !acc_valid[s];
+    end
+
+    assign serving_settled = bank_request[2*track_select +: 2] == (active_bank[track_select] ? 2'b10 : 2'b01);
+
+    // Fail on a swap or bank that a running schedule does not show in 64
+    // blocks, and on a solve or build past its limit
+    always_comb begin
+        track_fail = 1'b0;
+        for (int s = 0; s < 2; s++)
+            if (update[s] == UPDATE_SWAP && swap_ticks[s] >= 7'(SWAP_BLOCKS))
+                track_fail = 1'b1;
+        if ((engine == ENGINE_SOLVE && engine_timer[SOLVER_LIMIT])
+                || (engine == ENGINE_BUILD && engine_timer[BUILD_LIMIT])
+                || (engine == ENGINE_HOLD && hold_ticks >= 7'(SWAP_BLOCKS)))
+            track_fail = 1'b1;
+        if (step != TRACK)
+            track_fail = 1'b0;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        update_t next_update [2];
+        engine_t next_engine;
+        logic    drop_served;
+
+        if (rst) begin
+            for (int s = 0; s < 2; s++) begin
+                update[s]      <= UPDATE_IDLE;
+                guard[s]       <= '0;
+                swap_ticks[s]  <= '0;
+                input_ticks[s] <= '0;
+            end
+            engine              <= ENGINE_IDLE;
+            stopping            <= 1'b0;
+            older               <= 1'b0;
+            engine_target       <= 1'b0;
+            hold_ticks          <= '0;
+            swap_bank           <= '0;
+            engine_timer        <= '0;
+            track_acc_start     <= '0;
+            acc_mode            <= '0;
+            track_abandoned     <= '0;
+            track_report        <= '0;
+            track_start         <= 1'b0;
+            track_abort         <= 1'b0;
+            track_select        <= 1'b0;
+            track_request       <= 1'b0;
+            track_request_chain <= 1'b0;
+            track_request_bank  <= 1'b0;
+            track_build         <= 1'b0;
+            track_build_chain   <= 1'b0;
+            track_build_bank    <= 1'b0;
+            build_drop          <= 1'b0;
+            theta_commit        <= 1'b0;
+        end else begin
+            next_update     = update;
+            next_engine     = engine;
+            drop_served     = 1'b0;
+            track_acc_start <= '0;
+            track_report    <= '0;
+            track_start     <= 1'b0;
+            track_abort     <= 1'b0;
+            track_request   <= 1'b0;
+            track_build     <= 1'b0;
+            theta_commit    <= 1'b0;
+            stopping        <= step == TRACK && (stopping || stop);
+
+            // Count whole aligned blocks of each side's own schedule
+            for (int s = 0; s < 2; s++)
+                if (alignment_lost[s])
+                    input_ticks[s] <= '0;
+                else if (block_tick[s] && input_ticks[s] != ALIGN_TICKS)
+                    input_ticks[s] <= input_ticks[s] + 4'd1;
+
+            // Keep the mode of each accumulator's last start for its settings
+            for (int s = 0; s < 2; s++)
+                if (acc_start[s])
+                    acc_mode[s] <= track_acc_start[s];
+
+            // Step each input
+            for (int s = 0; s < 2; s++) begin
+                if (guard[s] != START_GUARD)
+                    guard[s] <= guard[s] + 3'd1;
+                if (block_tick[s] && swap_ticks[s] != '1)
+                    swap_ticks[s] <= swap_ticks[s] + 7'd1;
+
+                case (update[s])
+                    UPDATE_IDLE:
+                        if (track_run)
+                            next_update[s] = UPDATE_WAIT;
+
+                    UPDATE_WAIT:
+                        if (go && running[s] && acc_ready[s] && input_aligned[s]) begin
+                            track_acc_start[s] <= 1'b1;
+                            track_abandoned[s] <= 1'b0;
+                            guard[s]           <= '0;
+                            next_update[s]     = UPDATE_ACCUMULATE;
+                        end
+
+                    // Busy low after the guard with no done means the
+                    // accumulation was abandoned or its start not taken
+                    UPDATE_ACCUMULATE:
+                        if (acc_done[s]) begin
+                            next_update[s] = UPDATE_SOLVE;
+                        end else if (guard[s] == START_GUARD && !acc_busy[s]) begin
+                            track_abandoned[s] <= 1'b1;
+                            input_ticks[s]     <= '0;
+                            next_update[s]     = UPDATE_WAIT;
+                        end
+
+                    // Sums lost to a processing or accumulator reset end the update
+                    UPDATE_SOLVE, UPDATE_BUILD:
+                        if (lost[s] && !committing[s]) begin
+                            track_abandoned[s] <= 1'b1;
+                            input_ticks[s]     <= '0;
+                            next_update[s]     = UPDATE_WAIT;
+                            if (engine != ENGINE_IDLE && track_select == 1'(s))
+                                drop_served = 1'b1;
+                        end
+
+                    // A side that does not run takes its requested bank at
+                    // its first block after the sync
+                    UPDATE_SWAP:
+                        if (active_bank[s] == swap_bank[s]) begin
+                            next_update[s] = UPDATE_WAIT;
+                        end else if (!running[s]) begin
+                            input_ticks[s] <= '0;
+                            next_update[s] = UPDATE_WAIT;
+                        end
+
+                    default:
+                        next_update[s] = UPDATE_IDLE;
+                endcase
+            end
+
+            // Keep the order in which the accumulations ended, input 0 on a tie
+            if (update[0] == UPDATE_ACCUMULATE && acc_done[0] && !waiting[1])
+                older <= 1'b0;
+            else if (update[1] == UPDATE_ACCUMULATE && acc_done[1] && !waiting[0])
+                older <= 1'b1;
+
+            // Run the engine for the input it serves
+            if (engine_timer != '1)
+                engine_timer <= engine_timer + 1'b1;
+            if (block_tick[track_select] && hold_ticks != '1)
+                hold_ticks <= hold_ticks + 7'd1;
+
+            case (engine)
+                ENGINE_IDLE:
+                    if (go && waiting != '0 && !track_busy && !solver_busy && !build_busy) begin
+                        track_select <= (waiting == 2'b11) ? older : waiting[1];
+                        track_start  <= 1'b1;
+                        engine_timer <= '0;
+                        next_engine  = ENGINE_SOLVE;
+                    end
+
+                ENGINE_SOLVE:
+                    if (track_done && track_changed) begin
+                        next_update[track_select] = UPDATE_BUILD;
+                        next_engine               = ENGINE_CHECK;
+                    end else if (track_done) begin
+                        track_report[track_select] <= 1'b1;
+                        next_update[track_select]  = UPDATE_WAIT;
+                        next_engine                = ENGINE_IDLE;
+                    end
+
+                // Settle the requests on the active bank before the build,
+                // as the calibrate command does
+                ENGINE_CHECK:
+                    if (serving_settled) begin
+                        engine_target <= !active_bank[track_select];
+                        next_engine   = ENGINE_BUILD_SEND;
+                    end else begin
+                        track_request       <= 1'b1;
+                        track_request_chain <= track_select;
+                        track_request_bank  <= active_bank[track_select];
+                        hold_ticks          <= '0;
+                        next_engine         = ENGINE_HOLD;
+                    end
+
+                ENGINE_HOLD:
+                    if (hold_ticks >= 7'(HOLD_BLOCKS) && serving_settled) begin
+                        engine_target <= !active_bank[track_select];
+                        next_engine   = ENGINE_BUILD_SEND;
+                    end
+
+                ENGINE_BUILD_SEND:
+                    if (!build_busy) begin
+                        track_build       <= 1'b1;
+                        track_build_chain <= track_select;
+                        track_build_bank  <= engine_target;
+                        build_drop        <= 1'b0;
+                        engine_timer      <= '0;
+                        next_engine       = ENGINE_BUILD;
+                    end
+
+                ENGINE_BUILD:
+                    if (build_done)
+                        next_engine = ENGINE_COMMIT;
+
+                // Commit theta in the cycle of the request
+                ENGINE_COMMIT:
+                    if (step == TRACK && !track_fail) begin
+                        track_request              <= 1'b1;
+                        track_request_chain        <= track_select;
+                        track_request_bank         <= engine_target;
+                        theta_commit               <= 1'b1;
+                        track_report[track_select] <= 1'b1;
+                        swap_bank[track_select]    <= engine_target;
+                        swap_ticks[track_select]   <= '0;
+                        next_update[track_select]  = UPDATE_SWAP;
+                        next_engine                = ENGINE_IDLE;
+                    end else begin
+                        next_engine = ENGINE_IDLE;
+                    end
+
+                default:
+                    next_engine = ENGINE_IDLE;
+            endcase
+
+            // A stop ends every input that has not requested its bank, and a
+            // failure or the end of the command ends them all
+            for (int s = 0; s < 2; s++)
+                if (step != TRACK || track_fail || ((stop || stopping) && next_update[s] != UPDATE_SWAP))
+                    next_update[s] = UPDATE_IDLE;
+
+            // Drop the engine's work for an input that has left it, and
+            // stop the builder's words from reaching the bank
+            if (engine != ENGINE_IDLE && engine != ENGINE_COMMIT && next_update[track_select] == UPDATE_IDLE)
+                drop_served = 1'b1;
+            if (cal_build)
+                build_drop <= 1'b0;
+            if (drop_served) begin
+                if (engine == ENGINE_SOLVE)
+                    track_abort <= 1'b1;
+                if (engine == ENGINE_BUILD || engine == ENGINE_BUILD_SEND)
+                    build_drop <= 1'b1;
+                track_start   <= 1'b0;
+                track_build   <= 1'b0;
+                track_request <= 1'b0;
+                next_engine   = ENGINE_IDLE;
+            end
+
+            update <= next_update;
+            engine <= next_engine;
+        end
+    end
+
+    assign tracking  = busy && job == TASK_TRACK;
+    assign acc_start = {2{calibrate_start}} | track_acc_start;
+    assign acc_track = (acc_start & track_acc_start) | (~acc_start & acc_mode);
+
+    // Hand the banks and the builder to the command that runs
+    assign request_valid = cal_request || track_request;
+    assign request_chain = track_request ? track_request_chain : cal_request_chain;
+    assign request_bank  = track_request ? track_request_bank : cal_request_bank;
+    assign build_start   = cal_build || track_build;
+    assign build_chain   = (job == TASK_TRACK) ? track_build_chain : cal_build_chain;
+    assign build_bank    = (job == TASK_TRACK) ? track_build_bank : cal_build_bank;
+
+    // A calibration solve left running by a stop keeps its own input
+    assign acc_read_select = (job == TASK_TRACK && !solver_busy) ? track_select : solver_input;
 
     // Keep each resource until its last transfer has ended, so a stop never
     // hands the setup master or the write port over in mid-transfer. The
@@ -677,9 +1025,9 @@ module sequencer #(
             owns_spi_last <= 1'b0;
             owns_banks    <= 1'b0;
         end else begin
-            owns_spi      <= (busy && job != TASK_CALIBRATE) || (owns_spi && spi_busy);
+            owns_spi      <= (busy && job != TASK_CALIBRATE && job != TASK_TRACK) || (owns_spi && spi_busy);
             owns_spi_last <= owns_spi;
-            owns_banks    <= (busy && job == TASK_CALIBRATE) || build_busy;
+            owns_banks    <= (busy && (job == TASK_CALIBRATE || job == TASK_TRACK)) || build_busy;
         end
     end
 
