@@ -17,7 +17,7 @@ module cal_theta (
     input  logic [1:0]         active_bank,
 
     output logic signed [31:0] theta [2][3],
-    output logic signed [31:0] reference [2][3],
+    output logic signed [31:0] reference_theta [2][3],
     output logic [1:0]         no_reference
 );
 
@@ -34,9 +34,9 @@ module cal_theta (
         if (rst) begin
             for (int s = 0; s < 2; s++)
                 for (int p = 0; p < 3; p++) begin
-                    theta[s][p]     <= '0;
-                    kept[s][p]      <= '0;
-                    reference[s][p] <= '0;
+                    theta[s][p]           <= '0;
+                    kept[s][p]            <= '0;
+                    reference_theta[s][p] <= '0;
                 end
             theta_bank   <= '0;
             kept_bank    <= '0;
@@ -60,11 +60,14 @@ module cal_theta (
                 end
 
             // Calibrate commit, which is also the reference
+            // The calibrate command writes theta at its solve, ahead of its
+            // build and swap, so the kept word is set equal to it and a
+            // control reset leaves nothing to take back.
             if (solver_write) begin
                 for (int p = 0; p < 3; p++) begin
-                    theta[solver_input][p]     <= solver_theta[p];
-                    kept[solver_input][p]      <= solver_theta[p];
-                    reference[solver_input][p] <= solver_theta[p];
+                    theta[solver_input][p]           <= solver_theta[p];
+                    kept[solver_input][p]            <= solver_theta[p];
+                    reference_theta[solver_input][p] <= solver_theta[p];
                 end
                 pending[solver_input]      <= 1'b0;
                 no_reference[solver_input] <= 1'b0;

@@ -15,10 +15,11 @@ module mmc_regs (
     input  logic [31:0] status_in,
     input  logic        clocks_ready,
     input  logic [1:0]  active_bank,
-    input  logic        block_toggle,
-    output logic        block_tick,
+    input  logic [1:0]  block_toggle,
+    output logic [1:0]  block_tick,
     output logic        sync_pulse,
     output logic [3:0]  bank_request,
+    output logic        banks_known,
 
     // Coefficient write port of both chains
     output logic [1:0]  coef_we,
@@ -62,6 +63,28 @@ module mmc_regs (
     input  logic        request_bank,
     input  logic        owns_banks,
     input  logic        owns_spi,
+
+    // Tracking
+    output logic [26:0] track_blocks,
+    output logic [3:0]  track_shift,
+    output logic [2:0]  track_update_shift,
+    output logic [14:0] track_window,
+    output logic [14:0] track_step,
+    input  logic        track_begin,
+    input  logic [2:0]  track_state [2],
+    input  logic [1:0]  track_abandoned,
+    input  logic [1:0]  track_report,
+    input  logic        track_changed,
+    input  logic        track_rejected,
+    input  logic        track_few,
+    input  logic [2:0]  track_held,
+    input  logic        track_clamped,
+    input  logic        track_at_window,
+    input  logic        track_correlated,
+    input  logic [8:0]  track_pairs,
+    input  logic [15:0] acc_skipped [2],
+    input  logic signed [31:0] reference_theta [2][3],
+    input  logic [1:0]  no_reference,
 
     // Kernel builder
     input  logic        build_we,
@@ -140,18 +163,21 @@ module mmc_regs (
     wire write_cal_passes       = write && (access_address == mmc_regs_pkg::ADDRESS_CAL_PASSES);
     wire write_cal_blocks       = write && (access_address == mmc_regs_pkg::ADDRESS_CAL_BLOCKS);
     wire write_cal_setup        = write && (access_address == mmc_regs_pkg::ADDRESS_CAL_SETUP);
+    wire write_track_blocks     = write && (access_address == mmc_regs_pkg::ADDRESS_TRACK_BLOCKS);
+    wire write_track_setup      = write && (access_address == mmc_regs_pkg::ADDRESS_TRACK_SETUP);
+    wire write_track_limit      = write && (access_address == mmc_regs_pkg::ADDRESS_TRACK_LIMIT);
     wire write_adc_spi          = write && (access_address == mmc_regs_pkg::ADDRESS_ADC_SPI);
     wire write_snapshot_trigger = write && (access_address == mmc_regs_pkg::ADDRESS_SNAPSHOT_TRIGGER);
     wire write_snapshot_address = write && (access_address == mmc_regs_pkg::ADDRESS_SNAPSHOT_ADDRESS);
     wire write_link_training    = write && (access_address == mmc_regs_pkg::ADDRESS_LINK_TRAINING);
 
-    // Tick once per left block, once the reset has settled
+    // Tick once per block of each side, once the reset has settled
     logic [2:0] reload_wait;
     logic       reloaded;
-    logic       block_seen;
-    logic       block_last;
+    logic [1:0] block_seen;
+    logic [1:0] block_last;
 
-    sync_2ff block_sync (
+    sync_2ff #(.WIDTH(2)) block_sync (
         .clk (clk),
         .rst (rst),
         .d   (block_toggle),
@@ -160,11 +186,11 @@ module mmc_regs (
 
     always_ff @(posedge clk or posedge rst)
         if (rst) begin
-            block_last <= 1'b0;
-            block_tick <= 1'b0;
+            block_last <= '0;
+            block_tick <= '0;
         end else begin
             block_last <= block_seen;
-            block_tick <= (reload_wait == 3'd7) && (block_seen != block_last);
+            block_tick <= {2{reload_wait == 3'd7}} & (block_seen ^ block_last);
         end
 
     // Reload the bank requests from the active banks after a reset
@@ -295,8 +321,11 @@ module mmc_regs (
         end
     end
 
-    // Hold the calibration settings while a calibration or an accumulation
-    // runs, because the accumulators sample them at any cycle of their run
+    assign banks_known = reloaded;
+
+    // Hold the calibration and tracking settings while a sequence or an
+    // accumulation runs, because the accumulators sample them at any cycle
+    // of their run
     logic [7:0]  sequence_refusals;
     logic        setup_refused;
     logic [15:0] clipped_pass [2];
@@ -304,7 +333,8 @@ module mmc_regs (
     logic [3:0]  passes_last;
     (* keep *) logic        cal_window_off;
 
-    wire setup_write = write_cal_passes || write_cal_blocks || write_cal_setup;
+    wire setup_write = write_cal_passes || write_cal_blocks || write_cal_setup
+                    || write_track_blocks || write_track_setup || write_track_limit;
     wire setup_held  = sequence_busy || (|acc_busy);
 
     function automatic logic [15:0] add_saturated(input logic [15:0] a, input logic [15:0] b);
@@ -315,17 +345,22 @@ module mmc_regs (
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            sequence_valid    <= 1'b0;
-            sequence_command  <= '0;
-            sequence_refusals <= '0;
-            setup_refused     <= 1'b0;
-            cal_passes        <= mmc_regs_pkg::CAL_PASSES_RESET;
-            cal_blocks        <= mmc_regs_pkg::CAL_BLOCKS_RESET;
-            cal_shift         <= mmc_regs_pkg::CAL_SHIFT_RESET;
-            cal_window_off    <= 1'b0;
-            cal_two_spectra   <= 1'b0;
-            cal_settle        <= mmc_regs_pkg::CAL_SETTLE_RESET;
-            passes_last       <= '0;
+            sequence_valid     <= 1'b0;
+            sequence_command   <= '0;
+            sequence_refusals  <= '0;
+            setup_refused      <= 1'b0;
+            cal_passes         <= mmc_regs_pkg::CAL_PASSES_RESET;
+            cal_blocks         <= mmc_regs_pkg::CAL_BLOCKS_RESET;
+            cal_shift          <= mmc_regs_pkg::CAL_SHIFT_RESET;
+            cal_window_off     <= 1'b0;
+            cal_two_spectra    <= 1'b0;
+            cal_settle         <= mmc_regs_pkg::CAL_SETTLE_RESET;
+            track_blocks       <= mmc_regs_pkg::TRACK_BLOCKS_RESET;
+            track_shift        <= mmc_regs_pkg::TRACK_SHIFT_RESET;
+            track_update_shift <= mmc_regs_pkg::TRACK_UPDATE_SHIFT_RESET;
+            track_window       <= mmc_regs_pkg::TRACK_WINDOW_RESET;
+            track_step         <= mmc_regs_pkg::TRACK_STEP_RESET;
+            passes_last        <= '0;
             for (int i = 0; i < 2; i++) begin
                 clipped_pass[i] <= '0;
                 clipped_last[i] <= '0;
@@ -350,6 +385,16 @@ module mmc_regs (
                     cal_two_spectra <= access_data[mmc_regs_pkg::CAL_SETUP_TWO_SPECTRA];
                     cal_settle      <= access_data[mmc_regs_pkg::CAL_SETUP_SETTLE +: 16];
                 end
+                if (write_track_blocks)
+                    track_blocks <= access_data[26:0];
+                if (write_track_setup) begin
+                    track_shift        <= access_data[mmc_regs_pkg::TRACK_SETUP_SHIFT +: 4];
+                    track_update_shift <= access_data[mmc_regs_pkg::TRACK_SETUP_UPDATE_SHIFT +: 3];
+                end
+                if (write_track_limit) begin
+                    track_window <= access_data[mmc_regs_pkg::TRACK_LIMIT_WINDOW +: 15];
+                    track_step   <= access_data[mmc_regs_pkg::TRACK_LIMIT_STEP +: 15];
+                end
             end
 
             // Sum the clipped counts over the accumulations of a pass and
@@ -367,6 +412,37 @@ module mmc_regs (
     end
 
     assign cal_window = !cal_window_off;
+
+    // Keep the result of each input's last update and count the updates
+    logic [15:0] track_result [2];
+    logic [8:0]  pairs_last [2];
+    logic [15:0] updates [2];
+
+    always_ff @(posedge clk or posedge rst)
+        if (rst) begin
+            for (int i = 0; i < 2; i++) begin
+                track_result[i] <= '0;
+                pairs_last[i]   <= '0;
+                updates[i]      <= '0;
+            end
+        end else begin
+            for (int i = 0; i < 2; i++)
+                if (track_begin) begin
+                    updates[i] <= '0;
+                end else if (track_report[i]) begin
+                    updates[i]      <= updates[i] + 16'd1;
+                    pairs_last[i]   <= track_pairs;
+                    track_result[i] <= '0;
+                    track_result[i][mmc_regs_pkg::TRACK_STATUS_CHANGED]    <= track_changed;
+                    track_result[i][mmc_regs_pkg::TRACK_STATUS_REJECTED]   <= track_rejected;
+                    track_result[i][mmc_regs_pkg::TRACK_STATUS_SATURATED]  <= acc_clipped[i] != 16'd0;
+                    track_result[i][mmc_regs_pkg::TRACK_STATUS_FEW]        <= track_few;
+                    track_result[i][mmc_regs_pkg::TRACK_STATUS_HELD +: 3]  <= track_held;
+                    track_result[i][mmc_regs_pkg::TRACK_STATUS_CLAMPED]    <= track_clamped;
+                    track_result[i][mmc_regs_pkg::TRACK_STATUS_AT_WINDOW]  <= track_at_window;
+                    track_result[i][mmc_regs_pkg::TRACK_STATUS_CORRELATED] <= track_correlated;
+                end
+        end
 
     // Pass converter setup writes on
     always_ff @(posedge clk or posedge rst)
@@ -417,6 +493,7 @@ module mmc_regs (
     logic [31:0] pattern_word;
     logic [31:0] snapshot_word;
     logic [15:0] cal_status [2];
+    logic [15:0] track_status [2];
     logic [15:0] phase_word [2];
     logic [31:0] lane_delay_word [2][2];
 
@@ -456,6 +533,10 @@ module mmc_regs (
             cal_status[i][mmc_regs_pkg::CAL_STATUS_SATURATED]         = saturated[i];
             cal_status[i][mmc_regs_pkg::CAL_STATUS_TILT_MISSING]      = tilt_missing[i];
             cal_status[i][mmc_regs_pkg::CAL_STATUS_INJECTION_MISSING] = injection_missing[i];
+            track_status[i] = track_result[i];
+            track_status[i][mmc_regs_pkg::TRACK_STATUS_STATE +: 3]   = track_state[i];
+            track_status[i][mmc_regs_pkg::TRACK_STATUS_ABANDONED]    = track_abandoned[i];
+            track_status[i][mmc_regs_pkg::TRACK_STATUS_NO_REFERENCE] = no_reference[i];
             phase_word[i] = {5'd0, capture_pairing[i], capture_phase[i]};
             phase_word[i][mmc_regs_pkg::CAPTURE_PHASE_WORD_CLOCK] = word_clock_runs[i];
             for (int half = 0; half < 2; half++)
@@ -469,43 +550,56 @@ module mmc_regs (
             read_data <= '0;
         else if (read)
             case (access_address)
-                mmc_regs_pkg::ADDRESS_ID:                read_data <= mmc_regs_pkg::IDENTITY;
-                mmc_regs_pkg::ADDRESS_STATUS:            read_data <= status;
-                mmc_regs_pkg::ADDRESS_BANK_REQUEST:      read_data <= {28'd0, bank_request};
-                mmc_regs_pkg::ADDRESS_COEF_ADDRESS:      read_data <= {15'd0, host_chain, 3'd0, host_bank, 2'd0, host_address};
-                mmc_regs_pkg::ADDRESS_COEF_DATA_LOW:     read_data <= host_data[31:0];
-                mmc_regs_pkg::ADDRESS_COEF_DATA_MID:     read_data <= host_data[63:32];
-                mmc_regs_pkg::ADDRESS_COEF_DATA_HIGH:    read_data <= {24'd0, host_data_high};
-                mmc_regs_pkg::ADDRESS_CONVERTER:         read_data <= {20'd0, host_shape, host_injection, 4'd0, converter_reset};
-                mmc_regs_pkg::ADDRESS_SEQUENCE_STATE:    read_data <= sequence_word;
-                mmc_regs_pkg::ADDRESS_CAL_PASSES:        read_data <= {28'd0, cal_passes};
-                mmc_regs_pkg::ADDRESS_CAL_BLOCKS:        read_data <= {5'd0, cal_blocks};
-                mmc_regs_pkg::ADDRESS_CAL_SETUP:         read_data <= {cal_settle, 10'd0, cal_two_spectra, cal_window_off, cal_shift};
-                mmc_regs_pkg::ADDRESS_CAL_STATUS:        read_data <= {cal_status[1], cal_status[0]};
-                mmc_regs_pkg::ADDRESS_CAL_CLIPPED:       read_data <= {clipped_last[1], clipped_last[0]};
-                mmc_regs_pkg::ADDRESS_THETA0_GAIN:       read_data <= theta[0][0];
-                mmc_regs_pkg::ADDRESS_THETA0_SKEW:       read_data <= theta[0][1];
-                mmc_regs_pkg::ADDRESS_THETA0_BANDWIDTH:  read_data <= theta[0][2];
-                mmc_regs_pkg::ADDRESS_THETA1_GAIN:       read_data <= theta[1][0];
-                mmc_regs_pkg::ADDRESS_THETA1_SKEW:       read_data <= theta[1][1];
-                mmc_regs_pkg::ADDRESS_THETA1_BANDWIDTH:  read_data <= theta[1][2];
-                mmc_regs_pkg::ADDRESS_ADC_SPI_STATUS:    read_data <= spi_word;
-                mmc_regs_pkg::ADDRESS_ADC_PATTERN:       read_data <= pattern_word;
-                mmc_regs_pkg::ADDRESS_SNAPSHOT_STATUS:   read_data <= snapshot_word;
-                mmc_regs_pkg::ADDRESS_SNAPSHOT_ADDRESS:  read_data <= {18'd0, snapshot_converter, snapshot_address};
-                mmc_regs_pkg::ADDRESS_SNAPSHOT_DATA:     read_data <= snapshot_free ? 32'(signed'(snapshot_data)) : '0;
-                mmc_regs_pkg::ADDRESS_LINK_TRAINING:     read_data <= {24'd0, link_training};
-                mmc_regs_pkg::ADDRESS_CAPTURE_REFERENCE: read_data <= {capture_reference_taken[1], 7'd0, capture_reference[1],
-                                                         capture_reference_taken[0], 7'd0, capture_reference[0]};
-                mmc_regs_pkg::ADDRESS_CAPTURE_PHASE:     read_data <= {phase_word[1], phase_word[0]};
-                mmc_regs_pkg::ADDRESS_LANE_DELAY0_LOW:   read_data <= lane_delay_word[0][0];
-                mmc_regs_pkg::ADDRESS_LANE_DELAY0_HIGH:  read_data <= lane_delay_word[0][1];
-                mmc_regs_pkg::ADDRESS_LANE_DELAY1_LOW:   read_data <= lane_delay_word[1][0];
-                mmc_regs_pkg::ADDRESS_LANE_DELAY1_HIGH:  read_data <= lane_delay_word[1][1];
-                mmc_regs_pkg::ADDRESS_LANE_SLIP0:        read_data <= {8'd0, lane_slip[0]};
-                mmc_regs_pkg::ADDRESS_LANE_SLIP1:        read_data <= {8'd0, lane_slip[1]};
-                mmc_regs_pkg::ADDRESS_LANE_EDGE:         read_data <= {16'd0, lane_no_edge[1], lane_no_edge[0]};
-                default:                   read_data <= flash_valid ? flash_read_data : '0;
+                mmc_regs_pkg::ADDRESS_ID:                   read_data <= mmc_regs_pkg::IDENTITY;
+                mmc_regs_pkg::ADDRESS_STATUS:               read_data <= status;
+                mmc_regs_pkg::ADDRESS_BANK_REQUEST:         read_data <= {28'd0, bank_request};
+                mmc_regs_pkg::ADDRESS_COEF_ADDRESS:         read_data <= {15'd0, host_chain, 3'd0, host_bank, 2'd0, host_address};
+                mmc_regs_pkg::ADDRESS_COEF_DATA_LOW:        read_data <= host_data[31:0];
+                mmc_regs_pkg::ADDRESS_COEF_DATA_MID:        read_data <= host_data[63:32];
+                mmc_regs_pkg::ADDRESS_COEF_DATA_HIGH:       read_data <= {24'd0, host_data_high};
+                mmc_regs_pkg::ADDRESS_CONVERTER:            read_data <= {20'd0, host_shape, host_injection, 4'd0, converter_reset};
+                mmc_regs_pkg::ADDRESS_SEQUENCE_STATE:       read_data <= sequence_word;
+                mmc_regs_pkg::ADDRESS_CAL_PASSES:           read_data <= {28'd0, cal_passes};
+                mmc_regs_pkg::ADDRESS_CAL_BLOCKS:           read_data <= {5'd0, cal_blocks};
+                mmc_regs_pkg::ADDRESS_CAL_SETUP:            read_data <= {cal_settle, 10'd0, cal_two_spectra, cal_window_off, cal_shift};
+                mmc_regs_pkg::ADDRESS_CAL_STATUS:           read_data <= {cal_status[1], cal_status[0]};
+                mmc_regs_pkg::ADDRESS_CAL_CLIPPED:          read_data <= {clipped_last[1], clipped_last[0]};
+                mmc_regs_pkg::ADDRESS_THETA0_GAIN:          read_data <= theta[0][0];
+                mmc_regs_pkg::ADDRESS_THETA0_SKEW:          read_data <= theta[0][1];
+                mmc_regs_pkg::ADDRESS_THETA0_BANDWIDTH:     read_data <= theta[0][2];
+                mmc_regs_pkg::ADDRESS_THETA1_GAIN:          read_data <= theta[1][0];
+                mmc_regs_pkg::ADDRESS_THETA1_SKEW:          read_data <= theta[1][1];
+                mmc_regs_pkg::ADDRESS_THETA1_BANDWIDTH:     read_data <= theta[1][2];
+                mmc_regs_pkg::ADDRESS_TRACK_BLOCKS:         read_data <= {5'd0, track_blocks};
+                mmc_regs_pkg::ADDRESS_TRACK_SETUP:          read_data <= {25'd0, track_update_shift, track_shift};
+                mmc_regs_pkg::ADDRESS_TRACK_STATUS:         read_data <= {track_status[1], track_status[0]};
+                mmc_regs_pkg::ADDRESS_TRACK_UPDATES:        read_data <= {updates[1], updates[0]};
+                mmc_regs_pkg::ADDRESS_TRACK_SKIPPED:        read_data <= {acc_skipped[1], acc_skipped[0]};
+                mmc_regs_pkg::ADDRESS_TRACK_LIMIT:          read_data <= {1'b0, track_step, 1'b0, track_window};
+                mmc_regs_pkg::ADDRESS_TRACK_PAIRS:          read_data <= {7'd0, pairs_last[1], 7'd0, pairs_last[0]};
+                mmc_regs_pkg::ADDRESS_REFERENCE0_GAIN:      read_data <= reference_theta[0][0];
+                mmc_regs_pkg::ADDRESS_REFERENCE0_SKEW:      read_data <= reference_theta[0][1];
+                mmc_regs_pkg::ADDRESS_REFERENCE0_BANDWIDTH: read_data <= reference_theta[0][2];
+                mmc_regs_pkg::ADDRESS_REFERENCE1_GAIN:      read_data <= reference_theta[1][0];
+                mmc_regs_pkg::ADDRESS_REFERENCE1_SKEW:      read_data <= reference_theta[1][1];
+                mmc_regs_pkg::ADDRESS_REFERENCE1_BANDWIDTH: read_data <= reference_theta[1][2];
+                mmc_regs_pkg::ADDRESS_ADC_SPI_STATUS:       read_data <= spi_word;
+                mmc_regs_pkg::ADDRESS_ADC_PATTERN:          read_data <= pattern_word;
+                mmc_regs_pkg::ADDRESS_SNAPSHOT_STATUS:      read_data <= snapshot_word;
+                mmc_regs_pkg::ADDRESS_SNAPSHOT_ADDRESS:     read_data <= {18'd0, snapshot_converter, snapshot_address};
+                mmc_regs_pkg::ADDRESS_SNAPSHOT_DATA:        read_data <= snapshot_free ? 32'(signed'(snapshot_data)) : '0;
+                mmc_regs_pkg::ADDRESS_LINK_TRAINING:        read_data <= {24'd0, link_training};
+                mmc_regs_pkg::ADDRESS_CAPTURE_REFERENCE:    read_data <= {capture_reference_taken[1], 7'd0, capture_reference[1],
+                                                                         capture_reference_taken[0], 7'd0, capture_reference[0]};
+                mmc_regs_pkg::ADDRESS_CAPTURE_PHASE:        read_data <= {phase_word[1], phase_word[0]};
+                mmc_regs_pkg::ADDRESS_LANE_DELAY0_LOW:      read_data <= lane_delay_word[0][0];
+                mmc_regs_pkg::ADDRESS_LANE_DELAY0_HIGH:     read_data <= lane_delay_word[0][1];
+                mmc_regs_pkg::ADDRESS_LANE_DELAY1_LOW:      read_data <= lane_delay_word[1][0];
+                mmc_regs_pkg::ADDRESS_LANE_DELAY1_HIGH:     read_data <= lane_delay_word[1][1];
+                mmc_regs_pkg::ADDRESS_LANE_SLIP0:           read_data <= {8'd0, lane_slip[0]};
+                mmc_regs_pkg::ADDRESS_LANE_SLIP1:           read_data <= {8'd0, lane_slip[1]};
+                mmc_regs_pkg::ADDRESS_LANE_EDGE:            read_data <= {16'd0, lane_no_edge[1], lane_no_edge[0]};
+                default:                                    read_data <= flash_valid ? flash_read_data : '0;
             endcase
 
 endmodule

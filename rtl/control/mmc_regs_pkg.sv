@@ -3,49 +3,62 @@
 package mmc_regs_pkg;
 
     // Addresses
-    localparam logic [6:0] ADDRESS_ID                 = 7'h00;
-    localparam logic [6:0] ADDRESS_STATUS             = 7'h01;
-    localparam logic [6:0] ADDRESS_SYNC               = 7'h02;
-    localparam logic [6:0] ADDRESS_BANK_REQUEST       = 7'h03;
-    localparam logic [6:0] ADDRESS_COEF_ADDRESS       = 7'h04;
-    localparam logic [6:0] ADDRESS_COEF_DATA_LOW      = 7'h05;
-    localparam logic [6:0] ADDRESS_COEF_DATA_MID      = 7'h06;
-    localparam logic [6:0] ADDRESS_COEF_DATA_HIGH     = 7'h07;
-    localparam logic [6:0] ADDRESS_CONVERTER          = 7'h08;
-    localparam logic [6:0] ADDRESS_RESET              = 7'h09;
-    localparam logic [6:0] ADDRESS_TRAIN              = 7'h0a;
-    localparam logic [6:0] ADDRESS_SEQUENCE           = 7'h10;
-    localparam logic [6:0] ADDRESS_SEQUENCE_STATE     = 7'h11;
-    localparam logic [6:0] ADDRESS_CAL_PASSES         = 7'h12;
-    localparam logic [6:0] ADDRESS_CAL_BLOCKS         = 7'h13;
-    localparam logic [6:0] ADDRESS_CAL_SETUP          = 7'h14;
-    localparam logic [6:0] ADDRESS_CAL_STATUS         = 7'h15;
-    localparam logic [6:0] ADDRESS_CAL_CLIPPED        = 7'h16;
-    localparam logic [6:0] ADDRESS_THETA0_GAIN        = 7'h18;
-    localparam logic [6:0] ADDRESS_THETA0_SKEW        = 7'h19;
-    localparam logic [6:0] ADDRESS_THETA0_BANDWIDTH   = 7'h1a;
-    localparam logic [6:0] ADDRESS_THETA1_GAIN        = 7'h1c;
-    localparam logic [6:0] ADDRESS_THETA1_SKEW        = 7'h1d;
-    localparam logic [6:0] ADDRESS_THETA1_BANDWIDTH   = 7'h1e;
-    localparam logic [6:0] ADDRESS_ADC_SPI            = 7'h20;
-    localparam logic [6:0] ADDRESS_ADC_SPI_STATUS     = 7'h21;
-    localparam logic [6:0] ADDRESS_ADC_PATTERN        = 7'h22;
-    localparam logic [6:0] ADDRESS_SNAPSHOT_TRIGGER   = 7'h28;
-    localparam logic [6:0] ADDRESS_SNAPSHOT_STATUS    = 7'h29;
-    localparam logic [6:0] ADDRESS_SNAPSHOT_ADDRESS   = 7'h2a;
-    localparam logic [6:0] ADDRESS_SNAPSHOT_DATA      = 7'h2b;
-    localparam logic [6:0] ADDRESS_FLASH_FIRST        = 7'h30;
-    localparam logic [6:0] ADDRESS_FLASH_LAST         = 7'h34;
-    localparam logic [6:0] ADDRESS_LINK_TRAINING      = 7'h38;
-    localparam logic [6:0] ADDRESS_CAPTURE_REFERENCE  = 7'h40;
-    localparam logic [6:0] ADDRESS_CAPTURE_PHASE      = 7'h41;
-    localparam logic [6:0] ADDRESS_LANE_DELAY0_LOW    = 7'h42;
-    localparam logic [6:0] ADDRESS_LANE_DELAY0_HIGH   = 7'h43;
-    localparam logic [6:0] ADDRESS_LANE_DELAY1_LOW    = 7'h44;
-    localparam logic [6:0] ADDRESS_LANE_DELAY1_HIGH   = 7'h45;
-    localparam logic [6:0] ADDRESS_LANE_SLIP0         = 7'h46;
-    localparam logic [6:0] ADDRESS_LANE_SLIP1         = 7'h47;
-    localparam logic [6:0] ADDRESS_LANE_EDGE          = 7'h48;
+    localparam logic [6:0] ADDRESS_ID                   = 7'h00;
+    localparam logic [6:0] ADDRESS_STATUS               = 7'h01;
+    localparam logic [6:0] ADDRESS_SYNC                 = 7'h02;
+    localparam logic [6:0] ADDRESS_BANK_REQUEST         = 7'h03;
+    localparam logic [6:0] ADDRESS_COEF_ADDRESS         = 7'h04;
+    localparam logic [6:0] ADDRESS_COEF_DATA_LOW        = 7'h05;
+    localparam logic [6:0] ADDRESS_COEF_DATA_MID        = 7'h06;
+    localparam logic [6:0] ADDRESS_COEF_DATA_HIGH       = 7'h07;
+    localparam logic [6:0] ADDRESS_CONVERTER            = 7'h08;
+    localparam logic [6:0] ADDRESS_RESET                = 7'h09;
+    localparam logic [6:0] ADDRESS_TRAIN                = 7'h0a;
+    localparam logic [6:0] ADDRESS_SEQUENCE             = 7'h10;
+    localparam logic [6:0] ADDRESS_SEQUENCE_STATE       = 7'h11;
+    localparam logic [6:0] ADDRESS_CAL_PASSES           = 7'h12;
+    localparam logic [6:0] ADDRESS_CAL_BLOCKS           = 7'h13;
+    localparam logic [6:0] ADDRESS_CAL_SETUP            = 7'h14;
+    localparam logic [6:0] ADDRESS_CAL_STATUS           = 7'h15;
+    localparam logic [6:0] ADDRESS_CAL_CLIPPED          = 7'h16;
+    localparam logic [6:0] ADDRESS_THETA0_GAIN          = 7'h18;
+    localparam logic [6:0] ADDRESS_THETA0_SKEW          = 7'h19;
+    localparam logic [6:0] ADDRESS_THETA0_BANDWIDTH     = 7'h1a;
+    localparam logic [6:0] ADDRESS_THETA1_GAIN          = 7'h1c;
+    localparam logic [6:0] ADDRESS_THETA1_SKEW          = 7'h1d;
+    localparam logic [6:0] ADDRESS_THETA1_BANDWIDTH     = 7'h1e;
+    localparam logic [6:0] ADDRESS_ADC_SPI              = 7'h20;
+    localparam logic [6:0] ADDRESS_ADC_SPI_STATUS       = 7'h21;
+    localparam logic [6:0] ADDRESS_ADC_PATTERN          = 7'h22;
+    localparam logic [6:0] ADDRESS_SNAPSHOT_TRIGGER     = 7'h28;
+    localparam logic [6:0] ADDRESS_SNAPSHOT_STATUS      = 7'h29;
+    localparam logic [6:0] ADDRESS_SNAPSHOT_ADDRESS     = 7'h2a;
+    localparam logic [6:0] ADDRESS_SNAPSHOT_DATA        = 7'h2b;
+    localparam logic [6:0] ADDRESS_FLASH_FIRST          = 7'h30;
+    localparam logic [6:0] ADDRESS_FLASH_LAST           = 7'h34;
+    localparam logic [6:0] ADDRESS_LINK_TRAINING        = 7'h38;
+    localparam logic [6:0] ADDRESS_CAPTURE_REFERENCE    = 7'h40;
+    localparam logic [6:0] ADDRESS_CAPTURE_PHASE        = 7'h41;
+    localparam logic [6:0] ADDRESS_LANE_DELAY0_LOW      = 7'h42;
+    localparam logic [6:0] ADDRESS_LANE_DELAY0_HIGH     = 7'h43;
+    localparam logic [6:0] ADDRESS_LANE_DELAY1_LOW      = 7'h44;
+    localparam logic [6:0] ADDRESS_LANE_DELAY1_HIGH     = 7'h45;
+    localparam logic [6:0] ADDRESS_LANE_SLIP0           = 7'h46;
+    localparam logic [6:0] ADDRESS_LANE_SLIP1           = 7'h47;
+    localparam logic [6:0] ADDRESS_LANE_EDGE            = 7'h48;
+    localparam logic [6:0] ADDRESS_TRACK_BLOCKS         = 7'h50;
+    localparam logic [6:0] ADDRESS_TRACK_SETUP          = 7'h51;
+    localparam logic [6:0] ADDRESS_TRACK_STATUS         = 7'h52;
+    localparam logic [6:0] ADDRESS_TRACK_UPDATES        = 7'h53;
+    localparam logic [6:0] ADDRESS_TRACK_SKIPPED        = 7'h54;
+    localparam logic [6:0] ADDRESS_TRACK_LIMIT          = 7'h55;
+    localparam logic [6:0] ADDRESS_TRACK_PAIRS          = 7'h56;
+    localparam logic [6:0] ADDRESS_REFERENCE0_GAIN      = 7'h58;
+    localparam logic [6:0] ADDRESS_REFERENCE0_SKEW      = 7'h59;
+    localparam logic [6:0] ADDRESS_REFERENCE0_BANDWIDTH = 7'h5a;
+    localparam logic [6:0] ADDRESS_REFERENCE1_GAIN      = 7'h5c;
+    localparam logic [6:0] ADDRESS_REFERENCE1_SKEW      = 7'h5d;
+    localparam logic [6:0] ADDRESS_REFERENCE1_BANDWIDTH = 7'h5e;
 
     // Flash port registers, offsets from ADDRESS_FLASH_FIRST
     localparam logic [2:0] FLASH_ADDRESS      = 3'd0;
@@ -54,7 +67,7 @@ package mmc_regs_pkg;
     localparam logic [2:0] FLASH_COMMAND      = 3'd3;
     localparam logic [2:0] FLASH_STATUS       = 3'd4;
 
-    localparam logic [31:0] IDENTITY = 32'h4d4d_4302;
+    localparam logic [31:0] IDENTITY = 32'h4d4d_4303;
 
     // STATUS bits
     localparam int STATUS_LEFT_LOCK      = 0;
@@ -109,6 +122,32 @@ package mmc_regs_pkg;
     localparam logic [26:0] CAL_BLOCKS_RESET = 27'h200_0000;
     localparam logic [3:0]  CAL_SHIFT_RESET  = 4'd5;
     localparam logic [15:0] CAL_SETTLE_RESET = 16'd16;
+
+    // Tracking settings after a control reset
+    localparam logic [26:0] TRACK_BLOCKS_RESET       = 27'h20_0000;
+    localparam logic [3:0]  TRACK_SHIFT_RESET        = 4'd9;
+    localparam logic [2:0]  TRACK_UPDATE_SHIFT_RESET = 3'd2;
+    localparam logic [14:0] TRACK_WINDOW_RESET       = {5'd13, 5'd12, 5'd13};
+    localparam logic [14:0] TRACK_STEP_RESET         = {5'd8, 5'd7, 5'd8};
+
+    // TRACK_SETUP and TRACK_LIMIT fields
+    localparam int TRACK_SETUP_SHIFT        = 0;   // 3:0
+    localparam int TRACK_SETUP_UPDATE_SHIFT = 4;   // 6:4
+    localparam int TRACK_LIMIT_WINDOW       = 0;   // 14:0, gain in 4:0
+    localparam int TRACK_LIMIT_STEP         = 16;  // 30:16, gain in 20:16
+
+    // TRACK_STATUS fields, per input at bit 0 and bit 16
+    localparam int TRACK_STATUS_STATE        = 0;   // 2:0
+    localparam int TRACK_STATUS_ABANDONED    = 3;
+    localparam int TRACK_STATUS_CHANGED      = 4;
+    localparam int TRACK_STATUS_REJECTED     = 5;
+    localparam int TRACK_STATUS_SATURATED    = 6;
+    localparam int TRACK_STATUS_FEW          = 7;
+    localparam int TRACK_STATUS_HELD         = 8;   // 10:8
+    localparam int TRACK_STATUS_CLAMPED      = 11;
+    localparam int TRACK_STATUS_AT_WINDOW    = 12;
+    localparam int TRACK_STATUS_CORRELATED   = 13;
+    localparam int TRACK_STATUS_NO_REFERENCE = 14;
 
     // CAL_SETUP fields
     localparam int CAL_SETUP_SHIFT       = 0;   // 3:0

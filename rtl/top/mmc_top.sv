@@ -110,7 +110,7 @@ module mmc_top #(
     logic [3:0]  converter_reset;
     logic [1:0]  calibrating, injection_shape, train_start, reference_clear;
     logic [7:0]  link_training;
-    logic        block_toggle, block_tick;
+    logic [1:0]  block_toggle, block_tick;
 
     // Control plane signals
     logic        sequence_valid, sequence_refused, sequence_busy, sequence_failed, sequence_sync;
@@ -128,24 +128,36 @@ module mmc_top #(
     logic [9:0]  build_addr;
     logic [71:0] build_wdata;
     logic signed [31:0] build_theta [3];
-    logic [1:0]  acc_start;
+    logic [1:0]  acc_start, acc_track;
     logic        acc_read_select;
     logic [1:0]  acc_ready, acc_busy, acc_done, acc_valid;
     logic [15:0] acc_clipped [2];
     logic [63:0] acc_read_data [2];
     logic        solver_valid, solver_input, solver_busy, solver_done;
     logic [1:0]  solver_command, solver_shape, solver_changed;
-    logic [8:0]  sum_step;
-    logic [1:0]  sum_part;
+    logic [8:0]  sum_step, solver_sum_step, track_sum_step;
+    logic [1:0]  sum_part, solver_sum_part, track_sum_part;
     logic signed [31:0] theta [2][3];
-    logic signed [31:0] reference [2][3];
+    logic signed [31:0] reference_theta [2][3];
     logic [1:0]  no_reference;
     logic        solver_theta_write, solver_theta_input, theta_commit, banks_known;
     logic signed [31:0] solver_theta [3];
     logic signed [31:0] track_result [3];
+    logic        tracking, track_begin, track_start, track_abort, track_select, track_busy, track_done;
+    logic        track_changed, track_rejected, track_few, track_clamped, track_at_window, track_correlated;
+    logic [2:0]  track_state [2];
+    logic [2:0]  track_held;
+    logic [8:0]  track_pairs;
+    logic [1:0]  track_abandoned, track_report;
+    logic [26:0] track_blocks;
+    logic [3:0]  track_shift;
+    logic [2:0]  track_update_shift;
+    logic [14:0] track_window, track_step;
+    logic [15:0] acc_skipped [2];
+    logic        build_drop;
     logic [9:0]  qualified [2];
     logic [1:0]  tilt_missing, injection_missing, saturated;
-    logic [11:0] rom_address_a, rom_address_b;
+    logic [11:0] rom_address_a, rom_address_b, solver_rom_address, track_rom_address;
     logic [35:0] rom_data_a, rom_data_b;
     logic        theta_rst;
     logic        seq_spi_valid, host_spi_valid, spi_refused, spi_busy;
@@ -187,6 +199,7 @@ module mmc_top #(
         .block_tick              (block_tick),
         .sync_pulse              (sync_pulse),
         .bank_request            (bank_request),
+        .banks_known             (banks_known),
         .coef_we                 (coef_we),
         .coef_bank               (coef_bank),
         .coef_addr               (coef_addr),
@@ -224,7 +237,27 @@ module mmc_top #(
         .request_bank            (request_bank),
         .owns_banks              (owns_banks),
         .owns_spi                (owns_spi),
-        .build_we                (build_we),
+        .track_blocks            (track_blocks),
+        .track_shift             (track_shift),
+        .track_update_shift      (track_update_shift),
+        .track_window            (track_window),
+        .track_step              (track_step),
+        .track_begin             (track_begin),
+        .track_state             (track_state),
+        .track_abandoned         (track_abandoned),
+        .track_report            (track_report),
+        .track_changed           (track_changed),
+        .track_rejected          (track_rejected),
+        .track_few               (track_few),
+        .track_held              (track_held),
+        .track_clamped           (track_clamped),
+        .track_at_window         (track_at_window),
+        .track_correlated        (track_correlated),
+        .track_pairs             (track_pairs),
+        .acc_skipped             (acc_skipped),
+        .reference_theta         (reference_theta),
+        .no_reference            (no_reference),
+        .build_we                (build_we && !build_drop),
         .build_chain             (build_coef_chain),
         .build_bank              (build_coef_bank),
         .build_addr              (build_addr),
@@ -299,15 +332,23 @@ module mmc_top #(
         .window          (cal_window),
         .two_spectra     (cal_two_spectra),
         .settle          (cal_settle),
+        .track_blocks    (track_blocks),
+        .no_reference    (no_reference),
         .state           (sequence_state),
         .busy            (sequence_busy),
         .failed          (sequence_failed),
         .start_timeout   (sequence_timeout),
         .restarted       (sequence_restarted),
         .passes_done     (passes_done),
+        .tracking        (tracking),
+        .track_begin     (track_begin),
+        .track_state     (track_state),
+        .track_abandoned (track_abandoned),
+        .track_report    (track_report),
         .inject          (sequence_inject),
         .shape           (sequence_shape),
         .acc_start       (acc_start),
+        .acc_track       (acc_track),
         .acc_ready       (acc_ready),
         .acc_busy        (acc_busy),
         .acc_done        (acc_done),
@@ -321,9 +362,16 @@ module mmc_top #(
         .solver_busy     (solver_busy),
         .solver_done     (solver_done),
         .solver_changed  (solver_changed),
+        .track_start     (track_start),
+        .track_abort     (track_abort),
+        .track_select    (track_select),
+        .track_busy      (track_busy),
+        .track_done      (track_done),
+        .track_changed   (track_changed),
         .build_start     (build_start),
         .build_chain     (build_chain),
         .build_bank      (build_bank),
+        .build_drop      (build_drop),
         .build_busy      (build_busy),
         .build_done      (build_done),
         .active_bank     (active_bank_seen),
@@ -331,6 +379,7 @@ module mmc_top #(
         .request_valid   (request_valid),
         .request_chain   (request_chain),
         .request_bank    (request_bank),
+        .theta_commit    (theta_commit),
         .owns_banks      (owns_banks),
         .spi_valid       (seq_spi_valid),
         .spi_converter   (seq_spi_converter),
@@ -345,7 +394,7 @@ module mmc_top #(
         .sync            (sequence_sync),
         .running         (status_seen[mmc_regs_pkg::STATUS_RUN +: 2]),
         .alignment_lost  (status_seen[mmc_regs_pkg::STATUS_ALIGNMENT_LOST +: 2]),
-        .block_tick      ({1'b0, block_tick})
+        .block_tick      (block_tick)
     );
 
     // Theta survives a control reset and is cleared by the board reset only
@@ -367,10 +416,10 @@ module mmc_top #(
         .shift             (cal_shift),
         .busy              (solver_busy),
         .done              (solver_done),
-        .sum_step          (sum_step),
-        .sum_part          (sum_part),
+        .sum_step          (solver_sum_step),
+        .sum_part          (solver_sum_part),
         .sum_data          (acc_read_data[acc_read_select]),
-        .rom_address       (rom_address_a),
+        .rom_address       (solver_rom_address),
         .rom_data          (rom_data_a),
         .theta             (theta),
         .theta_write       (solver_theta_write),
@@ -384,21 +433,65 @@ module mmc_top #(
     );
 
     cal_theta theta_store (
-        .clk          (ctrl_clk),
-        .rst          (theta_rst),
-        .solver_write (solver_theta_write),
-        .solver_input (solver_theta_input),
-        .solver_theta (solver_theta),
-        .track_write  (theta_commit),
-        .track_input  (request_chain),
-        .track_bank   (request_bank),
-        .track_theta  (track_result),
-        .banks_known  (banks_known),
-        .active_bank  (active_bank_seen),
-        .theta        (theta),
-        .reference    (reference),
-        .no_reference (no_reference)
+        .clk             (ctrl_clk),
+        .rst             (theta_rst),
+        .solver_write    (solver_theta_write),
+        .solver_input    (solver_theta_input),
+        .solver_theta    (solver_theta),
+        .track_write     (theta_commit),
+        .track_input     (request_chain),
+        .track_bank      (request_bank),
+        .track_theta     (track_result),
+        .banks_known     (banks_known),
+        .active_bank     (active_bank_seen),
+        .theta           (theta),
+        .reference_theta (reference_theta),
+        .no_reference    (no_reference)
     );
+
+    // Tracking solver on the input that the sequencer serves
+    logic signed [31:0] track_theta [3], track_reference [3];
+
+    for (genvar term = 0; term < 3; term++) begin : track_words
+        assign track_theta[term]     = track_select ? theta[1][term] : theta[0][term];
+        assign track_reference[term] = track_select ? reference_theta[1][term] : reference_theta[0][term];
+    end
+
+    cal_track tracker (
+        .clk          (ctrl_clk),
+        .rst          (ctrl_rst),
+        .start        (track_start),
+        .abort        (track_abort),
+        .blocks       (track_blocks),
+        .update_shift (track_update_shift),
+        .window_bits  (track_window),
+        .step_bits    (track_step),
+        .saturated    (acc_clipped[track_select] != 16'd0),
+        .theta        (track_theta),
+        .reference    (track_reference),
+        .busy         (track_busy),
+        .done         (track_done),
+        .sum_step     (track_sum_step),
+        .sum_part     (track_sum_part),
+        .sum_data     (acc_read_data[acc_read_select]),
+        .rom_address  (track_rom_address),
+        .rom_data     (rom_data_a),
+        .result       (track_result),
+        .changed      (track_changed),
+        .pairs        (track_pairs),
+        .few          (track_few),
+        .held         (track_held),
+        .rejected     (track_rejected),
+        .clamped      (track_clamped),
+        .at_window    (track_at_window),
+        .correlated   (track_correlated)
+    );
+
+    // Share the basis port and the sum read port between the two solvers,
+    // which the sequencer never runs together
+    assign rom_address_a = track_busy ? track_rom_address : solver_rom_address;
+    assign sum_step      = track_busy ? track_sum_step : solver_sum_step;
+    assign sum_part      = track_busy ? track_sum_part : solver_sum_part;
 
     cal_basis_rom basis (
         .clk       (ctrl_clk),
@@ -411,7 +504,7 @@ module mmc_top #(
     // Select theta term by term, because Icarus takes no conditional of
     // whole unpacked arrays
     for (genvar term = 0; term < 3; term++) begin : builder_theta
-        assign build_theta[term] = build_chain ? theta[1][term] : theta[0][term];
+        assign build_theta[term] = tracking ? track_result[term] : build_chain ? theta[1][term] : theta[0][term];
     end
 
     cal_builder builder (
@@ -809,9 +902,9 @@ module mmc_top #(
             .ctrl_clk       (ctrl_clk),
             .ctrl_rst       (ctrl_rst),
             .start          (acc_start[side]),
-            .blocks         (cal_blocks),
-            .shift          (cal_shift),
-            .window         (cal_window),
+            .blocks         (acc_track[side] ? track_blocks : cal_blocks),
+            .shift          (acc_track[side] ? track_shift : cal_shift),
+            .window         (acc_track[side] || cal_window),
             .ready          (acc_ready[side]),
             .busy           (acc_busy[side]),
             .done           (acc_done[side]),
@@ -822,9 +915,12 @@ module mmc_top #(
             .read_data      (acc_read_data[side])
         );
 
-        // Block ticks for the sequencer from the left tap stream. The toggle
-        // has no reset, so a processing reset never fakes a block.
-        if (side == 0) begin : blocks
+        // Skipped blocks come with the clean-block rule of the accumulator
+        assign acc_skipped[side] = 16'd0;
+
+        // Block ticks for the sequencer from each side's tap stream. The
+        // toggle has no reset, so a processing reset never fakes a block.
+        begin : blocks
             /* verilator lint_off PROCASSINIT */
             logic toggle = 1'b0;
             /* verilator lint_on PROCASSINIT */
@@ -833,7 +929,7 @@ module mmc_top #(
                 if (tap_valid && tap_first)
                     toggle <= !toggle;
 
-            assign block_toggle = toggle;
+            assign block_toggle[side] = toggle;
         end
     end
 

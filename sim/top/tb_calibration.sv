@@ -28,7 +28,7 @@ module tb_calibration #(
                            CAL_BLOCKS = 7'h13, CAL_SETUP = 7'h14, CAL_STATUS = 7'h15,
                            CAL_CLIPPED = 7'h16, THETA0_GAIN = 7'h18, THETA1_GAIN = 7'h1c,
                            ADC_SPI = 7'h20, ADC_SPI_STATUS = 7'h21;
-    localparam logic [31:0] IDENTITY = 32'h4d4d_4302;
+    localparam logic [31:0] IDENTITY = 32'h4d4d_4303;
     localparam logic [31:0] PASSES_RESET = 32'h1, BLOCKS_RESET = 32'h200_0000, SETUP_RESET = 32'h0010_0005;
 
     localparam int S_CLOCKS_READY = 4, S_RUN = 5, S_ACTIVE_BANK = 8, S_TRAINED = 14, S_CHAIN_ORDER = 16,

@@ -33,7 +33,7 @@ module tb_control #(
                            FLASH_BUFFER_DATA = 7'h32, FLASH_COMMAND = 7'h33, FLASH_STATUS = 7'h34,
                            LINK_TRAINING = 7'h38, CAPTURE_REFERENCE = 7'h40, LANE_DELAY0_LOW = 7'h42,
                            LANE_EDGE = 7'h48;
-    localparam logic [31:0] IDENTITY = 32'h4d4d_4302;
+    localparam logic [31:0] IDENTITY = 32'h4d4d_4303;
 
     localparam int S_CLOCKS_READY = 4, S_RUN = 5, S_ACTIVE_BANK = 8, S_BEAT_CHOSEN = 10, S_ALIGNMENT_LOST = 12,
                    S_TRAINED = 14, S_WRITE_REFUSED = 20, S_TRAIN_BUSY = 21, S_TRAIN_ERROR = 23, S_RAMP_OK = 27;

@@ -20,7 +20,7 @@ module tb_four_state #(
                            ADC_SPI = 7'h20, ADC_SPI_STATUS = 7'h21, SNAPSHOT_TRIGGER = 7'h28,
                            SNAPSHOT_STATUS = 7'h29, SNAPSHOT_ADDRESS = 7'h2a, SNAPSHOT_DATA = 7'h2b,
                            FLASH_BUFFER_INDEX = 7'h31, FLASH_COMMAND = 7'h33, FLASH_STATUS = 7'h34;
-    localparam logic [31:0] IDENTITY = 32'h4d4d_4302;
+    localparam logic [31:0] IDENTITY = 32'h4d4d_4303;
     localparam int S_BEAT_CHOSEN = 10, S_TRAINED = 14, S_TRAIN_ERROR = 23, S_RAMP_OK = 27;
 
     // Every address of the register map

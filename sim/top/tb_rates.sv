@@ -20,7 +20,7 @@ module tb_rates #(
     localparam logic [6:0] ID = 7'h00, STATUS = 7'h01, SYNC = 7'h02, BANK_REQUEST = 7'h03, TRAIN = 7'h0a,
                            SEQUENCE = 7'h10, SEQUENCE_STATE = 7'h11, CAL_PASSES = 7'h12, CAL_BLOCKS = 7'h13,
                            CAL_SETUP = 7'h14;
-    localparam logic [31:0] IDENTITY = 32'h4d4d_4302;
+    localparam logic [31:0] IDENTITY = 32'h4d4d_4303;
     localparam logic [31:0] SETUP_RESET = 32'h0010_0005;
     localparam int S_ACTIVE_BANK = 8, S_BEAT_CHOSEN = 10, S_TRAINED = 14, S_CHAIN_ORDER = 16, S_TRAIN_ERROR = 23,
                    S_RAMP_OK = 27;

@@ -27,7 +27,7 @@ module tb_top #(
                            COEF_ADDRESS = 7'h04, COEF_DATA_LOW = 7'h05, COEF_DATA_MID = 7'h06,
                            COEF_DATA_HIGH = 7'h07, CONVERTER = 7'h08, RESET = 7'h09, TRAIN = 7'h0a,
                            CAPTURE_REFERENCE = 7'h40;
-    localparam logic [31:0] IDENTITY = 32'h4d4d_4302;
+    localparam logic [31:0] IDENTITY = 32'h4d4d_4303;
 
     localparam int S_LEFT_LOCK = 0, S_RIGHT_LOCK = 1, S_CONTROL_LOCK = 2, S_PHASE_FAULT = 3,
                    S_CLOCKS_READY = 4, S_RUN = 5, S_ACTIVE_BANK = 8, S_BEAT_CHOSEN = 10,

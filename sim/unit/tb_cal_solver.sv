@@ -51,7 +51,7 @@ module tb_cal_solver;
   logic               theta_write, theta_input;
   logic signed [31:0] theta_new [3];
   logic signed [31:0] no_track [3];
-  logic signed [31:0] reference [2][3];
+  logic signed [31:0] reference_theta [2][3];
   logic [1:0]         no_reference;
 
   cal_solver dut (
@@ -98,7 +98,7 @@ module tb_cal_solver;
     .banks_known(1'b0),
     .active_bank(2'b00),
     .theta(theta),
-    .reference(reference),
+    .reference_theta(reference_theta),
     .no_reference(no_reference)
   );
 
