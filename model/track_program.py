@@ -14,7 +14,7 @@ OPERAND = 35
 ACC_WIDTH = 76
 REGISTERS = 512
 PROGRAM_WORDS = 2048
-RING = 23
+RING = 21
 POWERS = 34
 FIRST, LAST = tr.TRACK_FIRST, tr.TRACK_LAST
 
@@ -509,6 +509,28 @@ def build():
         mul(mask, one, base=ZERO)
         shr(bit)
 
+    def rounding_terms():
+        # Take the bank's own rounding d of both bins and parts
+        for i, (image, part) in enumerate(((0, 0), (0, 1), (1, 0), (1, 1))):
+            for term in range(3):
+                mul(ext(EXT_ROM + 2 * (2 * term + image) + part), theta + term,
+                    base=ZERO if term == 0 else ACC)
+            shr(24, rnd=True)
+            put(gb + i, SAT18)
+        for i, (image, part) in enumerate(((0, 0), (0, 1), (1, 0), (1, 1))):
+            mul(gb + i, p(24), base=ZERO)
+            for term in range(3):
+                mul(ext(EXT_ROM + 2 * (2 * term + image) + part), theta + term, neg=True)
+            put(dd + i)
+
+    def inverse():
+        # Start the inverse 2^48 / g
+        mul(ext(EXT_ROOT), one, base=ZERO)
+        a.unit(DIVISOR)
+        mul(p(24), p(24), base=ZERO)
+        a.unit(DIVIDEND)
+        a.unit(DIVRUN, pointer=48, count=49, add_x=0)
+
     # Start
     a.label("start")
     a.ringclear()
@@ -587,6 +609,8 @@ def build():
     a.label("equation_step")
     a.sumread(0, 0)
     a.sumread(1, 1)
+    a.sumread(2, 2)
+    a.sumread(3, 3)
     a.flag(STICKY_CLEAR)
     for slot in range(2):
         load_sum(slot)
@@ -595,23 +619,9 @@ def build():
         a.flag(STICKY_SET, cond=POSITIVE)
     a.branch(NOT_STICKY, "equation_next")
     a.call("strong")
-
-    # Drop a side lobe: some neighbour power reaches 64 (strong + 1)
-    a.flag(STICKY_CLEAR)
-    for offset in (-2, -1, 1, 2):
-        a.sumread(0, 2, offset)
-        a.sumread(1, 3, offset)
-        for slot in (2, 3):
-            load_sum(slot)
-            mul(strong, p(6), neg=True)
-            mul(strong + 1, p(6), neg=True, pshift=True)
-            mul(one, p(6), neg=True)
-            a.flag(STICKY_SET, cond=NOT_NEGATIVE)
-    a.branch(STICKY, "equation_next")
-
-    a.sumread(2, 2)
-    a.sumread(3, 3)
     a.call("normalize")
+    rounding_terms()
+    a.waitunits()
 
     # Drop a correlated pair
     mul(ext(EXT_ROOT), one, base=ZERO)
@@ -627,15 +637,46 @@ def build():
     a.flag(OUT_SET, mask=1 << CORRELATED)
     a.jump("equation_next")
     a.label("not_correlated")
+    inverse()
+    # Drop a side lobe: some neighbour power reaches 64 (strong + 1). The divider
+    # runs meanwhile, and slots are read again only after their last use.
+    a.flag(STICKY_CLEAR)
+    a.sumread(0, 0, -2)
+    a.sumread(1, 1, -2)
+    a.sumread(0, 2, -1)
+    a.sumread(1, 3, -1)
+
+    def lobe(slot):
+        load_sum(slot)
+        mul(strong, p(6), neg=True)
+        mul(strong + 1, p(6), neg=True, pshift=True)
+        mul(one, p(6), neg=True)
+        a.flag(STICKY_SET, cond=NOT_NEGATIVE)
+
+    lobe(0)
+    lobe(1)
+    a.sumread(0, 0, 1)
+    a.sumread(1, 1, 1)
+    lobe(2)
+    lobe(3)
+    a.sumread(0, 2, 2)
+    a.sumread(1, 3, 2)
+    for slot in range(4):
+        lobe(slot)
+    a.branch(STICKY, "side_lobe")
+
     a.call("finish")
 
     # Add the step into the ring
     idx(X, FROM_S)
     idx(Y, FROM_S)
+    for p_, q_ in pairs[:3]:
+        for part in range(2):
+            mul(mm + 2 * p_ + part, mm + 2 * q_ + part, base=RINGB)
     mul(ruv, ruv, base=ZERO, xa=True, xb=True)
     shr(40, rnd=True)
     put(weight)
-    for p_, q_ in pairs:
+    for p_, q_ in pairs[3:]:
         for part in range(2):
             mul(mm + 2 * p_ + part, mm + 2 * q_ + part, base=RINGB)
     for p_ in range(3):
@@ -644,8 +685,6 @@ def build():
     for part in range(2):
         mul(cc + part, cc + part, base=RINGB)
     mul(weight, one, base=RINGB)
-    a.repeat(2)
-    mul(zero, zero, base=RINGB)
 
     # Mark the step in the bitmap and count it
     idx(X, K_WORD, -FIRST)
@@ -657,6 +696,9 @@ def build():
     mul(one, one)
     put(qcount)
 
+    a.jump("equation_next")
+    a.label("side_lobe")
+    a.waitunits()
     a.label("equation_next")
     idx(K, SELF, 1)
     a.branch(K_DIFFERENT, "equation_step", imm=LAST + 1)
@@ -667,20 +709,20 @@ def build():
     load_sum(0)
     load_sum(1, neg=True, base=ACC)
     a.branch(NEGATIVE, "strong_v")
-    idx(S, IMM, 0)
-    load_sum(0)
-    a.jump("strong_common")
-    a.label("strong_v")
-    idx(S, IMM, 1)
-    load_sum(1)
+    for slot, name in ((0, "strong_u"), (1, "strong_v")):
+        if slot:
+            a.label(name)
+        idx(S, IMM, slot)
+        load_sum(slot)
+        mul(const(21), one, bitlen=True, neg=True)
+        idx(X, FROM_ACC)
+        load_sum(slot)
+        if not slot:
+            a.jump("strong_common")
     a.label("strong_common")
     put(strong, LIMB)
     shr(32)
     put(strong + 1)
-    mul(strong, one, base=ZERO)
-    mul(strong + 1, one, pshift=True)
-    mul(const(21), one, bitlen=True, neg=True)
-    idx(X, FROM_ACC)
     a.ret()
 
     # Scale the four sums, raise the weaker power, start isqrt(u v) and read the basis
@@ -705,57 +747,36 @@ def build():
         move_value(weak_reg, over16)
         a.jump("raised")
     a.label("raised")
-    mul(uv, uv + 1, base=ZERO)
-    a.unit(ROOT)
     for term in range(3):
         a.romread(2 * term, term, True)
         a.romread(2 * term + 1, term, False)
-    a.drain()
-    a.waitunits()
+    mul(uv, uv + 1, base=ZERO)
+    a.unit(ROOT)
     a.ret()
 
     # Inverse 2^48 / g, roundings of the bank, ratios, c and m
     a.label("finish")
-    mul(ext(EXT_ROOT), one, base=ZERO)
-    a.unit(DIVISOR)
-    mul(p(24), p(24), base=ZERO)
-    a.unit(DIVIDEND)
-    a.unit(DIVRUN, pointer=48, count=49, add_x=0)
-    for i, (image, part) in enumerate(((0, 0), (0, 1), (1, 0), (1, 1))):
-        for term in range(3):
-            mul(ext(EXT_ROM + 2 * (2 * term + image) + part), theta + term,
-                base=ZERO if term == 0 else ACC)
-        shr(24, rnd=True)
-        put(gb + i, SAT18)
-    for i, (image, part) in enumerate(((0, 0), (0, 1), (1, 0), (1, 1))):
-        mul(gb + i, p(24), base=ZERO)
-        for term in range(3):
-            mul(ext(EXT_ROM + 2 * (2 * term + image) + part), theta + term, neg=True)
-        put(dd + i)
-    a.drain()
     a.waitunits()
     for side in range(2):
         mul(ext(EXT_QUOTIENT), uv + side, base=ZERO)
         shr(24, rnd=True)
         put(ruv + side)
-    for part in range(2):
-        mul(ext(EXT_QUOTIENT), cross0 + part, base=ZERO)
-        shr(24, rnd=True)
-        put(scaled + part)
-        mul(ruv, dd + part, base=ZERO)
-        mul(ruv + 1, dd + 2 + part)
-        shr(40, rnd=True)
-        put(rounding + part)
-    for part in range(2):
-        mul(scaled + part, one, base=ZERO)
-        mul(rounding + part, one, neg=True)
-        put(cc + part)
     for term in range(3):
         for part in range(2):
             mul(ext(EXT_ROM + 2 * (2 * term) + part), ruv, base=ZERO)
             mul(ext(EXT_ROM + 2 * (2 * term + 1) + part), ruv + 1)
             shr(20, rnd=True)
             put(mm + 2 * term + part)
+    for part in range(2):
+        mul(ruv, dd + part, base=ZERO)
+        mul(ruv + 1, dd + 2 + part)
+        shr(40, rnd=True)
+        put(rounding + part)
+    for part in range(2):
+        mul(ext(EXT_QUOTIENT), cross0 + part, base=ZERO)
+        mul(rounding + part, p(24), neg=True)
+        shr(24, rnd=True)
+        put(cc + part)
     a.ret()
 
     # Solve
@@ -780,8 +801,6 @@ def build():
     loop_end("gather", 10, 3)
     mul(zero, zero, base=RINGB)
     put(wsum)
-    a.repeat(2)
-    mul(zero, zero, base=RINGB)
 
     # t = max(0, bitlen(max N[p][p]) - 32)
     move_value(tshift, zero)
@@ -893,8 +912,9 @@ def build():
     move_value(free, terms)
     a.call("fit")
 
-    # Residual of the seen fit over the qualified steps
+    # Residual of the seen fit over the qualified steps, summed over every ring entry
     a.label("residual")
+    a.ringclear()
     idx(K, IMM, FIRST)
     a.label("residual_step")
     idx(X, K_WORD, -FIRST)
@@ -908,6 +928,9 @@ def build():
     a.sumread(3, 3)
     a.call("strong")
     a.call("normalize")
+    a.waitunits()
+    inverse()
+    rounding_terms()
     a.call("finish")
     for part in range(2):
         mul(cc + part, p(20), base=ZERO)
@@ -916,8 +939,6 @@ def build():
         mul(const((1 << 19) - 1), one)
         shr(20)
         put(error + part, SAT32)
-    a.repeat(21)
-    mul(zero, zero, base=RINGB)
     for part in range(2):
         mul(error + part, error + part, base=RINGB)
     a.label("residual_next")
@@ -925,13 +946,14 @@ def build():
     a.branch(K_DIFFERENT, "residual_step", imm=LAST + 1)
 
     # Rejection: E L > q << 52, E > q << 34 and 4 E > S
-    a.repeat(21)
-    mul(zero, zero, base=RINGB)
-    mul(zero, zero, base=RINGB)
+    for i in range(3):
+        move_value(ewide + i, zero)
+    idx(C, IMM, 0)
+    a.label("residual_sum")
+    load_wide(ewide, base=RINGB)
     put_wide(ewide, 3)
-    mul(zero, zero, base=RINGB)
-    load_wide(ewide, base=ACC)
-    put_wide(ewide, 3)
+    idx(C, SELF, 1)
+    a.branch(C_DIFFERENT, "residual_sum", imm=RING)
     mul(ewide, length_l, base=ZERO)
     mul(one, one, neg=True)
     mul(ewide + 1, length_l, shift=32)

@@ -38,7 +38,7 @@ module cal_track (
                            U_DIVRUN = 3'd4, U_WAITUNITS = 3'd5, U_REPEAT = 3'd6;
     localparam logic [3:0] F_STICKY_CLEAR = 4'd0, F_STICKY_SET = 4'd1, F_SET = 4'd2, F_RESULT = 4'd3,
                            F_PAIRS = 4'd4, F_CLEAR = 4'd5, F_DONE = 4'd6, F_HELD = 4'd7;
-    localparam int RING = 23;
+    localparam int RING = 21;
 
     // Settings taken at start
     logic [26:0] blocks_q;
@@ -85,33 +85,39 @@ module cal_track (
         endcase
     end
 
-    // Evaluate a branch condition on the accumulator and the flags
-    function automatic logic condition(input logic [3:0] code, input logic signed [75:0] value,
-                                       input logic sticky_bit, input logic [9:0] imm,
+    // Evaluate a branch condition on the accumulator's sign, zero and low bit
+    logic acc_negative, acc_zero;
+
+    assign acc_negative = acc[75];
+    assign acc_zero     = acc == '0;
+
+    function automatic logic condition(input logic [3:0] code, input logic negative, input logic zero,
+                                       input logic odd, input logic sticky_bit, input logic [9:0] imm,
                                        input logic [9:0] k, input logic [9:0] c, input logic s,
                                        input logic sat);
         case (code)
             4'd0:    condition = 1'b1;
-            4'd1:    condition = value < 0;
-            4'd2:    condition = value >= 0;
-            4'd3:    condition = value > 0;
-            4'd4:    condition = value <= 0;
-            4'd5:    condition = value == 0;
-            4'd6:    condition = value != 0;
+            4'd1:    condition = negative;
+            4'd2:    condition = !negative;
+            4'd3:    condition = !negative && !zero;
+            4'd4:    condition = negative || zero;
+            4'd5:    condition = zero;
+            4'd6:    condition = !zero;
             4'd7:    condition = sticky_bit;
             4'd8:    condition = !sticky_bit;
             4'd9:    condition = c != imm;
             4'd10:   condition = k != imm;
             4'd11:   condition = s;
             4'd12:   condition = sat;
-            4'd13:   condition = value[0];
-            4'd14:   condition = !value[0];
+            4'd13:   condition = odd;
+            4'd14:   condition = !odd;
             default: condition = 1'b0;
         endcase
     endfunction
 
     assign cond       = word[30:27];
-    assign cond_met   = condition(cond, acc, sticky, word[26:17], index_k, index_c, index_s[0], saturated_q);
+    assign cond_met   = condition(cond, acc_negative, acc_zero, acc[0], sticky, word[26:17], index_k, index_c,
+                                  index_s[0], saturated_q);
     assign draining   = |valid;
     assign behind     = kind == T_MUL && word[12:11] == B_SHR && valid[1] && op[1][35:33] == T_MUL;
     assign issue      = running && wait_count == '0 && !behind && !(kind == T_BR && draining)
@@ -310,19 +316,44 @@ module cal_track (
         endcase
     end
 
-    // Find the top set bit, byte by byte
-    function automatic logic [6:0] bit_length(input logic [75:0] value);
-        bit_length = '0;
-        for (int n = 0; n < 76; n++)
-            if (value[n])
-                bit_length = 7'(n + 1);
+    // Find the top set bit of each byte, then the top nonzero byte
+    function automatic logic [6:0] bit_length(input logic [79:0] value);
+        logic [9:0] nonzero;
+        logic [2:0] inner [10];
+        logic [3:0] top;
+        for (int g = 0; g < 10; g++) begin
+            nonzero[g] = |value[8*g +: 8];
+            casez (value[8*g +: 8])
+                8'b1???????: inner[g] = 3'd7;
+                8'b01??????: inner[g] = 3'd6;
+                8'b001?????: inner[g] = 3'd5;
+                8'b0001????: inner[g] = 3'd4;
+                8'b00001???: inner[g] = 3'd3;
+                8'b000001??: inner[g] = 3'd2;
+                8'b0000001?: inner[g] = 3'd1;
+                default:     inner[g] = 3'd0;
+            endcase
+        end
+        casez (nonzero)
+            10'b1?????????: top = 4'd9;
+            10'b01????????: top = 4'd8;
+            10'b001???????: top = 4'd7;
+            10'b0001??????: top = 4'd6;
+            10'b00001?????: top = 4'd5;
+            10'b000001????: top = 4'd4;
+            10'b0000001???: top = 4'd3;
+            10'b00000001??: top = 4'd2;
+            10'b000000001?: top = 4'd1;
+            default:        top = 4'd0;
+        endcase
+        bit_length = nonzero == '0 ? 7'd0 : {top, inner[top]} + 7'd1;
     endfunction
 
     assign spread = $signed({acc, 1'b0}) >>> amount;
 
     always_ff @(posedge clk) begin
         if (want_bitlen) begin
-            shifted <= {69'd0, bit_length(acc)};
+            shifted <= {69'd0, bit_length({4'd0, acc})};
             guard   <= 1'b0;
         end else begin
             shifted <= spread[76:1];
@@ -349,14 +380,16 @@ module cal_track (
         total  = base + (last[10] ? ~addend : addend) + 76'(last[10] || (last[12:11] == B_SHR && guard));
     end
 
-    // Saturate to a width, as model.calibration.sat does
+    // Saturate to a width as model.calibration.sat does, so the most negative code is
+    // clamped too
     function automatic logic [35:0] saturate(input logic signed [75:0] value, input int width);
-        logic above, below;
-        above = !value[75] && value > (76'sd1 <<< (width - 1)) - 76'sd1;
-        below = value[75] && value < -((76'sd1 <<< (width - 1)) - 76'sd1);
-        if (above)
+        logic ones, zeros, low_zero;
+        ones     = &(value >>> (width - 1));
+        zeros    = ~|(value >>> (width - 1));
+        low_zero = ~|(value & ((76'sd1 <<< (width - 1)) - 76'sd1));
+        if (!value[75] && !zeros)
             saturate = 36'((76'sd1 <<< (width - 1)) - 76'sd1);
-        else if (below)
+        else if (value[75] && (!ones || low_zero))
             saturate = 36'(-((76'sd1 <<< (width - 1)) - 76'sd1));
         else
             saturate = value[35:0];
@@ -487,7 +520,6 @@ module cal_track (
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             acc     <= '0;
-            ring    <= '0;
             index_x <= '0;
             index_y <= '0;
             index_k <= '0;
@@ -497,11 +529,8 @@ module cal_track (
             sticky  <= 1'b0;
         end else if (valid[5]) begin
             case (last_kind)
-                T_MUL: begin
+                T_MUL:
                     acc <= total;
-                    if (last[12:11] == B_RING)
-                        ring <= {total, ring[RING-1:1]};
-                end
                 T_IDX:
                     case (last[32:30])
                         3'd0:    index_x <= index_value;
@@ -511,17 +540,24 @@ module cal_track (
                         3'd4:    index_h <= index_value;
                         default: index_s <= index_value;
                     endcase
-                T_IO:
-                    if (last[32:31] == 2'd2)
-                        ring <= '0;
                 T_FLAG:
                     if (last[32:29] == F_STICKY_CLEAR)
                         sticky <= 1'b0;
                     else if (last[32:29] == F_STICKY_SET)
-                        sticky <= sticky || condition(last[28:25], acc, sticky, '0, '0, '0, 1'b0, 1'b0);
+                        sticky <= sticky || condition(last[28:25], acc_negative, acc_zero, acc[0], sticky,
+                                                      '0, '0, '0, 1'b0, 1'b0);
                 default: ;
             endcase
         end
+    end
+
+    // Keep the ring out of reset, so its clear and shift sit on the flip-flops' own
+    // reset and enable
+    always_ff @(posedge clk) begin
+        if (valid[5] && last_kind == T_IO && last[32:31] == 2'd2)
+            ring <= '0;
+        else if (valid[5] && last_kind == T_MUL && last[12:11] == B_RING)
+            ring <= {total, ring[RING-1:1]};
     end
 
     // Outputs
