@@ -523,6 +523,19 @@ def build():
                 mul(ext(EXT_ROM + 2 * (2 * term + image) + part), theta + term, neg=True)
             put(dd + i)
 
+    def error_terms():
+        # Add the squared errors of the step before, whose m and c are still held. The
+        # first call sees zeros and adds nothing.
+        for part in range(2):
+            mul(cc + part, p(20), base=ZERO)
+            for term in range(3):
+                mul(mm + 2 * term + part, full + term, neg=True)
+            mul(const((1 << 19) - 1), one)
+            shr(20)
+            put(error + part, SAT32)
+        for part in range(2):
+            mul(error + part, error + part, base=RINGB)
+
     def inverse():
         # Start the inverse 2^48 / g
         mul(ext(EXT_ROOT), one, base=ZERO)
@@ -530,6 +543,78 @@ def build():
         mul(p(24), p(24), base=ZERO)
         a.unit(DIVIDEND)
         a.unit(DIVRUN, pointer=48, count=49, add_x=0)
+
+    def strong_side(tag):
+        # Strong side S, normalize shift e + 3 in X, strong power in limbs
+        load_sum(0)
+        load_sum(1, neg=True, base=ACC)
+        a.branch(NEGATIVE, "strong_v_" + tag)
+        for slot, name in ((0, "strong_u_" + tag), (1, "strong_v_" + tag)):
+            if slot:
+                a.label(name)
+            idx(S, IMM, slot)
+            load_sum(slot)
+            mul(const(21), one, bitlen=True, neg=True)
+            idx(X, FROM_ACC)
+            load_sum(slot)
+            if not slot:
+                a.jump("strong_common_" + tag)
+        a.label("strong_common_" + tag)
+        put(strong, LIMB)
+        shr(32)
+        put(strong + 1)
+
+    def normalize(tag):
+        # Scale the four sums, raise the weaker power, start isqrt(u v) and read the basis
+        for slot, dest in ((0, uv), (1, uv + 1), (2, cross0), (3, cross0 + 1)):
+            load_sum(slot, scale=p(3))
+            mul(zero, zero, shift="x", rnd=True)
+            put(dest, SAT35)
+        a.branch(S_SET, "raise_u_" + tag)
+        for strong_reg, weak_reg, name in ((uv, uv + 1, "raise_v_" + tag), (uv + 1, uv, "raise_u_" + tag)):
+            if name == "raise_u_" + tag:
+                a.label("raise_u_" + tag)
+            mul(strong_reg, one, base=ZERO)
+            shr(8)
+            put(over8)
+            mul(strong_reg, one, base=ZERO)
+            shr(16)
+            put(over16)
+            mul(weak_reg, one, base=ZERO)
+            mul(over16, one, neg=True)
+            a.branch(NOT_NEGATIVE, "raised_" + tag)
+            move_value(weak_reg, over16)
+            a.jump("raised_" + tag)
+        a.label("raised_" + tag)
+        for term in range(3):
+            a.romread(2 * term, term, True)
+            a.romread(2 * term + 1, term, False)
+        mul(uv, uv + 1, base=ZERO)
+        a.unit(ROOT)
+
+    def finish(tag):
+        # Inverse 2^48 / g, roundings of the bank, ratios, c and m
+        a.waitunits()
+        for side in range(2):
+            mul(ext(EXT_QUOTIENT), uv + side, base=ZERO)
+            shr(24, rnd=True)
+            put(ruv + side)
+        for term in range(3):
+            for part in range(2):
+                mul(ext(EXT_ROM + 2 * (2 * term) + part), ruv, base=ZERO)
+                mul(ext(EXT_ROM + 2 * (2 * term + 1) + part), ruv + 1)
+                shr(20, rnd=True)
+                put(mm + 2 * term + part)
+        for part in range(2):
+            mul(ruv, dd + part, base=ZERO)
+            mul(ruv + 1, dd + 2 + part)
+            shr(40, rnd=True)
+            put(rounding + part)
+        for part in range(2):
+            mul(ext(EXT_QUOTIENT), cross0 + part, base=ZERO)
+            mul(rounding + part, p(24), neg=True)
+            shr(24, rnd=True)
+            put(cc + part)
 
     # Start
     a.label("start")
@@ -618,8 +703,8 @@ def build():
         mul(floor + 1, one, neg=True, pshift=True)
         a.flag(STICKY_SET, cond=POSITIVE)
     a.branch(NOT_STICKY, "equation_next")
-    a.call("strong")
-    a.call("normalize")
+    strong_side("e")
+    normalize("e")
     rounding_terms()
     a.waitunits()
 
@@ -665,7 +750,7 @@ def build():
         lobe(slot)
     a.branch(STICKY, "side_lobe")
 
-    a.call("finish")
+    finish("e")
 
     # Add the step into the ring
     idx(X, FROM_S)
@@ -703,81 +788,6 @@ def build():
     idx(K, SELF, 1)
     a.branch(K_DIFFERENT, "equation_step", imm=LAST + 1)
     a.jump("solve")
-
-    # Strong side S, normalize shift e + 3 in X, strong power in limbs
-    a.label("strong")
-    load_sum(0)
-    load_sum(1, neg=True, base=ACC)
-    a.branch(NEGATIVE, "strong_v")
-    for slot, name in ((0, "strong_u"), (1, "strong_v")):
-        if slot:
-            a.label(name)
-        idx(S, IMM, slot)
-        load_sum(slot)
-        mul(const(21), one, bitlen=True, neg=True)
-        idx(X, FROM_ACC)
-        load_sum(slot)
-        if not slot:
-            a.jump("strong_common")
-    a.label("strong_common")
-    put(strong, LIMB)
-    shr(32)
-    put(strong + 1)
-    a.ret()
-
-    # Scale the four sums, raise the weaker power, start isqrt(u v) and read the basis
-    a.label("normalize")
-    for slot, dest in ((0, uv), (1, uv + 1), (2, cross0), (3, cross0 + 1)):
-        load_sum(slot, scale=p(3))
-        mul(zero, zero, shift="x", rnd=True)
-        put(dest, SAT35)
-    a.branch(S_SET, "raise_u")
-    for strong_reg, weak_reg, name in ((uv, uv + 1, "raise_v"), (uv + 1, uv, "raise_u")):
-        if name == "raise_u":
-            a.label("raise_u")
-        mul(strong_reg, one, base=ZERO)
-        shr(8)
-        put(over8)
-        mul(strong_reg, one, base=ZERO)
-        shr(16)
-        put(over16)
-        mul(weak_reg, one, base=ZERO)
-        mul(over16, one, neg=True)
-        a.branch(NOT_NEGATIVE, "raised")
-        move_value(weak_reg, over16)
-        a.jump("raised")
-    a.label("raised")
-    for term in range(3):
-        a.romread(2 * term, term, True)
-        a.romread(2 * term + 1, term, False)
-    mul(uv, uv + 1, base=ZERO)
-    a.unit(ROOT)
-    a.ret()
-
-    # Inverse 2^48 / g, roundings of the bank, ratios, c and m
-    a.label("finish")
-    a.waitunits()
-    for side in range(2):
-        mul(ext(EXT_QUOTIENT), uv + side, base=ZERO)
-        shr(24, rnd=True)
-        put(ruv + side)
-    for term in range(3):
-        for part in range(2):
-            mul(ext(EXT_ROM + 2 * (2 * term) + part), ruv, base=ZERO)
-            mul(ext(EXT_ROM + 2 * (2 * term + 1) + part), ruv + 1)
-            shr(20, rnd=True)
-            put(mm + 2 * term + part)
-    for part in range(2):
-        mul(ruv, dd + part, base=ZERO)
-        mul(ruv + 1, dd + 2 + part)
-        shr(40, rnd=True)
-        put(rounding + part)
-    for part in range(2):
-        mul(ext(EXT_QUOTIENT), cross0 + part, base=ZERO)
-        mul(rounding + part, p(24), neg=True)
-        shr(24, rnd=True)
-        put(cc + part)
-    a.ret()
 
     # Solve
     a.label("solve")
@@ -915,6 +925,10 @@ def build():
     # Residual of the seen fit over the qualified steps, summed over every ring entry
     a.label("residual")
     a.ringclear()
+    for i in range(2):
+        move_value(cc + i, zero)
+    for i in range(6):
+        move_value(mm + i, zero)
     idx(K, IMM, FIRST)
     a.label("residual_step")
     idx(X, K_WORD, -FIRST)
@@ -926,24 +940,17 @@ def build():
     a.sumread(1, 1)
     a.sumread(2, 2)
     a.sumread(3, 3)
-    a.call("strong")
-    a.call("normalize")
+    strong_side("r")
+    normalize("r")
+    error_terms()
     a.waitunits()
     inverse()
     rounding_terms()
-    a.call("finish")
-    for part in range(2):
-        mul(cc + part, p(20), base=ZERO)
-        for term in range(3):
-            mul(mm + 2 * term + part, full + term, neg=True)
-        mul(const((1 << 19) - 1), one)
-        shr(20)
-        put(error + part, SAT32)
-    for part in range(2):
-        mul(error + part, error + part, base=RINGB)
+    finish("r")
     a.label("residual_next")
     idx(K, SELF, 1)
     a.branch(K_DIFFERENT, "residual_step", imm=LAST + 1)
+    error_terms()
 
     # Rejection: E L > q << 52, E > q << 34 and 4 E > S
     for i in range(3):
