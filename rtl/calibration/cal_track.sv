@@ -1,5 +1,6 @@
 // Tracking solver
 
+/* verilator lint_off SYMRSVDWORD */
 module cal_track (
     input  logic               clk,
     input  logic               rst,
@@ -29,6 +30,7 @@ module cal_track (
     output logic               at_window,
     output logic               correlated
 );
+    /* verilator lint_on SYMRSVDWORD */
 
     // Instruction types and fields, as model/track_program.py encodes them
     localparam logic [2:0] T_MUL = 3'd0, T_PUT = 3'd1, T_IDX = 3'd2, T_IO = 3'd3, T_BR = 3'd4,
@@ -73,14 +75,17 @@ module cal_track (
     logic        cond_met, draining, behind, units_busy, issue, advance;
     logic [4:0]  delay;
 
-    assign kind = word[35:33];
+    logic control_unit;
+
+    assign kind         = word[35:33];
+    assign control_unit = word[32:30] == U_WAIT || word[32:30] == U_REPEAT || word[32:30] == U_WAITUNITS;
 
     always_comb begin
         case (kind)
             T_PUT, T_FLAG: delay = word[19:15];
             T_IDX:         delay = word[16:12];
             T_IO:          delay = word[18:14];
-            T_UNIT:        delay = word[32:30] inside {U_WAIT, U_REPEAT, U_WAITUNITS} ? 5'd0 : word[12:8];
+            T_UNIT:        delay = control_unit ? 5'd0 : word[12:8];
             default:       delay = 5'd0;
         endcase
     end
@@ -122,7 +127,7 @@ module cal_track (
     assign behind     = kind == T_MUL && word[12:11] == B_SHR && valid[1] && op[1][35:33] == T_MUL;
     assign issue      = running && wait_count == '0 && !behind && !(kind == T_BR && draining)
                      && !(kind == T_UNIT && word[32:30] == U_WAITUNITS && (draining || units_busy))
-                     && kind != T_BR && !(kind == T_UNIT && word[32:30] inside {U_WAIT, U_REPEAT, U_WAITUNITS});
+                     && kind != T_BR && !(kind == T_UNIT && control_unit);
     assign advance    = running && wait_count == '0 && !behind
                      && !(kind == T_BR && draining)
                      && !(kind == T_UNIT && word[32:30] == U_WAITUNITS && (draining || units_busy));
@@ -207,7 +212,10 @@ module cal_track (
 
     // Register file, read at issue
     logic [8:0]  read_a, read_b, write_address;
-    logic [35:0] data_a, data_b, write_data;
+    logic [35:0] write_data;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [35:0] data_a, data_b;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        write;
 
     assign read_a = word[32:24] + (word[14] ? index_x[8:0] : 9'd0);
@@ -276,7 +284,10 @@ module cal_track (
 
     // Product in three more stages, on four MULT18X18D
     logic signed [17:0] a_top, b_top, a_bottom, b_bottom;
-    logic signed [35:0] high_high, high_low, low_high, low_low;
+    logic signed [35:0] high_high, high_low, low_high;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [35:0] low_low;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic signed [36:0] middle;
     logic signed [35:0] top_late;
     logic        [33:0] bottom_late;
@@ -362,7 +373,9 @@ module cal_track (
     end
 
     // Retire in stage 5
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [35:0] last;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [2:0]  last_kind;
     logic signed [75:0] base, addend, total;
 

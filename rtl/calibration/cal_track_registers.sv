@@ -14,6 +14,7 @@ module cal_track_registers (
 
     // Keep one copy per read port, both written together. The constants
     // start in the image and are never written.
+    /* verilator lint_off PROCASSINIT */
     logic [35:0] copy_a [0:511] = '{
         36'h000000001,
         36'h000000002,
@@ -1042,6 +1043,7 @@ module cal_track_registers (
         36'h000000000,
         36'h000000000
     };
+    /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge clk) begin
         if (write) begin
