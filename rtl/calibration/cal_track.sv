@@ -421,7 +421,7 @@ module cal_track (
     end
 
     // Index registers
-    logic [9:0] index_value, index_sum, index_self;
+    logic [9:0] index_value, index_sum, index_self, index_base;
     logic [9:0] imm;
 
     assign imm = last[26:17];
@@ -435,16 +435,19 @@ module cal_track (
             3'd4:    index_self = index_h;
             default: index_self = index_s;
         endcase
-        index_sum = index_k + imm;
         case (last[29:27])
-            3'd0:    index_value = imm;
-            3'd1:    index_value = acc[9:0] + imm;
-            3'd2:    index_value = index_c + imm;
-            3'd3:    index_value = index_k + imm;
-            3'd4:    index_value = index_s + imm;
-            3'd5:    index_value = index_self + imm;
+            3'd0:    index_base = '0;
+            3'd1:    index_base = acc[9:0];
+            3'd2:    index_base = index_c;
+            3'd4:    index_base = index_s;
+            3'd5:    index_base = index_self;
+            default: index_base = index_k;
+        endcase
+        index_sum = index_base + imm;
+        case (last[29:27])
             3'd6:    index_value = {5'd0, index_sum[9:5]};
-            default: index_value = {5'd0, index_sum[4:0]};
+            3'd7:    index_value = {5'd0, index_sum[4:0]};
+            default: index_value = index_sum;
         endcase
     end
 
@@ -511,7 +514,7 @@ module cal_track (
                 sum_part <= last[30:29];
             end
             if (valid[5] && last_kind == T_IO && last[32:31] == 2'd1)
-                rom_address <= 12'(last[27:26]) * 12'd1025
+                rom_address <= {last[27:26], 10'd0} + 12'(last[27:26])
                              + (last[25] ? 12'd1024 - 12'(index_k) : 12'(index_k));
         end
     end
