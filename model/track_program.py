@@ -12,6 +12,7 @@ from . import tracking as tr
 WORD = 36
 OPERAND = 35
 ACC_WIDTH = 76
+SHIFTED = 60
 REGISTERS = 512
 PROGRAM_WORDS = 2048
 RING = 21
@@ -516,7 +517,7 @@ def build():
                 mul(ext(EXT_ROM + 2 * (2 * term + image) + part), theta + term,
                     base=ZERO if term == 0 else ACC)
             shr(24, rnd=True)
-            put(gb + i, SAT18)
+            put(gb + i)
         for i, (image, part) in enumerate(((0, 0), (0, 1), (1, 0), (1, 1))):
             mul(gb + i, p(24), base=ZERO)
             for term in range(3):
@@ -1437,6 +1438,7 @@ class Machine:
                 for value in (a_value, entry["b_value"]):
                     if not fits(value, OPERAND):
                         raise RangeFault("operand %d out of range at %d" % (value, entry["pc"]))
+
                 entry["product"] = a_value * entry["b_value"]
 
             # Stage 0: issue, held behind a branch or a shift that would see old values
@@ -1549,7 +1551,10 @@ class Machine:
             raise RangeFault("shift of %d at %d" % (amount, entry["pc"]))
         if entry["round"] and entry["neg"]:
             raise RangeFault("rounded shift with a negated product at %d" % entry["pc"])
-        return rnd_shift(self.acc, amount, entry["round"])
+        value = rnd_shift(self.acc, amount, entry["round"])
+        if not fits(value, SHIFTED):
+            raise RangeFault("shifted value %d out of range at %d" % (value, entry["pc"]))
+        return value
 
     def external(self, source):
         inputs = self.inputs

@@ -313,7 +313,12 @@ module cal_track (
     logic [1:0]  amount_source;
     logic [5:0]  amount;
     logic        want_bitlen;
-    logic signed [76:0] spread;
+    logic signed [76:0] spread_32;
+    logic signed [75:0] spread_16;
+    logic signed [67:0] spread_8;
+    logic signed [63:0] spread_4;
+    logic signed [61:0] spread_2;
+    logic signed [60:0] spread;
 
     assign amount_source = op[4][7:6];
     assign want_bitlen   = amount_source == 2'd0 && op[4][5:0] == 6'd63;
@@ -360,14 +365,23 @@ module cal_track (
         bit_length = nonzero == '0 ? 7'd0 : {top, inner[top]} + 7'd1;
     endfunction
 
-    assign spread = $signed({acc, 1'b0}) >>> amount;
+    // Shift in stages and keep at each only the bits that can still reach the
+    // 60-bit result and its guard bit, because no shifted value is wider
+    always_comb begin
+        spread_32 = amount[5] ? $signed({acc, 1'b0}) >>> 32 : $signed({acc, 1'b0});
+        spread_16 = amount[4] ? 76'($signed(spread_32[76:16])) : spread_32[75:0];
+        spread_8  = amount[3] ? 68'($signed(spread_16[75:8])) : spread_16[67:0];
+        spread_4  = amount[2] ? 64'($signed(spread_8[67:4])) : spread_8[63:0];
+        spread_2  = amount[1] ? 62'($signed(spread_4[63:2])) : spread_4[61:0];
+        spread    = amount[0] ? 61'($signed(spread_2[61:1])) : spread_2[60:0];
+    end
 
     always_ff @(posedge clk) begin
         if (want_bitlen) begin
             shifted <= {69'd0, bit_length({4'd0, acc})};
             guard   <= 1'b0;
         end else begin
-            shifted <= spread[76:1];
+            shifted <= 76'($signed(spread[60:1]));
             guard   <= spread[0] && op[4][8];
         end
     end
@@ -414,7 +428,6 @@ module cal_track (
         case (last[22:20])
             3'd1:    write_data = {4'd0, acc[31:0]};
             3'd2:    write_data = saturate(acc, 32);
-            3'd3:    write_data = saturate(acc, 18);
             3'd4:    write_data = saturate(acc, 35);
             default: write_data = acc[35:0];
         endcase
