@@ -19,6 +19,7 @@ chain        tb_chain            rtl/chain/chain.sv                             
 accumulator  tb_cal_accumulator  rtl/calibration/cal_accumulator.sv                             calibration  verilator,icarus
 solver       tb_cal_solver       rtl/calibration/cal_solver.sv,rtl/calibration/cal_basis_rom.sv  calibration  verilator,icarus
 builder      tb_cal_builder      rtl/calibration/cal_builder.sv                                 calibration  verilator,icarus
+track        tb_cal_track        rtl/calibration/cal_track.sv,rtl/calibration/cal_basis_rom.sv   tracking     verilator,icarus
 adcspi       tb_adc_spi          rtl/control/adc_spi_master.sv                                  none         verilator,icarus
 snapshot     tb_snapshot         rtl/control/snapshot.sv                                        none         verilator,icarus
 flash        tb_flash_port       rtl/control/flash_port.sv                                      none         verilator,icarus
@@ -125,6 +126,15 @@ with open(os.path.join(sys.argv[1], "expect.txt"), "w") as handle:
 EOF
 }
 
+# Write the tracking solver vectors of the short or the long set
+track_vectors() {
+    local set=$1
+    echo "writing tracking solver vectors, $set set"
+    rm -rf "$build/vectors/track"
+    python3 sim/unit/track_vectors.py --set "$set" --jobs 3 --out "$build/vectors/track" \
+        > "$build/logs/vectors_track.log" 2>&1
+}
+
 # Print the bank of every block of a case
 plan() {
     python3 -c "import json, sys; print(''.join(str(b) for b in json.load(open(sys.argv[1]))['bank_per_block']))" \
@@ -179,7 +189,7 @@ simulate() {
         timeout "$run_limit" vvp -n "$build/icarus/$tag.vvp" "$@" > "$log" 2>&1
     fi
     local code=$?
-    grep -E 'mismatch|block [0-9]+:|latency|order_error|passed' "$log" | head -12 | sed 's/^/    /'
+    grep -E 'mismatch|block [0-9]+:|latency|longest update|order_error|passed' "$log" | head -12 | sed 's/^/    /'
     record "${sim}_$name" "$code" "$log"
 }
 
@@ -324,6 +334,24 @@ flash_runs() {
     simulate "$sim" flash_limit flash_poll_limit +limit=1 +label=flash_poll_limit
 }
 
+# The first case of each run is also run with a start while busy, and in the abort and reset runs
+# it is stopped at a quarter, half and three quarters and 10 cycles before its end
+track_runs() {
+    local sim=$1 top=$2 set=ci suffix= cases
+    build_bench "$sim" "$top" track || return
+    if [ "${UNIT_LENGTH:-short}" = full ]; then
+        set=full
+        suffix=_full
+    fi
+    cases=$(python3 sim/unit/track_vectors.py --list --set $set | tr ' ' ',')
+    simulate "$sim" track "track_cases$suffix" +vectors=$build/vectors/track +cases=$cases \
+        +label=track_cases$suffix
+    simulate "$sim" track track_abort +vectors=$build/vectors/track +cases=white,three_terms,skew_alone \
+        +interrupt=abort +label=track_abort
+    simulate "$sim" track track_reset +vectors=$build/vectors/track +cases=band_clamped,two_pairs,ratios \
+        +interrupt=reset +label=track_reset
+}
+
 capture_runs() {
     local sim=$1 top=$2 case scenario seed form=() suffix=
     build_bench "$sim" "$top" capture || return
@@ -360,6 +388,13 @@ if [[ $wanted == *" calibration "* ]]; then
     for case in $(echo $accumulator_cases $builder_cases $solver_cases | tr ' ' '\n' | sort -u); do
         cal_vectors "$case" || { failed=$((failed + 1)); failures+=("vectors_$case"); echo "FAIL vectors $case"; }
     done
+fi
+
+# Write the tracking solver vectors
+if [[ $wanted == *" tracking "* ]]; then
+    track_set=ci
+    [ "${UNIT_LENGTH:-short}" = full ] && track_set=full
+    track_vectors $track_set || { failed=$((failed + 1)); failures+=("vectors_track"); echo "FAIL vectors track, log $build/logs/vectors_track.log"; }
 fi
 
 # Build and run every bench on every simulator

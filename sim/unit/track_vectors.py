@@ -614,7 +614,7 @@ def main(argv=None):
         print("  %-34s %s" % (feature, " ".join(names) if names else "MISSING"))
         if not names:
             missing.append(feature)
-    if missing and args.set == "full" and not args.names:
+    if missing and not args.names:
         print("track_vectors: FAIL, no case shows %s" % ", ".join(missing))
         failed += 1
     print("track_vectors: %d cases written, %d failed" % (len(chosen) - min(failed, len(chosen)), failed))

@@ -53,6 +53,7 @@ they name ahead of them.
 | `tb_cal_solver` | `cal_solver` with `cal_basis_rom` | every ROM word against `basis.hex`, then clear, add and solve on both inputs in sequencer order: `theta`, `qualified`, `changed` and the three flags after every solve, flags low after a clear, one `done` per accepted command, a command while busy ignored, `theta` kept through control resets and cleared by `theta_rst` |
 | `tb_capture_release` | `capture_release` | the word clock watch: high within a few beats of the resets, steady with the word edges clear of the sampling edges and while wander carries a word edge back and forth across a sampling edge (which must move the gap), low within four beats of a stopped word clock and high again within four beats of its restart |
 | `tb_cal_builder` | `cal_builder` | every written word against `bank.hex` in any order, each address once, only the requested chain and bank, all writes before `done`, a start while busy ignored, no write or `done` after a control reset in mid-build |
+| `tb_cal_track` | `cal_track` with `cal_basis_rom` | every output at `done` against the model, bit for bit, on 24 cases (35 in the long form), one `done` per accepted start, a start while busy ignored, every output held from `done` to the next start while every input changes, `abort` and a control reset in mid-update, the cycles of every update against 300,000 |
 | `tb_adc_spi` | `mmc_regs` with `adc_spi_master` and four `adc_spi_model` converters | every frame on the pins against the event table of Interface, section Converter setup, the frames sent against the frames asked for, converter registers, `ADC_SPI_STATUS`, refusals, the sequencer's priority and held frame, converters that do not answer, control resets in mid-frame |
 | `tb_snapshot` | `mmc_regs` with `snapshot` | captures of all four converters read back through `SNAPSHOT_DATA`, the start word and the time to complete, `SNAPSHOT_STATUS` and its refusal count, reads and triggers during captures, a word domain reset and a word clock stall in mid-capture, captures with the lanes not trained, a control reset in mid-capture |
 | `tb_flash_port` | `mmc_regs` with `flash_port` and `spi_flash_model` | every opcode of Interface, section Flash commands, program and erase at both edges of the golden image and the last sector, refused opcodes and byte counts, the page buffer and its byte order, the queue and the refused accesses behind it, the frame and poll timing of Configuration flash, control resets in mid-frame and during an erase, the poll limit |
@@ -83,6 +84,9 @@ they name ahead of them.
 | `solver_zero_start` | `cal_short`, `cal_white` | as one round of `solver_rounds_1`, with every Verilator register starting at zero |
 | `builder_*` | six calibration cases | two builds (chain 0 bank 1, chain 1 bank 0); `cal_no_injection` saturates `Gb` at both signs |
 | `builder_reset` | `cal_short` | a control reset after 512 writes, then two builds |
+| `track_cases`, `track_cases_full` | the short or the long tracking set | every case in turn, the first one twice, with a start while busy in each update |
+| `track_abort` | `white`, `three_terms`, `skew_alone` | `white` stopped by `abort` at a quarter, half and three quarters of its update and 10 cycles before its end, then an `abort` while idle |
+| `track_reset` | `band_clamped`, `two_pairs`, `ratios` | `band_clamped` stopped the same way by a control reset |
 | `adcspi` | | one run of every converter setup case |
 | `snapshot` | | every snapshot case except the control reset |
 | `snapshot_control_reset` | | a control reset in mid-capture, then a trigger in the first control cycle after it |
@@ -302,6 +306,78 @@ entries held and waiting.
 
 The solver has no shift input, so the injection check of Pass checks can
 only assume shift 5. Every case of the solver runs uses shift 5.
+
+## Tracking solver bench
+
+`tb_cal_track` runs the tracking solver `cal_track` alone, with its own
+copy of `cal_basis_rom` on the ROM port and a model of the accumulator read
+port that answers `sum_step` and `sum_part` two cycles later, as
+`cal_acc_sum_ram` does. The expected outputs come from `model.tracking`
+(`equations`, `solve` and `step`, with the decisions of `Tracker.update`),
+so the bench never follows the RTL.
+
+`track_vectors.py` writes the cases of `tests/cases/track_solver.json`.
+Each case takes its sums from one of three sources:
+
+| Source | Sums |
+|---|---|
+| `stream` | `model.tracking.accumulate_stream` on a converter stream of `2 L + 4` blocks |
+| `statistical` | the statistical form of `model/tracking_quality.py`, the closed-form mean and the fluctuation of up to 1024 blocks on the bit-exact chain, scaled to `L` |
+| `built` | set step by step from a chosen spectrum, with the cross-spectrum that a chosen residual mismatch leaves and its noise |
+
+Edits then move single steps onto a rule: a stronger power exactly on the
+floor or one count above it, exactly on `Q >> 6` or one count below it, a
+cross-spectrum part exactly on the correlation bound or one count past it,
+a weaker mantissa one below, on or one above `u >> 16`, an empty image bin,
+and a cross-spectrum of random signs that no term follows. The writer
+requires every edit to land on its side of the rule and every step to hold
+sums that an accumulation of `L` blocks can give, checks its decisions
+against `Tracker.update`, and reads its files back and solves them again.
+It prints for each case the floor and the steps that each rule dropped,
+the power ratios of the qualified steps, every pivot against its need, the
+fit, the three residual tests, the clamped and window-stopped terms with
+the refit, and the expected outputs. It ends with the list of features
+below and the cases that show each one, and fails if a feature has no case:
+power ratios of 1, 2^16 and 2^25, an empty image bin, a raised weaker
+power, side lobes, correlated steps, no pairs, fewer than 3, 433 pairs, a
+rejection, each set of fitted terms (all three, gain and skew, gain, skew,
+none), a clamp with a refit, a window stop, a term exactly at its window, a
+saturated accumulation, a fit too small to move `theta`, `L` of 2^10, 2^21,
+2^26 and not a power of two, `m` of 0, 2 and 7, other `TRACK_LIMIT`
+values, `theta` and reference far from zero, and both floors.
+
+Each case folder holds `sums.hex` (steps 1 to 511, `Su`, `Sv`, `Cr`, `Ci`
+of each step, one 64-bit word a line), `manifest.json` and `expect.txt`,
+one decimal value a line:
+
+| Lines | Values |
+|---|---|
+| 1 to 5 | `blocks`, `update_shift`, `window_bits`, `step_bits`, `saturated` |
+| 6 to 11 | `theta`, `reference` |
+| 12 to 14 | `result` |
+| 15 to 22 | `changed`, `pairs`, `few`, `held`, `rejected`, `clamped`, `at_window`, `correlated` |
+
+`at_window` is judged on `result` whatever the update did, so a held
+update of a `theta` on its window shows it. A saturated case still expects
+the solve's `pairs`, `held`, `rejected` and `correlated`, with `result`
+equal to `theta` and `clamped` low.
+
+The bench holds every input steady while `busy` is high and changes all of
+them to random values between `done` and the next start. An update must
+end within 300,000 control cycles, the limit at 433 qualified steps, and
+the bench prints the cycles and cycles per pair of every update and the
+longest one. `abort` must leave `busy` low in the next cycle, and a reset
+must hold `busy` and `done` low while it lasts. After the second and the
+fourth stop the next start comes in the first cycle after the abort or
+the reset, and after the others the bench first waits 200 cycles past the
+end of a clean update for a `done` that must not come. Each next update
+must give the whole result in as many cycles as the clean one.
+
+```
+SIMULATORS=verilator sim/unit/run.sh track
+UNIT_LENGTH=full sim/unit/run.sh track
+python3 sim/unit/track_vectors.py --set full --out /tmp/track three_terms
+```
 
 ## Control-plane benches
 
