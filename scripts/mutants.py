@@ -41,6 +41,7 @@ PARTS = {
     "unit-accumulator": ("SIMULATORS=verilator sim/unit/run.sh accumulator", 1800),
     "unit-solver": ("SIMULATORS=verilator sim/unit/run.sh solver", 1800),
     "unit-builder": ("SIMULATORS=verilator sim/unit/run.sh builder", 1800),
+    "unit-track": ("SIMULATORS=verilator sim/unit/run.sh track", 1800),
     "unit-adcspi": ("SIMULATORS=verilator sim/unit/run.sh adcspi", 1800),
     "unit-snapshot": ("SIMULATORS=verilator sim/unit/run.sh snapshot", 1800),
     "unit-flash": ("SIMULATORS=verilator sim/unit/run.sh flash", 1800),
@@ -64,6 +65,7 @@ DEFAULT_CHECKS = [
     ("rtl/calibration/cal_acc*.sv", "lint+unit-accumulator"),
     ("rtl/calibration/cal_solver*.sv", "lint+unit-solver"),
     ("rtl/calibration/cal_builder.sv", "lint+unit-builder"),
+    ("rtl/calibration/cal_track*.sv", "lint+unit-track"),
     ("rtl/control/adc_spi_master.sv", "lint+unit-adcspi"),
     ("rtl/control/snapshot*.sv", "lint+unit-snapshot"),
     ("rtl/control/flash_port.sv", "lint+unit-flash"),
@@ -490,6 +492,8 @@ def command_draw(args):
                 continue
             if len(anchors[(previous_text(lines, index), lines[index].strip())]) != 1:
                 continue
+            if args.lines and not re.search(args.lines, lines[index]):
+                continue
             allowed = [name for name in OPERATORS[kind] if not args.operators or name in args.operators]
             operators = [name for name in allowed
                          if sites(kind, name, code, index in single, masked)
@@ -527,7 +531,7 @@ def command_draw(args):
             "line": lines[index].strip(), "operator": operator, "original": original,
             "replacement": replacement, "occurrence": str(occurrence),
             "check": args.check or default_check(path), "ci": "no", "status": "open", "reason": "",
-            "draw": f"seed {args.seed}",
+            "draw": f"seed {args.seed}" + (f", lines {args.lines}" if args.lines else ""),
         })
     for row in drawn:
         print(f"draw: {row['id']} {row['file']}: {row['operator']} '{row['original']}' -> "
@@ -867,6 +871,7 @@ def main():
     draw.add_argument("--files", nargs="+", default=["rtl/*/*.sv", "model/*.py", "flow/mmc_top.lpf"])
     draw.add_argument("--check", help="check for the new rows, parts joined by '+'")
     draw.add_argument("--operators", nargs="+", help="draw only these operators")
+    draw.add_argument("--lines", help="draw only lines that match this regular expression")
 
     run = commands.add_parser("run", help="plant each fault in a copy and require its check to fail")
     run.add_argument("ids", nargs="*")
