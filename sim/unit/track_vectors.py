@@ -116,9 +116,9 @@ class Builder:
         c = sum((su * beta(p, 1024 - k) + sv * beta(p, k)) * self.delta[p] / 2.0 ** 24 for p in range(3))
         sd = math.sqrt(su * sv / (2.0 * self.blocks)) * self.noise
         c += sd * complex(self.rng.standard_normal(), self.rng.standard_normal())
-        limit = math.isqrt(su * sv)
-        re = max(-limit, min(limit, int(round(c.real))))
-        im = max(-limit, min(limit, int(round(c.imag))))
+        re, im = int(round(c.real)), int(round(c.imag))
+        while re * re + im * im > su * sv:
+            re, im = re * 15 // 16, im * 15 // 16
         return re, im
 
     def set(self, sums, k, su, sv):
@@ -515,7 +515,7 @@ def write_case(case, out_dir):
     most = int(case["blocks"]) * MOST_PER_BLOCK
     for k in range(cal.ACC_FIRST, cal.ACC_LAST + 1):
         u, v, re, im = (sums[part][index(k)] for part in range(4))
-        if not (0 <= u <= most and 0 <= v <= most and re * re <= u * v and im * im <= u * v):
+        if not (0 <= u <= most and 0 <= v <= most and re * re + im * im <= u * v):
             raise ValueError("%s: step %d holds sums no accumulation gives (%d %d %d %d)" % (case["name"], k, u, v, re, im))
 
     out, eq, solution, clamped, bounded = solve_case(sums, case, saturated)
