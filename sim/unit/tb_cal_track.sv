@@ -279,6 +279,7 @@ module tb_cal_track;
     bit seen;
     int failures_before;
     int gap;
+    int settle;
     string rate;
     string verdict;
     drive_case();
@@ -302,8 +303,14 @@ module tb_cal_track;
     $display("  %s: %0d cycles, %0d pairs%s, result %0d %0d %0d, held %03b%s", what, cycles, pairs, rate,
              result[0], result[1], result[2], held, verdict);
 
-    // Change every input while the outputs must hold, then wait a random gap
+    // Change every input once busy has fallen, while the outputs must hold, then wait a random gap
     @(negedge clk);
+    settle = 0;
+    while (busy !== 1'b0 && settle < 16) begin
+      @(negedge clk);
+      settle++;
+    end
+    check(busy === 1'b0, $sformatf("%s: busy %0d 16 cycles after done", what, busy));
     scribble();
     gap = 2 + $urandom_range(30);
     repeat (gap) @(negedge clk);
