@@ -26,6 +26,7 @@ linktx       tb_link_tx          rtl/link/link_tx.sv                            
 pattern      tb_adc_test_pattern rtl/control/adc_test_pattern.sv                                none         verilator,icarus
 release      tb_capture_release  rtl/capture/capture_release.sv                                 none         verilator,icarus
 sequencer    tb_sequencer        rtl/control/sequencer.sv                                       none         verilator
+tracking     tb_sequencer_track  rtl/control/sequencer.sv,rtl/calibration/cal_theta.sv          none         verilator
 mult18       tb_mult18x18d       sim/ecp5/MULT18X18D.v                                          none         verilator,icarus
 capture      tb_capture          rtl/capture/capture_side.sv,rtl/top/schedule_left.sv           none         verilator,icarus
 "

@@ -103,10 +103,6 @@ module tb_sequencer_track #(
     logic        owns_banks;
 
     logic [1:0]  acc_start;
-    logic [26:0] acc_blocks;
-    logic [3:0]  acc_shift;
-    logic        acc_window;
-    logic        acc_clean_only;
     logic [1:0]  acc_ready, acc_busy = '0, acc_done = '0, acc_valid = '0;
     logic [15:0] acc_clipped [2] = '{16'd0, 16'd0};
     logic [15:0] acc_skipped [2] = '{16'd0, 16'd0};
@@ -120,6 +116,7 @@ module tb_sequencer_track #(
     logic [1:0]  solver_changed = '0;
     logic signed [31:0] solver_theta [3];
     logic        solver_theta_valid = 1'b0;
+    logic        solver_theta_input = 1'b0;
 
     logic        track_start, track_abort;
     logic [26:0] track_blocks;
@@ -170,6 +167,7 @@ module tb_sequencer_track #(
     int reset_wait [2] = '{0, 0};
     int train_wait [2] = '{0, 0};
     int side_ticks [2] = '{0, 0};
+    int seen_ticks [2] = '{0, 0};
     int aligned_ticks [2] = '{1000, 1000};
 
     for (genvar s = 0; s < 2; s++) begin : sides
@@ -199,14 +197,16 @@ module tb_sequencer_track #(
                     side_tick[s] <= 1'b1;
                     block_toggle[s] <= !block_toggle[s];
                     side_ticks[s]++;
-                    if (!alignment_lost[s])
-                        aligned_ticks[s]++;
                 end else begin
                     tick_phase[s]++;
                 end
             end
-            if (alignment_lost[s])
+            if (block_tick[s])
+                seen_ticks[s]++;
+            if (status_in[mmc_regs_pkg::STATUS_ALIGNMENT_LOST + s])
                 aligned_ticks[s] = 0;
+            else if (block_tick[s])
+                aligned_ticks[s]++;
 
             // Processing reset: schedule stopped, lanes untrained, no reference
             if (reset_wait[s] > 0) begin
@@ -216,6 +216,8 @@ module tb_sequencer_track #(
             end
 
             // Lane training, held while a converter of the side is in reset
+            if (rst)
+                continue;
             if (converter_held[s] && !held_last[s])
                 trained[s] <= 1'b0;
             held_last[s] = converter_held[s];
@@ -244,7 +246,7 @@ module tb_sequencer_track #(
     bit   control_reset_request = 1'b0;
 
     always @(posedge clk) begin
-        if (reset_valid) begin
+        if (reset_valid && !rst) begin
             for (int s = 0; s < 2; s++)
                 if (reset_mask[s]) begin
                     in_reset[s] <= 1'b1;
@@ -345,11 +347,11 @@ module tb_sequencer_track #(
                 events.push_back($sformatf("swap %0d %0d", s, !active_bank[s]));
             end
 
-            if (coef_we[s]) begin
+            if (coef_we[s] && !rst) begin
                 int serial;
                 int b;
                 b = int'(coef_bank);
-                serial = int'(coef_wdata[71:62]);
+                serial = int'(coef_wdata[61:52]);
                 if (coef_wdata[71:64] == 8'ha5)
                     host_words++;
                 if (coef_bank == active_bank[s] || bank_request[2*s + b])
@@ -402,7 +404,7 @@ module tb_sequencer_track #(
                     events.push_back($sformatf("abandon %0d", i));
                 end
                 acc_busy[i] <= 1'b0;
-                if (rst || acc_reset)
+                if (rst || acc_reset || in_reset[i])
                     acc_valid[i] <= 1'b0;
                 if (acc_busy[i])
                     acc_hold[i] = 4;
@@ -494,7 +496,7 @@ module tb_sequencer_track #(
         end else if (track_start && !track_busy) begin
             track_busy <= 1'b1;
             track_remaining = TRACK_CYCLES;
-            track_input = int'(acc_read_select);
+            track_input = int'(track_select);
             track_starts[track_input]++;
             saturated_seen[track_input] = track_saturated;
             events.push_back($sformatf("solve %0d", track_input));
@@ -562,6 +564,7 @@ module tb_sequencer_track #(
                     solver_changed[solver_solving] <= changed;
                     if (changed) begin
                         cal_step += 1000;
+                        solver_theta_input <= 1'(solver_solving);
                         solver_theta[0] <= theta[solver_solving][0] + 32'(cal_step);
                         solver_theta[1] <= theta[solver_solving][1] - 32'(cal_step / 2);
                         solver_theta[2] <= theta[solver_solving][2] + 32'(cal_step / 4);
@@ -600,7 +603,7 @@ module tb_sequencer_track #(
             end else begin
                 build_we <= 1'b1;
                 build_addr <= 10'(BUILD_WORDS - build_remaining);
-                build_wdata <= {10'(build_serial), 52'd0, 10'(BUILD_WORDS - build_remaining)};
+                build_wdata <= {10'd0, 10'(build_serial), 42'd0, 10'(BUILD_WORDS - build_remaining)};
                 build_remaining--;
                 build_gap = 2;
                 if (build_remaining == 0) begin
@@ -622,18 +625,11 @@ module tb_sequencer_track #(
     logic [1:0]  sequence_inject, sequence_shape, sequence_train;
     logic        sequence_sync;
     logic        request_valid, request_chain, request_bank, owns_spi;
-    logic [26:0] track_blocks_setting;
-    logic [3:0]  track_shift_setting;
-    logic [2:0]  track_update_setting;
-    logic [31:0] track_limit_setting;
-    logic        theta_write;
-    logic        theta_input;
-    logic        track_commit;
-    logic        track_commit_input;
-    logic [1:0]  no_reference;
-    logic [15:0] track_state_word [2];
-    logic [15:0] track_updates_count [2];
-    logic [8:0]  track_pairs_count [2];
+    logic        banks_known;
+    logic        tracking, track_begin, track_select, theta_commit, build_drop;
+    logic [2:0]  track_state [2];
+    logic [1:0]  track_abandoned, track_report, acc_track;
+    logic [3:0]  track_shift;
     logic [9:0]  qualified_tie [2] = '{10'd0, 10'd0};
     logic [15:0] snapshot_data_tie = '0;
     logic [7:0]  byte_tie [2] = '{8'd0, 8'd0};
@@ -656,6 +652,7 @@ module tb_sequencer_track #(
         .block_tick              (block_tick),
         .sync_pulse              (sync_pulse),
         .bank_request            (bank_request),
+        .banks_known             (banks_known),
         .coef_we                 (coef_we),
         .coef_bank               (coef_bank),
         .coef_addr               (coef_addr),
@@ -684,16 +681,26 @@ module tb_sequencer_track #(
         .cal_window              (cal_window),
         .cal_two_spectra         (cal_two_spectra),
         .cal_settle              (cal_settle),
-        .track_blocks            (track_blocks_setting),
-        .track_shift             (track_shift_setting),
-        .track_update_shift      (track_update_setting),
-        .track_limit             (track_limit_setting),
-        .track_state             (track_state_word),
-        .track_updates           (track_updates_count),
-        .track_pairs             (track_pairs_count),
-        .track_skipped           (acc_skipped),
+        .track_blocks            (track_blocks),
+        .track_shift             (track_shift),
+        .track_update_shift      (track_update_shift),
+        .track_window            (track_window_bits),
+        .track_step              (track_step_bits),
+        .track_begin             (track_begin),
+        .track_state             (track_state),
+        .track_abandoned         (track_abandoned),
+        .track_report            (track_report),
+        .track_changed           (track_changed),
+        .track_rejected          (track_rejected),
+        .track_few               (track_few),
+        .track_held              (track_held),
+        .track_clamped           (track_clamped),
+        .track_at_window         (track_at_window),
+        .track_correlated        (track_correlated),
+        .track_pairs             (track_pairs),
+        .acc_skipped             (acc_skipped),
+        .reference_theta         (reference),
         .no_reference            (no_reference),
-        .reference               (reference),
         .sequence_inject         (sequence_inject),
         .sequence_shape          (sequence_shape),
         .sequence_sync           (sequence_sync),
@@ -703,7 +710,7 @@ module tb_sequencer_track #(
         .request_bank            (request_bank),
         .owns_banks              (owns_banks),
         .owns_spi                (owns_spi),
-        .build_we                (build_we),
+        .build_we                (build_we && !build_drop),
         .build_chain             (build_coef_chain),
         .build_bank              (build_coef_bank),
         .build_addr              (build_addr),
@@ -753,122 +760,108 @@ module tb_sequencer_track #(
     sequencer #(
         .START_LIMIT (START_LIMIT)
     ) sequence_control (
-        .clk                (clk),
-        .rst                (rst),
-        .command_valid      (sequence_valid),
-        .command            (sequence_command_bus),
-        .command_refused    (sequence_refused),
-        .passes             (cal_passes),
-        .blocks             (cal_blocks),
-        .shift              (cal_shift),
-        .window             (cal_window),
-        .two_spectra        (cal_two_spectra),
-        .settle             (cal_settle),
-        .track_blocks       (track_blocks_setting),
-        .track_shift        (track_shift_setting),
-        .track_update_shift (track_update_setting),
-        .track_limit        (track_limit_setting),
-        .no_reference       (no_reference),
-        .state              (sequence_state),
-        .busy               (sequence_busy),
-        .failed             (sequence_failed),
-        .start_timeout      (sequence_timeout),
-        .restarted          (sequence_restarted),
-        .passes_done        (passes_done),
-        .inject             (sequence_inject),
-        .shape              (sequence_shape),
-        .acc_start          (acc_start),
-        .acc_blocks         (acc_blocks),
-        .acc_shift          (acc_shift),
-        .acc_window         (acc_window),
-        .acc_clean_only     (acc_clean_only),
-        .acc_ready          (acc_ready),
-        .acc_busy           (acc_busy),
-        .acc_done           (acc_done),
-        .acc_valid          (acc_valid),
-        .acc_clipped        (acc_clipped),
-        .acc_read_select    (acc_read_select),
-        .solver_valid       (solver_valid),
-        .solver_command     (solver_command),
-        .solver_input       (solver_input),
-        .solver_shape       (solver_shape),
-        .solver_busy        (solver_busy),
-        .solver_done        (solver_done),
-        .solver_changed     (solver_changed),
-        .track_start        (track_start),
-        .track_abort        (track_abort),
-        .track_busy         (track_busy),
-        .track_done         (track_done),
-        .track_changed      (track_changed),
-        .track_pairs        (track_pairs),
-        .track_few          (track_few),
-        .track_held         (track_held),
-        .track_rejected     (track_rejected),
-        .track_clamped      (track_clamped),
-        .track_at_window    (track_at_window),
-        .track_correlated   (track_correlated),
-        .track_saturated    (track_saturated),
-        .track_commit       (track_commit),
-        .track_commit_input (track_commit_input),
-        .track_state        (track_state_word),
-        .track_updates      (track_updates_count),
-        .track_pair_count   (track_pairs_count),
-        .build_start        (build_start),
-        .build_chain        (build_chain),
-        .build_bank         (build_bank),
-        .build_busy         (build_busy),
-        .build_done         (build_done),
-        .active_bank        (active_seen),
-        .bank_request       (bank_request),
-        .request_valid      (request_valid),
-        .request_chain      (request_chain),
-        .request_bank       (request_bank),
-        .owns_banks         (owns_banks),
-        .spi_valid          (),
-        .spi_converter      (),
-        .spi_frame          (),
-        .spi_busy           (1'b0),
-        .owns_spi           (owns_spi),
-        .pattern_unknown    (4'd0),
-        .train_start        (sequence_train),
-        .train_busy         (status_in[mmc_regs_pkg::STATUS_TRAIN_BUSY +: 2]),
-        .trained            (status_in[mmc_regs_pkg::STATUS_TRAINED +: 2]),
-        .train_error        (2'b00),
-        .sync               (sequence_sync),
-        .running            (status_in[mmc_regs_pkg::STATUS_RUN +: 2]),
-        .alignment_lost     (status_in[mmc_regs_pkg::STATUS_ALIGNMENT_LOST +: 2]),
-        .block_tick         (block_tick)
+        .clk             (clk),
+        .rst             (rst),
+        .command_valid   (sequence_valid),
+        .command         (sequence_command_bus),
+        .command_refused (sequence_refused),
+        .passes          (cal_passes),
+        .blocks          (cal_blocks),
+        .shift           (cal_shift),
+        .window          (cal_window),
+        .two_spectra     (cal_two_spectra),
+        .settle          (cal_settle),
+        .track_blocks    (track_blocks),
+        .no_reference    (no_reference),
+        .state           (sequence_state),
+        .busy            (sequence_busy),
+        .failed          (sequence_failed),
+        .start_timeout   (sequence_timeout),
+        .restarted       (sequence_restarted),
+        .passes_done     (passes_done),
+        .tracking        (tracking),
+        .track_begin     (track_begin),
+        .track_state     (track_state),
+        .track_abandoned (track_abandoned),
+        .track_report    (track_report),
+        .inject          (sequence_inject),
+        .shape           (sequence_shape),
+        .acc_start       (acc_start),
+        .acc_track       (acc_track),
+        .acc_ready       (acc_ready),
+        .acc_busy        (acc_busy),
+        .acc_done        (acc_done),
+        .acc_valid       (acc_valid),
+        .acc_clipped     (acc_clipped),
+        .acc_read_select (acc_read_select),
+        .solver_valid    (solver_valid),
+        .solver_command  (solver_command),
+        .solver_input    (solver_input),
+        .solver_shape    (solver_shape),
+        .solver_busy     (solver_busy),
+        .solver_done     (solver_done),
+        .solver_changed  (solver_changed),
+        .track_start     (track_start),
+        .track_abort     (track_abort),
+        .track_select    (track_select),
+        .track_busy      (track_busy),
+        .track_done      (track_done),
+        .track_changed   (track_changed),
+        .build_start     (build_start),
+        .build_chain     (build_chain),
+        .build_bank      (build_bank),
+        .build_drop      (build_drop),
+        .build_busy      (build_busy),
+        .build_done      (build_done),
+        .active_bank     (active_seen),
+        .bank_request    (bank_request),
+        .request_valid   (request_valid),
+        .request_chain   (request_chain),
+        .request_bank    (request_bank),
+        .theta_commit    (theta_commit),
+        .owns_banks      (owns_banks),
+        .spi_valid       (),
+        .spi_converter   (),
+        .spi_frame       (),
+        .spi_busy        (1'b0),
+        .owns_spi        (owns_spi),
+        .pattern_unknown (4'd0),
+        .train_start     (sequence_train),
+        .train_busy      (status_in[mmc_regs_pkg::STATUS_TRAIN_BUSY +: 2]),
+        .trained         (status_in[mmc_regs_pkg::STATUS_TRAINED +: 2]),
+        .train_error     (2'b00),
+        .sync            (sequence_sync),
+        .running         (status_in[mmc_regs_pkg::STATUS_RUN +: 2]),
+        .alignment_lost  (status_in[mmc_regs_pkg::STATUS_ALIGNMENT_LOST +: 2]),
+        .block_tick      (block_tick)
     );
 
     cal_theta theta_store (
-        .clk              (clk),
-        .rst              (theta_rst),
-        .ctrl_rst         (rst),
-        .solver_write     (solver_theta_valid),
-        .solver_input     (solver_input),
-        .solver_theta     (solver_theta),
-        .track_write      (track_commit),
-        .track_input      (track_commit_input),
-        .track_theta      (track_result),
-        .track_bank       (request_bank),
-        .active_bank      (active_seen),
-        .theta            (theta),
-        .reference        (reference),
-        .no_reference     (no_reference)
+        .clk             (clk),
+        .rst             (theta_rst),
+        .solver_write    (solver_theta_valid),
+        .solver_input    (solver_theta_input),
+        .solver_theta    (solver_theta),
+        .track_write     (theta_commit),
+        .track_input     (request_chain),
+        .track_bank      (request_bank),
+        .track_theta     (track_result),
+        .banks_known     (banks_known),
+        .active_bank     (active_seen),
+        .theta           (theta),
+        .reference_theta (reference),
+        .no_reference    (no_reference)
     );
 
-    // Hand the served input's theta and reference to the tracking solver, and
-    // the new theta to the builder while tracking
+    // Serve the tracking solver and the builder as mmc_top does
     for (genvar t = 0; t < 3; t++) begin : terms
-        assign track_theta[t]     = acc_read_select ? theta[1][t] : theta[0][t];
-        assign track_reference[t] = acc_read_select ? reference[1][t] : reference[0][t];
-        assign build_theta[t]     = sequence_state == 4'd10 ? track_result[t] : build_chain ? theta[1][t] : theta[0][t];
+        assign track_theta[t]     = track_select ? theta[1][t] : theta[0][t];
+        assign track_reference[t] = track_select ? reference[1][t] : reference[0][t];
+        assign build_theta[t]     = tracking ? track_result[t] : build_chain ? theta[1][t] : theta[0][t];
     end
 
-    assign track_blocks       = acc_blocks;
-    assign track_update_shift = track_update_setting;
-    assign track_window_bits  = track_limit_setting[14:0];
-    assign track_step_bits    = track_limit_setting[30:16];
+    assign track_saturated = acc_clipped[track_select] != 16'd0;
+
 
     // Settings the bench last wrote and saw accepted
     logic [26:0] shadow_blocks = BLOCKS_RESET;
@@ -917,7 +910,7 @@ module tb_sequencer_track #(
 
     always @(posedge clk) begin
         idle_cycles = sequence_busy ? 0 : idle_cycles + 1;
-        if (rst) begin
+        if (rst || !sequence_busy) begin
             pending.delete();
             update_open = '{1'b0, 1'b0};
         end else begin
@@ -934,7 +927,7 @@ module tb_sequencer_track #(
             // theta of the bank in use and the current settings
             if (track_start) begin
                 int served;
-                served = int'(acc_read_select);
+                served = int'(track_select);
                 if (track_busy)
                     fault("solver start while busy", "");
                 if (build_busy || solver_busy)
@@ -962,7 +955,7 @@ module tb_sequencer_track #(
             end
             if (track_busy && (build_busy || solver_busy || build_start || solver_valid))
                 fault("overlap", "builder or calibration solver while the tracking solver runs");
-            if (track_busy && int'(acc_read_select) != track_input)
+            if (track_busy && (int'(acc_read_select) != track_input || int'(track_select) != track_input))
                 fault("read select", $sformatf("input %0d solved, sums of %0d", track_input, acc_read_select));
 
             // An update ends with a build only when theta changed
@@ -1015,10 +1008,9 @@ module tb_sequencer_track #(
                             fault("early start", $sformatf("input %0d after %0d aligned ticks", i, aligned_ticks[i]));
                         if (!running[i])
                             fault("start without schedule", $sformatf("input %0d", i));
-                        if (acc_blocks != shadow_blocks || acc_shift != shadow_setup[3:0] || !acc_window ||
-                            !acc_clean_only)
-                            fault("start settings", $sformatf("input %0d: blocks %0d, shift %0d, window %b, clean %b",
-                                                              i, acc_blocks, acc_shift, acc_window, acc_clean_only));
+                        if (!acc_track[i] || track_blocks != shadow_blocks || track_shift != shadow_setup[3:0])
+                            fault("start settings", $sformatf("input %0d: tracking settings %b, blocks %0d, shift %0d",
+                                                              i, acc_track[i], track_blocks, track_shift));
                         if (bank_request[2*i +: 2] != (active_bank[i] ? 2'b10 : 2'b01))
                             fault("start before swap", $sformatf("input %0d, levels %b, bank %0d", i,
                                                                  bank_request[2*i +: 2], active_bank[i]));
@@ -1031,7 +1023,7 @@ module tb_sequencer_track #(
                                 fault("late start", $sformatf("input %0d, %0d cycles after the %s", i, late,
                                                               update_changed[i] ? "swap" : "solve"));
                         end
-                    end else if (acc_clean_only) begin
+                    end else if (acc_track[i]) begin
                         fault("start settings", $sformatf("input %0d: clean blocks only outside tracking", i));
                     end
                     update_open[i] = 1'b0;
@@ -1122,12 +1114,12 @@ module tb_sequencer_track #(
 
     // Command port, judged from the refusal count of SEQUENCE_STATE
     task automatic issue(input int code, output bit refused);
-        logic [31:0] before, after;
-        read_register(mmc_regs_pkg::ADDRESS_SEQUENCE_STATE, before);
+        logic [31:0] earlier, after;
+        read_register(mmc_regs_pkg::ADDRESS_SEQUENCE_STATE, earlier);
         write_register(mmc_regs_pkg::ADDRESS_SEQUENCE, 32'(code));
         wait_cycles(4);
         read_register(mmc_regs_pkg::ADDRESS_SEQUENCE_STATE, after);
-        refused = after[15:8] != before[15:8];
+        refused = after[15:8] != earlier[15:8];
     endtask
 
     task automatic sequence_word(output logic [31:0] word);
@@ -1201,6 +1193,7 @@ module tb_sequencer_track #(
         write_register(mmc_regs_pkg::ADDRESS_CAL_PASSES, 32'd1);
         write_register(mmc_regs_pkg::ADDRESS_CAL_BLOCKS, 32'd4);
         write_register(mmc_regs_pkg::ADDRESS_CAL_SETUP, {16'd2, 12'd0, 4'd5});
+        events.delete();
         issue(CALIBRATE, refused);
         start = cycle;
         while (sequence_busy && cycle - start < 100000)
@@ -1208,7 +1201,7 @@ module tb_sequencer_track #(
         quiet();
         sequence_word(word);
         check(!refused && !word[5] && word[19:16] == 4'd1, {label, ": one pass done"},
-              $sformatf("refused %b, SEQUENCE_STATE %h", refused, word));
+              $sformatf("refused %b, SEQUENCE_STATE %h, %s", refused, word, first_events()));
         if (changed0)
             reference_expected[0] = theta[0];
         if (changed1)
@@ -1303,6 +1296,10 @@ module tb_sequencer_track #(
         issue(TRACK, refused);
         check(refused && !sequence_busy && events.size() == 0, "input 1 without a reference: tracking refused",
               $sformatf("refused %b, busy %b", refused, sequence_busy));
+        if (sequence_busy) begin
+            stop_command();
+            quiet();
+        end
 
         calibrate("calibration of input 1", 1'b0, 1'b1);
         read_register(TRACK_STATUS, word);
@@ -1356,6 +1353,7 @@ module tb_sequencer_track #(
         bit flags_ok [2];
         bit pairs_ok [2];
         bit theta_ok [2];
+        bit solved [2];
         string flag_text [2];
         logic [31:0] word;
         logic signed [31:0] value [3];
@@ -1388,6 +1386,7 @@ module tb_sequencer_track #(
         pairs_ok = '{1'b1, 1'b1};
         theta_ok = '{1'b1, 1'b1};
         flag_text = '{"", ""};
+        solved = '{1'b0, 1'b0};
         timing_watch = 1'b1;
         accept_tracking(label);
         start = cycle;
@@ -1400,10 +1399,13 @@ module tb_sequencer_track #(
                 if (state != last[s]) begin
                     if (returns[s] < 3)
                         seen[s] = {seen[s], seen[s] == "" ? "" : " ", $sformatf("%0d", state)};
-                    if (state == ACCUMULATING && (last[s] == SOLVING || last[s] == SWAPPING) && returns[s] < 3) begin
+                    if (state == SOLVING)
+                        solved[s] = 1'b1;
+                    if (state == ACCUMULATING && solved[s] && returns[s] < 3) begin
                         logic [31:0] pairs;
                         logic [15:0] expected;
                         returns[s]++;
+                        solved[s] = 1'b0;
                         expected = status_half(answer_last[s], 1'b0, ACCUMULATING);
                         if (word[16*s +: 16] != expected) begin
                             flags_ok[s] = 1'b0;
@@ -1472,7 +1474,7 @@ module tb_sequencer_track #(
 
     function automatic string first_events();
         string text = "";
-        for (int k = 0; k < events.size() && k < 8; k++)
+        for (int k = 0; k < events.size() && k < 12; k++)
             text = {text, k == 0 ? "" : ", ", events[k]};
         return text;
     endfunction
@@ -1504,7 +1506,7 @@ module tb_sequencer_track #(
         bit refused;
         bit all_refused;
         bit reached;
-        int before;
+        int earlier;
         int idle;
         logic [31:0] word;
         logic [31:0] old_value;
@@ -1516,16 +1518,16 @@ module tb_sequencer_track #(
         wait_state(0, ACCUMULATING, 4000, reached);
 
         sequence_word(word);
-        before = int'(word[15:8]);
+        earlier = int'(word[15:8]);
         all_refused = 1'b1;
         foreach (codes[k]) begin
             issue(codes[k], refused);
             all_refused &= refused;
         end
         sequence_word(word);
-        check(all_refused && int'(word[15:8]) == (before + 5) % 256 && word[4] && word[3:0] == 4'd10,
+        check(all_refused && int'(word[15:8]) == (earlier + 5) % 256 && word[4] && word[3:0] == 4'd10,
               {label, ": bring-up, calibrate, retrain and code 6 refused and counted, tracking goes on"},
-              $sformatf("SEQUENCE_STATE %h, count before %0d", word, before));
+              $sformatf("SEQUENCE_STATE %h, count before %0d", word, earlier));
 
         // Coefficient word to the idle bank of chain 0
         wait_state(0, ACCUMULATING, 4000, reached);
@@ -1660,11 +1662,11 @@ module tb_sequencer_track #(
         bit reached;
         int start;
         int swap_count;
-        logic signed [31:0] before [3];
+        logic signed [31:0] earlier [3];
         logic [31:0] word;
         label = $sformatf("stop, input %0d %s", s, place_name(place));
         quiet();
-        before = theta[s];
+        earlier = theta[s];
         reach(label, s, place, reached);
         swap_count = swaps[s];
 
@@ -1705,14 +1707,19 @@ module tb_sequencer_track #(
                   {label, ": the chain takes the requested bank at its first block"},
                   $sformatf("swaps %0d", swaps[s] - swap_count));
         end else begin
+            bit other_swapping;
+            other_swapping = track_state[1 - s] == 3'(SWAPPING);
             stop_command();
             stopping = 1'b1;
             wait_cycles(4);
+            start = cycle;
+            while (other_swapping && sequence_busy && cycle - start < 3 * BLOCK_CYCLES)
+                @(negedge clk);
             check(!sequence_busy && (place != AT_SOLVING || !track_busy),
                   {label, place == AT_SOLVING ? ": the command ends and the solve is dropped" : ": the command ends"},
                   $sformatf("busy %b, solver busy %b", sequence_busy, track_busy));
-            check(theta_equal(theta[s], before), {label, ": theta unchanged"},
-                  $sformatf("%s, before %s", theta_text(theta[s]), theta_text(before)));
+            check(theta_equal(theta[s], earlier), {label, ": theta unchanged"},
+                  $sformatf("%s, before %s", theta_text(theta[s]), theta_text(earlier)));
         end
         sequence_word(word);
         check(!word[4] && !word[5] && word[3:0] == 4'd0, {label, ": idle, not failed"}, $sformatf("%h", word));
@@ -1749,8 +1756,12 @@ module tb_sequencer_track #(
         write_register(mmc_regs_pkg::ADDRESS_SYNC, 32'd1);
         wait_cycles(8);
         stuck[0] = 1'b0;
-        wait_state(0, ACCUMULATING, SYNC_CYCLES + 4 * BLOCK_CYCLES, reached);
-        check(reached && theta_of_bank(0), {label, ": a swap cut by a sync ends at the first block after it"});
+        start = side_ticks[0];
+        wait_state(0, ACCUMULATING, SYNC_CYCLES + 20 * BLOCK_CYCLES, reached);
+        check(reached && theta_of_bank(0) && side_ticks[0] - start <= 2,
+              {label, ": a swap cut by a sync ends at the first block after it, and the next accumulation starts"},
+              $sformatf("reached %b after %0d blocks, bank %0d, theta %s", reached, side_ticks[0] - start,
+                        active_bank[0], theta_text(theta[0])));
         wait_cycles(4000);
         sequence_word(word);
         check(word[4] && word[3:0] == 4'd10 && !word[5] && acc_abandons == abandons &&
@@ -1771,15 +1782,15 @@ module tb_sequencer_track #(
         start = cycle;
         while (acc_starts[s] == starts && cycle - start < limit)
             @(negedge clk);
-        ticks = acc_starts[s] == starts ? -1 : side_ticks[s] - aligned_at;
+        ticks = acc_starts[s] == starts ? -1 : seen_ticks[s] - aligned_at;
     endtask
 
     task automatic wait_aligned(input int s, output int aligned_at);
         int start;
         start = cycle;
-        while (alignment_lost[s] && cycle - start < 20000)
+        while (status_in[mmc_regs_pkg::STATUS_ALIGNMENT_LOST + s] && cycle - start < 20000)
             @(negedge clk);
-        aligned_at = side_ticks[s];
+        aligned_at = seen_ticks[s];
     endtask
 
     // Converter reset held on input 1 across several start waits, a TRAIN
@@ -1818,7 +1829,7 @@ module tb_sequencer_track #(
         restart_ticks(1, aligned_at, 20 * BLOCK_CYCLES, ticks);
         wait_cycles(8);
         read_register(TRACK_STATUS, word);
-        check(ticks >= 9 && ticks <= 10 && !word[19] && state_of(word, 1) == ACCUMULATING,
+        check(ticks == 9 && !word[19] && state_of(word, 1) == ACCUMULATING,
               {label, ": input 1 starts 8 whole blocks after its training, bit 19 cleared"},
               $sformatf("%0d ticks, TRACK_STATUS %h", ticks, word));
         done_other = completed[1];
@@ -1835,7 +1846,7 @@ module tb_sequencer_track #(
         check(reached && word[3], {label, ": TRAIN abandons input 0, bit 3 set"}, $sformatf("%h", word));
         wait_aligned(0, aligned_at);
         restart_ticks(0, aligned_at, 20 * BLOCK_CYCLES, ticks);
-        check(ticks >= 9 && ticks <= 10, {label, ": input 0 starts 8 whole blocks after its training"},
+        check(ticks == 9, {label, ": input 0 starts 8 whole blocks after its training"},
               $sformatf("%0d ticks", ticks));
 
         // Alignment lost on input 0 for three blocks
@@ -1843,9 +1854,9 @@ module tb_sequencer_track #(
         forced_lost[0] = 1'b1;
         wait_until_ticks(0, 3);
         forced_lost[0] = 1'b0;
-        aligned_at = side_ticks[0];
+        wait_aligned(0, aligned_at);
         restart_ticks(0, aligned_at, 20 * BLOCK_CYCLES, ticks);
-        check(ticks >= 9 && ticks <= 10 && completed[1] > done_other,
+        check(ticks == 9 && completed[1] > done_other,
               {label, ": alignment lost on input 0 restarts it after 8 whole blocks, input 1 goes on"},
               $sformatf("%0d ticks, %0d updates of input 1", ticks, completed[1] - done_other));
         end_tracking(label);
@@ -1861,11 +1872,11 @@ module tb_sequencer_track #(
         int aligned_at;
         int ticks;
         int start;
-        logic signed [31:0] before [3];
+        logic signed [31:0] earlier [3];
         logic [31:0] word;
         label = $sformatf("processing reset of side %0d, %s", s, place_name(place));
         quiet();
-        before = theta[s];
+        earlier = theta[s];
         reach(label, s, place, reached);
         done_other = completed[1 - s];
         builds_before = builds[s];
@@ -1883,7 +1894,7 @@ module tb_sequencer_track #(
                   {label, ": the update ends with theta committed, the input waits"},
                   $sformatf("TRACK_STATUS %h, theta %s", word, theta_text(theta[s])));
         end else begin
-            check(state_of(word, s) == WAITING && word[16*s + 3] && theta_equal(theta[s], before) &&
+            check(state_of(word, s) == WAITING && word[16*s + 3] && theta_equal(theta[s], earlier) &&
                   (place == AT_BUILDING || builds[s] == builds_before),
                   {label, ": the update is abandoned, theta unchanged, bit 3 set"},
                   $sformatf("TRACK_STATUS %h, theta %s, %0d builds", word, theta_text(theta[s]), builds[s] - builds_before));
@@ -1900,7 +1911,7 @@ module tb_sequencer_track #(
         check(theta_of_bank(s), {label, ": theta describes the bank in use after the sync"},
               $sformatf("bank %0d, theta %s", active_bank[s], theta_text(theta[s])));
         restart_ticks(s, aligned_at, 20 * BLOCK_CYCLES, ticks);
-        check(ticks >= 9 && ticks <= 10 && sequence_busy && !sequence_failed && completed[1 - s] > done_other,
+        check(ticks == 9 && sequence_busy && !sequence_failed && completed[1 - s] > done_other,
               {label, ": the input starts 8 whole blocks after it is aligned, the other went on"},
               $sformatf("%0d ticks, busy %b, failed %b, %0d updates of the other", ticks, sequence_busy,
                         sequence_failed, completed[1 - s] - done_other));
@@ -1917,10 +1928,10 @@ module tb_sequencer_track #(
         int starts [2];
         int builds_before;
         int start;
-        logic signed [31:0] before [3];
+        logic signed [31:0] earlier [3];
         label = $sformatf("accumulator reset, input %0d %s", s, place_name(place));
         quiet();
-        before = theta[s];
+        earlier = theta[s];
         reach(label, s, place, reached);
         builds_before = builds[s];
         write_register(mmc_regs_pkg::ADDRESS_RESET, 32'h4);
@@ -1939,7 +1950,7 @@ module tb_sequencer_track #(
                   {label, ": the swap finishes with the new theta"}, theta_text(theta[s]));
         end else begin
             wait_cycles(4);
-            check(acc_busy == 2'b00 && theta_equal(theta[s], before) && builds[s] == builds_before,
+            check(acc_busy == 2'b00 && theta_equal(theta[s], earlier) && builds[s] == builds_before,
                   {label, ": every accumulation abandoned, theta unchanged, nothing built"},
                   $sformatf("accumulators %b, theta %s", acc_busy, theta_text(theta[s])));
         end
@@ -1963,12 +1974,12 @@ module tb_sequencer_track #(
         bit reached;
         int swap_count;
         int start;
-        logic signed [31:0] before [3];
+        logic signed [31:0] earlier [3];
         logic signed [31:0] value [3];
         logic [31:0] word;
         label = $sformatf("control reset, input 0 %s", place == AT_AFTER_SWAP ? "just after its swap" : place_name(place));
         quiet();
-        before = theta[0];
+        earlier = theta[0];
         reach(label, 0, place == AT_AFTER_SWAP ? AT_BUILDING : place, reached);
         if (place == AT_AFTER_SWAP) begin
             swap_count = swaps[0];
@@ -1991,9 +2002,9 @@ module tb_sequencer_track #(
         check(!word[4] && word[3:0] == 4'd0, {label, ": the command ends"}, $sformatf("SEQUENCE_STATE %h", word));
         levels_on_active(label);
         if (place == AT_SWAPPING) begin
-            check(theta_equal(theta[0], before) && theta_of_bank(0),
+            check(theta_equal(theta[0], earlier) && theta_of_bank(0),
                   {label, ": theta returns to the value kept for the bank in use"},
-                  $sformatf("%s, kept %s, committed %s", theta_text(theta[0]), theta_text(before), theta_text(result_last[0])));
+                  $sformatf("%s, kept %s, committed %s", theta_text(theta[0]), theta_text(earlier), theta_text(result_last[0])));
             swap_count = swaps[0];
             stuck[0] = 1'b0;
             wait_until_ticks(0, 3);
@@ -2002,7 +2013,7 @@ module tb_sequencer_track #(
             check(theta_equal(theta[0], result_last[0]) && theta_of_bank(0),
                   {label, ": theta keeps the committed value of the bank in use"}, theta_text(theta[0]));
         end else begin
-            check(theta_equal(theta[0], before), {label, ": theta kept"}, theta_text(theta[0]));
+            check(theta_equal(theta[0], earlier), {label, ": theta kept"}, theta_text(theta[0]));
         end
 
         // Settings back to their reset values, references kept
@@ -2033,13 +2044,13 @@ module tb_sequencer_track #(
     task automatic clipping(input string label);
         int done_other;
         int answers;
-        logic signed [31:0] before [3];
+        logic signed [31:0] earlier [3];
         logic [31:0] word;
         logic [31:0] status;
         quiet();
         answer_plan[0].delete();
         answer_plan[1].delete();
-        before = theta[0];
+        earlier = theta[0];
         answers = track_answers[0];
         clip_every[0] = 1'b1;
         done_other = completed[1];
@@ -2052,7 +2063,7 @@ module tb_sequencer_track #(
         check(word[15:0] == acc_skipped[0] && acc_skipped[0] >= 16'd38 && word[31:16] == acc_skipped[1],
               {label, ": TRACK_SKIPPED counts the clipped blocks"},
               $sformatf("%h, accumulators %0d and %0d", word, acc_skipped[0], acc_skipped[1]));
-        check(state_of(status, 0) == ACCUMULATING && track_answers[0] == answers && theta_equal(theta[0], before) &&
+        check(state_of(status, 0) == ACCUMULATING && track_answers[0] == answers && theta_equal(theta[0], earlier) &&
               completed[1] - done_other >= 3,
               {label, ": input 0 stays accumulating with theta unchanged, input 1 goes on"},
               $sformatf("TRACK_STATUS %h, %0d updates of input 1", status, completed[1] - done_other));
@@ -2065,14 +2076,14 @@ module tb_sequencer_track #(
         bit reached;
         int answers;
         int builds_before;
-        logic signed [31:0] before [3];
+        logic signed [31:0] earlier [3];
         logic [31:0] word;
         quiet();
         answer_plan[0].delete();
         answer_plan[1].delete();
         plan(1, plain_answer(1'b1, 40));
         plan(1, plain_answer(1'b1, 41));
-        before = theta[1];
+        earlier = theta[1];
         answers = track_answers[1];
         builds_before = builds[1];
         clipped_plan[1] = 16'd7;
@@ -2083,7 +2094,7 @@ module tb_sequencer_track #(
         wait_state(1, ACCUMULATING, 400, reached);
         read_register(TRACK_STATUS, word);
         check(saturated_seen[1] && word[31:16] == status_half(answer_last[1], 1'b1, ACCUMULATING) &&
-              theta_equal(theta[1], before) && builds[1] == builds_before,
+              theta_equal(theta[1], earlier) && builds[1] == builds_before,
               {label, ": bit 22 set, bit 20 clear, theta unchanged, nothing built"},
               $sformatf("TRACK_STATUS %h, solver saw saturated %b", word, saturated_seen[1]));
         while (track_answers[1] == answers + 1)
