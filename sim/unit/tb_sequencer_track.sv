@@ -2187,7 +2187,7 @@ module tb_sequencer_track #(
                 known |= kinds[k] == kind;
             check(known, {"whole run: fault kind '", kind, "' is listed"});
         end
-        $display("sequencer tracking: %0d passed, %0d failed", passed, failed_checks);
+        $display("tracking: %0d passed, %0d failed", passed, failed_checks);
         if (failed_checks != 0)
             $fatal(1, "sequencer tracking failed");
         $finish;
@@ -2195,7 +2195,7 @@ module tb_sequencer_track #(
 
     initial begin
         #200ms;
-        $display("sequencer tracking: %0d passed, %0d failed", passed, failed_checks + 1);
+        $display("tracking: %0d passed, %0d failed", passed, failed_checks + 1);
         $fatal(1, "sequencer tracking timed out");
     end
 
