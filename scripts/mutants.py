@@ -47,7 +47,8 @@ PARTS = {
     "unit-linktx": ("SIMULATORS=verilator sim/unit/run.sh linktx", 1800),
     "unit-pattern": ("SIMULATORS=verilator sim/unit/run.sh pattern", 1800),
     "unit-sequencer": ("SIMULATORS=verilator sim/unit/run.sh sequencer", 1800),
-    "unit-tracking": ("SIMULATORS=verilator sim/unit/run.sh tracking", 1800),
+    "unit-tracking": ("SIMULATORS=verilator UNIT_MISSES=/dev/null sim/unit/run.sh tracking; code=$?; "
+                      "cat $UNIT_BUILD/logs/verilator_tracking.log; exit $code", 1800),
     "unit-capture": ("SIMULATORS=verilator sim/unit/run.sh release capture", 1800),
     "top": ("sim/top/run.sh ci", 3600),
     "top-calibration": ("sim/top/run_calibration.sh ci", 3600),
@@ -667,6 +668,13 @@ def builds(name, copy, log):
                          if path.endswith(".sv"))
         sources.sort(key=lambda path: not path.endswith("_pkg.sv"))
         models = sorted(os.path.join("sim", "ecp5", file) for file in os.listdir(os.path.join(copy, "sim", "ecp5")))
+
+        # Take a stand-in from sim/stub for a unit whose RTL is not in the tree yet
+        stub_folder = os.path.join(copy, "sim", "stub")
+        if os.path.isdir(stub_folder):
+            present = {os.path.basename(path) for path in sources}
+            models += sorted(os.path.join("sim", "stub", file) for file in os.listdir(stub_folder)
+                             if file.endswith(".sv") and file not in present)
         command = ["verilator", "--lint-only", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timing",
                    "--top-module", "mmc_top"] + models + sources
     else:
@@ -701,6 +709,8 @@ def failures(part, log):
     for line in lines:
         if part == "lint" and re.match(r"%(Error|Warning)", line):
             items.add(re.sub(r":\d+:\d+:", ":", line))
+        elif part == "unit-tracking" and re.match(r"\[[^]]*\] FAIL ", line):
+            items.add(re.sub(r"^\[[^]]*\] FAIL ", "", line).split("\t")[0])
         elif part.startswith("unit-") and line.startswith("FAIL "):
             items.add(line.split()[1])
         elif part == "top" and "FAIL" in line:

@@ -51,7 +51,7 @@ failures=()
 # Record one run from its exit code and closing line
 # A listed run still runs. It is counted as a listed miss while it fails,
 # and as a failure once it passes, so the list must follow the design.
-listed_file=sim/unit/known_misses.txt
+listed_file=${UNIT_MISSES:-sim/unit/known_misses.txt}
 listed=0
 
 listed_reason() {

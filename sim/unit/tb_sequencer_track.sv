@@ -59,7 +59,7 @@ module tb_sequencer_track #(
             passed++;
         else
             failed_checks++;
-        $display("[%8.2f us] %s %s %s", $realtime / 1000.0, ok ? "PASS" : "FAIL", name, detail);
+        $display("[%8.2f us] %s %s\t%s", $realtime / 1000.0, ok ? "PASS" : "FAIL", name, detail);
     endtask
 
     // Count a protocol fault seen by a monitor, and show the first few
@@ -579,6 +579,7 @@ module tb_sequencer_track #(
     int   build_serial = 0;
     int   build_remaining = 0;
     int   build_gap = 0;
+    int   word_cycles = 3;
     int   builds [2] = '{0, 0};
 
     always @(posedge clk) begin
@@ -594,7 +595,7 @@ module tb_sequencer_track #(
             build_coef_chain <= build_chain;
             build_coef_bank <= build_bank;
             build_remaining = BUILD_WORDS;
-            build_gap = 2;
+            build_gap = word_cycles - 1;
             builds[build_chain]++;
             events.push_back($sformatf("build %0d %0d", build_chain, build_bank));
         end else if (build_remaining > 0) begin
@@ -605,7 +606,7 @@ module tb_sequencer_track #(
                 build_addr <= 10'(BUILD_WORDS - build_remaining);
                 build_wdata <= {10'd0, 10'(build_serial), 42'd0, 10'(BUILD_WORDS - build_remaining)};
                 build_remaining--;
-                build_gap = 2;
+                build_gap = word_cycles - 1;
                 if (build_remaining == 0) begin
                     build_busy <= 1'b0;
                     build_done <= 1'b1;
@@ -2135,6 +2136,42 @@ module tb_sequencer_track #(
         levels_on_active(label);
     endtask
 
+
+    // Both inputs end while the builder still finishes a dropped build. A
+    // slow builder stands in for this, which needs an accumulation shorter
+    // than a build.
+    task automatic order_behind_builder(input string label);
+        bit reached;
+        int solves;
+        int faults_before;
+        quiet();
+        answer_plan[0].delete();
+        answer_plan[1].delete();
+        word_cycles = 40;
+        resync(0, 25);
+        accept_tracking(label);
+        wait_for(20000, reached, AT_BUILDING, 0);
+        write_register(mmc_regs_pkg::ADDRESS_RESET, 32'h4);
+        drop_pending(0);
+        drop_pending(1);
+        faults_before = fault_count("order");
+        solves = track_starts[0] + track_starts[1];
+        while (acc_done == 2'b00 && sequence_busy)
+            @(negedge clk);
+        check(reached && build_busy && acc_done[1] && !acc_done[0],
+              {label, ": input 1 ends first while the builder is still busy"},
+              $sformatf("builder busy %b, done %b", build_busy, acc_done));
+        while (track_starts[0] + track_starts[1] == solves && sequence_busy)
+            @(negedge clk);
+        check(track_input == 1 && fault_count("order") == faults_before,
+              {label, ": input 1 is solved first once the builder is free"},
+              $sformatf("input %0d solved first", track_input));
+        word_cycles = 3;
+        end_tracking(label);
+        resync(0, 0);
+        theta_in_use(label);
+    endtask
+
     initial begin
         string kinds [$] = '{"chain write", "word after the command", "accumulation spans a swap",
                              "solver start while busy", "overlap", "order", "solver theta", "solver reference",
@@ -2172,6 +2209,7 @@ module tb_sequencer_track #(
         accumulator_reset(0, AT_ACCUMULATING);
         accumulator_reset(0, AT_SOLVING);
         accumulator_reset(1, AT_SWAPPING);
+        order_behind_builder("order behind a dropped build");
         control_reset(AT_ACCUMULATING);
         control_reset(AT_SWAPPING);
         control_reset(AT_AFTER_SWAP);
