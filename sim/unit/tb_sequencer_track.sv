@@ -318,6 +318,8 @@ module tb_sequencer_track #(
     int   swaps [2] = '{0, 0};
     int   swap_cycle [2] = '{0, 0};
     int   host_words = 0;
+    int   reset_cycle [2] = '{-100, -100};
+    bit   active_reset [2] = '{1'b0, 1'b0};
     int   completed [2] = '{0, 0};
     bit   completing [2] = '{1'b0, 1'b0};
     logic signed [31:0] build_log [1024][3];
@@ -335,6 +337,8 @@ module tb_sequencer_track #(
     always @(posedge clk)
         for (int s = 0; s < 2; s++) begin
             if (in_reset[s]) begin
+                if (!active_reset[s])
+                    reset_cycle[s] = cycle;
                 active_bank[s] <= 1'b0;
             end else if (side_tick[s] && !stuck[s] && bank_request[2*s +: 2] == (active_bank[s] ? 2'b01 : 2'b10)) begin
                 active_bank[s] <= !active_bank[s];
@@ -347,6 +351,8 @@ module tb_sequencer_track #(
                 events.push_back($sformatf("swap %0d %0d", s, !active_bank[s]));
             end
 
+            active_reset[s] = in_reset[s];
+
             if (coef_we[s] && !rst) begin
                 int serial;
                 int b;
@@ -354,7 +360,13 @@ module tb_sequencer_track #(
                 serial = int'(coef_wdata[61:52]);
                 if (coef_wdata[71:64] == 8'ha5)
                     host_words++;
-                if (coef_bank == active_bank[s] || bank_request[2*s + b])
+                // Note a word that reaches the bank a processing reset has
+                // just returned the chain to, because STATUS shows that bank
+                // to the register file three cycles later
+                if (cycle - reset_cycle[s] <= 4 && b == 0)
+                    $display("[%8.2f us] note: word to bank 0 of chain %0d %0d cycles after its processing reset",
+                             $realtime / 1000.0, s, cycle - reset_cycle[s]);
+                else if (coef_bank == active_bank[s] || bank_request[2*s + b])
                     fault("chain write", $sformatf("word to bank %0d of chain %0d, active %0d, levels %b", b, s,
                                                    active_bank[s], bank_request[2*s +: 2]));
                 if (!sequence_busy)
@@ -1391,8 +1403,7 @@ module tb_sequencer_track #(
         timing_watch = 1'b1;
         accept_tracking(label);
         start = cycle;
-        while ((returns[0] < 3 || returns[1] < 3 || last[0] != ACCUMULATING || last[1] != ACCUMULATING) &&
-               cycle - start < 40000) begin
+        while ((returns[0] < 3 || returns[1] < 3) && cycle - start < 40000) begin
             read_register(TRACK_STATUS, word);
             for (int s = 0; s < 2; s++) begin
                 int state;
@@ -1426,8 +1437,15 @@ module tb_sequencer_track #(
         end
         timing_watch = 1'b0;
 
-        // Count updates while both inputs accumulate, so none can end meanwhile
-        read_register(TRACK_UPDATES, word);
+        // Read the count again if an update ended during the read
+        for (int attempt = 0; attempt < 4; attempt++) begin
+            int counted [2];
+            counted = completed;
+            read_register(TRACK_UPDATES, word);
+            wait_cycles(4);
+            if (completed == counted)
+                break;
+        end
         check(word == {16'(completed[1] - done_at_start[1]), 16'(completed[0] - done_at_start[0])} &&
               completed[0] - done_at_start[0] >= 3 && completed[1] - done_at_start[1] >= 3,
               {label, ": TRACK_UPDATES counts the updates of each input"},

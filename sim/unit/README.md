@@ -57,6 +57,7 @@ they name ahead of them.
 | `tb_snapshot` | `mmc_regs` with `snapshot` | captures of all four converters read back through `SNAPSHOT_DATA`, the start word and the time to complete, `SNAPSHOT_STATUS` and its refusal count, reads and triggers during captures, a word domain reset and a word clock stall in mid-capture, captures with the lanes not trained, a control reset in mid-capture |
 | `tb_flash_port` | `mmc_regs` with `flash_port` and `spi_flash_model` | every opcode of Interface, section Flash commands, program and erase at both edges of the golden image and the last sector, refused opcodes and byte counts, the page buffer and its byte order, the queue and the refused accesses behind it, the frame and poll timing of Configuration flash, control resets in mid-frame and during an erase, the poll limit |
 | `tb_mult18x18d` | `MULT18X18D` model of `sim/ecp5` | five blocks against a plain product of the operands, 40,000 random steps with edge values: every register bypassed, the chain's mode (input, pipeline and output registers on `CLK0`), and one or two levels on each of `CLK1` to `CLK3` with their own enable and reset, synchronous and asynchronous. Both signed and unsigned operands, the sign flag `SIGNEDP` and the held operands `ROA`, `ROB` and `ROC` |
+| `tb_sequencer_track` | `sequencer` with `mmc_regs` and `cal_theta`, wired as in `mmc_top`, and models of everything around them | the tracking command against Background tracking: every `TRACK_STATUS` state of each input, the solver order, the bank built, the theta commit, the next start, every row of the events table, the refusals and the tracking registers (see Tracking bench) |
 | `tb_capture` | `capture_side` (left, `FOLLOW` 0) with `schedule_left` and the `sim/ecp5` models of IDDRX2F, DELAYF, ECLKSYNCB and CLKDIVF | every word on the chain port against the samples that the converter model sent, the start of the chain count, sample zero after each sync and after each converter reset, the pairing of `b[n]` with `a[n]`, the words handed to the snapshots, training results and flags, the reference and phase registers, converter resets on both word clock edges, converters that stop, a running phase-180 converter whose data clock reads one level, training errors |
 
 ## Runs
@@ -88,6 +89,7 @@ they name ahead of them.
 | `snapshot_control_reset` | | a control reset in mid-capture, then a trigger in the first control cycle after it |
 | `flash` | | every flash case except the poll limit |
 | `flash_poll_limit` | | a flash that never finishes an erase, with `POLL_GAP` 64 and `POLL_LIMIT` 16 |
+| `tracking` | | every tracking case in one run, about 0.3 s of simulation |
 | `mult18` | | four clocks of unrelated periods, the operands, enables and resets drawn again every 3 ns between clock edges |
 | `release` | | the word clock watch cases in turn |
 | `capture_stream` | | training, a sync that takes the reference, two more syncs (four in the long form), then the data phase swept over a word in three steps (eight) with a processing reset, a training and a new reference at each |
@@ -106,6 +108,37 @@ Steps 0 and 512 of the pair unit write one bin twice, and the vector file
 holds only the kept second value. The pair bench therefore accepts a first
 write of step 0 that differs from it by one LSB in the imaginary part, as
 Numeric format allows, and counts any other difference on its own.
+
+## Tracking bench
+
+The tracking bench runs the control plane that the command lives in: the
+sequencer, the register file and the theta store, connected as `mmc_top`
+connects them, so every result is read back through the registers. The
+units around them are models that a case can steer:
+
+| Model | Behaviour |
+|---|---|
+| side | schedule with its own block tick and phase (`tick_offset`), a sync that stops it for `SYNC_CYCLES`, converter resets from `CONVERTER`, training from `TRAIN`, processing resets from `RESET` that leave it untrained and waiting for a sync, and `STATUS` two cycles late as the control domain sees it |
+| chain | active bank per side, swapped at the side's block tick when its levels name the other bank only, back to bank 0 in a processing reset, and a record of the build whose words fill each bank (`stuck` holds a chain on its bank) |
+| accumulator | takes every second block of its side, `ACC_TAKEN` blocks a run, passes over every block with `clip_every`, reports `clipped_plan`, and is abandoned with no `done` by alignment lost, its side's processing reset, an accumulator or a control reset, each of which clears `valid` |
+| `cal_track` | answers `TRACK_CYCLES` after `start` from a plan per input, or with a step of its own, and keeps theta on a saturated accumulation |
+| calibration solver and builder | a solve that moves theta of the inputs the plan names, and a build of `BUILD_WORDS` words, one every `word_cycles` cycles, each holding the build's serial number |
+
+Every accumulation takes 3 blocks, so an update takes a few microseconds,
+while the waits that the sequencer counts in blocks (the 8 aligned blocks
+and the 64-block swap limit) keep their real length. `TRACK_BLOCKS` is set
+to 2^10 for the run and only reaches the models. Monitors watch the whole
+run and count faults by kind: the solver served in the order the
+accumulations ended, input 0 on a tie, with the theta of the bank in use,
+the reference and the settings; no solver beside the builder or the
+calibration solver; a build only after a changed theta and only into a bank
+that is neither active nor requested; theta and the request levels moving
+in the same cycle; accumulation starts only when ready, after 9 ticks of
+the input's own schedule with alignment clear as the sequencer sees them,
+with the tracking settings and after the swap; no partly built bank
+requested; no word reaching a chain once the command has ended. A case
+that needs an order of events that real timing cannot give steps a model
+out of its normal range, and says so.
 
 ## Capture bench
 
