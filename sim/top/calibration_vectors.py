@@ -15,11 +15,12 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from model import calibration as cal  # noqa: E402
 from model import chain  # noqa: E402
 from model import quality  # noqa: E402
+from model import tracking as track_model  # noqa: E402
 from model.converter import CAL_LEVEL, FULL_SCALE, RATE, Converters  # noqa: E402
 from model.vectors import load_bank  # noqa: E402
 
 INPUTS = 2
-SOURCES = ("normal", "noise", "falling", "rising")
+SOURCES = ("normal", "noise", "falling", "rising", "live")
 SHAPES = {"falling": quality.LOW, "rising": quality.HIGH}
 TAPS_PER_BLOCK = 2 * chain.STEPS
 SUM_ROWS = cal.ACC_LAST - cal.ACC_FIRST + 1
@@ -39,7 +40,7 @@ def signed(values, width):
 
 def source_words(case, side, source):
     """Return the packed {b, a} words of one source of one input, as int64."""
-    words = case["words"]
+    words = case["words"] if source == "live" else case.get("source_words", case["words"])
     spec = case["inputs"][side]
     converters = Converters(**spec["mismatch"], seed=(spec["seed"], SOURCES.index(source)))
     if source == "normal":
@@ -52,6 +53,17 @@ def source_words(case, side, source):
             a += ta
             b += tb
         a, b = converters._digitize(a, b)
+    elif source == "live":
+        # Tracking input: tones through the converters, kept off the full-scale codes
+        a = np.zeros(words)
+        b = np.zeros(words)
+        for tone in case["tracking"]["live"][side]:
+            ta, tb = converters.tone_analog(tone["frequency"], tone["amplitude"], tone.get("phase", 0.0), words)
+            a += ta
+            b += tb
+        a, b = converters._digitize(a, b)
+        if np.any(track_model.clipped_words(a, b)):
+            raise ValueError(f"live input {side} reaches a full-scale code")
     else:
         # Call the method through the class, because the instance's noise floor attribute hides it
         a, b = converters.noise(words, CAL_LEVEL, SHAPES.get(source))
@@ -95,7 +107,23 @@ def plusargs(case, out):
             f"+cal_passes={case['passes']}", f"+cal_setup={setup}", f"+stream_words={case['words']}"]
     if case.get("shaping"):
         args.append("+shaping")
+    track = case.get("tracking")
+    if track:
+        args += [f"+track_blocks={track['blocks']}", f"+track_setup={track_setup(track)}",
+                 f"+track_limit={track_limit(track)}", f"+track_cal_blocks={track['cal_blocks']}"]
+        if track.get("two_spectra"):
+            args.append("+track_two_spectra")
     return " ".join(args)
+
+
+def track_setup(track):
+    return (track["shift"] & 0xF) | ((track["update_shift"] & 0x7) << 4)
+
+
+def track_limit(track):
+    window, step = track["window"], track["step"]
+    return sum((window[p] & 0x1F) << (5 * p) for p in range(3)) | \
+        sum((step[p] & 0x1F) << (16 + 5 * p) for p in range(3))
 
 
 # Bench records
@@ -183,11 +211,25 @@ def stream_of(case, vectors, records, side):
         end = changes[row + 1][0] if row + 1 < len(changes) else words
         name = SOURCES[code]
         if name not in loaded:
-            loaded[name] = np.load(os.path.join(vectors, f"{name}{side}.npy"))
+            source = np.load(os.path.join(vectors, f"{name}{side}.npy"))
+            loaded[name] = np.concatenate([source, np.zeros(max(0, words - len(source)), dtype=np.int64)])
+            if name == "live":
+                apply_bursts(loaded[name], records, side)
         out[entry:end] = loaded[name][entry:end]
         injected[entry:end] = pin != 0
     a, b = chain.unpack_words(out)
     return a, b, injected
+
+
+def apply_bursts(words, records, side):
+    """Put the full-scale words that the bench wrote into the live stream."""
+    for event in records.find("burst"):
+        if int(event[0]) != side:
+            continue
+        entry, count, half, code = (int(x) for x in event[2:6])
+        shift = 16 * half
+        for n in range(entry, entry + count):
+            words[n] = (words[n] & ~(0xFFFF << shift)) | ((code & 0xFFFF) << shift)
 
 
 def _outputs(job):

@@ -10,6 +10,7 @@ module front_end_model #(
     input  logic        shape,
     input  bit          ignore_inject,
     input  bit          shaping,
+    input  bit          live,
 
     // Converter pins and bench controls, phase 0 first
     input  logic [1:0]  rst_n,
@@ -22,8 +23,8 @@ module front_end_model #(
     output real         sample_time [2]
 );
 
-    localparam int NORMAL = 0, NOISE = 1, FALLING = 2, RISING = 3;
-    localparam int SOURCES = 4;
+    localparam int NORMAL = 0, NOISE = 1, FALLING = 2, RISING = 3, LIVE = 4;
+    localparam int SOURCES = 5;
 
     // Entries are filled this many samples ahead of the converters, so a
     // change of the injection reaches the pins about 40 ns after cal_inject
@@ -53,6 +54,7 @@ module front_end_model #(
     logic [31:0] noise_words [DEPTH];
     logic [31:0] falling_words [DEPTH];
     logic [31:0] rising_words [DEPTH];
+    logic [31:0] live_words [DEPTH];
     bit          present [SOURCES];
     string       folder;
     int          log_file;
@@ -69,7 +71,8 @@ module front_end_model #(
             NORMAL:  $readmemh(path, normal_words);
             NOISE:   $readmemh(path, noise_words);
             FALLING: $readmemh(path, falling_words);
-            default: $readmemh(path, rising_words);
+            RISING:  $readmemh(path, rising_words);
+            default: $readmemh(path, live_words);
         endcase
         $display("  front end %0d: loaded %s", SIDE, path);
         return 1'b1;
@@ -83,6 +86,7 @@ module front_end_model #(
         present[NOISE]   = load("noise", NOISE);
         present[FALLING] = load("falling", FALLING);
         present[RISING]  = load("rising", RISING);
+        present[LIVE]    = load("live", LIVE);
         if (!$value$plusargs("out=%s", out))
             out = ".";
         log_file = $fopen($sformatf("%s/frontend%0d.txt", out, SIDE), "w");
@@ -93,7 +97,9 @@ module front_end_model #(
 
     function automatic int source_now();
         int code;
-        if (inject !== 1'b1 || ignore_inject)
+        if ((inject !== 1'b1 || ignore_inject) && live)
+            code = LIVE;
+        else if (inject !== 1'b1 || ignore_inject)
             code = NORMAL;
         else if (shaping)
             code = shape === 1'b1 ? RISING : FALLING;
@@ -107,7 +113,8 @@ module front_end_model #(
             NORMAL:  return normal_words[entry];
             NOISE:   return noise_words[entry];
             FALLING: return falling_words[entry];
-            default: return rising_words[entry];
+            RISING:  return rising_words[entry];
+            default: return live_words[entry];
         endcase
     endfunction
 

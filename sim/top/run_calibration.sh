@@ -53,7 +53,7 @@ take_group() {
     local name=$1 file=$2 code=$3 cases=$4 summary case
     summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$file" | tail -1)
     if [ "$code" -eq 124 ]; then
-        step "group $name within ${TOP_TIMEOUT:-7200} s" 1
+        step "group $name within $timeout s" 1
     elif [ "$code" -ne 0 ]; then
         step "group $name exit" "$code"
     fi
@@ -124,6 +124,18 @@ if grep -qE 'parameter +int +START_LIMIT' rtl/top/mmc_top.sv; then
     echo "start limit of the build: 2^16 control cycles"
 fi
 
+# Build the tracking probes and register map version 3 where the RTL has
+# them. Without them the tracking cases fail on their first register check.
+track_flags=()
+if grep -qE '\bclean_only\b' rtl/calibration/cal_accumulator.sv; then
+    track_flags+=(+define+TOP_TRACK_ACCUMULATOR)
+    echo "accumulator with the clean block rule: tracking probes built"
+fi
+if grep -qiE "4d4d_?4303" rtl/control/*.sv; then
+    track_flags+=(+define+TOP_MAP_VERSION3)
+    echo "register map version 3: ID 0x4D4D4303 expected"
+fi
+
 # Build. The bench uses unpacked array ports and task arguments, which
 # Icarus Verilog 13 does not support, so it runs on Verilator only.
 # The model's fast path is compiled with -O2 instead of Verilator's -Os,
@@ -134,6 +146,7 @@ if [ "$simulator" = verilator ]; then
     nice -n 5 verilator --binary --timing -j ${TOP_JOBS:-3} -MAKEFLAGS OPT_FAST=-O2 \
         -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
         "${coverage_flags[@]+"${coverage_flags[@]}"}" "${limit_flags[@]+"${limit_flags[@]}"}" \
+        "${track_flags[@]+"${track_flags[@]}"}" \
         --top-module tb_calibration -GSTREAM_DEPTH="$depth" -Mdir "$object" -o tb_calibration \
         $sources > "$log/build_verilator_$mode.log" 2>&1
     code=$?
@@ -152,10 +165,13 @@ step "build with $simulator" $code
 # Split the CI cases into groups, one simulation each, run side by side.
 # The first group takes the passes, keeps the records for the checker and
 # counts the bring-up. The others repeat the bring-up without counting it.
+# The tracking group keeps records of its own for the checker.
 if [ "$mode" = ci ]; then
-    groups=(${CAL_GROUPS:-passes request,blocks,train,right_reset,sync})
+    groups=(${CAL_GROUPS:-passes request,blocks,train,right_reset,sync track})
+    timeout=${TOP_TIMEOUT:-7200}
 else
-    groups=(all)
+    groups=(${CAL_GROUPS:-all track_full})
+    timeout=${TOP_TIMEOUT:-14400}
 fi
 
 # Run one group, echoing its lines under its name
@@ -166,7 +182,7 @@ run_group() {
     [ ${#coverage_flags[@]} -eq 0 ] || group_args+=(+coverage +verilator+coverage+file+$build/coverage_${mode}_$name.dat)
     mkdir -p "$run/$name"
     rm -f "$run/$name"/*.txt "$build/coverage_${mode}_$name.dat"
-    timeout ${TOP_TIMEOUT:-7200} nice -n 5 "${binary[@]}" $plusargs +out="$run/$name" "${group_args[@]}" \
+    timeout $timeout nice -n 5 "${binary[@]}" $plusargs +out="$run/$name" "${group_args[@]}" \
         ${TOP_PLUSARGS:-} 2>&1 | tee "$log/run_${mode}_$name.log" | sed -u "s/^/$name: /"
     echo "${PIPESTATUS[0]}" > "$log/exit_${mode}_$name"
 }
@@ -185,15 +201,19 @@ for cases in "${groups[@]}"; do
     take_group "$name" "$log/run_${mode}_$name.log" "$(cat "$log/exit_${mode}_$name" 2>/dev/null || echo 1)" "$cases"
 done
 
-# Compare the records of the first group with the model
-records=$run/${groups[0]%%,*}
-echo "checking the records in $records against the model"
-start=$(date +%s)
-nice -n 5 python3 sim/top/calibration_vectors.py --case "$case_file" --out "$vectors" --check "$records" 2>&1 \
-    | tee "$log/check_$mode.log"
-code=${PIPESTATUS[0]}
-echo "checker took $(( $(date +%s) - start )) s"
-take "checker" "$log/check_$mode.log" $code
+# Compare the records of the first group and of the tracking group with the model
+for cases in "${groups[@]}"; do
+    name=${cases%%,*}
+    [ "$name" = "${groups[0]%%,*}" ] || [ "${name#track}" != "$name" ] || continue
+    records=$run/$name
+    echo "checking the records in $records against the model"
+    start=$(date +%s)
+    nice -n 5 python3 sim/top/calibration_vectors.py --case "$case_file" --out "$vectors" --check "$records" 2>&1 \
+        | tee "$log/check_${mode}_$name.log" | sed -u "s/^/check $name: /"
+    code=${PIPESTATUS[0]}
+    echo "checker took $(( $(date +%s) - start )) s"
+    take "checker $name" "$log/check_${mode}_$name.log" $code
+done
 
 # Merge the line coverage of the groups
 if [ "${COVERAGE:-0}" = 1 ]; then

@@ -13,6 +13,14 @@
 `define SEQUENCER dut.sequence_control
 `define CHAIN(side) dut.sides[side].chain
 `define SYNC_REQUEST dut.sync_request
+`define SIDE(side) dut.sides[side]
+`ifdef TOP_TRACK_ACCUMULATOR
+`define ACC_CLEAN(side) `ACCUMULATOR(side).clean_only
+`define ACC_SKIPPED(side) `ACCUMULATOR(side).skipped
+`else
+`define ACC_CLEAN(side) 1'b0
+`define ACC_SKIPPED(side) 16'd0
+`endif
 
 module tb_calibration #(
     parameter int STREAM_DEPTH = 1 << 21,
@@ -27,18 +35,29 @@ module tb_calibration #(
                            SEQUENCE = 7'h10, SEQUENCE_STATE = 7'h11, CAL_PASSES = 7'h12,
                            CAL_BLOCKS = 7'h13, CAL_SETUP = 7'h14, CAL_STATUS = 7'h15,
                            CAL_CLIPPED = 7'h16, THETA0_GAIN = 7'h18, THETA1_GAIN = 7'h1c,
-                           ADC_SPI = 7'h20, ADC_SPI_STATUS = 7'h21;
+                           ADC_SPI = 7'h20, ADC_SPI_STATUS = 7'h21, COEF_DATA_HIGH = 7'h07,
+                           TRACK_BLOCKS = 7'h50, TRACK_SETUP = 7'h51, TRACK_STATUS = 7'h52,
+                           TRACK_UPDATES = 7'h53, TRACK_SKIPPED = 7'h54, TRACK_LIMIT = 7'h55,
+                           TRACK_PAIRS = 7'h56, REFERENCE0_GAIN = 7'h58, REFERENCE1_GAIN = 7'h5c;
+
+    // The register map version rises to 3 with the tracking registers
+`ifdef TOP_MAP_VERSION3
+    localparam logic [31:0] IDENTITY = 32'h4d4d_4303;
+`else
     localparam logic [31:0] IDENTITY = 32'h4d4d_4302;
+`endif
     localparam logic [31:0] PASSES_RESET = 32'h1, BLOCKS_RESET = 32'h200_0000, SETUP_RESET = 32'h0010_0005;
 
     localparam int S_CLOCKS_READY = 4, S_RUN = 5, S_ACTIVE_BANK = 8, S_TRAINED = 14, S_CHAIN_ORDER = 16,
                    S_WRITE_REFUSED = 20, S_TRAIN_BUSY = 21, S_TRAIN_ERROR = 23;
     localparam int S_ALIGNMENT_LOST = 12;
-    localparam int Q_BUSY = 4, Q_FAILED = 5, Q_START_LIMIT = 7, Q_REFUSED = 8, Q_PASSES = 16, Q_RESTARTED = 20;
+    localparam int Q_BUSY = 4, Q_FAILED = 5, Q_SETTING_REFUSED = 6, Q_START_LIMIT = 7, Q_REFUSED = 8, Q_PASSES = 16,
+                   Q_RESTARTED = 20;
     localparam int C_CHANGED = 10, C_SATURATED = 11, C_TILT = 12, C_INJECTION = 13;
 
-    localparam int COMMAND_BRING_UP = 1, COMMAND_CALIBRATE = 2;
-    localparam int STATE_SETTLING = 4, STATE_ACCUMULATING = 5, STATE_SOLVING = 6, STATE_BUILDING = 7;
+    localparam int COMMAND_BRING_UP = 1, COMMAND_CALIBRATE = 2, COMMAND_TRACK = 5, COMMAND_STOP = 15;
+    localparam int STATE_SETTLING = 4, STATE_ACCUMULATING = 5, STATE_SOLVING = 6, STATE_BUILDING = 7,
+                   STATE_TRACKING = 10;
 
     localparam real REF_PS = 10000.0;
     localparam real SPI_HALF_PS = 20000.0;
@@ -155,6 +174,7 @@ module tb_calibration #(
     longint converter_sample [4];
     real    converter_time [4];
     bit     ignore_inject [2] = '{1'b0, 1'b0};
+    bit     live [2] = '{1'b0, 1'b0};
     bit     bench_ramp [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
     bit     shape_stuck = 1'b0;
     wire [1:0] shape_seen = shape_stuck ? 2'b00 : cal_shape;
@@ -175,6 +195,7 @@ module tb_calibration #(
             .shape         (shape_seen[side]),
             .ignore_inject (ignore_inject[side]),
             .shaping       (shaping),
+            .live          (live[side]),
             .rst_n         (adc_rst_n[2 * side +: 2]),
             .mode          (converter_mode[2 * side +: 2]),
             .data_start    (data_start),
@@ -196,7 +217,7 @@ module tb_calibration #(
         pin_time[1][converter_sample[2] % LOG] = converter_time[2];
 
     // Records for the checker, closed before the cases that the checker does not model
-    int events_file, frames_file [2], taps_file, sums_file, banks_file;
+    int events_file, frames_file [2], taps_file, sums_file, banks_file, tracked_file;
     bit records_open = 1'b1;
 
     task automatic event_line(input string text);
@@ -398,6 +419,7 @@ module tb_calibration #(
         $fclose(taps_file);
         $fclose(sums_file);
         $fclose(banks_file);
+        $fclose(tracked_file);
         foreach (misses[i])
             $display("missed: %s", misses[i]);
         foreach (repeat_misses[i])
@@ -411,14 +433,32 @@ module tb_calibration #(
     // Host SPI frame, mode 0
     int miso_outside = 0;
 
+    // The tracking cases read registers from a second process, so every
+    // frame takes the bus first
+    bit spi_busy = 1'b0;
+
+    task automatic spi_take();
+        while (spi_busy)
+            #(1000);
+        spi_busy = 1'b1;
+    endtask
+
+    // A frame can hold its last SCK rise until a bench event, so that a write
+    // lands within a few control cycles of it
+    bit spi_hold = 1'b0;
+
     task automatic spi_frame(input bit read, input logic [6:0] address, input logic [31:0] data,
-                             output logic [31:0] result);
+                             output logic [31:0] result, input bit hold = 1'b0);
         logic [47:0] bits;
+        spi_take();
         bits = {read, address, 8'h00, data};
         result = '0;
         host_cs_n = 1'b0;
         for (int e = 1; e <= 48; e++) begin
             host_mosi = bits[48 - e];
+            if (e == 48 && hold)
+                while (spi_hold)
+                    #(1000);
             #(SPI_HALF_PS);
             if (e >= 17)
                 result[48 - e] = host_miso;
@@ -432,6 +472,7 @@ module tb_calibration #(
         host_cs_n = 1'b1;
         host_mosi = 1'b0;
         #(120000 + $urandom_range(0, 19000));
+        spi_busy = 1'b0;
     endtask
 
     task automatic reg_write(input logic [6:0] address, input logic [31:0] data);
@@ -530,6 +571,15 @@ module tb_calibration #(
         commit_order[side]++;
         if (!records_open)
             return;
+
+        // Keep two taps of a tracking block, whose sums check the rest
+        if (clean[side]) begin
+            $fdisplay(tracked_file, "commit %0d %0d %0d %0d %0d %0d %014x %014x", side, acc_id[side], epoch[side],
+                      block_index[side], tap_count[side], side == 0 ? `ACC_SKIPPED(0) : `ACC_SKIPPED(1),
+                      tap_block[side][0][55:0], tap_block[side][1][55:0]);
+            $fflush(tracked_file);
+            return;
+        end
         $fdisplay(taps_file, "block %0d %0d %0d", side, acc_id[side], commit_order[side]);
         for (int i = 0; i < TAPS; i++)
             $fdisplay(taps_file, "%014x", tap_block[side][i][55:0]);
@@ -537,6 +587,36 @@ module tb_calibration #(
     endtask
 
     bit two_spectra_set = 1'b0;
+
+    // Tap blocks numbered from block 0 of each sync. A block whose first tap
+    // comes more than 2 us after a sync request is block 0 of the new
+    // schedule, because the new block 0 reaches the taps some 15 us later.
+    int      epoch [2] = '{-1, -1};
+    int      block_index [2] = '{-1, -1};
+    bit      sync_pending [2] = '{1'b0, 1'b0};
+    realtime sync_seen_time = -1.0;
+    bit      sync_request_last = 1'b0;
+    bit      clean [2] = '{1'b0, 1'b0};
+    bit      first_tap_pending [2] = '{1'b0, 1'b0};
+    realtime clean_start_time [2];
+    bit      skipped_read_pending [2] = '{1'b0, 1'b0};
+    event    tracked_done;
+
+    always @(posedge dut.left_proc_clk) begin
+        if (`SYNC_REQUEST === 1'b1 && !sync_request_last) begin
+            sync_pending = '{1'b1, 1'b1};
+            sync_seen_time = $realtime;
+        end
+        sync_request_last = `SYNC_REQUEST === 1'b1;
+    end
+
+    function automatic int next_epoch(input int side);
+        return sync_pending[side] ? epoch[side] + 1 : epoch[side];
+    endfunction
+
+    function automatic int next_block(input int side);
+        return sync_pending[side] ? 0 : block_index[side] + 1;
+    endfunction
 
     for (genvar side = 0; side < 2; side++) begin : probes
         wire proc_clk = side == 0 ? dut.left_proc_clk : dut.right_proc_clk;
@@ -547,16 +627,25 @@ module tb_calibration #(
                 acc_starts[side]++;
                 acc_start_time[side] = $realtime;
                 commit_order[side] = 0;
-                event_line($sformatf("start %0d %0d %0d %0d %0d %0d", side, acc_id[side],
+                clean[side] = `ACC_CLEAN(side);
+                event_line($sformatf("start %0d %0d %0d %0d %0d %0d %0d %0d %0d", side, acc_id[side],
                                      `ACCUMULATOR(side).blocks, `ACCUMULATOR(side).shift,
                                      `ACCUMULATOR(side).window,
-                                     two_spectra_set ? (cal_shape[side] === 1'b1 ? 2 : 1) : 0));
+                                     two_spectra_set ? (cal_shape[side] === 1'b1 ? 2 : 1) : 0, clean[side],
+                                     next_epoch(side), next_block(side)));
+                first_tap_pending[side] = clean[side];
+                clean_start_time[side] = $realtime;
             end
             if (`ACCUMULATOR(side).done) begin
                 acc_dones[side]++;
                 acc_done_time[side] = $realtime;
                 dump_sums(side);
-                event_line($sformatf("done %0d %0d %0d", side, acc_id[side], `ACCUMULATOR(side).clipped));
+                event_line($sformatf("done %0d %0d %0d %0d", side, acc_id[side], `ACCUMULATOR(side).clipped,
+                                     `ACC_SKIPPED(side)));
+                if (clean[side]) begin
+                    skipped_read_pending[side] = 1'b1;
+                    -> tracked_done;
+                end
             end
         end
 
@@ -565,6 +654,20 @@ module tb_calibration #(
                 if (`ACCUMULATOR(side).tap_first) begin
                     if (tap_count[side] > 0 && tap_count[side] < TAPS)
                         cut_blocks[side]++;
+                    if (sync_pending[side] && $realtime - sync_seen_time > 2.0 * US) begin
+                        event_line($sformatf("epoch %0d %0d %0d %0d", side, epoch[side] + 1, block_index[side],
+                                             tap_count[side]));
+                        epoch[side]++;
+                        block_index[side] = 0;
+                        sync_pending[side] = 1'b0;
+                    end else begin
+                        block_index[side]++;
+                    end
+                    if (first_tap_pending[side]) begin
+                        event_line($sformatf("first_tap %0d %0d %0d %0d %0d", side, acc_id[side], epoch[side],
+                                             block_index[side], longint'(($realtime - clean_start_time[side]) / 1000.0)));
+                        first_tap_pending[side] = 1'b0;
+                    end
                     tap_count[side] = 0;
                 end
                 if (tap_count[side] < TAPS)
@@ -576,6 +679,72 @@ module tb_calibration #(
                 dump_taps(side);
             end
             commit_last[side] = `ACC_COMMIT(side);
+        end
+    end
+
+    // Stream entry of word 0 of each schedule, found from the first eight
+    // chain input words, so that the tracking cases can place bursts on exact
+    // words of a block. The search fails where the stimulus repeats, as in
+    // converter noise alone, and then logs -1.
+    localparam int ZERO_WORDS = 8;
+    localparam int ZERO_SEARCH = 8192;
+    longint chain_zero [2] = '{-1, -1};
+    int     chain_epoch [2] = '{-1, -1};
+
+    function automatic logic [31:0] sent_word(input int side, input longint entry);
+        return side == 0 ? inputs[0].front_end.converters[0].converter.stimulus[entry]
+                         : inputs[1].front_end.converters[0].converter.stimulus[entry];
+    endfunction
+
+    function automatic longint filled_entry(input int side);
+        return side == 0 ? inputs[0].front_end.filled : inputs[1].front_end.filled;
+    endfunction
+
+    task automatic find_chain_zero(input int side, input logic [31:0] words [ZERO_WORDS]);
+        longint found;
+        int hits;
+        bit same;
+        found = -1;
+        hits = 0;
+        for (longint entry = filled_entry(side) - ZERO_WORDS; entry >= 0 && entry > filled_entry(side) - ZERO_SEARCH;
+             entry--) begin
+            same = 1'b1;
+            for (int i = 0; i < ZERO_WORDS && same; i++)
+                same = sent_word(side, entry + i) == words[i];
+            if (same) begin
+                found = entry;
+                hits++;
+            end
+        end
+        chain_epoch[side]++;
+        chain_zero[side] = hits == 1 ? found : -1;
+        event_line($sformatf("chainzero %0d %0d %0d %0d", side, chain_epoch[side], chain_zero[side], hits));
+    endtask
+
+    for (genvar side = 0; side < 2; side++) begin : zero_watch
+        wire proc_clk = side == 0 ? dut.left_proc_clk : dut.right_proc_clk;
+        bit          armed_zero = 1'b0;
+        bit          was_running = 1'b0;
+        int          last_count;
+        int          taken_words = 0;
+        logic [31:0] words [ZERO_WORDS];
+
+        always @(posedge proc_clk) begin
+            if (`SIDE(side).chain_run && `SIDE(side).chain_count == 0 && (!was_running || last_count != 1151)) begin
+                armed_zero = 1'b1;
+                taken_words = 0;
+            end
+            was_running = `SIDE(side).chain_run;
+            last_count = `SIDE(side).chain_count;
+            if (armed_zero && `SIDE(side).chain_valid) begin
+                words[taken_words] = `SIDE(side).chain_word;
+                taken_words++;
+                if (taken_words == ZERO_WORDS) begin
+                    armed_zero = 1'b0;
+                    if (recording)
+                        find_chain_zero(side, words);
+                end
+            end
         end
     end
 
@@ -652,9 +821,11 @@ module tb_calibration #(
     end
 
     // Watchdog
+    // Watchdog, which a long case can move on
     initial begin
         #1;
-        #(time_limit_us * US);
+        while ($realtime < time_limit_us * US)
+            #(100.0 * US);
         check(1'b0, "watchdog", $sformatf("no result after %0.0f us", time_limit_us));
         finish();
     end
@@ -1836,6 +2007,649 @@ module tb_calibration #(
         unaligned_at_start_limit();
     endtask
 
+    // Background tracking. The cases read the registers after every update,
+    // and the checker follows each update through the model from the blocks
+    // that the accumulators committed.
+    localparam logic [31:0] TRACK_BLOCKS_RESET = 32'h0020_0000, TRACK_SETUP_RESET = 32'h0000_0029;
+    localparam logic [31:0] TRACK_LIMIT_RESET = 13 | 12 << 5 | 13 << 10 | 8 << 16 | 7 << 21 | 8 << 26;
+    localparam logic [31:0] NO_REFERENCE = 32'h4000_4000;
+    localparam int T_ABANDONED = 3, T_CHANGED = 4, T_NO_REFERENCE = 14;
+    localparam int TRACK_IDLE = 0, TRACK_WAITING = 1, TRACK_ACCUMULATING = 2, TRACK_SOLVING = 3,
+                   TRACK_BUILDING = 4, TRACK_SWAPPING = 5;
+    localparam real UPDATE_US = 21000.0;
+
+    int    track_blocks = 1024;
+    int    track_setup = 32'h49;
+    int    track_limit = TRACK_LIMIT_RESET;
+    int    track_cal_blocks = 4;
+    bit    track_two_spectra = 1'b0;
+    string track_label = "";
+    bit    track_watch = 1'b0;
+    bit    track_readers = 1'b0;
+    int    track_updates_seen [2] = '{0, 0};
+    int    track_updates_recorded [2] = '{0, 0};
+
+    function automatic int track_state(input logic [31:0] status, input int side);
+        return int'(status[16 * side +: 3]);
+    endfunction
+
+    function automatic string theta_text(input logic [31:0] theta [6]);
+        return $sformatf("%0d %0d %0d, %0d %0d %0d", $signed(theta[0]), $signed(theta[1]), $signed(theta[2]),
+                         $signed(theta[3]), $signed(theta[4]), $signed(theta[5]));
+    endfunction
+
+    // Dump the bank that each chain uses
+    task automatic dump_banks_in_use(input string label);
+        logic [31:0] value;
+        reg_read(STATUS, value);
+        for (int side = 0; side < 2; side++)
+            dump_bank(side, value[S_ACTIVE_BANK + side], label, "inuse");
+    endtask
+
+    // Register values before any calibration
+    task automatic track_reset_values(input string label);
+        logic [31:0] blocks, setup, limit, status, updates, skipped, pairs, reference;
+        bit zero;
+        reg_read(TRACK_BLOCKS, blocks);
+        reg_read(TRACK_SETUP, setup);
+        reg_read(TRACK_LIMIT, limit);
+        check(blocks == TRACK_BLOCKS_RESET && setup == TRACK_SETUP_RESET && limit == TRACK_LIMIT_RESET,
+              {label, ": tracking settings at their reset values"},
+              $sformatf("TRACK_BLOCKS %08x, TRACK_SETUP %08x, TRACK_LIMIT %08x", blocks, setup, limit));
+        reg_read(TRACK_STATUS, status);
+        reg_read(TRACK_UPDATES, updates);
+        reg_read(TRACK_SKIPPED, skipped);
+        reg_read(TRACK_PAIRS, pairs);
+        check(status == NO_REFERENCE && updates == 0 && skipped == 0 && pairs == 0,
+              {label, ": TRACK_STATUS shows no reference on both inputs, counts zero"},
+              $sformatf("TRACK_STATUS %08x, TRACK_UPDATES %08x, TRACK_SKIPPED %08x, TRACK_PAIRS %08x", status,
+                        updates, skipped, pairs));
+        zero = 1'b1;
+        for (int i = 0; i < 3; i++) begin
+            reg_read(REFERENCE0_GAIN + 7'(i), reference);
+            zero &= reference == 0;
+            reg_read(REFERENCE1_GAIN + 7'(i), reference);
+            zero &= reference == 0;
+        end
+        check(zero, {label, ": references zero after the board reset"});
+    endtask
+
+    // A tracking command that must be refused and counted, with nothing started
+    task automatic track_refused(input string label);
+        logic [31:0] previous, after, status;
+        int starts_before [2];
+        reg_read(SEQUENCE_STATE, previous);
+        starts_before = acc_starts;
+        reg_write(SEQUENCE, COMMAND_TRACK);
+        reg_read(SEQUENCE_STATE, after);
+        check(!after[Q_BUSY] && after[3:0] == 0 && after[Q_REFUSED +: 8] == 8'(previous[Q_REFUSED +: 8] + 1),
+              {label, ": tracking command refused and counted"},
+              $sformatf("SEQUENCE_STATE %08x, before %08x", after, previous));
+        #(30.0 * US);
+        reg_read(TRACK_STATUS, status);
+        check(acc_starts == starts_before && track_state(status, 0) == TRACK_IDLE && track_state(status, 1) == TRACK_IDLE
+              && cal_inject === 2'b00, {label, ": nothing started"},
+              $sformatf("%0d and %0d starts, TRACK_STATUS %08x, cal_inject %b", acc_starts[0] - starts_before[0],
+                        acc_starts[1] - starts_before[1], status, cal_inject));
+    endtask
+
+    // The short calibration that sets the references, followed by the checker as a pass
+    task automatic track_calibration(input string label, output logic [31:0] theta [6]);
+        logic [31:0] value, status;
+        cal_passes = 1;
+        cal_blocks = track_cal_blocks;
+        cal_setup = 32'h5 | (track_two_spectra ? 32'h20 : 32'h0) | (8 << 16);
+        shaping = track_two_spectra;
+        set_calibration(label);
+        start_calibrate(label, "complete", 1);
+        wait_idle(label, 8000.0, value);
+        check(value[Q_PASSES +: 4] == 1, {label, ": one pass done"}, $sformatf("SEQUENCE_STATE %08x", value));
+        pass_results(label, status, theta);
+        check(status[C_CHANGED] && status[16 + C_CHANGED], {label, ": theta of both inputs changed"},
+              $sformatf("CAL_STATUS %08x", status));
+    endtask
+
+    task automatic track_references(input string label, input logic [31:0] theta [6]);
+        logic [31:0] status;
+        logic [31:0] reference [6];
+        bit same;
+        reg_read(TRACK_STATUS, status);
+        check(!status[T_NO_REFERENCE] && !status[16 + T_NO_REFERENCE], {label, ": TRACK_STATUS bits 14 and 30 clear"},
+              $sformatf("TRACK_STATUS %08x", status));
+        same = 1'b1;
+        for (int i = 0; i < 3; i++) begin
+            reg_read(REFERENCE0_GAIN + 7'(i), reference[i]);
+            reg_read(REFERENCE1_GAIN + 7'(i), reference[3 + i]);
+        end
+        for (int i = 0; i < 6; i++)
+            same &= reference[i] == theta[i];
+        event_line($sformatf("reference %s %0d %0d %0d %0d %0d %0d", label, $signed(reference[0]), $signed(reference[1]),
+                             $signed(reference[2]), $signed(reference[3]), $signed(reference[4]), $signed(reference[5])));
+        check(same, {label, ": references equal THETA"}, theta_text(reference));
+    endtask
+
+    // Settings, the command, and both inputs accumulating
+    task automatic start_tracking(input string label);
+        logic [31:0] blocks, setup, limit, value, status;
+        real limit_time;
+        reg_write(TRACK_BLOCKS, track_blocks);
+        reg_write(TRACK_SETUP, track_setup);
+        reg_write(TRACK_LIMIT, track_limit);
+        reg_read(TRACK_BLOCKS, blocks);
+        reg_read(TRACK_SETUP, setup);
+        reg_read(TRACK_LIMIT, limit);
+        check(blocks == track_blocks && setup == track_setup && limit == track_limit, {label, ": tracking settings taken"},
+              $sformatf("TRACK_BLOCKS %0d, TRACK_SETUP %08x, TRACK_LIMIT %08x", blocks, setup, limit));
+        track_label = label;
+        track_updates_seen = '{0, 0};
+        track_updates_recorded = '{0, 0};
+        event_line($sformatf("track_command %s %0d %0d %0d", label, blocks, setup, limit));
+        reg_write(SEQUENCE, COMMAND_TRACK);
+        reg_read(SEQUENCE_STATE, value);
+        check(value[Q_BUSY] && value[3:0] == STATE_TRACKING, {label, ": tracking command taken, busy in state 10"},
+              $sformatf("SEQUENCE_STATE %08x", value));
+        track_watch = 1'b1;
+        if (!track_readers) begin
+            track_readers = 1'b1;
+            fork
+                track_monitor();
+                skipped_reader();
+            join_none
+        end
+        limit_time = $realtime + 300.0 * US;
+        do begin
+            reg_read(TRACK_STATUS, status);
+            #(2.0 * US);
+        end while (!(track_state(status, 0) == TRACK_ACCUMULATING && track_state(status, 1) == TRACK_ACCUMULATING)
+                   && $realtime < limit_time);
+        check(track_state(status, 0) == TRACK_ACCUMULATING && track_state(status, 1) == TRACK_ACCUMULATING &&
+              accumulator_busy(0) && accumulator_busy(1) && clean[0] && clean[1],
+              {label, ": both inputs accumulating clean blocks"},
+              $sformatf("TRACK_STATUS %08x, accumulators busy %b%b, clean blocks only %b%b", status, accumulator_busy(1),
+                        accumulator_busy(0), clean[1], clean[0]));
+        check(cal_inject === 2'b00, {label, ": no injection"}, $sformatf("cal_inject %b", cal_inject));
+    endtask
+
+    // Everything that tracking refuses while it runs
+    task automatic track_refusals(input string label);
+        logic [31:0] value, blocks, levels, previous;
+        logic [71:0] word_before;
+        logic [1:0] banks;
+        reg_write(TRACK_BLOCKS, 2 * track_blocks);
+        reg_read(SEQUENCE_STATE, value);
+        reg_read(TRACK_BLOCKS, blocks);
+        check(value[Q_SETTING_REFUSED] && blocks == track_blocks, {label, ": TRACK_BLOCKS write refused with bit 6"},
+              $sformatf("SEQUENCE_STATE %08x, TRACK_BLOCKS %0d", value, blocks));
+        reg_write(CAL_BLOCKS, 8);
+        reg_read(SEQUENCE_STATE, value);
+        reg_read(CAL_BLOCKS, blocks);
+        check(value[Q_SETTING_REFUSED] && blocks == cal_blocks, {label, ": CAL_BLOCKS write refused with bit 6"},
+              $sformatf("SEQUENCE_STATE %08x, CAL_BLOCKS %0d", value, blocks));
+
+        // Coefficient and bank request writes to the idle bank of chain 0
+        reg_read(STATUS, value);
+        banks = value[S_ACTIVE_BANK +: 2];
+        reg_read(BANK_REQUEST, levels);
+        word_before = `CHAIN(0).coefficients.memory[{!banks[0], 10'd5}];
+        reg_write(COEF_ADDRESS, {15'd0, 1'b0, 3'd0, !banks[0], 2'd0, 10'd5});
+        reg_write(COEF_DATA_HIGH, 32'h0000_00a5);
+        reg_read(STATUS, value);
+        check(value[S_WRITE_REFUSED] && `CHAIN(0).coefficients.memory[{!banks[0], 10'd5}] == word_before,
+              {label, ": coefficient write refused"}, $sformatf("status %08x", value));
+        reg_write(COEF_ADDRESS, {15'd0, 1'b0, 3'd0, !banks[0], 2'd0, 10'd5});
+        reg_write(BANK_REQUEST, {level(!banks[1]), level(!banks[0])});
+        reg_read(STATUS, value);
+        reg_read(BANK_REQUEST, previous);
+        check(value[S_WRITE_REFUSED] && previous[3:0] == levels[3:0], {label, ": BANK_REQUEST write refused"},
+              $sformatf("status %08x, BANK_REQUEST %x, before %x", value, previous[3:0], levels[3:0]));
+        reg_write(COEF_ADDRESS, {15'd0, 1'b0, 3'd0, !banks[0], 2'd0, 10'd5});
+        reg_read(STATUS, value);
+        check(!value[S_WRITE_REFUSED], {label, ": WRITE_REFUSED cleared by COEF_ADDRESS"}, $sformatf("status %08x", value));
+
+        // A calibrate command
+        reg_read(SEQUENCE_STATE, previous);
+        reg_write(SEQUENCE, COMMAND_CALIBRATE);
+        reg_read(SEQUENCE_STATE, value);
+        check(value[Q_BUSY] && value[3:0] == STATE_TRACKING && value[Q_REFUSED +: 8] == 8'(previous[Q_REFUSED +: 8] + 1)
+              && cal_inject === 2'b00, {label, ": calibrate command refused and counted, tracking goes on"},
+              $sformatf("SEQUENCE_STATE %08x, before %08x, cal_inject %b", value, previous, cal_inject));
+    endtask
+
+    // Full-scale words written into the live stream of one input, at word
+    // offsets from the start of the hop of each block (960 m). The checker
+    // applies the same words from the burst lines.
+    typedef struct {
+        int block;
+        int word;
+        int count;
+        int half;
+        int code;
+    } burst_t;
+
+    task automatic place_bursts(input string label, input int side, input int first_block, input burst_t plan [$]);
+        longint entry;
+        logic [31:0] word;
+        bit ready;
+        ready = chain_zero[side] >= 0 && chain_epoch[side] == next_epoch(side);
+        check(ready, $sformatf("%s: word 0 of input %0d found in the stimulus", label, side),
+              $sformatf("schedule %0d, entry %0d", chain_epoch[side], chain_zero[side]));
+        if (!ready)
+            return;
+        foreach (plan[i]) begin
+            entry = chain_zero[side] + 960 * longint'(first_block + plan[i].block) + plan[i].word;
+            for (int n = 0; n < plan[i].count; n++) begin
+                word = side == 0 ? inputs[0].front_end.live_words[entry + n] : inputs[1].front_end.live_words[entry + n];
+                word[16 * plan[i].half +: 16] = 16'(plan[i].code);
+                if (side == 0)
+                    inputs[0].front_end.live_words[entry + n] = word;
+                else
+                    inputs[1].front_end.live_words[entry + n] = word;
+            end
+            event_line($sformatf("burst %0d %0d %0d %0d %0d %0d", side, chain_epoch[side], entry, plan[i].count,
+                                 plan[i].half, plan[i].code));
+        end
+        note($sformatf("%s: %0d bursts on input %0d from block %0d of schedule %0d, entries from %0d", label, plan.size(),
+                       side, first_block, chain_epoch[side], chain_zero[side] + 960 * longint'(first_block)));
+    endtask
+
+    // Bursts on both ends of each hop part and of each block, and on two
+    // adjacent blocks. A hop's words 928 to 991 lie in two blocks.
+    function automatic void burst_plan(output burst_t plan [$]);
+        plan.delete();
+        plan.push_back(burst_t'{0, 500, 4, 0, 32767});
+        plan.push_back(burst_t'{4, 927, 1, 0, 32767});
+        plan.push_back(burst_t'{8, 928, 1, 1, -32768});
+        plan.push_back(burst_t'{12, 991, 1, 0, -32768});
+        plan.push_back(burst_t'{16, 992, 1, 1, 32767});
+        plan.push_back(burst_t'{20, 928, 64, 0, 32767});
+        plan.push_back(burst_t'{25, -32, 1, 0, -32768});
+        plan.push_back(burst_t'{29, -33, 1, 1, -32768});
+        plan.push_back(burst_t'{33, 300, 2, 0, 32767});
+        plan.push_back(burst_t'{34, 300, 2, 1, 32767});
+        plan.push_back(burst_t'{39, 0, 1, 0, 32767});
+        plan.push_back(burst_t'{43, -1, 1, 1, 32767});
+    endfunction
+
+    task automatic bursts_ahead(input string label, input int side);
+        burst_t plan [$];
+        burst_plan(plan);
+        place_bursts(label, side, next_block(side) + 6, plan);
+    endtask
+
+    // Read every result of an update once it has ended
+    task automatic record_update(input int side, input int count);
+        logic [31:0] status, pairs, updates, value;
+        logic [31:0] theta [3];
+        string label;
+        reg_read(TRACK_STATUS, status);
+        reg_read(TRACK_PAIRS, pairs);
+        reg_read(TRACK_UPDATES, updates);
+        for (int i = 0; i < 3; i++)
+            reg_read((side == 0 ? THETA0_GAIN : THETA1_GAIN) + 7'(i), theta[i]);
+        reg_read(STATUS, value);
+        label = $sformatf("%s.%0d.%0d", track_label, side, count);
+        event_line($sformatf("update %s %0d %0d %08x %08x %08x %0d %0d %0d %0d", label, side, count, status, pairs, updates,
+                             $signed(theta[0]), $signed(theta[1]), $signed(theta[2]), value[S_ACTIVE_BANK + side]));
+        dump_bank(side, value[S_ACTIVE_BANK + side], label, "update");
+        note($sformatf("%s: update %0d of input %0d, TRACK_STATUS %08x, TRACK_PAIRS %08x, theta %0d %0d %0d", track_label,
+                       count, side, status, pairs, $signed(theta[0]), $signed(theta[1]), $signed(theta[2])));
+        check(count == track_updates_seen[side] + 1, $sformatf("%s: TRACK_UPDATES of input %0d counts one update", label, side),
+              $sformatf("%0d after %0d", count, track_updates_seen[side]));
+        track_updates_recorded[side]++;
+    endtask
+
+    // Poll TRACK_UPDATES, and when an input counts one more, wait until it
+    // waits or accumulates again, so that theta and the bank are final
+    task automatic track_monitor();
+        logic [31:0] updates, status, state;
+        int count;
+        real limit;
+        forever begin
+            #(10.0 * US);
+            if (track_watch) begin
+                reg_read(TRACK_UPDATES, updates);
+                for (int side = 0; side < 2; side++) begin
+                    count = int'(updates[16 * side +: 16]);
+                    if (count != track_updates_seen[side] && track_watch) begin
+                        limit = $realtime + 2000.0 * US;
+                        do begin
+                            reg_read(TRACK_STATUS, status);
+                            reg_read(SEQUENCE_STATE, state);
+                        end while (track_state(status, side) >= TRACK_SOLVING && state[Q_BUSY] && $realtime < limit);
+                        record_update(side, count);
+                        track_updates_seen[side] = count;
+                    end
+                end
+            end
+        end
+    endtask
+
+    // Read TRACK_SKIPPED as soon as a tracking accumulation is done
+    task automatic skipped_reader();
+        logic [31:0] value;
+        forever begin
+            @(tracked_done);
+            reg_read(TRACK_SKIPPED, value);
+            for (int side = 0; side < 2; side++)
+                if (skipped_read_pending[side]) begin
+                    event_line($sformatf("skipped_read %0d %0d %0d", side, acc_id[side], value[16 * side +: 16]));
+                    skipped_read_pending[side] = 1'b0;
+                end
+        end
+    endtask
+
+    task automatic wait_track_state(input string label, input int side, input int state, input real timeout_us,
+                                    output logic [31:0] status);
+        real limit;
+        limit = $realtime + timeout_us * US;
+        do
+            reg_read(TRACK_STATUS, status);
+        while (track_state(status, side) != state && $realtime < limit);
+        check(track_state(status, side) == state, $sformatf("%s: input %0d reaches tracking state %0d", label, side, state),
+              $sformatf("TRACK_STATUS %08x", status));
+    endtask
+
+    task automatic wait_updates(input string label, input int side, input int count, input real timeout_us);
+        real limit;
+        limit = $realtime + timeout_us * US;
+        while (track_updates_recorded[side] < count && $realtime < limit)
+            #(20.0 * US);
+        check(track_updates_recorded[side] >= count, $sformatf("%s: %0d updates of input %0d", label, count, side),
+              $sformatf("%0d recorded", track_updates_recorded[side]));
+    endtask
+
+    // Stop the command and judge what each input keeps. An input that swaps
+    // holds the command until STATUS shows the swap, at most 64 blocks.
+    task automatic stop_tracking(input string label, input int states [2], input bit sent = 1'b0);
+        logic [31:0] value, status;
+        logic [31:0] theta [6];
+        real limit;
+        if (!sent)
+            reg_write(SEQUENCE, COMMAND_STOP);
+        event_line($sformatf("stop %s %0d %0d", label, states[0], states[1]));
+        limit = $realtime + (64 * BLOCK_US + 20.0) * US;
+        do
+            reg_read(SEQUENCE_STATE, value);
+        while (value[Q_BUSY] && $realtime < limit);
+        track_watch = 1'b0;
+        check(!value[Q_BUSY] && !value[Q_FAILED] && value[3:0] == 0, {label, ": tracking ends without failure"},
+              $sformatf("SEQUENCE_STATE %08x", value));
+        reg_read(TRACK_STATUS, status);
+        check(track_state(status, 0) == TRACK_IDLE && track_state(status, 1) == TRACK_IDLE && cal_inject === 2'b00,
+              {label, ": both inputs idle, no injection"}, $sformatf("TRACK_STATUS %08x, cal_inject %b", status, cal_inject));
+        #(2.0 * US);
+        check(!accumulator_busy(0) && !accumulator_busy(1), {label, ": both accumulations ended"});
+        read_theta(label, theta);
+        dump_banks_in_use(label);
+        note($sformatf("%s: stopped with input states %0d and %0d, theta %s", label, states[0], states[1], theta_text(theta)));
+    endtask
+
+    // Stop while one input swaps. The stop frame is sent up to its last SCK
+    // rise and held there until the chain sees the new request level, so the
+    // stop lands within a few control cycles of the request.
+    logic [1:0] request_before [2];
+    bit         request_armed [2] = '{1'b0, 1'b0};
+    bit         request_seen [2] = '{1'b0, 1'b0};
+
+    always @(negedge dut.left_proc_clk)
+        if (request_armed[0] && `CHAIN(0).bank_req !== request_before[0])
+            request_seen[0] = 1'b1;
+
+    always @(negedge dut.right_proc_clk)
+        if (request_armed[1] && `CHAIN(1).bank_req !== request_before[1])
+            request_seen[1] = 1'b1;
+
+    task automatic stop_at_request(input string label, input int side, input real timeout_us, output bit seen);
+        logic [31:0] ignored;
+        real limit;
+        request_before[0] = `CHAIN(0).bank_req;
+        request_before[1] = `CHAIN(1).bank_req;
+        request_seen = '{1'b0, 1'b0};
+        request_armed[side] = 1'b1;
+        spi_hold = 1'b1;
+        fork
+            spi_frame(1'b0, SEQUENCE, COMMAND_STOP, ignored, 1'b1);
+            begin
+                limit = $realtime + timeout_us * US;
+                while (!request_seen[side] && $realtime < limit)
+                    #(10);
+                spi_hold = 1'b0;
+            end
+        join
+        request_armed[side] = 1'b0;
+        seen = request_seen[side];
+        check(seen, $sformatf("%s: stop sent at the request of input %0d", label, side));
+    endtask
+
+    // Converters of input 1 held in reset across several start limits while
+    // input 0 goes on, then released, retrained and started again after its
+    // own 8 aligned blocks
+    task automatic converter_held(input string label, input int limits);
+        logic [31:0] status, state;
+        int starts_before [2], dones_before [2];
+        bit waited;
+        bit other;
+        real hold_end;
+        real limit;
+        real earliest, latest;
+        starts_before = acc_starts;
+        dones_before = acc_dones;
+        clear_watch();
+        reg_write(CONVERTER, 32'hc);
+        #(5.0 * US);
+        reg_read(TRACK_STATUS, status);
+        check(track_state(status, 1) == TRACK_WAITING && status[16 + T_ABANDONED] && !accumulator_busy(1) &&
+              acc_dones[1] == dones_before[1], {label, ": input 1 abandoned and waiting, bit 19 set"},
+              $sformatf("TRACK_STATUS %08x, busy %b", status, accumulator_busy(1)));
+        waited = 1'b1;
+        other = 1'b1;
+        hold_end = $realtime + limits * start_limit_cycles * 0.02 * US;
+        while ($realtime < hold_end) begin
+            #(100.0 * US);
+            reg_read(TRACK_STATUS, status);
+            reg_read(SEQUENCE_STATE, state);
+            waited &= track_state(status, 1) == TRACK_WAITING && state[Q_BUSY] && !state[Q_FAILED];
+            other &= track_state(status, 0) != TRACK_WAITING && track_state(status, 0) != TRACK_IDLE;
+        end
+        check(waited && acc_starts[1] == starts_before[1],
+              $sformatf("%s: input 1 waits through %0d start limits without failing the command", label, limits),
+              $sformatf("TRACK_STATUS %08x, SEQUENCE_STATE %08x", status, state));
+        check(other && acc_starts[0] >= starts_before[0], {label, ": input 0 goes on updating"},
+              $sformatf("TRACK_STATUS %08x, %0d updates recorded", status, track_updates_recorded[0]));
+        reg_write(CONVERTER, 32'h0);
+        retrain(label, 1);
+
+        // Start again 8 to 9 blocks after alignment returns in the headers
+        limit = $realtime + 300.0 * US;
+        while ((lost_rises[1] == 0 || lost_now[1]) && $realtime < limit)
+            #(0.5 * US);
+        event_line($sformatf("unaligned %0d %0d %0d %0d %0d", 1, lost_rise_entry[1], lost_fall_entry[1],
+                             longint'(lost_rise_time[1]), longint'(lost_fall_time[1])));
+        limit = $realtime + (ALIGNED_BLOCKS + 4) * BLOCK_US * US;
+        while (acc_starts[1] == starts_before[1] && $realtime < limit)
+            #(0.2 * US);
+        earliest = lost_fall_time[1] + (ALIGNED_BLOCKS * BLOCK_US - RESTART_EARLY_US) * US;
+        latest = lost_fall_time[1] + ((ALIGNED_BLOCKS + 1) * BLOCK_US + RESTART_LATE_US) * US;
+        check(acc_starts[1] == starts_before[1] + 1 && acc_start_time[1] >= earliest && acc_start_time[1] <= latest,
+              {label, ": input 1 starts again 8 to 9 blocks after it is aligned"},
+              $sformatf("%0d starts, %0.1f us after the fall", acc_starts[1] - starts_before[1],
+                        (acc_start_time[1] - lost_fall_time[1]) / US));
+        #(3.0 * US);
+        reg_read(TRACK_STATUS, status);
+        check(track_state(status, 1) == TRACK_ACCUMULATING && !status[16 + T_ABANDONED],
+              {label, ": input 1 accumulating, bit 19 cleared by the start"}, $sformatf("TRACK_STATUS %08x", status));
+    endtask
+
+    // A sync while both inputs accumulate: the cut tap block is dropped and
+    // the same accumulations go on
+    task automatic sync_in_tracking(input string label);
+        logic [31:0] value, status;
+        int starts_before [2], cuts_before [2], epochs_before [2];
+        real limit;
+        starts_before = acc_starts;
+        epochs_before = chain_epoch;
+        @(posedge `ACCUMULATOR(0).tap_first);
+        #(3.0 * US);
+        cuts_before = cut_blocks;
+        clear_watch();
+        reg_write(SYNC, 32'h1);
+        limit = $realtime + 100.0 * US;
+        while (!(restarted[0] && restarted[1] && chain_epoch[0] > epochs_before[0] && chain_epoch[1] > epochs_before[1])
+               && $realtime < limit)
+            #(1.0 * US);
+        check(restarted[0] && restarted[1], {label, ": sync carried out, training frames then block 0 on both links"},
+              $sformatf("%0d and %0d training frames", training_seen[0], training_seen[1]));
+        check(cut_blocks[0] > cuts_before[0] && cut_blocks[1] > cuts_before[1], {label, ": a tap block cut short on both inputs"},
+              $sformatf("%0d and %0d cut", cut_blocks[0] - cuts_before[0], cut_blocks[1] - cuts_before[1]));
+        reg_read(TRACK_STATUS, status);
+        reg_read(SEQUENCE_STATE, value);
+        check(acc_starts == starts_before && value[Q_BUSY] && value[3:0] == STATE_TRACKING &&
+              track_state(status, 0) == TRACK_ACCUMULATING && track_state(status, 1) == TRACK_ACCUMULATING,
+              {label, ": the same accumulations go on"},
+              $sformatf("%0d and %0d starts, SEQUENCE_STATE %08x, TRACK_STATUS %08x", acc_starts[0] - starts_before[0],
+                        acc_starts[1] - starts_before[1], value, status));
+    endtask
+
+    // TRACK_SKIPPED follows the accumulator's count during an accumulation
+    task automatic skipped_follows(input string label);
+        logic [31:0] value;
+        logic [15:0] probe [2];
+        reg_read(TRACK_SKIPPED, value);
+        probe[0] = `ACC_SKIPPED(0);
+        probe[1] = `ACC_SKIPPED(1);
+        event_line($sformatf("skipped_now %s %0d %0d", label, value[15:0], value[31:16]));
+        check(value[15:0] == probe[0] && value[31:16] == probe[1] && value != 0,
+              {label, ": TRACK_SKIPPED follows the clipped blocks passed over"},
+              $sformatf("TRACK_SKIPPED %08x, accumulators %0d and %0d", value, probe[0], probe[1]));
+    endtask
+
+    // Wait until input 0 has taken blocks past the last burst
+    task automatic wait_blocks(input int side, input int blocks);
+        int target;
+        real limit;
+        target = block_index[side] + blocks;
+        limit = $realtime + (blocks + 4) * BLOCK_US * US;
+        while (block_index[side] < target && $realtime < limit)
+            #(1.0 * US);
+    endtask
+
+    // CI form: refusals, the calibration, one accumulation with bursts and
+    // a sync, then a stop with input 1 waiting after a converter reset and
+    // input 0 accumulating
+    task automatic track_short();
+        logic [31:0] value, status;
+        logic [31:0] theta [6];
+        int states [2];
+        real limit;
+        track_reset_values("track");
+        track_refused("track: no reference");
+        track_calibration("track.cal", theta);
+        track_references("track.cal", theta);
+        reg_write(TRACK_BLOCKS, 1023);
+        track_refused("track: TRACK_BLOCKS 1023");
+        live = '{1'b1, 1'b1};
+        start_tracking("track");
+        track_refusals("track");
+        bursts_ahead("track", 0);
+        bursts_ahead("track", 1);
+        wait_blocks(0, 56);
+        skipped_follows("track");
+        sync_in_tracking("track: sync");
+        bursts_ahead("track: after the sync", 0);
+        wait_blocks(0, 56);
+
+        // Converter reset of input 1, then the stop. Input 1 is not trained
+        // again, so its stretch without alignment stays open to the end.
+        clear_watch();
+        reg_write(CONVERTER, 32'hc);
+        #(5.0 * US);
+        reg_read(TRACK_STATUS, status);
+        check(track_state(status, 1) == TRACK_WAITING && status[16 + T_ABANDONED] && track_state(status, 0) ==
+              TRACK_ACCUMULATING, "track: input 1 abandoned and waiting after its converter reset, input 0 accumulating",
+              $sformatf("TRACK_STATUS %08x", status));
+        states = '{track_state(status, 0), track_state(status, 1)};
+        stop_tracking("track.stop", states);
+        limit = $realtime + 20.0 * US;
+        while (lost_rises[1] == 0 && $realtime < limit)
+            #(1.0 * US);
+        event_line($sformatf("unaligned 1 %0d %0d %0d %0d", lost_rise_entry[1], 64'd1 << 40, longint'(lost_rise_time[1]),
+                             64'd1 << 60));
+        reg_read(TRACK_UPDATES, value);
+        check(value == 0 && acc_dones[0] == acc_starts[0] - 1 && acc_dones[1] == acc_starts[1] - 1,
+              "track.stop: no update done", $sformatf("TRACK_UPDATES %08x", value));
+        reg_write(CONVERTER, 32'h0);
+        live = '{1'b0, 1'b0};
+    endtask
+
+    // Full form: updates with a sync every few and a converter held in
+    // reset, then a stop in each of solving, building and swapping
+    task automatic track_long();
+        logic [31:0] value, status, previous;
+        logic [31:0] theta [6];
+        int states [2];
+        int dones_before;
+        real limit;
+        bit seen;
+        if (time_limit_us < 160000.0)
+            time_limit_us = 160000.0;
+        track_reset_values("track");
+        track_refused("track: no reference");
+        track_calibration("track.cal", theta);
+        track_references("track.cal", theta);
+        live = '{1'b1, 1'b1};
+
+        // Command A: updates, syncs, a converter held in reset, stop in solving
+        start_tracking("trackA");
+        bursts_ahead("trackA", 0);
+        bursts_ahead("trackA", 1);
+        wait_updates("trackA", 0, 1, UPDATE_US);
+        wait_updates("trackA", 1, 1, 2000.0);
+        wait_blocks(0, 400);
+        sync_in_tracking("trackA: sync in update 2");
+        bursts_ahead("trackA: update 2", 0);
+        bursts_ahead("trackA: update 2", 1);
+        wait_blocks(0, 100);
+        converter_held("trackA: converter reset", 3);
+        wait_updates("trackA", 0, 2, UPDATE_US);
+        wait_blocks(0, 200);
+        sync_in_tracking("trackA: sync in update 3");
+        bursts_ahead("trackA: update 3", 0);
+        wait_updates("trackA", 1, 2, UPDATE_US);
+        wait_track_state("trackA", 0, TRACK_SOLVING, UPDATE_US, status);
+        states = '{track_state(status, 0), track_state(status, 1)};
+        stop_tracking("trackA.stop", states);
+
+        // Command B: stop in building
+        start_tracking("trackB");
+        bursts_ahead("trackB", 0);
+        wait_track_state("trackB", 0, TRACK_BUILDING, UPDATE_US, status);
+        states = '{track_state(status, 0), track_state(status, 1)};
+        reg_read(STATUS, previous);
+        forbidden[0] = !previous[S_ACTIVE_BANK];
+        stop_tracking("trackB.stop", states);
+        #(12 * BLOCK_US * US);
+        reg_read(STATUS, value);
+        check(forbidden_cycles[0] == 0 && value[S_ACTIVE_BANK] == previous[S_ACTIVE_BANK],
+              "trackB.stop: the part-built bank never requested, chain 0 keeps its bank",
+              $sformatf("%0d cycles, status %08x", forbidden_cycles[0], value));
+        forbidden[0] = -1;
+
+        // Command C: stop in swapping, once input 0 has read its count
+        dones_before = acc_dones[0];
+        start_tracking("trackC");
+        limit = $realtime + UPDATE_US * US;
+        while ((acc_dones[0] == dones_before || skipped_read_pending[0]) && $realtime < limit)
+            #(5.0 * US);
+        reg_read(STATUS, previous);
+        stop_at_request("trackC", 0, 2000.0, seen);
+        states = '{TRACK_SWAPPING, -1};
+        stop_tracking("trackC.stop", states, 1'b1);
+        reg_read(STATUS, value);
+        check(value[S_ACTIVE_BANK] != previous[S_ACTIVE_BANK], "trackC.stop: chain 0 swapped before the command ended",
+              $sformatf("status %08x, before %08x", value, previous));
+        live = '{1'b0, 1'b0};
+    endtask
+
     // Cases of the CI run, in their order in one simulation. A run can take
     // any of them with +cases. The passes need the records from the
     // bring-up on, so they come first. The sync case checks that its
@@ -1847,7 +2661,12 @@ module tb_calibration #(
 
     function automatic bit known_case(input string name);
         return name == "passes" || name == "request" || name == "sync" || name == "blocks" || name == "train" ||
-               name == "right_reset";
+               name == "right_reset" || name == "track" || name == "track_full";
+    endfunction
+
+    // Cases that the checker follows from the bring-up, which must come first in a run
+    function automatic bit recorded_case(input string name);
+        return name == "passes" || name == "track" || name == "track_full";
     endfunction
 
     // Split the comma-separated case list
@@ -1867,7 +2686,7 @@ module tb_calibration #(
         logic [31:0] value;
 
         // Close the records before a later case
-        if (name != "passes") begin
+        if (!recorded_case(name)) begin
             if (records_open)
                 close_records();
             ignore_inject = '{1'b1, 1'b1};
@@ -1878,6 +2697,14 @@ module tb_calibration #(
         case (name)
             "passes": begin
                 run_ci();
+                close_records();
+            end
+            "track": begin
+                track_short();
+                close_records();
+            end
+            "track_full": begin
+                track_long();
                 close_records();
             end
             "request":
@@ -1987,6 +2814,11 @@ module tb_calibration #(
         void'($value$plusargs("time_limit_us=%f", time_limit_us));
         void'($value$plusargs("latency_centre_us=%f", latency_centre_us));
         void'($value$plusargs("build_words_at_reset=%d", build_words_at_reset));
+        void'($value$plusargs("track_blocks=%d", track_blocks));
+        void'($value$plusargs("track_setup=%d", track_setup));
+        void'($value$plusargs("track_limit=%d", track_limit));
+        void'($value$plusargs("track_cal_blocks=%d", track_cal_blocks));
+        track_two_spectra = $test$plusargs("track_two_spectra");
         host_bring_up = $test$plusargs("host_bring_up");
         shaping = $test$plusargs("shaping");
         repeat_shared = $test$plusargs("repeat_shared");
@@ -1998,16 +2830,19 @@ module tb_calibration #(
             case_list = CI_CASES;
         else if (!(sequence_name inside {"loop", "tilt", "clipped", "align", "converter"}))
             $fatal(1, "no sequence or part named %s", sequence_name);
-        void'($value$plusargs("cases=%s", case_list));
+        if ($value$plusargs("cases=%s", case_list) && sequence_name == "loop")
+            sequence_name = "ci";
         split_cases();
         foreach (case_names[i])
-            if (!known_case(case_names[i]) || (case_names[i] == "passes" && i != 0))
-                $fatal(1, "case %s of %s is not a CI case, or the passes do not come first", case_names[i], case_list);
+            if (!known_case(case_names[i]) || (recorded_case(case_names[i]) && i != 0))
+                $fatal(1, "case %s of %s is not a CI case, or a recorded case does not come first", case_names[i],
+                       case_list);
 
         events_file = $fopen({out, "/events.txt"}, "w");
         frames_file[0] = $fopen({out, "/frames0.txt"}, "w");
         frames_file[1] = $fopen({out, "/frames1.txt"}, "w");
         taps_file = $fopen({out, "/taps.txt"}, "w");
+        tracked_file = $fopen({out, "/tracked.txt"}, "w");
         sums_file = $fopen({out, "/sums.txt"}, "w");
         banks_file = $fopen({out, "/banks.txt"}, "w");
         check(vectors != "" && events_file != 0 && taps_file != 0, "run settings",
