@@ -26,7 +26,7 @@ lint:
 	scripts/lint.sh
 
 model-test:
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) -m pytest -q tests/model tests/bench
 
 unit:
 	SIMULATORS=verilator sim/unit/run.sh

@@ -316,23 +316,6 @@ def touches(blocks, zero, stretches):
 
 # Link output
 
-def data_frames(frames):
-    """Return {word index: (header, five words, time)} of every data frame."""
-    times, words = frames
-    out = {}
-    training = False
-    for time, value in zip(times.tolist(), words):
-        header = value & WORD_MASK
-
-        # Frames in flight at the sync come before its training frames
-        training = training or header >> 28 == 0b0101
-        if header >> 28 != 0b1010 or not training:
-            continue
-        index = (header & (LINK_INDEX - 1)) // 2
-        out[index] = (header, [(value >> (32 * (i + 1))) & WORD_MASK for i in range(5)], time)
-    return out
-
-
 def find_zero(a, b, identity, frames, predicted, search, checks, side):
     """Find the stream entry of sample zero from block 0 of the link output."""
     block0 = [frames.get(n) for n in range(0, chain.KEPT, 5)]
@@ -408,11 +391,12 @@ def check_run(case, vectors, folder, checks):
     initial = [load_bank(spec, os.path.dirname(os.path.abspath(vectors))) for spec in case["banks"]]
 
     # Sample zero and the stream of each input
-    streams, zero, frames = [], [], []
+    streams, zero, frames, epochs = [], [], [], []
     for side in range(INPUTS):
         a, b, source = stream_of(case, vectors, records, side)
         streams.append((a, b, source))
-        frames.append(data_frames(records.frames[side]))
+        epochs.append(data_epochs(records.frames[side]))
+        frames.append(epochs[side][0] if epochs[side] else {})
         zero.append(find_zero(a, b, initial[0], frames[side], predicted[side] - base, case["search"],
                               checks, side))
     if None in zero:
@@ -426,7 +410,7 @@ def check_run(case, vectors, folder, checks):
     for event in records.events:
         if event[0] == "pass":
             passes.append(dict(label=event[1], kind=event[2], starts=[[], []], unaligned=[[], []]))
-        elif event[0] == "start" and passes:
+        elif event[0] == "start" and passes and not (len(event) > 7 and event[7] == "1"):
             passes[-1]["starts"][int(event[1])].append(
                 dict(id=int(event[2]), blocks=int(event[3]), shift=int(event[4]), window=int(event[5]) != 0,
                      shape=int(event[6])))
@@ -587,8 +571,13 @@ def check_run(case, vectors, folder, checks):
             checks(f"{label}: chain {side} bank {bank} half written at the reset", 0 < new < 1024,
                    f"{new} of 1024 words as the model builds them")
 
+    # Tracking commands, then the link output of every schedule
+    schedules = check_tracking(case, records, streams, zero, epochs, theta, builds, initial, sums_rtl, checks)
+    if schedules is not None:
+        check_link_epochs(schedules, epochs, initial, builds, unaligned, checks)
+
     # Link output of every complete block against the model
-    for side in range(INPUTS):
+    for side in range(INPUTS if schedules is None and not records.find("track_command") else 0):
         za, zb = framed[side]
         usable = np.nonzero(per[side][:len(za)] >= 0)[0]
         if unaligned[side]:
@@ -639,9 +628,363 @@ def check_run(case, vectors, folder, checks):
         checks(f"input {side} calibrating bit in the headers follows cal_inject", wrong == 0 and on > 0,
                f"{on} frames with the injection on, {outside} with it off, {wrong} wrong")
 
-    if case.get("image"):
+    if case.get("image") and not records.find("track_command"):
         check_images(case, streams, zero, frames, per, checks)
     return
+
+
+# Tracking
+
+TRACK_FIELDS = dict(changed=4, rejected=5, saturated=6, few=7, clamped=11, window=12, correlated=13)
+
+
+def data_epochs(frames):
+    """Split the data frames at each run of training frames: one dict per sync, as data_frames gives."""
+    times, words = frames
+    epochs = []
+    training = False
+    for time, value in zip(times.tolist(), words):
+        header = value & WORD_MASK
+        if header >> 28 == 0b0101:
+            if not training:
+                epochs.append({})
+            training = True
+            continue
+        training = False
+        if header >> 28 != 0b1010 or not epochs:
+            continue
+        index = (header & (LINK_INDEX - 1)) // 2
+        epochs[-1][index] = (header, [(value >> (32 * (i + 1))) & WORD_MASK for i in range(5)], time)
+    return epochs
+
+
+def tracked_commits(folder):
+    """Return {(side, id): [(epoch, block, taps, skipped, first tap, second tap)]} of the tracking accumulations."""
+    out = {}
+    path = os.path.join(folder, "tracked.txt")
+    if not os.path.exists(path):
+        return out
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split()
+            if len(parts) == 9 and parts[0] == "commit":
+                key = (int(parts[1]), int(parts[2]))
+                out.setdefault(key, []).append(tuple(int(x) for x in parts[3:7]) + (int(parts[7], 16), int(parts[8], 16)))
+    return out
+
+
+def track_flags(sums, blocks, theta, reference, settings):
+    """Run one update through the model. Returns the new theta and the expected TRACK_STATUS bits 13:4."""
+    accumulator_clipped = settings["clipped"]
+    eq = track_model.equations(sums, blocks, theta)
+    solution = track_model.solve(eq, blocks, settings["update_shift"])
+    new, clamped = list(theta), [False] * 3
+    if not accumulator_clipped and not solution.rejected and solution.terms:
+        new, clamped, _ = track_model.step(theta, reference, solution, settings["update_shift"], settings["window"],
+                                           settings["step"])
+    at_window = any(new[p] in (reference[p] - (1 << settings["window"][p]), reference[p] + (1 << settings["window"][p]))
+                    for p in range(3))
+    status = ((new != list(theta)) << 4 | bool(solution.rejected) << 5 | bool(accumulator_clipped) << 6
+              | (eq.qualified < track_model.MIN_PAIRS) << 7 | sum(held << (8 + p) for p, held in enumerate(solution.held))
+              | any(clamped) << 11 | at_window << 12 | (eq.correlated > 0) << 13)
+    summary = (f"{eq.qualified} pairs, {eq.correlated} correlated, terms {list(solution.terms)}, fit {solution.fit}, "
+               f"{solution.reason or 'fitted'}")
+    return new, status, eq.qualified, summary
+
+
+def taken_prefix(skip, first, count):
+    """Return the positions that an accumulation takes from first on, as many as the blocks seen allow."""
+    padded = np.concatenate([skip, np.zeros(2 * count + 2, dtype=bool)])
+    return [i for i in track_model.taken_blocks(padded, first, count) if i < len(skip)]
+
+
+def decode_settings(blocks, setup, limit):
+    return dict(blocks=blocks, shift=setup & 0xF, update_shift=(setup >> 4) & 0x7,
+                window=tuple((limit >> (5 * p)) & 0x1F for p in range(3)),
+                step=tuple((limit >> (16 + 5 * p)) & 0x1F for p in range(3)))
+
+
+class Schedules:
+    """The tap blocks of one input over every sync, in the order they reached the accumulator."""
+
+    def __init__(self, side, stream, zeros, epoch_frames, records, checks):
+        a, b, _ = stream
+        self.side = side
+        self.zeros = zeros
+        self.last = {}
+        for event in records.find("epoch"):
+            if int(event[0]) == side and int(event[1]) > 0:
+                self.last[int(event[1]) - 1] = (int(event[2]), int(event[3]))
+        self.per, self.framed, self.clip, self.base = [], [], [], []
+        total = 0
+        for k, zero in enumerate(zeros):
+            frames = epoch_frames[k] if k < len(epoch_frames) else {}
+            per = block_banks(frames, side, checks) if frames else np.zeros(0, dtype=np.int64)
+            count = max(len(per), self.last.get(k, (-1, 0))[0] + 1) + 3
+            count = min(count, (len(a) - zero - 1024) // chain.HOP)
+            per = np.concatenate([per, np.full(max(0, count - len(per)), -1)])[:count]
+            self.per.append(per)
+            self.framed.append(chain.frame_blocks(a[zero:], b[zero:], count))
+            words = track_model.clipped_words(a[zero:zero + chain.HOP * count + 1024], b[zero:zero + chain.HOP * count + 1024])
+            self.clip.append(track_model.clipped_blocks(words, count))
+            self.base.append(total)
+            total += count
+        self.total = total
+
+    def position(self, epoch, block):
+        return self.base[epoch] + block
+
+    def sequence(self):
+        """Return (epoch, block) and its skip and clip flags for every block that reached the taps."""
+        order, skip, clip = [], [], []
+        for k in range(len(self.zeros)):
+            last = self.last.get(k, (len(self.per[k]) - 1, TAPS_PER_BLOCK))
+            for m in range(min(last[0] + 1, len(self.per[k]))):
+                cut = m == last[0] and last[1] < TAPS_PER_BLOCK
+                order.append((k, m))
+                clip.append(bool(self.clip[k][m]))
+                skip.append(bool(self.clip[k][m]) or cut)
+        return order, np.array(skip, dtype=bool), np.array(clip, dtype=bool)
+
+    def all_per(self):
+        return np.concatenate(self.per)
+
+    def taps(self, blocks, contents, index):
+        """Model taps (4, n, 513) of the (epoch, block) list, each with its own bank content."""
+        out = np.zeros((4, len(blocks), chain.STEPS), dtype=np.int64)
+        for number, content in enumerate(contents):
+            rows = [i for i, (k, m) in enumerate(blocks) if index[self.position(k, m)] == number]
+            if not rows:
+                continue
+            za = np.stack([self.framed[blocks[i][0]][0][blocks[i][1]] for i in rows])
+            zb = np.stack([self.framed[blocks[i][0]][1][blocks[i][1]] for i in rows])
+            (ur, ui), (vr, vi) = chain.forward_tap(za, zb, content)
+            out[:, rows] = np.stack([ur, ui, vr, vi])
+        return out
+
+
+def check_tracking(case, records, streams, zero, epochs, theta, builds, initial, sums_rtl, checks):
+    """Follow every tracking command through the model. Appends the banks it builds to builds and
+    returns the Schedules of each input for the link check."""
+    commands = records.find("track_command")
+    if not commands:
+        return None
+    label0 = commands[0][0]
+
+    # Word 0 of every schedule: the first from the link data, the later ones from the chain input
+    zeros = []
+    for side in range(INPUTS):
+        found = {int(e[1]): int(e[2]) for e in records.find("chainzero") if int(e[0]) == side}
+        if found.get(0, -1) >= 0:
+            checks(f"{label0} input {side}: word 0 at the chain input is sample zero", found[0] == zero[side],
+                   f"chain input entry {found[0]}, link data entry {zero[side]}")
+        found[0] = zero[side]
+        count = len(epochs[side])
+        missing = [k for k in range(count) if found.get(k, -1) < 0]
+        checks(f"{label0} input {side}: word 0 of every schedule found", not missing and count > 0,
+               f"{count} schedules, none for {missing}")
+        if missing:
+            return None
+        zeros.append([found[k] for k in range(count)])
+    schedules = [Schedules(side, streams[side], zeros[side], epochs[side], records, checks) for side in range(INPUTS)]
+
+    commits = tracked_commits(records.folder)
+    reference = [list(t) for t in theta]
+    settings = None
+    updates = [0, 0]
+    pending = [None, None]
+    starts = {}
+    first_taps = {(int(e[0]), int(e[1])): (int(e[2]), int(e[3]), int(e[4])) for e in records.find("first_tap")}
+    skipped_reads = {(int(e[0]), int(e[1])): int(e[2]) for e in records.find("skipped_read")}
+    banks_seen = {(int(h[1]), h[3], h[4]): body for h, body in records.banks}
+    tracking = False
+    for event in records.events:
+        kind = event[0]
+        if kind == "reference":
+            want = reference[0] + reference[1]
+            checks(f"{event[1]}: REFERENCE registers bit for bit", [int(x) for x in event[2:8]] == want,
+                   f"read {[int(x) for x in event[2:8]]}, model {want}")
+        elif kind == "track_command":
+            settings = decode_settings(*(int(x) for x in event[2:5]))
+            settings["label"] = event[1]
+            updates = [0, 0]
+            pending = [None, None]
+            tracking = True
+        elif kind == "start" and len(event) > 8 and event[7] == "1" and tracking:
+            side, ident = int(event[1]), int(event[2])
+            starts[(side, ident)] = (int(event[8]), int(event[9]))
+            track_accumulation(case, schedules[side], side, ident, settings, theta, reference, builds, initial,
+                               commits.get((side, ident), []), starts[(side, ident)], first_taps.get((side, ident)),
+                               sums_rtl.get((side, ident)), skipped_reads.get((side, ident)), pending, checks)
+        elif kind == "update" and tracking:
+            label, side, count = event[1], int(event[2]), int(event[3])
+            status, pairs, registers = int(event[4], 16), int(event[5], 16), int(event[6], 16)
+            read = [int(x) for x in event[7:10]]
+            updates[side] += 1
+            result = pending[side]
+            pending[side] = None
+            if not checks(f"{label}: an accumulation done before the update", result is not None):
+                continue
+            new, want_status, qualified = result["theta"], result["status"], result["pairs"]
+            checks(f"{label}: theta bit for bit", read == new, f"read {read}, model {new} ({result['summary']})")
+            field = (status >> (16 * side)) & 0xFFFF
+            checks(f"{label}: TRACK_STATUS flags", field & 0x7FF8 == want_status,
+                   f"read {field & 0x7FF8:04x}, model {want_status:04x}")
+            checks(f"{label}: TRACK_PAIRS", (pairs >> (16 * side)) & 0x1FF == qualified & 0x1FF,
+                   f"read {(pairs >> (16 * side)) & 0x1FF}, model {qualified}")
+            checks(f"{label}: TRACK_UPDATES", (registers >> (16 * side)) & 0xFFFF == updates[side] & 0xFFFF,
+                   f"read {(registers >> (16 * side)) & 0xFFFF}, model {updates[side]}")
+            if new != theta[side]:
+                builds[side].append(cal.build_bank(new))
+            theta[side] = new
+            body = banks_seen.get((side, label, "update"))
+            if body is not None:
+                differ = sum(int(x) != y for x, y in zip(cal.build_bank(new), body))
+                checks(f"{label}: bank in use as built from theta", differ == 0, f"{differ} of 1024 words differ")
+        elif kind == "stop" and tracking:
+            label = event[1]
+            states = [int(event[2]), int(event[3])]
+            stopped = [None, None]
+            for side in range(INPUTS):
+                result = pending[side]
+                pending[side] = None
+                stopped[side] = result
+                if result is None or states[side] in (TRACK_WAITING, TRACK_ACCUMULATING, TRACK_SOLVING, TRACK_BUILDING):
+                    continue
+                if states[side] == TRACK_SWAPPING:
+                    if result["theta"] != theta[side]:
+                        builds[side].append(cal.build_bank(result["theta"]))
+                    theta[side] = result["theta"]
+            tracking = False
+            track_stop(label, states, stopped, theta, builds, records, banks_seen, checks)
+    return schedules
+
+
+TRACK_WAITING, TRACK_ACCUMULATING, TRACK_SOLVING, TRACK_BUILDING, TRACK_SWAPPING = 1, 2, 3, 4, 5
+
+
+def track_stop(label, states, stopped, theta, builds, records, banks_seen, checks):
+    """After a stop: THETA against the model and each bank in use against theta."""
+    read = {e[0]: [int(x) for x in e[1:7]] for e in records.find("theta")}.get(label)
+    if not checks(f"{label}: THETA read after the stop", read is not None):
+        return
+    for side in range(INPUTS):
+        got = read[3 * side:3 * side + 3]
+        result = stopped[side]
+
+        # A side whose state the bench could not read may have finished its swap or not
+        if states[side] < 0 and result is not None and got == result["theta"] and got != theta[side]:
+            builds[side].append(cal.build_bank(got))
+            theta[side] = got
+        checks(f"{label} input {side}: theta kept by the stop in state {states[side]}", got == theta[side],
+               f"read {got}, model {theta[side]}")
+        body = banks_seen.get((side, label, "inuse"))
+        if checks(f"{label} input {side}: bank in use dumped", body is not None):
+            differ = sum(int(x) != y for x, y in zip(cal.build_bank(got), body))
+            checks(f"{label} input {side}: bank in use as built from THETA", differ == 0,
+                   f"{differ} of 1024 words differ")
+
+
+def track_accumulation(case, schedule, side, ident, settings, theta, reference, builds, initial, committed, start,
+                       first_tap, sums, skipped_read, pending, checks):
+    """Judge the blocks, the skipped count and the sums of one tracking accumulation, and leave the
+    model's update in pending if it ended."""
+    name = f"{settings['label']} input {side} accumulation {ident}"
+    order, skip, clip = schedule.sequence()
+    where = {block: i for i, block in enumerate(order)}
+    if start not in where:
+        checks(f"{name}: start block reached the taps", False, f"start at {start}, {len(order)} blocks seen")
+        return
+    count = settings["blocks"]
+    candidates = [where[start]]
+
+    # A first tap within 200 ns of the start may fall either side of its crossing
+    if first_tap is not None and first_tap[2] < 200:
+        candidates.append(where[start] + 1)
+    expected = None
+    for first in candidates:
+        rows = [order[i] for i in taken_prefix(skip, first, count)]
+        if expected is None or rows[:1] == [(c[0], c[1]) for c in committed[:1]]:
+            expected = (first, rows)
+    first, rows = expected
+    seen = [(c[0], c[1]) for c in committed]
+    done = sums is not None
+    want = rows[:count] if done else rows[:len(seen)]
+    detail = f"committed {len(seen)} from schedule {seen[0] if seen else None}, first difference at " + \
+        str(next((i for i, (x, y) in enumerate(zip(seen, want)) if x != y), None))
+    checks(f"{name}: blocks taken by the clean block rule", seen == want and all(c[2] == TAPS_PER_BLOCK for c in committed)
+           and (not done or len(seen) == count), detail + f", {int(np.count_nonzero(clip))} clipped blocks seen")
+
+    # Clipped blocks passed over, at each commit and at the end
+    positions = [where[b] for b in seen if b in where]
+    wrong = [i for i, c in enumerate(committed) if i < len(positions)
+             and c[3] != int(np.count_nonzero(clip[positions[0]:positions[i] + 1]))]
+    checks(f"{name}: clipped blocks passed over at every commit", not wrong,
+           f"{len(wrong)} commits differ" + (f", first {committed[wrong[0]][3]} at commit {wrong[0]}" if wrong else ""))
+    if not done:
+        print(f"  {name}: ended after {len(seen)} blocks without done", flush=True)
+        return
+    passed = int(np.count_nonzero(clip[positions[0]:positions[-1] + 1])) if positions else 0
+    checks(f"{name}: TRACK_SKIPPED at done", skipped_read == passed, f"read {skipped_read}, model {passed}")
+
+    # Sums of the taken blocks, each with the bank its headers name
+    contents, index, _ = bank_contents(schedule.all_per(), initial, builds[side])
+    used = {int(index[schedule.position(*b)]) for b in seen}
+    checks(f"{name}: every taken block on one bank", len(used) == 1, f"contents {sorted(used)}")
+    taps = schedule.taps(seen, contents, index)
+    leads = [c[4:6] for c in committed]
+    model_leads = [tuple(int(x) for x in pack_taps(taps, i)[:2]) for i in range(len(seen))]
+    checks(f"{name}: first taps of every block bit for bit", leads == model_leads,
+           f"{sum(x != y for x, y in zip(leads, model_leads))} of {len(seen)} blocks differ")
+    accumulator = cal.Accumulator(settings["shift"], True)
+    accumulator.add((taps[0], taps[1]), (taps[2], taps[3]))
+    model = [int(x) & ((1 << 64) - 1) for x in accumulator.sums.T.ravel()]
+    differ = [i for i in range(len(model)) if model[i] != sums[i]]
+    checks(f"{name}: sums bit for bit", not differ, f"{len(model)} sums, {len(differ)} differ")
+    new, status, qualified, summary = track_flags(accumulator.sums, count, theta[side], reference[side],
+                                                  dict(settings, clipped=accumulator.clipped))
+    print(f"  {name}: {summary}, theta {theta[side]} to {new}", flush=True)
+    pending[side] = dict(theta=new, status=status, pairs=qualified, summary=summary)
+
+
+def check_link_epochs(schedules, epochs, initial, builds, unaligned, checks):
+    """Every complete block of every schedule against the model, each with the bank its headers name."""
+    for side in range(INPUTS):
+        schedule = schedules[side]
+        contents, index, changes = bank_contents(schedule.all_per(), initial, builds[side])
+        bad = bad_header = compared = left_out = 0
+        first_bad = None
+        for k, zero in enumerate(schedule.zeros):
+            za, zb = schedule.framed[k]
+            per = schedule.per[k][:len(za)]
+            usable = [m for m in np.nonzero(per >= 0)[0] if not touches([m], zero, unaligned[side])]
+            left_out += int(np.count_nonzero(per >= 0)) - len(usable)
+            if not usable:
+                continue
+            usable = np.array(usable, dtype=np.int64)
+            words, sat = chain_outputs(za[usable], zb[usable], contents, index[schedule.base[k] + usable])
+            frames = epochs[side][k]
+            for row, m in enumerate(usable):
+                compared += 1
+                for i, n in enumerate(range(m * chain.KEPT, (m + 1) * chain.KEPT, 5)):
+                    header, seen, time = frames[n]
+                    if list(words[row, 5 * i:5 * i + 5]) != seen:
+                        bad += 1
+                        if first_bad is None:
+                            first_bad = (k, int(m), n)
+                    lost_allowed = any(u["start"] <= time <= u["end"] for u in unaligned[side])
+                    if ((header >> 27) & 1) != int(sat[row, 5 * i:5 * i + 5].any()) or ((header >> 26) & 1 and not lost_allowed):
+                        bad_header += 1
+        if left_out:
+            print(f"  input {side}: {left_out} blocks with input from an unaligned stretch not compared", flush=True)
+        detail = f"{compared} blocks over {len(schedule.zeros)} schedules, {bad} frames differ"
+        if first_bad:
+            detail += f", first in schedule {first_bad[0]} block {first_bad[1]} at word {first_bad[2]}"
+        checks(f"input {side} link data bit for bit, old bank before each swap and new after", bad == 0 and compared > 0,
+               detail)
+        checks(f"input {side} clip and alignment flags in the headers", bad_header == 0, f"{bad_header} frames wrong")
+        checks(f"input {side} one bank swap per built bank", len(changes) == len(builds[side]),
+               f"bank changes before blocks {changes}, {len(builds[side])} banks built and requested")
 
 
 # Images

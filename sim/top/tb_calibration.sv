@@ -2547,7 +2547,6 @@ module tb_calibration #(
         track_references("track.cal", theta);
         reg_write(TRACK_BLOCKS, 1023);
         track_refused("track: TRACK_BLOCKS 1023");
-        live = '{1'b1, 1'b1};
         start_tracking("track");
         track_refusals("track");
         bursts_ahead("track", 0);
@@ -2578,7 +2577,6 @@ module tb_calibration #(
         check(value == 0 && acc_dones[0] == acc_starts[0] - 1 && acc_dones[1] == acc_starts[1] - 1,
               "track.stop: no update done", $sformatf("TRACK_UPDATES %08x", value));
         reg_write(CONVERTER, 32'h0);
-        live = '{1'b0, 1'b0};
     endtask
 
     // Full form: updates with a sync every few and a converter held in
@@ -2596,7 +2594,6 @@ module tb_calibration #(
         track_refused("track: no reference");
         track_calibration("track.cal", theta);
         track_references("track.cal", theta);
-        live = '{1'b1, 1'b1};
 
         // Command A: updates, syncs, a converter held in reset, stop in solving
         start_tracking("trackA");
@@ -2647,7 +2644,6 @@ module tb_calibration #(
         reg_read(STATUS, value);
         check(value[S_ACTIVE_BANK] != previous[S_ACTIVE_BANK], "trackC.stop: chain 0 swapped before the command ended",
               $sformatf("status %08x, before %08x", value, previous));
-        live = '{1'b0, 1'b0};
     endtask
 
     // Cases of the CI run, in their order in one simulation. A run can take
@@ -2850,6 +2846,10 @@ module tb_calibration #(
         if (failed != 0 || repeats_failed != 0)
             finish();
 
+        // Send the live tones from the power-up in a tracking run, so that
+        // word 0 of the first schedule can be found in the stimulus
+        if (case_names.size() > 0 && case_names[0].substr(0, 4) == "track")
+            live = '{1'b1, 1'b1};
         power_up();
         preload_banks();
         reg_read(BANK_REQUEST, value);
