@@ -793,7 +793,19 @@ def check_tracking(case, records, streams, zero, epochs, theta, builds, initial,
     settings = None
     updates = [0, 0]
     pending = [None, None]
+    awaiting = [[], []]
     starts = {}
+
+    # An update ends before the next accumulation of its input starts, and
+    # the bench reads its registers just after that start
+    def finish(side):
+        result = pending[side]
+        pending[side] = None
+        if result["theta"] != theta[side]:
+            builds[side].append(cal.build_bank(result["theta"]))
+        theta[side] = result["theta"]
+        awaiting[side].append(result)
+
     first_taps = {(int(e[0]), int(e[1])): (int(e[2]), int(e[3]), int(e[4])) for e in records.find("first_tap")}
     skipped_reads = {(int(e[0]), int(e[1])): int(e[2]) for e in records.find("skipped_read")}
     banks_seen = {(int(h[1]), h[3], h[4]): body for h, body in records.banks}
@@ -808,10 +820,13 @@ def check_tracking(case, records, streams, zero, epochs, theta, builds, initial,
             settings = decode_settings(*(int(x) for x in event[2:5]))
             settings["label"] = event[1]
             updates = [0, 0]
-            pending = [None, None]
+            pending[:] = [None, None]
+            awaiting = [[], []]
             tracking = True
         elif kind == "start" and len(event) > 8 and event[7] == "1" and tracking:
             side, ident = int(event[1]), int(event[2])
+            if pending[side] is not None:
+                finish(side)
             starts[(side, ident)] = (int(event[8]), int(event[9]))
             track_accumulation(case, schedules[side], side, ident, settings, theta, reference, builds, initial,
                                commits.get((side, ident), []), starts[(side, ident)], first_taps.get((side, ident)),
@@ -821,8 +836,9 @@ def check_tracking(case, records, streams, zero, epochs, theta, builds, initial,
             status, pairs, registers = int(event[4], 16), int(event[5], 16), int(event[6], 16)
             read = [int(x) for x in event[7:10]]
             updates[side] += 1
-            result = pending[side]
-            pending[side] = None
+            if pending[side] is not None:
+                finish(side)
+            result = awaiting[side].pop(0) if awaiting[side] else None
             if not checks(f"{label}: an accumulation done before the update", result is not None):
                 continue
             new, want_status, qualified = result["theta"], result["status"], result["pairs"]
@@ -834,9 +850,6 @@ def check_tracking(case, records, streams, zero, epochs, theta, builds, initial,
                    f"read {(pairs >> (16 * side)) & 0x1FF}, model {qualified}")
             checks(f"{label}: TRACK_UPDATES", (registers >> (16 * side)) & 0xFFFF == updates[side] & 0xFFFF,
                    f"read {(registers >> (16 * side)) & 0xFFFF}, model {updates[side]}")
-            if new != theta[side]:
-                builds[side].append(cal.build_bank(new))
-            theta[side] = new
             body = banks_seen.get((side, label, "update"))
             if body is not None:
                 differ = sum(int(x) != y for x, y in zip(cal.build_bank(new), body))

@@ -447,21 +447,31 @@ module tb_calibration #(
     // lands within a few control cycles of it
     bit spi_hold = 1'b0;
 
-    task automatic spi_frame(input bit read, input logic [6:0] address, input logic [31:0] data,
-                             output logic [31:0] result, input bit hold = 1'b0);
+    // One process drives every frame, and the frame task only hands it the
+    // request. Inlined at each of several hundred calls the frame made one
+    // coroutine that the C++ compiler took over ten minutes on.
+    bit          spi_go = 1'b0;
+    bit          spi_done = 1'b0;
+    bit          spi_read = 1'b0;
+    bit          spi_hold_frame = 1'b0;
+    logic [6:0]  spi_address;
+    logic [31:0] spi_data;
+    logic [31:0] spi_result;
+
+    initial forever begin
         logic [47:0] bits;
-        spi_take();
-        bits = {read, address, 8'h00, data};
-        result = '0;
+        wait (spi_go);
+        bits = {spi_read, spi_address, 8'h00, spi_data};
+        spi_result = '0;
         host_cs_n = 1'b0;
         for (int e = 1; e <= 48; e++) begin
             host_mosi = bits[48 - e];
-            if (e == 48 && hold)
+            if (e == 48 && spi_hold_frame)
                 while (spi_hold)
                     #(1000);
             #(SPI_HALF_PS);
             if (e >= 17)
-                result[48 - e] = host_miso;
+                spi_result[48 - e] = host_miso;
             else if (host_miso !== 1'b0)
                 miso_outside++;
             host_sck = 1'b1;
@@ -472,6 +482,21 @@ module tb_calibration #(
         host_cs_n = 1'b1;
         host_mosi = 1'b0;
         #(120000 + $urandom_range(0, 19000));
+        spi_go = 1'b0;
+        spi_done = 1'b1;
+    end
+
+    task automatic spi_frame(input bit read, input logic [6:0] address, input logic [31:0] data,
+                             output logic [31:0] result, input bit hold = 1'b0);
+        spi_take();
+        spi_read = read;
+        spi_address = address;
+        spi_data = data;
+        spi_hold_frame = hold;
+        spi_done = 1'b0;
+        spi_go = 1'b1;
+        wait (spi_done);
+        result = spi_result;
         spi_busy = 1'b0;
     endtask
 

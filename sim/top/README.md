@@ -204,13 +204,13 @@ The vector writer takes the streams of every source from `model/`: the requireme
 ### Running
 
 ```
-sim/top/run_calibration.sh          # CI size, two runs side by side, about 14 minutes
-sim/top/run_calibration.sh full     # two-spectrum loop with images and the tilt pass, about 40 minutes
+sim/top/run_calibration.sh          # CI size, three runs side by side, about 14 minutes
+sim/top/run_calibration.sh full     # two-spectrum loop with images and the tilt pass, and tracking, two runs
 ```
 
 The script writes the vectors, builds with Verilator, and runs the bench and then the checker in `calibration` under `$TOP_BUILD`. The model's fast path is compiled with `-O2` instead of Verilator's `-Os`, which runs the bench about 1.6 times faster with the same log and records. Every check is printed, and the run ends with `N passed, N failed`. Misses listed in `sim/top/known_misses_calibration.txt` are counted apart, as in `run.sh`. The checker uses three processes (`CHECK_WORKERS`). Most of the CI time is the solver, which takes about 1 ms of simulated time per input and pass, and three passes of the CI run solve in full. Pass 5 and the cases after it run with shift 15 and both front ends ignoring `cal_inject`, so every scaled value rounds to zero and the solver finds no qualified step. Each of those passes ends within a few blocks of its accumulation, with injection missing on both inputs. The bench runs on Verilator only, because Icarus Verilog 13 does not take its unpacked array ports and task arguments.
 
-The CI run splits its cases into groups. Each group is one run of the same binary, side by side with the others, and `+cases` names the cases that a run takes, in order. `CAL_GROUPS` sets the groups, one comma-separated case list each, by default `passes request,blocks,train,right_reset,sync`.
+The CI run splits its cases into groups. Each group is one run of the same binary, side by side with the others, and `+cases` names the cases that a run takes, in order. `CAL_GROUPS` sets the groups, one comma-separated case list each, by default `passes request,blocks,train,right_reset,sync track` in CI and `all track_full` in the full run. A group whose first case is `passes`, `all`, `track` or `track_full` keeps its records, and the checker runs on each of them.
 
 | Case | Steps of the CI table below |
 |---|---|
@@ -220,6 +220,7 @@ The CI run splits its cases into groups. Each group is one run of the same binar
 | `blocks` | four syncs in one accumulation |
 | `train` | `TRAIN` while the command settles |
 | `right_reset` | right processing reset in mid-accumulation, then the order and refused-write check of the later cases |
+| `track` | the tracking case of Background tracking below, in a run of its own because it needs a design with no calibration since the board reset |
 
 Every run powers up and brings the design up. The first group counts those checks and keeps the records, and it must start with `passes`, because the checker follows the loop from the bring-up. The other runs get `+repeat_shared`. They make the checks of the bring-up, of the closing of the records and the last MISO check again, print them as `PASS (repeat)`, list their misses as `repeat missed:` and leave them out of their count, so the sum over the groups counts each check of the CI run once: 265 with the vectors, the build and the checker, the same names as in one run. A repeated check that fails counts as a failure unless it is listed. The `sync` case checks that its command clears the `SEQUENCE_STATE` bit 20 that pass 5 or the right reset left, so it must follow one of them in its run, or that check fails.
 
@@ -293,7 +294,7 @@ After pass 5 the checker can compare the taps of the blocks taken after the rest
 | Plusarg | Default | Use |
 |---|---|---|
 | `+sequence` | from the case | `ci` or `loop` |
-| `+cases` | all CI cases | the CI cases to run after the bring-up, comma-separated, `passes` first if given |
+| `+cases` | all CI cases | the CI cases to run after the bring-up, comma-separated, `passes`, `track` or `track_full` first if given. It overrides `+sequence=loop` |
 | `+repeat_shared` | off | checks outside the cases are repeats, printed but not counted |
 | `+part` | | `later` (the cases after pass 5, as `+cases=request,blocks,train,right_reset,sync`), `tilt` (the tilt pass), `clipped` (the clipped pass), `align` (the full run's alignment cases) or `converter` (pass 5), run alone after the bring-up. It overrides `+sequence` |
 | `+cal_blocks`, `+cal_passes`, `+cal_setup` | from the case | settings of each pass |
@@ -301,6 +302,43 @@ After pass 5 the checker can compare the taps of the blocks taken after the rest
 | `+host_bring_up` | off | bring-up by `TRAIN` and `SYNC` |
 | `+build_words_at_reset` | 400 | words written by the builder when the reset write of pass 4 starts |
 | `+time_limit_us` | 16000 (40000 in the full run) | watchdog |
+
+### Background tracking
+
+The tracking cases run the tracking command (`SEQUENCE` 5) at the pins with `TRACK_BLOCKS` 1024, the least that the command takes, and the checker follows every update through `model.tracking`. Each input then sends the live source of the case (`tracking.live` in the case file), which holds tones through the model's converters and never reaches a full-scale code by itself. The bench selects the live source from the power-up, so that it can find word 0 of every schedule in the stimulus (below), and the calibration before tracking still injects as usual. An update of 1024 taken blocks lasts at least 2048 blocks (19.7 ms of simulated time, about 18 minutes of a run), so the CI run does not complete one.
+
+| Case | Run | What is checked |
+|---|---|---|
+| `track` | CI, a third group | register reset values and the command refused and counted without a reference, a calibration of `tracking.cal_blocks` blocks, references equal to `THETA`, the command refused with `TRACK_BLOCKS` 1023, the command taken in state 10 with both inputs accumulating clean blocks and no injection, settings, coefficient, `BANK_REQUEST` and calibrate writes refused, twelve bursts on each input, `TRACK_SKIPPED` against the accumulator's count, a `SYNC` (one tap block cut, the same accumulations go on), a converter reset of input 1 (input 1 waiting with bit 19), then a stop with input 0 accumulating and input 1 waiting |
+| `track_full` | full, a second group | the same start from a two-spectrum calibration of 32 blocks per half, then command A with bursts in every update, two complete updates of each input, a sync in the second and third update of input 0 and the converters of input 1 held in reset for three start limits while input 0 goes on, then released, retrained and started again 8 to 9 blocks after alignment returns, and a stop while input 0 is solved. Command B stops while input 0's bank is built, and command C while it swaps |
+
+Every burst is a full-scale code on one or more words of converter `a` or `b`, placed on a word of block `m` relative to its hop (`960 m`). The plan covers a body word, words 927 and 928 and 991 and 992 of a hop (the ends of the words that two blocks hold), the 64 words 928 to 991 at once, words -33 and -32 and 0 and -1 (both sides of a block's first word) and bodies of two adjacent blocks. A burst is written into the bench's copy of the live stream at least six blocks ahead of the framing and logged, and the checker writes the same words into its copy.
+
+#### Word 0 of each schedule
+
+The bench reads the first eight chain input words after every schedule start and finds them in the stimulus that the converters sent, which gives the stream entry of word 0 of that schedule. The search succeeds only where the stimulus does not repeat, so with converter noise alone it logs -1. The checker requires the entry of the first schedule to equal the sample zero it finds in the link data, and it takes the later ones from the bench. Tap blocks are numbered from 0 in every schedule. A block whose first tap comes more than 2 us after a sync request is block 0 of the new schedule, because the new block 0 reaches the taps about 15 us after the request.
+
+#### Tracking records and checks
+
+| Record | Written | Checked against |
+|---|---|---|
+| `start` line of a tracking accumulation | at the start, with the accumulator's `clean_only` and the schedule and block that come next | the first block that `taken_blocks` takes from there, or the block after it when the first tap came within 200 ns of the start |
+| `tracked.txt` | one line per committed block: schedule, block, taps, the accumulator's `skipped` and the first two taps | the blocks of `taken_blocks` over every schedule, with each clipped block and each cut block skipped, the clipped blocks passed over at each commit, the first two taps of the model block |
+| `sums.txt`, `done` line | at `done` | `Accumulator` with the tracking shift on the model taps of the taken blocks, each with the bank that its headers name |
+| `skipped_read` line | `TRACK_SKIPPED` read at once after `done` | the clipped blocks from the first to the last taken block, as `accumulate_stream` counts them |
+| `update` line, `banks.txt` | after `TRACK_UPDATES` counts one more and the input waits or accumulates again | theta, `TRACK_STATUS` bits 14:3, `TRACK_PAIRS` and `TRACK_UPDATES` from `equations`, `solve` and `step` of the model, the bank in use against `build_bank` of the new theta |
+| `stop` line, `theta` line, `banks.txt` | after each stop | theta unchanged by a stop while waiting, accumulating, solving or building and moved by a stop while swapping, and the bank in use of both chains against `build_bank` of `THETA` |
+
+`TRACK_STATUS` bit 12 is expected when a term of the new theta lies exactly at its reference plus or minus `2^window`, and bit 11 when the step limit stopped a term, as `step` reports it for an update that moved theta. Every complete link block of every schedule is compared with the model on the bank that its headers name, and each change of bank must take the next bank built, whether a calibration or an update built it.
+
+The stop while the bank swaps is timed by holding the stop frame before its last SCK rise until the chain sees the new request level, so it lands within a few control cycles of the request. The state of input 1 at that stop is not read, and the checker accepts either a finished swap or a dropped solve there, as long as the bank in use matches `THETA`.
+
+The tracking probes need the accumulator's `clean_only` input and `skipped` output. `run_calibration.sh` builds them only when `rtl/calibration/cal_accumulator.sv` declares `clean_only`, and it expects the ID 0x4D4D4303 only when the control RTL holds it. Without the tracking RTL the tracking cases fail on their first register checks. `tests/bench/test_track_checker.py` runs the checker's block rule and sums on model streams, compares them with `accumulate_stream`, and sees a taken clipped block, a clipped count one short, a late count at one commit and one wrong sum fail.
+
+| Plusarg | Default | Use |
+|---|---|---|
+| `+track_blocks`, `+track_setup`, `+track_limit` | from the case | tracking settings |
+| `+track_cal_blocks`, `+track_two_spectra` | from the case | the calibration before tracking |
 
 ### Internal signals
 
