@@ -2231,9 +2231,11 @@ module tb_calibration #(
         reg_read(STATUS, value);
         check(!value[S_WRITE_REFUSED], {label, ": WRITE_REFUSED cleared by COEF_ADDRESS"}, $sformatf("status %08x", value));
 
-        // A calibrate command
+        // A calibrate command, sent only while tracking runs, because an
+        // idle sequencer would start a calibration that the checker does not follow
         reg_read(SEQUENCE_STATE, previous);
-        reg_write(SEQUENCE, COMMAND_CALIBRATE);
+        if (previous[Q_BUSY] && previous[3:0] == STATE_TRACKING)
+            reg_write(SEQUENCE, COMMAND_CALIBRATE);
         reg_read(SEQUENCE_STATE, value);
         check(value[Q_BUSY] && value[3:0] == STATE_TRACKING && value[Q_REFUSED +: 8] == 8'(previous[Q_REFUSED +: 8] + 1)
               && cal_inject === 2'b00, {label, ": calibrate command refused and counted, tracking goes on"},

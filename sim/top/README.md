@@ -224,7 +224,7 @@ The CI run splits its cases into groups. Each group is one run of the same binar
 
 Every run powers up and brings the design up. The first group counts those checks and keeps the records, and it must start with `passes`, because the checker follows the loop from the bring-up. The other runs get `+repeat_shared`. They make the checks of the bring-up, of the closing of the records and the last MISO check again, print them as `PASS (repeat)`, list their misses as `repeat missed:` and leave them out of their count, so the sum over the groups counts each check of the CI run once: 265 with the vectors, the build and the checker, the same names as in one run. A repeated check that fails counts as a failure unless it is listed. The `sync` case checks that its command clears the `SEQUENCE_STATE` bit 20 that pass 5 or the right reset left, so it must follow one of them in its run, or that check fails.
 
-The passes cannot be split over runs, because each pass starts from the `theta`, the banks and the accumulation count that the one before left. Their group therefore sets the time of the CI run. On a machine of 15 cores shared with other jobs it took 567 s of simulation and the other group 231 s, after a build of 216 s. One run of all cases with the `-Os` build took 1421 s on the same machine under a heavier load.
+The passes cannot be split over runs, because each pass starts from the `theta`, the banks and the accumulation count that the one before left. Their group therefore sets the time of the CI run. On a machine of 15 cores shared with other jobs it took 567 s of simulation and the other group 231 s, after a build of 216 s. One run of all cases with the `-Os` build took 1421 s on the same machine under a heavier load. The `track` group took 278 s of simulation (4.8 ms simulated) on the RTL without tracking, where its command is refused, and the build with the tracking cases took 216 to 221 s against 142 s before them.
 
 The script fails a group that exits with an error, that runs past `TOP_TIMEOUT` (7200 s by default), that prints no count line or that lacks the line `case NAME ended` for one of its cases. An unknown case name stops the bench before the power-up. Each group writes `logs/run_ci_NAME.log` and its records in `run_ci/NAME`, where `NAME` is its first case. With `COVERAGE=1` each group writes its own coverage file, and the script merges them into `coverage_ci.dat`. The full run is one group, `all`.
 
