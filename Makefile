@@ -8,8 +8,8 @@ export UNIT_BUILD := $(BUILD)/unit
 export TOP_BUILD := $(BUILD)/top-tb
 export FORMAL_BUILD := $(BUILD)/formal
 
-.PHONY: test checks lint model-test flow-test unit top-test top-calibration top-control ci-flow formal-equiv mutants model model-long \
-        pnr units bitstream flash-image unit-full top-full top-locks rates four-state model-long-release release \
+.PHONY: test checks lint model-test flow-test shipping-compare unit top-test top-calibration top-control ci-flow formal-equiv mutants model model-long \
+        pnr units unit-sizes bitstream shipping flash-image unit-full top-full top-locks rates four-state model-long-release release \
         coverage coverage-runs coverage-main coverage-control coverage-calibration coverage-unit \
         gate gate-rtl gate-run gate-plant model-tracking results clean
 
@@ -20,7 +20,7 @@ test:
 	$(MAKE) --no-print-directory mutants
 	@echo "make test: every step passed"
 
-checks: lint model-test flow-test unit top-test top-calibration top-control ci-flow formal-equiv
+checks: lint model-test flow-test shipping-compare unit top-test top-calibration top-control ci-flow formal-equiv
 
 lint:
 	scripts/lint.sh
@@ -42,6 +42,11 @@ top-control:
 
 flow-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider flow/test_flow.py
+
+# Pins, I/O standards, bank voltages, clocks and the shipping units'
+# regions against release 1.2
+shipping-compare:
+	$(PYTHON) flow/shipping_compare.py
 
 ci-flow:
 	flow/ci.sh $(BUILD)/flow/ci
@@ -79,10 +84,24 @@ pnr:
 units:
 	flow/units.sh
 
+# LUT4, FF, DP16KD and MULT18X18D of every unit against release 1.2, and
+# the image's growth against a tenth of release 1.2
+unit-sizes:
+	$(PYTHON) flow/unit_sizes.py --build $(BUILD)/flow/sizes --markdown $(BUILD)/flow/sizes/summary.md
+
 bitstream: pnr
 
-flash-image: pnr
-	flow/flash_image.sh $(BUILD)/flow/mmc_top
+# Shipping bitstream, rebuilt from an export of release 1.2 with that
+# commit's own flow and required to match the release run bit for bit
+SHIPPING_COMMIT := 404d457
+
+shipping:
+	SHIPPING_COMMIT=$(SHIPPING_COMMIT) flow/shipping.sh $(BUILD)/shipping
+
+# Update image of the working tree at 0, shipping image as golden
+flash-image: pnr shipping
+	flow/flash_image.sh $(BUILD)/flow/mmc_top $(BUILD)/flow/mmc_top/seed$$(cut -d' ' -f1 flow/seeds.txt)/top.bit \
+		$(BUILD)/shipping/top.bit
 
 # Full-length simulations
 unit-full:
@@ -104,21 +123,28 @@ top-locks:
 rates:
 	sim/top/run_rates.sh full
 
-# Default calibration at full length, cited from its record while the model
-# sources are those of the record, run again otherwise
+# Default calibration at full length, cited from its record while the files
+# the record lists are unchanged and list every model module that
+# model.quality imports, run again when a listed file changed
+MODEL_RECORD := runs/model-default-calibration/model.sha256
+
 model-long-release:
-	@if sha256sum model/*.py | diff -q - runs/model-default-calibration/model.sha256 >/dev/null; then \
-		echo "model-long: model/*.py match runs/model-default-calibration/model.sha256, the record stands"; \
+	@$(PYTHON) scripts/model_record.py $(MODEL_RECORD); status=$$?; \
+	if [ $$status -eq 0 ]; then \
+		echo "model-long: the record stands"; \
 		echo "1 passed, 0 failed"; \
+	elif [ $$status -eq 1 ]; then \
+		echo "model-long: a listed model file changed, running make model-long"; \
+		$(MAKE) --no-print-directory model-long && echo "1 passed, 0 failed" || { echo "0 passed, 1 failed"; exit 1; }; \
 	else \
-		echo "model-long: model/*.py differ from the record, running make model-long"; \
-		$(MAKE) --no-print-directory model-long && echo "1 passed, 0 failed"; \
+		echo "model-long: the record cannot be judged"; \
+		echo "0 passed, 1 failed"; exit 1; \
 	fi
 
 # Release run from a clean checkout, every full-size run side by side, each
 # in its own build folder, with one log per step and a summary
 RELEASE := $(BUILD)/release
-RELEASE_STEPS := test flash-image coverage gate top-locks rates unit-full four-state model-long-release
+RELEASE_STEPS := test shipping-compare unit-sizes flash-image coverage gate top-locks rates unit-full four-state model-long-release
 
 release:
 	@if [ -n "$$(git status --porcelain)" ]; then echo "release: the checkout has uncommitted changes"; exit 1; fi
@@ -192,7 +218,7 @@ gate-plant:
 	$(GATE_ENV) sim/gate/run.sh plant
 
 # Every result from committed files
-results: test model model-long units pnr flash-image unit-full top-full top-locks rates four-state coverage gate
+results: test model model-long units unit-sizes pnr shipping flash-image unit-full top-full top-locks rates four-state coverage gate
 
 clean:
-	rm -rf $(BUILD)/unit $(BUILD)/top-tb $(BUILD)/flow $(BUILD)/gate
+	rm -rf $(BUILD)/unit $(BUILD)/top-tb $(BUILD)/flow $(BUILD)/gate $(BUILD)/shipping

@@ -1,7 +1,9 @@
 # Flow script tests
 
+import hashlib
 import json
 import os
+import shutil
 import subprocess
 import sys
 
@@ -13,6 +15,7 @@ sys.path.insert(0, HERE)
 import crossing_check  # noqa: E402
 import pinplan  # noqa: E402
 import report  # noqa: E402
+import unit_sizes  # noqa: E402
 
 
 @pytest.fixture(scope="module")
@@ -591,3 +594,213 @@ def test_glob_keeps_brackets():
     assert crossing_check.glob_match("sides[0].*.meta[*]", "sides[0].unit.meta[3]")
     assert not crossing_check.glob_match("sides[0].*", "sides0.unit")
     assert not crossing_check.glob_match("a*b*c", "acb")
+
+
+# Compare with the shipping image
+
+# The tests compare two folders, because the planted-fault copies carry no
+# git history to read a commit from
+
+
+@pytest.fixture(scope="module")
+def shipping_tree(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("shipping")
+    for name in ("flow", "rtl"):
+        shutil.copytree(os.path.join(os.path.dirname(HERE), name), folder / name,
+                        ignore=shutil.ignore_patterns("__pycache__", "*.pyc"))
+    return folder
+
+
+def shipping_compare(tree, against):
+    result = subprocess.run([sys.executable, os.path.join(HERE, "shipping_compare.py"), "--against", str(against),
+                             "--tree", str(tree)], capture_output=True, text=True)
+    assert result.stdout.splitlines()[-1].endswith(" failed"), result.stdout + result.stderr
+    return result
+
+
+def planted(tmp_path, shipping_tree, path, old, new):
+    tree = tmp_path / "tree"
+    shutil.copytree(shipping_tree, tree)
+    text = (tree / path).read_text()
+    assert text.count(old) == 1
+    (tree / path).write_text(text.replace(old, new))
+    return tree
+
+
+def test_shipping_compare_unchanged(shipping_tree):
+    result = shipping_compare(shipping_tree, shipping_tree)
+    assert result.returncode == 0, result.stdout
+    assert result.stdout.splitlines()[-1] == "11 passed, 0 failed"
+
+
+def test_shipping_compare_moved_pin(tmp_path, shipping_tree):
+    tree = planted(tmp_path, shipping_tree, "flow/mmc_top.lpf", 'COMP "adc_lane[0]" SITE "H5"',
+                   'COMP "adc_lane[0]" SITE "C4"')
+    result = shipping_compare(tree, shipping_tree)
+    assert result.returncode == 1
+    assert f"FAIL pin, adc_lane[0]: H5 in {shipping_tree}, C4 in {tree}" in result.stdout
+    assert result.stdout.splitlines()[-1] == "10 passed, 1 failed"
+
+
+def test_shipping_compare_changed_io_type(tmp_path, shipping_tree):
+    tree = planted(tmp_path, shipping_tree, "flow/mmc_top.lpf", '"host_miso" IO_TYPE=LVCMOS33',
+                   '"host_miso" IO_TYPE=LVCMOS25')
+    result = shipping_compare(tree, shipping_tree)
+    assert result.returncode == 1
+    assert "FAIL I/O buffer, host_miso: DRIVE=8 IO_TYPE=LVCMOS33 in" in result.stdout
+    assert f"FAIL bank voltage, bank 1: 3.3 V in {shipping_tree}, 2.5/3.3 V in {tree}" in result.stdout
+
+
+def test_shipping_compare_changed_frequency(tmp_path, shipping_tree):
+    tree = planted(tmp_path, shipping_tree, "flow/mmc_top.lpf", '"left_proc_clk" 120.0 MHz',
+                   '"left_proc_clk" 125.0 MHz')
+    result = shipping_compare(tree, shipping_tree)
+    assert result.returncode == 1
+    assert f"FAIL clock constraint, NET left_proc_clk: 120 MHz in {shipping_tree}, 125 MHz in {tree}" in result.stdout
+    assert result.stdout.splitlines()[-1] == "10 passed, 1 failed"
+
+
+def test_shipping_compare_moved_region(tmp_path, shipping_tree):
+    tree = planted(tmp_path, shipping_tree, "flow/floorplan.py", '"left_link": (0, 34, 24, 95)',
+                   '"left_link": (0, 30, 24, 95)')
+    result = shipping_compare(tree, shipping_tree)
+    assert result.returncode == 1
+    assert (f"FAIL region, sides[0].link.: left_link x 0 to 24, y 34 to 95 in {shipping_tree}, "
+            f"left_link x 0 to 24, y 30 to 95 in {tree}") in result.stdout
+    assert "FAIL region, sides[0].chain.output_order.:" in result.stdout
+    assert result.stdout.splitlines()[-1] == "10 passed, 1 failed"
+
+
+def test_shipping_compare_changed_pll(tmp_path, shipping_tree):
+    tree = planted(tmp_path, shipping_tree, "rtl/top/mmc_clocks.sv", ".CLKOP_DIV    (10)", ".CLKOP_DIV    (9)")
+    result = shipping_compare(tree, shipping_tree)
+    assert result.returncode == 1
+    assert "FAIL clock primitive, rtl/top/mmc_clocks.sv EHXPLLL control_pll:" in result.stdout
+
+
+def test_shipping_compare_unread_statement(tmp_path, shipping_tree):
+    tree = planted(tmp_path, shipping_tree, "flow/mmc_top.lpf", "SYSCONFIG CONFIG_IOVOLTAGE=3.3;",
+                   "SYSCONFIG CONFIG_IOVOLTAGE=3.3;\n3.3 VOLTS;")
+    result = shipping_compare(tree, shipping_tree)
+    assert result.returncode == 1
+    assert "FAIL constraint file, " in result.stdout and "cannot read '3.3 VOLTS'" in result.stdout
+
+
+# Model record check
+
+RECORD = os.path.join(os.path.dirname(HERE), "runs", "model-default-calibration", "model.sha256")
+
+
+def model_record(root, record, *options):
+    result = subprocess.run([sys.executable, os.path.join(os.path.dirname(HERE), "scripts", "model_record.py"),
+                             str(record), "--root", str(root), *options], capture_output=True, text=True)
+    return result
+
+
+def model_copy(tmp_path):
+    # Write a record of the tree's own model files, so the tests hold whatever the model becomes
+    root = tmp_path / "tree"
+    (root / "model").mkdir(parents=True)
+    lines = []
+    for line in open(RECORD):
+        path = line.split()[1]
+        shutil.copy(os.path.join(os.path.dirname(HERE), path), root / path)
+        digest = hashlib.sha256((root / path).read_bytes()).hexdigest()
+        lines.append(f"{digest}  {path}\n")
+    record = tmp_path / "model.sha256"
+    record.write_text("".join(lines))
+    return root, record
+
+
+def test_model_record_stands(tmp_path):
+    root, record = model_copy(tmp_path)
+    result = model_record(root, record)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "model_record: the record stands" in result.stdout
+    assert "imports model/__init__.py, model/calibration.py, model/chain.py" in result.stdout
+
+
+def test_model_record_edited_listed_file(tmp_path):
+    root, record = model_copy(tmp_path)
+    with open(root / "model" / "fft.py", "a") as handle:
+        handle.write("\nEXTRA_STAGE = 0\n")
+    result = model_record(root, record)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "model_record: model/fft.py differs from the record" in result.stdout
+    assert "the record does not stand" in result.stdout
+
+
+def test_model_record_unlisted_import(tmp_path):
+    root, record = model_copy(tmp_path)
+    lines = [line for line in open(record) if not line.endswith(" model/chain.py\n")]
+    record.write_text("".join(lines))
+    result = model_record(root, record)
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "FAIL, model/chain.py is imported by model.quality but not listed in the record" in result.stdout
+
+
+def test_model_record_import_inside_function(tmp_path):
+    package = tmp_path / "tree" / "probe"
+    package.mkdir(parents=True)
+    (package / "__init__.py").write_text("")
+    (package / "main.py").write_text("import argparse\n\nfrom . import first\n\n\ndef run():\n"
+                                     "    from .second import VALUE\n    return VALUE\n\n\n"
+                                     "argparse.ArgumentParser().parse_args()\n")
+    (package / "first.py").write_text("VALUE = 1\n")
+    (package / "second.py").write_text("VALUE = 2\n")
+    record = tmp_path / "probe.sha256"
+    record.write_text(subprocess.run(["sha256sum", "probe/__init__.py", "probe/main.py", "probe/first.py"],
+                                     cwd=tmp_path / "tree", capture_output=True, text=True, check=True).stdout)
+    result = model_record(tmp_path / "tree", record, "--entry", "probe.main")
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "FAIL, probe/second.py is imported by probe.main but not listed in the record" in result.stdout
+
+
+def test_model_record_trace_fails(tmp_path):
+    root, record = model_copy(tmp_path)
+    result = model_record(root, record, "--entry", "model.absent")
+    assert result.returncode == 2
+    assert "FAIL, the import trace did not run" in result.stdout
+
+
+# Unit size table
+
+
+def test_unit_sizes_lut_positions():
+    figures = unit_sizes.weigh({"LUT4": 10, "CCU2C": 3, "TRELLIS_DPR16X4": 1, "TRELLIS_FF": 5, "DP16KD": 2,
+                                "MULT18X18D": 1, "EHXPLLL": 1}, "test")
+    assert figures == {"LUT4": 22, "FF": 5, "DP16KD": 2, "MULT18X18D": 1}
+
+
+def test_unit_sizes_unknown_cell():
+    with pytest.raises(unit_sizes.SizeError, match="cannot count cell type PFUMX"):
+        unit_sizes.weigh({"LUT4": 1, "PFUMX": 4}, "test")
+
+
+def test_unit_sizes_flat_statistics(tmp_path):
+    text = "=== mmc_top ===\n\n   40 wires\n   14 cells\n     3   CCU2C\n     6   LUT4\n     5   TRELLIS_FF\n\n"
+    (tmp_path / "stat.txt").write_text(text)
+    assert unit_sizes.read_flat(str(tmp_path / "stat.txt")) == {"LUT4": 12, "FF": 5, "DP16KD": 0, "MULT18X18D": 0}
+    (tmp_path / "stat.txt").write_text(text.replace("6   LUT4", "7   LUT4"))
+    with pytest.raises(unit_sizes.SizeError, match="does not add up"):
+        unit_sizes.read_flat(str(tmp_path / "stat.txt"))
+
+
+def test_unit_sizes_hierarchy(tmp_path):
+    modules = {
+        "\\mmc_top": {"num_cells_by_type": {"LUT4": 2, "chain$mmc_top.sides[0].chain": 1}},
+        "\\chain$mmc_top.sides[0].chain": {"num_cells_by_type": {"LUT4": 5, "fft$mmc_top.sides[0].chain.forward": 2}},
+        "\\fft$mmc_top.sides[0].chain.forward": {"num_cells_by_type": {"MULT18X18D": 3, "TRELLIS_FF": 1}},
+    }
+    (tmp_path / "stat.json").write_text(json.dumps({"modules": modules}))
+    units, total = unit_sizes.read_hierarchy(str(tmp_path / "stat.json"))
+    assert units["sides[0].chain"] == ("chain", {"LUT4": 5, "FF": 2, "DP16KD": 0, "MULT18X18D": 6})
+    assert units["mmc_top (own cells)"][1]["LUT4"] == 2
+    assert total == {"LUT4": 7, "FF": 2, "DP16KD": 0, "MULT18X18D": 6}
+
+
+def test_unit_sizes_growth_over_bar():
+    shipping = {"LUT4": 48984, "FF": 48780, "DP16KD": 164, "MULT18X18D": 112}
+    upgrade = {"LUT4": 48984 + 4899, "FF": 60000, "DP16KD": 180, "MULT18X18D": 123}
+    verdicts = {resource: (growth, limit, met) for resource, growth, limit, met in unit_sizes.judge(shipping, upgrade)}
+    assert verdicts == {"LUT4": (4899, 4898, False), "DP16KD": (16, 16, True), "MULT18X18D": (11, 11, True)}

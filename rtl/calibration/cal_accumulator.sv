@@ -7,6 +7,7 @@ module cal_accumulator (
     input  logic        tap_first,
     input  logic        tap_half,
     input  logic [55:0] tap_data,
+    input  logic        tap_clipped,
     input  logic        alignment_lost,
 
     input  logic        acc_clk,
@@ -18,11 +19,13 @@ module cal_accumulator (
     input  logic [26:0] blocks,
     input  logic [3:0]  shift,
     input  logic        window,
+    input  logic        clean_only,
     output logic        ready,
     output logic        busy,
     output logic        done,
     output logic        valid,
     output logic [15:0] clipped,
+    output logic [15:0] skipped,
     input  logic [8:0]  read_step,
     input  logic [1:0]  read_sum,
     output logic [63:0] read_data
@@ -62,6 +65,7 @@ module cal_accumulator (
     logic        proc_up_seen, proc_active_seen, proc_abandoned_seen;
     logic        acc_up_seen, acc_busy_seen, acc_finished_seen;
     logic [15:0] acc_clipped;
+    logic        skip_toggle, skip_seen, skip_last;
 
     sync_2ff #(.WIDTH(3)) proc_state_sync (
         .clk (ctrl_clk),
@@ -107,6 +111,30 @@ module cal_accumulator (
         end
     end
 
+    // Count the clipped blocks passed over, up to 65535
+    // The processing side flips its toggle at most once a block and never
+    // after the commit that ends the run, a whole block of sums ahead of
+    // finished, so the count is final at done and holds to the next start.
+    sync_2ff skip_sync (
+        .clk (ctrl_clk),
+        .rst (ctrl_side_rst),
+        .d   (skip_toggle),
+        .q   (skip_seen)
+    );
+
+    always_ff @(posedge ctrl_clk or posedge ctrl_side_rst) begin
+        if (ctrl_side_rst) begin
+            skip_last <= 1'b0;
+            skipped   <= '0;
+        end else begin
+            skip_last <= skip_seen;
+            if (start && ready)
+                skipped <= '0;
+            else if (run && skip_seen != skip_last && skipped != '1)
+                skipped <= skipped + 16'd1;
+        end
+    end
+
     // Processing side
     logic        proc_run;
     logic [10:0] commit_pointer, read_pointer_seen;
@@ -128,13 +156,17 @@ module cal_accumulator (
         .tap_first      (tap_first),
         .tap_half       (tap_half),
         .tap_data       (tap_data),
+        .tap_clipped    (tap_clipped),
         .run            (proc_run),
         .alignment_lost (alignment_lost),
         .shift          (shift),
         .window         (window),
+        .clean_only     (clean_only),
+        .blocks         (blocks),
         .up             (proc_up),
         .active         (proc_active),
         .abandoned      (proc_abandoned),
+        .skip_toggle    (skip_toggle),
         .read_pointer   (read_pointer_seen),
         .commit_pointer (commit_pointer),
         .fifo_write     (fifo_write),
