@@ -11,7 +11,7 @@ export FORMAL_BUILD := $(BUILD)/formal
 .PHONY: test checks lint model-test flow-test unit top-test top-calibration top-control ci-flow formal-equiv mutants model model-long \
         pnr units bitstream flash-image unit-full top-full top-locks rates four-state model-long-release release \
         coverage coverage-runs coverage-main coverage-control coverage-calibration coverage-unit \
-        gate gate-rtl gate-run gate-plant model-tracking results clean
+        gate gate-rtl gate-run gate-plant model-tracking model-tracking-start results clean
 
 # CI set, the README's test command. The simulations and the synthesis run
 # side by side, and the planted faults after them.
@@ -70,6 +70,21 @@ model-long:
 # processes, resumable from the records in the folder
 model-tracking:
 	$(PYTHON) -m model.tracking_quality --run all --workers 4 --folder $(BUILD)/tracking/runs
+
+# Tracking from the stronger starts: two-spectrum passes of seeds 1 to 3, a
+# white pass of 2^26 blocks, then the run sets of each start. The worker
+# counts are part of the record, because the model splits its blocks into
+# jobs by them and each job draws its own noise.
+START := $(BUILD)/start
+STARTS := --start two-1=$(START)/two/two-1.json@65536 --start two-2=$(START)/two/two-2.json@65536 \
+	--start two-3=$(START)/two/two-3.json@65536 --start one26-2=$(START)/one/white-2.json
+
+model-tracking-start:
+	for seed in 1 2 3; do \
+		$(PYTHON) scripts/tracking_start.py --two-spectrum $$seed --blocks 1048576 --workers 1 --out $(START)/two || exit 1; \
+	done
+	$(PYTHON) -m model.quality --long white --seed 2 --blocks 67108864 --workers 3 --prefixes --out $(START)/one/white-2.json
+	$(PYTHON) scripts/tracking_start.py $(STARTS) --track --workers 4 --folder $(START)/runs
 
 # Whole design on the four seeds, with bitstreams, report and picture
 pnr:

@@ -168,3 +168,194 @@ weak-direction cause above. After an hour of silence the step limit clamps
 * No run drifts bandwidth, uses a coloured or a two-spectrum calibration,
   or a converter with harmonic distortion.
 * Nothing here runs on RTL.
+
+## Stronger starting calibrations
+
+The misses above from white-2 come from the error that the calibration
+leaves along its weak direction, so these runs repeat the drift and hold
+sets from calibrations with a smaller such error. Four starts were made
+with the shipping calibration on the bit-exact chain, one pass from the
+identity kernels at the default `CAL_PASSES` of 1:
+
+* two-1 to two-3: the two-spectrum mode (`CAL_SETUP` bit 5) on seeds 1 to
+  3, solved at every power of two from 2^12 to 2^20 blocks per spectrum.
+  The runs start from the result at `CAL_BLOCKS` = 2^16 (2.5 s of
+  accumulation).
+* one26-2: one white injection of 2^26 blocks (21.5 minutes), the largest
+  `CAL_BLOCKS`, on seed 2. The model splits a pass into jobs by its worker
+  count and each job draws its own noise, so with three workers this is a
+  new draw and not the recorded white-2 pass extended. Its 2^25 prefix
+  leaves -85.6 dBc where the recorded pass left -83.9 dBc.
+
+No coloured pass of 2^26 blocks and no second white seed at 2^26 were run
+(see Not checked). The two-spectrum mode has no coloured case, because its
+two spectra are fixed by the shaping filters.
+
+Commands, from the repository root (`make model-tracking-start` runs all
+of them with these worker counts):
+
+    python3 scripts/tracking_start.py --two-spectrum 1 --blocks 1048576 --workers 1 --out build/start/two
+    python3 -m model.quality --long white --seed 2 --blocks 67108864 --workers 3 --prefixes --out build/start/one/white-2.json
+    python3 scripts/tracking_start.py --start two-1=build/start/two/two-1.json@65536 ... --start one26-2=build/start/one/white-2.json --track --workers 4 --folder build/start/runs
+    python3 scripts/tracking_start.py --start ... --errors
+    python3 scripts/tracking_start.py --start ... --pivots two-1
+    python3 scripts/tracking_start.py --start ... --own-images --folder build/start/runs
+    python3 scripts/tracking_start.py --start ... --summary --folder build/start/runs --csv runs/model-tracking/start/updates.csv
+
+The first command ran for seeds 1, 2 and 3. The script only reads the
+model and registers each start with `model.tracking_quality`, so the
+tracking arithmetic and the statistical form are those of the runs above.
+`start/` holds the calibration records (`two-1.json` to `two-3.json` with
+every prefix, `one26-2.json`), every update of the 76 runs
+(`updates.csv`) and the image of the 4.9 MHz tone itself
+(`own-images.json`), all written by the commands above. The model files
+are unchanged, and `sha256sum model/*.py` still matches `model.sha256`.
+
+Run times on a machine of 15 cores shared with other work:
+
+| Piece | Workers | Time |
+|---|---:|---:|
+| two-spectrum pass, 2^20 blocks per spectrum, with nine prefix sweeps | 1 | 670, 687 and 673 s |
+| white pass of 2^26 blocks with six prefix sweeps | 3 | 7,451 s of accumulation, 2 h 8 min in all |
+| 76 tracking runs, 8,520 updates | 1, then 4 | 2 h 17 min (about 1 s of one core per update) |
+| pivots of twelve tones, images of the 4.9 MHz tone | 1 | 2 and 4 min |
+
+### Starting errors
+
+The errors are against the converters' 0.5% gain, 5 ps skew and 2%
+bandwidth. The last column is `--weak-direction` on the ideal basis: the
+worst image after gain and skew null the image of one tone at 5, 10, 30,
+60 or 89 MHz with bandwidth held, which is what tracking on one tone does.
+
+| Start | Blocks | Accumulation | Worst image | Gain error | Skew error | Bandwidth error | One tone nulled |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| two-1 | 2^16 per spectrum | 2.5 s | -98.0 dBc | 3.5e-6 | 0.081 ps | -2.4e-4 | -108.2 dBc |
+| two-2 | 2^16 per spectrum | 2.5 s | -96.7 dBc | -7.0e-6 | -0.005 ps | 5.7e-5 | -120.9 dBc |
+| two-3 | 2^16 per spectrum | 2.5 s | -97.1 dBc | -6.6e-7 | 0.068 ps | -1.4e-4 | -112.8 dBc |
+| one26-2 | 2^26 | 1,288 s | -93.2 dBc | 2.9e-5 | 0.759 ps | -2.4e-3 | -88.5 dBc |
+| white-1 (above) | 2^25 | 644 s | -91.7 dBc | 3.8e-5 | 0.87 ps | -2.9e-3 | -86.7 dBc |
+| white-2 (above) | 2^25 | 644 s | -83.9 dBc | 9.1e-5 | 2.25 ps | -7.0e-3 | -79.1 dBc |
+
+Along the two-spectrum prefixes the worst image is -91.7 to -98.0 dBc
+from 2^12 to 2^15 blocks per spectrum (seed 3 reads 0.71 ps of skew at
+2^12) and -96.6 to -98.1 dBc from 2^16 to 2^20, with the skew error
+within 0.081 ps and the bandwidth error within 2.4e-4 on every seed. The
+image no longer falls with length from 2^16 on, so the chain and the
+basis set it there and not the noise. Every accumulation qualified 447
+steps and saturated nothing.
+
+With one tone nulled the image rises by 4.0 to 4.6 dB over the calibrated
+one when the weak direction dominates (white-1, white-2, one26-2). With
+one spectrum the weak-direction image at 90 MHz is 0.17 / sqrt(L) per
+standard deviation for white and 0.23 / sqrt(L) for the coloured signal
+(Calibration, section Default calibration with one spectrum). Staying
+below -80 dBc after tracking on one tone at three standard deviations
+therefore needs the calibrated image below -84.6 dBc, that is
+L >= 7.5e7 blocks for white and 1.4e8 for the coloured signal, both above
+the 2^26 (6.7e7) that the sums hold. At 2^26 the margin is 2.8 standard
+deviations for white and 2.1 for the coloured signal. one26-2 is one draw
+at 0.9 standard deviations and meets the bar, but the arithmetic does not
+carry the rule.
+
+### Results
+
+Worst image judged after every update, with the update at which it
+occurred for the drift runs. The drift runs last 180 updates (2 hours),
+the hold runs 30 updates, and the silent-hour runs 90 updates of silence
+with the drift and 30 with the signal, judged from 20 updates after the
+signal returns.
+
+| Run | two-1 | two-2 | two-3 | one26-2 |
+|---|---|---|---|---|
+| drift, tone 4.9 MHz | -70.7 (180), missed | -70.7 (180), missed | -70.8 (180), missed | -70.7 (180), missed |
+| drift, tone 10.0 MHz | -81.7 (166) | -81.6 (157) | -81.7 (166) | -81.0 (77) |
+| drift, tone 27.3 MHz | -86.5 (117) | -87.0 (85) | -87.0 (180) | -84.7 (141) |
+| drift, tone 61.7 MHz | -91.2 (153) | -91.2 (153) | -91.2 (153) | -88.8 (141) |
+| drift, tone 88.6 MHz | -90.4 (27) | -90.4 (27) | -90.2 (18) | -87.4 (170) |
+| drift, eight tones | -91.2 (154) | -91.2 (153) | -91.2 (154) | -88.2 (22) |
+| drift, noise 10 to 40 MHz | -92.2 (90) | -92.0 (141) | -92.7 (180) | -86.3 (75) |
+| drift, white noise | -88.3 (178) | -88.3 (178) | -88.3 (178) | -85.6 (46) |
+| hold, silence | -96.6 | -95.1 | -96.3 | -91.8 |
+| hold, tone 50.0 MHz | -96.6 | -95.1 | -96.3 | -91.8 |
+| hold, tone 50.3 MHz | -96.6 | -95.1 | -96.3 | -91.8 |
+| hold, noise 30 to 70 MHz | -90.5 | -90.4 | -90.5 | -88.0 |
+| hold, tones at 30 and 70 MHz | -96.6 | -95.1 | -96.3 | -91.8 |
+| hold, carrier at 50 MHz | -96.6 | -95.1 | -96.3 | -91.8 |
+| hold, tone 1.25 times full scale | -96.6 | -95.1 | -96.3 | -91.8 |
+| hold, tone 27.3 MHz with bursts | -94.8 | -96.3 | -96.4 | -87.4 |
+| hold, an hour of silence, then tone 27.3 MHz | -86.5 | -87.1 | -87.1 | -84.8 |
+| hold, an hour of silence, then white noise | -90.8 | -90.7 | -90.7 | -88.3 |
+
+From every start, 18 of the 19 drift and hold runs meet 80 dBc after every
+update (72 of 76), against 22 of 30 from the recorded calibrations. The
+miss of every start is the 4.9 MHz tone below. The silent hour leaves
+-74.7 to -75.2 dBc at its end, the images are below -80 dBc 6 or 7 updates
+after the signal returns, and the step limit clamps 11 to 17 updates. No
+`theta` reached its window except in the low tone run of one26-2 (below).
+
+The smallest margin is the 10 MHz tone, 1.6 dB on the two-spectrum starts
+and 1.0 dB on one26-2, at the same level from every start, so it is not
+the calibration. There the skew error rises to about -0.16 ps before the
+fit follows it, and this repeats about every 80 updates. Its cause was not
+analysed further.
+
+### Skew on a 4.9 MHz tone
+
+Skew is held on a lone tone below about 8 MHz. The pivot rule judges skew
+after gain is eliminated, and the chain-image part of its limit does not
+fall with `TRACK_BLOCKS`. Figures from `--pivots` at the default
+`TRACK_BLOCKS` and `m`, in the units of Calibration, section Weak
+directions (the same from two-1 and white-2):
+
+| Tone | Pairs | Skew pivot | Noise part | Chain-image part | Fitted |
+|---|---:|---:|---:|---:|---|
+| 4.0 MHz | 3 | 782 | 611.4 | 2,281 | gain |
+| 4.9 MHz | 3 | 1,160 | 611.4 | 2,275 | gain |
+| 6.5 MHz | 4 | 2,740 | 611.4 | 3,042 | gain |
+| 7.5 MHz | 3 | 2,754 | 611.4 | 2,278 | gain |
+| 8.0 MHz | 3 | 3,124 | 611.4 | 2,279 | gain, skew |
+| 10.0 MHz | 4 | 6,502 | 611.4 | 3,038 | gain, skew |
+| 88.6 MHz | 3 | 382,700 | 611.4 | 2,278 | gain, skew |
+
+At 4.9 MHz the skew pivot clears the noise part alone but not the chain's
+own image (weights 196,855 in units of the stronger power), and the gain
+pivot (49,210 against 362) passes. At 3 MHz one pair qualifies and
+everything is held.
+
+With skew held, the drift of 0.5 ps per hour is not followed, and the
+images of the sweep grow at the top of the band. The bar holds only while
+about 0.33 ps of drift has built up:
+
+| Start | Last update at or below -80 dBc | Update 90 | Update 120 | Update 180 |
+|---|---|---:|---:|---:|
+| two-1 | 61 (41 min) | -76.7 dBc | -74.2 dBc | -70.7 dBc |
+| two-2 | 61 (41 min) | -76.8 dBc | -74.3 dBc | -70.7 dBc |
+| two-3 | 62 (42 min) | -76.8 dBc | -74.3 dBc | -70.8 dBc |
+| one26-2 | 57 (38 min) | -76.4 dBc | -74.1 dBc | -70.7 dBc |
+
+So a skew drift under such a tone does not meet 80 dBc for a run of two
+hours. The image of the 4.9 MHz tone itself (at 95.1 MHz) stays between
+-93.9 and -103.2 dBc over the whole run from every start, because the
+image of a skew error grows with frequency. The missed images are those
+that a full-scale tone near 90 MHz would show with the kernels in use.
+
+The low tone runs (`low-*-tone-4.9-then-88.6`) hold the 4.9 MHz tone for
+180 updates and then switch to a tone at 88.6 MHz. From every start the
+images are below -80 dBc 20 updates after the switch, because skew then
+moves at its step limit (38 fs per update, 25 or 26 clamped updates) to
+follow the 1 ps that built up, and the last image is -88.0 to -90.8 dBc.
+In the run of one26-2, gain or skew reached its window in the last 7
+updates, 2.3 hours after its calibration, which is the recalibration
+interval of Calibration, section Window and step limit.
+
+### Not checked here
+
+* Only one white seed at 2^26, and no coloured pass at 2^26. The rule
+  for one spectrum rests on the arithmetic above, not on many draws.
+* The two-spectrum starts were taken at 2^16 blocks per spectrum only.
+  Shorter settings leave larger errors (0.71 ps at 2^12 on seed 3) and
+  were not tracked.
+* The statistical form leaves out the chain's own image on tones, as
+  above, and every run uses one seed, one drift rate and one update
+  length. No run drifts bandwidth.
+* The cause of the slow skew cycle on the 10 MHz tone was not found.
