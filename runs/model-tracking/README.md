@@ -216,7 +216,7 @@ Run times on a machine of 15 cores shared with other work:
 | Piece | Workers | Time |
 |---|---:|---:|
 | two-spectrum pass, 2^20 blocks per spectrum, with nine prefix sweeps | 1 | 670, 687 and 673 s |
-| white pass of 2^26 blocks with six prefix sweeps | 3 | 7,451 s of accumulation, 2 h 8 min in all |
+| white pass of 2^26 blocks with six prefix sweeps | 3 | 7,451 s of accumulation, 2 h 4 min in all |
 | 76 tracking runs, 8,520 updates | 1, then 4 | 2 h 17 min (about 1 s of one core per update) |
 | pivots of twelve tones, images of the 4.9 MHz tone | 1 | 2 and 4 min |
 
@@ -241,8 +241,9 @@ from 2^12 to 2^15 blocks per spectrum (seed 3 reads 0.71 ps of skew at
 2^12) and -96.6 to -98.1 dBc from 2^16 to 2^20, with the skew error
 within 0.081 ps and the bandwidth error within 2.4e-4 on every seed. The
 image no longer falls with length from 2^16 on, so the chain and the
-basis set it there and not the noise. Every accumulation qualified 447
-steps and saturated nothing.
+basis set it there and not the noise. Every two-spectrum pass qualified
+893 or 894 steps over its two accumulations, the white pass 449, and no
+scaled input saturated.
 
 With one tone nulled the image rises by 4.0 to 4.6 dB over the calibrated
 one when the weak direction dominates (white-1, white-2, one26-2). With
@@ -286,9 +287,12 @@ signal returns.
 | hold, an hour of silence, then tone 27.3 MHz | -86.5 | -87.1 | -87.1 | -84.8 |
 | hold, an hour of silence, then white noise | -90.8 | -90.7 | -90.7 | -88.3 |
 
-From every start, 18 of the 19 drift and hold runs meet 80 dBc after every
-update (72 of 76), against 22 of 30 from the recorded calibrations. The
-miss of every start is the 4.9 MHz tone below. The silent hour leaves
+From every start, 17 of the 18 drift and hold runs meet 80 dBc after every
+update (68 of 72), against 22 of 30 from the recorded calibrations. The
+miss of every start is the 4.9 MHz tone below. The summary counts 72 of 76,
+because it also passes the four low tone runs, which it judges only from
+20 updates after their switch to 88.6 MHz. Before the switch they miss as
+the 4.9 MHz drift runs do. The silent hour leaves
 -74.7 to -75.2 dBc at its end, the images are below -80 dBc 6 or 7 updates
 after the signal returns, and the step limit clamps 11 to 17 updates. No
 `theta` reached its window except in the low tone run of one26-2 (below).
@@ -324,7 +328,7 @@ everything is held.
 
 With skew held, the drift of 0.5 ps per hour is not followed, and the
 images of the sweep grow at the top of the band. The bar holds only while
-about 0.33 ps of drift has built up:
+less than 0.32 to 0.34 ps of drift has built up:
 
 | Start | Last update at or below -80 dBc | Update 90 | Update 120 | Update 180 |
 |---|---|---:|---:|---:|
@@ -344,9 +348,9 @@ The low tone runs (`low-*-tone-4.9-then-88.6`) hold the 4.9 MHz tone for
 images are below -80 dBc 20 updates after the switch, because skew then
 moves at its step limit (38 fs per update, 25 or 26 clamped updates) to
 follow the 1 ps that built up, and the last image is -88.0 to -90.8 dBc.
-In the run of one26-2, gain or skew reached its window in the last 7
-updates, 2.3 hours after its calibration, which is the recalibration
-interval of Calibration, section Window and step limit.
+In the run of one26-2, gain reached its window in the last 7 updates,
+2.3 hours after its calibration, which is the recalibration interval of
+Calibration, section Window and step limit.
 
 ### Not checked here
 
