@@ -191,8 +191,9 @@ No coloured pass of 2^26 blocks and no second white seed at 2^26 were run
 (see Not checked). The two-spectrum mode has no coloured case, because its
 two spectra are fixed by the shaping filters.
 
-Commands, from the repository root (`make model-tracking-start` runs all
-of them with these worker counts):
+Commands, from the repository root. `make model-tracking-start` runs the
+calibrations and the tracking runs with these worker counts, and the other
+commands read their records:
 
     python3 scripts/tracking_start.py --two-spectrum 1 --blocks 1048576 --workers 1 --out build/start/two
     python3 -m model.quality --long white --seed 2 --blocks 67108864 --workers 3 --prefixes --out build/start/one/white-2.json
