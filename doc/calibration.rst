@@ -816,8 +816,8 @@ again from ``theta`` and the basis ROM, exactly as the kernel builder rounds
 the bank, so the builder writes no RAM for tracking. The solver is a unit of
 its own, ``cal_track`` (Tracking solver unit below). An update of 433
 qualified pairs takes 291,901 control cycles (5.84 ms), about 670 cycles per
-pair, against the limit of 300,000. Out of context ``cal_track`` takes 2,722
-LUT4, 6 DP16KD and 4 MULT18X18D, which leaves 2,176 LUT4, 10 DP16KD and 7
+pair, against the limit of 300,000. Out of context ``cal_track`` takes 2,653
+LUT4, 6 DP16KD and 4 MULT18X18D, which leaves 2,245 LUT4, 10 DP16KD and 7
 MULT18X18D of the upgrade's growth of 4,898 LUT4, 16 DP16KD and 11
 MULT18X18D for the detectors, the sequencer and the registers.
 
@@ -1050,9 +1050,9 @@ follows the model.
    * - update with no qualified pair
      - about 19,000 cycles
    * - size out of context (``flow/ooc.sh``)
-     - 2,722 LUT4, 3,077 FF, 6 DP16KD, 4 MULT18X18D
+     - 2,653 LUT4, 3,067 FF, 6 DP16KD, 4 MULT18X18D
    * - Fmax out of context at a 67 MHz target, seeds 1 and 2
-     - 71.6 and 74.1 MHz
+     - 79.0 and 79.2 MHz
 
 The program ROM takes four of the six DP16KD, because the program is longer
 than 1,024 words.

@@ -26,7 +26,7 @@ MUL, PUT, IDX, IO, BR, UNIT, FLAG = range(7)
 ZERO, ACC, SHR, RINGB = range(4)
 
 # Write modes
-PLAIN, LIMB, SAT32, SAT18, SAT35 = range(5)
+PLAIN, LIMB, SAT32, SAT35 = 0, 1, 2, 4
 
 # Index registers and their sources
 X, Y, K, C, H, S = range(6)
@@ -45,7 +45,7 @@ JUMP, CALL, RETURN = range(3)
  C_DIFFERENT, K_DIFFERENT, S_SET, SATURATED, ODD, EVEN, NEVER) = range(16)
 
 # Unit operations
-WAIT, ROOT, DIVISOR, DIVIDEND, DIVRUN, WAITUNITS, REPEAT = range(7)
+WAIT, ROOT, DIVISOR, DIVIDEND, DIVRUN, WAITUNITS = range(6)
 
 # Flag operations and output flags
 STICKY_CLEAR, STICKY_SET, OUT_SET, OUT_RESULT, OUT_PAIRS, OUT_CLEAR, OUT_DONE, OUT_HELD = range(8)
@@ -55,7 +55,7 @@ FEW, REJECTED, CLAMPED, AT_WINDOW, CORRELATED, HELD0, HELD1, HELD2, CHANGED = ra
 EXT_SUM_LOW = 0
 EXT_SUM_HIGH = 4
 EXT_ROM = 8
-EXT_ROOT, EXT_QUOTIENT, EXT_REMAINDER, EXT_K, EXT_C = 20, 21, 22, 23, 24
+EXT_ROOT, EXT_QUOTIENT, EXT_REMAINDER = 20, 21, 22
 EXT_THETA, EXT_REFERENCE, EXT_BLOCKS, EXT_SHIFT = 25, 28, 31, 32
 EXT_WINDOW, EXT_STEP = 33, 36
 
@@ -85,7 +85,7 @@ def delay_of(word):
         return field(word, 16, 12)
     if kind == IO:
         return field(word, 18, 14)
-    if kind == UNIT and field(word, 32, 30) not in (WAIT, REPEAT, WAITUNITS):
+    if kind == UNIT and field(word, 32, 30) not in (WAIT, WAITUNITS):
         return field(word, 12, 8)
     return 0
 
@@ -137,7 +137,7 @@ class Op:
             word |= f["branch"] << 31 | f["cond"] << 27 | (f.get("imm", 0) & 0x3FF) << 17 | target
         elif self.kind == UNIT:
             word |= f["unit"] << 30
-            if f["unit"] in (WAIT, REPEAT):
+            if f["unit"] == WAIT:
                 word |= f["cycles"] << 17
             else:
                 word |= self.delay << 8
@@ -227,7 +227,7 @@ class Asm:
         last = self.ops[-1] if self.ops else None
         if (last is not None and len(self.ops) not in self.labels.values()
                 and last.kind in (PUT, IDX, IO, FLAG, UNIT)
-                and not (last.kind == UNIT and last.fields["unit"] in (WAIT, REPEAT, WAITUNITS))):
+                and not (last.kind == UNIT and last.fields["unit"] in (WAIT, WAITUNITS))):
             room = min(cycles, 31 - last.delay)
             last.delay += room
             cycles -= room
@@ -274,8 +274,6 @@ class Asm:
                 earliest = max(earliest, self.ready.get(("slot", source & 3), -100))
             elif source < EXT_ROOT:
                 earliest = max(earliest, self.ready.get(("rom", (source - EXT_ROM) >> 1), -100))
-            elif source in (EXT_K, EXT_C):
-                earliest = max(earliest, self.ready.get(("index", K if source == EXT_K else C), -100) - 1)
         else:
             earliest = max(earliest, self.ready.get(("group", self.groups[a]), -100))
             if xa:
@@ -339,12 +337,6 @@ class Asm:
 
     def unit(self, operation, **fields):
         self._emit(Op(UNIT, unit=operation, **fields))
-
-    def repeat(self, count):
-        # Issue the ring op that follows count times
-        self.ops.append(Op(UNIT, unit=REPEAT, cycles=count))
-        self.time += count
-        self.pending = max(self.pending, self.time + 6)
 
     def waitunits(self):
         self._interlock()
@@ -410,7 +402,6 @@ def build():
     gb = a.array("gb", 4)
     dd = a.array("d", 4)
     ruv = a.array("ruv", 2)
-    scaled = a.array("scaled", 2)
     rounding = a.array("rounding", 2)
     cc = a.array("c", 2)
     mm = a.array("m", 6)
@@ -1406,7 +1397,6 @@ class Machine:
         pc = 0
         stack = []
         wait = 0
-        repeat = 0
         pipe = {}
         cycle = 0
         done = None
@@ -1458,10 +1448,6 @@ class Machine:
                     wait = field(word, 26, 17) - 1
                     pc += 1
                     issued = False
-                elif kind == UNIT and field(word, 32, 30) == REPEAT:
-                    repeat = field(word, 26, 17)
-                    pc += 1
-                    issued = False
                 elif kind == UNIT and field(word, 32, 30) == WAITUNITS:
                     if self.root_busy >= cycle or self.div_left > 0:
                         issued = False
@@ -1489,12 +1475,8 @@ class Machine:
                     issued = False
                 if issued:
                     pipe[cycle] = self.decode(word, pc)
-                    if repeat > 1:
-                        repeat -= 1
-                    else:
-                        repeat = 0
-                        pc += 1
-                        wait = delay_of(word)
+                    pc += 1
+                    wait = delay_of(word)
 
             # End of the cycle: register file writes, captures and units
             for address, value in writes:
@@ -1571,8 +1553,6 @@ class Machine:
             return (1 << 34) - 1 if self.overflow else self.quotient
         if source == EXT_REMAINDER:
             return int(self.remainder != 0)
-        if source == EXT_K:
-            return self.index[K]
         if EXT_THETA <= source < EXT_THETA + 3:
             return inputs["theta"][source - EXT_THETA]
         if EXT_REFERENCE <= source < EXT_REFERENCE + 3:
@@ -1623,7 +1603,7 @@ class Machine:
             elif mode == LIMB:
                 value = acc & 0xFFFFFFFF
             else:
-                width = {SAT32: 32, SAT18: 18, SAT35: 35}[mode]
+                width = {SAT32: 32, SAT35: 35}[mode]
                 value = cal.sat(acc, width)
             writes.append((dest, value))
             return False, False
@@ -1647,7 +1627,6 @@ class Machine:
                 slot = field(word, 28, 27)
                 step = k + signed(field(word, 26, 19), 8)
                 self.captures.append((cycle + 3, "sum", slot, self.sums[part][step - cal.ACC_FIRST]))
-                self.sum_address = (step, part)
             elif io == ROMREAD:
                 slot = field(word, 30, 28)
                 term = field(word, 27, 26)

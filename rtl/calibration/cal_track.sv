@@ -37,7 +37,7 @@ module cal_track (
                            T_UNIT = 3'd5, T_FLAG = 3'd6;
     localparam logic [1:0] B_ZERO = 2'd0, B_ACC = 2'd1, B_SHR = 2'd2, B_RING = 2'd3;
     localparam logic [2:0] U_WAIT = 3'd0, U_ROOT = 3'd1, U_DIVISOR = 3'd2, U_DIVIDEND = 3'd3,
-                           U_DIVRUN = 3'd4, U_WAITUNITS = 3'd5, U_REPEAT = 3'd6;
+                           U_DIVRUN = 3'd4, U_WAITUNITS = 3'd5;
     localparam logic [3:0] F_STICKY_CLEAR = 4'd0, F_STICKY_SET = 4'd1, F_SET = 4'd2, F_RESULT = 4'd3,
                            F_PAIRS = 4'd4, F_CLEAR = 4'd5, F_DONE = 4'd6, F_HELD = 4'd7;
     localparam int RING = 21;
@@ -62,7 +62,7 @@ module cal_track (
     logic [10:0] pc, fetch, stack [2];
     logic [1:0]  depth;
     logic [35:0] word;
-    logic [9:0]  wait_count, repeat_count;
+    logic [9:0]  wait_count;
     logic        running;
 
     // Pipeline: stage n holds the op issued n cycles ago
@@ -78,7 +78,7 @@ module cal_track (
     logic control_unit;
 
     assign kind         = word[35:33];
-    assign control_unit = word[32:30] == U_WAIT || word[32:30] == U_REPEAT || word[32:30] == U_WAITUNITS;
+    assign control_unit = word[32:30] == U_WAIT || word[32:30] == U_WAITUNITS;
 
     always_comb begin
         case (kind)
@@ -145,7 +145,7 @@ module cal_track (
                     fetch = word[10:0];
                 else
                     fetch = pc + 11'd1;
-            end else if (!(repeat_count > 10'd1 && issue))
+            end else
                 fetch = pc + 11'd1;
         end
     end
@@ -161,7 +161,6 @@ module cal_track (
             running      <= 1'b0;
             pc           <= '0;
             wait_count   <= '0;
-            repeat_count <= '0;
             depth        <= '0;
             valid        <= '0;
         end else begin
@@ -170,7 +169,6 @@ module cal_track (
                 running      <= 1'b0;
                 valid        <= '0;
                 wait_count   <= '0;
-                repeat_count <= '0;
             end else if (!running) begin
                 pc    <= '0;
                 depth <= '0;
@@ -183,16 +181,8 @@ module cal_track (
                 else if (advance) begin
                     if (kind == T_UNIT && word[32:30] == U_WAIT)
                         wait_count <= word[26:17] - 10'd1;
-                    else if (kind == T_UNIT && word[32:30] == U_REPEAT)
-                        repeat_count <= word[26:17];
-                    else if (issue) begin
-                        if (repeat_count > 10'd1)
-                            repeat_count <= repeat_count - 10'd1;
-                        else begin
-                            repeat_count <= '0;
-                            wait_count   <= {5'd0, delay};
-                        end
-                    end
+                    else if (issue)
+                        wait_count <= {5'd0, delay};
                     // Two levels of call, which the program never exceeds
                     if (kind == T_BR && word[32:31] == 2'd1 && cond_met) begin
                         stack[depth[0]] <= pc + 11'd1;
@@ -258,7 +248,6 @@ module cal_track (
                 9'd20:   external = {10'd0, root};
                 9'd21:   external = quotient;
                 9'd22:   external = {34'd0, remainder_nonzero};
-                9'd23:   external = {25'd0, index_k};
                 9'd25:   external = 35'(theta[0]);
                 9'd26:   external = 35'(theta[1]);
                 9'd27:   external = 35'(theta[2]);
