@@ -5,7 +5,7 @@ module tb_cal_track_smoke;
     localparam int HEAD = 15;
     localparam int STEPS = 511;
     localparam int CASE_WORDS = HEAD + 4 * STEPS;
-    localparam int MAX_CASES = 64;
+    localparam int MAX_CASES = 128;
 
     logic clk = 1'b0;
     logic rst = 1'b1;
@@ -83,6 +83,28 @@ module tb_cal_track_smoke;
             for (int k = 1; k <= STEPS; k++)
                 for (int part = 0; part < 4; part++)
                     sums[k][64*part +: 64] = inputs[cases * CASE_WORDS + HEAD + 4 * (k - 1) + part];
+
+            // Abort the first case part way, which must leave no done behind
+            if (cases == 0) begin
+                @(posedge clk);
+                start <= 1'b1;
+                @(posedge clk);
+                start <= 1'b0;
+                repeat (5000) @(posedge clk);
+                abort <= 1'b1;
+                @(posedge clk);
+                abort <= 1'b0;
+                repeat (2000) begin
+                    @(posedge clk);
+                    if (done || busy) begin
+                        failed++;
+                        $display("smoke: abort FAILED, busy %b done %b", busy, done);
+                        break;
+                    end
+                end
+                if (!busy)
+                    $display("smoke: abort left the unit idle");
+            end
 
             // Run the update
             @(posedge clk);
