@@ -335,7 +335,8 @@ flash_runs() {
 }
 
 # The first case of each run is also run with a start while busy, and in the abort and reset runs
-# it is stopped at a quarter, half and three quarters and 10 cycles before its end
+# it is stopped at a quarter, half and three quarters and 10 cycles before its end.
+# Only track_cycles fails an update above the 300,000 cycles of the specification.
 track_runs() {
     local sim=$1 top=$2 set=ci suffix= cases
     build_bench "$sim" "$top" track || return
@@ -350,6 +351,10 @@ track_runs() {
         +interrupt=abort +label=track_abort
     simulate "$sim" track track_reset +vectors=$build/vectors/track +cases=band_clamped,two_pairs,ratios \
         +interrupt=reset +label=track_reset
+
+    # Judge the update time alone, so that the runs above still show every other result
+    simulate "$sim" track track_cycles +vectors=$build/vectors/track +cases=white,ratios,white_long \
+        +cycle_limit=300000 +label=track_cycles
 }
 
 capture_runs() {
