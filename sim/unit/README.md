@@ -53,7 +53,7 @@ they name ahead of them.
 | `tb_cal_solver` | `cal_solver` with `cal_basis_rom` | every ROM word against `basis.hex`, then clear, add and solve on both inputs in sequencer order: `theta`, `qualified`, `changed` and the three flags after every solve, flags low after a clear, one `done` per accepted command, a command while busy ignored, `theta` kept through control resets and cleared by `theta_rst` |
 | `tb_capture_release` | `capture_release` | the word clock watch: high within a few beats of the resets, steady with the word edges clear of the sampling edges and while wander carries a word edge back and forth across a sampling edge (which must move the gap), low within four beats of a stopped word clock and high again within four beats of its restart |
 | `tb_cal_builder` | `cal_builder` | every written word against `bank.hex` in any order, each address once, only the requested chain and bank, all writes before `done`, a start while busy ignored, no write or `done` after a control reset in mid-build |
-| `tb_cal_track` | `cal_track` with `cal_basis_rom` | every output at `done` against the model, bit for bit, on 24 cases (35 in the long form), one `done` per accepted start, a start while busy ignored, every output held from `done` to the next start while every input changes, `abort` and a control reset in mid-update, the cycles of every update against 300,000 |
+| `tb_cal_track` | `cal_track` with `cal_basis_rom` | every output at `done` against the model, bit for bit, on 24 cases (35 in the long form), one `done` per accepted start, a start while busy ignored, every output held from `done` to the next start while every input changes, `abort` and a control reset in mid-update, the cycles of every update against 300,000 in `track_cycles` |
 | `tb_adc_spi` | `mmc_regs` with `adc_spi_master` and four `adc_spi_model` converters | every frame on the pins against the event table of Interface, section Converter setup, the frames sent against the frames asked for, converter registers, `ADC_SPI_STATUS`, refusals, the sequencer's priority and held frame, converters that do not answer, control resets in mid-frame |
 | `tb_snapshot` | `mmc_regs` with `snapshot` | captures of all four converters read back through `SNAPSHOT_DATA`, the start word and the time to complete, `SNAPSHOT_STATUS` and its refusal count, reads and triggers during captures, a word domain reset and a word clock stall in mid-capture, captures with the lanes not trained, a control reset in mid-capture |
 | `tb_flash_port` | `mmc_regs` with `flash_port` and `spi_flash_model` | every opcode of Interface, section Flash commands, program and erase at both edges of the golden image and the last sector, refused opcodes and byte counts, the page buffer and its byte order, the queue and the refused accesses behind it, the frame and poll timing of Configuration flash, control resets in mid-frame and during an erase, the poll limit |
@@ -87,6 +87,7 @@ they name ahead of them.
 | `track_cases`, `track_cases_full` | the short or the long tracking set | every case in turn, the first one twice, with a start while busy in each update |
 | `track_abort` | `white`, `three_terms`, `skew_alone` | `white` stopped by `abort` at a quarter, half and three quarters of its update and 10 cycles before its end, then an `abort` while idle |
 | `track_reset` | `band_clamped`, `two_pairs`, `ratios` | `band_clamped` stopped the same way by a control reset |
+| `track_cycles` | `white`, `ratios`, `white_long` | every update of 433 qualified steps within 300,000 control cycles |
 | `adcspi` | | one run of every converter setup case |
 | `snapshot` | | every snapshot case except the control reset |
 | `snapshot_control_reset` | | a control reset in mid-capture, then a trigger in the first control cycle after it |
@@ -363,15 +364,22 @@ the solve's `pairs`, `held`, `rejected` and `correlated`, with `result`
 equal to `theta` and `clamped` low.
 
 The bench holds every input steady while `busy` is high and changes all of
-them to random values between `done` and the next start. An update must
-end within 300,000 control cycles, the limit at 433 qualified steps, and
-the bench prints the cycles and cycles per pair of every update and the
-longest one. `abort` must leave `busy` low in the next cycle, and a reset
+them to random values between `done` and the next start. It prints the
+cycles and cycles per pair of every update and the longest one. Only
+`track_cycles` (`+cycle_limit=300000`) fails an update that takes longer
+than the 300,000 control cycles allowed at 433 qualified steps, so a slow
+solver is listed there while the other runs still judge every output. `abort` must leave `busy` low in the next cycle, and a reset
 must hold `busy` and `done` low while it lasts. After the second and the
 fourth stop the next start comes in the first cycle after the abort or
 the reset, and after the others the bench first waits 200 cycles past the
 end of a clean update for a `done` that must not come. Each next update
 must give the whole result in as many cycles as the clean one.
+
+On the cal_track of 00e5816 `run.sh track` takes about 23 s in Verilator in
+either form, vectors and build included. The cal_track of 00e5816 does not
+build in Icarus (known misses). Planted faults M039 to M045 of
+`tests/mutants.csv` sit in its branch conditions, which every rule of its
+program goes through.
 
 ```
 SIMULATORS=verilator sim/unit/run.sh track
