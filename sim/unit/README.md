@@ -377,7 +377,7 @@ must give the whole result in as many cycles as the clean one.
 
 On the cal_track of 00e5816 `run.sh track` takes about 23 s in Verilator in
 either form, vectors and build included. The cal_track of 00e5816 does not
-build in Icarus (known misses). Planted faults M039 to M045 of
+build in Icarus (known misses). Planted faults M039 to M045 (but M042) of
 `tests/mutants.csv` sit in its branch conditions, which every rule of its
 program goes through.
 
