@@ -1,6 +1,7 @@
 // Tracking command testbench
 
 `timescale 1ns / 1ps
+`default_nettype none
 
 module tb_sequencer_track #(
     parameter int BLOCK_CYCLES  = 60,
@@ -639,6 +640,7 @@ module tb_sequencer_track #(
     logic        sequence_sync;
     logic        request_valid, request_chain, request_bank, owns_spi;
     logic        banks_known;
+    logic [1:0]  no_reference;
     logic        tracking, track_begin, track_select, theta_commit, build_drop;
     logic [2:0]  track_state [2];
     logic [1:0]  track_abandoned, track_report, acc_track;
@@ -997,13 +999,15 @@ module tb_sequencer_track #(
                     fault("request while stopping", "build");
             end
 
-            // Theta is committed in the cycle the request levels move
+            // Theta is committed in the cycle the levels come to name the
+            // other bank, and moves at no other time
             if (tracking && state_seen == 4'd10)
                 for (int c = 0; c < 2; c++) begin
                     bit moved;
                     bit requested;
                     moved = !theta_equal(theta[c], theta_seen[c]);
-                    requested = bank_request[2*c +: 2] != request_seen[2*c +: 2];
+                    requested = bank_request[2*c +: 2] != request_seen[2*c +: 2] &&
+                                bank_request[2*c +: 2] == (active_bank[c] ? 2'b01 : 2'b10);
                     if (moved != requested)
                         fault("commit", $sformatf("input %0d: theta %s, request levels %b to %b", c,
                                                   moved ? "moved" : "kept", request_seen[2*c +: 2],
@@ -1024,7 +1028,7 @@ module tb_sequencer_track #(
                         if (!acc_track[i] || track_blocks != shadow_blocks || track_shift != shadow_setup[3:0])
                             fault("start settings", $sformatf("input %0d: tracking settings %b, blocks %0d, shift %0d",
                                                               i, acc_track[i], track_blocks, track_shift));
-                        if (bank_request[2*i +: 2] != (active_bank[i] ? 2'b10 : 2'b01))
+                        if (bank_request[2*i +: 2] == (active_bank[i] ? 2'b01 : 2'b10))
                             fault("start before swap", $sformatf("input %0d, levels %b, bank %0d", i,
                                                                  bank_request[2*i +: 2], active_bank[i]));
                         if (timing_watch && update_open[i]) begin
@@ -2190,6 +2194,31 @@ module tb_sequencer_track #(
         theta_in_use(label);
     endtask
 
+    // Both request levels of both chains set by the host before tracking
+    task automatic both_levels(input string label);
+        int done_at [2];
+        int start;
+        quiet();
+        answer_plan[0].delete();
+        answer_plan[1].delete();
+        write_register(mmc_regs_pkg::ADDRESS_BANK_REQUEST, 32'hf);
+        wait_cycles(4);
+        check(bank_request == 4'hf, {label, ": both levels of both chains set while idle"},
+              $sformatf("levels %b", bank_request));
+        done_at = completed;
+        accept_tracking(label);
+        start = cycle;
+        while ((completed[0] == done_at[0] || completed[1] == done_at[1]) && cycle - start < 20000)
+            @(negedge clk);
+        check(completed[0] > done_at[0] && completed[1] > done_at[1] && fault_count("build bank") == 0 &&
+              fault_count("chain write") == 0,
+              {label, ": both inputs build the idle bank and swap"},
+              $sformatf("%0d and %0d updates", completed[0] - done_at[0], completed[1] - done_at[1]));
+        end_tracking(label);
+        theta_in_use(label);
+        levels_on_active(label);
+    endtask
+
     initial begin
         string kinds [$] = '{"chain write", "word after the command", "accumulation spans a swap",
                              "solver start while busy", "overlap", "order", "solver theta", "solver reference",
@@ -2228,6 +2257,7 @@ module tb_sequencer_track #(
         accumulator_reset(0, AT_SOLVING);
         accumulator_reset(1, AT_SWAPPING);
         order_behind_builder("order behind a dropped build");
+        both_levels("request levels both set");
         control_reset(AT_ACCUMULATING);
         control_reset(AT_SWAPPING);
         control_reset(AT_AFTER_SWAP);
@@ -2256,3 +2286,5 @@ module tb_sequencer_track #(
     end
 
 endmodule
+
+`default_nettype wire
