@@ -692,6 +692,19 @@ module tb_control #(
         define_register(7'h46, "LANE_SLIP0", ACCESS_RO, '0, '0);
         define_register(7'h47, "LANE_SLIP1", ACCESS_RO, '0, '0);
         define_register(7'h48, "LANE_EDGE", ACCESS_RO, '0, '0);
+        define_register(7'h50, "TRACK_BLOCKS", ACCESS_RW, 32'h0020_0000, 32'h07ff_ffff);
+        define_register(7'h51, "TRACK_SETUP", ACCESS_RW, 32'h0000_0029, 32'h0000_007f);
+        define_register(7'h52, "TRACK_STATUS", ACCESS_RO, 32'h4000_4000, '0);
+        define_register(7'h53, "TRACK_UPDATES", ACCESS_RO, '0, '0);
+        define_register(7'h54, "TRACK_SKIPPED", ACCESS_RO, '0, '0);
+        define_register(7'h55, "TRACK_LIMIT", ACCESS_RW, 32'h20e8_358d, 32'h7fff_7fff);
+        define_register(7'h56, "TRACK_PAIRS", ACCESS_RO, '0, '0);
+        define_register(7'h58, "REFERENCE0_GAIN", ACCESS_RO, '0, '0);
+        define_register(7'h59, "REFERENCE0_SKEW", ACCESS_RO, '0, '0);
+        define_register(7'h5a, "REFERENCE0_BANDWIDTH", ACCESS_RO, '0, '0);
+        define_register(7'h5c, "REFERENCE1_GAIN", ACCESS_RO, '0, '0);
+        define_register(7'h5d, "REFERENCE1_SKEW", ACCESS_RO, '0, '0);
+        define_register(7'h5e, "REFERENCE1_BANDWIDTH", ACCESS_RO, '0, '0);
     end
 
     // Watchdog
