@@ -86,6 +86,27 @@ module cal_accumulator (
                 && !acc_busy_seen && !acc_finished_seen;
     assign busy  = run;
 
+    // Hold the settings of a run from its start
+    // The far sides read them only after the run level has crossed, so each
+    // crossing starts from a register of its own that is static for the run.
+    logic [26:0] run_blocks;
+    logic [3:0]  run_shift;
+    logic        run_window, run_clean;
+
+    always_ff @(posedge ctrl_clk or posedge ctrl_side_rst) begin
+        if (ctrl_side_rst) begin
+            run_blocks <= '0;
+            run_shift  <= '0;
+            run_window <= 1'b0;
+            run_clean  <= 1'b0;
+        end else if (start && ready) begin
+            run_blocks <= blocks;
+            run_shift  <= shift;
+            run_window <= window;
+            run_clean  <= clean_only;
+        end
+    end
+
     // Take the clipped count once finished is seen, when it no longer changes
     // An abandoned run ends with no done and valid low, as after a reset.
     always_ff @(posedge ctrl_clk or posedge ctrl_side_rst) begin
@@ -159,10 +180,10 @@ module cal_accumulator (
         .tap_clipped    (tap_clipped),
         .run            (proc_run),
         .alignment_lost (alignment_lost),
-        .shift          (shift),
-        .window         (window),
-        .clean_only     (clean_only),
-        .blocks         (blocks),
+        .shift          (run_shift),
+        .window         (run_window),
+        .clean_only     (run_clean),
+        .blocks         (run_blocks),
         .up             (proc_up),
         .active         (proc_active),
         .abandoned      (proc_abandoned),
@@ -227,7 +248,7 @@ module cal_accumulator (
         .clk            (acc_clk),
         .rst            (acc_side_rst),
         .run            (acc_run),
-        .blocks         (blocks),
+        .blocks         (run_blocks),
         .up             (acc_up),
         .busy           (acc_busy),
         .finished       (acc_finished),

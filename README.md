@@ -81,6 +81,21 @@ the gate compare fix, none of which changes the image. The figures below
 come from the runs named in each line, made on the tree of the commit
 given in brackets.
 
+
+**The field upgrade (background tracking, release 2.0) is in main but not
+closed or released.** Its RTL is merged: the full-scale detector and clip
+flag delay in each chain, the accumulators' clean-block rule and skipped
+count, the microcoded tracking solver `cal_track` (bit-exact with
+`model/tracking.py`), the theta store with references and the kept theta,
+the tracking command (`SEQUENCE` 5) and the registers 0x50 to 0x5E with map
+version 3. The image built from main is therefore not the shipping image,
+and none of the release 1.2 figures below belongs to it. Not done yet: the
+four-seed place and route of the upgrade image and its size table against
+release 1.2, coverage, gate-level, four-state, locks and rates runs on it,
+and `make release`. The tests written for it from the specification by
+engineers who did not write the RTL pass except the listed misses of known
+issue 19.
+
 Met:
 
 - Bit-exact model of both chains and of the calibration path, float
@@ -342,7 +357,7 @@ failure.
     the `theta`, banks and accumulation count that the one before left and
     three of them solve in full, so it cannot be split further without
     changing what the later passes start from.
-13. **Planted faults.** No row survives. M003, M004, M018 and M036 are
+13. **Planted faults.** M003, M004, M018 and M036 are
     equivalent: M004 and M036 are proved with sby by `tests/formal/run.sh`
     on the current RTL, M018 was proved on an instrumented copy of the
     solver that is not kept, and M003 rests on a simulation probe of the
@@ -350,6 +365,13 @@ failure.
     the sequencer bench was added to its check. No row was drawn in the
     floorplan, which only a place and route would judge, and M032, the
     crossing check's row, is not in CI because it needs two syntheses.
+    Of the rows drawn on the tracking sequencer, M043 and M051 survive:
+    M051 (the block count of the hold that settles the request levels
+    before a tracking build) needs a chain model that takes the levels with
+    the crossing's delay, and M043 (a reset value of calibrate logic) is
+    thought unread but not proved. The `cal_track` rows sit in its shared
+    branch-condition compares, because the rules themselves are program
+    words that the draw script cannot yet alter.
 14. **Primitive models.** The ODDRX2F model uses delayed assignments that
     are safe only while the delay is shorter than the time between its input
     edges. The MULT18X18D model follows an older data sheet and nextpnr's
@@ -383,18 +405,33 @@ failure.
     is not a release step, because the coverage step runs the same full
     cases. The capture's equivalence proof was retired when the trainer
     changed function, so `make formal-equiv` proves two units (4 checks).
-19. **Background tracking.** The field upgrade's background tracking is
-    not built. It is specified in the chapter Background tracking and in
-    Calibration, section Background tracking, and modelled bit for bit in
-    `model/tracking.py` with 37 model tests. On the model, 22 of 30 drift
-    and hold runs meet 80 dBc after every update (`runs/model-tracking`,
-    a statistical form of the accumulation that agrees with the
-    block-by-block model on 24 seeds and leaves out the chain's own image).
-    A tone below about 7 MHz holds skew, so its drift is not followed, and
-    from a default calibration whose weak-direction error is as large as
-    white seed 2's, single tones and band-limited noise leave images up to
-    -77.6 dBc. Design review C1f and T1 to T7 stay open until it has RTL
-    and its runs.
+19. **Background tracking.** The upgrade's RTL is merged but not closed
+    (see Status). Its tests: the tracking solver bench (`tb_cal_track`, 35
+    cases bit-exact with the model, abort, reset and a cycle limit of
+    300,000 per update with 433 pairs; the solver takes about 292,000), the
+    tracking command bench (`tb_sequencer_track`, 362 checks at the
+    registers with modelled units), and tracking at the pins in the
+    calibration bench (sums, theta, flags, banks, clipped bursts, syncs, a
+    converter held in reset, stops). Listed misses: `TRACK_STATUS` shows
+    state 1 for a moment between a swap and the next accumulation, a sync
+    during a swap holds that input's next accumulation for 8 whole blocks
+    (`verilator_tracking`), and after a stop while an input accumulates the
+    calibration bench does not see both accumulations end within its wait
+    (`track.stop: both accumulations ended`, cause not traced). `cal_track`
+    takes 2,653 LUT4, 3,067 FF, 6 DP16KD and 4 MULT18X18D out of context
+    (79 MHz against 50 MHz), against the 2,500 LUT4 and 4 DP16KD aimed at
+    for it, because its 1,354-word program needs four DP16KD, and it
+    follows the model only while every term of `theta` is below 2^24 in
+    magnitude. On the model, from the two-spectrum calibration of at least
+    2^16 blocks per spectrum that tracking then needs (an assumed front-end
+    capability, known issue 4), 68 of 72 drift and hold runs meet 80 dBc
+    after every update; the misses are a skew drift under a lone tone below
+    about 8 MHz, where skew is held, which leaves -70.7 dBc after two hours
+    (`runs/model-tracking`, section Stronger starting calibrations). With
+    one injected spectrum even 2^26 blocks leave only 2.8 (white) or 2.1
+    (coloured) standard deviations of margin once tracking nulls a single
+    tone. Design review C1f and T1 to T7 stay open until the closure and
+    release runs.
 20. **Accumulator idle drop.** With the registered commit pointer, a block
     committed just before an accumulation starts is dropped only if the
     routed delays of the start (control into processing clock) and of the
