@@ -89,9 +89,11 @@ module cal_accumulator (
     // Hold the settings of a run from its start
     // The far sides read them only after the run level has crossed, so each
     // crossing starts from a register of its own that is static for the run.
-    logic [26:0] run_blocks;
-    logic [3:0]  run_shift;
-    logic        run_window, run_clean;
+    // Keep their names for the crossing table, which names them as sources.
+    (* keep *) logic [26:0] run_blocks;
+    (* keep *) logic [3:0]  run_shift;
+    (* keep *) logic        run_window;
+    (* keep *) logic        run_clean;
 
     always_ff @(posedge ctrl_clk or posedge ctrl_side_rst) begin
         if (ctrl_side_rst) begin
