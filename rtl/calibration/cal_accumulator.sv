@@ -16,6 +16,7 @@ module cal_accumulator (
     input  logic        ctrl_clk,
     input  logic        ctrl_rst,
     input  logic        start,
+    input  logic        cancel,
     input  logic [26:0] blocks,
     input  logic [3:0]  shift,
     input  logic        window,
@@ -110,7 +111,11 @@ module cal_accumulator (
     end
 
     // Take the clipped count once finished is seen, when it no longer changes
-    // An abandoned run ends with no done and valid low, as after a reset.
+    // An abandoned or cancelled run ends with no done and valid low, as after
+    // a reset. A cancel drops the run level, which the far sides follow as
+    // they follow an abandonment: the input side stops taking blocks and
+    // commits no partial one, and the sums go idle and drop what the FIFO
+    // holds. The next start waits until both far sides show the run over.
     always_ff @(posedge ctrl_clk or posedge ctrl_side_rst) begin
         if (ctrl_side_rst) begin
             run     <= 1'b0;
@@ -123,7 +128,7 @@ module cal_accumulator (
                 run     <= 1'b1;
                 valid   <= 1'b0;
                 clipped <= '0;
-            end else if (run && proc_abandoned_seen) begin
+            end else if (run && (cancel || proc_abandoned_seen)) begin
                 run <= 1'b0;
             end else if (run && acc_finished_seen) begin
                 run     <= 1'b0;

@@ -34,6 +34,7 @@ module sequencer #(
     output logic [1:0]  shape,
 
     output logic [1:0]  acc_start,
+    output logic [1:0]  acc_cancel,
     output logic [1:0]  acc_track,
     input  logic [1:0]  acc_ready,
     input  logic [1:0]  acc_busy,
@@ -730,6 +731,7 @@ module sequencer #(
     logic [6:0] swap_ticks [2];
     logic [6:0] hold_ticks;
     logic [1:0] swap_bank;
+    logic [1:0] swap_shown;
     logic [3:0] input_ticks [2];
     logic [1:0] input_aligned;
     logic [1:0] track_acc_start;
@@ -753,6 +755,7 @@ module sequencer #(
         assign input_aligned[s] = !alignment_lost[s] && input_ticks[s] == ALIGN_TICKS;
         assign track_state[s]   = update[s];
         assign lost[s]          = (update[s] == UPDATE_SOLVE || update[s] == UPDATE_BUILD) && !acc_valid[s];
+        assign swap_shown[s]    = bank_request[2*s +: 2] != (active_bank[s] ? 2'b01 : 2'b10);
     end
 
     assign serving_settled = bank_request[2*track_select +: 2] == (active_bank[track_select] ? 2'b10 : 2'b01);
@@ -776,6 +779,7 @@ module sequencer #(
         update_t next_update [2];
         engine_t next_engine;
         logic    drop_served;
+        logic [1:0] again;
 
         if (rst) begin
             for (int s = 0; s < 2; s++) begin
@@ -792,6 +796,7 @@ module sequencer #(
             swap_bank           <= '0;
             engine_timer        <= '0;
             track_acc_start     <= '0;
+            acc_cancel          <= '0;
             acc_mode            <= '0;
             track_abandoned     <= '0;
             track_report        <= '0;
@@ -810,6 +815,7 @@ module sequencer #(
             next_update     = update;
             next_engine     = engine;
             drop_served     = 1'b0;
+            again           = '0;
             track_acc_start <= '0;
             track_report    <= '0;
             track_start     <= 1'b0;
@@ -844,7 +850,7 @@ module sequencer #(
                             next_update[s] = UPDATE_WAIT;
 
                     UPDATE_WAIT:
-                        if (go && running[s] && acc_ready[s] && input_aligned[s]) begin
+                        if (go && running[s] && acc_ready[s] && input_aligned[s] && swap_shown[s]) begin
                             track_acc_start[s] <= 1'b1;
                             track_abandoned[s] <= 1'b0;
                             guard[s]           <= '0;
@@ -873,12 +879,13 @@ module sequencer #(
                         end
 
                     // A side that does not run takes its requested bank at
-                    // its first block after the sync
+                    // its first block after the sync, and the next start
+                    // waits while the levels still request the other bank
                     UPDATE_SWAP:
                         if (active_bank[s] == swap_bank[s]) begin
+                            again[s]       = 1'b1;
                             next_update[s] = UPDATE_WAIT;
                         end else if (!running[s]) begin
-                            input_ticks[s] <= '0;
                             next_update[s] = UPDATE_WAIT;
                         end
 
@@ -914,6 +921,7 @@ module sequencer #(
                         next_engine               = ENGINE_CHECK;
                     end else if (track_done) begin
                         track_report[track_select] <= 1'b1;
+                        again[track_select]        = 1'b1;
                         next_update[track_select]  = UPDATE_WAIT;
                         next_engine                = ENGINE_IDLE;
                     end
@@ -972,11 +980,30 @@ module sequencer #(
                     next_engine = ENGINE_IDLE;
             endcase
 
+            // Start the next accumulation at once after an update that ends
+            // with its sums intact, so the state goes straight back to
+            // accumulating
+            for (int s = 0; s < 2; s++)
+                if (again[s] && acc_valid[s] && next_update[s] == UPDATE_WAIT
+                        && go && running[s] && acc_ready[s] && input_aligned[s] && swap_shown[s]) begin
+                    track_acc_start[s] <= 1'b1;
+                    track_abandoned[s] <= 1'b0;
+                    guard[s]           <= '0;
+                    next_update[s]     = UPDATE_ACCUMULATE;
+                end
+
             // A stop ends every input that has not requested its bank, and a
             // failure or the end of the command ends them all
             for (int s = 0; s < 2; s++)
                 if (step != TRACK || track_fail || ((stop || stopping) && next_update[s] != UPDATE_SWAP))
                     next_update[s] = UPDATE_IDLE;
+
+            // Cancel the accumulation of an input that the stop, a failure or
+            // the end of the command takes out of accumulating. The cancel
+            // comes a cycle after the start at the earliest, so the
+            // accumulator has taken the start before it sees the cancel.
+            for (int s = 0; s < 2; s++)
+                acc_cancel[s] <= update[s] == UPDATE_ACCUMULATE && next_update[s] == UPDATE_IDLE;
 
             // Drop the engine's work for an input that has left it, and
             // stop the builder's words from reaching the bank

@@ -128,7 +128,7 @@ module mmc_top #(
     logic [9:0]  build_addr;
     logic [71:0] build_wdata;
     logic signed [31:0] build_theta [3];
-    logic [1:0]  acc_start, acc_track;
+    logic [1:0]  acc_start, acc_cancel, acc_track;
     logic        acc_read_select;
     logic [1:0]  acc_ready, acc_busy, acc_done, acc_valid;
     logic [15:0] acc_clipped [2];
@@ -349,6 +349,7 @@ module mmc_top #(
         .inject          (sequence_inject),
         .shape           (sequence_shape),
         .acc_start       (acc_start),
+        .acc_cancel       (acc_cancel),
         .acc_track       (acc_track),
         .acc_ready       (acc_ready),
         .acc_busy        (acc_busy),
@@ -905,6 +906,7 @@ module mmc_top #(
             .ctrl_clk       (ctrl_clk),
             .ctrl_rst       (ctrl_rst),
             .start          (acc_start[side]),
+            .cancel         (acc_cancel[side]),
             .blocks         (acc_track[side] ? track_blocks : cal_blocks),
             .shift          (acc_track[side] ? track_shift : cal_shift),
             .window         (acc_track[side] || cal_window),

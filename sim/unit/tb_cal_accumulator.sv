@@ -60,6 +60,7 @@ module tb_cal_accumulator #(
     .ctrl_clk(ctrl_clk),
     .ctrl_rst(ctrl_rst),
     .start(start),
+    .cancel(1'b0),
     .blocks(blocks),
     .shift(shift),
     .window(window),

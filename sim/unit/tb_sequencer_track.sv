@@ -103,7 +103,7 @@ module tb_sequencer_track #(
     logic        sequence_busy;
     logic        owns_banks;
 
-    logic [1:0]  acc_start;
+    logic [1:0]  acc_start, acc_cancel;
     logic [1:0]  acc_ready, acc_busy = '0, acc_done = '0, acc_valid = '0;
     logic [15:0] acc_clipped [2] = '{16'd0, 16'd0};
     logic [15:0] acc_skipped [2] = '{16'd0, 16'd0};
@@ -411,7 +411,7 @@ module tb_sequencer_track #(
             acc_done[i] <= 1'b0;
             if (acc_hold[i] > 0)
                 acc_hold[i]--;
-            if (rst || acc_reset || in_reset[i] || acc_busy[i] && alignment_lost[i]) begin
+            if (rst || acc_reset || in_reset[i] || acc_busy[i] && (alignment_lost[i] || acc_cancel[i])) begin
                 if (acc_busy[i]) begin
                     acc_abandons[i]++;
                     events.push_back($sformatf("abandon %0d", i));
@@ -802,6 +802,7 @@ module tb_sequencer_track #(
         .inject          (sequence_inject),
         .shape           (sequence_shape),
         .acc_start       (acc_start),
+        .acc_cancel       (acc_cancel),
         .acc_track       (acc_track),
         .acc_ready       (acc_ready),
         .acc_busy        (acc_busy),
