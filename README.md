@@ -81,6 +81,23 @@ the gate compare fix, none of which changes the image. The figures below
 come from the runs named in each line, made on the tree of the commit
 given in brackets.
 
+
+**The field upgrade (background tracking, release 2.0) is in progress and
+not in the image.** Main holds the tracking solver `cal_track` (a
+microcoded unit bit-exact with `model/tracking.py`, not yet instantiated)
+with its unit bench, the full-scale detector and clip flag delay in each
+chain and the accumulators' clean-block rule and skipped count (built, with
+`clean_only` tied low, so synthesis removes them and the image grows by 11
+LUT4 over release 1.2), the compare of pins, clocks and regions with
+release 1.2 (`make shipping-compare`, in CI), the unit size table
+(`make unit-sizes`), the two-image flash with the shipping image rebuilt
+from 404d457 (`make shipping`), and the tracking runs from stronger
+starting calibrations (`runs/model-tracking`). The tracking command, the
+theta store, the tracking registers, their top-level wiring and their
+benches are written but not merged, because the integrated image does not
+yet pass the crossing check (known issue 19). None of the release 1.2
+figures below belongs to an upgrade image.
+
 Met:
 
 - Bit-exact model of both chains and of the calibration path, float
@@ -383,18 +400,35 @@ failure.
     is not a release step, because the coverage step runs the same full
     cases. The capture's equivalence proof was retired when the trainer
     changed function, so `make formal-equiv` proves two units (4 checks).
-19. **Background tracking.** The field upgrade's background tracking is
-    not built. It is specified in the chapter Background tracking and in
-    Calibration, section Background tracking, and modelled bit for bit in
-    `model/tracking.py` with 37 model tests. On the model, 22 of 30 drift
-    and hold runs meet 80 dBc after every update (`runs/model-tracking`,
-    a statistical form of the accumulation that agrees with the
-    block-by-block model on 24 seeds and leaves out the chain's own image).
-    A tone below about 7 MHz holds skew, so its drift is not followed, and
-    from a default calibration whose weak-direction error is as large as
-    white seed 2's, single tones and band-limited noise leave images up to
-    -77.6 dBc. Design review C1f and T1 to T7 stay open until it has RTL
-    and its runs.
+19. **Background tracking.** Not in the image (see Status). The tracking
+    solver bench (`tb_cal_track`, 35 cases from the model, abort, control
+    reset, and a limit of 300,000 cycles per update with 433 pairs) passes
+    on both simulators; the solver takes 291,901 cycles. `cal_track` takes
+    2,653 LUT4, 3,067 FF, 6 DP16KD and 4 MULT18X18D out of context at 79 MHz
+    against 50 MHz, more than the 2,500 LUT4 and 4 DP16KD aimed at for it,
+    because its 1,354-word program needs four DP16KD, and it follows the
+    model only while every term of `theta` is below 2^24 in magnitude. On an
+    integration of the tracking command with the solver, outside main, the
+    command's bench at the registers passed 359 of 362 checks (`TRACK_STATUS`
+    shows state 1 for a moment between a swap and the next accumulation, and
+    a sync during a swap holds that input's next accumulation for 8 whole
+    blocks), and the calibration bench's CI tracking group passed all but one
+    check (after a stop while an input accumulates, both accumulations are
+    not seen to end within the bench's wait; cause not traced); no complete
+    update has run at the pins. That integration fails the crossing check:
+    the accumulators' settings now come from the sequencer's tracking mode,
+    and the synthesized names of the registers that carry them are not
+    stable enough for the crossing table's rows. No four-seed run, size
+    table or release run of an upgrade image exists. On the model, from the
+    two-spectrum calibration of at least 2^16 blocks per spectrum that
+    tracking then needs (an assumed front-end capability, known issue 4), 68
+    of 72 drift and hold runs meet 80 dBc after every update; the misses are
+    a skew drift under a lone tone below about 8 MHz, where skew is held,
+    which reaches -70.7 dBc after two hours (`runs/model-tracking`, section
+    Stronger starting calibrations). With one injected spectrum even 2^26
+    blocks leave only 2.8 (white) or 2.1 (coloured) standard deviations of
+    margin once tracking nulls a single tone. Design review C1f and T1 to T7
+    stay open.
 20. **Accumulator idle drop.** With the registered commit pointer, a block
     committed just before an accumulation starts is dropped only if the
     routed delays of the start (control into processing clock) and of the
