@@ -414,7 +414,9 @@ failure.
     a sync during a swap holds that input's next accumulation for 8 whole
     blocks), and the calibration bench's CI tracking group passed all but one
     check (after a stop while an input accumulates, both accumulations are
-    not seen to end within the bench's wait; cause not traced); no complete
+    not seen to end, because the accumulator has no abort and runs to its
+    block count, up to 40.3 s at the defaults, while the chapter Background
+    tracking says the accumulation is abandoned); no complete
     update has run at the pins. That integration fails the crossing check:
     the accumulators' settings now come from the sequencer's tracking mode,
     and the synthesized names of the registers that carry them are not
