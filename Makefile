@@ -183,7 +183,10 @@ four-state:
 
 # Line coverage of the RTL from the full top-level runs, with the unit
 # benches beside it. The calibration bench adds its CI run, because its full
-# run is another sequence rather than a longer one. About an hour on four cores.
+# run is another sequence rather than a longer one. Its tracking group
+# track_full stays out, because it runs for hours even without coverage,
+# and the CI run's track group covers the tracking RTL. About an hour on four
+# cores.
 COVERAGE_BUILD := $(BUILD)/coverage
 COVERAGE_RUN := COVERAGE=1 TOP_BUILD=$(COVERAGE_BUILD) TOP_JOBS=1 TOP_TIMEOUT=14400 CHECK_WORKERS=1
 
@@ -205,7 +208,7 @@ coverage-control:
 	set -o pipefail; $(COVERAGE_RUN) sim/top/run_control.sh full 2>&1 | sed -u 's/^/control: /'
 
 coverage-calibration:
-	set -o pipefail; $(COVERAGE_RUN) sim/top/run_calibration.sh full 2>&1 | sed -u 's/^/calibration: /'; full=$$?; \
+	set -o pipefail; CAL_GROUPS=all $(COVERAGE_RUN) sim/top/run_calibration.sh full 2>&1 | sed -u 's/^/calibration: /'; full=$$?; \
 	$(COVERAGE_RUN) sim/top/run_calibration.sh ci 2>&1 | sed -u 's/^/calibration ci: /' && [ $$full -eq 0 ]
 
 coverage-unit:
