@@ -607,15 +607,13 @@ with the window on (see the run record).
 Background tracking
 -------------------
 
-Tracking belongs to the field upgrade and is not in the shipping image. Its
-registers, its command and its mode changes are specified in the chapter
-Background tracking.
-
 Tracking keeps the kernels on the converters while the instrument runs, with
-no injection and with the data stream never interrupted. It is the
-sequencer's tracking command (Background tracking, section Tracking
-command). The command repeats one update per input until you stop it, and
-the two inputs are updated independently:
+no injection and with the data stream never interrupted. It belongs to the
+field upgrade (register map version 3), and the shipping image, release
+1.2, does not have it. It is the sequencer's tracking command, whose
+registers, outcomes and mode changes are in Interface, sections Tracking,
+Tracking command and Events during tracking. The command repeats one update
+per input until you stop it, and the two inputs are updated independently:
 
 1. The input's accumulator clears and sums every second clean block of its
    live corrected spectrum, starting with the first block computed with the

@@ -23,7 +23,6 @@ The image runs on an LFE5U-85F, speed grade 8, in the CABGA381 package.
    latency
    calibration
    interface
-   tracking
    budgets
    flash
    model

@@ -344,6 +344,16 @@ only, reads return zero) or RW.
        ``LANE_DELAY1_HIGH``, ``LANE_SLIP0``, ``LANE_SLIP1``, ``LANE_EDGE``
      - RO
      - capture training and latency results
+   * - 0x50 to 0x56
+     - ``TRACK_BLOCKS``, ``TRACK_SETUP``, ``TRACK_STATUS``,
+       ``TRACK_UPDATES``, ``TRACK_SKIPPED``, ``TRACK_LIMIT``, ``TRACK_PAIRS``
+     - RW, RW, RO, RO, RO, RW, RO
+     - background tracking settings and result
+   * - 0x58 to 0x5A, 0x5C to 0x5E
+     - ``REFERENCE0_GAIN`` to ``REFERENCE1_BANDWIDTH``
+     - RO
+     - ``theta`` of the last calibration of input 0 and input 1, the centre
+       of the tracking window
 
 Every reset value below is the value after a control reset. Bits that are
 not listed read as zero, and writes to them are ignored.
@@ -361,8 +371,8 @@ Control and banks
      - Meaning
    * - ``ID``
      - 31:0
-     - 0x4D4D4302
-     - ``MMC`` in bits 31:8 and the register map version (2) in bits 7:0
+     - 0x4D4D4303
+     - ``MMC`` in bits 31:8 and the register map version (3) in bits 7:0
    * - ``SYNC``
      - 0
      - 0
@@ -449,17 +459,18 @@ format, section Coefficient bank, defines it. The write to
 ``COEF_DATA_HIGH`` stores the word at the chain, bank and address of
 ``COEF_ADDRESS`` and steps the address, unless the write is refused. It is
 refused when its bank is active or requested on that chain, and for the
-whole of a calibrate command, because the kernel builder then owns the
-coefficient port. A refused write stores nothing, leaves the address where
-it was and sets ``STATUS.WRITE_REFUSED``. ``COEF_DATA_HIGH`` itself takes
-the written bits either way. During a calibrate command a write to
-``BANK_REQUEST`` is refused in the same way. Writing ``COEF_ADDRESS``
+whole of a calibrate or tracking command, because the kernel builder then
+owns the coefficient port. A refused write stores nothing, leaves the
+address where it was and sets ``STATUS.WRITE_REFUSED``. ``COEF_DATA_HIGH``
+itself takes the written bits either way. During a calibrate or tracking
+command a write to ``BANK_REQUEST`` is refused in the same way. Writing ``COEF_ADDRESS``
 clears ``STATUS.WRITE_REFUSED``.
 
 The kernel builder's words go through the same bank check. A builder word
 aimed at the active or a requested bank is dropped and sets
 ``WRITE_REFUSED``. The sequencer never asks for such a word, so the flag
-set after a calibration that you did not disturb points to a fault.
+set after a calibration or a tracking command that you did not disturb
+points to a fault.
 
 At every block boundary each chain switches to bank ``x`` only if its
 request level for ``x`` is set and the other is clear, as Signal path,
@@ -579,13 +590,15 @@ Sequencer and calibration
      - 0
      - command: 1 bring-up (converter setup, training with the test ramp,
        sync, streaming), 2 calibrate, 3 retrain input 0, 4 retrain input
-       1, 15 stop. Other codes are refused.
+       1, 5 track (see Tracking command), 15 stop. Other codes are
+       refused.
    * - ``SEQUENCE_STATE``
      - 3:0
      - 0
      - 0 idle, 1 converter setup or test pattern read-back, 2 training, 3
        sync, 4 injection settling, 5 accumulating, 6 solving, 7 building, 8
-       swapping, 9 retraining
+       swapping, 9 retraining, 10 tracking (the state of each input is in
+       ``TRACK_STATUS``)
    * -
      - 4
      - 0
@@ -597,8 +610,9 @@ Sequencer and calibration
    * -
      - 6
      - 0
-     - the last write to ``CAL_PASSES``, ``CAL_BLOCKS`` or ``CAL_SETUP``
-       was refused, cleared by the next accepted one
+     - the last write to ``CAL_PASSES``, ``CAL_BLOCKS``, ``CAL_SETUP``,
+       ``TRACK_BLOCKS``, ``TRACK_SETUP`` or ``TRACK_LIMIT`` was refused,
+       cleared by the next accepted one
    * -
      - 7
      - 0
@@ -680,13 +694,15 @@ Sequencer and calibration
 
 The write to ``SEQUENCE`` hands the code to the sequencer, which refuses
 every command while it is busy, except stop, and counts the refusal in
-``SEQUENCE_STATE``. A calibrate command owns the coefficient port and the
-bank request levels until it ends (see Control and banks). The bring-up and
+``SEQUENCE_STATE``. A calibrate or tracking command owns the coefficient
+port and the bank request levels until it ends (see Control and banks). The bring-up and
 the retrain commands own the converter setup master, and so does the test
 pattern read-back after a reset (see Converter setup).
 
 Stop is never refused. It ends whatever the sequencer runs, and the
-sequencer's injection and shape fall in the same cycle as busy. While the
+sequencer's injection and shape fall in the same cycle as busy. The one
+exception is a tracking command with a bank request issued, which ends once
+the swap shows (see Events during tracking). While the
 sequencer is idle, a stop starts nothing and is not counted, and like
 every accepted command it clears bits 5 and 7.
 
@@ -782,13 +798,14 @@ ends the command with the injection off.
      - the chain shows the requested bank
      - 64 blocks or 2^17 cycles (2.6 ms), whichever comes first
 
-The calibration settings must not change under a running accumulation,
-because the accumulators sample them at any cycle of their run. A write to
-``CAL_PASSES``, ``CAL_BLOCKS`` or ``CAL_SETUP`` is therefore refused while
-the sequencer is busy or either accumulator runs. The register keeps its
-value, and ``SEQUENCE_STATE`` bit 6 is set. ``CAL_BLOCKS`` stores all 27
-bits, so a value above 2^26 reads back and is refused only by the
-calibrate command.
+The calibration and tracking settings must not change while a command or
+an accumulation uses them, because the solvers read them while they work
+and each accumulation takes them at its start. A write to ``CAL_PASSES``,
+``CAL_BLOCKS``, ``CAL_SETUP``, ``TRACK_BLOCKS``, ``TRACK_SETUP`` or
+``TRACK_LIMIT`` is therefore refused while the sequencer is busy or either
+accumulator runs. The register keeps its value, and ``SEQUENCE_STATE`` bit
+6 is set. ``CAL_BLOCKS`` and ``TRACK_BLOCKS`` store all 27 bits, so a value
+above 2^26 reads back and is refused only by the command that uses it.
 
 The flags of ``CAL_STATUS`` come from the solver. Bits 11 to 13 of an
 input collect every accumulation added since the solver's equations of that
@@ -796,6 +813,283 @@ input were last cleared. ``CAL_CLIPPED`` sums, per input, the saturated
 parts of every accumulation of a pass, stops at 65535, and takes the new
 sum when ``SEQUENCE_STATE`` bits 19:16 count the pass. A new calibrate
 command, which sets that count to zero, leaves the last sum in place.
+
+Tracking
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 62
+
+   * - Register
+     - Bits
+     - Reset
+     - Meaning
+   * - ``TRACK_BLOCKS`` (0x50)
+     - 26:0
+     - 0x200000
+     - blocks taken per update and input (2^21 after reset), 2^10 to
+       2^26. A tracking command with another value is refused.
+   * - ``TRACK_SETUP`` (0x51)
+     - 3:0
+     - 9
+     - accumulator shift during tracking
+   * -
+     - 6:4
+     - 2
+     - update shift ``m``: each fitted term moves by ``2^-m`` of its fit
+   * - ``TRACK_STATUS`` (0x52)
+     - 2:0, 18:16
+     - 0
+     - state of input 0 and input 1: 0 idle, 1 waiting for alignment, 2
+       accumulating, 3 solving (or waiting for the solver), 4 building, 5
+       swapping
+   * -
+     - 3, 19
+     - 0
+     - the last update of the input was abandoned, and the input waits for
+       8 aligned blocks before it starts again. Cleared by the next start.
+   * -
+     - 4, 20
+     - 0
+     - the last update changed ``theta``
+   * -
+     - 5, 21
+     - 0
+     - the last update was rejected by its fit residual
+   * -
+     - 6, 22
+     - 0
+     - a scaled accumulator input saturated in the last update
+   * -
+     - 7, 23
+     - 0
+     - fewer than 3 pairs qualified in the last update
+   * -
+     - 10:8, 26:24
+     - 0
+     - gain, skew and bandwidth held in the last update
+   * -
+     - 11, 27
+     - 0
+     - the step limit stopped a term in the last update
+   * -
+     - 12, 28
+     - 0
+     - a term is at its window
+   * -
+     - 13, 29
+     - 0
+     - pairs were dropped as correlated with their image in the last update
+   * -
+     - 14, 30
+     - 1 after the board reset
+     - the input has no reference, because no calibration has changed its
+       ``theta`` since the board reset
+   * - ``TRACK_UPDATES`` (0x53)
+     - 15:0, 31:16
+     - 0
+     - updates of input 0 and input 1 completed since the tracking command
+       started, modulo 2^16
+   * - ``TRACK_SKIPPED`` (0x54)
+     - 15:0, 31:16
+     - 0
+     - clipped blocks passed over between the first and the last block
+       taken in the update in progress or the last one, input 0 and input 1,
+       stopping at 65535
+   * - ``TRACK_LIMIT`` (0x55)
+     - 4:0, 9:5, 14:10
+     - 13, 12, 13
+     - window of gain, skew and bandwidth, ``2^w`` LSB of ``theta`` on each
+       side of the reference
+   * -
+     - 20:16, 25:21, 30:26
+     - 8, 7, 8
+     - step limit of gain, skew and bandwidth, ``2^s`` LSB per update
+   * - ``TRACK_PAIRS`` (0x56)
+     - 8:0, 24:16
+     - 0
+     - pairs qualified in the last update of input 0 and input 1
+   * - ``REFERENCE0_GAIN``, ``_SKEW``, ``_BANDWIDTH`` (0x58 to 0x5A), ``REFERENCE1_...`` (0x5C to 0x5E)
+     - 31:0
+     - 0 after the board reset
+     - ``theta`` of the input at the end of the last calibrate pass that
+       changed it, in the format of ``THETA0_GAIN``. A control reset keeps
+       it.
+
+An update ends when the solver reports that it left ``theta`` unchanged,
+or when its bank request is issued. Then ``TRACK_UPDATES`` counts it, and
+``TRACK_STATUS`` bits 4 to 13 and ``TRACK_PAIRS`` take its result together.
+They keep it until the input's next update ends, also after the command.
+A new tracking command clears ``TRACK_UPDATES`` only. The state, bit 3 and
+bit 14 of each input are live. ``TRACK_SKIPPED`` restarts from zero with
+each accumulation.
+
+Tracking command
+^^^^^^^^^^^^^^^^
+
+The tracking command (``SEQUENCE`` 5) keeps the kernels on the converters
+while the instrument streams, and it runs until you stop it. It repeats one
+update per input as Calibration, section Background tracking, describes,
+and never injects, so ``cal_inject`` and ``cal_shape`` show only the bits
+of ``CONVERTER``. If you turn the injection on yourself, tracking measures
+the injected signal. While the command runs, ``SEQUENCE_STATE`` shows busy
+in state 10, the sequencer owns the coefficient port and the bank request
+levels as during a calibrate command, and it refuses every other command
+except stop. Coefficient and ``BANK_REQUEST`` writes are refused as Control
+and banks describes, and settings writes as Start limit describes.
+
+The command is refused and counted, and nothing starts, if either input
+has no reference (``TRACK_STATUS`` bit 14 or 30) or ``TRACK_BLOCKS`` is
+outside 2^10 to 2^26. A calibrate pass that changes the ``theta`` of an
+input sets its reference. Tracking needs the reference because bandwidth
+is held on most live signals, so only a calibration can set it.
+
+The two inputs are tracked independently. An input starts an accumulation
+once its own schedule runs, its accumulator is ready and its
+alignment-lost bit has been clear for 8 whole blocks of its own schedule,
+which is the wait of Start limit applied to one input. There is no start
+limit, and an input may wait for ever without failing the command. The
+tracking solver and the kernel builder serve one input at a time, from its
+solve to its bank request, in the order in which the accumulations ended,
+and input 0 first when both end in the same cycle.
+
+For an input whose ``theta`` changed, the builder writes the bank that is
+neither active nor requested, the sequencer sets that chain's levels to the
+new bank and waits until ``STATUS`` shows the swap. ``theta`` is committed
+in the cycle in which the request is issued. If the chain's levels do not
+select its active bank when the build is due, which only a
+``BANK_REQUEST`` write before the command can cause, the sequencer first
+sets them to the active bank and holds for 3 blocks, as a calibrate command
+does. Each input keeps, through a control reset, the ``theta`` it had
+before its last commit and the bank that each of the two belongs to.
+
+The next accumulation starts in the cycle in which the swap shows, or in
+the cycle in which the solver reports an update that left ``theta``
+unchanged, provided the input may start then as above. ``TRACK_STATUS``
+therefore goes from 5 or 3 straight to 2, and shows 1 only while the input
+waits for its schedule, its accumulator or its alignment. The first block
+taken is computed with the bank in use.
+
+The steps of the command have these limits. A failure sets
+``SEQUENCE_STATE`` bit 5 and ends the command on both inputs, as a stop
+does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Step
+     - Ends when
+     - Fails at
+   * - accumulation start
+     - the input may start
+     - no limit
+   * - accumulation
+     - the accumulator reports it done
+     - no limit, because ``TRACK_BLOCKS`` sets its length
+   * - solve
+     - the tracking solver reports it done
+     - 2^23 cycles (168 ms)
+   * - hold of the request levels
+     - 3 blocks have passed and the levels select the active bank
+     - 64 blocks of the input's own schedule
+   * - build
+     - the builder reports it done
+     - 2^14 cycles (328 us)
+   * - swap
+     - ``STATUS`` shows the requested bank
+     - 64 blocks of the input's own schedule. A side that does not run
+       counts none (see processing reset below).
+
+Events during tracking
+^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Event during a tracking command
+     - Outcome
+   * - stop while an input waits or accumulates
+     - The accumulation is cancelled, which ends it as an abandoned one
+       ends (Calibration, section Abandoned accumulations), and nothing is
+       solved. ``theta`` and the banks of that input are unchanged.
+   * - stop while an input is solved, or waits for the solver
+     - The solve is dropped, and ``theta`` is unchanged.
+   * - stop while an input's bank is built
+     - The builder stops after the word in progress. The idle bank holds
+       part of a build and is never requested, and ``theta`` is unchanged.
+   * - stop while an input swaps, or in the cycle of its request
+     - ``theta`` was committed with the request, so the stop waits until
+       ``STATUS`` shows the swap and then ends the command, with busy
+       still set meanwhile. A swap that does not show within 64 blocks of
+       the side's schedule fails the command instead. If the side is in
+       processing reset, the stop ends at once, and the chain takes the
+       requested bank at its first block (see processing reset below). The
+       other input stops at once in its own state as above.
+   * - ``SYNC``
+     - Carried out. Each accumulation drops the tap block that the sync cut
+       and goes on (Calibration, section Blocks taken), and the clip flags
+       restart with the schedule. A solve, build or swap in progress is not
+       affected. A sync leaves a trained side aligned, so it does not
+       restart the count of 8 aligned blocks, and a controller that syncs
+       before each acquisition does not stall tracking.
+   * - ``CONVERTER`` reset, ``TRAIN``, or a converter that stops, on input
+       ``s``
+     - The side's alignment lost abandons input ``s``'s accumulation, as in
+       a calibrate command, and sets ``TRACK_STATUS`` bit 3 or 19. A solve,
+       build or swap of input ``s`` goes on, because its sums are complete.
+       The other input goes on. Input ``s`` starts again once its side is
+       trained, its converters are back on normal output and 8 whole blocks
+       have passed without alignment lost, however long that takes. You
+       retrain the side yourself with ``ADC_SPI`` and ``TRAIN``, because the
+       retrain command is refused while tracking runs.
+   * - alignment lost on input ``s`` for any other reason
+     - As a converter reset.
+   * - processing reset of side ``s``
+     - The reset clears input ``s``'s accumulator, so its update is
+       abandoned in every state before its request: an accumulation or a
+       solve is dropped, a build stops, ``theta`` is unchanged and bit 3 or
+       19 is set. After the request the update ends as soon as the side
+       stops running: the chain comes out of reset on bank 0 and takes the
+       requested bank at its first block after the next sync, which the
+       committed ``theta`` already describes. The other input goes on. Input
+       ``s`` starts again as after a converter reset, once it is retrained
+       and synced.
+   * - accumulator reset
+     - Every accumulation in progress is abandoned, and an input that is
+       solved or built is abandoned too, with ``theta`` unchanged and bit 3
+       or 19 set. An input that swaps finishes its swap. Each input starts
+       again after 8 aligned blocks of its own schedule, counted from the
+       abandonment.
+   * - control reset
+     - The command ends and every accumulation is abandoned. The banks,
+       ``theta`` and the references are kept, the request levels are
+       reloaded from the active banks, and the tracking settings return to
+       their reset values. If the reset came between a request and the swap
+       and the chain had not swapped, ``theta`` returns to the value kept
+       for the bank in use, so it always describes that bank.
+   * - bring-up, calibrate, retrain or tracking command
+     - Refused and counted, because the sequencer is busy. Stop tracking
+       first.
+   * - coefficient write, ``BANK_REQUEST`` write
+     - Refused, with ``STATUS.WRITE_REFUSED``.
+   * - ``TRACK_*`` or ``CAL_*`` settings write
+     - Refused, with ``SEQUENCE_STATE`` bit 6.
+   * - an input that clips in every block
+     - Its update never completes. It stays accumulating and ``theta`` is
+       unchanged. ``TRACK_SKIPPED`` counts only the clipped blocks after the
+       first block taken, so it stays 0 if the input clipped from the start
+       of the update. The other input goes on.
+   * - a solve, hold, build or swap past its limit
+     - The command fails with ``SEQUENCE_STATE`` bit 5 on both inputs. A
+       ``theta`` committed with a request that the chain has not yet shown
+       stays committed, and the levels keep requesting that bank.
+   * - tracking command without a calibration
+     - Refused and counted while either input shows ``TRACK_STATUS`` bit 14
+       or 30. A calibrate command sets the references of the inputs whose
+       ``theta`` it changed.
 
 Converter setup
 ~~~~~~~~~~~~~~~
@@ -1253,8 +1547,8 @@ order that the image does not fix, the table says that the order is free.
    * - coefficient write to the active or a requested bank
      - Refused. Nothing is written, the address does not step, and
        ``STATUS.WRITE_REFUSED`` is set.
-   * - coefficient write or ``BANK_REQUEST`` write during a calibrate
-       command
+   * - coefficient write or ``BANK_REQUEST`` write during a calibrate or
+       tracking command
      - Refused in the same way, because the sequencer owns the banks and
        the kernel builder the coefficient port. ``COEF_ADDRESS`` and the
        data registers can still be written.
@@ -1270,8 +1564,9 @@ order that the image does not fix, the table says that the order is free.
    * - ``SYNC`` or ``TRAIN`` write during a sequence
      - Carried out. A host request and a sequencer request in the same
        cycle make one request.
-   * - ``CAL_PASSES``, ``CAL_BLOCKS`` or ``CAL_SETUP`` write while a
-       sequence or an accumulation runs
+   * - ``CAL_PASSES``, ``CAL_BLOCKS``, ``CAL_SETUP``, ``TRACK_BLOCKS``,
+       ``TRACK_SETUP`` or ``TRACK_LIMIT`` write while a sequence or an
+       accumulation runs
      - Refused. The register keeps its value and ``SEQUENCE_STATE`` bit 6
        is set.
    * - sync during calibration
@@ -1354,7 +1649,8 @@ order that the image does not fix, the table says that the order is free.
        returns zero while the taken bit is clear.
    * - sequencer command while busy, the test pattern read-back included
      - Refused and counted, except stop, which ends the running sequence
-       with the injection off.
+       with the injection off. A tracking command with a bank request
+       issued ends once the swap shows.
    * - stop while idle
      - Accepted and not counted. Nothing starts, and ``SEQUENCE_STATE``
        bits 5 and 7 are cleared.
@@ -1432,8 +1728,8 @@ order that the image does not fix, the table says that the order is free.
        With the control bit, the request levels of a chain whose
        processing domain is reset too are reloaded for bank 0.
    * - kernel builder word and host coefficient write in the same cycle
-     - Cannot happen. The builder writes only during a calibrate command,
-       when every host coefficient write is refused.
+     - Cannot happen. The builder writes only during a calibrate or
+       tracking command, when every host coefficient write is refused.
    * - ``CONVERTER`` reset of the second converter of a side while the
        first is held
      - Both converters are held. The capture keeps the side stopped until
@@ -1491,6 +1787,9 @@ order that the image does not fix, the table says that the order is free.
        side stays unaligned until it is retrained or a sync restarts the
        schedules, so a converter that does not send again fails the
        command at the start limit.
+   * - any event or request during a tracking command
+     - As Events during tracking gives it. Requests that the table does not
+       name meet as in this table.
    * - flash command or flash buffer access during a snapshot capture or
        read, and the reverse
      - Independent. The flash port and the snapshots share only the host
