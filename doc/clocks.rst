@@ -213,7 +213,9 @@ Reset of one domain alone
        never repeated. SPI frames whose chip select fell before the
        release are ignored. The chains, links and captures keep running,
        and the output continues without a gap. Once built, the sequencer
-       returns to idle and ends a calibration with the injection off, and
+       returns to idle and ends a calibration with the injection off or a
+       tracking command as Interface, section Events during tracking,
+       gives, and
        the flash master cuts any command on its pins. The converters' test
        pattern flags and their unknown bits are kept, and the sequencer
        reads the settings back after the reset only while one is unknown
@@ -236,9 +238,11 @@ Reset of one domain alone
      - Each accumulator resets in all three of its domains at once, so
        its FIFO pointers and its handshake restart together. An
        accumulation in progress is abandoned with no ``done``, the
-       processing side drops the tap block in progress, and the sequencer
-       starts the accumulation again once. No other domain is affected. A
-       processing or control reset does the same to the accumulator.
+       processing side drops the tap block in progress, and a calibrate
+       command starts the accumulation again once. A tracking command
+       starts each input again after its own 8 aligned blocks. No other
+       domain is affected. A processing or control reset does the same to
+       the accumulator.
    * - converter word (per side)
      - Only through the capture. The side's chain receives zero words and
        the link header shows alignment lost until the capture re-enters
@@ -420,7 +424,7 @@ table gives how each port shows that it is not ready.
    * - host SPI, control in reset
      - Every read returns zero, including ``ID``, and writes are dropped.
        After any reset you should read ``ID`` until it returns
-       ``0x4D4D4302`` before you write.
+       ``0x4D4D4303`` before you write.
    * - ``RESET`` register, reference domain in reset
      - The write is dropped. ``RESET`` accepts a new request only after
        the previous one has been taken.
@@ -459,7 +463,9 @@ longest path that nextpnr reports for each pair of clock edges, and it
 fails on a pair that is over its bound or missing from its crossing table.
 The bound of a pair is the tightest bound of the signals between those two
 clocks. The table that ``flow/full.sh`` passes is ``flow/crossings.csv``.
-The "Checked by" column says which run has checked a bound. Every crossing
+The "Checked by" column says which run has checked a bound. A row that the
+field upgrade added or changed has not been routed yet, because the upgrade
+image has not been placed and routed. Every crossing
 that is not the first stage of a synchronizer is also a row of
 ``flow/crossings.csv`` with its guard, and ``flow/crossing_check.py``
 checks this on the CI netlist (see Verification). A synchronizer takes its
@@ -553,6 +559,12 @@ its synchronizer.
      - ``sync_2ff`` per bit, each bit an independent level
      - 20 ns
      - ``runs/pnr-whole-image``
+   * - processing (each side)
+     - control
+     - skipped-block toggle of the accumulator input (``TRACK_SKIPPED``)
+     - ``sync_2ff``, a toggle that flips at most once a block
+     - 20 ns
+     - not routed in the upgrade image
    * - processing (each side)
      - control
      - lane delays, slips, edge flags, pairing and phase offset
@@ -676,18 +688,19 @@ its synchronizer.
      - ``runs/pnr-whole-image``
    * - control
      - accumulator
-     - accumulator start (``run``) and block count (``CAL_BLOCKS``)
-     - ``sync_2ff`` of ``run``. The block count is written only while no
-       calibration runs and both accumulators are idle.
+     - accumulator start (``run``) and the settings of the run
+       (``run_blocks``, ``run_shift``, ``run_window``, ``run_clean``)
+     - ``sync_2ff`` of ``run``. The settings are registered in the control
+       clock when the run starts and read only after ``run`` has crossed,
+       so they are static while they are read.
      - 12.5 ns
-     - ``runs/pnr-whole-image``
+     - not routed in the upgrade image
    * - control
      - processing (each side)
-     - accumulator shift and window (``CAL_SETUP``)
-     - none, written only while no calibration runs and both accumulators
-       are idle
+     - the settings of the accumulator run, as above
+     - none, quasi-static as above
      - 8.3 ns
-     - ``runs/pnr-whole-image``
+     - not routed in the upgrade image
    * - accumulator
      - control
      - accumulator status and hand-over, clipped count
