@@ -709,12 +709,12 @@ clipped block is never taken. Only taken blocks count towards
 in every block never completes one. The rule holds only while the
 accumulator's ``clean_only`` input is high. With it low, the accumulator
 takes blocks exactly as in calibration, and a proof against its earlier
-form shows that its input side is unchanged. The accumulator input reads
-``clean_only`` and ``blocks`` in the processing domain throughout the run, so
-both must be held from the start to ``done``, as ``shift`` and ``window``
-are. Cut blocks at a sync and an abandonment on
-alignment lost follow Blocks taken and Abandoned accumulations, as in
-calibration.
+form shows that its input side is unchanged. The accumulator registers
+``clean_only``, ``blocks``, ``shift`` and ``window`` in the control domain
+when it takes a start, and its other two domains read only those registers,
+so a setting that changes during a run acts from the next start. Cut blocks
+at a sync and an abandonment on alignment lost follow Blocks taken and
+Abandoned accumulations, as in calibration.
 
 ``TRACK_SKIPPED`` counts the clipped blocks that the accumulator passes
 over between the first and the last block it takes, as the model counts
@@ -841,12 +841,10 @@ products for the rounding term and three for ``W`` and ``S``, and it reads
 the sums again for the residual. It forms the rounding ``d`` of both bins
 again from ``theta`` and the basis ROM, exactly as the kernel builder rounds
 the bank, so the builder writes no RAM for tracking. The solver is a unit of
-its own, ``cal_track`` (Tracking solver unit below). An update of 433
-qualified pairs takes 291,901 control cycles (5.84 ms), about 670 cycles per
-pair, against the limit of 300,000. Out of context ``cal_track`` takes 2,653
-LUT4, 6 DP16KD and 4 MULT18X18D, which leaves 2,245 LUT4, 10 DP16KD and 7
-MULT18X18D of the upgrade's growth of 4,898 LUT4, 16 DP16KD and 11
-MULT18X18D for the detectors, the sequencer and the registers.
+its own, ``cal_track``, whose time and size are given in Tracking solver
+unit below. Its size leaves 2,245 LUT4, 10 DP16KD and 7 MULT18X18D of the
+upgrade's growth of 4,898 LUT4, 16 DP16KD and 11 MULT18X18D for the
+detectors, the sequencer and the registers.
 
 Weak directions
 ~~~~~~~~~~~~~~~
@@ -1072,14 +1070,33 @@ follows the model.
 
    * - Figure
      - Value
-   * - update with 433 qualified pairs
-     - 291,901 cycles (5.84 ms at 50 MHz)
-   * - update with no qualified pair
-     - about 19,000 cycles
+   * - update with 433 qualified pairs and a term fitted
+     - 289,900 to 292,400 cycles (5.80 to 5.85 ms at 50 MHz)
+   * - limit for such an update
+     - 300,000 cycles (6 ms)
+   * - update with 433 qualified pairs and every term held
+     - about 171,000 cycles
+   * - update with no candidate step
+     - 18,813 cycles
+   * - each qualified pair, equation pass
+     - about 350 cycles
+   * - each qualified pair, residual pass (only when a term is fitted)
+     - about 280 cycles
+   * - each candidate dropped as correlated
+     - about 165 cycles
    * - size out of context (``flow/ooc.sh``)
      - 2,653 LUT4, 3,067 FF, 6 DP16KD, 4 MULT18X18D
    * - Fmax out of context at a 67 MHz target, seeds 1 and 2
      - 79.0 and 79.2 MHz
+
+The cycle count follows from the program's passes. The sum of ``T`` takes
+a fixed time. Each qualified pair costs the equation pass and, if a term is
+fitted, the residual pass, and a candidate dropped as correlated leaves the
+equation pass part way. The solve depends on the terms chosen and the
+refits after a clamp, which move a full update by a few thousand cycles. The figures come from the instruction-level simulator
+on 280 updates drawn over every kind of ``model.track_program``, and the
+tracking solver bench checks the limit on the RTL for every update of 433
+pairs that it runs.
 
 The program ROM takes four of the six DP16KD, because the program is longer
 than 1,024 words.
@@ -1105,13 +1122,76 @@ changed).
 Update time
 ~~~~~~~~~~~
 
-An update of ``L`` taken blocks lasts ``2 L x 9.6 us`` of accumulation, 40.27
-s at the default, plus one block for every clipped block skipped. The solver
-then needs about 2.2 ms, the builder 62 us and the swap up to two blocks.
-The solver serves the inputs one after the other, so an input whose
-accumulation ends while the other is being solved waits up to 2.2 ms more.
-The accumulator of an input is therefore idle for at most about 4.5 ms per
-update, 0.011% of the time, and no block of its input is lost to the link.
+An update of ``L`` taken blocks lasts ``2 L x 9.6 us`` of accumulation,
+which is 40.27 s at the default ``TRACK_BLOCKS``, plus one block for every
+clipped block passed over.
+
+The tracking solver unit then takes at most about 292,400 control cycles
+(5.85 ms), the time of a full update of 433 qualified pairs (Tracking solver
+unit). An update that changes ``theta`` adds the build, 3,085 cycles
+(62 us), and the swap, which comes at the first block boundary after the
+request reaches the chain and shows in ``STATUS`` within about 9.7 us. The
+next accumulation starts in the cycle in which the swap shows, or in which
+the solver reports that ``theta`` is unchanged, and its first block is the
+first whose first tap follows, at most one block period (9.6 us) later.
+
+The solver and the builder serve one input at a time, from its solve to its
+bank request. An input whose accumulation ends while the other input is
+served therefore waits up to one whole service, 5.85 ms of solve and 62 us
+of build, before its own solve starts.
+
+An accumulator is therefore idle between two accumulations for at most
+5.91 + 5.85 + 0.06 + 0.01 + 0.01 = 11.84 ms, and for at most 5.93 ms when it
+does not wait for the other input. At the default ``TRACK_BLOCKS`` that is
+at most 0.029% of the time (11.84 ms in 40.28 s). Only averaging time is
+lost, and no block of its input is lost to the link. A chain whose request
+levels did not select its active bank when the command started holds for
+3 blocks (28.8 us) before its first build (Interface, section Tracking
+command), which the figures leave out.
+
+Starting calibration
+~~~~~~~~~~~~~~~~~~~~
+
+Tracking holds bandwidth on most live signals, and on a single tone gain
+and skew null the image at the tone alone. The error that the starting
+calibration leaves along its weak direction therefore stays in the kernels
+and moves to other frequencies. Where that error dominates, nulling one
+tone raises the worst image by 4.0 to 4.6 dB over the calibrated one, so
+the calibrated image must lie below -84.6 dBc, with three standard
+deviations of margin, for the images to stay below -80 dBc after tracking
+on one tone.
+
+With one injected spectrum this needs ``L >= (3 x 0.17 / 5.9e-5)^2 = 7.5e7``
+blocks for a white injection and 1.4e8 for the coloured signal (see
+Default calibration with one spectrum), both above the 2^26 blocks that
+the sums hold. At 2^26 the margin is 2.8 standard deviations for white and
+2.1 for the coloured signal.
+
+Start tracking from a two-spectrum calibration (``CAL_SETUP`` bit 5, see
+Two injected spectra) of at least 2^16 blocks per spectrum (2.5 s of
+accumulation). On the model such a calibration leaves a worst image of
+-96.7 to -98.0 dBc, a skew error within 0.081 ps and a bandwidth error
+within 2.4e-4 on three seeds, and a longer pass no longer lowers the image.
+Shorter passes leave larger errors (0.71 ps of skew at 2^12 blocks on one
+seed), and tracking from them was not run. From each of the three
+two-spectrum calibrations, and from one white calibration of 2^26 blocks,
+17 of the 18 drift and hold runs of ``runs/model-tracking`` meet 80 dBc
+after every update.
+
+The run that misses from every start is a skew drift under a lone tone
+below about 8 MHz (4.9 MHz in the run). Skew is held there, because the
+chain-image part of its pivot limit is not met (Weak directions), so the
+assumed drift of 0.5 ps per hour is not followed. The images pass -80 dBc
+after 38 to 42 minutes and reach -70.7 to -70.8 dBc after two hours. When
+the run then switches to a tone at 88.6 MHz, skew follows the drift that
+built up at its step limit, and the images are below -80 dBc 20 updates
+later.
+
+The two-spectrum mode rests on a front end that can shape its injection
+(Two injected spectra), which the board owners have not confirmed. Without
+it, one spectrum of 2^26 blocks (21.5 minutes) is the best start that the
+image offers, with the margin above, and tracking on a single tone can then
+leave images above -80 dBc through the weak direction.
 
 Signals that still bias the estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1136,9 +1216,9 @@ Signals that still bias the estimate
        direction then moves to other frequencies. For the recorded default
        calibrations the worst image after tracking on one tone is given in
        the run record.
-   * - tones below about 7 MHz, alone
+   * - tones below about 8 MHz, alone
      - skew is held, so its drift is not followed until other content
-       appears.
+       appears (see Starting calibration).
    * - the chain's own image
      - about ``2^-18`` of the tone (up to 4.4e-6 measured), read as
        mismatch on single tones and bounded by the pivot rule to about
