@@ -30,8 +30,14 @@ Tests and runs
      - fixed-point operators, both transforms against their stage
        equations and NumPy, coefficient packing, the pair unit, stream
        continuity across blocks, bank selection by the two request levels,
-       full-scale streams that must never wrap, link frames and vectors
-     - R5, S4, S5
+       full-scale streams that must never wrap, link frames and vectors.
+       The tracking model: clipped words to blocks and the blocks taken,
+       the solver's widths at power ratios of 1, 2^16 and 2^25 and with an
+       empty image bin, the terms chosen per signal, clamps, window, refits
+       and the fit residual. The tracking solver's program in its
+       instruction-level simulator against the model, and its cycles at 433
+       pairs against 300,000
+     - R5, S4, S5, T1, T2, T4, T5
      - CI
      - exists
    * - noise run (``python3 -m model.noise``)
@@ -60,6 +66,19 @@ Tests and runs
      - ID, C1
      - full (hours)
      - run, record in ``runs/model-default-calibration``
+   * - tracking quality runs (``make model-tracking``,
+       ``make model-tracking-start``)
+     - updates of 2^21 blocks on the model's converters from two recorded
+       default calibrations and from four stronger starts, with the worst
+       of 40 full-scale tones after every update against -80 dBc. Drift
+       runs of two hours under single tones from 4.9 to 88.6 MHz, eight
+       tones, band-limited and white noise, and hold runs on silence, tones
+       at and near a quarter of the sample rate, content symmetric about
+       it, a modulated carrier, clipping, and an hour of silence with drift
+       before a signal returns (Calibration, section Starting calibration)
+     - C1f, T1, T2, T5
+     - full (hours)
+     - run, record in ``runs/model-tracking`` with its misses
    * - unit testbenches (``sim/unit/run.sh``, Verilator and Icarus)
      - forward and inverse transform, pair unit and chain against the
        model's vectors bit for bit, including full-scale DC, a clipped
@@ -86,7 +105,18 @@ Tests and runs
        the start limit (no start while it is set or within 8 whole blocks
        after it, the restart flag of ``SEQUENCE_STATE`` bit 20), and the
        test pattern read-back after a control reset (Verilator only).
-     - R5, R8, S1, S4, S5, C1a, C1b, P1, P2
+       The tracking solver ``cal_track`` with the basis ROM against the
+       model bit for bit on every output, with ``abort`` and a control
+       reset in mid-update and the cycles of every update of 433 pairs
+       against 300,000 (``run.sh track``). The tracking command on the
+       sequencer, register file and theta store with models of the units
+       around them (``run.sh tracking``, Verilator only): every
+       ``TRACK_STATUS`` state, the order in which the solver serves the
+       inputs, the bank built, the ``theta`` commit and the next start,
+       every row of Interface, section Events during tracking, including a
+       stop in every state and a control reset between a request and its
+       swap, the refusals and the tracking registers.
+     - R5, R8, S1, S4, S5, C1a, C1b, P1, P2, T1, T3, T6, T7
      - CI (Verilator), full (both simulators)
      - exists
    * - capture testbench (``sim/unit/run.sh capture``, Verilator and
@@ -152,8 +182,17 @@ Tests and runs
        not tilt, checking the tilt flag at the pins. It adds a ``TRAIN``
        of input 1 in mid-accumulation with the same restart checks, a
        second abandonment of one accumulation (bit 5) and an input that
-       stays unaligned until the start limit (bits 5 and 7).
-     - ID, S4, R7, C1a, C1b, C1e, P1
+       stays unaligned until the start limit (bits 5 and 7). The tracking
+       cases run the command at the pins with ``TRACK_BLOCKS`` 1024, the
+       checker following every update through the model: the refusals
+       without a reference and with a bad ``TRACK_BLOCKS``, clipped bursts
+       with the blocks taken and ``TRACK_SKIPPED`` checked, a ``SYNC``, a
+       converter reset of one input and a stop (CI). The full run adds two
+       complete updates of each input with their sums, ``theta``, flags
+       and banks, syncs inside updates, the converters of input 1 held in
+       reset for three start limits while input 0 goes on, and stops while
+       an input is solved, built and swapping.
+     - ID, S4, R7, C1a, C1b, C1e, P1, T3, T4, T6
      - CI (short), full
      - exists
    * - control bench (``sim/top/run_control.sh``)
@@ -405,6 +444,33 @@ pass before the row is closed.
        normal output, a converter that does not drive MISO, a control
        reset that cuts the read-back), test pattern unit bench (read
        frames and unknown settings)
+   * - C1f
+     - tracking quality runs on white noise, band-limited noise and content
+       symmetric about a quarter of the sample rate, with bandwidth held
+   * - T1
+     - model tests at power ratios of 1, 2^16 and 2^25 and an empty image
+       bin, tracking solver bench bit-exact with the model, tracking quality
+       runs on full-scale tones
+   * - T2
+     - tracking quality runs with single tones at several frequencies under
+       a skew drift, images after every update
+   * - T3
+     - tracking command bench and calibration bench (syncs inside updates,
+       the converters of one input held in reset across several start
+       limits while the other input keeps updating)
+   * - T4
+     - model tests of the word-to-block rule, chain unit bench (the clip
+       flag at each block's first tap), calibration bench with clipped
+       bursts and the blocks taken checked against the model
+   * - T5
+     - tracking quality runs with an hour of silence and drift before a
+       signal, and with content symmetric about a quarter of the sample
+       rate
+   * - T6
+     - tracking command bench and calibration bench, a stop in every
+       tracking state with ``theta`` checked against the bank in use
+   * - T7
+     - tracking command bench, control reset between a request and its swap
    * - P3
      - sequencer unit bench (no start while an input is unaligned or within
        8 left blocks after, bit 20, the start limit with an input that
@@ -628,12 +694,16 @@ build, only the four-state bench was run under Icarus on that tree.
    * - Bench
      - Icarus 13
      - Reason
-   * - unit benches of ``sim/unit`` except the sequencer
+   * - unit benches of ``sim/unit`` except the two sequencer benches
      - builds
      -
    * - ``sim/unit/tb_sequencer.sv``
      - does not build
      - a queue of unpacked arrays and task ports with unpacked dimensions
+   * - ``sim/unit/tb_sequencer_track.sv``
+     - does not build
+     - a method called on the result of another (``substr`` then
+       ``atoi``), the first error reported
    * - ``sim/top/tb_top.sv``
      - does not build
      - whole unpacked arrays assigned at once (``framing_errors``,
@@ -661,6 +731,10 @@ capture's rounding of the left start fraction is tested from the pins by
 the top-level testbench alone. The gate-level smoke test runs the CI case
 only, not the full case, the calibration bench or the control bench, and
 not in Icarus.
+
+The place and route, coverage, gate-level, four-state, lock and rates runs
+have not run on the image of the field upgrade, so their results belong to
+the shipping image alone.
 
 Runs so far
 -----------
