@@ -1141,7 +1141,8 @@ served therefore waits up to one whole service, 5.85 ms of solve and 62 us
 of build, before its own solve starts.
 
 An accumulator is therefore idle between two accumulations for at most
-5.91 + 5.85 + 0.06 + 0.01 + 0.01 = 11.84 ms, and for at most 5.93 ms when it
+5.91 + 5.85 + 0.06 + 0.01 + 0.01 = 11.84 ms (the wait, the solve, the
+build, the swap and the first tap), and for at most 5.93 ms when it
 does not wait for the other input. At the default ``TRACK_BLOCKS`` that is
 at most 0.029% of the time (11.84 ms in 40.28 s). Only averaging time is
 lost, and no block of its input is lost to the link. A chain whose request

@@ -463,8 +463,8 @@ whole of a calibrate or tracking command, because the kernel builder then
 owns the coefficient port. A refused write stores nothing, leaves the
 address where it was and sets ``STATUS.WRITE_REFUSED``. ``COEF_DATA_HIGH``
 itself takes the written bits either way. During a calibrate or tracking
-command a write to ``BANK_REQUEST`` is refused in the same way. Writing ``COEF_ADDRESS``
-clears ``STATUS.WRITE_REFUSED``.
+command a write to ``BANK_REQUEST`` is refused in the same way. Writing
+``COEF_ADDRESS`` clears ``STATUS.WRITE_REFUSED``.
 
 The kernel builder's words go through the same bank check. A builder word
 aimed at the active or a requested bank is dropped and sets
@@ -695,16 +695,16 @@ Sequencer and calibration
 The write to ``SEQUENCE`` hands the code to the sequencer, which refuses
 every command while it is busy, except stop, and counts the refusal in
 ``SEQUENCE_STATE``. A calibrate or tracking command owns the coefficient
-port and the bank request levels until it ends (see Control and banks). The bring-up and
-the retrain commands own the converter setup master, and so does the test
-pattern read-back after a reset (see Converter setup).
+port and the bank request levels until it ends (see Control and banks).
+The bring-up and the retrain commands own the converter setup master, and
+so does the test pattern read-back after a reset (see Converter setup).
 
 Stop is never refused. It ends whatever the sequencer runs, and the
 sequencer's injection and shape fall in the same cycle as busy. The one
 exception is a tracking command with a bank request issued, which ends once
-the swap shows (see Events during tracking). While the
-sequencer is idle, a stop starts nothing and is not counted, and like
-every accepted command it clears bits 5 and 7.
+the swap shows (see Events during tracking). While the sequencer is idle, a
+stop starts nothing and is not counted, and like every accepted command it
+clears bits 5 and 7.
 
 A calibrate command raises the sequencer's injection at the first pass and
 keeps it on until the command ends, through the solve, build and swap of
