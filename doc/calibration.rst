@@ -1140,10 +1140,10 @@ bank request. An input whose accumulation ends while the other input is
 served therefore waits up to one whole service, 5.85 ms of solve and 62 us
 of build, before its own solve starts.
 
-An accumulator is therefore idle between two accumulations for at most
+In all, an accumulator is idle between two accumulations for at most
 5.91 + 5.85 + 0.06 + 0.01 + 0.01 = 11.84 ms (the wait, the solve, the
-build, the swap and the first tap), and for at most 5.93 ms when it
-does not wait for the other input. At the default ``TRACK_BLOCKS`` that is
+build, the swap and the first tap), and for at most 5.93 ms when it does
+not wait for the other input. At the default ``TRACK_BLOCKS`` that is
 at most 0.029% of the time (11.84 ms in 40.28 s). Only averaging time is
 lost, and no block of its input is lost to the link. A chain whose request
 levels did not select its active bank when the command started holds for
@@ -1183,10 +1183,10 @@ The run that misses from every start is a skew drift under a lone tone
 below about 8 MHz (4.9 MHz in the run). Skew is held there, because the
 chain-image part of its pivot limit is not met (Weak directions), so the
 assumed drift of 0.5 ps per hour is not followed. The images pass -80 dBc
-after 38 to 42 minutes and reach -70.7 to -70.8 dBc after two hours. When
-the run then switches to a tone at 88.6 MHz, skew follows the drift that
-built up at its step limit, and the images are below -80 dBc 20 updates
-later.
+after 38 to 42 minutes and reach -70.7 to -70.8 dBc after two hours. In
+the runs that hold such a tone for two hours and then switch to a tone at
+88.6 MHz, skew follows the drift that built up at its step limit, and the
+images are below -80 dBc 20 updates after the switch.
 
 The two-spectrum mode rests on a front end that can shape its injection
 (Two injected spectra), which the board owners have not confirmed. Without
