@@ -249,7 +249,11 @@ covers it. A row stays open until its test or run exists and passes.
      - tracking quality runs on white noise, band-limited noise and
        content symmetric about a quarter of the sample rate
        (``runs/model-tracking``); bandwidth is held on all of them
-     - open (no RTL)
+     - open (bandwidth is held on every one of these signals, but from the
+       default one-injection calibration four signals miss 80 dBc through
+       the weak direction, and from a two-spectrum start of 2^16 blocks per
+       spectrum a skew drift under a lone tone below about 8 MHz still
+       reaches -70.7 dBc, ``runs/model-tracking``)
 
    * - T1
      - A 0.99 full-scale tone with its image at -84 dBc over 2^21 blocks gives
@@ -267,7 +271,9 @@ covers it. A row stays open until its test or run exists and passes.
      - model tests at ratios 1, 2^16, 2^25 and an empty image bin
        (``tests/model/test_tracking.py``); solver unit bench bit-exact with
        the model; tracking quality run on full-scale tones
-     - open (model tests pass; no RTL)
+     - covered (model tests pass; ``tb_cal_track`` matches the model on 35
+       cases, ratios 1, 2^16 and 2^25 and an empty image bin among them;
+       ``runs/model-tracking`` full-scale tone runs)
    * - T2
      - One tone gives two real equations for three unknowns, so every Schur
        pivot collapses together, and a threshold that holds bandwidth on
@@ -284,7 +290,7 @@ covers it. A row stays open until its test or run exists and passes.
      - open (``runs/model-tracking``: tones from 10 to 89 MHz follow a 1 ps
        skew drift, a 4.9 MHz tone holds skew and misses 80 dBc, and from the
        worse default calibration four of the signals miss it through the
-       weak direction; no RTL)
+       weak direction)
    * - T3
      - A controller that syncs before each acquisition every 20 s never lets
        a 40.3 s update end if a sync abandons it, and under the
@@ -296,7 +302,7 @@ covers it. A row stays open until its test or run exists and passes.
        alignment loss or processing reset abandons only that input's update,
        which starts again after 8 aligned blocks of its own schedule.
        Tracking has no start limit and never fails on abandonment, and
-       ``TRACK_STATUS`` shows the wait (Background tracking, section
+       ``TRACK_STATUS`` shows the wait (Interface, section
        Tracking command).
      - calibration testbench with a sync every few updates, and a converter
        of one input held in reset across several start waits while the
@@ -317,7 +323,10 @@ covers it. A row stays open until its test or run exists and passes.
      - model tests of the word-to-block rule and the blocks taken;
        calibration testbench with clipped bursts at several offsets in the
        block, checking from the model which blocks were taken
-     - open (model tests pass; no RTL)
+     - covered (model tests pass; the calibration testbench's CI tracking
+       case places twelve bursts on each input, at the hop ends, across a
+       block's first word and over two adjacent blocks, and the blocks
+       taken match the model's clean-block rule)
    * - T5
      - At 90 MHz 0.35 ps of skew is -80 dBc. With ``m = 2`` a persistent
        0.35 ps bias passes any step limit above 0.09 ps, and with the limit
@@ -334,7 +343,8 @@ covers it. A row stays open until its test or run exists and passes.
        signal, and with content symmetric about a quarter of the sample rate
      - open (``runs/model-tracking``: after an hour of silence the drift is
        followed within 9 to 19 updates, and correlated symmetric content
-       holds; no RTL)
+       holds; ``tb_cal_track`` checks the window and the step clamp of the
+       RTL against the model)
    * - T6
      - A stop after the builder has set the request level does not withdraw
        it, so the chain swaps while ``theta`` stays old.
@@ -351,11 +361,13 @@ covers it. A row stays open until its test or run exists and passes.
      - low
      - Each input keeps the ``theta`` it had before the commit and the bank
        that each belongs to through a control reset, and after the reset
-       ``theta`` takes the value of the bank in use (Background tracking,
+       ``theta`` takes the value of the bank in use (Interface,
        sections Tracking command and Events during tracking).
-     - control testbench, control reset between a tracking request and its
-       swap, with and without the swap
-     - open (no RTL)
+     - tracking command testbench (``tb_sequencer_track``, the sequencer
+       with ``mmc_regs`` and ``cal_theta``), control reset in every tracking
+       state, between a request and its swap and just after the swap
+     - covered (every control reset case passes; the bench has two other
+       listed misses, known issue 19)
    * - P1
      - A processing reset of one side in mid-accumulation, with no retrain
        and sync from the host afterwards, leaves the calibrate command in

@@ -324,8 +324,7 @@ module mmc_regs (
     assign banks_known = reloaded;
 
     // Hold the calibration and tracking settings while a sequence or an
-    // accumulation runs, because the accumulators sample them at any cycle
-    // of their run
+    // accumulation runs
     logic [7:0]  sequence_refusals;
     logic        setup_refused;
     logic [15:0] clipped_pass [2];

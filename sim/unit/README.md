@@ -63,7 +63,7 @@ they name ahead of them.
 | `tb_snapshot` | `mmc_regs` with `snapshot` | captures of all four converters read back through `SNAPSHOT_DATA`, the start word and the time to complete, `SNAPSHOT_STATUS` and its refusal count, reads and triggers during captures, a word domain reset and a word clock stall in mid-capture, captures with the lanes not trained, a control reset in mid-capture |
 | `tb_flash_port` | `mmc_regs` with `flash_port` and `spi_flash_model` | every opcode of Interface, section Flash commands, program and erase at both edges of the golden image and the last sector, refused opcodes and byte counts, the page buffer and its byte order, the queue and the refused accesses behind it, the frame and poll timing of Configuration flash, control resets in mid-frame and during an erase, the poll limit |
 | `tb_mult18x18d` | `MULT18X18D` model of `sim/ecp5` | five blocks against a plain product of the operands, 40,000 random steps with edge values: every register bypassed, the chain's mode (input, pipeline and output registers on `CLK0`), and one or two levels on each of `CLK1` to `CLK3` with their own enable and reset, synchronous and asynchronous. Both signed and unsigned operands, the sign flag `SIGNEDP` and the held operands `ROA`, `ROB` and `ROC` |
-| `tb_sequencer_track` | `sequencer` with `mmc_regs` and `cal_theta`, wired as in `mmc_top`, and models of everything around them | the tracking command against Background tracking: every `TRACK_STATUS` state of each input, the solver order, the bank built, the theta commit, the next start, every row of the events table, the refusals and the tracking registers (see Tracking bench) |
+| `tb_sequencer_track` | `sequencer` with `mmc_regs` and `cal_theta`, wired as in `mmc_top`, and models of everything around them | the tracking command against Interface, sections Tracking command and Events during tracking: every `TRACK_STATUS` state of each input, the solver order, the bank built, the theta commit, the next start, every row of the events table, the refusals and the tracking registers (see Tracking bench) |
 | `tb_capture` | `capture_side` (left, `FOLLOW` 0) with `schedule_left` and the `sim/ecp5` models of IDDRX2F, DELAYF, ECLKSYNCB and CLKDIVF | every word on the chain port against the samples that the converter model sent, the start of the chain count, sample zero after each sync and after each converter reset, the pairing of `b[n]` with `a[n]`, the words handed to the snapshots, training results and flags, the reference and phase registers, converter resets on both word clock edges, converters that stop, a running phase-180 converter whose data clock reads one level, training errors |
 
 ## Runs
