@@ -36,11 +36,13 @@ if [[ $mode == pack ]]; then
         --report "$out/report.json" -l "$out/pnr.log" > /dev/null 2>&1
     rc=$?
 else
+    # Stop a seed whose router no longer converges, so the release ends
     echo "pnr: seed $seed, placing and routing $json"
-    nextpnr-ecp5 "${device[@]}" --lpf "$lpf" --json "$json" --placer static --seed "$seed" \
+    timeout "${PNR_TIMEOUT:-6300}" nextpnr-ecp5 "${device[@]}" --lpf "$lpf" --json "$json" --placer static --seed "$seed" \
         --pre-place "$floorplan" --report "$out/report.json" --textcfg "$out/top.config" --write "$out/routed.json" \
         -l "$out/pnr.log" > "$out/pnr.out" 2>&1
     rc=$?
+    [[ $rc -eq 124 ]] && echo "pnr: FAIL, seed $seed stopped after ${PNR_TIMEOUT:-6300} s"
     grep "^floorplan:" "$out/pnr.out"
 
     # Pack the bitstream even when timing failed, so a packing fault shows up too
