@@ -642,7 +642,10 @@ module sequencer #(
                 spi_valid       <= 1'b0;
                 train_start     <= '0;
                 sync            <= 1'b0;
-                next            = (step == TRACK && swapping != '0) ? TRACK : IDLE;
+                if (step == TRACK && swapping != '0)
+                    next = TRACK;
+                else
+                    next = IDLE;
             end else if (command_valid && !refuse) begin
                 failed        <= 1'b0;
                 start_timeout <= 1'b0;
@@ -812,7 +815,8 @@ module sequencer #(
             build_drop          <= 1'b0;
             theta_commit        <= 1'b0;
         end else begin
-            next_update     = update;
+            for (int s = 0; s < 2; s++)
+                next_update[s] = update[s];
             next_engine     = engine;
             drop_served     = 1'b0;
             again           = '0;
@@ -1022,7 +1026,8 @@ module sequencer #(
                 next_engine   = ENGINE_IDLE;
             end
 
-            update <= next_update;
+            for (int s = 0; s < 2; s++)
+                update[s] <= next_update[s];
             engine <= next_engine;
         end
     end
