@@ -17,10 +17,14 @@ judge_listed() {
 
     # Split the misses into listed and new ones
     for name in "$@"; do
-        reason=$(awk -F'|' -v name="$name" -v mode="$mode" '
+        reason=$(awk -F'|' -v name="$name" -v mode="$mode" -v groups=" ${LISTED_GROUPS:-} " '
             function trim(text) { gsub(/^[ \t]+|[ \t]+$/, "", text); return text }
+            function applies(scope) {
+                if (scope == "both" || scope == mode) return 1
+                return index(scope, mode ":") == 1 && index(groups, " " substr(scope, length(mode) + 2) " ") > 0
+            }
             /^#/ || NF < 3 { next }
-            (trim($1) == "both" || trim($1) == mode) && trim($2) == name { print trim($3); exit }' "$listed" 2>/dev/null)
+            applies(trim($1)) && trim($2) == name { print trim($3); exit }' "$listed" 2>/dev/null)
         if [ -n "$reason" ]; then
             known=$((known + 1))
             echo "LISTED MISS $name: $reason"
@@ -34,7 +38,12 @@ judge_listed() {
     while IFS='|' read -r scope name reason; do
         scope=$(echo "$scope" | xargs)
         name=$(echo "$name" | xargs)
-        case "$scope" in both|"$mode") ;; *) continue ;; esac
+        # A scope of MODE:GROUP holds only when that group ran
+        case "$scope" in
+            both|"$mode") ;;
+            "$mode":*) [[ " ${LISTED_GROUPS:-} " == *" ${scope#*:} "* ]] || continue ;;
+            *) continue ;;
+        esac
         if ! printf '%s\n' "$@" | grep -qxF "$name"; then
             failed=$((failed + 1))
             echo "LISTED MISS NOW PASSES $name, take it off $listed"
@@ -48,10 +57,14 @@ judge_listed() {
 judge_repeated() {
     local listed=$1 mode=$2 run=$3 file=$4 name reason
     while read -r name; do
-        reason=$(awk -F'|' -v name="$name" -v mode="$mode" '
+        reason=$(awk -F'|' -v name="$name" -v mode="$mode" -v groups=" ${LISTED_GROUPS:-} " '
             function trim(text) { gsub(/^[ \t]+|[ \t]+$/, "", text); return text }
+            function applies(scope) {
+                if (scope == "both" || scope == mode) return 1
+                return index(scope, mode ":") == 1 && index(groups, " " substr(scope, length(mode) + 2) " ") > 0
+            }
             /^#/ || NF < 3 { next }
-            (trim($1) == "both" || trim($1) == mode) && trim($2) == name { print trim($3); exit }' "$listed" 2>/dev/null)
+            applies(trim($1)) && trim($2) == name { print trim($3); exit }' "$listed" 2>/dev/null)
         if [ -n "$reason" ]; then
             echo "LISTED MISS $name, repeated in $run: $reason"
         else

@@ -73,6 +73,11 @@ take_group() {
 
 # Judge the misses against the list and close the run
 finish() {
+    local group
+    LISTED_GROUPS=
+    for group in "${groups[@]+"${groups[@]}"}"; do
+        LISTED_GROUPS="$LISTED_GROUPS ${group%%,*}"
+    done
     judge_listed "$listed" "$mode" "${missed_names[@]+"${missed_names[@]}"}"
     echo "$known listed misses (see $listed)"
     echo "$passed passed, $failed failed"
