@@ -116,7 +116,10 @@ module DP16KD #(
         latch_a = 18'h0;
         latch_b = 18'h0;
         read_low = 18'h0;
-        if (DATA_WIDTH_A != DATA_WIDTH_B)
+        // Ports of 9 and 18 bits share the layout of the 18-bit word, so
+        // they may differ, as in a ROM that yosys reads on one port only
+        if (DATA_WIDTH_A != DATA_WIDTH_B && !((DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18) &&
+                                              (DATA_WIDTH_B == 9 || DATA_WIDTH_B == 18)))
             $fatal(1, "DP16KD %m: port widths %0d and %0d differ, which is not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
         if (DATA_WIDTH_A != 1 && DATA_WIDTH_A != 2 && DATA_WIDTH_A != 4 && DATA_WIDTH_A != 9 &&
             DATA_WIDTH_A != 18 && DATA_WIDTH_A != 36)
