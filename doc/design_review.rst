@@ -307,7 +307,11 @@ covers it. A row stays open until its test or run exists and passes.
      - calibration testbench with a sync every few updates, and a converter
        of one input held in reset across several start waits while the
        other input keeps updating
-     - open (no RTL)
+     - covered (the CI tracking case syncs in an accumulation and resets a
+       converter of input 1 while input 0 accumulates; the full form holds
+       input 1's converters in reset through three start limits while input
+       0 updates, then restarts input 1 8 to 9 blocks after alignment
+       returns, and those checks pass, ``runs/release-2.0``)
    * - T4
      - The alignment-lost bit reaches the accumulator input 3 cycles after
        the capture, while a word reaches the first tap of its block 1,224 to
@@ -353,7 +357,11 @@ covers it. A row stays open until its test or run exists and passes.
        waits for the swap.
      - calibration testbench, stop in every tracking state, ``theta``
        checked against the bank in use
-     - open (no RTL)
+     - open (the tracking command bench stops in every state and checks
+       ``theta`` against the bank in use, and passes; at the pins the stops
+       while accumulating, solving and swapping pass their own checks, but
+       the stop while building was not reached and the checker's model
+       disagrees on the stops after a dropped solve, ``runs/release-2.0``)
    * - T7
      - A control reset between the request and the swap clears the request
        levels and reloads them from the active bank, so the chain keeps the

@@ -733,8 +733,10 @@ only, not the full case, the calibration bench or the control bench, and
 not in Icarus.
 
 The place and route, coverage, gate-level, four-state, lock and rates runs
-have not run on the image of the field upgrade, so their results belong to
-the shipping image alone.
+ran on the image of the field upgrade in the release 2.0 run
+(``runs/release-2.0``). The committed seed did not route there, and the
+gate-level run stopped in its block RAM model, so those two results belong
+to the shipping image alone.
 
 Runs so far
 -----------

@@ -82,19 +82,32 @@ come from the runs named in each line, made on the tree of the commit
 given in brackets.
 
 
-**The field upgrade (background tracking, release 2.0) is in main but not
-closed or released.** Its RTL is merged: the full-scale detector and clip
-flag delay in each chain, the accumulators' clean-block rule and skipped
-count, the microcoded tracking solver `cal_track` (bit-exact with
-`model/tracking.py`), the theta store with references and the kept theta,
-the tracking command (`SEQUENCE` 5) and the registers 0x50 to 0x5E with map
-version 3. The image built from main is therefore not the shipping image,
-and none of the release 1.2 figures below belongs to it. Not done yet: the
-four-seed place and route of the upgrade image and its size table against
-release 1.2, coverage, gate-level, four-state, locks and rates runs on it,
-and `make release`. The tests written for it from the specification by
-engineers who did not write the RTL pass except the listed misses of known
-issue 19.
+**The field upgrade (background tracking) is complete in main and was run
+through `make release` as release 2.0 on d2ca0be, but it is not released.**
+Its RTL has the full-scale detector and clip flag delay in each chain, the
+accumulators' clean-block rule, skipped count and cancel, the microcoded
+tracking solver `cal_track` (bit-exact with `model/tracking.py`), the theta
+store with references and the kept theta, the tracking command
+(`SEQUENCE` 5) and the registers 0x50 to 0x5E with map version 3
+(Interface, sections Tracking, Tracking command and Events during
+tracking). The release run and the reruns after it are in
+`runs/release-2.0`. Two bars stay open: every clock on four seeds (the
+committed seed 2 did not route in either floorplan, known issue 3) and, on
+d2ca0be, the LUT4 growth, which d89a35d brings under its bar after the run
+without a place and route of its own. The image built from main is not
+the shipping image, and the release 1.2 figures below belong to 404d457
+only.
+
+| Upgrade bar | Figure | Run |
+|---|---|---|
+| growth at most a tenth of release 1.2: 4,898 LUT4, 16 DP16KD, 11 MULT18X18D | 4,978 LUT4 on d2ca0be (missed), 4,421 on d89a35d; 6 DP16KD; 4 MULT18X18D | `make unit-sizes`, `runs/release-2.0`, `runs/unit-sizes-theta-store` |
+| pins, I/O standards, bank voltages, clocks identical to release 1.2 | identical | `make shipping-compare` (CI, release run) |
+| regions of capture, chains and link identical to release 1.2 | identical | `make shipping-compare` |
+| every clock met on all four seeds, no hold violation, crossing check clean | open: seeds 3 and 4 of d2ca0be and seeds 1 and 4 of 2e13145 meet every clock with no hold violation; seed 2 did not route on d2ca0be, and seeds 2 and 3 of 2e13145 stayed in placement; the crossing check passes (1,046 checks, CI) | `runs/release-2.0` |
+| images after every tracking update at least 80 dBc below a full-scale tone over the lower 90% of the band | open: from a two-spectrum calibration of 2^16 or more blocks per spectrum 68 of 72 drift and hold runs meet it, a skew drift under a lone tone below about 8 MHz reaches -70.7 dBc; from the default one-injection calibration four signals miss it through the weak direction | `runs/model-tracking` (model) |
+| noise floor raised by at most 0.3 dB | 0.10 to 0.12 dB; tracking changes only the kernels | `runs/model-noise` [33ee866] |
+| latency constant, equal for both inputs, the same sample after each sync, at most 80 us | 42.8386 to 42.8398 us over 24 locks, the same sample on both inputs at every lock | top-locks step of the release run [d2ca0be] |
+| line coverage of `rtl/` at least 90% | 11,685 of 12,171 lines, 96.01% | coverage step of the release run [d2ca0be] |
 
 Met:
 
@@ -207,7 +220,18 @@ Met:
 - Against release 1.2 the working tree keeps every pin, I/O buffer setting,
   bank voltage, clock constraint, clock primitive and the regions of the
   capture, chains, output reorders and links (`make shipping-compare`, in
-  CI), and the unit size table shows no growth (`make unit-sizes`).
+  CI and the release 2.0 run). The unit size table against release 1.2
+  is in `runs/release-2.0` and `runs/unit-sizes-theta-store`.
+- Tracking in the release 2.0 run [d2ca0be]: the CI set passed, with
+  the tracking solver bench (35 cases bit-exact with the model), the
+  tracking command bench (360 of 362 checks, 2 listed misses, known issue
+  19) and the calibration bench's tracking case at the pins (sums, theta,
+  flags, banks, clipped bursts at several offsets, a sync, a converter
+  reset, a stop while accumulating, 38 checks and 50 checker checks); the
+  planted faults M060 to M064 on the cancel, the restart and the swap wait
+  are all caught. The full form `track_full` passed 87 of 89 checks and its
+  checker 155 of 161 (known issue 19). The combined flash image was not
+  built for the upgrade, because its committed seed did not route.
 - Capture faults found by its unit testbench and fixed: a stopped
   phase-180 converter takes its side out of alignment, `LANE_EDGE` names a
   stuck lane after a failed training, a running phase-180 converter whose
@@ -260,7 +284,16 @@ failure.
    duty cycle, because the IDDRX2F model draws random bits near an edge. A
    stuck lane 0 or 4 fails the training without a `LANE_EDGE` bit, as
    Interface states.
-3. **Timing margin.** Every clock is met on all four seeds [404d457].
+3. **Timing margin.** The upgrade image does not route on all four seeds.
+   On d2ca0be, with the tracking solver free, seeds 3 and 4 met every
+   clock, and seed 2 was still routing after an hour with its overused
+   wires falling ever more slowly; with the solver in the middle region
+   (2e13145) seeds 1 and 4 met every clock and seeds 2 and 3 stayed in the
+   placer's strict legalisation for more than 40 minutes, which points at a
+   middle region too full for it (not confirmed, `runs/release-2.0`). The
+   control clock, which carries the tracking solver, reaches 64.0 to 68.6
+   MHz against 50 MHz on the seeds that routed, where release 1.2 had 72.0
+   to 83.8 MHz. For the shipping image: every clock is met on all four seeds [404d457].
    The least margins are 10.3% on the left processing clock (132.3 MHz on
    seed 2 against 120), 20.0% on the word clocks (120.0 MHz), 44% on the
    control clock and 62% on the accumulator clock. The aim of a quarter
@@ -369,7 +402,10 @@ failure.
     M051 (the block count of the hold that settles the request levels
     before a tracking build) needs a chain model that takes the levels with
     the crossing's delay, and M043 (a reset value of calibrate logic) is
-    thought unread but not proved. The `cal_track` rows sit in its shared
+    thought unread but not proved. M060 to M064, drawn on the tracking
+    cancel, the restart after an update and the swap wait, are all caught
+    (four by the tracking command bench or the accumulator bench, M062 by
+    the calibration bench's stop check). The `cal_track` rows sit in its shared
     branch-condition compares, because the rules themselves are program
     words that the draw script cannot yet alter.
 14. **Primitive models.** The ODDRX2F model uses delayed assignments that
@@ -405,33 +441,36 @@ failure.
     is not a release step, because the coverage step runs the same full
     cases. The capture's equivalence proof was retired when the trainer
     changed function, so `make formal-equiv` proves two units (4 checks).
-19. **Background tracking.** The upgrade's RTL is merged but not closed
-    (see Status). Its tests: the tracking solver bench (`tb_cal_track`, 35
-    cases bit-exact with the model, abort, reset and a cycle limit of
-    300,000 per update with 433 pairs; the solver takes about 292,000), the
-    tracking command bench (`tb_sequencer_track`, 362 checks at the
-    registers with modelled units), and tracking at the pins in the
-    calibration bench (sums, theta, flags, banks, clipped bursts, syncs, a
-    converter held in reset, stops). Listed misses: `TRACK_STATUS` shows
-    state 1 for a moment between a swap and the next accumulation, a sync
-    during a swap holds that input's next accumulation for 8 whole blocks
-    (`verilator_tracking`), and after a stop while an input accumulates the
-    calibration bench does not see both accumulations end within its wait
-    (`track.stop: both accumulations ended`, cause not traced). `cal_track`
-    takes 2,653 LUT4, 3,067 FF, 6 DP16KD and 4 MULT18X18D out of context
-    (79 MHz against 50 MHz), against the 2,500 LUT4 and 4 DP16KD aimed at
-    for it, because its 1,354-word program needs four DP16KD, and it
+19. **Background tracking.** The upgrade is built and ran through
+    `make release` (see Status and `runs/release-2.0`). Listed misses of its
+    benches: in the tracking command bench (`verilator_tracking`, 2 of 362
+    checks) input 1's third update builds and swaps although the bench
+    planned it as kept (cause not traced), and the check that `TRACK_SETUP`
+    is held while an accumulation outlives a stop can no longer reach its
+    case, because a stop now cancels the accumulation as Interface,
+    section Events during tracking, says. The full tracking group of the
+    calibration bench (`track_full`, not in CI or the release steps, about
+    2.8 hours) misses two checks, one listed, because the bench waits a
+    fixed 21 ms for an update that can take longer, and its checker, run by
+    hand on the records, misses six: two `TRACK_SKIPPED` reads that the
+    bench did not make, three stop cases where the checker's model applies
+    the solve that the stop dropped, and a count of builds against swaps;
+    the checker was not corrected. The stop while a bank is built was
+    therefore not reached at the pins (the unit bench covers it). `cal_track`
+    takes 2,696 LUT4, 3,069 FF, 6 DP16KD and 4 MULT18X18D in the image and
     follows the model only while every term of `theta` is below 2^24 in
     magnitude. On the model, from the two-spectrum calibration of at least
-    2^16 blocks per spectrum that tracking then needs (an assumed front-end
-    capability, known issue 4), 68 of 72 drift and hold runs meet 80 dBc
-    after every update; the misses are a skew drift under a lone tone below
-    about 8 MHz, where skew is held, which leaves -70.7 dBc after two hours
-    (`runs/model-tracking`, section Stronger starting calibrations). With
-    one injected spectrum even 2^26 blocks leave only 2.8 (white) or 2.1
-    (coloured) standard deviations of margin once tracking nulls a single
-    tone. Design review C1f and T1 to T7 stay open until the closure and
-    release runs.
+    2^16 blocks per spectrum that tracking then needs (an assumed
+    front-end capability, known issue 4), 68 of 72 drift and hold runs meet
+    80 dBc after every update; the misses are a skew drift under a lone
+    tone below about 8 MHz, where skew is held, which leaves -70.7 dBc after
+    two hours (`runs/model-tracking`, section Stronger starting
+    calibrations). With one injected spectrum even 2^26 blocks leave only
+    2.8 (white) or 2.1 (coloured) standard deviations of margin once
+    tracking nulls a single tone. The gate-level run covers the image at
+    the netlist only on the main-path case, which never starts tracking.
+    After a swap time-out the command fails with `theta` committed for a
+    bank that the chain may not be using.
 20. **Accumulator idle drop.** With the registered commit pointer, a block
     committed just before an accumulation starts is dropped only if the
     routed delays of the start (control into processing clock) and of the
@@ -444,3 +483,12 @@ failure.
     solve, before the kernel build and the swap, so a control reset between
     the solve and the swap leaves `theta` ahead of the bank in use. This was
     found while specifying tracking and is not tested.
+22. **Upgrade size.** On d2ca0be, the release 2.0 run, the image grew by
+    4,978 LUT4 against release 1.2, 80 over the bar of 4,898. d89a35d
+    keeps `theta` and the kept word as pointers into three slots per input,
+    which takes the growth to 4,421 LUT4 (`runs/unit-sizes-theta-store`),
+    and passed the tracking, calibration and control benches and the CI
+    synthesis, but it has had no place and route, gate-level, coverage or
+    release run. It relies on the sequencer never committing a calibrate
+    and a tracking `theta` on one input in the same cycle, which a
+    simulation check watches and no proof covers.
