@@ -2,7 +2,7 @@
 
 The field upgrade's image was run through `make release` on a clean clone
 of d2ca0be, from 18:53 UTC, with the eleven steps side by side on a machine
-of 15 cores. It is not released: two bars are missed on that commit, and the
+of 15 cores, and its summary was written at 20:58. Eight steps passed. It is not released: two bars are missed on that commit, and the
 place and route of both the release run and the rerun below leave seeds
 unrouted. Release 1.2 (404d457) stays the shipping image.
 
@@ -16,7 +16,7 @@ unrouted. Release 1.2 (404d457) stays the shipping image.
 | gate | fail | the netlist run stopped at time 0 in the DP16KD model (below) |
 | top-locks | pass | 1265 passed, 0 failed |
 | rates | pass | 98 passed, 0 failed |
-| unit-full | see below | |
+| unit-full | pass | 161 passed, 0 failed with 1 listed miss (`verilator_tracking`), then 26 passed, 0 failed (capture long forms) |
 | four-state | pass | 93 passed, 0 failed |
 | model-long-release | pass | 1 passed, 0 failed (the record stands) |
 
@@ -85,8 +85,10 @@ bits. 6b031ab lets the model take 9 and 18 together, which share the
 layout of the 18-bit word. The model's own check against a plain array
 still covers only equal widths, and the main-path case of the gate run
 never starts a tracking command, so the ROM's contents are not read on the
-netlist by any run. The gate run on a clean clone of 6b031ab is recorded
-below where it finished before this record was written.
+netlist by any run. A gate run on a clean clone of 6b031ab was started
+after the release run. Its RTL run of the main-path CI case passed (475
+checks, 1 listed miss), and its netlist build had not finished when this
+record was written, so the gate step has no passing result on the upgrade.
 
 ## Sizes
 
