@@ -5,10 +5,11 @@
 # output reorder. The link's input flops and their logic are named after the
 # reorder's nets, so both must share a region. The accumulator takes the inner
 # half of its side, and the solver, the tracking solver, the basis ROM that
-# they share, the kernel builder and the sequencer sit across the middle, where
-# the routes from both accumulators and to both coefficient banks are shortest. Regions are in tiles, x from 0
-# (left) to 126, y from 0 (top) to 95, both ends included. A cell takes the
-# region of the first prefix it matches, so the narrower prefixes come first.
+# they share, the kernel builder and the sequencer sit across the middle,
+# where the routes from both accumulators and to both coefficient banks are
+# shortest. Regions are in tiles, x from 0 (left) to 126, y from 0 (top) to
+# 95, both ends included. A cell takes the region of the first prefix it
+# matches, so the narrower prefixes come first.
 REGIONS = {
     "left_link": (0, 34, 24, 95),
     "right_link": (102, 4, 126, 56),

@@ -37,12 +37,13 @@ if [[ $mode == pack ]]; then
     rc=$?
 else
     # Stop a seed whose router no longer converges, so the release ends
+    limit=${PNR_TIMEOUT:-6300}
     echo "pnr: seed $seed, placing and routing $json"
-    timeout "${PNR_TIMEOUT:-6300}" nextpnr-ecp5 "${device[@]}" --lpf "$lpf" --json "$json" --placer static --seed "$seed" \
+    timeout "$limit" nextpnr-ecp5 "${device[@]}" --lpf "$lpf" --json "$json" --placer static --seed "$seed" \
         --pre-place "$floorplan" --report "$out/report.json" --textcfg "$out/top.config" --write "$out/routed.json" \
         -l "$out/pnr.log" > "$out/pnr.out" 2>&1
     rc=$?
-    [[ $rc -eq 124 ]] && echo "pnr: FAIL, seed $seed stopped after ${PNR_TIMEOUT:-6300} s"
+    [[ $rc -eq 124 ]] && echo "pnr: FAIL, seed $seed stopped after $limit s"
     grep "^floorplan:" "$out/pnr.out"
 
     # Pack the bitstream even when timing failed, so a packing fault shows up too

@@ -8,23 +8,35 @@ collect_missed() {
     done < <(grep -E '^missed: ' "$1" | sed 's/^missed: //')
 }
 
+# Print the name and reason, tab-separated, of every entry of a list of
+# scope | check name | reason lines that holds in a mode. A scope of
+# MODE:GROUP holds only when LISTED_GROUPS names that group.
+listed_entries() {
+    awk -F'|' -v mode="$2" -v groups=" ${LISTED_GROUPS:-} " '
+        function trim(text) { gsub(/^[ \t]+|[ \t]+$/, "", text); return text }
+        function applies(scope) {
+            if (scope == "both" || scope == mode) return 1
+            return index(scope, mode ":") == 1 && index(groups, " " substr(scope, length(mode) + 2) " ") > 0
+        }
+        /^#/ || NF < 3 { next }
+        applies(trim($1)) { print trim($2) "\t" trim($3) }' "$1" 2>/dev/null
+}
+
+# Print the reason of one listed check, nothing if it is not listed
+listed_reason() {
+    listed_entries "$1" "$2" | awk -F'\t' -v name="$3" '$1 == name { print $2; exit }'
+}
+
 # Judge missed names against a list of scope | check name | reason lines.
 # A listed miss adds to known and a new one to failed. A listed check that
 # is not missed also adds to failed, so the list cannot hide a change.
 judge_listed() {
-    local listed=$1 mode=$2 name reason scope
+    local listed=$1 mode=$2 name reason
     shift 2
 
     # Split the misses into listed and new ones
     for name in "$@"; do
-        reason=$(awk -F'|' -v name="$name" -v mode="$mode" -v groups=" ${LISTED_GROUPS:-} " '
-            function trim(text) { gsub(/^[ \t]+|[ \t]+$/, "", text); return text }
-            function applies(scope) {
-                if (scope == "both" || scope == mode) return 1
-                return index(scope, mode ":") == 1 && index(groups, " " substr(scope, length(mode) + 2) " ") > 0
-            }
-            /^#/ || NF < 3 { next }
-            applies(trim($1)) && trim($2) == name { print trim($3); exit }' "$listed" 2>/dev/null)
+        reason=$(listed_reason "$listed" "$mode" "$name")
         if [ -n "$reason" ]; then
             known=$((known + 1))
             echo "LISTED MISS $name: $reason"
@@ -35,20 +47,12 @@ judge_listed() {
     done
 
     # Fail every listed check of this mode that passed
-    while IFS='|' read -r scope name reason; do
-        scope=$(echo "$scope" | xargs)
-        name=$(echo "$name" | xargs)
-        # A scope of MODE:GROUP holds only when that group ran
-        case "$scope" in
-            both|"$mode") ;;
-            "$mode":*) [[ " ${LISTED_GROUPS:-} " == *" ${scope#*:} "* ]] || continue ;;
-            *) continue ;;
-        esac
+    while IFS=$'\t' read -r name reason; do
         if ! printf '%s\n' "$@" | grep -qxF "$name"; then
             failed=$((failed + 1))
             echo "LISTED MISS NOW PASSES $name, take it off $listed"
         fi
-    done < <(grep -vE '^(#|$)' "$listed" 2>/dev/null)
+    done < <(listed_entries "$listed" "$mode")
 }
 
 # Judge the "repeat missed:" lines of one run of several. A repeated check
@@ -57,14 +61,7 @@ judge_listed() {
 judge_repeated() {
     local listed=$1 mode=$2 run=$3 file=$4 name reason
     while read -r name; do
-        reason=$(awk -F'|' -v name="$name" -v mode="$mode" -v groups=" ${LISTED_GROUPS:-} " '
-            function trim(text) { gsub(/^[ \t]+|[ \t]+$/, "", text); return text }
-            function applies(scope) {
-                if (scope == "both" || scope == mode) return 1
-                return index(scope, mode ":") == 1 && index(groups, " " substr(scope, length(mode) + 2) " ") > 0
-            }
-            /^#/ || NF < 3 { next }
-            applies(trim($1)) && trim($2) == name { print trim($3); exit }' "$listed" 2>/dev/null)
+        reason=$(listed_reason "$listed" "$mode" "$name")
         if [ -n "$reason" ]; then
             echo "LISTED MISS $name, repeated in $run: $reason"
         else

@@ -73,11 +73,6 @@ take_group() {
 
 # Judge the misses against the list and close the run
 finish() {
-    local group
-    LISTED_GROUPS=
-    for group in "${groups[@]+"${groups[@]}"}"; do
-        LISTED_GROUPS="$LISTED_GROUPS ${group%%,*}"
-    done
     judge_listed "$listed" "$mode" "${missed_names[@]+"${missed_names[@]}"}"
     echo "$known listed misses (see $listed)"
     echo "$passed passed, $failed failed"
@@ -178,6 +173,12 @@ else
     groups=(${CAL_GROUPS:-all track_full})
     timeout=${TOP_TIMEOUT:-14400}
 fi
+
+# Name the groups that run, for the list's group scopes
+LISTED_GROUPS=
+for cases in "${groups[@]}"; do
+    LISTED_GROUPS="$LISTED_GROUPS ${cases%%,*}"
+done
 
 # Run one group, echoing its lines under its name
 run_group() {
