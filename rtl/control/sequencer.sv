@@ -853,13 +853,8 @@ module sequencer #(
                         if (track_run)
                             next_update[s] = UPDATE_WAIT;
 
-                    UPDATE_WAIT:
-                        if (go && running[s] && acc_ready[s] && input_aligned[s] && swap_shown[s]) begin
-                            track_acc_start[s] <= 1'b1;
-                            track_abandoned[s] <= 1'b0;
-                            guard[s]           <= '0;
-                            next_update[s]     = UPDATE_ACCUMULATE;
-                        end
+                    // Started below, with the inputs that end an update
+                    UPDATE_WAIT: ;
 
                     // Busy low after the guard with no done means the
                     // accumulation was abandoned or its start not taken
@@ -984,11 +979,11 @@ module sequencer #(
                     next_engine = ENGINE_IDLE;
             endcase
 
-            // Start the next accumulation at once after an update that ends
-            // with its sums intact, so the state goes straight back to
+            // Start each waiting input, and at once an input whose update
+            // ends with its sums intact, so its state goes straight back to
             // accumulating
             for (int s = 0; s < 2; s++)
-                if (again[s] && acc_valid[s] && next_update[s] == UPDATE_WAIT
+                if ((update[s] == UPDATE_WAIT || (again[s] && acc_valid[s])) && next_update[s] == UPDATE_WAIT
                         && go && running[s] && acc_ready[s] && input_aligned[s] && swap_shown[s]) begin
                     track_acc_start[s] <= 1'b1;
                     track_abandoned[s] <= 1'b0;
