@@ -1289,7 +1289,7 @@ Snapshots
      - converter of the next read
    * - ``SNAPSHOT_DATA``
      - 31:0
-     - 0
+     - kept
      - the sample, sign-extended. The read steps the address by one,
        modulo 4096, and leaves the converter.
 
