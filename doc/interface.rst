@@ -598,7 +598,9 @@ Sequencer and calibration
      - 0 idle, 1 converter setup or test pattern read-back, 2 training, 3
        sync, 4 injection settling, 5 accumulating, 6 solving, 7 building, 8
        swapping, 9 retraining, 10 tracking (the state of each input is in
-       ``TRACK_STATUS``)
+       ``TRACK_STATUS``). State 5 includes the wait after the settle for
+       both schedules to run, both accumulators to be ready and 8 aligned
+       blocks.
    * -
      - 4
      - 0
@@ -734,9 +736,12 @@ accumulation (see Where requests meet) from the cycle in which the
 sequencer sees the later of the two accumulations end. When the limit
 passes, the command fails with bits 5 and 7 set, the injection falls and
 no accumulator is started. This is also how the command ends when a side
-does not regain alignment. The settle counts blocks of the left schedule,
-so it stops while the left side is in reset, and the limit then ends it as
-well.
+does not regain alignment. The settle counts blocks of the left tap stream,
+which flows only while the left schedule runs after a sync. Before the
+first sync, and from a left processing reset to the next sync, a settle of
+one or more blocks therefore waits, and the limit ends the command with
+bits 5 and 7. The immediate failure with bit 5 alone, given above, applies
+only once the settle has ended.
 
 The alignment wait makes sure that no block captured before alignment
 returned is still in the chain. A word takes at most 42.84 us from the
