@@ -783,7 +783,9 @@ ends the command with the injection off.
        cycles (82 us)
    * - training (bring-up, retrain)
      - the training of every side of the command has ended
-     - 2^25 cycles (0.671 s). The ramp is still switched off.
+     - 2^25 cycles (0.671 s). The ramp is still switched off. A side that
+       ends with ``TRAIN_ERROR`` also sets bit 5, and the command ends once
+       the ramp is switched off, so the bring-up does not sync.
    * - sync (bring-up)
      - both schedules run and two blocks have passed
      - 2^20 cycles (21 ms)
