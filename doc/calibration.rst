@@ -716,9 +716,10 @@ so a setting that changes during a run acts from the next start. Cut blocks
 at a sync and an abandonment on alignment lost follow Blocks taken and
 Abandoned accumulations, as in calibration.
 
-``TRACK_SKIPPED`` counts the clipped blocks that the accumulator passes
-over between the first and the last block it takes, as the model counts
-them (``accumulate_stream``), and stops at 65535. A clipped block ahead of
+``TRACK_SKIPPED`` counts every clipped block from the first to the last
+block that the accumulator takes, also one that follows a taken block and
+would not have been taken anyway, as the model counts them
+(``accumulate_stream``), and stops at 65535. A clipped block ahead of
 the first taken block is passed over but not counted, so an input that clips
 in every block from the start of an update shows 0. The accumulator input
 marks each counted block at its first tap, in order with its commits, and
