@@ -252,10 +252,10 @@ about 80 ns after the forty-eighth rising edge.
 The following rules complete the frame:
 
 - ``host_cs_n`` must stay high for at least 100 ns between frames.
-- A frame with fewer than 48 bits writes nothing. A read frame that is cut
-  short has still read its register, which matters only for the two
-  registers that step an address when read (``SNAPSHOT_DATA`` and
-  ``FLASH_BUFFER_DATA``).
+- A frame with fewer than 48 bits writes nothing. A read frame cut short
+  after its eighth bit has still read its register, and one cut before it
+  reads nothing. This matters only for the two registers that step an
+  address when read (``SNAPSHOT_DATA`` and ``FLASH_BUFFER_DATA``).
 - Bits after the forty-eighth are ignored.
 - A read of an unused address returns zero, and a write to one is ignored.
 
