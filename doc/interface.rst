@@ -551,7 +551,9 @@ request from the sequencer are ORed, so either one is carried out.
        ``COEF_ADDRESS`` is written
    * - 21, 22
      - ``TRAIN_BUSY``
-     - training of input 0 or 1 in progress
+     - training of input 0 or 1 in progress. ``TRAINED`` or ``TRAIN_ERROR``
+       can be set up to 1.1 us after this bit clears, so wait for one of
+       them, not for this bit to clear, to see a training end.
    * - 23, 24
      - ``TRAIN_ERROR``
      - training of input 0 or 1 failed, or its pair is more than a quarter
