@@ -552,8 +552,9 @@ request from the sequencer are ORed, so either one is carried out.
    * - 21, 22
      - ``TRAIN_BUSY``
      - training of input 0 or 1 in progress. ``TRAINED`` or ``TRAIN_ERROR``
-       can be set up to 1.1 us after this bit clears, so wait for one of
-       them, not for this bit to clear, to see a training end.
+       can be set up to 1.1 us after this bit clears, or later if the phase
+       of the word clock moves meanwhile. Wait for one of them, not for this
+       bit to clear, to see a training end.
    * - 23, 24
      - ``TRAIN_ERROR``
      - training of input 0 or 1 failed, or its pair is more than a quarter
