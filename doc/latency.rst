@@ -11,9 +11,9 @@ every sync and converter reset and over every lock of the PLLs.
 
 In this chapter a cycle is one period of the processing clock (8.333 ns),
 a word is one converter word (10 ns, two composite samples), and the
-latency of word ``n`` is the time from the pins of the phase-0 converter
-that sent ``a[n]`` to the first bit of the link word that carries
-``a'[n]``.
+latency of word ``n`` is the time from the rising edge that starts
+``a[n]`` at the data clock pin of its phase-0 converter (``adc_dco[0]`` or
+``adc_dco[2]``) to the first bit of the link word that carries ``a'[n]``.
 
 Derivation
 ----------
