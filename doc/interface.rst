@@ -252,10 +252,10 @@ about 80 ns after the forty-eighth rising edge.
 The following rules complete the frame:
 
 - ``host_cs_n`` must stay high for at least 100 ns between frames.
-- A frame with fewer than 48 bits writes nothing. A read frame that is cut
-  short has still read its register, which matters only for the two
-  registers that step an address when read (``SNAPSHOT_DATA`` and
-  ``FLASH_BUFFER_DATA``).
+- A frame with fewer than 48 bits writes nothing. A read frame cut short
+  after its eighth bit has still read its register, and one cut before it
+  reads nothing. This matters only for the two registers that step an
+  address when read (``SNAPSHOT_DATA`` and ``FLASH_BUFFER_DATA``).
 - Bits after the forty-eighth are ignored.
 - A read of an unused address returns zero, and a write to one is ignored.
 
@@ -551,7 +551,10 @@ request from the sequencer are ORed, so either one is carried out.
        ``COEF_ADDRESS`` is written
    * - 21, 22
      - ``TRAIN_BUSY``
-     - training of input 0 or 1 in progress
+     - training of input 0 or 1 in progress. ``TRAINED`` or ``TRAIN_ERROR``
+       can be set up to 1.1 us after this bit clears, or later if the phase
+       of the word clock moves meanwhile. Wait for one of them, not for this
+       bit to clear, to see a training end.
    * - 23, 24
      - ``TRAIN_ERROR``
      - training of input 0 or 1 failed, or its pair is more than a quarter
@@ -598,7 +601,9 @@ Sequencer and calibration
      - 0 idle, 1 converter setup or test pattern read-back, 2 training, 3
        sync, 4 injection settling, 5 accumulating, 6 solving, 7 building, 8
        swapping, 9 retraining, 10 tracking (the state of each input is in
-       ``TRACK_STATUS``)
+       ``TRACK_STATUS``). State 5 includes the wait after the settle for
+       both schedules to run, both accumulators to be ready and 8 aligned
+       blocks.
    * -
      - 4
      - 0
@@ -734,9 +739,12 @@ accumulation (see Where requests meet) from the cycle in which the
 sequencer sees the later of the two accumulations end. When the limit
 passes, the command fails with bits 5 and 7 set, the injection falls and
 no accumulator is started. This is also how the command ends when a side
-does not regain alignment. The settle counts blocks of the left schedule,
-so it stops while the left side is in reset, and the limit then ends it as
-well.
+does not regain alignment. The settle counts blocks of the left tap stream,
+which flows only while the left schedule runs after a sync. Before the
+first sync, and from a left processing reset to the next sync, a settle of
+one or more blocks therefore waits, and the limit ends the command with
+bits 5 and 7. The immediate failure with bit 5 alone, given above, applies
+only once the settle has ended.
 
 The alignment wait makes sure that no block captured before alignment
 returned is still in the chain. A word takes at most 42.84 us from the
@@ -778,7 +786,9 @@ ends the command with the injection off.
        cycles (82 us)
    * - training (bring-up, retrain)
      - the training of every side of the command has ended
-     - 2^25 cycles (0.671 s). The ramp is still switched off.
+     - 2^25 cycles (0.671 s). The ramp is still switched off. A side that
+       ends with ``TRAIN_ERROR`` also sets bit 5, and the command ends once
+       the ramp is switched off, so the bring-up does not sync.
    * - sync (bring-up)
      - both schedules run and two blocks have passed
      - 2^20 cycles (21 ms)
@@ -1289,7 +1299,7 @@ Snapshots
      - converter of the next read
    * - ``SNAPSHOT_DATA``
      - 31:0
-     - 0
+     - kept
      - the sample, sign-extended. The read steps the address by one,
        modulo 4096, and leaves the converter.
 
