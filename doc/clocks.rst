@@ -461,6 +461,8 @@ crossing correct. nextpnr has no working false-path constraint, so the
 bounds are checked after routing by ``flow/report.py``. It reads the
 longest path that nextpnr reports for each pair of clock edges, and it
 fails on a pair that is over its bound or missing from its crossing table.
+A bound between two signals, such as that of the phase check, is checked
+on the arrivals of the two at their synchronizer (``flow/skews.csv``).
 The bound of a pair is the tightest bound of the signals between those two
 clocks. The table that ``flow/full.sh`` passes is ``flow/crossings.csv``.
 The "Checked by" column says which run has checked a bound. A row that the
@@ -622,8 +624,9 @@ its synchronizer.
      - right processing
      - ``beat``, ``beat_half`` (phase check)
      - ``sync_2ff``, a measurement
-     - the two within 0.5 ns of each other
-     - ``runs/pnr-whole-image``
+     - the two arrivals within 0.5 ns of each other (see below)
+     - ``flow/report.py`` with ``flow/skews.csv``, not routed in the
+       upgrade image
    * - converter word (each side)
      - processing (same side)
      - elastic buffer write count
@@ -744,6 +747,16 @@ The left-to-right strobe is the only crossing whose delay sets a latency.
 Its launching flop and the right synchronizer must sit near the phase
 check flops, so that the phase check sees the same clock skew as the
 strobe.
+
+The phase check bound is on arrival times. The arrival of ``beat`` is
+counted from the left rising edge and that of ``beat_half`` from the left
+falling edge, and each one is the left clock's routed delay from its
+global buffer to the launching flop, plus the clock-to-out and the route
+to the D input of the right synchronizer. ``flow/report.py`` takes both
+from nextpnr's detailed timing report and fails a seed whose arrivals
+differ by more than 0.5 ns at the fast or the slow delays, or whose report
+lacks either net. The right clock's route to the two sampling flops and the
+duty cycle of the left processing clock are not in the figure.
 
 Timing constraints
 ------------------

@@ -18,4 +18,4 @@ python3 "$flow/pinplan.py" --check --netlist "$out/mmc_top.json"
 python3 "$flow/crossing_check.py" --markdown "$out/crossings.md" "$out/mmc_top.json"
 
 # Place and route on the four seeds, pack the bitstreams
-"$flow/seeds.sh" --crossings "$flow/crossings.csv" "$out/mmc_top.json" "$flow/mmc_top.lpf" "$out"
+"$flow/seeds.sh" --crossings "$flow/crossings.csv" --skews "$flow/skews.csv" "$out/mmc_top.json" "$flow/mmc_top.lpf" "$out"

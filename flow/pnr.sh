@@ -40,7 +40,7 @@ else
     limit=${PNR_TIMEOUT:-6300}
     echo "pnr: seed $seed, placing and routing $json"
     timeout "$limit" nextpnr-ecp5 "${device[@]}" --lpf "$lpf" --json "$json" --placer static --seed "$seed" \
-        --pre-place "$floorplan" --report "$out/report.json" --textcfg "$out/top.config" --write "$out/routed.json" \
+        --pre-place "$floorplan" --report "$out/report.json" --detailed-timing-report --textcfg "$out/top.config" --write "$out/routed.json" \
         -l "$out/pnr.log" > "$out/pnr.out" 2>&1
     rc=$?
     [[ $rc -eq 124 ]] && echo "pnr: FAIL, seed $seed stopped after $limit s"

@@ -64,6 +64,8 @@ class Run:
         self.names = {}
         self.pairs = []
         self.crossings = []
+        self.net_timings = None
+        self.skews = []
         self.hold = None
         self.warnings = []
         self.constrained = {}
@@ -220,6 +222,8 @@ class Run:
             if name not in self.utilization:
                 self.fail(f"no utilization figure for {name}")
 
+        self.net_timings = report.get("detailed_net_timings")
+
         # the JSON and the log must agree on every clock
         for name, figures in report.get("fmax", {}).items():
             clock = clock_name(name)
@@ -272,6 +276,38 @@ class Run:
             elif bounds[keys[0]] is not None and delay > bounds[keys[0]]:
                 self.fail(f"crossing {start} -> {end}: {delay:.2f} ns against {bounds[keys[0]]:.2f} ns")
 
+    def arrival(self, net, into):
+        # nextpnr gives each endpoint the arrival of its data from the
+        # launching edge, which takes in the launch clock's route to the flop
+        entries = [entry for entry in self.net_timings if entry.get("net") == net]
+        if not entries:
+            self.fail(f"net {net} is not in detailed_net_timings")
+            return None
+        endpoints = [point for entry in entries for point in entry.get("endpoints", [])
+                     if into in self.event_names(event_name(str(point.get("event", ""))))]
+        if len(endpoints) != 1:
+            self.fail(f"net {net} has {len(endpoints)} endpoints on {into}, expected one")
+            return None
+        try:
+            fastest, slowest = (float(value) for value in endpoints[0]["delay"])
+        except (KeyError, TypeError, ValueError):
+            self.fail(f"unparsed endpoint of {net}: {endpoints[0]}")
+            return None
+        return fastest, slowest
+
+    def check_skews(self, skews):
+        if self.net_timings is None:
+            self.fail("report.json has no 'detailed_net_timings' section")
+            return
+        for first, second, into, limit in skews:
+            arrivals = [self.arrival(net, into) for net in (first, second)]
+            if None in arrivals:
+                continue
+            skew = max(abs(arrivals[0][index] - arrivals[1][index]) for index in (0, 1))
+            self.skews.append((first, second, into, arrivals[0][1], arrivals[1][1], skew, limit))
+            if skew > limit:
+                self.fail(f"skew of {first} and {second} into {into}: {skew:.2f} ns against {limit:.2f} ns")
+
     @property
     def passed(self):
         return not self.problems
@@ -289,6 +325,20 @@ def read_bounds(path):
     return bounds
 
 
+def read_skews(path):
+    skews = []
+    with open(path) as handle:
+        rows = [row for row in csv.reader(handle) if row and not row[0].startswith("#")]
+    for row in rows[1:]:
+        if len(row) < 4:
+            raise ValueError(f"{path}: cannot read row {row}")
+        first, second, into, limit = (field.strip() for field in row[:4])
+        skews.append((first, second, into, float(limit)))
+    if not skews:
+        raise ValueError(f"{path}: no skew rows")
+    return skews
+
+
 def targets_from_plan():
     targets = {}
     for clocks in CLOCKS.values():
@@ -297,7 +347,7 @@ def targets_from_plan():
     return targets
 
 
-def format_tables(runs, targets, committed):
+def format_tables(runs, targets, committed, skews=None):
     first = runs[0]
     out = []
 
@@ -346,6 +396,18 @@ def format_tables(runs, targets, committed):
         for start, end, delay in sorted(first.crossings):
             out.append(f"| {start} | {end} | {delay:.2f} |")
         out.append("")
+
+        # Skew pairs at their synchronizers
+        for first_net, second_net, into, limit in skews or []:
+            found = [{(row[0], row[1], row[2]): row for row in run.skews}.get((first_net, second_net, into))
+                     for run in runs]
+            out.append(f"| Slow arrival at {into} ns | " + " | ".join(run.name for run in runs) + " |")
+            out.append("|---|" + "---:|" * len(runs))
+            out.append(f"| {first_net} | " + " | ".join(f"{row[3]:.2f}" if row else "missing" for row in found) + " |")
+            out.append(f"| {second_net} | " + " | ".join(f"{row[4]:.2f}" if row else "missing" for row in found) + " |")
+            skew_cells = [f"{row[5]:.2f}" if row else "missing" for row in found]
+            out.append(f"| skew, fast or slow, bound {limit:.2f} | " + " | ".join(skew_cells) + " |")
+            out.append("")
     return "\n".join(out)
 
 
@@ -356,6 +418,8 @@ def main():
     parser.add_argument("--pack-only", action="store_true")
     parser.add_argument("--markdown", help="write the tables to this file")
     parser.add_argument("--crossings", help="CSV of from,to,max_ns,method that every crossing must be in")
+    parser.add_argument("--skews", help="CSV of first,second,into,max_ns: two nets whose arrivals at the "
+                        "endpoints on clock edge INTO must lie within max_ns of each other")
     parser.add_argument("--unit", type=float, metavar="MHZ",
                         help="out-of-context units: every clock must reach MHZ, no constraint file")
     args = parser.parse_args()
@@ -369,6 +433,13 @@ def main():
         except (OSError, ValueError) as error:
             print(f"report: FAIL, cannot read the crossing table: {error}")
             failed += 1
+    skews = None
+    if args.skews:
+        try:
+            skews = read_skews(args.skews)
+        except (OSError, ValueError) as error:
+            print(f"report: FAIL, cannot read the skew table: {error}")
+            failed += 1
     runs = []
     for path in args.runs:
         run = Run(path, args.pack_only, bitstream=not args.unit)
@@ -379,6 +450,8 @@ def main():
             run.check_targets(targets)
         if bounds is not None and not args.pack_only:
             run.check_crossings(bounds)
+        if skews is not None and not args.pack_only:
+            run.check_skews(skews)
         runs.append(run)
 
     for run in runs:
@@ -409,7 +482,7 @@ def main():
                   f"{sum(run.passed for run in others)} of {len(others)} others pass)")
             failed += 1
 
-    tables = format_tables(runs, targets, args.committed)
+    tables = format_tables(runs, targets, args.committed, skews)
     print(tables)
     for run in runs:
         if run.warnings:

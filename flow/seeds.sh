@@ -2,13 +2,13 @@
 # Place and route on four seeds side by side
 set -uo pipefail
 
-crossings=()
-if [[ ${1:-} == --crossings ]]; then
-    crossings=(--crossings "$2")
+tables=()
+while [[ ${1:-} == --crossings || ${1:-} == --skews ]]; do
+    tables+=("$1" "$2")
     shift 2
-fi
+done
 if [[ $# -lt 3 ]]; then
-    echo "usage: flow/seeds.sh [--crossings CSV] JSON LPF OUT_DIR [SEED...]" >&2
+    echo "usage: flow/seeds.sh [--crossings CSV] [--skews CSV] JSON LPF OUT_DIR [SEED...]" >&2
     exit 2
 fi
 flow=$(dirname "$0")
@@ -42,7 +42,7 @@ for seed in "${seeds[@]}"; do
 done
 python3 "$flow/placement_png.py" "$out/seed${seeds[0]}/routed.json" "$out/placement.png"
 png_rc=$?
-python3 "$flow/report.py" "${crossings[@]}" --committed "${seeds[0]}" --markdown "$out/summary.md" "${dirs[@]}"
+python3 "$flow/report.py" "${tables[@]}" --committed "${seeds[0]}" --markdown "$out/summary.md" "${dirs[@]}"
 rc=$?
 if [[ $png_rc -ne 0 ]]; then
     rc=1

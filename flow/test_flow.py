@@ -295,6 +295,61 @@ def test_release_rule(tmp_path):
     assert "1 passed, 2 failed" in result.stdout
 
 
+def phase_check_timings(beat, beat_half):
+    def net(name, launch, endpoints):
+        return {"net": name, "driver": f"{name}_TRELLIS_FF_Q", "port": "Q", "event": launch, "sources": [],
+                "endpoints": [{"cell": cell, "port": "M", "event": event, "delay": [delay - 0.1, delay]}
+                              for cell, event, delay in endpoints]}
+    samples = "clocks.phase_check.samples.first"
+    return [net("clocks.phase_check.beat", "posedge $glbnet$left_proc_clk",
+                [("clocks.phase_check.beat_half_TRELLIS_FF_Q", "negedge $glbnet$left_proc_clk", 0.4),
+                 (f"{samples}[1]", "posedge $glbnet$right_proc_clk", beat)]),
+            net("clocks.phase_check.beat_half", "negedge $glbnet$left_proc_clk",
+                [(f"{samples}[0]", "posedge $glbnet$right_proc_clk", beat_half)])]
+
+
+def skew_report(tmp_path, name, timings):
+    data = good_report()
+    if timings is not None:
+        data["detailed_net_timings"] = timings
+    path = make_run(tmp_path / name, good_log(), data)
+    return subprocess.run([sys.executable, os.path.join(HERE, "report.py"), "--skews", os.path.join(HERE, "skews.csv"),
+                           "--markdown", str(tmp_path / f"{name}.md"), path], capture_output=True, text=True)
+
+
+def test_report_phase_check_skew(tmp_path):
+    result = skew_report(tmp_path, "seed1", phase_check_timings(2.3, 2.1))
+    assert result.returncode == 0, result.stdout
+    summary = (tmp_path / "seed1.md").read_text()
+    assert "| clocks.phase_check.beat | 2.30 |" in summary
+    assert "| clocks.phase_check.beat_half | 2.10 |" in summary
+    assert "| skew, fast or slow, bound 0.50 | 0.20 |" in summary
+
+    result = skew_report(tmp_path, "seed2", phase_check_timings(3.0, 0.5))
+    assert result.returncode == 1
+    assert "report: seed2: FAIL" in result.stdout
+    assert ("skew of clocks.phase_check.beat and clocks.phase_check.beat_half into posedge right_proc_clk: "
+            "2.50 ns against 0.50 ns") in result.stdout
+
+
+def test_report_phase_check_nets_missing(tmp_path):
+    result = skew_report(tmp_path, "seed1", phase_check_timings(2.3, 2.1)[:1])
+    assert result.returncode == 1
+    assert "report: seed1: FAIL" in result.stdout
+    assert "net clocks.phase_check.beat_half is not in detailed_net_timings" in result.stdout
+    assert "| skew, fast or slow, bound 0.50 | missing |" in (tmp_path / "seed1.md").read_text()
+
+    timings = phase_check_timings(2.3, 2.1)
+    timings[0]["endpoints"].pop()
+    result = skew_report(tmp_path, "seed2", timings)
+    assert result.returncode == 1
+    assert "net clocks.phase_check.beat has 0 endpoints on posedge right_proc_clk, expected one" in result.stdout
+
+    result = skew_report(tmp_path, "seed3", None)
+    assert result.returncode == 1
+    assert "report.json has no 'detailed_net_timings' section" in result.stdout
+
+
 # Placement picture
 
 def test_placement_png(tmp_path):

@@ -34,7 +34,9 @@ module right_phase_check (
     end
 
     // Sample both on the right rising edge. The two differ only when that edge
-    // falls in the first half of the left cycle.
+    // falls in the first half of the left cycle. Their arrivals here must lie
+    // within 0.5 ns of each other, and flow/skews.csv checks that after
+    // routing under the names beat and beat_half.
     logic [1:0] sampled;
 
     sync_2ff #(.WIDTH(2)) samples (

@@ -53,7 +53,7 @@ which also fails the run.
 | `flow/clockplan/run.sh` | the clock plan test top on four seeds |
 | `flow/synth.sh TOP OUT FILE...` | synthesis of one top |
 | `flow/pnr.sh [--pack-only] JSON LPF OUT [SEED]` | place and route of one seed, then ecppack |
-| `flow/seeds.sh [--crossings CSV] JSON LPF OUT [SEED...]` | all seeds side by side, then `report.py` and `placement_png.py` |
+| `flow/seeds.sh [--crossings CSV] [--skews CSV] JSON LPF OUT [SEED...]` | all seeds side by side, then `report.py` and `placement_png.py` |
 | `flow/ooc.sh UNIT MHZ OUT FILE...` | one unit out of context |
 | `flow/shipping.sh [OUT]` | the shipping bitstream rebuilt from an export of 404d457, checked against the release run's hash |
 | `flow/shipping_compare.py [--commit C] [--tree DIR]` | pins, I/O, bank voltages, clocks and the shipping units' regions against 404d457 |
@@ -128,6 +128,18 @@ for no bound), and the report fails on any crossing that is not in the table or
 exceeds its bound. `flow/full.sh` reads `flow/crossings.csv` for the whole
 design and fails while that file is missing. nextpnr reports hold violations but not the worst hold
 slack, so the hold row counts violations.
+
+Two signals that must reach their synchronizer close together are
+checked from the `detailed_net_timings` section of `report.json`, which
+`pnr.sh` asks for with `--detailed-timing-report`. Pass a table with
+`--skews` (columns `first,second,into,max_ns`). For each row the report
+takes the arrival of both nets at their one endpoint on the clock edge
+`into`, and it fails a run whose two arrivals differ by more than the
+bound at the fast or the slow delays, and a run whose report lacks the
+section, a net or that endpoint. An arrival runs from the launching clock
+edge and takes in the launch clock's route to the flop. `flow/full.sh`
+passes `flow/skews.csv`, which holds the right phase check pair, and the
+summary gives both arrivals and the skew of every seed.
 
 `placement_png.py` draws the placed design from the JSON that nextpnr writes,
 one pixel block per site. Logic is coloured by its top-level instance, block
