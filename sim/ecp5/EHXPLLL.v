@@ -228,16 +228,19 @@ module EHXPLLL #(
         fine_delay = detector_period * fphase / (8.0 * VCO_PER_DETECTOR);
     endfunction
 
+    // Stop each output with the delay of its own edges, so that an edge
+    // still on its way when the PLL stops lands before the low level and
+    // not after it
     always @(posedge vco or negedge vco_run) begin
         if (!vco_run) begin
             count_op = 0;
             count_os = 0;
             count_os2 = 0;
             count_os3 = 0;
-            CLKOP <= #(delay_now) 1'b0;
-            CLKOS <= #(delay_now) 1'b0;
-            CLKOS2 <= #(delay_now) 1'b0;
-            CLKOS3 <= #(delay_now) 1'b0;
+            CLKOP <= #(delay_now + fine_delay(CLKOP_FPHASE)) 1'b0;
+            CLKOS <= #(delay_now + fine_delay(CLKOS_FPHASE)) 1'b0;
+            CLKOS2 <= #(delay_now + fine_delay(CLKOS2_FPHASE)) 1'b0;
+            CLKOS3 <= #(delay_now + fine_delay(CLKOS3_FPHASE)) 1'b0;
         end else begin
             if (CLKOP_ENABLE == "ENABLED")
                 CLKOP <= #(delay_now + fine_delay(CLKOP_FPHASE)) output_level(count_op, CLKOP_DIV, CLKOP_CPHASE);

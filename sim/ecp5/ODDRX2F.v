@@ -21,6 +21,7 @@ module ODDRX2F #(
     realtime last_sclk;
     realtime sclk_period;
     integer eclk_edges;
+    integer edges;
 
     initial begin
         Q = 1'b0;
@@ -28,24 +29,42 @@ module ODDRX2F #(
         last_sclk = 0.0;
         sclk_period = 0.0;
         eclk_edges = 0;
+        edges = 0;
     end
+
+    // Send one later slot of a word in a thread of its own. The slot is
+    // dropped when an SCLK edge or RST came after the edge that scheduled
+    // it, because a delayed assignment cannot be taken back and would
+    // otherwise land during the reset.
+    task automatic send_slot(input value, input real wait_ps, input integer scheduled);
+        #(wait_ps);
+        if (scheduled == edges)
+            Q <= value;
+    endtask
 
     always @(posedge ECLK)
         eclk_edges = eclk_edges + 1;
 
+    // Hold Q low while RST is high, and measure the period afresh after it,
+    // since SCLK stops with the divider reset
     always @(posedge SCLK or posedge RST) begin
+        edges = edges + 1;
         if (RST) begin
             taken <= 4'b0;
             Q <= 1'b0;
+            last_sclk = 0.0;
+            sclk_period = 0.0;
         end else begin
             if (last_sclk > 0.0)
                 sclk_period = $realtime - last_sclk;
             last_sclk = $realtime;
             if (sclk_period > 0.0 && eclk_edges == 2) begin
                 Q <= taken[0];
-                Q <= #(sclk_period / 4.0) taken[1];
-                Q <= #(sclk_period / 2.0) taken[2];
-                Q <= #(3.0 * sclk_period / 4.0) taken[3];
+                fork
+                    send_slot(taken[1], sclk_period / 4.0, edges);
+                    send_slot(taken[2], sclk_period / 2.0, edges);
+                    send_slot(taken[3], 3.0 * sclk_period / 4.0, edges);
+                join_none
             end else if (sclk_period > 0.0) begin
                 Q <= 1'bx;
             end

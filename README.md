@@ -410,9 +410,10 @@ failure.
     the calibration bench's stop check). The `cal_track` rows sit in its shared
     branch-condition compares, because the rules themselves are program
     words that the draw script cannot yet alter.
-14. **Primitive models.** The ODDRX2F model uses delayed assignments that
-    are safe only while the delay is shorter than the time between its input
-    edges. The MULT18X18D model follows an older data sheet and nextpnr's
+14. **Primitive models.** The ODDRX2F model times the last three bits of a
+    word from the SCLK period before it, so it is right only while SCLK
+    keeps a steady period, and it drops the rest of a word at a reset or an
+    early SCLK edge. The MULT18X18D model follows an older data sheet and nextpnr's
     rules for the sign controls, the reset against the enable, the product
     sign flag and the held operand outputs, none of which the image uses.
     The DELAYF direction, the ODDRX2F latency and the IDDRX2F on C/D pairs
