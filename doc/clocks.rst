@@ -138,10 +138,18 @@ Latency).
 Resets
 ------
 
-Every domain has its own reset, asserted asynchronously and released on
-its own clock after three clock edges (``reset_sync``). Inside the design
-every reset is active high. A soft reset from the ``RESET`` register is
-stretched to 64 reference cycles before it reaches the domain.
+Every domain has its own reset, released on its own clock after three
+clock edges (``reset_sync``). Inside the design every reset is active high.
+The board reset, a PLL lock output, the bring-up and the hold of a
+capture's gearing assert a domain reset at once, because the clock of the
+domain may be stopped or off frequency by then. A soft reset from the
+``RESET`` register is stretched to 64 reference cycles and then
+synchronized into the clock of its domain (``sync_2ff``), so it clears the
+domain on an edge of that clock. The logic that it leaves running on that
+clock, such as the link gearing beside a processing reset or theta beside
+a control reset, never samples a flop while the reset clears it. Theta and
+the test pattern flags, which only the board reset clears, are not
+protected in this way against a loss of the control PLL lock.
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +243,12 @@ Reset of one domain alone
        streaming. You must retrain the side's converters and issue a sync,
        which restarts both sides at block 0.
    * - accumulator
-     - Each accumulator resets in all three of its domains at once, so
-       its FIFO pointers and its handshake restart together. An
+     - Each accumulator resets in all three of its domains, so its FIFO
+       pointers and its handshake restart together. The reset of each
+       domain reaches the other two sides of the accumulator through a
+       ``sync_2ff`` in their own clock, and the control side is cleared
+       synchronously, because the sequencer reads its flags and is not
+       reset with them. An
        accumulation in progress is abandoned with no ``done``, the
        processing side drops the tap block in progress, and a calibrate
        command starts the accumulation again once. A tracking command
@@ -588,6 +600,19 @@ its synchronizer.
      - 10 ns, 20 ns back
      - ``runs/pnr-whole-image``
    * - reference
+     - control, processing (each side), accumulator
+     - soft reset of the domain (stretched ``RESET`` bit)
+     - ``sync_2ff`` in the clock of the domain, ahead of its ``reset_sync``
+     - 20 ns, 8.3 ns, 12.5 ns
+     - not routed in the upgrade image
+   * - processing (each side), accumulator, control
+     - the other two of the three
+     - domain resets into each accumulator
+     - ``sync_2ff`` of each ``reset_sync`` output in the clock of the
+       other side
+     - the bound of the clock pair
+     - not routed in the upgrade image
+   * - reference
      - left processing
      - right edge clock run
      - ``sync_2ff``
@@ -705,8 +730,8 @@ its synchronizer.
      - control
      - accumulator status and hand-over, clipped count
      - ``sync_2ff`` of the status levels, the clipped count held while
-       finished, the sums read through the second RAM port only while
-       ``valid``
+       finished and never reset, the sums read through the second RAM port
+       only while ``valid``
      - 20 ns
      - ``runs/pnr-whole-image``
    * - control

@@ -519,7 +519,8 @@ these ways.
      - the element is ``dst_data`` of a ``word_sync`` and every source is
        ``held`` of the same instance
    * - reset synchronizer
-     - a reset crossing into the ``chain`` of a ``reset_sync``
+     - a reset crossing into the ``chain`` of a ``reset_sync``. A ``reset``
+       row that matches it gives its guard and counts as used.
    * - row of ``flow/crossings.csv``
      - a row of the kind matches the destination, its clock edge, every
        source and the source clock edge

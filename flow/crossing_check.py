@@ -874,6 +874,11 @@ class Checker:
                 any(scope_of(alias)[1].startswith("chain") for alias in element.names[1:]):
             crossing.kind = "reset_sync"
             crossing.detail = scope_of(element.name)[0]
+
+            # Count the rows that give the guard of a reset_sync input
+            for row in self.rows:
+                if self.row_matches(row, crossing, "reset") and self.covered(row, crossing):
+                    row.used += 1
             return
         self.classify_row(crossing, "reset")
 

@@ -461,6 +461,21 @@ def test_crossing_synchronized(tmp_path):
     assert result.stdout.splitlines()[-1] == "1 passed, 0 failed"
 
 
+def test_crossing_reset_sync_row(tmp_path):
+    design = Design()
+    design.flop("request", "ctrl_clk", "request_next")
+    design.lut("request_next", "request")
+    design.cell("unit.reset.chain_TRELLIS_FF_Q", "TRELLIS_FF",
+                {"CLK": ("input", "acc_clk"), "DI": ("input", "0"), "LSR": ("input", "request"),
+                 "Q": ("output", "unit.reset.chain")},
+                parameters={"SRMODE": "ASYNC"}, src="rtl/common/reset_sync.sv:20.5")
+    rows = "posedge ctrl_clk,posedge acc_clk,12.5,reset,unit.reset.*,request,request held for the whole reset\n"
+    result = crossings(tmp_path, design, rows)
+    assert result.returncode == 0, result.stdout
+    assert "| reset_sync | 1 |" in result.stdout
+    assert "Rows used: 1 of 1." in result.stdout
+
+
 def test_crossing_unsynchronized(tmp_path):
     design = synchronized()
     design.flop("raw", "acc_clk", "level")

@@ -119,14 +119,16 @@ module cal_acc_sums (
             {entry_clipped, v_im, v_re, u_im, u_re} <= fifo_data;
 
     // Count saturated parts up to 65535
+    // The count has no reset. The control side takes it without a
+    // synchronizer once finished is seen, and a reset of this domain reaches
+    // the control side two control edges later, so clearing the count would
+    // change it under that take.
     logic [16:0] clipped_sum;
 
     assign clipped_sum = {1'b0, clipped} + 17'(entry_clipped);
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)
-            clipped <= '0;
-        else if (run && !busy)
+    always_ff @(posedge clk) begin
+        if (run && !busy)
             clipped <= '0;
         else if (stage[1])
             clipped <= clipped_sum[16] ? 16'hffff : clipped_sum[15:0];

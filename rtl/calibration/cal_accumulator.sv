@@ -35,29 +35,50 @@ module cal_accumulator (
     // Reset all three sides together
     // A reset of any one domain resets the unit in every domain, so the FIFO
     // pointers and the start handshake always restart from one known state
-    // and no side can wait on a level that the other side has lost.
-    logic any_rst;
-    logic proc_side_rst, acc_side_rst, ctrl_side_rst;
+    // and no side can wait on a level that the other side has lost. The
+    // resets of the other two domains reach each side through a synchronizer,
+    // so they clear its flops on its own clock edges.
+    logic [1:0] proc_far_rst, acc_far_rst, ctrl_far_rst;
+    logic       proc_side_rst, acc_side_rst, ctrl_side_clear;
 
-    assign any_rst = proc_rst || acc_rst || ctrl_rst;
+    sync_2ff #(.WIDTH(2), .RESET_VALUE(2'b11)) proc_reset_sync (
+        .clk (proc_clk),
+        .rst (proc_rst),
+        .d   ({acc_rst, ctrl_rst}),
+        .q   (proc_far_rst)
+    );
 
     reset_sync proc_reset (
         .clk    (proc_clk),
-        .rst_in (any_rst),
+        .rst_in (proc_rst || proc_far_rst != 2'b00),
         .rst    (proc_side_rst)
+    );
+
+    sync_2ff #(.WIDTH(2), .RESET_VALUE(2'b11)) acc_reset_sync (
+        .clk (acc_clk),
+        .rst (acc_rst),
+        .d   ({proc_rst, ctrl_rst}),
+        .q   (acc_far_rst)
     );
 
     reset_sync acc_reset (
         .clk    (acc_clk),
-        .rst_in (any_rst),
+        .rst_in (acc_rst || acc_far_rst != 2'b00),
         .rst    (acc_side_rst)
     );
 
-    reset_sync ctrl_reset (
-        .clk    (ctrl_clk),
-        .rst_in (any_rst),
-        .rst    (ctrl_side_rst)
+    // Clear the control side on a control edge
+    // The sequencer is not reset with the flags and reads them in every
+    // cycle, so a far reset clears them as a synchronous clear. The settings
+    // of a run are left alone, because no side reads them before a start.
+    sync_2ff #(.WIDTH(2), .RESET_VALUE(2'b11)) ctrl_reset_sync (
+        .clk (ctrl_clk),
+        .rst (ctrl_rst),
+        .d   ({proc_rst, acc_rst}),
+        .q   (ctrl_far_rst)
     );
+
+    assign ctrl_side_clear = (ctrl_far_rst != 2'b00);
 
     // Control side
     logic        run;
@@ -70,21 +91,21 @@ module cal_accumulator (
 
     sync_2ff #(.WIDTH(3)) proc_state_sync (
         .clk (ctrl_clk),
-        .rst (ctrl_side_rst),
+        .rst (ctrl_rst),
         .d   ({proc_up, proc_active, proc_abandoned}),
         .q   ({proc_up_seen, proc_active_seen, proc_abandoned_seen})
     );
 
     sync_2ff #(.WIDTH(3)) acc_state_sync (
         .clk (ctrl_clk),
-        .rst (ctrl_side_rst),
+        .rst (ctrl_rst),
         .d   ({acc_up, acc_busy, acc_finished}),
         .q   ({acc_up_seen, acc_busy_seen, acc_finished_seen})
     );
 
     // Accept a start only when both far sides are up and show the last run over
-    assign ready = !run && proc_up_seen && acc_up_seen && !proc_active_seen && !proc_abandoned_seen
-                && !acc_busy_seen && !acc_finished_seen;
+    assign ready = !ctrl_side_clear && !run && proc_up_seen && acc_up_seen
+                && !proc_active_seen && !proc_abandoned_seen && !acc_busy_seen && !acc_finished_seen;
     assign busy  = run;
 
     // Hold the settings of a run from its start
@@ -96,8 +117,8 @@ module cal_accumulator (
     (* keep *) logic        run_window;
     (* keep *) logic        run_clean;
 
-    always_ff @(posedge ctrl_clk or posedge ctrl_side_rst) begin
-        if (ctrl_side_rst) begin
+    always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
+        if (ctrl_rst) begin
             run_blocks <= '0;
             run_shift  <= '0;
             run_window <= 1'b0;
@@ -116,15 +137,19 @@ module cal_accumulator (
     // they follow an abandonment: the input side stops taking blocks and
     // commits no partial one, and the sums go idle and drop what the FIFO
     // holds. The next start waits until both far sides show the run over.
-    always_ff @(posedge ctrl_clk or posedge ctrl_side_rst) begin
-        if (ctrl_side_rst) begin
+    always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
+        if (ctrl_rst) begin
             run     <= 1'b0;
             done    <= 1'b0;
             valid   <= 1'b0;
             clipped <= '0;
         end else begin
             done <= 1'b0;
-            if (start && ready) begin
+            if (ctrl_side_clear) begin
+                run     <= 1'b0;
+                valid   <= 1'b0;
+                clipped <= '0;
+            end else if (start && ready) begin
                 run     <= 1'b1;
                 valid   <= 1'b0;
                 clipped <= '0;
@@ -145,18 +170,18 @@ module cal_accumulator (
     // finished, so the count is final at done and holds to the next start.
     sync_2ff skip_sync (
         .clk (ctrl_clk),
-        .rst (ctrl_side_rst),
+        .rst (ctrl_rst),
         .d   (skip_toggle),
         .q   (skip_seen)
     );
 
-    always_ff @(posedge ctrl_clk or posedge ctrl_side_rst) begin
-        if (ctrl_side_rst) begin
+    always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
+        if (ctrl_rst) begin
             skip_last <= 1'b0;
             skipped   <= '0;
         end else begin
             skip_last <= skip_seen;
-            if (start && ready)
+            if (ctrl_side_clear || (start && ready))
                 skipped <= '0;
             else if (run && skip_seen != skip_last && skipped != '1)
                 skipped <= skipped + 16'd1;

@@ -323,10 +323,33 @@ module mmc_clocks (
         end
     end
 
-    // Domain resets, asserted at once and released on their own clock
+    // Domain resets, released on their own clock
+    // The board reset, a lock and the bring-up assert them at once, because
+    // the clock of the domain may be stopped or unlocked by then. A soft reset
+    // comes from a reference flop and is synchronized into the clock of its
+    // domain first, so that it clears the domain on one of its edges. Logic
+    // on that clock that it leaves running, such as the link gearing or
+    // theta, then never samples a flop while the reset clears it.
+    logic control_clock_rst, control_soft;
+    logic left_soft, right_soft;
+    logic accumulator_clock_rst, accumulator_soft;
+
+    reset_sync control_clock_reset (
+        .clk    (control_clk),
+        .rst_in (board_rst || !control_lock),
+        .rst    (control_clock_rst)
+    );
+
+    sync_2ff control_soft_sync (
+        .clk (control_clk),
+        .rst (control_clock_rst),
+        .d   (soft_hold[mmc_regs_pkg::RESET_CONTROL]),
+        .q   (control_soft)
+    );
+
     reset_sync control_reset (
         .clk    (control_clk),
-        .rst_in (board_rst || !control_lock || soft_hold[mmc_regs_pkg::RESET_CONTROL]),
+        .rst_in (board_rst || !control_lock || control_soft),
         .rst    (control_rst)
     );
 
@@ -336,9 +359,16 @@ module mmc_clocks (
         .rst    (left_link_rst)
     );
 
+    sync_2ff left_soft_sync (
+        .clk (left_clk),
+        .rst (left_link_rst),
+        .d   (soft_hold[mmc_regs_pkg::RESET_LEFT_PROCESSING]),
+        .q   (left_soft)
+    );
+
     reset_sync left_reset (
         .clk    (left_clk),
-        .rst_in (!left_ready || soft_hold[mmc_regs_pkg::RESET_LEFT_PROCESSING]),
+        .rst_in (!left_ready || left_soft),
         .rst    (left_rst)
     );
 
@@ -348,15 +378,35 @@ module mmc_clocks (
         .rst    (right_link_rst)
     );
 
+    sync_2ff right_soft_sync (
+        .clk (right_clk),
+        .rst (right_link_rst),
+        .d   (soft_hold[mmc_regs_pkg::RESET_RIGHT_PROCESSING]),
+        .q   (right_soft)
+    );
+
     reset_sync right_reset (
         .clk    (right_clk),
-        .rst_in (!right_ready || soft_hold[mmc_regs_pkg::RESET_RIGHT_PROCESSING]),
+        .rst_in (!right_ready || right_soft),
         .rst    (right_rst)
+    );
+
+    reset_sync accumulator_clock_reset (
+        .clk    (accumulator_clk),
+        .rst_in (board_rst || !left_lock),
+        .rst    (accumulator_clock_rst)
+    );
+
+    sync_2ff accumulator_soft_sync (
+        .clk (accumulator_clk),
+        .rst (accumulator_clock_rst),
+        .d   (soft_hold[mmc_regs_pkg::RESET_ACCUMULATOR]),
+        .q   (accumulator_soft)
     );
 
     reset_sync accumulator_reset (
         .clk    (accumulator_clk),
-        .rst_in (board_rst || !left_lock || soft_hold[mmc_regs_pkg::RESET_ACCUMULATOR]),
+        .rst_in (board_rst || !left_lock || accumulator_soft),
         .rst    (accumulator_rst)
     );
 

@@ -428,6 +428,23 @@ module tb_cal_accumulator #(
     return (^value) === 1'bx;
   endfunction
 
+  // Check that the control outputs change only on control edges
+  // The sequencer reads them without a synchronizer, so a reset of the
+  // processing or accumulator domain must reach them through the control
+  // clock. A control reset is left out, because it resets the sequencer too.
+  realtime ctrl_edge_time = 0;
+  int edge_errors = 0;
+
+  always @(posedge ctrl_clk)
+    ctrl_edge_time = $realtime;
+
+  always @(ready or busy or done or valid or clipped or skipped)
+    if (ctrl_rst === 1'b0 && $realtime != ctrl_edge_time) begin
+      if (edge_errors < 4)
+        $display("  control outputs changed at %t, between control edges", $realtime);
+      edge_errors++;
+    end
+
   // Check the static inputs while busy
   bit hold_settings = 1'b0;
   bit holding = 1'b0;
@@ -946,6 +963,7 @@ module tb_cal_accumulator #(
     check(ready_errors == 0, $sformatf("%0d cycles of ready with the accumulator domain in reset", ready_errors));
     check(static_errors == 0, $sformatf("%0d cycles with a static input changed while busy", static_errors));
     check(unknown_count == 0, $sformatf("%0d cycles with unknown control outputs", unknown_count));
+    check(edge_errors == 0, $sformatf("%0d changes of the control outputs between control edges", edge_errors));
     check(follow_errors == 0, $sformatf("skipped count: %0d of %0d checks 2 us after a first tap behind the count",
                                         follow_errors, follow_checks));
     $display("  skipped count followed in %0d checks", follow_checks);
