@@ -187,6 +187,17 @@ the copies run on the processing clock that the side's edge clock makes,
 so they are released at least 640 ns after that edge clock has started
 (see Bring-up), never while it is stopped.
 
+A reset clears its flops between two edges of their clock, so logic that
+reads them and is not reset with them can take a mixture of old and new
+values. Such a reset must come from the clock of the reading logic. A
+reset that another clock, a soft reset or a lock output can assert is
+therefore synchronized into that clock before it clears flops that the
+logic reads. The board reset and a PLL lock may clear the flops directly
+when they reset the reading flops as well, because then both are cleared
+together. Each reset crossing of this kind that remains is a
+``reset domain`` row of ``flow/crossings.csv`` with its guard, for example
+the host SPI shift logic below.
+
 The host SPI clock runs only during a transfer, so the shift logic cannot
 release a reset on its own clock. It is held in reset asynchronously
 whenever ``host_cs_n`` is high, and it leaves reset with the falling chip

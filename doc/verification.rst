@@ -288,7 +288,9 @@ Tests and runs
        ``flow/crossings.csv`` with its guard. A first stage must take one
        flop, pin or PLL lock through wiring. Logic in front of a first
        stage, bits of one bus that enter a unit through separate two-flop
-       synchronizers, and listed rows that match nothing, fail.
+       synchronizers, and listed rows that match nothing, fail. A reset
+       flop that takes a flop of its clock cleared by a reset of other
+       sources is reset by each of those sources too, or is listed.
      -
      - CI
      - exists, see Clock-crossing check
@@ -560,6 +562,10 @@ the ``guard`` column says what makes the crossing safe.
    * - ``logic before synchronizer``
      - a gate in front of a first stage, where the guard says why it cannot
        glitch or why a glitch is harmless
+   * - ``reset domain``
+     - a flop cleared by a reset of other sources and read by a reset flop
+       of its own clock that the reset does not clear, with ``<async>`` as
+       ``from``
 
 Patterns use ``*`` as their only wildcard, so brackets match themselves. A
 pattern is matched against every name of the net that a flop drives, and
@@ -584,10 +590,34 @@ the first stage, the cells in front of it and their sources::
 
    crossings: FAIL first stage unit.either_sync.meta (acc_clk) takes LUT4 either_LUT4_Z of level, other, not one flop through wiring
 
+A reset is asserted at once, so a flop that it clears changes between two
+edges of its own clock (Clocks and resets, section Resets, gives the design
+rule). The check therefore follows every asynchronous reset back to its
+origins, the flops, pins and lock outputs that can assert it. It goes
+through logic and through the asynchronous reset of each flop on the way,
+so a ``reset_sync`` adds the origins of its ``rst_in``. A flop of clock X
+is cleared asynchronously when an origin of its reset is a pin, a lock
+output or a flop of another clock. Every flop of clock X with an
+asynchronous reset of its own that takes such a flop through logic or
+wiring in its data, enable or synchronous reset must have each of those
+origins among the origins of its own reset, so that the two are cleared
+together. Otherwise the pair fails unless a ``reset domain`` row names the
+reading flop as destination and the cleared flop as source. The row's
+``from`` is ``<async>``, because the cleared flop changes at no clock edge.
+The first stage of a ``sync_2ff`` that takes one flop through wiring is a
+synchronizer and is not checked. The failures are printed once for each
+reading register and pair of resets::
+
+   crossings: FAIL reset domain crossing into sequencer.state (ctrl_clk, reset by control_reset.chain[0]) from unit.busy, cleared by unit.ctrl_reset.chain[0], which acc_clk can assert alone
+
 ``runs/crossing-check`` gives the count of each kind. The check does not
 look at output pins, at the timing of an enable against its guard, at
 logic in front of the asynchronous reset of a ``reset_sync``, or at the
-order in which resets are released.
+order in which resets are released. Readers without an asynchronous reset
+(data registers, flops with only a synchronous set or reset, block and
+LUT RAM, multipliers) are not checked for reset domains. The design relies
+on reset flops to qualify what they hold after a reset, which the check
+does not prove.
 
 Four-state run
 --------------

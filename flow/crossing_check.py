@@ -44,6 +44,7 @@ ROW_KINDS = {
     "reset": "reset",
     "clock control": "control",
     "logic before synchronizer": "logic",
+    "reset domain": "reset domain",
 }
 
 # Combinational cells: every input reaches every output
@@ -448,9 +449,12 @@ class Design:
         self.memo = {}
 
     def keys_of(self, start):
-        # Sources of a net by domain, pin or asynchronous output, found without recursion
+        # Sources of a net by domain, pin or asynchronous output
+        return self.walk(start, self.memo, self.inputs_of)
+
+    def walk(self, start, memo, inputs_of):
+        # Keys of the start points of a cone, found without recursion
         netlist = self.netlist
-        memo = self.memo
         if start in memo:
             return memo[start]
         stack = [(start, False)]
@@ -459,7 +463,7 @@ class Design:
             bit, expanded = stack.pop()
             if bit in memo:
                 continue
-            inputs = self.inputs_of(bit)
+            inputs = inputs_of(bit)
             if isinstance(inputs, frozenset):
                 memo[bit] = inputs
                 continue
@@ -561,6 +565,94 @@ class Design:
                     found.add(("pin", self.netlist.pins[item]))
                 else:
                     found.add(next(iter(inputs)))
+                continue
+            stack.extend(inputs)
+        return found
+
+
+    # Reset domains
+
+    def prepare_resets(self):
+        # A reset class is the clock and reset net of flops cleared by a
+        # reset that other clocks, pins or lock outputs can assert
+        self.origin_memo = {}
+        self.class_memo = {}
+        self.classes = []
+        self.class_of = {}
+        numbers = {}
+        for element in self.elements:
+            if not element.reset or element.domain is None:
+                continue
+            key = (element.domain, tuple(element.reset))
+            if key not in numbers:
+                foreign = {origin for origin in self.reset_origins(element.reset)
+                           if origin != ("domain", element.domain)}
+                numbers[key] = len(self.classes) if foreign else None
+                if foreign:
+                    self.classes.append((element.domain, tuple(element.reset), frozenset(foreign)))
+            if numbers[key] is not None:
+                self.class_of[element.ident] = numbers[key]
+
+    def reset_origins(self, bits):
+        # Everything that can assert a reset net, through logic and through
+        # the asynchronous set or reset of every flop on the way
+        key = tuple(bits)
+        if key in self.origin_memo:
+            return self.origin_memo[key]
+        origins = set()
+        seen = set()
+        stack = list(bits)
+        while stack:
+            bit = stack.pop()
+            if bit in seen or isinstance(bit, str):
+                continue
+            seen.add(bit)
+            element = self.elements[bit[1]] if isinstance(bit, tuple) else \
+                None if bit in self.clock_nets else self.element_of_output.get(bit)
+            if element is not None:
+                origins.add(("domain", element.domain))
+                stack.extend(element.reset)
+                continue
+            inputs = self.inputs_of(bit)
+            if isinstance(inputs, frozenset):
+                origins.update(key[:2] for key in inputs)
+            else:
+                stack.extend(inputs)
+        self.origin_memo[key] = frozenset(origins)
+        return self.origin_memo[key]
+
+    def class_inputs(self, bit):
+        if isinstance(bit, tuple):
+            number = self.class_of.get(bit[1])
+            return frozenset() if number is None else frozenset({number})
+        if not isinstance(bit, str) and bit not in self.clock_nets and bit in self.element_of_output:
+            number = self.class_of.get(self.element_of_output[bit].ident)
+            return frozenset() if number is None else frozenset({number})
+        inputs = self.inputs_of(bit)
+        return frozenset() if isinstance(inputs, frozenset) else inputs
+
+    def reset_classes(self, bits):
+        classes = set()
+        for bit in bits:
+            classes |= self.walk(bit, self.class_memo, self.class_inputs)
+        return classes
+
+    def cleared_sources(self, bits, number):
+        # The flops of one reset class in the cone of the bits
+        found = set()
+        seen = set()
+        stack = list(bits)
+        while stack:
+            bit = stack.pop()
+            if bit in seen or isinstance(bit, str):
+                continue
+            seen.add(bit)
+            if number not in self.walk(bit, self.class_memo, self.class_inputs):
+                continue
+            inputs = self.class_inputs(bit)
+            if isinstance(inputs, frozenset):
+                element = self.elements[bit[1]] if isinstance(bit, tuple) else self.element_of_output[bit]
+                found.add(("element", element.ident))
                 continue
             stack.extend(inputs)
         return found
@@ -795,6 +887,39 @@ class Checker:
             sources = design.sources(bits, keys)
             crossing = Crossing(None, "control", name, sources, keys)
             self.crossings.append(crossing)
+        self.find_reset_domains()
+
+    def find_reset_domains(self):
+        # A flop that a reset of other sources clears at any time changes
+        # asynchronously to its own clock, so a reader of that clock must be
+        # reset by every one of those sources as well
+        design = self.design
+        design.prepare_resets()
+        for element in design.elements:
+            if element.domain is None or not element.data or not element.reset:
+                continue
+
+            # A first stage that takes one flop through wiring is already a synchronizer
+            if self.synchronizer_slot(element) is not None and self.front_logic(element) is None:
+                continue
+            origins = None
+            sources = set()
+            resets = {}
+            for number in sorted(design.reset_classes(element.data)):
+                domain, reset, foreign = design.classes[number]
+                if domain != element.domain or reset == tuple(element.reset):
+                    continue
+                if origins is None:
+                    origins = design.reset_origins(element.reset)
+                alone = foreign - origins
+                if not alone:
+                    continue
+                sources |= design.cleared_sources(element.data, number)
+                resets[reset] = alone
+            if sources:
+                crossing = Crossing(element, "reset domain", element.name, sources, set())
+                crossing.resets = resets
+                self.crossings.append(crossing)
 
     def classify(self):
         for crossing in self.crossings:
@@ -806,6 +931,8 @@ class Checker:
                 self.classify_data(crossing)
             elif crossing.group == "reset":
                 self.classify_reset(crossing)
+            elif crossing.group == "reset domain":
+                self.classify_row(crossing, "reset domain")
             else:
                 self.classify_row(crossing, "control")
         self.check_buses()
@@ -900,7 +1027,8 @@ class Checker:
         # The sources of the crossing that the row accounts for
         covered = set()
         for source in crossing.sources:
-            domain, edge = self.source_event(source)
+            # A flop cleared by its reset changes at no edge of a clock
+            domain, edge = (None, None) if crossing.group == "reset domain" else self.source_event(source)
             if not self.event_matches(row.start, domain, edge):
                 continue
             if not any(glob_match(row.source, name) for name in self.source_names(source)):
@@ -934,7 +1062,8 @@ class Checker:
             listed = ", ".join(sorted(self.source_name(source) for source in remaining)[:4])
             more = f" and {len(remaining) - 4} more" if len(remaining) > 4 else ""
             what = {"data": "unsynchronized crossing", "reset": "reset crossing",
-                    "control": "clock control crossing", "logic": "crossing through logic"}[group]
+                    "control": "clock control crossing", "logic": "crossing through logic",
+                    "reset domain": "reset domain crossing"}[group]
             end = crossing.element.domain if crossing.element is not None else "a clock primitive"
             crossing.problem = f"{what} into {crossing.destination} ({end}) from {listed}{more}"
             return False
@@ -946,6 +1075,41 @@ class Checker:
             element = self.design.elements[source[1]]
             return ("domain", element.domain, element.edge)
         return source
+
+    def place(self, element):
+        # The register of a flop, or the RTL line of one that synthesis left no name of its own
+        names = [name for name in [element.name] + element.names[1:] if not AUTONAMED.search(name)]
+        if names:
+            match = INDEX.match(names[0])
+            return match.group(1) if match else names[0]
+        file, _, line = os.path.basename(element.location).partition(":")
+        return f"{file}:{line.split('.')[0]}" if file else element.name
+
+    def reset_domain_failures(self, failed):
+        # One line per reader process and pair of resets, because a register
+        # of many bits fails bit by bit
+        groups = collections.defaultdict(lambda: (set(), set()))
+        for crossing in failed:
+            element = crossing.element
+            for reset, alone in crossing.resets.items():
+                key = (self.place(element), element.domain, self.netlist.net_name(element.reset[0]),
+                       self.netlist.net_name(reset[0]), self.describe_origins(alone))
+                readers, sources = groups[key]
+                readers.add(element.ident)
+                sources.update(self.place(self.design.elements[source[1]]) for source in crossing.sources
+                               if self.design.elements[source[1]].reset == list(reset))
+        lines = []
+        for (place, domain, reader_reset, reset, origins), (readers, sources) in sorted(groups.items()):
+            listed = ", ".join(sorted(sources)[:4]) + (f" and {len(sources) - 4} more" if len(sources) > 4 else "")
+            count = f"{len(readers)} flops, " if len(readers) > 1 else ""
+            lines.append(f"reset domain crossing into {place} ({count}{domain}, reset by {reader_reset}) "
+                         f"from {listed}, cleared by {reset}, which {origins} can assert alone")
+        return lines
+
+    def describe_origins(self, origins):
+        names = sorted(f"{'' if kind == 'domain' else kind + ' '}{name}" for kind, name in origins)
+        more = f" and {len(names) - 4} more" if len(names) > 4 else ""
+        return ", ".join(names[:4]) + more
 
     def describe_key(self, key):
         if key[0] == "domain":
@@ -1068,7 +1232,10 @@ def main():
             listed = f", with {crossing.listed}" if crossing.listed else ""
             print(f"crossings:   {crossing.kind}{logic}{listed}: {crossing.destination} <- {sources}")
     for crossing in failed:
-        print(f"crossings: FAIL {crossing.problem}")
+        if crossing.group != "reset domain":
+            print(f"crossings: FAIL {crossing.problem}")
+    for line in checker.reset_domain_failures([crossing for crossing in failed if crossing.group == "reset domain"]):
+        print(f"crossings: FAIL {line}")
     for problem in checker.problems:
         print(f"crossings: FAIL {problem}")
     if args.markdown:

@@ -425,9 +425,21 @@ class Design:
         pins["Z"] = ("output", out)
         self.cell(f"{out}_LUT4_Z", "LUT4", pins)
 
-    def synchronizer(self, scope, clock, d):
-        self.flop(f"{scope}.meta", clock, d, "rtl/common/sync_2ff.sv:18.5")
-        self.flop(f"{scope}.stable", clock, f"{scope}.meta", "rtl/common/sync_2ff.sv:18.5")
+    def synchronizer(self, scope, clock, d, reset=None):
+        if reset is None:
+            self.flop(f"{scope}.meta", clock, d, "rtl/common/sync_2ff.sv:18.5")
+            self.flop(f"{scope}.stable", clock, f"{scope}.meta", "rtl/common/sync_2ff.sv:18.5")
+        else:
+            self.reset_flop(f"{scope}.meta", clock, d, reset, "rtl/common/sync_2ff.sv:18.5")
+            self.reset_flop(f"{scope}.stable", clock, f"{scope}.meta", reset, "rtl/common/sync_2ff.sv:18.5")
+
+    def reset_flop(self, q, clock, d, reset, src="rtl/unit.sv:1.1"):
+        self.cell(f"{q}_TRELLIS_FF_Q", "TRELLIS_FF", {"CLK": ("input", clock), "DI": ("input", d),
+                                                      "LSR": ("input", reset), "Q": ("output", q)},
+                  parameters={"SRMODE": "ASYNC"}, src=src)
+
+    def reset_sync(self, scope, clock, reset):
+        self.reset_flop(f"{scope}.chain[0]", clock, "0", reset, "rtl/common/reset_sync.sv:18.5")
 
     def write(self, path):
         module = {"attributes": {"top": ONE}, "ports": self.ports, "cells": self.cells, "netnames": self.netnames}
@@ -580,6 +592,54 @@ def test_crossing_registered_multiplier(tmp_path):
     result = crossings(tmp_path, design)
     assert result.returncode == 1
     assert "FAIL unsynchronized crossing into product (acc_clk) from level" in result.stdout
+
+
+def reset_domains(synchronized_reset):
+    # An accumulator flag cleared by a reset that the accumulator clock can
+    # assert, read by a sequencer of the control clock
+    design = Design()
+    design.port("rst_n", "input")
+    design.reset_sync("control_reset", "ctrl_clk", "rst_n")
+    design.reset_sync("acc_reset", "acc_clk", "rst_n")
+    acc_rst = "acc_reset.chain[0]"
+    if synchronized_reset:
+        design.synchronizer("unit.acc_rst_sync", "ctrl_clk", acc_rst, reset="control_reset.chain[0]")
+        acc_rst = "unit.acc_rst_sync.stable"
+    design.lut("unit.any_rst", "control_reset.chain[0]", acc_rst)
+    design.reset_sync("unit.ctrl_reset", "ctrl_clk", "unit.any_rst")
+    design.lut("unit.busy_next", "unit.busy")
+    design.reset_flop("unit.busy", "ctrl_clk", "unit.busy_next", "unit.ctrl_reset.chain[0]")
+
+    # Clear a status flag with the board reset alone, and keep a word without reset
+    design.reset_sync("status_reset", "ctrl_clk", "rst_n")
+    design.reset_flop("status.flag", "ctrl_clk", "status.flag", "status_reset.chain[0]")
+    design.lut("sequencer.state_next", "sequencer.state", "unit.busy", "status.flag")
+    design.reset_flop("sequencer.state", "ctrl_clk", "sequencer.state_next", "control_reset.chain[0]")
+    design.flop("sequencer.word", "ctrl_clk", "unit.busy")
+    return design
+
+
+def test_crossing_reset_domain(tmp_path):
+    result = crossings(tmp_path, reset_domains(False))
+    assert result.returncode == 1
+    assert ("FAIL reset domain crossing into sequencer.state (ctrl_clk, reset by control_reset.chain[0]) from "
+            "unit.busy, cleared by unit.ctrl_reset.chain[0], which acc_clk can assert alone") in result.stdout
+    assert result.stdout.count("FAIL") == 1, result.stdout
+    listed = "<async>,posedge ctrl_clk,none,reset domain,sequencer.state,unit.busy,busy read only while idle\n"
+    pair = "<async>,posedge ctrl_clk,none,pins,,,\n"
+    result = crossings(tmp_path, reset_domains(False), pair + listed)
+    assert result.returncode == 0, result.stdout
+    assert "| reset domain | 1 |" in result.stdout
+    clocked = listed.replace("<async>", "posedge ctrl_clk").replace("none", "20.0")
+    pair = "posedge ctrl_clk,posedge ctrl_clk,20.0,levels,,,\n"
+    assert crossings(tmp_path, reset_domains(False), pair + clocked).returncode == 1
+
+
+def test_crossing_reset_domain_synchronized(tmp_path):
+    result = crossings(tmp_path, reset_domains(True))
+    assert result.returncode == 0, result.stdout
+    assert "reset domain" not in result.stdout
+    assert "| sync_2ff (level) | 1 |" in result.stdout
 
 
 def test_crossing_table_is_read_by_the_report():

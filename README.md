@@ -429,7 +429,10 @@ failure.
     of a static source would also accept a new unsynchronized reader.
     Every synchronizer first stage takes one flop, pin or PLL lock through
     wiring, and the check fails logic in front of one. It does not look at
-    logic in front of the asynchronous reset of a reset synchronizer.
+    logic in front of the asynchronous reset of a reset synchronizer. A
+    reset of other sources that clears flops read by reset flops of their
+    clock fails the check, but readers without a reset are not checked
+    for it.
 17. **Capture size.** One side uses about 1,413 logic cells (1,129 LUT4,
     142 CCU2C) against the estimate's 1,100, mostly the per-lane slip
     multiplexers and the lane-serial trainer (`runs/capture-wide-skew`).

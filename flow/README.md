@@ -140,7 +140,11 @@ every flop that takes a signal of another clock, or an input pin, is the
 first stage of one of the project's synchronizers or is listed in
 `crossings.csv`. A first stage must take one flop, one input pin or one
 PLL lock output through wiring, and logic in front of it fails unless a
-`logic before synchronizer` row gives the reason. The rows that list a crossing fill the `destination`,
+`logic before synchronizer` row gives the reason. A flop with an
+asynchronous reset that takes a flop of its own clock cleared by a reset
+of other sources (another clock, a pin or a lock output, also through a
+`reset_sync`) fails unless its own reset has each of those sources too,
+or a `reset domain` row lists the pair with `<async>` as `from`. The rows that list a crossing fill the `destination`,
 `source` and `guard` columns and give its kind in `method`, and `report.py`
 reads only their first three columns, which must repeat a clock pair row.
 The rules and the kinds are in the specification, section Verification.

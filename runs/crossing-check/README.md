@@ -194,6 +194,60 @@ machine with a load of about 25. M032 is therefore not a CI row: with the
 synthesis of the unchanged copy and of the fault it would add about ten
 minutes to `make test`.
 
+## Reset domains
+
+A reset is asserted asynchronously, so a flop that it clears changes
+between two edges of its own clock. The check now follows every
+asynchronous reset back to the flops, pins and lock outputs that can
+assert it, through logic and through the asynchronous reset of every flop
+on the way, and fails a reset flop that reads, in its own clock, a flop
+cleared by sources that do not also reset the reader (Verification,
+section Clock-crossing check). It was run on the CI netlist of 8501932,
+which `make ci-flow` synthesized and which is the same file as the netlist
+of the full flow of that commit.
+
+```
+make ci-flow BUILD=$PWD/build                                  (fails at the crossing check)
+python3 flow/crossing_check.py build/flow/ci/mmc_top.json     (5 s)
+```
+
+The 1,046 crossings of the earlier kinds still pass. One new
+`reset domain` row lists the host SPI toggle, and 833 reading flops fail
+in the 43 lines below, grouped by reading process and pair of resets.
+Processes that synthesis left no register name are given by their RTL
+line.
+
+| Reading flops (ctrl_clk, reset by `ctrl_rst`) | Cleared flops | Reset | Can assert it alone |
+|---|---|---|---|
+| `sequence_control.step`, `track_acc_start` and the calibrate and tracking processes (`sequencer.sv` lines 299 and 781, 34 flops a side) | `run` (`acc_busy`), `done`, `valid` and `clipped` (`cal_accumulator.sv` line 119) and the control side synchronizer outputs (`acc_busy_seen`, `acc_finished_seen`, `acc_up_seen`, `proc_active_seen`, `proc_abandoned_seen`, `proc_up_seen`) | `sides[N].accumulator.ctrl_side_rst` | `acc_clk`, the left link PLL lock, the processing clock of the side |
+| `regs.cal_blocks`, `cal_passes`, `cal_settle`, `cal_shift`, `cal_two_spectra`, `cal_window_off`, `track_blocks`, `track_step`, `track_update_shift`, `track_window` and `mmc_regs.sv` line 345 (write refused while busy) | `sides[N].accumulator.run` | same | same |
+| `regs.clipped_pass`, `regs.read_data`, `mmc_regs.sv` line 420, `cal_solver.sv` line 822, `cal_track.sv` line 582, one unnamed flop | `run`, `done`, `valid`, `clipped` and `skipped` (`cal_accumulator.sv` lines 119 and 153) | same | same |
+
+| Reading flops (ctrl_clk, reset by `theta_rst`) | Cleared flops | Reset | Can assert it alone |
+|---|---|---|---|
+| the theta store (`cal_theta.sv` line 53, 593 flops) | solver, tracker, sequencer and register flops that write theta and `regs.reloaded` | `ctrl_rst` | the control PLL lock, `ref_clk` (the stretched `RESET` bit 3) |
+
+Each accumulator line appears once for `sides[0]` and once for `sides[1]`.
+The board reset pin clears both the readers and the cleared flops, so it is
+not among the sources that can assert the reset alone. The lines in full:
+
+```
+crossings: FAIL reset domain crossing into sequence_control.step (2 flops, ctrl_clk, reset by ctrl_rst) from sides[0].accumulator.acc_busy_seen, sides[0].accumulator.acc_finished_seen, sides[0].accumulator.acc_up_seen, sides[0].accumulator.proc_abandoned_seen and 3 more, cleared by sides[0].accumulator.ctrl_side_rst, which acc_clk, async clocks.left_pll.LOCK, left_proc_clk can assert alone
+crossings: FAIL reset domain crossing into sequencer.sv:781 (20 flops, ctrl_clk, reset by ctrl_rst) from cal_accumulator.sv:119, sides[0].accumulator.acc_busy_seen, sides[0].accumulator.acc_finished_seen, sides[0].accumulator.acc_up_seen and 4 more, cleared by sides[0].accumulator.ctrl_side_rst, which acc_clk, async clocks.left_pll.LOCK, left_proc_clk can assert alone
+crossings: FAIL reset domain crossing into cal_theta.sv:53 (593 flops, ctrl_clk, reset by theta_rst) from cal_solver.sv:822, regs.reloaded, sequencer.sv:299, sequencer.sv:781 and 2 more, cleared by ctrl_rst, which async clocks.control_pll.LOCK, ref_clk can assert alone
+1047 passed, 833 failed
+```
+
+`flow/test_flow.py` builds a small netlist of the same form, with an
+accumulator flag cleared by a reset that the accumulator clock can assert
+and read by a sequencer flop of the control clock. The check fails it with
+the line shown in Verification, passes it with a `reset domain` row, and
+passes the netlist in which the accumulator reset reaches the control side
+through a `sync_2ff` reset by the control reset. A flag cleared by the board
+reset through a reset synchronizer of its own, and a reader without reset,
+pass in both. Run against the check of 8501932, the failing test fails,
+because that check passed the planted netlist.
+
 ## Not checked
 
 The check does not look at output pins, at the timing of an enable
@@ -201,6 +255,11 @@ against its guard, at logic in front of the asynchronous reset of a
 `reset_sync` (for example the OR of the board reset, the lock and the soft
 reset of the control domain), or at the order in which resets are
 released. A guard in a row is the designer's statement and is not proved.
+Readers without an asynchronous reset are not checked for reset domains.
+On the netlist of 8501932, 13,875 such elements (flops, block RAM ports and
+LUT RAM) take a flop of their clock that a reset of other sources clears.
+The check treats every origin of a reset as able to assert it, so a
+source that only releases a reset counts too.
 M032 was not run again with the new check. Bus bits are grouped by vector name
 or, for an unnamed flop, by process, so two separately synchronized bits
 of a bus that synthesis renamed into different processes would not be
