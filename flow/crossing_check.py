@@ -1201,6 +1201,7 @@ def main():
         checker = Checker(design, rows)
         checker.problems += table_problems
         checker.find()
+        print(f"crossings: {len(design.classes)} reset nets that another clock, a pin or a lock output can assert")
         checker.classify()
     except (OSError, ValueError, KeyError, CheckError) as error:
         print(f"crossings: FAIL, {error}")
