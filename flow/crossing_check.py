@@ -569,7 +569,6 @@ class Design:
             stack.extend(inputs)
         return found
 
-
     # Reset domains
 
     def prepare_resets(self):
@@ -1066,6 +1065,7 @@ class Checker:
                     "reset domain": "reset domain crossing"}[group]
             end = crossing.element.domain if crossing.element is not None else "a clock primitive"
             crossing.problem = f"{what} into {crossing.destination} ({end}) from {listed}{more}"
+            crossing.remaining = remaining
             return False
         crossing.kind = " + ".join(sorted(set(kinds)))
         return True
@@ -1096,7 +1096,7 @@ class Checker:
                        self.netlist.net_name(reset[0]), self.describe_origins(alone))
                 readers, sources = groups[key]
                 readers.add(element.ident)
-                sources.update(self.place(self.design.elements[source[1]]) for source in crossing.sources
+                sources.update(self.place(self.design.elements[source[1]]) for source in crossing.remaining
                                if self.design.elements[source[1]].reset == list(reset))
         lines = []
         for (place, domain, reader_reset, reset, origins), (readers, sources) in sorted(groups.items()):
