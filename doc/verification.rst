@@ -203,7 +203,12 @@ Tests and runs
        it, and the outcomes of Interface, section Where requests meet.
        ``STATUS`` bits 7 and 31 while the phase-180 converters run, after
        converter 1 stops its data clock and while the word domain of input
-       0 is in reset with converter 1 running. The
+       0 is in reset with converter 1 running. A ``TRAIN`` held through
+       a converter reset that is requested again during its restart wait,
+       a converter reset and a second ``TRAIN`` during a training, each
+       with ``TRAIN_BUSY`` held to the outcome and the outcome timed. The
+       link pins through a board reset in mid-word while training frames
+       are sent. The
        test pattern read-back at power-up and after a board reset in
        mid-traffic with every converter on the ramp: ``ADC_PATTERN``, the
        frames on the wire, a control reset that cuts the read-back, a

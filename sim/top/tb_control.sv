@@ -1796,6 +1796,235 @@ module tb_control #(
     endtask
 
     //------------------------------------------------------------------
+    // Converter resets and TRAIN writes during a training of input 1
+    //------------------------------------------------------------------
+
+    // The capture waits 2048 processing cycles after a converter reset. A
+    // training of this build takes at least the 0.43 ms of the delay scans,
+    // and at most the 1.51 ms of Lane training less the compare of 32,768
+    // words, plus the compare of 64 words. A poll allows two reads more.
+    localparam real RESTART_US = 17.07;
+    localparam real TRAINING_MIN_US = 430.0;
+    localparam real TRAINING_MAX_US = 1180.0;
+    localparam real POLL_US = 4.2;
+
+    realtime reset_rise [4] = '{-1.0, -1.0, -1.0, -1.0};
+    realtime reset_fall [4] = '{-1.0, -1.0, -1.0, -1.0};
+
+    for (genvar c = 0; c < 4; c++) begin : reset_edges
+        always @(posedge adc_rst_n[c])
+            reset_rise[c] = $realtime;
+
+        always @(negedge adc_rst_n[c])
+            reset_fall[c] = $realtime;
+    end
+
+    // Wait for a converter reset pin to take a level, for at most 2 us
+    task automatic converter_pin(input int c, input bit level);
+        for (int i = 0; i < 200 && adc_rst_n[c] !== level; i++)
+            #(10000);
+    endtask
+
+    // Follow STATUS through a training of input 1. A read before the
+    // outcome bits clear is taken as busy. Busy may clear one read ahead of
+    // the outcome, because the bits are synchronized one by one, so only an
+    // idle read that the outcome does not follow counts as a gap.
+    logic [31:0] training_status;
+    bit          training_started;
+    bit          training_idle;
+    int          training_gaps;
+    realtime     training_gap_at;
+    realtime     training_end;
+
+    task automatic training_begin();
+        training_started = 1'b0;
+        training_idle = 1'b0;
+        training_gaps = 0;
+        training_gap_at = -1.0;
+        training_end = -1.0;
+    endtask
+
+    task automatic training_gap();
+        training_gaps++;
+        if (training_gap_at < 0.0)
+            training_gap_at = $realtime;
+    endtask
+
+    task automatic training_read();
+        bit outcome;
+        reg_read(STATUS, training_status);
+        outcome = training_status[S_TRAINED + 1] || training_status[S_TRAIN_ERROR + 1];
+        if (!outcome)
+            training_started = 1'b1;
+        if (training_end >= 0.0)
+            return;
+        if (outcome && training_started) begin
+            training_end = $realtime;
+            training_idle = 1'b0;
+        end else if (!outcome && !training_status[S_TRAIN_BUSY + 1]) begin
+            if (training_idle)
+                training_gap();
+            training_idle = 1'b1;
+        end else begin
+            if (training_idle)
+                training_gap();
+            training_idle = 1'b0;
+        end
+    endtask
+
+    // Read STATUS up to a time, or up to the end of the training when asked
+    task automatic training_until(input realtime limit, input bit to_end);
+        while ($realtime + 2.1 * US < limit && !(to_end && training_end >= 0.0))
+            training_read();
+        if (!to_end && $realtime < limit)
+            #(limit - $realtime);
+    endtask
+
+    // Judge a training that must run from a start to its outcome
+    task automatic training_judge(input string name, input realtime from, input string from_name, input real least_us);
+        string detail;
+        string outcome;
+        real most_us;
+        if (training_idle)
+            training_gap();
+        detail = $sformatf("%0d idle reads without an outcome", training_gaps);
+        if (training_gaps > 0)
+            detail = {detail, $sformatf(", the first %0.2f us after %s", (training_gap_at - from) / US, from_name)};
+        check(training_gaps == 0 && training_end >= 0.0, {name, ": TRAIN_BUSY of input 1 set until TRAINED or TRAIN_ERROR"},
+              $sformatf("%s; status %08x", detail, training_status));
+        most_us = least_us + TRAINING_MAX_US - TRAINING_MIN_US + POLL_US;
+        outcome = "TRAIN_ERROR";
+        if (training_status[S_TRAINED + 1])
+            outcome = "TRAINED";
+        if (training_end < 0.0)
+            detail = $sformatf("no outcome %0.0f us after %s, status %08x", ($realtime - from) / US, from_name, training_status);
+        else
+            detail = $sformatf("%s %0.1f us after %s, status %08x", outcome, (training_end - from) / US, from_name,
+                               training_status);
+        check(training_end >= from + least_us * US && training_end <= from + most_us * US,
+              {name, $sformatf(": training of input 1 ends %0.0f to %0.0f us after %s", least_us, most_us, from_name)}, detail);
+    endtask
+
+    // TRAIN held through a converter reset, and the reset requested again
+    // during the restart wait that follows its release
+    task automatic train_held_reset(input real gap_us);
+        logic [31:0] value;
+        realtime released_at;
+        realtime fell_at;
+        string name;
+
+        name = $sformatf("held TRAIN, converter 2 reset again %0.0f us after its release", gap_us);
+        setup_transfer(2, FRAME_RAMP_ON, value);
+        setup_transfer(3, FRAME_RAMP_ON, value);
+        reg_write(CONVERTER, 32'h4);
+        converter_pin(2, 1'b0);
+        reg_write(TRAIN, 32'h2);
+        training_begin();
+        training_read();
+        check(training_status[S_TRAIN_BUSY + 1] && reset_seen === 4'b1011, {name, ": TRAIN_BUSY set while the converter is held"},
+              $sformatf("status %08x, adc_rst_n %b", training_status, adc_rst_n));
+
+        // Release, then ask again during the restart wait
+        reg_write(CONVERTER, 32'h0);
+        converter_pin(2, 1'b1);
+        released_at = reset_rise[2];
+        training_until(released_at + gap_us * US - 2.0 * US, 1'b0);
+        reg_write(CONVERTER, 32'h4);
+        while (reset_fall[2] < released_at && $realtime < released_at + 25.0 * US)
+            training_read();
+        fell_at = reset_fall[2];
+        check(fell_at > released_at + RESTART_US * US && fell_at < released_at + (RESTART_US + 3.0) * US,
+              {name, ": second reset carried out once the capture runs again"},
+              $sformatf("adc_rst_n[2] fell %0.2f us after the release", (fell_at - released_at) / US));
+        training_until($realtime + 3.0 * US, 1'b0);
+        reg_write(CONVERTER, 32'h0);
+        converter_pin(2, 1'b1);
+        released_at = reset_rise[2];
+
+        // Converter 2 lost the ramp in reset
+        setup_transfer(2, FRAME_RAMP_ON, value);
+        training_until(released_at + (RESTART_US + TRAINING_MAX_US + POLL_US) * US, 1'b1);
+        training_judge(name, released_at, "the last release", RESTART_US + TRAINING_MIN_US);
+    endtask
+
+    // Converter reset pulse during a running training
+    task automatic train_converter_reset(input int c, input real offset_us, input real pulse_us);
+        logic [31:0] value;
+        realtime started_at;
+        realtime written_at;
+        realtime released_at;
+        string name;
+
+        name = $sformatf("converter %0d reset %0.0f us into a training", c, offset_us);
+        reg_write(TRAIN, 32'h2);
+        started_at = $realtime;
+        training_begin();
+        training_until(started_at + offset_us * US - 2.0 * US, 1'b0);
+        reg_write(CONVERTER, 32'h1 << c);
+        written_at = $realtime;
+        converter_pin(c, 1'b0);
+        if (pulse_us > 2.0)
+            #((pulse_us - 2.0) * US);
+        reg_write(CONVERTER, 32'h0);
+        converter_pin(c, 1'b1);
+        released_at = reset_rise[c];
+        note($sformatf("%s: adc_rst_n[%0d] fell %0.2f us after the write and rose %0.2f us later", name, c,
+                       (reset_fall[c] - written_at) / US, (released_at - reset_fall[c]) / US));
+        training_read();
+        setup_transfer(c, FRAME_RAMP_ON, value);
+        training_until(released_at + (RESTART_US + TRAINING_MAX_US + POLL_US) * US, 1'b1);
+        training_judge(name, released_at, "the release", RESTART_US + TRAINING_MIN_US);
+    endtask
+
+    // Second TRAIN during a running training
+    task automatic train_again(input real offset_us);
+        realtime started_at;
+        realtime again_at;
+        string name;
+
+        name = $sformatf("second TRAIN %0.0f us into a training", offset_us);
+        reg_write(TRAIN, 32'h2);
+        started_at = $realtime;
+        training_begin();
+        training_until(started_at + offset_us * US - 2.0 * US, 1'b0);
+        reg_write(TRAIN, planted("train_again") ? 32'h0 : 32'h2);
+        again_at = $realtime;
+        training_until(again_at + (TRAINING_MAX_US + POLL_US) * US, 1'b1);
+        training_judge(name, again_at, "the second TRAIN", TRAINING_MIN_US);
+    endtask
+
+    task automatic training_restarts();
+        logic [31:0] value;
+        bit reached;
+
+        train_held_reset(4.0);
+        train_converter_reset(3, 20.0, 2.0);
+        if (full) begin
+            train_again(30.0);
+            train_held_reset(2.0);
+            train_held_reset(10.0);
+            train_converter_reset(2, 120.0, 5.0);
+            train_converter_reset(3, 420.0, 3.0);
+            train_again(200.0);
+            train_again(400.0);
+        end
+
+        // Leave input 1 trained and on normal output for the cases that follow
+        reg_read(STATUS, value);
+        if (!value[S_TRAINED + 1] || value[S_TRAIN_BUSY + 1]) begin
+            note($sformatf("input 1 left untrained (status %08x), trained again", value));
+            wait_register(STATUS, 32'h1 << (S_TRAIN_BUSY + 1), 32'h0, 2000.0, value, reached);
+            reg_write(TRAIN, 32'h2);
+            #(5.0 * US);
+            wait_register(STATUS, (32'h1 << (S_TRAIN_BUSY + 1)) | (32'h1 << (S_TRAINED + 1)), 32'h1 << (S_TRAINED + 1),
+                          2000.0, value, reached);
+            note($sformatf("input 1 status %08x after the retrain", value));
+        end
+        setup_transfer(2, FRAME_RAMP_OFF, value);
+        setup_transfer(3, FRAME_RAMP_OFF, value);
+    endtask
+
+    //------------------------------------------------------------------
     // Converter that loses its test pattern in reset
     //------------------------------------------------------------------
 
@@ -2798,6 +3027,119 @@ module tb_control #(
     endtask
 
     //------------------------------------------------------------------
+    // Link pins through a board reset in mid-word
+    //------------------------------------------------------------------
+
+    // Watch the pins of each side: 1 for the lanes, frame and clock during
+    // the reset, 2 for the lanes and frame until the side's processing reset ends
+    int      link_watch [2] = '{0, 0};
+    int      link_high [2] = '{0, 0};
+    string   link_first_high [2] = '{"", ""};
+    realtime link_watch_from [2];
+    realtime link_watch_end [2] = '{-1.0, -1.0};
+
+    for (genvar side = 0; side < 2; side++) begin : link_watches
+        always @(link_lane[8 * side +: 8] or link_frame[side] or link_clk[side] or link_watch[side])
+            if ((link_watch[side] != 0 && (link_lane[8 * side +: 8] !== 8'h00 || link_frame[side] !== 1'b0))
+                || (link_watch[side] == 1 && link_clk[side] !== 1'b0)) begin
+                link_high[side]++;
+                if (link_first_high[side] == "")
+                    link_first_high[side] = $sformatf("lanes %02x, frame %b, clock %b at %0.3f us", link_lane[8 * side +: 8],
+                                                      link_frame[side], link_clk[side],
+                                                      ($realtime - link_watch_from[side]) / US);
+            end
+    end
+
+    always @(negedge `LEFT_RESET)
+        if (link_watch[0] == 2) begin
+            link_watch[0] = 0;
+            link_watch_end[0] = $realtime;
+        end
+
+    always @(negedge `RIGHT_RESET)
+        if (link_watch[1] == 2) begin
+            link_watch[1] = 0;
+            link_watch_end[1] = $realtime;
+        end
+
+    function automatic string link_first(input string first);
+        string text;
+        text = "";
+        if (first != "")
+            text = {", first ", first};
+        return text;
+    endfunction
+
+    // Start watching both sides in one mode
+    task automatic link_watch_start(input int mode);
+        for (int side = 0; side < 2; side++) begin
+            link_high[side] = 0;
+            link_first_high[side] = "";
+            link_watch_from[side] = $realtime;
+            link_watch_end[side] = -1.0;
+            link_watch[side] = mode;
+        end
+    endtask
+
+    // Board reset of 3 us while both links send training frames. It starts
+    // half a word after a processing clock edge, with the second body word
+    // of a left frame on the pins, so the last two bits of that word are
+    // still to be sent.
+    task automatic board_reset_link();
+        longint mark [2];
+        int training [2];
+        int high [2];
+        string first [2];
+        realtime released_at;
+        logic [31:0] value;
+        logic [31:0] state;
+        bit ready;
+        bit idle;
+
+        mark[0] = frames_seen[0];
+        mark[1] = frames_seen[1];
+        #(5.0 * US);
+        for (int side = 0; side < 2; side++) begin
+            training[side] = 0;
+            for (longint f = mark[side]; f < frames_seen[side]; f++)
+                training[side] += log_words[side][f % LOG][31:28] == 4'b0101;
+        end
+
+        // Reset in the middle of a training word
+        @(posedge link_frame[0]);
+        @(posedge `LEFT_CLOCK);
+        @(posedge `LEFT_CLOCK);
+        @(negedge `LEFT_CLOCK);
+        rst_n = 1'b0;
+        note("board reset in mid-word, both links sending training frames");
+        #(1000);
+        link_watch_start(1);
+        #(3.0 * US - 1000.0);
+        for (int side = 0; side < 2; side++) begin
+            high[side] = link_high[side];
+            first[side] = link_first_high[side];
+        end
+        check(training[0] > 50 && training[1] > 50 && high[0] == 0 && high[1] == 0,
+              "board reset in mid-word: link lanes, frame and clock low during the reset",
+              $sformatf("training frames %0d and %0d before it; left %0d changes off low%s, right %0d%s", training[0],
+                        training[1], high[0], link_first(first[0]), high[1], link_first(first[1])));
+
+        // Lanes and frame low after the release, until each processing reset ends
+        link_watch_start(2);
+        rst_n = 1'b1;
+        released_at = $realtime;
+        wait_register(STATUS, 32'h1f, 32'h17, 200.0, value, ready);
+        wait_sequence_idle(40.0, state, idle);
+        check(ready && idle && link_watch_end[0] > 0.0 && link_watch_end[1] > 0.0 && link_high[0] == 0
+              && link_high[1] == 0, "board reset in mid-word: link lanes and frame low until the processing reset of the side ends",
+              $sformatf("left reset ended %0.2f us after the release, %0d changes off low%s; right %0.2f us, %0d%s; status %08x, SEQUENCE_STATE %08x",
+                        (link_watch_end[0] - released_at) / US, link_high[0], link_first(link_first_high[0]),
+                        (link_watch_end[1] - released_at) / US, link_high[1], link_first(link_first_high[1]), value, state));
+        link_watch[0] = 0;
+        link_watch[1] = 0;
+    endtask
+
+    //------------------------------------------------------------------
     // Late data clock and stuck lanes
     //------------------------------------------------------------------
 
@@ -2974,6 +3316,7 @@ module tb_control #(
         power_up();
         check(miso_floating == 0, "MISO floats while the select is high", $sformatf("%0d frames", miso_floating));
         power_up_read_back();
+        board_reset_link();
 
         // Run the board reset cases alone
         if (part == "pattern") begin
@@ -2983,12 +3326,14 @@ module tb_control #(
             finish();
         end
 
-        phase_start = $realtime;
-        register_resets("after the board reset");
-        register_access();
-        host_frames();
-        control_reset_registers();
-        note($sformatf("register phase took %0.1f us", ($realtime - phase_start) / US));
+        if (part != "training") begin
+            phase_start = $realtime;
+            register_resets("after the board reset");
+            register_access();
+            host_frames();
+            control_reset_registers();
+            note($sformatf("register phase took %0.1f us", ($realtime - phase_start) / US));
+        end
 
         // Refused sequencer code counted
         reg_write(SEQUENCE, 32'h0);
@@ -3001,6 +3346,14 @@ module tb_control #(
         bring_up();
         capture_reference();
         note($sformatf("bring-up phase took %0.1f us", ($realtime - phase_start) / US));
+
+        // Run the training restart cases alone
+        if (part == "training") begin
+            phase_start = $realtime;
+            training_restarts();
+            note($sformatf("training restart phase took %0.1f us", ($realtime - phase_start) / US));
+            finish();
+        end
 
         host_setup();
         if (full) begin
@@ -3038,6 +3391,10 @@ module tb_control #(
         reference_clear(1);
         reference_clear(0);
         note($sformatf("link training and reference phase took %0.1f us", ($realtime - phase_start) / US));
+
+        phase_start = $realtime;
+        training_restarts();
+        note($sformatf("training restart phase took %0.1f us", ($realtime - phase_start) / US));
 
         phase_start = $realtime;
         converter_lost_setting();

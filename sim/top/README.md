@@ -124,11 +124,13 @@ The script builds in `control` under `$TOP_BUILD`, prints every check as it is m
 | `+plant=NAME` | | a fault planted in the bench or its models, see below |
 | `+plant_from_us` | 0 | time from which the `miso` fault acts |
 | `+part=pattern` | | the power-up and the board reset cases alone (with `+full` the stopped read-back too), for work on those cases. The links do not stream before the board reset, so that check is not made |
+| `+part=training` | | the power-up, the bring-up and the training restart cases alone (with `+full` every position), for work on those cases |
 
 ### Sequence
 
 | Step | What is checked |
 |---|---|
+| Board reset in mid-word | after the power-up read-back, with both links sending training frames, `rst_n` held low for 3 us from the middle of a training word: `link_lane`, `link_frame` and `link_clk` low during the reset, and the lanes and frame low after it until the processing reset of each side ends |
 | Registers | reset value of every address after the board reset and after a control reset, every field of the read-write registers, writes ignored by read-only registers and unused addresses, write-only registers read zero, the index steps of `SNAPSHOT_DATA` and `FLASH_BUFFER_DATA`, frames of 47 and 56 bits, a cut read, frames with SCK paused mid-word at the minimum select gap, a write dropped during a control reset, MISO floating between frames |
 | Bring-up | `SEQUENCE` 1 end to end: setup frames on the wire (ramp on, then off, on every converter, with the timing table of Converter setup), training with the ramp seen on all four converters, sync, both links streaming, a setup write and a second command refused while busy, a snapshot taken during the training, `CAPTURE_REFERENCE` taken on both inputs with the right fraction following the left |
 | Converter setup | host write, read-back, identity read, a write refused during a transfer, a converter that does not answer (its MISO stuck high) |
@@ -137,11 +139,13 @@ The script builds in `control` under `$TOP_BUILD`, prints every check as it is m
 | Converter reset | `STATUS` bits 7 and 31 set on both inputs, bit 7 clear 3 us after converter 1 stops its data clock and set again 3 us after it sends, bit 7 clear with converter 0 alone in reset while converter 1 runs, and set after the retrain. `CAPTURE_PHASE` bits 11 and 27 (word clock runs) set on both inputs, and bit 11 clear with converter 0 in reset. The register reset checks leave these two bits out, because they follow the word clock. Then reset of both converters of input 0 and a retrain with no setup frame, re-entry at the same sample, input 1 streaming through it, a trigger refused during the reset and taken during the retrain, alignment lost while the converter still sends the ramp that a host write selected and for 48 us after a host write switches it off, `CAPTURE_REFERENCE` unchanged |
 | Link training | a plain sync and syncs with `LINK_TRAINING` 2 (and 12 in `full`): 853 + 192 N training frames without a break, the first data frame at index 1920 N and at the same time from the sync frame, every data frame carrying the same samples as after the plain sync, `CAPTURE_REFERENCE` unchanged by the sync |
 | Reference clear | `TRAIN` bit 5, then bit 4: the register reads zero for the cleared inputs (both for bit 4) until the next sync, and the new reference lies within a quarter word of the old |
+| Training restarts | input 1 on the ramp. A `TRAIN` written while converter 2 is held in reset, the reset released and requested again 4 us later, carried out once the capture runs again, and released 3 us after that. A reset of converter 3 for 2 us, 20 us into a training. `TRAIN_BUSY` of input 1 must stay set until `TRAINED` or `TRAIN_ERROR` shows, and the outcome must come within the time of a restarted training after the last release (below) |
 | Lost setting | converters 2 and 3 reset after a host write selected the ramp, which they lose: `TRAIN` fails with alignment lost on input 1 and input 0 streaming, then `SEQUENCE` 4 sets the ramp again and retrains, re-entry at the same sample on input 1, input 0 unchanged, `CAPTURE_REFERENCE` unchanged, alignment lost held 48 us after the sequencer switches the ramp off |
 | Flash | identification, status, write enable and disable, read, page program and sector erase with their polls, a queued command, a command refused while one is queued, buffer accesses refused during a command, refused programs and erases over the golden image and the last sector, a page overrun, byte counts of 0 and 257, refused opcodes, the frame timing of Configuration flash |
 | Calibrate | `SEQUENCE` 2 with the injection ORed with the host bits, settings, coefficient and request writes refused, a command refused, stop, a pass run to its end, a `SYNC` and then a `TRAIN` of input 1 during the accumulation (both carried out, the pass ends without failure), an accumulator reset during the accumulation and a control reset during it |
 | Resets | a control reset with a flash read, a setup frame and two snapshots in flight, then a right and a left processing reset with a snapshot in flight, each with an access in the first control cycle after it |
 | Board reset | the power-up read-back (one 0x800D00 frame per converter, converter 0 first, within 17 us of the control reset's release), then the ramp selected on every converter and a board reset of the image alone while input 1 streams: `adc_rst_n` high and the setup bus idle during it, `ADC_PATTERN` 0xF0 at the first access, the setup master owned and busy in state 1, a control reset in the middle of a read-back frame (the cut frame ignored, the read-back again from converter 0, bits 29 and 31 at the first access), a command and a setup write refused during the read-back, `ADC_PATTERN` and converter 3's answer after it, every data frame flagged after `TRAIN` and `SYNC` on the kept ramp, the 48 us hold on input 0 after the host selects normal output while input 1 stays flagged, a control reset with every setting known (no frame, idle at the first access, flags kept), a converter that leaves MISO undriven (0xFF, flag set), a host read of normal output (flag clear, then the hold) |
+| Full only, training restarts | the held `TRAIN` with the second reset 2 and 10 us after the release, converter 2 reset for 5 us 120 us into a training and converter 3 for 3 us at 420 us, and a second `TRAIN` 30, 200 and 400 us into a training, whose outcome must come within the time of a training after it |
 | Full only | every snapshot read in full (4096 words each), the retrain command with a sequencer frame held behind a host frame, a whole page program, a 64 KB erase, and a second board reset whose read-back a stop ends after the first frame: no restart, three settings unknown, and input 1 flagged while converter 3 alone is unknown, until a host read makes it known |
 | Full only, late data clock | both converters of input 0 keep their data clocks off for 80 us after a converter reset: the input gearing starts again while the word clock is missing, input 0 untrained and input 1 streaming, the phase-180 clock seen missing while the word clock runs, in `STATUS` bit 7 too, then a retrain and re-entry at the same sample |
 | Full only, stuck lanes | lane 0 and then lane 1 of converter 0 held low through a `TRAIN` of input 0: the training fails with `TRAIN_ERROR`, and once the lane is released it trains again, with re-entry at the same sample after both |
@@ -149,6 +153,8 @@ The script builds in `control` under `$TOP_BUILD`, prints every check as it is m
 The re-entry after the converter reset is judged from the data. Bank 1 of each chain passes steps 200 to 207 at unit gain (16 words sent over SPI). The bench records two blocks of frames before the reset, restarts the stimulus a whole number of blocks later after the retrain, and requires every frame at the shifted header index to repeat bit for bit. Input 1, which is not reset, must repeat in the same way, which shows that the comparison itself works.
 
 Training needs the ramp, so the bench selects the ramp of converters 0 and 1 through `ADC_SPI` before their reset and turns it off after the retrain, and the check is that no select falls from the reset write to the end of the training. Converters 2 and 3 lose the ramp in their reset, so a `TRAIN` write finds normal data. The image still holds their test pattern flags from the host frames, which keeps alignment lost set on input 1 until the retrain command switches the ramp off.
+
+In the training restart cases the bench selects the ramp again on a converter of input 1 after each of its resets, because the converter loses it there. It reads `STATUS` back to back, about 2.1 us apart, from the `TRAIN` write to the outcome. A read with neither busy nor an outcome is allowed only directly before the outcome, because the bits are synchronized one by one. A training of this build takes at least the 0.43 ms of the delay scans and at most 1.18 ms (the 1.51 ms of Lane training less the compare of 32,768 words, plus the compare of 64), and the capture waits 17.07 us (2048 processing cycles) after a converter reset before it restarts the word clock. The outcome must therefore come 447 to 1201 us after the last release of a converter reset and 430 to 1184 us after a second `TRAIN`, with two reads allowed. An earlier outcome would belong to the training that the request should have restarted. After the cases the bench trains input 1 again if it is left untrained, so that the cases after them start as before.
 
 The link training checks do not need the model. After the plain sync the bench records two blocks of frames. After a sync with training blocks it takes the move of the schedule from the link time of header index 0, which is a whole number of beats, restarts the stimulus at that distance plus whole blocks, and requires every frame to repeat the recorded one at the shifted header index.
 
@@ -160,7 +166,7 @@ The reset of each domain and the control clock are read to start a frame in the 
 
 ### Not tested
 
-A processing reset lasts 64 reference cycles, shorter than one host frame, so a `SYNC` or `TRAIN` write cannot land inside it from the pins. A host frame and a sequencer frame cannot be made to meet in the same control cycle, and a `RESET` write cannot follow another within 100 ns. A bank request replacing a pending one and a converter reset or `TRAIN` during training are not exercised. A sync during calibration is checked here only for being carried out and for the pass ending. The calibration bench checks the blocks that the accumulators take across syncs. An unknown setting alone is shown to flag the headers only in the full run. A `LINK_TRAINING` write between a sync and its first data frame and a control reset in that time are not exercised, and neither is the latency against the reference fraction.
+A processing reset lasts 64 reference cycles, shorter than one host frame, so a `SYNC` or `TRAIN` write cannot land inside it from the pins. A host frame and a sequencer frame cannot be made to meet in the same control cycle, and a `RESET` write cannot follow another within 100 ns. A bank request replacing a pending one is not exercised. A sync during calibration is checked here only for being carried out and for the pass ending. The calibration bench checks the blocks that the accumulators take across syncs. An unknown setting alone is shown to flag the headers only in the full run. A `LINK_TRAINING` write between a sync and its first data frame and a control reset in that time are not exercised, and neither is the latency against the reference fraction.
 
 ### Planted faults
 
@@ -192,6 +198,7 @@ A processing reset lasts 64 reference cycles, shorter than one host frame, so a 
 | `sync_stop` | a stop written with the `SYNC` | the calibrate command ends without failure after a `SYNC` |
 | `train_request` | `TRAIN` written as 0 during the calibrate command | `TRAIN` during a calibrate command carried out, input 1 trained after it |
 | `train_ramp` | no ramp selected on input 1 before that `TRAIN` | input 1 trained after the `TRAIN` during the calibrate command |
+| `train_again` | the second `TRAIN` of each training restart case written as 0 (full only) | the outcome of each second `TRAIN` case, which then comes too early |
 
 The plant runs of the first 145 CI checks left 21 of them without a fault that makes them fail, mostly checks that compare two reads of the same register (which `miso` inverts alike), the bank swap checks, the two checks of the header index against the link pin time, and the MISO checks. The checks of the latency reference, the training blocks, the lost setting and the requests during a calibration each fail under a plant of the table or against an RTL that lacks the rule they test (no `CAPTURE_REFERENCE` source, no training blocks, no test pattern flag).
 
