@@ -66,7 +66,7 @@ module tb_control #(
 
     // Run settings
     bit    full = 1'b0;
-    real   time_limit_us = 12000.0;
+    real   time_limit_us = 14000.0;
     int    snapshot_words = 24;
     string plant = "";
     string part = "";

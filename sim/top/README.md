@@ -109,7 +109,7 @@ The coefficient memory is written directly for the words that are not sent over 
 You run it from the repository root.
 
 ```
-sim/top/run_control.sh          # CI size, Verilator, about 11 minutes and 3 minutes to build
+sim/top/run_control.sh          # CI size, Verilator, about 13 minutes and 3 minutes to build
 sim/top/run_control.sh full     # long cases added, about 50 minutes
 TOP_PLUSARGS=+plant=all sim/top/run_control.sh
 ```
@@ -119,7 +119,7 @@ The script builds in `control` under `$TOP_BUILD`, prints every check as it is m
 | Plusarg | Default | Use |
 |---|---|---|
 | `+full` | off | long cases, set by `full` |
-| `+time_limit_us` | 12000 | watchdog, in simulated time (60000 in `full`) |
+| `+time_limit_us` | 14000 | watchdog, in simulated time (60000 in `full`) |
 | `+snapshot_words` | 24 | words read at each end of every snapshot in CI size |
 | `+plant=NAME` | | a fault planted in the bench or its models, see below |
 | `+plant_from_us` | 0 | time from which the `miso` fault acts |
