@@ -154,7 +154,7 @@ The re-entry after the converter reset is judged from the data. Bank 1 of each c
 
 Training needs the ramp, so the bench selects the ramp of converters 0 and 1 through `ADC_SPI` before their reset and turns it off after the retrain, and the check is that no select falls from the reset write to the end of the training. Converters 2 and 3 lose the ramp in their reset, so a `TRAIN` write finds normal data. The image still holds their test pattern flags from the host frames, which keeps alignment lost set on input 1 until the retrain command switches the ramp off.
 
-In the training restart cases the bench selects the ramp again on a converter of input 1 after each of its resets, because the converter loses it there. It reads `STATUS` back to back, about 2.1 us apart, from the `TRAIN` write to the outcome. A read with neither busy nor an outcome is allowed only directly before the outcome, because the bits are synchronized one by one. A training of this build takes at least the 0.43 ms of the delay scans and at most 1.18 ms (the 1.51 ms of Lane training less the compare of 32,768 words, plus the compare of 64), and the capture waits 17.07 us (2048 processing cycles) after a converter reset before it restarts the word clock. The outcome must therefore come 447 to 1201 us after the last release of a converter reset and 430 to 1184 us after a second `TRAIN`, with two reads allowed. An earlier outcome would belong to the training that the request should have restarted. After the cases the bench trains input 1 again if it is left untrained, so that the cases after them start as before.
+In the training restart cases the bench selects the ramp again on a converter of input 1 after each of its resets, because the converter loses it there. It reads `STATUS` back to back, about 2.1 us apart, from the `TRAIN` write to the outcome. A read with neither busy nor an outcome is allowed only directly before the outcome, because the bits are synchronized one by one. A training of this build takes at least the 0.43 ms of the delay scans and at most 1.18 ms (the 1.51 ms of Lane training less the compare of 32,768 words, plus the compare of 64), and the capture waits 17.07 us (2048 processing cycles) after a converter reset before it restarts the word clock. The outcome must therefore come 447 to 1201 us after the last release of a converter reset and 430 to 1184 us after a second `TRAIN`, with two reads allowed. An earlier outcome would belong to the training that the request should have restarted. The slip search ends at a carry of the ramp into lane 3, which comes every 4,096 words (41 us), so a training restarted 30 us into another can end at the same carry as the one it replaced. The second `TRAIN` at 30 us therefore checks only that busy holds to an outcome, and those at 200 and 400 us show the restart by the time. After the cases the bench trains input 1 again if it is left untrained, so that the cases after them start as before.
 
 The link training checks do not need the model. After the plain sync the bench records two blocks of frames. After a sync with training blocks it takes the move of the schedule from the link time of header index 0, which is a whole number of beats, restarts the stimulus at that distance plus whole blocks, and requires every frame to repeat the recorded one at the shifted header index.
 
@@ -198,7 +198,7 @@ A processing reset lasts 64 reference cycles, shorter than one host frame, so a 
 | `sync_stop` | a stop written with the `SYNC` | the calibrate command ends without failure after a `SYNC` |
 | `train_request` | `TRAIN` written as 0 during the calibrate command | `TRAIN` during a calibrate command carried out, input 1 trained after it |
 | `train_ramp` | no ramp selected on input 1 before that `TRAIN` | input 1 trained after the `TRAIN` during the calibrate command |
-| `train_again` | the second `TRAIN` of each training restart case written as 0 (full only) | the outcome of each second `TRAIN` case, which then comes too early |
+| `train_again` | the second `TRAIN` of each training restart case written as 0 (full only) | the outcome of the second `TRAIN` at 200 and 400 us, which then comes too early. At 30 us the unrestarted training ended at the same read as the restarted one |
 
 The plant runs of the first 145 CI checks left 21 of them without a fault that makes them fail, mostly checks that compare two reads of the same register (which `miso` inverts alike), the bank swap checks, the two checks of the header index against the link pin time, and the MISO checks. The checks of the latency reference, the training blocks, the lost setting and the requests during a calibration each fail under a plant of the table or against an RTL that lacks the rule they test (no `CAPTURE_REFERENCE` source, no training blocks, no test pattern flag).
 
