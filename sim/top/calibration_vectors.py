@@ -538,11 +538,13 @@ def check_run(case, vectors, folder, checks):
             if any(flags[side].values()) and record["kind"] != "quiet":
                 checks(f"{label} input {side}: the fit alone would change theta", fit.valid and any(fit.theta),
                        "so a flag is what keeps theta")
+            # Theta follows the bank in use, so a pass cut before its request keeps it
             if changed:
-                theta[side] = cal.update(theta[side], fit)
-                record["built"][side] = cal.build_bank(theta[side])
+                new = cal.update(theta[side], fit)
+                record["built"][side] = cal.build_bank(new)
                 if record["kind"] in ("complete", "quiet"):
                     builds[side].append(record["built"][side])
+                    theta[side] = new
         record["theta"] = [list(theta[0]), list(theta[1])]
         if label in thetas:
             want = theta[0] + theta[1]

@@ -167,7 +167,7 @@ step "build with $simulator" $code
 # counts the bring-up. The others repeat the bring-up without counting it.
 # The tracking group keeps records of its own for the checker.
 if [ "$mode" = ci ]; then
-    groups=(${CAL_GROUPS:-passes request,blocks,train,right_reset,sync track})
+    groups=(${CAL_GROUPS:-passes request,blocks,train,right_reset,sync,stop_build,stop_swap track})
     timeout=${TOP_TIMEOUT:-7200}
 else
     groups=(${CAL_GROUPS:-all track_full})

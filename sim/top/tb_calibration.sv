@@ -933,6 +933,20 @@ module tb_calibration #(
                              $signed(theta[2]), $signed(theta[3]), $signed(theta[4]), $signed(theta[5])));
     endtask
 
+    task automatic read_references(output logic [31:0] reference [6]);
+        for (int i = 0; i < 3; i++) begin
+            reg_read(REFERENCE0_GAIN + 7'(i), reference[i]);
+            reg_read(REFERENCE1_GAIN + 7'(i), reference[3 + i]);
+        end
+    endtask
+
+    function automatic bit same_words(input logic [31:0] first [6], input logic [31:0] second [6]);
+        for (int i = 0; i < 6; i++)
+            if (first[i] !== second[i])
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
     // Set when a case leaves SEQUENCE_STATE bit 20 set for the next command to clear
     bit restart_flag_left = 1'b0;
 
@@ -1032,10 +1046,10 @@ module tb_calibration #(
 
     // Outcome of a control reset during a calibrate command
     task automatic control_reset_outcome(input string label, input logic [31:0] theta_before [6],
-                                         input logic [1:0] banks_before, input bit theta_kept);
+                                         input logic [31:0] reference_before [6], input logic [1:0] banks_before);
         logic [31:0] value;
         logic [31:0] theta [6];
-        bit same;
+        logic [31:0] reference [6];
         check(cal_inject === 2'b00, {label, ": injection off after the reset"}, $sformatf("cal_inject %b", cal_inject));
         reg_read(SEQUENCE_STATE, value);
         check(value[4:0] == 5'd0, {label, ": sequencer idle"}, $sformatf("SEQUENCE_STATE %08x", value));
@@ -1057,16 +1071,11 @@ module tb_calibration #(
             check(status == 0, {label, ": CAL_STATUS at its reset value"}, $sformatf("%08x", status));
         end
         read_theta(label, theta);
-        same = 1'b1;
-        for (int i = 0; i < 6; i++)
-            same &= theta[i] == theta_before[i];
-        if (theta_kept)
-            check(same, {label, ": theta kept"}, $sformatf("%0d %0d %0d, %0d %0d %0d", $signed(theta[0]),
-                  $signed(theta[1]), $signed(theta[2]), $signed(theta[3]), $signed(theta[4]), $signed(theta[5])));
-        else
-            check(!same, {label, ": theta moved by the finished solve"},
-                  $sformatf("%0d %0d %0d, %0d %0d %0d", $signed(theta[0]), $signed(theta[1]), $signed(theta[2]),
-                            $signed(theta[3]), $signed(theta[4]), $signed(theta[5])));
+        read_references(reference);
+        check(same_words(theta, theta_before), {label, ": theta kept"},
+              $sformatf("%s, before %s", theta_text(theta), theta_text(theta_before)));
+        check(same_words(reference, reference_before), {label, ": references kept"},
+              $sformatf("%s, before %s", theta_text(reference), theta_text(reference_before)));
     endtask
 
     // Sequence of the CI run
@@ -1075,6 +1084,7 @@ module tb_calibration #(
         logic [31:0] theta1 [6];
         logic [31:0] theta2 [6];
         logic [31:0] theta3 [6];
+        logic [31:0] references [6];
         bit reached;
         logic [1:0] banks;
         int starts_before [2];
@@ -1145,20 +1155,23 @@ module tb_calibration #(
         // Pass 3 cut by a control reset in mid-solve
         reg_read(STATUS, value);
         banks = value[S_ACTIVE_BANK +: 2];
+        read_references(references);
         start_calibrate("pass3", "reset_solve", 1);
         wait_state("pass3", STATE_SOLVING, 600.0, reached);
         #(20.0 * US);
         domain_reset("pass3: control", 3);
         check(solver_busy_at_ctrl_reset, "pass3: the reset came while the solver was busy");
-        control_reset_outcome("pass3", theta2, banks, 1'b1);
+        control_reset_outcome("pass3", theta2, references, banks);
         theta3 = theta2;
 
         // Pass 4 cut by a control reset in mid-build, bank 0 half written.
         // The reset write takes about 2 us, in which the builder writes some
-        // 35 more words.
+        // 35 more words. Theta and the references stay those of the banks
+        // in use, because no bank of the solve was requested.
         set_calibration("pass4");
         reg_read(STATUS, value);
         banks = value[S_ACTIVE_BANK +: 2];
+        read_references(references);
         start_calibrate("pass4", "reset_build", 1);
         forbidden[0] = !banks[0];
         forbidden[1] = !banks[1];
@@ -1171,7 +1184,7 @@ module tb_calibration #(
               "pass4: the reset came in mid-build",
               $sformatf("%0d words of chain %0d bank %0d written", build_words_at_ctrl_reset, build_chain_seen,
                         build_bank_seen));
-        control_reset_outcome("pass4", theta3, banks, 1'b0);
+        control_reset_outcome("pass4", theta3, references, banks);
         if (build_chain_seen >= 0)
             dump_bank(build_chain_seen, build_bank_seen, "pass4", "partial");
 
@@ -2668,18 +2681,103 @@ module tb_calibration #(
               $sformatf("status %08x, before %08x", value, previous));
     endtask
 
+    // Calibrate commands stopped after their solve, with the injection on
+    // both inputs so that theta of both changes. The stop lands a few
+    // microseconds into the build of input 0, or at its bank request.
+    task automatic stop_after_solve(input string label, input bit at_request);
+        logic [31:0] value, status_before, status_after, track_before, track_after;
+        logic [31:0] theta_before [6];
+        logic [31:0] theta [6];
+        logic [31:0] reference_before [6];
+        logic [31:0] reference [6];
+        logic [1:0] request_chain [2];
+        string banks_name, reference_name;
+        bit reached, seen, building, moved, kept;
+
+        // Settings of a short pass at the case's shift
+        ignore_inject = '{1'b0, 1'b0};
+        cal_passes = 1;
+        cal_blocks = 4;
+        cal_setup = 32'h5 | (8 << 16);
+        set_calibration(label);
+        read_theta({label, ".before"}, theta_before);
+        read_references(reference_before);
+        reg_read(STATUS, status_before);
+        reg_read(TRACK_STATUS, track_before);
+        note($sformatf("%s: theta %s, references %s, active banks %b before the command", label,
+                       theta_text(theta_before), theta_text(reference_before), status_before[S_ACTIVE_BANK +: 2]));
+
+        // Stop in the build of input 0 or at its request
+        start_calibrate(label, "stop", 1);
+        wait_state(label, STATE_BUILDING, 4000.0, reached);
+        request_chain = '{`CHAIN(0).bank_req, `CHAIN(1).bank_req};
+        if (at_request) begin
+            stop_at_request(label, 0, 200.0, seen);
+        end else begin
+            #(4.0 * US);
+            building = `BUILDER.busy;
+            reg_write(SEQUENCE, COMMAND_STOP);
+            check(building && `CHAIN(0).bank_req === request_chain[0] && `CHAIN(1).bank_req === request_chain[1],
+                  {label, ": stop sent in the build of input 0, before its request"},
+                  $sformatf("builder busy %b, %0d words written", building, build_words));
+        end
+        reg_read(SEQUENCE_STATE, value);
+        check(!value[Q_BUSY] && !value[Q_FAILED] && value[3:0] == 0 && cal_inject === 2'b00,
+              {label, ": command ended by the stop, injection off"},
+              $sformatf("SEQUENCE_STATE %08x, cal_inject %b", value, cal_inject));
+
+        // Let a request issued before the stop reach its block boundary
+        #(3 * BLOCK_US * US);
+        reg_read(STATUS, status_after);
+        read_theta(label, theta);
+        read_references(reference);
+        reg_read(TRACK_STATUS, track_after);
+        note($sformatf("%s: theta %s, references %s, active banks %b after the stop", label, theta_text(theta),
+                       theta_text(reference), status_after[S_ACTIVE_BANK +: 2]));
+        value = {30'd0, status_before[S_ACTIVE_BANK +: 2] ^ {1'b0, at_request}};
+        banks_name = "both chains kept their banks";
+        if (at_request)
+            banks_name = "chain 0 swapped after the stop, chain 1 kept its bank";
+        check(status_after[S_ACTIVE_BANK +: 2] == value[1:0], {label, ": ", banks_name},
+              $sformatf("active banks %b, before %b", status_after[S_ACTIVE_BANK +: 2], status_before[S_ACTIVE_BANK +: 2]));
+
+        // Theta and the reference of each input against the bank its chain uses
+        for (int side = 0; side < 2; side++) begin
+            moved = status_after[S_ACTIVE_BANK + side] != status_before[S_ACTIVE_BANK + side];
+            kept = 1'b1;
+            for (int i = 3 * side; i < 3 * side + 3; i++)
+                kept &= theta[i] == theta_before[i];
+            check(moved != kept, $sformatf("%s: THETA%0d of the bank that chain %0d uses", label, side, side),
+                  $sformatf("bank swapped %b, theta kept %b", moved, kept));
+            kept = 1'b1;
+            for (int i = 3 * side; i < 3 * side + 3; i++)
+                kept &= reference[i] == (moved ? theta[i] : reference_before[i]);
+            reference_name = "kept";
+            if (moved)
+                reference_name = "equal to the new THETA";
+            check(kept, $sformatf("%s: REFERENCE%0d %s", label, side, reference_name),
+                  $sformatf("%0d %0d %0d", $signed(reference[3 * side]), $signed(reference[3 * side + 1]),
+                            $signed(reference[3 * side + 2])));
+            if (track_before[16 * side + T_NO_REFERENCE] && !moved)
+                check(track_after[16 * side + T_NO_REFERENCE], $sformatf("%s: input %0d still without a reference", label, side),
+                      $sformatf("TRACK_STATUS %08x", track_after));
+        end
+        ignore_inject = '{1'b1, 1'b1};
+    endtask
+
     // Cases of the CI run, in their order in one simulation. A run can take
     // any of them with +cases. The passes need the records from the
     // bring-up on, so they come first. The sync case checks that its
     // command clears the bit 20 that pass 5 or the right reset left, so it
     // must follow one of them.
-    localparam string CI_CASES = "passes,request,sync,blocks,train,right_reset";
+    localparam string CI_CASES = "passes,request,sync,blocks,train,right_reset,stop_build,stop_swap";
     string case_list = "";
     string case_names [$];
 
     function automatic bit known_case(input string name);
         return name == "passes" || name == "request" || name == "sync" || name == "blocks" || name == "train" ||
-               name == "right_reset" || name == "track" || name == "track_full";
+               name == "right_reset" || name == "stop_build" || name == "stop_swap" || name == "track" ||
+               name == "track_full";
     endfunction
 
     // Cases that the checker follows from the bring-up, which must come first in a run
@@ -2733,6 +2831,10 @@ module tb_calibration #(
                 sync_blocks_taken();
             "train":
                 train_in_settling();
+            "stop_build":
+                stop_after_solve("stop_build", 1'b0);
+            "stop_swap":
+                stop_after_solve("stop_swap", 1'b1);
             default: begin
                 processing_reset_in_accumulation();
                 reg_read(STATUS, value);

@@ -208,9 +208,9 @@ sim/top/run_calibration.sh          # CI size, three runs side by side, about 14
 sim/top/run_calibration.sh full     # two-spectrum loop with images and the tilt pass, and tracking, two runs
 ```
 
-The script writes the vectors, builds with Verilator, and runs the bench and then the checker in `calibration` under `$TOP_BUILD`. The model's fast path is compiled with `-O2` instead of Verilator's `-Os`, which runs the bench about 1.6 times faster with the same log and records. Every check is printed, and the run ends with `N passed, N failed`. Misses listed in `sim/top/known_misses_calibration.txt` are counted apart, as in `run.sh`. The checker uses three processes (`CHECK_WORKERS`). Most of the CI time is the solver, which takes about 1 ms of simulated time per input and pass, and three passes of the CI run solve in full. Pass 5 and the cases after it run with shift 15 and both front ends ignoring `cal_inject`, so every scaled value rounds to zero and the solver finds no qualified step. Each of those passes ends within a few blocks of its accumulation, with injection missing on both inputs. The bench runs on Verilator only, because Icarus Verilog 13 does not take its unpacked array ports and task arguments.
+The script writes the vectors, builds with Verilator, and runs the bench and then the checker in `calibration` under `$TOP_BUILD`. The model's fast path is compiled with `-O2` instead of Verilator's `-Os`, which runs the bench about 1.6 times faster with the same log and records. Every check is printed, and the run ends with `N passed, N failed`. Misses listed in `sim/top/known_misses_calibration.txt` are counted apart, as in `run.sh`. The checker uses three processes (`CHECK_WORKERS`). Most of the CI time is the solver, which takes about 1 ms of simulated time per input and pass, and three passes of the CI run solve in full. Pass 5 and the cases after it run with shift 15 and both front ends ignoring `cal_inject`, so every scaled value rounds to zero and the solver finds no qualified step. Each of those passes ends within a few blocks of its accumulation, with injection missing on both inputs. The two stop cases are the exception, because they need a solve that changes `theta`, and each of them solves both inputs in full. The bench runs on Verilator only, because Icarus Verilog 13 does not take its unpacked array ports and task arguments.
 
-The CI run splits its cases into groups. Each group is one run of the same binary, side by side with the others, and `+cases` names the cases that a run takes, in order. `CAL_GROUPS` sets the groups, one comma-separated case list each, by default `passes request,blocks,train,right_reset,sync track` in CI and `all track_full` in the full run. A group whose first case is `passes`, `all`, `track` or `track_full` keeps its records, and the checker runs on each of them.
+The CI run splits its cases into groups. Each group is one run of the same binary, side by side with the others, and `+cases` names the cases that a run takes, in order. `CAL_GROUPS` sets the groups, one comma-separated case list each, by default `passes request,blocks,train,right_reset,sync,stop_build,stop_swap track` in CI and `all track_full` in the full run. A group whose first case is `passes`, `all`, `track` or `track_full` keeps its records, and the checker runs on each of them.
 
 | Case | Steps of the CI table below |
 |---|---|
@@ -220,11 +220,13 @@ The CI run splits its cases into groups. Each group is one run of the same binar
 | `blocks` | four syncs in one accumulation |
 | `train` | `TRAIN` while the command settles |
 | `right_reset` | right processing reset in mid-accumulation, then the order and refused-write check of the later cases |
+| `stop_build` | stop in the build of input 0 |
+| `stop_swap` | stop at the bank request of input 0 |
 | `track` | the tracking case of Background tracking below, in a run of its own because it needs a design with no calibration since the board reset |
 
-Every run powers up and brings the design up. The first group counts those checks and keeps the records, and it must start with `passes`, because the checker follows the loop from the bring-up. The other runs get `+repeat_shared`. They make the checks of the bring-up, of the closing of the records and the last MISO check again, print them as `PASS (repeat)`, list their misses as `repeat missed:` and leave them out of their count, so the sum over the groups counts each check of the CI run once: 265 with the vectors, the build and the checker, the same names as in one run. A repeated check that fails counts as a failure unless it is listed. The `sync` case checks that its command clears the `SEQUENCE_STATE` bit 20 that pass 5 or the right reset left, so it must follow one of them in its run, or that check fails.
+Every run powers up and brings the design up. The first group counts those checks and keeps the records, and it must start with `passes`, because the checker follows the loop from the bring-up. The other runs get `+repeat_shared`. They make the checks of the bring-up, of the closing of the records and the last MISO check again, print them as `PASS (repeat)`, list their misses as `repeat missed:` and leave them out of their count, so the sum over the groups counts each check of the CI run once: 365 with the vectors, the build and the checker, the same names as in one run. A repeated check that fails counts as a failure unless it is listed. The `sync` case checks that its command clears the `SEQUENCE_STATE` bit 20 that pass 5 or the right reset left, so it must follow one of them in its run, or that check fails.
 
-The passes cannot be split over runs, because each pass starts from the `theta`, the banks and the accumulation count that the one before left. Their group therefore sets the time of the CI run. On a machine of 15 cores shared with other jobs it took 567 s of simulation and the other group 231 s, after a build of 216 s. One run of all cases with the `-Os` build took 1421 s on the same machine under a heavier load. The `track` group took 278 s of simulation (4.8 ms simulated) on the RTL without tracking, where its command is refused, and the build with the tracking cases took 216 to 221 s against 142 s before them.
+The passes cannot be split over runs, because each pass starts from the `theta`, the banks and the accumulation count that the one before left. Their group therefore sets the time of the CI run. On a machine of 15 cores shared with other jobs it took 567 s of simulation and the other group 231 s, after a build of 216 s. The two stop cases, which solve both inputs in full, were added to the second group for this reason. In one run on the same shared machine they took 319 s of it, from 244 s to 563 s, and the group still ended before the passes (596 s), so they left the CI time unchanged in that run. One run of all cases with the `-Os` build took 1421 s on the same machine under a heavier load. The `track` group took 278 s of simulation (4.8 ms simulated) on the RTL without tracking, where its command is refused, and the build with the tracking cases took 216 to 221 s against 142 s before them.
 
 The script fails a group that exits with an error, that runs past `TOP_TIMEOUT` (7200 s by default), that prints no count line or that lacks the line `case NAME ended` for one of its cases. An unknown case name stops the bench before the power-up. Each group writes `logs/run_ci_NAME.log` and its records in `run_ci/NAME`, where `NAME` is its first case. With `COVERAGE=1` each group writes its own coverage file, and the script merges them into `coverage_ci.dat`. The full run is one group, `all`.
 
@@ -245,7 +247,7 @@ python3 sim/top/calibration_vectors.py --case tests/cases/top_cal_ci.json --out 
 | Pass 1 from the identity kernels, `CAL_BLOCKS` 4 | taps, sums, `theta`, `CAL_STATUS` and `CAL_CLIPPED` bit for bit, both banks as built, one swap on each chain at a block boundary, injection on while accumulating and off at the end |
 | Pass 2 with shift 0 and input 0 ignoring `cal_inject` | an accumulator reset in mid-accumulation with an access in the first cycle after it, the accumulation started again and its sums bit for bit, injection missing on input 0 and saturation on input 1 with `theta` kept, no swap |
 | Pass 3 | a control reset in mid-solve with an access in the first cycle after it: injection off, sequencer idle, request levels from the active banks, settings and `CAL_STATUS` at their reset values, `theta` kept |
-| Pass 4 | a control reset in mid-build (design review R7 and S4): the same checks, `theta` of the finished solve kept, the idle bank half written and never requested, the output on the old bank |
+| Pass 4 | a control reset in mid-build (design review R7 and S4): the same checks, `theta` and the references of the banks in use kept although the solve changed them, the idle bank half written and never requested, the output on the old bank |
 | Pass 5 with shift 15 and both front ends ignoring `cal_inject` | a reset of both converters of input 0 through `CONVERTER` in mid-accumulation, then its retrain with the ramp selected through `ADC_SPI`: the accumulation of input 0 abandoned with no `done` at once, input 1 running to its end, both accumulators started again once 8 to 9 left blocks after alignment lost falls in the headers of input 0, the pass done, `SEQUENCE_STATE` bit 20 set and kept by a refused command. The checker compares the taps of every block committed, before the abandonment too, with the model and finds none that holds a sample of the unaligned stretch |
 | Bring-up to pass 5 | every word of every complete block of both links, except the blocks of input 0 whose input lies in the unaligned stretch, the calibrating header bit against `cal_inject`, alignment lost in no header outside that stretch, link framing, order errors. The records close here, and the checker sees nothing that follows |
 | Two `BANK_REQUEST` writes within one block | the second replaces the first before the boundary: chain 0 keeps its bank and chain 1 swaps once, on a block start, in `STATUS`, at both pair units and in the bank bit of every link header |
@@ -253,6 +255,8 @@ python3 sim/top/calibration_vectors.py --case tests/cases/top_cal_ci.json --out 
 | `TRAIN` of input 0 while the command settles (`settle` 64 blocks) | ramp selected through `ADC_SPI`, the training carried out within the command, ramp off, one accumulation per input, the pass done without failure, input 0 streaming without alignment lost |
 | Four syncs in one accumulation (`CAL_BLOCKS` 8) | the first in a skipped block, the second in a taken block, the third after the last tap of a whole taken block and the fourth after a whole skipped block, on both inputs. The whole blocks that each accumulator committed must be those of Calibration, section Blocks taken (a block is taken unless the one before it was taken whole), with one accumulation per input, no cut block committed and the pass done |
 | Right processing reset in mid-accumulation | an access in the first cycle after it, the accumulation of input 1 abandoned with no `done`, input 1 stopped with bank 0 active, the command going on, retrain of input 1 and a sync inside the start limit, both accumulators started again once, the pass done, both links at block 0 on the requested banks |
+| Stop in the build (`stop_build`) | a calibrate command with `CAL_BLOCKS` 4 at shift 5 and the injection on both inputs, stopped 4 us after `SEQUENCE_STATE` shows state 7, before the request of input 0: the command ended with the injection off, both chains on their banks three blocks later, `THETA0_*`, `THETA1_*` and the references of both inputs as before the command, and `TRACK_STATUS` bits 14 and 30 still set where they were |
+| Stop at the swap (`stop_swap`) | the same command stopped at the bank request of input 0, in state 8, by holding the stop frame before its last SCK rise until chain 0 sees the new level: chain 0 swapped three blocks later and chain 1 kept its bank, `THETA0_*` changed and `REFERENCE0_*` equal to it, `THETA1_*` and `REFERENCE1_*` as before |
 
 The full run (`tests/cases/top_cal_full.json`) has three tones of -12 dBFS as the plain input and runs three passes of the two-spectrum loop with `CAL_BLOCKS` 32. It measures the image of each tone at the link output before and after the loop. The uncorrected images must lie within 1.5 dB of `quality.image_level`, the worst image must fall by at least 15 dB, and it must lie within 6 dB of the range that `calibrate` gives over six seeds for the same passes. The default mode is not used here, because one spectrum over the few hundred blocks that a simulation can afford leaves the images worse than the identity kernels, in the model as well. Through the loop `cal_inject` must stay high on both inputs from its rise until the command ends, and every data header in that time must carry the calibrating bit, also after the first pass.
 
@@ -285,7 +289,7 @@ The bench writes what it sees into the run folder, and the checker rebuilds the 
 | `banks.txt` | after pass 1 and after the reset in mid-build | `build_bank` of the model's `theta` |
 | `events.txt` | starts, passes, `cal_inject`, the stretches with alignment lost, and the `THETA`, `CAL_STATUS` and `CAL_CLIPPED` reads | the model's loop, pass by pass |
 
-The checker finds sample zero by matching block 0 of each link with the chain model for every stream entry within `search` of the entry that the latency predicts. For each pass it then forms every accumulation from the model's taps of the blocks that the RTL took, applies the pass checks, `solve_normal` and `update`, and builds the new banks. Only the last accumulation of each input and spectrum goes into the solve, because the sequencer starts both accumulators again after an abandonment. Each change of the header bank bit must take the next built bank, and every block must match its bank on every word, so a swap shows at a block boundary.
+The checker finds sample zero by matching block 0 of each link with the chain model for every stream entry within `search` of the entry that the latency predicts. For each pass it then forms every accumulation from the model's taps of the blocks that the RTL took, applies the pass checks, `solve_normal` and `update`, and builds the new banks. A pass that a control reset cuts before its bank request keeps the model's `theta`, because `THETA` must describe the banks in use, and its half-written bank is compared with the bank built from the solve. Only the last accumulation of each input and spectrum goes into the solve, because the sequencer starts both accumulators again after an abandonment. Each change of the header bank bit must take the next built bank, and every block must match its bank on every word, so a swap shows at a block boundary.
 
 An `unaligned` event gives the stream entries at the pins and the link times at which alignment lost rose and fell in the headers of one input. The checker widens the stretch by 32 entries and 1 us on each side. It leaves the link blocks whose input lies in the stretch out of the data check and accepts alignment lost in the headers sent within it. Every block that an accumulation of that pass committed, also one abandoned later, must match a model block and hold no entry of the stretch. Pass 5 has the kind `quiet`: it is checked like a complete pass, except that the fit is not required to be valid under its flags, because its sums are zero.
 
