@@ -440,8 +440,11 @@ table gives how each port shows that it is not ready.
    * - converter lanes, word domain in reset
      - Gearing held, data ignored, ``STATUS.TRAINED`` low.
    * - synchronizer handshakes (``pulse_sync``, ``word_sync``)
-     - The request is held low while either side is in reset. A reset on
-       either side can drop a request, never create one.
+     - The request is held low while the source side is in reset. A
+       ``pulse_sync`` request raised while the destination is in reset is
+       held and delivered once the destination runs, and a ``word_sync``
+       refuses words until then. A reset on either side can drop a request,
+       never create one.
    * - snapshot trigger
      - Held for up to fifteen control cycles while the side settles after a
        reset, then refused and counted in ``SNAPSHOT_STATUS`` if the

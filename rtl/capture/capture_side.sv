@@ -201,13 +201,20 @@ module capture_side #(
     end
 
     // Pass the training request over
+    // A word domain reset clears the trainer with neither result. While a
+    // training is wanted the request is therefore raised again through every
+    // such reset, and the handshake holds it until the word domain runs.
+    logic train_wanted;
+    logic train_send;
     logic train_request;
     logic train_request_busy;
+
+    assign train_send = train_start || (train_wanted && word_hold);
 
     pulse_sync train_crossing (
         .src_clk   (clk),
         .src_rst   (rst),
-        .src_pulse (train_start),
+        .src_pulse (train_send),
         .src_busy  (train_request_busy),
         .dst_clk   (word_clk),
         .dst_rst   (word_rst),
@@ -424,8 +431,19 @@ module capture_side #(
     // which waits for the trained lane latency, so a host that sees it
     // trained can sync at once
     assign trained      = ready && (FOLLOW || beat_valid);
-    assign train_busy   = busy_seen || train_request_busy;
+    assign train_busy   = train_wanted || busy_seen || train_request_busy;
     assign train_error  = error_seen || pair_wide_taken;
+
+    // Want the training from its request until trained or the error shows
+    // The result of the last training still shows until the new request has
+    // been taken, and the trainer's busy is seen before the handshake ends.
+    always_ff @(posedge clk or posedge rst)
+        if (rst)
+            train_wanted <= 1'b0;
+        else if (train_start)
+            train_wanted <= 1'b1;
+        else if (!train_request_busy && !busy_seen && (trained || train_error))
+            train_wanted <= 1'b0;
 
     // Release words on the schedule
     logic word_clock_runs;
