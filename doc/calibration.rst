@@ -175,13 +175,18 @@ builds the identity kernels. One pass then runs these steps:
    equations, input 0 first.
 4. In the two-spectrum mode, steps 1 to 3 repeat with the rising shape.
 5. The solver solves for the residual parameters of each input and
-   subtracts them from that input's ``theta``, unless a check failed.
-6. For each input whose ``theta`` changed, the kernel builder writes the
-   idle bank from ``theta`` and requests it. The pair unit swaps at the
-   next block boundary, and the sequencer waits until the active bank
-   shows the swap.
+   subtracts them from that input's ``theta``, unless a check failed. The
+   theta store holds the result apart from ``theta``.
+6. For each input with a new ``theta``, the kernel builder writes the idle
+   bank from it, and the sequencer requests that bank and commits the new
+   ``theta`` and reference of the input in the same cycle. The pair unit
+   swaps at the next block boundary, and the sequencer waits until the
+   active bank shows the swap.
 
-The next pass measures the residual of the new kernels. The host reads
+The next pass measures the residual of the new kernels. Because the
+commit comes with the request, a command that ends before it leaves
+``theta`` on the kernels in use, and the next pass does not subtract a
+residual that ``theta`` already holds. The host reads
 ``theta`` to see the fitted mismatch. ``theta`` is cleared only by the
 board reset, because after a control reset the banks and the kernels in use
 are kept, and a later pass must continue from the parameters that built

@@ -667,7 +667,8 @@ Sequencer and calibration
    * -
      - 10, 26
      - 0
-     - the last solve changed ``theta`` of input 0 or 1
+     - the last solve gave input 0 or 1 a new ``theta``, which is
+       committed with the input's bank request
    * -
      - 11, 27
      - 0
@@ -705,6 +706,20 @@ exception is a tracking command with a bank request issued, which ends once
 the swap shows (see Events during tracking). While the sequencer is idle, a
 stop starts nothing and is not counted, and like every accepted command it
 clears bits 5 and 7.
+
+A calibrate command commits the new ``theta`` of an input, and with it the
+input's reference, in the cycle in which it issues the request for the
+chain's new bank. That is two control cycles after ``SEQUENCE_STATE`` turns
+to state 8 for the input, and in the same cycle as the request levels
+change. Until then ``THETA`` and ``REFERENCE`` of the input keep their
+values, so a stop, a failure or a control reset in any earlier state leaves
+them describing the bank in use, and so does a stop in the cycle of the
+request, which withdraws it. A ``theta`` committed with its request stays
+committed if the command then stops or fails at the swap limit, and the
+levels keep requesting that bank. If a control reset comes between the
+request and the swap and the chain has not swapped, ``theta``, the
+reference and ``TRACK_STATUS`` bit 14 or 30 of the input return to their
+values before the commit.
 
 A calibrate command raises the sequencer's injection at the first pass and
 keeps it on until the command ends, through the solve, build and swap of
@@ -913,9 +928,8 @@ Tracking
    * - ``REFERENCE0_GAIN``, ``_SKEW``, ``_BANDWIDTH`` (0x58 to 0x5A), ``REFERENCE1_...`` (0x5C to 0x5E)
      - 31:0
      - 0 after the board reset
-     - ``theta`` of the input at the end of the last calibrate pass that
-       changed it, in the format of ``THETA0_GAIN``. A control reset keeps
-       it.
+     - ``theta`` committed by the last calibrate pass that changed it, in
+       the format of ``THETA0_GAIN``. A control reset keeps it.
 
 An update ends when the solver reports that it left ``theta`` unchanged,
 or when its bank request is issued. Then ``TRACK_UPDATES`` counts it, and
@@ -1683,8 +1697,10 @@ order that the image does not fix, the table says that the order is free.
    * - control reset during a calibrate command
      - The sequence ends with the injection off. The request levels are
        reloaded from the active banks, so a half-written bank is never
-       requested. The calibration settings return to their reset values
-       and ``theta`` is kept.
+       requested. The calibration settings return to their reset values.
+       ``theta`` and the references are kept, and after a reset between a
+       bank request and its swap they take the values of the bank in use
+       (see Sequencer and calibration).
    * - processing reset of one side during a calibrate command
      - The side's accumulation is abandoned with no ``done``, and the
        other side's accumulation runs to its end. The sequencer then

@@ -8,10 +8,14 @@ module cal_theta (
     input  logic               solver_input,
     input  logic signed [31:0] solver_theta [3],
 
-    input  logic               track_write,
-    input  logic               track_input,
-    input  logic               track_bank,
+    input  logic               calibrate_commit,
+    input  logic               track_commit,
+    input  logic               commit_input,
+    input  logic               commit_bank,
     input  logic signed [31:0] track_theta [3],
+
+    input  logic               solved_input,
+    output logic signed [31:0] solved_theta [3],
 
     input  logic               banks_known,
     input  logic [1:0]         active_bank,
@@ -21,29 +25,37 @@ module cal_theta (
     output logic [1:0]         no_reference
 );
 
-    // Each input keeps three slots: the reference, which only the solver
-    // writes, and two that only tracking writes. Theta and the kept word are
-    // pointers into them, so a commit or a take-back moves a pointer and no
-    // word is copied.
-    localparam logic [1:0] SLOT_REFERENCE = 2'd0;
-    localparam logic [1:0] SLOT_FIRST     = 2'd1;
-    localparam logic [1:0] SLOT_SECOND    = 2'd2;
+    // Each input keeps four slots: two that only the solver writes and two
+    // that only tracking writes. Theta, the reference and the kept words are
+    // pointers into them, so a commit or a take-back moves pointers and no
+    // word is copied. The solver writes the calibrate slot that the
+    // reference does not hold, and the commit with the bank request makes
+    // that slot both theta and the reference.
+    localparam logic [1:0] SLOT_TRACK_FIRST  = 2'd2;
+    localparam logic [1:0] SLOT_TRACK_SECOND = 2'd3;
 
-    logic signed [31:0] first [2][3], second [2][3];
+    logic signed [31:0] calibrated [2][2][3], tracked [2][2][3];
     logic [1:0]         theta_slot [2], kept_slot [2];
     logic [1:0]         free_slot [2];
+    logic [1:0]         reference_slot, kept_reference;
+    logic [1:0]         kept_no_reference;
     logic [1:0]         theta_bank, kept_bank;
     logic [1:0]         pending;
     logic               known_last;
 
-    // Read theta through its pointer
+    // Read theta, the reference and the solved words through their pointers
     for (genvar s = 0; s < 2; s++) begin : inputs
-        assign free_slot[s] = theta_slot[s] == SLOT_FIRST ? SLOT_SECOND : SLOT_FIRST;
+        assign free_slot[s] = theta_slot[s] == SLOT_TRACK_FIRST ? SLOT_TRACK_SECOND : SLOT_TRACK_FIRST;
 
         for (genvar p = 0; p < 3; p++) begin : terms
-            assign theta[s][p] = theta_slot[s] == SLOT_SECOND ? second[s][p] :
-                                 theta_slot[s] == SLOT_FIRST  ? first[s][p]  : reference_theta[s][p];
+            assign theta[s][p] = theta_slot[s][1] ? tracked[s][theta_slot[s][0]][p]
+                                                  : calibrated[s][theta_slot[s][0]][p];
+            assign reference_theta[s][p] = calibrated[s][reference_slot[s]][p];
         end
+    end
+
+    for (genvar p = 0; p < 3; p++) begin : solved_terms
+        assign solved_theta[p] = calibrated[solved_input][!reference_slot[solved_input]][p];
     end
 
     // The store has only the board reset, so it keeps its words through a
@@ -53,73 +65,76 @@ module cal_theta (
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             for (int s = 0; s < 2; s++) begin
-                for (int p = 0; p < 3; p++) begin
-                    first[s][p]           <= '0;
-                    second[s][p]          <= '0;
-                    reference_theta[s][p] <= '0;
-                end
-                theta_slot[s] <= SLOT_REFERENCE;
-                kept_slot[s]  <= SLOT_REFERENCE;
+                for (int k = 0; k < 2; k++)
+                    for (int p = 0; p < 3; p++) begin
+                        calibrated[s][k][p] <= '0;
+                        tracked[s][k][p]    <= '0;
+                    end
+                theta_slot[s] <= '0;
+                kept_slot[s]  <= '0;
             end
-            theta_bank   <= '0;
-            kept_bank    <= '0;
-            pending      <= '0;
-            no_reference <= '1;
-            known_last   <= 1'b0;
+            reference_slot    <= '0;
+            kept_reference    <= '0;
+            kept_no_reference <= '1;
+            theta_bank        <= '0;
+            kept_bank         <= '0;
+            pending           <= '0;
+            no_reference      <= '1;
+            known_last        <= 1'b0;
         end else begin
             known_last <= banks_known;
 
-            // Follow the swap, or take the kept word back after a control reset
+            // Follow the swap, or take the kept words back after a control reset
             for (int s = 0; s < 2; s++)
                 if (banks_known && pending[s]) begin
                     if (active_bank[s] == theta_bank[s]) begin
                         pending[s] <= 1'b0;
                     end else if (!known_last) begin
-                        theta_slot[s] <= kept_slot[s];
-                        theta_bank[s] <= kept_bank[s];
-                        pending[s]    <= 1'b0;
+                        theta_slot[s]     <= kept_slot[s];
+                        theta_bank[s]     <= kept_bank[s];
+                        reference_slot[s] <= kept_reference[s];
+                        no_reference[s]   <= kept_no_reference[s];
+                        pending[s]        <= 1'b0;
                     end
                 end
 
-            // Calibrate commit, which is also the reference
-            // The calibrate command writes theta at its solve, ahead of its
-            // build and swap, so the kept word is set equal to it and a
-            // control reset leaves nothing to take back.
-            if (solver_write) begin
+            // Hold the solved words until the commit
+            if (solver_write)
                 for (int p = 0; p < 3; p++)
-                    reference_theta[solver_input][p] <= solver_theta[p];
-                theta_slot[solver_input]   <= SLOT_REFERENCE;
-                kept_slot[solver_input]    <= SLOT_REFERENCE;
-                pending[solver_input]      <= 1'b0;
-                no_reference[solver_input] <= 1'b0;
+                    calibrated[solver_input][!reference_slot[solver_input]][p] <= solver_theta[p];
+
+            // Keep the words of the bank in use at either commit
+            if (calibrate_commit || track_commit) begin
+                kept_slot[commit_input]         <= theta_slot[commit_input];
+                kept_reference[commit_input]    <= reference_slot[commit_input];
+                kept_no_reference[commit_input] <= no_reference[commit_input];
+                kept_bank[commit_input]         <= !commit_bank;
+                theta_bank[commit_input]        <= commit_bank;
+                pending[commit_input]           <= 1'b1;
             end
 
-            // Tracking commit with its bank request, into the slot that
-            // neither theta nor the reference holds
-            if (track_write) begin
+            // Calibrate commit, which is also the reference
+            if (calibrate_commit) begin
+                theta_slot[commit_input]     <= {1'b0, !reference_slot[commit_input]};
+                reference_slot[commit_input] <= !reference_slot[commit_input];
+                no_reference[commit_input]   <= 1'b0;
+            end
+
+            // Tracking commit into the tracking slot that theta does not hold
+            if (track_commit) begin
                 for (int p = 0; p < 3; p++)
-                    if (free_slot[track_input] == SLOT_SECOND)
-                        second[track_input][p] <= track_theta[p];
-                    else
-                        first[track_input][p] <= track_theta[p];
-                kept_slot[track_input]  <= theta_slot[track_input];
-                theta_slot[track_input] <= free_slot[track_input];
-                kept_bank[track_input]  <= !track_bank;
-                theta_bank[track_input] <= track_bank;
-                pending[track_input]    <= 1'b1;
+                    tracked[commit_input][free_slot[commit_input][0]][p] <= track_theta[p];
+                theta_slot[commit_input] <= free_slot[commit_input];
             end
         end
     end
 
-    // Check that no tracking commit meets a calibrate commit over the reference
-    // Such a commit would have to keep the reference word that the solver
-    // overwrites in the same cycle. The sequencer never runs the solver and
-    // tracking together.
+    // Check that the two commits never meet
+    // The sequencer never runs a calibrate and a tracking command together.
 `ifndef SYNTHESIS
     always_ff @(posedge clk)
-        if (solver_write && track_write && solver_input == track_input
-                && theta_slot[solver_input] == SLOT_REFERENCE)
-            $error("cal_theta: calibrate and tracking commits on input %0d in one cycle", solver_input);
+        if (calibrate_commit && track_commit)
+            $error("cal_theta: calibrate and tracking commits on input %0d in one cycle", commit_input);
 `endif
 
 endmodule

@@ -70,6 +70,7 @@ module sequencer #(
     output logic        request_valid,
     output logic        request_chain,
     output logic        request_bank,
+    output logic        cal_commit,
     output logic        theta_commit,
     output logic        owns_banks,
 
@@ -325,6 +326,7 @@ module sequencer #(
             cal_request       <= 1'b0;
             cal_request_chain <= 1'b0;
             cal_request_bank  <= 1'b0;
+            cal_commit        <= 1'b0;
             spi_valid         <= 1'b0;
             spi_converter     <= '0;
             spi_frame         <= '0;
@@ -356,6 +358,7 @@ module sequencer #(
             solver_valid    <= 1'b0;
             cal_build       <= 1'b0;
             cal_request     <= 1'b0;
+            cal_commit      <= 1'b0;
             spi_valid       <= 1'b0;
             train_start     <= '0;
             sync            <= 1'b0;
@@ -582,11 +585,13 @@ module sequencer #(
                         next   = IDLE;
                     end
 
-                // Request the new bank only and wait until the chain uses it
+                // Request the new bank only, commit theta in the cycle of
+                // the request and wait until the chain uses the bank
                 SWAP_SEND: begin
                     cal_request       <= 1'b1;
                     cal_request_chain <= chain;
                     cal_request_bank  <= target;
+                    cal_commit        <= 1'b1;
                     next              = SWAP_WAIT;
                 end
 
@@ -639,6 +644,7 @@ module sequencer #(
                 solver_valid    <= 1'b0;
                 cal_build       <= 1'b0;
                 cal_request     <= 1'b0;
+                cal_commit      <= 1'b0;
                 spi_valid       <= 1'b0;
                 train_start     <= '0;
                 sync            <= 1'b0;

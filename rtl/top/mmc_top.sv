@@ -141,8 +141,8 @@ module mmc_top #(
     logic signed [31:0] theta [2][3];
     logic signed [31:0] reference_theta [2][3];
     logic [1:0]  no_reference;
-    logic        solver_theta_write, solver_theta_input, theta_commit, banks_known;
-    logic signed [31:0] solver_theta [3];
+    logic        solver_theta_write, solver_theta_input, cal_commit, theta_commit, banks_known;
+    logic signed [31:0] solver_theta [3], solved_theta [3];
     logic signed [31:0] track_result [3];
     logic        tracking, track_begin, track_start, track_abort, track_select, track_busy, track_done;
     logic        track_changed, track_rejected, track_few, track_clamped, track_at_window, track_correlated;
@@ -381,6 +381,7 @@ module mmc_top #(
         .request_valid   (request_valid),
         .request_chain   (request_chain),
         .request_bank    (request_bank),
+        .cal_commit      (cal_commit),
         .theta_commit    (theta_commit),
         .owns_banks      (owns_banks),
         .spi_valid       (seq_spi_valid),
@@ -435,20 +436,23 @@ module mmc_top #(
     );
 
     cal_theta theta_store (
-        .clk             (ctrl_clk),
-        .rst             (theta_rst),
-        .solver_write    (solver_theta_write),
-        .solver_input    (solver_theta_input),
-        .solver_theta    (solver_theta),
-        .track_write     (theta_commit),
-        .track_input     (request_chain),
-        .track_bank      (request_bank),
-        .track_theta     (track_result),
-        .banks_known     (banks_known),
-        .active_bank     (active_bank_seen),
-        .theta           (theta),
-        .reference_theta (reference_theta),
-        .no_reference    (no_reference)
+        .clk              (ctrl_clk),
+        .rst              (theta_rst),
+        .solver_write     (solver_theta_write),
+        .solver_input     (solver_theta_input),
+        .solver_theta     (solver_theta),
+        .calibrate_commit (cal_commit),
+        .track_commit     (theta_commit),
+        .commit_input     (request_chain),
+        .commit_bank      (request_bank),
+        .track_theta      (track_result),
+        .solved_input     (build_chain),
+        .solved_theta     (solved_theta),
+        .banks_known      (banks_known),
+        .active_bank      (active_bank_seen),
+        .theta            (theta),
+        .reference_theta  (reference_theta),
+        .no_reference     (no_reference)
     );
 
     // Tracking solver on the input that the sequencer serves
@@ -503,10 +507,10 @@ module mmc_top #(
         .data_b    (rom_data_b)
     );
 
-    // Select theta term by term, because Icarus takes no conditional of
-    // whole unpacked arrays
+    // Build from the tracking result or the solved words, selected term by
+    // term because Icarus takes no conditional of whole unpacked arrays
     for (genvar term = 0; term < 3; term++) begin : builder_theta
-        assign build_theta[term] = tracking ? track_result[term] : build_chain ? theta[1][term] : theta[0][term];
+        assign build_theta[term] = tracking ? track_result[term] : solved_theta[term];
     end
 
     cal_builder builder (

@@ -64,6 +64,7 @@ module tb_track_check;
     // Theta store and tracking solver
     logic               solver_write = 1'b0;
     logic               solver_write_input = 1'b0;
+    logic               calibrate_commit = 1'b0;
     logic signed [31:0] solver_theta [3] = '{100, 200, 300};
     logic               banks_known = 1'b0;
     logic signed [31:0] theta [2][3];
@@ -99,7 +100,7 @@ module tb_track_check;
         .build_busy (build_busy), .build_done (build_done),
         .active_bank (active_bank), .bank_request (bank_request),
         .request_valid (request_valid), .request_chain (request_chain), .request_bank (request_bank),
-        .theta_commit (theta_commit), .owns_banks (owns_banks),
+        .cal_commit (), .theta_commit (theta_commit), .owns_banks (owns_banks),
         .spi_valid (spi_valid), .spi_converter (spi_converter), .spi_frame (spi_frame), .spi_busy (1'b0),
         .owns_spi (owns_spi), .pattern_unknown (4'd0),
         .train_start (train_start), .train_busy (2'b00), .trained (2'b11), .train_error (2'b00),
@@ -109,7 +110,9 @@ module tb_track_check;
     cal_theta store (
         .clk (clk), .rst (theta_rst),
         .solver_write (solver_write), .solver_input (solver_write_input), .solver_theta (solver_theta),
-        .track_write (theta_commit), .track_input (request_chain), .track_bank (request_bank), .track_theta (result),
+        .calibrate_commit (calibrate_commit), .track_commit (theta_commit),
+        .commit_input (calibrate_commit ? solver_write_input : request_chain), .commit_bank (request_bank),
+        .track_theta (result), .solved_input (1'b0), .solved_theta (),
         .banks_known (banks_known), .active_bank (active_bank),
         .theta (theta), .reference_theta (reference_theta), .no_reference (no_reference)
     );
@@ -267,11 +270,13 @@ module tb_track_check;
         check(!busy && refusals == 1, "tracking refused without a reference");
         @(negedge clk);
         solver_write = 1'b1;
+        calibrate_commit = 1'b1;
         solver_write_input = 1'b0;
         @(negedge clk);
         solver_write_input = 1'b1;
         @(negedge clk);
         solver_write = 1'b0;
+        calibrate_commit = 1'b0;
         @(negedge clk);
         check(no_reference == 2'b00 && reference_theta[1][2] == 300, "calibrate commit sets both references");
         track_blocks = 27'd1023;

@@ -538,9 +538,12 @@ def check_run(case, vectors, folder, checks):
             if any(flags[side].values()) and record["kind"] != "quiet":
                 checks(f"{label} input {side}: the fit alone would change theta", fit.valid and any(fit.theta),
                        "so a flag is what keeps theta")
+            # A pass cut before its bank request leaves theta as it was
             if changed:
-                theta[side] = cal.update(theta[side], fit)
-                record["built"][side] = cal.build_bank(theta[side])
+                solved = cal.update(theta[side], fit)
+                record["built"][side] = cal.build_bank(solved)
+                if record["kind"] != "reset_build":
+                    theta[side] = solved
                 if record["kind"] in ("complete", "quiet"):
                     builds[side].append(record["built"][side])
         record["theta"] = [list(theta[0]), list(theta[1])]

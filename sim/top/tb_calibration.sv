@@ -1032,7 +1032,7 @@ module tb_calibration #(
 
     // Outcome of a control reset during a calibrate command
     task automatic control_reset_outcome(input string label, input logic [31:0] theta_before [6],
-                                         input logic [1:0] banks_before, input bit theta_kept);
+                                         input logic [1:0] banks_before);
         logic [31:0] value;
         logic [31:0] theta [6];
         bit same;
@@ -1060,13 +1060,8 @@ module tb_calibration #(
         same = 1'b1;
         for (int i = 0; i < 6; i++)
             same &= theta[i] == theta_before[i];
-        if (theta_kept)
-            check(same, {label, ": theta kept"}, $sformatf("%0d %0d %0d, %0d %0d %0d", $signed(theta[0]),
-                  $signed(theta[1]), $signed(theta[2]), $signed(theta[3]), $signed(theta[4]), $signed(theta[5])));
-        else
-            check(!same, {label, ": theta moved by the finished solve"},
-                  $sformatf("%0d %0d %0d, %0d %0d %0d", $signed(theta[0]), $signed(theta[1]), $signed(theta[2]),
-                            $signed(theta[3]), $signed(theta[4]), $signed(theta[5])));
+        check(same, {label, ": theta kept"}, $sformatf("%0d %0d %0d, %0d %0d %0d", $signed(theta[0]),
+              $signed(theta[1]), $signed(theta[2]), $signed(theta[3]), $signed(theta[4]), $signed(theta[5])));
     endtask
 
     // Sequence of the CI run
@@ -1150,7 +1145,7 @@ module tb_calibration #(
         #(20.0 * US);
         domain_reset("pass3: control", 3);
         check(solver_busy_at_ctrl_reset, "pass3: the reset came while the solver was busy");
-        control_reset_outcome("pass3", theta2, banks, 1'b1);
+        control_reset_outcome("pass3", theta2, banks);
         theta3 = theta2;
 
         // Pass 4 cut by a control reset in mid-build, bank 0 half written.
@@ -1171,7 +1166,7 @@ module tb_calibration #(
               "pass4: the reset came in mid-build",
               $sformatf("%0d words of chain %0d bank %0d written", build_words_at_ctrl_reset, build_chain_seen,
                         build_bank_seen));
-        control_reset_outcome("pass4", theta3, banks, 1'b0);
+        control_reset_outcome("pass4", theta3, banks);
         if (build_chain_seen >= 0)
             dump_bank(build_chain_seen, build_bank_seen, "pass4", "partial");
 

@@ -51,6 +51,8 @@ module tb_cal_solver;
   logic               theta_write, theta_input;
   logic signed [31:0] theta_new [3];
   logic signed [31:0] no_track [3];
+  logic signed [31:0] solved_theta [3];
+  logic               calibrate_commit = 1'b0, commit_input = 1'b0, solved_input = 1'b0;
   logic signed [31:0] reference_theta [2][3];
   logic [1:0]         no_reference;
 
@@ -82,7 +84,8 @@ module tb_cal_solver;
     .saturated(saturated)
   );
 
-  // Keep theta in the store, as the top level does
+  // Keep theta in the store, as the top level does, and commit it as the
+  // sequencer does with the bank request
   assign no_track = '{0, 0, 0};
 
   cal_theta store (
@@ -91,10 +94,13 @@ module tb_cal_solver;
     .solver_write(theta_write),
     .solver_input(theta_input),
     .solver_theta(theta_new),
-    .track_write(1'b0),
-    .track_input(1'b0),
-    .track_bank(1'b0),
+    .calibrate_commit(calibrate_commit),
+    .track_commit(1'b0),
+    .commit_input(commit_input),
+    .commit_bank(1'b0),
     .track_theta(no_track),
+    .solved_input(solved_input),
+    .solved_theta(solved_theta),
     .banks_known(1'b0),
     .active_bank(2'b00),
     .theta(theta),
@@ -315,6 +321,7 @@ module tb_cal_solver;
 
   // Track the expected theta
   longint model_theta[2][3];
+  longint solved_model[2][3];
   int solve_cycles = 0;
 
   // Compare theta of both inputs
@@ -378,10 +385,17 @@ module tb_cal_solver;
         solve_cycles = cycles;
       $display("    solve of input %0d: %0d cycles", i, cycles);
 
-      // Check the outcome of this input
-      if (field(slot[i], 6) != 0)
-        for (int p = 0; p < 3; p++)
-          model_theta[i][p] = sat32(model_theta[i][p] - field(slot[i], 10 + p));
+      // Check the outcome of this input, with theta kept until the commit
+      if (field(slot[i], 6) != 0) begin
+        solved_input = 1'(i);
+        #1;
+        for (int p = 0; p < 3; p++) begin
+          solved_model[i][p] = sat32(model_theta[i][p] - field(slot[i], 10 + p));
+          check(longint'(solved_theta[p]) == solved_model[i][p],
+                $sformatf("%s: solved theta[%0d][%0d] %0d, expected %0d", what, i, p, solved_theta[p],
+                          solved_model[i][p]));
+        end
+      end
       check_theta($sformatf("%s, after the solve of input %0d", what, i));
       check(qualified[i] === 10'(field(slot[i], 4)),
             $sformatf("%s: qualified[%0d] %0d, expected %0d", what, i, qualified[i], field(slot[i], 4)));
@@ -394,6 +408,22 @@ module tb_cal_solver;
       check(saturated[i] === (field(slot[i], 9) != 0),
             $sformatf("%s: saturated[%0d] %0d, expected %0d", what, i, saturated[i], field(slot[i], 9)));
     end
+
+    // Commit each changed input, which makes its theta the reference too
+    for (int i = 0; i < 2; i++)
+      if (field(slot[i], 6) != 0) begin
+        @(negedge clk);
+        calibrate_commit = 1'b1;
+        commit_input = 1'(i);
+        @(negedge clk);
+        calibrate_commit = 1'b0;
+        model_theta[i] = solved_model[i];
+      end
+    check_theta($sformatf("%s, after the commits", what));
+    for (int i = 0; i < 2; i++)
+      for (int p = 0; p < 3; p++)
+        check(reference_theta[i][p] == theta[i][p],
+              $sformatf("%s: reference[%0d][%0d] %0d, theta %0d", what, i, p, reference_theta[i][p], theta[i][p]));
   endtask
 
   // Reset the control domain

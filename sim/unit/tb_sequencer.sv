@@ -62,6 +62,7 @@ module tb_sequencer #(
     logic        request_valid;
     logic        request_chain;
     logic        request_bank;
+    logic        cal_commit;
     logic        owns_banks;
     logic        spi_valid;
     logic [1:0]  spi_converter;
@@ -121,6 +122,7 @@ module tb_sequencer #(
         .request_valid   (request_valid),
         .request_chain   (request_chain),
         .request_bank    (request_bank),
+        .cal_commit      (cal_commit),
         .owns_banks      (owns_banks),
         .spi_valid       (spi_valid),
         .spi_converter   (spi_converter),
@@ -241,8 +243,12 @@ module tb_sequencer #(
                 if (build_bank == active_bank[build_chain] || bank_request[2 * build_chain + build_bank])
                     idle_bank_errors++;
             end
-            if (request_valid)
+            if (request_valid && cal_commit)
+                work.push_back($sformatf("request %0d %0d commit", request_chain, request_bank));
+            else if (request_valid)
                 work.push_back($sformatf("request %0d %0d", request_chain, request_bank));
+            else if (cal_commit)
+                work.push_back("commit without a request");
             if (train_start != 2'b00)
                 work.push_back($sformatf("train %0d", train_start));
             if (sync)
@@ -272,8 +278,8 @@ module tb_sequencer #(
                              owns_banks, owns_spi, current, busy_cycles);
                 owns_errors++;
             end
-            if (!busy && (acc_start || solver_valid || build_start || request_valid || spi_valid || train_start != 0 ||
-                          sync || inject != 0)) begin
+            if (!busy && (acc_start || solver_valid || build_start || request_valid || cal_commit || spi_valid ||
+                          train_start != 0 || sync || inject != 0)) begin
                 if (stray == 0)
                     $display("[%8.2f us] request while idle: %b%b%b%b%b%b%b inject %b", $realtime / 1000.0, acc_start,
                              solver_valid, build_start, request_valid, spi_valid, train_start != 0, sync, inject);
@@ -835,7 +841,7 @@ module tb_sequencer #(
             for (int i = 0; i < 2; i++)
                 if (changed[p][i]) begin
                     items.push_back($sformatf("build %0d %0d", i, !active[i]));
-                    items.push_back($sformatf("request %0d %0d", i, !active[i]));
+                    items.push_back($sformatf("request %0d %0d commit", i, !active[i]));
                     items.push_back($sformatf("swap %0d %0d", i, !active[i]));
                     active[i] = !active[i];
                     states_text = {states_text, "7 8 "};

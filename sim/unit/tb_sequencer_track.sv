@@ -134,7 +134,7 @@ module tb_sequencer_track #(
     logic [2:0]  track_held = '0;
 
     logic        build_start, build_chain, build_bank;
-    logic signed [31:0] build_theta [3];
+    logic signed [31:0] build_theta [3], solved_theta [3];
     logic        build_busy = 1'b0, build_done = 1'b0;
     logic        build_we = 1'b0, build_coef_chain = 1'b0, build_coef_bank = 1'b0;
     logic [9:0]  build_addr = '0;
@@ -641,7 +641,7 @@ module tb_sequencer_track #(
     logic        request_valid, request_chain, request_bank, owns_spi;
     logic        banks_known;
     logic [1:0]  no_reference;
-    logic        tracking, track_begin, track_select, theta_commit, build_drop;
+    logic        tracking, track_begin, track_select, cal_commit, theta_commit, build_drop;
     logic [2:0]  track_state [2];
     logic [1:0]  track_abandoned, track_report, acc_track;
     logic [3:0]  track_shift;
@@ -834,6 +834,7 @@ module tb_sequencer_track #(
         .request_valid   (request_valid),
         .request_chain   (request_chain),
         .request_bank    (request_bank),
+        .cal_commit      (cal_commit),
         .theta_commit    (theta_commit),
         .owns_banks      (owns_banks),
         .spi_valid       (),
@@ -853,27 +854,30 @@ module tb_sequencer_track #(
     );
 
     cal_theta theta_store (
-        .clk             (clk),
-        .rst             (theta_rst),
-        .solver_write    (solver_theta_valid),
-        .solver_input    (solver_theta_input),
-        .solver_theta    (solver_theta),
-        .track_write     (theta_commit),
-        .track_input     (request_chain),
-        .track_bank      (request_bank),
-        .track_theta     (track_result),
-        .banks_known     (banks_known),
-        .active_bank     (active_seen),
-        .theta           (theta),
-        .reference_theta (reference),
-        .no_reference    (no_reference)
+        .clk              (clk),
+        .rst              (theta_rst),
+        .solver_write     (solver_theta_valid),
+        .solver_input     (solver_theta_input),
+        .solver_theta     (solver_theta),
+        .calibrate_commit (cal_commit),
+        .track_commit     (theta_commit),
+        .commit_input     (request_chain),
+        .commit_bank      (request_bank),
+        .track_theta      (track_result),
+        .solved_input     (build_chain),
+        .solved_theta     (solved_theta),
+        .banks_known      (banks_known),
+        .active_bank      (active_seen),
+        .theta            (theta),
+        .reference_theta  (reference),
+        .no_reference     (no_reference)
     );
 
     // Serve the tracking solver and the builder as mmc_top does
     for (genvar t = 0; t < 3; t++) begin : terms
         assign track_theta[t]     = track_select ? theta[1][t] : theta[0][t];
         assign track_reference[t] = track_select ? reference[1][t] : reference[0][t];
-        assign build_theta[t]     = tracking ? track_result[t] : build_chain ? theta[1][t] : theta[0][t];
+        assign build_theta[t]     = tracking ? track_result[t] : solved_theta[t];
     end
 
     assign track_saturated = acc_clipped[track_select] != 16'd0;
@@ -914,6 +918,7 @@ module tb_sequencer_track #(
     int   update_end_cycle [2] = '{0, 0};
     bit   timing_watch = 1'b0;
     logic signed [31:0] theta_seen [2][3];
+    logic signed [31:0] cal_solved [2][3];
     logic [3:0] request_seen = '0;
     logic [3:0] state_seen = '0;
 
@@ -985,6 +990,12 @@ module tb_sequencer_track #(
                 else
                     completed[track_input]++;
             end
+            // A calibrate build takes the words of the last solve of its input
+            if (solver_theta_valid)
+                cal_solved[solver_theta_input] = solver_theta;
+            if (!tracking && build_start && !theta_equal(build_theta, cal_solved[build_chain]))
+                fault("build theta", $sformatf("chain %0d: %s, solved %s", build_chain, theta_text(build_theta),
+                                               theta_text(cal_solved[build_chain])));
             if (tracking && build_start) begin
                 int c;
                 c = int'(build_chain);
@@ -1001,8 +1012,9 @@ module tb_sequencer_track #(
             end
 
             // Theta is committed in the cycle the levels come to name the
-            // other bank, and moves at no other time
-            if (tracking && state_seen == 4'd10)
+            // other bank, and moves at no other time during a calibrate or
+            // tracking command
+            if (sequence_state inside {[4'd4:4'd8], 4'd10} && state_seen inside {[4'd4:4'd8], 4'd10})
                 for (int c = 0; c < 2; c++) begin
                     bit moved;
                     bit requested;

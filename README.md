@@ -481,11 +481,7 @@ failure.
     bounds them to 20.8 ns, 0.8 ns inside that figure, and the routed
     figures are 5.3 to 6.5 ns. No bench starts an accumulation right after
     the accumulator becomes ready with a block in flight.
-21. **Theta before the swap.** The calibrate command writes `theta` at the
-    solve, before the kernel build and the swap, so a control reset between
-    the solve and the swap leaves `theta` ahead of the bank in use. This was
-    found while specifying tracking and is not tested.
-22. **Upgrade size.** On d2ca0be, the release 2.0 run, the image grew by
+21. **Upgrade size.** On d2ca0be, the release 2.0 run, the image grew by
     4,978 LUT4 against release 1.2, 80 over the bar of 4,898. d89a35d
     keeps `theta` and the kept word as pointers into three slots per input,
     which takes the growth to 4,421 LUT4 (`runs/unit-sizes-theta-store`),

@@ -245,7 +245,7 @@ python3 sim/top/calibration_vectors.py --case tests/cases/top_cal_ci.json --out 
 | Pass 1 from the identity kernels, `CAL_BLOCKS` 4 | taps, sums, `theta`, `CAL_STATUS` and `CAL_CLIPPED` bit for bit, both banks as built, one swap on each chain at a block boundary, injection on while accumulating and off at the end |
 | Pass 2 with shift 0 and input 0 ignoring `cal_inject` | an accumulator reset in mid-accumulation with an access in the first cycle after it, the accumulation started again and its sums bit for bit, injection missing on input 0 and saturation on input 1 with `theta` kept, no swap |
 | Pass 3 | a control reset in mid-solve with an access in the first cycle after it: injection off, sequencer idle, request levels from the active banks, settings and `CAL_STATUS` at their reset values, `theta` kept |
-| Pass 4 | a control reset in mid-build (design review R7 and S4): the same checks, `theta` of the finished solve kept, the idle bank half written and never requested, the output on the old bank |
+| Pass 4 | a control reset in mid-build (design review R7 and S4): the same checks, `theta` kept as before the pass because the solve is committed only with the bank request, the idle bank half written and never requested, the output on the old bank |
 | Pass 5 with shift 15 and both front ends ignoring `cal_inject` | a reset of both converters of input 0 through `CONVERTER` in mid-accumulation, then its retrain with the ramp selected through `ADC_SPI`: the accumulation of input 0 abandoned with no `done` at once, input 1 running to its end, both accumulators started again once 8 to 9 left blocks after alignment lost falls in the headers of input 0, the pass done, `SEQUENCE_STATE` bit 20 set and kept by a refused command. The checker compares the taps of every block committed, before the abandonment too, with the model and finds none that holds a sample of the unaligned stretch |
 | Bring-up to pass 5 | every word of every complete block of both links, except the blocks of input 0 whose input lies in the unaligned stretch, the calibrating header bit against `cal_inject`, alignment lost in no header outside that stretch, link framing, order errors. The records close here, and the checker sees nothing that follows |
 | Two `BANK_REQUEST` writes within one block | the second replaces the first before the boundary: chain 0 keeps its bank and chain 1 swaps once, on a block start, in `STATUS`, at both pair units and in the bank bit of every link header |
@@ -282,7 +282,7 @@ The bench writes what it sees into the run folder, and the checker rebuilds the 
 | `frames0.txt`, `frames1.txt` | every link frame after the sync of the bring-up | each word of every complete block against the chain model, with the bank that its headers name |
 | `taps.txt` | every block that an accumulator commits | the chain model's taps of the matching block |
 | `sums.txt` | at the `done` of every accumulation | `Accumulator` on the model's taps of exactly the blocks committed after the start |
-| `banks.txt` | after pass 1 and after the reset in mid-build | `build_bank` of the model's `theta` |
+| `banks.txt` | after pass 1 and after the reset in mid-build | `build_bank` of the `theta` that the model solved in that pass |
 | `events.txt` | starts, passes, `cal_inject`, the stretches with alignment lost, and the `THETA`, `CAL_STATUS` and `CAL_CLIPPED` reads | the model's loop, pass by pass |
 
 The checker finds sample zero by matching block 0 of each link with the chain model for every stream entry within `search` of the entry that the latency predicts. For each pass it then forms every accumulation from the model's taps of the blocks that the RTL took, applies the pass checks, `solve_normal` and `update`, and builds the new banks. Only the last accumulation of each input and spectrum goes into the solve, because the sequencer starts both accumulators again after an abandonment. Each change of the header bank bit must take the next built bank, and every block must match its bank on every word, so a swap shows at a block boundary.
