@@ -293,7 +293,7 @@ The bench writes what it sees into the run folder, and the checker rebuilds the 
 | `frames0.txt`, `frames1.txt` | every link frame after the sync of the bring-up | each word of every complete block against the chain model, with the bank that its headers name |
 | `taps.txt` | every block that an accumulator commits | the chain model's taps of the matching block |
 | `sums.txt` | at the `done` of every accumulation | `Accumulator` on the model's taps of exactly the blocks committed after the start |
-| `banks.txt` | after pass 1 and after the reset in mid-build | `build_bank` of the model's `theta` |
+| `banks.txt` | after pass 1 and after the reset in mid-build | `build_bank` of the `theta` that the model solved in that pass |
 | `events.txt` | starts, passes, `cal_inject`, the stretches with alignment lost, and the `THETA`, `CAL_STATUS` and `CAL_CLIPPED` reads | the model's loop, pass by pass |
 
 The checker finds sample zero by matching block 0 of each link with the chain model for every stream entry within `search` of the entry that the latency predicts. For each pass it then forms every accumulation from the model's taps of the blocks that the RTL took, applies the pass checks, `solve_normal` and `update`, and builds the new banks. A pass that a control reset cuts before its bank request keeps the model's `theta`, because `THETA` must describe the banks in use, and its half-written bank is compared with the bank built from the solve. Only the last accumulation of each input and spectrum goes into the solve, because the sequencer starts both accumulators again after an abandonment. Each change of the header bank bit must take the next built bank, and every block must match its bank on every word, so a swap shows at a block boundary.
