@@ -551,10 +551,12 @@ request from the sequencer are ORed, so either one is carried out.
        ``COEF_ADDRESS`` is written
    * - 21, 22
      - ``TRAIN_BUSY``
-     - training of input 0 or 1 in progress. ``TRAINED`` or ``TRAIN_ERROR``
-       can be set up to 1.1 us after this bit clears, or later if the phase
-       of the word clock moves meanwhile. Wait for one of them, not for this
-       bit to clear, to see a training end.
+     - training of input 0 or 1 requested or in progress, until ``TRAINED``
+       or ``TRAIN_ERROR`` of the input is set. The bit clears one processing
+       cycle after that result, and the two cross into the control clock
+       separately, so a read can show it clear up to one control cycle
+       (20 ns) before the result. Wait for ``TRAINED`` or ``TRAIN_ERROR``,
+       not for this bit to clear, to see a training end.
    * - 23, 24
      - ``TRAIN_ERROR``
      - training of input 0 or 1 failed, or its pair is more than a quarter
