@@ -7,9 +7,11 @@
 # half of its side, and the solver, the tracking solver, the basis ROM that
 # they share, the kernel builder and the sequencer sit across the middle,
 # where the routes from both accumulators and to both coefficient banks are
-# shortest. Regions are in tiles, x from 0 (left) to 126, y from 0 (top) to
-# 95, both ends included. A cell takes the region of the first prefix it
-# matches, so the narrower prefixes come first.
+# shortest. The middle spans both accumulators over the whole height,
+# because the static placer's legaliser never ends in a crowded region.
+# Regions are in tiles, x from 0 (left) to 126, y from 0 (top) to 95, both
+# ends included. A cell takes the region of the first prefix it matches, so
+# the narrower prefixes come first.
 REGIONS = {
     "left_link": (0, 34, 24, 95),
     "right_link": (102, 4, 126, 56),
@@ -17,7 +19,7 @@ REGIONS = {
     "right_accumulator": (64, 0, 90, 95),
     "left_side": (0, 0, 62, 95),
     "right_side": (64, 0, 126, 95),
-    "middle": (44, 12, 82, 83),
+    "middle": (36, 0, 90, 95),
 }
 
 PREFIXES = [
