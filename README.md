@@ -100,12 +100,32 @@ without a place and route of its own. The image built from main is not
 the shipping image, and the release 1.2 figures below belong to 404d457
 only.
 
+Since then five faults of the upgrade tree are mended, each with a test
+that failed before it: a converter reset or word clock restart during a
+lane training, or during the restart wait with a `TRAIN` held, now
+restarts the training, and `STATUS.TRAIN_BUSY` stays set until `TRAINED`
+or `TRAIN_ERROR` (control bench); a calibrate pass commits `theta` and the
+reference of an input with its bank request, so a stop, a control reset or
+a failed build or swap leaves them on the bank in use (calibration bench,
+cases `stop_build` and `stop_swap`, pass 4); the accumulator's control
+flags and every soft reset are cleared on edges of their own clock, and the
+crossing check fails a reset of other sources that clears flops read by
+reset flops of their clock (`runs/crossing-check`); the right phase check's
+0.5 ns skew is read from every routed seed; and the ODDRX2F model holds the
+link lanes low through a board reset. The mended tree has not been placed
+and routed, and the release steps have not been run on it. The middle
+region now spans both accumulators, after seed 2 stayed in the placer's
+legalisation with the old one; on the netlist before the mends, seeds 1 and
+2 with the new region met every clock with no hold violation, and both
+missed the phase check skew bound, 0.71 and 0.51 ns against 0.5 ns
+(`runs/pnr-middle-region`, known issue 22).
+
 | Upgrade bar | Figure | Run |
 |---|---|---|
 | growth at most a tenth of release 1.2: 4,898 LUT4, 16 DP16KD, 11 MULT18X18D | 4,978 LUT4 on d2ca0be (missed), 4,421 on d89a35d; 6 DP16KD; 4 MULT18X18D | `make unit-sizes`, `runs/release-2.0`, `runs/unit-sizes-theta-store` |
 | pins, I/O standards, bank voltages, clocks identical to release 1.2 | identical | `make shipping-compare` (CI, release run) |
 | regions of capture, chains and link identical to release 1.2 | identical | `make shipping-compare` |
-| every clock met on all four seeds, no hold violation, crossing check clean | open: seeds 3 and 4 of d2ca0be and seeds 1 and 4 of 2e13145 meet every clock with no hold violation; seed 2 did not route on d2ca0be, and seeds 2 and 3 of 2e13145 stayed in placement; the crossing check passes (1,046 checks, CI) | `runs/release-2.0` |
+| every clock met on all four seeds, no hold violation, crossing check clean | open: seeds 3 and 4 of d2ca0be and seeds 1 and 4 of 2e13145 meet every clock with no hold violation; seed 2 did not route on d2ca0be, and seeds 2 and 3 of 2e13145 stayed in placement; on the netlist of 8501932 with the new middle region seeds 1 and 2 meet every clock and miss the phase check skew; the mended tree is not routed; the crossing check passes (1,840 checks with the reset domain rule, CI) | `runs/release-2.0`, `runs/pnr-middle-region` |
 | images after every tracking update at least 80 dBc below a full-scale tone over the lower 90% of the band | open: from a two-spectrum calibration of 2^16 or more blocks per spectrum 68 of 72 drift and hold runs meet it, a skew drift under a lone tone below about 8 MHz reaches -70.7 dBc; from the default one-injection calibration four signals miss it through the weak direction | `runs/model-tracking` (model) |
 | noise floor raised by at most 0.3 dB | 0.10 to 0.12 dB; tracking changes only the kernels | `runs/model-noise` [33ee866] |
 | latency constant, equal for both inputs, the same sample after each sync, at most 80 us | 42.8386 to 42.8398 us over 24 locks, the same sample on both inputs at every lock | top-locks step of the release run [d2ca0be] |
@@ -291,8 +311,12 @@ failure.
    clock, and seed 2 was still routing after an hour with its overused
    wires falling ever more slowly; with the solver in the middle region
    (2e13145) seeds 1 and 4 met every clock and seeds 2 and 3 stayed in the
-   placer's strict legalisation for more than 40 minutes, which points at a
-   middle region too full for it (not confirmed, `runs/release-2.0`). The
+   placer's strict legalisation for more than 40 minutes (`runs/release-2.0`).
+   On the netlist of 8501932 the same region held seed 2 in legalisation
+   again, and seed 1 stopped routing at its limit; with the middle region
+   over both accumulators both seeds met every clock, seed 2's right
+   processing clock at 122.5 MHz against 120 (`runs/pnr-middle-region`).
+   The mended tree has not been routed with it. The
    control clock, which carries the tracking solver, reaches 64.0 to 68.6
    MHz against 50 MHz on the seeds that routed, where release 1.2 had 72.0
    to 83.8 MHz. For the shipping image: every clock is met on all four seeds [404d457].
@@ -488,9 +512,19 @@ failure.
 21. **Upgrade size.** On d2ca0be, the release 2.0 run, the image grew by
     4,978 LUT4 against release 1.2, 80 over the bar of 4,898. d89a35d
     keeps `theta` and the kept word as pointers into three slots per input,
-    which takes the growth to 4,421 LUT4 (`runs/unit-sizes-theta-store`),
+    which takes the growth to 4,421 LUT4 (`runs/unit-sizes-theta-store`).
+    The theta commit at the bank request now uses four slots per input, and
+    `make unit-sizes` has not been run on it. d89a35d
     and passed the tracking, calibration and control benches and the CI
     synthesis, but it has had no place and route, gate-level, coverage or
     release run. It relies on the sequencer never committing a calibrate
     and a tracking `theta` on one input in the same cycle, which a
     simulation check watches and no proof covers.
+22. **Phase check skew.** Clocks and resets bounds the arrivals of `beat`
+    and `beat_half` at the right processing clock to within 0.5 ns of each
+    other, and `flow/report.py` now reads them from every routed seed. On
+    the netlist of 8501932 seeds 1 and 2 miss it, with 0.71 and 0.51 ns
+    (`runs/pnr-middle-region`), so a sync can start the right schedule one
+    processing cycle apart from one sync to the next. The two flops are
+    placed freely; fixing them and their sampling flops in place has not
+    been tried, and the mended tree has not been routed.
