@@ -664,8 +664,8 @@ its synchronizer.
      - ``beat``, ``beat_half`` (phase check)
      - ``sync_2ff``, a measurement
      - the two arrivals within 0.5 ns of each other (see below)
-     - ``flow/report.py`` with ``flow/skews.csv``, not routed in the
-       upgrade image
+     - ``flow/report.py`` with ``flow/skews.csv`` after every place and
+       route. ``runs/pnr-middle-region`` misses it (0.71 and 0.51 ns).
    * - converter word (each side)
      - processing (same side)
      - elastic buffer write count
