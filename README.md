@@ -486,7 +486,10 @@ failure.
     keeps `theta` and the kept word as pointers into three slots per input,
     which takes the growth to 4,421 LUT4 (`runs/unit-sizes-theta-store`),
     and passed the tracking, calibration and control benches and the CI
-    synthesis, but it has had no place and route, gate-level, coverage or
-    release run. It relies on the sequencer never committing a calibrate
-    and a tracking `theta` on one input in the same cycle, which a
-    simulation check watches and no proof covers.
+    synthesis. The calibrate commit with the bank request adds a second
+    calibrate slot per input and the solver's words of both inputs, which
+    takes the growth to 4,733 LUT4 (`cal_theta` 628, `make unit-sizes`).
+    Neither tree has had a place and route, gate-level, coverage or
+    release run. The store relies on the sequencer never committing a
+    calibrate and a tracking `theta` on one input in the same cycle, which
+    a simulation check watches and no proof covers.
