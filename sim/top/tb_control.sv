@@ -963,6 +963,10 @@ module tb_control #(
         reg_write(CONVERTER, 32'h0000_0300);
         reg_write(RESET, 32'h8);
         wait (`CONTROL_RESET);
+
+        // Sample after the reset's own time step, since the soft reset now
+        // rises on a control edge, in the step in which it clears the flops
+        #1;
         check(inject_seen === 2'b00, "control reset drops the host injection at once", $sformatf("cal_inject %b", cal_inject));
         reg_write(COEF_DATA_MID, 32'h0bad_0bad);
         reg_read(COEF_DATA_MID, value);

@@ -512,14 +512,15 @@ failure.
 21. **Upgrade size.** On d2ca0be, the release 2.0 run, the image grew by
     4,978 LUT4 against release 1.2, 80 over the bar of 4,898. d89a35d
     keeps `theta` and the kept word as pointers into three slots per input,
-    which takes the growth to 4,421 LUT4 (`runs/unit-sizes-theta-store`).
-    The theta commit at the bank request now uses four slots per input, and
-    `make unit-sizes` has not been run on it. d89a35d
+    which takes the growth to 4,421 LUT4 (`runs/unit-sizes-theta-store`),
     and passed the tracking, calibration and control benches and the CI
-    synthesis, but it has had no place and route, gate-level, coverage or
-    release run. It relies on the sequencer never committing a calibrate
-    and a tracking `theta` on one input in the same cycle, which a
-    simulation check watches and no proof covers.
+    synthesis. The calibrate commit with the bank request adds a second
+    calibrate slot per input and the solver's words of both inputs, which
+    takes the growth to 4,733 LUT4 (`cal_theta` 628, `make unit-sizes`).
+    Neither tree has had a place and route, gate-level, coverage or
+    release run. The store relies on the sequencer never committing a
+    calibrate and a tracking `theta` on one input in the same cycle, which
+    a simulation check watches and no proof covers.
 22. **Phase check skew.** Clocks and resets bounds the arrivals of `beat`
     and `beat_half` at the right processing clock to within 0.5 ns of each
     other, and `flow/report.py` now reads them from every routed seed. On
