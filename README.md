@@ -32,8 +32,9 @@ nothing else running (825 s on [c44626c] while the release run's last
 steps took about three cores). On a clean clone of [eff9384], the upgrade
 with the theta store on slot pointers, it passed in 1065 s while a
 gate-level build shared the machine, on [b073e47] in 979 s, and on
-[e5d8739], with the five mends, in 1043 s. The calibration testbench's CI cases run in two simulations side by side, and its pass
-chain is the longest step (known issue 12).
+[e5d8739], with the five mends, in 1043 s. The calibration testbench's
+CI cases run in two simulations side by side, and its pass chain is the
+longest step (known issue 12).
 
 | Target | What it does |
 |---|---|
