@@ -795,7 +795,10 @@ to the D input of the right synchronizer. ``flow/report.py`` takes both
 from nextpnr's detailed timing report and fails a seed whose arrivals
 differ by more than 0.5 ns at the fast or the slow delays, or whose report
 lacks either net. The right clock's route to the two sampling flops and the
-duty cycle of the left processing clock are not in the figure.
+duty cycle of the left processing clock are not in the figure. The
+floorplan places the two launching flops in the tiles on either side of
+the tile that holds the two sampling flops, so both routes are one tile
+long.
 
 Timing constraints
 ------------------

@@ -158,8 +158,73 @@ print(f"floorplan: {free} cells left free at the boundary")
 print(f"floorplan: {feed_cells} feed cells of carry chains with their chain's region")
 print(f"floorplan: {chains_freed} carry chains left free across a boundary")
 
+# Fix the phase check's two left flops and their first right samples in three
+# neighbouring tiles, so the two routes into the samples are short and equal.
+# Clocks and resets bounds their arrivals to within 0.5 ns of each other. A
+# tile's flip-flops share one clock and its polarity, so each group takes a
+# tile of its own, with the samples between the two left flops.
+PHASE_CHECK = "clocks.phase_check."
+PHASE_TILES = {"beat": (37, 36), "samples": (38, 36), "beat_half": (39, 36)}
+
+
+def net_named(name):
+    for net_name, net in ctx.nets:
+        if net_name == name:
+            return net
+    return None
+
+
+def pin_phase_check():
+    beat = net_named(PHASE_CHECK + "beat")
+    beat_half = net_named(PHASE_CHECK + "beat_half")
+    if beat is None or beat_half is None:
+        return False
+
+    # Find the toggle, its inverter and the two first-stage samples
+    toggle = beat.driver.cell
+    copy = beat_half.driver.cell
+    inverter = None
+    samples = []
+    for _, net in ctx.nets:
+        if net.driver is None or net.driver.cell is None:
+            continue
+        for user in net.users:
+            if user.cell is not None and user.cell.name == toggle.name and user.port == "DI":
+                inverter = net.driver.cell
+    for net in (beat, beat_half):
+        found = []
+        for user in net.users:
+            if user.cell is not None and user.cell.type == "TRELLIS_FF" and user.cell.name != copy.name:
+                found.append(user.cell)
+        if len(found) != 1:
+            raise RuntimeError(f"floorplan: {len(found)} samples of a phase check flop, expected one")
+        samples.append(found[0])
+    if inverter is None or inverter.type != "TRELLIS_COMB":
+        raise RuntimeError("floorplan: no inverter in front of the phase check toggle")
+
+    # Bind them through the placer's BEL attribute
+    x, y = PHASE_TILES["beat"]
+    placement = [(toggle, f"X{x}/Y{y}/SLICEA.FF0"), (inverter, f"X{x}/Y{y}/SLICEA.K0")]
+    x, y = PHASE_TILES["beat_half"]
+    placement.append((copy, f"X{x}/Y{y}/SLICEA.FF0"))
+    x, y = PHASE_TILES["samples"]
+    placement += [(samples[0], f"X{x}/Y{y}/SLICEA.FF0"), (samples[1], f"X{x}/Y{y}/SLICEA.FF1")]
+    for cell, bel in placement:
+        cell.setAttr("BEL", bel)
+        print(f"floorplan: {cell.name} at {bel}")
+    return True
+
+
+phase_check_pinned = pin_phase_check()
+
 # Stop when only some regions found their cells, since a renamed instance
 # would otherwise be placed anywhere. A top with no side instances at all
 # (the clock plan) is placed without regions.
 if sum(counts.values()) and not all(counts.values()):
     raise RuntimeError("floorplan: a region matched no cells, check the prefixes against mmc_top")
+phase_check_cells = 0
+for cell_name, _ in ctx.cells:
+    if cell_name.startswith(PHASE_CHECK):
+        phase_check_cells += 1
+if phase_check_cells and not phase_check_pinned:
+    raise RuntimeError("floorplan: the phase check nets are missing, check the names against mmc_clocks")

@@ -934,3 +934,75 @@ def test_unit_sizes_growth_over_bar():
     upgrade = {"LUT4": 48984 + 4899, "FF": 60000, "DP16KD": 180, "MULT18X18D": 123}
     verdicts = {resource: (growth, limit, met) for resource, growth, limit, met in unit_sizes.judge(shipping, upgrade)}
     assert verdicts == {"LUT4": (4899, 4898, False), "DP16KD": (16, 16, True), "MULT18X18D": (11, 11, True)}
+
+
+# Phase check pinning in the floorplan
+
+class FakeCell:
+    def __init__(self, name, kind):
+        self.name = name
+        self.type = kind
+        self.bel = None
+        self.attributes = {}
+
+    def setAttr(self, key, value):
+        self.attributes[key] = value
+
+
+class FakePort:
+    def __init__(self, cell, port):
+        self.cell = cell
+        self.port = port
+
+
+class FakeNet:
+    def __init__(self, driver, users):
+        self.driver = driver
+        self.users = users
+
+
+class FakeContext:
+    def __init__(self, cells, nets):
+        self.cells = [(cell.name, cell) for cell in cells]
+        self.nets = list(nets.items())
+
+    def createRectangularRegion(self, name, x0, y0, x1, y1):
+        pass
+
+    def constrainCellToRegion(self, cell, region):
+        pass
+
+
+def phase_check_netlist(beat_name="clocks.phase_check.beat"):
+    prefix = "clocks.phase_check."
+    cells = {name: FakeCell(prefix + name, kind) for name, kind in [
+        ("toggle", "TRELLIS_FF"), ("inverter", "TRELLIS_COMB"), ("copy", "TRELLIS_FF"),
+        ("sample_beat", "TRELLIS_FF"), ("sample_half", "TRELLIS_FF")]}
+    nets = {
+        beat_name: FakeNet(FakePort(cells["toggle"], "Q"), [
+            FakePort(cells["inverter"], "A"), FakePort(cells["copy"], "DI"), FakePort(cells["sample_beat"], "DI")]),
+        prefix + "beat_half": FakeNet(FakePort(cells["copy"], "Q"), [FakePort(cells["sample_half"], "DI")]),
+        prefix + "beat_next": FakeNet(FakePort(cells["inverter"], "F"), [FakePort(cells["toggle"], "DI")]),
+    }
+    return cells, FakeContext(cells.values(), nets)
+
+
+def run_floorplan(ctx):
+    path = os.path.join(HERE, "floorplan.py")
+    with open(path) as handle:
+        exec(compile(handle.read(), path, "exec"), {"ctx": ctx, "__name__": "__main__"})
+
+
+def test_floorplan_pins_phase_check():
+    cells, ctx = phase_check_netlist()
+    run_floorplan(ctx)
+    bels = {name: cell.attributes.get("BEL") for name, cell in cells.items()}
+    assert bels == {"toggle": "X37/Y36/SLICEA.FF0", "inverter": "X37/Y36/SLICEA.K0",
+                    "copy": "X39/Y36/SLICEA.FF0", "sample_beat": "X38/Y36/SLICEA.FF0",
+                    "sample_half": "X38/Y36/SLICEA.FF1"}
+
+
+def test_floorplan_fails_on_renamed_phase_check():
+    _, ctx = phase_check_netlist(beat_name="clocks.phase_check.toggle")
+    with pytest.raises(RuntimeError, match="phase check nets are missing"):
+        run_floorplan(ctx)

@@ -82,6 +82,16 @@ the side instances in `mmc_top`, change the prefixes here too. The hook stops
 the run when some regions find cells and others find none. A top with no side
 instances at all, such as the clock plan test top, is placed without regions.
 
+The hook also fixes the right phase check in three neighbouring tiles of
+row 36: the left toggle `beat` and its inverter in column 37, the two first
+sampling flops of the right synchronizer in column 38, and the falling-edge
+copy `beat_half` in column 39. Every flip-flop of a tile shares one clock
+and its polarity, so each group needs a tile of its own. The two routes
+into the samples are then one tile long each, which keeps the arrivals
+within the 0.5 ns that `skews.csv` checks. The hook stops the run when a
+netlist has cells under `clocks.phase_check.` but not the nets `beat` and
+`beat_half`.
+
 ## Against the shipping image
 
 The field upgrade must keep every pin, I/O standard, bank voltage and clock
