@@ -176,7 +176,7 @@ builds the identity kernels. One pass then runs these steps:
 4. In the two-spectrum mode, steps 1 to 3 repeat with the rising shape.
 5. The solver solves for the residual parameters of each input and
    subtracts them from that input's ``theta``, unless a check failed. The
-   theta store holds the result apart from ``theta``.
+   solver holds the result of each input apart from ``theta``.
 6. For each input with a new ``theta``, the kernel builder writes the idle
    bank from it, and the sequencer requests that bank and commits the new
    ``theta`` and reference of the input in the same cycle. The pair unit

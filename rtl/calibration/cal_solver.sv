@@ -22,9 +22,7 @@ module cal_solver (
     input  logic [35:0]        rom_data,
 
     input  logic signed [31:0] theta [2][3],
-    output logic               theta_write,
-    output logic               theta_input,
-    output logic signed [31:0] theta_new [3],
+    output logic signed [31:0] theta_new [2][3],
     output logic [9:0]         qualified [2],
     output logic [1:0]         changed,
     output logic [1:0]         tilt_missing,
@@ -223,7 +221,7 @@ module cal_solver (
     /* verilator lint_off UNUSEDSIGNAL */
     logic        [33:0] updated;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic signed [31:0] theta_next [3];
+    logic signed [31:0] theta_next [2][3];
 
     // Normal equation pairs N00 N01 N02 N11 N12 N22 b0 b1 b2
     function automatic logic [15:0] equation_operands(input logic [3:0] j);
@@ -807,11 +805,11 @@ module cal_solver (
     always_ff @(posedge clk) begin
         if (state == SOLVE_UPDATE) begin
             if (!updated[33] && updated[32])
-                theta_next[term] <= 32'sd2147483647;
+                theta_next[selected][term] <= 32'sd2147483647;
             else if (updated[33] && (!updated[32] || updated[31:1] == '0))
-                theta_next[term] <= -32'sd2147483647;
+                theta_next[selected][term] <= -32'sd2147483647;
             else
-                theta_next[term] <= updated[32:1];
+                theta_next[selected][term] <= updated[32:1];
         end
     end
 
@@ -1039,12 +1037,12 @@ module cal_solver (
         end
     end
 
-    // Hand the parameter words to the store once the pass is accepted
-    assign theta_write = state == SOLVE_COMMIT && accepted;
-    assign theta_input = selected;
-
-    for (genvar p = 0; p < 3; p++) begin : new_words
-        assign theta_new[p] = theta_next[p];
+    // Hold the words of each input for its build and its commit with the
+    // bank request, which come after the solves of both inputs
+    for (genvar s = 0; s < 2; s++) begin : new_inputs
+        for (genvar p = 0; p < 3; p++) begin : new_words
+            assign theta_new[s][p] = theta_next[s][p];
+        end
     end
 
 endmodule

@@ -4,18 +4,12 @@ module cal_theta (
     input  logic               clk,
     input  logic               rst,
 
-    input  logic               solver_write,
-    input  logic               solver_input,
-    input  logic signed [31:0] solver_theta [3],
-
+    input  logic signed [31:0] solver_theta [2][3],
     input  logic               calibrate_commit,
     input  logic               track_commit,
     input  logic               commit_input,
     input  logic               commit_bank,
     input  logic signed [31:0] track_theta [3],
-
-    input  logic               solved_input,
-    output logic signed [31:0] solved_theta [3],
 
     input  logic               banks_known,
     input  logic [1:0]         active_bank,
@@ -25,36 +19,31 @@ module cal_theta (
     output logic [1:0]         no_reference
 );
 
-    // Each input keeps four slots: two that only the solver writes and two
-    // that only tracking writes. Theta, the reference and the kept words are
-    // pointers into them, so a commit or a take-back moves pointers and no
-    // word is copied. The solver writes the calibrate slot that the
-    // reference does not hold, and the commit with the bank request makes
-    // that slot both theta and the reference.
-    localparam logic [1:0] SLOT_TRACK_FIRST  = 2'd2;
-    localparam logic [1:0] SLOT_TRACK_SECOND = 2'd3;
+    // Each input keeps four slots: two that only the calibrate commit writes
+    // and two that only the tracking commit writes. The reference is one of
+    // the calibrate slots, and theta and the kept word are pointers to the
+    // reference or a tracking slot, so a commit writes the slot that nothing
+    // points at and a take-back moves pointers only.
+    localparam logic [1:0] SLOT_REFERENCE = 2'd0;
+    localparam logic [1:0] SLOT_FIRST     = 2'd1;
+    localparam logic [1:0] SLOT_SECOND    = 2'd2;
 
-    (* keep *) logic signed [31:0] calibrated [2][2][3];
-    (* keep *) logic signed [31:0] tracked [2][2][3];
+    (* keep *) logic signed [31:0] calibrated [2][2][3], first [2][3], second [2][3];
     (* keep *) logic [1:0]         theta_slot [2], kept_slot [2];
     logic [1:0]                    free_slot [2];
     (* keep *) logic [1:0]         reference_slot, kept_reference, kept_no_reference;
     (* keep *) logic [1:0]         theta_bank, kept_bank, pending;
     (* keep *) logic               known_last;
 
-    // Read theta, the reference and the solved words through their pointers
+    // Read the reference and theta through their pointers
     for (genvar s = 0; s < 2; s++) begin : inputs
-        assign free_slot[s] = theta_slot[s] == SLOT_TRACK_FIRST ? SLOT_TRACK_SECOND : SLOT_TRACK_FIRST;
+        assign free_slot[s] = theta_slot[s] == SLOT_FIRST ? SLOT_SECOND : SLOT_FIRST;
 
         for (genvar p = 0; p < 3; p++) begin : terms
-            assign theta[s][p] = theta_slot[s][1] ? tracked[s][theta_slot[s][0]][p]
-                                                  : calibrated[s][theta_slot[s][0]][p];
-            assign reference_theta[s][p] = calibrated[s][reference_slot[s]][p];
+            assign reference_theta[s][p] = reference_slot[s] ? calibrated[s][1][p] : calibrated[s][0][p];
+            assign theta[s][p] = theta_slot[s] == SLOT_SECOND ? second[s][p] :
+                                 theta_slot[s] == SLOT_FIRST  ? first[s][p]  : reference_theta[s][p];
         end
-    end
-
-    for (genvar p = 0; p < 3; p++) begin : solved_terms
-        assign solved_theta[p] = calibrated[solved_input][!reference_slot[solved_input]][p];
     end
 
     // The store has only the board reset, so it keeps its words through a
@@ -64,13 +53,14 @@ module cal_theta (
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             for (int s = 0; s < 2; s++) begin
-                for (int k = 0; k < 2; k++)
-                    for (int p = 0; p < 3; p++) begin
-                        calibrated[s][k][p] <= '0;
-                        tracked[s][k][p]    <= '0;
-                    end
-                theta_slot[s] <= '0;
-                kept_slot[s]  <= '0;
+                for (int p = 0; p < 3; p++) begin
+                    calibrated[s][0][p] <= '0;
+                    calibrated[s][1][p] <= '0;
+                    first[s][p]         <= '0;
+                    second[s][p]        <= '0;
+                end
+                theta_slot[s] <= SLOT_REFERENCE;
+                kept_slot[s]  <= SLOT_REFERENCE;
             end
             reference_slot    <= '0;
             kept_reference    <= '0;
@@ -97,11 +87,6 @@ module cal_theta (
                     end
                 end
 
-            // Hold the solved words until the commit
-            if (solver_write)
-                for (int p = 0; p < 3; p++)
-                    calibrated[solver_input][!reference_slot[solver_input]][p] <= solver_theta[p];
-
             // Keep the words of the bank in use at either commit
             if (calibrate_commit || track_commit) begin
                 kept_slot[commit_input]         <= theta_slot[commit_input];
@@ -112,17 +97,27 @@ module cal_theta (
                 pending[commit_input]           <= 1'b1;
             end
 
-            // Calibrate commit, which is also the reference
-            if (calibrate_commit) begin
-                theta_slot[commit_input]     <= {1'b0, !reference_slot[commit_input]};
-                reference_slot[commit_input] <= !reference_slot[commit_input];
-                no_reference[commit_input]   <= 1'b0;
-            end
+            // Calibrate commit into the calibrate slot that the reference
+            // does not hold, which becomes both theta and the reference
+            for (int s = 0; s < 2; s++)
+                if (calibrate_commit && commit_input == 1'(s)) begin
+                    for (int p = 0; p < 3; p++)
+                        if (reference_slot[s])
+                            calibrated[s][0][p] <= solver_theta[s][p];
+                        else
+                            calibrated[s][1][p] <= solver_theta[s][p];
+                    theta_slot[s]     <= SLOT_REFERENCE;
+                    reference_slot[s] <= !reference_slot[s];
+                    no_reference[s]   <= 1'b0;
+                end
 
             // Tracking commit into the tracking slot that theta does not hold
             if (track_commit) begin
                 for (int p = 0; p < 3; p++)
-                    tracked[commit_input][free_slot[commit_input][0]][p] <= track_theta[p];
+                    if (free_slot[commit_input] == SLOT_SECOND)
+                        second[commit_input][p] <= track_theta[p];
+                    else
+                        first[commit_input][p] <= track_theta[p];
                 theta_slot[commit_input] <= free_slot[commit_input];
             end
         end

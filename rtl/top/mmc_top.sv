@@ -141,8 +141,8 @@ module mmc_top #(
     logic signed [31:0] theta [2][3];
     logic signed [31:0] reference_theta [2][3];
     logic [1:0]  no_reference;
-    logic        solver_theta_write, solver_theta_input, cal_commit, theta_commit, banks_known;
-    logic signed [31:0] solver_theta [3], solved_theta [3];
+    logic        cal_commit, theta_commit, banks_known;
+    logic signed [31:0] solver_theta [2][3];
     logic signed [31:0] track_result [3];
     logic        tracking, track_begin, track_start, track_abort, track_select, track_busy, track_done;
     logic        track_changed, track_rejected, track_few, track_clamped, track_at_window, track_correlated;
@@ -425,8 +425,6 @@ module mmc_top #(
         .rom_address       (solver_rom_address),
         .rom_data          (rom_data_a),
         .theta             (theta),
-        .theta_write       (solver_theta_write),
-        .theta_input       (solver_theta_input),
         .theta_new         (solver_theta),
         .qualified         (qualified),
         .changed           (solver_changed),
@@ -438,16 +436,12 @@ module mmc_top #(
     cal_theta theta_store (
         .clk              (ctrl_clk),
         .rst              (theta_rst),
-        .solver_write     (solver_theta_write),
-        .solver_input     (solver_theta_input),
         .solver_theta     (solver_theta),
         .calibrate_commit (cal_commit),
         .track_commit     (theta_commit),
         .commit_input     (request_chain),
         .commit_bank      (request_bank),
         .track_theta      (track_result),
-        .solved_input     (build_chain),
-        .solved_theta     (solved_theta),
         .banks_known      (banks_known),
         .active_bank      (active_bank_seen),
         .theta            (theta),
@@ -507,10 +501,11 @@ module mmc_top #(
         .data_b    (rom_data_b)
     );
 
-    // Build from the tracking result or the solved words, selected term by
-    // term because Icarus takes no conditional of whole unpacked arrays
+    // Build from the tracking result or the words that the calibration
+    // solver holds, selected term by term because Icarus takes no
+    // conditional of whole unpacked arrays
     for (genvar term = 0; term < 3; term++) begin : builder_theta
-        assign build_theta[term] = tracking ? track_result[term] : solved_theta[term];
+        assign build_theta[term] = tracking ? track_result[term] : solver_theta[build_chain][term];
     end
 
     cal_builder builder (

@@ -62,10 +62,9 @@ module tb_track_check;
     logic [1:0]  block_tick = 2'b00;
 
     // Theta store and tracking solver
-    logic               solver_write = 1'b0;
-    logic               solver_write_input = 1'b0;
+    logic               calibrate_input = 1'b0;
     logic               calibrate_commit = 1'b0;
-    logic signed [31:0] solver_theta [3] = '{100, 200, 300};
+    logic signed [31:0] solver_theta [2][3] = '{'{100, 200, 300}, '{100, 200, 300}};
     logic               banks_known = 1'b0;
     logic signed [31:0] theta [2][3];
     logic signed [31:0] reference_theta [2][3];
@@ -109,10 +108,9 @@ module tb_track_check;
 
     cal_theta store (
         .clk (clk), .rst (theta_rst),
-        .solver_write (solver_write), .solver_input (solver_write_input), .solver_theta (solver_theta),
-        .calibrate_commit (calibrate_commit), .track_commit (theta_commit),
-        .commit_input (calibrate_commit ? solver_write_input : request_chain), .commit_bank (request_bank),
-        .track_theta (result), .solved_input (1'b0), .solved_theta (),
+        .solver_theta (solver_theta), .calibrate_commit (calibrate_commit), .track_commit (theta_commit),
+        .commit_input (calibrate_commit ? calibrate_input : request_chain), .commit_bank (request_bank),
+        .track_theta (result),
         .banks_known (banks_known), .active_bank (active_bank),
         .theta (theta), .reference_theta (reference_theta), .no_reference (no_reference)
     );
@@ -269,13 +267,11 @@ module tb_track_check;
         send(4'd5);
         check(!busy && refusals == 1, "tracking refused without a reference");
         @(negedge clk);
-        solver_write = 1'b1;
         calibrate_commit = 1'b1;
-        solver_write_input = 1'b0;
+        calibrate_input = 1'b0;
         @(negedge clk);
-        solver_write_input = 1'b1;
+        calibrate_input = 1'b1;
         @(negedge clk);
-        solver_write = 1'b0;
         calibrate_commit = 1'b0;
         @(negedge clk);
         check(no_reference == 2'b00 && reference_theta[1][2] == 300, "calibrate commit sets both references");

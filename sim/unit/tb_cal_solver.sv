@@ -48,11 +48,9 @@ module tb_cal_solver;
     .data_b(check_data)
   );
 
-  logic               theta_write, theta_input;
-  logic signed [31:0] theta_new [3];
+  logic signed [31:0] theta_new [2][3];
   logic signed [31:0] no_track [3];
-  logic signed [31:0] solved_theta [3];
-  logic               calibrate_commit = 1'b0, commit_input = 1'b0, solved_input = 1'b0;
+  logic               calibrate_commit = 1'b0, commit_input = 1'b0;
   logic signed [31:0] reference_theta [2][3];
   logic [1:0]         no_reference;
 
@@ -74,8 +72,6 @@ module tb_cal_solver;
     .rom_address(rom_address),
     .rom_data(rom_data),
     .theta(theta),
-    .theta_write(theta_write),
-    .theta_input(theta_input),
     .theta_new(theta_new),
     .qualified(qualified),
     .changed(changed),
@@ -91,16 +87,12 @@ module tb_cal_solver;
   cal_theta store (
     .clk(clk),
     .rst(theta_rst),
-    .solver_write(theta_write),
-    .solver_input(theta_input),
     .solver_theta(theta_new),
     .calibrate_commit(calibrate_commit),
     .track_commit(1'b0),
     .commit_input(commit_input),
     .commit_bank(1'b0),
     .track_theta(no_track),
-    .solved_input(solved_input),
-    .solved_theta(solved_theta),
     .banks_known(1'b0),
     .active_bank(2'b00),
     .theta(theta),
@@ -387,12 +379,10 @@ module tb_cal_solver;
 
       // Check the outcome of this input, with theta kept until the commit
       if (field(slot[i], 6) != 0) begin
-        solved_input = 1'(i);
-        #1;
         for (int p = 0; p < 3; p++) begin
           solved_model[i][p] = sat32(model_theta[i][p] - field(slot[i], 10 + p));
-          check(longint'(solved_theta[p]) == solved_model[i][p],
-                $sformatf("%s: solved theta[%0d][%0d] %0d, expected %0d", what, i, p, solved_theta[p],
+          check(longint'(theta_new[i][p]) == solved_model[i][p],
+                $sformatf("%s: solved theta[%0d][%0d] %0d, expected %0d", what, i, p, theta_new[i][p],
                           solved_model[i][p]));
         end
       end

@@ -115,7 +115,7 @@ module tb_sequencer_track #(
     logic [1:0]  solver_shape;
     logic        solver_busy = 1'b0, solver_done = 1'b0;
     logic [1:0]  solver_changed = '0;
-    logic signed [31:0] solver_theta [3];
+    logic signed [31:0] solver_theta [2][3];
     logic        solver_theta_valid = 1'b0;
     logic        solver_theta_input = 1'b0;
 
@@ -134,7 +134,7 @@ module tb_sequencer_track #(
     logic [2:0]  track_held = '0;
 
     logic        build_start, build_chain, build_bank;
-    logic signed [31:0] build_theta [3], solved_theta [3];
+    logic signed [31:0] build_theta [3];
     logic        build_busy = 1'b0, build_done = 1'b0;
     logic        build_we = 1'b0, build_coef_chain = 1'b0, build_coef_bank = 1'b0;
     logic [9:0]  build_addr = '0;
@@ -146,7 +146,8 @@ module tb_sequencer_track #(
     initial
         for (int t = 0; t < 3; t++) begin
             track_result[t] = '0;
-            solver_theta[t] = '0;
+            solver_theta[0][t] = '0;
+            solver_theta[1][t] = '0;
         end
 
     // Sides: schedule, capture and training of each input
@@ -578,9 +579,9 @@ module tb_sequencer_track #(
                     if (changed) begin
                         cal_step += 1000;
                         solver_theta_input <= 1'(solver_solving);
-                        solver_theta[0] <= theta[solver_solving][0] + 32'(cal_step);
-                        solver_theta[1] <= theta[solver_solving][1] - 32'(cal_step / 2);
-                        solver_theta[2] <= theta[solver_solving][2] + 32'(cal_step / 4);
+                        solver_theta[solver_solving][0] <= theta[solver_solving][0] + 32'(cal_step);
+                        solver_theta[solver_solving][1] <= theta[solver_solving][1] - 32'(cal_step / 2);
+                        solver_theta[solver_solving][2] <= theta[solver_solving][2] + 32'(cal_step / 4);
                         solver_theta_valid <= 1'b1;
                     end
                 end
@@ -856,16 +857,12 @@ module tb_sequencer_track #(
     cal_theta theta_store (
         .clk              (clk),
         .rst              (theta_rst),
-        .solver_write     (solver_theta_valid),
-        .solver_input     (solver_theta_input),
         .solver_theta     (solver_theta),
         .calibrate_commit (cal_commit),
         .track_commit     (theta_commit),
         .commit_input     (request_chain),
         .commit_bank      (request_bank),
         .track_theta      (track_result),
-        .solved_input     (build_chain),
-        .solved_theta     (solved_theta),
         .banks_known      (banks_known),
         .active_bank      (active_seen),
         .theta            (theta),
@@ -877,7 +874,7 @@ module tb_sequencer_track #(
     for (genvar t = 0; t < 3; t++) begin : terms
         assign track_theta[t]     = track_select ? theta[1][t] : theta[0][t];
         assign track_reference[t] = track_select ? reference[1][t] : reference[0][t];
-        assign build_theta[t]     = tracking ? track_result[t] : solved_theta[t];
+        assign build_theta[t]     = tracking ? track_result[t] : solver_theta[build_chain][t];
     end
 
     assign track_saturated = acc_clipped[track_select] != 16'd0;
@@ -992,7 +989,7 @@ module tb_sequencer_track #(
             end
             // A calibrate build takes the words of the last solve of its input
             if (solver_theta_valid)
-                cal_solved[solver_theta_input] = solver_theta;
+                cal_solved[solver_theta_input] = solver_theta[solver_theta_input];
             if (!tracking && build_start && !theta_equal(build_theta, cal_solved[build_chain]))
                 fault("build theta", $sformatf("chain %0d: %s, solved %s", build_chain, theta_text(build_theta),
                                                theta_text(cal_solved[build_chain])));

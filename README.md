@@ -513,17 +513,15 @@ failure.
 21. **Upgrade size.** On d2ca0be, the release 2.0 run, the image grew by
     4,978 LUT4 against release 1.2, 80 over the bar of 4,898. d89a35d
     keeps `theta` and the kept word as pointers into three slots per input,
-    which takes the growth to 4,421 LUT4 (`runs/unit-sizes-theta-store`).
-    The calibrate commit with the bank request, as merged, holds the solved
-    words in the theta store and grows the image by 5,079 LUT4, over the
-    bar (`make unit-sizes` run on the change before merging). A form that
-    holds them in the solver measured 4,733 LUT4, but one of its theta
-    store flops loses every register name in synthesis, so the crossing
-    table cannot list its reset domain crossing, and it was taken out again
-    before landing. Neither tree has had a place and route, gate-level,
-    coverage or release run. The store relies on the sequencer never
-    committing a calibrate and a tracking `theta` on one input in the same
-    cycle, which a simulation check watches and no proof covers.
+    which takes the growth to 4,421 LUT4 (`runs/unit-sizes-theta-store`),
+    and passed the tracking, calibration and control benches and the CI
+    synthesis. The calibrate commit with the bank request adds a second
+    calibrate slot per input and the solver's words of both inputs, which
+    takes the growth to 4,733 LUT4 (`cal_theta` 628, `make unit-sizes`).
+    Neither tree has had a place and route, gate-level, coverage or
+    release run. The store relies on the sequencer never committing a
+    calibrate and a tracking `theta` on one input in the same cycle, which
+    a simulation check watches and no proof covers.
 22. **Phase check skew.** Clocks and resets bounds the arrivals of `beat`
     and `beat_half` at the right processing clock to within 0.5 ns of each
     other, and `flow/report.py` now reads them from every routed seed. On

@@ -55,7 +55,7 @@ they name ahead of them.
 | `tb_pair_correct` | `pair_correct` with `coef_bank` | `Z'` and its write address, the accumulator tap (`Uc`, `Vc`, half and first), the active bank of each block; the idle bank is written through the control-clock port during traffic and swapped at a block boundary |
 | `tb_chain` | `chain` | every live output word and clip flag, the header index and frame clip flag of every frame, no valid word or clip flag outside a live frame (in reset too), the tap, the active bank per block, a constant latency from input word to output word, `order_error`, and `tap_clipped` at the first tap of every tap block against `model.tracking.clipped_blocks`, 1224 cycles after the framing wrote the block's last word |
 | `tb_cal_accumulator` | `cal_accumulator` | every sum of steps 1 to 511 read back through the control port (two-cycle latency), the clipped count, `ready`, `busy`, `done` and `valid` against their rules, every second block taken from the first block after the start, a block cut short dropped, each domain reset alone in mid-accumulation, an abandonment by alignment lost, `blocks`, `shift`, `window` and `clean_only` held while busy, the FIFO's cycle behaviour of Calibration, section Accumulator FIFO, `tap_clipped` ignored with `clean_only` low, and in clean mode no clipped block taken, the next clean one taken instead, and `skipped` against the model's count 2 us after every first tap, at `done` and after the read-back |
-| `tb_cal_solver` | `cal_solver` with `cal_basis_rom` | every ROM word against `basis.hex`, then clear, add and solve on both inputs in sequencer order: the solved words in `cal_theta`, `qualified`, `changed` and the three flags after every solve, `theta` unchanged until the bench commits each changed input as the sequencer does with its bank request, and then `theta` and the reference, flags low after a clear, one `done` per accepted command, a command while busy ignored, `theta` kept through control resets and cleared by `theta_rst` |
+| `tb_cal_solver` | `cal_solver` with `cal_basis_rom` | every ROM word against `basis.hex`, then clear, add and solve on both inputs in sequencer order: the words that the solver holds for each input, `qualified`, `changed` and the three flags after every solve, `theta` unchanged until the bench commits each changed input as the sequencer does with its bank request, and then `theta` and the reference, flags low after a clear, one `done` per accepted command, a command while busy ignored, `theta` kept through control resets and cleared by `theta_rst` |
 | `tb_capture_release` | `capture_release` | the word clock watch: high within a few beats of the resets, steady with the word edges clear of the sampling edges and while wander carries a word edge back and forth across a sampling edge (which must move the gap), low within four beats of a stopped word clock and high again within four beats of its restart |
 | `tb_cal_builder` | `cal_builder` | every written word against `bank.hex` in any order, each address once, only the requested chain and bank, all writes before `done`, a start while busy ignored, no write or `done` after a control reset in mid-build |
 | `tb_cal_track` | `cal_track` with `cal_basis_rom` | every output at `done` against the model, bit for bit, on 24 cases (35 in the long form), one `done` per accepted start, a start while busy ignored, every output held from `done` to the next start while every input changes, `abort` and a control reset in mid-update, the cycles of every update against 300,000 in `track_cycles` |
