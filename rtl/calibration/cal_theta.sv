@@ -16,7 +16,7 @@ module cal_theta (
 
     output logic signed [31:0] theta [2][3],
     output logic signed [31:0] reference_theta [2][3],
-    output logic [1:0]         no_reference
+    (* keep *) output logic [1:0] no_reference
 );
 
     // Each input keeps four slots: two that only the calibrate commit writes
