@@ -123,7 +123,7 @@ missed the phase check skew bound, 0.71 and 0.51 ns against 0.5 ns
 
 | Upgrade bar | Figure | Run |
 |---|---|---|
-| growth at most a tenth of release 1.2: 4,898 LUT4, 16 DP16KD, 11 MULT18X18D | 4,978 LUT4 on d2ca0be (missed), 4,421 on d89a35d; 6 DP16KD; 4 MULT18X18D | `make unit-sizes`, `runs/release-2.0`, `runs/unit-sizes-theta-store` |
+| growth at most a tenth of release 1.2: 4,898 LUT4, 16 DP16KD, 11 MULT18X18D | 4,978 LUT4 on d2ca0be (missed), 4,421 on d89a35d, 4,769 with the calibrate commit at the bank request (measured on the change before merging); 6 DP16KD; 4 MULT18X18D | `make unit-sizes`, `runs/release-2.0`, `runs/unit-sizes-theta-store` |
 | pins, I/O standards, bank voltages, clocks identical to release 1.2 | identical | `make shipping-compare` (CI, release run) |
 | regions of capture, chains and link identical to release 1.2 | identical | `make shipping-compare` |
 | every clock met on all four seeds, no hold violation, crossing check clean | open: seeds 3 and 4 of d2ca0be and seeds 1 and 4 of 2e13145 meet every clock with no hold violation; seed 2 did not route on d2ca0be, and seeds 2 and 3 of 2e13145 stayed in placement; on the netlist of 8501932 with the new middle region seeds 1 and 2 meet every clock and miss the phase check skew; the mended tree is not routed; the crossing check passes (1,840 checks with the reset domain rule, CI) | `runs/release-2.0`, `runs/pnr-middle-region` |
@@ -511,17 +511,20 @@ failure.
     figures are 5.3 to 6.5 ns. No bench starts an accumulation right after
     the accumulator becomes ready with a block in flight.
 21. **Upgrade size.** On d2ca0be, the release 2.0 run, the image grew by
-    4,978 LUT4 against release 1.2, 80 over the bar of 4,898. d89a35d
-    keeps `theta` and the kept word as pointers into three slots per input,
-    which takes the growth to 4,421 LUT4 (`runs/unit-sizes-theta-store`),
-    and passed the tracking, calibration and control benches and the CI
+    4,978 LUT4 against release 1.2, 80 over the bar of 4,898. d89a35d keeps
+    `theta` and the kept word as pointers into three slots per input, which
+    takes the growth to 4,421 LUT4 (`runs/unit-sizes-theta-store`), and
+    passed the tracking, calibration and control benches and the CI
     synthesis. The calibrate commit with the bank request adds a second
-    calibrate slot per input and the solver's words of both inputs, which
-    takes the growth to 4,733 LUT4 (`cal_theta` 628, `make unit-sizes`).
-    Neither tree has had a place and route, gate-level, coverage or
-    release run. The store relies on the sequencer never committing a
-    calibrate and a tracking `theta` on one input in the same cycle, which
-    a simulation check watches and no proof covers.
+    calibrate slot per input, and the solver holds the solved words of both
+    inputs until the commit. This takes the growth to 4,769 LUT4, 129 under
+    the bar (`cal_theta` 628, `cal_solver` 3,763, 6 DP16KD, 4 MULT18X18D),
+    measured with `make unit-sizes` on the change before merging. The form
+    that held the solved words in the theta store grew the image by 5,079
+    LUT4. None of these trees has had a place and route, gate-level,
+    coverage or release run. The store relies on the sequencer never
+    committing a calibrate and a tracking `theta` on one input in the same
+    cycle, which a simulation check watches and no proof covers.
 22. **Phase check skew.** Clocks and resets bounds the arrivals of `beat`
     and `beat_half` at the right processing clock to within 0.5 ns of each
     other, and `flow/report.py` now reads them from every routed seed. On
