@@ -407,7 +407,8 @@ module tb_cal_solver;
         commit_input = 1'(i);
         @(negedge clk);
         calibrate_commit = 1'b0;
-        model_theta[i] = solved_model[i];
+        for (int p = 0; p < 3; p++)
+          model_theta[i][p] = solved_model[i][p];
       end
     check_theta($sformatf("%s, after the commits", what));
     for (int i = 0; i < 2; i++)
