@@ -26,12 +26,12 @@ module right_phase_check (
             beat <= ~beat;
     end
 
-    always_ff @(negedge left_clk or posedge left_rst) begin
-        if (left_rst)
-            beat_half <= 1'b0;
-        else
-            beat_half <= beat;
-    end
+    // Leave the copy without a reset. Its release from the left reset tree
+    // would be a half-cycle path, which limited the left processing clock to
+    // 112 MHz once the flop was fixed in place, and the copy follows the
+    // held toggle within half a cycle anyway.
+    always_ff @(negedge left_clk)
+        beat_half <= beat;
 
     // Sample both on the right rising edge. The two differ only when that edge
     // falls in the first half of the left cycle. Their arrivals here must lie
