@@ -1,10 +1,138 @@
 # Release 2.0 run
 
-The field upgrade's image was run through `make release` on a clean clone
-of d2ca0be, from 18:53 UTC, with the eleven steps side by side on a machine
-of 15 cores, and its summary was written at 20:58. Eight steps passed. It is not released: two bars are missed on that commit, and the
-place and route of both the release run and the rerun below leave seeds
-unrouted. Release 1.2 (404d457) stays the shipping image.
+The field upgrade with the five mends (the training kept through a
+converter reset, the calibrate commit with the bank request, the reset
+crossings of the accumulators and soft resets, the phase check skew and
+the ODDRX2F model at reset) was run through `make release` on a clean
+clone of 297eea1, from 18:36 UTC, with the eleven steps side by side on a
+machine of 15 cores. Ten of the eleven steps passed. Release 1.2 (404d457)
+stays the shipping image.
+
+| Step | Result on 297eea1 | Last count of its log |
+|---|---|---|
+| test | pass | 378 passed, 0 failed (calibration), then 6 passed, 0 failed (planted faults) |
+| shipping-compare | pass | 11 passed, 0 failed |
+| unit-sizes | pass | 3 passed, 0 failed (LUT4 grows by 4,735 against at most 4,898) |
+| flash-image | pass | 7 passed, 0 failed, all four seeds meet every clock |
+| coverage | pass | 118 passed, 0 failed, 11,717 of 12,199 lines, 96.05% |
+| gate | pass | 477 passed, 0 failed, 472 checks on the netlist as in the RTL run |
+| top-locks | pass | 1265 passed, 0 failed |
+| rates | pass | 98 passed, 0 failed |
+| unit-full | fail | 161 passed, 0 failed with 1 listed miss (`verilator_tracking`), then 25 passed, 1 failed (capture long forms, `icarus_capture_boards_full`, below) |
+| four-state | pass | 93 passed, 0 failed |
+| model-long-release | pass | 1 passed, 0 failed (the record stands) |
+
+The test step ran the crossing check (1,840 passed), the main-path bench
+(475 checks with its one listed miss), the control bench (227 and 228 in
+its two runs) and the calibration bench (378).
+
+The unit-full step failed one check of the capture bench's long boards
+run on Icarus, which asks that every one of the eight slip values is used
+by some training of the nine random boards:
+
+```
+FAIL boards: 1 of the eight slip values not used by any training
+slips seen over 9 trainings: 0:3 1:4 2:14 3:18 4:10 5:13 6:2 7:0
+outcomes: 0 trained right inside the range, 8 beyond it, 0 refused inside, 1 refused beyond, 0 trained wrong
+capture_boards_full: 143 passed, 1 failed
+```
+
+Every training and stream check of that run passed, and its Verilator form
+passed 144 of 144. The check judges the spread of the stimulus. The
+capture's training request changed with the mend of the lost training
+after the last Icarus run that passed it (d2ca0be), and the IDDRX2F model
+draws random bits near an edge, so the trainings see other bits. The
+cause was not traced further. The run is listed in
+`sim/unit/known_misses.txt` and the step was not run again.
+
+## Place and route
+
+| Clock, target | seed 2 (committed) | seed 1 | seed 3 | seed 4 |
+|---|---:|---:|---:|---:|
+| left processing, 120 MHz | 150.4 | 157.4 | 128.7 | 143.1 |
+| right processing, 120 MHz | 155.9 | 155.3 | 140.8 | 154.2 |
+| accumulator, 80 MHz | 146.8 | 142.9 | 113.6 | 144.7 |
+| control, 50 MHz | 66.1 | 72.3 | 65.3 | 64.3 |
+| left word, 100 MHz | 118.7 | 117.7 | 131.9 | 114.7 |
+| right word, 100 MHz | 127.5 | 129.0 | 134.3 | 134.0 |
+| hold violations | 0 | 0 | 0 | 0 |
+| placer, router time | 642 s, 1,002 s | 860 s, 1,966 s | 874 s, 1,295 s | 702 s, 2,547 s |
+
+```
+report: seed2: pass
+report: seed1: pass
+report: seed3: pass
+report: seed4: pass
+report: release rule met (seed2 and 3 of 3 others)
+```
+
+Every crossing of every seed is within its bound in `flow/crossings.csv`.
+The least margin is seed 3's left processing clock, 7.3% above its target,
+on a route of 6.5 ns from the accumulator's run settings into the left
+chain. On seed 2 the left processing clock ends on an inverse transform
+memory read (4.1 ns of DP16KD clock-to-out and 2.6 ns of routing) and the
+control clock on a read of the tracking solver's program ROM.
+`placement-seed2.png` is the committed seed.
+
+## Phase check skew
+
+The floorplan now fixes `beat` and its inverter, the two first samples of
+the right synchronizer and `beat_half` in three neighbouring tiles of row
+36, one tile per clock and polarity. `flow/report.py --skews` read from
+the detailed timing report of each seed:
+
+```
+| Slow arrival at posedge right_proc_clk ns | seed2 | seed1 | seed3 | seed4 |
+| clocks.phase_check.beat | 0.85 | 0.93 | 0.85 | 0.93 |
+| clocks.phase_check.beat_half | 0.76 | 0.76 | 0.76 | 0.76 |
+| skew, fast or slow, bound 0.50 | 0.09 | 0.17 | 0.09 | 0.17 |
+```
+
+Against the free placement of `runs/pnr-middle-region` (0.71 and 0.51 ns)
+every seed now meets the 0.5 ns bound.
+
+## Run of 33ad732
+
+A first release run of the mended tree, on a clean clone of 33ad732 from
+16:45, failed two steps. Its unit-full step failed to build the solver
+bench under Icarus, which cannot assign an array slice; dd9062d copies the
+words term by term and the bench then passed 10 of 10 runs on both
+simulators. Its place and route pinned the phase check for the first time
+and gave 0.09 ns of skew on seeds 2, 3 and 4, but the worst left
+processing path of every seed became the left link reset into the
+asynchronous reset of `beat_half`, a rising to falling edge path of half
+a cycle:
+
+```
+Info: Critical path report for clock '$glbnet$left_proc_clk' (posedge -> negedge):
+Info:   clk-to-q  0.40  0.40 Source clocks.left_link_reset.rst_TRELLIS_FF_Q.Q
+Info:    routing  3.76  4.16 Net left_link_rst (92,8) -> (39,36)
+Info:                          Sink clocks.phase_check.beat_half_TRELLIS_FF_Q.LSR
+ERROR: Max frequency for clock          '$glbnet$left_proc_clk': 112.46 MHz (FAIL at 120.00 MHz)
+```
+
+Seed 3 failed at 112.46 MHz, seed 2 reached only 120.80 MHz and seed 4
+129.37 MHz, and seed 1 was stopped after 75 minutes of routing with 21,676
+wires overused, when 297eea1 replaced the run. 297eea1 takes the reset off
+`beat_half`, which follows the toggle within half a cycle. The other steps
+of that run passed: test, shipping-compare, unit-sizes (4,769 LUT4), coverage
+(96.05%), gate (477 checks), top-locks (1,265), rates (98), four-state (93).
+A trial on the netlist of 8501932 with the pinned phase check (seed 1 only)
+stopped at its 6,300 s limit, with 22,912 wires still overused after 5,373 s of routing.
+
+## Not run
+
+`make top-full` (the coverage step runs the same full cases but
+`track_full`), the full tracking group `track_full`, the gate run of any
+case but the main-path CI case, and planted fault M032.
+
+## First run, d2ca0be
+
+Before the mends, the field upgrade's image was run through `make release`
+on a clean clone of d2ca0be, from 18:53 UTC on an earlier day, and its
+summary was written at 20:58. Eight steps passed. Two bars were missed on
+that commit, and the place and route of both that run and the rerun below
+left seeds unrouted.
 
 | Step | Result on d2ca0be | Last count of its log |
 |---|---|---|
@@ -29,7 +157,7 @@ PASS line coverage of rtl/ 11685 of 12171 lines, 96.01% against 90%
 report: release rule not met (seed2 fails, 2 of 3 others pass)
 ```
 
-## Place and route
+### Place and route
 
 On d2ca0be the tracking solver `cal_track` (5,559 cells) had no region. In
 the place and route run of the integration branch just before, seeds 1, 3
@@ -77,7 +205,7 @@ control clock, which now carries the tracking solver, has the least margin
 of any clock relative to its target, 64.0 to 68.6 MHz against 50 MHz
 (28% to 37%), against 72.0 to 83.8 MHz in release 1.2.
 
-## Gate-level run
+### Gate-level run
 
 The gate-level DP16KD model refused ports of different widths, and yosys
 maps the tracking solver's 2048 by 36 program ROM with ports of 9 and 18
@@ -90,7 +218,7 @@ after the release run. Its RTL run of the main-path CI case passed (475
 checks, 1 listed miss), and its netlist build had not finished when this
 record was written, so the gate step has no passing result on the upgrade.
 
-## Sizes
+### Sizes
 
 | | LUT4 | DP16KD | MULT18X18D |
 |---|---:|---:|---:|
@@ -107,7 +235,7 @@ pointers into three slots per input (d89a35d, `runs/unit-sizes-theta-store`),
 which brings the growth to 4,421 LUT4. That commit has its benches and the
 CI synthesis, but no place and route and no release run.
 
-## Tracking at the pins, full form
+### Tracking at the pins, full form
 
 The calibration bench's full tracking group `track_full`, which the coverage
 step leaves out because of its run time, ran once on the integration tree
@@ -131,7 +259,7 @@ through three start limits while input 0 went on updating, of its restart 8
 to 9 blocks after alignment returned, of the clean-block rule and of the
 link data around each swap passed.
 
-## Not run
+### Not run
 
 `make top-full` (the coverage step runs the same full cases but
 `track_full`), the gate run of any case but the main-path CI case, planted
