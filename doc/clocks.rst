@@ -491,9 +491,7 @@ A bound between two signals, such as that of the phase check, is checked
 on the arrivals of the two at their synchronizer (``flow/skews.csv``).
 The bound of a pair is the tightest bound of the signals between those two
 clocks. The table that ``flow/full.sh`` passes is ``flow/crossings.csv``.
-The "Checked by" column says which run has checked a bound. A row that the
-field upgrade added or changed has not been routed yet, because the upgrade
-image has not been placed and routed. Every crossing
+The "Checked by" column says which run has checked a bound. Every crossing
 that is not the first stage of a synchronizer is also a row of
 ``flow/crossings.csv`` with its guard, and ``flow/crossing_check.py``
 checks this on the CI netlist (see Verification). A synchronizer takes its
@@ -579,7 +577,7 @@ its synchronizer.
      - ``sync_2ff`` per bit. Each lock output has a synchronizer of its
        own.
      - 20 ns, none from the lock outputs
-     - not routed since ``CLOCKS_READY`` was registered
+     - ``runs/release-2.0``
    * - processing (each side)
      - control
      - ``STATUS`` bits, active bank, word clock activity, accumulator
@@ -592,7 +590,7 @@ its synchronizer.
      - skipped-block toggle of the accumulator input (``TRACK_SKIPPED``)
      - ``sync_2ff``, a toggle that flips at most once a block
      - 20 ns
-     - not routed in the upgrade image
+     - ``runs/release-2.0``
    * - processing (each side)
      - control
      - lane delays, slips, edge flags, pairing and phase offset
@@ -620,14 +618,14 @@ its synchronizer.
      - soft reset of the domain (stretched ``RESET`` bit)
      - ``sync_2ff`` in the clock of the domain, ahead of its ``reset_sync``
      - 20 ns, 8.3 ns, 12.5 ns
-     - not routed in the upgrade image
+     - ``runs/release-2.0``
    * - processing (each side), accumulator, control
      - the other two of the three
      - domain resets into each accumulator
      - ``sync_2ff`` of each ``reset_sync`` output in the clock of the
        other side
      - the bound of the clock pair
-     - not routed in the upgrade image
+     - ``runs/release-2.0``
    * - reference
      - left processing
      - right edge clock run
@@ -665,7 +663,7 @@ its synchronizer.
      - ``sync_2ff``, a measurement
      - the two arrivals within 0.5 ns of each other (see below)
      - ``flow/report.py`` with ``flow/skews.csv`` after every place and
-       route. ``runs/pnr-middle-region`` misses it (0.71 and 0.51 ns).
+       route, 0.09 to 0.17 ns in ``runs/release-2.0``
    * - converter word (each side)
      - processing (same side)
      - elastic buffer write count
@@ -736,13 +734,13 @@ its synchronizer.
        clock when the run starts and read only after ``run`` has crossed,
        so they are static while they are read.
      - 12.5 ns
-     - not routed in the upgrade image
+     - ``runs/release-2.0``
    * - control
      - processing (each side)
      - the settings of the accumulator run, as above
      - none, quasi-static as above
      - 8.3 ns
-     - not routed in the upgrade image
+     - ``runs/release-2.0``
    * - accumulator
      - control
      - accumulator status and hand-over, clipped count

@@ -32,7 +32,9 @@ nothing else running (825 s on [c44626c] while the release run's last
 steps took about three cores). On a clean clone of [eff9384], the upgrade
 with the theta store on slot pointers, it passed in 1065 s while a
 gate-level build shared the machine, on [b073e47] in 979 s, and on
-[e5d8739], with the five mends, in 1043 s. The calibration testbench's
+[e5d8739], with the five mends, in 1043 s, and on [297eea1], the
+release 2.0 run's commit, in 1217 s while the release run's last step
+shared the machine. The calibration testbench's
 CI cases run in two simulations side by side, and its pass chain is the
 longest step (known issue 12).
 
@@ -85,52 +87,50 @@ come from the runs named in each line, made on the tree of the commit
 given in brackets.
 
 
-**The field upgrade (background tracking) is complete in main and was run
-through `make release` as release 2.0 on d2ca0be, but it is not released.**
+**The field upgrade (background tracking) is complete in main, and its
+mended tree ran through `make release` on 297eea1 (`runs/release-2.0`).**
 Its RTL has the full-scale detector and clip flag delay in each chain, the
 accumulators' clean-block rule, skipped count and cancel, the microcoded
 tracking solver `cal_track` (bit-exact with `model/tracking.py`), the theta
 store with references and the kept theta, the tracking command
 (`SEQUENCE` 5) and the registers 0x50 to 0x5E with map version 3
 (Interface, sections Tracking, Tracking command and Events during
-tracking). The release run and the reruns after it are in
-`runs/release-2.0`. Two bars stay open: every clock on four seeds (the
-committed seed 2 did not route in either floorplan, known issue 3) and, on
-d2ca0be, the LUT4 growth, which d89a35d brings under its bar after the run
-without a place and route of its own. The image built from main is not
-the shipping image, and the release 1.2 figures below belong to 404d457
-only.
+tracking). On 297eea1 all four seeds meet every clock with no hold
+violation, every crossing is within its bound, the phase check skew is
+0.09 to 0.17 ns against 0.5 ns, and the image grows by 4,735 LUT4 against
+the bar of 4,898. The CI set, coverage (96.05%), the gate-level run, the
+24 locks, the rates run and the four-state run passed. The unit-full step
+failed one stimulus check of the capture bench's long boards run on Icarus
+(known issue 22). The tracking
+quality bar stays open (known issue 19), so the upgrade is not released.
+The image built from main is not the shipping image, and the release 1.2
+figures below belong to 404d457 only.
 
-Since then five faults of the upgrade tree are mended, each with a test
-that failed before it: a converter reset or word clock restart during a
-lane training, or during the restart wait with a `TRAIN` held, now
-restarts the training, and `STATUS.TRAIN_BUSY` stays set until `TRAINED`
-or `TRAIN_ERROR` (control bench); a calibrate pass commits `theta` and the
-reference of an input with its bank request, so a stop, a control reset or
-a failed build or swap leaves them on the bank in use (calibration bench,
-cases `stop_build` and `stop_swap`, pass 4); the accumulator's control
-flags and every soft reset are cleared on edges of their own clock, and the
-crossing check fails a reset of other sources that clears flops read by
-reset flops of their clock (`runs/crossing-check`); the right phase check's
-0.5 ns skew is read from every routed seed; and the ODDRX2F model holds the
-link lanes low through a board reset. The mended tree has not been placed
-and routed, and the release steps have not been run on it. The middle
-region now spans both accumulators, after seed 2 stayed in the placer's
-legalisation with the old one; on the netlist before the mends, seeds 1 and
-2 with the new region met every clock with no hold violation, and both
-missed the phase check skew bound, 0.71 and 0.51 ns against 0.5 ns
-(`runs/pnr-middle-region`, known issue 22).
+Five faults of the earlier upgrade tree are mended, each with a test that
+failed before it: a converter reset or word clock restart during a lane
+training, or during the restart wait with a `TRAIN` held, now restarts the
+training, and `STATUS.TRAIN_BUSY` stays set until `TRAINED` or
+`TRAIN_ERROR` (control bench); a calibrate pass commits `theta` and the
+reference of an input with its bank request, so a stop, a control reset
+or a failed build or swap leaves them on the bank in use (calibration
+bench, cases `stop_build` and `stop_swap`, pass 4); the accumulator's
+control flags and every soft reset are cleared on edges of their own
+clock, and the crossing check fails a reset of other sources that clears
+flops read by reset flops of their clock (`runs/crossing-check`); the
+right phase check's skew is read from every routed seed, and the floorplan
+fixes its flops in three neighbouring tiles; and the ODDRX2F model holds
+the link lanes low through a board reset.
 
 | Upgrade bar | Figure | Run |
 |---|---|---|
-| growth at most a tenth of release 1.2: 4,898 LUT4, 16 DP16KD, 11 MULT18X18D | 4,978 LUT4 on d2ca0be (missed), 4,421 on d89a35d, 4,769 with the calibrate commit at the bank request (measured on the change before merging); 6 DP16KD; 4 MULT18X18D | `make unit-sizes`, `runs/release-2.0`, `runs/unit-sizes-theta-store` |
-| pins, I/O standards, bank voltages, clocks identical to release 1.2 | identical | `make shipping-compare` (CI, release run) |
-| regions of capture, chains and link identical to release 1.2 | identical | `make shipping-compare` |
-| every clock met on all four seeds, no hold violation, crossing check clean | open: seeds 3 and 4 of d2ca0be and seeds 1 and 4 of 2e13145 meet every clock with no hold violation; seed 2 did not route on d2ca0be, and seeds 2 and 3 of 2e13145 stayed in placement; on the netlist of 8501932 with the new middle region seeds 1 and 2 meet every clock and miss the phase check skew; the mended tree is not routed; the crossing check passes (1,840 checks with the reset domain rule, CI) | `runs/release-2.0`, `runs/pnr-middle-region` |
+| growth at most a tenth of release 1.2: 4,898 LUT4, 16 DP16KD, 11 MULT18X18D | 4,735 LUT4, 6 DP16KD, 4 MULT18X18D | unit-sizes step of the release run [297eea1] |
+| pins, I/O standards, bank voltages, clocks identical to release 1.2 | identical | shipping-compare step of the release run [297eea1], CI |
+| regions of capture, chains and link identical to release 1.2 | identical | shipping-compare step of the release run [297eea1], CI |
+| every clock met on all four seeds, no hold violation, crossing check clean | met: all four seeds meet every clock with no hold violation, every routed crossing within its bound, 1,840 structural crossing checks pass | flash-image and test steps of the release run [297eea1], `runs/release-2.0` |
 | images after every tracking update at least 80 dBc below a full-scale tone over the lower 90% of the band | open: from a two-spectrum calibration of 2^16 or more blocks per spectrum 68 of 72 drift and hold runs meet it, a skew drift under a lone tone below about 8 MHz reaches -70.7 dBc; from the default one-injection calibration four signals miss it through the weak direction | `runs/model-tracking` (model) |
 | noise floor raised by at most 0.3 dB | 0.10 to 0.12 dB; tracking changes only the kernels | `runs/model-noise` [33ee866] |
-| latency constant, equal for both inputs, the same sample after each sync, at most 80 us | 42.8386 to 42.8398 us over 24 locks, the same sample on both inputs at every lock | top-locks step of the release run [d2ca0be] |
-| line coverage of `rtl/` at least 90% | 11,685 of 12,171 lines, 96.01% | coverage step of the release run [d2ca0be] |
+| latency constant, equal for both inputs, the same sample after each sync, at most 80 us | 42.8386 to 42.8398 us over 24 locks, the same sample on both inputs at every lock | top-locks step of the release run [297eea1] |
+| line coverage of `rtl/` at least 90% | 11,717 of 12,199 lines, 96.05% | coverage step of the release run [297eea1] |
 
 Met:
 
@@ -307,22 +307,19 @@ failure.
    duty cycle, because the IDDRX2F model draws random bits near an edge. A
    stuck lane 0 or 4 fails the training without a `LANE_EDGE` bit, as
    Interface states.
-3. **Timing margin.** The upgrade image does not route on all four seeds.
-   On d2ca0be, with the tracking solver free, seeds 3 and 4 met every
-   clock, and seed 2 was still routing after an hour with its overused
-   wires falling ever more slowly; with the solver in the middle region
-   (2e13145) seeds 1 and 4 met every clock and seeds 2 and 3 stayed in the
-   placer's strict legalisation for more than 40 minutes (`runs/release-2.0`).
-   On the netlist of 8501932 the same region held seed 2 in legalisation
-   again, and seed 1 stopped routing at its limit; with the middle region
-   over both accumulators both seeds met every clock, seed 2's right
-   processing clock at 122.5 MHz against 120 (`runs/pnr-middle-region`).
-   The mended tree has not been routed with it. The
-   control clock, which carries the tracking solver, reaches 64.0 to 68.6
-   MHz against 50 MHz on the seeds that routed, where release 1.2 had 72.0
-   to 83.8 MHz. For the shipping image: every clock is met on all four seeds [404d457].
-   The least margins are 10.3% on the left processing clock (132.3 MHz on
-   seed 2 against 120), 20.0% on the word clocks (120.0 MHz), 44% on the
+3. **Timing margin.** On 297eea1 the upgrade image meets every clock on
+   all four seeds (`runs/release-2.0`). Its least margins are 7.3% on the
+   left processing clock (128.7 MHz on seed 3, a 6.5 ns route from the
+   accumulator's run settings into the left chain), 14.7% on the word
+   clocks (114.7 MHz), 29% on the control clock, which carries the
+   tracking solver (64.3 MHz, against 72.0 to 83.8 MHz in release 1.2),
+   and 42% on the accumulator clock (113.6 MHz). The router needs 1,002 to
+   2,547 s against the 6,300 s limit of `flow/pnr.sh`, and earlier
+   netlists of the upgrade had seeds that stayed in the static placer's
+   strict legalisation or did not converge within the limit, so another
+   netlist can lose a seed again. For the shipping image every clock is
+   met on all four seeds [404d457], and the least margins are 10.3% on
+   the left processing clock (132.3 MHz on seed 2 against 120), 20.0% on the word clocks (120.0 MHz), 44% on the
    control clock and 62% on the accumulator clock. The aim of a quarter
    above every target before the field upgrade is met by the accumulator,
    control and right processing clocks on every seed, by the word clocks on
@@ -510,26 +507,20 @@ failure.
     bounds them to 20.8 ns, 0.8 ns inside that figure, and the routed
     figures are 5.3 to 6.5 ns. No bench starts an accumulation right after
     the accumulator becomes ready with a block in flight.
-21. **Upgrade size.** On d2ca0be, the release 2.0 run, the image grew by
-    4,978 LUT4 against release 1.2, 80 over the bar of 4,898. d89a35d keeps
-    `theta` and the kept word as pointers into three slots per input, which
-    takes the growth to 4,421 LUT4 (`runs/unit-sizes-theta-store`), and
-    passed the tracking, calibration and control benches and the CI
-    synthesis. The calibrate commit with the bank request adds a second
-    calibrate slot per input, and the solver holds the solved words of both
-    inputs until the commit. This takes the growth to 4,769 LUT4, 129 under
-    the bar (`cal_theta` 628, `cal_solver` 3,763, 6 DP16KD, 4 MULT18X18D),
-    measured with `make unit-sizes` on the change before merging. The form
-    that held the solved words in the theta store grew the image by 5,079
-    LUT4. None of these trees has had a place and route, gate-level,
-    coverage or release run. The store relies on the sequencer never
-    committing a calibrate and a tracking `theta` on one input in the same
-    cycle, which a simulation check watches and no proof covers.
-22. **Phase check skew.** Clocks and resets bounds the arrivals of `beat`
-    and `beat_half` at the right processing clock to within 0.5 ns of each
-    other, and `flow/report.py` now reads them from every routed seed. On
-    the netlist of 8501932 seeds 1 and 2 miss it, with 0.71 and 0.51 ns
-    (`runs/pnr-middle-region`), so a sync can start the right schedule one
-    processing cycle apart from one sync to the next. The two flops are
-    placed freely; fixing them and their sampling flops in place has not
-    been tried, and the mended tree has not been routed.
+21. **Upgrade size.** On 297eea1 the image grows by 4,735 LUT4 against
+    release 1.2, 163 under the bar of 4,898 (unit-sizes step of the release
+    run). The solver holds the solved words of both inputs until the
+    commit, and the theta store keeps `theta`, the reference and the kept
+    word as pointers into four slots per input. The store relies on the
+    sequencer never committing a calibrate and a tracking `theta` on one
+    input in the same cycle, which a simulation check watches and no proof
+    covers.
+22. **Capture boards on Icarus.** In the release run of 297eea1 the
+    capture bench's long boards run on Icarus (`icarus_capture_boards_full`)
+    failed its check that every one of the eight slip values is used by
+    some training of its nine random boards, since no lane slipped by 7.
+    Every training and stream check of the run passed, and the Verilator
+    form used all eight values and passed. The capture's training request
+    changed since the last Icarus run that passed (d2ca0be), and the
+    IDDRX2F model draws random bits near an edge; the cause was not traced
+    further, and the run is a listed miss (`runs/release-2.0`).
