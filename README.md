@@ -101,10 +101,9 @@ violation, every crossing is within its bound, the phase check skew is
 the bar of 4,898. The CI set, coverage (96.05%), the gate-level run, the
 24 locks, the rates run and the four-state run passed. The unit-full step
 failed one stimulus check of the capture bench's long boards run on Icarus
-(known issue 22). The tracking
-quality bar stays open (known issue 19), so the upgrade is not released.
-The image built from main is not the shipping image, and the release 1.2
-figures below belong to 404d457 only.
+(known issue 22). The tracking quality bar stays open (known issue 19),
+so the upgrade is not released. The image built from main is not the
+shipping image, and the release 1.2 figures below belong to 404d457 only.
 
 Five faults of the earlier upgrade tree are mended, each with a test that
 failed before it: a converter reset or word clock restart during a lane
