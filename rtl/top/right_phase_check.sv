@@ -26,10 +26,10 @@ module right_phase_check (
             beat <= ~beat;
     end
 
-    // Leave the copy without a reset. Its release from the left reset tree
-    // would be a half-cycle path, which limited the left processing clock to
-    // 112 MHz once the flop was fixed in place, and the copy follows the
-    // held toggle within half a cycle anyway.
+    // Leave the copy without a reset, because a release from the left reset
+    // tree would be a half-cycle path into a flop that the floorplan fixes
+    // in place, wherever the placer puts that tree. The copy follows the
+    // held toggle within half a cycle.
     always_ff @(negedge left_clk)
         beat_half <= beat;
 
