@@ -156,24 +156,40 @@ model-long-release:
 		echo "0 passed, 1 failed"; exit 1; \
 	fi
 
-# Release run from a clean checkout, every full-size run side by side, each
-# in its own build folder, with one log per step and a summary
+# Release run from a clean checkout: it refuses uncommitted changes, empties
+# the release folder and runs release-runs there
 RELEASE := $(BUILD)/release
 RELEASE_STEPS := test shipping-compare unit-sizes flash-image coverage gate top-locks rates unit-full four-state model-long-release
+.PHONY: release-runs $(addprefix release-,$(RELEASE_STEPS))
 
 release:
 	@if [ -n "$$(git status --porcelain)" ]; then echo "release: the checkout has uncommitted changes"; exit 1; fi
-	@rm -rf $(RELEASE) && mkdir -p $(RELEASE)
-	@git rev-parse HEAD > $(RELEASE)/commit
+	@rm -rf $(RELEASE)
+	@$(MAKE) --no-print-directory release-runs
+
+# Every release step side by side, each in its own build folder with one log,
+# then the summary, which fails unless every step passed. Run alone, it keeps
+# what the release folder holds, and the summary names the checkout's
+# uncommitted changes beside its commit.
+release-runs:
+	@mkdir -p $(RELEASE)
+	@commit=$$(git rev-parse HEAD) || exit 1; \
+	if [ -n "$$(git status --porcelain)" ]; then commit="$$commit with uncommitted changes"; fi; \
+	echo "$$commit" > $(RELEASE)/commit
 	-$(MAKE) --no-print-directory -k -j12 $(addprefix release-,$(RELEASE_STEPS))
-	$(PYTHON) scripts/release_summary.py $(RELEASE) $(RELEASE_STEPS) --commit $$(cat $(RELEASE)/commit) \
+	$(PYTHON) scripts/release_summary.py $(RELEASE) $(RELEASE_STEPS) --commit "$$(cat $(RELEASE)/commit)" \
 		--markdown $(RELEASE)/summary.md
 
-release-%:
+# One release step, alone or within release-runs, exiting with the step's
+# own exit code; a name that is not a release step has no rule
+$(addprefix release-,$(RELEASE_STEPS)): release-%:
+	@mkdir -p $(RELEASE)
+	@rm -f $(RELEASE)/$*.log $(RELEASE)/$*.status
 	@echo "release: $* started $$(date -u +%H:%M:%S)"
 	@$(MAKE) --no-print-directory $* TOP_BUILD=$(RELEASE)/$*/top UNIT_BUILD=$(RELEASE)/$*/unit \
 		GATE_DIR=$(RELEASE)/$*/gate > $(RELEASE)/$*.log 2>&1; echo $$? > $(RELEASE)/$*.status
 	@echo "release: $* ended $$(date -u +%H:%M:%S) with exit $$(cat $(RELEASE)/$*.status)"
+	@exit $$(cat $(RELEASE)/$*.status)
 
 # Power-up to first data on both links in Icarus, no X or Z at any output
 # port or in any register read after its domain's reset, 12 to 15 minutes

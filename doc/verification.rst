@@ -833,6 +833,16 @@ exit code is not zero:
        (``scripts/model_record.py``). A changed listed file runs it again,
        and an imported module that is not listed fails the step.
 
+``make release`` empties ``build/release`` and then runs
+``make release-runs``, which records the commit, runs the steps and writes
+the summary. ``make release-runs`` run alone does the same in the working
+tree without the check or the emptying, and the summary then names the
+commit followed by "with uncommitted changes" where the checkout has them.
+``make release-STEP`` runs one step alone into ``build/release/STEP.log``
+and exits with the step's exit code; a name that is not a step has no
+rule. Four flow tests run these targets on the ``model-long-release`` step,
+with the model record present and absent, and a name that is not a step.
+
 The record of each release is in ``runs/``, under the release's name.
 
 Planted faults

@@ -893,6 +893,52 @@ def test_model_record_trace_fails(tmp_path):
     assert "FAIL, the import trace did not run" in result.stdout
 
 
+# Release targets of the Makefile, run on the one step that takes under a
+# second, the model record's
+
+
+def release_make(tmp_path, *arguments):
+    # Without the calling make's job server and flags, because make test runs these tests
+    environment = {key: value for key, value in os.environ.items()
+                   if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
+    return subprocess.run(["make", "--no-print-directory", f"BUILD={tmp_path}", *arguments],
+                          cwd=os.path.dirname(HERE), env=environment, capture_output=True, text=True)
+
+
+def test_release_runs_into_empty_folder(tmp_path):
+    result = release_make(tmp_path, "release-runs", "RELEASE_STEPS=model-long-release")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS model-long-release: exit 0, last count 1 passed, 0 failed" in result.stdout
+    head = subprocess.run(["git", "rev-parse", "HEAD"], cwd=os.path.dirname(HERE),
+                          capture_output=True, text=True, check=True).stdout.strip()
+    assert (tmp_path / "release" / "commit").read_text().startswith(head)
+    assert "| model-long-release | PASS |" in (tmp_path / "release" / "summary.md").read_text()
+
+
+def test_release_runs_failing_step(tmp_path):
+    result = release_make(tmp_path, "release-runs", "RELEASE_STEPS=model-long-release",
+                          f"MODEL_RECORD={tmp_path}/absent.sha256")
+    assert result.returncode != 0
+    assert "FAIL model-long-release: exit 2, last count 0 passed, 1 failed" in result.stdout
+    assert (tmp_path / "release" / "model-long-release.status").read_text().strip() == "2"
+
+
+def test_release_step_alone(tmp_path):
+    result = release_make(tmp_path, "release-model-long-release")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "1 passed, 0 failed" in (tmp_path / "release" / "model-long-release.log").read_text()
+    failed = release_make(tmp_path, "release-model-long-release", f"MODEL_RECORD={tmp_path}/absent.sha256")
+    assert failed.returncode != 0
+    assert (tmp_path / "release" / "model-long-release.status").read_text().strip() == "2"
+
+
+def test_release_unknown_step(tmp_path):
+    result = release_make(tmp_path, "release-absent")
+    assert result.returncode != 0
+    assert "No rule to make target 'release-absent'" in result.stderr
+    assert not (tmp_path / "release").exists()
+
+
 # Unit size table
 
 

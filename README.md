@@ -57,6 +57,8 @@ longest step (known issue 12).
 | `make four-state` | power-up to first data in Icarus, no X or Z at a port or in a register read after reset (`runs/four-state`) |
 | `make formal-equiv` | yosys proofs that the units rewritten since release 1.0 equal their earlier form, each with a planted copy that must fail |
 | `make release` | every full-size run from a clean checkout side by side, one log each, and a summary |
+| `make release-runs` | the same steps and summary in the working tree, without the clean-checkout check or emptying `build/release`; the summary marks uncommitted changes beside the commit |
+| `make release-STEP` | one step of the release alone, into `build/release/STEP.log`, exiting with the step's code |
 | `make results` | every result above from committed files |
 
 `build/` holds every build product. It may be a link to a folder elsewhere,
