@@ -840,8 +840,12 @@ tree without the check or the emptying, and the summary then names the
 commit followed by "with uncommitted changes" where the checkout has them.
 ``make release-STEP`` runs one step alone into ``build/release/STEP.log``
 and exits with the step's exit code; a name that is not a step has no
-rule. Four flow tests run these targets on the ``model-long-release`` step,
-with the model record present and absent, and a name that is not a step.
+rule. Six flow tests run these targets on the ``model-long-release`` step
+in a git repository of their own made of the files that step reads:
+``make release`` on a clean checkout and on one with a changed file,
+``make release-runs`` with an untracked file and with the model record
+absent, the step alone with the record present and absent, and a name
+that is not a step.
 
 The record of each release is in ``runs/``, under the release's name.
 

@@ -894,49 +894,92 @@ def test_model_record_trace_fails(tmp_path):
 
 
 # Release targets of the Makefile, run on the one step that takes under a
-# second, the model record's
+# second, the model record's, in a git repository of their own made of the
+# files that step reads, because the planted-fault copies carry no git history
 
 
-def release_make(tmp_path, *arguments):
+RELEASE_FILES = ["Makefile", "scripts/model_record.py", "scripts/release_summary.py",
+                 "runs/model-default-calibration/model.sha256"]
+
+
+def release_tree(tmp_path):
+    root = os.path.dirname(HERE)
+    tree = tmp_path / "tree"
+    for path in RELEASE_FILES:
+        (tree / path).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(os.path.join(root, path), tree / path)
+    shutil.copytree(os.path.join(root, "model"), tree / "model",
+                    ignore=shutil.ignore_patterns("__pycache__", "*.pyc"))
+    git = ["git", "-c", "user.name=flow test", "-c", "user.email=flow-test@localhost"]
+    for command in (["init", "-q"], ["add", "-A"], ["commit", "-q", "-m", "release targets"]):
+        subprocess.run(git + command, cwd=tree, capture_output=True, text=True, check=True)
+    head = subprocess.run(["git", "rev-parse", "HEAD"], cwd=tree, capture_output=True, text=True,
+                          check=True).stdout.strip()
+    return tree, head
+
+
+def release_make(tmp_path, tree, *arguments):
     # Without the calling make's job server and flags, because make test runs these tests
     environment = {key: value for key, value in os.environ.items()
                    if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
-    return subprocess.run(["make", "--no-print-directory", f"BUILD={tmp_path}", *arguments],
-                          cwd=os.path.dirname(HERE), env=environment, capture_output=True, text=True)
+    return subprocess.run(["make", "--no-print-directory", f"BUILD={tmp_path / 'build'}",
+                           "RELEASE_STEPS=model-long-release", *arguments],
+                          cwd=tree, env=environment, capture_output=True, text=True)
 
 
-def test_release_runs_into_empty_folder(tmp_path):
-    result = release_make(tmp_path, "release-runs", "RELEASE_STEPS=model-long-release")
+def test_release_from_clean_checkout(tmp_path):
+    tree, head = release_tree(tmp_path)
+    result = release_make(tmp_path, tree, "release")
     assert result.returncode == 0, result.stdout + result.stderr
     assert "PASS model-long-release: exit 0, last count 1 passed, 0 failed" in result.stdout
-    head = subprocess.run(["git", "rev-parse", "HEAD"], cwd=os.path.dirname(HERE),
-                          capture_output=True, text=True, check=True).stdout.strip()
-    assert (tmp_path / "release" / "commit").read_text().startswith(head)
-    assert "| model-long-release | PASS |" in (tmp_path / "release" / "summary.md").read_text()
+    release = tmp_path / "build" / "release"
+    assert (release / "commit").read_text() == head + "\n"
+    assert f"Release run of commit {head}\n" in (release / "summary.md").read_text()
+    assert "| model-long-release | PASS |" in (release / "summary.md").read_text()
+
+
+def test_release_refuses_uncommitted_changes(tmp_path):
+    tree, head = release_tree(tmp_path)
+    with open(tree / "model" / "fft.py", "a") as handle:
+        handle.write("\n")
+    result = release_make(tmp_path, tree, "release")
+    assert result.returncode != 0
+    assert "release: the checkout has uncommitted changes" in result.stdout
+    assert not (tmp_path / "build" / "release").exists()
+
+
+def test_release_runs_marks_uncommitted_changes(tmp_path):
+    tree, head = release_tree(tmp_path)
+    (tree / "notes.txt").write_text("untracked\n")
+    result = release_make(tmp_path, tree, "release-runs")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert (tmp_path / "build" / "release" / "commit").read_text() == head + " with uncommitted changes\n"
 
 
 def test_release_runs_failing_step(tmp_path):
-    result = release_make(tmp_path, "release-runs", "RELEASE_STEPS=model-long-release",
-                          f"MODEL_RECORD={tmp_path}/absent.sha256")
+    tree, head = release_tree(tmp_path)
+    result = release_make(tmp_path, tree, "release-runs", f"MODEL_RECORD={tmp_path}/absent.sha256")
     assert result.returncode != 0
     assert "FAIL model-long-release: exit 2, last count 0 passed, 1 failed" in result.stdout
-    assert (tmp_path / "release" / "model-long-release.status").read_text().strip() == "2"
+    assert (tmp_path / "build" / "release" / "model-long-release.status").read_text().strip() == "2"
 
 
 def test_release_step_alone(tmp_path):
-    result = release_make(tmp_path, "release-model-long-release")
+    tree, head = release_tree(tmp_path)
+    result = release_make(tmp_path, tree, "release-model-long-release")
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "1 passed, 0 failed" in (tmp_path / "release" / "model-long-release.log").read_text()
-    failed = release_make(tmp_path, "release-model-long-release", f"MODEL_RECORD={tmp_path}/absent.sha256")
+    assert "1 passed, 0 failed" in (tmp_path / "build" / "release" / "model-long-release.log").read_text()
+    failed = release_make(tmp_path, tree, "release-model-long-release", f"MODEL_RECORD={tmp_path}/absent.sha256")
     assert failed.returncode != 0
-    assert (tmp_path / "release" / "model-long-release.status").read_text().strip() == "2"
+    assert (tmp_path / "build" / "release" / "model-long-release.status").read_text().strip() == "2"
 
 
 def test_release_unknown_step(tmp_path):
-    result = release_make(tmp_path, "release-absent")
+    tree, head = release_tree(tmp_path)
+    result = release_make(tmp_path, tree, "release-absent")
     assert result.returncode != 0
     assert "No rule to make target 'release-absent'" in result.stderr
-    assert not (tmp_path / "release").exists()
+    assert not (tmp_path / "build" / "release").exists()
 
 
 # Unit size table
