@@ -34,7 +34,8 @@ with the theta store on slot pointers, it passed in 1065 s while a
 gate-level build shared the machine, on [b073e47] in 979 s, and on
 [e5d8739], with the five mends, in 1043 s, and on [297eea1], the
 release 2.0 run's commit, in 1217 s while the release run's last step
-shared the machine. The calibration testbench's
+shared the machine, and on [f4bbf88] in 2360 s while `make release-runs`
+ran every release step on another clone of it. The calibration testbench's
 CI cases run in two simulations side by side, and its pass chain is the
 longest step (known issue 12).
 
@@ -103,7 +104,10 @@ violation, every crossing is within its bound, the phase check skew is
 the bar of 4,898. The CI set, coverage (96.05%), the gate-level run, the
 24 locks, the rates run and the four-state run passed. The unit-full step
 failed one stimulus check of the capture bench's long boards run on Icarus
-(known issue 22). The tracking quality bar stays open (known issue 19),
+(known issue 22). `make release-runs` on a clean clone of [f4bbf88], the
+same RTL and flow, passed all eleven steps with that run as a listed miss
+and gave the same place and route, size, coverage, gate and lock figures
+(`runs/release-2.0`). The tracking quality bar stays open (known issue 19),
 so the upgrade is not released. The image built from main is not the
 shipping image, and the release 1.2 figures below belong to 404d457 only.
 
@@ -524,4 +528,6 @@ failure.
     form used all eight values and passed. The capture's training request
     changed since the last Icarus run that passed (d2ca0be), and the
     IDDRX2F model draws random bits near an edge; the cause was not traced
-    further, and the run is a listed miss (`runs/release-2.0`).
+    further, and the run is a listed miss (`runs/release-2.0`). The
+    `make release-runs` run of f4bbf88 failed the same check with the
+    same slips, so the miss repeats from run to run.

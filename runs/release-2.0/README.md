@@ -91,6 +91,45 @@ the detailed timing report of each seed:
 Against the free placement of `runs/pnr-middle-region` (0.71 and 0.51 ns)
 every seed now meets the 0.5 ns bound.
 
+## Run of f4bbf88 through make release-runs
+
+`make release-runs`, the release's steps and summary without the
+clean-checkout check, ran on a clean clone of f4bbf88 from 17:47 UTC to
+19:34 UTC, while `.ci/run` ran on another clone of the same commit for its
+first 39 minutes. f4bbf88 has the RTL, flow scripts and constraints of
+297eea1; it differs in a comment of `rtl/top/right_phase_check.sv`, the
+Makefile's release targets, the flow tests and the documents. The summary
+passed all eleven steps:
+
+```
+PASS test: exit 0, last count 6 passed, 0 failed, 2 listed misses
+PASS shipping-compare: exit 0, last count 11 passed, 0 failed
+PASS unit-sizes: exit 0, last count 3 passed, 0 failed
+PASS flash-image: exit 0, last count 7 passed, 0 failed
+PASS coverage: exit 0, last count 118 passed, 0 failed
+PASS gate: exit 0, last count 477 passed, 0 failed, 2 listed misses
+PASS top-locks: exit 0, last count 1265 passed, 0 failed, 0 listed misses
+PASS rates: exit 0, last count 98 passed, 0 failed
+PASS unit-full: exit 0, last count 25 passed, 0 failed, 2 listed misses
+PASS four-state: exit 0, last count 93 passed, 0 failed
+PASS model-long-release: exit 0, last count 1 passed, 0 failed
+11 passed, 0 failed
+```
+
+The place and route table of the four seeds, the hold count, the routed
+crossing delays and the phase check skew (0.09, 0.17, 0.09 and 0.17 ns)
+equal those of the 297eea1 run above figure for figure, and the placement
+picture of seed 2 has the SHA-256 of `placement-seed2.png`. The seed 2
+bitstream's SHA-256 was
+2bd38f74ff23e3ce5830685e11e7fd582e76d584d50c76bc461bc5e1fdca9911; the
+297eea1 run's was not kept, so the two bitstreams were not compared.
+Growth 4,735 LUT4, coverage 11,717 of 12,199 lines (96.05%), the gate run's
+477 checks and the 1,265 checks of the 24 locks are also those of 297eea1.
+The unit-full step passed with the Icarus boards run of the capture bench
+as its listed miss: it failed the same check with the same slips as in the
+297eea1 run (0:3 1:4 2:14 3:18 4:10 5:13 6:2 7:0), so that miss repeats
+from run to run and does not come and go.
+
 ## Run of 33ad732
 
 A first release run of the mended tree, on a clean clone of 33ad732 from
