@@ -895,21 +895,19 @@ def test_model_record_trace_fails(tmp_path):
 
 # Release targets of the Makefile, run on the one step that takes under a
 # second, the model record's, in a git repository of their own made of the
-# files that step reads, because the planted-fault copies carry no git history
+# files that step reads, because the planted-fault copies carry no git
+# history. The model and its record come from model_copy, so the record
+# stands whatever the model becomes and the step never starts the long run.
 
 
-RELEASE_FILES = ["Makefile", "scripts/model_record.py", "scripts/release_summary.py",
-                 "runs/model-default-calibration/model.sha256"]
+RELEASE_FILES = ["Makefile", "scripts/model_record.py", "scripts/release_summary.py"]
 
 
 def release_tree(tmp_path):
-    root = os.path.dirname(HERE)
-    tree = tmp_path / "tree"
+    tree, record = model_copy(tmp_path)
     for path in RELEASE_FILES:
         (tree / path).parent.mkdir(parents=True, exist_ok=True)
-        shutil.copy(os.path.join(root, path), tree / path)
-    shutil.copytree(os.path.join(root, "model"), tree / "model",
-                    ignore=shutil.ignore_patterns("__pycache__", "*.pyc"))
+        shutil.copy(os.path.join(os.path.dirname(HERE), path), tree / path)
     git = ["git", "-c", "user.name=flow test", "-c", "user.email=flow-test@localhost"]
     for command in (["init", "-q"], ["add", "-A"], ["commit", "-q", "-m", "release targets"]):
         subprocess.run(git + command, cwd=tree, capture_output=True, text=True, check=True)
@@ -918,12 +916,13 @@ def release_tree(tmp_path):
     return tree, head
 
 
-def release_make(tmp_path, tree, *arguments):
+def release_make(tmp_path, tree, *arguments, record=None):
     # Without the calling make's job server and flags, because make test runs these tests
     environment = {key: value for key, value in os.environ.items()
                    if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
     return subprocess.run(["make", "--no-print-directory", f"BUILD={tmp_path / 'build'}",
-                           "RELEASE_STEPS=model-long-release", *arguments],
+                           "RELEASE_STEPS=model-long-release",
+                           f"MODEL_RECORD={record or tmp_path / 'model.sha256'}", *arguments],
                           cwd=tree, env=environment, capture_output=True, text=True)
 
 
@@ -958,7 +957,7 @@ def test_release_runs_marks_uncommitted_changes(tmp_path):
 
 def test_release_runs_failing_step(tmp_path):
     tree, head = release_tree(tmp_path)
-    result = release_make(tmp_path, tree, "release-runs", f"MODEL_RECORD={tmp_path}/absent.sha256")
+    result = release_make(tmp_path, tree, "release-runs", record=tmp_path / "absent.sha256")
     assert result.returncode != 0
     assert "FAIL model-long-release: exit 2, last count 0 passed, 1 failed" in result.stdout
     assert (tmp_path / "build" / "release" / "model-long-release.status").read_text().strip() == "2"
@@ -969,7 +968,7 @@ def test_release_step_alone(tmp_path):
     result = release_make(tmp_path, tree, "release-model-long-release")
     assert result.returncode == 0, result.stdout + result.stderr
     assert "1 passed, 0 failed" in (tmp_path / "build" / "release" / "model-long-release.log").read_text()
-    failed = release_make(tmp_path, tree, "release-model-long-release", f"MODEL_RECORD={tmp_path}/absent.sha256")
+    failed = release_make(tmp_path, tree, "release-model-long-release", record=tmp_path / "absent.sha256")
     assert failed.returncode != 0
     assert (tmp_path / "build" / "release" / "model-long-release.status").read_text().strip() == "2"
 
